@@ -315,13 +315,25 @@ module eq_ctrl (
         end
     endfunction
 
+    // population counts as an adder tree, so the counters see a few levels and not a chain of 16 adds
+    function [2:0] ones_4;
+        input [3:0] bits;
+        begin
+            ones_4[0] = ^bits;
+            ones_4[1] = ~&bits & ((bits[0] & bits[1]) | (bits[0] & bits[2]) | (bits[0] & bits[3]) |
+                                  (bits[1] & bits[2]) | (bits[1] & bits[3]) | (bits[2] & bits[3]));
+            ones_4[2] = &bits;
+        end
+    endfunction
+
     function [4:0] count_ones;
         input [15:0] bits;
-        integer k;
+        reg   [3:0] low;
+        reg   [3:0] high;
         begin
-            count_ones = 5'd0;
-            for (k = 0; k < 16; k = k + 1)
-                count_ones = count_ones + {4'd0, bits[k]};
+            low = {1'b0, ones_4(bits[3:0])} + {1'b0, ones_4(bits[7:4])};
+            high = {1'b0, ones_4(bits[11:8])} + {1'b0, ones_4(bits[15:12])};
+            count_ones = {1'b0, low} + {1'b0, high};
         end
     endfunction
 
@@ -515,24 +527,21 @@ module eq_ctrl (
     end
 
     // an event that finds its pending place still taken is lost like one refused by the queue
-    reg  [4:0] overrun;
+    reg  [15:0] switch_lost;
+    reg  [15:0] refusal_lost;
+    wire        failure_lost = c1 & result_valid & ~result_pass & pending_failure & ~(other_valid & other_kind == 3'd1);
+    wire [4:0]  overrun = count_ones(switch_lost) + count_ones(refusal_lost) + {4'd0, failure_lost};
     wire [31:0] switch_sample = sample_n + 32'd1;
     wire [31:0] refusal_sample = sample_n + 32'd1 - REFUSAL_LAG;
 
     integer k;
-    always @* begin
-        overrun = 5'd0;
-        if (c1) begin
-            for (k = 0; k < 16; k = k + 1)
-                if (switch_next[k] & pending_switch[k] & ~(other_valid & other_kind == 3'd2 & other_entry == k[3:0]))
-                    overrun = overrun + 5'd1;
-            if (result_valid & ~result_pass & pending_failure & ~(other_valid & other_kind == 3'd1))
-                overrun = overrun + 5'd1;
+    always @*
+        for (k = 0; k < 16; k = k + 1) begin
+            switch_lost[k] = c1 & switch_next[k] & pending_switch[k] &
+                             ~(other_valid & other_kind == 3'd2 & other_entry == k[3:0]);
+            refusal_lost[k] = refusal_new[k] & pending_refuse[k] &
+                              ~(other_valid & other_kind == 3'd3 & other_entry == k[3:0]);
         end
-        for (k = 0; k < 16; k = k + 1)
-            if (refusal_new[k] & pending_refuse[k] & ~(other_valid & other_kind == 3'd3 & other_entry == k[3:0]))
-                overrun = overrun + 5'd1;
-    end
 
     always @(posedge clk or posedge rst)
         if (rst) begin
