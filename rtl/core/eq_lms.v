@@ -396,36 +396,35 @@ module eq_lms (
     reg  [1:0] sum_entry;
     reg  [3:0] sum_tau;
     reg [33:0] sum_s;
-    reg [34:0] sum_c;
+    reg [34:0] sum_u;
+    reg        sum_full;
+    reg        sum_far;
+    reg        sum_zero;
 
-    wire [34:0] passing_wide = {3'd0, passing_energy};
-    wire [34:0] passing_weighted = passing_logical == 2'd0 ? 35'd0 :
-                                   passing_logical == 2'd1 ? passing_wide :
-                                   passing_logical == 2'd2 ? {passing_wide[33:0], 1'b0} :
-                                   passing_wide + {passing_wide[33:0], 1'b0};
-
-    function [38:0] scale;
-        input [33:0] value;
-        input [4:0]  factor;
-        reg   [38:0] v;
-        begin
-            v = {5'd0, value};
-            scale = ((factor[0] ? v : 39'd0) + (factor[1] ? v << 1 : 39'd0)) +
-                    ((factor[2] ? v << 2 : 39'd0) + (factor[3] ? v << 3 : 39'd0)) +
-                    (factor[4] ? v << 4 : 39'd0);
-        end
-    endfunction
+    // With s_k the running sum after tap k, U = s_0 + s_1 + s_2 = 3 S - C,
+    // so 8 C - 12 S = 4 Q with Q = 3 S - 2 U. The energies are never negative,
+    // so C >= 3 S holds exactly when E0 to E2 are zero and C = 0 when E1 to E3
+    // are. In the other phase 1 the shift output carries the sums up to tap 1,
+    // for which 8 C > (12 + tau) S never holds, so go_right is forced low there.
+    wire passing_zero = passing_energy == 32'd0;
 
     reg        compare_valid;
     reg  [1:0] compare_entry;
-    reg [38:0] compare_centroid;
-    reg [38:0] compare_right;
-    reg [38:0] compare_left;
+    reg signed [34:0] compare_q;
+    reg [35:0] compare_a;
     reg        compare_left_possible;
+    reg        compare_full;
     reg        compare_zero;
     reg        compare_far;
 
-    wire [4:0] tau_wide = {1'b0, sum_tau};
+    // floor(tau S / 4) from the two-bit halves of tau, sharing 3 S with Q
+    wire [35:0] triple_s = {2'b00, sum_s} + {1'b0, sum_s, 1'b0};
+    wire [35:0] tau_low = sum_tau[1:0] == 2'd0 ? 36'd0 :
+                          sum_tau[1:0] == 2'd1 ? {2'b00, sum_s} :
+                          sum_tau[1:0] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
+    wire [35:0] tau_high = sum_tau[3:2] == 2'd0 ? 36'd0 :
+                           sum_tau[3:2] == 2'd1 ? {2'b00, sum_s} :
+                           sum_tau[3:2] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -450,19 +449,24 @@ module eq_lms (
             sum_entry <= passing_entry;
             sum_tau <= passing_tau;
             sum_s <= (passing_logical == 2'd0 ? 34'd0 : sum_s) + {2'b00, passing_energy};
-            sum_c <= (passing_logical == 2'd0 ? 35'd0 : sum_c) + passing_weighted;
+            sum_u <= passing_logical == 2'd0 ? 35'd0 : sum_u + {1'b0, sum_s};
+            sum_full <= passing_logical == 2'd3;
+            sum_far <= passing_logical == 2'd0 ? passing_zero : sum_far & (passing_zero | passing_logical == 2'd3);
+            sum_zero <= passing_logical == 2'd0 ? 1'b1 : sum_zero & passing_zero;
 
             compare_entry <= sum_entry;
-            compare_centroid <= {1'b0, sum_c, 3'd0};
-            compare_right <= scale(sum_s, 5'd12 + tau_wide);
-            compare_left <= scale(sum_s, 5'd12 - tau_wide);
+            compare_q <= triple_s[34:0] - {sum_u[33:0], 1'b0};
+            compare_a <= tau_high + {2'b00, tau_low[35:2]};
             compare_left_possible <= sum_tau <= 4'd12;
-            compare_zero <= sum_c == 35'd0;
-            compare_far <= {1'b0, sum_c} >= {2'b00, sum_s} + {1'b0, sum_s, 1'b0};
+            compare_full <= sum_full;
+            compare_zero <= sum_zero;
+            compare_far <= sum_far;
         end
 
-    wire go_right = compare_centroid > compare_right;
-    wire go_left = compare_left_possible & (compare_centroid < compare_left);
+    wire signed [36:0] right_margin = {{2{compare_q[34]}}, compare_q} - $signed({1'b0, compare_a});
+    wire signed [36:0] left_margin = {{2{compare_q[34]}}, compare_q} + $signed({1'b0, compare_a});
+    wire go_right = compare_full & (right_margin > 37'sd0);
+    wire go_left = compare_left_possible & left_margin[36];
     wire signed [2:0] shift = go_right ? (compare_far ? 3'sd2 : 3'sd1) :
                                          (compare_zero ? -3'sd2 : -3'sd1);
 
