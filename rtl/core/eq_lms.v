@@ -244,20 +244,27 @@ module eq_lms (
         end
     endfunction
 
+    // a table keeps these squares off the multipliers
+    function [9:0] table_square;
+        input [4:0] value;
+        integer n;
+        begin
+            table_square = 10'd0;
+            for (n = 1; n < 32; n = n + 1)
+                table_square = table_square | (value == n[4:0] ? n[9:0] * n[9:0] : 10'd0);
+        end
+    endfunction
+
+    // v^2 = 256 h^2 + 32 h l + l^2 with h = v[8:4] and l = v[3:0]
     function [17:0] square;
         input [8:0] v;
-        reg   [17:0] p0, p1, p2, p3, p4, p5, p6, p7, p8;
+        reg   [9:0] low;
+        reg   [8:0] middle;
         begin
-            p0 = v[0] ? {9'd0, v}       : 18'd0;
-            p1 = v[1] ? {8'd0, v, 1'b0} : 18'd0;
-            p2 = v[2] ? {7'd0, v, 2'b0} : 18'd0;
-            p3 = v[3] ? {6'd0, v, 3'b0} : 18'd0;
-            p4 = v[4] ? {5'd0, v, 4'b0} : 18'd0;
-            p5 = v[5] ? {4'd0, v, 5'b0} : 18'd0;
-            p6 = v[6] ? {3'd0, v, 6'b0} : 18'd0;
-            p7 = v[7] ? {2'd0, v, 7'b0} : 18'd0;
-            p8 = v[8] ? {1'd0, v, 8'b0} : 18'd0;
-            square = (((p0 + p1) + (p2 + p3)) + ((p4 + p5) + (p6 + p7))) + p8;
+            low = table_square({1'b0, v[3:0]});
+            middle = (v[0] ? {4'd0, v[8:4]}       : 9'd0) + (v[1] ? {3'd0, v[8:4], 1'b0} : 9'd0) +
+                    (v[2] ? {2'd0, v[8:4], 2'b0} : 9'd0) + (v[3] ? {1'd0, v[8:4], 3'b0} : 9'd0);
+            square = {table_square(v[8:4]), low[7:0]} + {middle, 5'd0};
         end
     endfunction
 
