@@ -168,7 +168,8 @@ module eq_lms (
             c_tag <= product_tag;
         end
 
-    // step: rnd(c, mu) as asr(c, mu) plus the bit below the cut
+    // step: rnd(c, mu) as asr(c, mu) plus the bit below the cut, which one
+    // extra bit of the shifter carries
     reg signed [26:0] step_i, step_q;
     reg               round_i, round_q;
     reg        [3:0]  step_tag;
@@ -183,16 +184,15 @@ module eq_lms (
     // may fall at the end of this one
     wire [3:0] step_slot_now = {c_tag[3:2], c_tag[1:0] + next_offset[c_tag[3:2]]};
 
-    wire [4:0] below = mu - 1'b1;
-    wire       below_i = (mu == 5'd0) ? 1'b0 : (below > 5'd26 ? c_i[26] : c_i[below]);
-    wire       below_q = (mu == 5'd0) ? 1'b0 : (below > 5'd26 ? c_q[26] : c_q[below]);
+    wire signed [27:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
+    wire signed [27:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
 
     always @(posedge clk)
         if (ce) begin
-            step_i <= c_i >>> mu;
-            step_q <= c_q >>> mu;
-            round_i <= below_i;
-            round_q <= below_q;
+            step_i <= shifted_i[27:1];
+            step_q <= shifted_q[27:1];
+            round_i <= shifted_i[0];
+            round_q <= shifted_q[0];
             step_tag <= c_tag;
             step_slot <= step_slot_now;
             step_old_i <= weight_i[step_slot_now];
