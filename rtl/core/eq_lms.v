@@ -123,14 +123,8 @@ module eq_lms (
     wire signed [11:0] r_i = regressor[11:0];
     wire signed [11:0] r_q = regressor[23:12];
 
-    reg  [23:0] error_held;
-    always @(posedge clk)
-        if (c0)
-            error_held <= error;
-
-    wire [23:0] error_now = phase ? error_held : error;
-    wire signed [11:0] e_i = error_now[11:0];
-    wire signed [11:0] e_q = error_now[23:12];
+    wire signed [11:0] e_i = error[11:0];
+    wire signed [11:0] e_q = error[23:12];
 
     // c = e conj(r) with three products:
     // re = e_i (r_i - r_q) + r_q (e_i + e_q), im = e_i (r_i - r_q) + r_i (e_q - e_i)
@@ -148,14 +142,19 @@ module eq_lms (
     reg signed [26:0] c_i, c_q;
     reg        [3:0]  c_tag;
 
+    // the error operands are taken in phase 0 and serve both taps of the period
+    always @(posedge clk)
+        if (c0) begin
+            op_1a <= e_i;
+            op_2b <= e_i + e_q;
+            op_3b <= e_q - e_i;
+        end
+
     always @(posedge clk)
         if (ce) begin
-            op_1a <= e_i;
             op_1b <= r_i - r_q;
             op_2a <= {r_q[11], r_q};
-            op_2b <= e_i + e_q;
             op_3a <= r_i;
-            op_3b <= e_q - e_i;
             select_tag <= {select_entry, select_tap};
 
             product_1 <= op_1a * op_1b;
