@@ -207,12 +207,10 @@ module eq_lms (
     function signed [23:0] saturate_24;
         input signed [27:0] value;
         begin
-            if (value > 28'sd8388607)
-                saturate_24 = 24'sh7fffff;
-            else if (value < -28'sd8388608)
-                saturate_24 = -24'sd8388608;
-            else
+            if (value[27:23] == {5{value[27]}})
                 saturate_24 = value[23:0];
+            else
+                saturate_24 = {value[27], {23{~value[27]}}};
         end
     endfunction
 
