@@ -261,7 +261,7 @@ module eq_lms (
             low = table_square({1'b0, v[3:0]});
             middle = (v[0] ? {4'd0, v[8:4]}       : 9'd0) + (v[1] ? {3'd0, v[8:4], 1'b0} : 9'd0) +
                     (v[2] ? {2'd0, v[8:4], 2'b0} : 9'd0) + (v[3] ? {1'd0, v[8:4], 3'b0} : 9'd0);
-            square = {table_square(v[8:4]), low[7:0]} + {middle, 5'd0};
+            square = {table_square(v[8:4]), low[7:0]} + {4'd0, middle, 5'd0};
         end
     endfunction
 
