@@ -280,9 +280,12 @@ module eq_entry (
     reg signed [16:0] op_wr  [0:1];
     reg signed [16:0] op_wi  [0:1];
 
-    reg signed [29:0] product_1 [0:1];
-    reg signed [29:0] product_2 [0:1];
-    reg signed [29:0] product_3 [0:1];
+    // product sums
+    // A slot's real and imaginary parts lie within +-2^28 and the pair's
+    // within +-2^29, so the sums are taken modulo 2^31. The slot sums are
+    // formed behind the multipliers, because a sum of more than two terms in
+    // one stage is built from LUT adders.
+    reg signed [30:0] sum_1, sum_2, sum_3;
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : slots
@@ -303,28 +306,24 @@ module eq_entry (
                     op_ws[k] <= slot_wi[k] + slot_wq[k];
                     op_wr[k] <= slot_wi[k];
                     op_wi[k] <= slot_wq[k];
-
-                    product_1[k] <= op_xr[k] * op_ws[k];
-                    product_2[k] <= op_wi[k] * op_xs[k];
-                    product_3[k] <= op_wr[k] * op_xd[k];
                 end
         end
     endgenerate
 
-    function signed [31:0] widen;
-        input signed [29:0] value;
-        widen = {{2{value[29]}}, value};
-    endfunction
+    always @(posedge clk)
+        if (ce) begin
+            sum_1 <= op_xr[0] * op_ws[0] + op_xr[1] * op_ws[1];
+            sum_2 <= op_wi[0] * op_xs[0] + op_wi[1] * op_xs[1];
+            sum_3 <= op_wr[0] * op_xd[0] + op_wr[1] * op_xd[1];
+        end
 
-    wire signed [31:0] real_0 = widen(product_1[0]) - widen(product_2[0]);
-    wire signed [31:0] real_1 = widen(product_1[1]) - widen(product_2[1]);
-    wire signed [31:0] imag_0 = widen(product_1[0]) + widen(product_3[0]);
-    wire signed [31:0] imag_1 = widen(product_1[1]) + widen(product_3[1]);
+    wire [30:0] real_sum = sum_1 - sum_2;
+    wire [30:0] imag_sum = sum_1 + sum_3;
 
     always @(posedge clk)
         if (ce) begin
-            pair_i <= real_0 + real_1;
-            pair_q <= imag_0 + imag_1;
+            pair_i <= {real_sum[30], real_sum};
+            pair_q <= {imag_sum[30], imag_sum};
         end
 
 endmodule
