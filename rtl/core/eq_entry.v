@@ -168,8 +168,8 @@ module eq_entry (
     // one and becomes active at the switch, where it also takes the entry read
     // made at the new delay, so no tap is copied.
     reg         active;
-    reg  [23:0] line_a [0:17];
-    reg  [23:0] line_b [0:17];
+    reg  [23:0] line_a [0:16];
+    reg  [23:0] line_b [0:16];
 
     wire next_active = active ^ switch_now;
     wire shift_a = (c1 & ~next_active) | (c0 & active & warming);
@@ -181,7 +181,7 @@ module eq_entry (
     always @(posedge clk or posedge rst)
         if (rst) begin
             active <= 1'b0;
-            for (tap = 0; tap < 18; tap = tap + 1) begin
+            for (tap = 0; tap < 17; tap = tap + 1) begin
                 line_a[tap] <= 24'd0;
                 line_b[tap] <= 24'd0;
             end
@@ -190,12 +190,12 @@ module eq_entry (
                 active <= next_active;
             if (shift_a) begin
                 line_a[0] <= input_a;
-                for (tap = 1; tap < 18; tap = tap + 1)
+                for (tap = 1; tap < 17; tap = tap + 1)
                     line_a[tap] <= line_a[tap - 1];
             end
             if (shift_b) begin
                 line_b[0] <= input_b;
-                for (tap = 1; tap < 18; tap = tap + 1)
+                for (tap = 1; tap < 17; tap = tap + 1)
                     line_b[tap] <= line_b[tap - 1];
             end
         end
@@ -206,21 +206,32 @@ module eq_entry (
     wire [23:0] active_3 = active ? line_b[3] : line_a[3];
 
     // regressor for the update two periods ahead
-    // Taps k + 14 and k + 15 hold the regressors of taps k and k + 1. When the
-    // switch comes before that update they are in the other line, one tap
-    // earlier in phase 0 because it shifts half a period ahead.
-    wire        regress_line = active ^ near_switch;
-    wire [2:0]  regress_tap = {regress_odd, phase} + {2'b00, ~(near_switch & ~phase)};
-    wire [23:0] regress_taps [0:4];
+    // Taps k + 14 and k + 15 of the line in use hold the regressors of taps k
+    // and k + 1. From two periods before the switch the line in use is the
+    // other line, which shifts in phase 0 instead of at the end of phase 1.
+    // Either way both regressors of the next period stand at taps 13 + 2b and
+    // 14 + 2b at the end of phase 1, where b is the next schedule bit, the
+    // current one inverted, so both are taken there.
+    wire        near_next = warming & ~(recenter_go | search_switch) &
+                            (warm_left == 5'd2 | warm_left == 5'd3);
+    wire        regress_line = next_active ^ near_next;
+    wire [23:0] next_regress_0 = regress_line ? (regress_odd ? line_b[13] : line_b[15]) :
+                                                (regress_odd ? line_a[13] : line_a[15]);
+    wire [23:0] next_regress_1 = regress_line ? (regress_odd ? line_b[14] : line_b[16]) :
+                                                (regress_odd ? line_a[14] : line_a[16]);
+    reg  [23:0] regress_0;
+    reg  [23:0] regress_1;
 
-    genvar r;
-    generate
-        for (r = 0; r < 5; r = r + 1) begin : regress_select
-            assign regress_taps[r] = regress_line ? line_b[13 + r] : line_a[13 + r];
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            regress_0 <= 24'd0;
+            regress_1 <= 24'd0;
+        end else if (c1) begin
+            regress_0 <= next_regress_0;
+            regress_1 <= next_regress_1;
         end
-    endgenerate
 
-    assign regressor = regress_taps[regress_tap];
+    assign regressor = phase ? regress_1 : regress_0;
 
     // multiplier operands
     // Weight slot p holds tap (p - offset) mod 4 and is multiplied with that
