@@ -62,8 +62,9 @@ module eq_entry (
     assign switch_shift = shift_full[2:0];
 
     wire near_switch = warming & (warm_left == 5'd1 | warm_left == 5'd2);
-    wire search_switch = search_result & search_pass & (search_delay != delay);
-    wire [7:0] search_distance = search_delay > delay ? search_delay - delay : delay - search_delay;
+    wire [8:0] search_step = {1'b0, search_delay} - {1'b0, delay};
+    wire       search_near = search_step[8:1] == 8'h00 | search_step[8:1] == 8'hff | search_step == 9'd2;
+    wire       search_switch = search_result & search_pass & (search_step[7:0] != 8'd0);
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -110,7 +111,7 @@ module eq_entry (
                     warming <= 1'b1;
                     warm_left <= 5'd20;
                     target <= search_delay;
-                    switch_clear <= search_distance > 8'd2;
+                    switch_clear <= ~search_near;
                     switch_search <= 1'b1;
                 end
                 if (~search_pass)
