@@ -10,38 +10,46 @@ module eq_stream (
 );
 
     // tap pairs 0-1 arrive in phase 1, pairs 2-3 in the following phase 0
-    reg signed [33:0] sum_i, sum_q;
-    reg signed [33:0] held_i, held_q;
-    reg signed [34:0] acc_i, acc_q;
+    // An entry's pair sum lies within +-2^29, so its low 31 bits carry it. The
+    // entries are added two at a time in the clock they arrive, because a sum
+    // of more than two terms in one stage is built from LUT adders.
+    reg signed [31:0] half_i [0:1];
+    reg signed [31:0] half_q [0:1];
+    reg signed [32:0] held_i, held_q;
+    reg signed [33:0] acc_i, acc_q;
 
-    wire signed [33:0] entry_i [0:3];
-    wire signed [33:0] entry_q [0:3];
+    wire signed [30:0] entry_i [0:3];
+    wire signed [30:0] entry_q [0:3];
 
     genvar j;
     generate
         for (j = 0; j < 4; j = j + 1) begin : entries
-            assign entry_i[j] = {{2{pair_i[j*32 + 31]}}, pair_i[j*32 +: 32]};
-            assign entry_q[j] = {{2{pair_q[j*32 + 31]}}, pair_q[j*32 +: 32]};
+            assign entry_i[j] = pair_i[j*32 +: 31];
+            assign entry_q[j] = pair_q[j*32 +: 31];
         end
     endgenerate
 
     always @(posedge clk)
         if (ce) begin
-            sum_i <= (entry_i[0] + entry_i[1]) + (entry_i[2] + entry_i[3]);
-            sum_q <= (entry_q[0] + entry_q[1]) + (entry_q[2] + entry_q[3]);
+            half_i[0] <= entry_i[0] + entry_i[1];
+            half_i[1] <= entry_i[2] + entry_i[3];
+            half_q[0] <= entry_q[0] + entry_q[1];
+            half_q[1] <= entry_q[2] + entry_q[3];
         end
 
+    wire signed [32:0] sum_i = half_i[0] + half_i[1];
+    wire signed [32:0] sum_q = half_q[0] + half_q[1];
+
+    // rnd(acc, 12) is acc >>> 12 plus the bit below the cut
     function [15:0] round_saturate;
-        input signed [34:0] value;
-        reg   signed [34:0] rounded;
+        input signed [33:0] value;
+        reg          [21:0] rounded;
         begin
-            rounded = (value + 35'sd2048) >>> 12;
-            if (rounded > 35'sd32767)
-                round_saturate = 16'h7fff;
-            else if (rounded < -35'sd32768)
-                round_saturate = 16'h8000;
-            else
+            rounded = value[33:12] + {21'd0, value[11]};
+            if (rounded[21:15] == 7'h00 || rounded[21:15] == 7'h7f)
                 round_saturate = rounded[15:0];
+            else
+                round_saturate = rounded[21] ? 16'h8000 : 16'h7fff;
         end
     endfunction
 
