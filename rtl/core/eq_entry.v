@@ -262,14 +262,13 @@ module eq_entry (
             held_zero <= weight_zero[3:2];
         end
 
-    wire [23:0] active_tap [0:3];
-    assign active_tap[0] = active_0;
-    assign active_tap[1] = active_1;
-    assign active_tap[2] = active_2;
-    assign active_tap[3] = active_3;
+    // Slot 0 takes an even tap and slot 1 the odd one after it when the
+    // offset is even, and the other way round when it is odd.
+    wire        upper = phase ^ weight_offset[1];
+    wire [23:0] even_tap = upper ? active_2 : active_0;
+    wire [23:0] odd_tap = upper ? active_3 : active_1;
+    wire [23:0] odd_tap_before = upper ? active_1 : active_3;
 
-    wire [1:0] tap_0 = {phase, 1'b0} - weight_offset;
-    wire [1:0] tap_1 = {phase, 1'b1} - weight_offset;
     wire [1:0] slot_zero = phase ? held_zero : weight_zero[1:0];
 
     wire signed [16:0] slot_wi [0:1];
@@ -280,8 +279,8 @@ module eq_entry (
     assign slot_wq[0] = phase ? held_q[0] : weight_q[0];
     assign slot_wi[1] = phase ? held_i[1] : weight_i[1];
     assign slot_wq[1] = phase ? held_q[1] : weight_q[1];
-    assign slot_x[0]  = active_tap[tap_0];
-    assign slot_x[1]  = active_tap[tap_1];
+    assign slot_x[0]  = weight_offset[0] ? odd_tap_before : even_tap;
+    assign slot_x[1]  = weight_offset[0] ? even_tap : odd_tap;
 
     // three-multiplier product per tap
     // re = x_r (w_r + w_i) - w_i (x_r + x_i), im = x_r (w_r + w_i) + w_r (x_i - x_r)
