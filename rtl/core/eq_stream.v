@@ -40,16 +40,18 @@ module eq_stream (
     wire signed [32:0] sum_i = half_i[0] + half_i[1];
     wire signed [32:0] sum_q = half_q[0] + half_q[1];
 
-    // rnd(acc, 12) is acc >>> 12 plus the bit below the cut
+    // rnd(acc, 12) is acc >>> 12 plus the bit below the cut. Only the low 16
+    // bits are incremented, so a positive value that the increment carries
+    // into bit 15 saturates, and a negative one never needs to.
     function [15:0] round_saturate;
         input signed [33:0] value;
-        reg          [21:0] rounded;
+        reg          [15:0] rounded;
         begin
-            rounded = value[33:12] + {21'd0, value[11]};
-            if (rounded[21:15] == 7'h00 || rounded[21:15] == 7'h7f)
-                round_saturate = rounded[15:0];
+            rounded = value[27:12] + {15'd0, value[11]};
+            if ((value[33:27] == 7'h00 && !rounded[15]) || value[33:27] == 7'h7f)
+                round_saturate = rounded;
             else
-                round_saturate = rounded[21] ? 16'h8000 : 16'h7fff;
+                round_saturate = value[33] ? 16'h8000 : 16'h7fff;
         end
     endfunction
 
