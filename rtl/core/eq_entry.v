@@ -292,11 +292,13 @@ module eq_entry (
     reg signed [16:0] op_wi  [0:1];
 
     // product sums
-    // A slot's real and imaginary parts lie within +-2^28 and the pair's
-    // within +-2^29, so the sums are taken modulo 2^31. The slot sums are
-    // formed behind the multipliers, because a sum of more than two terms in
-    // one stage is built from LUT adders.
-    reg signed [30:0] sum_1, sum_2, sum_3;
+    // A slot's real part lies within +-(2^28 - 2^11) and its imaginary part
+    // within +-2^28, so the real sums are taken modulo 2^30 and the imaginary
+    // ones modulo 2^31. The slot sums are formed behind the multipliers,
+    // because a sum of more than two terms in one stage is built from LUT
+    // adders.
+    reg signed [30:0] sum_1, sum_3;
+    reg signed [29:0] sum_2;
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : slots
@@ -328,12 +330,12 @@ module eq_entry (
             sum_3 <= op_wr[0] * op_xd[0] + op_wr[1] * op_xd[1];
         end
 
-    wire [30:0] real_sum = sum_1 - sum_2;
+    wire [29:0] real_sum = sum_1[29:0] - sum_2;
     wire [30:0] imag_sum = sum_1 + sum_3;
 
     always @(posedge clk)
         if (ce) begin
-            pair_i <= {real_sum[30], real_sum};
+            pair_i <= {{2{real_sum[29]}}, real_sum};
             pair_q <= {imag_sum[30], imag_sum};
         end
 
