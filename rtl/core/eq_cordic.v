@@ -13,118 +13,160 @@ module eq_cordic (
 );
 
     // atan(2^-k) in units of 2 pi / 2^18
-    function signed [18:0] arctan;
+    function integer arctan;
         input integer k;
         case (k)
-            0: arctan = 19'sd32768;
-            1: arctan = 19'sd19344;
-            2: arctan = 19'sd10221;
-            3: arctan = 19'sd5188;
-            4: arctan = 19'sd2604;
-            5: arctan = 19'sd1303;
-            6: arctan = 19'sd652;
-            7: arctan = 19'sd326;
-            8: arctan = 19'sd163;
-            9: arctan = 19'sd81;
-            10: arctan = 19'sd41;
-            default: arctan = 19'sd20;
+            1: arctan = 19344;
+            2: arctan = 10221;
+            3: arctan = 5188;
+            4: arctan = 2604;
+            5: arctan = 1303;
+            6: arctan = 652;
+            7: arctan = 326;
+            8: arctan = 163;
+            9: arctan = 81;
+            10: arctan = 41;
+            default: arctan = 20;
         endcase
     endfunction
 
-    // quadrant
-    wire signed [16:0] a = {in_i[15], in_i};
-    wire signed [16:0] b = {in_q[15], in_q};
-    reg  signed [16:0] a1, b1;
-
-    always @* begin
-        case (angle[15:14])
-            2'd0: begin a1 = a;  b1 = b;  end
-            2'd1: begin a1 = -b; b1 = a;  end
-            2'd2: begin a1 = -a; b1 = -b; end
-            default: begin a1 = b; b1 = -a; end
+    // bits that hold z after iteration k, from its range over every angle
+    function integer z_width;
+        input integer k;
+        case (k)
+            1: z_width = 16;
+            2: z_width = 15;
+            3: z_width = 14;
+            4: z_width = 13;
+            5: z_width = 12;
+            6: z_width = 11;
+            7: z_width = 10;
+            8: z_width = 9;
+            9: z_width = 8;
+            default: z_width = 7;
         endcase
-    end
+    endfunction
 
-    reg signed [20:0] x [0:4];
-    reg signed [20:0] y [0:4];
-    reg signed [18:0] z [0:4];
-    reg               error [0:4];
+    // quadrant: swap for odd quadrants, then negate
+    wire        swap = angle[14];
+    wire        negate_i = angle[15] ^ angle[14];
+    wire        negate_q = angle[15];
+    wire [15:0] pick_i = swap ? in_q : in_i;
+    wire [15:0] pick_q = swap ? in_i : in_q;
+    wire [16:0] a1 = ({pick_i[15], pick_i} ^ {17{negate_i}}) + negate_i;
+    wire [16:0] b1 = ({pick_q[15], pick_q} ^ {17{negate_q}}) + negate_q;
+
+    reg  [16:0] a_reg, b_reg;
+    reg  [13:0] r_reg;
+    reg         error_reg;
 
     always @(posedge clk)
         if (ce) begin
-            x[0] <= {{2{a1[16]}}, a1, 2'b00};
-            y[0] <= {{2{b1[16]}}, b1, 2'b00};
-            z[0] <= {3'b000, angle[13:0], 2'b00};
-            error[0] <= in_error;
+            a_reg <= a1;
+            b_reg <= b1;
+            r_reg <= angle[13:0];
+            error_reg <= in_error;
         end
 
-    // three iterations per stage
-    genvar stage;
-    generate
-        for (stage = 0; stage < 4; stage = stage + 1) begin : stages
-            reg signed [20:0] xs [0:3];
-            reg signed [20:0] ys [0:3];
-            reg signed [18:0] zs [0:3];
-            reg               up;
-            reg signed [20:0] dx, dy;
-            integer k;
+    // x and y stay within 20 bits: 4 * 32768 * sqrt(2) times the gain of
+    // 1.647 is below 2^19
+    wire [20*12-1:0] x_chain, y_chain;
+    wire [16*11-1:0] z_chain;
 
-            always @* begin
-                xs[0] = x[stage];
-                ys[0] = y[stage];
-                zs[0] = z[stage];
-                // one adder each, the direction inverting the operand and
-                // entering as the carry
-                for (k = 0; k < 3; k = k + 1) begin
-                    up = zs[k] >= 0;
-                    dx = ys[k] >>> (3*stage + k);
-                    dy = xs[k] >>> (3*stage + k);
-                    xs[k+1] = xs[k] + (dx ^ {21{up}}) + {20'd0, up};
-                    ys[k+1] = ys[k] + (dy ^ {21{~up}}) + {20'd0, ~up};
-                    zs[k+1] = zs[k] + (arctan(3*stage + k) ^ {19{up}}) + {18'd0, up};
-                end
+    // z is 4 * r >= 0 ahead of iteration 0, so that iteration always turns
+    // the same way and leaves 4 * r - 32768
+    wire [17:0] difference = {a_reg[16], a_reg} - {b_reg[16], b_reg};
+    wire [17:0] sum = {a_reg[16], a_reg} + {b_reg[16], b_reg};
+
+    assign x_chain[19:0] = {difference, 2'b00};
+    assign y_chain[19:0] = {sum, 2'b00};
+    assign z_chain[15:0] = {~r_reg[13], r_reg[12:0], 2'b00};
+
+    genvar k;
+    generate
+        for (k = 1; k < 12; k = k + 1) begin : iterations
+            localparam integer ZW = z_width(k);
+
+            wire [19:0] x_in, y_in;
+            wire [15:0] z_in;
+
+            if (k % 3 == 0) begin : stage
+                reg [19:0] x_reg, y_reg;
+                reg [15:0] z_reg;
+
+                always @(posedge clk)
+                    if (ce) begin
+                        x_reg <= x_chain[20*(k-1) +: 20];
+                        y_reg <= y_chain[20*(k-1) +: 20];
+                        z_reg <= z_chain[16*(k-1) +: 16];
+                    end
+
+                assign x_in = x_reg;
+                assign y_in = y_reg;
+                assign z_in = z_reg;
+            end else begin : chain
+                assign x_in = x_chain[20*(k-1) +: 20];
+                assign y_in = y_chain[20*(k-1) +: 20];
+                assign z_in = z_chain[16*(k-1) +: 16];
             end
 
-            always @(posedge clk)
-                if (ce) begin
-                    x[stage+1] <= xs[3];
-                    y[stage+1] <= ys[3];
-                    z[stage+1] <= zs[3];
-                    error[stage+1] <= error[stage];
-                end
+            // one adder each, the direction inverting the operand and
+            // entering as the carry
+            wire        up = ~z_in[15];
+            wire        down = z_in[15];
+            wire [19:0] dx = $signed(y_in) >>> k;
+            wire [19:0] dy = $signed(x_in) >>> k;
+            localparam integer STEP = arctan(k);
+
+            assign x_chain[20*k +: 20] = x_in + (dx ^ {20{up}}) + up;
+            assign y_chain[20*k +: 20] = y_in + (dy ^ {20{down}}) + down;
+
+            if (k < 11) begin : residue
+                wire [ZW-1:0] z_next = z_in[ZW-1:0] + (STEP[ZW-1:0] ^ {ZW{up}}) + up;
+
+                assign z_chain[16*k +: 16] = {{(16-ZW){z_next[ZW-1]}}, z_next};
+            end
         end
     endgenerate
 
-    // round, then saturate to 16 bits for z and 12 bits for the error
+    reg [19:0] x_last, y_last;
+    reg [3:0]  error_line;
+
+    always @(posedge clk)
+        if (ce) begin
+            x_last <= x_chain[20*11 +: 20];
+            y_last <= y_chain[20*11 +: 20];
+            error_line <= {error_line[2:0], error_reg};
+        end
+
+    wire error_last = error_line[3];
+
+    // round, then saturate to 12 bits for the error and 16 bits otherwise
     function [15:0] round_saturate;
-        input signed [20:0] value;
-        input               narrow;
-        reg   signed [20:0] rounded;
+        input [19:0] value;
+        input        narrow;
+        reg   [17:0] rounded;
+        reg          over;
         begin
-            rounded = (value + 21'sd2) >>> 2;
-            if (narrow) begin
-                if (rounded > 21'sd2047)
-                    round_saturate = 16'h07ff;
-                else if (rounded < -21'sd2048)
-                    round_saturate = 16'hf800;
-                else
-                    round_saturate = rounded[15:0];
-            end else begin
-                if (rounded > 21'sd32767)
-                    round_saturate = 16'h7fff;
-                else if (rounded < -21'sd32768)
-                    round_saturate = 16'h8000;
-                else
-                    round_saturate = rounded[15:0];
-            end
+            rounded = value[19:2] + value[1];
+            if (narrow)
+                over = rounded[17:11] != {7{rounded[17]}};
+            else
+                over = rounded[17:15] != {3{rounded[17]}};
+            if (over)
+                round_saturate = {rounded[17], {4{narrow ? rounded[17] : ~rounded[17]}}, {11{~rounded[17]}}};
+            else if (narrow)
+                round_saturate = {{4{rounded[11]}}, rounded[11:0]};
+            else
+                round_saturate = rounded[15:0];
         end
     endfunction
 
     always @(posedge clk)
         if (ce) begin
-            out_i <= round_saturate(x[4], error[4]);
-            out_q <= round_saturate(y[4], error[4]);
-            out_error <= error[4];
+            out_i <= round_saturate(x_last, error_last);
+            out_q <= round_saturate(y_last, error_last);
+            out_error <= error_last;
         end
 
 endmodule

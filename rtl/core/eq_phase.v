@@ -7,7 +7,11 @@ module eq_phase (
     input  wire [31:0] y,
 
     // slicer control of the sample leaving the rotator
+    // the port name is flagged by verilator whenever it stops inlining this
+    // module, which depends on the module's size alone
+    /* verilator lint_off SYMRSVDWORD */
     input  wire        reference,
+    /* verilator lint_on SYMRSVDWORD */
     input  wire        pilot_block,
     input  wire [1:0]  pilot_bits,
 
