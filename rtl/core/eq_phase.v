@@ -73,50 +73,53 @@ module eq_phase (
         end
 
     // slicer and rotated error
-    wire signed [15:0] z_i = cordic_i;
-    wire signed [15:0] z_q = cordic_q;
+    wire [15:0] z_i = cordic_i;
+    wire [15:0] z_q = cordic_q;
 
-    function signed [16:0] slice;
-        input signed [15:0] value;
-        reg   signed [8:0]  level;
+    // 2 * asr(z, 8) + 1 clamped to +-15 is asr(z, 8) clamped to -8 .. 7
+    // with a one appended, so only those four bits are kept
+    function [3:0] slice;
+        input [15:0] value;
         begin
-            level = {value[15:8], 1'b1};
-            if (level > 9'sd15)
-                level = 9'sd15;
-            else if (level < -9'sd15)
-                level = -9'sd15;
-            slice = {{8{level[8]}}, level} <<< 7;
-        end
-    endfunction
-
-    function signed [15:0] saturate_16;
-        input signed [17:0] value;
-        begin
-            if (value > 18'sd32767)
-                saturate_16 = 16'sh7fff;
-            else if (value < -18'sd32768)
-                saturate_16 = -16'sd32768;
+            if (value[15:11] == {5{value[15]}})
+                slice = value[11:8];
             else
-                saturate_16 = value[15:0];
+                slice = {value[15], {3{~value[15]}}};
         end
     endfunction
 
     function [9:0] output_round;
-        input signed [15:0] value;
-        reg   signed [16:0] rounded;
+        input [15:0] value;
+        reg   [13:0] rounded;
         begin
-            rounded = ($signed({value[15], value}) + 17'sd4) >>> 3;
-            if (rounded > 17'sd511)
-                output_round = 10'h1ff;
-            else if (rounded < -17'sd512)
-                output_round = 10'h200;
-            else
+            rounded = {value[15], value[15:3]} + value[2];
+            if (rounded[13:9] == {5{rounded[13]}})
                 output_round = rounded[9:0];
+            else
+                output_round = {rounded[13], {9{~rounded[13]}}};
         end
     endfunction
 
-    wire signed [16:0] decision_i = pilot_block ? (pilot_bits[0] ? -17'sd1152 : 17'sd1152) : slice(z_i);
-    wire signed [16:0] decision_q = pilot_block ? (pilot_bits[1] ? -17'sd1152 : 17'sd1152) : slice(z_q);
+    // pilot levels are +-9
+    wire [3:0] level_i = pilot_block ? (pilot_bits[0] ? 4'b1011 : 4'b0100) : slice(z_i);
+    wire [3:0] level_q = pilot_block ? (pilot_bits[1] ? 4'b1011 : 4'b0100) : slice(z_q);
+
+    // d - z fits 17 bits, since |d| <= 1920
+    wire [16:0] difference_i = {{5{level_i[3]}}, level_i, 1'b1, 7'd0} - {z_i[15], z_i};
+    wire [16:0] difference_q = {{5{level_q[3]}}, level_q, 1'b1, 7'd0} - {z_q[15], z_q};
+
+    function [15:0] reference_error;
+        input [16:0] value;
+        input        enable;
+        begin
+            if (!enable)
+                reference_error = 16'd0;
+            else if (value[16] != value[15])
+                reference_error = {value[16], {15{~value[16]}}};
+            else
+                reference_error = value[15:0];
+        end
+    endfunction
 
     reg decision_i_negative, decision_q_negative;
 
@@ -129,19 +132,19 @@ module eq_phase (
             out_sample <= 20'd0;
             probe_z <= 32'd0;
         end else if (c1) begin
-            error_rot_i <= reference ? saturate_16({decision_i[16], decision_i} - {{2{z_i[15]}}, z_i}) : 16'sd0;
-            error_rot_q <= reference ? saturate_16({decision_q[16], decision_q} - {{2{z_q[15]}}, z_q}) : 16'sd0;
-            decision_i_negative <= decision_i[16];
-            decision_q_negative <= decision_q[16];
+            error_rot_i <= reference_error(difference_i, reference);
+            error_rot_q <= reference_error(difference_q, reference);
+            decision_i_negative <= level_i[3];
+            decision_q_negative <= level_q[3];
             out_sample <= {output_round(z_q), output_round(z_i)};
             probe_z <= {z_q, z_i};
         end
 
     // phase error, taken with the rotated error in phase 0
-    wire signed [16:0] term_i = decision_q_negative ? -{error_rot_i[15], error_rot_i} : {error_rot_i[15], error_rot_i};
-    wire signed [16:0] term_q = decision_i_negative ? -{error_rot_q[15], error_rot_q} : {error_rot_q[15], error_rot_q};
-    wire signed [17:0] g_sum = {term_i[16], term_i} - {term_q[16], term_q};
-    wire signed [13:0] g_now = g_sum > 18'sd8191 ? 14'sd8191 : (g_sum < -18'sd8192 ? -14'sd8192 : g_sum[13:0]);
+    wire [16:0] term_i = ({error_rot_i[15], error_rot_i} ^ {17{decision_q_negative}}) + decision_q_negative;
+    wire        subtract_q = ~decision_i_negative;
+    wire [17:0] g_sum = {term_i[16], term_i} + ({{2{error_rot_q[15]}}, error_rot_q} ^ {18{subtract_q}}) + subtract_q;
+    wire [13:0] g_now = g_sum[17:13] == {5{g_sum[17]}} ? g_sum[13:0] : {g_sum[17], {13{~g_sum[17]}}};
 
     reg signed [13:0] g_line [0:2];
 
@@ -159,14 +162,13 @@ module eq_phase (
     // second-order loop
     // g_line[2] holds g[n - 6] while the update of period n runs, the
     // frequency in phase 1 and the phase in the next phase 0
+    // one shifter serves both, as asr(g * 256, K_p + 8) equals asr(g, K_p)
     wire signed [13:0] g_loop = loop_enable ? g_line[2] : 14'sd0;
-    wire signed [21:0] g_scaled = {g_loop, 8'd0};
-    wire signed [28:0] g_shifted = $signed({{7{g_scaled[21]}}, g_scaled}) >>> ki;
-    wire signed [28:0] nu_sum = {nu[27], nu} + g_shifted;
-    wire signed [27:0] nu_next = nu_sum > 29'sd134217727 ? 28'sh7ffffff :
-                                 (nu_sum < -29'sd134217728 ? -28'sd134217728 : nu_sum[27:0]);
+    wire [4:0]         shift = phase ? ki : {kp[3], ~kp[3], kp[2:0]};
+    wire signed [28:0] g_shifted = $signed({{7{g_loop[13]}}, g_loop, 8'd0}) >>> shift;
+    wire [28:0]        nu_sum = {nu[27], nu} + g_shifted;
+    wire [27:0]        nu_next = nu_sum[28] == nu_sum[27] ? nu_sum[27:0] : {nu_sum[28], {27{~nu_sum[28]}}};
     wire signed [27:0] nu_step = nu >>> 8;
-    wire signed [13:0] g_step = g_loop >>> kp;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -175,7 +177,7 @@ module eq_phase (
         end else if (c1) begin
             nu <= nu_next;
         end else if (c0) begin
-            theta <= theta + nu_step[19:0] + {{6{g_step[13]}}, g_step};
+            theta <= theta + nu_step[19:0] + g_shifted[19:0];
         end
 
     // rotated-back error, four periods deep for the LMS
