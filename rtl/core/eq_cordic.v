@@ -117,12 +117,15 @@ module eq_cordic (
             wire [19:0] dx = $signed(y_in) >>> k;
             wire [19:0] dy = $signed(x_in) >>> k;
             localparam integer STEP = arctan(k);
+            localparam integer NEGATIVE_STEP = -arctan(k);
 
             assign x_chain[20*k +: 20] = x_in + (dx ^ {20{up}}) + up;
             assign y_chain[20*k +: 20] = y_in + (dy ^ {20{down}}) + down;
 
             if (k < 11) begin : residue
-                wire [ZW-1:0] z_next = z_in[ZW-1:0] + (STEP[ZW-1:0] ^ {ZW{up}}) + up;
+                // the step is added as a constant of either sign, so that
+                // the low zero bits of z in the first steps need no adder
+                wire [ZW-1:0] z_next = z_in[ZW-1:0] + (up ? NEGATIVE_STEP[ZW-1:0] : STEP[ZW-1:0]);
 
                 assign z_chain[16*k +: 16] = {{(16-ZW){z_next[ZW-1]}}, z_next};
             end
