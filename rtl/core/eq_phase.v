@@ -166,9 +166,13 @@ module eq_phase (
     wire signed [13:0] g_loop = loop_enable ? g_line[2] : 14'sd0;
     wire [4:0]         shift = phase ? ki : {kp[3], ~kp[3], kp[2:0]};
     wire signed [28:0] g_shifted = $signed({{7{g_loop[13]}}, g_loop, 8'd0}) >>> shift;
-    wire [28:0]        nu_sum = {nu[27], nu} + g_shifted;
-    wire [27:0]        nu_next = nu_sum[28] == nu_sum[27] ? nu_sum[27:0] : {nu_sum[28], {27{~nu_sum[28]}}};
     wire signed [27:0] nu_step = nu >>> 8;
+
+    // the frequency adder takes theta + asr(nu, 8) in phase 0, which saves
+    // the layer of LUTs that synthesis puts in front of a three-input sum
+    wire [19:0]        theta_partial = theta + nu_step[19:0];
+    wire [28:0]        loop_sum = {nu[27], nu[27:20], phase ? nu[19:0] : theta_partial} + g_shifted;
+    wire [27:0]        nu_next = loop_sum[28] == loop_sum[27] ? loop_sum[27:0] : {loop_sum[28], {27{~loop_sum[28]}}};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -177,7 +181,7 @@ module eq_phase (
         end else if (c1) begin
             nu <= nu_next;
         end else if (c0) begin
-            theta <= theta + nu_step[19:0] + g_shifted[19:0];
+            theta <= loop_sum[19:0];
         end
 
     // rotated-back error, four periods deep for the LMS
