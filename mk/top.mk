@@ -7,7 +7,7 @@ TOP_IODB := $(TOP_TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_CELLS = $(shell yosys-config --datdir)/ecp5
 TOP_LINT := verilator --lint-only --timing --timescale 1ns/1ps --top-module goanna_eq_top
 TOP_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(TOP_LPF)
-TOP_PNR := $(TOP_NEXTPNR) --placer static --threads 1 --detailed-timing-report
+TOP_PNR := $(TOP_NEXTPNR) --placer static --pre-place flow/floorplan.py --router router2 --threads 1 --detailed-timing-report
 TOP_SEEDS := 1 2 3 4
 TOP_SEED := 1
 TOP_PNR_LIMIT := 75m
@@ -37,7 +37,7 @@ $(TOP_BUILD)/constraints.sha256: top-sources
 # place and route is kept apart from its report scripts, so a script change does not repeat an hour of routing
 $(TOP_BUILD)/pnr.sha256: top-sources
 	@mkdir -p $(@D)
-	@{ echo '$(TOP_PNR) $(TOP_PNR_LIMIT)'; sha256sum $(TOP_LPF) flow/dump_placement.py; } > $@.new
+	@{ echo '$(TOP_PNR) $(TOP_PNR_LIMIT)'; sha256sum $(TOP_LPF) flow/floorplan.py flow/dump_placement.py; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(TOP_BUILD)/pnr-report.sha256: top-sources

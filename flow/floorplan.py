@@ -1,0 +1,68 @@
+import re
+
+# block ram and multiplier sites by row
+sites = {"MULT18X18D": {}, "DP16KD": {}}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in sites:
+        location = ctx.getBelLocation(bel)
+        sites[kind].setdefault(location.y, []).append((location.x, bel))
+for rows in sites.values():
+    for row in rows.values():
+        row.sort()
+
+multiplier_rows = sorted(sites["MULT18X18D"])
+ram_rows = sorted(sites["DP16KD"])
+slice_count = 4
+
+# each stream slice takes a quarter of every row, so a slice stays in one vertical strip of the die
+def strip(kind, y, slice_index):
+    row = sites[kind][y]
+    share = len(row) // slice_count
+    return [bel for _, bel in row[slice_index * share:(slice_index + 1) * share]]
+
+# entries 0 and 1 above the first ram row, entry 2 and the lms between the ram rows, entry 3 below them
+entry_row = {0: multiplier_rows[0], 1: multiplier_rows[0], 2: multiplier_rows[1], 3: multiplier_rows[2]}
+lms_row = multiplier_rows[1]
+copy_row = {0: ram_rows[0], 1: ram_rows[0], 2: ram_rows[1], 3: ram_rows[1]}
+
+entry_multiplier = re.compile(r"u_core\.slices\[(\d)\]\.slice\.entries\[(\d)\]\.entry\.op_x([dsr])\[(\d)\]")
+lms_multiplier = re.compile(r"u_core\.slices\[(\d)\]\.slice\.lms\.op_(\d)")
+history_block = re.compile(r"u_core\.slices\[(\d)\]\.slice\.history\.copies\[(\d)\]\.ram\.rows\[(\d+)\]\.columns\[(\d+)\]")
+
+groups = {}
+for name, cell in ctx.cells:
+    if cell.type not in sites:
+        continue
+    match = entry_multiplier.match(name)
+    if match:
+        slice_index, entry = int(match[1]), int(match[2])
+        key = ("MULT18X18D", entry_row[entry], slice_index)
+        groups.setdefault(key, []).append(((entry, match[3], int(match[4])), name))
+        continue
+    match = lms_multiplier.match(name)
+    if match:
+        key = ("MULT18X18D", lms_row, int(match[1]))
+        groups.setdefault(key, []).append(((9, match[2], 0), name))
+        continue
+    match = history_block.match(name)
+    if match:
+        slice_index, copy = int(match[1]), int(match[2])
+        key = ("DP16KD", copy_row[copy], slice_index)
+        groups.setdefault(key, []).append(((copy, int(match[3]), int(match[4])), name))
+
+# the search multipliers and any block not named above are left to the placer
+placed = 0
+for (kind, y, slice_index), members in sorted(groups.items()):
+    free = [bel for bel in strip(kind, y, slice_index) if ctx.checkBelAvail(bel)]
+    members.sort()
+    if len(members) > len(free):
+        raise RuntimeError(f"floorplan: {len(members)} {kind} of slice {slice_index} for {len(free)} sites in row {y}")
+    for (_, name), bel in zip(members, free):
+        ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
+        placed += 1
+
+expected = 4 * (4 * 6 + 3 + 4 * 6)
+if placed != expected:
+    raise RuntimeError(f"floorplan: {placed} blocks placed, {expected} expected")
+print(f"floorplan: {placed} block rams and multipliers placed by slice")
