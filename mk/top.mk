@@ -12,9 +12,9 @@ TOP_SEEDS := 1 2 3 4
 TOP_SEED := 1
 TOP_PNR_LIMIT := 75m
 
-.PHONY: lint synth pack pins pnr units top-sources
+.PHONY: lint synth pack pins floorplan pnr units top-sources
 
-CI_TARGETS += lint synth pack pins
+CI_TARGETS += lint synth pack pins floorplan
 FULL_TARGETS += pnr
 
 # content stamps, rewritten only when an input or a command changes
@@ -70,6 +70,18 @@ $(TOP_BUILD)/pack.ok: $(TOP_BUILD)/goanna_eq.json $(TOP_BUILD)/constraints.sha25
 	touch $@
 
 pack: $(TOP_BUILD)/pack.ok
+
+# the floorplan finds every history block and slice multiplier of the netlist
+$(TOP_BUILD)/floorplan.sha256: top-sources
+	@mkdir -p $(@D)
+	@{ echo '$(TOP_NEXTPNR)'; sha256sum flow/floorplan.py flow/check_floorplan.py; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(TOP_BUILD)/floorplan.ok: $(TOP_BUILD)/goanna_eq.json $(TOP_BUILD)/floorplan.sha256 $(TOP_BUILD)/constraints.sha256
+	$(TOP_NEXTPNR) --json $< --run flow/check_floorplan.py -l $(TOP_BUILD)/floorplan.log -q
+	touch $@
+
+floorplan: $(TOP_BUILD)/floorplan.ok
 
 # every port against the constraints, the pin plan and the Trellis database
 $(TOP_BUILD)/ports.json: $(TOP_BUILD)/constraints.sha256
