@@ -89,3 +89,19 @@ The same synthesis of commit ba8a93f, which the second place-and-route run used,
 | Core total | 69,299 | 47,300 | 34,400 |
 
 The entries are now the largest consumer and the furthest over their row. In one entry the regressor mux went from 304 to 221 LUTs, the operand muxes in front of the sample pre-adders from 172 to 274, and the product sums stayed at 303.
+
+## Commit a52b517
+
+The entries, the LMS and the phase tracker were then restructured without changing an output bit (each change checked by `make test-core` and `make test-top`). The entry takes both regressors of a period into registers a period ahead, sums its products per multiplier behind the multipliers and picks its slot samples as an even tap and the odd taps around it; the stream adds its entries two at a time. The LMS compares the re-centering centroid through one tau product and squares the energy magnitudes from small tables. The rotator is narrowed to the widths each iteration needs, and the tracker's saturations test top bits instead of comparing. The controller grew after ba8a93f with the event queue that gives every event its sample index, and its counters now add their flags in a tree instead of a 77-level chain. `make units` at that commit:
+
+| Unit | LUTs, ba8a93f | LUTs, a52b517 | Budget | RAMs | Mults |
+|---|---|---|---|---|---|
+| Sample-history wrappers | 1,272 | 1,272 | 4,000 | 96 | 0 |
+| Delay-search correlator | 5,259 | 5,258 | 6,000 | 0 | 2 |
+| Matrix entries, bulk delay plus window | 19,584 | 14,944 | 12,000 | 0 | 96 |
+| LMS adaptation and re-centering | 10,720 | 7,360 | 8,000 | 0 | 12 |
+| Per-stream phase tracking and slicer | 8,500 | 6,164 | 4,400 | 0 | 0 |
+| Control, pilot tables and glue | 1,965 | 4,116 | - | 0 | 0 |
+| Core total | 47,300 | 39,114 | 34,400 | 96 | 110 |
+
+One entry is 849 LUTs, one LMS 1,840, one tracker 1,541 with its rotator at 1,057. The core is still 4,700 LUTs over its rows, in the entries and the tracker. The rotator's 22 add-or-subtract steps with a data-dependent direction need one XOR LUT per bit in front of each carry chain, about 770 LUTs per stream, so the tracker cannot reach its row of 1,100 per stream without a different algorithm. The line numbers in the sections above refer to the older commits.
