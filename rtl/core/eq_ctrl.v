@@ -534,14 +534,16 @@ module eq_ctrl (
     wire [31:0] switch_sample = sample_n + 32'd1;
     wire [31:0] refusal_sample = sample_n + 32'd1 - REFUSAL_LAG;
 
-    integer k;
+    integer j;
     always @*
-        for (k = 0; k < 16; k = k + 1) begin
-            switch_lost[k] = c1 & switch_next[k] & pending_switch[k] &
-                             ~(other_valid & other_kind == 3'd2 & other_entry == k[3:0]);
-            refusal_lost[k] = refusal_new[k] & pending_refuse[k] &
-                              ~(other_valid & other_kind == 3'd3 & other_entry == k[3:0]);
+        for (j = 0; j < 16; j = j + 1) begin
+            switch_lost[j] = c1 & switch_next[j] & pending_switch[j] &
+                             ~(other_valid & other_kind == 3'd2 & other_entry == j[3:0]);
+            refusal_lost[j] = refusal_new[j] & pending_refuse[j] &
+                              ~(other_valid & other_kind == 3'd3 & other_entry == j[3:0]);
         end
+
+    integer k;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -598,11 +600,18 @@ module eq_ctrl (
         end
 
     // dropped events, saturating
+    // The lost flags come from every slice, so their count is registered before
+    // it is added, and the counter runs one clock behind the losses.
+    reg [4:0] lost_count;
+
     always @(posedge clk or posedge rst)
-        if (rst)
+        if (rst) begin
+            lost_count <= 5'd0;
             events_dropped <= 16'd0;
-        else
-            events_dropped <= add_saturate(events_dropped, overrun + {4'd0, other_dropped});
+        end else begin
+            lost_count <= overrun + {4'd0, other_dropped};
+            events_dropped <= add_saturate(events_dropped, lost_count);
+        end
 
     always @(posedge clk or posedge rst_config)
         if (rst_config) begin
