@@ -1,8 +1,71 @@
 # Place and route of the full design
 
+The full design routes once the stream slices are floorplanned. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 108 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, entry 2 and the LMS on the second, entry 3 on the third and the history copies on the two RAM rows between them. The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2` and the LPF frequencies, with no allow-fail option.
+
+## First routed run
+
+Commit a52b517, `make -j4 pnr` in a fresh build folder, nextpnr-ecp5 0.11.1 and yosys 0.69. Every seed routed, in 30 to 34 minutes each, placement included.
+
+| Resource | Used | Device | Requirements' estimate |
+|---|---|---|---|
+| LUT4 and CCU2C after synthesis | 24,712 and 7,934 (40,580 LUTs) | | 48,100 LUTs |
+| logic cells after packing (TRELLIS_COMB) | 45,145 (54 %) | 83,640 | |
+| flip-flops | 41,133 (49 %) | 83,640 | |
+| LUT RAM (TRELLIS_RAMW) | 193 | 10,455 | |
+| DP16KD | 96 | 208 | 146 |
+| MULT18X18D | 110 | 156 | 112 |
+
+The trace, SDRAM, MAC and UDP units are still placeholders, so their 10,000 LUTs and 30 block RAMs of the estimate are not in these figures. The search keeps its window in flip-flops and uses none of its 8 block RAMs.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 42.0 FAIL | 44.2 FAIL | 43.2 FAIL | 47.0 FAIL |
+| tx_clk | 100 | 84.7 FAIL | 84.8 FAIL | 82.4 FAIL | 81.2 FAIL |
+| rx_clk | 100 | 90.5 FAIL | 87.3 FAIL | 89.8 FAIL | 85.3 FAIL |
+| sys_clk | 125 | 121.8 FAIL | 119.5 FAIL | 115.9 FAIL | 114.5 FAIL |
+| fwd_clk | 200 | 544.4 | 444.2 | 616.1 | 646.4 |
+| osc_clk | 2.4 | 285.9 | 246.0 | 254.5 | 277.9 |
+| hold, every clock | | met | met | met | met |
+| router2 iterations, routing time | | 48, 8.5 min | 80, 9.8 min | 41, 8.0 min | 50, 9.1 min |
+
+Hold is met on every seed: the final timing analysis after routing lists no hold violation. The crossing report of seed 1 matches all 239 crossing paths to a row of `flow/crossings.txt` and finds each inside its bound. Two rows had to be widened for names the full netlist gives and the test netlist did not, the configuration resets of the link domains and the scalar write flag of the register bridges.
+
+### Failing paths
+
+| Clock | Worst path, seed 1 | Delay (ns) | Cause |
+|---|---|---|---|
+| core_clk | phase flag c1 through every slice's switch and refusal flags and the lost-event count into events_dropped (eq_ctrl) | 23.84 | a count of 33 flags from all four slices added into a saturating counter in one clock |
+| tx_clk | transmit bridge write pointer, Gray to binary level, fill compare, into the clock enable of the framer's fault flag | 11.8 | six LUTs of Gray decode in series with a subtraction and a compare |
+| rx_clk | a lane's variable bit pick, parity and header checks into word_good | 11.1 | a 16-input mux per bit in series with a 14-bit parity |
+| sys_clk | register block address through the status read mux into reg_rdata | 8.21 | the read mux of the system registers |
+
+The five worst core_clk endpoints of every seed are bits of events_dropped (nextpnr names the cells after unrelated nets, and the source attribute places them at eq_ctrl lines 601 to 605). Commit df67551 registers the lost-event count before the counter adds it. Of the 400 worst endpoints in the SDF of seed 1, 18 fail: 16 through the events_dropped family and two at 20.06 ns, from the LMS step registers through the weight update into the multiplier weights, 0.06 ns over the period.
+
+### Why the floorplan
+
+Without a floorplan the placer spread the slices over the whole die and put their blocks wherever legalization found room. Legalizing the blocks alone added 160,584 to the HPWL of seed 1, and the routes between a slice's entries, history copies and LMS crossed the die. The same netlist of commit e19144a was placed and routed both ways on seed 1:
+
+| | No floorplan | Floorplan |
+|---|---|---|
+| HPWL after legalization | 552,809 | 423,256 |
+| wirelength after refinement | 473,584 | 368,916 |
+| router2 overused wires, iterations 1 to 4 | 75,176, 46,677, 29,024, 19,500 | 70,989, 40,256, 22,122, 12,094 |
+| router2 result | stalls near 16,000 overused wires (third attempt below) | 0 overused wires at iteration 63, 12.4 min |
+| router1 result | stalls (first and second attempts below) | routed in 26.5 min |
+
+Router2 routes the floorplanned design in about half the time of router1, so the flow uses it. A second seed of the same netlist also routed with router2 (89 iterations, 12.6 min).
+
+The first placement of that netlist also showed core_clk at 17 MHz. Yosys `ltp` on the netlist found a 77-level path in the controller, where the dropped-event count and the population counts behind the re-centering and refusal counters were chains of single-bit adds. Commit 968c61d builds them as adder trees, with a yosys equivalence proof of the old and new controller (2,884 equivalence points, all proven; a copy with one wrong term in the four-bit count was not proven).
+
+### Not done
+
+The timing of every clock except fwd_clk and osc_clk fails, so the design is routed but not closed. The crossing table was checked on seed 1 only. The bitstream of seed 1 was written and not loaded on a board.
+
+## Earlier attempts without a floorplan
+
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
 
-## Design as run
+### Design as run
 
 The tree was at commit f52c73d. The core files `eq_cordic.v`, `eq_core.v`, `eq_ctrl.v`, `eq_entry.v`, `eq_history.v`, `eq_lms.v`, `eq_phase.v`, `eq_slice.v` and `eq_stream.v`, and both views of `lib_ram_dp.v`, were not yet committed. Their content matches the later commit ee3e872 except `eq_phase.v` (sha256 41b294fa), which differs from every commit. `eq_search.v`, `eq_pilot_table.v` and all of `rtl/proto` and `rtl/common` were as committed.
 
@@ -18,7 +81,7 @@ The tree was at commit f52c73d. The core files `eq_cordic.v`, `eq_core.v`, `eq_c
 
 Against the requirements' budget of 48,100 LUTs the packed design is 22,900 over, although the trace and Ethernet units are still placeholders. The core alone is about twice its share (see the record of LUTs per core unit). The design has grown by 4,500 packed LUTs since the synthesis record, partly because the register bus is now kept.
 
-## Result per seed
+### Result per seed
 
 Every seed was stopped by the limit in the router's first pass. The Fmax figures are nextpnr's estimate at the end of placement, before any net was routed, and are no sign-off figure. Hold is unknown on every seed, because the final timing analysis never ran.
 
@@ -40,7 +103,7 @@ Every seed was stopped by the limit in the router's first pass. The Fmax figures
 
 The five worst core_clk paths, the routed crossing table and the placement picture need a routed seed. `scripts/report_paths.py` and `scripts/report_crossings.py` failed on every seed with `goanna_eq.sdf is missing`, and `scripts/report_timing.py` reported each seed as `setup unknown (log ends before routing completed)`.
 
-## Runtime
+### Runtime
 
 Placement ran to the end on every seed in 28 to 31 minutes. The static placer's density penalty starts at 2.2e-5 (`initial density penalty: 0.000022`) and grows by 2.5 % per iteration, so the cells only begin to spread after about 300 iterations, and the logic overlap reached the 10 % at which legalization starts after about 620 iterations, 12 minutes at roughly one iteration per second. The refinement that follows runs simulated annealing at zero temperature, 15 sweeps over all 115,000 movable cells per iteration, until an iteration no longer lowers the wirelength. It took 30 to 38 iterations and 15 to 18.5 minutes, the last five together lowering the wirelength by less than 0.1 %.
 
@@ -60,11 +123,11 @@ One trial changed the router only. Seed 1 was run again with `--router router2` 
 
 Neither router gets the design routed at this fill in a useful time, so the router is not the fix either.
 
-## Failing clocks
+### Failing clocks
 
 Without a routed seed the failing paths cannot be named from the detailed report. After placement, nextpnr estimated core_clk at 40 to 45 MHz against 50 MHz, tx_clk at 58 to 80 MHz against 100 MHz and sys_clk at 83 to 125 MHz against 125 MHz on every seed. The cross-domain estimates of seed 1 show `core_clk -> tx_clk` at 10.93 ns and `osc_clk -> tx_clk` at 10.11 ns, both longer than one tx_clk period, which the crossing report must bound once a seed routes. These estimates come from a placement in which the logic is spread to 85 % over the whole die, so paths of every clock are stretched, and the core's LUT count has to come down before the timing of a single unit is worth chasing.
 
-## Second run at 62 % fill
+### Second run at 62 % fill
 
 While the first run was routing, the core's owner committed ba8a93f, whose LMS keeps its banks in distributed RAM and whose rotator uses one adder per operand (see the record of LUTs per core unit). The CI measurement below synthesized exactly that commit, and the same flow was started on its netlist with `make BUILD=build/top/run2 -j2 -o build/top/run2/top/goanna_eq.json build/top/run2/top/pnr/seedN/report.json`, seeds 1 to 4, the same settings and the same limit.
 
@@ -88,7 +151,7 @@ At 62 % the packed design is 1,000 logic cells over the 51,000 that the budget c
 
 Routing started slower than at 85 %, about 90 arcs per second on seed 1 over its first two minutes with a third of the arcs ripped up, so lower fill alone has not made the router fast. The placement picture (`runs/top/placement.png`, seed 1, green where a tile holds flip-flops, blue logic only, orange and red block RAM and multipliers, purple I/O) shows the logic packed into the right and lower part of the die with an empty corner at the upper left, so local density is higher than the 62 % average. The second run had not finished when this record was written, and its results will be in `build/top/run2/top/pnr/seed1` to `seed4`, where `make BUILD=build/top/run2 -o build/top/run2/top/goanna_eq.json pnr` turns them into the summary, the worst paths, the crossing table and the bitstream.
 
-## Report checks
+### Report checks
 
 `scripts/report_timing.py` treats hold as met on a seed only when the log contains `Info: Routing complete.`, a final block of `Max frequency for clock` lines after it, the slack histogram and `Info: Program finished normally.`, and no line containing `Hold/min time violation`. A missing log, a log cut off before any of these, or a `Max frequency` line it cannot parse makes the seed unknown and fails the stage. It was shown failing on copies of a complete log of the smaller test netlist of the previous record:
 
@@ -103,7 +166,7 @@ Routing started slower than at 85 %, about 90 arcs per second on seed 1 over its
 
 `scripts/report_paths.py` takes the five worst core_clk paths, one per end cell, from the SDF that nextpnr writes after routing, because the JSON report keeps only the worst path of each clock. On the routed test netlist its worst path (8.97 ns, from `u_link.receive_bridge.fifo.wr_gray_stable_TRELLIS_FF_Q_3.Q` to the clock enable of an `u_core.out_sample` register) is the critical path that nextpnr reports, to the picosecond.
 
-## CI time
+### CI time
 
 Every CI stage was run once, one after the other, in a fresh build folder after the seeds had stopped, with the peak memory of each stage's process tree sampled every 2 s. The core's working copy had shrunk by then, so synthesis took 5 min 30 s instead of 8 min 17 s.
 
@@ -125,11 +188,11 @@ Every CI stage was run once, one after the other, in a fresh build folder after 
 
 `make -j4 ci` runs synthesis beside the other stages without any memory concern. The four largest stages together peak near 4.3 GB (4.7 GB with the larger netlist of the run above), against 48 GB in the machine. Synthesis and packing form the longest chain, 6 minutes now and 9 minutes with the larger core, while the other stages need 8 minutes one after the other and share the three remaining slots. The whole CI should therefore take about as long as synthesis and packing, 6 to 9 minutes, against 14 minutes when run serially. Note that the stages start their own three jobs each (`-j 3`, `--jobs 3`), so `make -j4 ci` asks for up to ten cores at once.
 
-## Not done
+### Not done
 
 No routed Fmax, hold result, worst-path table, crossing table or bitstream exists yet for the full design. The crossing table was proven on the test netlist only, so crossings whose yosys names differ in the full netlist may still come up unmatched on its first routed seed. The CI time was measured one stage at a time, and `make -j4 ci` itself was not run, because it would have asked for more cores than were free beside the place-and-route runs.
 
-## Third attempt: reset on a global network, and the negotiated router
+### Third attempt: reset on a global network, and the negotiated router
 
 The second run's seeds stalled in the first pass of router1 at about 106,000 of 249,000 arcs after 40 minutes, and were stopped. The netlist of the second run (62 % fill) was then routed three ways on seed 1, side by side, with no time limit:
 
