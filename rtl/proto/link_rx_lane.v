@@ -15,24 +15,51 @@ module link_rx_lane (
 );
 
     // bit window, oldest bit at the top
-    reg [31:0] window = 32'b0;
+    reg  [31:0] window = 32'b0;
+    wire [31:0] window_next = {window[27:0], gear[0], gear[1], gear[2], gear[3]};
 
     always @(posedge clk)
-        window <= {window[27:0], gear[0], gear[1], gear[2], gear[3]};
+        window <= window_next;
 
-    wire [15:0] picked = window[31 - position -: 16];
+    wire [31:0] window_moved = window << position;
+    wire [15:0] picked       = window_moved[31:16];
+    wire [1:0]  header       = picked[15:14];
+
+    // Parity and header form are kept for every bit position, one cycle ahead of the
+    // pick. The window moves by four bits a cycle, so position p inherits the result
+    // of p + 4, and only positions 12 to 15 are computed from the incoming bits.
+    reg  [15:0] parity_at = 16'hffff;
+    reg  [15:0] form_at   = 16'h0000;
+    reg  [15:0] parity_next;
+    reg  [15:0] form_next;
+    reg  [15:0] candidate;
+    integer p;
+
+    always @(*) begin
+        parity_next[11:0] = parity_at[15:4];
+        form_next[11:0]   = form_at[15:4];
+        for (p = 12; p < 16; p = p + 1) begin
+            candidate      = window_next[31 - p -: 16];
+            parity_next[p] = ~^candidate[13:0];
+            form_next[p]   = (candidate[15:14] == 2'b01) ||
+                             (candidate[15:14] == 2'b10 && !candidate[1]);
+        end
+    end
+
+    always @(posedge clk) begin
+        parity_at <= parity_next;
+        form_at   <= form_next;
+    end
 
     // word checks
-    wire [1:0] header      = picked[15:14];
-    wire       header_form = (header == 2'b01) || (header == 2'b10);
-    wire       parity_ok   = ~^picked[13:0];
-    wire       marker_ok   = !picked[1] || (header == 2'b01);
+    wire parity_ok = parity_at[position];
+    wire form_ok   = form_at[position];
 
     reg  [1:0] last_header = 2'b00;
     reg        last_valid  = 1'b0;
 
     wire alternates = !last_valid || (header != last_header);
-    wire header_ok  = header_form && alternates && marker_ok;
+    wire header_ok  = form_ok && alternates;
 
     // word delay for lane alignment
     reg [15:0] history [0:3];
