@@ -27,26 +27,27 @@ module gray_fifo #(
     reg [ADDR_BITS:0] rd_binary = 0;
     reg [ADDR_BITS:0] rd_gray   = 0;
 
-    (* async_reg = "true" *) reg [ADDR_BITS:0] rd_gray_meta   = 0;
-    (* async_reg = "true" *) reg [ADDR_BITS:0] rd_gray_stable = 0;
-    (* async_reg = "true" *) reg [ADDR_BITS:0] wr_gray_meta   = 0;
-    (* async_reg = "true" *) reg [ADDR_BITS:0] wr_gray_stable = 0;
+    // The second stage of each synchronizer holds the level instead of the pointer,
+    // so the level leaves a register. The conversion and subtraction between the
+    // stages still leave more than half a clock period for the first stage to settle.
+    (* async_reg = "true" *) reg [ADDR_BITS:0] rd_gray_meta  = 0;
+    (* async_reg = "true" *) reg [ADDR_BITS:0] wr_level_held = 0;
+    (* async_reg = "true" *) reg [ADDR_BITS:0] wr_gray_meta  = 0;
+    (* async_reg = "true" *) reg [ADDR_BITS:0] rd_level_held = 0;
 
     function [ADDR_BITS:0] to_gray(input [ADDR_BITS:0] value);
         to_gray = value ^ (value >> 1);
     endfunction
 
-    function [ADDR_BITS:0] to_binary(input [ADDR_BITS:0] value);
-        integer i;
-        begin
-            to_binary[ADDR_BITS] = value[ADDR_BITS];
-            for (i = ADDR_BITS - 1; i >= 0; i = i - 1)
-                to_binary[i] = to_binary[i + 1] ^ value[i];
-        end
-    endfunction
+    wire [ADDR_BITS:0] rd_meta_binary;
+    wire [ADDR_BITS:0] wr_meta_binary;
+
+    gray_to_binary #(.BITS(ADDR_BITS + 1)) rd_convert (.gray(rd_gray_meta), .binary(rd_meta_binary));
+    gray_to_binary #(.BITS(ADDR_BITS + 1)) wr_convert (.gray(wr_gray_meta), .binary(wr_meta_binary));
 
     // write side
-    wire [ADDR_BITS:0] wr_next = wr_binary + 1'b1;
+    wire [ADDR_BITS:0] wr_next    = wr_binary + 1'b1;
+    wire [ADDR_BITS:0] wr_advance = wr_en ? wr_next : wr_binary;
 
     always @(posedge wr_clk) begin
         if (wr_en && !wr_clear)
@@ -61,18 +62,19 @@ module gray_fifo #(
         end
 
         if (wr_clear) begin
-            rd_gray_meta   <= 0;
-            rd_gray_stable <= 0;
+            rd_gray_meta  <= 0;
+            wr_level_held <= 0;
         end else begin
-            rd_gray_meta   <= rd_gray;
-            rd_gray_stable <= rd_gray_meta;
+            rd_gray_meta  <= rd_gray;
+            wr_level_held <= wr_advance - rd_meta_binary;
         end
     end
 
-    assign wr_level = wr_binary - to_binary(rd_gray_stable);
+    assign wr_level = wr_level_held;
 
     // read side
-    wire [ADDR_BITS:0] rd_next = rd_binary + 1'b1;
+    wire [ADDR_BITS:0] rd_next    = rd_binary + 1'b1;
+    wire [ADDR_BITS:0] rd_advance = rd_en ? rd_next : rd_binary;
 
     always @(posedge rd_clk) begin
         if (rd_clear) begin
@@ -84,15 +86,15 @@ module gray_fifo #(
         end
 
         if (rd_clear) begin
-            wr_gray_meta   <= 0;
-            wr_gray_stable <= 0;
+            wr_gray_meta  <= 0;
+            rd_level_held <= 0;
         end else begin
-            wr_gray_meta   <= wr_gray;
-            wr_gray_stable <= wr_gray_meta;
+            wr_gray_meta  <= wr_gray;
+            rd_level_held <= wr_meta_binary - rd_advance;
         end
     end
 
-    assign rd_level = to_binary(wr_gray_stable) - rd_binary;
+    assign rd_level = rd_level_held;
     assign rd_data  = memory[rd_binary[ADDR_BITS-1:0]];
 
 endmodule
