@@ -30,21 +30,22 @@ module link_rx_lane (
     // of p + 4, and only positions 12 to 15 are computed from the incoming bits.
     reg  [15:0] parity_at = 16'hffff;
     reg  [15:0] form_at   = 16'h0000;
-    reg  [15:0] parity_next;
-    reg  [15:0] form_next;
-    reg  [15:0] candidate;
-    integer p;
+    wire [15:0] parity_next;
+    wire [15:0] form_next;
 
-    always @(*) begin
-        parity_next[11:0] = parity_at[15:4];
-        form_next[11:0]   = form_at[15:4];
-        for (p = 12; p < 16; p = p + 1) begin
-            candidate      = window_next[31 - p -: 16];
-            parity_next[p] = ~^candidate[13:0];
-            form_next[p]   = (candidate[15:14] == 2'b01) ||
-                             (candidate[15:14] == 2'b10 && !candidate[1]);
+    assign parity_next[11:0] = parity_at[15:4];
+    assign form_next[11:0]   = form_at[15:4];
+
+    genvar p;
+    generate
+        for (p = 12; p < 16; p = p + 1) begin : incoming
+            wire [15:0] candidate = window_next[31 - p -: 16];
+
+            assign parity_next[p] = ~^candidate[13:0];
+            assign form_next[p]   = (candidate[15:14] == 2'b01) ||
+                                    (candidate[15:14] == 2'b10 && !candidate[1]);
         end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         parity_at <= parity_next;
