@@ -8,7 +8,7 @@ Pre-silicon prototype of the receive equalizer of a line-of-sight MIMO backhaul 
 make -j4 ci
 ```
 
-`.ci/run` installs the packages it needs and runs exactly this command. It lints the design, runs the model's smoke and unit tests, the Murphi case files, the unit benches of the search, the core, the link path and the register bridge, and the self-checking top-level testbench against the model, synthesizes the whole design and packs it for the device, checks every pin, and plants faults in copies of the design and the constraints, each of which must be caught.
+`.ci/run` installs the packages it needs and runs exactly this command. It lints the design, runs the model's smoke and unit tests, the Murphi case files, the unit benches of the search, the core, the link path and the register bridge, and the self-checking top-level testbench against the model, synthesizes the whole design and packs it for the device, applies the floorplan to the netlist, checks every pin, and plants faults in copies of the design and the constraints, each of which must be caught.
 
 Outside CI:
 
@@ -17,7 +17,7 @@ Outside CI:
 | `make model` | the Murphi models of the register protocol and the bridge pipeline (needs the Debian package rumur) |
 | `make eqmodel-results` | the full-length model result runs, failing on any missed target |
 | `make test-core-long`, `make test-top-long` | full-length bit-exact RTL runs against the model |
-| `make -j4 pnr` | place and route of the full design on seeds 1 to 4, the timing, hold and crossing reports, the bitstream of seed 1 and the placement picture |
+| `make -j4 pnr` | place and route of the full design on seeds 1 to 4 with the slice floorplan, the timing, hold and crossing reports, the bitstream of seed 1 and the placement picture |
 | `make ooc-core`, `make ooc-search` | out-of-context timing of the core and the search at 67 MHz |
 | `make full` | all of the above that are listed in FULL_TARGETS |
 
@@ -64,8 +64,8 @@ Each figure names the run record that holds it and the commit it was made at.
 | Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency | passes | `make test-link`, `make test-top` |
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Core alone | 67 MHz out of context | missed: 52.41 MHz routed (commit 58b261b) | runs/ooc-core.md |
-| Whole design, synthesis and packing | fits the device | 52,749 logic cells after packing (63 %), 42,749 FF, 96 DP16KD, 110 MULT18X18D (CI run of commit f21c9d6, synthesis about 5.5 minutes) | `make synth pack` |
-| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | not done: no seed finishes routing in three attempts; after placement nextpnr estimates core_clk at 44 to 48 MHz, tx_clk at 68 to 80 MHz and sys_clk at 74 to 125 MHz against 50, 100 and 125 MHz (commits f52c73d, ba8a93f) | runs/top/pnr.md |
+| Whole design, synthesis and packing | fits the device | 45,145 logic cells after packing (54 %), 41,133 FF, 96 DP16KD, 110 MULT18X18D (commit a52b517) | `make synth pack`, runs/top/pnr.md |
+| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | routed on all four seeds with the slice floorplan, hold met, all 239 crossing paths inside their bounds; setup missed: core_clk 42.0 to 47.0 MHz, tx_clk 81.2 to 84.8, rx_clk 85.3 to 90.5, sys_clk 114.5 to 121.8 against 50, 100, 100 and 125 MHz (commit a52b517) | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 3 of 3 (core, link path, pin constraints) | tests/faults/table.tsv |
 | CI | about twenty minutes | every stage passes in 7 min 58 s on a clean clone with an empty HOME (commit f21c9d6) | `.ci/run` |
@@ -76,9 +76,9 @@ Each figure names the run record that holds it and the commit it was made at.
 Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **SNR through re-centering (missed after three attempts).** The core sees one sample per symbol through four-tap windows, and such a window cannot equalize a path half a sample off: the MMSE equalizer of the same span falls to about 8 dB there, and the centroid rule crosses its threshold near that point, so every drift of a whole sample passes a spectral null. The steady state is defined as the converged SNR of the same channel with the drift frozen at the switch. The best attempt (receive chains drifting, commit af664cf) drops 0.78 to 1.96 dB through its seven switches at an absolute 11 to 13 dB, and against the 30 dB of the undisturbed channel every attempt drops by about 17 to 23 dB. The drift case used for the bit-exact RTL comparison (tests/cases/model_drift_all.ini) has three times the drift of the first attempt so that all 16 entries re-center. A fractionally spaced history or longer windows would be needed, which is an architecture change.
-2. **Place and route does not complete (three attempts).** At 85 % fill router1 left 176,000 of 314,000 arcs after 48 minutes. After the core's area was halved (62 % fill) router1 stalled at about 106,000 of 249,000 arcs, and router2 bottomed out at about 16,100 to 16,700 overused wires and then rose again, with or without the core reset moved onto a global network. The overuse that neither router clears is local, around the multiplier and block RAM rows into which the 110 multipliers' inputs and outputs and the 96 history blocks' ports converge. A floorplan that keeps each stream slice beside its own multiplier and RAM rows, as the architecture intends, is the next step. Without a routed seed there is no routed Fmax, hold result, worst-path table, full-design crossing table or bitstream; the crossing check was proven on a routed netlist with a stand-in core (runs/top/pnr.md).
-3. **Timing.** After placement nextpnr estimates core_clk at 40 to 48 MHz against 50 MHz across the runs, and tx_clk and sys_clk below their constraints. The core alone routed at 52.41 MHz against the 67 MHz guide; its worst paths ran from the LMS re-centering compare to entries placed far away, and no floorplan keeps the slices in regions yet. Hold is unchecked until a seed routes.
-4. **LUTs over the estimate.** The design packs to 52,749 logic cells against the requirements' estimate of 48,100 LUTs, with the trace and Ethernet units (10,000 LUTs in the estimate) still missing. The entries (about 19,600), LMS and phase tracking are over their rows; the history and search are inside theirs (runs/top/utilization-by-unit.md). Nothing was padded or cut to meet the estimate.
+2. **Timing is not closed.** The full design routes on every seed with the slice floorplan, and hold is met, but setup misses on four clocks (runs/top/pnr.md). On core_clk every seed's worst paths ran from the phase flags through the lost-event count into the dropped-event counter, which commit df67551 registers; the next family, from the LMS step registers through the weight update into the multiplier weights, was 0.06 ns over the period. On tx_clk and rx_clk the worst paths were the transmit bridge's Gray-to-binary level into the framer's fault check and a lane's variable bit pick into its parity check; both were restructured in commits f8f34de and 8b8107d without changing a cycle. On sys_clk the worst path is the status read mux (8.21 ns against 8 ns). Earlier, without a floorplan, no seed finished routing in three attempts (the same record).
+3. **Logic between synchronizer flip-flops.** Each bridge FIFO computes its fill level between the two flip-flops that synchronize the other side's Gray pointer, so the first flip-flop has 10 ns less the conversion and subtraction (up to 4.4 ns placed alone) to settle. The level can only be the old or the new one, because one pointer bit changes at a time, but the settling time is shorter than a plain two-flop synchronizer's.
+4. **LUTs over the estimate.** The design packs to 45,145 logic cells against the requirements' estimate of 48,100 LUTs, with the trace and Ethernet units (10,000 LUTs of the estimate) still missing. The core is 39,114 LUTs against its rows' 34,400: the entries take 14,944 against 12,000 and phase tracking 6,164 against 4,400, because each of the rotator's 22 add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit. The LMS, the history and the search are inside their rows (runs/top/utilization-by-unit.md). Nothing was padded or cut to meet the estimate.
 5. **Not built:** the trace trigger, capture and SDRAM controller, and the RGMII MAC with the UDP register and trace bridge. Placeholders drive their outputs idle and answer their register blocks with an error. The register bus is reached in simulation through a testbench backdoor in the Ethernet placeholder. Therefore the trace replay requirement is not met, and the trace-related review rows (S6, V4, V14), the trace memory decode (V5) and the bus timeout bit (V6) are specified but not implemented.
 6. **Word lock on a half-rate tone (V13).** Lane 0 now locks only with exactly one marker in its run of good words, which closes the hole found by review, and a start takes up to about six frames. Lanes 1 to 7 still lock on 64 good words alone, so a half-rate tone on another lane with skew can lock that lane two bits late and keep the link down. This stays as the failing case `make test-link-misses`, outside CI.
 7. **Silent antenna.** An all-zero antenna passes the search (0 >= 0), so its entries move to D = 127 and their weights are cleared. The tests pin this behavior.
