@@ -53,6 +53,33 @@ lint-link:
 
 CI_TARGETS += lint-link test-link
 
+# out-of-context timing of the link path without its I/O cells, outside CI
+LINK_OOC := $(LINK_BUILD)/ooc
+LINK_OOC_MHZ := 133
+LINK_OOC_RTL := tb/link/link_fabric.v $(filter-out rtl/proto/link_path.v,$(filter rtl/common/% rtl/proto/%,$(LINK_RTL)))
+LINK_OOC_SYNTH := synth_ecp5 -nowidelut -top link_fabric
+LINK_OOC_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --freq $(LINK_OOC_MHZ) --threads 1
+
+.PHONY: ooc-link
+
+$(LINK_OOC)/synth.sha256: link-sources
+	@mkdir -p $(@D)
+	@{ yosys -V; echo '$(LINK_OOC_SYNTH) $(LINK_OOC_PNR)'; sha256sum $(LINK_OOC_RTL); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(LINK_OOC)/link_fabric.json: $(LINK_OOC)/synth.sha256
+	yosys -q -l $(LINK_OOC)/yosys.log -p "read_verilog $(LINK_OOC_RTL); $(LINK_OOC_SYNTH) -json $@; tee -q -o $(LINK_OOC)/stat.txt stat"
+
+# nextpnr exits with an error when timing fails; the summary judges the log and report
+$(LINK_OOC)/report.json: $(LINK_OOC)/link_fabric.json
+	rm -f $@ $(LINK_OOC)/nextpnr.log
+	-$(LINK_OOC_PNR) --json $< --report $@ --log $(LINK_OOC)/nextpnr.log > /dev/null 2>&1
+	test -s $(LINK_OOC)/nextpnr.log && test -s $@
+
+ooc-link: $(LINK_OOC)/report.json
+	$(PYTHON_SYS) tb/link/ooc_summary.py --report $< --log $(LINK_OOC)/nextpnr.log --target $(LINK_OOC_MHZ)
+
 # Known miss, kept out of CI: lanes 1 to 7 lock on 64 words alone, so the half-rate tone
 # on lane 3, two bits behind lane 0, holds that lane at a wrong position and the link
 # never comes up. The target fails until those lanes get the lane 0 marker rule.
