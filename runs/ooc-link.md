@@ -1,0 +1,64 @@
+# Link path out of context
+
+Command: `make ooc-link`, which runs
+
+    yosys -p "read_verilog tb/link/link_fabric.v rtl/common/*.v rtl/proto/link_rx.v rtl/proto/link_rx_lane.v rtl/proto/link_tx.v rtl/proto/link_start.v rtl/proto/bridge_rx.v rtl/proto/bridge_tx.v; synth_ecp5 -nowidelut -top link_fabric -json link_fabric.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 133 --threads 1 --json link_fabric.json --report report.json
+
+with yosys 0.69 and nextpnr-ecp5 0.11.1, and then `tb/link/ooc_summary.py`, which prints the routed Fmax and worst path of tx_clk, rx_clk and core_clk. `link_fabric` is `link_path` without the I/O, DDR, edge-clock and divider cells, which nextpnr cannot pack out of context, so the link clocks and gearbox words are ports. The 133 MHz constraint is a third above the 100 MHz of tx_clk and rx_clk and applies to every clock, core_clk included. A run takes about 2.5 minutes on one core.
+
+The run before the change is the same target on a `git archive` of commit 968c61d with the wrapper, the summary and `mk/link.mk` copied in. The link RTL of 968c61d has the same ports as today, so the wrapper builds on it unchanged. The run after the change is at commit 43e92df.
+
+## Result
+
+| Clock | Period in the design | 968c61d | 43e92df |
+|---|---|---|---|
+| tx_clk | 10 ns | 125.61 MHz (7.96 ns) | 149.77 MHz (6.68 ns) |
+| rx_clk | 10 ns | 113.43 MHz (8.82 ns) | 123.62 MHz (8.09 ns) |
+| core_clk | 20 ns | 112.45 MHz (8.89 ns) | 171.17 MHz (5.84 ns) |
+
+| Cells | 968c61d | 43e92df |
+|---|---|---|
+| LUT4 | 3,148 | 3,222 |
+| CCU2C | 279 | 255 |
+| TRELLIS_DPR16X4 | 113 | 113 |
+| flip-flops | 1,804 | 2,064 |
+| TRELLIS_COMB after packing | 4,634 | 4,628 |
+
+    Info: Max frequency for clock   'tx_clk': 149.77 MHz (PASS at 133.00 MHz)
+    ERROR: Max frequency for clock   'rx_clk': 123.62 MHz (FAIL at 133.00 MHz)
+    Info: Max frequency for clock 'core_clk': 171.17 MHz (PASS at 133.00 MHz)
+
+tx_clk and core_clk now meet the guide and rx_clk misses it by 0.57 ns, so the target fails. Every clock is well inside its own period in the design. Both runs repeat, to the hundredth of a MHz, the figures of earlier runs of the same wrapper from outside the repository.
+
+## Causes
+
+In the receive lane, the word used to be picked by an index that subtracted the bit position, so the path from the position register ran through a carry chain and a wide mux before the parity and header tests reached `word_good` (8.82 ns, the worst rx_clk path before). The lane now forms the parity and header checks of all 16 positions in registers a cycle ahead of the word pick and picks the word with a shift, so the check is one register and a 16-to-1 select. The worst path inside a lane is now 7.05 ns, into `word_good` of lane 7. This figure and the ranking of endpoints below were read with `scripts/sdf_timing.py` from the SDF of a second run of the same netlist with `--sdf` added, which routed to the same Fmax.
+
+In both bridges the reading side used to hold the other side's Gray pointer in the second synchronizer stage and convert and subtract behind it. The level then went through the conversion, the subtraction and the full-mark compare into the framer's fault enable on tx_clk (7.96 ns) and into the clock enable of `core_in_sample` on core_clk (8.89 ns). Each side now holds the level itself in the second stage, computed from the first stage and the next value of its own pointer, so the level leaves a register. The Gray-to-binary conversion is its own module with `keep_hierarchy`, because the flattened synthesis mapped it as a ripple six LUTs deep. The worst core_clk path now starts at `rd_level_held`:
+
+    Source receive_bridge.fifo.rd_level_held_TRELLIS_FF_Q.Q
+    Net link_up_LUT4_B_D_LUT4_D_1_Z (60,48) -> (63,38)
+    setup  0.00  5.84 Source core_in_sample_TRELLIS_FF_Q_53.CE
+    1.73 ns logic, 4.12 ns routing
+
+## Worst paths after the change
+
+The worst rx_clk path is the input-delay stepper in `link_rx`. `delay_lane` selects an entry of the `delay_taps` memory (LUT RAM), a 7-bit compare against `delay_target` on a carry chain decides a step, and the result reaches the reset of `delay_move` through the stepper's control. The same condition enables the write of `delay_taps`. Every rx_clk endpoint later than the worst lane path belongs to the stepper (`delay_lane`, `delay_move`, `delay_direction` and the `delay_taps` write), apart from one in the receive bridge. Routing takes 5.61 ns of the 8.09 ns:
+
+    Source receive.delay_lane_TRELLIS_FF_Q.Q
+    Net receive.delay_taps.1.1_DO[3] (59,54) -> (59,54)
+    Net receive.delay_pulse_LUT4_A_D_CCU2C_COUT_CIN_CCU2C_COUT_CIN_CCU2C_COUT_S0[3] (59,54) -> (58,55)
+    setup  0.36  8.09 Source receive.delay_move_TRELLIS_FF_Q_7.LSR
+    2.48 ns logic, 5.61 ns routing
+
+The worst tx_clk path runs from a framer register of `link_tx` (yosys names the cell after `tx_reg_wdata`) through the framer's fault and run conditions into `fifo_read`, seven LUTs and no carry chain:
+
+    Source tx_reg_wdata_TRELLIS_FF_DI_2_Q_TRELLIS_FF_Q.Q
+    Net transmit.run_LUT4_D_Z_LUT4_Z_C[2] (72,63) -> (64,64)
+    setup  0.00  6.68 Source transmit.fifo_read_TRELLIS_FF_Q.DI
+    1.92 ns logic, 4.76 ns routing
+
+## Not checked
+
+The wrapper leaves out the I/O, DDR, edge-clock and divider cells, and its ports carry no input or output delay, so the paths into and out of the gearbox cells are not timed here. The figures of the full design come from its own place and route. The paths between clocks are reported by nextpnr but not judged, and the settling time left to the first synchronizer stage of each bridge is not reported by this target. Each run uses the one seed of the static placer. The wrapper copies the connections of `link_path` by hand and has to follow any change to them.
