@@ -84,13 +84,19 @@ module eq_lms (
 
     // switch at the end of this phase 1: the new offset of each entry and the
     // slots it vacates, all four for a cleared window, else the taps k with
-    // k + s outside 0..3
+    // k + s outside 0..3. The vacated slots are also given by entry and tap,
+    // numbered after and before the switch, so that the stages can look them
+    // up by their tags instead of decoding the slot.
     reg [1:0]  next_offset [0:3];
     reg [15:0] vacated_mask;
+    reg [15:0] vacated_after;
+    reg [15:0] vacated_before;
     reg [3:0]  vacated;
     integer entry, tap;
     always @* begin
         vacated_mask = 16'd0;
+        vacated_after = 16'd0;
+        vacated_before = 16'd0;
         vacated = 4'd0;
         tap = 0;
         for (entry = 0; entry < 4; entry = entry + 1) begin
@@ -108,8 +114,11 @@ module eq_lms (
                 next_offset[entry] = offset[entry] + switch_shift[entry*3 +: 2];
             if (c1 & switch_now[entry]) begin
                 for (tap = 0; tap < 4; tap = tap + 1)
-                    if (vacated[tap])
+                    if (vacated[tap]) begin
                         vacated_mask[{entry[1:0], tap[1:0] + next_offset[entry]}] = 1'b1;
+                        vacated_after[{entry[1:0], tap[1:0]}] = 1'b1;
+                        vacated_before[{entry[1:0], tap[1:0] + next_offset[entry] - offset[entry]}] = 1'b1;
+                    end
             end else begin
                 next_offset[entry] = offset[entry];
             end
@@ -183,15 +192,31 @@ module eq_lms (
     // may fall at the end of this one
     wire [3:0] step_slot_now = {c_tag[3:2], c_tag[1:0] + next_offset[c_tag[3:2]]};
 
+    // The zero flag of the slot is taken as it will stand after this clock, so
+    // a search switch at the end of this clock still clears the old weight. A
+    // re-centering switch never falls in the step stage, because an entry is
+    // not updated within three periods of its own switch.
+    wire step_written = step_update & (step_slot == step_slot_now);
+    wire step_zero_now = vacated_after[c_tag] | (zero_weight[step_slot_now] & ~step_written);
+
+    // set by reset along with every zero flag
+    reg step_zero;
+    always @(posedge clk or posedge rst)
+        if (rst)
+            step_zero <= 1'b1;
+        else if (ce)
+            step_zero <= step_zero_now;
+
     wire signed [27:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
     wire signed [27:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
 
+    // a step without update is zero, so the sum passes the old weight
     always @(posedge clk)
         if (ce) begin
-            step_i <= shifted_i[27:1];
-            step_q <= shifted_q[27:1];
-            round_i <= shifted_i[0];
-            round_q <= shifted_q[0];
+            step_i <= update_enable ? shifted_i[27:1] : 27'sd0;
+            step_q <= update_enable ? shifted_q[27:1] : 27'sd0;
+            round_i <= update_enable & shifted_i[0];
+            round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
             step_slot <= step_slot_now;
             step_old_i <= weight_i[step_slot_now];
@@ -207,24 +232,23 @@ module eq_lms (
     function signed [23:0] saturate_24;
         input signed [27:0] value;
         begin
-            if (value[27:23] == {5{value[27]}})
-                saturate_24 = value[23:0];
+            if (~value[27] & |value[26:23])
+                saturate_24 = 24'h7fffff;
+            else if (value[27] & ~&value[26:23])
+                saturate_24 = 24'h800000;
             else
-                saturate_24 = {value[27], {23{~value[27]}}};
+                saturate_24 = value[23:0];
         end
     endfunction
 
-    // The old weight is read a stage early and its zero flag here, so a search
-    // switch between the two stages still clears it. A re-centering switch never
-    // falls between them, because an entry is not updated within three periods
-    // of its own switch.
+    // old + step + round as one carry chain: 2 old + 1 + 2 step + round, halved
     wire [3:0]         update_index = step_slot;
-    wire signed [23:0] old_i = zero_weight[update_index] ? 24'sd0 : step_old_i;
-    wire signed [23:0] old_q = zero_weight[update_index] ? 24'sd0 : step_old_q;
-    wire signed [27:0] sum_i = {{4{old_i[23]}}, old_i} + {step_i[26], step_i} + {27'd0, round_i};
-    wire signed [27:0] sum_q = {{4{old_q[23]}}, old_q} + {step_q[26], step_q} + {27'd0, round_q};
-    wire signed [23:0] new_i = step_update ? saturate_24(sum_i) : old_i;
-    wire signed [23:0] new_q = step_update ? saturate_24(sum_q) : old_q;
+    wire signed [23:0] old_i = step_zero ? 24'sd0 : step_old_i;
+    wire signed [23:0] old_q = step_zero ? 24'sd0 : step_old_q;
+    wire        [28:0] total_i = {{4{old_i[23]}}, old_i, 1'b1} + {step_i[26], step_i, round_i};
+    wire        [28:0] total_q = {{4{old_q[23]}}, old_q, 1'b1} + {step_q[26], step_q, round_q};
+    wire signed [23:0] new_i = saturate_24(total_i[28:1]);
+    wire signed [23:0] new_q = saturate_24(total_q[28:1]);
 
     // tap energies
     // an energy still in flight for a slot that a switch vacates is dropped
@@ -299,7 +323,7 @@ module eq_lms (
             magnitude_evaluate <= 1'b0;
             square_evaluate <= 1'b0;
         end else if (ce) begin
-            latch_valid <= ~clear_mask[update_index];
+            latch_valid <= ~vacated_before[step_tag];
             latch_evaluate <= step_evaluate;
             magnitude_valid <= latch_valid & ~clear_mask[latch_tag];
             magnitude_evaluate <= latch_evaluate;
