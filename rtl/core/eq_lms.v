@@ -84,19 +84,15 @@ module eq_lms (
 
     // switch at the end of this phase 1: the new offset of each entry and the
     // slots it vacates, all four for a cleared window, else the taps k with
-    // k + s outside 0..3. The vacated slots are also given by entry and tap,
-    // numbered after and before the switch, so that the stages can look them
-    // up by their tags instead of decoding the slot.
+    // k + s outside 0..3
     reg [1:0]  next_offset [0:3];
     reg [15:0] vacated_mask;
     reg [15:0] vacated_after;
-    reg [15:0] vacated_before;
     reg [3:0]  vacated;
     integer entry, tap;
     always @* begin
         vacated_mask = 16'd0;
         vacated_after = 16'd0;
-        vacated_before = 16'd0;
         vacated = 4'd0;
         tap = 0;
         for (entry = 0; entry < 4; entry = entry + 1) begin
@@ -117,13 +113,41 @@ module eq_lms (
                     if (vacated[tap]) begin
                         vacated_mask[{entry[1:0], tap[1:0] + next_offset[entry]}] = 1'b1;
                         vacated_after[{entry[1:0], tap[1:0]}] = 1'b1;
-                        vacated_before[{entry[1:0], tap[1:0] + next_offset[entry] - offset[entry]}] = 1'b1;
                     end
             end else begin
                 next_offset[entry] = offset[entry];
             end
         end
     end
+
+    // One slot of the mask above, found from the tap the slot holds before
+    // the switch. The stages look up their tags here to avoid a 16-way select
+    // after the mask and the adders of its slot numbers. Every state comes in
+    // as an argument, so that a continuous assignment follows it in simulation.
+    wire [3:0] switching = switch_now & {4{c1}};
+
+    function vacated_slot;
+        input [3:0]  slot;
+        input [3:0]  switching;
+        input [3:0]  clear;
+        input [11:0] shift;
+        input [7:0]  offsets;
+        reg   [1:0]  entry_offset;
+        reg   [1:0]  held;
+        reg          leaving;
+        begin
+            entry_offset = offsets[slot[3:2]*2 +: 2];
+            held = {slot[1] ^ entry_offset[1] ^ (~slot[0] & entry_offset[0]), slot[0] ^ entry_offset[0]};
+            case (shift[slot[3:2]*3 +: 3])
+                3'b001: leaving = held == 2'd0;
+                3'b010: leaving = ~held[1];
+                3'b111: leaving = held == 2'd3;
+                3'b110: leaving = held[1];
+                default: leaving = 1'b0;
+            endcase
+            vacated_slot = switching[slot[3:2]] & (clear[slot[3:2]] | leaving);
+        end
+    endfunction
 
     // select, tap k in phase 0 and k + 1 in phase 1
     wire [1:0]  select_entry = schedule[2:1];
@@ -252,7 +276,6 @@ module eq_lms (
 
     // tap energies
     // an energy still in flight for a slot that a switch vacates is dropped
-    wire [15:0] clear_mask = vacated_mask;
 
     function [8:0] magnitude;
         input signed [23:0] value;
@@ -323,11 +346,11 @@ module eq_lms (
             magnitude_evaluate <= 1'b0;
             square_evaluate <= 1'b0;
         end else if (ce) begin
-            latch_valid <= ~vacated_before[step_tag];
+            latch_valid <= ~vacated_slot(update_index, switching, switch_clear, switch_shift, weight_offset);
             latch_evaluate <= step_evaluate;
-            magnitude_valid <= latch_valid & ~clear_mask[latch_tag];
+            magnitude_valid <= latch_valid & ~vacated_slot(latch_tag, switching, switch_clear, switch_shift, weight_offset);
             magnitude_evaluate <= latch_evaluate;
-            square_valid <= magnitude_valid & ~clear_mask[magnitude_tag];
+            square_valid <= magnitude_valid & ~vacated_slot(magnitude_tag, switching, switch_clear, switch_shift, weight_offset);
             square_evaluate <= magnitude_evaluate;
         end
 
@@ -360,7 +383,7 @@ module eq_lms (
     wire signed [32:0] energy_diff = {2'b00, square_sum, 12'd0} - {1'b0, energy_old};
     wire signed [32:0] energy_step = energy_diff >>> square_beta;
     wire        [31:0] energy_new = energy_old + energy_step[31:0];
-    wire               energy_write = square_valid & ~clear_mask[square_tag];
+    wire               energy_write = square_valid & ~vacated_slot(square_tag, switching, switch_clear, switch_shift, weight_offset);
 
     // weights and energies
     always @(posedge clk)
