@@ -220,8 +220,9 @@ module eq_lms (
     // a search switch at the end of this clock still clears the old weight. A
     // re-centering switch never falls in the step stage, because an entry is
     // not updated within three periods of its own switch.
-    wire step_written = step_update & (step_slot == step_slot_now);
-    wire step_zero_now = vacated_after[c_tag] | (zero_weight[step_slot_now] & ~step_written);
+    wire [3:0] step_zero_group = zero_weight[c_tag[3:2]*4 +: 4];
+    wire       step_written = step_update & (step_slot == step_slot_now);
+    wire       step_zero_now = vacated_after[c_tag] | (step_zero_group[step_slot_now[1:0]] & ~step_written);
 
     // set by reset along with every zero flag
     reg step_zero;
@@ -423,7 +424,8 @@ module eq_lms (
                 end else begin
                     if (step_update & (update_index == flag[3:0]))
                         zero_weight[flag] <= 1'b0;
-                    if (energy_write & (square_tag == flag[3:0]))
+                    // a write to a vacated slot never reaches this branch
+                    if (square_valid & (square_tag == flag[3:0]))
                         zero_energy[flag] <= 1'b0;
                 end
             end
