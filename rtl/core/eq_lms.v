@@ -127,8 +127,8 @@ module eq_lms (
     wire [3:0] switching = switch_now & {4{c1}};
 
     function vacated_slot;
-        input [3:0]  slot;
-        input [3:0]  switching;
+        input [3:0]  position;
+        input [3:0]  active;
         input [3:0]  clear;
         input [11:0] shift;
         input [7:0]  offsets;
@@ -136,16 +136,16 @@ module eq_lms (
         reg   [1:0]  held;
         reg          leaving;
         begin
-            entry_offset = offsets[slot[3:2]*2 +: 2];
-            held = {slot[1] ^ entry_offset[1] ^ (~slot[0] & entry_offset[0]), slot[0] ^ entry_offset[0]};
-            case (shift[slot[3:2]*3 +: 3])
+            entry_offset = offsets[position[3:2]*2 +: 2];
+            held = {position[1] ^ entry_offset[1] ^ (~position[0] & entry_offset[0]), position[0] ^ entry_offset[0]};
+            case (shift[position[3:2]*3 +: 3])
                 3'b001: leaving = held == 2'd0;
                 3'b010: leaving = ~held[1];
                 3'b111: leaving = held == 2'd3;
                 3'b110: leaving = held[1];
                 default: leaving = 1'b0;
             endcase
-            vacated_slot = switching[slot[3:2]] & (clear[slot[3:2]] | leaving);
+            vacated_slot = active[position[3:2]] & (clear[position[3:2]] | leaving);
         end
     endfunction
 
