@@ -276,8 +276,6 @@ module eq_lms (
     wire signed [23:0] new_q = saturate_24(total_q[28:1]);
 
     // tap energies
-    // an energy still in flight for a slot that a switch vacates is dropped
-
     function [8:0] magnitude;
         input signed [23:0] value;
         reg   signed [16:0] w;
@@ -338,6 +336,7 @@ module eq_lms (
     reg  [3:0] square_tau;
     reg [31:0] square_old;
 
+    // an energy still in flight for a slot that a switch vacates is dropped
     always @(posedge clk or posedge rst)
         if (rst) begin
             latch_valid <= 1'b0;
