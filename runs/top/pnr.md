@@ -61,6 +61,31 @@ The first placement of that netlist also showed core_clk at 17 MHz. Yosys `ltp` 
 
 The timing of every clock except fwd_clk and osc_clk fails, so the design is routed but not closed. The crossing table was checked on seed 1 only. The bitstream of seed 1 was written and not loaded on a board.
 
+## Second routed run
+
+Commit 43e92df: the lost-event count registered (df67551), and the link path restructured without changing a cycle (the lane checks every bit position a cycle ahead of the word pick, and each bridge FIFO holds its level in the second synchronizer stage, see runs/ooc-link.md). Same command and settings. Every seed routed in 34 to 35 minutes, with router2 taking 7.9 to 8.8 minutes, hold met on every seed and all 239 crossing paths inside their bounds. The design packs to 45,290 logic cells and 41,398 flip-flops.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 52.2 | 49.5 FAIL | 50.1 | 51.7 |
+| tx_clk | 100 | 97.2 FAIL | 83.9 FAIL | 85.2 FAIL | 77.6 FAIL |
+| rx_clk | 100 | 93.3 FAIL | 88.5 FAIL | 100.6 | 97.5 FAIL |
+| sys_clk | 125 | 117.6 FAIL | 119.0 FAIL | 129.3 | 123.4 FAIL |
+| hold, every clock | | met | met | met | met |
+
+core_clk now meets 50 MHz on three seeds. The worst paths of each clock, per seed:
+
+| Clock | Seeds | Worst path | Delay (ns) |
+|---|---|---|---|
+| core_clk | 1, 2, 4 | LMS step slot through the weight update into an entry's weight or the multiplier weight bank | 19.17 to 20.22 |
+| core_clk | 3 | core register bridge address through the controller's mode decode | 19.97 |
+| tx_clk | 1, 2, 3 | rx-to-tx phase capture through the framer's slot and fault logic into fifo_read, 8.8 of 10.3 ns routing on seed 1 | 10.28 to 11.92 |
+| tx_clk | 4 | transmit bridge read pointer into the framer's fault enable | 12.88 |
+| rx_clk | all | input-delay stepper: lane select, tap memory read, compare, step and write back | 9.94 to 11.30 |
+| sys_clk | 1, 2, 4 | register block address through the status read mux | 8.10 to 8.50 |
+
+The transmit framer's paths are mostly routing: on seed 1 the worst one runs between tiles at x = 44, 54, 55, 67 and 95 of the 126 columns.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
