@@ -1,3 +1,4 @@
+import os
 import re
 
 # block ram and multiplier sites by row
@@ -26,9 +27,11 @@ entry_row = {0: multiplier_rows[0], 1: multiplier_rows[0], 2: multiplier_rows[1]
 lms_row = multiplier_rows[1]
 copy_row = {0: ram_rows[0], 1: ram_rows[0], 2: ram_rows[1], 3: ram_rows[1]}
 
-entry_multiplier = re.compile(r"u_core\.slices\[(\d)\]\.slice\.entries\[(\d)\]\.entry\.op_x([dsr])\[(\d)\]")
-lms_multiplier = re.compile(r"u_core\.slices\[(\d)\]\.slice\.lms\.op_(\d)")
-history_block = re.compile(r"u_core\.slices\[(\d)\]\.slice\.history\.copies\[(\d)\]\.ram\.rows\[(\d+)\]\.columns\[(\d+)\]")
+# the core's instance path, empty when the core is placed out of context
+core = re.escape(os.environ.get("FLOORPLAN_CORE", "u_core."))
+entry_multiplier = re.compile(core + r"slices\[(\d)\]\.slice\.entries\[(\d)\]\.entry\.op_x([dsr])\[(\d)\]")
+lms_multiplier = re.compile(core + r"slices\[(\d)\]\.slice\.lms\.op_(\d)")
+history_block = re.compile(core + r"slices\[(\d)\]\.slice\.history\.copies\[(\d)\]\.ram\.rows\[(\d+)\]\.columns\[(\d+)\]")
 
 groups = {}
 for name, cell in ctx.cells:

@@ -44,14 +44,14 @@ test-core-long: $(CORE_BENCH) $(CORE_EQMODEL)
 # out-of-context synthesis and timing of the core alone, outside CI
 CORE_ECP5 := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v
 CORE_SYNTH := synth_ecp5 -nowidelut -top eq_core
-CORE_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 67 --threads 1
+CORE_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --pre-place flow/floorplan.py --freq 67 --threads 1
 CORE_OOC := $(CORE_BUILD)/ooc
 
 .PHONY: ooc-core
 
 $(CORE_BUILD)/synth.sha256: core-sources
 	@mkdir -p $(@D)
-	@{ yosys -V; echo '$(CORE_SYNTH) $(CORE_PNR)'; sha256sum $(CORE_ECP5); } > $@.new
+	@{ yosys -V; echo '$(CORE_SYNTH) $(CORE_PNR)'; sha256sum $(CORE_ECP5) flow/floorplan.py; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 
 $(CORE_OOC)/eq_core.json: $(CORE_BUILD)/synth.sha256
@@ -61,7 +61,7 @@ $(CORE_OOC)/eq_core.json: $(CORE_BUILD)/synth.sha256
 # nextpnr exits with an error when timing fails; the summary judges the log
 $(CORE_OOC)/report.json: $(CORE_OOC)/eq_core.json
 	rm -f $@ $(CORE_OOC)/nextpnr.log
-	-$(CORE_PNR) --json $< --report $@ --log $(CORE_OOC)/nextpnr.log > /dev/null 2>&1
+	-FLOORPLAN_CORE= $(CORE_PNR) --json $< --report $@ --log $(CORE_OOC)/nextpnr.log > /dev/null 2>&1
 	test -s $(CORE_OOC)/nextpnr.log && touch $@
 
 ooc-core: $(CORE_OOC)/report.json
