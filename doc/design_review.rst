@@ -54,12 +54,12 @@ Architecture review
      - No dedicated route takes the forwarded clock of bank 6 to the bank 3 edge clock.
      - moderate
      - The link PLL sits at the lower-right corner with its reference through the fabric. The added jitter is an assumed figure in the transmit budget.
-     - Placement of the full design with the link PLL at the lower-right site. The routed delays and the transmit timing budget wait for a routed seed, which three place-and-route attempts have not produced.
+     - Place and route of the full design with the link PLL at the lower-right site (runs/top/pnr.md). nextpnr routes the reference over the fwd_clk global network and gives that route no delay in its SDF, so the assumed reference figure of the transmit budget still stands.
    * - R9
      - Out-of-context packing fails for units with DDR cells.
      - moderate
      - Out-of-context runs cover the core units only. I/O units take their slack from the routed full design.
-     - Out-of-context run records of the core and the search. The I/O units' slack waits for a routed seed of the full design.
+     - Out-of-context run records of the core, the search and the link path without its I/O cells (runs/ooc-link.md), and the I/O units' slack in the routed full design (runs/top/pnr.md), where tx_clk and rx_clk still miss 100 MHz.
    * - R10
      - On constant samples an offset one bit early passes a 64-word header test.
      - moderate
@@ -92,7 +92,7 @@ Second reading
      - The transmit divider alignment samples near an rx_clk transition and picks either of two phases, 5 ns apart, from one start to the next.
      - serious
      - The detector's sampling edge is kept clear of rx_clk transitions over all corners by a fixed phase, with its budget stated.
-     - Link unit bench with random divider phases and the detector margin check, and the top-level relink cases at 2674.5 bit periods. The routed delays of the full design are not yet available.
+     - Link unit bench with random divider phases and the detector margin check, and the top-level relink cases at 2674.5 bit periods. The full design now routes, but its SDF gives the global clock routes no delay, so the budget terms stay assumed.
    * - S3
      - A late copy of a resynchronize resets the expected number, and a late copy of an old write then executes again.
      - serious
@@ -162,7 +162,7 @@ The plan was reviewed again after the specification had fixed the numbers, the s
      - The transmit divider detector's phase was never set on the device. tx_eclk came from the feedback output, whose phase the loop cancels.
      - serious
      - tx_eclk comes from CLKOS at 2.5 ns after the reference, in both views, and the generic PLL keeps a fixed phase to its reference.
-     - Top-level relink cases at 2674.5 bit periods every time. The routed delays of the reference path are not yet folded into the phase.
+     - Top-level relink cases at 2674.5 bit periods every time. The routed delays of the reference path are not folded into the phase, because nextpnr gives the global route of the reference no delay.
    * - V8
      - The host clears auto_start after core_rst and before the first sample, and replay disagrees with the RTL about the start mode.
      - moderate
