@@ -408,7 +408,10 @@ module link_rx #(
     // input delay steps, one lane at a time
     reg [6:0] delay_target [0:7];
     reg [6:0] delay_taps   [0:7];
-    reg [2:0] delay_lane;
+    reg [6:0] delay_next   [0:7];
+    reg [7:0] delay_differs;
+    reg [7:0] delay_above;
+    reg [7:0] delay_lane;
     reg       delay_pulse;
 
     integer d;
@@ -417,28 +420,32 @@ module link_rx #(
         for (d = 0; d < 8; d = d + 1) begin
             delay_taps[d]   = 7'd0;
         end
-        delay_lane      = 3'd0;
+        delay_lane      = 8'b0000_0001;
         delay_pulse     = 1'b0;
         delay_move      = 8'b0;
         delay_direction = 8'b0;
     end
 
-    always @(posedge clk) begin
-        delay_move <= 8'b0;
-        if (delay_pulse) begin
-            delay_pulse <= 1'b0;
-            delay_lane  <= delay_lane + 3'd1;
-        end else if (delay_taps[delay_lane] != delay_target[delay_lane]) begin
-            delay_direction[delay_lane] <= (delay_taps[delay_lane] > delay_target[delay_lane]);
-            delay_move[delay_lane]      <= 1'b1;
-            delay_pulse                 <= 1'b1;
-            if (delay_taps[delay_lane] > delay_target[delay_lane])
-                delay_taps[delay_lane] <= delay_taps[delay_lane] - 7'd1;
-            else
-                delay_taps[delay_lane] <= delay_taps[delay_lane] + 7'd1;
-        end else begin
-            delay_lane <= delay_lane + 3'd1;
+    // every lane compares and forms its next tap, so the lane pick only enables the step
+    always @(*)
+        for (d = 0; d < 8; d = d + 1) begin
+            delay_differs[d] = (delay_taps[d] != delay_target[d]);
+            delay_above[d]   = (delay_taps[d] > delay_target[d]);
+            delay_next[d]    = delay_above[d] ? delay_taps[d] - 7'd1 : delay_taps[d] + 7'd1;
         end
+
+    wire [7:0] delay_step = delay_lane & delay_differs & {8{!delay_pulse}};
+
+    always @(posedge clk) begin
+        delay_move  <= delay_step;
+        delay_pulse <= |delay_step;
+        if (!(|delay_step))
+            delay_lane <= {delay_lane[6:0], delay_lane[7]};
+        for (d = 0; d < 8; d = d + 1)
+            if (delay_step[d]) begin
+                delay_direction[d] <= delay_above[d];
+                delay_taps[d]      <= delay_next[d];
+            end
     end
 
     // counters and delay targets, kept through rx_rst, cleared by sys_rst and by a write
@@ -520,8 +527,7 @@ module link_rx #(
                     10'h014: reg_rdata <= {16'd0, marker_count};
                     10'h018: reg_rdata <= {16'd0, slip_count};
                     10'b00001???00: reg_rdata <= {22'd0, word_delay[reg_addr[4:2]], 4'd0, position[reg_addr[4:2]]};
-                    10'b00010???00: reg_rdata <= {15'd0, delay_taps[reg_addr[4:2]] == delay_target[reg_addr[4:2]],
-                                                  9'd0, delay_target[reg_addr[4:2]]};
+                    10'b00010???00: reg_rdata <= {15'd0, !delay_differs[reg_addr[4:2]], 9'd0, delay_target[reg_addr[4:2]]};
                     default: reg_rdata <= 32'd0;
                 endcase
             end
