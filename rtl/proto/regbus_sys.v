@@ -81,6 +81,27 @@ module regbus_sys #(
     wire [31:0] clock_status = {21'd0, status_sys[2:0], 2'd0, status_sys[3], !link_hold,
                                 core_on_link, fwd_present, link_locked, 1'b1};
 
+    // read mux on the word offset alone, so the decode of the upper offset bits only gates it
+    wire [3:0] word     = reg_addr[5:2];
+    wire       in_block = (reg_addr[9:6] == 4'd0) && (reg_addr[1:0] == 2'd0);
+    wire       listed   = in_block && (word <= TIMEOUT_COUNT[5:2]);
+    reg [31:0] read_word;
+
+    always @(*)
+        case (word)
+            ID_REG[5:2]:        read_word = ID;
+            BOOT_COUNT[5:2]:    read_word = {16'd0, boot_count};
+            SCRATCH[5:2]:       read_word = scratch;
+            RESET_LEVEL[5:2]:   read_word = {28'd0, reset_level};
+            CLOCK_STATUS[5:2]:  read_word = clock_status;
+            LOSS_COUNT[5:2]:    read_word = loss_count;
+            RELINK_COUNT[5:2]:  read_word = relink_count;
+            FWD_RATE[5:2]:      read_word = {16'd0, fwd_rate};
+            ERROR_COUNT[5:2]:   read_word = error_count;
+            TIMEOUT_COUNT[5:2]: read_word = timeout_count;
+            default:            read_word = 32'd0;
+        endcase
+
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             reg_ack <= 1'b0;
@@ -115,26 +136,14 @@ module regbus_sys #(
                         reset_pulse <= reset_pulse | reg_wdata[3:0];
                         pulse_count <= PULSE_LAST[4:0];
                     end
-                    ID_REG, BOOT_COUNT, CLOCK_STATUS, LOSS_COUNT, RELINK_COUNT, FWD_RATE,
-                    ERROR_COUNT, TIMEOUT_COUNT: ;
-                    default:     reg_error <= 1'b1;
+                    default: ;
                 endcase
 
-            if (reg_read)
-                case (reg_addr)
-                    ID_REG:        reg_rdata <= ID;
-                    BOOT_COUNT:    reg_rdata <= {16'd0, boot_count};
-                    SCRATCH:       reg_rdata <= scratch;
-                    RESET_LEVEL:   reg_rdata <= {28'd0, reset_level};
-                    RESET_PULSE:   reg_rdata <= 32'd0;
-                    CLOCK_STATUS:  reg_rdata <= clock_status;
-                    LOSS_COUNT:    reg_rdata <= loss_count;
-                    RELINK_COUNT:  reg_rdata <= relink_count;
-                    FWD_RATE:      reg_rdata <= {16'd0, fwd_rate};
-                    ERROR_COUNT:   reg_rdata <= error_count;
-                    TIMEOUT_COUNT: reg_rdata <= timeout_count;
-                    default:       reg_error <= 1'b1;
-                endcase
+            if ((reg_write || reg_read) && !listed)
+                reg_error <= 1'b1;
+
+            if (reg_read && in_block)
+                reg_rdata <= read_word;
         end
 
     // bit 0 relinks (receive and transmit together), bits 1 to 3 reset one domain alone
