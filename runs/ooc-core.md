@@ -70,3 +70,23 @@ The core does not meet the 67 MHz guide. The routed 52.4 MHz of the first run is
 ## Not checked
 
 Each run uses one seed of the static placer. No floorplan is applied, so the slices are not kept in regions, and paths between a slice's LMS and its entries depend on where the placer puts them. The routed timing of the second run and of the later commits is not known.
+
+## Third run, floorplanned
+
+At commit de7f928, whose core matches 0c42ccc, with `flow/floorplan.py` placing the history blocks and slice multipliers by slice as in the full design (`FLOORPLAN_CORE` empty, because the core is the top level here). The same netlist without the floorplan still had 117,723 of 198,839 arcs unrouted after 66 minutes of router1, so that run was stopped.
+
+| Resource or figure | Second run | Third run |
+|---|---|---|
+| LUT4, CCU2C | 30,021, 7,534 | 23,196, 7,536 |
+| LUTs counted by the summary (LUT RAM included) | | 38,428 against 34,400 |
+| flip-flops | 40,351 | 39,980 |
+| DP16KD, LUT RAM, MULT18X18D | 96, 80, 110 | 96, 80, 110 |
+| Fmax after placement | 47.09 MHz | 51.10 MHz |
+| Fmax after routing | not reached | 57.23 MHz |
+| router1 time | over 30 minutes, unfinished | 15.9 minutes |
+
+    ERROR: Max frequency for clock 'clk': 57.23 MHz (FAIL at 67.00 MHz)
+
+The worst path, 17.47 ns with 13.11 ns of routing, runs from an entry's switch decision in slice 2 into the controller's pending event sample (`switch_sample`). Every switch of the 16 entries reaches the controller in the same clock, so the controller sits between the slices and each slice's decision crosses about a quarter of the die.
+
+The core still misses the 67 MHz guide by 2.5 ns. In the full design the same RTL meets 50 MHz on all four seeds (runs/top/pnr.md), so the margin that the guide asks for is what is missing, not the clock itself.
