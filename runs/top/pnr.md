@@ -86,6 +86,20 @@ core_clk now meets 50 MHz on three seeds. The worst paths of each clock, per see
 
 The transmit framer's paths are mostly routing: on seed 1 the worst one runs between tiles at x = 44, 54, 55, 67 and 95 of the 126 columns.
 
+## Third routed run
+
+Commit 0c42ccc adds the LMS changes that take the weight update from nine LUT levels to five (76a3952 to 81bad3f, no output bit or cycle changed). Same command and settings. Every seed routed in 32 to 43 minutes, with router2 taking 7.8 to 12.5 minutes, hold met on every seed and all 239 crossing paths inside their bounds. The design packs to 45,364 logic cells and 41,402 flip-flops.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 53.9 | 50.8 | 54.4 | 53.9 |
+| tx_clk | 100 | 79.4 FAIL | 95.0 FAIL | 98.9 FAIL | 91.5 FAIL |
+| rx_clk | 100 | 100.4 | 97.7 FAIL | 97.7 FAIL | 105.7 |
+| sys_clk | 125 | 134.4 | 127.7 | 130.7 | 113.4 FAIL |
+| hold, every clock | | met | met | met | met |
+
+core_clk meets 50 MHz on every seed. Its worst paths now end in the controller's mode decode (18.4 to 19.7 ns), from the slices' clock-enable flags or the core register bridge. The worst tx_clk paths run from the transmit bridge's read pointer into the framer's fault enable (12.60 ns on seed 1) and from the phase and frame captures into the framer's nibble enables (10.1 to 10.9 ns). The worst rx_clk paths run from the expected-marker logic into hold_alignment (9.5 to 10.2 ns), and the worst sys_clk path on seed 4 is again the status read mux (8.82 ns).
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
