@@ -59,6 +59,18 @@ The worst tx_clk path runs from a framer register of `link_tx` (yosys names the 
     setup  0.00  6.68 Source transmit.fifo_read_TRELLIS_FF_Q.DI
     1.92 ns logic, 4.76 ns routing
 
+## Input-delay stepper and read mux
+
+Commit c745f7e compares every lane's taps with its target and forms both steps in parallel, so the stepper's lane pointer only enables the step, and 536db15 decodes the system read mux from the word offset alone. Neither moves a cycle. `make ooc-link` at commit 536db15:
+
+| Clock | 43e92df | 536db15 |
+|---|---|---|
+| tx_clk | 149.77 MHz (6.68 ns) | 144.61 MHz (6.92 ns) |
+| rx_clk | 123.62 MHz (8.09 ns) | 142.45 MHz (7.02 ns) |
+| core_clk | 171.17 MHz (5.84 ns) | 171.97 MHz (5.82 ns) |
+
+The link path now meets the 133 MHz guide on all three clocks. The worst rx_clk path runs from a lane's moved-window flag into the rx register read data (7.02 ns), and tx_clk moved by placement only, because its RTL did not change. The link path grew to 4,892 logic cells and 2,125 flip-flops, against 2,500 and 1,200 LUTs for the two link units in the requirements' estimate.
+
 ## Not checked
 
 The wrapper leaves out the I/O, DDR, edge-clock and divider cells, and its ports carry no input or output delay, so the paths into and out of the gearbox cells are not timed here. The figures of the full design come from its own place and route. The paths between clocks are reported by nextpnr but not judged, and the settling time left to the first synchronizer stage of each bridge is not reported by this target. Each run uses the one seed of the static placer. The wrapper copies the connections of `link_path` by hand and has to follow any change to them.
