@@ -58,13 +58,14 @@ Each figure names the run record that holds it and the commit it was made at.
 | Search pass commanded in TRACK | no loss through the pass | 29.84 to 30.11 dB through the pass against 29.83 to 29.90 dB before it. The TRAIN that follows costs up to 3.2 dB (commit 9161884) | runs/model-search-track.md |
 | Model against its independent unit tests | bit for bit | 575 tests pass, 12 planted model faults caught | `make test-modeltest modeltest-faults` |
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
-| Core RTL against the model | bit for bit, every entry re-centering | 29 short cases under random stalls in CI; the 700,000-sample case in which all 16 entries re-center passes | `make test-core`, `make test-core-long` |
-| Top level, pins to pins, against the model | bit for bit, markers included | drift case with every entry re-centering passes (163,840 samples), short version in CI | `make test-top`, `make test-top-long` |
+| Core RTL against the model | bit for bit, every entry re-centering | 29 short cases under random stalls in CI; the 700,000-sample case in which all 16 entries re-center passes (commit 536db15) | `make test-core`, `make test-core-long` |
+| Top level, pins to pins, against the model | bit for bit, markers included | drift case with every entry re-centering passes (163,840 samples), short version in CI; of the full-length cases four pass and shift-2 misses, see the known issues (commit 536db15) | `make test-top`, `make test-top-long` |
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone | `make test-top`, doc/spec/links.rst |
 | Clock loss, frequency step, stale register write | fallback, bus up, relink without reprogramming | passes, fallback 0.052 us after a frequency step | `make test-top` |
-| Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency | passes | `make test-link`, `make test-top` |
+| Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency, no corrupted sample reaches the core | passes in CI (seed 5); the full-length framing shift with seed 15 lets one corrupted sample through | `make test-link`, `make test-top`, `make test-top-long` |
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
-| Core alone | 67 MHz out of context | missed: 52.41 MHz routed (commit 58b261b) | runs/ooc-core.md |
+| Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 144.61, rx_clk 142.45, core_clk 171.97 MHz (commit 536db15) | runs/ooc-link.md |
+| Core alone | 67 MHz out of context | missed: 57.23 MHz routed with the slice floorplan (commit de7f928) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 45,145 logic cells after packing (54 %), 41,133 FF, 96 DP16KD, 110 MULT18X18D (commit a52b517) | `make synth pack`, runs/top/pnr.md |
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | routed on all four seeds with the slice floorplan, hold met, all 239 crossing paths inside their bounds; setup missed: core_clk 42.0 to 47.0 MHz, tx_clk 81.2 to 84.8, rx_clk 85.3 to 90.5, sys_clk 114.5 to 121.8 against 50, 100, 100 and 125 MHz (commit a52b517) | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
@@ -80,12 +81,13 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 2. **Timing is not closed.** The full design routes on every seed with the slice floorplan, and hold is met, but setup misses on four clocks (runs/top/pnr.md). On core_clk every seed's worst paths ran from the phase flags through the lost-event count into the dropped-event counter, which commit df67551 registers; the next family, from the LMS step registers through the weight update into the multiplier weights, was 0.06 ns over the period. On tx_clk and rx_clk the worst paths were the transmit bridge's Gray-to-binary level into the framer's fault check and a lane's variable bit pick into its parity check; both were restructured in commits f8f34de and 8b8107d without changing a cycle. On sys_clk the worst path is the status read mux (8.21 ns against 8 ns). Earlier, without a floorplan, no seed finished routing in three attempts (the same record).
 3. **Logic between synchronizer flip-flops.** Each bridge FIFO computes its fill level between the two flip-flops that synchronize the other side's Gray pointer, so the first flip-flop has 10 ns less the conversion and subtraction (up to 4.4 ns placed alone) to settle. The level can only be the old or the new one, because one pointer bit changes at a time, but the settling time is shorter than a plain two-flop synchronizer's.
 4. **LUTs over the estimate.** The design packs to 45,145 logic cells against the requirements' estimate of 48,100 LUTs, with the trace and Ethernet units (10,000 LUTs of the estimate) still missing. The core is 39,114 LUTs against its rows' 34,400: the entries take 14,944 against 12,000 and phase tracking 6,164 against 4,400, because each of the rotator's 22 add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit. The LMS, the history and the search are inside their rows (runs/top/utilization-by-unit.md). Nothing was padded or cut to meet the estimate.
-5. **Not built:** the trace trigger, capture and SDRAM controller, and the RGMII MAC with the UDP register and trace bridge. Placeholders drive their outputs idle and answer their register blocks with an error. The register bus is reached in simulation through a testbench backdoor in the Ethernet placeholder. Therefore the trace replay requirement is not met, and the trace-related review rows (S6, V4, V14), the trace memory decode (V5) and the bus timeout bit (V6) are specified but not implemented.
-6. **Word lock on a half-rate tone (V13).** Lane 0 now locks only with exactly one marker in its run of good words, which closes the hole found by review, and a start takes up to about six frames. Lanes 1 to 7 still lock on 64 good words alone, so a half-rate tone on another lane with skew can lock that lane two bits late and keep the link down. This stays as the failing case `make test-link-misses`, outside CI.
-7. **Silent antenna.** An all-zero antenna passes the search (0 >= 0), so its entries move to D = 127 and their weights are cleared. The tests pin this behavior.
-8. **Transmit phase on the device.** tx_eclk comes from CLKOS at 2.5 ns after the reference, but the routed delay of the reference through the fabric and of the clock trees is not yet folded into that phase, so the transmit divider detector's margin on the device is unproven. The receive input delays are static settings with no eye training, and the divider slip is taken from the vendor's description, not verified on hardware.
-9. **A commanded search pass ends in TRAIN**, which costs up to 3.2 dB for about 4,000 samples on a converged link.
-10. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan and the floorplan as hand-off documents, and the LMS leakage term and faster acquisition step.
-11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
-12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
+5. **A corrupted sample on a framing shift (shift-2, missed).** In the full-length framing-shift case with seed 15 (`make test-top-long`), the last sample that reaches the core before the link goes down was assembled from words of the shifted framing: sample 3,258 of the first run differs from the launched one. The short CI case (seed 5) and the other full-length cases pass, and the relink after the shift keeps the latency at 2674.5 bit periods. The same failure occurs at commit e19144a, before this round of changes. The suspected cause, not yet traced in the waveform, is that a word of the shifted framing passes its lane's two-bit header and parity checks (about one chance in eight for random bits), so the sample of the slot in which the alignment breaks is forwarded before any lane reports an error. Holding each sample back until the next slot's checks pass, at the cost of one slot of latency, would be the fix if that is confirmed.
+6. **Not built:** the trace trigger, capture and SDRAM controller, and the RGMII MAC with the UDP register and trace bridge. Placeholders drive their outputs idle and answer their register blocks with an error. The register bus is reached in simulation through a testbench backdoor in the Ethernet placeholder. Therefore the trace replay requirement is not met, and the trace-related review rows (S6, V4, V14), the trace memory decode (V5) and the bus timeout bit (V6) are specified but not implemented.
+7. **Word lock on a half-rate tone (V13).** Lane 0 now locks only with exactly one marker in its run of good words, which closes the hole found by review, and a start takes up to about six frames. Lanes 1 to 7 still lock on 64 good words alone, so a half-rate tone on another lane with skew can lock that lane two bits late and keep the link down. This stays as the failing case `make test-link-misses`, outside CI.
+8. **Silent antenna.** An all-zero antenna passes the search (0 >= 0), so its entries move to D = 127 and their weights are cleared. The tests pin this behavior.
+9. **Transmit phase on the device.** tx_eclk comes from CLKOS at 2.5 ns after the reference, but the routed delay of the reference and of the clock trees is not folded into that phase, so the transmit divider detector's margin on the device is unproven. nextpnr routes the link PLL's reference over the fwd_clk global network and gives global routes no delay in its SDF, so the routed design does not supply that figure. The receive input delays are static settings with no eye training, and the divider slip is taken from the vendor's description, not verified on hardware.
+10. **A commanded search pass ends in TRAIN**, which costs up to 3.2 dB for about 4,000 samples on a converged link.
+11. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan and the floorplan as hand-off documents, and the LMS leakage term and faster acquisition step.
+12. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
+13. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
 
