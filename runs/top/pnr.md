@@ -1,6 +1,6 @@
 # Place and route of the full design
 
-The full design routes once the stream slices are floorplanned. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 108 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, entry 2 and the LMS on the second, entry 3 on the third and the history copies on the two RAM rows between them. The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2` and the LPF frequencies, with no allow-fail option.
+The full design routes once the stream slices are floorplanned, and on the fourth routed run one seed meets every clock. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 108 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, entry 2 and the LMS on the second, entry 3 on the third and the history copies on the two RAM rows between them. The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2` and the LPF frequencies, with no allow-fail option.
 
 ## First routed run
 
@@ -99,6 +99,34 @@ Commit 0c42ccc adds the LMS changes that take the weight update from nine LUT le
 | hold, every clock | | met | met | met | met |
 
 core_clk meets 50 MHz on every seed. Its worst paths now end in the controller's mode decode (18.4 to 19.7 ns), from the slices' clock-enable flags or the core register bridge. The worst tx_clk paths run from the transmit bridge's read pointer into the framer's fault enable (12.60 ns on seed 1) and from the phase and frame captures into the framer's nibble enables (10.1 to 10.9 ns). The worst rx_clk paths run from the expected-marker logic into hold_alignment (9.5 to 10.2 ns), and the worst sys_clk path on seed 4 is again the status read mux (8.82 ns).
+
+## Fourth routed run
+
+Commit 536db15 adds the input-delay stepper that compares every lane in parallel (c745f7e) and the system read mux decoded from the word offset (536db15), neither of which moves a cycle. Same command and settings, in a separate build folder beside the third run. Every seed routed in 42 to 47 minutes, with router2 taking 8.6 to 13.4 minutes, hold met on every seed and all 239 crossing paths inside their bounds. The design packs to 45,675 logic cells (55 %), 41,460 flip-flops, 189 LUT RAM cells, 96 DP16KD and 110 MULT18X18D.
+
+| Clock | Constraint (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 55.0 | 55.8 | 54.4 | 50.8 |
+| tx_clk | 100 | 100.5 | 100.5 | 95.9 FAIL | 89.4 FAIL |
+| rx_clk | 100 | 119.0 | 116.8 | 115.3 | 104.8 |
+| sys_clk | 125 | 121.0 FAIL | 136.9 | 122.9 FAIL | 129.6 |
+| fwd_clk | 200 | 616.1 | 616.1 | 557.1 | 558.0 |
+| osc_clk | 2.4 | 290.8 | 283.4 | 281.1 | 306.5 |
+| hold, every clock | | met | met | met | met |
+| nextpnr exit | | 1 | 0 | 1 | 1 |
+
+Seed 2 meets every clock, setup and hold, and nextpnr exits 0 on it. Seed 1, the committed seed, misses sys_clk by 0.27 ns, so the target of seed 1 and one other seed is not met. The remaining failures are routing, not logic:
+
+| Seed | Clock | Worst path | Delay (ns) | Logic and routing (ns) |
+|---|---|---|---|---|
+| 1 | sys_clk | register block address through the status read mux into reg_rdata | 8.27 | 1.50 and 6.77 |
+| 3 | sys_clk | forwarded-clock level of the clock monitor into its edge flags | 8.14 | 1.29 and 6.85 |
+| 3 | tx_clk | transmit alignment flag into the framer's nibble enables | 10.43 | 1.71 and 8.72 |
+| 4 | tx_clk | phase capture into fifo_read | 11.18 | 1.50 and 9.68 |
+
+The transmit framer and the system registers sit between the link pins, the clock monitor and the core, and the static placer spreads them, so their short paths take long routes. A region for the link and system logic is the next step; nextpnr's static placer does not use region constraints while it solves, only when it legalizes, so it would have to be fixed cells again, as for the slices. On seed 4 the core_clk worst path is the core reset, which reaches most of the core's flip-flops through the fabric: 19.67 ns with 18.86 ns of routing, inside the period.
+
+`runs/top/placement.png` is seed 1 of this run, and `runs/top/crossings.md` is its crossing summary.
 
 ## Earlier attempts without a floorplan
 
