@@ -66,8 +66,8 @@ Each figure names the run record that holds it and the commit it was made at.
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 144.61, rx_clk 142.45, core_clk 171.97 MHz (commit 536db15) | runs/ooc-link.md |
 | Core alone | 67 MHz out of context | missed: 57.23 MHz routed with the slice floorplan (commit de7f928) | runs/ooc-core.md |
-| Whole design, synthesis and packing | fits the device | 45,145 logic cells after packing (54 %), 41,133 FF, 96 DP16KD, 110 MULT18X18D (commit a52b517) | `make synth pack`, runs/top/pnr.md |
-| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | routed on all four seeds with the slice floorplan, hold met, all 239 crossing paths inside their bounds; setup missed: core_clk 42.0 to 47.0 MHz, tx_clk 81.2 to 84.8, rx_clk 85.3 to 90.5, sys_clk 114.5 to 121.8 against 50, 100, 100 and 125 MHz (commit a52b517) | runs/top/pnr.md, runs/top/crossings.md |
+| Whole design, synthesis and packing | fits the device | 45,675 logic cells after packing (55 %), 41,460 FF, 189 LUT RAM cells, 96 DP16KD, 110 MULT18X18D (commit 536db15) | `make synth pack`, runs/top/pnr.md |
+| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed by 0.27 ns: all four seeds route with the slice floorplan, hold is met on each and all 239 crossing paths are inside their bounds; seed 2 meets every clock, seed 1 misses sys_clk at 121.0 MHz against 125, seeds 3 and 4 miss tx_clk at 95.9 and 89.4 MHz and seed 3 also sys_clk (commit 536db15, fourth routed run) | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 3 of 3 (core, link path, pin constraints) | tests/faults/table.tsv |
 | CI | about twenty minutes | every stage passes in 7 min 58 s on a clean clone with an empty HOME (commit f21c9d6) | `.ci/run` |
@@ -78,9 +78,9 @@ Each figure names the run record that holds it and the commit it was made at.
 Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **SNR through re-centering (missed after three attempts).** The core sees one sample per symbol through four-tap windows, and such a window cannot equalize a path half a sample off: the MMSE equalizer of the same span falls to about 8 dB there, and the centroid rule crosses its threshold near that point, so every drift of a whole sample passes a spectral null. The steady state is defined as the converged SNR of the same channel with the drift frozen at the switch. The best attempt (receive chains drifting, commit af664cf) drops 0.78 to 1.96 dB through its seven switches at an absolute 11 to 13 dB, and against the 30 dB of the undisturbed channel every attempt drops by about 17 to 23 dB. The drift case used for the bit-exact RTL comparison (tests/cases/model_drift_all.ini) has three times the drift of the first attempt so that all 16 entries re-center. A fractionally spaced history or longer windows would be needed, which is an architecture change.
-2. **Timing is not closed.** The full design routes on every seed with the slice floorplan, and hold is met, but setup misses on four clocks (runs/top/pnr.md). On core_clk every seed's worst paths ran from the phase flags through the lost-event count into the dropped-event counter, which commit df67551 registers; the next family, from the LMS step registers through the weight update into the multiplier weights, was 0.06 ns over the period. On tx_clk and rx_clk the worst paths were the transmit bridge's Gray-to-binary level into the framer's fault check and a lane's variable bit pick into its parity check; both were restructured in commits f8f34de and 8b8107d without changing a cycle. On sys_clk the worst path is the status read mux (8.21 ns against 8 ns). Earlier, without a floorplan, no seed finished routing in three attempts (the same record).
+2. **Timing is not closed on the committed seed.** The full design routes on every seed with the slice floorplan, hold is met on every seed, and on the fourth routed run (commit 536db15) seed 2 meets every clock. Seed 1 misses sys_clk by 0.27 ns, on the path from the register block address through the status read mux, and seeds 3 and 4 miss tx_clk in the transmit framer. These paths carry 1.3 to 1.9 ns of logic and 6.4 to 9.7 ns of routing, because the static placer spreads the framer and the system registers between the link pins, the clock monitor and the core. Fixing those cells in a region near the pins, as the slices are fixed, is the next step. Without a floorplan no seed finished routing in three earlier attempts (runs/top/pnr.md). The core reset reaches most of the core's flip-flops through the fabric, 18.9 ns of routing on seed 4, inside the period.
 3. **Logic between synchronizer flip-flops.** Each bridge FIFO computes its fill level between the two flip-flops that synchronize the other side's Gray pointer, so the first flip-flop has 10 ns less the conversion and subtraction (up to 4.4 ns placed alone) to settle. The level can only be the old or the new one, because one pointer bit changes at a time, but the settling time is shorter than a plain two-flop synchronizer's.
-4. **LUTs over the estimate.** The design packs to 45,145 logic cells against the requirements' estimate of 48,100 LUTs, with the trace and Ethernet units (10,000 LUTs of the estimate) still missing. The core is 39,114 LUTs against its rows' 34,400: the entries take 14,944 against 12,000 and phase tracking 6,164 against 4,400, because each of the rotator's 22 add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit. The LMS, the history and the search are inside their rows (runs/top/utilization-by-unit.md). Nothing was padded or cut to meet the estimate.
+4. **LUTs over the estimate.** The design packs to 45,675 logic cells (commit 536db15) against the requirements' estimate of 48,100 LUTs, with the trace and Ethernet units (10,000 LUTs of the estimate) still missing. The core is 39,114 LUTs (commit a52b517) against its rows' 34,400: the entries take 14,944 against 12,000 and phase tracking 6,164 against 4,400, because each of the rotator's 22 add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit. The LMS, the history and the search are inside their rows (runs/top/utilization-by-unit.md). Nothing was padded or cut to meet the estimate.
 5. **A corrupted sample on a framing shift (shift-2, missed).** In the full-length framing-shift case with seed 15 (`make test-top-long`), the last sample that reaches the core before the link goes down was assembled from words of the shifted framing: sample 3,258 of the first run differs from the launched one. The short CI case (seed 5) and the other full-length cases pass, and the relink after the shift keeps the latency at 2674.5 bit periods. The same failure occurs at commit e19144a, before this round of changes. The suspected cause, not yet traced in the waveform, is that a word of the shifted framing passes its lane's two-bit header and parity checks (about one chance in eight for random bits), so the sample of the slot in which the alignment breaks is forwarded before any lane reports an error. Holding each sample back until the next slot's checks pass, at the cost of one slot of latency, would be the fix if that is confirmed.
 6. **Not built:** the trace trigger, capture and SDRAM controller, and the RGMII MAC with the UDP register and trace bridge. Placeholders drive their outputs idle and answer their register blocks with an error. The register bus is reached in simulation through a testbench backdoor in the Ethernet placeholder. Therefore the trace replay requirement is not met, and the trace-related review rows (S6, V4, V14), the trace memory decode (V5) and the bus timeout bit (V6) are specified but not implemented.
 7. **Word lock on a half-rate tone (V13).** Lane 0 now locks only with exactly one marker in its run of good words, which closes the hole found by review, and a start takes up to about six frames. Lanes 1 to 7 still lock on 64 good words alone, so a half-rate tone on another lane with skew can lock that lane two bits late and keep the link down. This stays as the failing case `make test-link-misses`, outside CI.
