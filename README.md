@@ -81,7 +81,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 2. **Timing is not closed on the committed seed.** The full design routes on every seed with the slice floorplan, hold is met on every seed, and on the fourth routed run (commit 536db15) seed 2 meets every clock. Seed 1 misses sys_clk by 0.27 ns, on the path from the register block address through the status read mux, and seeds 3 and 4 miss tx_clk in the transmit framer. These paths carry 1.3 to 1.9 ns of logic and 6.4 to 9.7 ns of routing, because the static placer spreads the framer and the system registers between the link pins, the clock monitor and the core. Fixing those cells in a region near the pins, as the slices are fixed, is the next step. Without a floorplan no seed finished routing in three earlier attempts (runs/top/pnr.md). The core reset reaches most of the core's flip-flops through the fabric, 18.9 ns of routing on seed 4, inside the period.
 3. **Logic between synchronizer flip-flops.** Each bridge FIFO computes its fill level between the two flip-flops that synchronize the other side's Gray pointer, so the first flip-flop has 10 ns less the conversion and subtraction (up to 4.4 ns placed alone) to settle. The level can only be the old or the new one, because one pointer bit changes at a time, but the settling time is shorter than a plain two-flop synchronizer's.
 4. **LUTs over the estimate.** The design packs to 45,675 logic cells (commit 536db15) against the requirements' estimate of 48,100 LUTs, with the trace and Ethernet units (10,000 LUTs of the estimate) still missing. The core is 39,114 LUTs (commit a52b517) against its rows' 34,400: the entries take 14,944 against 12,000 and phase tracking 6,164 against 4,400, because each of the rotator's 22 add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit. The LMS, the history and the search are inside their rows (runs/top/utilization-by-unit.md). Nothing was padded or cut to meet the estimate.
-5. **A corrupted sample on a framing shift (shift-2, missed).** In the full-length framing-shift case with seed 15 (`make test-top-long`), the last sample that reaches the core before the link goes down was assembled from words of the shifted framing: sample 3,258 of the first run differs from the launched one. The short CI case (seed 5) and the other full-length cases pass, and the relink after the shift keeps the latency at 2674.5 bit periods. The same failure occurs at commit e19144a, before this round of changes. The suspected cause, not yet traced in the waveform, is that a word of the shifted framing passes its lane's two-bit header and parity checks (about one chance in eight for random bits), so the sample of the slot in which the alignment breaks is forwarded before any lane reports an error. Holding each sample back until the next slot's checks pass, at the cost of one slot of latency, would be the fix if that is confirmed.
+5. **A corrupted sample on a framing shift (shift-2, missed).** In the full-length framing-shift case with seed 15 (`make test-top-long`), one sample of the shifted framing reaches the core before the link goes down: sample 3,258 of the first run differs from the launched one. The short CI case (seed 5) and the other full-length cases pass, and the relink after the shift keeps the latency at 2674.5 bit periods. A trace of the case shows the cause. From the first slot after the shift every lane's word fails its header and parity checks, but the receive path still forwards one sample per slot, as the links chapter of the specification requires for isolated errors, until the lane scores reach 16 four slots later. Those samples enter the receive bridge, which is cleared at the restart, and with this seed's timing the core has already read the first of them. The same failure occurs at commit e19144a, before this round of changes. A slot in which several lanes fail at once could count as lost alignment at once, which keeps isolated errors harmless and stops the forwarding after the first slot; that rule change and its tests are not done.
 6. **Not built:** the trace trigger, capture and SDRAM controller, and the RGMII MAC with the UDP register and trace bridge. Placeholders drive their outputs idle and answer their register blocks with an error. The register bus is reached in simulation through a testbench backdoor in the Ethernet placeholder. Therefore the trace replay requirement is not met, and the trace-related review rows (S6, V4, V14), the trace memory decode (V5) and the bus timeout bit (V6) are specified but not implemented.
 7. **Word lock on a half-rate tone (V13).** Lane 0 now locks only with exactly one marker in its run of good words, which closes the hole found by review, and a start takes up to about six frames. Lanes 1 to 7 still lock on 64 good words alone, so a half-rate tone on another lane with skew can lock that lane two bits late and keep the link down. This stays as the failing case `make test-link-misses`, outside CI.
 8. **Silent antenna.** An all-zero antenna passes the search (0 >= 0), so its entries move to D = 127 and their weights are cleared. The tests pin this behavior.
