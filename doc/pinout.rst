@@ -106,3 +106,28 @@ Drive and termination
 ---------------------
 
 The LVDS inputs use the on-die 100 ohm differential termination (``DIFFRESISTOR=100``), which assumes no termination on the board. The SDRAM outputs use 8 mA with fast slew and the LEDs 4 mA with slow slew. The 2.5 V outputs keep the default drive, because Trellis sets a drive strength only on 3.3 V pins, and use fast slew for RGMII transmit and slow slew for MDC, MDIO and the PHY reset. MDIO and the reset button have the weak pull-up enabled, so a released MDIO and an unfitted button read high.
+
+Floorplan
+---------
+
+The LFE5U-85F has three rows of 52 multipliers (tile rows 10, 34 and 58) and four rows of 52 block RAMs (rows 22, 46, 70 and 82). ``flow/floorplan.py`` fixes the history blocks and the slice multipliers before placement, and the placer arranges the rest of the design around them.
+
+Each stream slice takes a quarter of every row, 13 multipliers and 13 block RAMs per row, so the four slices lie side by side in vertical strips, slice 0 at the left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Blocks of one slice
+   * - multipliers, row 10
+     - entries 0 and 1, 12 multipliers
+   * - block RAM, row 22
+     - history copies 0 and 1, 12 blocks
+   * - multipliers, row 34
+     - entry 2 and the LMS, 9 multipliers
+   * - block RAM, row 46
+     - history copies 2 and 3, 12 blocks
+   * - multipliers, row 58
+     - entry 3, 6 multipliers
+
+The search multipliers, the link path, the register bus and the clock logic are placed freely. The floorplan fails when it does not find all 204 blocks by name, which CI checks on every synthesized netlist.
