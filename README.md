@@ -87,7 +87,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 8. **Silent antenna.** An all-zero antenna passes the search (0 >= 0), so its entries move to D = 127 and their weights are cleared. The tests pin this behavior.
 9. **Transmit phase on the device.** tx_eclk comes from CLKOS at 2.5 ns after the reference, but the routed delay of the reference and of the clock trees is not folded into that phase, so the transmit divider detector's margin on the device is unproven. nextpnr routes the link PLL's reference over the fwd_clk global network and gives global routes no delay in its SDF, so the routed design does not supply that figure. The receive input delays are static settings with no eye training, and the divider slip is taken from the vendor's description, not verified on hardware.
 10. **A commanded search pass ends in TRAIN**, which costs up to 3.2 dB for about 4,000 samples on a converged link.
-11. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan and the floorplan as hand-off documents, and the LMS leakage term and faster acquisition step.
+11. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan as a hand-off document (the floorplan is now described in doc/pinout.rst), and the LMS leakage term and faster acquisition step.
 12. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 13. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
 
