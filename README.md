@@ -70,7 +70,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed by 0.27 ns: all four seeds route with the slice floorplan, hold is met on each and all 239 crossing paths are inside their bounds; seed 2 meets every clock, seed 1 misses sys_clk at 121.0 MHz against 125, seeds 3 and 4 miss tx_clk at 95.9 and 89.4 MHz and seed 3 also sys_clk (commit 536db15, fourth routed run) | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 3 of 3 (core, link path, pin constraints) | tests/faults/table.tsv |
-| CI | about twenty minutes | every stage passes in 11 min 46 s on a clean clone with an empty HOME (commit d5192ac, beside a testbench trace run on the same machine) | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 11 min 30 s on a clean clone with an empty HOME (commit 5e46611) | `.ci/run` |
 
 
 ## Known issues
