@@ -10,7 +10,7 @@ FRAME_DELAY = 128
 def generate(args):
     rng = random.Random(args.seed)
     with open(args.cin, "w") as out:
-        for n in range(args.frames * args.frame):
+        for n in range(args.frames * args.frame + args.tail):
             marker = 1 if n % args.frame == 0 else 0
             restart = 1 if n == 0 else 0
             fields = " ".join("%03x" % rng.randrange(4096) for _ in range(8))
@@ -45,6 +45,7 @@ def main():
     gen.add_argument("--frames", type=int, default=4)
     gen.add_argument("--frame", type=int, default=2048)
     gen.add_argument("--seed", type=int, default=1)
+    gen.add_argument("--tail", type=int, default=0)
     gen.set_defaults(action=generate)
     ref = commands.add_parser("run")
     ref.add_argument("--cin", required=True)

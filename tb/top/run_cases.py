@@ -38,8 +38,11 @@ def stimulus(case, options, folder):
     cin = os.path.join(folder, case["label"] + ".cin")
     source = case["stimulus"]
     if source.startswith("loop:"):
-        frames, seed = source.split(":")[1:3]
+        fields = source.split(":")
+        frames, seed = fields[1:3]
         command = [sys.executable, options.loop_model, "gen", "--cin", cin, "--frames", frames, "--seed", seed]
+        if len(fields) > 3:
+            command += ["--tail", fields[3]]
         configuration = None
     else:
         scenario = os.path.join(options.cases, source)

@@ -287,14 +287,23 @@
   // the core starts at the first marker after link-up and runs to the end of the stimulus,
   // and lead-in frames taken from the end of the file can bring that marker onto record 0
   task automatic case_drift();
-    int size, lead;
+    int size, whole, lead;
     size = frontend.source_marker.size();
+    whole = size - size % FRAME_SAMPLES;
     lead = 0;
     void'($value$plusargs("lead_frames=%d", lead));
     void'($value$plusargs("start_record=%d", expect_start_source));
-    if (lead > 0) frontend.source_index = (size - (lead * 2048) % size) % size;
+
+    // The lead-in is taken from the last whole frames and wraps after them. A short last
+    // frame would put the marker of record 0 early, which the receive path treats as lost
+    // alignment and answers with a second start.
+    if (lead > 0 && whole > 0) begin
+      frontend.wrap_at = whole;
+      frontend.source_index = (whole - (lead * FRAME_SAMPLES) % whole) % whole;
+    end
     power_up();
     if (lead > 0) wait (frontend.wraps > 0);
+    frontend.wrap_at = 0;
     frontend.stop_at_end = 1;
     wait (frontend.source_index == size - 1);
     disrupt("end of the stimulus");

@@ -13,7 +13,6 @@
   localparam int SAMPLE_REGION = 'h100000;
   localparam int RECORD_SLOTS = 65472;
   localparam int TRACE_SAMPLES = 5505024;
-  localparam int FRAME_SAMPLES = 2048;
   localparam int CONFIG_OFFSETS[9] = '{'h00, 'h0c, 'h10, 'h14, 'h18, 'h1c, 'h20, 'h24, 'h28};
 
   bit          replay_case = 0;

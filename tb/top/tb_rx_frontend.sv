@@ -44,6 +44,7 @@ module tb_rx_frontend (
   int          shift_request = 0;
   bit          exhausted = 0;
   bit          stop_at_end = 0;
+  int          wrap_at = 0;
   int          wraps = 0;
 
   // launch log
@@ -105,7 +106,7 @@ module tb_rx_frontend (
       $display("frontend: no source samples loaded");
       $fatal(1);
     end
-    if (source_index >= source_marker.size()) begin
+    if (source_index >= (wrap_at > 0 ? wrap_at : source_marker.size())) begin
       source_index = 0;
       wraps++;
     end

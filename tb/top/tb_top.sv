@@ -6,6 +6,7 @@ module tb_top;
   import "DPI-C" function void tb_exit(int code);
 
   localparam int FRAME_DELAY = 128;
+  localparam int FRAME_SAMPLES = 2048;
   localparam int BITS_PER_WORD = 16;
 
   typedef struct {
@@ -807,6 +808,23 @@ module tb_top;
             $sformatf("latency equals the specification's %0.1f bit periods", latency_expected));
   endtask
 
+  // every marker the front end sends comes one frame after the one before, as the receive path requires
+  task automatic check_frames();
+    int irregular, first;
+    irregular = 0;
+    first = -1;
+    for (int k = 1; k < frontend.sent_markers.size(); k++)
+      if (frontend.sent_markers[k] - frontend.sent_markers[k - 1] != FRAME_SAMPLES) begin
+        if (irregular == 0) first = k;
+        irregular++;
+      end
+    check(irregular == 0,
+          $sformatf("front end sends whole frames of %0d samples (%0d markers out of place%s)", FRAME_SAMPLES, irregular,
+                    first < 0 ? "" : $sformatf(", the first on source record %0d, %0d words after the one before",
+                                               frontend.sent[frontend.sent_markers[first]].source,
+                                               frontend.sent_markers[first] - frontend.sent_markers[first - 1])));
+  endtask
+
   // start-up
 
   int linkups_needed = 1;
@@ -928,6 +946,7 @@ module tb_top;
       end
     end
 
+    check_frames();
 `ifndef LOOPBACK
     check(sdram.errors == 0 && sdram.mode_sets > 0,
           $sformatf("sdram initialized (%0d times) and used without a timing violation (%0d)", sdram.mode_sets, sdram.errors));
