@@ -44,3 +44,37 @@ test-eth: $(ETH_SIM)
 	@echo "test-eth: passed"
 
 CI_TARGETS += test-eth
+
+# out-of-context timing with flip-flops for the DDR cells, outside CI; every seed must meet
+# the guide on both clocks
+ETH_OOC := $(ETH_BUILD)/ooc
+ETH_OOC_MHZ := 167
+ETH_OOC_SEEDS := 1 2
+ETH_OOC_RTL := tb/eth/eth_ooc_ddr.v $(filter-out rtl/lib/%,$(ETH_RTL)) rtl/lib/ecp5/lib_ram_dp.v
+ETH_OOC_SYNTH := synth_ecp5 -nowidelut -top eth_unit
+ETH_OOC_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --freq $(ETH_OOC_MHZ) --threads 1 --detailed-timing-report
+
+.PHONY: ooc-eth
+
+$(ETH_OOC)/synth.sha256: eth-sources
+	@mkdir -p $(@D)
+	@{ yosys -V; echo '$(ETH_OOC_SYNTH) $(ETH_OOC_PNR)'; sha256sum $(ETH_OOC_RTL); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ETH_OOC)/eth_unit.json: $(ETH_OOC)/synth.sha256
+	yosys -q -l $(ETH_OOC)/yosys.log -p "read_verilog $(ETH_OOC_RTL); $(ETH_OOC_SYNTH) -json $@; tee -q -o $(ETH_OOC)/stat.txt stat"
+
+# nextpnr exits with an error when timing fails; the summary judges the log and report
+$(ETH_OOC)/seed%/report.json: $(ETH_OOC)/eth_unit.json
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/nextpnr.log
+	-$(ETH_OOC_PNR) --seed $* --json $< --report $@ --log $(@D)/nextpnr.log > /dev/null 2>&1
+	test -s $(@D)/nextpnr.log && test -s $@
+
+ooc-eth: $(foreach seed,$(ETH_OOC_SEEDS),$(ETH_OOC)/seed$(seed)/report.json)
+	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(ETH_OOC)/stat.txt | tail -5
+	@status=0; for seed in $(ETH_OOC_SEEDS); do echo "seed $$seed"; \
+	    $(PYTHON_SYS) tb/link/ooc_summary.py --report $(ETH_OOC)/seed$$seed/report.json \
+	        --log $(ETH_OOC)/seed$$seed/nextpnr.log --target $(ETH_OOC_MHZ) --clocks sys_clk rgmii_rxc || status=1; \
+	done; exit $$status

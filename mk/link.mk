@@ -81,7 +81,8 @@ $(LINK_OOC)/report.json: $(LINK_OOC)/link_fabric.json
 	test -s $(LINK_OOC)/nextpnr.log && test -s $@
 
 ooc-link: $(LINK_OOC)/report.json
-	$(PYTHON_SYS) tb/link/ooc_summary.py --report $< --log $(LINK_OOC)/nextpnr.log --target $(LINK_OOC_MHZ)
+	$(PYTHON_SYS) tb/link/ooc_summary.py --report $< --log $(LINK_OOC)/nextpnr.log --target $(LINK_OOC_MHZ) \
+	    --clocks tx_clk rx_clk core_clk
 
 # register bridge against a write met by the target reset, on each kind of target clock
 REGBUS_BUILD := $(LINK_BUILD)/regbus

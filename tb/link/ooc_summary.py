@@ -4,9 +4,6 @@ import json
 import re
 import sys
 
-CLOCKS = ("tx_clk", "rx_clk", "core_clk")
-
-
 def fail(message):
     print(f"ooc_summary: {message}")
     print("0 passed, 1 failed")
@@ -14,10 +11,11 @@ def fail(message):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="summarize the out-of-context run of the link path")
+    parser = argparse.ArgumentParser(description="summarize an out-of-context place and route run")
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--target", type=float, required=True, help="constraint in MHz")
+    parser.add_argument("--clocks", nargs="+", required=True, help="clock names as nextpnr reports them")
     args = parser.parse_args()
 
     try:
@@ -43,7 +41,7 @@ def main():
             paths[path["from"].split()[-1]] = path["path"]
 
     failed = False
-    for clock in CLOCKS:
+    for clock in args.clocks:
         if clock not in fmax:
             fail(f"no Fmax for {clock} in the report")
         if clock not in routed:
@@ -65,6 +63,16 @@ def main():
             levels = sum(1 for step in steps if step["type"] == "logic")
             print(f"  worst path {logic + routing:.2f} ns ({logic:.2f} logic, {routing:.2f} routing, {levels} logic steps):"
                   f" {steps[0]['from']['cell']} -> {steps[-1]['to']['cell']}.{steps[-1]['to']['port']}")
+
+            # source lines of the nets on the path, with --detailed-timing-report
+            lines = []
+            for step in steps:
+                for source in step.get("sources", []):
+                    match = re.match(r"((?:rtl|tb)/[^:]+:\d+)", source)
+                    if match and match.group(1) not in lines:
+                        lines.append(match.group(1))
+            if lines:
+                print(f"  through {', '.join(lines)}")
 
     used = report.get("utilization", {})
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):

@@ -23,6 +23,7 @@ Outside CI:
 | `make -j4 pnr` | place and route of the full design on seeds 1 to 4 with the slice floorplan, the timing, hold and crossing reports, the bitstream of seed 1 and the placement picture |
 | `make ooc-core`, `make ooc-search` | out-of-context timing of the core and the search at 67 MHz |
 | `make ooc-link` | out-of-context timing of the link path without its I/O, DDR, edge-clock and divider cells, at 133 MHz |
+| `make ooc-eth` | out-of-context timing of the Ethernet unit with flip-flops for its DDR cells, at 167 MHz on seeds 1 and 2 |
 | `make full` | all of the above that are listed in FULL_TARGETS |
 
 `build/` may be a link to a folder elsewhere. Every stage redoes its work when the content of its inputs changes.
