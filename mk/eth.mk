@@ -17,6 +17,12 @@ ETH_RUNS := \
     traffic_slow:+test=traffic+ppm=-300 \
     $(foreach case,$(ETH_CASES),$(basename $(notdir $(case))):+test=case+ppm=200+script=$(ETH_BUILD)/cases/$(basename $(notdir $(case))).script)
 
+# the counter block alone, at full width and at a width that saturates within the run
+ETH_COUNTERS_SOURCES := tb/eth/tb_eth_counters.sv rtl/proto/eth_counters.v
+ETH_COUNTERS_VFLAGS := --binary -j 3 --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_eth_counters
+ETH_COUNTERS_SIM := $(ETH_BUILD)/counters/tb_eth_counters
+
 .PHONY: test-eth eth-sources
 
 $(ETH_BUILD)/sources.sha256: eth-sources
@@ -29,15 +35,28 @@ $(ETH_SIM): $(ETH_BUILD)/sources.sha256
 	verilator $(ETH_VFLAGS) -Mdir $(ETH_BUILD)/obj -o tb_eth $(filter %.sv,$(ETH_TB)) $(ETH_RTL) \
 	    > $(ETH_BUILD)/verilator.log 2>&1 || { tail -40 $(ETH_BUILD)/verilator.log; exit 1; }
 
+$(ETH_BUILD)/counters.sha256: eth-sources
+	@mkdir -p $(@D)
+	@{ echo 'verilator $(ETH_COUNTERS_VFLAGS)'; sha256sum $(ETH_COUNTERS_SOURCES); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(ETH_COUNTERS_SIM): $(ETH_BUILD)/counters.sha256
+	rm -rf $(ETH_BUILD)/counters
+	verilator $(ETH_COUNTERS_VFLAGS) -Mdir $(ETH_BUILD)/counters -o tb_eth_counters $(ETH_COUNTERS_SOURCES) \
+	    > $(ETH_BUILD)/counters.log 2>&1 || { tail -40 $(ETH_BUILD)/counters.log; exit 1; }
+
 # every run must leave a log that ends in its own PASS line
-test-eth: $(ETH_SIM)
+test-eth: $(ETH_SIM) $(ETH_COUNTERS_SIM)
 	rm -rf $(ETH_BUILD)/cases $(ETH_BUILD)/*.log
 	$(PYTHON_SYS) tb/eth/protocol_script.py --folder $(ETH_BUILD)/cases $(ETH_CASES)
 	echo $(ETH_RUNS) | tr ' ' '\n' | xargs -P 3 -I RUN sh -c \
 	    'name=$${1%%:*}; args=$$(echo $${1#*:} | sed "s/+/ +/g"); \
 	     timeout 600 $(ETH_SIM) $$args > $(ETH_BUILD)/$$name.log 2>&1; \
 	     echo "$$name: $$(grep -E "^(PASS|FAIL)" $(ETH_BUILD)/$$name.log || echo "no result")"' sh RUN
-	@status=0; for run in $(ETH_RUNS); do name=$${run%%:*}; test=$$(echo $$run | sed 's/.*+test=\([a-z]*\).*/\1/'); \
+	timeout 300 $(ETH_COUNTERS_SIM) > $(ETH_BUILD)/counters_run.log 2>&1; \
+	    echo "counters: $$(grep -E "^(PASS|FAIL)" $(ETH_BUILD)/counters_run.log || echo "no result")"
+	@status=0; grep -q "^PASS counters" $(ETH_BUILD)/counters_run.log || { echo "test-eth: counters failed"; status=1; }; \
+	for run in $(ETH_RUNS); do name=$${run%%:*}; test=$$(echo $$run | sed 's/.*+test=\([a-z]*\).*/\1/'); \
 	    if ! grep -qx "PASS $$test" $(ETH_BUILD)/$$name.log; then echo "test-eth: $$name failed"; status=1; fi; \
 	    grep -q "FAIL" $(ETH_BUILD)/$$name.log && status=1; \
 	done; exit $$status

@@ -70,7 +70,7 @@ A UDP checksum of zero means that the host did not compute one, and the request 
 
 The bridge builds every answer as a whole frame in a 2K x 32 block RAM (``u_answers``) of three 512-word regions. Regions 0 and 1 hold the stored response and the answer under construction in turn, and region 2 takes the answers that are not stored (``bad_session``, ``bad_request``, ``status`` and ARP replies). Frame byte k is at byte k + 2 of its region, so the words after the 66-byte header are aligned. The IPv4 header carries identification 0, DF set and a time to live of 64. Every answer carries a UDP checksum, sent as 0xFFFF where it computes to 0, so a resent frame is identical to the first.
 
-The transmitter runs in sys_clk and reads its region one word ahead. It sends seven preamble bytes and the delimiter, the frame, zeros up to 60 bytes where the frame is shorter (ARP replies), the FCS with its least significant byte first and at least 12 idle bytes. The pins pass DDR output cells (``lib_oddrx1``) in sys_clk, and ``rgmii_txc`` is a DDR output cell that sends 1 and 0 in rgmii_tx_clk, the 90 degree copy of sys_clk, so that the clock edges lie 2 ns after the data changes.
+The transmitter runs in sys_clk and reads its region through the output register of the block RAM, two cycles ahead of each byte. It sends seven preamble bytes and the delimiter, the frame, zeros up to 60 bytes where the frame is shorter (ARP replies), the FCS with its least significant byte first and at least 12 idle bytes. The pins pass DDR output cells (``lib_oddrx1``) in sys_clk, and ``rgmii_txc`` is a DDR output cell that sends 1 and 0 in rgmii_tx_clk, the 90 degree copy of sys_clk, so that the clock edges lie 2 ns after the data changes.
 
 Unit resets
 ~~~~~~~~~~~
@@ -85,7 +85,7 @@ The unit has two resets. sys_rst clears all of it. The receive side (the DDR inp
    * - sys_rst
      - The session closes, the index returns to 0, the stored response is lost, and the protocol and MAC counters clear. A frame on the wire is cut and fails its FCS at the host. The receive side is held until its clock has been seen after the release, about 100 ns, and a frame that arrives before then is lost.
    * - receive reset
-     - The receive FIFO is cleared on both sides and the frame under way is dropped without a count. The sys_clk side stays clear until the end of the receive reset has been seen through its two-flop synchronizer. The session, the stored response, the counters and the transmitter are kept. A frame whose preamble starts in the first receive clock cycle after the reset ends is received.
+     - The receive FIFO is cleared on both sides and the frame under way is dropped without a count. The sys_clk side stays clear until the end of the receive reset has been seen through its two-flop synchronizer and one further register. The session, the stored response, the counters and the transmitter are kept. A frame whose preamble starts in the first receive clock cycle after the reset ends is received.
 
 The sys_clk side of the FIFO is released only after the receive side, so neither pointer is cleared while the other side samples it. No frame is accepted while either side is in reset, and the host recovers a lost request by its retry.
 

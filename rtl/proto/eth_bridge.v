@@ -32,8 +32,10 @@ module eth_bridge #(
 
     output reg          session_open,
     output reg  [15:0]  session_index,
-    output reg  [31:0]  dropped_count,
-    output reg  [31:0]  refused_count
+    output reg          count_dropped,
+    output reg          count_refused,
+    input  wire [31:0]  dropped_count,
+    input  wire [31:0]  refused_count
 );
 
     localparam [7:0] READ       = 8'h01;
@@ -61,14 +63,9 @@ module eth_bridge #(
     localparam [3:0] HEADER   = 4'd7;
     localparam [3:0] COMMIT   = 4'd8;
     localparam [3:0] SEND     = 4'd9;
-
-    function [15:0] add_ones(input [15:0] a, input [15:0] b);
-        reg [16:0] sum;
-        begin
-            sum = {1'b0, a} + {1'b0, b};
-            add_ones = sum[15:0] + {15'd0, sum[16]};
-        end
-    endfunction
+    localparam [3:0] DECODE   = 4'd10;
+    localparam [3:0] CHECK    = 4'd11;
+    localparam [3:0] RULE     = 4'd12;
 
     // request under way
     reg         arp;
@@ -84,9 +81,10 @@ module eth_bridge #(
     reg  [31:0] address;
     reg  [31:0] argument;
 
-    // bridge state
+    // bridge state; key_next is the key's number plus one
     reg  [31:0] key_session;
     reg  [31:0] key_number;
+    reg  [31:0] key_next;
     reg  [1:0]  current;
     reg  [10:0] stored_length;
 
@@ -99,103 +97,263 @@ module eth_bridge #(
     reg  [31:0] data;
     reg  [8:0]  words;
     reg  [8:0]  word;
-    reg  [4:0]  step;
-    reg  [15:0] ip_high, ip_low, udp_high, udp_low;
+    reg  [8:0]  left;
+    reg         last_word;
 
-    wire [31:0] current_session = {boot_count, session_index};
-    wire [15:0] next_index = session_index + 16'd1;
-    wire [31:0] next_number = key_number + 32'd1;
-    wire        sequenced = opcode == READ || opcode == WRITE || opcode == READ_BURST || opcode == RESYNC;
-    wire        uses_address = opcode == READ || opcode == WRITE || opcode == READ_BURST;
-    wire [24:0] burst_end = {1'b0, address[25:2]} + {16'd0, argument[8:0]};
-    wire        bad_count = argument == 32'd0 || argument > 32'd256;
-    wire        crosses_window = address[31:26] == 6'd1 && burst_end > 25'h100_0000;
-    wire        bad_request = !(sequenced || opcode == STATUS)
-                              || (uses_address && address[1:0] != 2'd0)
-                              || (opcode == READ_BURST && (bad_count || crosses_window));
+    // Request checks are registered every cycle, so they hold from the decode and check
+    // cycles on, because the request and the key only change in IDLE and COMMIT.
+    reg         header_bad;
+    reg         op_read, op_write, op_burst, op_resync, op_status;
+    reg         misaligned;
+    reg         count_bad;
+    reg         in_window;
+    reg  [24:0] burst_end;
+    reg         session_same;
+    reg         number_same;
+    reg         session_current;
+    reg         number_next;
+    reg         bad_request;
+    reg         key_match;
 
-    // frame sizes of the answer under way
-    wire [10:0] udp_length = 11'd32 + {words, 2'b00};
-    wire [10:0] ip_length = udp_length + 11'd20;
-    wire [10:0] frame_length = arp ? 11'd42 : udp_length + 11'd34;
-    wire [15:0] ip_sum = add_ones(ip_high, ip_low);
-    wire [15:0] udp_sum = add_ones(udp_high, udp_low);
-    wire [15:0] udp_checksum = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;
+    wire        sequenced = op_read || op_write || op_burst || op_resync;
+    wire        uses_address = op_read || op_write || op_burst;
+    wire        crosses_window = in_window && burst_end[24] && burst_end[23:0] != 24'd0;
 
-    // header words in the order they are written, each with its place in the IP and UDP sums
-    // and bit 9 of the address set for a step that only adds to them, and the checksum
-    // words last
-    reg  [9:0]  header_word;
-    reg  [31:0] header_value;
-    reg         header_ip;
-    reg         header_udp;
-    reg         header_last;
+    always @(posedge sys_clk) begin
+        header_bad <= !length_ok || magic != 16'h4551 || version != 8'h01;
+        op_read <= opcode == READ;
+        op_write <= opcode == WRITE;
+        op_burst <= opcode == READ_BURST;
+        op_resync <= opcode == RESYNC;
+        op_status <= opcode == STATUS;
+        misaligned <= address[1:0] != 2'd0;
+        count_bad <= argument == 32'd0 || argument[31:9] != 23'd0 || (argument[8] && argument[7:0] != 8'd0);
+        in_window <= address[31:26] == 6'd1;
+        burst_end <= {1'b0, address[25:2]} + {16'd0, argument[8:0]};
+        session_same <= session == key_session;
+        number_same <= number == key_number;
+        session_current <= session == {boot_count, session_index};
+        number_next <= number == key_next;
 
-    always @(*) begin
-        header_word = 10'h200;
-        header_value = 32'd0;
-        header_ip = 1'b0;
-        header_udp = 1'b0;
-        header_last = 1'b0;
-        if (arp)
-            case (step)
-                5'd0:  begin header_word = 10'd0;  header_value = {16'd0, peer_mac[47:32]}; end
-                5'd1:  begin header_word = 10'd1;  header_value = peer_mac[31:0]; end
-                5'd2:  begin header_word = 10'd2;  header_value = MAC_ADDRESS[47:16]; end
-                5'd3:  begin header_word = 10'd3;  header_value = {MAC_ADDRESS[15:0], 16'h0806}; end
-                5'd4:  begin header_word = 10'd4;  header_value = 32'h0001_0800; end
-                5'd5:  begin header_word = 10'd5;  header_value = 32'h0604_0002; end
-                5'd6:  begin header_word = 10'd6;  header_value = MAC_ADDRESS[47:16]; end
-                5'd7:  begin header_word = 10'd7;  header_value = {MAC_ADDRESS[15:0], IP_ADDRESS[31:16]}; end
-                5'd8:  begin header_word = 10'd8;  header_value = {IP_ADDRESS[15:0], peer_mac[47:32]}; end
-                5'd9:  begin header_word = 10'd9;  header_value = peer_mac[31:0]; end
-                default: begin header_word = 10'd10; header_value = peer_ip; header_last = 1'b1; end
-            endcase
-        else
-            case (step)
-                5'd0:  begin header_word = 10'd0;  header_value = {16'd0, peer_mac[47:32]}; end
-                5'd1:  begin header_word = 10'd1;  header_value = peer_mac[31:0]; end
-                5'd2:  begin header_word = 10'd2;  header_value = MAC_ADDRESS[47:16]; end
-                5'd3:  begin header_word = 10'd3;  header_value = {MAC_ADDRESS[15:0], 16'h0800}; end
-                5'd4:  begin header_word = 10'd4;  header_value = {16'h4500, 5'd0, ip_length}; header_ip = 1'b1; end
-                5'd5:  begin header_word = 10'd5;  header_value = 32'h0000_4000; header_ip = 1'b1; end
-                5'd6:  begin header_word = 10'd7;  header_value = IP_ADDRESS; header_ip = 1'b1; header_udp = 1'b1; end
-                5'd7:  begin header_word = 10'd8;  header_value = peer_ip; header_ip = 1'b1; header_udp = 1'b1; end
-                5'd8:  begin header_word = 10'd9;  header_value = {UDP_PORT, peer_port}; header_udp = 1'b1; end
-                5'd9:  begin header_word = 10'd11; header_value = {16'h4551, 8'h01, opcode | 8'h80}; header_udp = 1'b1; end
-                5'd10: begin header_word = 10'd12; header_value = {boot_count, store && opcode == RESYNC ? next_index : session_index}; header_udp = 1'b1; end
-                5'd11: begin header_word = 10'd13; header_value = number; header_udp = 1'b1; end
-                5'd12: begin header_word = 10'd14; header_value = address; header_udp = 1'b1; end
-                5'd13: begin header_word = 10'd15; header_value = data; header_udp = 1'b1; end
-                5'd14: begin header_word = 10'd16; header_value = {boot_count, code, 8'h00}; header_udp = 1'b1; end
-                // time to live and protocol, and the pseudo header's protocol and both UDP lengths
-                5'd15: begin header_value = 32'h4011_0000; header_ip = 1'b1; end
-                5'd16: begin header_value = {16'h0011, 5'd0, udp_length}; header_udp = 1'b1; end
-                5'd17: begin header_value = {5'd0, udp_length, 16'd0}; header_udp = 1'b1; end
-                5'd18: ;
-                5'd19: begin header_word = 10'd6;  header_value = {16'h4011, ~ip_sum}; end
-                default: begin header_word = 10'd10; header_value = {5'd0, udp_length, udp_checksum}; header_last = 1'b1; end
-            endcase
+        bad_request <= !(sequenced || op_status) || (uses_address && misaligned)
+                       || (op_burst && (count_bad || crosses_window));
+        key_match <= session_open && session_same && number_same;
     end
 
-    task add_word(input [31:0] value, input to_ip, input to_udp);
-        begin
-            if (to_ip) begin
-                ip_high <= add_ones(ip_high, value[31:16]);
-                ip_low <= add_ones(ip_low, value[15:0]);
+    // the acceptance rules, the first that applies, one-hot from the rule cycle on
+    reg rule_reply, rule_malformed, rule_bad_request, rule_status, rule_resend;
+    reg rule_bad_session, rule_execute, rule_drop;
+
+    always @(posedge sys_clk) begin
+        rule_reply <= 1'b0;
+        rule_malformed <= 1'b0;
+        rule_bad_request <= 1'b0;
+        rule_status <= 1'b0;
+        rule_resend <= 1'b0;
+        rule_bad_session <= 1'b0;
+        rule_execute <= 1'b0;
+        rule_drop <= 1'b0;
+        if (arp)
+            rule_reply <= 1'b1;
+        else if (header_bad)
+            rule_malformed <= 1'b1;
+        else if (bad_request)
+            rule_bad_request <= 1'b1;
+        else if (op_status)
+            rule_status <= 1'b1;
+        else if (key_match)
+            rule_resend <= 1'b1;
+        else if (!session_current || (!op_resync && !session_open))
+            rule_bad_session <= 1'b1;
+        else if (op_resync || number_next)
+            rule_execute <= 1'b1;
+        else
+            rule_drop <= 1'b1;
+    end
+
+    // frame sizes and the session of the answer, registered every cycle from words and store
+    reg  [10:0] udp_length;
+    reg  [10:0] ip_length;
+    reg  [10:0] frame_length;
+    reg  [15:0] answer_index;
+
+    always @(posedge sys_clk) begin
+        udp_length <= 11'd32 + {words, 2'b00};
+        ip_length <= 11'd52 + {words, 2'b00};
+        frame_length <= arp ? 11'd42 : 11'd66 + {words, 2'b00};
+        answer_index <= store && op_resync ? session_index + 16'd1 : session_index;
+    end
+
+    // Checksums are summed as plain integers, one accumulator per half word, from the word
+    // put a cycle earlier, and folded into ones' complement in three registered steps. The
+    // IP sum is valid five cycles after the put of its last term, the UDP checksum six.
+    reg         add_ip;
+    reg         add_udp;
+    reg         sums_clear;
+    reg  [18:0] ip_high, ip_low;
+    reg  [24:0] udp_high, udp_low;
+    reg  [19:0] ip_total;
+    reg  [16:0] ip_fold;
+    reg  [15:0] ip_sum;
+    reg  [25:0] udp_total;
+    reg  [16:0] udp_fold;
+    reg  [15:0] udp_sum;
+    reg  [15:0] udp_checksum;
+
+    always @(posedge sys_clk) begin
+        if (sums_clear) begin
+            ip_high <= 19'd0;
+            ip_low <= 19'd0;
+            udp_high <= 25'd0;
+            udp_low <= 25'd0;
+        end else begin
+            if (add_ip) begin
+                ip_high <= ip_high + {3'd0, ram_wdata[31:16]};
+                ip_low <= ip_low + {3'd0, ram_wdata[15:0]};
             end
-            if (to_udp) begin
-                udp_high <= add_ones(udp_high, value[31:16]);
-                udp_low <= add_ones(udp_low, value[15:0]);
+            if (add_udp) begin
+                udp_high <= udp_high + {9'd0, ram_wdata[31:16]};
+                udp_low <= udp_low + {9'd0, ram_wdata[15:0]};
             end
         end
-    endtask
 
-    task put(input [9:0] at, input [31:0] value);
+        ip_total <= {1'b0, ip_high} + {1'b0, ip_low};
+        ip_fold <= {1'b0, ip_total[15:0]} + {13'd0, ip_total[19:16]};
+        ip_sum <= ip_fold[15:0] + {15'd0, ip_fold[16]};
+        udp_total <= {1'b0, udp_high} + {1'b0, udp_low};
+        udp_fold <= {1'b0, udp_total[15:0]} + {7'd0, udp_total[25:16]};
+        udp_sum <= udp_fold[15:0] + {15'd0, udp_fold[16]};
+        udp_checksum <= udp_sum == 16'hFFFF ? 16'hFFFF : ~udp_sum;
+    end
+
+    // Header words in the order they are written, each with its place in the IP and UDP sums
+    // and bit 9 of the address set for a step that only adds to them, and the checksum
+    // words last, once their sums are ready. The step is one-hot, from bit 25 on for an
+    // address reply. A step picks its word in one cycle and forms it in the next, and the
+    // word is written in the cycle after that, so the first two cycles of HEADER write
+    // nothing.
+    localparam integer PICKS = 16;
+    localparam integer PICK_MAC_HIGH   = 0;
+    localparam integer PICK_MAC_LOW    = 1;
+    localparam integer PICK_IP_LENGTH  = 2;
+    localparam integer PICK_PEER_IP    = 3;
+    localparam integer PICK_PORTS      = 4;
+    localparam integer PICK_OPCODE     = 5;
+    localparam integer PICK_SESSION    = 6;
+    localparam integer PICK_NUMBER     = 7;
+    localparam integer PICK_ADDRESS    = 8;
+    localparam integer PICK_DATA       = 9;
+    localparam integer PICK_CODE       = 10;
+    localparam integer PICK_PSEUDO     = 11;
+    localparam integer PICK_UDP_LENGTH = 12;
+    localparam integer PICK_IP_CHECK   = 13;
+    localparam integer PICK_UDP_CHECK  = 14;
+    localparam integer PICK_ARP_TARGET = 15;
+
+    reg  [35:0]      phase;
+    reg  [PICKS-1:0] pick;
+    reg  [31:0]      pick_constant;
+    reg  [9:0]       pick_word;
+    reg              pick_ip;
+    reg              pick_udp;
+    reg              pick_last;
+    reg  [9:0]       header_word;
+    reg  [31:0]      header_value;
+    reg              header_ip;
+    reg              header_udp;
+    reg              header_last;
+    reg  [1:0]       header_ready;
+
+    always @(posedge sys_clk) begin
+        pick <= {PICKS{1'b0}};
+        pick_constant <= 32'd0;
+        pick_word <= 10'h200;
+        pick_ip <= 1'b0;
+        pick_udp <= 1'b0;
+        pick_last <= 1'b0;
+        (* parallel_case *)
+        case (1'b1)
+            phase[0]:  begin pick_word <= 10'd0;  pick[PICK_MAC_HIGH] <= 1'b1; end
+            phase[1]:  begin pick_word <= 10'd1;  pick[PICK_MAC_LOW] <= 1'b1; end
+            phase[2]:  begin pick_word <= 10'd2;  pick_constant <= MAC_ADDRESS[47:16]; end
+            phase[3]:  begin pick_word <= 10'd3;  pick_constant <= {MAC_ADDRESS[15:0], 16'h0800}; end
+            phase[4]:  begin pick_word <= 10'd4;  pick[PICK_IP_LENGTH] <= 1'b1; pick_ip <= 1'b1; end
+            phase[5]:  begin pick_word <= 10'd5;  pick_constant <= 32'h0000_4000; pick_ip <= 1'b1; end
+            phase[6]:  begin pick_word <= 10'd7;  pick_constant <= IP_ADDRESS; pick_ip <= 1'b1; pick_udp <= 1'b1; end
+            phase[7]:  begin pick_word <= 10'd8;  pick[PICK_PEER_IP] <= 1'b1; pick_ip <= 1'b1; pick_udp <= 1'b1; end
+            phase[8]:  begin pick_word <= 10'd9;  pick[PICK_PORTS] <= 1'b1; pick_udp <= 1'b1; end
+            phase[9]:  begin pick_word <= 10'd11; pick[PICK_OPCODE] <= 1'b1; pick_udp <= 1'b1; end
+            phase[10]: begin pick_word <= 10'd12; pick[PICK_SESSION] <= 1'b1; pick_udp <= 1'b1; end
+            phase[11]: begin pick_word <= 10'd13; pick[PICK_NUMBER] <= 1'b1; pick_udp <= 1'b1; end
+            phase[12]: begin pick_word <= 10'd14; pick[PICK_ADDRESS] <= 1'b1; pick_udp <= 1'b1; end
+            phase[13]: begin pick_word <= 10'd15; pick[PICK_DATA] <= 1'b1; pick_udp <= 1'b1; end
+            phase[14]: begin pick_word <= 10'd16; pick[PICK_CODE] <= 1'b1; pick_udp <= 1'b1; end
+            // time to live and protocol, and the pseudo header's protocol and both UDP lengths
+            phase[15]: begin pick_constant <= 32'h4011_0000; pick_ip <= 1'b1; end
+            phase[16]: begin pick[PICK_PSEUDO] <= 1'b1; pick_udp <= 1'b1; end
+            phase[17]: begin pick[PICK_UDP_LENGTH] <= 1'b1; pick_udp <= 1'b1; end
+            phase[23]: begin pick_word <= 10'd6;  pick[PICK_IP_CHECK] <= 1'b1; end
+            phase[24]: begin pick_word <= 10'd10; pick[PICK_UDP_CHECK] <= 1'b1; pick_last <= 1'b1; end
+
+            phase[25]: begin pick_word <= 10'd0;  pick[PICK_MAC_HIGH] <= 1'b1; end
+            phase[26]: begin pick_word <= 10'd1;  pick[PICK_MAC_LOW] <= 1'b1; end
+            phase[27]: begin pick_word <= 10'd2;  pick_constant <= MAC_ADDRESS[47:16]; end
+            phase[28]: begin pick_word <= 10'd3;  pick_constant <= {MAC_ADDRESS[15:0], 16'h0806}; end
+            phase[29]: begin pick_word <= 10'd4;  pick_constant <= 32'h0001_0800; end
+            phase[30]: begin pick_word <= 10'd5;  pick_constant <= 32'h0604_0002; end
+            phase[31]: begin pick_word <= 10'd6;  pick_constant <= MAC_ADDRESS[47:16]; end
+            phase[32]: begin pick_word <= 10'd7;  pick_constant <= {MAC_ADDRESS[15:0], IP_ADDRESS[31:16]}; end
+            phase[33]: begin pick_word <= 10'd8;  pick[PICK_ARP_TARGET] <= 1'b1; end
+            phase[34]: begin pick_word <= 10'd9;  pick[PICK_MAC_LOW] <= 1'b1; end
+            phase[35]: begin pick_word <= 10'd10; pick[PICK_PEER_IP] <= 1'b1; pick_last <= 1'b1; end
+            default: ;
+        endcase
+    end
+
+    // one word per pick, and the constant of a step without one
+    wire [31:0] pick_sources [0:PICKS-1];
+
+    assign pick_sources[PICK_MAC_HIGH]   = {16'd0, peer_mac[47:32]};
+    assign pick_sources[PICK_MAC_LOW]    = peer_mac[31:0];
+    assign pick_sources[PICK_IP_LENGTH]  = {16'h4500, 5'd0, ip_length};
+    assign pick_sources[PICK_PEER_IP]    = peer_ip;
+    assign pick_sources[PICK_PORTS]      = {UDP_PORT, peer_port};
+    assign pick_sources[PICK_OPCODE]     = {16'h4551, 8'h01, opcode | 8'h80};
+    assign pick_sources[PICK_SESSION]    = {boot_count, answer_index};
+    assign pick_sources[PICK_NUMBER]     = number;
+    assign pick_sources[PICK_ADDRESS]    = address;
+    assign pick_sources[PICK_DATA]       = data;
+    assign pick_sources[PICK_CODE]       = {boot_count, code, 8'h00};
+    assign pick_sources[PICK_PSEUDO]     = {16'h0011, 5'd0, udp_length};
+    assign pick_sources[PICK_UDP_LENGTH] = {5'd0, udp_length, 16'd0};
+    assign pick_sources[PICK_IP_CHECK]   = {16'h4011, ~ip_sum};
+    assign pick_sources[PICK_UDP_CHECK]  = {5'd0, udp_length, udp_checksum};
+    assign pick_sources[PICK_ARP_TARGET] = {IP_ADDRESS[15:0], peer_mac[47:32]};
+
+    reg [31:0] picked;
+    integer source;
+
+    always @(*) begin
+        picked = pick_constant;
+        for (source = 0; source < PICKS; source = source + 1)
+            picked = picked | ({32{pick[source]}} & pick_sources[source]);
+    end
+
+    always @(posedge sys_clk) begin
+        header_word <= pick_word;
+        header_value <= picked;
+        header_ip <= pick_ip;
+        header_udp <= pick_udp;
+        header_last <= pick_last;
+    end
+
+    task put(input [9:0] at, input [31:0] value, input to_ip, input to_udp);
         begin
             ram_write <= !at[9];
             ram_addr <= {region, at[8:0]};
             ram_wdata <= value;
+            add_ip <= to_ip;
+            add_udp <= to_udp;
         end
     endtask
 
@@ -209,15 +367,19 @@ module eth_bridge #(
             ram_write <= 1'b0;
             ram_addr <= 11'd0;
             ram_wdata <= 32'd0;
+            add_ip <= 1'b0;
+            add_udp <= 1'b0;
+            sums_clear <= 1'b0;
             tx_start <= 1'b0;
             tx_region <= 2'd0;
             tx_length <= 11'd0;
             session_open <= 1'b0;
             session_index <= 16'd0;
-            dropped_count <= 32'd0;
-            refused_count <= 32'd0;
+            count_dropped <= 1'b0;
+            count_refused <= 1'b0;
             key_session <= 32'd0;
             key_number <= 32'd0;
+            key_next <= 32'd1;
             current <= 2'd0;
             stored_length <= 11'd0;
             state <= IDLE;
@@ -241,104 +403,101 @@ module eth_bridge #(
             data <= 32'd0;
             words <= 9'd0;
             word <= 9'd0;
-            step <= 5'd0;
-            ip_high <= 16'd0;
-            ip_low <= 16'd0;
-            udp_high <= 16'd0;
-            udp_low <= 16'd0;
+            left <= 9'd0;
+            last_word <= 1'b0;
+            phase <= 36'd0;
+            header_ready <= 2'd0;
         end else begin
             request_pop <= 1'b0;
             bus_req <= 1'b0;
             ram_write <= 1'b0;
+            ram_addr <= {region, header_word[8:0]};
+            ram_wdata <= header_value;
+            add_ip <= 1'b0;
+            add_udp <= 1'b0;
+            sums_clear <= 1'b0;
             tx_start <= 1'b0;
+            count_dropped <= 1'b0;
+            count_refused <= 1'b0;
 
             case (state)
-                IDLE:
+                // the head of the queue is loaded on every idle cycle
+                IDLE: begin
+                    {arp, length_ok, peer_mac, peer_ip, peer_port} <= request[257:160];
+                    {magic, version, opcode, session, number, address, argument} <= request[159:0];
                     if (request_valid && !request_pop) begin
                         request_pop <= 1'b1;
-                        {arp, length_ok, peer_mac, peer_ip, peer_port} <= request[257:160];
-                        {magic, version, opcode, session, number, address, argument} <= request[159:0];
-                        state <= CLASSIFY;
+                        state <= DECODE;
                     end
+                end
 
-                // the acceptance rules, the first that applies
+                DECODE:
+                    state <= CHECK;
+
+                CHECK:
+                    state <= RULE;
+
+                RULE:
+                    state <= CLASSIFY;
+
                 CLASSIFY: begin
-                    execute <= 1'b0;
-                    store <= 1'b0;
-                    resend <= 1'b0;
-                    code <= CODE_OK;
-                    data <= argument;
-                    words <= 9'd0;
-                    region <= SPARE;
-                    state <= CLAIM;
-                    if (arp) begin
-                    end else if (!length_ok || magic != 16'h4551 || version != 8'h01) begin
-                        if (dropped_count != 32'hFFFF_FFFF)
-                            dropped_count <= dropped_count + 32'd1;
-                        state <= IDLE;
-                    end else if (bad_request) begin
-                        code <= CODE_BAD_REQUEST;
+                    bus_addr <= address;
+                    execute <= rule_execute && !op_resync;
+                    store <= rule_execute;
+                    resend <= rule_resend;
+                    code <= rule_bad_request ? CODE_BAD_REQUEST : rule_bad_session ? CODE_BAD_SESSION : CODE_OK;
+                    if (rule_bad_request || ((rule_bad_session || rule_execute) && op_read))
                         data <= 32'd0;
-                    end else if (opcode == STATUS) begin
+                    else if (rule_status)
                         data <= session_open ? key_number : 32'd0;
-                        words <= 9'd4;
-                    end else if (session_open && session == key_session && number == key_number) begin
-                        resend <= 1'b1;
-                        state <= SEND;
-                    end else if (session != current_session || (opcode != RESYNC && !session_open)) begin
-                        code <= CODE_BAD_SESSION;
-                        data <= opcode == READ ? 32'd0 : argument;
-                        if (refused_count != 32'hFFFF_FFFF)
-                            refused_count <= refused_count + 32'd1;
-                    end else if (opcode == RESYNC || number == next_number) begin
-                        region <= current == 2'd0 ? 2'd1 : 2'd0;
-                        store <= 1'b1;
-                        execute <= opcode != RESYNC;
-                        data <= opcode == READ ? 32'd0 : argument;
-                        words <= opcode == READ_BURST ? argument[8:0] : 9'd0;
-                    end else begin
-                        if (dropped_count != 32'hFFFF_FFFF)
-                            dropped_count <= dropped_count + 32'd1;
+                    else
+                        data <= argument;
+                    words <= rule_status ? 9'd4 : rule_execute && op_burst ? argument[8:0] : 9'd0;
+                    region <= !rule_execute ? SPARE : current == 2'd0 ? 2'd1 : 2'd0;
+                    count_dropped <= rule_malformed || rule_drop;
+                    count_refused <= rule_bad_session;
+                    state <= CLAIM;
+                    if (rule_malformed || rule_drop)
                         state <= IDLE;
-                    end
+                    else if (rule_resend)
+                        state <= SEND;
                 end
 
                 // a region is never written while the transmitter sends from it
                 CLAIM:
                     if (!(tx_busy && tx_sending == region)) begin
                         word <= 9'd0;
-                        step <= 5'd0;
-                        ip_high <= 16'd0;
-                        ip_low <= 16'd0;
-                        udp_high <= 16'd0;
-                        udp_low <= 16'd0;
-                        bus_addr <= address;
-                        state <= execute ? ISSUE : (words != 9'd0) ? STATUS_WORDS : HEADER;
+                        left <= words - 9'd1;
+                        last_word <= words == 9'd1;
+                        phase <= arp ? 36'd1 << 25 : 36'd1;
+                        header_ready <= 2'd0;
+                        sums_clear <= 1'b1;
+                        state <= execute ? ISSUE : rule_status ? STATUS_WORDS : HEADER;
                     end
 
                 ISSUE: begin
                     bus_req <= 1'b1;
-                    bus_write <= opcode == WRITE;
+                    bus_write <= op_write;
                     bus_wdata <= argument;
                     state <= WAIT;
                 end
 
                 WAIT:
                     if (bus_ack) begin
-                        if (opcode == READ)
+                        if (op_read)
                             data <= bus_rdata;
-                        if (opcode == READ_BURST) begin
-                            put(10'd17 + {1'b0, word}, bus_rdata);
-                            add_word(bus_rdata, 1'b0, 1'b1);
-                        end
+                        if (op_burst)
+                            put(10'd17 + {1'b0, word}, bus_rdata, 1'b0, 1'b1);
                         bus_addr <= bus_addr + 32'd4;
                         word <= word + 9'd1;
+                        left <= left - 9'd1;
+                        last_word <= left == 9'd1;
                         if (bus_err) begin
                             code <= bus_timeout ? CODE_BUS_TIMEOUT : CODE_BUS_ERROR;
-                            if (opcode == READ_BURST)
+                            if (op_burst)
                                 data <= {23'd0, word};
                         end
-                        if (opcode != READ_BURST || word + 9'd1 == words)
+                        if (!op_burst || last_word)
                             state <= HEADER;
                         else if (bus_err)
                             state <= FILL;
@@ -347,18 +506,20 @@ module eth_bridge #(
                     end
 
                 FILL: begin
-                    put(10'd17 + {1'b0, word}, 32'd0);
+                    put(10'd17 + {1'b0, word}, 32'd0, 1'b0, 1'b0);
                     word <= word + 9'd1;
-                    if (word + 9'd1 == words)
+                    left <= left - 9'd1;
+                    last_word <= left == 9'd1;
+                    if (last_word)
                         state <= HEADER;
                 end
 
                 STATUS_WORDS: begin
                     case (word[1:0])
-                        2'd0: begin put(10'd17, current_session); add_word(current_session, 1'b0, 1'b1); end
-                        2'd1: begin put(10'd18, data); add_word(data, 1'b0, 1'b1); end
-                        2'd2: begin put(10'd19, dropped_count); add_word(dropped_count, 1'b0, 1'b1); end
-                        default: begin put(10'd20, refused_count); add_word(refused_count, 1'b0, 1'b1); end
+                        2'd0: put(10'd17, {boot_count, session_index}, 1'b0, 1'b1);
+                        2'd1: put(10'd18, data, 1'b0, 1'b1);
+                        2'd2: put(10'd19, dropped_count, 1'b0, 1'b1);
+                        default: put(10'd20, refused_count, 1'b0, 1'b1);
                     endcase
                     word <= word + 9'd1;
                     if (word[1:0] == 2'd3)
@@ -366,27 +527,23 @@ module eth_bridge #(
                 end
 
                 HEADER: begin
-                    put(header_word, header_value);
-                    add_word(header_value, header_ip, header_udp);
-                    if (step == 5'd18) begin
-                        ip_high <= ip_sum;
-                        ip_low <= 16'd0;
-                        udp_high <= udp_sum;
-                        udp_low <= 16'd0;
+                    header_ready <= {header_ready[0], 1'b1};
+                    phase <= {phase[34:0], 1'b0};
+                    if (header_ready[1]) begin
+                        put(header_word, header_value, header_ip, header_udp);
+                        if (header_last)
+                            state <= store ? COMMIT : SEND;
                     end
-                    step <= step + 5'd1;
-                    if (header_last)
-                        state <= store ? COMMIT : SEND;
                 end
 
                 COMMIT: begin
                     session_open <= 1'b1;
                     key_session <= session;
                     key_number <= number;
+                    key_next <= number + 32'd1;
                     current <= region;
                     stored_length <= frame_length;
-                    if (opcode == RESYNC)
-                        session_index <= next_index;
+                    session_index <= answer_index;
                     state <= SEND;
                 end
 

@@ -28,6 +28,7 @@ module eth_tx (
     reg [10:0] count;
     reg [10:0] frame_length;
     reg [10:0] padded_length;
+    reg [10:0] data_last;
 
     // byte k of the frame sits at byte k + 2 of its region, big-endian in each word
     wire [10:0] position = count + 11'd2;
@@ -41,6 +42,7 @@ module eth_tx (
             sending <= 2'd0;
             frame_length <= 11'd0;
             padded_length <= 11'd0;
+            data_last <= 11'd0;
         end else
             case (state)
                 IDLE:
@@ -52,14 +54,16 @@ module eth_tx (
                         count <= 11'd0;
                         state <= PREAMBLE;
                     end
-                PREAMBLE:
+                PREAMBLE: begin
+                    data_last <= padded_length - 11'd1;
                     if (count == 11'd7) begin
                         count <= 11'd0;
                         state <= DATA;
                     end else
                         count <= count + 11'd1;
+                end
                 DATA:
-                    if (count == padded_length - 11'd1) begin
+                    if (count == data_last) begin
                         count <= 11'd0;
                         state <= FCS;
                     end else
@@ -78,17 +82,23 @@ module eth_tx (
                         count <= count + 11'd1;
             endcase
 
-    // second stage, with the word read for the byte scheduled a cycle earlier
+    // The answer memory has its output register on, so the word read for a byte arrives two
+    // cycles later, and the output stage is a cycle behind that.
     reg [2:0]  late_state;
     reg [10:0] late_count;
     reg [1:0]  late_lane;
     reg        late_pad;
+    reg [2:0]  pick_state;
+    reg [10:0] pick_count;
+    reg [1:0]  pick_lane;
+    reg        pick_pad;
+    reg [2:0]  byte_state;
+    reg [10:0] byte_count;
+    reg [7:0]  data_byte;
     reg [31:0] crc;
     reg [7:0]  out_byte;
     reg        out_enable;
     wire [31:0] crc_next;
-    wire [7:0]  ram_byte = ram_rdata[{~late_lane, 3'b000} +: 8];
-    wire [7:0]  data_byte = late_pad ? 8'd0 : ram_byte;
 
     eth_crc u_crc (.crc(crc), .data(data_byte), .next(crc_next));
 
@@ -98,6 +108,13 @@ module eth_tx (
             late_count <= 11'd0;
             late_lane <= 2'd0;
             late_pad <= 1'b0;
+            pick_state <= IDLE;
+            pick_count <= 11'd0;
+            pick_lane <= 2'd0;
+            pick_pad <= 1'b0;
+            byte_state <= IDLE;
+            byte_count <= 11'd0;
+            data_byte <= 8'd0;
             crc <= 32'hFFFF_FFFF;
             out_byte <= 8'd0;
             out_enable <= 1'b0;
@@ -107,10 +124,20 @@ module eth_tx (
             late_count <= count;
             late_lane <= position[1:0];
             late_pad <= count >= frame_length;
+
+            pick_state <= late_state;
+            pick_count <= late_count;
+            pick_lane <= late_lane;
+            pick_pad <= late_pad;
+
+            byte_state <= pick_state;
+            byte_count <= pick_count;
+            data_byte <= pick_pad ? 8'd0 : ram_rdata[{~pick_lane, 3'b000} +: 8];
+
             count_sent <= 1'b0;
-            case (late_state)
+            case (byte_state)
                 PREAMBLE: begin
-                    out_byte <= late_count == 11'd7 ? 8'hD5 : 8'h55;
+                    out_byte <= byte_count == 11'd7 ? 8'hD5 : 8'h55;
                     out_enable <= 1'b1;
                     crc <= 32'hFFFF_FFFF;
                 end
@@ -120,9 +147,9 @@ module eth_tx (
                     crc <= crc_next;
                 end
                 FCS: begin
-                    out_byte <= ~crc[8 * late_count[1:0] +: 8];
+                    out_byte <= ~crc[8 * byte_count[1:0] +: 8];
                     out_enable <= 1'b1;
-                    count_sent <= late_count == 11'd3;
+                    count_sent <= byte_count == 11'd3;
                 end
                 default: begin
                     out_byte <= 8'd0;

@@ -93,9 +93,17 @@ module eth_unit #(
         .reset(rx_rst)
     );
 
-    // both sides of the receive FIFO are cleared while the receive side is held, and the
-    // sys_clk side stays clear until the end of the receive reset has been seen
-    wire receive_clear = receive_hold || rx_rst_sys;
+    // Both sides of the receive FIFO are cleared while the receive side is held, and the
+    // sys_clk side stays clear until the end of the receive reset has been seen. The clear
+    // is registered a cycle behind its sources, so the FIFO read and the parser are gated
+    // by one flip-flop.
+    reg receive_clear;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst)
+            receive_clear <= 1'b1;
+        else
+            receive_clear <= receive_hold || rx_rst_sys;
 
     wire       rx_push;
     wire [9:0] rx_entry;
@@ -134,8 +142,9 @@ module eth_unit #(
     wire         request_valid;
     wire [257:0] request;
     wire         request_pop;
-    wire         count_frame, count_fcs, count_address, count_truncated, count_checksum;
-    wire         count_ignored, count_overflow, count_request, count_arp, count_sent;
+    wire         count_frame;
+    wire         outcome_valid;
+    wire [2:0]   outcome;
 
     eth_rx_parse #(
         .MAC_ADDRESS(MAC_ADDRESS),
@@ -143,7 +152,7 @@ module eth_unit #(
         .UDP_PORT(UDP_PORT)
     ) u_parse (
         .sys_clk(sys_clk),
-        .clear(sys_rst || receive_clear),
+        .clear(receive_clear),
         .available(read_level != 5'd0),
         .entry(read_entry),
         .take(read_take),
@@ -151,14 +160,8 @@ module eth_unit #(
         .request(request),
         .request_pop(request_pop),
         .count_frame(count_frame),
-        .count_fcs(count_fcs),
-        .count_address(count_address),
-        .count_truncated(count_truncated),
-        .count_checksum(count_checksum),
-        .count_ignored(count_ignored),
-        .count_overflow(count_overflow),
-        .count_request(count_request),
-        .count_arp(count_arp)
+        .outcome_valid(outcome_valid),
+        .outcome(outcome)
     );
 
     // protocol, answer buffers and transmitter
@@ -175,6 +178,9 @@ module eth_unit #(
     wire [1:0]  tx_sending;
     wire        session_open;
     wire [15:0] session_index;
+    wire        count_dropped;
+    wire        count_refused;
+    wire        count_sent;
     wire [31:0] dropped_count;
     wire [31:0] refused_count;
 
@@ -207,13 +213,16 @@ module eth_unit #(
         .tx_sending(tx_sending),
         .session_open(session_open),
         .session_index(session_index),
+        .count_dropped(count_dropped),
+        .count_refused(count_refused),
         .dropped_count(dropped_count),
         .refused_count(refused_count)
     );
 
     lib_ram_dp #(
         .ADDR_WIDTH(11),
-        .DATA_WIDTH(32)
+        .DATA_WIDTH(32),
+        .OUTPUT_REGISTER(1)
     ) u_answers (
         .clk(sys_clk),
         .a_enable(ram_write),
@@ -246,16 +255,31 @@ module eth_unit #(
     );
 
     // mac register block
-    localparam integer COUNTERS = 10;
-
-    reg  [31:0] counters [0:COUNTERS-1];
-    wire [COUNTERS-1:0] increments = {count_sent, count_arp, count_request, count_overflow, count_ignored,
-                                      count_checksum, count_truncated, count_address, count_fcs, count_frame};
+    wire [31:0] frames_count;
+    wire [31:0] sent_count;
+    wire [31:0] outcome_count;
     wire [4:0]  word = reg_addr[6:2];
+    wire [2:0]  outcome_slot = word[2:0] - 3'd2;
     wire        in_block = reg_addr[9:7] == 3'd0 && reg_addr[1:0] == 2'd0;
     wire        listed = in_block && word <= 5'd18;
-    wire [4:0]  counter_index = word - 5'd9;
     reg  [31:0] read_word;
+
+    eth_counters u_counters (
+        .sys_clk(sys_clk),
+        .sys_rst(sys_rst),
+        .count_frame(count_frame),
+        .count_sent(count_sent),
+        .count_dropped(count_dropped),
+        .count_refused(count_refused),
+        .outcome_valid(outcome_valid),
+        .outcome(outcome),
+        .frames(frames_count),
+        .sent(sent_count),
+        .dropped(dropped_count),
+        .refused(refused_count),
+        .read_outcome(outcome_slot),
+        .outcome_count(outcome_count)
+    );
 
     always @(*)
         case (word)
@@ -268,12 +292,12 @@ module eth_unit #(
             5'd6:  read_word = {16'd0, session_index};
             5'd7:  read_word = dropped_count;
             5'd8:  read_word = refused_count;
-            5'd9, 5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15, 5'd16, 5'd17, 5'd18:
-                   read_word = counters[counter_index[3:0]];
+            5'd9:  read_word = frames_count;
+            5'd10, 5'd11, 5'd12, 5'd13, 5'd14, 5'd15, 5'd16, 5'd17:
+                   read_word = outcome_count;
+            5'd18: read_word = sent_count;
             default: read_word = 32'd0;
         endcase
-
-    integer counter;
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
@@ -281,17 +305,12 @@ module eth_unit #(
             reg_error <= 1'b0;
             reg_rdata <= 32'd0;
             control <= 32'd0;
-            for (counter = 0; counter < COUNTERS; counter = counter + 1)
-                counters[counter] <= 32'd0;
         end else begin
             reg_ack <= reg_write || reg_read;
             reg_error <= (reg_write || reg_read) && !listed;
             reg_rdata <= (reg_read && listed) ? read_word : 32'd0;
             if (reg_write && in_block && word == 5'd0)
                 control <= {30'd0, reg_wdata[1:0]};
-            for (counter = 0; counter < COUNTERS; counter = counter + 1)
-                if (increments[counter] && counters[counter] != 32'hFFFF_FFFF)
-                    counters[counter] <= counters[counter] + 32'd1;
         end
 
     // management interface unused, phy reset under its control bit

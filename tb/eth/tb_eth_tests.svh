@@ -279,6 +279,8 @@
         @(negedge sys_rst);
         mac_port(0, 10'h000, 0, value, error);
         check(!error && value == 0, "MAC block read in the first cycle after sys_rst");
+        mac_port(0, 10'h040, 0, value, error);
+        check(!error && value == 0, $sformatf("request count reads zero right after sys_rst (%0d)", value));
       end
     join
     next_frame(got, q, 5000.0);

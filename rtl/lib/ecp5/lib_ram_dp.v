@@ -1,6 +1,7 @@
 module lib_ram_dp #(
     parameter ADDR_WIDTH = 12,
-    parameter DATA_WIDTH = 24
+    parameter DATA_WIDTH = 24,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                  clk,
 
@@ -98,8 +99,8 @@ module lib_ram_dp #(
                 DP16KD #(
                     .DATA_WIDTH_A(BLOCK_WIDTH),
                     .DATA_WIDTH_B(BLOCK_WIDTH),
-                    .REGMODE_A("NOREG"),
-                    .REGMODE_B("NOREG"),
+                    .REGMODE_A(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
+                    .REGMODE_B(OUTPUT_REGISTER ? "OUTREG" : "NOREG"),
                     .RESETMODE("SYNC"),
                     .ASYNC_RESET_RELEASE("SYNC"),
                     .CSDECODE_A("0b000"),
@@ -145,10 +146,22 @@ module lib_ram_dp #(
         end
     endgenerate
 
+    // the output register delays the row select with the data
+    reg [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] a_row_out;
+    reg [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] b_row_out;
+
+    always @(posedge clk) begin
+        a_row_out <= a_row_read;
+        b_row_out <= b_row_read;
+    end
+
+    wire [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] a_row_data = OUTPUT_REGISTER ? a_row_out : a_row_read;
+    wire [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] b_row_data = OUTPUT_REGISTER ? b_row_out : b_row_read;
+
     generate
         if (ROW_BITS > 0) begin : row_mux
-            assign a_rdata = a_rows[a_row_read*PADDED +: DATA_WIDTH];
-            assign b_rdata = b_rows[b_row_read*PADDED +: DATA_WIDTH];
+            assign a_rdata = a_rows[a_row_data*PADDED +: DATA_WIDTH];
+            assign b_rdata = b_rows[b_row_data*PADDED +: DATA_WIDTH];
         end else begin : single_row
             assign a_rdata = a_rows[DATA_WIDTH-1:0];
             assign b_rdata = b_rows[DATA_WIDTH-1:0];
