@@ -59,7 +59,7 @@ Architecture review
      - Out-of-context packing fails for units with DDR cells.
      - moderate
      - Out-of-context runs cover the core units only. I/O units take their slack from the routed full design.
-     - Out-of-context run records of the core, the search and the link path without its I/O cells (runs/ooc-link.md), and the I/O units' slack in the routed full design (runs/top/pnr.md), where tx_clk and rx_clk still miss 100 MHz. The link path run leaves out the link PLL as well, so the phase step controller is timed there (all three clocks meet 133 MHz at commit 5787734) but its output to the PLL is not. The full design has not been routed since the phase steps and the plain pointer synchronizers were added.
+     - Out-of-context run records of the core, the search, the link path without its I/O cells (runs/ooc-link.md) and the Ethernet unit with flip-flops in place of its DDR cells (runs/ooc-eth.md, both clocks meet 167 MHz on seeds 1 and 2 at commit 7f34a56), and the I/O units' slack in the routed full design (runs/top/pnr.md), where tx_clk and rx_clk still miss 100 MHz. The link path run leaves out the link PLL as well, so the phase step controller is timed there (all three clocks meet 133 MHz at commit 5787734) but its output to the PLL is not. The full design has not been routed since the phase steps and the plain pointer synchronizers were added.
    * - R10
      - On constant samples an offset one bit early passes a 64-word header test.
      - moderate

@@ -70,7 +70,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Search pass commanded in TRACK | no loss through the pass | met, the mode stays TRACK and no window is worse than without the pass (commit 3fafe88) | runs/model-search-track.md |
 | Model against its independent unit tests | bit for bit | 909 tests pass on 30 cases, with the model bit for bit equal to the independent reference on every case, wait events included. 17 of 18 planted model faults are caught. The off-by-one spacing fault is planted but not reached, because with N_gap = 2,051 only a search switch could show it and no case has one in that place (commit ecc4b87) | `make test-modeltest`, `make modeltest-faults` |
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
-| Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them | `make test-eth` |
+| Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them. The counter block passes its own bench at 32 bits and at a width that saturates (commit 7f34a56) | `make test-eth`, runs/ooc-eth.md |
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
 | Core RTL against the model | bit for bit, every entry re-centering | 36 short cases under random stalls in CI, among them search_overlap, whose search switch falls on a re-centering of its stream and which stopped the RTL on its one-switch assertion before the stream was held during the search (commit ecc4b87); the 700,000-sample case in which all 16 entries re-center in both directions passes, 28 switches (commit 583b5f7) | `make test-core`, `make test-core-long` |
 | Top level, pins to pins, against the model | bit for bit, markers included | every CI case passes (commit 583b5f7); the short drift case needs at least four entries re-centered with shifts both ways and re-centers six. Of the full-length cases, relink-long (60 relinks), clock-loss-2, linkup-2 and shift-2 pass (commit b3f941b). drift-long, on the 700,000-sample channel of the core's long case, matches the model on every output frame with all 16 entries re-centered, but misses its link-up and start checks, see the known issues (commit 583b5f7) | `make test-top`, `make test-top-long` |
@@ -80,6 +80,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency, no sample from a failed lane word reaches the core | passes in CI (top-level seed 5, and the link bench, which checks every sample written into the receive bridge) and in the full-length shift-2 (seed 15, commit 9026c4f) | `make test-link`, `make test-top`, `make test-top-long` |
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
+| Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
 | Core alone | 67 MHz out of context | missed: 58.86 MHz routed with the slice floorplan at two samples per symbol (commit 848ace3), against 57.23 MHz before the change (commit de7f928) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 63,832 logic cells after packing (76 %), 52,739 FF, 486 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit b3f941b, fifth place-and-route run) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
@@ -97,7 +98,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
 2. **The complete design does not route (fifth run).** With the trace unit, the Ethernet unit and the two-samples-per-symbol core in, the design packs to 63,832 logic cells (76 %), 52,739 flip-flops, 112 DP16KD and 126 MULT18X18D (commit b3f941b), against 45,675 cells (55 %) on the fourth routed run. On the fifth run every seed was stopped by the flow's 75-minute limit: placement took about 40 minutes on a loaded machine, and router2's overused wires fell to 6,491 to 9,500 and then rose again, to 10,112 to 13,601 at the limit, the pattern of the unfloorplanned attempts. So the full design has no routed Fmax, hold result, crossing check or bitstream at this commit. Routed runs of the link-timing changes on main without the trace, Ethernet and core changes (commit 7a58f3d, seeds 1 and 4) met rx_clk and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds (runs/ooc-link.md); two later fixes for those paths are not routed. The next steps are to find the congested region with router2's heatmap, to floorplan the trace and Ethernet units beside their banks as the slices are, and to bring the units that are over their rows back (item 3) (runs/top/pnr.md).
-3. **Logic over the estimate.** The design packs to 63,832 logic cells and 126 multipliers (commit b3f941b) against the requirements' estimate of 48,100 LUTs and 112 multipliers. The core is 44,107 LUTs against its rows' 34,400 (commit 976160e, runs/top/utilization-by-unit.md): the entries take 15,184 against 12,000 and phase tracking 6,176 against 4,400, because each of the rotator's add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit, and the LMS takes 11,388 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own. The trace unit (5,243 LUTs, 12 DP16KD) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis, but the whole design grew by more than the two (the core's event logic had no reader before). The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
+3. **Logic over the estimate.** The design packs to 63,832 logic cells and 126 multipliers (commit b3f941b) against the requirements' estimate of 48,100 LUTs and 112 multipliers. The core is 44,107 LUTs against its rows' 34,400 (commit 976160e, runs/top/utilization-by-unit.md): the entries take 15,184 against 12,000 and phase tracking 6,176 against 4,400, because each of the rotator's add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit, and the LMS takes 11,388 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own. The trace unit (5,243 LUTs, 12 DP16KD) and the Ethernet unit (2,006 LUT4, 410 CCU2C and 4 DP16KD at commit 7f34a56) are inside their rows in their own synthesis, but the whole design grew by more than the two (the core's event logic had no reader before). The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d), not on the complete design. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
 6. **Core guide of 67 MHz missed out of context.** The core routes at 58.86 MHz alone with the slice floorplan (commit 848ace3), against 57.23 MHz before the move to two samples per symbol. The worst path is inside the controller's event queue, and registering its free space is the next step. In the full design the core clock is 50 MHz, which the earlier routed runs met (53 to 59 MHz).
@@ -113,3 +114,4 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 16. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
 17. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 62 to 66 sys_clk cycles after the reset ends, not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
 18. **RGMII timing is a budget only.** The receive and transmit margins in the clocks chapter (0.7 and 0.3 ns) rest on assumed insertion delays, because the place-and-route reports give no figures for these pins yet. The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
+19. **Ethernet unit timed alone only.** Both of its clocks meet 167 MHz out of context on seeds 1 and 2 (commit 7f34a56, runs/ooc-eth.md), with flip-flops in place of its DDR cells. The unit has not been routed in the complete design since, so its ports, DDR cells, hold and crossing rows are not checked against routed delays.

@@ -28,7 +28,7 @@ The unit synthesized alone (yosys `synth_ecp5 -nowidelut -top eth_unit`, commit 
         6   ODDRX1F
 ```
 
-The whole design at the same commit (`make synth`) grows by 2,415 LUT4, 836 CCU2C, 2,073 flip-flops, 64 LUT RAM cells and 4 DP16KD against commit 103b1cf. The carry cells are mostly the twelve 32-bit counters of the MAC block. The row of the estimate is 4,000 LUTs and 6 block RAMs. Place and route was not run with the unit.
+The whole design at the same commit (`make synth`) grows by 2,415 LUT4, 836 CCU2C, 2,073 flip-flops, 64 LUT RAM cells and 4 DP16KD against commit 103b1cf. The carry cells were put down to the twelve 32-bit counters of the MAC block, but the counters held only 192 of the unit's 761, and most of the rest came from the checksum adders and the compares against constants (runs/ooc-eth.md). The row of the estimate is 4,000 LUTs and 6 block RAMs. Place and route was not run with the unit.
 
 ## Top level
 

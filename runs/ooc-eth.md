@@ -1,0 +1,67 @@
+# Ethernet unit out of context
+
+Command: `make ooc-eth`, which runs
+
+    yosys -p "read_verilog tb/eth/eth_ooc_ddr.v rtl/proto/eth_*.v rtl/proto/rst_sync.v rtl/proto/clk_sync.v rtl/common/gray_fifo.v rtl/common/gray_to_binary.v rtl/lib/ecp5/lib_ram_dp.v; synth_ecp5 -nowidelut -top eth_unit -json eth_unit.json"
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --freq 167 --threads 1 --detailed-timing-report --seed N --json eth_unit.json --report report.json
+
+for seeds 1 and 2, with yosys 0.69 and nextpnr-ecp5 0.11.1, and then `tb/link/ooc_summary.py` on each seed. The summary prints the routed Fmax and worst path of sys_clk and rgmii_rxc and fails when either misses 167 MHz, a third above the 125 MHz of both clocks. nextpnr cannot pack the DDR cells out of context, so `tb/eth/eth_ooc_ddr.v` replaces `lib_iddrx1` and `lib_oddrx1` by fabric flip-flops with the same ports. Each seed takes about 2 minutes on one core.
+
+The summary was seen to fail on bad input. A copy of the seed 1 log cut after the routed Fmax lines gives `ooc_summary: nextpnr did not finish`, and a clock name that the report does not hold gives `no Fmax for rgmii_rx_clk in the report`, both with exit status 1.
+
+The run before the change is at commit f37e79f, whose RTL is that of 8c483cd. The run after it is at commit 7f34a56.
+
+## Result
+
+| Clock | f37e79f seed 1 | f37e79f seed 2 | 7f34a56 seed 1 | 7f34a56 seed 2 |
+|---|---|---|---|---|
+| sys_clk | 69.47 MHz (14.39 ns) | 69.41 MHz (14.41 ns) | 173.04 MHz (5.78 ns) | 171.82 MHz (5.82 ns) |
+| rgmii_rxc | 215.24 MHz (4.65 ns) | 202.14 MHz (4.95 ns) | 214.92 MHz (4.65 ns) | 212.45 MHz (4.71 ns) |
+
+| Cells (yosys) | f37e79f | 7f34a56 |
+|---|---|---|
+| LUT4 | 2,370 | 2,006 |
+| CCU2C | 761 | 410 |
+| TRELLIS_FF | 2,143 | 2,199 |
+| TRELLIS_DPR16X4 | 68 | 84 |
+| DP16KD | 4 | 4 |
+| TRELLIS_COMB after packing | 4,678 | 3,528 |
+
+    ERROR: Max frequency for clock   'sys_clk': 69.47 MHz (FAIL at 167.00 MHz)
+    Info: Max frequency for clock   'sys_clk': 173.04 MHz (PASS at 167.00 MHz)
+    Info: Max frequency for clock 'rgmii_rxc': 214.92 MHz (PASS at 167.00 MHz)
+
+Both clocks now meet the guide on both seeds. The worst sys_clk paths are the bridge's selection of the word it writes into the answer memory (5.78 ns, seed 1) and its burst window check from `burst_end` into `bad_request` (5.82 ns, seed 2). rgmii_rxc still ends in the write level of the receive FIFO, which did not change.
+
+## Causes
+
+The worst path before the change ran 14.39 ns through `eth_bridge.v:68` and `:69`, the ones' complement add, twice in series. An answer header word was picked from a 21-way table on the binary step, added to both 16-bit halves of the IP and UDP sums with an end-around carry (two carry chains each), and the checksum words themselves came from the same sums. The bridge now keeps plain integer sums of the two halves, added from the word put in the cycle before, and folds them in three registered steps. The header table is one-hot, and a step picks its source in one cycle and forms the word in the next, so HEADER starts with two cycles that write nothing and puts the two checksum words at steps 23 and 24, after the fold. The request checks (64-bit key compare, the burst window sum, the opcode decodes) and the acceptance rules took one cycle before. They are now registered over three cycles (DECODE, CHECK, RULE) as one-hot rule flags, which CLASSIFY only applies.
+
+With the bridge fixed, the parser led. Its byte positions were compared on carry chains against a position muxed with the start flag, and the result gated some 500 flip-flops. It also added each header word into ones' complement sums and ran the CRC from the FIFO's LUT RAM output. The parser now registers each FIFO entry, decodes the classes of the next position by equality with the byte before, keeps bytes 6 to 61 in one shift register from which every field is a fixed slice, sums plain integers, runs the CRC a cycle behind the bytes and judges a frame over two registered cycles. The held bytes change only at byte 6 of the next frame, seven cycles after the end mark at the earliest, so they stay valid for the judgement. The block RAM clock-to-output alone then took 6.03 ns into a flip-flop of the transmitter. `lib_ram_dp` gains an output register option (REGMODE OUTREG in the ECP5 view), which the answer memory uses. The receive FIFO clear is registered, so the FIFO read and the parser are gated by one flip-flop.
+
+An answer now leaves about 13 sys_clk cycles later than before: 3 in decode, 6 in the header, 2 in the parser and 2 in the transmitter.
+
+## Counters
+
+Before the change the twelve 32-bit counters held 192 of the unit's 761 carry cells, and the rest came from the checksum adders and the compares against constants. The eight frame outcome counters can only count one at a time, so they now share one incrementer. Their values live in LUT RAM, with a second copy for register reads. An outcome is read in one cycle and written in the next, a repeat of the same outcome in the next cycle takes the sum on its way to the memory, and a slot not written since sys_rst reads as zero. The other four (`frames_received`, `frames_sent`, `requests_dropped`, `requests_refused`) can count in the same cycle, so they stay flip-flop counters, and the carry out of each increment is the saturation test in place of an all-ones compare. The same RTL at commit 7f34a56 with the twelve flip-flop counters put back (the former structure, as `eth_counters` with the same ports):
+
+| Cells (yosys) | flip-flop counters | shared incrementer |
+|---|---|---|
+| unit LUT4 | 2,284 | 2,006 |
+| unit CCU2C | 517 | 410 |
+| unit TRELLIS_FF | 2,410 | 2,199 |
+| unit TRELLIS_DPR16X4 | 68 | 84 |
+| counter block LUT4 | 320 | 162 |
+| counter block CCU2C | 192 | 85 |
+| counter block TRELLIS_FF | 384 | 178 |
+| counter block TRELLIS_DPR16X4 | 0 | 16 |
+
+The counter bench (`tb/eth/tb_eth_counters.sv`, in `make test-eth`) runs the block at 32 bits and at 5 bits, where every counter saturates within the run, against a reference count, with runs of one outcome on consecutive cycles and a reset in mid-traffic. It failed on each of five planted faults: no forwarding of a repeated outcome, no saturation in the shared incrementer, no saturation in a flip-flop counter, a fresh slot that ignores a write in flight, and register reads without the zero mask after sys_rst. The Ethernet bench's reset case now also reads `requests` right after sys_rst and fails without the mask.
+
+## Tests
+
+At commit 7f34a56 `make test-eth` passes its eleven runs and the counter bench, `make test-host`, `make lint` and `make test-trace` pass, and `make -j4 test-top` passes all 33 cases in 8 min 41 s, the shift case included.
+
+## Not checked
+
+The complete design was not placed and routed with these changes, so the in-context timing of the unit and its crossing rows in `flow/crossings.txt` are not checked against routed delays. The runs time register-to-register paths only, and the unit's ports, the DDR cells and hold are not timed out of context.
