@@ -1,7 +1,5 @@
 `timescale 1ns/1ps
 
-// The narrow copy saturates within the run, so its carry-out test and the saturation of a
-// forwarded sum are exercised; the full-width copy checks the values themselves.
 module tb_eth_counters;
 
   localparam int NARROW = 5;
@@ -26,6 +24,7 @@ module tb_eth_counters;
     .read_outcome(read_outcome), .outcome_count(outcome_count)
   );
 
+  // the narrow copy saturates within the run
   eth_counters #(.WIDTH(NARROW)) narrow (
     .sys_clk(clk), .sys_rst(rst),
     .count_frame(count_frame), .count_sent(count_sent), .count_dropped(count_dropped), .count_refused(count_refused),

@@ -62,6 +62,8 @@ The counter bench (`tb/eth/tb_eth_counters.sv`, in `make test-eth`) runs the blo
 
 At commit 7f34a56 `make test-eth` passes its eleven runs and the counter bench, `make test-host`, `make lint` and `make test-trace` pass, and `make -j4 test-top` passes all 33 cases in 8 min 41 s, the shift case included.
 
+`make faults` at commit f3d3067 catches 7 of 7 active rows in 7 min 19 s. F006 (`state <= CLAIM;` in `eth_bridge.v`, stuck at zero) keeps its line text in the new bridge, as the default of CLASSIFY, and `make test-eth` still catches it.
+
 ## Not checked
 
 The complete design was not placed and routed with these changes, so the in-context timing of the unit and its crossing rows in `flow/crossings.txt` are not checked against routed delays. The runs time register-to-register paths only, and the unit's ports, the DDR cells and hold are not timed out of context.
