@@ -2,14 +2,14 @@
 
 `make test-top-long` runs the cases of `tests/cases/top_long.list` against the model, pins to pins, with the registers reached through Ethernet frames. The first run was at commit b3f941b, the first commit with the core at two samples per symbol, the link-path findings, the trace unit and the Ethernet unit together.
 
-| Case | b3f941b | 583b5f7 | 211cee8 |
-|---|---|---|---|
-| drift-long | missed, 12 of 16 entries re-centered (163,840 samples at -20 ppm), every compared frame equal | missed start checks on the new channel, every output frame equal, 16 of 16 entries re-centered | passes, 359 checks, 16 of 16 entries re-centered |
-| relink-long | 60 relinks, 241 checks pass, 2674.5 bit periods after each | not run | not run |
-| clock-loss-2 | passes | not run | not run |
-| linkup-2 | passes | not run | not run |
-| shift-2 | passes, no sample from a failed word reaches the core | not run | not run |
-| planted checks (core clock, runt, no drift) | each caught | not run | not run |
+| Case | b3f941b | 583b5f7 | 211cee8 | d5a816b |
+|---|---|---|---|---|
+| drift-long | missed, 12 of 16 entries re-centered (163,840 samples at -20 ppm), every compared frame equal | missed start checks on the new channel, every output frame equal, 16 of 16 entries re-centered | passes, 359 checks, 16 of 16 entries re-centered | passes, 359 checks, 833 s |
+| relink-long | 60 relinks, 241 checks pass, 2674.5 bit periods after each | not run | not run | passes, 242 checks, 917 s |
+| clock-loss-2 | passes | not run | not run | passes, 42 checks |
+| linkup-2 | passes | not run | not run | passes, 67 checks |
+| shift-2 | passes, no sample from a failed word reaches the core | not run | not run | passes, 19 checks |
+| planted checks (core clock, runt, no drift) | each caught | not run | not run | each caught |
 
 The -20 ppm channel of the symbol-spaced design re-centered only 12 of the 16 entries at two samples per symbol, so drift-long moved to the 700,000-sample channel of the core's long case (`tests/cases/model_drift_all.ini`), which shifts every entry in both directions. On that channel the run at 583b5f7 compared every output frame with the model and all matched, with all 16 entries re-centered, but three checks failed:
 
@@ -52,4 +52,4 @@ No RTL changed, and the latency is 2674.5 bit periods after every start, as befo
 | re-centering switches in the model run | 16 of 16 entries | 16 of 16 entries, 28 switches (12 right, 16 left) |
 | checks | 3 failed | 359 passed, 0 failed |
 
-The other four full-length cases and the planted checks of `make test-top-long` were not run at 211cee8. Every short case of `make test-top` passes there, with the new check in each.
+The other four full-length cases and the planted checks of `make test-top-long` were not run at 211cee8. The whole target was run at d5a816b, the same RTL and bench, in 17 min 8 s: all five cases pass with the new frame check, and each planted check is caught.
