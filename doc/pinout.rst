@@ -124,10 +124,10 @@ Each stream slice takes a quarter of every row, 13 multipliers and 13 block RAMs
    * - block RAM, row 22
      - history copies 0 and 1, 12 blocks
    * - multipliers, row 34
-     - entry 2 and the LMS, 9 multipliers
+     - the LMS, 7 multipliers
    * - block RAM, row 46
      - history copies 2 and 3, 12 blocks
    * - multipliers, row 58
-     - entry 3, 6 multipliers
+     - entries 2 and 3, 12 multipliers
 
-The search multipliers, the link path, the register bus and the clock logic are placed freely. The floorplan fails when it does not find all 204 blocks by name, which CI checks on every synthesized netlist.
+The LMS has a multiplier row of its own, because its weight and energy banks and the projection of a switch set the routing density in the middle of each strip, and a router2 heat map of the complete design showed the overuse there when entry 2 shared the row. The search multipliers, the trace and Ethernet units, the link path, the register bus and the clock logic are placed freely. The floorplan fails when it does not find all 220 blocks by name, which CI checks on every synthesized netlist.

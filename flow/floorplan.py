@@ -22,9 +22,9 @@ def strip(kind, y, slice_index):
     share = len(row) // slice_count
     return [bel for _, bel in row[slice_index * share:(slice_index + 1) * share]]
 
-# entries 0 and 1 above the first ram row, entry 2 and the lms between the ram rows, entry 3 below them
+# entries 0 and 1 above the first ram row, the lms alone between the ram rows, entries 2 and 3 below them
 # the lms has three multipliers for the updates and four for the projection of a switch
-entry_row = {0: multiplier_rows[0], 1: multiplier_rows[0], 2: multiplier_rows[1], 3: multiplier_rows[2]}
+entry_row = {0: multiplier_rows[0], 1: multiplier_rows[0], 2: multiplier_rows[2], 3: multiplier_rows[2]}
 lms_row = multiplier_rows[1]
 copy_row = {0: ram_rows[0], 1: ram_rows[0], 2: ram_rows[1], 3: ram_rows[1]}
 
