@@ -496,6 +496,7 @@ module link_rx #(
     // the register read takes the reached flags from registers, so they follow a
     // target write one cycle later than the stepper does
     reg [7:0] delay_reached;
+    integer   step;
 
     always @(posedge clk) begin
         delay_reached <= ~delay_differs;
@@ -503,10 +504,10 @@ module link_rx #(
         delay_pulse <= |delay_step;
         if (!(|delay_step))
             delay_lane <= {delay_lane[6:0], delay_lane[7]};
-        for (d = 0; d < 8; d = d + 1)
-            if (delay_step[d]) begin
-                delay_direction[d] <= delay_above[d];
-                delay_taps[d]      <= delay_next[d];
+        for (step = 0; step < 8; step = step + 1)
+            if (delay_step[step]) begin
+                delay_direction[step] <= delay_above[step];
+                delay_taps[step]      <= delay_next[step];
             end
     end
 
@@ -516,6 +517,7 @@ module link_rx #(
     reg [15:0] parity_count;
     reg [15:0] marker_count;
     reg [15:0] slip_count;
+    integer    clear;
 
     function [15:0] saturate_add(input [15:0] count, input [3:0] amount);
         saturate_add = (count > 16'hffff - {12'd0, amount}) ? 16'hffff : count + {12'd0, amount};
@@ -532,8 +534,8 @@ module link_rx #(
             parity_count  <= 16'd0;
             marker_count  <= 16'd0;
             slip_count    <= 16'd0;
-            for (d = 0; d < 8; d = d + 1)
-                delay_target[d] <= 7'd0;
+            for (clear = 0; clear < 8; clear = clear + 1)
+                delay_target[clear] <= 7'd0;
         end else begin
             if (clear_write && reg_addr == 10'h008)
                 realign_count <= 16'd0;
