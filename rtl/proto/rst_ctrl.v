@@ -123,10 +123,18 @@ module rst_ctrl #(
         .reset(core_config_rst)
     );
 
+    // the core reset reaches about 21,000 flip-flops, so it is carried by a global network
+    wire core_reset_local;
+
     rst_sync u_core_sync (
         .clk(core_clk),
         .async_reset(sys_reset_source || core_hold),
-        .reset(core_rst)
+        .reset(core_reset_local)
+    );
+
+    lib_global_buffer u_core_reset_buffer (
+        .signal_in(core_reset_local),
+        .signal_out(core_rst)
     );
 
 endmodule
