@@ -120,6 +120,31 @@ module gray_fifo #(
             end
 
             assign rd_data = head;
+
+`ifndef SYNTHESIS
+            // The head that the reader may use must be loaded two rd_clk periods or more
+            // after the write of its entry, that is no earlier than the second edge after
+            // the edge that can first see the write. An edge at the time of the write
+            // counts as seeing it, as the simulator may order it after the write.
+            time written [0:DEPTH-1];
+            time edge_time [0:1];
+            time head_written = 0;
+            time head_limit = 0;
+
+            always @(posedge wr_clk)
+                if (wr_en && !wr_clear)
+                    written[wr_binary[ADDR_BITS-1:0]] <= $time;
+
+            always @(posedge rd_clk) begin
+                if (rd_level_held != 0 && head_written > head_limit)
+                    $fatal(1, "%m: the head is used although its entry was written at %0t, later than the rd_clk edge at %0t two edges before the load",
+                           head_written, head_limit);
+                head_written <= written[rd_en ? rd_after : rd_binary[ADDR_BITS-1:0]];
+                head_limit   <= edge_time[1];
+                edge_time[0] <= $time;
+                edge_time[1] <= edge_time[0];
+            end
+`endif
         end else begin : direct
             assign rd_data = memory[rd_binary[ADDR_BITS-1:0]];
         end

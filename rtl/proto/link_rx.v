@@ -447,6 +447,48 @@ module link_rx #(
         end
     end
 
+`ifndef SYNTHESIS
+    // The lanes form the header alternation a cycle ahead against the last header, so
+    // extractions in consecutive cycles are allowed only at the grid shift of lane 0,
+    // whose check restarts, while lanes 1 to 7 are not hunting.
+    reg restarted = 1'b0;
+
+    always @(posedge clk) begin
+        restarted <= restart_check[0];
+        if (!rst && extract && extract_d && ((hunt[0] && !restarted) || |hunt[7:1]))
+            $fatal(1, "%m: extractions in consecutive cycles while a hunting lane checks the header alternation formed a cycle ahead");
+    end
+
+    // The flags after the word delay are registered at the extraction, so the word
+    // delay must not change between an extraction and the checks that use it.
+    reg [1:0] delay_taken [0:7];
+    integer lane_number;
+
+    always @(posedge clk) begin
+        if (checked && (state == S_ALIGNED || (state == S_VERIFY && !window_open)))
+            for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
+                if (word_delay[lane_number] != delay_taken[lane_number])
+                    $fatal(1, "%m: the word delay of lane %0d changed between its extraction and the checks that use it", lane_number);
+        if (extract)
+            for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
+                delay_taken[lane_number] <= word_delay[lane_number];
+    end
+
+    // A slot whose checks failed reaches loss two cycles after its check, which must
+    // leave the aligned state before the next slot is checked.
+    reg slot_lost = 1'b0;
+
+    always @(posedge clk)
+        if (rst || state != S_ALIGNED) begin
+            slot_lost <= 1'b0;
+        end else begin
+            if (checked && slot_lost)
+                $fatal(1, "%m: a slot is checked while aligned after the checks of the slot before it failed");
+            if (slot_failed || marker_wrong)
+                slot_lost <= 1'b1;
+        end
+`endif
+
     // samples carry no reset, which keeps rx_rst off their enables
     integer s;
 

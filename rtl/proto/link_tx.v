@@ -243,6 +243,20 @@ module link_tx #(
         end
     end
 
+`ifndef SYNTHESIS
+    // phase step pulse and spacing
+    reg [5:0] step_gap = 6'd63;
+
+    always @(posedge clk) begin
+        if (phase_step && step_gap < 6'd33)
+            $fatal(1, "%m: a link PLL phase step %0d tx_clk periods after the one before, against one period high and 33 apart", step_gap);
+        if (phase_step)
+            step_gap <= 6'd1;
+        else if (step_gap != 6'd63)
+            step_gap <= step_gap + 6'd1;
+    end
+`endif
+
     always @(posedge clk or posedge rst)
         if (rst)
             margin_warning <= 1'b0;
@@ -392,6 +406,22 @@ module link_tx #(
             end
         end
     end
+
+`ifndef SYNTHESIS
+    // Each read is decided from the level and head of the cycle before it takes effect,
+    // so reads of the transmit bridge must be at least two cycles apart. The one
+    // exception is a slot grid that stopped with word_start high, which happens when
+    // rx_clk stops and ends with tx_rst from the clock monitor.
+    reg read_before = 1'b0;
+    reg [1:0] start_before = 2'b00;
+
+    always @(posedge clk) begin
+        read_before  <= fifo_read;
+        start_before <= {start_before[0], word_start};
+        if (fifo_read && read_before && !(&start_before))
+            $fatal(1, "%m: the transmit bridge is read in consecutive cycles, before the level and head show the first read");
+    end
+`endif
 
     // gearbox, first bit in gear[0] of each lane, one bit later when lane 0 of
     // the receive link sits one bit into its gearbox word
