@@ -56,6 +56,15 @@ lint-link:
 
 CI_TARGETS += lint-link test-link
 
+# each timing fact broken in a copy of the link path, which its assertion must stop
+.PHONY: test-link-plants
+
+test-link-plants:
+	$(PYTHON_SYS) tb/link/plant_assertions.py --build $(LINK_BUILD)/plants --flags '$(LINK_VFLAGS)' \
+	    $(LINK_TB) $(LINK_RTL)
+
+CI_TARGETS += test-link-plants
+
 # out-of-context timing of the link path without its I/O cells, outside CI
 LINK_OOC := $(LINK_BUILD)/ooc
 LINK_OOC_MHZ := 133
