@@ -8,7 +8,7 @@ Pre-silicon prototype of the receive equalizer of a line-of-sight MIMO backhaul 
 make -j4 ci
 ```
 
-`.ci/run` installs the packages it needs and runs exactly this command. It lints the design, runs the model's smoke and unit tests, the Murphi case files, the unit benches of the search, the core, the link path, the register bridge, the trace unit and the Ethernet unit (which replays the Murphi case files against the RTL), the host program against a stand-in of the bridge, the trace converter on synthetic traces, and the self-checking top-level testbench against the model, which reaches every register through UDP frames on the RGMII pins, synthesizes the whole design and packs it for the device, applies the floorplan to the netlist, checks every pin, and plants faults in copies of the design and the constraints, each of which must be caught.
+`.ci/run` installs the packages it needs and runs exactly this command. It lints the design, runs the model's smoke and unit tests, the Murphi case files, the unit benches of the search, the core, the link path and its copies with each timing fact broken, the register bridge, the trace unit and the Ethernet unit (which replays the Murphi case files against the RTL), the host program against a stand-in of the bridge, the trace converter on synthetic traces, and the self-checking top-level testbench against the model, which reaches every register through UDP frames on the RGMII pins, synthesizes the whole design and packs it for the device, applies the floorplan to the netlist, checks every pin, and plants faults in copies of the design and the constraints, each of which must be caught.
 
 Outside CI:
 
@@ -78,6 +78,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone; 2674.44 after every start with a link PLL reference delayed by 2.55 ns, and the same bit in the link bench at reference delays over a whole 5 ns period (commit 196f6c4) | `make test-top`, `make test-link`, doc/spec/links.rst |
 | Clock loss, frequency step, stale register write | fallback, bus up, relink without reprogramming | passes, fallback 0.052 us after a frequency step | `make test-top` |
 | Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency, no sample from a failed lane word reaches the core | passes in CI (top-level seed 5, and the link bench, which checks every sample written into the receive bridge) and in the full-length shift-2 (seed 15, commit 9026c4f) | `make test-link`, `make test-top`, `make test-top-long` |
+| Timing facts of the link path | an assertion for each, each seen to fire | 6 assertions hold in every link and top-level CI case, and each stops a copy with its fact broken, 6 of 6 (commit 998e8b5) | `make test-link-plants`, runs/link-assertions.md |
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
@@ -103,7 +104,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
 6. **Core guide of 67 MHz missed out of context.** The core routes at 58.86 MHz alone with the slice floorplan (commit 848ace3), against 57.23 MHz before the move to two samples per symbol. The worst path is inside the controller's event queue, and registering its free space is the next step. In the full design the core clock is 50 MHz, which the earlier routed runs met (53 to 59 MHz).
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
-8. **Timing facts of the link path held by design only.** The receive header check formed a cycle ahead and the held transmit bridge head rely on extractions at least two cycles apart and on a FIFO entry being counted two edges after its write. Comments state them and every bench passes, but no assertion checks them. The launch-slot compare of the transmit framer (10.07 ns on one seed of the link-timing runs) is still one cycle of seven LUTs.
+8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The launch-slot compare of the transmit framer (10.07 ns on one seed of the link-timing runs) is still one cycle of seven LUTs.
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2).
 10. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan as a hand-off document (the floorplan is now described in doc/pinout.rst), and the LMS leakage term and faster acquisition step.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
