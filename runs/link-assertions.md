@@ -28,6 +28,8 @@ The head check keeps the time of each entry's write and of the last two rd_clk e
 | read-twice | drain read without the `!fifo_read` guard | relink, pipe 0, seed 5 | `[410009000] ... transmit: the transmit bridge is read in consecutive cycles, before the level and head show the first read` |
 | step-spacing | settle of 16 instead of 32 tx_clk cycles | relink, pipe 0, seed 5 | `[338556000] ... transmit: a link PLL phase step 17 tx_clk periods after the one before, against one period high and 33 apart` |
 
+The same script run on the RTL of commit 4678f8e, before the assertions, catches none of the six and fails (3 min 14 s with a 120 s limit per run). There the bench itself passes four of the broken copies (delay-at-extraction, late-loss, early-count and step-spacing), reports 4 errors on read-twice, and extract-twice never links up within the limit.
+
 ## Failed first runs
 
 The first version of the head check required the write to come strictly before the edge two before the load. It stopped 4 of the 11 link runs (relink, tone, tone_lane3, margin), for example
@@ -50,9 +52,9 @@ When rx_clk stops, the captured slot phase freezes. If it freezes on the value t
 | `make lint-link` | passes | passes, 74 synchronizer bits, none with logic at its input |
 | `make test-link` | 7 of 11 runs pass, the head check stops 4 | 11 of 11 pass |
 | `make test-top` | the read check stops relink, linkup, clock-loss and relink-route | 34 passed, 0 failed, planted faults of the loopback suite all caught |
-| `make test-link-plants` | 6 of 6 caught | 6 of 6 caught in 1 min 42 s |
+| `make test-link-plants` | 6 of 6 caught (0 of 6 on the RTL of 4678f8e) | 6 of 6 caught in 1 min 42 s |
 | `make -j4 test-link test-top lint` | not run | passes in 6 min 48 s |
-| `make synth pack` | not run | passes, 62,611 TRELLIS_COMB, 52,795 TRELLIS_FF, 502 TRELLIS_RAMW, 112 DP16KD, 126 MULT18X18D, and no register of an assertion block in the netlist |
+| `make synth pack` | not run | passes in 9 min 43 s, 62,611 TRELLIS_COMB, 52,795 TRELLIS_FF, 502 TRELLIS_RAMW, 112 DP16KD, 126 MULT18X18D, and no register of an assertion block in the netlist |
 
 ## Not checked
 
