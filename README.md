@@ -83,11 +83,11 @@ Each figure names the run record that holds it and the commit it was made at.
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
 | Core alone | 67 MHz out of context | missed: 58.86 MHz routed with the slice floorplan at two samples per symbol (commit 848ace3), against 57.23 MHz before the change (commit de7f928) | runs/ooc-core.md |
-| Whole design, synthesis and packing | fits the device | 63,832 logic cells after packing (76 %), 52,739 FF, 486 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit b3f941b, fifth place-and-route run) | `make synth pack`, runs/top/pnr.md |
+| Whole design, synthesis and packing | fits the device | 62,611 logic cells after packing (75 %), 52,795 FF, 502 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit 4678f8e, sixth place-and-route run, and again at commit 998e8b5) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,243 LUTs, 85 LUT RAM cells, 2,586 FF, 12 DP16KD in its own synthesis (commit 12aaa72) | runs/trace.md |
-| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed: on the fifth run (commit b3f941b) no seed finished routing within the 75-minute limit, see the known issues. The fourth run (commit 536db15, without the trace and Ethernet units and at one sample per symbol) routed every seed with seed 2 meeting every clock | runs/top/pnr.md, runs/top/crossings.md |
+| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed after three different attempts: no seed of the fifth or sixth run finished routing, and the seventh was still routing when this was written (commits b3f941b, 4678f8e, b9feda1). The best state is 4,074 overused wires (sixth run, seed 3, iteration 88). The cause is the wire demand of the core's LMS blocks and entries at 75 % fill, see the known issues. The fourth run (commit 536db15, without the trace and Ethernet units and at one sample per symbol) routed every seed with seed 2 meeting every clock | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
 | CI | about twenty minutes | every stage passes in 14 min 35 s on a clean clone with an empty HOME under `.ci/run` (commit 583b5f7) | `.ci/run` |
@@ -98,7 +98,7 @@ Each figure names the run record that holds it and the commit it was made at.
 Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
-2. **The complete design does not route (fifth run).** With the trace unit, the Ethernet unit and the two-samples-per-symbol core in, the design packs to 63,832 logic cells (76 %), 52,739 flip-flops, 112 DP16KD and 126 MULT18X18D (commit b3f941b), against 45,675 cells (55 %) on the fourth routed run. On the fifth run every seed was stopped by the flow's 75-minute limit: placement took about 40 minutes on a loaded machine, and router2's overused wires fell to 6,491 to 9,500 and then rose again, to 10,112 to 13,601 at the limit, the pattern of the unfloorplanned attempts. So the full design has no routed Fmax, hold result, crossing check or bitstream at this commit. Routed runs of the link-timing changes on main without the trace, Ethernet and core changes (commit 7a58f3d, seeds 1 and 4) met rx_clk and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds (runs/ooc-link.md); two later fixes for those paths are not routed. The next steps are to find the congested region with router2's heatmap, to floorplan the trace and Ethernet units beside their banks as the slices are, and to bring the units that are over their rows back (item 3) (runs/top/pnr.md).
+2. **The complete design does not route.** With the trace unit, the Ethernet unit and the two-samples-per-symbol core in, the design packs to 62,611 logic cells (75 %), 52,795 flip-flops, 112 DP16KD and 126 MULT18X18D (commit 4678f8e), against 45,675 cells (55 %) on the fourth routed run. Three different changes, each taken from a report, have failed to route it. The fifth run's flow (commit b3f941b) let router2's overuse fall to 6,491 to 9,500 wires and rise again. Router2's heat maps then put the overuse in the core's strips, with the LMS blocks and the entries holding 70 % of it. Giving the LMS a multiplier row of its own (commit 4678f8e) halved the LMS share and raised the core clock estimate, and router2's alternate weights stopped the overuse from rising, but on the sixth run it settled between 4,074 and 5,000 overused wires on every seed. Carrying the core reset on a global network (seventh run, commit b9feda1) lowered the overuse by about a fifth at the same iteration, but that run had not finished routing when this was written. Routing with timing off and the HeAP placer with a lower density limit did not help either. So the full design has no routed Fmax, hold result, crossing check against routed delays or bitstream. The next step is to bring the core units that are over their rows (item 3) back towards them, a change of the core's RTL and not of the flow. Routed runs of the link-timing changes alone (commit 7a58f3d, seeds 1 and 4, runs/ooc-link.md) met rx_clk and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds (runs/top/pnr.md).
 3. **Logic over the estimate.** The design packs to 63,832 logic cells and 126 multipliers (commit b3f941b) against the requirements' estimate of 48,100 LUTs and 112 multipliers. The core is 44,107 LUTs against its rows' 34,400 (commit 976160e, runs/top/utilization-by-unit.md): the entries take 15,184 against 12,000 and phase tracking 6,176 against 4,400, because each of the rotator's add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit, and the LMS takes 11,388 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own. The trace unit (5,243 LUTs, 12 DP16KD) and the Ethernet unit (2,006 LUT4, 410 CCU2C and 4 DP16KD at commit 7f34a56) are inside their rows in their own synthesis, but the whole design grew by more than the two (the core's event logic had no reader before). The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d), not on the complete design. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.

@@ -1,6 +1,6 @@
 # Place and route of the full design
 
-The full design routes once the stream slices are floorplanned, and on the fourth routed run one seed meets every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 76 % of the logic cells, and on the fifth run no seed finished routing. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 108 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, entry 2 and the LMS on the second, entry 3 on the third and the history copies on the two RAM rows between them. The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2` and the LPF frequencies, with no allow-fail option.
+The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and since then no seed has finished routing (fifth, sixth and seventh runs below). `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights` and the LPF frequencies, with no allow-fail option.
 
 ## First routed run
 
@@ -153,11 +153,71 @@ No seed finished: each was stopped by the flow's 75-minute limit (exit 124 after
     Info:     iter=15 wires=1331321 overused=6491 overuse=6526 archfail=NA
     Info:     iter=23 wires=1354237 overused=10112 overuse=10218 archfail=NA
 
-This is the pattern of the unfloorplanned attempts below, at a fill of 76 % instead of 55 %. The floorplan fixes only the core's history blocks and multipliers, so the static placer spreads the trace and Ethernet units and the 18,000 new logic cells over what was free, and the picture (`runs/top/placement.png`, seed 1 of this run before routing, colours as below) shows tiles filled over the whole die. No routed Fmax, hold result, crossing check, worst path or bitstream exists for this commit.
+This is the pattern of the unfloorplanned attempts below, at a fill of 76 % instead of 55 %. The floorplan fixes only the core's history blocks and multipliers, so the static placer spreads the trace and Ethernet units and the 18,000 new logic cells over what was free, and the picture of this run (seed 1 before routing, then committed as `runs/top/placement.png`) showed tiles filled over the whole die. No routed Fmax, hold result, crossing check, worst path or bitstream exists for this commit.
 
 Routed runs of the link-timing changes alone, on main before the trace, Ethernet and core changes (commit 7a58f3d, seeds 1 and 4, recorded in runs/ooc-link.md), met rx_clk (106.4 and 108.0 MHz) and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds.
 
-What was not done and comes next: run router2 with `--router2-heatmap` on one seed to find the congested region, floorplan the trace and Ethernet units beside their banks, and bring the core units that are over their rows back towards them (the rotator's XOR per bit in the entries and phase tracking, the projection path of the LMS). The Ethernet unit's twelve saturating 32-bit counters take most of its carry cells.
+### Congestion diagnosis
+
+The netlist of the fifth run was placed and routed again on seed 2, one change at a time, on an otherwise quiet machine. Placement is deterministic, so the runs with the slice floorplan share the fifth run's placement (wirelength 524,819 after refinement). `--router2-heatmap` writes the overused wires of every iteration by tile and by net.
+
+At the lowest point of the unchanged run (iteration 15, 6,491 overused wires), the overuse sat in the upper half of the die, in the strips of slices 0 and 1 between tile rows 12 and 48, and almost none below row 54, where the link path, the trace and Ethernet units and the register bus sit at the same 70 to 80 % fill. By unit, the nets of the four LMS blocks held 5,121 of the 13,122 overused wire uses, the 16 entries 4,189, the controller 1,041 and the trace unit 644. The fill is even over the die, 60 to 100 % per 8 by 6 tile block, so the congestion comes from the wire demand of the core's units, not from a dense corner.
+
+| Run on seed 2 | Wirelength after placement | core_clk estimate (MHz) | Overused wires, lowest (iteration) | Then |
+|---|---|---|---|---|
+| unchanged (fifth run) | 524,819 | 38.87 | 6,491 (15) | rose to 10,112 at iteration 23 |
+| timing-driven placement and routing off (`--no-tmdriv`) | 514,811 | 38.67 | 4,371 (15) | rose to 8,010 at iteration 24 |
+| LMS alone on the middle multiplier row, entries 2 and 3 on the third | 559,726 | 47.37 | 5,276 (17) | rose to 7,331 at iteration 23 |
+| HeAP placer, density limit 0.75 | 658,698 (refinement, stopped) | | not routed | |
+| router2 alternate weights | 524,819 | 38.87 | 6,790 (76) | still falling by under 1 % an iteration when stopped |
+| alternate weights and the LMS on its own row | 559,726 | 47.37 | 5,403 (164) | level from iteration 140 on, stopped |
+
+The sys_clk estimate of 45 to 56 MHz on every placement comes from the trace and Ethernet units themselves: placed and routed alone out of context, the trace unit reached 61.7 MHz and the Ethernet unit 71.2 MHz on sys_clk, against 125 MHz. The Ethernet unit now meets 167 MHz alone (runs/ooc-eth.md), and the trace unit is still being brought to timing.
+
+Turning timing off lowered the floor but did not stop the rise, so the router's timing weights are not the cause. The rise comes from router2's default weights: the present-congestion cost starts at 0.5 and grows by 2 every iteration, so late iterations push arcs into long detours that overuse wires elsewhere. The alternate weights hold it at 5 with half the history weight. With them the overuse fell steadily instead of turning, but slowly, and it levelled off above 5,000 overused wires, spread over the whole core instead of in one region. No setting of the router or placer routes this netlist, so the wire demand of the core has to come down.
+
+With the LMS on a row of its own, the LMS share of the overuse fell from 5,121 to 2,719 and that of the entries from 4,189 to 2,595, the core clock estimate rose from 38.87 to 47.37 MHz, and the wirelength grew by 7 %. The sixth run uses both changes. The HeAP placer spread the cells but added a quarter to the wirelength and was stopped before routing.
+
+## Sixth and seventh runs, not routed
+
+Commit 4678f8e (sixth run) has the floorplan with the LMS on its own row, router2's alternate weights and a 150-minute limit, with the Ethernet unit's pipelining in and the trace unit unchanged. Commit b9feda1 (seventh run, in a second build folder beside the sixth) adds the core reset on a global network: the reset reaches 21,630 flip-flop resets, and through the wrapper cell `lib_global_buffer` (a DCCA in the ECP5 view) nextpnr promotes it to a primary clock network instead of routing it through the fabric.
+
+| Resource | Fifth run (b3f941b) | Sixth run (4678f8e) | Device |
+|---|---|---|---|
+| LUT4 and CCU2C after synthesis | 36,381 and 10,053 | 35,924 and 9,707 | |
+| logic cells after packing (TRELLIS_COMB) | 63,832 (76 %) | 62,611 (75 %) | 83,640 |
+| flip-flops | 52,739 | 52,795 | 83,640 |
+| LUT RAM (TRELLIS_RAMW) | 486 | 502 | 10,455 |
+| DP16KD and MULT18X18D | 112 and 126 | 112 and 126 | 208 and 156 |
+
+Placement took 25 to 28 minutes per seed with four seeds and the seventh run's synthesis side by side. The estimates after placement, before routing:
+
+| Clock (MHz) | Target | Sixth, seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 47.66 | 43.13 | 46.81 | 47.33 |
+| sys_clk | 125 | 45.18 | 45.79 | 51.01 | 55.65 |
+| tx_clk | 100 | 84.24 | 81.79 | 95.82 | 87.37 |
+| rx_clk | 100 | 112.47 | 111.67 | 115.26 | 107.24 |
+
+With the alternate weights the overuse no longer turned upwards after 20 iterations, but it settled above 4,000 overused wires and moved between 4,000 and 5,000 from iteration 90 on. The sixth run was stopped by hand after about 65 minutes of routing, when the trend was clear:
+
+| Sixth run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| lowest overused wires (iteration) | 4,454 (90) | 4,461 (103) | 4,074 (88) | 4,412 (99) |
+| at the last iteration | 4,926 (114) | 4,721 (105) | 4,483 (106) | 4,651 (122) |
+
+The seventh run followed the same course with less overuse at every iteration. It was still routing when this record was written, and is not counted as a result:
+
+| Overused wires at iteration | Sixth run, seeds 1 to 4 | Seventh run, seeds 1 to 4 |
+|---|---|---|
+| 20 | 9,661, 10,274, 9,841, 10,561 | 9,572, 8,650, 7,609, 8,702 |
+| 30 | 8,479, 8,841, 7,994, 8,872 | 7,364, 7,149, not reached, 6,440 |
+
+Taking the reset off the fabric removes about a fifth of the overuse at the same iteration, which is worth keeping, but it does not change the picture of a router that settles above zero.
+
+The placement picture (`runs/top/placement.png`) is of seed 1 of the sixth run, before routing. No routed Fmax, hold result, crossing check, worst path or bitstream exists for any of these commits.
+
+Three different changes, each from a report, have now failed to route the complete design: the fifth run's flow, a floorplan that gives the LMS its own row (which halved the LMS share of the overuse and raised the core clock estimate by 8.5 MHz on one seed), and router2's alternate weights that stop the overuse from rising, together with the reset on a global network. What remains is the cause that the heat maps name: at 75 % fill the core's LMS blocks and entries need more wire than their strips hold. The fourth run, at 55 %, routed in 9 to 13 minutes. The next step is to bring the core units that are over their rows back towards them, which is a change of the core's RTL against its bit-exact tests, not of the flow.
 
 ## Earlier attempts without a floorplan
 
