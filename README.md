@@ -109,7 +109,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 10. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan as a hand-off document (the floorplan is now described in doc/pinout.rst), and the LMS leakage term and faster acquisition step.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
-13. **Trace and SDRAM timing unchecked.** The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
+13. **Trace and SDRAM timing not met, and unchecked in the complete design.** Placed and routed alone out of context (nextpnr 0.11.1, static placer, 167 MHz asked, commit 8c483cd), the trace unit reaches 61.7 MHz on sys_clk and 87.8 MHz on core_clk, against 125 and 50 MHz, because several adders and compares lie in series in one cycle from the sample crossing's read pointer into the sample pop. It is the cause of the 45 to 56 MHz sys_clk estimates of the sixth run. Pipelining it is not finished. The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
 14. **Trace checks that no controller setting can trip.** tRAS, tRC, tRRD, tMRD and the bus check of the SDRAM model fire only on the model's own bad sequences, because the controller opens one row at a time and its shortest burst is four words. The event sorting buffer holds 16 events, so a burst of more than 15 core events within 48 samples can leave a record out of order or lost, which the header flags (bit 12) but no case provokes.
 15. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
 16. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 62 to 66 sys_clk cycles after the reset ends, not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
