@@ -90,7 +90,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed after three different attempts: no seed of the fifth or sixth run finished routing, and the seventh was still routing when this was written (commits b3f941b, 4678f8e, b9feda1). The best state is 4,074 overused wires (sixth run, seed 3, iteration 88). The cause is the wire demand of the core's LMS blocks and entries at 75 % fill, see the known issues. The fourth run (commit 536db15, without the trace and Ethernet units and at one sample per symbol) routed every seed with seed 2 meeting every clock | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
-| CI | about twenty minutes | every stage passes in 14 min 35 s on a clean clone with an empty HOME under `.ci/run` (commit 583b5f7) | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 18 min 9 s on a clean clone with an empty HOME under `.ci/run`, beside four place-and-route seeds (commit 3b0c0f8) | `.ci/run` |
 
 
 ## Known issues
