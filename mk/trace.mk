@@ -78,3 +78,37 @@ test-trace-settings: $(foreach setting,$(TRACE_SETTINGS),$(TRACE_BUILD)/settings
 	done; exit $$status
 
 FULL_TARGETS += test-trace-settings
+
+# out-of-context timing of the trace unit and its sdram controller on two seeds, outside CI
+TRACE_OOC := $(TRACE_BUILD)/ooc
+TRACE_OOC_MHZ := 167
+TRACE_OOC_GUIDES := --clock sys_clk=167 --clock core_clk=67
+TRACE_OOC_SEEDS := 1 2
+TRACE_OOC_RTL := $(filter-out rtl/lib/generic/%,$(TRACE_RTL)) rtl/lib/ecp5/lib_ram_dp.v
+TRACE_OOC_SYNTH := synth_ecp5 -nowidelut -top trace_unit
+TRACE_OOC_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+    --freq $(TRACE_OOC_MHZ) --threads 1
+
+.PHONY: ooc-trace
+
+$(TRACE_OOC)/synth.sha256: trace-sources
+	@mkdir -p $(@D)
+	@{ yosys -V; echo '$(TRACE_OOC_SYNTH) $(TRACE_OOC_PNR)'; sha256sum $(TRACE_OOC_RTL); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+$(TRACE_OOC)/trace_unit.json: $(TRACE_OOC)/synth.sha256
+	yosys -q -l $(TRACE_OOC)/yosys.log -p "read_verilog $(TRACE_OOC_RTL); $(TRACE_OOC_SYNTH) -json $@; tee -q -o $(TRACE_OOC)/stat.txt stat"
+
+# nextpnr exits with an error when timing fails; the summary judges the log and report
+$(TRACE_OOC)/seed%/report.json: $(TRACE_OOC)/trace_unit.json
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/nextpnr.log
+	-$(TRACE_OOC_PNR) --seed $* --json $< --report $@ --detailed-timing-report --log $(@D)/nextpnr.log > /dev/null 2>&1
+	test -s $(@D)/nextpnr.log && test -s $@
+
+ooc-trace: $(foreach seed,$(TRACE_OOC_SEEDS),$(TRACE_OOC)/seed$(seed)/report.json)
+	@status=0; for seed in $(TRACE_OOC_SEEDS); do echo "seed $$seed:"; \
+	    $(PYTHON_SYS) tb/link/ooc_summary.py --report $(TRACE_OOC)/seed$$seed/report.json \
+	        --log $(TRACE_OOC)/seed$$seed/nextpnr.log --target $(TRACE_OOC_MHZ) $(TRACE_OOC_GUIDES) \
+	        --stat $(TRACE_OOC)/stat.txt || status=1; \
+	done; exit $$status

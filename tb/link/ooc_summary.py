@@ -4,7 +4,8 @@ import json
 import re
 import sys
 
-CLOCKS = ("tx_clk", "rx_clk", "core_clk")
+LINK_CLOCKS = ("tx_clk", "rx_clk", "core_clk")
+CELLS = ("LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD")
 
 
 def fail(message):
@@ -13,18 +14,31 @@ def fail(message):
     sys.exit(1)
 
 
+def guide(text):
+    name, _, value = text.partition("=")
+    try:
+        return name, float(value)
+    except ValueError:
+        raise argparse.ArgumentTypeError(f"{text} is not NAME=MHZ")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="summarize the out-of-context run of the link path")
+    parser = argparse.ArgumentParser(description="summarize an out-of-context run of a unit")
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", required=True)
     parser.add_argument("--target", type=float, required=True, help="constraint in MHz")
+    parser.add_argument("--clock", type=guide, action="append", default=[],
+                        help="NAME=MHZ, a clock and its guide; the link clocks at the target without it")
+    parser.add_argument("--stat", help="yosys stat of the synthesis, for its cell counts")
     args = parser.parse_args()
+    guides = dict(args.clock) or {clock: args.target for clock in LINK_CLOCKS}
 
     try:
         with open(args.log) as handle:
             log = handle.read()
         with open(args.report) as handle:
             report = json.load(handle)
+        stat = open(args.stat).read() if args.stat else ""
     except (OSError, ValueError) as error:
         fail(str(error))
 
@@ -43,7 +57,7 @@ def main():
             paths[path["from"].split()[-1]] = path["path"]
 
     failed = False
-    for clock in CLOCKS:
+    for clock, wanted in guides.items():
         if clock not in fmax:
             fail(f"no Fmax for {clock} in the report")
         if clock not in routed:
@@ -54,9 +68,9 @@ def main():
         if abs(fmax[clock]["constraint"] - args.target) > 0.01:
             fail(f"{clock} is constrained at {fmax[clock]['constraint']} MHz, not {args.target:g} MHz")
 
-        verdict = "met" if achieved >= args.target else "MISSED"
-        failed |= achieved < args.target
-        print(f"{clock}: {achieved:.2f} MHz ({1000 / achieved:.2f} ns) against {args.target:g} MHz {verdict}")
+        verdict = "met" if achieved >= wanted else "MISSED"
+        failed |= achieved < wanted
+        print(f"{clock}: {achieved:.2f} MHz ({1000 / achieved:.2f} ns) against {wanted:g} MHz {verdict}")
 
         steps = paths.get(clock)
         if steps:
@@ -66,6 +80,11 @@ def main():
             print(f"  worst path {logic + routing:.2f} ns ({logic:.2f} logic, {routing:.2f} routing, {levels} logic steps):"
                   f" {steps[0]['from']['cell']} -> {steps[-1]['to']['cell']}.{steps[-1]['to']['port']}")
 
+    # the stat ends with the totals of the design
+    for cell in CELLS:
+        counts = re.findall(rf"^\s+(\d+)\s+{cell}$", stat, re.MULTILINE)
+        if counts:
+            print(f"{cell} {counts[-1]} synthesized")
     used = report.get("utilization", {})
     for cell in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"):
         if cell in used:
