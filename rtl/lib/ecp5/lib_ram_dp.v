@@ -1,6 +1,7 @@
 module lib_ram_dp #(
-    parameter ADDR_WIDTH = 12,
-    parameter DATA_WIDTH = 24
+    parameter ADDR_WIDTH      = 12,
+    parameter DATA_WIDTH      = 24,
+    parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                  clk,
 
@@ -25,6 +26,7 @@ module lib_ram_dp #(
     localparam ROW_BITS    = ADDR_WIDTH > BLOCK_ABITS ? ADDR_WIDTH - BLOCK_ABITS : 0;
     localparam ROWS        = 1 << ROW_BITS;
     localparam PADDED      = COLUMNS * BLOCK_WIDTH;
+    localparam REGMODE     = OUTPUT_REGISTER != 0 ? "OUTREG" : "NOREG";
 
     wire [PADDED-1:0] a_wide = {{(PADDED - DATA_WIDTH){1'b0}}, a_wdata};
     wire [PADDED-1:0] b_wide = {{(PADDED - DATA_WIDTH){1'b0}}, b_wdata};
@@ -69,6 +71,27 @@ module lib_ram_dp #(
             b_row_read <= b_row;
     end
 
+    // the output register delays the row select with the data
+    wire [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] a_row_out;
+    wire [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] b_row_out;
+    generate
+        if (OUTPUT_REGISTER != 0) begin : row_registered
+            reg [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] a_row_held;
+            reg [ROW_BITS > 0 ? ROW_BITS-1 : 0:0] b_row_held;
+
+            always @(posedge clk) begin
+                a_row_held <= a_row_read;
+                b_row_held <= b_row_read;
+            end
+
+            assign a_row_out = a_row_held;
+            assign b_row_out = b_row_held;
+        end else begin : row_direct
+            assign a_row_out = a_row_read;
+            assign b_row_out = b_row_read;
+        end
+    endgenerate
+
     genvar row, column;
     generate
         for (row = 0; row < ROWS; row = row + 1) begin : rows
@@ -98,8 +121,8 @@ module lib_ram_dp #(
                 DP16KD #(
                     .DATA_WIDTH_A(BLOCK_WIDTH),
                     .DATA_WIDTH_B(BLOCK_WIDTH),
-                    .REGMODE_A("NOREG"),
-                    .REGMODE_B("NOREG"),
+                    .REGMODE_A(REGMODE),
+                    .REGMODE_B(REGMODE),
                     .RESETMODE("SYNC"),
                     .ASYNC_RESET_RELEASE("SYNC"),
                     .CSDECODE_A("0b000"),
@@ -147,8 +170,8 @@ module lib_ram_dp #(
 
     generate
         if (ROW_BITS > 0) begin : row_mux
-            assign a_rdata = a_rows[a_row_read*PADDED +: DATA_WIDTH];
-            assign b_rdata = b_rows[b_row_read*PADDED +: DATA_WIDTH];
+            assign a_rdata = a_rows[a_row_out*PADDED +: DATA_WIDTH];
+            assign b_rdata = b_rows[b_row_out*PADDED +: DATA_WIDTH];
         end else begin : single_row
             assign a_rdata = a_rows[DATA_WIDTH-1:0];
             assign b_rdata = b_rows[DATA_WIDTH-1:0];
