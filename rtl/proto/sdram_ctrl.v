@@ -55,16 +55,17 @@ module sdram_ctrl #(
     // full-page bursts, sequential, CAS latency 3, burst writes
     localparam [12:0] MODE = 13'h0037;
 
-    localparam [3:0] S_POWER    = 4'd0;
-    localparam [3:0] S_INIT_REF = 4'd1;
-    localparam [3:0] S_INIT_MRS = 4'd2;
-    localparam [3:0] S_WAIT     = 4'd3;
-    localparam [3:0] S_IDLE     = 4'd4;
-    localparam [3:0] S_ACTIVE   = 4'd5;
-    localparam [3:0] S_WRITE    = 4'd6;
-    localparam [3:0] S_STOP     = 4'd7;
-    localparam [3:0] S_READ     = 4'd8;
-    localparam [3:0] S_CLOSE    = 4'd9;
+    // one-hot state, so every transition tests one flip-flop
+    localparam integer S_POWER    = 0;
+    localparam integer S_INIT_REF = 1;
+    localparam integer S_INIT_MRS = 2;
+    localparam integer S_WAIT     = 3;
+    localparam integer S_IDLE     = 4;
+    localparam integer S_ACTIVE   = 5;
+    localparam integer S_WRITE    = 6;
+    localparam integer S_STOP     = 7;
+    localparam integer S_READ     = 8;
+    localparam integer S_CLOSE    = 9;
 
     localparam integer RCD_END = T_RCD - 1;
     localparam integer RP_END  = T_RP - 1;
@@ -76,33 +77,45 @@ module sdram_ctrl #(
     localparam integer REF_END = INIT_REFRESHES - 1;
     localparam integer REFRESH_END = REFRESH_PERIOD - 1;
 
-    localparam [14:0] WAIT_POWER = INIT_WAIT[14:0];
-    localparam [14:0] WAIT_RCD   = RCD_END[14:0];
-    localparam [14:0] WAIT_RP    = RP_END[14:0];
-    localparam [14:0] WAIT_MRD   = MRD_END[14:0];
-    localparam [14:0] WAIT_RFC   = RFC_END[14:0];
-    localparam [14:0] WAIT_WR    = WR_END[14:0];
-    localparam [14:0] WAIT_READ  = READ_END[14:0];
+    // The power-up count runs on through the first precharge, which it issues when
+    // tRP is left. Every other wait fits in four bits.
+    localparam integer POWER_END = INIT_WAIT + RP_END + 1;
+    localparam integer PRE_LEFT  = RP_END + 2;
+    localparam [14:0] WAIT_POWER = POWER_END[14:0];
+    localparam [14:0] POWER_PRE  = PRE_LEFT[14:0];
+    localparam [3:0]  WAIT_RCD   = RCD_END[3:0];
+    localparam [3:0]  WAIT_RP    = RP_END[3:0];
+    localparam [3:0]  WAIT_MRD   = MRD_END[3:0];
+    localparam [3:0]  WAIT_RFC   = RFC_END[3:0];
+    localparam [3:0]  WAIT_WR    = WR_END[3:0];
+    localparam [3:0]  WAIT_READ  = READ_END[3:0];
     localparam [3:0]  RAS_LAST   = RAS_END[3:0];
     localparam [3:0]  REF_LAST   = REF_END[3:0];
     localparam [9:0]  PERIOD_END = REFRESH_END[9:0];
 
     reg [3:0]  command;
-    reg [3:0]  state;
-    reg [3:0]  after_wait;
-    reg [14:0] wait_count;
+    reg [9:0]  state;
+    reg [9:0]  after_wait;
+    reg [14:0] power_count;
+    reg        power_pre;
+    reg        power_over;
+    reg [3:0]  wait_count;
+    reg        wait_over;
     reg [3:0]  refreshes;
     reg [3:0]  ras_count;
+    reg        ras_over;
     reg [9:0]  refresh_count;
     reg        refresh_due;
 
     reg        writing;
     reg [8:0]  column;
-    reg [9:0]  length;
-    reg [9:0]  popped;
+    reg [9:0]  pop_left;
+    reg        popped_any;
+    reg        long_burst;
     reg        popping;
     reg        pop_delayed;
     reg [9:0]  remaining;
+    reg        remaining_over;
     reg        reading;
 
     assign sdram_clk = sys_clk;
@@ -129,15 +142,52 @@ module sdram_ctrl #(
     // A word is popped two cycles before it is driven. Popping stops at the burst
     // length, or for a burst longer than 16 words after the first word once a
     // refresh falls due, so a short burst is always written whole.
-    wire more_words = popped != length && !(refresh_due && popped != 10'd0 && length > 10'd16);
+    wire more_words = pop_left != 10'd0 && !(refresh_due && popped_any && long_burst);
+
+    // transitions of the one-hot state, each the only one of its state; the _over flags
+    // are kept with their counters and say that the count is zero
+    wire go_init      = state[S_POWER] && power_pre;
+    wire go_powered   = state[S_POWER] && power_over;
+    wire go_init_ref  = state[S_INIT_REF];
+    wire go_mode      = state[S_INIT_MRS];
+    wire go_waited    = state[S_WAIT] && wait_over;
+    wire go_refresh   = state[S_IDLE] && refresh_due;
+    wire go_open      = state[S_IDLE] && !refresh_due && req_valid;
+    wire go_access    = state[S_ACTIVE] && wait_over;
+    wire write_ended  = state[S_WRITE] && !pop_delayed;
+    wire go_shut      = write_ended && T_WR < 2 && ras_over;
+    wire go_stop      = write_ended && !(T_WR < 2 && ras_over);
+    wire go_shut_stop = state[S_STOP] && wait_over && ras_over;
+    wire go_shut_read = state[S_READ] && remaining_over && ras_over;
+    wire go_done      = state[S_CLOSE] && wait_over;
+
+    wire issue_act   = go_open;
+    wire issue_read  = go_access && !writing;
+    wire issue_write = go_access && writing;
+    wire issue_stop  = go_stop;
+    wire issue_pre   = go_init || go_shut || go_shut_stop || go_shut_read;
+    wire issue_ref   = go_init_ref || go_refresh;
+    wire issue_mode  = go_mode;
+
+    wire [3:0] wait_load = ({4{go_shut || go_shut_stop}} & WAIT_RP) |
+                           ({4{issue_ref}} & WAIT_RFC) |
+                           ({4{go_mode}} & WAIT_MRD) |
+                           ({4{go_open}} & WAIT_RCD) |
+                           ({4{go_stop}} & WAIT_WR) |
+                           ({4{go_shut_read}} & WAIT_READ);
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
-            state <= S_POWER;
-            after_wait <= S_POWER;
-            wait_count <= WAIT_POWER;
+            state <= 10'd1 << S_POWER;
+            after_wait <= 10'd1 << S_POWER;
+            power_count <= WAIT_POWER;
+            power_pre <= 1'b0;
+            power_over <= 1'b0;
+            wait_count <= 4'd0;
+            wait_over <= 1'b1;
             refreshes <= 4'd0;
             ras_count <= 4'd0;
+            ras_over <= 1'b1;
             ready <= 1'b0;
             command <= CMD_NOP;
             sdram_cke <= 1'b0;
@@ -151,30 +201,115 @@ module sdram_ctrl #(
             wr_pop <= 1'b0;
             writing <= 1'b0;
             column <= 9'd0;
-            length <= 10'd0;
-            popped <= 10'd0;
+            pop_left <= 10'd0;
+            popped_any <= 1'b0;
+            long_burst <= 1'b0;
             popping <= 1'b0;
             pop_delayed <= 1'b0;
             remaining <= 10'd0;
+            remaining_over <= 1'b1;
             reading <= 1'b0;
         end else begin
-            command <= CMD_NOP;
-            req_taken <= 1'b0;
-            req_done <= 1'b0;
-            wr_pop <= 1'b0;
             sdram_dq_oe <= 1'b0;
             sdram_dqm <= ready ? 4'h0 : 4'hF;
             pop_delayed <= wr_pop;
-            if (ras_count != 4'd0)
-                ras_count <= ras_count - 4'd1;
+            req_taken <= go_open;
+            req_done <= go_done;
 
-            // write word pops
+            // next state
+            state[S_POWER]    <= state[S_POWER] && !power_over;
+            state[S_INIT_REF] <= go_powered || (go_waited && after_wait[S_INIT_REF]);
+            state[S_INIT_MRS] <= go_waited && after_wait[S_INIT_MRS];
+            state[S_WAIT]     <= go_init_ref || go_mode || go_refresh || (state[S_WAIT] && !wait_over);
+            state[S_IDLE]     <= (go_waited && after_wait[S_IDLE]) || go_done ||
+                                 (state[S_IDLE] && !refresh_due && !req_valid);
+            state[S_ACTIVE]   <= go_open || (state[S_ACTIVE] && !wait_over);
+            state[S_WRITE]    <= issue_write || (state[S_WRITE] && pop_delayed);
+            state[S_STOP]     <= go_stop || (state[S_STOP] && !go_shut_stop);
+            state[S_READ]     <= issue_read || (state[S_READ] && !go_shut_read);
+            state[S_CLOSE]    <= go_shut || go_shut_stop || go_shut_read || (state[S_CLOSE] && !wait_over);
+
+            if (go_init_ref)
+                after_wait <= refreshes == REF_LAST ? 10'd1 << S_INIT_MRS : 10'd1 << S_INIT_REF;
+            if (go_mode || go_refresh)
+                after_wait <= 10'd1 << S_IDLE;
+            if (go_waited && after_wait[S_IDLE])
+                ready <= 1'b1;
+
+            // at most one command is issued in a cycle, so the codes combine bit by bit
+            command <= CMD_NOP & (CMD_ACT | {4{!issue_act}}) & (CMD_READ | {4{!issue_read}}) &
+                       (CMD_WRITE | {4{!issue_write}}) & (CMD_BST | {4{!issue_stop}}) &
+                       (CMD_PRE | {4{!issue_pre}}) & (CMD_REF | {4{!issue_ref}}) & (CMD_MRS | {4{!issue_mode}});
+            if (go_init || go_mode || go_open || go_access || go_shut_stop || go_shut_read)
+                sdram_a <= ({13{go_init}} & 13'h0400) | ({13{go_mode}} & MODE) |
+                           ({13{go_open}} & req_addr[23:11]) | ({13{go_access}} & {4'b0000, column});
+            if (go_mode || go_open)
+                sdram_ba <= {2{go_open}} & req_addr[10:9];
+
+            // clock running and cke high, nothing but nops through the power-up wait
+            if (state[S_POWER]) begin
+                sdram_cke <= 1'b1;
+                if (!power_over) begin
+                    power_count <= power_count - 15'd1;
+                    power_pre <= power_count == POWER_PRE;
+                    power_over <= power_count == 15'd1;
+                end
+            end
+            if (go_init_ref)
+                refreshes <= refreshes + 4'd1;
+
+            // A wait is loaded with the command that starts it and counts down to zero. Every
+            // command that loads one is issued with the count at zero, and every state that
+            // tests wait_over is entered with a load.
+            if (wait_over) begin
+                wait_count <= wait_load;
+                wait_over <= wait_load == 4'd0;
+            end else begin
+                wait_count <= wait_count - 4'd1;
+                wait_over <= wait_count == 4'd1;
+            end
+
+            if (!ras_over) begin
+                ras_count <= ras_count - 4'd1;
+                ras_over <= ras_count == 4'd1;
+            end
+
+            // every bank is closed in idle; the row opens with the request
+            if (go_open) begin
+                column <= req_addr[8:0];
+                writing <= req_write;
+                long_burst <= req_length[9:5] != 5'd0 || (req_length[4] && req_length[3:0] != 4'd0);
+                remaining <= req_length - 10'd1;
+                remaining_over <= req_length == 10'd1;
+                ras_count <= RAS_LAST;
+                ras_over <= RAS_LAST == 4'd0;
+            end
+
+            // write word pops, the first while tRCD runs
+            wr_pop <= 1'b0;
             if (popping) begin
                 if (more_words) begin
                     wr_pop <= 1'b1;
-                    popped <= popped + 10'd1;
+                    pop_left <= pop_left - 10'd1;
+                    popped_any <= 1'b1;
                 end else
                     popping <= 1'b0;
+            end
+            if (go_open) begin
+                pop_left <= req_length;
+                popped_any <= 1'b0;
+                if (req_write && T_RCD == 2) begin
+                    wr_pop <= 1'b1;
+                    pop_left <= req_length - 10'd1;
+                    popped_any <= 1'b1;
+                    popping <= 1'b1;
+                end
+            end
+            if (state[S_ACTIVE] && !wait_over && writing && wait_count == 4'd2) begin
+                wr_pop <= 1'b1;
+                pop_left <= pop_left - 10'd1;
+                popped_any <= 1'b1;
+                popping <= 1'b1;
             end
 
             // words on the bus, two cycles after their pops
@@ -183,138 +318,18 @@ module sdram_ctrl #(
                 sdram_dq_oe <= 1'b1;
             end
 
-            case (state)
-                // clock running and cke high, nothing but nops through the power-up wait
-                S_POWER: begin
-                    sdram_cke <= 1'b1;
-                    if (wait_count == 15'd0) begin
-                        command <= CMD_PRE;
-                        sdram_a <= 13'h0400;
-                        wait_count <= WAIT_RP;
-                        after_wait <= S_INIT_REF;
-                        state <= S_WAIT;
-                    end else
-                        wait_count <= wait_count - 15'd1;
+            // The precharge ends the full-page read after the last wanted column.
+            // The request is done once its last word has reached sys_clk.
+            if (issue_read)
+                reading <= 1'b1;
+            else if (state[S_READ]) begin
+                reading <= !remaining_over;
+                if (!remaining_over) begin
+                    remaining <= remaining - 10'd1;
+                    remaining_over <= remaining == 10'd1;
                 end
-
-                S_INIT_REF: begin
-                    command <= CMD_REF;
-                    refreshes <= refreshes + 4'd1;
-                    wait_count <= WAIT_RFC;
-                    after_wait <= refreshes == REF_LAST ? S_INIT_MRS : S_INIT_REF;
-                    state <= S_WAIT;
-                end
-
-                S_INIT_MRS: begin
-                    command <= CMD_MRS;
-                    sdram_ba <= 2'd0;
-                    sdram_a <= MODE;
-                    wait_count <= WAIT_MRD;
-                    after_wait <= S_IDLE;
-                    state <= S_WAIT;
-                end
-
-                S_WAIT:
-                    if (wait_count == 15'd0) begin
-                        state <= after_wait;
-                        if (after_wait == S_IDLE)
-                            ready <= 1'b1;
-                    end else
-                        wait_count <= wait_count - 15'd1;
-
-                // every bank is closed here
-                S_IDLE:
-                    if (refresh_due) begin
-                        command <= CMD_REF;
-                        wait_count <= WAIT_RFC;
-                        after_wait <= S_IDLE;
-                        state <= S_WAIT;
-                    end else if (req_valid) begin
-                        command <= CMD_ACT;
-                        sdram_ba <= req_addr[10:9];
-                        sdram_a <= req_addr[23:11];
-                        column <= req_addr[8:0];
-                        req_taken <= 1'b1;
-                        writing <= req_write;
-                        length <= req_length;
-                        remaining <= req_length - 10'd1;
-                        ras_count <= RAS_LAST;
-                        wait_count <= WAIT_RCD;
-                        popped <= 10'd0;
-                        if (req_write && T_RCD == 2) begin
-                            wr_pop <= 1'b1;
-                            popped <= 10'd1;
-                            popping <= 1'b1;
-                        end
-                        state <= S_ACTIVE;
-                    end
-
-                // the read or write goes out when the row has been open for tRCD
-                S_ACTIVE:
-                    if (wait_count == 15'd0) begin
-                        command <= writing ? CMD_WRITE : CMD_READ;
-                        sdram_a <= {4'b0000, column};
-                        reading <= !writing;
-                        state <= writing ? S_WRITE : S_READ;
-                    end else begin
-                        wait_count <= wait_count - 15'd1;
-                        if (writing && wait_count == 15'd2) begin
-                            wr_pop <= 1'b1;
-                            popped <= 10'd1;
-                            popping <= 1'b1;
-                        end
-                    end
-
-                // the burst stops one cycle after its last word
-                S_WRITE:
-                    if (!pop_delayed) begin
-                        if (T_WR < 2 && ras_count == 4'd0) begin
-                            command <= CMD_PRE;
-                            wait_count <= WAIT_RP;
-                            state <= S_CLOSE;
-                        end else begin
-                            command <= CMD_BST;
-                            wait_count <= WAIT_WR;
-                            state <= S_STOP;
-                        end
-                    end
-
-                S_STOP:
-                    if (wait_count != 15'd0)
-                        wait_count <= wait_count - 15'd1;
-                    else if (ras_count == 4'd0) begin
-                        command <= CMD_PRE;
-                        sdram_a <= 13'd0;
-                        wait_count <= WAIT_RP;
-                        state <= S_CLOSE;
-                    end
-
-                // The precharge ends the full-page read after the last wanted column.
-                // The request is done once its last word has reached sys_clk.
-                S_READ:
-                    if (remaining != 10'd0) begin
-                        remaining <= remaining - 10'd1;
-                        reading <= 1'b1;
-                    end else begin
-                        reading <= 1'b0;
-                        if (ras_count == 4'd0) begin
-                            command <= CMD_PRE;
-                            sdram_a <= 13'd0;
-                            wait_count <= WAIT_READ;
-                            state <= S_CLOSE;
-                        end
-                    end
-
-                S_CLOSE:
-                    if (wait_count == 15'd0) begin
-                        req_done <= 1'b1;
-                        state <= S_IDLE;
-                    end else
-                        wait_count <= wait_count - 15'd1;
-
-                default:
-                    state <= S_IDLE;
-            endcase
+            end else if (issue_write)
+                reading <= 1'b0;
         end
 
     // Read data is taken on sdram_read_clk, 4 ns after sys_clk, and moved into sys_clk

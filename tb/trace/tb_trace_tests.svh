@@ -199,7 +199,7 @@
         // sys reset during sdram traffic
         arm(100, 0, 1);
         wait_samples(2000);
-        wait (dut.u_sdram.state == 4'd6);
+        wait (dut.u_sdram.state[dut.u_sdram.S_WRITE]);
         sys_reset_source = 1;
         link_up <= 0;
         streaming = 0;
