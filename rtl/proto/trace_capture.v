@@ -104,6 +104,11 @@ module trace_capture #(
 
     wire [31:0] offset = s_next - n_next;
 
+    // Entries cross with the trace index t = s - s_start, where s_start is the index of the
+    // first sample after arming, so sys_clk never subtracts a base from an entry it reads.
+    reg  [31:0] s_start;
+    wire [31:0] t_next = s_next - s_start;
+
     // core events are taken in their own cycle and keyed by their sample
     wire [31:0] core_key = event_sample + offset;
 
@@ -185,6 +190,7 @@ module trace_capture #(
             lost_n <= 32'd0;
             sample_push <= 1'b0;
             sample_entry <= 130'd0;
+            s_start <= 32'd0;
             parity <= 1'b0;
             wait_arm <= 1'b0;
             wait_marker <= 1'b0;
@@ -242,10 +248,11 @@ module trace_capture #(
             // samples into the crossing, the first after arming marked as the start
             sample_push <= pushing;
             if (accept)
-                sample_entry <= {parity, start, s_next, input_sample};
+                sample_entry <= {parity, start, start ? 32'd0 : t_next, input_sample};
             if (start) begin
                 arm_waiting <= 1'b0;
                 armed <= 1'b1;
+                s_start <= s_next;
             end
 
             // a full crossing loses samples, reported with the first one lost
@@ -317,6 +324,10 @@ module trace_capture #(
                 records_lost <= 1'b1;
         end
 
+    wire [103:0] sorted_entry;
+
+    assign record_entry = {sorted_entry[103:72] - s_start, sorted_entry[71:0]};
+
     trace_sorter #(
         .WIDTH(104),
         .KEY_BITS(KEY_BITS),
@@ -331,7 +342,7 @@ module trace_capture #(
         .flush(stalled),
         .out_ready(record_level < 5'd14),
         .out_valid(record_push),
-        .out_data(record_entry),
+        .out_data(sorted_entry),
         .empty(sorter_empty),
         .lost(sorter_lost)
     );

@@ -151,7 +151,7 @@ module trace_unit #(
     wire [4:0]   records_waiting;
     wire         records_lost;
 
-    gray_fifo #(.WIDTH(130), .ADDR_BITS(4)) u_sample_crossing (
+    gray_fifo #(.WIDTH(130), .ADDR_BITS(4), .HEAD_HELD(1)) u_sample_crossing (
         .wr_clk(core_clk),
         .wr_clear(capture_rst),
         .wr_en(sample_push),
@@ -164,7 +164,7 @@ module trace_unit #(
         .rd_level(sample_waiting)
     );
 
-    gray_fifo #(.WIDTH(104), .ADDR_BITS(4)) u_record_crossing (
+    gray_fifo #(.WIDTH(104), .ADDR_BITS(4), .HEAD_HELD(1)) u_record_crossing (
         .wr_clk(core_clk),
         .wr_clear(capture_rst),
         .wr_en(record_push),
@@ -250,20 +250,24 @@ module trace_unit #(
 
     // live shadow preset after sys_rst
     reg  [5:0]  reset_index;
-    wire        presetting = !reset_index[5];
+    reg         preset_write;
+    wire        presetting = !reset_index[5] || preset_write;
 
     // capture state
     reg        arm_request;
+    reg        arm_now;
+    reg        done_now;
+    reg        drained;
+    reg        record_busy;
     reg        capturing;
     reg        finished;
     reg        samples_started;
     reg        events_started;
-    reg [31:0] samples_base;
-    reg [31:0] events_base;
     reg [2:0]  select_latched;
     reg [15:0] markers_latched;
     reg [31:0] depth_latched;
     reg [31:0] keep_before;
+    reg [31:0] trigger_span;
     reg [15:0] boot_latched;
     reg        triggered;
     reg [7:0]  trigger_type;
@@ -286,103 +290,179 @@ module trace_unit #(
     reg [22:0] ring_last;
     reg [31:0] first_sample;
     reg        trigger_candidate;
+    reg [31:0] trigger_first;
     reg        forced_candidate;
-    reg [31:0] forced_t;
+    reg [31:0] forced_next;
+    reg [31:0] sample_candidate;
+    reg        sample_candidate_valid;
+    reg [31:0] candidate;
+    reg        candidate_valid;
+    reg [2:0]  candidate_hold;
+
+    // Every action on a crossing head is decided a cycle ahead, in registers. A decision is
+    // made only when neither the head nor the state behind it can change before it is acted
+    // on: no pop in that cycle or the one before, and no stop command, arming, capture end
+    // or record action in that cycle or the one before (moved).
+    reg        moved;
+    reg        dropped;
+    reg        stop_seen;
+    reg        stop_pending;
+    reg        stop_apply;
+    reg        stop_earlier;
+    reg [2:0]  stop_quiet;
 
     // sample intake: one sample becomes three words in the sample buffer
-    reg  [11:0] fifo_write_ptr;
-    reg  [11:0] fifo_read_ptr;
-    wire [11:0] fifo_level = fifo_write_ptr - fifo_read_ptr;
-    reg  [1:0]  serial_count;
-    reg  [63:0] serial_data;
-    reg  [9:0]  intake_idle;
+    reg          in_beyond;
+    reg          sample_ready;
+    reg          sample_take;
+    reg          sample_over;
+    reg          sample_base;
+    reg  [11:0]  fifo_write_ptr;
+    reg  [11:0]  fifo_read_ptr;
+    reg  [11:0]  fifo_read_next;
+    reg  [11:0]  buffer_level;
+    reg          sample_room;
+    reg          fifo_wrote;
+    reg  [1:0]   serial_count;
+    reg  [63:0]  serial_data;
+    reg  [9:0]   intake_idle;
 
     wire        in_parity = sample_out[129];
     wire        in_start  = sample_out[128];
-    wire [31:0] in_s      = sample_out[127:96];
-    wire [31:0] in_t      = in_start ? 32'd0 : in_s - samples_base;
+    wire [31:0] in_t      = sample_out[127:96];
     wire        intake_on = capturing && !arm_request;
     wire        in_epoch  = samples_started || (in_start && in_parity == arm_toggle);
-    wire        in_beyond = stop_valid && (empty_stop || earlier(stop_at, in_t));
     wire        in_store  = intake_on && in_epoch && !in_beyond;
-    wire        discarding = !in_store;
 
-    assign sample_pop = sample_waiting != 5'd0 && serial_count == 2'd0 &&
-                        (discarding || fifo_level <= 12'd2045);
+    assign sample_pop = sample_ready;
 
-    wire        fifo_write = (sample_pop && in_store) || serial_count != 2'd0;
-    wire [31:0] fifo_word  = serial_count == 2'd0 ? sample_out[31:0] : serial_data[31:0];
+    wire        fifo_write  = sample_take || serial_count != 2'd0;
+    wire [31:0] fifo_word   = serial_count == 2'd0 ? sample_out[31:0] : serial_data[31:0];
 
     wire        sample_read = wr_pop && owner == OWNER_SAMPLES;
     wire [31:0] sample_word;
 
-    lib_ram_dp #(.ADDR_WIDTH(11), .DATA_WIDTH(32)) u_sample_buffer (
+    // the read port follows the pointer of the next cycle, so the word is ready one cycle after its pop
+    lib_ram_dp #(.ADDR_WIDTH(11), .DATA_WIDTH(32), .OUTPUT_REGISTER(1)) u_sample_buffer (
         .clk(sys_clk),
         .a_enable(fifo_write),
         .a_write(1'b1),
         .a_addr(fifo_write_ptr[10:0]),
         .a_wdata(fifo_word),
         .a_rdata(),
-        .b_enable(sample_read),
+        .b_enable(1'b1),
         .b_write(1'b0),
-        .b_addr(fifo_read_ptr[10:0]),
+        .b_addr(sample_read ? fifo_read_next[10:0] : fifo_read_ptr[10:0]),
         .b_wdata(32'd0),
         .b_rdata(sample_word)
     );
 
-    // records: four words each in the record buffer, configuration kept in two shadows
-    reg  [6:0]  record_write_ptr;
-    reg  [6:0]  record_read_ptr;
-    wire [6:0]  record_words = record_write_ptr - record_read_ptr;
-    reg  [2:0]  push_count;
-    reg  [127:0] push_data;
-    reg  [16:0] ring_used;
-    reg  [16:0] ring_written;
-    reg  [15:0] ring_oldest;
-    reg  [15:0] ring_write;
-    reg         copying;
-    reg  [5:0]  copy_index;
+    // records: four words each in the record buffer, written from the held crossing head
+    reg          rec_beyond;
+    reg          rec_internal;
+    reg          ring_full;
+    reg          rec_over;
+    reg          rec_disorder;
+    reg          rec_full_moves;
+    reg  [31:0]  rec_before;
+    reg  [31:0]  rec_trigger_stop;
+    reg  [31:0]  rec_first;
+    reg          rec_trigger;
+    reg          rec_marker;
+    reg          rec_overrun;
+    reg          rec_config;
+    reg          rec_arm;
+    reg          marker_due;
+    reg          record_take;
+    reg          take_push;
+    reg          take_stop;
+    reg          take_drop;
+    reg          forced_needed;
+    reg          record_base;
+    reg          record_popped;
+    reg  [6:0]   record_write_ptr;
+    reg  [6:0]   record_read_ptr;
+    reg  [6:0]   record_read_next;
+    reg  [6:0]   record_words;
+    reg          record_room;
+    reg  [2:0]   push_count;
+    reg          push_last;
+    reg  [16:0]  ring_used;
+    reg  [16:0]  ring_written;
+    reg  [15:0]  ring_oldest;
+    reg  [15:0]  ring_write;
+    reg          copying;
+    reg  [5:0]   copy_index;
 
+    wire [31:0] rec_t      = record_out[103:72];
+    wire [31:0] rec_n      = record_out[71:40];
     wire [7:0]  rec_type   = record_out[39:32];
     wire [7:0]  rec_target = record_out[31:24];
     wire [23:0] rec_value  = record_out[23:0];
-    wire [31:0] rec_s      = record_out[103:72];
-    wire [31:0] rec_n      = record_out[71:40];
-    wire [31:0] rec_t      = rec_s - events_base;
-    wire        rec_config = (rec_type == TYPE_CONFIG || rec_type == TYPE_COMMAND) && rec_target[7:5] == 3'd0;
-    wire        rec_arm    = rec_type == TYPE_INTERNAL && rec_target == 8'h01;
     wire        rec_live   = capturing && events_started && !arm_request;
-    wire        rec_beyond = stop_valid && (empty_stop || earlier(stop_at, rec_t));
-    wire        rec_keep   = rec_live && rec_type != TYPE_INTERNAL && !rec_beyond;
-    wire        ring_full  = ring_used == RING_SIZE;
-    wire        forced_needed = records_waiting != 5'd0 && rec_keep && ring_full && !triggered &&
-                                push_count == 3'd0 && !copying;
+    wire        rec_keep   = rec_live && !rec_internal && !rec_beyond;
+    // earlier(t - 1, stop_at) is the sign of t + ~stop_at
+    wire [31:0] rec_past   = rec_t + ~stop_at;
 
-    // a record to keep waits for a free slot before the trigger, and after it a full region ends the capture
-    assign record_pop = records_waiting != 5'd0 && push_count == 3'd0 && !copying && !presetting &&
-                        record_words <= 7'd60 && !(rec_keep && ring_full && !triggered);
+    // the trigger source as one record type to compare, the link source adding a second
+    reg  [7:0] trigger_want;
+    reg        trigger_any;
+    reg        trigger_marker;
+    reg        trigger_link;
 
-    wire trigger_match =
-        (select_latched == SOURCE_REGISTER && rec_type == TYPE_TRIGGER) ||
-        (select_latched == SOURCE_MARKER && rec_type == TYPE_MARKER &&
-         markers_seen + 16'd1 >= (markers_latched == 16'd0 ? 16'd1 : markers_latched)) ||
-        (select_latched == SOURCE_RECENTER && rec_type == TYPE_RECENTER) ||
-        (select_latched == SOURCE_LINK && (rec_type == TYPE_RESTART || rec_type == TYPE_LINKDOWN)) ||
-        (select_latched == SOURCE_CORE && rec_type == TYPE_CORE);
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            trigger_want <= TYPE_TRIGGER;
+            trigger_any <= 1'b1;
+            trigger_marker <= 1'b0;
+            trigger_link <= 1'b0;
+        end else begin
+            case (select_latched)
+                SOURCE_MARKER:   trigger_want <= TYPE_MARKER;
+                SOURCE_RECENTER: trigger_want <= TYPE_RECENTER;
+                SOURCE_LINK:     trigger_want <= TYPE_RESTART;
+                SOURCE_CORE:     trigger_want <= TYPE_CORE;
+                default:         trigger_want <= TYPE_TRIGGER;
+            endcase
+            trigger_any <= select_latched <= SOURCE_CORE;
+            trigger_marker <= select_latched == SOURCE_MARKER;
+            trigger_link <= select_latched == SOURCE_LINK;
+        end
+
+    wire head_match = (trigger_any && rec_type == trigger_want && (!trigger_marker || marker_due)) ||
+                      (trigger_link && rec_type == TYPE_LINKDOWN);
+
+    // A kept record leaves the crossing after its last word, any other record when it is taken.
+    // A record to keep waits for a free slot before the trigger. After the trigger a full region
+    // ends the capture, and a record decided in the cycle of a drop is decided again.
+    wire record_acts = take_drop || take_push || take_stop;
+    assign record_pop = take_drop || take_stop || push_last;
 
     wire        record_read = wr_pop && owner == OWNER_RECORDS;
     wire [31:0] record_word;
+    reg  [31:0] push_word;
 
-    lib_ram_dp #(.ADDR_WIDTH(6), .DATA_WIDTH(32)) u_record_buffer (
+    // the word written in the next cycle
+    always @(posedge sys_clk)
+        if (take_push)
+            push_word <= rec_t;
+        else
+            case (push_count)
+                3'd4:    push_word <= rec_n;
+                3'd3:    push_word <= record_out[31:0];
+                default: push_word <= {24'd0, rec_type};
+            endcase
+
+    lib_ram_dp #(.ADDR_WIDTH(6), .DATA_WIDTH(32), .OUTPUT_REGISTER(1)) u_record_buffer (
         .clk(sys_clk),
         .a_enable(push_count != 3'd0),
         .a_write(1'b1),
         .a_addr(record_write_ptr[5:0]),
-        .a_wdata(push_data[31:0]),
+        .a_wdata(push_word),
         .a_rdata(),
-        .b_enable(record_read),
+        .b_enable(1'b1),
         .b_write(1'b0),
-        .b_addr(record_read_ptr[5:0]),
+        .b_addr(record_read ? record_read_next[5:0] : record_read_ptr[5:0]),
         .b_wdata(32'd0),
         .b_rdata(record_word)
     );
@@ -392,8 +472,10 @@ module trace_unit #(
     // The values repeat the core's configuration reset, and the replay case compares the
     // trace's configuration with the one taken at the core's ports, so a change to one
     // without the other fails it.
-    wire        live_write = presetting || (record_pop && rec_config);
+    wire        live_write = preset_write || (record_acts && rec_config);
     reg  [23:0] reset_value;
+    reg  [4:0]  preset_index;
+    reg  [23:0] preset_value;
 
     always @(*)
         case (reset_index[4:0])
@@ -409,27 +491,39 @@ module trace_unit #(
             default: reset_value = 24'd0;
         endcase
 
+    // each reset value is written a cycle after it is looked up
     always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+        if (sys_rst) begin
             reset_index <= 6'd0;
-        else if (presetting)
-            reset_index <= reset_index + 6'd1;
+            preset_write <= 1'b0;
+            preset_index <= 5'd0;
+            preset_value <= 24'd0;
+        end else begin
+            if (!reset_index[5])
+                reset_index <= reset_index + 6'd1;
+            preset_write <= !reset_index[5];
+            preset_index <= reset_index[4:0];
+            preset_value <= reset_value;
+        end
+
     wire [23:0] live_copy;
     reg         fold_write;
     reg  [4:0]  fold_index;
     reg  [23:0] fold_value;
+    reg         copy_read;
+    reg  [4:0]  copy_source;
     reg         copy_write;
     reg  [4:0]  copy_target;
     wire        header_read;
     wire [4:0]  header_index;
     wire [23:0] header_word;
 
-    lib_ram_dp #(.ADDR_WIDTH(5), .DATA_WIDTH(24)) u_live_shadow (
+    lib_ram_dp #(.ADDR_WIDTH(5), .DATA_WIDTH(24), .OUTPUT_REGISTER(1)) u_live_shadow (
         .clk(sys_clk),
         .a_enable(live_write),
         .a_write(1'b1),
-        .a_addr(presetting ? reset_index[4:0] : rec_target[4:0]),
-        .a_wdata(presetting ? reset_value : rec_value),
+        .a_addr(preset_write ? preset_index : rec_target[4:0]),
+        .a_wdata(preset_write ? preset_value : rec_value),
         .a_rdata(),
         .b_enable(copying),
         .b_write(1'b0),
@@ -438,7 +532,7 @@ module trace_unit #(
         .b_rdata(live_copy)
     );
 
-    lib_ram_dp #(.ADDR_WIDTH(5), .DATA_WIDTH(24)) u_header_shadow (
+    lib_ram_dp #(.ADDR_WIDTH(5), .DATA_WIDTH(24), .OUTPUT_REGISTER(1)) u_header_shadow (
         .clk(sys_clk),
         .a_enable(copy_write || fold_write),
         .a_write(1'b1),
@@ -458,37 +552,37 @@ module trace_unit #(
     reg        cache_valid;
     reg [31:0] cache_t;
     reg [31:0] cache_code;
-    reg [7:0]  cache_type;
     reg [1:0]  fold_word;
+    reg        cache_old;
 
-    wire cache_old   = earlier(cache_t, first_sample);
-    wire fold_drop   = cache_valid && (cache_old || forced_needed);
-    wire cache_shadow = (cache_type == TYPE_CONFIG || cache_type == TYPE_COMMAND) && cache_code[31:29] == 3'd0;
+    // a drop waits until a first-sample candidate from the trigger or a forced drop has reached cache_old
+    reg  cache_shadow;
+    reg  drop_armed;
+    wire fold_drop = drop_armed && (cache_old || forced_needed);
 
     // read-ahead buffer: two halves of 32 words, each holding one aligned chunk
     reg  [1:0]  chunk_valid;
-    reg  [18:0] chunk_tag [0:1];
+    // a half holds chunks of its own parity, so its tag keeps the upper 18 bits
+    reg  [17:0] chunk_tag [0:1];
     reg         fill_busy;
     reg         fill_wanted;
     reg  [18:0] fill_chunk;
     reg         fill_stale;
     reg  [4:0]  fill_index;
     reg         fill_done;
-    reg  [18:0] done_chunk;
 
     wire        fill_write = rd_valid && owner == OWNER_FILL;
-    wire        buffer_read;
     wire [5:0]  buffer_addr;
     wire [31:0] buffer_word;
 
-    lib_ram_dp #(.ADDR_WIDTH(6), .DATA_WIDTH(32)) u_read_ahead (
+    lib_ram_dp #(.ADDR_WIDTH(6), .DATA_WIDTH(32), .OUTPUT_REGISTER(1)) u_read_ahead (
         .clk(sys_clk),
         .a_enable(fill_write),
         .a_write(1'b1),
         .a_addr({fill_chunk[0], fill_index}),
         .a_wdata(rd_data),
         .a_rdata(),
-        .b_enable(buffer_read),
+        .b_enable(1'b1),
         .b_write(1'b0),
         .b_addr(buffer_addr),
         .b_wdata(32'd0),
@@ -497,105 +591,136 @@ module trace_unit #(
 
     // sample and record pointers in the sdram
     reg  [23:0] write_ptr;
-    wire [9:0]  page_room = 10'd512 - {1'b0, write_ptr[8:0]};
-    wire [9:0]  sample_burst = fifo_level >= {2'd0, page_room} ? page_room : fifo_level[9:0];
-    wire        samples_flush = !capturing || finished || samples_beyond || intake_idle == 10'h3FF ||
-                                (stop_valid && have_sample && !earlier(t_written, stop_at));
+    reg  [9:0]  page_room;
+    reg  [9:0]  sample_burst;
+    reg         samples_any;
+    reg         samples_many;
+    reg         urgent_samples;
+    reg         written_reached;
+    reg         intake_quiet;
+    reg         ring_any;
+    reg         samples_flush;
 
-    // arbitration, one request at a time
-    wire urgent_samples = fifo_level >= 12'd1024;
-    wire want_records   = record_words >= 7'd4 && push_count == 3'd0;
-    wire want_fold      = ring_written != 17'd0 && !cache_valid;
-    wire want_samples   = fifo_level >= 12'd64 || (fifo_level != 12'd0 && samples_flush);
+    // Arbitration takes one request at a time and registers its choice a cycle before the
+    // request. Records are pushed four words at a time, so four words hold a whole record.
+    wire want_records = record_words[6:2] != 5'd0;
+    wire want_fold    = ring_any && !cache_valid;
+    wire want_samples = samples_many || (samples_any && samples_flush);
+    wire slot_free    = owner == OWNER_NONE && !req_valid && ready && !arm_request;
+
+    reg pick_samples;
+    reg pick_records;
+    reg pick_fold;
+    reg pick_fill;
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
+            pick_samples <= 1'b0;
+            pick_records <= 1'b0;
+            pick_fold <= 1'b0;
+            pick_fill <= 1'b0;
             owner <= OWNER_NONE;
             req_valid <= 1'b0;
             req_write <= 1'b0;
             req_addr <= 24'd0;
             req_length <= 10'd0;
         end else begin
+            // the levels behind a choice made while arming belong to the old trace
+            pick_samples <= !arm_now && (urgent_samples || (!want_records && !want_fold && !fill_wanted && want_samples));
+            pick_records <= !arm_now && !urgent_samples && want_records;
+            pick_fold <= !arm_now && !urgent_samples && !want_records && want_fold && (forced_needed || !fill_wanted);
+            pick_fill <= !arm_now && !urgent_samples && !want_records && !(want_fold && forced_needed) && fill_wanted;
+
             if (req_taken)
                 req_valid <= 1'b0;
             if (req_done)
                 owner <= OWNER_NONE;
 
-            if (owner == OWNER_NONE && !req_valid && ready && !arm_request) begin
-                if (urgent_samples) begin
-                    owner <= OWNER_SAMPLES;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b1;
-                    req_addr <= write_ptr;
-                    req_length <= sample_burst;
-                end else if (want_records) begin
-                    owner <= OWNER_RECORDS;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b1;
-                    req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
-                    req_length <= 10'd4;
-                end else if (want_fold && forced_needed) begin
-                    owner <= OWNER_FOLD;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b0;
-                    req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
-                    req_length <= 10'd4;
-                end else if (fill_wanted) begin
-                    owner <= OWNER_FILL;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b0;
-                    req_addr <= {fill_chunk, 5'd0};
-                    req_length <= 10'd32;
-                end else if (want_fold) begin
-                    owner <= OWNER_FOLD;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b0;
-                    req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
-                    req_length <= 10'd4;
-                end else if (want_samples) begin
+            if (slot_free) begin
+                if (pick_samples) begin
                     owner <= OWNER_SAMPLES;
                     req_valid <= 1'b1;
                     req_write <= 1'b1;
                     req_addr <= write_ptr;
                     req_length <= sample_burst;
                 end
+                if (pick_records) begin
+                    owner <= OWNER_RECORDS;
+                    req_valid <= 1'b1;
+                    req_write <= 1'b1;
+                    req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
+                    req_length <= 10'd4;
+                end
+                if (pick_fold) begin
+                    owner <= OWNER_FOLD;
+                    req_valid <= 1'b1;
+                    req_write <= 1'b0;
+                    req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
+                    req_length <= 10'd4;
+                end
+                if (pick_fill) begin
+                    owner <= OWNER_FILL;
+                    req_valid <= 1'b1;
+                    req_write <= 1'b0;
+                    req_addr <= {fill_chunk, 5'd0};
+                    req_length <= 10'd32;
+                end
             end
         end
 
-    wire starting_fill = owner == OWNER_NONE && !req_valid && ready && !arm_request && !urgent_samples &&
-                         !want_records && !(want_fold && forced_needed) && fill_wanted;
+    wire starting_fill = slot_free && pick_fill;
     wire write_taken   = req_taken && req_write;
 
     // host reads of the window
     localparam [2:0] H_IDLE   = 3'd0;
     localparam [2:0] H_LOOKUP = 3'd1;
-    localparam [2:0] H_WAIT   = 3'd2;
-    localparam [2:0] H_READ   = 3'd3;
-    localparam [2:0] H_HEADER = 3'd4;
+    localparam [2:0] H_CHECK  = 3'd2;
+    localparam [2:0] H_WAIT   = 3'd3;
+    localparam [2:0] H_READ   = 3'd4;
+    localparam [2:0] H_HEADER = 3'd5;
+    localparam [2:0] H_SHADOW = 3'd6;
 
     reg  [2:0]  host_state;
+    reg         host_idle;
     reg  [23:0] host_word;
-    reg  [18:0] last_chunk;
+    reg  [18:0] next_chunk;
     reg         last_valid;
+    reg  [1:0]  tag_match;
+    reg  [1:0]  next_match;
+    reg         next_valid;
+    reg         prefetch_due;
 
+    // The tag compares are registered. A fill that ends changes a tag in the same cycle
+    // as it raises fill_done, so a compare is trusted only without fill_done.
     wire [18:0] host_chunk = host_word[23:5];
     wire        host_half  = host_chunk[0];
-    wire        host_hit   = chunk_valid[host_half] && chunk_tag[host_half] == host_chunk;
-    wire [18:0] next_chunk = last_chunk + 19'd1;
-    wire        next_held  = chunk_valid[next_chunk[0]] && chunk_tag[next_chunk[0]] == next_chunk;
-    wire        prefetch   = last_valid && !capturing && host_state == H_IDLE && next_chunk != 19'd0 &&
-                             !next_held && !fill_busy && !fill_wanted;
+    wire        host_hit   = tag_match[host_half] && !fill_done;
+    wire        next_held  = chunk_valid[next_chunk[0]] && next_match[next_chunk[0]];
+    wire        prefetch   = prefetch_due && host_state == H_IDLE && !fill_busy && !fill_wanted && !fill_done;
 
-    wire [31:0] last_stored = stop_valid && !empty_stop && earlier(stop_at, t_written) ? stop_at : t_written;
-    wire [31:0] newest      = sample_pop && in_store ? in_t : t_written;
+    // header words derived from the stop, one register stage each
+    reg         stop_passed;
+    reg  [31:0] last_stored;
+    reg  [22:0] stop_back;
+    reg  [23:0] ring_back;
+    reg  [22:0] last_ring;
 
-    // ring address of the last stored sample, behind the last written one after a late stop
-    wire [22:0] stop_back = t_written[22:0] - last_stored[22:0];
-    wire [22:0] last_ring = ring_last >= stop_back ? ring_last - stop_back
-                                                   : ring_last + N_TRACE[22:0] - stop_back;
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            stop_passed <= 1'b0;
+            last_stored <= 32'd0;
+            stop_back <= 23'd0;
+            ring_back <= 24'd0;
+            last_ring <= 23'd0;
+        end else begin
+            stop_passed <= stop_valid && !empty_stop && earlier(stop_at, t_written);
+            last_stored <= stop_passed ? stop_at : t_written;
+            stop_back <= t_written[22:0] - last_stored[22:0];
+            ring_back <= {1'b0, ring_last} - {1'b0, stop_back};
+            last_ring <= ring_back[23] ? ring_back[22:0] + N_TRACE[22:0] : ring_back[22:0];
+        end
+
     wire [31:0] flags = {19'd0, records_lost || disorder, region_full, overrun, finished, triggered, trigger_type};
-    assign buffer_read = (host_state == H_LOOKUP && host_hit) ||
-                         (host_state == H_WAIT && (host_hit || (fill_done && done_chunk == host_chunk)));
     assign buffer_addr = {host_half, host_word[4:0]};
 
     assign header_read  = mem_read && mem_addr[25:10] == 16'd0 && mem_addr[9:7] == 3'd1;
@@ -604,16 +729,27 @@ module trace_unit #(
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             host_state <= H_IDLE;
+            host_idle <= 1'b0;
             host_word <= 24'd0;
             mem_ack <= 1'b0;
             mem_error <= 1'b0;
             mem_rdata <= 32'd0;
-            last_chunk <= 19'd0;
+            next_chunk <= 19'd0;
             last_valid <= 1'b0;
+            tag_match <= 2'b00;
+            next_match <= 2'b00;
+            next_valid <= 1'b0;
+            prefetch_due <= 1'b0;
         end else begin
             mem_ack <= 1'b0;
             mem_error <= 1'b0;
             mem_rdata <= 32'd0;
+            host_idle <= host_state == H_IDLE;
+            tag_match <= chunk_valid & {chunk_tag[1] == host_chunk[18:1], chunk_tag[0] == host_chunk[18:1]};
+            next_match <= {chunk_tag[1] == next_chunk[18:1], chunk_tag[0] == next_chunk[18:1]};
+            next_valid <= next_chunk != 19'd0;
+            prefetch_due <= last_valid && !capturing && host_state == H_IDLE && host_idle && next_valid && !next_held &&
+                            !fill_done;
 
             case (host_state)
                 // writes are refused, and sdram words only once the sdram is initialized
@@ -638,23 +774,36 @@ module trace_unit #(
                         end
                     end
 
-                H_HEADER: begin
+                // the shadow word leaves the block RAM's output register in the second cycle
+                H_HEADER:
+                    host_state <= H_SHADOW;
+
+                H_SHADOW: begin
                     mem_ack <= 1'b1;
                     mem_rdata <= {8'd0, header_word};
                     host_state <= H_IDLE;
                 end
 
                 H_LOOKUP:
-                    host_state <= host_hit ? H_READ : H_WAIT;
+                    host_state <= H_CHECK;
+
+                // a hit is read from the output register in the next cycle
+                H_CHECK:
+                    if (host_hit)
+                        host_state <= H_READ;
+                    else if (fill_done)
+                        host_state <= H_LOOKUP;
+                    else
+                        host_state <= H_WAIT;
 
                 H_WAIT:
-                    if (buffer_read)
-                        host_state <= H_READ;
+                    if (fill_done)
+                        host_state <= H_LOOKUP;
 
                 H_READ: begin
                     mem_ack <= 1'b1;
                     mem_rdata <= buffer_word;
-                    last_chunk <= host_chunk;
+                    next_chunk <= host_chunk + 19'd1;
                     last_valid <= 1'b1;
                     host_state <= H_IDLE;
                 end
@@ -687,15 +836,14 @@ module trace_unit #(
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             chunk_valid <= 2'b00;
-            chunk_tag[0] <= 19'd0;
-            chunk_tag[1] <= 19'd0;
+            chunk_tag[0] <= 18'd0;
+            chunk_tag[1] <= 18'd0;
             fill_busy <= 1'b0;
             fill_wanted <= 1'b0;
             fill_chunk <= 19'd0;
             fill_stale <= 1'b0;
             fill_index <= 5'd0;
             fill_done <= 1'b0;
-            done_chunk <= 19'd0;
         end else begin
             fill_done <= 1'b0;
 
@@ -713,8 +861,7 @@ module trace_unit #(
             if (req_done && owner == OWNER_FILL) begin
                 fill_busy <= 1'b0;
                 fill_done <= 1'b1;
-                done_chunk <= fill_chunk;
-                chunk_tag[fill_chunk[0]] <= fill_chunk;
+                chunk_tag[fill_chunk[0]] <= fill_chunk[18:1];
                 chunk_valid[fill_chunk[0]] <= !fill_stale && !write_taken;
             end
 
@@ -723,13 +870,8 @@ module trace_unit #(
                 fill_stale <= 1'b1;
             end
 
-            // a miss asks for its chunk, an idle host for the next one
-            if (host_state == H_LOOKUP && !host_hit && !(fill_busy && fill_chunk == host_chunk)) begin
-                if (!fill_busy) begin
-                    fill_wanted <= 1'b1;
-                    fill_chunk <= host_chunk;
-                end
-            end else if (host_state == H_WAIT && !fill_busy && !fill_wanted && !fill_done) begin
+            // a miss asks for its chunk unless a fill is already wanted, an idle host for the next one
+            if (host_state == H_CHECK && !host_hit && !fill_done && !fill_busy && !fill_wanted) begin
                 fill_wanted <= 1'b1;
                 fill_chunk <= host_chunk;
             end else if (prefetch) begin
@@ -787,22 +929,108 @@ module trace_unit #(
                 endcase
         end
 
+    // Decisions on the heads are formed from the heads and the state of this cycle. The
+    // bases hold what is known a cycle earlier: a stop command, which holds both paths for
+    // the next three cycles, and the events behind moved.
+    wire state_event = stop_apply || arm_now || done_now;
+    wire base_clear  = !(stop_command && capturing) && !stop_seen && !stop_pending && !state_event && !record_take;
+    wire sample_next = sample_base && !sample_pop && !arm_now && !done_now && !record_take &&
+                       (!in_store || sample_room);
+    wire record_next = record_base && !(rec_keep && ring_full && !triggered) && !record_take && !arm_now &&
+                       !done_now;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            in_beyond <= 1'b0;
+            sample_take <= 1'b0;
+            sample_over <= 1'b0;
+            sample_ready <= 1'b0;
+            sample_base <= 1'b0;
+            sample_room <= 1'b0;
+            record_room <= 1'b0;
+            rec_beyond <= 1'b0;
+            rec_internal <= 1'b0;
+            rec_over <= 1'b0;
+            rec_disorder <= 1'b0;
+            rec_full_moves <= 1'b0;
+            rec_before <= 32'd0;
+            rec_trigger_stop <= 32'd0;
+            rec_first <= 32'd0;
+            rec_trigger <= 1'b0;
+            rec_marker <= 1'b0;
+            rec_overrun <= 1'b0;
+            rec_config <= 1'b0;
+            rec_arm <= 1'b0;
+            marker_due <= 1'b0;
+            record_popped <= 1'b0;
+            record_take <= 1'b0;
+            take_push <= 1'b0;
+            take_stop <= 1'b0;
+            take_drop <= 1'b0;
+            forced_needed <= 1'b0;
+            record_base <= 1'b0;
+            arm_now <= 1'b0;
+            done_now <= 1'b0;
+            drained <= 1'b0;
+            record_busy <= 1'b0;
+        end else begin
+            in_beyond <= stop_valid && (empty_stop || earlier(stop_at, in_t));
+            sample_take <= sample_next && in_store;
+            sample_over <= sample_next && intake_on && in_epoch && in_beyond;
+            sample_room <= !buffer_level[11] && buffer_level[10:3] != 8'hFF;
+            sample_ready <= sample_next;
+            sample_base <= sample_waiting != 5'd0 && !serial_count[1] && !sample_pop && base_clear;
+
+            rec_beyond <= stop_valid && (empty_stop || earlier(stop_at, rec_t));
+            rec_internal <= rec_type == TYPE_INTERNAL;
+            record_room <= !record_words[6] && record_words[5:3] != 3'b111;
+            record_base <= records_waiting != 5'd0 && push_count == 3'd0 && !copying && !presetting &&
+                           record_room && !record_pop && base_clear;
+            marker_due <= markers_seen + 16'd1 >= (markers_latched == 16'd0 ? 16'd1 : markers_latched);
+            record_popped <= record_pop;
+
+            // what a taken record does, from the head
+            rec_over <= rec_live && rec_beyond;
+            rec_disorder <= have_record && earlier(rec_t, last_record_t);
+            rec_full_moves <= !stop_valid || rec_past[31];
+            rec_before <= rec_t - 32'd1;
+            rec_trigger_stop <= rec_t + trigger_span;
+            rec_first <= rec_t - depth_latched;
+            rec_trigger <= !triggered && !stop_valid && head_match;
+            rec_marker <= rec_type == TYPE_MARKER;
+            rec_overrun <= rec_type == TYPE_OVERRUN;
+            rec_config <= (rec_type == TYPE_CONFIG || rec_type == TYPE_COMMAND) && rec_target[7:5] == 3'd0;
+            rec_arm <= rec_type == TYPE_INTERNAL && rec_target == 8'h01 && rec_value[0] == arm_toggle &&
+                       capturing && !events_started;
+
+            // whether it is taken in the next cycle
+            record_take <= record_next;
+            take_push <= record_next && rec_keep && !ring_full;
+            take_stop <= record_next && rec_keep && ring_full && !fold_drop;
+            take_drop <= record_next && !rec_keep;
+            forced_needed <= records_waiting != 5'd0 && rec_keep && ring_full && !triggered && push_count == 3'd0 &&
+                              !copying && !record_take && !record_popped && !moved && !state_event;
+
+            // arming waits for the sdram client and the record path to be idle
+            arm_now <= arm_request && owner == OWNER_NONE && !req_valid && push_count == 3'd0 && !copying &&
+                       !record_take && !arm_now;
+
+            // The header words from the stop settle within five cycles of its last move, so the
+            // capture ends only once the stop has been still for seven. Every kept sample and
+            // record must have been written, which is checked a cycle ahead.
+            drained <= buffer_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
+                       record_words == 7'd0 && !record_busy && push_count == 3'd0 && !record_take &&
+                       owner != OWNER_SAMPLES && owner != OWNER_RECORDS && (!ring_any || (cache_valid && !cache_old));
+            record_busy <= push_count != 3'd0 || owner == OWNER_RECORDS;
+            done_now <= capturing && stop_valid && !arm_request && stop_quiet == 3'd7 &&
+                        (samples_beyond || empty_stop || written_reached) &&
+                        (records_beyond || (!samples_started && !events_started)) &&
+                        drained && owner != OWNER_SAMPLES && owner != OWNER_RECORDS && !sample_pop &&
+                        !record_take && !done_now && !arm_now && !stop_apply && !fold_drop && !dropped;
+        end
+
     // capture
-    wire arm_now = arm_request && owner == OWNER_NONE && !req_valid && push_count == 3'd0 && !copying;
-
-    wire [31:0] keep_after  = TRACE_LAST;
-    wire [31:0] sample_keep = triggered ? keep_after : keep_before;
-    wire [31:0] sample_candidate = t_written - sample_keep;
-    wire [31:0] candidate = trigger_candidate ? trigger_t - depth_latched :
-                            forced_candidate ? forced_t + 32'd1 : sample_candidate;
-    wire        candidate_valid = trigger_candidate || forced_candidate || have_sample;
-
-    wire done_now = capturing && stop_valid && !arm_request && (samples_beyond || empty_stop ||
-                    (have_sample && !earlier(t_written, stop_at))) &&
-                    (records_beyond || (!samples_started && !events_started)) &&
-                    fifo_level == 12'd0 && serial_count == 2'd0 && record_words == 7'd0 &&
-                    push_count == 3'd0 && owner != OWNER_SAMPLES && owner != OWNER_RECORDS &&
-                    (ring_written == 17'd0 || (cache_valid && !cache_old));
+    wire [31:0] depth_lagged = depth_latched + TRIGGER_LAG;
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
@@ -813,12 +1041,11 @@ module trace_unit #(
             finished <= 1'b0;
             samples_started <= 1'b0;
             events_started <= 1'b0;
-            samples_base <= 32'd0;
-            events_base <= 32'd0;
             select_latched <= 3'd0;
             markers_latched <= 16'd1;
             depth_latched <= 32'd0;
             keep_before <= 32'd0;
+            trigger_span <= 32'd0;
             boot_latched <= 16'd0;
             triggered <= 1'b0;
             trigger_type <= 8'd0;
@@ -841,24 +1068,55 @@ module trace_unit #(
             ring_last <= 23'd0;
             first_sample <= 32'd0;
             trigger_candidate <= 1'b0;
+            trigger_first <= 32'd0;
             forced_candidate <= 1'b0;
-            forced_t <= 32'd0;
+            forced_next <= 32'd0;
+            sample_candidate <= 32'd0;
+            sample_candidate_valid <= 1'b0;
+            candidate <= 32'd0;
+            candidate_valid <= 1'b0;
+            candidate_hold <= 3'd0;
+            drop_armed <= 1'b0;
+            moved <= 1'b0;
+            dropped <= 1'b0;
+            stop_seen <= 1'b0;
+            stop_pending <= 1'b0;
+            stop_apply <= 1'b0;
+            stop_earlier <= 1'b0;
+            stop_quiet <= 3'd0;
             fifo_write_ptr <= 12'd0;
             fifo_read_ptr <= 12'd0;
+            fifo_read_next <= 12'd1;
+            buffer_level <= 12'd0;
+            fifo_wrote <= 1'b0;
             serial_count <= 2'd0;
             serial_data <= 64'd0;
             intake_idle <= 10'd0;
             write_ptr <= SAMPLE_BASE;
+            page_room <= 10'd0;
+            sample_burst <= 10'd0;
+            samples_any <= 1'b0;
+            samples_many <= 1'b0;
+            urgent_samples <= 1'b0;
+            written_reached <= 1'b0;
+            intake_quiet <= 1'b0;
+            samples_flush <= 1'b1;
+            ring_any <= 1'b0;
             record_write_ptr <= 7'd0;
             record_read_ptr <= 7'd0;
+            record_read_next <= 7'd1;
+            record_words <= 7'd0;
             push_count <= 3'd0;
-            push_data <= 128'd0;
+            push_last <= 1'b0;
             ring_used <= 17'd0;
+            ring_full <= 1'b0;
             ring_written <= 17'd0;
             ring_oldest <= 16'd0;
             ring_write <= 16'd0;
             copying <= 1'b0;
             copy_index <= 6'd0;
+            copy_read <= 1'b0;
+            copy_source <= 5'd0;
             copy_write <= 1'b0;
             copy_target <= 5'd0;
             fold_write <= 1'b0;
@@ -867,28 +1125,61 @@ module trace_unit #(
             cache_valid <= 1'b0;
             cache_t <= 32'd0;
             cache_code <= 32'd0;
-            cache_type <= 8'd0;
+            cache_shadow <= 1'b0;
+            cache_old <= 1'b0;
             fold_word <= 2'd0;
         end else begin
-            copy_write <= 1'b0;
+            copy_read <= 1'b0;
+            copy_write <= copy_read;
+            copy_target <= copy_source;
             fold_write <= 1'b0;
             trigger_candidate <= 1'b0;
             if (!trigger_candidate)
                 forced_candidate <= 1'b0;
+            candidate_hold <= {candidate_hold[1:0], trigger_candidate || forced_candidate};
+            drop_armed <= cache_valid && !fold_drop && candidate_hold == 3'd0 && !trigger_candidate &&
+                          !forced_candidate && !(take_push && rec_trigger) && !arm_now;
+            moved <= state_event || record_take;
+            dropped <= fold_drop;
+            if (stop_quiet != 3'd7)
+                stop_quiet <= stop_quiet + 3'd1;
+            fifo_wrote <= fifo_write;
 
-            // commands
+            // levels and compares for the next cycle
+            buffer_level <= fifo_write_ptr - fifo_read_ptr;
+            page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
+            sample_burst <= buffer_level >= {2'd0, page_room} ? page_room : buffer_level[9:0];
+            samples_any <= buffer_level != 12'd0;
+            samples_many <= buffer_level[11:6] != 6'd0;
+            urgent_samples <= buffer_level[11:10] != 2'd0;
+            intake_quiet <= intake_idle == 10'h3FF;
+            samples_flush <= !capturing || finished || samples_beyond || intake_quiet || written_reached;
+            record_words <= record_write_ptr - record_read_ptr;
+            written_reached <= stop_valid && have_sample && !earlier(t_written, stop_at);
+            cache_old <= earlier(cache_t, first_sample);
+            keep_before <= depth_latched > TRACE_LAST - TRIGGER_LAG ? TRACE_LAST : depth_lagged;
+            trigger_span <= TRACE_LAST - depth_latched;
+            sample_candidate <= t_written - (triggered ? TRACE_LAST : keep_before);
+            sample_candidate_valid <= have_sample;
+            candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
+            candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
+
+            // commands; a stop holds both paths and is applied three cycles later, at the last sample written
             if (arm_command)
                 arm_request <= 1'b1;
-            // a sample stored in the same cycle is the last one
-            if (stop_command && capturing && (!stop_valid || earlier(newest, stop_at))) begin
+            stop_seen <= stop_command && capturing;
+            stop_pending <= stop_seen;
+            stop_apply <= stop_pending;
+            stop_earlier <= !stop_valid || earlier(t_written, stop_at);
+            if (stop_apply && capturing && stop_earlier) begin
                 stop_valid <= 1'b1;
-                stop_at <= newest;
-                empty_stop <= !have_sample && !(sample_pop && in_store);
+                stop_at <= t_written;
+                empty_stop <= !have_sample;
+                stop_quiet <= 3'd0;
             end
             if (trigger_command && capturing && !triggered && !stop_valid)
                 trigger_toggle <= !trigger_toggle;
 
-            // arming waits for the sdram client and the record path to be idle
             if (arm_now) begin
                 arm_request <= 1'b0;
                 arm_toggle <= !arm_toggle;
@@ -899,8 +1190,6 @@ module trace_unit #(
                 select_latched <= trigger_select;
                 markers_latched <= trigger_markers;
                 depth_latched <= {9'd0, pretrigger};
-                keep_before <= {9'd0, pretrigger} + TRIGGER_LAG > TRACE_LAST ? TRACE_LAST
-                               : {9'd0, pretrigger} + TRIGGER_LAG;
                 boot_latched <= boot_count;
                 triggered <= 1'b0;
                 trigger_type <= 8'd0;
@@ -908,6 +1197,10 @@ module trace_unit #(
                 stop_valid <= 1'b0;
                 stop_at <= 32'd0;
                 empty_stop <= 1'b0;
+                stop_seen <= 1'b0;
+                stop_pending <= 1'b0;
+                stop_apply <= 1'b0;
+                stop_quiet <= 3'd0;
                 samples_beyond <= 1'b0;
                 records_beyond <= 1'b0;
                 region_full <= 1'b0;
@@ -923,24 +1216,33 @@ module trace_unit #(
                 first_sample <= 32'd0;
                 trigger_candidate <= 1'b0;
                 forced_candidate <= 1'b0;
+                sample_candidate_valid <= 1'b0;
+                candidate_valid <= 1'b0;
                 fifo_write_ptr <= 12'd0;
                 fifo_read_ptr <= 12'd0;
+                fifo_read_next <= 12'd1;
+                buffer_level <= 12'd0;
+                sample_burst <= 10'd0;
+                samples_any <= 1'b0;
+                samples_many <= 1'b0;
+                urgent_samples <= 1'b0;
                 serial_count <= 2'd0;
                 write_ptr <= SAMPLE_BASE;
                 record_write_ptr <= 7'd0;
                 record_read_ptr <= 7'd0;
+                record_read_next <= 7'd1;
+                record_words <= 7'd0;
                 ring_used <= 17'd0;
+                ring_full <= 1'b0;
                 ring_written <= 17'd0;
+                ring_any <= 1'b0;
                 ring_oldest <= 16'd0;
                 ring_write <= 16'd0;
                 cache_valid <= 1'b0;
             end else begin
                 // sample intake
-                if (sample_pop && in_store) begin
-                    if (!samples_started) begin
-                        samples_started <= 1'b1;
-                        samples_base <= in_s;
-                    end
+                if (sample_take) begin
+                    samples_started <= 1'b1;
                     serial_data <= sample_out[95:32];
                     serial_count <= 2'd2;
                     have_sample <= 1'b1;
@@ -951,7 +1253,7 @@ module trace_unit #(
                     serial_data <= {32'd0, serial_data[63:32]};
                     serial_count <= serial_count - 2'd1;
                 end
-                if (sample_pop && intake_on && in_epoch && in_beyond)
+                if (sample_over)
                     samples_beyond <= 1'b1;
                 if (fifo_write)
                     fifo_write_ptr <= fifo_write_ptr + 12'd1;
@@ -962,75 +1264,77 @@ module trace_unit #(
 
                 // sample words leave for the sdram
                 if (sample_read) begin
-                    fifo_read_ptr <= fifo_read_ptr + 12'd1;
+                    fifo_read_ptr <= fifo_read_next;
+                    fifo_read_next <= fifo_read_next + 12'd1;
                     write_ptr <= write_ptr == 24'hFF_FFFF ? SAMPLE_BASE : write_ptr + 24'd1;
                 end
 
                 // records, in order of their sample
-                if (record_pop) begin
-                    if (rec_arm && capturing && !events_started && rec_value[0] == arm_toggle) begin
+                if (record_acts) begin
+                    if (rec_arm) begin
                         events_started <= 1'b1;
-                        events_base <= rec_s;
                         copying <= 1'b1;
                         copy_index <= 6'd0;
                     end
-                    if (rec_live && rec_beyond)
+                    if (rec_over)
                         records_beyond <= 1'b1;
+                end
+                if (take_stop) begin
+                    region_full <= 1'b1;
+                    records_beyond <= 1'b1;
+                    if (rec_full_moves) begin
+                        stop_valid <= 1'b1;
+                        stop_at <= rec_before;
+                        empty_stop <= 1'b0;
+                        stop_quiet <= 3'd0;
+                    end
+                end
+                if (take_push) begin
+                    push_count <= 3'd4;
+                    if (rec_disorder)
+                        disorder <= 1'b1;
+                    have_record <= 1'b1;
+                    last_record_t <= rec_t;
 
-                    if (rec_keep) begin
-                        if (ring_full) begin
-                            region_full <= 1'b1;
-                            records_beyond <= 1'b1;
-                            if (!stop_valid || earlier(rec_t - 32'd1, stop_at)) begin
-                                stop_valid <= 1'b1;
-                                stop_at <= rec_t - 32'd1;
-                                empty_stop <= 1'b0;
-                            end
-                        end else begin
-                            push_count <= 3'd4;
-                            push_data <= {24'd0, rec_type, record_out[31:0], rec_n, rec_t};
-                            ring_used <= ring_used + 17'd1;
-                            if (have_record && earlier(rec_t, last_record_t))
-                                disorder <= 1'b1;
-                            have_record <= 1'b1;
-                            last_record_t <= rec_t;
-
-                            if (rec_type == TYPE_MARKER)
-                                markers_seen <= markers_seen + 16'd1;
-                            if (rec_type == TYPE_OVERRUN) begin
-                                overrun <= 1'b1;
-                                lost_samples <= lost_samples + {8'd0, rec_value};
-                            end
-                            if (!triggered && !stop_valid && trigger_match) begin
-                                triggered <= 1'b1;
-                                trigger_type <= rec_type;
-                                trigger_t <= rec_t;
-                                trigger_candidate <= 1'b1;
-                                stop_valid <= 1'b1;
-                                stop_at <= rec_t + TRACE_LAST - depth_latched;
-                            end
-                        end
+                    if (rec_marker)
+                        markers_seen <= markers_seen + 16'd1;
+                    if (rec_overrun) begin
+                        overrun <= 1'b1;
+                        lost_samples <= lost_samples + {8'd0, rec_value};
+                    end
+                    if (rec_trigger) begin
+                        triggered <= 1'b1;
+                        trigger_type <= rec_type;
+                        trigger_t <= rec_t;
+                        trigger_candidate <= 1'b1;
+                        trigger_first <= rec_first;
+                        stop_valid <= 1'b1;
+                        stop_at <= rec_trigger_stop;
+                        stop_quiet <= 3'd0;
                     end
                 end
 
                 // the four words of a kept record: index, core index, code, type
+                push_last <= push_count == 3'd2;
                 if (push_count != 3'd0) begin
                     push_count <= push_count - 3'd1;
                     record_write_ptr <= record_write_ptr + 7'd1;
-                    push_data <= {32'd0, push_data[127:32]};
                 end
-                if (record_read)
-                    record_read_ptr <= record_read_ptr + 7'd1;
+                if (record_read) begin
+                    record_read_ptr <= record_read_next;
+                    record_read_next <= record_read_next + 7'd1;
+                end
                 if (req_done && owner == OWNER_RECORDS) begin
                     ring_written <= ring_written + 17'd1;
+                    ring_any <= 1'b1;
                     ring_write <= ring_write == RING_LAST ? 16'd0 : ring_write + 16'd1;
                 end
 
-                // header shadow from the live shadow at the arming record
+                // header shadow from the live shadow at the arming record, written two cycles after each read
                 if (copying) begin
                     copy_index <= copy_index + 6'd1;
-                    copy_write <= 1'b1;
-                    copy_target <= copy_index[4:0];
+                    copy_read <= 1'b1;
+                    copy_source <= copy_index[4:0];
                     if (copy_index == 6'd31)
                         copying <= 1'b0;
                 end
@@ -1046,13 +1350,14 @@ module trace_unit #(
                         2'd0: cache_t <= rd_data;
                         2'd2: cache_code <= rd_data;
                         2'd3: begin
-                            cache_type <= rd_data[7:0];
+                            cache_shadow <= (rd_data[7:0] == TYPE_CONFIG || rd_data[7:0] == TYPE_COMMAND) &&
+                                            cache_code[31:29] == 3'd0;
                             cache_valid <= 1'b1;
                         end
                         default: ;
                     endcase
                 end
-                if (fold_drop && !forced_candidate && !trigger_candidate) begin
+                if (fold_drop) begin
                     cache_valid <= 1'b0;
                     if (cache_shadow) begin
                         fold_write <= 1'b1;
@@ -1061,11 +1366,20 @@ module trace_unit #(
                     end
                     if (!cache_old) begin
                         forced_candidate <= 1'b1;
-                        forced_t <= cache_t;
+                        forced_next <= cache_t + 32'd1;
                     end
                     ring_oldest <= ring_oldest == RING_LAST ? 16'd0 : ring_oldest + 16'd1;
                     ring_written <= ring_written - 17'd1 + {16'd0, req_done && owner == OWNER_RECORDS};
-                    ring_used <= ring_used - 17'd1 + {16'd0, record_pop && rec_keep && !ring_full};
+                    ring_any <= ring_written != 17'd1 || (req_done && owner == OWNER_RECORDS);
+                end
+
+                // records in the ring, and whether it is full, both kept exactly
+                if (take_push && !fold_drop) begin
+                    ring_used <= ring_used + 17'd1;
+                    ring_full <= ring_used == RING_SIZE - 17'd1;
+                end else if (fold_drop && !take_push) begin
+                    ring_used <= ring_used - 17'd1;
+                    ring_full <= 1'b0;
                 end
 
                 // capture ends when every kept sample and record has been written
