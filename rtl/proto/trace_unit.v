@@ -146,7 +146,7 @@ module trace_unit #(
     wire         sample_pop;
     wire [129:0] sample_out;
     wire [4:0]   sample_waiting;
-    wire         record_pop;
+    reg          record_pop;
     wire [103:0] record_out;
     wire [4:0]   records_waiting;
     wire         records_lost;
@@ -266,6 +266,8 @@ module trace_unit #(
     reg [2:0]  select_latched;
     reg [15:0] markers_latched;
     reg [31:0] depth_latched;
+    reg        keep_clamped;
+    reg [31:0] keep_lagged;
     reg [31:0] keep_before;
     reg [31:0] trigger_span;
     reg [15:0] boot_latched;
@@ -305,6 +307,7 @@ module trace_unit #(
     // or record action in that cycle or the one before (moved).
     reg        moved;
     reg        dropped;
+    reg        record_written;
     reg        stop_seen;
     reg        stop_pending;
     reg        stop_apply;
@@ -386,7 +389,7 @@ module trace_unit #(
     reg  [6:0]   record_words;
     reg          record_room;
     reg  [2:0]   push_count;
-    reg          push_last;
+    reg          pushing;
     reg  [16:0]  ring_used;
     reg  [16:0]  ring_written;
     reg  [15:0]  ring_oldest;
@@ -436,7 +439,6 @@ module trace_unit #(
     // A record to keep waits for a free slot before the trigger. After the trigger a full region
     // ends the capture, and a record decided in the cycle of a drop is decided again.
     wire record_acts = take_drop || take_push || take_stop;
-    assign record_pop = take_drop || take_stop || push_last;
 
     wire        record_read = wr_pop && owner == OWNER_RECORDS;
     wire [31:0] record_word;
@@ -455,7 +457,7 @@ module trace_unit #(
 
     lib_ram_dp #(.ADDR_WIDTH(6), .DATA_WIDTH(32), .OUTPUT_REGISTER(1)) u_record_buffer (
         .clk(sys_clk),
-        .a_enable(push_count != 3'd0),
+        .a_enable(pushing),
         .a_write(1'b1),
         .a_addr(record_write_ptr[5:0]),
         .a_wdata(push_word),
@@ -671,22 +673,27 @@ module trace_unit #(
     wire starting_fill = slot_free && pick_fill;
     wire write_taken   = req_taken && req_write;
 
-    // host reads of the window
-    localparam [2:0] H_IDLE   = 3'd0;
-    localparam [2:0] H_LOOKUP = 3'd1;
-    localparam [2:0] H_CHECK  = 3'd2;
-    localparam [2:0] H_WAIT   = 3'd3;
-    localparam [2:0] H_READ   = 3'd4;
-    localparam [2:0] H_HEADER = 3'd5;
-    localparam [2:0] H_SHADOW = 3'd6;
+    // host reads of the window, one-hot
+    localparam integer H_IDLE     = 0;
+    localparam integer H_LOOKUP   = 1;
+    localparam integer H_CHECK    = 2;
+    localparam integer H_MISS     = 3;
+    localparam integer H_WAIT     = 4;
+    localparam integer H_READ     = 5;
+    localparam integer H_HEADER   = 6;
+    localparam integer H_SHADOW   = 7;
+    localparam integer H_REGISTER = 8;
 
-    reg  [2:0]  host_state;
+    reg  [8:0]  host_state;
+    reg  [9:0]  header_select;
     reg         host_idle;
     reg  [23:0] host_word;
     reg  [18:0] next_chunk;
     reg         last_valid;
-    reg  [1:0]  tag_match;
-    reg  [1:0]  next_match;
+    reg  [1:0]  tag_low;
+    reg  [1:0]  tag_high;
+    reg  [1:0]  next_low;
+    reg  [1:0]  next_high;
     reg         next_valid;
     reg         prefetch_due;
 
@@ -694,9 +701,9 @@ module trace_unit #(
     // as it raises fill_done, so a compare is trusted only without fill_done.
     wire [18:0] host_chunk = host_word[23:5];
     wire        host_half  = host_chunk[0];
-    wire        host_hit   = tag_match[host_half] && !fill_done;
-    wire        next_held  = chunk_valid[next_chunk[0]] && next_match[next_chunk[0]];
-    wire        prefetch   = prefetch_due && host_state == H_IDLE && !fill_busy && !fill_wanted && !fill_done;
+    wire        host_hit   = tag_low[host_half] && tag_high[host_half] && !fill_done;
+    wire        next_held  = chunk_valid[next_chunk[0]] && next_low[next_chunk[0]] && next_high[next_chunk[0]];
+    wire        prefetch   = prefetch_due && host_state[H_IDLE] && !fill_busy && !fill_wanted && !fill_done;
 
     // header words derived from the stop, one register stage each
     reg         stop_passed;
@@ -726,9 +733,29 @@ module trace_unit #(
     assign header_read  = mem_read && mem_addr[25:10] == 16'd0 && mem_addr[9:7] == 3'd1;
     assign header_index = mem_addr[6:2];
 
+    // writes are refused, and sdram words only once the sdram is initialized
+    wire host_read     = host_state[H_IDLE] && !mem_write && mem_read;
+    wire sdram_read    = host_read && mem_addr[25:10] != 16'd0;
+    wire host_refused  = (host_state[H_IDLE] && mem_write) || (sdram_read && !ready);
+    wire register_read = host_read && mem_addr[25:10] == 16'd0 && !header_read;
+
+    // header words 0 to 9, selected by a one-hot register
+    wire [31:0] header_register =
+        ({32{header_select[0]}} & MAGIC) |
+        ({32{header_select[1]}} & {16'd0, boot_latched}) |
+        ({32{header_select[2]}} & flags) |
+        ({32{header_select[3]}} & depth_latched) |
+        ({32{header_select[4]}} & trigger_t) |
+        ({32{header_select[5]}} & first_sample) |
+        ({32{header_select[6]}} & last_stored) |
+        ({32{header_select[7]}} & {15'd0, ring_written}) |
+        ({32{header_select[8]}} & {9'd0, last_ring}) |
+        ({32{header_select[9]}} & {16'd0, ring_oldest});
+
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
-            host_state <= H_IDLE;
+            host_state <= 9'd1 << H_IDLE;
+            header_select <= 10'd0;
             host_idle <= 1'b0;
             host_word <= 24'd0;
             mem_ack <= 1'b0;
@@ -736,101 +763,51 @@ module trace_unit #(
             mem_rdata <= 32'd0;
             next_chunk <= 19'd0;
             last_valid <= 1'b0;
-            tag_match <= 2'b00;
-            next_match <= 2'b00;
+            tag_low <= 2'b00;
+            tag_high <= 2'b00;
+            next_low <= 2'b00;
+            next_high <= 2'b00;
             next_valid <= 1'b0;
             prefetch_due <= 1'b0;
         end else begin
-            mem_ack <= 1'b0;
-            mem_error <= 1'b0;
-            mem_rdata <= 32'd0;
-            host_idle <= host_state == H_IDLE;
-            tag_match <= chunk_valid & {chunk_tag[1] == host_chunk[18:1], chunk_tag[0] == host_chunk[18:1]};
-            next_match <= {chunk_tag[1] == next_chunk[18:1], chunk_tag[0] == next_chunk[18:1]};
+            host_idle <= host_state[H_IDLE];
+            tag_low <= chunk_valid & {chunk_tag[1][8:0] == host_chunk[9:1], chunk_tag[0][8:0] == host_chunk[9:1]};
+            tag_high <= {chunk_tag[1][17:9] == host_chunk[18:10], chunk_tag[0][17:9] == host_chunk[18:10]};
+            next_low <= {chunk_tag[1][8:0] == next_chunk[9:1], chunk_tag[0][8:0] == next_chunk[9:1]};
+            next_high <= {chunk_tag[1][17:9] == next_chunk[18:10], chunk_tag[0][17:9] == next_chunk[18:10]};
             next_valid <= next_chunk != 19'd0;
-            prefetch_due <= last_valid && !capturing && host_state == H_IDLE && host_idle && next_valid && !next_held &&
+            prefetch_due <= last_valid && !capturing && host_state[H_IDLE] && host_idle && next_valid && !next_held &&
                             !fill_done;
 
-            case (host_state)
-                // writes are refused, and sdram words only once the sdram is initialized
-                H_IDLE:
-                    if (mem_write) begin
-                        mem_ack <= 1'b1;
-                        mem_error <= 1'b1;
-                    end else if (mem_read) begin
-                        host_word <= mem_addr[25:2];
-                        if (mem_addr[25:10] != 16'd0) begin
-                            if (ready)
-                                host_state <= H_LOOKUP;
-                            else begin
-                                mem_ack <= 1'b1;
-                                mem_error <= 1'b1;
-                            end
-                        end else if (header_read)
-                            host_state <= H_HEADER;
-                        else begin
-                            mem_ack <= 1'b1;
-                            mem_rdata <= mem_addr[9:6] == 4'd0 ? header_value_at(mem_addr[5:2]) : 32'd0;
-                        end
-                    end
+            // A shadow word is answered once it has left the block RAM's output register, and
+            // a hit in the cycle after its check.
+            host_state[H_IDLE]   <= (host_state[H_IDLE] && !(sdram_read && ready) && !(host_read && header_read) &&
+                                    !register_read) || host_state[H_SHADOW] || host_state[H_READ] ||
+                                    host_state[H_REGISTER];
+            host_state[H_LOOKUP] <= (sdram_read && ready) || (host_state[H_CHECK] && !host_hit && fill_done) ||
+                                    ((host_state[H_MISS] || host_state[H_WAIT]) && fill_done);
+            host_state[H_CHECK]  <= host_state[H_LOOKUP];
+            host_state[H_MISS]   <= host_state[H_CHECK] && !host_hit && !fill_done;
+            host_state[H_WAIT]   <= (host_state[H_MISS] || host_state[H_WAIT]) && !fill_done;
+            host_state[H_READ]   <= host_state[H_CHECK] && host_hit;
+            host_state[H_HEADER] <= host_read && header_read;
+            host_state[H_SHADOW] <= host_state[H_HEADER];
+            host_state[H_REGISTER] <= register_read;
 
-                // the shadow word leaves the block RAM's output register in the second cycle
-                H_HEADER:
-                    host_state <= H_SHADOW;
-
-                H_SHADOW: begin
-                    mem_ack <= 1'b1;
-                    mem_rdata <= {8'd0, header_word};
-                    host_state <= H_IDLE;
-                end
-
-                H_LOOKUP:
-                    host_state <= H_CHECK;
-
-                // a hit is read from the output register in the next cycle
-                H_CHECK:
-                    if (host_hit)
-                        host_state <= H_READ;
-                    else if (fill_done)
-                        host_state <= H_LOOKUP;
-                    else
-                        host_state <= H_WAIT;
-
-                H_WAIT:
-                    if (fill_done)
-                        host_state <= H_LOOKUP;
-
-                H_READ: begin
-                    mem_ack <= 1'b1;
-                    mem_rdata <= buffer_word;
-                    next_chunk <= host_chunk + 19'd1;
-                    last_valid <= 1'b1;
-                    host_state <= H_IDLE;
-                end
-
-                default:
-                    host_state <= H_IDLE;
-            endcase
+            mem_ack <= host_refused || host_state[H_REGISTER] || host_state[H_SHADOW] || host_state[H_READ];
+            mem_error <= host_refused;
+            mem_rdata <= ({32{host_state[H_REGISTER]}} & header_register) |
+                         ({32{host_state[H_SHADOW]}} & {8'd0, header_word}) |
+                         ({32{host_state[H_READ]}} & buffer_word);
+            if (host_read) begin
+                host_word <= mem_addr[25:2];
+                header_select <= mem_addr[9:6] == 4'd0 ? 10'd1 << mem_addr[5:2] : 10'd0;
+            end
+            if (host_state[H_READ]) begin
+                next_chunk <= host_chunk + 19'd1;
+                last_valid <= 1'b1;
+            end
         end
-
-    function [31:0] header_value_at;
-        input [3:0] index;
-        begin
-            case (index)
-                4'd0:    header_value_at = MAGIC;
-                4'd1:    header_value_at = {16'd0, boot_latched};
-                4'd2:    header_value_at = flags;
-                4'd3:    header_value_at = depth_latched;
-                4'd4:    header_value_at = trigger_t;
-                4'd5:    header_value_at = first_sample;
-                4'd6:    header_value_at = last_stored;
-                4'd7:    header_value_at = {15'd0, ring_written};
-                4'd8:    header_value_at = {9'd0, last_ring};
-                4'd9:    header_value_at = {16'd0, ring_oldest};
-                default: header_value_at = 32'd0;
-            endcase
-        end
-    endfunction
 
     // fills of the read-ahead buffer; a write to the sdram during a fill makes it stale
     always @(posedge sys_clk or posedge sys_rst)
@@ -871,7 +848,7 @@ module trace_unit #(
             end
 
             // a miss asks for its chunk unless a fill is already wanted, an idle host for the next one
-            if (host_state == H_CHECK && !host_hit && !fill_done && !fill_busy && !fill_wanted) begin
+            if (host_state[H_MISS] && !fill_done && !fill_busy && !fill_wanted) begin
                 fill_wanted <= 1'b1;
                 fill_chunk <= host_chunk;
             end else if (prefetch) begin
@@ -963,6 +940,7 @@ module trace_unit #(
             rec_arm <= 1'b0;
             marker_due <= 1'b0;
             record_popped <= 1'b0;
+            record_pop <= 1'b0;
             record_take <= 1'b0;
             take_push <= 1'b0;
             take_stop <= 1'b0;
@@ -984,10 +962,11 @@ module trace_unit #(
             rec_beyond <= stop_valid && (empty_stop || earlier(stop_at, rec_t));
             rec_internal <= rec_type == TYPE_INTERNAL;
             record_room <= !record_words[6] && record_words[5:3] != 3'b111;
-            record_base <= records_waiting != 5'd0 && push_count == 3'd0 && !copying && !presetting &&
+            record_base <= records_waiting != 5'd0 && !pushing && !copying && !presetting &&
                            record_room && !record_pop && base_clear;
             marker_due <= markers_seen + 16'd1 >= (markers_latched == 16'd0 ? 16'd1 : markers_latched);
             record_popped <= record_pop;
+            record_pop <= (record_next && (!rec_keep || (ring_full && !fold_drop))) || push_count == 3'd2;
 
             // what a taken record does, from the head
             rec_over <= rec_live && rec_beyond;
@@ -1008,20 +987,20 @@ module trace_unit #(
             take_push <= record_next && rec_keep && !ring_full;
             take_stop <= record_next && rec_keep && ring_full && !fold_drop;
             take_drop <= record_next && !rec_keep;
-            forced_needed <= records_waiting != 5'd0 && rec_keep && ring_full && !triggered && push_count == 3'd0 &&
+            forced_needed <= records_waiting != 5'd0 && rec_keep && ring_full && !triggered && !pushing &&
                               !copying && !record_take && !record_popped && !moved && !state_event;
 
             // arming waits for the sdram client and the record path to be idle
-            arm_now <= arm_request && owner == OWNER_NONE && !req_valid && push_count == 3'd0 && !copying &&
+            arm_now <= arm_request && owner == OWNER_NONE && !req_valid && !pushing && !copying &&
                        !record_take && !arm_now;
 
             // The header words from the stop settle within five cycles of its last move, so the
             // capture ends only once the stop has been still for seven. Every kept sample and
             // record must have been written, which is checked a cycle ahead.
             drained <= buffer_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
-                       record_words == 7'd0 && !record_busy && push_count == 3'd0 && !record_take &&
+                       record_words == 7'd0 && !record_busy && !pushing && !record_take &&
                        owner != OWNER_SAMPLES && owner != OWNER_RECORDS && (!ring_any || (cache_valid && !cache_old));
-            record_busy <= push_count != 3'd0 || owner == OWNER_RECORDS;
+            record_busy <= pushing || owner == OWNER_RECORDS;
             done_now <= capturing && stop_valid && !arm_request && stop_quiet == 3'd7 &&
                         (samples_beyond || empty_stop || written_reached) &&
                         (records_beyond || (!samples_started && !events_started)) &&
@@ -1030,7 +1009,6 @@ module trace_unit #(
         end
 
     // capture
-    wire [31:0] depth_lagged = depth_latched + TRIGGER_LAG;
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
@@ -1044,6 +1022,8 @@ module trace_unit #(
             select_latched <= 3'd0;
             markers_latched <= 16'd1;
             depth_latched <= 32'd0;
+            keep_clamped <= 1'b0;
+            keep_lagged <= 32'd0;
             keep_before <= 32'd0;
             trigger_span <= 32'd0;
             boot_latched <= 16'd0;
@@ -1079,6 +1059,7 @@ module trace_unit #(
             drop_armed <= 1'b0;
             moved <= 1'b0;
             dropped <= 1'b0;
+            record_written <= 1'b0;
             stop_seen <= 1'b0;
             stop_pending <= 1'b0;
             stop_apply <= 1'b0;
@@ -1107,7 +1088,7 @@ module trace_unit #(
             record_read_next <= 7'd1;
             record_words <= 7'd0;
             push_count <= 3'd0;
-            push_last <= 1'b0;
+            pushing <= 1'b0;
             ring_used <= 17'd0;
             ring_full <= 1'b0;
             ring_written <= 17'd0;
@@ -1141,6 +1122,7 @@ module trace_unit #(
                           !forced_candidate && !(take_push && rec_trigger) && !arm_now;
             moved <= state_event || record_take;
             dropped <= fold_drop;
+            record_written <= req_done && owner == OWNER_RECORDS;
             if (stop_quiet != 3'd7)
                 stop_quiet <= stop_quiet + 3'd1;
             fifo_wrote <= fifo_write;
@@ -1157,7 +1139,9 @@ module trace_unit #(
             record_words <= record_write_ptr - record_read_ptr;
             written_reached <= stop_valid && have_sample && !earlier(t_written, stop_at);
             cache_old <= earlier(cache_t, first_sample);
-            keep_before <= depth_latched > TRACE_LAST - TRIGGER_LAG ? TRACE_LAST : depth_lagged;
+            keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
+            keep_lagged <= depth_latched + TRIGGER_LAG;
+            keep_before <= keep_clamped ? TRACE_LAST : keep_lagged;
             trigger_span <= TRACE_LAST - depth_latched;
             sample_candidate <= t_written - (triggered ? TRACE_LAST : keep_before);
             sample_candidate_valid <= have_sample;
@@ -1315,8 +1299,8 @@ module trace_unit #(
                 end
 
                 // the four words of a kept record: index, core index, code, type
-                push_last <= push_count == 3'd2;
-                if (push_count != 3'd0) begin
+                pushing <= take_push || push_count[2:1] != 2'd0;
+                if (pushing) begin
                     push_count <= push_count - 3'd1;
                     record_write_ptr <= record_write_ptr + 7'd1;
                 end
@@ -1324,10 +1308,12 @@ module trace_unit #(
                     record_read_ptr <= record_read_next;
                     record_read_next <= record_read_next + 7'd1;
                 end
-                if (req_done && owner == OWNER_RECORDS) begin
+                // a written record is counted a cycle after its request ends, while record_busy still holds
+                if (req_done && owner == OWNER_RECORDS)
+                    ring_write <= ring_write == RING_LAST ? 16'd0 : ring_write + 16'd1;
+                if (record_written) begin
                     ring_written <= ring_written + 17'd1;
                     ring_any <= 1'b1;
-                    ring_write <= ring_write == RING_LAST ? 16'd0 : ring_write + 16'd1;
                 end
 
                 // header shadow from the live shadow at the arming record, written two cycles after each read
@@ -1369,8 +1355,8 @@ module trace_unit #(
                         forced_next <= cache_t + 32'd1;
                     end
                     ring_oldest <= ring_oldest == RING_LAST ? 16'd0 : ring_oldest + 16'd1;
-                    ring_written <= ring_written - 17'd1 + {16'd0, req_done && owner == OWNER_RECORDS};
-                    ring_any <= ring_written != 17'd1 || (req_done && owner == OWNER_RECORDS);
+                    ring_written <= ring_written - 17'd1 + {16'd0, record_written};
+                    ring_any <= ring_written != 17'd1 || record_written;
                 end
 
                 // records in the ring, and whether it is full, both kept exactly
