@@ -911,7 +911,7 @@ module trace_unit #(
     // the next three cycles, and the events behind moved.
     wire state_event = stop_apply || arm_now || done_now;
     wire base_clear  = !(stop_command && capturing) && !stop_seen && !stop_pending && !state_event && !record_take;
-    wire sample_next = sample_base && !sample_pop && !arm_now && !done_now && !record_take &&
+    wire sample_next = sample_base && !serial_count[1] && !sample_pop && !arm_now && !done_now && !record_take &&
                        (!in_store || sample_room);
     wire record_next = record_base && !(rec_keep && ring_full && !triggered) && !record_take && !arm_now &&
                        !done_now;
@@ -957,7 +957,7 @@ module trace_unit #(
             sample_over <= sample_next && intake_on && in_epoch && in_beyond;
             sample_room <= !buffer_level[11] && buffer_level[10:3] != 8'hFF;
             sample_ready <= sample_next;
-            sample_base <= sample_waiting != 5'd0 && !serial_count[1] && !sample_pop && base_clear;
+            sample_base <= sample_waiting != 5'd0 && !sample_pop && base_clear;
 
             rec_beyond <= stop_valid && (empty_stop || earlier(stop_at, rec_t));
             rec_internal <= rec_type == TYPE_INTERNAL;
