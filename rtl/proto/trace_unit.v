@@ -235,13 +235,13 @@ module trace_unit #(
         .sdram_dq_in(sdram_dq_in)
     );
 
-    localparam [2:0] OWNER_NONE    = 3'd0;
-    localparam [2:0] OWNER_SAMPLES = 3'd1;
-    localparam [2:0] OWNER_RECORDS = 3'd2;
-    localparam [2:0] OWNER_FILL    = 3'd3;
-    localparam [2:0] OWNER_FOLD    = 3'd4;
+    // the request in flight, one bit each, none while the controller is free
+    localparam integer OWNER_SAMPLES = 0;
+    localparam integer OWNER_RECORDS = 1;
+    localparam integer OWNER_FILL    = 2;
+    localparam integer OWNER_FOLD    = 3;
 
-    reg [2:0] owner;
+    reg  [3:0] owner;
 
     // settings
     reg [2:0]  trigger_select;
@@ -300,6 +300,8 @@ module trace_unit #(
     reg [31:0] candidate;
     reg        candidate_valid;
     reg [2:0]  candidate_hold;
+    reg [31:0] first_value;
+    reg        first_update;
 
     // Every action on a crossing head is decided a cycle ahead, in registers. A decision is
     // made only when neither the head nor the state behind it can change before it is acted
@@ -342,7 +344,7 @@ module trace_unit #(
     wire        fifo_write  = sample_take || serial_count != 2'd0;
     wire [31:0] fifo_word   = serial_count == 2'd0 ? sample_out[31:0] : serial_data[31:0];
 
-    wire        sample_read = wr_pop && owner == OWNER_SAMPLES;
+    wire        sample_read = wr_pop && owner[OWNER_SAMPLES];
     wire [31:0] sample_word;
 
     // the read port follows the pointer of the next cycle, so the word is ready one cycle after its pop
@@ -440,7 +442,7 @@ module trace_unit #(
     // ends the capture, and a record decided in the cycle of a drop is decided again.
     wire record_acts = take_drop || take_push || take_stop;
 
-    wire        record_read = wr_pop && owner == OWNER_RECORDS;
+    wire        record_read = wr_pop && owner[OWNER_RECORDS];
     wire [31:0] record_word;
     reg  [31:0] push_word;
 
@@ -548,7 +550,7 @@ module trace_unit #(
         .b_rdata(header_word)
     );
 
-    assign wr_data = owner == OWNER_RECORDS ? record_word : sample_word;
+    assign wr_data = owner[OWNER_RECORDS] ? record_word : sample_word;
 
     // oldest record of the ring, read back to decide its drop
     reg        cache_valid;
@@ -573,7 +575,7 @@ module trace_unit #(
     reg  [4:0]  fill_index;
     reg         fill_done;
 
-    wire        fill_write = rd_valid && owner == OWNER_FILL;
+    wire        fill_write = rd_valid && owner[OWNER_FILL];
     wire [5:0]  buffer_addr;
     wire [31:0] buffer_word;
 
@@ -595,83 +597,92 @@ module trace_unit #(
     reg  [23:0] write_ptr;
     reg  [9:0]  page_room;
     reg  [9:0]  sample_burst;
-    reg         samples_any;
-    reg         samples_many;
+    reg         samples_wanted;
+    reg         records_ready;
     reg         urgent_samples;
     reg         written_reached;
     reg         intake_quiet;
     reg         ring_any;
-    reg         samples_flush;
 
-    // Arbitration takes one request at a time and registers its choice a cycle before the
-    // request. Records are pushed four words at a time, so four words hold a whole record.
-    wire want_records = record_words[6:2] != 5'd0;
+    // Arbitration takes one request at a time and registers each start a cycle ahead, from the
+    // choice and from the controller slot as it will be. Records are pushed four words at a
+    // time, so four words hold a whole record.
     wire want_fold    = ring_any && !cache_valid;
-    wire want_samples = samples_many || (samples_any && samples_flush);
-    wire slot_free    = owner == OWNER_NONE && !req_valid && ready && !arm_request;
+    wire pick_samples = urgent_samples || (!records_ready && !want_fold && !fill_wanted && samples_wanted);
+    wire pick_records = !urgent_samples && records_ready;
+    wire pick_fold    = !urgent_samples && !records_ready && want_fold && (forced_needed || !fill_wanted);
+    wire pick_fill    = !urgent_samples && !records_ready && !(want_fold && forced_needed) && fill_wanted;
 
-    reg pick_samples;
-    reg pick_records;
-    reg pick_fold;
-    reg pick_fill;
+    // A request is waiting only while its owner is set, so an idle owner is a free slot. No
+    // request starts while an arming is pending, and the levels behind it belong to the old
+    // trace. A start may fall in the cycle an arming command is registered, as if the command
+    // came a cycle later.
+    reg  start_samples;
+    reg  start_records;
+    reg  start_fold;
+    reg  start_fill;
+    reg  started;
+    reg  owner_idle;
+    wire idle_next = (owner_idle || req_done) && !started;
+    wire slot_next = idle_next && ready && !arm_request;
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
-            pick_samples <= 1'b0;
-            pick_records <= 1'b0;
-            pick_fold <= 1'b0;
-            pick_fill <= 1'b0;
-            owner <= OWNER_NONE;
+            start_samples <= 1'b0;
+            start_records <= 1'b0;
+            start_fold <= 1'b0;
+            start_fill <= 1'b0;
+            started <= 1'b0;
+            owner_idle <= 1'b1;
+            owner <= 4'd0;
             req_valid <= 1'b0;
             req_write <= 1'b0;
             req_addr <= 24'd0;
             req_length <= 10'd0;
         end else begin
-            // the levels behind a choice made while arming belong to the old trace
-            pick_samples <= !arm_now && (urgent_samples || (!want_records && !want_fold && !fill_wanted && want_samples));
-            pick_records <= !arm_now && !urgent_samples && want_records;
-            pick_fold <= !arm_now && !urgent_samples && !want_records && want_fold && (forced_needed || !fill_wanted);
-            pick_fill <= !arm_now && !urgent_samples && !want_records && !(want_fold && forced_needed) && fill_wanted;
+            start_samples <= slot_next && pick_samples;
+            start_records <= slot_next && pick_records;
+            start_fold <= slot_next && pick_fold;
+            start_fill <= slot_next && pick_fill;
+            started <= slot_next && (pick_samples || pick_records || pick_fold || pick_fill);
+            owner_idle <= idle_next;
 
             if (req_taken)
                 req_valid <= 1'b0;
             if (req_done)
-                owner <= OWNER_NONE;
+                owner <= 4'd0;
 
-            if (slot_free) begin
-                if (pick_samples) begin
-                    owner <= OWNER_SAMPLES;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b1;
-                    req_addr <= write_ptr;
-                    req_length <= sample_burst;
-                end
-                if (pick_records) begin
-                    owner <= OWNER_RECORDS;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b1;
-                    req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
-                    req_length <= 10'd4;
-                end
-                if (pick_fold) begin
-                    owner <= OWNER_FOLD;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b0;
-                    req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
-                    req_length <= 10'd4;
-                end
-                if (pick_fill) begin
-                    owner <= OWNER_FILL;
-                    req_valid <= 1'b1;
-                    req_write <= 1'b0;
-                    req_addr <= {fill_chunk, 5'd0};
-                    req_length <= 10'd32;
-                end
+            if (start_samples) begin
+                owner[OWNER_SAMPLES] <= 1'b1;
+                req_valid <= 1'b1;
+                req_write <= 1'b1;
+                req_addr <= write_ptr;
+                req_length <= sample_burst;
+            end
+            if (start_records) begin
+                owner[OWNER_RECORDS] <= 1'b1;
+                req_valid <= 1'b1;
+                req_write <= 1'b1;
+                req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
+                req_length <= 10'd4;
+            end
+            if (start_fold) begin
+                owner[OWNER_FOLD] <= 1'b1;
+                req_valid <= 1'b1;
+                req_write <= 1'b0;
+                req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
+                req_length <= 10'd4;
+            end
+            if (start_fill) begin
+                owner[OWNER_FILL] <= 1'b1;
+                req_valid <= 1'b1;
+                req_write <= 1'b0;
+                req_addr <= {fill_chunk, 5'd0};
+                req_length <= 10'd32;
             end
         end
 
-    wire starting_fill = slot_free && pick_fill;
-    wire write_taken   = req_taken && req_write;
+    wire write_taken = req_taken && req_write;
 
     // host reads of the window, one-hot
     localparam integer H_IDLE     = 0;
@@ -824,7 +835,7 @@ module trace_unit #(
         end else begin
             fill_done <= 1'b0;
 
-            if (starting_fill) begin
+            if (start_fill) begin
                 fill_wanted <= 1'b0;
                 fill_busy <= 1'b1;
                 fill_stale <= 1'b0;
@@ -835,7 +846,7 @@ module trace_unit #(
             if (fill_write)
                 fill_index <= fill_index + 5'd1;
 
-            if (req_done && owner == OWNER_FILL) begin
+            if (req_done && owner[OWNER_FILL]) begin
                 fill_busy <= 1'b0;
                 fill_done <= 1'b1;
                 chunk_tag[fill_chunk[0]] <= fill_chunk[18:1];
@@ -991,7 +1002,7 @@ module trace_unit #(
                               !copying && !record_take && !record_popped && !moved && !state_event;
 
             // arming waits for the sdram client and the record path to be idle
-            arm_now <= arm_request && owner == OWNER_NONE && !req_valid && !pushing && !copying &&
+            arm_now <= arm_request && owner_idle && !req_valid && !pushing && !copying &&
                        !record_take && !arm_now;
 
             // The header words from the stop settle within five cycles of its last move, so the
@@ -999,12 +1010,12 @@ module trace_unit #(
             // record must have been written, which is checked a cycle ahead.
             drained <= buffer_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
                        record_words == 7'd0 && !record_busy && !pushing && !record_take &&
-                       owner != OWNER_SAMPLES && owner != OWNER_RECORDS && (!ring_any || (cache_valid && !cache_old));
-            record_busy <= pushing || owner == OWNER_RECORDS;
+                       !owner[OWNER_SAMPLES] && !owner[OWNER_RECORDS] && (!ring_any || (cache_valid && !cache_old));
+            record_busy <= pushing || owner[OWNER_RECORDS];
             done_now <= capturing && stop_valid && !arm_request && stop_quiet == 3'd7 &&
                         (samples_beyond || empty_stop || written_reached) &&
                         (records_beyond || (!samples_started && !events_started)) &&
-                        drained && owner != OWNER_SAMPLES && owner != OWNER_RECORDS && !sample_pop &&
+                        drained && !owner[OWNER_SAMPLES] && !owner[OWNER_RECORDS] && !sample_pop &&
                         !record_take && !done_now && !arm_now && !stop_apply && !fold_drop && !dropped;
         end
 
@@ -1056,6 +1067,8 @@ module trace_unit #(
             candidate <= 32'd0;
             candidate_valid <= 1'b0;
             candidate_hold <= 3'd0;
+            first_value <= 32'd0;
+            first_update <= 1'b0;
             drop_armed <= 1'b0;
             moved <= 1'b0;
             dropped <= 1'b0;
@@ -1076,17 +1089,16 @@ module trace_unit #(
             write_ptr <= SAMPLE_BASE;
             page_room <= 10'd0;
             sample_burst <= 10'd0;
-            samples_any <= 1'b0;
-            samples_many <= 1'b0;
+            samples_wanted <= 1'b0;
             urgent_samples <= 1'b0;
             written_reached <= 1'b0;
             intake_quiet <= 1'b0;
-            samples_flush <= 1'b1;
             ring_any <= 1'b0;
             record_write_ptr <= 7'd0;
             record_read_ptr <= 7'd0;
             record_read_next <= 7'd1;
             record_words <= 7'd0;
+            records_ready <= 1'b0;
             push_count <= 3'd0;
             pushing <= 1'b0;
             ring_used <= 17'd0;
@@ -1122,7 +1134,7 @@ module trace_unit #(
                           !forced_candidate && !(take_push && rec_trigger) && !arm_now;
             moved <= state_event || record_take;
             dropped <= fold_drop;
-            record_written <= req_done && owner == OWNER_RECORDS;
+            record_written <= req_done && owner[OWNER_RECORDS];
             if (stop_quiet != 3'd7)
                 stop_quiet <= stop_quiet + 3'd1;
             fifo_wrote <= fifo_write;
@@ -1131,12 +1143,12 @@ module trace_unit #(
             buffer_level <= fifo_write_ptr - fifo_read_ptr;
             page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
             sample_burst <= buffer_level >= {2'd0, page_room} ? page_room : buffer_level[9:0];
-            samples_any <= buffer_level != 12'd0;
-            samples_many <= buffer_level[11:6] != 6'd0;
+            samples_wanted <= buffer_level[11:6] != 6'd0 || (buffer_level != 12'd0 && (!capturing || finished ||
+                              samples_beyond || intake_quiet || written_reached));
             urgent_samples <= buffer_level[11:10] != 2'd0;
             intake_quiet <= intake_idle == 10'h3FF;
-            samples_flush <= !capturing || finished || samples_beyond || intake_quiet || written_reached;
             record_words <= record_write_ptr - record_read_ptr;
+            records_ready <= record_write_ptr - record_read_ptr >= 7'd4;
             written_reached <= stop_valid && have_sample && !earlier(t_written, stop_at);
             cache_old <= earlier(cache_t, first_sample);
             keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
@@ -1147,6 +1159,10 @@ module trace_unit #(
             sample_candidate_valid <= have_sample;
             candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
             candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
+            // a candidate later than first_sample, and not earlier than one still being written
+            first_value <= candidate;
+            first_update <= candidate_valid && earlier(first_sample, candidate) &&
+                            !(first_update && earlier(candidate, first_value));
 
             // commands; a stop holds both paths and is applied three cycles later, at the last sample written
             if (arm_command)
@@ -1202,13 +1218,13 @@ module trace_unit #(
                 forced_candidate <= 1'b0;
                 sample_candidate_valid <= 1'b0;
                 candidate_valid <= 1'b0;
+                first_update <= 1'b0;
                 fifo_write_ptr <= 12'd0;
                 fifo_read_ptr <= 12'd0;
                 fifo_read_next <= 12'd1;
                 buffer_level <= 12'd0;
                 sample_burst <= 10'd0;
-                samples_any <= 1'b0;
-                samples_many <= 1'b0;
+                samples_wanted <= 1'b0;
                 urgent_samples <= 1'b0;
                 serial_count <= 2'd0;
                 write_ptr <= SAMPLE_BASE;
@@ -1216,6 +1232,7 @@ module trace_unit #(
                 record_read_ptr <= 7'd0;
                 record_read_next <= 7'd1;
                 record_words <= 7'd0;
+                records_ready <= 1'b0;
                 ring_used <= 17'd0;
                 ring_full <= 1'b0;
                 ring_written <= 17'd0;
@@ -1309,7 +1326,7 @@ module trace_unit #(
                     record_read_next <= record_read_next + 7'd1;
                 end
                 // a written record is counted a cycle after its request ends, while record_busy still holds
-                if (req_done && owner == OWNER_RECORDS)
+                if (req_done && owner[OWNER_RECORDS])
                     ring_write <= ring_write == RING_LAST ? 16'd0 : ring_write + 16'd1;
                 if (record_written) begin
                     ring_written <= ring_written + 17'd1;
@@ -1326,11 +1343,11 @@ module trace_unit #(
                 end
 
                 // first kept sample, only ever moved forward
-                if (candidate_valid && earlier(first_sample, candidate))
-                    first_sample <= candidate;
+                if (first_update)
+                    first_sample <= first_value;
 
                 // the oldest record leaves once its sample is no longer kept, or to make room
-                if (rd_valid && owner == OWNER_FOLD) begin
+                if (rd_valid && owner[OWNER_FOLD]) begin
                     fold_word <= fold_word + 2'd1;
                     case (fold_word)
                         2'd0: cache_t <= rd_data;
