@@ -254,9 +254,9 @@ The settings are latched when arming takes effect, so a write during capture act
 Trace memory window
 ~~~~~~~~~~~~~~~~~~~
 
-The window is read only. A write gets an error response. The first 1 KB (the header) is answered from the trace unit's registers within 2 cycles. Every other word is read from the SDRAM, and until the SDRAM is initialized (about 201 us after sys_rst ends) such a read gets an error response.
+The window is read only. A write gets an error response. The first 1 KB (the header) is answered from the trace unit's registers within 3 cycles. Every other word is read from the SDRAM, and until the SDRAM is initialized (about 201 us after sys_rst ends) such a read gets an error response.
 
-Host readout uses sequential single-word reads, so the unit keeps a read-ahead buffer of two 32-word halves, each holding one aligned chunk. A read in a held chunk is answered in 3 cycles. A miss fetches the chunk, which takes about 45 cycles. While capture is not running and the host is idle, the unit fetches the chunk after the last one read into the other half, so a sequential run is served from the buffer. Any write to the SDRAM empties the buffer, so reads during capture always see the SDRAM, one fetch per chunk.
+Host readout uses sequential single-word reads, so the unit keeps a read-ahead buffer of two 32-word halves, each holding one aligned chunk. A read in a held chunk is answered in 4 cycles. A miss fetches the chunk, which takes about 52 cycles. While capture is not running and the host is idle, the unit fetches the chunk after the last one read into the other half, so a sequential run is served from the buffer. Any write to the SDRAM empties the buffer, so reads during capture always see the SDRAM, one fetch per chunk.
 
 MAC block
 ~~~~~~~~~

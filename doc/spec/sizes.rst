@@ -109,7 +109,7 @@ Trace buffers
      - drained at one sample per 3 sys_clk cycles (41.7 Msps) against 25 Msps
      - 16 samples of 130 bits, LUT RAM
    * - record crossing
-     - one record per clock at most, drained at one per 4 cycles, behind the sorting buffer
+     - one record per clock at most, drained at one kept record per 7 cycles and one dropped record per 3, behind the sorting buffer
      - 16 records of 104 bits, LUT RAM
    * - sorting buffer
      - the core's lateness of about 35 clocks, held for 48 samples

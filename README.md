@@ -23,6 +23,7 @@ Outside CI:
 | `make -j4 pnr` | place and route of the full design on seeds 1 to 4 with the slice floorplan, the timing, hold and crossing reports, the bitstream of seed 1 and the placement picture |
 | `make ooc-core`, `make ooc-search` | out-of-context timing of the core and the search at 67 MHz |
 | `make ooc-link` | out-of-context timing of the link path without its I/O, DDR, edge-clock and divider cells, at 133 MHz |
+| `make ooc-trace` | out-of-context timing of the trace unit with its SDRAM controller on seeds 1 and 2, failing when sys_clk misses 167 MHz or core_clk 67 MHz |
 | `make full` | all of the above that are listed in FULL_TARGETS |
 
 `build/` may be a link to a folder elsewhere. Every stage redoes its work when the content of its inputs changes.
@@ -79,11 +80,12 @@ Each figure names the run record that holds it and the commit it was made at.
 | Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency, no sample from a failed lane word reaches the core | passes in CI (top-level seed 5, and the link bench, which checks every sample written into the receive bridge) and in the full-length shift-2 (seed 15, commit 9026c4f) | `make test-link`, `make test-top`, `make test-top-long` |
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
+| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 174.34 and 172.44 MHz, core_clk 93.80 and 88.57 MHz (commit 0b655e5), against sys_clk 60.52 and 58.68 MHz before (commit 8c483cd). Seeds 3 and 5 miss sys_clk (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | missed: 58.86 MHz routed with the slice floorplan at two samples per symbol (commit 848ace3), against 57.23 MHz before the change (commit de7f928) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 63,832 logic cells after packing (76 %), 52,739 FF, 486 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit b3f941b, fifth place-and-route run) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
-| Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,243 LUTs, 85 LUT RAM cells, 2,586 FF, 12 DP16KD in its own synthesis (commit 12aaa72) | runs/trace.md |
+| Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed: on the fifth run (commit b3f941b) no seed finished routing within the 75-minute limit, see the known issues. The fourth run (commit 536db15, without the trace and Ethernet units and at one sample per symbol) routed every seed with seed 2 meeting every clock | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
@@ -96,7 +98,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
 2. **The complete design does not route (fifth run).** With the trace unit, the Ethernet unit and the two-samples-per-symbol core in, the design packs to 63,832 logic cells (76 %), 52,739 flip-flops, 112 DP16KD and 126 MULT18X18D (commit b3f941b), against 45,675 cells (55 %) on the fourth routed run. On the fifth run every seed was stopped by the flow's 75-minute limit: placement took about 40 minutes on a loaded machine, and router2's overused wires fell to 6,491 to 9,500 and then rose again, to 10,112 to 13,601 at the limit, the pattern of the unfloorplanned attempts. So the full design has no routed Fmax, hold result, crossing check or bitstream at this commit. Routed runs of the link-timing changes on main without the trace, Ethernet and core changes (commit 7a58f3d, seeds 1 and 4) met rx_clk and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds (runs/ooc-link.md); two later fixes for those paths are not routed. The next steps are to find the congested region with router2's heatmap, to floorplan the trace and Ethernet units beside their banks as the slices are, and to bring the units that are over their rows back (item 3) (runs/top/pnr.md).
-3. **Logic over the estimate.** The design packs to 63,832 logic cells and 126 multipliers (commit b3f941b) against the requirements' estimate of 48,100 LUTs and 112 multipliers. The core is 44,107 LUTs against its rows' 34,400 (commit 976160e, runs/top/utilization-by-unit.md): the entries take 15,184 against 12,000 and phase tracking 6,176 against 4,400, because each of the rotator's add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit, and the LMS takes 11,388 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own. The trace unit (5,243 LUTs, 12 DP16KD) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis, but the whole design grew by more than the two (the core's event logic had no reader before). The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
+3. **Logic over the estimate.** The design packs to 63,832 logic cells and 126 multipliers (commit b3f941b) against the requirements' estimate of 48,100 LUTs and 112 multipliers. The core is 44,107 LUTs against its rows' 34,400 (commit 976160e, runs/top/utilization-by-unit.md): the entries take 15,184 against 12,000 and phase tracking 6,176 against 4,400, because each of the rotator's add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit, and the LMS takes 11,388 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own. The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis, but the whole design grew by more than the two (the core's event logic had no reader before). The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d), not on the complete design. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
 6. **Core guide of 67 MHz missed out of context.** The core routes at 58.86 MHz alone with the slice floorplan (commit 848ace3), against 57.23 MHz before the move to two samples per symbol. The worst path is inside the controller's event queue, and registering its free space is the next step. In the full design the core clock is 50 MHz, which the earlier routed runs met (53 to 59 MHz).
@@ -107,8 +109,9 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 11. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan as a hand-off document (the floorplan is now described in doc/pinout.rst), and the LMS leakage term and faster acquisition step.
 12. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 13. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
-14. **Trace and SDRAM timing unchecked.** The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
+14. **Trace and SDRAM timing unchecked.** The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. Out of context the unit meets its guides on seeds 1 and 2 but misses sys_clk on seeds 3 and 5, and yosys maps some of its wide conditions as chains of LUTs as deep as the deepest logic of the netlist, so a placement can still decide the result (runs/ooc-trace.md). The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
 15. **Trace checks that no controller setting can trip.** tRAS, tRC, tRRD, tMRD and the bus check of the SDRAM model fire only on the model's own bad sequences, because the controller opens one row at a time and its shortest burst is four words. The event sorting buffer holds 16 events, so a burst of more than 15 core events within 48 samples can leave a record out of order or lost, which the header flags (bit 12) but no case provokes.
 16. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
 17. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 62 to 66 sys_clk cycles after the reset ends, not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
 18. **RGMII timing is a budget only.** The receive and transmit margins in the clocks chapter (0.7 and 0.3 ns) rest on assumed insertion delays, because the place-and-route reports give no figures for these pins yet. The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
+19. **The trace bench applies configuration records in the order it sent them.** The bench stamps each core event with a random lag of up to seven samples, so two writes to one configuration word can be sent out of index order. The unit applies them in index order, as the protocol chapter asks, and the bench's reference in sending order, so the resets case fails its configuration check when such a pair falls before the first kept sample: on 4 of seeds 1 to 300 at commit 8c483cd and 11 at commit 0b655e5, every one such a pair. The seed in CI is not among them. The core applies its writes in the order received from the next sample period on, so its own records should never form such a pair.
