@@ -95,5 +95,5 @@ ooc-eth: $(foreach seed,$(ETH_OOC_SEEDS),$(ETH_OOC)/seed$(seed)/report.json)
 	@grep -E "^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|TRELLIS_DPR16X4|DP16KD)$$" $(ETH_OOC)/stat.txt | tail -5
 	@status=0; for seed in $(ETH_OOC_SEEDS); do echo "seed $$seed"; \
 	    $(PYTHON_SYS) tb/link/ooc_summary.py --report $(ETH_OOC)/seed$$seed/report.json \
-	        --log $(ETH_OOC)/seed$$seed/nextpnr.log --target $(ETH_OOC_MHZ) --clocks sys_clk rgmii_rxc || status=1; \
+	        --log $(ETH_OOC)/seed$$seed/nextpnr.log --target $(ETH_OOC_MHZ) --clock sys_clk=$(ETH_OOC_MHZ) --clock rgmii_rxc=$(ETH_OOC_MHZ) || status=1; \
 	done; exit $$status

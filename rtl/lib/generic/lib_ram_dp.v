@@ -1,6 +1,6 @@
 module lib_ram_dp #(
-    parameter ADDR_WIDTH = 12,
-    parameter DATA_WIDTH = 24,
+    parameter ADDR_WIDTH      = 12,
+    parameter DATA_WIDTH      = 24,
     parameter OUTPUT_REGISTER = 0
 ) (
     input  wire                  clk,
@@ -39,20 +39,20 @@ module lib_ram_dp #(
                 b_read <= memory[b_addr];
         end
 
-    // the output register loads on every clock, a cycle behind the read
+    // the output register loads every cycle, as the block RAM's does with its output enable tied high
     generate
-        if (OUTPUT_REGISTER != 0) begin : output_register
-            reg [DATA_WIDTH-1:0] a_held;
-            reg [DATA_WIDTH-1:0] b_held;
+        if (OUTPUT_REGISTER != 0) begin : output_registered
+            reg [DATA_WIDTH-1:0] a_out;
+            reg [DATA_WIDTH-1:0] b_out;
 
             always @(posedge clk) begin
-                a_held <= a_read;
-                b_held <= b_read;
+                a_out <= a_read;
+                b_out <= b_read;
             end
 
-            assign a_rdata = a_held;
-            assign b_rdata = b_held;
-        end else begin : direct
+            assign a_rdata = a_out;
+            assign b_rdata = b_out;
+        end else begin : output_direct
             assign a_rdata = a_read;
             assign b_rdata = b_read;
         end

@@ -24,6 +24,7 @@ Outside CI:
 | `make ooc-core`, `make ooc-search` | out-of-context timing of the core and the search at 67 MHz |
 | `make ooc-link` | out-of-context timing of the link path without its I/O, DDR, edge-clock and divider cells, at 133 MHz |
 | `make ooc-eth` | out-of-context timing of the Ethernet unit with flip-flops for its DDR cells, at 167 MHz on seeds 1 and 2 |
+| `make ooc-trace` | out-of-context timing of the trace unit with its SDRAM controller on seeds 1 and 2, failing when sys_clk misses 167 MHz or core_clk 67 MHz |
 | `make full` | all of the above that are listed in FULL_TARGETS |
 
 `build/` may be a link to a folder elsewhere. Every stage redoes its work when the content of its inputs changes.
@@ -82,11 +83,12 @@ Each figure names the run record that holds it and the commit it was made at.
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
+| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 174.34 and 172.44 MHz, core_clk 93.80 and 88.57 MHz (commit 0b655e5), against sys_clk 60.52 and 58.68 MHz before (commit 8c483cd). Seeds 3 and 5 miss sys_clk (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | missed: 58.86 MHz routed with the slice floorplan at two samples per symbol (commit 848ace3), against 57.23 MHz before the change (commit de7f928) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 62,611 logic cells after packing (75 %), 52,795 FF, 502 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit 4678f8e, sixth place-and-route run, and again at commit 998e8b5) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
-| Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,243 LUTs, 85 LUT RAM cells, 2,586 FF, 12 DP16KD in its own synthesis (commit 12aaa72) | runs/trace.md |
+| Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed after three different attempts: no seed of the fifth or sixth run finished routing, and the seventh was still routing when this was written (commits b3f941b, 4678f8e, b9feda1). The best state is 4,074 overused wires (sixth run, seed 3, iteration 88). The cause is the wire demand of the core's LMS blocks and entries at 75 % fill, see the known issues. The fourth run (commit 536db15, without the trace and Ethernet units and at one sample per symbol) routed every seed with seed 2 meeting every clock | runs/top/pnr.md, runs/top/crossings.md |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
@@ -109,9 +111,10 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 10. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan as a hand-off document (the floorplan is now described in doc/pinout.rst), and the LMS leakage term and faster acquisition step.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
-13. **Trace and SDRAM timing not met, and unchecked in the complete design.** Placed and routed alone out of context (nextpnr 0.11.1, static placer, 167 MHz asked, commit 8c483cd), the trace unit reaches 61.7 MHz on sys_clk and 87.8 MHz on core_clk, against 125 and 50 MHz, because several adders and compares lie in series in one cycle from the sample crossing's read pointer into the sample pop. It is the cause of the 45 to 56 MHz sys_clk estimates of the sixth run. Pipelining it is not finished. The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
+13. **Trace and SDRAM timing unchecked in the complete design.** The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. Out of context the unit meets its guides on seeds 1 and 2 but misses sys_clk on seeds 3 and 5, and yosys maps some of its wide conditions as chains of LUTs as deep as the deepest logic of the netlist, so a placement can still decide the result (runs/ooc-trace.md). The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
 14. **Trace checks that no controller setting can trip.** tRAS, tRC, tRRD, tMRD and the bus check of the SDRAM model fire only on the model's own bad sequences, because the controller opens one row at a time and its shortest burst is four words. The event sorting buffer holds 16 events, so a burst of more than 15 core events within 48 samples can leave a record out of order or lost, which the header flags (bit 12) but no case provokes.
 15. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
 16. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 62 to 66 sys_clk cycles after the reset ends, not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
 17. **RGMII timing is a budget only.** The receive and transmit margins in the clocks chapter (0.7 and 0.3 ns) rest on assumed insertion delays, because the place-and-route reports give no figures for these pins yet. The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
 18. **Ethernet unit timed alone only.** Both of its clocks meet 167 MHz out of context on seeds 1 and 2 (commit 7f34a56, runs/ooc-eth.md), with flip-flops in place of its DDR cells. The unit has not been routed in the complete design since, so its ports, DDR cells, hold and crossing rows are not checked against routed delays.
+19. **The trace bench applies configuration records in the order it sent them.** The bench stamps each core event with a random lag of up to seven samples, so two writes to one configuration word can be sent out of index order. The unit applies them in index order, as the protocol chapter asks, and the bench's reference in sending order, so the resets case fails its configuration check when such a pair falls before the first kept sample: on 4 of seeds 1 to 300 at commit 8c483cd and 11 at commit 0b655e5, every one such a pair. The seed in CI is not among them. The core applies its writes in the order received from the next sample period on, so its own records should never form such a pair.
