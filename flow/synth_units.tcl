@@ -1,7 +1,7 @@
 yosys -import
 
 read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-read_verilog -sv {*}[lsort [glob rtl/core/*.v]] rtl/lib/ecp5/lib_ram_dp.v
+read_verilog -sv {*}[lsort [glob rtl/core/*.v]] rtl/lib/ecp5/lib_ram_dp.v rtl/lib/ecp5/lib_global_buffer.v
 hierarchy -check -top eq_core
 
 # hierarchy kept so that every cell is charged to the module that made it

@@ -1,6 +1,6 @@
 CORE_BUILD := $(BUILD)/core
 comma := ,
-CORE_RTL := $(sort $(wildcard rtl/core/*.v)) rtl/lib/generic/lib_ram_dp.v
+CORE_RTL := $(sort $(wildcard rtl/core/*.v)) rtl/lib/generic/lib_ram_dp.v rtl/lib/generic/lib_global_buffer.v
 CORE_BENCH_SOURCES := tb/core/tb_core.cpp
 CORE_VERILATOR := verilator --cc --exe --build -j 3 -O2 --x-assign fast --x-initial fast \
 	-Wno-fatal -Wno-lint -Wno-style --top-module eq_core -CFLAGS "-O2 -std=c++17"
@@ -51,7 +51,7 @@ test-core-long: $(CORE_BENCH) $(CORE_EQMODEL)
 	$(CORE_RUN) --folder $(CORE_BUILD)/long --stall-rate 0.05 $(CORE_LONG_CASES)
 
 # out-of-context synthesis and timing of the core alone, outside CI
-CORE_ECP5 := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v
+CORE_ECP5 := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v rtl/lib/ecp5/lib_global_buffer.v
 CORE_SYNTH := synth_ecp5 -nowidelut -top eq_core
 CORE_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --pre-place flow/floorplan.py --freq 67 --threads 1
 CORE_OOC := $(CORE_BUILD)/ooc

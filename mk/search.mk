@@ -1,5 +1,5 @@
 SEARCH_BUILD := $(BUILD)/search
-SEARCH_RTL := rtl/core/eq_search.v rtl/core/eq_pilot_table.v
+SEARCH_RTL := rtl/core/eq_search.v rtl/core/eq_pilot_table.v rtl/lib/generic/lib_global_buffer.v
 SEARCH_BENCH_SOURCES := tb/search/search_bench.v tb/search/search_bench.cpp
 SEARCH_VERILATOR := verilator --cc --exe --build -j 3 -O2 -Wall --top-module search_bench
 SEARCH_BENCH := $(SEARCH_BUILD)/obj/Vsearch_bench

@@ -137,7 +137,7 @@ runs/top/placement.png: $(TOP_COMMITTED)/report.json $(TOP_BUILD)/pnr-report.sha
 pnr: $(TOP_BUILD)/pnr/reports.ok $(TOP_BUILD)/goanna_eq.bit runs/top/placement.png
 
 # cells of every core unit, synthesized with the hierarchy kept (outside CI)
-TOP_UNITS_RTL := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v
+TOP_UNITS_RTL := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v rtl/lib/ecp5/lib_global_buffer.v
 
 $(TOP_BUILD)/units.sha256: top-sources
 	@mkdir -p $(@D)

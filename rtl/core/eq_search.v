@@ -81,7 +81,13 @@ wire start_pass = ~busy & (pending | pass_request) & ~held;
 wire start_entry = start_pass | (busy & ~active & ~held);
 wire abort = active & sample_restart;
 wire decide = active & ~sample_restart & (count == DECIDE_COUNT);
-wire clear = clock_0 & start_entry;
+wire clear;
+
+// the window clear reaches about 3,000 registers
+lib_global_buffer clear_buffer (
+    .signal_in  (clock_0 & start_entry),
+    .signal_out (clear)
+);
 
 always @(posedge clk or posedge rst)
     if (rst) begin

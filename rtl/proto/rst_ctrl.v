@@ -73,10 +73,17 @@ module rst_ctrl #(
         .reset(por_rst)
     );
 
+    wire sys_reset_local;
+
     rst_sync u_sys_sync (
         .clk(sys_clk),
         .async_reset(sys_reset_source),
-        .reset(sys_rst)
+        .reset(sys_reset_local)
+    );
+
+    lib_global_buffer u_sys_reset_buffer (
+        .signal_in(sys_reset_local),
+        .signal_out(sys_rst)
     );
 
     // domain reset requests, registered in sys_clk so the register bridges see a
