@@ -173,22 +173,21 @@ module eq_entry #(
     // delay lines
     // The other line takes the warm-up reads half a period ahead of the active
     // one and becomes active at the switch, where it also takes the entry read
-    // made at the new delay, so no tap is copied.
+    // made at the new delay, so no tap is copied. Taps 0 to 4 are registers.
     reg         active;
-    reg  [23:0] line_a [0:17];
-    reg  [23:0] line_b [0:17];
+    reg  [23:0] line_a [0:4];
+    reg  [23:0] line_b [0:4];
 
     wire next_active = active ^ switch_now;
     wire shift_a = (c1 & ~next_active) | (c0 & active & warming);
     wire shift_b = (c1 & next_active) | (c0 & ~active & warming);
-    wire [23:0] input_a = phase ? main_sample : warm_sample;
-    wire [23:0] input_b = phase ? main_sample : warm_sample;
+    wire [23:0] line_input = phase ? main_sample : warm_sample;
 
     integer tap;
     always @(posedge clk or posedge rst)
         if (rst) begin
             active <= 1'b0;
-            for (tap = 0; tap < 18; tap = tap + 1) begin
+            for (tap = 0; tap < 5; tap = tap + 1) begin
                 line_a[tap] <= 24'd0;
                 line_b[tap] <= 24'd0;
             end
@@ -196,13 +195,13 @@ module eq_entry #(
             if (c1)
                 active <= next_active;
             if (shift_a) begin
-                line_a[0] <= input_a;
-                for (tap = 1; tap < 18; tap = tap + 1)
+                line_a[0] <= line_input;
+                for (tap = 1; tap < 5; tap = tap + 1)
                     line_a[tap] <= line_a[tap - 1];
             end
             if (shift_b) begin
-                line_b[0] <= input_b;
-                for (tap = 1; tap < 18; tap = tap + 1)
+                line_b[0] <= line_input;
+                for (tap = 1; tap < 5; tap = tap + 1)
                     line_b[tap] <= line_b[tap - 1];
             end
         end
@@ -212,21 +211,38 @@ module eq_entry #(
     wire [23:0] active_2 = active ? line_b[2] : line_a[2];
     wire [23:0] active_3 = active ? line_b[3] : line_a[3];
 
-    // oldest samples of a re-centering window
-    // The decision reaches the entry too late for the warm-up to read the two
-    // oldest samples that the first updates after the switch may need, so they
-    // are taken from tap 3 of the old line as they pass, in the two periods
-    // that hold them at that tap for the decided shift, and kept for the last
-    // two regressor fetches before the switch.
-    reg  [23:0] oldest_0;
-    reg  [23:0] oldest_1;
-    wire [4:0]  oldest_last = 5'd16 + {{2{switch_shift[2]}}, switch_shift};
-    wire        recentering = warming & ~switch_search;
+    // taps 5 to 20 in a ring
+    // Tap t of a line is ring entry head - (t - 4). An entry that has not been
+    // written since the core reset reads as zero, like the register taps.
+    reg  [23:0] ring_a [0:15];
+    reg  [23:0] ring_b [0:15];
+    reg  [3:0]  head_a;
+    reg  [3:0]  head_b;
+    reg         full_a;
+    reg         full_b;
 
-    always @(posedge clk)
-        if (c1 & ~(recentering & (warm_left < oldest_last))) begin
-            oldest_0 <= active_3;
-            oldest_1 <= oldest_0;
+    always @(posedge clk) begin
+        if (shift_a)
+            ring_a[head_a] <= line_a[4];
+        if (shift_b)
+            ring_b[head_b] <= line_b[4];
+    end
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            head_a <= 4'd0;
+            head_b <= 4'd0;
+            full_a <= 1'b0;
+            full_b <= 1'b0;
+        end else begin
+            if (shift_a) begin
+                head_a <= head_a + 1'b1;
+                full_a <= full_a | &head_a;
+            end
+            if (shift_b) begin
+                head_b <= head_b + 1'b1;
+                full_b <= full_b | &head_b;
+            end
         end
 
     // regressors for the update two periods ahead
@@ -234,32 +250,67 @@ module eq_entry #(
     // phase 1, where b is 1 for the later pair of a symbol, which takes the
     // error and its samples one period older. From two periods before the
     // switch the line in use is the other line, which shifts in phase 0
-    // instead of at the end of phase 1.
+    // instead of at the end of phase 1. The first one is fetched in phase 1,
+    // and the second one in the next phase 0 from the ring entry that held it
+    // in phase 1. The port holds each for the phase that follows its fetch.
     wire        regress_upper = regress_schedule[0];
+    wire        recentering = warming & ~switch_search;
     wire        near_next = warming & ~(recenter_go | search_switch) &
                             (warm_left == 5'd2 | warm_left == 5'd3);
     wire        regress_line = next_active ^ near_next;
     wire        early_upper = recentering & regress_upper & (warm_left == 5'd3);
     wire        late_upper = recentering & regress_upper & (warm_left == 5'd2);
-    wire [23:0] line_regress_0 = regress_line ? (regress_upper ? line_b[16] : line_b[13]) :
-                                                (regress_upper ? line_a[16] : line_a[13]);
-    wire [23:0] line_regress_1 = regress_line ? (regress_upper ? line_b[17] : line_b[14]) :
-                                                (regress_upper ? line_a[17] : line_a[14]);
-    wire [23:0] next_regress_0 = early_upper ? oldest_0 : line_regress_0;
-    wire [23:0] next_regress_1 = early_upper ? oldest_1 : late_upper ? oldest_0 : line_regress_1;
-    reg  [23:0] regress_0;
-    reg  [23:0] regress_1;
+
+    // oldest samples of a re-centering window
+    // The decision reaches the entry too late for the warm-up to load the two
+    // oldest samples that the last upper fetches before the switch need, so
+    // these read taps 16 + s and 17 + s of the old line instead. The ring
+    // entry written when warm_left is 15 + s holds the first of them, and the
+    // old line shifts too few times before the switch to overwrite either.
+    wire [4:0]  oldest_left = 5'd15 + {{2{switch_shift[2]}}, switch_shift};
+    reg  [3:0]  oldest_entry;
+
+    always @(posedge clk)
+        if (c1 & recentering & (warm_left == oldest_left))
+            oldest_entry <= active ? head_b : head_a;
+
+    wire [3:0]  regress_head = regress_line ? head_b : head_a;
+    wire        regress_full = regress_line ? full_b : full_a;
+    wire [3:0]  first_entry = early_upper ? oldest_entry :
+                              regress_head - (regress_upper ? 4'd12 : 4'd9);
+    wire        first_valid = early_upper | regress_full | (regress_head >= (regress_upper ? 4'd12 : 4'd9));
+    wire        first_line = early_upper ? active : regress_line;
+
+    reg         second_line;
+    reg  [3:0]  second_entry;
+    reg         second_valid;
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            regress_0 <= 24'd0;
-            regress_1 <= 24'd0;
+            second_line <= 1'b0;
+            second_entry <= 4'd0;
+            second_valid <= 1'b0;
         end else if (c1) begin
-            regress_0 <= next_regress_0;
-            regress_1 <= next_regress_1;
+            second_line <= late_upper ? active : first_line;
+            second_entry <= late_upper ? oldest_entry : first_entry - 1'b1;
+            second_valid <= early_upper | late_upper | regress_full |
+                            (regress_head >= (regress_upper ? 4'd13 : 4'd10));
         end
 
-    assign regressor = phase ? regress_1 : regress_0;
+    wire        fetch_line = phase ? first_line : second_line;
+    wire [3:0]  fetch_entry = phase ? first_entry : second_entry;
+    wire        fetch_valid = phase ? first_valid : second_valid;
+    wire [23:0] fetch_a = ring_a[fetch_entry];
+    wire [23:0] fetch_b = ring_b[fetch_entry];
+    reg  [23:0] fetched;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            fetched <= 24'd0;
+        else if (ce)
+            fetched <= ~fetch_valid ? 24'd0 : fetch_line ? fetch_b : fetch_a;
+
+    assign regressor = fetched;
 
 `ifndef SYNTHESIS
     // Positions of each line loaded since its warm-up began. An update of this
@@ -292,6 +343,29 @@ module eq_entry #(
     always @(posedge clk)
         if (c1 & (regress_schedule[2:1] == ENTRY) & ~(fetch_0 & fetch_1))
             $fatal(1, "%m: the regressors of the update two periods ahead come from unloaded line positions");
+
+    // The oldest samples are also taken from tap 3 of the old line as they
+    // pass, to check that the ring still holds them where they are fetched.
+    reg  [23:0] oldest_0;
+    reg  [23:0] oldest_1;
+    reg         oldest_fetch;
+    reg  [23:0] oldest_second;
+    wire [4:0]  oldest_last = 5'd16 + {{2{switch_shift[2]}}, switch_shift};
+
+    always @(posedge clk) begin
+        if (c1 & ~(recentering & (warm_left < oldest_last))) begin
+            oldest_0 <= active_3;
+            oldest_1 <= oldest_0;
+        end
+        if (c1) begin
+            oldest_fetch <= early_upper | late_upper;
+            oldest_second <= early_upper ? oldest_1 : oldest_0;
+        end
+        if (c1 & early_upper & (fetch_valid ? (fetch_line ? fetch_b : fetch_a) : 24'd0) != oldest_0)
+            $fatal(1, "%m: the ring no longer holds the oldest sample of the old window");
+        if (c0 & oldest_fetch & (fetch_valid ? (fetch_line ? fetch_b : fetch_a) : 24'd0) != oldest_second)
+            $fatal(1, "%m: the ring no longer holds the second oldest sample of the old window");
+    end
 `endif
 
     // multiplier operands
