@@ -206,10 +206,23 @@ module eq_entry #(
             end
         end
 
-    wire [23:0] active_0 = active ? line_b[0] : line_a[0];
-    wire [23:0] active_1 = active ? line_b[1] : line_a[1];
     wire [23:0] active_2 = active ? line_b[2] : line_a[2];
     wire [23:0] active_3 = active ? line_b[3] : line_a[3];
+
+    // window samples of the next phase
+    // The taps that the next phase multiplies are known at the end of the
+    // phase before, so they are taken there: taps 0 and 1 of the line that
+    // is active after the shift, or taps 2 and 3 of the active line.
+    reg  [23:0] window_x [0:1];
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            window_x[0] <= 24'd0;
+            window_x[1] <= 24'd0;
+        end else if (ce) begin
+            window_x[0] <= phase ? line_input : active_2;
+            window_x[1] <= phase ? (next_active ? line_b[0] : line_a[0]) : active_3;
+        end
 
     // taps 5 to 20 in a ring
     // Tap t of a line is ring entry head - (t - 4). An entry that has not been
@@ -396,14 +409,11 @@ module eq_entry #(
 
     wire signed [16:0] slot_wi [0:1];
     wire signed [16:0] slot_wq [0:1];
-    wire        [23:0] slot_x  [0:1];
 
     assign slot_wi[0] = phase ? held_i[0] : weight_i[0];
     assign slot_wq[0] = phase ? held_q[0] : weight_q[0];
     assign slot_wi[1] = phase ? held_i[1] : weight_i[1];
     assign slot_wq[1] = phase ? held_q[1] : weight_q[1];
-    assign slot_x[0]  = phase ? active_2 : active_0;
-    assign slot_x[1]  = phase ? active_3 : active_1;
 
     // three-multiplier product per tap
     // re = x_r (w_r + w_i) - w_i (x_r + x_i), im = x_r (w_r + w_i) + w_r (x_i - x_r)
@@ -425,8 +435,8 @@ module eq_entry #(
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : slots
-            wire signed [11:0] xr = slot_x[k][11:0];
-            wire signed [11:0] xi = slot_x[k][23:12];
+            wire signed [11:0] xr = window_x[k][11:0];
+            wire signed [11:0] xi = window_x[k][23:12];
 
             always @(posedge clk)
                 if (ce) begin
