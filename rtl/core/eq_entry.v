@@ -52,6 +52,8 @@ module eq_entry #(
 
     localparam [7:0] D_DEF = 8'd95;
 
+    // Phase 1 always follows phase 0 in the next clock. The window registers
+    // and the regressor port rely on it.
     wire c0 = ce & ~phase;
     wire c1 = ce & phase;
 
@@ -291,7 +293,8 @@ module eq_entry #(
     wire        regress_full = regress_line ? full_b : full_a;
     wire [3:0]  first_entry = early_upper ? oldest_entry :
                               regress_head - (regress_upper ? 4'd12 : 4'd9);
-    wire        first_valid = early_upper | regress_full | (regress_head >= (regress_upper ? 4'd12 : 4'd9));
+    wire        first_valid = early_upper | regress_full |
+                              (regress_head >= (regress_upper ? 4'd12 : 4'd9));
     wire        first_line = early_upper ? active : regress_line;
 
     reg         second_line;
