@@ -66,7 +66,7 @@ module eq_lms (
     generate
         for (g = 0; g < 4; g = g + 1) begin : entry_state
             assign left[g] = warm_left[g*5 +: 5];
-            assign freeze[g] = warming[g] & (left[g] >= 5'd2) & (left[g] <= 5'd7);
+            assign freeze[g] = warming[g] & ~|left[g][4:3] & |left[g][2:1];
         end
     endgenerate
 
@@ -354,17 +354,6 @@ module eq_lms (
     wire signed [41:0] row_sum_i = (product_first ? start_i : row_i[3]) + {{2{product_i[39]}}, product_i};
     wire signed [41:0] row_sum_q = (product_first ? start_q : row_q[3]) + {{2{product_q[39]}}, product_q};
 
-    integer stage;
-    always @(posedge clk)
-        if (ce & product_valid) begin
-            row_i[0] <= row_sum_i;
-            row_q[0] <= row_sum_q;
-            for (stage = 1; stage < 4; stage = stage + 1) begin
-                row_i[stage] <= row_i[stage - 1];
-                row_q[stage] <= row_q[stage - 1];
-            end
-        end
-
     function signed [23:0] row_weight;
         input signed [41:0] value;
         begin
@@ -375,10 +364,30 @@ module eq_lms (
         end
     endfunction
 
+    // A second line beside the rows holds each row saturated, so that one
+    // saturation per component serves all four taps.
+    reg signed [23:0] row_weight_i [0:3];
+    reg signed [23:0] row_weight_q [0:3];
+
+    integer stage;
+    always @(posedge clk)
+        if (ce & product_valid) begin
+            row_i[0] <= row_sum_i;
+            row_q[0] <= row_sum_q;
+            row_weight_i[0] <= row_weight(row_sum_i);
+            row_weight_q[0] <= row_weight(row_sum_q);
+            for (stage = 1; stage < 4; stage = stage + 1) begin
+                row_i[stage] <= row_i[stage - 1];
+                row_q[stage] <= row_q[stage - 1];
+                row_weight_i[stage] <= row_weight_i[stage - 1];
+                row_weight_q[stage] <= row_weight_q[stage - 1];
+            end
+        end
+
     generate
         for (g = 0; g < 4; g = g + 1) begin : rows
-            assign switched_i[g] = row_weight(row_i[3 - g]);
-            assign switched_q[g] = row_weight(row_q[3 - g]);
+            assign switched_i[g] = row_weight_i[3 - g];
+            assign switched_q[g] = row_weight_q[3 - g];
         end
     endgenerate
 
@@ -393,20 +402,24 @@ module eq_lms (
     assign pending = pending_taps;
     assign pending_entry = job_entry;
 
+    wire switch_mark = job_active & (job_clock == 4'd10);
+
+    integer flag;
     always @(posedge clk or posedge rst)
         if (rst) begin
             pending_taps <= 4'd0;
             load_mark <= 16'd0;
         end else if (ce) begin
-            if (ce & job_active & (job_clock == 4'd10)) begin
-                pending_taps <= 4'hf;
-                load_mark[job_entry*4 +: 4] <= 4'hf;
-            end
-            if (valid_now) begin
-                if (pending_hit)
-                    pending_taps[c_tag[1:0]] <= 1'b0;
-                load_mark[c_tag] <= 1'b0;
-            end
+            for (flag = 0; flag < 4; flag = flag + 1)
+                if (valid_now & pending_hit & (c_tag[1:0] == flag[1:0]))
+                    pending_taps[flag] <= 1'b0;
+                else if (switch_mark)
+                    pending_taps[flag] <= 1'b1;
+            for (flag = 0; flag < 16; flag = flag + 1)
+                if (valid_now & (c_tag == flag[3:0]))
+                    load_mark[flag] <= 1'b0;
+                else if (switch_mark & (job_entry == flag[3:2]))
+                    load_mark[flag] <= 1'b1;
         end
 
 `ifndef SYNTHESIS
@@ -455,21 +468,22 @@ module eq_lms (
             zero_weight <= 16'hffff;
             zero_energy <= 16'hffff;
         end else if (ce) begin
-            if (step_valid)
-                zero_weight[update_index] <= 1'b0;
-            if (energy_write)
-                zero_energy[square_tag] <= 1'b0;
+            for (flag = 0; flag < 16; flag = flag + 1) begin
+                if (step_valid & (update_index == flag[3:0]))
+                    zero_weight[flag] <= 1'b0;
+                if (energy_write & (square_tag == flag[3:0]))
+                    zero_energy[flag] <= 1'b0;
+            end
         end
 
     // tap energies
+    // |w| >> 7 as the ones' complement of w[16:7] plus the carry out of the low bits
     function [8:0] magnitude;
         input signed [23:0] value;
-        reg   signed [16:0] w;
-        reg          [16:0] absolute;
+        reg          [9:0] absolute;
         begin
-            w = value[23:7];
-            absolute = w[16] ? -w : w;
-            magnitude = absolute[16:7] > 10'd511 ? 9'd511 : absolute[15:7];
+            absolute = (value[23:14] ^ {10{value[23]}}) + {9'd0, value[23] & ~|value[13:7]};
+            magnitude = absolute[9] ? 9'd511 : absolute[8:0];
         end
     endfunction
 
@@ -663,8 +677,11 @@ module eq_lms (
                                          (compare_zero ? -3'sd2 : -3'sd1);
 
     wire [7:0] compare_delay = delays[compare_entry*8 +: 8];
-    wire       legal = go_right ? (compare_far ? compare_delay <= 8'd253 : compare_delay <= 8'd254) :
-                                  (compare_zero ? compare_delay >= 8'd6 : compare_delay >= 8'd5);
+    wire       room_right_2 = ~&compare_delay[7:1];
+    wire       room_right_1 = ~&compare_delay;
+    wire       room_left_2 = |compare_delay[7:3] | &compare_delay[2:1];
+    wire       room_left_1 = |compare_delay[7:3] | (compare_delay[2] & |compare_delay[1:0]);
+    wire       legal = go_right ? (compare_far ? room_right_2 : room_right_1) : (compare_zero ? room_left_2 : room_left_1);
 
     // spacing of the switches of this stream
     // A switch blocks the evaluations of its stream from the period after its
