@@ -95,7 +95,9 @@ module eq_lms (
     reg signed [25:0] product_1, product_2, product_3;
     reg        [3:0]  product_tag;
 
-    reg signed [26:0] c_i, c_q;
+    // e conj(r) of 12-bit operands is at most 2^23 in each component, so c
+    // keeps 25 bits
+    reg signed [24:0] c_i, c_q;
     reg        [3:0]  c_tag;
 
     // the error operands are taken in phase 0 and serve both taps of the period
@@ -118,14 +120,14 @@ module eq_lms (
             product_3 <= op_3a * op_3b;
             product_tag <= select_tag;
 
-            c_i <= product_1 + product_2;
-            c_q <= product_1 + product_3;
+            c_i <= product_1[24:0] + product_2[24:0];
+            c_q <= product_1[24:0] + product_3[24:0];
             c_tag <= product_tag;
         end
 
     // step: rnd(c, mu) as asr(c, mu) plus the bit below the cut, which one
     // extra bit of the shifter carries
-    reg signed [26:0] step_i, step_q;
+    reg signed [25:0] step_i, step_q;
     reg               round_i, round_q;
     reg        [3:0]  step_tag;
     reg               step_valid;
@@ -149,8 +151,8 @@ module eq_lms (
     wire [3:0] freeze_now = phase ? freeze : freeze_held;
     wire       valid_now = step_enable & ~freeze_now[c_tag[3:2]];
 
-    wire signed [27:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
-    wire signed [27:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
+    wire signed [25:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
+    wire signed [25:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
 
     // weights and energy marks left by a switch, taken in place of the RAM
     // until the tap's first step after the switch
@@ -167,8 +169,8 @@ module eq_lms (
     // a step without update is zero, so the sum passes the old weight
     always @(posedge clk)
         if (ce) begin
-            step_i <= update_enable ? shifted_i[27:1] : 27'sd0;
-            step_q <= update_enable ? shifted_q[27:1] : 27'sd0;
+            step_i <= update_enable ? {shifted_i[25], shifted_i[25:1]} : 26'sd0;
+            step_q <= update_enable ? {shifted_q[25], shifted_q[25:1]} : 26'sd0;
             round_i <= update_enable & shifted_i[0];
             round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
@@ -188,11 +190,11 @@ module eq_lms (
 
     // weight update
     function signed [23:0] saturate_24;
-        input signed [27:0] value;
+        input signed [25:0] value;
         begin
-            if (~value[27] & |value[26:23])
+            if (~value[25] & |value[24:23])
                 saturate_24 = 24'h7fffff;
-            else if (value[27] & ~&value[26:23])
+            else if (value[25] & ~&value[24:23])
                 saturate_24 = 24'h800000;
             else
                 saturate_24 = value[23:0];
@@ -201,10 +203,10 @@ module eq_lms (
 
     // old + step + round as one carry chain: 2 old + 1 + 2 step + round, halved
     wire        [3:0]  update_index = step_tag;
-    wire        [28:0] total_i = {{4{step_old_i[23]}}, step_old_i, 1'b1} + {step_i[26], step_i, round_i};
-    wire        [28:0] total_q = {{4{step_old_q[23]}}, step_old_q, 1'b1} + {step_q[26], step_q, round_q};
-    wire signed [23:0] new_i = saturate_24(total_i[28:1]);
-    wire signed [23:0] new_q = saturate_24(total_q[28:1]);
+    wire        [26:0] total_i = {{2{step_old_i[23]}}, step_old_i, 1'b1} + {step_i, round_i};
+    wire        [26:0] total_q = {{2{step_old_q[23]}}, step_old_q, 1'b1} + {step_q, round_q};
+    wire signed [23:0] new_i = saturate_24(total_i[26:1]);
+    wire signed [23:0] new_q = saturate_24(total_q[26:1]);
 
     // switch of an entry
     // The weights that a switch uses are final six periods before it, after
@@ -528,7 +530,6 @@ module eq_lms (
     reg  [3:0] magnitude_tau;
 
     reg        square_valid;
-    reg        square_load;
     reg  [3:0] square_tag;
     reg [18:0] square_sum;
     reg  [3:0] square_beta;
@@ -570,19 +571,20 @@ module eq_lms (
             magnitude_tau <= latch_tau;
 
             square_tag <= magnitude_tag;
-            square_load <= magnitude_load;
-            square_old <= zero_energy[magnitude_tag] ? 32'd0 : energy[magnitude_tag];
+            square_old <= zero_energy[magnitude_tag] | magnitude_load ? 32'd0 : energy[magnitude_tag];
             square_sum <= {1'b0, square(magnitude_i)} + {1'b0, square(magnitude_q)};
-            square_beta <= magnitude_beta;
+            square_beta <= magnitude_load ? 4'd0 : magnitude_beta;
             square_tau <= magnitude_tau;
         end
 
     // read a stage early: two energies in a row are never of one tap
-    // the first step after a switch loads the energy instead of smoothing it
+    // The first step after a switch loads the energy instead of smoothing it.
+    // The load clears the old energy and the shift one stage early, so the
+    // smoothing itself returns 4096 en.
     wire        [31:0] energy_old = square_old;
     wire signed [32:0] energy_diff = {2'b00, square_sum, 12'd0} - {1'b0, energy_old};
     wire signed [32:0] energy_step = energy_diff >>> square_beta;
-    wire        [31:0] energy_new = square_load ? {1'b0, square_sum, 12'd0} : energy_old + energy_step[31:0];
+    wire        [31:0] energy_new = energy_old + energy_step[31:0];
     wire               energy_write = square_valid;
 
     // re-centering
@@ -602,6 +604,7 @@ module eq_lms (
     reg  [1:0] sum_entry;
     reg  [3:0] sum_tau;
     reg [33:0] sum_s;
+    reg [33:0] sum_carry;
     reg [34:0] sum_u;
     reg        sum_full;
     reg        sum_far;
@@ -613,6 +616,10 @@ module eq_lms (
     // are. In the other phase 1 the shift output carries the sums up to tap 1,
     // for which 8 C > (12 + tau) S never holds, so go_right is forced low there.
     wire passing_zero = passing_energy == 32'd0;
+
+    // The running sum is kept a second time, cleared when tap 0 enters the
+    // passing stage, so that the clear costs no gate in front of the adder.
+    wire [33:0] sum_next = sum_carry + {2'b00, passing_energy};
 
     reg        compare_valid;
     reg  [1:0] compare_entry;
@@ -654,7 +661,8 @@ module eq_lms (
 
             sum_entry <= passing_entry;
             sum_tau <= passing_tau;
-            sum_s <= (passing_logical == 2'd0 ? 34'd0 : sum_s) + {2'b00, passing_energy};
+            sum_s <= sum_next;
+            sum_carry <= square_tag[1:0] == 2'd0 ? 34'd0 : sum_next;
             sum_u <= passing_logical == 2'd0 ? 35'd0 : sum_u + {1'b0, sum_s};
             sum_full <= passing_logical == 2'd3;
             sum_far <= passing_logical == 2'd0 ? passing_zero : sum_far & (passing_zero | passing_logical == 2'd3);
