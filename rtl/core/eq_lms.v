@@ -158,8 +158,8 @@ module eq_lms (
     // until the tap's first step after the switch
     wire        [3:0]  pending;
     wire        [1:0]  pending_entry;
-    wire signed [23:0] switched_i [0:3];
-    wire signed [23:0] switched_q [0:3];
+    wire signed [23:0] switched_i;
+    wire signed [23:0] switched_q;
     reg         [15:0] load_mark;
 
     wire        pending_hit = pending[c_tag[1:0]] & (pending_entry == c_tag[3:2]);
@@ -174,8 +174,8 @@ module eq_lms (
             round_i <= update_enable & shifted_i[0];
             round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
-            step_old_i <= pending_hit ? switched_i[c_tag[1:0]] : ram_i;
-            step_old_q <= pending_hit ? switched_q[c_tag[1:0]] : ram_q;
+            step_old_i <= pending_hit ? switched_i : ram_i;
+            step_old_q <= pending_hit ? switched_q : ram_q;
             step_load <= load_mark[c_tag];
             step_beta <= beta;
             step_evaluate <= ~phase & c_tag[0] & evaluate & ~blocked[c_tag[3:2]] & ~|searching;
@@ -366,32 +366,40 @@ module eq_lms (
         end
     endfunction
 
-    // A second line beside the rows holds each row saturated, so that one
-    // saturation per component serves all four taps.
-    reg signed [23:0] row_weight_i [0:3];
-    reg signed [23:0] row_weight_q [0:3];
+    // Each row is saturated once as it leaves the adder. The multiplier words
+    // of the rows run in a line beside the rows, and the whole weights go
+    // round a four-word RAM, where word row_pointer + k holds what the line
+    // holds for tap k, so the first step of a tap reads it by address.
+    reg        [16:0] row_word_i [0:3];
+    reg        [16:0] row_word_q [0:3];
+    reg signed [23:0] row_store_i [0:3];
+    reg signed [23:0] row_store_q [0:3];
+    reg        [1:0]  row_pointer;
+
+    wire signed [23:0] row_sum_weight_i = row_weight(row_sum_i);
+    wire signed [23:0] row_sum_weight_q = row_weight(row_sum_q);
 
     integer stage;
     always @(posedge clk)
         if (ce & product_valid) begin
             row_i[0] <= row_sum_i;
             row_q[0] <= row_sum_q;
-            row_weight_i[0] <= row_weight(row_sum_i);
-            row_weight_q[0] <= row_weight(row_sum_q);
+            row_word_i[0] <= row_sum_weight_i[23:7];
+            row_word_q[0] <= row_sum_weight_q[23:7];
             for (stage = 1; stage < 4; stage = stage + 1) begin
                 row_i[stage] <= row_i[stage - 1];
                 row_q[stage] <= row_q[stage - 1];
-                row_weight_i[stage] <= row_weight_i[stage - 1];
-                row_weight_q[stage] <= row_weight_q[stage - 1];
+                row_word_i[stage] <= row_word_i[stage - 1];
+                row_word_q[stage] <= row_word_q[stage - 1];
             end
+            row_store_i[row_pointer] <= row_sum_weight_i;
+            row_store_q[row_pointer] <= row_sum_weight_q;
+            row_pointer <= row_pointer + 2'd1;
         end
 
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : rows
-            assign switched_i[g] = row_weight_i[3 - g];
-            assign switched_q[g] = row_weight_q[3 - g];
-        end
-    endgenerate
+    wire [1:0] store_tap = row_pointer + c_tag[1:0];
+    assign switched_i = row_store_i[store_tap];
+    assign switched_q = row_store_q[store_tap];
 
     // The new weights are written in the two clocks of the period after the
     // switch, where the entry still multiplies its last old sample at the start
@@ -450,7 +458,7 @@ module eq_lms (
     generate
         for (g = 0; g < 4; g = g + 1) begin : tap_words
             assign tap_data[g] = step_valid & (update_tap == g) ? {new_q[23:7], new_i[23:7]} :
-                                                                  {switched_q[g][23:7], switched_i[g][23:7]};
+                                                                  {row_word_q[3 - g], row_word_i[3 - g]};
         end
     endgenerate
 
