@@ -613,6 +613,7 @@ module eq_lms (
     reg  [3:0] sum_tau;
     reg [33:0] sum_s;
     reg [33:0] sum_carry;
+    reg [33:0] sum_tau_s [0:1];
     reg [34:0] sum_u;
     reg        sum_full;
     reg        sum_far;
@@ -639,10 +640,10 @@ module eq_lms (
     reg        compare_far;
 
     // floor(tau S / 4) from the two-bit halves of tau, sharing 3 S with Q
+    // sum_tau_s[k] holds S where bit k of tau is set and 0 elsewhere, which
+    // costs only a synchronous clear, so the low half is a sum, not a mux.
     wire [35:0] triple_s = {2'b00, sum_s} + {1'b0, sum_s, 1'b0};
-    wire [35:0] tau_low = sum_tau[1:0] == 2'd0 ? 36'd0 :
-                          sum_tau[1:0] == 2'd1 ? {2'b00, sum_s} :
-                          sum_tau[1:0] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
+    wire [35:0] tau_low = {2'b00, sum_tau_s[0]} + {1'b0, sum_tau_s[1], 1'b0};
     wire [35:0] tau_high = sum_tau[3:2] == 2'd0 ? 36'd0 :
                            sum_tau[3:2] == 2'd1 ? {2'b00, sum_s} :
                            sum_tau[3:2] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
@@ -671,6 +672,8 @@ module eq_lms (
             sum_tau <= passing_tau;
             sum_s <= sum_next;
             sum_carry <= square_tag[1:0] == 2'd0 ? 34'd0 : sum_next;
+            sum_tau_s[0] <= passing_tau[0] ? sum_next : 34'd0;
+            sum_tau_s[1] <= passing_tau[1] ? sum_next : 34'd0;
             sum_u <= passing_logical == 2'd0 ? 35'd0 : sum_u + {1'b0, sum_s};
             sum_full <= passing_logical == 2'd3;
             sum_far <= passing_logical == 2'd0 ? passing_zero : sum_far & (passing_zero | passing_logical == 2'd3);
