@@ -613,7 +613,8 @@ module eq_lms (
     reg  [3:0] sum_tau;
     reg [33:0] sum_s;
     reg [33:0] sum_carry;
-    reg [33:0] sum_tau_s [0:1];
+    reg [33:0] sum_tau_s [0:3];
+    integer    tau_bit;
     reg [34:0] sum_u;
     reg        sum_full;
     reg        sum_far;
@@ -639,14 +640,15 @@ module eq_lms (
     reg        compare_zero;
     reg        compare_far;
 
-    // floor(tau S / 4) from the two-bit halves of tau, sharing 3 S with Q
+    // floor(tau S / 4) from the two-bit halves of tau
     // sum_tau_s[k] holds S where bit k of tau is set and 0 elsewhere, which
-    // costs only a synchronous clear, so the low half is a sum, not a mux.
-    wire [35:0] triple_s = {2'b00, sum_s} + {1'b0, sum_s, 1'b0};
+    // costs only a synchronous clear. 3 S and the high half are formed four
+    // times too large and cut, because yosys merges a sum that feeds only
+    // another sum into LUT full adders, and a cut below bit 0 prevents it.
+    wire [37:0] triple_x4 = {2'b00, sum_s, 2'b00} + {1'b0, sum_s, 3'b000};
+    wire [35:0] triple_s = triple_x4[37:2];
     wire [35:0] tau_low = {2'b00, sum_tau_s[0]} + {1'b0, sum_tau_s[1], 1'b0};
-    wire [35:0] tau_high = sum_tau[3:2] == 2'd0 ? 36'd0 :
-                           sum_tau[3:2] == 2'd1 ? {2'b00, sum_s} :
-                           sum_tau[3:2] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
+    wire [37:0] tau_high = {2'b00, sum_tau_s[2], 2'b00} + {1'b0, sum_tau_s[3], 3'b000};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -672,8 +674,8 @@ module eq_lms (
             sum_tau <= passing_tau;
             sum_s <= sum_next;
             sum_carry <= square_tag[1:0] == 2'd0 ? 34'd0 : sum_next;
-            sum_tau_s[0] <= passing_tau[0] ? sum_next : 34'd0;
-            sum_tau_s[1] <= passing_tau[1] ? sum_next : 34'd0;
+            for (tau_bit = 0; tau_bit < 4; tau_bit = tau_bit + 1)
+                sum_tau_s[tau_bit] <= passing_tau[tau_bit] ? sum_next : 34'd0;
             sum_u <= passing_logical == 2'd0 ? 35'd0 : sum_u + {1'b0, sum_s};
             sum_full <= passing_logical == 2'd3;
             sum_far <= passing_logical == 2'd0 ? passing_zero : sum_far & (passing_zero | passing_logical == 2'd3);
@@ -681,7 +683,7 @@ module eq_lms (
 
             compare_entry <= sum_entry;
             compare_q <= triple_s[34:0] - {sum_u[33:0], 1'b0};
-            compare_a <= tau_high + {2'b00, tau_low[35:2]};
+            compare_a <= tau_high[37:2] + {2'b00, tau_low[35:2]};
             compare_left_possible <= sum_tau <= 4'd12;
             compare_full <= sum_full;
             compare_zero <= sum_zero;
