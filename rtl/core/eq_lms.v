@@ -414,22 +414,22 @@ module eq_lms (
 
     wire switch_mark = job_active & (job_clock == 4'd10);
 
-    integer flag;
+    integer mark_index;
     always @(posedge clk or posedge rst)
         if (rst) begin
             pending_taps <= 4'd0;
             load_mark <= 16'd0;
         end else if (ce) begin
-            for (flag = 0; flag < 4; flag = flag + 1)
-                if (valid_now & pending_hit & (c_tag[1:0] == flag[1:0]))
-                    pending_taps[flag] <= 1'b0;
+            for (mark_index = 0; mark_index < 4; mark_index = mark_index + 1)
+                if (valid_now & pending_hit & (c_tag[1:0] == mark_index[1:0]))
+                    pending_taps[mark_index] <= 1'b0;
                 else if (switch_mark)
-                    pending_taps[flag] <= 1'b1;
-            for (flag = 0; flag < 16; flag = flag + 1)
-                if (valid_now & (c_tag == flag[3:0]))
-                    load_mark[flag] <= 1'b0;
-                else if (switch_mark & (job_entry == flag[3:2]))
-                    load_mark[flag] <= 1'b1;
+                    pending_taps[mark_index] <= 1'b1;
+            for (mark_index = 0; mark_index < 16; mark_index = mark_index + 1)
+                if (valid_now & (c_tag == mark_index[3:0]))
+                    load_mark[mark_index] <= 1'b0;
+                else if (switch_mark & (job_entry == mark_index[3:2]))
+                    load_mark[mark_index] <= 1'b1;
         end
 
 `ifndef SYNTHESIS
@@ -473,16 +473,17 @@ module eq_lms (
                     multiplier_weight[index] <= tap_data[index % 4];
         end
 
+    integer zero_index;
     always @(posedge clk or posedge rst)
         if (rst) begin
             zero_weight <= 16'hffff;
             zero_energy <= 16'hffff;
         end else if (ce) begin
-            for (flag = 0; flag < 16; flag = flag + 1) begin
-                if (step_valid & (update_index == flag[3:0]))
-                    zero_weight[flag] <= 1'b0;
-                if (energy_write & (square_tag == flag[3:0]))
-                    zero_energy[flag] <= 1'b0;
+            for (zero_index = 0; zero_index < 16; zero_index = zero_index + 1) begin
+                if (step_valid & (update_index == zero_index[3:0]))
+                    zero_weight[zero_index] <= 1'b0;
+                if (energy_write & (square_tag == zero_index[3:0]))
+                    zero_energy[zero_index] <= 1'b0;
             end
         end
 
