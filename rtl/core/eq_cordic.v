@@ -70,8 +70,12 @@ module eq_cordic (
 
     // x and y stay within 20 bits: 4 * 32768 * sqrt(2) times the gain of
     // 1.647 is below 2^19
+    // x is held in ones' complement ahead of every clockwise iteration. Each
+    // x step is then a subtraction and each y step an addition with the
+    // direction as carry, and only a change of direction inverts x.
     wire [20*12-1:0] x_chain, y_chain;
     wire [16*11-1:0] z_chain;
+    wire [11:0]      down_chain;
 
     // z is 4 * r >= 0 ahead of iteration 0, so that iteration always turns
     // the same way and leaves 4 * r - 32768
@@ -81,51 +85,56 @@ module eq_cordic (
     assign x_chain[19:0] = {difference, 2'b00};
     assign y_chain[19:0] = {sum, 2'b00};
     assign z_chain[15:0] = {~r_reg[13], r_reg[12:0], 2'b00};
+    assign down_chain[0] = 1'b0;
 
     genvar k;
     generate
         for (k = 1; k < 12; k = k + 1) begin : iterations
             localparam integer ZW = z_width(k);
 
-            wire [19:0] x_in, y_in;
+            wire [19:0] x_held, y_in;
             wire [15:0] z_in;
+            wire        down_held;
 
             if (k % 3 == 0) begin : stage
                 reg [19:0] x_reg, y_reg;
                 reg [15:0] z_reg;
+                reg        down_reg;
 
                 always @(posedge clk)
                     if (ce) begin
                         x_reg <= x_chain[20*(k-1) +: 20];
                         y_reg <= y_chain[20*(k-1) +: 20];
                         z_reg <= z_chain[16*(k-1) +: 16];
+                        down_reg <= down_chain[k-1];
                     end
 
-                assign x_in = x_reg;
+                assign x_held = x_reg;
                 assign y_in = y_reg;
                 assign z_in = z_reg;
+                assign down_held = down_reg;
             end else begin : chain
-                assign x_in = x_chain[20*(k-1) +: 20];
+                assign x_held = x_chain[20*(k-1) +: 20];
                 assign y_in = y_chain[20*(k-1) +: 20];
                 assign z_in = z_chain[16*(k-1) +: 16];
+                assign down_held = down_chain[k-1];
             end
 
-            // one adder each, the direction inverting the operand and
-            // entering as the carry
-            wire        up = ~z_in[15];
             wire        down = z_in[15];
+            wire [19:0] x_in = x_held ^ {20{down_held ^ down}};
             wire [19:0] dx = $signed(y_in) >>> k;
             wire [19:0] dy = $signed(x_in) >>> k;
             localparam integer STEP = arctan(k);
             localparam integer NEGATIVE_STEP = -arctan(k);
 
-            assign x_chain[20*k +: 20] = x_in + (dx ^ {20{up}}) + up;
-            assign y_chain[20*k +: 20] = y_in + (dy ^ {20{down}}) + down;
+            assign down_chain[k] = down;
+            assign x_chain[20*k +: 20] = x_in - dx;
+            assign y_chain[20*k +: 20] = y_in + dy + down;
 
             if (k < 11) begin : residue
                 // the step is added as a constant of either sign, so that
                 // the low zero bits of z in the first steps need no adder
-                wire [ZW-1:0] z_next = z_in[ZW-1:0] + (up ? NEGATIVE_STEP[ZW-1:0] : STEP[ZW-1:0]);
+                wire [ZW-1:0] z_next = z_in[ZW-1:0] + (down ? STEP[ZW-1:0] : NEGATIVE_STEP[ZW-1:0]);
 
                 assign z_chain[16*k +: 16] = {{(16-ZW){z_next[ZW-1]}}, z_next};
             end
@@ -133,42 +142,46 @@ module eq_cordic (
     endgenerate
 
     reg [19:0] x_last, y_last;
+    reg        x_inverted;
     reg [3:0]  error_line;
 
     always @(posedge clk)
         if (ce) begin
             x_last <= x_chain[20*11 +: 20];
             y_last <= y_chain[20*11 +: 20];
+            x_inverted <= down_chain[11];
             error_line <= {error_line[2:0], error_reg};
         end
 
     wire error_last = error_line[3];
 
-    // round, then saturate to 12 bits for the error and 16 bits otherwise
-    function [15:0] round_saturate;
-        input [19:0] value;
+    // the rounding of an inverted x is the inverse of (x >> 2) - 1 + x[1]
+    wire [17:0] x_rounded = (x_last[19:2] + {18{x_inverted}} + x_last[1]) ^ {18{x_inverted}};
+    wire [17:0] y_rounded = y_last[19:2] + y_last[1];
+
+    // saturate to 12 bits for the error and 16 bits otherwise
+    function [15:0] saturate;
+        input [17:0] rounded;
         input        narrow;
-        reg   [17:0] rounded;
         reg          over;
         begin
-            rounded = value[19:2] + value[1];
             if (narrow)
                 over = rounded[17:11] != {7{rounded[17]}};
             else
                 over = rounded[17:15] != {3{rounded[17]}};
             if (over)
-                round_saturate = {rounded[17], {4{narrow ? rounded[17] : ~rounded[17]}}, {11{~rounded[17]}}};
+                saturate = {rounded[17], {4{narrow ? rounded[17] : ~rounded[17]}}, {11{~rounded[17]}}};
             else if (narrow)
-                round_saturate = {{4{rounded[11]}}, rounded[11:0]};
+                saturate = {{4{rounded[11]}}, rounded[11:0]};
             else
-                round_saturate = rounded[15:0];
+                saturate = rounded[15:0];
         end
     endfunction
 
     always @(posedge clk)
         if (ce) begin
-            out_i <= round_saturate(x_last, error_last);
-            out_q <= round_saturate(y_last, error_last);
+            out_i <= saturate(x_rounded, error_last);
+            out_q <= saturate(y_rounded, error_last);
             out_error <= error_last;
         end
 
