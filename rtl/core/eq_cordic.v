@@ -2,8 +2,10 @@ module eq_cordic (
     input  wire        clk,
     input  wire        ce,
 
-    input  wire [15:0] in_i,
+    input  wire [16:0] in_i,
     input  wire [15:0] in_q,
+    input  wire        negated,
+    input  wire        inverted,
     input  wire [15:0] angle,
     input  wire        in_error,
 
@@ -48,22 +50,31 @@ module eq_cordic (
     endfunction
 
     // quadrant: swap for odd quadrants, then negate
+    // in_i arrives negated and in_q in ones' complement when flagged, which
+    // folds into the inversion and carry of the negation
     wire        swap = angle[14];
     wire        negate_i = angle[15] ^ angle[14];
     wire        negate_q = angle[15];
-    wire [15:0] pick_i = swap ? in_q : in_i;
-    wire [15:0] pick_q = swap ? in_i : in_q;
-    wire [16:0] a1 = ({pick_i[15], pick_i} ^ {17{negate_i}}) + negate_i;
-    wire [16:0] b1 = ({pick_q[15], pick_q} ^ {17{negate_q}}) + negate_q;
+    wire [16:0] in_q_wide = {in_q[15], in_q};
+    wire [16:0] pick_i = swap ? in_q_wide : in_i;
+    wire [16:0] pick_q = swap ? in_i : in_q_wide;
+    wire        mask_i = negate_i ^ (swap ? inverted : negated);
+    wire        mask_q = negate_q ^ (swap ? negated : inverted);
+    wire        carry_i = negate_i ^ (~swap & negated);
+    wire        carry_q = negate_q ^ (swap & negated);
+    wire [16:0] a1 = (pick_i ^ {17{mask_i}}) + carry_i;
 
+    // b1 is held without its carry, which enters both adders of iteration 0
     reg  [16:0] a_reg, b_reg;
+    reg         b_carry;
     reg  [13:0] r_reg;
     reg         error_reg;
 
     always @(posedge clk)
         if (ce) begin
             a_reg <= a1;
-            b_reg <= b1;
+            b_reg <= pick_q ^ {17{mask_q}};
+            b_carry <= carry_q;
             r_reg <= angle[13:0];
             error_reg <= in_error;
         end
@@ -79,8 +90,9 @@ module eq_cordic (
 
     // z is 4 * r >= 0 ahead of iteration 0, so that iteration always turns
     // the same way and leaves 4 * r - 32768
-    wire [17:0] difference = {a_reg[16], a_reg} - {b_reg[16], b_reg};
-    wire [17:0] sum = {a_reg[16], a_reg} + {b_reg[16], b_reg};
+    wire [18:0] lowered = {a_reg[16], a_reg, 1'b0} - {b_reg[16], b_reg, b_carry};
+    wire [17:0] difference = lowered[18:1];
+    wire [17:0] sum = {a_reg[16], a_reg} + {b_reg[16], b_reg} + b_carry;
 
     assign x_chain[19:0] = {difference, 2'b00};
     assign y_chain[19:0] = {sum, 2'b00};

@@ -39,9 +39,11 @@ module eq_phase (
     // time-shared rotator
     // phase 1 de-rotates y, phase 0 rotates back the error of four periods
     // earlier with the theta of its own sample
-    reg  signed [15:0] error_rot_i, error_rot_q;
+    reg  [16:0] error_rot_i;
+    reg  [15:0] error_rot_q;
+    reg         error_negated, error_inverted;
     wire [15:0] theta_now = theta[19:4];
-    wire [15:0] rotate_i = phase ? y[15:0] : error_rot_i;
+    wire [16:0] rotate_i = phase ? {y[15], y[15:0]} : error_rot_i;
     wire [15:0] rotate_q = phase ? y[31:16] : error_rot_q;
     wire [15:0] rotate_angle = phase ? 16'd0 - theta_now : theta_line[3];
 
@@ -53,6 +55,8 @@ module eq_phase (
         .ce        (ce),
         .in_i      (rotate_i),
         .in_q      (rotate_q),
+        .negated   (error_negated & ~phase),
+        .inverted  (error_inverted & ~phase),
         .angle     (rotate_angle),
         .in_error  (~phase),
         .out_i     (cordic_i),
@@ -106,45 +110,60 @@ module eq_phase (
     wire [3:0] level_q = pilot_block ? (pilot_bits[1] ? 4'b1011 : 4'b0100) : slice(z_q);
 
     // d - z fits 17 bits, since |d| <= 1920
-    wire [16:0] difference_i = {{5{level_i[3]}}, level_i, 1'b1, 7'd0} - {z_i[15], z_i};
-    wire [16:0] difference_q = {{5{level_q[3]}}, level_q, 1'b1, 7'd0} - {z_q[15], z_q};
+    wire [16:0] decision_i = {{5{level_i[3]}}, level_i, 1'b1, 7'd0};
+    wire [16:0] decision_q = {{5{level_q[3]}}, level_q, 1'b1, 7'd0};
 
-    function [15:0] reference_error;
-        input [16:0] value;
-        input        enable;
-        begin
-            if (!enable)
-                reference_error = 16'd0;
-            else if (value[16] != value[15])
-                reference_error = {value[16], {15{~value[16]}}};
-            else
-                reference_error = value[15:0];
-        end
-    endfunction
+    // the error is held as the two terms of the phase detector, so that g
+    // is one addition: sgn(d_q) * e'_i exact in 17 bits, and
+    // -sgn(d_i) * e'_q in ones' complement with its missing one as carry
+    wire negate_i = level_q[3];
+    wire invert_q = ~level_i[3] & reference;
 
-    reg decision_i_negative, decision_q_negative;
+    // d - z - negate_i, whose inverse is z - d when e'_i is negated
+    wire [17:0] lowered_i = {decision_i, 1'b0} - {z_i[15], z_i, negate_i};
+    wire [16:0] w_i = lowered_i[17:1];
+    wire        high_i = ~w_i[16] & w_i[15];
+    wire        low_i = w_i[16] & ~w_i[15];
+
+    // d - z = 32768 leaves w in range, but its negated clamp -32767 differs
+    // from the inverse of w in bit 0
+    wire        edge_i = negate_i & ~w_i[16] & (&w_i[14:0]);
+
+    // clamp, negated where flagged
+    wire        keep_i = reference & ~high_i & ~low_i;
+    wire        fill_sign_i = reference & (high_i ? negate_i : ~negate_i);
+    wire        fill_top_i = reference & (high_i ? negate_i : low_i);
+    wire        fill_low_i = reference & high_i & ~negate_i;
+    wire        fill_zero_i = reference & (high_i | edge_i);
+    wire [16:0] kept_i = w_i ^ {17{negate_i}};
+    wire [16:0] term_i = keep_i ? {kept_i[16:1], kept_i[0] | edge_i} : {fill_sign_i, fill_top_i, {14{fill_low_i}}, fill_zero_i};
+
+    // clamp, inverted where flagged
+    wire [16:0] difference_q = decision_q - {z_q[15], z_q};
+    wire        keep_q = reference & (difference_q[16] == difference_q[15]);
+    wire        fill_sign_q = (reference & difference_q[16]) ^ invert_q;
+    wire        fill_low_q = (reference & ~difference_q[16]) ^ invert_q;
+    wire [15:0] term_q = keep_q ? difference_q[15:0] ^ {16{invert_q}} : {fill_sign_q, {15{fill_low_q}}};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
-            error_rot_i <= 16'sd0;
-            error_rot_q <= 16'sd0;
-            decision_i_negative <= 1'b0;
-            decision_q_negative <= 1'b0;
+            error_rot_i <= 17'd0;
+            error_rot_q <= 16'd0;
+            error_negated <= 1'b0;
+            error_inverted <= 1'b0;
             out_sample <= 20'd0;
             probe_z <= 32'd0;
         end else if (c1) begin
-            error_rot_i <= reference_error(difference_i, reference);
-            error_rot_q <= reference_error(difference_q, reference);
-            decision_i_negative <= level_i[3];
-            decision_q_negative <= level_q[3];
+            error_rot_i <= term_i;
+            error_rot_q <= term_q;
+            error_negated <= negate_i;
+            error_inverted <= invert_q;
             out_sample <= {output_round(z_q), output_round(z_i)};
             probe_z <= {z_q, z_i};
         end
 
     // phase error, taken with the rotated error in phase 0
-    wire [16:0] term_i = ({error_rot_i[15], error_rot_i} ^ {17{decision_q_negative}}) + decision_q_negative;
-    wire        subtract_q = ~decision_i_negative;
-    wire [17:0] g_sum = {term_i[16], term_i} + ({{2{error_rot_q[15]}}, error_rot_q} ^ {18{subtract_q}}) + subtract_q;
+    wire [17:0] g_sum = {error_rot_i[16], error_rot_i} + {{2{error_rot_q[15]}}, error_rot_q} + error_inverted;
     wire [13:0] g_now = g_sum[17:13] == {5{g_sum[17]}} ? g_sum[13:0] : {g_sum[17], {13{~g_sum[17]}}};
 
     reg signed [13:0] g_line [0:3];
