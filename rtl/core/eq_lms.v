@@ -66,7 +66,7 @@ module eq_lms (
     generate
         for (g = 0; g < 4; g = g + 1) begin : entry_state
             assign left[g] = warm_left[g*5 +: 5];
-            assign freeze[g] = warming[g] & (left[g] >= 5'd2) & (left[g] <= 5'd7);
+            assign freeze[g] = warming[g] & ~|left[g][4:3] & |left[g][2:1];
         end
     endgenerate
 
@@ -95,7 +95,9 @@ module eq_lms (
     reg signed [25:0] product_1, product_2, product_3;
     reg        [3:0]  product_tag;
 
-    reg signed [26:0] c_i, c_q;
+    // e conj(r) of 12-bit operands is at most 2^23 in each component, so c
+    // keeps 25 bits
+    reg signed [24:0] c_i, c_q;
     reg        [3:0]  c_tag;
 
     // the error operands are taken in phase 0 and serve both taps of the period
@@ -118,14 +120,14 @@ module eq_lms (
             product_3 <= op_3a * op_3b;
             product_tag <= select_tag;
 
-            c_i <= product_1 + product_2;
-            c_q <= product_1 + product_3;
+            c_i <= product_1[24:0] + product_2[24:0];
+            c_q <= product_1[24:0] + product_3[24:0];
             c_tag <= product_tag;
         end
 
     // step: rnd(c, mu) as asr(c, mu) plus the bit below the cut, which one
     // extra bit of the shifter carries
-    reg signed [26:0] step_i, step_q;
+    reg signed [25:0] step_i, step_q;
     reg               round_i, round_q;
     reg        [3:0]  step_tag;
     reg               step_valid;
@@ -149,15 +151,15 @@ module eq_lms (
     wire [3:0] freeze_now = phase ? freeze : freeze_held;
     wire       valid_now = step_enable & ~freeze_now[c_tag[3:2]];
 
-    wire signed [27:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
-    wire signed [27:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
+    wire signed [25:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
+    wire signed [25:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
 
     // weights and energy marks left by a switch, taken in place of the RAM
     // until the tap's first step after the switch
     wire        [3:0]  pending;
     wire        [1:0]  pending_entry;
-    wire signed [23:0] switched_i [0:3];
-    wire signed [23:0] switched_q [0:3];
+    wire signed [23:0] switched_i;
+    wire signed [23:0] switched_q;
     reg         [15:0] load_mark;
 
     wire        pending_hit = pending[c_tag[1:0]] & (pending_entry == c_tag[3:2]);
@@ -167,13 +169,13 @@ module eq_lms (
     // a step without update is zero, so the sum passes the old weight
     always @(posedge clk)
         if (ce) begin
-            step_i <= update_enable ? shifted_i[27:1] : 27'sd0;
-            step_q <= update_enable ? shifted_q[27:1] : 27'sd0;
+            step_i <= update_enable ? {shifted_i[25], shifted_i[25:1]} : 26'sd0;
+            step_q <= update_enable ? {shifted_q[25], shifted_q[25:1]} : 26'sd0;
             round_i <= update_enable & shifted_i[0];
             round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
-            step_old_i <= pending_hit ? switched_i[c_tag[1:0]] : ram_i;
-            step_old_q <= pending_hit ? switched_q[c_tag[1:0]] : ram_q;
+            step_old_i <= pending_hit ? switched_i : ram_i;
+            step_old_q <= pending_hit ? switched_q : ram_q;
             step_load <= load_mark[c_tag];
             step_beta <= beta;
             step_evaluate <= ~phase & c_tag[0] & evaluate & ~blocked[c_tag[3:2]] & ~|searching;
@@ -188,11 +190,11 @@ module eq_lms (
 
     // weight update
     function signed [23:0] saturate_24;
-        input signed [27:0] value;
+        input signed [25:0] value;
         begin
-            if (~value[27] & |value[26:23])
+            if (~value[25] & |value[24:23])
                 saturate_24 = 24'h7fffff;
-            else if (value[27] & ~&value[26:23])
+            else if (value[25] & ~&value[24:23])
                 saturate_24 = 24'h800000;
             else
                 saturate_24 = value[23:0];
@@ -201,10 +203,10 @@ module eq_lms (
 
     // old + step + round as one carry chain: 2 old + 1 + 2 step + round, halved
     wire        [3:0]  update_index = step_tag;
-    wire        [28:0] total_i = {{4{step_old_i[23]}}, step_old_i, 1'b1} + {step_i[26], step_i, round_i};
-    wire        [28:0] total_q = {{4{step_old_q[23]}}, step_old_q, 1'b1} + {step_q[26], step_q, round_q};
-    wire signed [23:0] new_i = saturate_24(total_i[28:1]);
-    wire signed [23:0] new_q = saturate_24(total_q[28:1]);
+    wire        [26:0] total_i = {{2{step_old_i[23]}}, step_old_i, 1'b1} + {step_i, round_i};
+    wire        [26:0] total_q = {{2{step_old_q[23]}}, step_old_q, 1'b1} + {step_q, round_q};
+    wire signed [23:0] new_i = saturate_24(total_i[26:1]);
+    wire signed [23:0] new_q = saturate_24(total_q[26:1]);
 
     // switch of an entry
     // The weights that a switch uses are final six periods before it, after
@@ -354,17 +356,6 @@ module eq_lms (
     wire signed [41:0] row_sum_i = (product_first ? start_i : row_i[3]) + {{2{product_i[39]}}, product_i};
     wire signed [41:0] row_sum_q = (product_first ? start_q : row_q[3]) + {{2{product_q[39]}}, product_q};
 
-    integer stage;
-    always @(posedge clk)
-        if (ce & product_valid) begin
-            row_i[0] <= row_sum_i;
-            row_q[0] <= row_sum_q;
-            for (stage = 1; stage < 4; stage = stage + 1) begin
-                row_i[stage] <= row_i[stage - 1];
-                row_q[stage] <= row_q[stage - 1];
-            end
-        end
-
     function signed [23:0] row_weight;
         input signed [41:0] value;
         begin
@@ -375,12 +366,40 @@ module eq_lms (
         end
     endfunction
 
-    generate
-        for (g = 0; g < 4; g = g + 1) begin : rows
-            assign switched_i[g] = row_weight(row_i[3 - g]);
-            assign switched_q[g] = row_weight(row_q[3 - g]);
+    // Each row is saturated once as it leaves the adder. The multiplier words
+    // of the rows run in a line beside the rows, and the whole weights go
+    // round a four-word RAM, where word row_pointer + k holds what the line
+    // holds for tap k, so the first step of a tap reads it by address.
+    reg        [16:0] row_word_i [0:3];
+    reg        [16:0] row_word_q [0:3];
+    reg signed [23:0] row_store_i [0:3];
+    reg signed [23:0] row_store_q [0:3];
+    reg        [1:0]  row_pointer;
+
+    wire signed [23:0] row_sum_weight_i = row_weight(row_sum_i);
+    wire signed [23:0] row_sum_weight_q = row_weight(row_sum_q);
+
+    integer stage;
+    always @(posedge clk)
+        if (ce & product_valid) begin
+            row_i[0] <= row_sum_i;
+            row_q[0] <= row_sum_q;
+            row_word_i[0] <= row_sum_weight_i[23:7];
+            row_word_q[0] <= row_sum_weight_q[23:7];
+            for (stage = 1; stage < 4; stage = stage + 1) begin
+                row_i[stage] <= row_i[stage - 1];
+                row_q[stage] <= row_q[stage - 1];
+                row_word_i[stage] <= row_word_i[stage - 1];
+                row_word_q[stage] <= row_word_q[stage - 1];
+            end
+            row_store_i[row_pointer] <= row_sum_weight_i;
+            row_store_q[row_pointer] <= row_sum_weight_q;
+            row_pointer <= row_pointer + 2'd1;
         end
-    endgenerate
+
+    wire [1:0] store_tap = row_pointer + c_tag[1:0];
+    assign switched_i = row_store_i[store_tap];
+    assign switched_q = row_store_q[store_tap];
 
     // The new weights are written in the two clocks of the period after the
     // switch, where the entry still multiplies its last old sample at the start
@@ -393,20 +412,24 @@ module eq_lms (
     assign pending = pending_taps;
     assign pending_entry = job_entry;
 
+    wire switch_mark = job_active & (job_clock == 4'd10);
+
+    integer mark_index;
     always @(posedge clk or posedge rst)
         if (rst) begin
             pending_taps <= 4'd0;
             load_mark <= 16'd0;
         end else if (ce) begin
-            if (ce & job_active & (job_clock == 4'd10)) begin
-                pending_taps <= 4'hf;
-                load_mark[job_entry*4 +: 4] <= 4'hf;
-            end
-            if (valid_now) begin
-                if (pending_hit)
-                    pending_taps[c_tag[1:0]] <= 1'b0;
-                load_mark[c_tag] <= 1'b0;
-            end
+            for (mark_index = 0; mark_index < 4; mark_index = mark_index + 1)
+                if (valid_now & pending_hit & (c_tag[1:0] == mark_index[1:0]))
+                    pending_taps[mark_index] <= 1'b0;
+                else if (switch_mark)
+                    pending_taps[mark_index] <= 1'b1;
+            for (mark_index = 0; mark_index < 16; mark_index = mark_index + 1)
+                if (valid_now & (c_tag == mark_index[3:0]))
+                    load_mark[mark_index] <= 1'b0;
+                else if (switch_mark & (job_entry == mark_index[3:2]))
+                    load_mark[mark_index] <= 1'b1;
         end
 
 `ifndef SYNTHESIS
@@ -435,7 +458,7 @@ module eq_lms (
     generate
         for (g = 0; g < 4; g = g + 1) begin : tap_words
             assign tap_data[g] = step_valid & (update_tap == g) ? {new_q[23:7], new_i[23:7]} :
-                                                                  {switched_q[g][23:7], switched_i[g][23:7]};
+                                                                  {row_word_q[3 - g], row_word_i[3 - g]};
         end
     endgenerate
 
@@ -450,26 +473,28 @@ module eq_lms (
                     multiplier_weight[index] <= tap_data[index % 4];
         end
 
+    integer zero_index;
     always @(posedge clk or posedge rst)
         if (rst) begin
             zero_weight <= 16'hffff;
             zero_energy <= 16'hffff;
         end else if (ce) begin
-            if (step_valid)
-                zero_weight[update_index] <= 1'b0;
-            if (energy_write)
-                zero_energy[square_tag] <= 1'b0;
+            for (zero_index = 0; zero_index < 16; zero_index = zero_index + 1) begin
+                if (step_valid & (update_index == zero_index[3:0]))
+                    zero_weight[zero_index] <= 1'b0;
+                if (energy_write & (square_tag == zero_index[3:0]))
+                    zero_energy[zero_index] <= 1'b0;
+            end
         end
 
     // tap energies
+    // |w| >> 7 as the ones' complement of w[16:7] plus the carry out of the low bits
     function [8:0] magnitude;
         input signed [23:0] value;
-        reg   signed [16:0] w;
-        reg          [16:0] absolute;
+        reg          [9:0] absolute;
         begin
-            w = value[23:7];
-            absolute = w[16] ? -w : w;
-            magnitude = absolute[16:7] > 10'd511 ? 9'd511 : absolute[15:7];
+            absolute = (value[23:14] ^ {10{value[23]}}) + {9'd0, value[23] & ~|value[13:7]};
+            magnitude = absolute[9] ? 9'd511 : absolute[8:0];
         end
     endfunction
 
@@ -514,7 +539,6 @@ module eq_lms (
     reg  [3:0] magnitude_tau;
 
     reg        square_valid;
-    reg        square_load;
     reg  [3:0] square_tag;
     reg [18:0] square_sum;
     reg  [3:0] square_beta;
@@ -556,19 +580,20 @@ module eq_lms (
             magnitude_tau <= latch_tau;
 
             square_tag <= magnitude_tag;
-            square_load <= magnitude_load;
-            square_old <= zero_energy[magnitude_tag] ? 32'd0 : energy[magnitude_tag];
+            square_old <= zero_energy[magnitude_tag] | magnitude_load ? 32'd0 : energy[magnitude_tag];
             square_sum <= {1'b0, square(magnitude_i)} + {1'b0, square(magnitude_q)};
-            square_beta <= magnitude_beta;
+            square_beta <= magnitude_load ? 4'd0 : magnitude_beta;
             square_tau <= magnitude_tau;
         end
 
     // read a stage early: two energies in a row are never of one tap
-    // the first step after a switch loads the energy instead of smoothing it
+    // The first step after a switch loads the energy instead of smoothing it.
+    // The load clears the old energy and the shift one stage early, so the
+    // smoothing itself returns 4096 en.
     wire        [31:0] energy_old = square_old;
     wire signed [32:0] energy_diff = {2'b00, square_sum, 12'd0} - {1'b0, energy_old};
     wire signed [32:0] energy_step = energy_diff >>> square_beta;
-    wire        [31:0] energy_new = square_load ? {1'b0, square_sum, 12'd0} : energy_old + energy_step[31:0];
+    wire        [31:0] energy_new = energy_old + energy_step[31:0];
     wire               energy_write = square_valid;
 
     // re-centering
@@ -588,6 +613,9 @@ module eq_lms (
     reg  [1:0] sum_entry;
     reg  [3:0] sum_tau;
     reg [33:0] sum_s;
+    reg [33:0] sum_carry;
+    reg [33:0] sum_tau_s [0:3];
+    integer    tau_bit;
     reg [34:0] sum_u;
     reg        sum_full;
     reg        sum_far;
@@ -600,6 +628,10 @@ module eq_lms (
     // for which 8 C > (12 + tau) S never holds, so go_right is forced low there.
     wire passing_zero = passing_energy == 32'd0;
 
+    // The running sum is kept a second time, cleared when tap 0 enters the
+    // passing stage, so that the clear costs no gate in front of the adder.
+    wire [33:0] sum_next = sum_carry + {2'b00, passing_energy};
+
     reg        compare_valid;
     reg  [1:0] compare_entry;
     reg signed [34:0] compare_q;
@@ -609,14 +641,15 @@ module eq_lms (
     reg        compare_zero;
     reg        compare_far;
 
-    // floor(tau S / 4) from the two-bit halves of tau, sharing 3 S with Q
-    wire [35:0] triple_s = {2'b00, sum_s} + {1'b0, sum_s, 1'b0};
-    wire [35:0] tau_low = sum_tau[1:0] == 2'd0 ? 36'd0 :
-                          sum_tau[1:0] == 2'd1 ? {2'b00, sum_s} :
-                          sum_tau[1:0] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
-    wire [35:0] tau_high = sum_tau[3:2] == 2'd0 ? 36'd0 :
-                           sum_tau[3:2] == 2'd1 ? {2'b00, sum_s} :
-                           sum_tau[3:2] == 2'd2 ? {1'b0, sum_s, 1'b0} : triple_s;
+    // floor(tau S / 4) from the two-bit halves of tau
+    // sum_tau_s[k] holds S where bit k of tau is set and 0 elsewhere, which
+    // costs only a synchronous clear. 3 S and the high half are formed four
+    // times too large and cut, because yosys merges a sum that feeds only
+    // another sum into LUT full adders, and a cut below bit 0 prevents it.
+    wire [37:0] triple_x4 = {2'b00, sum_s, 2'b00} + {1'b0, sum_s, 3'b000};
+    wire [35:0] triple_s = triple_x4[37:2];
+    wire [35:0] tau_low = {2'b00, sum_tau_s[0]} + {1'b0, sum_tau_s[1], 1'b0};
+    wire [37:0] tau_high = {2'b00, sum_tau_s[2], 2'b00} + {1'b0, sum_tau_s[3], 3'b000};
 
     always @(posedge clk or posedge rst)
         if (rst) begin
@@ -640,7 +673,10 @@ module eq_lms (
 
             sum_entry <= passing_entry;
             sum_tau <= passing_tau;
-            sum_s <= (passing_logical == 2'd0 ? 34'd0 : sum_s) + {2'b00, passing_energy};
+            sum_s <= sum_next;
+            sum_carry <= square_tag[1:0] == 2'd0 ? 34'd0 : sum_next;
+            for (tau_bit = 0; tau_bit < 4; tau_bit = tau_bit + 1)
+                sum_tau_s[tau_bit] <= passing_tau[tau_bit] ? sum_next : 34'd0;
             sum_u <= passing_logical == 2'd0 ? 35'd0 : sum_u + {1'b0, sum_s};
             sum_full <= passing_logical == 2'd3;
             sum_far <= passing_logical == 2'd0 ? passing_zero : sum_far & (passing_zero | passing_logical == 2'd3);
@@ -648,7 +684,7 @@ module eq_lms (
 
             compare_entry <= sum_entry;
             compare_q <= triple_s[34:0] - {sum_u[33:0], 1'b0};
-            compare_a <= tau_high + {2'b00, tau_low[35:2]};
+            compare_a <= tau_high[37:2] + {2'b00, tau_low[35:2]};
             compare_left_possible <= sum_tau <= 4'd12;
             compare_full <= sum_full;
             compare_zero <= sum_zero;
@@ -663,8 +699,11 @@ module eq_lms (
                                          (compare_zero ? -3'sd2 : -3'sd1);
 
     wire [7:0] compare_delay = delays[compare_entry*8 +: 8];
-    wire       legal = go_right ? (compare_far ? compare_delay <= 8'd253 : compare_delay <= 8'd254) :
-                                  (compare_zero ? compare_delay >= 8'd6 : compare_delay >= 8'd5);
+    wire       room_right_2 = ~&compare_delay[7:1];
+    wire       room_right_1 = ~&compare_delay;
+    wire       room_left_2 = |compare_delay[7:3] | &compare_delay[2:1];
+    wire       room_left_1 = |compare_delay[7:3] | (compare_delay[2] & |compare_delay[1:0]);
+    wire       legal = go_right ? (compare_far ? room_right_2 : room_right_1) : (compare_zero ? room_left_2 : room_left_1);
 
     // spacing of the switches of this stream
     // A switch blocks the evaluations of its stream from the period after its
