@@ -106,15 +106,17 @@ def main():
     for counts in charged.values():
         rest.subtract(counts)
 
-    lines += ["", "| Unit | Count | LUTs | Budget | RAMs | Budget | Mults | Budget |",
-              "|---|---|---|---|---|---|---|---|"]
+    # a DPR16X4 takes LUTs of its slice as memory, so it is listed beside the logic LUTs
+    lines += ["", "| Unit | Count | LUTs | Budget | DPR16X4 | RAMs | Budget | Mults | Budget |",
+              "|---|---|---|---|---|---|---|---|---|"]
     for name, count, lut_budget, ram_budget, mult_budget, _ in BUDGET:
         counts = charged[name]
         lines.append(f"| {name} | {instances[name]} of {count} | {luts(counts):,} | {lut_budget:,} "
-                     f"| {counts['DP16KD']} | {ram_budget} | {counts['MULT18X18D']} | {mult_budget} |")
+                     f"| {counts['TRELLIS_DPR16X4']:,} | {counts['DP16KD']} | {ram_budget} | {counts['MULT18X18D']} | {mult_budget} |")
     lines.append(f"| Control, pilot tables and glue (no budget row) | | {luts(rest):,} | - "
-                 f"| {rest['DP16KD']} | - | {rest['MULT18X18D']} | - |")
-    lines.append(f"| Core total | | {luts(whole):,} | {sum(u[2] for u in BUDGET):,} | {whole['DP16KD']} "
+                 f"| {rest['TRELLIS_DPR16X4']:,} | {rest['DP16KD']} | - | {rest['MULT18X18D']} | - |")
+    lines.append(f"| Core total | | {luts(whole):,} | {sum(u[2] for u in BUDGET):,} "
+                 f"| {whole['TRELLIS_DPR16X4']:,} | {whole['DP16KD']} "
                  f"| {sum(u[3] for u in BUDGET)} | {whole['MULT18X18D']} | {sum(u[4] for u in BUDGET)} |")
 
     open(args.output, "w", encoding="utf-8").write("\n".join(lines) + "\n")
