@@ -477,23 +477,22 @@ module eq_ctrl (
         end
 
     // events
-    localparam [7:0] EVENT_CONFIG = 8'h01, EVENT_COMMAND = 8'h02, EVENT_RECENTER = 8'h03,
-                     EVENT_SEARCH_SWITCH = 8'h04, EVENT_FAILURE = 8'h05, EVENT_REFUSE = 8'h06,
-                     EVENT_MODE = 8'h07;
+    localparam [2:0] EVENT_RECENTER = 3'd3, EVENT_SEARCH_SWITCH = 3'd4, EVENT_FAILURE = 3'd5,
+                     EVENT_REFUSE = 3'd6, EVENT_MODE = 3'd7;
 
     // a refusal reaches the controller this many periods after the model's period
     localparam [31:0] REFUSAL_LAG = 32'd6;
 
-    reg [23:0] stored_value;
+    reg [7:0] stored_value;
     always @* begin
         case (commit_addr[9:2])
-            8'h00: stored_value = {20'd0, commit_data[3:0]};
-            8'h01: stored_value = {21'd0, commit_data[2:0]};
-            8'h03, 8'h04, 8'h0a: stored_value = {19'd0, commit_data[4:0]};
-            8'h05, 8'h06, 8'h09: stored_value = {20'd0, commit_data[3:0]};
-            8'h07: stored_value = {17'd0, commit_data[6:0]};
-            8'h08: stored_value = {16'd0, commit_data[7:0]};
-            default: stored_value = 24'd0;
+            8'h00: stored_value = {4'd0, commit_data[3:0]};
+            8'h01: stored_value = {5'd0, commit_data[2:0]};
+            8'h03, 8'h04, 8'h0a: stored_value = {3'd0, commit_data[4:0]};
+            8'h05, 8'h06, 8'h09: stored_value = {4'd0, commit_data[3:0]};
+            8'h07: stored_value = {1'd0, commit_data[6:0]};
+            8'h08: stored_value = commit_data[7:0];
+            default: stored_value = 8'd0;
         endcase
     end
 
@@ -502,8 +501,6 @@ module eq_ctrl (
 
     // a write applied in phase 1 takes effect from the next period
     wire        write_event = commit_config | commit_command;
-    wire [39:0] write_code = commit_config ? {EVENT_CONFIG, commit_addr[9:2], stored_value} :
-                                             {EVENT_COMMAND, 8'h01, stored_value};
     wire [31:0] write_sample = sample_n + {31'd0, c1};
 
     // datapath events wait here, each with its own sample, until the queue takes them.
@@ -512,7 +509,7 @@ module eq_ctrl (
     reg [15:0]  pending_search_switch;
     reg [15:0]  pending_peak;
     reg [127:0] pending_delay;
-    reg [47:0]  pending_switch_shift;
+    reg [47:0]  pending_from;
     reg [127:0] pending_switch_sample;
     reg [15:0]  pending_refuse;
     reg [47:0]  pending_shift;
@@ -524,68 +521,88 @@ module eq_ctrl (
     reg [1:0]   mode_value;
     reg [31:0]  mode_sample;
 
-    wire [2:0] shift_of [0:3];
-    assign shift_of[0] = refusal_shift[2:0];
-    assign shift_of[1] = refusal_shift[5:3];
-    assign shift_of[2] = refusal_shift[8:6];
-    assign shift_of[3] = refusal_shift[11:9];
+    // one pending event, mode first, then failure, switches and refusals, lowest entry first
+    wire take_mode = pending_mode;
+    wire take_failure = pending_failure & ~pending_mode;
+    wire take_switch = |pending_switch & ~pending_failure & ~pending_mode;
+    wire take_refuse = |pending_refuse & ~|pending_switch & ~pending_failure & ~pending_mode;
+    wire other_valid = take_mode | take_failure | take_switch | take_refuse;
 
-    function [31:0] full_sample;
-        input [7:0] low;
-        reg   [7:0] back;
-        begin
-            back = sample_n[7:0] - low;
-            full_sample = sample_n - {{24{back[7]}}, back};
-        end
-    endfunction
-
-    // one pending event, lowest entry first
-    reg        other_valid;
-    reg [39:0] other_code;
-    reg [31:0] other_wide;
-    reg [7:0]  other_low;
-    reg [3:0]  other_entry;
-    reg [2:0]  other_kind;
+    reg [15:0] first_switch;
+    reg [15:0] first_refuse;
     integer e;
     always @* begin
-        other_valid = 1'b0;
-        other_code = 40'd0;
-        other_wide = 32'd0;
-        other_low = 8'd0;
-        other_entry = 4'd0;
-        other_kind = 3'd0;
-        for (e = 15; e >= 0; e = e - 1) begin
-            if (pending_refuse[e]) begin
-                other_valid = 1'b1; other_kind = 3'd3; other_entry = e[3:0];
-                other_code = {EVENT_REFUSE, 4'd0, e[3:0], 13'd0, pending_shift[e*3 +: 3], 8'd0};
-                other_low = pending_refuse_sample[e*8 +: 8];
-            end
-        end
-        for (e = 15; e >= 0; e = e - 1) begin
-            if (pending_switch[e]) begin
-                other_valid = 1'b1; other_kind = 3'd2; other_entry = e[3:0];
-                other_code = pending_search_switch[e] ?
-                    {EVENT_SEARCH_SWITCH, 4'd0, e[3:0], 15'd0, pending_peak[e], pending_delay[e*8 +: 8]} :
-                    {EVENT_RECENTER, 4'd0, e[3:0], 13'd0, pending_switch_shift[e*3 +: 3], pending_delay[e*8 +: 8]};
-                other_low = pending_switch_sample[e*8 +: 8];
-            end
-        end
-        if (pending_failure) begin
-            other_valid = 1'b1; other_kind = 3'd1; other_entry = failure_entry;
-            other_code = {EVENT_FAILURE, 4'd0, failure_entry, 24'd0};
-            other_wide = failure_sample;
-        end
-        if (pending_mode) begin
-            other_valid = 1'b1; other_kind = 3'd4;
-            other_code = {EVENT_MODE, 8'd0, 22'd0, mode_value};
-            other_wide = mode_sample;
+        first_switch[0] = pending_switch[0];
+        first_refuse[0] = pending_refuse[0];
+        for (e = 1; e < 16; e = e + 1) begin
+            first_switch[e] = pending_switch[e] & ~|(pending_switch & ((16'd1 << e) - 16'd1));
+            first_refuse[e] = pending_refuse[e] & ~|(pending_refuse & ((16'd1 << e) - 16'd1));
         end
     end
 
-    wire [31:0] other_sample = other_kind == 3'd2 | other_kind == 3'd3 ? full_sample(other_low) : other_wide;
+    wire [15:0] switch_taken = take_switch ? first_switch : 16'd0;
+    wire [15:0] refuse_taken = take_refuse ? first_refuse : 16'd0;
+
+    reg [3:0] picked_entry;
+    reg [3:0] refuse_entry;
+    reg       picked_search;
+    reg       picked_peak;
+    reg [7:0] picked_delay;
+    reg [2:0] picked_from;
+    reg [7:0] picked_low;
+    reg [2:0] refuse_shift;
+    reg [7:0] refuse_low;
+    always @* begin
+        picked_entry = 4'd0;
+        refuse_entry = 4'd0;
+        picked_search = 1'b0;
+        picked_peak = 1'b0;
+        picked_delay = 8'd0;
+        picked_from = 3'd0;
+        picked_low = 8'd0;
+        refuse_shift = 3'd0;
+        refuse_low = 8'd0;
+        for (e = 0; e < 16; e = e + 1) begin
+            picked_entry = picked_entry | (first_switch[e] ? e[3:0] : 4'd0);
+            refuse_entry = refuse_entry | (first_refuse[e] ? e[3:0] : 4'd0);
+            picked_search = picked_search | (first_switch[e] & pending_search_switch[e]);
+            picked_peak = picked_peak | (first_switch[e] & pending_peak[e]);
+            picked_delay = picked_delay | ({8{first_switch[e]}} & pending_delay[e*8 +: 8]);
+            picked_from = picked_from | ({3{first_switch[e]}} & pending_from[e*3 +: 3]);
+            picked_low = picked_low | ({8{first_switch[e]}} & pending_switch_sample[e*8 +: 8]);
+            refuse_shift = refuse_shift | ({3{first_refuse[e]}} & pending_shift[e*3 +: 3]);
+            refuse_low = refuse_low | ({8{first_refuse[e]}} & pending_refuse_sample[e*8 +: 8]);
+        end
+    end
+
+    wire [2:0]  picked_shift = picked_delay[2:0] - picked_from;
+    wire [7:0]  other_low = take_switch ? picked_low : refuse_low;
+    wire [7:0]  sample_back = sample_n[7:0] - other_low;
+    wire [31:0] other_sample = take_mode ? mode_sample :
+                               take_failure ? failure_sample :
+                               sample_n - {{24{sample_back[7]}}, sample_back};
+
+    // {kind, entry, bits 10:8, bits 7:0} of the event code
+    reg [17:0] other_fields;
+    always @* begin
+        if (take_mode)
+            other_fields = {EVENT_MODE, 4'd0, 3'd0, 6'd0, mode_value};
+        else if (take_failure)
+            other_fields = {EVENT_FAILURE, failure_entry, 3'd0, 8'd0};
+        else if (take_switch & picked_search)
+            other_fields = {EVENT_SEARCH_SWITCH, picked_entry, 2'd0, picked_peak, picked_delay};
+        else if (take_switch)
+            other_fields = {EVENT_RECENTER, picked_entry, picked_shift, picked_delay};
+        else
+            other_fields = {EVENT_REFUSE, refuse_entry, refuse_shift, 8'd0};
+    end
 
     // queue, one write event and one pending event in, one out per clock
-    reg [71:0] queue [0:15];
+    // Register events and datapath events are kept in memories of their own with
+    // one write port each, so both map to LUT RAM. A flag per slot marks the register events.
+    reg [47:0] write_queue [0:15];
+    reg [49:0] other_queue [0:15];
+    reg [15:0] write_slot;
     reg [3:0]  queue_write;
     reg [3:0]  queue_read;
     reg [4:0]  queue_count;
@@ -608,28 +625,31 @@ module eq_ctrl (
         end
 
     always @(posedge clk) begin
-        if (write_event)
-            queue[queue_write] <= {write_sample, write_code};
-        if (other_taken)
-            queue[other_slot] <= {other_sample, other_code};
+        if (write_event) begin
+            write_queue[queue_write] <= {write_sample, commit_addr[9:2], stored_value};
+            write_slot[queue_write] <= 1'b1;
+        end
+        if (other_taken) begin
+            other_queue[other_slot] <= {other_sample, other_fields};
+            write_slot[other_slot] <= 1'b0;
+        end
     end
 
+    wire [47:0] write_head = write_queue[queue_read];
+    wire [49:0] other_head = other_queue[queue_read];
+    wire [7:0]  head_address = write_head[15:8];
+    wire [39:0] write_head_code = {6'd0, head_address == 8'h01, head_address != 8'h01,
+                                   head_address, 16'd0, write_head[7:0]};
+    wire [39:0] other_head_code = {5'd0, other_head[17:15], 4'd0, other_head[14:11], 13'd0,
+                                   other_head[10:0]};
+
     // an event that finds its pending place still taken is lost like one refused by the queue
-    reg  [15:0] switch_lost;
-    reg  [15:0] refusal_lost;
-    wire        failure_lost = c1 & result_valid & ~result_pass & pending_failure & ~(other_valid & other_kind == 3'd1);
+    wire [15:0] switch_lost = c1 ? switch_next_q & pending_switch & ~switch_taken : 16'd0;
+    wire [15:0] refusal_lost = refusal_new & pending_refuse & ~refuse_taken;
+    wire        failure_lost = c1 & result_valid & ~result_pass & pending_failure & ~take_failure;
     wire [4:0]  overrun = count_ones(switch_lost) + count_ones(refusal_lost) + {4'd0, failure_lost};
     wire [31:0] switch_sample = sample_n + 32'd1;
     wire [31:0] refusal_sample = sample_n + 32'd1 - REFUSAL_LAG;
-
-    integer j;
-    always @*
-        for (j = 0; j < 16; j = j + 1) begin
-            switch_lost[j] = c1 & switch_next_q[j] & pending_switch[j] &
-                             ~(other_valid & other_kind == 3'd2 & other_entry == j[3:0]);
-            refusal_lost[j] = refusal_new[j] & pending_refuse[j] &
-                              ~(other_valid & other_kind == 3'd3 & other_entry == j[3:0]);
-        end
 
     integer k;
 
@@ -639,7 +659,7 @@ module eq_ctrl (
             pending_search_switch <= 16'd0;
             pending_peak <= 16'd0;
             pending_delay <= 128'd0;
-            pending_switch_shift <= 48'd0;
+            pending_from <= 48'd0;
             pending_switch_sample <= 128'd0;
             pending_refuse <= 16'd0;
             pending_shift <= 48'd0;
@@ -651,13 +671,12 @@ module eq_ctrl (
             mode_value <= 2'd0;
             mode_sample <= 32'd0;
         end else begin
-            if (other_valid)
-                case (other_kind)
-                    3'd1: pending_failure <= 1'b0;
-                    3'd2: pending_switch[other_entry] <= 1'b0;
-                    3'd3: pending_refuse[other_entry] <= 1'b0;
-                    default: pending_mode <= 1'b0;
-                endcase
+            pending_switch <= pending_switch & ~switch_taken;
+            pending_refuse <= pending_refuse & ~refuse_taken;
+            if (take_failure)
+                pending_failure <= 1'b0;
+            if (take_mode)
+                pending_mode <= 1'b0;
             if (c1) begin
                 for (k = 0; k < 16; k = k + 1) begin
                     // the new delay is used from the next datapath period on
@@ -666,7 +685,7 @@ module eq_ctrl (
                         pending_search_switch[k] <= switch_search_q[k];
                         pending_peak[k] <= switch_peak_q[k];
                         pending_delay[k*8 +: 8] <= switch_delay_q[k*8 +: 8];
-                        pending_switch_shift[k*3 +: 3] <= switch_delay_q[k*8 +: 3] - switch_from_q[k*3 +: 3];
+                        pending_from[k*3 +: 3] <= switch_from_q[k*3 +: 3];
                         pending_switch_sample[k*8 +: 8] <= switch_sample[7:0];
                     end
                 end
@@ -684,7 +703,7 @@ module eq_ctrl (
             for (k = 0; k < 16; k = k + 1)
                 if (refusal_new[k]) begin
                     pending_refuse[k] <= 1'b1;
-                    pending_shift[k*3 +: 3] <= shift_of[k / 4];
+                    pending_shift[k*3 +: 3] <= refusal_shift[(k / 4)*3 +: 3];
                     pending_refuse_sample[k*8 +: 8] <= refusal_sample[7:0];
                 end
         end
@@ -710,8 +729,10 @@ module eq_ctrl (
             event_sample <= 32'd0;
         end else begin
             event_valid <= queue_out;
-            if (queue_out)
-                {event_sample, event_code} <= queue[queue_read];
+            if (queue_out) begin
+                event_sample <= write_slot[queue_read] ? write_head[47:16] : other_head[49:18];
+                event_code <= write_slot[queue_read] ? write_head_code : other_head_code;
+            end
         end
 
 endmodule
