@@ -163,15 +163,47 @@ module eq_ctrl (
     assign hold_active = hold != 9'd0;
     assign pass_request = c0 & ((fresh & auto_start) | command_pass);
 
-    wire [7:0] pilot_symbols;
     // u of the period two ahead, for the update schedule
     wire [11:0] lead_next = marker_line[125] ? 12'd0 :
                             (lead_position == 12'hfff) ? lead_position : lead_position + 1'b1;
 
-    eq_pilot_table pilot_table (
-        .index   (position_now[8:1]),
-        .symbols (pilot_symbols)
-    );
+    // pilot symbols of u, from the four pilot LFSRs
+    // The state follows frame_position and always holds that of symbol u / 2 mod 256,
+    // so it is reloaded on the marker and where u / 2 wraps, and held at u = 4095.
+    localparam [63:0] PILOT_SEEDS = {16'hc0d9, 16'h7e22, 16'h3b5f, 16'hace1};
+    localparam [15:0] PILOT_TAPS = 16'hb400;
+
+    function [63:0] pilot_step;
+        input [63:0] state;
+        reg   [15:0] bits;
+        integer stream, step;
+        begin
+            for (stream = 0; stream < 4; stream = stream + 1) begin
+                bits = state[stream*16 +: 16];
+                for (step = 0; step < 2; step = step + 1)
+                    bits = (bits >> 1) ^ (bits[0] ? PILOT_TAPS : 16'd0);
+                pilot_step[stream*16 +: 16] = bits;
+            end
+        end
+    endfunction
+
+    function [63:0] pilot_symbol_state;
+        input integer symbol;
+        integer count;
+        begin
+            pilot_symbol_state = PILOT_SEEDS;
+            for (count = 0; count < symbol; count = count + 1)
+                pilot_symbol_state = pilot_step(pilot_symbol_state);
+        end
+    endfunction
+
+    localparam [63:0] PILOT_LAST = pilot_symbol_state(255);
+
+    reg  [63:0] pilot_state;
+    wire        pilot_wrap = frame_position[8:0] == 9'h1ff;
+    wire [63:0] pilot_now = output_marker | (pilot_wrap & frame_position != 12'hfff) ? PILOT_SEEDS :
+                            frame_position[0] & ~pilot_wrap ? pilot_step(pilot_state) : pilot_state;
+    wire [7:0]  pilot_symbols = {pilot_now[49:48], pilot_now[33:32], pilot_now[17:16], pilot_now[1:0]};
 
     // the phase 0 values of the period, kept for the end of phase 1
     reg [1:0] period_mode;
@@ -235,6 +267,7 @@ module eq_ctrl (
             train_count <= 9'd0;
             hold <= R_HOLD;
             frame_position <= 12'hfff;
+            pilot_state <= PILOT_LAST;
             lead_position <= 12'hfff;
             marker_line <= 128'd0;
             sample_n <= 32'd0;
@@ -244,6 +277,7 @@ module eq_ctrl (
         end else if (c0) begin
             marker_line <= {marker_line[126:0], marker};
             frame_position <= position_now;
+            pilot_state <= pilot_now;
             lead_position <= lead_next;
             period_mode <= mode_now;
             period_hold <= hold_now;
