@@ -391,20 +391,15 @@ module eq_ctrl (
             search_abort <= c0 & restart;
 
     // counters
+    // The counters that add more than one wrap and keep a sticky carry, which reads
+    // as 0xffff, so the saturation costs one flip-flop and not a LUT per bit.
     reg [15:0] search_failures;
     reg [15:0] recenter_count;
     reg [15:0] refusal_count;
     reg [15:0] events_dropped;
-
-    function [15:0] add_saturate;
-        input [15:0] value;
-        input [4:0]  amount;
-        reg   [16:0] sum;
-        begin
-            sum = {1'b0, value} + {12'd0, amount};
-            add_saturate = sum[16] ? 16'hffff : sum[15:0];
-        end
-    endfunction
+    reg        recenter_full;
+    reg        refusal_full;
+    reg        dropped_full;
 
     // population counts as an adder tree, so the counters see a few levels and not a chain of 16 adds
     function [2:0] ones_4;
@@ -467,14 +462,18 @@ module eq_ctrl (
         if (rst) begin
             search_failures <= 16'd0;
             recenter_count <= 16'd0;
+            recenter_full <= 1'b0;
             refusal_count <= 16'd0;
+            refusal_full <= 1'b0;
         end else begin
-            if (c1 & result_valid & ~result_pass)
-                search_failures <= add_saturate(search_failures, 5'd1);
+            if (c1 & result_valid & ~result_pass & ~&search_failures)
+                search_failures <= search_failures + 1'b1;
             if (c1)
-                recenter_count <= add_saturate(recenter_count, count_ones(recenter_switch));
+                {recenter_full, recenter_count} <= {recenter_full, 16'd0} |
+                                                   ({1'b0, recenter_count} + {12'd0, count_ones(recenter_switch)});
             if (c0)
-                refusal_count <= add_saturate(refusal_count, count_ones(refusal_new));
+                {refusal_full, refusal_count} <= {refusal_full, 16'd0} |
+                                                 ({1'b0, refusal_count} + {12'd0, count_ones(refusal_new)});
         end
 
     // register reads
@@ -492,7 +491,8 @@ module eq_ctrl (
                 else
                     case (reg_addr[9:2])
                         8'h00: reg_rdata <= {28'd0, control};
-                        8'h02: reg_rdata <= {events_dropped, 7'd0, 1'b0, search_entry, hold_active, search_busy, mode_now};
+                        8'h02: reg_rdata <= {events_dropped | {16{dropped_full}}, 7'd0, 1'b0, search_entry, hold_active,
+                                             search_busy, mode_now};
                         8'h03: reg_rdata <= {27'd0, mu_train};
                         8'h04: reg_rdata <= {27'd0, mu_track};
                         8'h05: reg_rdata <= {28'd0, energy_beta};
@@ -502,8 +502,8 @@ module eq_ctrl (
                         8'h09: reg_rdata <= {28'd0, phase_kp};
                         8'h0a: reg_rdata <= {27'd0, phase_ki};
                         8'h0c: reg_rdata <= {16'd0, search_failures};
-                        8'h0d: reg_rdata <= {16'd0, recenter_count};
-                        8'h0e: reg_rdata <= {16'd0, refusal_count};
+                        8'h0d: reg_rdata <= {16'd0, recenter_count | {16{recenter_full}}};
+                        8'h0e: reg_rdata <= {16'd0, refusal_count | {16{refusal_full}}};
                         8'h0f: reg_rdata <= sample_n;
                         default: reg_rdata <= 32'd0;
                     endcase
@@ -550,10 +550,8 @@ module eq_ctrl (
     reg [127:0] pending_refuse_sample;
     reg         pending_failure;
     reg [3:0]   failure_entry;
-    reg [31:0]  failure_sample;
     reg         pending_mode;
     reg [1:0]   mode_value;
-    reg [31:0]  mode_sample;
 
     // one pending event, mode first, then failure, switches and refusals, lowest entry first
     wire take_mode = pending_mode;
@@ -610,11 +608,11 @@ module eq_ctrl (
     end
 
     wire [2:0]  picked_shift = picked_delay[2:0] - picked_from;
+    // A mode or failure event is set at the end of phase 1 with the new n and leaves
+    // at once or behind the mode event, before n can change, so it takes n as it is.
     wire [7:0]  other_low = take_switch ? picked_low : refuse_low;
-    wire [7:0]  sample_back = sample_n[7:0] - other_low;
-    wire [31:0] other_sample = take_mode ? mode_sample :
-                               take_failure ? failure_sample :
-                               sample_n - {{24{sample_back[7]}}, sample_back};
+    wire [7:0]  sample_back = take_mode | take_failure ? 8'd0 : sample_n[7:0] - other_low;
+    wire [31:0] other_sample = sample_n - {{24{sample_back[7]}}, sample_back};
 
     // {kind, entry, bits 10:8, bits 7:0} of the event code
     reg [17:0] other_fields;
@@ -641,9 +639,9 @@ module eq_ctrl (
     reg [3:0]  queue_read;
     reg [4:0]  queue_count;
 
+    // the count never passes 16, and a full queue sends its head, so only a write event can take the last slot
     wire       queue_out = queue_count != 5'd0;
-    wire [5:0] queue_space = 6'd16 - {1'b0, queue_count} + {5'd0, queue_out} - {5'd0, write_event};
-    wire       other_taken = other_valid & (queue_space != 6'd0);
+    wire       other_taken = other_valid & ~(queue_count[4] & write_event);
     wire       other_dropped = other_valid & ~other_taken;
     wire [3:0] other_slot = queue_write + {3'd0, write_event};
 
@@ -700,10 +698,8 @@ module eq_ctrl (
             pending_refuse_sample <= 128'd0;
             pending_failure <= 1'b0;
             failure_entry <= 4'd0;
-            failure_sample <= 32'd0;
             pending_mode <= 1'b0;
             mode_value <= 2'd0;
-            mode_sample <= 32'd0;
         end else begin
             pending_switch <= pending_switch & ~switch_taken;
             pending_refuse <= pending_refuse & ~refuse_taken;
@@ -726,12 +722,10 @@ module eq_ctrl (
                 if (result_valid & ~result_pass) begin
                     pending_failure <= 1'b1;
                     failure_entry <= result_entry;
-                    failure_sample <= sample_n + 32'd1;
                 end
                 if (mode_next != period_mode) begin
                     pending_mode <= 1'b1;
                     mode_value <= mode_next;
-                    mode_sample <= sample_n + 32'd1;
                 end
             end
             for (k = 0; k < 16; k = k + 1)
@@ -751,9 +745,10 @@ module eq_ctrl (
         if (rst) begin
             lost_count <= 5'd0;
             events_dropped <= 16'd0;
+            dropped_full <= 1'b0;
         end else begin
             lost_count <= overrun + {4'd0, other_dropped};
-            events_dropped <= add_saturate(events_dropped, lost_count);
+            {dropped_full, events_dropped} <= {dropped_full, 16'd0} | ({1'b0, events_dropped} + {12'd0, lost_count});
         end
 
     always @(posedge clk or posedge rst_config)
