@@ -182,6 +182,11 @@ module eq_core (
     );
 
     // control words, one period apart
+    // Only the fields read downstream are delayed, the loop fields for four periods
+    // and the slicer fields for seven, and the other bits are held at zero.
+    localparam [41:0] LOOP_FIELDS = 42'h200_ffc0_0000;
+    localparam [41:0] SLICER_FIELDS = 42'h000_0000_0fff;
+
     reg [41:0] control_line [1:7];
 
     integer k;
@@ -190,9 +195,11 @@ module eq_core (
             for (k = 1; k < 8; k = k + 1)
                 control_line[k] <= 42'd0;
         end else if (c0) begin
-            control_line[1] <= control_word;
-            for (k = 2; k < 8; k = k + 1)
+            control_line[1] <= control_word & (LOOP_FIELDS | SLICER_FIELDS);
+            for (k = 2; k < 5; k = k + 1)
                 control_line[k] <= control_line[k - 1];
+            for (k = 5; k < 8; k = k + 1)
+                control_line[k] <= control_line[k - 1] & SLICER_FIELDS;
         end
 
     // search read data of the slice in use
@@ -224,7 +231,7 @@ module eq_core (
                 .search_copy    (search_read_entry[1:0]),
                 .search_data    (slice_search_data[r*24 +: 24]),
                 .control_update (control_word),
-                .control_loop   (control_line[4]),
+                .control_loop   (control_line[4] & LOOP_FIELDS),
                 .control_slice  (control_line[7]),
                 .search_block   (search_block[r*4 +: 4]),
                 .search_result  (search_result[r*4 +: 4]),
