@@ -560,20 +560,38 @@ module eq_ctrl (
     wire take_refuse = |pending_refuse & ~|pending_switch & ~pending_failure & ~pending_mode;
     wire other_valid = take_mode | take_failure | take_switch | take_refuse;
 
-    reg [15:0] first_switch;
-    reg [15:0] first_refuse;
-    integer e;
-    always @* begin
-        first_switch[0] = pending_switch[0];
-        first_refuse[0] = pending_refuse[0];
-        for (e = 1; e < 16; e = e + 1) begin
-            first_switch[e] = pending_switch[e] & ~|(pending_switch & ((16'd1 << e) - 16'd1));
-            first_refuse[e] = pending_refuse[e] & ~|(pending_refuse & ((16'd1 << e) - 16'd1));
+    // The lowest pending entry is registered beside its flags, from their next state,
+    // so that the selects of the pick come straight from flip-flops.
+    function [15:0] lowest;
+        input [15:0] bits;
+        reg          seen;
+        integer      b;
+        begin
+            seen = 1'b0;
+            for (b = 0; b < 16; b = b + 1) begin
+                lowest[b] = bits[b] & ~seen;
+                seen = seen | bits[b];
+            end
         end
-    end
+    endfunction
 
+    reg  [15:0] first_switch;
+    reg  [15:0] first_refuse;
     wire [15:0] switch_taken = take_switch ? first_switch : 16'd0;
     wire [15:0] refuse_taken = take_refuse ? first_refuse : 16'd0;
+    wire [15:0] switch_next_pending = pending_switch & ~switch_taken | (c1 ? switch_next_q : 16'd0);
+    wire [15:0] refuse_next_pending = pending_refuse & ~refuse_taken | refusal_new;
+
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            first_switch <= 16'd0;
+            first_refuse <= 16'd0;
+        end else begin
+            first_switch <= lowest(switch_next_pending);
+            first_refuse <= lowest(refuse_next_pending);
+        end
+
+    integer e;
 
     reg [3:0] picked_entry;
     reg [3:0] refuse_entry;
@@ -701,8 +719,8 @@ module eq_ctrl (
             pending_mode <= 1'b0;
             mode_value <= 2'd0;
         end else begin
-            pending_switch <= pending_switch & ~switch_taken;
-            pending_refuse <= pending_refuse & ~refuse_taken;
+            pending_switch <= switch_next_pending;
+            pending_refuse <= refuse_next_pending;
             if (take_failure)
                 pending_failure <= 1'b0;
             if (take_mode)
@@ -711,7 +729,6 @@ module eq_ctrl (
                 for (k = 0; k < 16; k = k + 1) begin
                     // the new delay is used from the next datapath period on
                     if (switch_next_q[k]) begin
-                        pending_switch[k] <= 1'b1;
                         pending_search_switch[k] <= switch_search_q[k];
                         pending_peak[k] <= switch_peak_q[k];
                         pending_delay[k*8 +: 8] <= switch_delay_q[k*8 +: 8];
@@ -730,7 +747,6 @@ module eq_ctrl (
             end
             for (k = 0; k < 16; k = k + 1)
                 if (refusal_new[k]) begin
-                    pending_refuse[k] <= 1'b1;
                     pending_shift[k*3 +: 3] <= refusal_shift[(k / 4)*3 +: 3];
                     pending_refuse_sample[k*8 +: 8] <= refusal_sample[7:0];
                 end
