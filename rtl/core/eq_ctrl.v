@@ -228,8 +228,16 @@ module eq_ctrl (
     wire       untrained = period_mode == SEARCH | period_mode == IDLE;
     wire [8:0] result_step = {1'b0, result_delay} - {1'b0, searched_delay};
 
+    reg [7:0] searched_now;
+    integer searched;
+    always @* begin
+        searched_now = 8'd0;
+        for (searched = 0; searched < 16; searched = searched + 1)
+            searched_now = searched_now | ({8{search_entry == searched[3:0]}} & entry_state[searched*22 +: 8]);
+    end
+
     always @(posedge clk)
-        searched_delay <= entry_state[search_entry*22 +: 8];
+        searched_delay <= searched_now;
     wire       result_near = result_step[8:1] == 8'h00 | result_step[8:1] == 8'hff | result_step == 9'd2;
     wire       result_move = result_valid & result_pass & ((result_step != 9'd0) | untrained);
     wire       result_peak = result_move & (~result_near | untrained);
@@ -477,7 +485,13 @@ module eq_ctrl (
         end
 
     // register reads
-    wire [21:0] state_selected = entry_state[(reg_addr[5:2])*22 +: 22];
+    reg [21:0] state_selected;
+    integer r;
+    always @* begin
+        state_selected = 22'd0;
+        for (r = 0; r < 16; r = r + 1)
+            state_selected = state_selected | ({22{reg_addr[5:2] == r[3:0]}} & entry_state[r*22 +: 22]);
+    end
 
     always @(posedge clk or posedge rst_config)
         if (rst_config) begin
