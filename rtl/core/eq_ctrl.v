@@ -525,8 +525,8 @@ module eq_ctrl (
         end
 
     // events
-    localparam [2:0] EVENT_RECENTER = 3'd3, EVENT_SEARCH_SWITCH = 3'd4, EVENT_FAILURE = 3'd5,
-                     EVENT_REFUSE = 3'd6, EVENT_MODE = 3'd7;
+    localparam [2:0] EVENT_CONFIG = 3'd1, EVENT_COMMAND = 3'd2, EVENT_RECENTER = 3'd3,
+                     EVENT_SEARCH_SWITCH = 3'd4, EVENT_FAILURE = 3'd5, EVENT_REFUSE = 3'd6, EVENT_MODE = 3'd7;
 
     // a refusal reaches the controller this many periods after the model's period
     localparam [31:0] REFUSAL_LAG = 32'd6;
@@ -702,8 +702,8 @@ module eq_ctrl (
     wire [47:0] write_head = write_queue[queue_read];
     wire [49:0] other_head = other_queue[queue_read];
     wire [7:0]  head_address = write_head[15:8];
-    wire [39:0] write_head_code = {6'd0, head_address == 8'h01, head_address != 8'h01,
-                                   head_address, 16'd0, write_head[7:0]};
+    wire [2:0]  head_kind = head_address == 8'h01 ? EVENT_COMMAND : EVENT_CONFIG;
+    wire [39:0] write_head_code = {5'd0, head_kind, head_address, 16'd0, write_head[7:0]};
     wire [39:0] other_head_code = {5'd0, other_head[17:15], 4'd0, other_head[14:11], 13'd0,
                                    other_head[10:0]};
 
