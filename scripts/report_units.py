@@ -9,6 +9,9 @@ import sys
 
 KINDS = ["LUT4", "CCU2C", "TRELLIS_FF", "TRELLIS_DPR16X4", "DP16KD", "MULT18X18D"]
 
+# buffers onto a primary clock network take no logic
+BUFFERS = {"DCCA"}
+
 # requirements' budget per unit of the core: count, LUTs, RAMs, multipliers, and the modules charged to it
 BUDGET = [
     ("Sample-history wrappers", 4, 4000, 96, 0, ["eq_history", "lib_ram_dp"]),
@@ -75,7 +78,8 @@ def main():
         return totals[name]
 
     unknown = {kind for counts in own.values() for kind in counts
-               if not resolve(kind) and kind not in KINDS and not kind.startswith("$scopeinfo")}
+               if not resolve(kind) and kind not in KINDS and kind not in BUFFERS
+               and not kind.startswith("$scopeinfo")}
     rows = []
 
     def walk(name, path, parent):
