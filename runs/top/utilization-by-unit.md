@@ -123,3 +123,28 @@ One entry is 849 LUTs, one LMS 1,840, one tracker 1,541 with its rotator at 1,05
 The LMS of one stream grew from 1,870 to 2,847 LUTs, and its distributed RAM from 20 to 56 TRELLIS_DPR16X4. The growth is the switch. One unit per stream reads the four taps of the switching entry through a second read port of the weight RAM, multiplies the taps that leave the window with their column of the projection (a 16 x 24 bit product per component, two MULT18X18D each, so four per stream), accumulates the rows and saturates them. The new weights reach the multiplier-weight registers through one shared word per tap position (about 260 LUTs with the enables) and the first update of each tap through a bypass in front of the step stage (about 320 LUTs for both components). The offset and vacated-slot logic of the old move-and-clear switch is gone. Each slice now has 31 multipliers, 24 in its entries and 7 in its LMS, which `flow/floorplan.py` places in the LMS's row.
 
 The search grew by 511 LUTs for the serial division and the shift-and-add product of the peak-weight scale and the second parity of its window sums. The entries grew by 15 LUTs each for the longer lines, the two oldest samples of a re-centering window and the regressor pick, and lost the slot rotation of their multiplier operands.
+
+## Restructuring for routing
+
+At 75 % of the logic cells the complete design stopped routing (runs/top/pnr.md), and the router's heat maps put most of the overuse on nets of the LMS blocks and the entries. Each core unit was then rewritten without changing a bit or a cycle at its ports. Every step passed `make test-core`, and the last of each unit passed `make test-core-long`. Steps that keep every register were also proven equal to the old module with yosys `equiv_induct`, and each such proof was seen to fail on a copy with one wrong term. Steps that reshape registers were run in lockstep against the old module under random stimulus, with planted faults caught, and are not proven.
+
+| Unit | What changed |
+|---|---|
+| Matrix entries | each delay line keeps taps 0 to 4 in registers and taps 5 to 20 in a 16-word LUT RAM ring, the regressor is fetched from the ring into one register, the two oldest samples of a re-centering window are read from the old line's ring, and the window samples of the next phase are registered a phase early so the pre-adders read registers |
+| LMS | the c products and the step path narrowed to the 25 bits that c can reach, switch rows saturated once as they leave the adder, the first step after a switch reads its weight from a four-word LUT RAM, and the tau products of the re-centering compare formed from copies of S that tau clears |
+| Phase tracking | the rotator holds x inverted before a clockwise step, so each step is a plain add or subtract with the direction as carry, and the phase error is one adder on two stored detector terms |
+| Control | the event queue in two LUT RAMs with one-hot picks registered from their next state, the pilot symbols from the four pilot LFSRs instead of a second copy of the table, and only the control fields that the slices read delayed |
+
+`make units` before (commit 2adcef7) and after (commit 09790d9). The DPR16X4 column was added to the report with this change, so the figure before is taken from the per-instance table.
+
+| Unit | LUTs, 2adcef7 | LUTs, 09790d9 | Budget | DPR16X4, 2adcef7 | DPR16X4, 09790d9 |
+|---|---|---|---|---|---|
+| Sample-history wrappers | 1,272 | 1,272 | 4,000 | 0 | 0 |
+| Delay-search correlator | 5,769 | 5,767 | 6,000 | 0 | 0 |
+| Matrix entries, bulk delay plus window | 14,400 | 11,792 | 12,000 | 0 | 192 |
+| LMS adaptation and re-centering | 11,476 | 9,464 | 8,000 | 224 | 272 |
+| Per-stream phase tracking and slicer | 6,176 | 5,636 | 4,400 | 0 | 0 |
+| Control, pilot tables and glue | 4,331 | 2,256 | - | 0 | 25 |
+| Core total | 43,424 | 36,187 | 34,400 | 224 | 489 |
+
+The core's flip-flops fell from 44,928 to 35,111, most of them the entries' delay taps. A DPR16X4 takes logic cells of its slice when packed, so the LUT column understates the packed size, and the packed figures of the whole design are in runs/top/pnr.md. The LMS is still 1,464 LUTs over its row and phase tracking 1,236 over its own. In the LMS the two step shifters, the energy shifter and the two squares (about 500 LUTs per stream) are the largest blocks left, and in the tracker the rotator's 20 carry chains.
