@@ -126,7 +126,7 @@ The search grew by 511 LUTs for the serial division and the shift-and-add produc
 
 ## Restructuring for routing
 
-At 75 % of the logic cells the complete design stopped routing (runs/top/pnr.md), and the router's heat maps put most of the overuse on nets of the LMS blocks and the entries. Each core unit was then rewritten without changing a bit or a cycle at its ports. Every step passed `make test-core`, and the last of each unit passed `make test-core-long`. Steps that keep every register were also proven equal to the old module with yosys `equiv_induct`, and each such proof was seen to fail on a copy with one wrong term. Steps that reshape registers were run in lockstep against the old module under random stimulus, with planted faults caught, and are not proven.
+At 75 % of the logic cells the complete design stopped routing (runs/top/pnr.md), and the router's heat maps put most of the overuse on nets of the LMS blocks and the entries. Each core unit was then rewritten without changing a bit or a cycle at its ports. Every step passed `make test-core`, and the last of each unit passed `make test-core-long`. Steps that keep every register were also proven equal to the old module with yosys `equiv_induct`, and each such proof was seen to fail on a copy with one wrong term. Steps that reshape registers were run in lockstep against the old module, the entries in the core cases and the other units under random stimulus, with planted faults caught, and are not proven.
 
 | Unit | What changed |
 |---|---|
