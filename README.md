@@ -85,7 +85,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 174.34 and 172.44 MHz, core_clk 93.80 and 88.57 MHz (commit 0b655e5), against sys_clk 60.52 and 58.68 MHz before (commit 8c483cd). Seeds 3 and 5 miss sys_clk (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | missed: 58.86 MHz routed with the slice floorplan at two samples per symbol (commit 848ace3), against 57.23 MHz before the change (commit de7f928) | runs/ooc-core.md |
-| Whole design, synthesis and packing | fits the device | 62,611 logic cells after packing (75 %), 52,795 FF, 502 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit 4678f8e, sixth place-and-route run, and again at commit 998e8b5) | `make synth pack`, runs/top/pnr.md |
+| Whole design, synthesis and packing | fits the device | 57,825 logic cells after packing (69 %), 43,806 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D, after the core's restructuring (commit 09790d9, eleventh place-and-route run), against 62,611 cells (75 %) and 52,795 FF before it (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
@@ -101,7 +101,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
 2. **The complete design does not route.** With the trace unit, the Ethernet unit and the two-samples-per-symbol core in, the design packs to 62,611 logic cells (75 %), 52,795 flip-flops, 112 DP16KD and 126 MULT18X18D (commit 4678f8e), against 45,675 cells (55 %) on the fourth routed run. Three different changes, each taken from a report, have failed to route it. The fifth run's flow (commit b3f941b) let router2's overuse fall to 6,491 to 9,500 wires and rise again. Router2's heat maps then put the overuse in the core's strips, with the LMS blocks and the entries holding 70 % of it. Giving the LMS a multiplier row of its own (commit 4678f8e) halved the LMS share and raised the core clock estimate, and router2's alternate weights stopped the overuse from rising, but on the sixth run it settled between 4,074 and 5,000 overused wires on every seed. Carrying the core reset on a global network (seventh run, commit b9feda1) lowered the overuse by about a fifth at the same iteration, but that run had not finished routing when this was written. Routing with timing off and the HeAP placer with a lower density limit did not help either. So the full design has no routed Fmax, hold result, crossing check against routed delays or bitstream. The next step is to bring the core units that are over their rows (item 3) back towards them, a change of the core's RTL and not of the flow. Routed runs of the link-timing changes alone (commit 7a58f3d, seeds 1 and 4, runs/ooc-link.md) met rx_clk and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds (runs/top/pnr.md).
-3. **Logic over the estimate.** The design packs to 63,832 logic cells and 126 multipliers (commit b3f941b) against the requirements' estimate of 48,100 LUTs and 112 multipliers. The core is 44,107 LUTs against its rows' 34,400 (commit 976160e, runs/top/utilization-by-unit.md): the entries take 15,184 against 12,000 and phase tracking 6,176 against 4,400, because each of the rotator's add-or-subtract steps with a data-dependent direction needs an XOR LUT per bit, and the LMS takes 11,388 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own. The trace unit (5,243 LUTs, 12 DP16KD) and the Ethernet unit (2,006 LUT4, 410 CCU2C and 4 DP16KD at commit 7f34a56) are inside their rows in their own synthesis, but the whole design grew by more than the two (the core's event logic had no reader before). The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
+3. **Logic over the estimate.** The design synthesizes to 29,758 LUT4 and 9,651 CCU2C (49,060 LUTs) and packs to 57,825 logic cells (69 %), 43,806 flip-flops, 767 LUT RAM cells and 126 multipliers (commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d), not on the complete design. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
 6. **Core guide of 67 MHz missed out of context.** The core routes at 58.86 MHz alone with the slice floorplan (commit 848ace3), against 57.23 MHz before the move to two samples per symbol. The worst path is inside the controller's event queue, and registering its free space is the next step. In the full design the core clock is 50 MHz, which the earlier routed runs met (53 to 59 MHz).
