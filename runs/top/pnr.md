@@ -219,6 +219,19 @@ The placement picture (`runs/top/placement.png`) is of seed 1 of the sixth run, 
 
 Three different changes, each from a report, have now failed to route the complete design: the fifth run's flow, a floorplan that gives the LMS its own row (which halved the LMS share of the overuse and raised the core clock estimate by 8.5 MHz on one seed), and router2's alternate weights that stop the overuse from rising, together with the reset on a global network. What remains is the cause that the heat maps name: at 75 % fill the core's LMS blocks and entries need more wire than their strips hold. The fourth run, at 55 %, routed in 9 to 13 minutes. The next step is to bring the core units that are over their rows back towards them, which is a change of the core's RTL against its bit-exact tests, not of the flow.
 
+## Eighth run, not routed
+
+Commit 2adcef7 adds the trace unit's pipelining (runs/ooc-trace.md) to the seventh run's design, with the same flow and a limit raised to 270 minutes for this run only (`make BUILD=... TOP_PNR_LIMIT=270m -j4 pnr`). It packs to 62,448 logic cells (75 %) and 53,457 flip-flops. The sys_clk estimate after placement (nextpnr names the clock after its `sdram_clk` output) rose from 45 to 56 MHz on the sixth run to 79 to 102 MHz, so the trace unit no longer sets it.
+
+| Clock (MHz), estimate after placement | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| core_clk | 50 | 37.23 | 47.71 | 52.96 | 42.13 |
+| sys_clk | 125 | 78.52 | 84.13 | 102.44 | 96.82 |
+| tx_clk | 100 | 97.26 | 97.26 | 79.58 | 97.82 |
+| rx_clk | 100 | 106.52 | 115.33 | 101.90 | 86.23 |
+
+Routing followed the seventh run: 9,524 to 11,842 overused wires at iterations 14 to 21, and 3,595 to 6,039 at iterations 67 to 88, where the run was stopped by hand to free the cores for the restructured core below. It is not counted as an attempt, because nothing in the flow or the core's wire demand had changed.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
