@@ -51,7 +51,8 @@ test-core-long: $(CORE_BENCH) $(CORE_EQMODEL)
 	$(CORE_RUN) --folder $(CORE_BUILD)/long --stall-rate 0.05 $(CORE_LONG_CASES)
 
 # out-of-context synthesis and timing of the core alone, outside CI
-CORE_ECP5 := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v rtl/lib/ecp5/lib_global_buffer.v
+# out of context nextpnr cannot route from a DCCA, so the global buffers are the generic wires here
+CORE_ECP5 := $(sort $(wildcard rtl/core/*.v)) rtl/lib/ecp5/lib_ram_dp.v rtl/lib/generic/lib_global_buffer.v
 CORE_SYNTH := synth_ecp5 -nowidelut -top eq_core
 CORE_PNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --pre-place flow/floorplan.py --freq 67 --threads 1
 CORE_OOC := $(CORE_BUILD)/ooc

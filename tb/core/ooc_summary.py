@@ -60,9 +60,13 @@ def main():
     print(f"MULT18X18D {counts.get('MULT18X18D', 0)} (budget {BUDGET['MULT18X18D']})")
     print(f"history copies {len(names)}, each six DP16KD and no LUT RAM: {'yes' if not problems else 'no'}")
 
-    frequency = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", log)
+    # only the figures after routing count; the estimate after placement comes first
+    routed = log.partition("Info: Routing complete.")
+    if not routed[1]:
+        fail("routing did not complete, so the log holds only the estimate after placement")
+    frequency = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)", routed[2])
     if not frequency:
-        fail("no clock frequency in the nextpnr log")
+        fail("no clock frequency after routing in the nextpnr log")
     for clock, value, verdict, target in frequency:
         print(f"clock {clock}: {value} MHz, {verdict} at {target} MHz")
     paths = re.findall(r"Info: Critical path report for clock '[^']+' \(posedge -> posedge\):\n(.*?)\n\n", log, re.S)
