@@ -197,7 +197,7 @@ Every domain reset is asserted asynchronously and released by a three-flop synch
 
 The power-on reset counts 64 cycles of osc_clk (about 26 us) from configuration and holds the reference PLL in reset meanwhile. The button input is synchronized to osc_clk and is released after it has read high for 16 cycles (about 6.6 us). sys_rst also holds the link PLL and the clock select in reset. The boot count is cleared only by the power-on reset.
 
-core_rst and sys_rst leave their synchronizers through ``lib_global_buffer``, which the ECP5 view maps to a DCCA, so nextpnr carries each on a primary clock network instead of the general routing. core_rst reaches about 21,600 register resets and sys_rst about 3,300. The core's clock enable and the search's window clear take the same buffer for about 3,000 loads each. The generic view is a wire, so the buffers change no cycle. Together with the nine clocks these nets take 13 of the 16 primary networks.
+core_rst and sys_rst leave their synchronizers through ``lib_global_buffer``, which the ECP5 view maps to a DCCA, so nextpnr carries each on a primary clock network instead of the general routing. core_rst reaches about 21,600 register resets and sys_rst about 3,300. The search's window clear takes the same buffer for about 3,200 loads. The generic view is a wire, so the buffers change no cycle. Together with the nine clocks these nets take 12 of the 16 primary networks. nextpnr gives a primary network no delay, so a path through one of these buffers is reported shorter than it is by the network's insertion delay. The core's clock enable is kept in the general routing for that reason, because it feeds the controller's logic on the core clock's worst path.
 
 The register requests for rx, tx and core are registered in sys_clk before they reach the synchronizers, and the register bridges watch the same registered signals, so a bridge knows that its target is entering reset in the cycle in which the reset is asserted.
 

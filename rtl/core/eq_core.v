@@ -48,14 +48,7 @@ module eq_core (
     // the slices keep their own copies of these flags, taken from in_valid
     reg phase;
 
-    // the clock enable reaches about 3,000 registers, so it takes a primary clock network
-    wire ce;
-
-    lib_global_buffer ce_buffer (
-        .signal_in  (input_valid | phase),
-        .signal_out (ce)
-    );
-
+    wire ce = input_valid | phase;
     wire c0 = ce & ~phase;
     wire c1 = ce & phase;
 
