@@ -118,3 +118,4 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 17. **RGMII timing is a budget only.** The receive and transmit margins in the clocks chapter (0.7 and 0.3 ns) rest on assumed insertion delays, because the place-and-route reports give no figures for these pins yet. The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
 18. **Ethernet unit timed alone only.** Both of its clocks meet 167 MHz out of context on seeds 1 and 2 (commit 7f34a56, runs/ooc-eth.md), with flip-flops in place of its DDR cells. The unit has not been routed in the complete design since, so its ports, DDR cells, hold and crossing rows are not checked against routed delays.
 19. **The trace bench applies configuration records in the order it sent them.** The bench stamps each core event with a random lag of up to seven samples, so two writes to one configuration word can be sent out of index order. The unit applies them in index order, as the protocol chapter asks, and the bench's reference in sending order, so the resets case fails its configuration check when such a pair falls before the first kept sample: on 4 of seeds 1 to 300 at commit 8c483cd and 11 at commit 0b655e5, every one such a pair. The seed in CI is not among them. The core applies its writes in the order received from the next sample period on, so its own records should never form such a pair.
+20. **Paths through the primary-network buffers are reported short.** core_rst, sys_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the reset release into every register and the clear path are reported shorter than they are by the network's insertion delay, which no run has measured. The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
