@@ -30,14 +30,17 @@ module eth_tx (
     reg [10:0] padded_length;
     reg [10:0] data_last;
 
-    // byte k of the frame sits at byte k + 2 of its region, big-endian in each word
-    wire [10:0] position = count + 11'd2;
+    // Byte k of the frame sits at byte k + 2 of its region, big-endian in each word. The
+    // position is a register of its own that moves with count and always equals count + 2, so
+    // that the answer memory's read address comes straight from flip-flops.
+    reg  [10:0] position;
     assign ram_addr = {sending, position[10:2]};
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             state <= IDLE;
             count <= 11'd0;
+            position <= 11'd2;
             busy <= 1'b0;
             sending <= 2'd0;
             frame_length <= 11'd0;
@@ -52,35 +55,54 @@ module eth_tx (
                         frame_length <= length;
                         padded_length <= length < 11'd60 ? 11'd60 : length;
                         count <= 11'd0;
+                        position <= 11'd2;
                         state <= PREAMBLE;
                     end
                 PREAMBLE: begin
                     data_last <= padded_length - 11'd1;
                     if (count == 11'd7) begin
                         count <= 11'd0;
+                        position <= 11'd2;
                         state <= DATA;
-                    end else
+                    end else begin
                         count <= count + 11'd1;
+                        position <= position + 11'd1;
+                    end
                 end
                 DATA:
                     if (count == data_last) begin
                         count <= 11'd0;
+                        position <= 11'd2;
                         state <= FCS;
-                    end else
+                    end else begin
                         count <= count + 11'd1;
+                        position <= position + 11'd1;
+                    end
                 FCS:
                     if (count == 11'd3) begin
                         count <= 11'd0;
+                        position <= 11'd2;
                         state <= GAP;
-                    end else
+                    end else begin
                         count <= count + 11'd1;
+                        position <= position + 11'd1;
+                    end
                 default:
                     if (count == 11'd11) begin
                         busy <= 1'b0;
                         state <= IDLE;
-                    end else
+                    end else begin
                         count <= count + 11'd1;
+                        position <= position + 11'd1;
+                    end
             endcase
+
+`ifndef SYNTHESIS
+    // the read position is count + 2 in every cycle
+    always @(posedge sys_clk)
+        if (!sys_rst && position != count + 11'd2)
+            $fatal(1, "%m: read position %0d against frame count %0d", position, count);
+`endif
 
     // The answer memory has its output register on, so the word read for a byte arrives two
     // cycles later, and the output stage is a cycle behind that.

@@ -52,8 +52,38 @@ module regbus_master #(
     reg                   windowed;
     reg  [INDEX_BITS-1:0] current;
     reg  [TIMER_BITS-1:0] timer;
-    wire                  answered = windowed ? window_ack : block_ack[current];
-    wire                  refused  = windowed ? window_error : block_error[current];
+    // Every answer is registered here as it arrives, a cycle before it is taken, so that
+    // the route from a distant block ends at a flip-flop and not at the select of rdata.
+    reg  [BLOCKS-1:0]     held_ack;
+    reg  [BLOCKS-1:0]     held_error;
+    reg  [BLOCKS-1:0]     held_timeout;
+    reg  [32*BLOCKS-1:0]  held_rdata;
+    reg                   held_window_ack;
+    reg                   held_window_error;
+    reg  [31:0]           held_window_rdata;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            held_ack <= {BLOCKS{1'b0}};
+            held_error <= {BLOCKS{1'b0}};
+            held_timeout <= {BLOCKS{1'b0}};
+            held_window_ack <= 1'b0;
+            held_window_error <= 1'b0;
+        end else begin
+            held_ack <= block_ack;
+            held_error <= block_error;
+            held_timeout <= block_timeout;
+            held_window_ack <= window_ack;
+            held_window_error <= window_error;
+        end
+
+    always @(posedge sys_clk) begin
+        held_rdata <= block_rdata;
+        held_window_rdata <= window_rdata;
+    end
+
+    wire                  answered = windowed ? held_window_ack : held_ack[current];
+    wire                  refused  = windowed ? held_window_error : held_error[current];
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
@@ -107,8 +137,8 @@ module regbus_master #(
                 busy <= 1'b0;
                 ack <= 1'b1;
                 err <= refused;
-                timeout <= !windowed && block_error[current] && block_timeout[current];
-                rdata <= refused ? 32'd0 : windowed ? window_rdata : block_rdata[32*current +: 32];
+                timeout <= !windowed && held_error[current] && held_timeout[current];
+                rdata <= refused ? 32'd0 : windowed ? held_window_rdata : held_rdata[32*current +: 32];
             end else if (timer == TIMER_LAST) begin
                 busy <= 1'b0;
                 ack <= 1'b1;
