@@ -15,8 +15,14 @@ ASYNC = "<async>"
 PAD_TYPES = {"TRELLIS_IO"}
 
 
+# nextpnr names a promoted clock net after a pad that it drives or that drives it: sys_clk
+# after the SDRAM clock output, and the RGMII receive clock after its input buffer
+CLOCK_ALIASES = {"sdram_clk$TRELLIS_IO_OUT": "sys_clk", "rgmii_rxc$TRELLIS_IO_IN": "rgmii_rxc"}
+
+
 def clock_name(event):
-    return re.sub(r"^(posedge|negedge) ", "", event).replace("$glbnet$", "")
+    name = re.sub(r"^(posedge|negedge) ", "", event).replace("$glbnet$", "")
+    return CLOCK_ALIASES.get(name, name)
 
 
 def read_table(path):

@@ -41,12 +41,32 @@ module regbus_master #(
     localparam [TIMER_BITS-1:0] TIMER_LAST = TIMER_END[TIMER_BITS-1:0];
     localparam [3:0]            BLOCK_LAST = BLOCK_END[3:0];
 
-    // byte address: block in bits 19:16, offset in bits 9:0
-    wire [3:0]            block = addr[19:16];
-    wire [INDEX_BITS-1:0] index = block[INDEX_BITS-1:0];
-    wire                  mapped = addr[31:20] == 12'd0 && block <= BLOCK_LAST
-                                   && addr[15:10] == 6'd0 && addr[1:0] == 2'd0;
-    wire                  in_window = addr[31:26] == 6'd1 && addr[1:0] == 2'd0;
+    // Each request is registered as it arrives, with its address decoded on the way in:
+    // block in bits 19:16, offset in bits 9:0. The request is taken a cycle later, from
+    // these registers.
+    reg                   req_held;
+    reg                   write_held;
+    reg  [31:0]           addr_held;
+    reg  [31:0]           wdata_held;
+    reg  [INDEX_BITS-1:0] index;
+    reg                   mapped;
+    reg                   in_window;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst)
+            req_held <= 1'b0;
+        else
+            req_held <= req;
+
+    always @(posedge sys_clk) begin
+        write_held <= write;
+        addr_held <= addr;
+        wdata_held <= wdata;
+        index <= addr[16 +: INDEX_BITS];
+        mapped <= addr[31:20] == 12'd0 && addr[19:16] <= BLOCK_LAST
+                  && addr[15:10] == 6'd0 && addr[1:0] == 2'd0;
+        in_window <= addr[31:26] == 6'd1 && addr[1:0] == 2'd0;
+    end
 
     reg                   busy;
     reg                   windowed;
@@ -111,27 +131,27 @@ module regbus_master #(
             window_write <= 1'b0;
             window_read <= 1'b0;
             if (!busy) begin
-                if (req && in_window) begin
+                if (req_held && in_window) begin
                     busy <= 1'b1;
                     windowed <= 1'b1;
                     timer <= 0;
-                    window_write <= write;
-                    window_read <= !write;
-                    window_addr <= addr[25:0];
-                    block_wdata <= wdata;
-                end else if (req && !mapped) begin
+                    window_write <= write_held;
+                    window_read <= !write_held;
+                    window_addr <= addr_held[25:0];
+                    block_wdata <= wdata_held;
+                end else if (req_held && !mapped) begin
                     ack <= 1'b1;
                     err <= 1'b1;
                     rdata <= 32'd0;
-                end else if (req) begin
+                end else if (req_held) begin
                     busy <= 1'b1;
                     windowed <= 1'b0;
                     current <= index;
                     timer <= 0;
-                    block_write[index] <= write;
-                    block_read[index] <= !write;
-                    block_addr <= addr[9:0];
-                    block_wdata <= wdata;
+                    block_write[index] <= write_held;
+                    block_read[index] <= !write_held;
+                    block_addr <= addr_held[9:0];
+                    block_wdata <= wdata_held;
                 end
             end else if (answered) begin
                 busy <= 1'b0;

@@ -147,6 +147,11 @@ module goanna_eq_top (
     wire [BLOCKS-1:0] block_read;
     wire [9:0]        block_addr;
     wire [31:0]       block_wdata;
+
+    // a register stage in front of the sys, trace and Ethernet blocks and the trace window (regbus_stage)
+    wire        sys_write, sys_read, trace_write, trace_read, eth_write, eth_read;
+    wire [9:0]  sys_addr, trace_addr, eth_addr;
+    wire [31:0] sys_wdata, trace_wdata, eth_wdata;
     wire [BLOCKS-1:0] block_ack;
     wire [BLOCKS-1:0] block_error;
     wire [31:0]       block_rdata [0:BLOCKS-1];
@@ -191,14 +196,41 @@ module goanna_eq_top (
     wire [15:0] boot_count;
     wire        link_up;
 
+    wire        window_write_staged, window_read_staged;
+    wire [25:0] window_addr_staged;
+
+    regbus_stage #(.WIDTH(26)) u_window_stage (
+        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .write_in(window_write), .read_in(window_read), .payload_in(window_addr),
+        .write_out(window_write_staged), .read_out(window_read_staged), .payload_out(window_addr_staged)
+    );
+
+    regbus_stage u_sys_stage (
+        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .write_in(block_write[0]), .read_in(block_read[0]), .payload_in({block_addr, block_wdata}),
+        .write_out(sys_write), .read_out(sys_read), .payload_out({sys_addr, sys_wdata})
+    );
+
+    regbus_stage u_trace_stage (
+        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .write_in(block_write[4]), .read_in(block_read[4]), .payload_in({block_addr, block_wdata}),
+        .write_out(trace_write), .read_out(trace_read), .payload_out({trace_addr, trace_wdata})
+    );
+
+    regbus_stage u_eth_stage (
+        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .write_in(block_write[5]), .read_in(block_read[5]), .payload_in({block_addr, block_wdata}),
+        .write_out(eth_write), .read_out(eth_read), .payload_out({eth_addr, eth_wdata})
+    );
+
     regbus_sys u_sys (
         .sys_clk(sys_clk),
         .sys_rst(sys_rst),
         .por_rst(por_rst),
-        .reg_write(block_write[0]),
-        .reg_read(block_read[0]),
-        .reg_addr(block_addr),
-        .reg_wdata(block_wdata),
+        .reg_write(sys_write),
+        .reg_read(sys_read),
+        .reg_addr(sys_addr),
+        .reg_wdata(sys_wdata),
         .reg_ack(block_ack[0]),
         .reg_error(block_error[0]),
         .reg_rdata(block_rdata[0]),
@@ -390,16 +422,16 @@ module goanna_eq_top (
         .event_sample(event_sample),
         .link_up(link_up),
         .boot_count(boot_count),
-        .reg_write(block_write[4]),
-        .reg_read(block_read[4]),
-        .reg_addr(block_addr),
-        .reg_wdata(block_wdata),
+        .reg_write(trace_write),
+        .reg_read(trace_read),
+        .reg_addr(trace_addr),
+        .reg_wdata(trace_wdata),
         .reg_ack(block_ack[4]),
         .reg_error(block_error[4]),
         .reg_rdata(block_rdata[4]),
-        .mem_write(window_write),
-        .mem_read(window_read),
-        .mem_addr(window_addr),
+        .mem_write(window_write_staged),
+        .mem_read(window_read_staged),
+        .mem_addr(window_addr_staged),
         .mem_ack(window_ack),
         .mem_error(window_error),
         .mem_rdata(window_rdata),
@@ -436,10 +468,10 @@ module goanna_eq_top (
         .bus_err(bus_err),
         .bus_timeout(bus_timeout),
         .bus_rdata(bus_rdata),
-        .reg_write(block_write[5]),
-        .reg_read(block_read[5]),
-        .reg_addr(block_addr),
-        .reg_wdata(block_wdata),
+        .reg_write(eth_write),
+        .reg_read(eth_read),
+        .reg_addr(eth_addr),
+        .reg_wdata(eth_wdata),
         .reg_ack(block_ack[5]),
         .reg_error(block_error[5]),
         .reg_rdata(block_rdata[5]),
