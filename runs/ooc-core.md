@@ -132,3 +132,23 @@ At commit 848ace3, the fourth run's core with the entries' switch state copied i
       5.52 ns logic, 11.47 ns routing
 
 The worst path, 16.99 ns, now lies inside the controller. It runs from the event queue's read side through its fill count and the free-space test that lets a pending event in, and through the pending-event select into a queue word (`controller.queue[7]`). By the slack histogram fewer than about 900 endpoints miss 67 MHz, by at most 2.1 ns. The core still misses the guide by 2.1 ns. A further step would register the queue's free space and the selected pending event, which changes when an event leaves the queue but not its sample index, and was not done.
+
+## Sixth run, restructured for routing
+
+At commit 58fe7ee, whose core is the one restructured for routing (runs/top/utilization-by-unit.md): entry line taps in LUT RAM rings, the LMS and the phase tracker narrowed, the controller's event queue in LUT RAM, and the core reset and the search's window clear behind `lib_global_buffer`. Out of context the core is built with the generic view of that buffer, because nextpnr cannot route from a DCCA without the rest of the clock tree (router1 stops on an assertion, router2 reports `Failed to route arc ... G_CLKO_LDCC`), so the two nets are fabric wires here. `tb/core/ooc_summary.py` now fails unless the log has `Info: Routing complete.`, and reads the figures after it; it was seen failing on a log that had stopped while routing and reported the placement estimate.
+
+| Resource or figure | Fifth run (848ace3) | Sixth run (58fe7ee) |
+|---|---|---|
+| LUT4, CCU2C | 25,943, 7,947 | 19,766, 7,903 |
+| LUTs counted by the summary | 42,285 | 36,550 against 34,400 |
+| flip-flops | 44,606 | 34,955 |
+| DP16KD, LUT RAM, MULT18X18D | 96, 224, 126 | 96, 489, 126 |
+| TRELLIS_COMB after packing | 46,399 (55 %) | 41,632 (50 %) |
+| Fmax after placement | 54.25 MHz | 57.56 MHz |
+| Fmax after routing | 58.86 MHz | 69.03 MHz |
+| synthesis, place and route | | 3 and 27 minutes |
+
+    Info: Max frequency for clock 'clk': 69.03 MHz (PASS at 67.00 MHz)
+      2.75 ns logic, 11.74 ns routing
+
+The core now meets the 67 MHz guide. The worst path, 14.49 ns, runs from the switch state of entry 1 in slice 1 through the LMS's select of the entry it reads into the write data of the LMS's old-weight LUT RAM, and four fifths of it is routing. The controller's event queue, which ended the worst paths of the third to fifth runs, is no longer among them. An earlier run of commit 17107b8, whose only core difference is that the clock enable went through the generic buffer instead of a plain wire, gave 72.34 MHz; its log was not kept.

@@ -1,6 +1,6 @@
 # Place and route of the full design
 
-The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and since then no seed has finished routing (fifth, sixth and seventh runs below). `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights` and the LPF frequencies, with no allow-fail option.
+The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and no seed finished routing on the fifth to eighth runs below. After the core was restructured for routing, two seeds of the tenth run routed. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2` and the LPF frequencies, with no allow-fail option. The fifth to eleventh runs added `--router2-alt-weights`.
 
 ## First routed run
 
@@ -231,6 +231,31 @@ Commit 2adcef7 adds the trace unit's pipelining (runs/ooc-trace.md) to the seven
 | rx_clk | 100 | 106.52 | 115.33 | 101.90 | 86.23 |
 
 Routing followed the seventh run: 9,524 to 11,842 overused wires at iterations 14 to 21, and 3,595 to 6,039 at iterations 67 to 88, where the run was stopped by hand to free the cores for the restructured core below. It is not counted as an attempt, because nothing in the flow or the core's wire demand had changed.
+
+## Ninth run, not routed
+
+Commit 6b24f10 is the first step of the core's restructuring for routing (runs/top/utilization-by-unit.md): sys_rst, the core's clock enable and the search's window clear each reach their loads through `lib_global_buffer` on a primary clock network, and every entry keeps its delay-line taps 5 to 20 in LUT RAM rings. Seeds 1 and 2 ran with the alternate weights and a limit of 200 minutes for this run only. The design packs to 61,739 logic cells (73 %), 43,409 flip-flops and 694 LUT RAM cells. Seed 1 came down to a single overused wire at iteration 423 and then rose again to 73 at iteration 590, and seed 2 got no lower than 251. Both were stopped by hand for the tenth run, which has the next units restructured.
+
+## Tenth run, two seeds routed
+
+Commit 55b3878 adds the restructured LMS and phase tracker to the ninth run's design, with the controller still in its old form, the alternate weights and the 150-minute limit. It packs to 59,474 logic cells (71 %), 44,625 flip-flops and 742 LUT RAM cells. Seeds 1 and 2 finished routing at iterations 597 and 589, in 4,918 s and 4,677 s from start to end, with no hold violation on either, and nextpnr exited 1 because setup failed. Seeds 3 and 4 were stopped by the limit at iterations 573 and 677 with 95 and 22 overused wires.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 |
+|---|---|---|---|
+| core_clk | 50 | 37.95 FAIL | 44.54 FAIL |
+| sys_clk | 125 | 100.94 FAIL | 111.07 FAIL |
+| tx_clk | 100 | 118.82 | 102.11 |
+| rx_clk | 100 | 100.31 | 108.84 |
+| rgmii_rxc | 125 | 192.23 | 201.65 |
+| fwd_clk | 200 | 642.67 | 638.16 |
+
+The worst core_clk path (26.35 ns on seed 1) started at a phase flip-flop, ran 4.57 ns to the clock enable's DCCA in the middle of the die, came out of the primary network with no delay at all and went on through the core bridge's hold write into the old controller's event queue. Two things follow. The clock enable on a primary network made the path look shorter than it is, because nextpnr gives the network no delay, and did nothing for it, so the enable went back to the fabric (commit 259420f) while the resets and the search clear stay on their networks. And the controller's queue, restructured for the eleventh run, is the end of the path. The sys_clk paths are routing: on seed 1 the Ethernet transmit count through the position adder into the answer RAM's read address (9.91 ns, 7.26 ns of it routing), on seed 2 the register bus window acknowledge and error flags through the window read data into the read data register (9.00 ns, 7.5 ns routing).
+
+## Eleventh and twelfth runs, not finished
+
+Commit 09790d9 completes the restructuring with the controller's event queue in LUT RAM and its pilot formed from the pilot LFSRs. It synthesizes to 29,758 LUT4 and 9,651 CCU2C and packs to 57,825 logic cells (69 %), 43,806 flip-flops and 767 LUT RAM cells. The eleventh run routed its four seeds with the alternate weights. The estimates after placement were core_clk 45 to 52 MHz, sys_clk 82 to 91 MHz, tx_clk 96 to 117 MHz and rx_clk 98 to 112 MHz. 100 minutes after the start the seeds were at iterations 754 to 897 with 1 to 68 overused wires, still converging.
+
+The twelfth run placed the same netlist with router2's default weights, to see whether the alternate weights that the fuller designs needed still help at 69 %. They do not: seeds 2, 3 and 4 reached 16, 25 and 20 overused wires at iterations 127, 120 and 76, where the alternate weights had needed 500 to 900 iterations, and seed 1 was at 436 after 21 iterations. Seed 2 went 10,204 overused wires at iteration 5, 2,159 at 10, 287 at 20, 44 at 40, 23 at 60, 16 at 100 and 7 at 110. Both runs ended with the machine before they finished, and their logs are not kept, so these figures are the last ones read from the logs and neither run has a routed result. From the thirteenth run on, `make pnr` uses router2 with its default weights.
 
 ## Earlier attempts without a floorplan
 
