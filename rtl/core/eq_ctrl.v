@@ -644,7 +644,34 @@ module eq_ctrl (
     // at once or behind the mode event, before n can change, so it takes n as it is.
     wire [7:0]  other_low = take_switch ? picked_low : refuse_low;
     wire [7:0]  sample_back = take_mode | take_failure ? 8'd0 : sample_n[7:0] - other_low;
-    wire [31:0] other_sample = sample_n - {{24{sample_back[7]}}, sample_back};
+
+    // The event's sample index is n minus the signed sample_back. Its low byte and whether
+    // the high part moves down or up by one come from a 10-bit step, and the high part is
+    // picked from three registers, so that no 32-bit subtraction lies on the queue's write.
+    reg  [23:0] sample_high_less;
+    reg  [23:0] sample_high_more;
+    wire [9:0]  sample_step = {2'b00, sample_n[7:0]} - {{2{sample_back[7]}}, sample_back};
+    wire [23:0] other_high = sample_step[9] ? sample_high_less :
+                             sample_step[8] ? sample_high_more : sample_n[31:8];
+    wire [31:0] other_sample = {other_high, sample_step[7:0]};
+
+    // n's high part less one and plus one, moved with n at the end of phase 1
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            sample_high_less <= 24'hFF_FFFF;
+            sample_high_more <= 24'd1;
+        end else if (!c0 && c1 && sample_n[7:0] == 8'hFF) begin
+            sample_high_less <= sample_high_less + 24'd1;
+            sample_high_more <= sample_high_more + 24'd1;
+        end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && (sample_high_less != sample_n[31:8] - 24'd1 || sample_high_more != sample_n[31:8] + 24'd1 ||
+                     other_sample != sample_n - {{24{sample_back[7]}}, sample_back}))
+            $fatal(1, "%m: event sample index %0d against n %0d less %0d", other_sample, sample_n,
+                   {{24{sample_back[7]}}, sample_back});
+`endif
 
     // {kind, entry, bits 10:8, bits 7:0} of the event code
     reg [17:0] other_fields;
