@@ -9,6 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from report_crossings import clock_name  # noqa: E402
 from report_utilization import ROWS  # noqa: E402
 
 FMAX = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock +'([^']+)': ([0-9.]+) MHz "
@@ -16,10 +17,6 @@ FMAX = re.compile(r"^(Info|Warning|ERROR): Max frequency for clock +'([^']+)': (
 HOLD_COUNT = re.compile(r"([0-9]+) Hold/min time violations")
 USE = re.compile(r"^Info:\s+([A-Z0-9_]+):\s+([0-9]+)/\s*([0-9]+)\s+[0-9]+%$")
 CORE_CLOCK = "core_clk"
-
-
-def clock_name(name):
-    return re.sub(r"^(posedge|negedge) ", "", name).replace("$glbnet$", "")
 
 
 def read_log(path):
