@@ -83,7 +83,7 @@ sys_rst holds ``sdram_cke`` low and the commands at nop. After sys_rst the contr
 Read capture
 ~~~~~~~~~~~~
 
-Read data is taken on sdram_read_clk, 4 ns after sys_clk, and moved into sys_clk half a cycle later, so a read word reaches sys_clk 5 cycles after its read slot. The budget below uses assumed board figures, to be replaced by the board's and by the routed delays.
+Read data is taken on sdram_read_clk, 4 ns after sys_clk, and moved into sys_clk half a cycle later, so a read word reaches sys_clk 5 cycles after its read slot. The capture registers are the input registers of the data pins' I/O cells (``lib_input_register``), so the delay from the pin to the register is the cell's own and the same on every bit. The budget below uses assumed board figures, to be replaced by the board's and by the routed delays.
 
 .. list-table::
    :header-rows: 1

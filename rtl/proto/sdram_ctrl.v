@@ -334,11 +334,17 @@ module sdram_ctrl #(
 
     // Read data is taken on sdram_read_clk, 4 ns after sys_clk, and moved into sys_clk
     // half a cycle later. Both clocks come from the reference PLL.
-    reg [31:0]             read_capture;
+    // The capture registers are the input registers of the data pins' I/O cells, so the
+    // pin-to-register delay is fixed by the cell and not by the routing.
+    wire [31:0]            read_capture;
     reg [READ_LATENCY-1:0] read_valid_line;
 
-    always @(posedge sdram_read_clk)
-        read_capture <= sdram_dq_in;
+    genvar dq_bit;
+    generate
+        for (dq_bit = 0; dq_bit < 32; dq_bit = dq_bit + 1) begin : capture
+            lib_input_register register (.data(sdram_dq_in[dq_bit]), .clk(sdram_read_clk), .q(read_capture[dq_bit]));
+        end
+    endgenerate
 
     always @(posedge sys_clk)
         rd_data <= read_capture;
