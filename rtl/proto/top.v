@@ -200,25 +200,25 @@ module goanna_eq_top (
     wire [25:0] window_addr_staged;
 
     regbus_stage #(.WIDTH(26)) u_window_stage (
-        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .clk(sys_clk), .rst(sys_rst),
         .write_in(window_write), .read_in(window_read), .payload_in(window_addr),
         .write_out(window_write_staged), .read_out(window_read_staged), .payload_out(window_addr_staged)
     );
 
     regbus_stage u_sys_stage (
-        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .clk(sys_clk), .rst(sys_rst),
         .write_in(block_write[0]), .read_in(block_read[0]), .payload_in({block_addr, block_wdata}),
         .write_out(sys_write), .read_out(sys_read), .payload_out({sys_addr, sys_wdata})
     );
 
     regbus_stage u_trace_stage (
-        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .clk(sys_clk), .rst(sys_rst),
         .write_in(block_write[4]), .read_in(block_read[4]), .payload_in({block_addr, block_wdata}),
         .write_out(trace_write), .read_out(trace_read), .payload_out({trace_addr, trace_wdata})
     );
 
     regbus_stage u_eth_stage (
-        .sys_clk(sys_clk), .sys_rst(sys_rst),
+        .clk(sys_clk), .rst(sys_rst),
         .write_in(block_write[5]), .read_in(block_read[5]), .payload_in({block_addr, block_wdata}),
         .write_out(eth_write), .read_out(eth_read), .payload_out({eth_addr, eth_wdata})
     );
@@ -258,6 +258,17 @@ module goanna_eq_top (
     wire        rx_reg_write, rx_reg_read, rx_reg_ack;
     wire [9:0]  rx_reg_addr;
     wire [31:0] rx_reg_wdata, rx_reg_rdata;
+    wire        rx_reg_write_staged, rx_reg_read_staged;
+    wire [9:0]  rx_reg_addr_staged;
+    wire [31:0] rx_reg_wdata_staged;
+
+    // a register stage between the receive register bridge and the receive path's registers
+    regbus_stage u_rx_stage (
+        .clk(rx_clk), .rst(rx_rst),
+        .write_in(rx_reg_write), .read_in(rx_reg_read), .payload_in({rx_reg_addr, rx_reg_wdata}),
+        .write_out(rx_reg_write_staged), .read_out(rx_reg_read_staged),
+        .payload_out({rx_reg_addr_staged, rx_reg_wdata_staged})
+    );
     wire        core_reg_write, core_reg_read, core_reg_ack;
     wire [9:0]  core_reg_addr;
     wire [31:0] core_reg_wdata, core_reg_rdata;
@@ -367,10 +378,10 @@ module goanna_eq_top (
         .core_out_sample(core_out_sample),
         .core_out_marker(core_out_marker),
         .link_up(link_up),
-        .rx_reg_write(rx_reg_write),
-        .rx_reg_read(rx_reg_read),
-        .rx_reg_addr(rx_reg_addr),
-        .rx_reg_wdata(rx_reg_wdata),
+        .rx_reg_write(rx_reg_write_staged),
+        .rx_reg_read(rx_reg_read_staged),
+        .rx_reg_addr(rx_reg_addr_staged),
+        .rx_reg_wdata(rx_reg_wdata_staged),
         .rx_reg_ack(rx_reg_ack),
         .rx_reg_rdata(rx_reg_rdata),
         .tx_reg_write(tx_reg_write),
