@@ -257,6 +257,37 @@ Commit 09790d9 completes the restructuring with the controller's event queue in 
 
 The twelfth run placed the same netlist with router2's default weights, to see whether the alternate weights that the fuller designs needed still help at 69 %. They do not: seeds 2, 3 and 4 reached 16, 25 and 20 overused wires at iterations 127, 120 and 76, where the alternate weights had needed 500 to 900 iterations, and seed 1 was at 436 after 21 iterations. Seed 2 went 10,204 overused wires at iteration 5, 2,159 at 10, 287 at 20, 44 at 40, 23 at 60, 16 at 100 and 7 at 110. Both runs ended with the machine before they finished, and their logs are not kept, so these figures are the last ones read from the logs and neither run has a routed result. From the thirteenth run on, `make pnr` uses router2 with its default weights.
 
+## Thirteenth run, two seeds routed
+
+Commit 58fe7ee: the restructured core with its clock enable back in the fabric, and router2 with its default weights (`make -j4 pnr`, 150-minute limit). It packs to 57,786 logic cells (69 %), 43,806 flip-flops, 767 LUT RAM cells, 112 DP16KD and 126 MULT18X18D. Synthesis took 10 minutes and placement 21 to 24 minutes per seed, with four seeds, a CI run and the core's out-of-context run beside them.
+
+Seeds 3 and 4 routed in 36.0 and 34.0 minutes from start to end, at router2 iterations 235 and 143, with hold met on both (no hold-violation line after routing). Seeds 1 and 2 came down to 35 and 153 overused wires at iterations 185 and 51 and then rose again, to 1,693 at iteration 293 and 3,702 at iteration 132, and were stopped by hand after 49 minutes, because the overuse had grown for 100 and 80 iterations on end. nextpnr names sys_clk after the SDRAM clock pad that it drives (`sdram_clk$TRELLIS_IO_OUT`) and the RGMII receive clock after its input buffer.
+
+| Clock (MHz), routed | Target | Seed 3 | Seed 4 |
+|---|---|---|---|
+| core_clk | 50 | 48.78 FAIL | 49.83 FAIL |
+| sys_clk | 125 | 99.50 FAIL | 105.03 FAIL |
+| tx_clk | 100 | 105.70 | 114.40 |
+| rx_clk | 100 | 99.31 FAIL | 93.38 FAIL |
+| rgmii_rxc | 125 | 176.96 | 196.04 |
+| fwd_clk | 200 | 618.05 | 616.14 |
+| osc_clk | 2.42 | 259.94 | 214.18 |
+
+Worst paths, read from the logs and from `scripts/report_paths.py` run on each clock of the routed seeds, with the cells traced back to their source lines:
+
+- core_clk, seed 3 (20.50 ns, 3.67 ns logic): from the controller's pending-event pick through the 32-bit subtraction that forms the event's sample index into the write data of the controller's event queue in LUT RAM. The first route alone is 6.66 ns over four tiles, and the subtraction's carry chain was placed in three pieces with 3.9 and 3.7 ns between them. Of the 30 worst endpoints, 27 are this queue's write data.
+- core_clk, seed 4 (20.07 ns, 3.46 ns logic): the re-centering decision of slice 3's LMS, from its comparison through the shift and the entry's switch back to the LMS's sum-valid enable, routed across 50 columns.
+- sys_clk, both seeds (10.05 and 9.52 ns, 1.92 ns logic): from the register bus master's block address through the trace unit's command decode into its capture bases. Of the 40 worst sys_clk endpoints on seed 3, most start at the block address or the request and end in the trace and Ethernet register decodes and in the master's read data, and the rest are the Ethernet bridge's answer write data, the transmit count into the answer memory's address and the trace unit's record buffer address. All of them are 7 to 8 ns of routing.
+- rx_clk, seed 3 (10.07 ns): the receive register bridge's address into the receive path's register read mux; seed 4 (10.71 ns): lane 7's header checks, and rx_rst into the lane registers at 10.3 to 10.5 ns.
+
+The crossing check (`scripts/report_crossings.py`) first failed on both seeds with 266 of 353 paths unmatched, because the table names sys_clk and rgmii_rxc as the design does and the report named them after their pads. The script now maps the two pad names to the clock names, and the table has rows for the ends of the sys, core, trace capture and Ethernet reset chains, which flattening names after the nets they drive. With these, 337 of the 353 paths on seed 3 and 345 on seed 4 match their rows and are inside their bounds. The rest are the SDRAM read data from the pins into the capture registers, a new row held against the 3.1 ns of setup that the SDRAM chapter's read budget leaves at the pin: data bits 0 to 15 take 3.7 to 4.6 ns on seed 3 and bits 16 to 31 take 1.1 to 2.0 ns, because the capture registers are fabric flip-flops and not the I/O cells' input registers. This is a miss, listed in the known issues.
+
+## Fourteenth run, one seed routed
+
+Commit a9a8662 adds to the thirteenth run a read position register in the Ethernet transmitter and a register for every block's answer in the register bus master, both against the sys_clk paths of the tenth run, with the same flow. It packs to 57,835 logic cells (69 %) and 44,063 flip-flops. Seed 4 routed in 32.5 minutes with hold met, and met every clock but sys_clk: core_clk 53.49, sys_clk 100.31 FAIL, tx_clk 127.47, rx_clk 104.51, rgmii_rxc 198.41, fwd_clk 562.14 MHz. Its sys_clk path is again the master's block address into a register decode. Seeds 1, 2 and 3 came down to 112, 84 and 275 overused wires and rose again to 878, 1,111 and 642, and were stopped by hand after 36 minutes.
+
+Both runs show router2's default weights settling some seeds in 140 to 240 iterations and sending others back up after 50 to 190. This is not an overflow of the present-congestion weight, which would turn every seed at the same iteration, but the usual oscillation of negotiated routing in crowded regions. The fifteenth run therefore places one netlist twice, with the default and with the alternate weights.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
