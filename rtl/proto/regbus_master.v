@@ -102,8 +102,27 @@ module regbus_master #(
         held_window_rdata <= window_rdata;
     end
 
-    wire                  answered = windowed ? held_window_ack : held_ack[current];
-    wire                  refused  = windowed ? held_window_error : held_error[current];
+    // The answer of the block in use is picked from them into a second stage, which the
+    // placer can keep beside the response registers.
+    reg                   answered;
+    reg                   refused;
+    reg                   answer_timeout;
+    reg  [31:0]           answer_rdata;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            answered <= 1'b0;
+            refused <= 1'b0;
+            answer_timeout <= 1'b0;
+        end else begin
+            answered <= busy && (windowed ? held_window_ack : held_ack[current]);
+            refused <= windowed ? held_window_error : held_error[current];
+            answer_timeout <= !windowed && held_error[current] && held_timeout[current];
+        end
+
+    always @(posedge sys_clk)
+        answer_rdata <= (windowed ? held_window_error : held_error[current]) ? 32'd0 :
+                        windowed ? held_window_rdata : held_rdata[32*current +: 32];
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
@@ -157,8 +176,8 @@ module regbus_master #(
                 busy <= 1'b0;
                 ack <= 1'b1;
                 err <= refused;
-                timeout <= !windowed && held_error[current] && held_timeout[current];
-                rdata <= refused ? 32'd0 : windowed ? held_window_rdata : held_rdata[32*current +: 32];
+                timeout <= answer_timeout;
+                rdata <= answer_rdata;
             end else if (timer == TIMER_LAST) begin
                 busy <= 1'b0;
                 ack <= 1'b1;
