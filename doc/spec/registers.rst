@@ -6,7 +6,7 @@ One register bus in sys_clk serves the whole prototype. Its master (``u_bus``) t
 Requests and responses
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A request is a one-cycle pulse of ``req`` with ``write``, ``addr`` and ``wdata`` valid in the same cycle. The response is a one-cycle pulse of ``ack`` with ``err``, ``timeout`` and ``rdata`` valid in the same cycle. ``rdata`` is zero on a write and on every error. ``timeout`` is set with ``err`` when the master's own timer expired or when a register bridge gave up on its target (rule 6 below), so the requester can tell a write that may have taken effect from one that did not. A requester must wait for the response before the next request, and a request made while one is outstanding is dropped without a response. The only requester is the Ethernet bridge in ``u_eth``. The master registers each request with its address decoded as it arrives, and every block's acknowledge, flags and read data as they arrive, and takes each in the next cycle, so that no route from the far side of the die ends in its decisions. The sys, trace and Ethernet blocks and the trace window see the request through one more register stage of their own (``regbus_stage``). A request therefore reaches a staged block three cycles after ``req``, and the response follows the block's acknowledge by two cycles.
+A request is a one-cycle pulse of ``req`` with ``write``, ``addr`` and ``wdata`` valid in the same cycle. The response is a one-cycle pulse of ``ack`` with ``err``, ``timeout`` and ``rdata`` valid in the same cycle. ``rdata`` is zero on a write and on every error. ``timeout`` is set with ``err`` when the master's own timer expired or when a register bridge gave up on its target (rule 6 below), so the requester can tell a write that may have taken effect from one that did not. A requester must wait for the response before the next request, and a request made while one is outstanding is dropped without a response. The only requester is the Ethernet bridge in ``u_eth``. The master registers each request with its address decoded as it arrives, and every block's acknowledge, flags and read data as they arrive, and picks the answer of the block in use into a second register before the response, so that no route from the far side of the die ends in its decisions. The sys, trace and Ethernet blocks and the trace window see the request through one more register stage of their own (``regbus_stage``), and so do the receive path's registers behind their bridge. A request therefore reaches a staged block three cycles after ``req``, and the response follows the block's acknowledge by three cycles.
 
 Address map
 ~~~~~~~~~~~
