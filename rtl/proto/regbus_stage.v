@@ -1,7 +1,9 @@
 // One register stage on the register bus between the master or a register bridge and a
 // distant block. The strobes and address leave from one place; a stage beside the block
 // lets the route end at a flip-flop, so that the block's decode starts from its own copy.
-// The block sees every request one cycle later.
+// The block sees every request one cycle later. The hierarchy is kept, because otherwise
+// synthesis merges the stages of blocks that share their inputs into one.
+(* keep_hierarchy *)
 module regbus_stage #(
     parameter integer WIDTH = 42
 ) (
