@@ -288,6 +288,43 @@ Commit a9a8662 adds to the thirteenth run a read position register in the Ethern
 
 Both runs show router2's default weights settling some seeds in 140 to 240 iterations and sending others back up after 50 to 190. This is not an overflow of the present-congestion weight, which would turn every seed at the same iteration, but the usual oscillation of negotiated routing in crowded regions. The fifteenth run therefore places one netlist twice, with the default and with the alternate weights.
 
+## Fifteenth run, one netlist with both router weights
+
+Commit 346eebb adds to the fourteenth run a register for each request in the register bus master, with its address decoded on the way in, a register stage in front of the sys, trace and Ethernet blocks and the trace window, and the controller's event index picked from n and two registers beside it instead of a 32-bit subtraction (each change against a path of the thirteenth run, above). The netlist packs to 57,906 logic cells (69 %) and 44,247 flip-flops. It was placed and routed twice side by side, with the same seeds and so the same placement: with the default weights (`make -j4 pnr`) and with the alternate weights (`make ... TOP_PNR=<the same command with --router2-alt-weights> TOP_PNR_LIMIT=200m -j4 pnr`).
+
+| | Default weights | Alternate weights |
+|---|---|---|
+| seeds routed | 3 (44 min, iteration 138) | 2 (82 min, iteration 757) and 3 (86 min, iteration 650) |
+| seeds not routed | 1, 2 and 4: lowest 202, 1 and 27 overused wires at iterations 35, 189 and 117, then rising to 1,189, 657 and 254; stopped by hand | 1 and 4 at 101 and 31 overused wires after iterations 597 and 751, still falling |
+
+| Clock (MHz), routed | Target | Default, seed 3 | Alternate, seed 2 | Alternate, seed 3 |
+|---|---|---|---|---|
+| core_clk | 50 | 52.45 | 56.75 | 51.72 |
+| sys_clk | 125 | 96.50 FAIL | 100.72 FAIL | 102.24 FAIL |
+| tx_clk | 100 | 102.04 | 110.58 | 104.35 |
+| rx_clk | 100 | 104.73 | 107.55 | 108.75 |
+| rgmii_rxc | 125 | 191.98 | 196.50 | 187.90 |
+
+Every routed seed met hold and every clock but sys_clk. The core clock paths through the controller's event index are gone. On the default seed 3 the worst sys_clk path (10.36 ns, 9.07 ns of it routing) ran from the master's new answer registers, which the placer had pulled towards the blocks, through the block select into the response, and 30 of the 40 worst sys_clk endpoints were the master's read data and error flag. On the alternate seeds the worst paths start at the Ethernet block's request stage (9.93 ns) and at the trace unit's sample intake into its sample buffer (9.78 ns, 8.91 ns routing).
+
+## Sixteenth and seventeenth runs
+
+Commit 7b56b70 adds the SDRAM read capture in the data pins' input registers and a register stage between the receive register bridge and the receive path, with the default weights. Seeds 2, 3 and 4 routed in 33, 33 and 44 minutes (iterations 122, 65 and 133), seed 1 came down to 162 overused wires and rose again to 877 and was stopped. The netlist packs to 57,803 logic cells and 44,234 flip-flops.
+
+| Clock (MHz), routed | Target | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 50 | 51.99 | 53.32 | 47.66 FAIL |
+| sys_clk | 125 | 84.59 FAIL | 88.11 FAIL | 80.42 FAIL |
+| tx_clk | 100 | 96.51 FAIL | 104.37 | 104.94 |
+| rx_clk | 100 | 99.76 FAIL | 102.91 | 101.66 |
+| rgmii_rxc | 125 | 206.48 | 191.79 | 209.12 |
+
+sys_clk got worse, and the reports showed why: the worst path on seed 2 (11.82 ns) starts at the Ethernet block's stage and ends in the trace unit's command decode. The stages of the sys, trace and Ethernet blocks take the same inputs, and yosys had merged their flip-flops into one set, so one copy served three blocks across the die. A two-stage test netlist keeps 88 flip-flops with `keep_hierarchy` on the stage module and 43 without it. The other worst sys_clk paths are inside the trace unit: the SDRAM read data into the read-ahead memory (10.51 ns), the records-lost flag and the arm decision into the header shadow memory (10.21 and 10.24 ns), and the sample intake into the sample buffer. With the capture registers in the I/O cells, the SDRAM data pins no longer appear among the crossings; the read data into sys_clk takes 1.3 to 1.6 ns against its 4 ns bound.
+
+The crossing check on seeds 2, 3 and 4 matched 320 of 321 paths inside their bounds. The one left is the core bridge's request write flag, a core_clk register that flattening names after a controller net (`u_core.controller.commit_addr_..._TRELLIS_FF_Q`), which the table's bridge rows did not match; its source is the bridge's held write flag, 2.30 ns through one LUT. A row for it was added.
+
+The seventeenth run (commit 975fc63, a second answer stage in the master that picks the block in use next to the response registers) was stopped during placement, when the merged stages were found, and is not counted.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
