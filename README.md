@@ -84,7 +84,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 174.34 and 172.44 MHz, core_clk 93.80 and 88.57 MHz (commit 0b655e5), against sys_clk 60.52 and 58.68 MHz before (commit 8c483cd). Seeds 3 and 5 miss sys_clk (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md |
-| Core alone | 67 MHz out of context | missed: 58.86 MHz routed with the slice floorplan at two samples per symbol (commit 848ace3), against 57.23 MHz before the change (commit de7f928) | runs/ooc-core.md |
+| Core alone | 67 MHz out of context | met: 69.03 MHz routed with the slice floorplan after the restructuring for routing (commit 58fe7ee), against 58.86 MHz before it (commit 848ace3) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 57,825 logic cells after packing (69 %), 43,806 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D, after the core's restructuring (commit 09790d9, eleventh place-and-route run), against 62,611 cells (75 %) and 52,795 FF before it (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
@@ -102,7 +102,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
 2. **The complete design does not route.** With the trace unit, the Ethernet unit and the two-samples-per-symbol core in, the design packs to 62,611 logic cells (75 %), 52,795 flip-flops, 112 DP16KD and 126 MULT18X18D (commit 4678f8e), against 45,675 cells (55 %) on the fourth routed run. Three different changes, each taken from a report, have failed to route it. The fifth run's flow (commit b3f941b) let router2's overuse fall to 6,491 to 9,500 wires and rise again. Router2's heat maps then put the overuse in the core's strips, with the LMS blocks and the entries holding 70 % of it. Giving the LMS a multiplier row of its own (commit 4678f8e) halved the LMS share and raised the core clock estimate, and router2's alternate weights stopped the overuse from rising, but on the sixth run it settled between 4,074 and 5,000 overused wires on every seed. Carrying the core reset on a global network (seventh run, commit b9feda1) lowered the overuse by about a fifth at the same iteration, but that run had not finished routing when this was written. Routing with timing off and the HeAP placer with a lower density limit did not help either. So the full design has no routed Fmax, hold result, crossing check against routed delays or bitstream. The next step is to bring the core units that are over their rows (item 3) back towards them, a change of the core's RTL and not of the flow. Routed runs of the link-timing changes alone (commit 7a58f3d, seeds 1 and 4, runs/ooc-link.md) met rx_clk and core_clk, missed tx_clk on seed 1 by 0.07 ns and sys_clk on seed 4 by 0.10 ns, and met hold with all 244 crossing paths inside their bounds (runs/top/pnr.md).
 3. **Logic over the estimate.** The design synthesizes to 29,758 LUT4 and 9,651 CCU2C (49,060 LUTs) and packs to 57,825 logic cells (69 %), 43,806 flip-flops, 767 LUT RAM cells and 126 multipliers (commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
-4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d), not on the complete design. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
+4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d): the detailed timing report of the complete design lists no path into the PLL's phase step input (its SDF has the pin), so the crossing check of the complete design does not see that crossing. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
 6. **Core guide of 67 MHz missed out of context.** The core routes at 58.86 MHz alone with the slice floorplan (commit 848ace3), against 57.23 MHz before the move to two samples per symbol. The worst path is inside the controller's event queue, and registering its free space is the next step. In the full design the core clock is 50 MHz, which the earlier routed runs met (53 to 59 MHz).
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
@@ -111,11 +111,11 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 10. **Release items not yet done:** line coverage of the testbench, the gate-level smoke test of the synthesized netlist, the Icarus four-state run of the whole design (done by hand for the search only), full-length Verilator runs that show the stated rates, the interface document, the clock and reset plan as a hand-off document (the floorplan is now described in doc/pinout.rst), and the LMS leakage term and faster acquisition step.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
-13. **Trace and SDRAM timing unchecked in the complete design.** The complete design does not route yet (item 2), so the trace unit's crossings (`flow/crossings.txt`) are listed but not checked against routed delays. Out of context the unit meets its guides on seeds 1 and 2 but misses sys_clk on seeds 3 and 5, and yosys maps some of its wide conditions as chains of LUTs as deep as the deepest logic of the netlist, so a placement can still decide the result (runs/ooc-trace.md). The SDRAM interface budget rests on assumed board delays, and nextpnr does not constrain the SDRAM pins as an interface. tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
+13. **Trace and SDRAM timing in the complete design.** The trace unit's crossings (`flow/crossings.txt`) match their rows and are inside their bounds on every seed checked against routed delays (thirteenth run, seeds 3 and 4, commit 58fe7ee; sixteenth run, seeds 2 to 4, commit 7b56b70, runs/top/pnr.md). The first check found the SDRAM read data of bits 0 to 15 arriving 3.7 to 4.6 ns after the pin at fabric capture registers, against the 3.1 ns of setup that the read budget leaves, so the capture registers are now the data pins' input registers (commit df98ae1), after which the read data reaches sys_clk in 1.3 to 1.6 ns against its 4 ns bound. The SDRAM command, address and write data still leave from fabric registers, and nextpnr does not constrain the SDRAM pins as an interface, so the output side of the budget is not checked, and the budget rests on assumed board delays. The trace unit's sys_clk logic sets many of the failing sys_clk paths of the complete design (item 6). tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
 14. **Trace checks that no controller setting can trip.** tRAS, tRC, tRRD, tMRD and the bus check of the SDRAM model fire only on the model's own bad sequences, because the controller opens one row at a time and its shortest burst is four words. The event sorting buffer holds 16 events, so a burst of more than 15 core events within 48 samples can leave a record out of order or lost, which the header flags (bit 12) but no case provokes.
 15. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
 16. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 62 to 66 sys_clk cycles after the reset ends, not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
 17. **RGMII timing is a budget only.** The receive and transmit margins in the clocks chapter (0.7 and 0.3 ns) rest on assumed insertion delays, because the place-and-route reports give no figures for these pins yet. The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
-18. **Ethernet unit timed alone only.** Both of its clocks meet 167 MHz out of context on seeds 1 and 2 (commit 7f34a56, runs/ooc-eth.md), with flip-flops in place of its DDR cells. The unit has not been routed in the complete design since, so its ports, DDR cells, hold and crossing rows are not checked against routed delays.
+18. **Ethernet unit in the complete design.** The unit has been routed in the complete design since the thirteenth run: rgmii_rxc meets 125 MHz at 177 to 209 MHz on every routed seed, hold is met, and its crossings match their rows and are inside their bounds (runs/top/pnr.md). Its sys_clk paths are among those that miss in the complete design (item 6), although both of its clocks meet 167 MHz out of context (commit 7f34a56, runs/ooc-eth.md). The RGMII pin timing is still a budget (item 17).
 19. **The trace bench applies configuration records in the order it sent them.** The bench stamps each core event with a random lag of up to seven samples, so two writes to one configuration word can be sent out of index order. The unit applies them in index order, as the protocol chapter asks, and the bench's reference in sending order, so the resets case fails its configuration check when such a pair falls before the first kept sample: on 4 of seeds 1 to 300 at commit 8c483cd and 11 at commit 0b655e5, every one such a pair. The seed in CI is not among them. The core applies its writes in the order received from the next sample period on, so its own records should never form such a pair.
 20. **Paths through the primary-network buffers are reported short.** core_rst, sys_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the reset release into every register and the clear path are reported shorter than they are by the network's insertion delay, which no run has measured. The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
