@@ -114,7 +114,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 13. **Trace and SDRAM timing in the complete design.** The trace unit's crossings (`flow/crossings.txt`) match their rows and are inside their bounds on every seed checked against routed delays (thirteenth run, seeds 3 and 4, commit 58fe7ee; sixteenth run, seeds 2 to 4, commit 7b56b70, runs/top/pnr.md). The first check found the SDRAM read data of bits 0 to 15 arriving 3.7 to 4.6 ns after the pin at fabric capture registers, against the 3.1 ns of setup that the read budget leaves, so the capture registers are now the data pins' input registers (commit df98ae1), after which the read data reaches sys_clk in 1.3 to 1.6 ns against its 4 ns bound. The SDRAM command, address and write data still leave from fabric registers, and nextpnr does not constrain the SDRAM pins as an interface, so the output side of the budget is not checked, and the budget rests on assumed board delays. The trace unit's sys_clk logic sets many of the failing sys_clk paths of the complete design (item 6). tRC, tRFC, tRRD and tMRD are taken from a comparable part's datasheet, because the fitted part's table was not available (see the SDRAM chapter).
 14. **Trace checks that no controller setting can trip.** tRAS, tRC, tRRD, tMRD and the bus check of the SDRAM model fire only on the model's own bad sequences, because the controller opens one row at a time and its shortest burst is four words. The event sorting buffer holds 16 events, so a burst of more than 15 core events within 48 samples can leave a record out of order or lost, which the header flags (bit 12) but no case provokes.
 15. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
-16. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 62 to 66 sys_clk cycles after the reset ends, not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
+16. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 58 to 63 sys_clk cycles after the reset ends (commit 975fc63; 62 to 66 before the register bus stages), not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
 17. **RGMII timing is a budget only.** The receive and transmit margins in the clocks chapter (0.7 and 0.3 ns) rest on assumed insertion delays, because the place-and-route reports give no figures for these pins yet. The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
 18. **Ethernet unit in the complete design.** The unit has been routed in the complete design since the thirteenth run: rgmii_rxc meets 125 MHz at 177 to 209 MHz on every routed seed, hold is met, and its crossings match their rows and are inside their bounds (runs/top/pnr.md). Its sys_clk paths are among those that miss in the complete design (item 6), although both of its clocks meet 167 MHz out of context (commit 7f34a56, runs/ooc-eth.md). The RGMII pin timing is still a budget (item 17).
 19. **The trace bench applies configuration records in the order it sent them.** The bench stamps each core event with a random lag of up to seven samples, so two writes to one configuration word can be sent out of index order. The unit applies them in index order, as the protocol chapter asks, and the bench's reference in sending order, so the resets case fails its configuration check when such a pair falls before the first kept sample: on 4 of seeds 1 to 300 at commit 8c483cd and 11 at commit 0b655e5, every one such a pair. The seed in CI is not among them. The core applies its writes in the order received from the next sample period on, so its own records should never form such a pair.
