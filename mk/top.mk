@@ -7,14 +7,15 @@ TOP_IODB := $(TOP_TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_CELLS = $(shell yosys-config --datdir)/ecp5
 TOP_LINT := verilator --lint-only --timing --timescale 1ns/1ps --top-module goanna_eq_top
 TOP_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(TOP_LPF)
-# router2 with its default weights: at 69 % fill they bring the complete design to tens of overused
-# wires in about a hundred iterations, where the alternate weights took 500 to 900 (runs 11 and 12 in
-# the place-and-route report); the alternate weights were needed only at the fuller sizes before
-TOP_PNR := $(TOP_NEXTPNR) --placer static --pre-place flow/floorplan.py --router router2 \
+# router2's alternate weights hold the present-congestion cost and let the history cost resolve overuse.
+# With the default weights a few seeds route in 35 to 45 minutes, but most come down to tens of overused
+# wires and then rise again without end; on one netlist placed alike, the default weights routed one seed
+# of four and the alternate weights three, in 82 to 129 minutes (fifteenth run in the place-and-route report)
+TOP_PNR := $(TOP_NEXTPNR) --placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights \
     --threads 1 --detailed-timing-report
 TOP_SEEDS := 1 2 3 4
 TOP_SEED := 1
-TOP_PNR_LIMIT := 150m
+TOP_PNR_LIMIT := 240m
 
 .PHONY: lint synth pack pins floorplan pnr units top-sources
 
