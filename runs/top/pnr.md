@@ -215,7 +215,7 @@ The seventh run followed the same course with less overuse at every iteration. I
 
 Taking the reset off the fabric removes about a fifth of the overuse at the same iteration, which is worth keeping, but it does not change the picture of a router that settles above zero.
 
-The placement picture (`runs/top/placement.png`) is of seed 1 of the sixth run, before routing. No routed Fmax, hold result, crossing check, worst path or bitstream exists for any of these commits.
+The placement picture of these runs (`runs/top/placement.png` then) was of seed 1 of the sixth run, before routing; it is now of the fifteenth run. No routed Fmax, hold result, crossing check, worst path or bitstream exists for any of these commits.
 
 Three different changes, each from a report, have now failed to route the complete design: the fifth run's flow, a floorplan that gives the LMS its own row (which halved the LMS share of the overuse and raised the core clock estimate by 8.5 MHz on one seed), and router2's alternate weights that stop the overuse from rising, together with the reset on a global network. What remains is the cause that the heat maps name: at 75 % fill the core's LMS blocks and entries need more wire than their strips hold. The fourth run, at 55 %, routed in 9 to 13 minutes. The next step is to bring the core units that are over their rows back towards them, which is a change of the core's RTL against its bit-exact tests, not of the flow.
 
@@ -294,18 +294,19 @@ Commit 346eebb adds to the fourteenth run a register for each request in the reg
 
 | | Default weights | Alternate weights |
 |---|---|---|
-| seeds routed | 3 (44 min, iteration 138) | 2 (82 min, iteration 757) and 3 (86 min, iteration 650) |
-| seeds not routed | 1, 2 and 4: lowest 202, 1 and 27 overused wires at iterations 35, 189 and 117, then rising to 1,189, 657 and 254; stopped by hand | 1 and 4 at 101 and 31 overused wires after iterations 597 and 751, still falling |
+| seeds routed | 3 (44 min, iteration 138) | all four: 2 (82 min, iteration 757), 3 (86 min, iteration 650), 1 (129 min, iteration 1,339) and 4 (155 min, iteration 1,767) |
+| seeds not routed | 1, 2 and 4: lowest 202, 1 and 27 overused wires at iterations 35, 189 and 117, then rising to 1,189, 657 and 254; stopped by hand | none; seed 4 swung between 27 and 211 overused wires from iteration 550 to 1,700 before it settled |
 
-| Clock (MHz), routed | Target | Default, seed 3 | Alternate, seed 2 | Alternate, seed 3 |
-|---|---|---|---|---|
-| core_clk | 50 | 52.45 | 56.75 | 51.72 |
-| sys_clk | 125 | 96.50 FAIL | 100.72 FAIL | 102.24 FAIL |
-| tx_clk | 100 | 102.04 | 110.58 | 104.35 |
-| rx_clk | 100 | 104.73 | 107.55 | 108.75 |
-| rgmii_rxc | 125 | 191.98 | 196.50 | 187.90 |
+| Clock (MHz), routed | Target | Default, seed 3 | Alternate, seed 1 | Alternate, seed 2 | Alternate, seed 3 | Alternate, seed 4 |
+|---|---|---|---|---|---|---|
+| core_clk | 50 | 52.45 | 51.58 | 56.75 | 51.72 | 48.53 FAIL |
+| sys_clk | 125 | 96.50 FAIL | 94.29 FAIL | 100.72 FAIL | 102.24 FAIL | 96.17 FAIL |
+| tx_clk | 100 | 102.04 | 105.97 | 110.58 | 104.35 | 119.89 |
+| rx_clk | 100 | 104.73 | 97.68 FAIL | 107.55 | 108.75 | 102.95 |
+| rgmii_rxc | 125 | 191.98 | 186.85 | 196.50 | 187.90 | 191.06 |
+| fwd_clk | 200 | 560.22 | 644.75 | 619.96 | 561.80 | 614.25 |
 
-Every routed seed met hold and every clock but sys_clk. The core clock paths through the controller's event index are gone. On the default seed 3 the worst sys_clk path (10.36 ns, 9.07 ns of it routing) ran from the master's new answer registers, which the placer had pulled towards the blocks, through the block select into the response, and 30 of the 40 worst sys_clk endpoints were the master's read data and error flag. On the alternate seeds the worst paths start at the Ethernet block's request stage (9.93 ns) and at the trace unit's sample intake into its sample buffer (9.78 ns, 8.91 ns routing).
+So the alternate weights routed all four seeds of this netlist, which is the first complete design routed on four seeds. Every routed seed met hold. No seed met sys_clk; alternate seed 1 also missed rx_clk (97.68 MHz) and alternate seed 4 core_clk (48.53 MHz, 20.61 ns from the trace unit's event sorter, whose insert logic was placed across 15 tiles, 17.48 ns of the path routing). Its crossing check, run with the later table, matches every one of its 353 paths, and 337 to 348 of them are inside their bounds on seeds 1 to 3; the rest are the SDRAM read data from the pins, which this commit still captured in fabric registers (see the sixteenth run). The placement picture (`runs/top/placement.png`) is of seed 1 of this netlist, green where a tile holds flip-flops, blue logic only, orange and red block RAM and multipliers, purple I/O. The core clock paths through the controller's event index are gone. On the default seed 3 the worst sys_clk path (10.36 ns, 9.07 ns of it routing) ran from the master's new answer registers, which the placer had pulled towards the blocks, through the block select into the response, and 30 of the 40 worst sys_clk endpoints were the master's read data and error flag. On the alternate seeds the worst paths start at the Ethernet block's request stage (9.93 ns) and at the trace unit's sample intake into its sample buffer (9.78 ns, 8.91 ns routing).
 
 ## Sixteenth and seventeenth runs
 
@@ -324,6 +325,16 @@ sys_clk got worse, and the reports showed why: the worst path on seed 2 (11.82 n
 The crossing check on seeds 2, 3 and 4 matched 320 of 321 paths inside their bounds. The one left is the core bridge's request write flag, a core_clk register that flattening names after a controller net (`u_core.controller.commit_addr_..._TRELLIS_FF_Q`), which the table's bridge rows did not match; its source is the bridge's held write flag, 2.30 ns through one LUT. A row for it was added.
 
 The seventeenth run (commit 975fc63, a second answer stage in the master that picks the block in use next to the response registers) was stopped during placement, when the merged stages were found, and is not counted.
+
+## Eighteenth run
+
+Commit d01b1a5 adds the seventeenth run's second answer stage and keeps each stage's hierarchy. The netlist packs to 57,932 logic cells (69 %) and 44,430 flip-flops. It was again placed once per seed and routed with both weights.
+
+With the default weights no seed routed: seeds 1 to 4 came down to 13, 146, 447 and 195 overused wires at iterations 188, 44, 38 and 33, rose to 1,247, 2,286, 1,523 and 1,128, and were stopped by hand after about 60 minutes of routing. The placement estimates of sys_clk were 67.0 MHz on seed 1 and 90 to 92 MHz on the others. With the alternate weights the seeds were at 247 to 931 overused wires after 135 to 358 iterations when this was written, and none had routed.
+
+### Where routing stalls
+
+To see why some seeds stop converging, seed 2 of the fifteenth run was routed once more with the default weights and `--router2-heatmap`, which writes the overuse per tile, per net and per wire type after every iteration. It followed the same course as in the run, down to one overused wire at iteration 189 and up to 3,523 at iteration 510. From iteration 150 on, the overused wires are general short wires in one small area, x 33 to 38 and y 17 to 25, and the nets on them are the core controller's own (`train_next`, `clear_line`, `searched_now`), the entries' state into the controller and the re-centering decisions of the LMS of slices 2 and 3. At iteration 400, 45 tiles are overused, most of them there. The core controller is where the state of the 16 entries and the 4 LMS blocks converges, and at 69 % fill the router cannot find room for all of it around one spot. This is a property of the design and not of the router weights; the next step is to register the entries' and LMS blocks' state in their own slices and to send the controller only what it needs, or to give the controller a region of its own in the floorplan.
 
 ## Earlier attempts without a floorplan
 
