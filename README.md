@@ -89,7 +89,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
-| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed. The design routes, but not every seed, and no routed seed meets sys_clk (125 MHz); sys_clk stayed missed after three different changes, each taken from the routed paths (known issue 6). Best seeds: seed 3 of the fifteenth run (commit 346eebb, default weights) met hold and every clock but sys_clk at 96.50 MHz; with the alternate weights the same netlist routed seeds 1, 2 and 3 (sys_clk 94.29, 100.72 and 102.24 MHz, seed 1 also rx_clk at 97.68) and, after 155 minutes, seed 4 (sys_clk 96.17, core_clk 48.53 MHz), so the complete design has been routed on four seeds, with hold met on each. The best sys_clk is 105.03 MHz (thirteenth run, seed 4, commit 58fe7ee). The sixteenth run (commit 7b56b70) routed seeds 2 to 4 with hold met and every crossing inside its bound; on the final RTL (commit d01b1a5, eighteenth run) no seed had routed with either weights when this was written. Core clock met on every routed seed since the fifteenth run except one (47.66 MHz) | runs/top/pnr.md, runs/top/crossings.md, runs/top/placement.png |
+| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed. The complete design has been routed on all four seeds, with hold met on each (fifteenth run, commit 346eebb, router2's alternate weights, 82 to 155 minutes per seed), but no routed seed meets sys_clk (125 MHz): 94.29, 100.72, 102.24 and 96.17 MHz on seeds 1 to 4; seed 1 also misses rx_clk (97.68) and seed 4 core_clk (48.53). sys_clk stayed missed after three different changes, each taken from the routed paths (known issue 6), and its best figure is 105.03 MHz (thirteenth run, seed 4, commit 58fe7ee). Seed 3 of the same netlist with the default weights met every clock but sys_clk (96.50). The sixteenth run (commit 7b56b70, default weights) routed seeds 2 to 4 with hold met and every crossing inside its bound. On the final RTL (commit d01b1a5, eighteenth run) no seed had routed with either weights when this was written | runs/top/pnr.md, runs/top/crossings.md, runs/top/placement.png |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
 | CI | about twenty minutes | every stage passes in 18 min 9 s on a clean clone with an empty HOME under `.ci/run`, beside four place-and-route seeds (commit 3b0c0f8) | `.ci/run` |
@@ -100,7 +100,7 @@ Each figure names the run record that holds it and the commit it was made at.
 Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
-2. **Routing converges on some seeds only.** Since the core was restructured for routing (runs/top/utilization-by-unit.md), the complete design packs to about 57,900 logic cells (69 %) and routes, but router2 does not finish every seed. With its default weights one to three seeds of four routed in 33 to 44 minutes on the thirteenth to sixteenth runs, and none on the eighteenth; the other seeds came down to between 1 and 450 overused wires and then rose again without end. With the alternate weights, which `make pnr` now uses with 240 minutes per seed, the overuse falls slowly and with swings: on the fifteenth run they routed all four seeds in 82 to 155 minutes, after swings of up to 200 overused wires on the slowest. A routing of the fifteenth run's seed 2 with heat maps puts the last overused wires and the later regrowth in one small area around the core controller, on the nets that carry the 16 entries' state and the LMS blocks' re-centering decisions into it (runs/top/pnr.md, "Where routing stalls"). Register copies of that state in each slice, so that the controller receives only what it needs, or a floorplan region for the controller, are the next step. The earlier attempts at 75 % fill, before the restructuring, are recorded in the same file.
+2. **Routing converges slowly, and with the default weights on few seeds.** Since the core was restructured for routing (runs/top/utilization-by-unit.md), the complete design packs to about 57,900 logic cells (69 %) and routes, but router2 does not finish every seed. With its default weights one to three seeds of four routed in 33 to 44 minutes on the thirteenth to sixteenth runs, and none on the eighteenth; the other seeds came down to between 1 and 450 overused wires and then rose again without end. With the alternate weights, which `make pnr` now uses with 240 minutes per seed, the overuse falls slowly and with swings: on the fifteenth run they routed all four seeds in 82 to 155 minutes, after swings of up to 200 overused wires on the slowest. A routing of the fifteenth run's seed 2 with heat maps puts the last overused wires and the later regrowth in one small area around the core controller, on the nets that carry the 16 entries' state and the LMS blocks' re-centering decisions into it (runs/top/pnr.md, "Where routing stalls"). Register copies of that state in each slice, so that the controller receives only what it needs, or a floorplan region for the controller, are the next step. The earlier attempts at 75 % fill, before the restructuring, are recorded in the same file.
 3. **Logic over the estimate.** The design synthesizes to 29,758 LUT4 and 9,651 CCU2C (49,060 LUTs) and packs to 57,825 logic cells (69 %), 43,806 flip-flops, 767 LUT RAM cells and 126 multipliers (commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d): the detailed timing report of the complete design lists no path into the PLL's phase step input (its SDF has the pin), so the crossing check of the complete design does not see that crossing. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
