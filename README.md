@@ -92,7 +92,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed. The complete design has been routed on all four seeds, with hold met on each (fifteenth run, commit 346eebb, router2's alternate weights, 82 to 155 minutes per seed), but no routed seed meets sys_clk (125 MHz): 94.29, 100.72, 102.24 and 96.17 MHz on seeds 1 to 4; seed 1 also misses rx_clk (97.68) and seed 4 core_clk (48.53). sys_clk stayed missed after three different changes, each taken from the routed paths (known issue 6), and its best figure is 105.03 MHz (thirteenth run, seed 4, commit 58fe7ee). Seed 3 of the same netlist with the default weights met every clock but sys_clk (96.50). The sixteenth run (commit 7b56b70, default weights) routed seeds 2 to 4 with hold met and every crossing inside its bound. On the final RTL (commit d01b1a5, eighteenth run) no seed had routed with either weights when this was written | runs/top/pnr.md, runs/top/crossings.md, runs/top/placement.png |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
-| CI | about twenty minutes | every stage passes in 18 min 9 s on a clean clone with an empty HOME under `.ci/run`, beside four place-and-route seeds (commit 3b0c0f8) | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 16 min 25 s on a clean clone with an empty HOME under `.ci/run`, beside eight place-and-route seeds (commit d01b1a5) | `.ci/run` |
 
 
 ## Known issues

@@ -1,6 +1,6 @@
 # Place and route of the full design
 
-The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and no seed finished routing on the fifth to eighth runs below. After the core was restructured for routing, two seeds of the tenth run routed. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights`, the LPF frequencies and a limit of 240 minutes per seed, with no allow-fail option. The twelfth to sixteenth runs used router2's default weights instead, and the fifteenth and eighteenth placed one netlist twice to compare the two.
+The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and no seed finished routing on the fifth to eighth runs below. After the core was restructured for routing, two seeds of the tenth run routed, and all four of the fifteenth run, with hold met on each and sys_clk missed on each. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights`, the LPF frequencies and a limit of 240 minutes per seed, with no allow-fail option. The twelfth to sixteenth runs used router2's default weights instead, and the fifteenth and eighteenth placed one netlist twice to compare the two.
 
 ## First routed run
 
