@@ -89,10 +89,10 @@ Each figure names the run record that holds it and the commit it was made at.
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
-| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed. The complete design has been routed on all four seeds, with hold met on each (fifteenth run, commit 346eebb, router2's alternate weights, 82 to 155 minutes per seed), but no routed seed meets sys_clk (125 MHz): 94.29, 100.72, 102.24 and 96.17 MHz on seeds 1 to 4; seed 1 also misses rx_clk (97.68) and seed 4 core_clk (48.53). sys_clk stayed missed after three different changes, each taken from the routed paths (known issue 6), and its best figure is 105.03 MHz (thirteenth run, seed 4, commit 58fe7ee). Seed 3 of the same netlist with the default weights met every clock but sys_clk (96.50). The sixteenth run (commit 7b56b70, default weights) routed seeds 2 to 4 with hold met and every crossing inside its bound. On the final RTL (commit d01b1a5, eighteenth run) no seed had routed with either weights when this was written | runs/top/pnr.md, runs/top/crossings.md, runs/top/placement.png |
+| Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed. The complete design has been routed on all four seeds, with hold met on each (fifteenth run, commit 346eebb, router2's alternate weights, 82 to 155 minutes per seed), but no routed seed meets sys_clk (125 MHz): 94.29, 100.72, 102.24 and 96.17 MHz on seeds 1 to 4; seed 1 also misses rx_clk (97.68) and seed 4 core_clk (48.53). On the final RTL (commit d01b1a5, eighteenth run, same flow) seeds 1, 2 and 4 routed in 101 to 114 minutes with hold met and all 346 crossings inside their bounds; seed 4 misses only sys_clk, at the best figure so far, 108.50 MHz, and seeds 1 and 2 also miss tx_clk (98.42 and 99.66); seed 3 was still routing when this was written. sys_clk stayed missed after three different changes, each taken from the routed paths (known issue 6) | runs/top/pnr.md, runs/top/crossings.md, runs/top/placement.png |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
-| CI | about twenty minutes | every stage passes in 16 min 25 s on a clean clone with an empty HOME under `.ci/run`, beside eight place-and-route seeds (commit d01b1a5) | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 17 min 11 s on a clean clone with an empty HOME under `.ci/run`, beside four place-and-route seeds (commit 54b1395; only documents changed after it) | `.ci/run` |
 
 
 ## Known issues
@@ -100,11 +100,11 @@ Each figure names the run record that holds it and the commit it was made at.
 Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
-2. **Routing converges slowly, and with the default weights on few seeds.** Since the core was restructured for routing (runs/top/utilization-by-unit.md), the complete design packs to about 57,900 logic cells (69 %) and routes, but router2 does not finish every seed. With its default weights one to three seeds of four routed in 33 to 44 minutes on the thirteenth to sixteenth runs, and none on the eighteenth; the other seeds came down to between 1 and 450 overused wires and then rose again without end. With the alternate weights, which `make pnr` now uses with 240 minutes per seed, the overuse falls slowly and with swings: on the fifteenth run they routed all four seeds in 82 to 155 minutes, after swings of up to 200 overused wires on the slowest. A routing of the fifteenth run's seed 2 with heat maps puts the last overused wires and the later regrowth in one small area around the core controller, on the nets that carry the 16 entries' state and the LMS blocks' re-centering decisions into it (runs/top/pnr.md, "Where routing stalls"). Register copies of that state in each slice, so that the controller receives only what it needs, or a floorplan region for the controller, are the next step. The earlier attempts at 75 % fill, before the restructuring, are recorded in the same file.
+2. **Routing converges slowly, and with the default weights on few seeds.** Since the core was restructured for routing (runs/top/utilization-by-unit.md), the complete design packs to about 57,900 logic cells (69 %) and routes, but router2 does not finish every seed. With its default weights one to three seeds of four routed in 33 to 44 minutes on the thirteenth to sixteenth runs, and none on the eighteenth; the other seeds came down to between 1 and 450 overused wires and then rose again without end. With the alternate weights, which `make pnr` now uses with 240 minutes per seed, the overuse falls slowly and with swings: on the fifteenth run they routed all four seeds in 82 to 155 minutes, after swings of up to 200 overused wires on the slowest, and three seeds of the eighteenth run in 101 to 114 minutes, the fourth still routing when this was written. A routing of the fifteenth run's seed 2 with heat maps puts the last overused wires and the later regrowth in one small area around the core controller, on the nets that carry the 16 entries' state and the LMS blocks' re-centering decisions into it (runs/top/pnr.md, "Where routing stalls"). Register copies of that state in each slice, so that the controller receives only what it needs, or a floorplan region for the controller, are the next step. The earlier attempts at 75 % fill, before the restructuring, are recorded in the same file.
 3. **Logic over the estimate.** The design synthesizes to 29,758 LUT4 and 9,651 CCU2C (49,060 LUTs) and packs to 57,825 logic cells (69 %), 43,806 flip-flops, 767 LUT RAM cells and 126 multipliers (commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the crossing row for the phase step was checked against routed delays only on the link-timing runs (commit 7a58f3d): the detailed timing report of the complete design lists no path into the PLL's phase step input (its SDF has the pin), so the crossing check of the complete design does not see that crossing. The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
-6. **sys_clk misses 125 MHz in the complete design.** Every routed seed since the tenth run misses sys_clk, at 80 to 105 MHz, although the trace and Ethernet units each meet 167 MHz out of context. The failing paths have 1 to 2.5 ns of logic and 7 to 9 ns of routing: the sys_clk logic of the register bus, the sys block, the trace unit and the Ethernet unit is spread between the SDRAM pins along the top edge, the RGMII pins on the right and the core strips, and the trace unit alone covers about 40 columns and 65 rows. Three different changes, each taken from the routed paths, did not close it: registers on the Ethernet answer memory's read address and on every register bus answer (fourteenth run, best 100.31 MHz); a register for each request with its address decoded and a register stage in front of the sys, trace and Ethernet blocks (fifteenth and sixteenth runs, 84.59 to 102.24 MHz, after synthesis had merged the stages into one set); and a second answer stage with the stages kept apart (eighteenth run, 67.0 to 92.0 MHz estimated after placement, not a sign-off figure, and no seed routed when this was written). The worst paths now run inside the trace unit (sample intake into its sample buffer, SDRAM read data into its read-ahead memory, the arm decision into its header shadow memory) and through the Ethernet block's register read. The next step is a floorplan region for the sys_clk units beside the SDRAM pins, and registers inside the trace unit on the paths into its block RAMs.
+6. **sys_clk misses 125 MHz in the complete design.** Every routed seed since the tenth run misses sys_clk, at 80 to 105 MHz, although the trace and Ethernet units each meet 167 MHz out of context. The failing paths have 1 to 2.5 ns of logic and 7 to 9 ns of routing: the sys_clk logic of the register bus, the sys block, the trace unit and the Ethernet unit is spread between the SDRAM pins along the top edge, the RGMII pins on the right and the core strips, and the trace unit alone covers about 40 columns and 65 rows. Three different changes, each taken from the routed paths, did not close it: registers on the Ethernet answer memory's read address and on every register bus answer (fourteenth run, best 100.31 MHz); a register for each request with its address decoded and a register stage in front of the sys, trace and Ethernet blocks (fifteenth and sixteenth runs, 84.59 to 102.24 MHz, after synthesis had merged the stages into one set); and a second answer stage with the stages kept apart (eighteenth run, commit d01b1a5: 86.27, 106.95 and 108.50 MHz on seeds 1, 2 and 4). The best figure is 108.50 MHz. The worst paths now run inside the trace unit (its record and arm decisions into its header shadow memory, its sample intake), through the sys block's request address and through the Ethernet block's register read; the register bus master no longer appears among them. The next step is a floorplan region for the sys_clk units beside the SDRAM pins, and registers inside the trace unit on the paths into its block RAMs.
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The launch-slot compare of the transmit framer (10.07 ns on one seed of the link-timing runs) is still one cycle of seven LUTs.
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2).

@@ -1,6 +1,6 @@
 # Place and route of the full design
 
-The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and no seed finished routing on the fifth to eighth runs below. After the core was restructured for routing, two seeds of the tenth run routed, and all four of the fifteenth run, with hold met on each and sys_clk missed on each. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights`, the LPF frequencies and a limit of 240 minutes per seed, with no allow-fail option. The twelfth to sixteenth runs used router2's default weights instead, and the fifteenth and eighteenth placed one netlist twice to compare the two.
+The full design routed once the stream slices were floorplanned, and on the fourth routed run one seed met every clock. With the trace and Ethernet units and the core at two samples per symbol in, the design fills 75 to 76 % of the logic cells, and no seed finished routing on the fifth to eighth runs below. After the core was restructured for routing, two seeds of the tenth run routed, all four of the fifteenth run and three of the eighteenth, with hold met on each and sys_clk missed on each. `flow/floorplan.py` runs before placement and fixes the 96 history blocks and the 124 multipliers of the slices: each slice takes a quarter of every block RAM and multiplier row, so it sits in its own vertical strip of the die, with entries 0 and 1 on the first multiplier row, the LMS on the second, entries 2 and 3 on the third and the history copies on the two RAM rows between them (until the fifth run, entry 2 shared the second row with the LMS). The static placer then pulls each slice's logic towards its own blocks. `make -j4 pnr` runs seeds 1 to 4 side by side with `--placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights`, the LPF frequencies and a limit of 240 minutes per seed, with no allow-fail option. The twelfth to sixteenth runs used router2's default weights instead, and the fifteenth and eighteenth placed one netlist twice to compare the two.
 
 ## First routed run
 
@@ -215,7 +215,7 @@ The seventh run followed the same course with less overuse at every iteration. I
 
 Taking the reset off the fabric removes about a fifth of the overuse at the same iteration, which is worth keeping, but it does not change the picture of a router that settles above zero.
 
-The placement picture of these runs (`runs/top/placement.png` then) was of seed 1 of the sixth run, before routing; it is now of the fifteenth run. No routed Fmax, hold result, crossing check, worst path or bitstream exists for any of these commits.
+The placement picture of these runs (`runs/top/placement.png` then) was of seed 1 of the sixth run, before routing; it is now of the eighteenth run (green where a tile holds flip-flops, blue logic only, orange and red block RAM and multipliers, purple I/O). No routed Fmax, hold result, crossing check, worst path or bitstream exists for any of these commits.
 
 Three different changes, each from a report, have now failed to route the complete design: the fifth run's flow, a floorplan that gives the LMS its own row (which halved the LMS share of the overuse and raised the core clock estimate by 8.5 MHz on one seed), and router2's alternate weights that stop the overuse from rising, together with the reset on a global network. What remains is the cause that the heat maps name: at 75 % fill the core's LMS blocks and entries need more wire than their strips hold. The fourth run, at 55 %, routed in 9 to 13 minutes. The next step is to bring the core units that are over their rows back towards them, which is a change of the core's RTL against its bit-exact tests, not of the flow.
 
@@ -306,7 +306,7 @@ Commit 346eebb adds to the fourteenth run a register for each request in the reg
 | rgmii_rxc | 125 | 191.98 | 186.85 | 196.50 | 187.90 | 191.06 |
 | fwd_clk | 200 | 560.22 | 644.75 | 619.96 | 561.80 | 614.25 |
 
-So the alternate weights routed all four seeds of this netlist, which is the first complete design routed on four seeds. Every routed seed met hold. No seed met sys_clk; alternate seed 1 also missed rx_clk (97.68 MHz) and alternate seed 4 core_clk (48.53 MHz, 20.61 ns from the trace unit's event sorter, whose insert logic was placed across 15 tiles, 17.48 ns of the path routing). Its crossing check, run with the later table, matches every one of its 353 paths, and 337 to 348 of them are inside their bounds on seeds 1 to 3; the rest are the SDRAM read data from the pins, which this commit still captured in fabric registers (see the sixteenth run). The placement picture (`runs/top/placement.png`) is of seed 1 of this netlist, green where a tile holds flip-flops, blue logic only, orange and red block RAM and multipliers, purple I/O. The core clock paths through the controller's event index are gone. On the default seed 3 the worst sys_clk path (10.36 ns, 9.07 ns of it routing) ran from the master's new answer registers, which the placer had pulled towards the blocks, through the block select into the response, and 30 of the 40 worst sys_clk endpoints were the master's read data and error flag. On the alternate seeds the worst paths start at the Ethernet block's request stage (9.93 ns) and at the trace unit's sample intake into its sample buffer (9.78 ns, 8.91 ns routing).
+So the alternate weights routed all four seeds of this netlist, which is the first complete design routed on four seeds. Every routed seed met hold. No seed met sys_clk; alternate seed 1 also missed rx_clk (97.68 MHz) and alternate seed 4 core_clk (48.53 MHz, 20.61 ns from the trace unit's event sorter, whose insert logic was placed across 15 tiles, 17.48 ns of the path routing). Its crossing check, run with the later table, matches every one of its 353 paths, and 337 to 348 of them are inside their bounds on seeds 1 to 3; the rest are the SDRAM read data from the pins, which this commit still captured in fabric registers (see the sixteenth run). The placement picture was of seed 1 of this netlist until the eighteenth run replaced it. The core clock paths through the controller's event index are gone. On the default seed 3 the worst sys_clk path (10.36 ns, 9.07 ns of it routing) ran from the master's new answer registers, which the placer had pulled towards the blocks, through the block select into the response, and 30 of the 40 worst sys_clk endpoints were the master's read data and error flag. On the alternate seeds the worst paths start at the Ethernet block's request stage (9.93 ns) and at the trace unit's sample intake into its sample buffer (9.78 ns, 8.91 ns routing).
 
 ## Sixteenth and seventeenth runs
 
@@ -330,7 +330,18 @@ The seventeenth run (commit 975fc63, a second answer stage in the master that pi
 
 Commit d01b1a5 adds the seventeenth run's second answer stage and keeps each stage's hierarchy. The netlist packs to 57,932 logic cells (69 %) and 44,430 flip-flops. It was again placed once per seed and routed with both weights.
 
-With the default weights no seed routed: seeds 1 to 4 came down to 13, 146, 447 and 195 overused wires at iterations 188, 44, 38 and 33, rose to 1,247, 2,286, 1,523 and 1,128, and were stopped by hand after about 60 minutes of routing. The placement estimates of sys_clk were 67.0 MHz on seed 1 and 90 to 92 MHz on the others. With the alternate weights the seeds were at 247 to 931 overused wires after 135 to 358 iterations when this was written, and none had routed.
+With the default weights no seed routed: seeds 1 to 4 came down to 13, 146, 447 and 195 overused wires at iterations 188, 44, 38 and 33, rose to 1,247, 2,286, 1,523 and 1,128, and were stopped by hand after about 60 minutes of routing. The placement estimates of sys_clk were 67.0 MHz on seed 1 and 90 to 92 MHz on the others. With the alternate weights seeds 1, 2 and 4 routed in 101, 114 and 114 minutes (iterations 1,151, 1,064 and 1,348), each with hold met, and seed 3 was still routing when this was written (303 overused wires at iteration 916, lowest 110 at iteration 470).
+
+| Clock (MHz), routed, alternate weights | Target | Seed 1 | Seed 2 | Seed 4 |
+|---|---|---|---|---|
+| core_clk | 50 | 53.91 | 53.05 | 51.46 |
+| sys_clk | 125 | 86.27 FAIL | 106.95 FAIL | 108.50 FAIL |
+| tx_clk | 100 | 98.42 FAIL | 99.66 FAIL | 103.35 |
+| rx_clk | 100 | 107.87 | 109.22 | 103.19 |
+| rgmii_rxc | 125 | 179.82 | 177.90 | 173.49 |
+| fwd_clk | 200 | 565.61 | 635.73 | 616.14 |
+
+Seed 4 misses only sys_clk, at the best figure so far, 108.50 MHz. The worst sys_clk paths are now inside the trace unit: its record decision into the header shadow memory's address and data (11.59 and 11.15 ns on seed 1, 9.22 to 9.26 ns on seeds 2 and 4), the trace block's request stage into its sample intake (9.35 ns on seed 2), the sys block's own request address (10.34 ns on seed 1) and the Ethernet block's register read from its stage (9.86 ns on seed 1); the register bus master no longer appears among them. The worst core_clk paths on seed 1 are the trace unit's event sorter (18.55 ns) and the switch state of an entry of slice 3 into its LMS (18.10 ns). The crossing check matches all 346 crossing paths of seeds 1, 2 and 4 and finds each inside its bound. The placement picture (`runs/top/placement.png`) is of this run's seed 1.
 
 ### Where routing stalls
 
