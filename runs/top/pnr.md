@@ -199,7 +199,7 @@ Placement took 25 to 28 minutes per seed with four seeds and the seventh run's s
 | tx_clk | 100 | 84.24 | 81.79 | 95.82 | 87.37 |
 | rx_clk | 100 | 112.47 | 111.67 | 115.26 | 107.24 |
 
-With the alternate weights the overuse no longer turned upwards after 20 iterations, but it settled above 4,000 overused wires and moved between 4,000 and 5,000 from iteration 90 on. The sixth run was stopped by hand after about 65 minutes of routing, when the trend was clear:
+With the alternate weights the overuse no longer turned upwards after 20 iterations, but it settled above 4,000 overused wires and moved between 4,000 and 5,000 from iteration 90 on. The sixth run was stopped before the limit after about 65 minutes of routing, when the trend was clear:
 
 | Sixth run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
@@ -230,11 +230,11 @@ Commit 2adcef7 adds the trace unit's pipelining (runs/ooc-trace.md) to the seven
 | tx_clk | 100 | 97.26 | 97.26 | 79.58 | 97.82 |
 | rx_clk | 100 | 106.52 | 115.33 | 101.90 | 86.23 |
 
-Routing followed the seventh run: 9,524 to 11,842 overused wires at iterations 14 to 21, and 3,595 to 6,039 at iterations 67 to 88, where the run was stopped by hand to free the cores for the restructured core below. It is not counted as an attempt, because nothing in the flow or the core's wire demand had changed.
+Routing followed the seventh run: 9,524 to 11,842 overused wires at iterations 14 to 21, and 3,595 to 6,039 at iterations 67 to 88, where the run was stopped before the limit to free the cores for the restructured core below. It is not counted as an attempt, because nothing in the flow or the core's wire demand had changed.
 
 ## Ninth run, not routed
 
-Commit 6b24f10 is the first step of the core's restructuring for routing (runs/top/utilization-by-unit.md): sys_rst, the core's clock enable and the search's window clear each reach their loads through `lib_global_buffer` on a primary clock network, and every entry keeps its delay-line taps 5 to 20 in LUT RAM rings. Seeds 1 and 2 ran with the alternate weights and a limit of 200 minutes for this run only. The design packs to 61,739 logic cells (73 %), 43,409 flip-flops and 694 LUT RAM cells. Seed 1 came down to a single overused wire at iteration 423 and then rose again to 73 at iteration 590, and seed 2 got no lower than 251. Both were stopped by hand for the tenth run, which has the next units restructured.
+Commit 6b24f10 is the first step of the core's restructuring for routing (runs/top/utilization-by-unit.md): sys_rst, the core's clock enable and the search's window clear each reach their loads through `lib_global_buffer` on a primary clock network, and every entry keeps its delay-line taps 5 to 20 in LUT RAM rings. Seeds 1 and 2 ran with the alternate weights and a limit of 200 minutes for this run only. The design packs to 61,739 logic cells (73 %), 43,409 flip-flops and 694 LUT RAM cells. Seed 1 came down to a single overused wire at iteration 423 and then rose again to 73 at iteration 590, and seed 2 got no lower than 251. Both were stopped before the limit for the tenth run, which has the next units restructured.
 
 ## Tenth run, two seeds routed
 
@@ -261,7 +261,7 @@ The twelfth run placed the same netlist with router2's default weights, to see w
 
 Commit 58fe7ee: the restructured core with its clock enable back in the fabric, and router2 with its default weights (`make -j4 pnr`, 150-minute limit). It packs to 57,786 logic cells (69 %), 43,806 flip-flops, 767 LUT RAM cells, 112 DP16KD and 126 MULT18X18D. Synthesis took 10 minutes and placement 21 to 24 minutes per seed, with four seeds, a CI run and the core's out-of-context run beside them.
 
-Seeds 3 and 4 routed in 36.0 and 34.0 minutes from start to end, at router2 iterations 235 and 143, with hold met on both (no hold-violation line after routing). Seeds 1 and 2 came down to 35 and 153 overused wires at iterations 185 and 51 and then rose again, to 1,693 at iteration 293 and 3,702 at iteration 132, and were stopped by hand after 49 minutes, because the overuse had grown for 100 and 80 iterations on end. nextpnr names sys_clk after the SDRAM clock pad that it drives (`sdram_clk$TRELLIS_IO_OUT`) and the RGMII receive clock after its input buffer.
+Seeds 3 and 4 routed in 36.0 and 34.0 minutes from start to end, at router2 iterations 235 and 143, with hold met on both (no hold-violation line after routing). Seeds 1 and 2 came down to 35 and 153 overused wires at iterations 185 and 51 and then rose again, to 1,693 at iteration 293 and 3,702 at iteration 132, and were stopped before the limit after 49 minutes, because the overuse had grown for 100 and 80 iterations on end. nextpnr names sys_clk after the SDRAM clock pad that it drives (`sdram_clk$TRELLIS_IO_OUT`) and the RGMII receive clock after its input buffer.
 
 | Clock (MHz), routed | Target | Seed 3 | Seed 4 |
 |---|---|---|---|
@@ -284,7 +284,7 @@ The crossing check (`scripts/report_crossings.py`) first failed on both seeds wi
 
 ## Fourteenth run, one seed routed
 
-Commit a9a8662 adds to the thirteenth run a read position register in the Ethernet transmitter and a register for every block's answer in the register bus master, both against the sys_clk paths of the tenth run, with the same flow. It packs to 57,835 logic cells (69 %) and 44,063 flip-flops. Seed 4 routed in 32.5 minutes with hold met, and met every clock but sys_clk: core_clk 53.49, sys_clk 100.31 FAIL, tx_clk 127.47, rx_clk 104.51, rgmii_rxc 198.41, fwd_clk 562.14 MHz. Its sys_clk path is again the master's block address into a register decode. Seeds 1, 2 and 3 came down to 112, 84 and 275 overused wires and rose again to 878, 1,111 and 642, and were stopped by hand after 36 minutes.
+Commit a9a8662 adds to the thirteenth run a read position register in the Ethernet transmitter and a register for every block's answer in the register bus master, both against the sys_clk paths of the tenth run, with the same flow. It packs to 57,835 logic cells (69 %) and 44,063 flip-flops. Seed 4 routed in 32.5 minutes with hold met, and met every clock but sys_clk: core_clk 53.49, sys_clk 100.31 FAIL, tx_clk 127.47, rx_clk 104.51, rgmii_rxc 198.41, fwd_clk 562.14 MHz. Its sys_clk path is again the master's block address into a register decode. Seeds 1, 2 and 3 came down to 112, 84 and 275 overused wires and rose again to 878, 1,111 and 642, and were stopped before the limit after 36 minutes.
 
 Both runs show router2's default weights settling some seeds in 140 to 240 iterations and sending others back up after 50 to 190. This is not an overflow of the present-congestion weight, which would turn every seed at the same iteration, but the usual oscillation of negotiated routing in crowded regions. The fifteenth run therefore places one netlist twice, with the default and with the alternate weights.
 
@@ -295,7 +295,7 @@ Commit 346eebb adds to the fourteenth run a register for each request in the reg
 | | Default weights | Alternate weights |
 |---|---|---|
 | seeds routed | 3 (44 min, iteration 138) | all four: 2 (82 min, iteration 757), 3 (86 min, iteration 650), 1 (129 min, iteration 1,339) and 4 (155 min, iteration 1,767) |
-| seeds not routed | 1, 2 and 4: lowest 202, 1 and 27 overused wires at iterations 35, 189 and 117, then rising to 1,189, 657 and 254; stopped by hand | none; seed 4 swung between 27 and 211 overused wires from iteration 550 to 1,700 before it settled |
+| seeds not routed | 1, 2 and 4: lowest 202, 1 and 27 overused wires at iterations 35, 189 and 117, then rising to 1,189, 657 and 254; stopped before the limit | none; seed 4 swung between 27 and 211 overused wires from iteration 550 to 1,700 before it settled |
 
 | Clock (MHz), routed | Target | Default, seed 3 | Alternate, seed 1 | Alternate, seed 2 | Alternate, seed 3 | Alternate, seed 4 |
 |---|---|---|---|---|---|---|
@@ -330,7 +330,7 @@ The seventeenth run (commit 975fc63, a second answer stage in the master that pi
 
 Commit d01b1a5 adds the seventeenth run's second answer stage and keeps each stage's hierarchy. The netlist packs to 57,932 logic cells (69 %) and 44,430 flip-flops. It was again placed once per seed and routed with both weights.
 
-With the default weights no seed routed: seeds 1 to 4 came down to 13, 146, 447 and 195 overused wires at iterations 188, 44, 38 and 33, rose to 1,247, 2,286, 1,523 and 1,128, and were stopped by hand after about 60 minutes of routing. The placement estimates of sys_clk were 67.0 MHz on seed 1 and 90 to 92 MHz on the others. With the alternate weights seeds 1, 2 and 4 routed in 101, 114 and 114 minutes (iterations 1,151, 1,064 and 1,348), each with hold met, and seed 3 was still routing when this was written (303 overused wires at iteration 916, lowest 110 at iteration 470).
+With the default weights no seed routed: seeds 1 to 4 came down to 13, 146, 447 and 195 overused wires at iterations 188, 44, 38 and 33, rose to 1,247, 2,286, 1,523 and 1,128, and were stopped before the limit after about 60 minutes of routing. The placement estimates of sys_clk were 67.0 MHz on seed 1 and 90 to 92 MHz on the others. With the alternate weights seeds 1, 2 and 4 routed in 101, 114 and 114 minutes (iterations 1,151, 1,064 and 1,348), each with hold met, and seed 3 was still routing when this was written (303 overused wires at iteration 916, lowest 110 at iteration 470).
 
 | Clock (MHz), routed, alternate weights | Target | Seed 1 | Seed 2 | Seed 4 |
 |---|---|---|---|---|
