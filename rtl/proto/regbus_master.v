@@ -108,6 +108,7 @@ module regbus_master #(
     reg                   refused;
     reg                   answer_timeout;
     reg  [31:0]           answer_rdata;
+    wire                  picked_error = windowed ? held_window_error : held_error[current];
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
@@ -116,13 +117,12 @@ module regbus_master #(
             answer_timeout <= 1'b0;
         end else begin
             answered <= busy && (windowed ? held_window_ack : held_ack[current]);
-            refused <= windowed ? held_window_error : held_error[current];
+            refused <= picked_error;
             answer_timeout <= !windowed && held_error[current] && held_timeout[current];
         end
 
     always @(posedge sys_clk)
-        answer_rdata <= (windowed ? held_window_error : held_error[current]) ? 32'd0 :
-                        windowed ? held_window_rdata : held_rdata[32*current +: 32];
+        answer_rdata <= picked_error ? 32'd0 : windowed ? held_window_rdata : held_rdata[32*current +: 32];
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
