@@ -92,7 +92,7 @@ Each figure names the run record that holds it and the commit it was made at.
 | Whole design, place and route | every clock met, hold too, on seed 1 and one of three others | missed. The complete design has been routed on all four seeds, with hold met on each (fifteenth run, commit 346eebb, router2's alternate weights, 82 to 155 minutes per seed), but no routed seed meets sys_clk (125 MHz): 94.29, 100.72, 102.24 and 96.17 MHz on seeds 1 to 4; seed 1 also misses rx_clk (97.68) and seed 4 core_clk (48.53). On the final RTL (commit d01b1a5, eighteenth run, same flow) seeds 1, 2 and 4 routed in 101 to 114 minutes with hold met and all 346 crossings inside their bounds; seed 4 misses only sys_clk, at the best figure so far, 108.50 MHz, and seeds 1 and 2 also miss tx_clk (98.42 and 99.66); seed 3 was still routing when this was written. sys_clk stayed missed after three different changes, each taken from the routed paths (known issue 6) | runs/top/pnr.md, runs/top/crossings.md, runs/top/placement.png |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
-| CI | about twenty minutes | every stage passes in 17 min 11 s on a clean clone with an empty HOME under `.ci/run`, beside four place-and-route seeds (commit 54b1395; only documents changed after it) | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 20 min 34 s on a clean clone with an empty HOME under `.ci/run`, beside a place-and-route seed (commit 920dcd6), and in 17 min 11 s at commit 54b1395 | `.ci/run` |
 
 
 ## Known issues
