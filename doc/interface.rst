@@ -706,7 +706,7 @@ The rx block is in rx_clk, which stops with the forwarded clock. Its port is sil
 Core block
 ~~~~~~~~~~
 
-The core block is in core_clk, which runs on the link PLL while the link is up and on a 50 MHz reference otherwise, so the block answers through a clock loss. Its port is silent while core_rst is asserted. The configuration registers (``control`` and ``mu_train`` to ``phase_ki``) are kept through core_rst and return to their reset values on sys_rst. The counters and the status are cleared by core_rst. Every write to a configuration register or ``command`` is reported on the core's event port (see Core boundary), whether or not it changes the value.
+The core block is in core_clk, which runs on the link PLL while the link is up and on a 50 MHz reference otherwise, so the block answers through a clock loss. Its port is silent while core_rst is asserted. The configuration registers (``control`` and ``mu_train`` to ``acquire``) are kept through core_rst and return to their reset values on sys_rst. The counters and the status are cleared by core_rst. Every write to a configuration register or ``command`` is reported on the core's event port (see Core boundary), whether or not it changes the value.
 
 .. list-table::
    :header-rows: 1
@@ -771,6 +771,11 @@ The core block is in core_clk, which runs on the link PLL while the link is up a
      - RW
      - 11
      - bits 4:0 integral shift
+   * - 0x02C
+     - ``acquire``
+     - RW
+     - 0x821325
+     - bits 4:0 ``mu_acquire``, first step of the staircase, bit 5 ``leak_enable``, bits 10:8 ``acquire_block``, blocks of 2^(6 + v) symbols, bits 13:12 ``acquire_ratio``, level when the fall is below 2^-(2 + v), bits 19:16 ``acquire_min``, bits 23:20 ``acquire_max``, blocks per stage (see Acquisition step in the specification)
    * - 0x030
      - ``search_failures``
      - R
@@ -796,6 +801,11 @@ The core block is in core_clk, which runs on the link PLL while the link is up a
      - R
      - live
      - entry e = 4i + j (stream i, antenna j): bits 7:0 bulk delay D, bit 8 search failed, bit 9 shift refused, bit 10 warm-up active, bits 21:16 last peak lag. Bits 8 and 9 stay set until the next search pass starts
+   * - 0x080
+     - ``acquire_status``
+     - R
+     - 0
+     - byte i for stream i: bits 4:0 stage a_i, bit 7 staircase running
 
 Bits beyond a field's width are dropped on a write and read as zero. ``recenter_tau`` values 12 to 15 are stored as written and are outside the specified range.
 
@@ -1093,7 +1103,7 @@ The header is always current, also while capture runs. The configuration words s
      - Value (code bits 23:0)
    * - 0x01
      - core
-     - write of ``control`` or ``mu_train`` to ``phase_ki``
+     - write of ``control`` or ``mu_train`` to ``acquire``
      - the register's word offset
      - value as stored
    * - 0x02

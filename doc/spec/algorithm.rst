@@ -78,6 +78,9 @@ Constants
    * - N_frame
      - 2,048
      - front-end frame length, in samples
+   * - S_leak
+     - 10
+     - leakage shift (see `Default step sizes`_ in the model chapter)
 
 Fixed-point formats
 ~~~~~~~~~~~~~~~~~~~
@@ -222,7 +225,7 @@ Modes
      - ``mu_train``
    * - TRACK
      - pilot in the pilot block, slicer decision elsewhere, at symbol instants
-     - ``mu_track``
+     - the stage of the stream's staircase while it runs, else ``mu_track``
 
 No reference applies while the hold counter is non-zero. Without a reference e' is zero, so the weights, the phase loop and the energies see no error on that sample.
 
@@ -257,10 +260,13 @@ The regressor of tap k is therefore always x_j[m - D_ij - k] for the symbol inst
 ::
 
     r     = x_j[m - D_ij - k]
-    c     = e_i[m] · conj(r)                (exact, 25 bits)
-    w_ext = sat_24(w_ext + rnd(c, mu))      (mu = mu_train or mu_track)
+    c     = e_i[m] · conj(r)                          (exact, 25 bits)
+    l     = asr(w_ext, S_leak)  when leakage applies, else 0    (14 bits)
+    w_ext = sat_24(w_ext + rnd(c - l, mu))              (c - l exact, 26 bits)
 
-D_ij here is the delay in force in period n, and mu is the step of the mode in force in period n. e_i[m] is zero for m < 0 and at every sample that is not a symbol instant. When ``lms_enable`` is cleared, or the mode is IDLE or SEARCH, the weights are left unchanged. After the update, in every mode, the tap energy is smoothed from the new multiplier weight w:
+D_ij here is the delay in force in period n, and mu is the step in force for stream i in period n (see `Acquisition step`_). e_i[m] is zero for m < 0 and at every sample that is not a symbol instant. The reference flag ref_i[m] is 1 when a reference applied at symbol instant m, that is when e'_i[m] was formed from a pilot or a decision, and 0 otherwise, also for m < 0. Leakage applies when ``leak_enable`` is set and ref_i[m] is 1. An error with a reference can be zero, and the leakage still applies to it.
+
+Leakage acts only with a reference because TRAIN makes four updates per tap and symbol period of the pilot block, of which only one has a pilot, and leakage in the other three would make the regularization of TRAIN four times that of TRACK. Tied to the reference, the leakage is a fixed fraction 2^-S_leak of the step in every mode and every stage, so every step has the same regularized optimum. With c = 0 the leakage step is zero for |w_ext| < 2^(S_leak + mu - 1), which is 2^16 (1/32) at a step of 7 and 2^14 at 5. This dead band cannot hold a limit cycle. A leakage step alone has the sign opposite to w_ext and a magnitude of at most |w_ext|, because asr rounds towards minus infinity and rnd adds less than one, so a weight without data never crosses zero and stops in the dead band. With data, c dithers the weight across the band. With ``leak_enable`` cleared, l is zero in every update and the update is that of release 1.0. When ``lms_enable`` is cleared, or the mode is IDLE or SEARCH, the weights are left unchanged. After the update, in every mode, the tap energy is smoothed from the new multiplier weight w:
 
 ::
 
@@ -270,12 +276,59 @@ D_ij here is the delay in force in period n, and mu is the step of the mode in f
 
 The energy step after a switch loads the energy instead of smoothing it, so the centroid starts from the projected or loaded weights and not from the old window.
 
+Acquisition step
+~~~~~~~~~~~~~~~~
+
+Each stream has a staircase that raises its step in TRACK from a fast start to ``mu_track``. Its state is the stage a_i (5 bits), a running flag, the block sum B_i and the previous block sum B'_i (26 bits each), a symbol count k_i, a block count b_i and the stage rule latched at the start of the stage. The rule fields are in ``acquire``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``mu_acquire``
+     - step of the first stage, used as min(``mu_acquire``, ``mu_track``)
+   * - ``acquire_block``
+     - a block is 2^(6 + ``acquire_block``) symbol instants with a reference
+   * - ``acquire_ratio``
+     - a block's sum has levelled off when it fell by less than 2^-(2 + ``acquire_ratio``) of the previous sum
+   * - ``acquire_min``
+     - least number of blocks in a stage before it can end on the ratio, at least 2
+   * - ``acquire_max``
+     - number of blocks after which a stage ends in any case, at least 1
+
+The step in force for stream i is ``mu_train`` in TRAIN. In TRACK it is a_i while the staircase runs and a_i < ``mu_track``, and ``mu_track`` otherwise.
+
+When the mode changes to TRACK, at the end of a period, every staircase starts from the configuration in force in that period: a_i = min(``mu_acquire``, ``mu_track``), B_i = B'_i = 0, k_i = b_i = 0, the rule is latched and the staircase runs when a_i < ``mu_track``. A staircase therefore starts after TRAIN, after a forced TRACK from another mode and after a commanded search pass that restarted TRAIN. A forced TRACK in TRACK, a pass that keeps TRACK, a re-centering and a link-path restart leave it as it is. Core reset clears every field of every staircase, so a_i reads as 0 and none runs. Outside TRACK a staircase does not step and keeps its state until the next start.
+
+A running staircase steps in every period n of TRACK in which ``lms_enable`` is set, after the LMS updates of the period:
+
+::
+
+    if a_i >= mu_track:                     the staircase ends (a write lowered mu_track)
+    else if u[n] even, below 4095, and ref_i[m] (m = n - L):
+        B_i = B_i + |e_I,i[m]| + |e_Q,i[m]|
+        k_i = k_i + 1
+        if k_i = 2^(6 + block):                                     end of a block
+            b_i = b_i + 1
+            level = b_i >= max(min, 2) and B'_i - B_i < asr(B'_i, 2 + ratio)
+            B'_i = B_i,  B_i = 0,  k_i = 0
+            if level or b_i >= max(max, 1):                         end of a stage
+                a_i = min(mu_track, max(a_i + 1, mu_acquire))
+                b_i = 0, the rule is latched again
+                the staircase ends when a_i = mu_track
+
+block, ratio, min and max are the latched rule. A block that rises counts as levelled off. Every stage ends on the stream's own error, because no fixed dwell serves both a whole-sample path, which is within 1 dB only at ``mu_track``, and a half-sample path, whose slowest mode needs tens of thousands of samples at the fast step. The first comparison is between the first two blocks of a stage, so the transient of the step change never counts as a fall. The sum of 2^13 symbols is at most 2^25 and fits B_i.
+
+Writes during a staircase take effect as follows. A write of ``acquire`` changes the rule from the next stage on, and ``mu_acquire`` also acts at the next stage end, where the new stage is at least ``mu_acquire``, so that ``mu_acquire`` at or above ``mu_track`` ends the staircase there. A write of ``mu_track`` at or below the current stage ends the staircase at once, and the new ``mu_track`` is the step from the period in which the write applies. A larger ``mu_track`` lets the staircase go on up to it. ``mu_acquire`` at or above ``mu_track`` when the staircase starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
+
 Re-centering
 ~~~~~~~~~~~~
 
 In a period with u odd and below 4095, the entries j = (u >> 1) & 3 of all four streams are evaluated after their updates. Entry (i, j) is evaluated when all of the following hold:
 
 - re-centering is enabled, the mode is TRACK and the hold counter is zero,
+- the staircase of stream i does not run,
 - the entry is neither warming up nor blocked by the search,
 - no other entry of stream i is warming up,
 - the search is not working on an entry of stream i, that is, it has not started one in an earlier period without deciding it yet,
@@ -294,7 +347,7 @@ N_gap is set so that W + N_gap + 1 = 2,074 is 2 mod 8. After a re-centering of e
 
 tau is the threshold in eighths of a tap (``recenter_tau``, 10 by default, which is 1.25 tap, a tap being one sample). The threshold must stay above half a tap, because a fresh search result puts a path on taps 1 to 2 (centroid about 1.2 to 1.8) and a just-shifted window can land up to half a tap from the center. The half-symbol window holds one path well up to its edge taps. Its same-span MMSE at 30 dB is 29.7 to 30.0 dB for a path anywhere between taps 1.0 and 3.0 and falls below 29.2 dB only beyond tap 3.15, while a path at the center (tap 1.5) gets 29.1 dB. A shift is therefore made where the old window and the new one serve the path equally, at tap 2.85 (or 0.15), where the centroid of the MMSE weights is 2.75 (or 0.25). There the projection also costs least, because little of the response sits in the tap that leaves the window. A threshold of 0.75 tap shifts at tap 2.6 and puts the path at tap 1.6, near the center, and the drift runs with it missed the switch target (run record Model drift with re-centering of every entry). With S = 0 neither condition holds. 4096 · en fits 31 bits, so for beta up to 12 E never loses a tap with en >= 1 to the rounding of asr. ``energy_beta`` values above 12 are legal but lose that guarantee.
 
-Re-centering waits for TRACK because the weights of a fresh window are mostly gradient noise early in training. A shift whose new delay D_ij + s is outside [D_min, D_max] is refused, and the entry is evaluated again at its next turn. A refusal sets the entry's refusal flag, and the refusal counter counts only refusals that find the flag clear, so an entry held at a range end is counted and reported once per search pass.
+Re-centering waits for TRACK because the weights of a fresh window are mostly gradient noise early in training. It also waits for the stream's staircase to end, for the same reason, because a fast step leaves more gradient noise in the energies. A shift whose new delay D_ij + s is outside [D_min, D_max] is refused, and the entry is evaluated again at its next turn. A refusal sets the entry's refusal flag, and the refusal counter counts only refusals that find the flag clear, so an entry held at a range end is counted and reported once per search pass.
 
 Switches
 ~~~~~~~~
@@ -400,14 +453,14 @@ For each accepted sample n, with configuration writes already applied:
 2. Write x_j[n] to the history. Record a marker.
 3. Compute om[n] and u.
 4. Compute y_i, z_i, d_i, e'_i, g_i and e_i for every stream, and the output sample.
-5. Apply the LMS updates and energy steps of the schedule for u.
+5. Apply the LMS updates and energy steps of the schedule for u, then step the staircases.
 6. Step the phase loops when u is odd and below 4095.
 7. Evaluate re-centering when u is odd and below 4095.
 8. Step the search (start, decide).
 9. Apply every switch due at the end of period n.
-10. Update the mode, decrement the hold counter, and advance n.
+10. Update the mode, start the staircases when the mode changes to TRACK, decrement the hold counter, and advance n.
 
 Reset values
 ~~~~~~~~~~~~
 
-Core reset loads D_ij = D_def, clears every weight, energy, load mark, θ_acc, ν_acc, delay line, counter and switch record, and sets the mode as above. Configuration registers keep their values.
+Core reset loads D_ij = D_def, clears every weight, energy, load mark, θ_acc, ν_acc, delay line, reference flag, staircase, counter and switch record, and sets the mode as above. Configuration registers keep their values.
