@@ -238,3 +238,43 @@ The move to two samples per symbol was reviewed from the requirements, the plan 
      - moderate
      - The pilot length is stated in symbols, and the search time (T_search = 608) and the frame-age limit (A_max = 3,520) are derived from it.
      - Sizes chapter, and a search case on the oldest frame that the limit allows. The model unit cases test the limit at 3,520 and 3,521.
+
+Review of the LMS change
+------------------------
+
+The leakage term and the acquisition step were reviewed from the requirements and the plan, with the specification as built for background. Five faults were shown, and the plan was fixed for each before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - On the whole-sample 30 dB case release 1.0 acquires in about 17,000 to 25,000 samples after the search, and only ``mu_track`` 7 is within 1 dB, so any fixed dwell at steps 5 and 6 adds to that time and halving it needs dwells under about 4,000 samples. On a half-sample path the slowest mode has a time constant of about 26,700 samples at 5 and 107,000 at 7, so two 4,000-sample stages give about 0.86 of the release time, and halving it needs stages of about 22,000 samples, which would double the whole-sample case.
+     - serious
+     - A stage ends on the stream's own error. The error magnitude is summed over blocks of symbols, and a stage ends after a least number of blocks once a block's sum has fallen by less than a set ratio from the one before, or after a largest number of blocks.
+     - Acquisition times of both cases against the release 1.0 baseline on three seeds in ``make eqmodel-results``, and core cases with stage changes on the ratio and on the largest count, bit for bit against the model (runs/lms-change.md).
+   * - L2
+     - A programmable leakage shift needs a 24-bit shifter for a 4-bit shift in each of the eight update lanes (640 to 768 LUTs) and a 26-bit subtracter (208 LUTs), and four staircases add about 160, 1,010 to 1,140 LUTs against about 950 for the tenth.
+     - serious
+     - The leakage shift S_leak is fixed by the specification and enabled by one bit, so the scaling is wiring into the subtracter.
+     - The LMS unit's per-unit synthesis against its release 1.0 baseline, at most 1.1 times in LUTs, flip-flops and multipliers (runs/lms-change.md).
+   * - L3
+     - TRAIN schedules 256 updates per tap and frame, of which only the 64 in the pilot block have an error, so leakage in all of them makes the regularization four times larger in TRAIN than in TRACK (19 % instead of 4.8 % of the slowest eigenvalue for a path at tap 1.0 with a shift of 10) and moves the optimum at the change to TRACK. With c = 0 the rounded leakage is also zero for every weight below 2^14, a dead band that the plan ruled out.
+     - moderate
+     - Leakage acts only in updates whose error has a reference. The specification states the dead band and shows that no limit cycle forms.
+     - A model unit test of an update without a reference and of the dead band, and the SNR of the last TRAIN frame with leakage on and off in ``make eqmodel-results``.
+   * - L4
+     - The trace header's configuration words hold the core's offsets 0x000 to 0x07C, with only 0x02C free. A new field written at power-up, before the oldest kept sample, appears in no record and no header word, so the converter gives the model its reset value and the replay differs from the first update.
+     - moderate
+     - Every new field is packed into ``acquire`` at 0x02C within 24 bits, which header word 43 holds, and the trace unit's copy of the core reset values gains its reset value.
+     - The top-level replay case with every new field written away from its reset value before the trigger and a write of ``acquire`` in mid-trace.
+   * - L5
+     - With ``mu_acquire`` 8 and ``mu_track`` 7 the stage starts at 8 and rises away from 7, the step halves at every stage, re-centering of the stream stays blocked, and a 5-bit stage that wraps from 31 to 0 gives rnd(c, 0) and saturates the weights.
+     - moderate
+     - The staircase starts at min(``mu_acquire``, ``mu_track``), ends when the stage reaches ``mu_track`` and holds there, and a stage never exceeds ``mu_track``.
+     - Core cases with ``mu_acquire`` above ``mu_track`` and with ``mu_track`` written during a staircase, bit for bit against the model, and the model unit tests of both.
