@@ -1346,6 +1346,18 @@ The requests that can meet on one register, port or resource were found by readi
    * - a register write to the core in the sample period of a re-centering decision or switch
      - The write applies from the next sample. The decision and switch of that period use the configuration in force before the write
      - ``make test-core``, case ``config_change`` (a ``recenter_tau`` write that applies from the period before a re-centering decision of entry 8, bit for bit against the model). A write in the switch period itself untested
+   * - a write of ``acquire`` during a staircase
+     - The rule fields apply from the next stage, because each stage latches the rule when it starts. A new ``mu_acquire`` acts at the next stage end, where the next stage is at least ``mu_acquire`` and at most ``mu_track``. ``leak_enable`` applies to the updates of the next sample period
+     - ``make test-core``, the cases that write ``acquire`` in mid-TRACK, bit for bit against the model
+   * - a write of ``mu_track`` during a staircase
+     - A value at or below the current stage ends the staircase, and the new value is the step from the sample at which the write applies. A larger value lets the staircase go on up to it
+     - ``make test-core``, the case that writes ``mu_track`` during a staircase
+   * - a write of ``acquire`` or ``mu_track`` in the period of a block end or stage end
+     - The block end and the stage end of that period use the configuration in force in the period, which includes the write, since writes apply before the sample is processed
+     - ``make test-core``, the staircase cases, bit for bit against the model. A write that applies exactly in the period of a stage end is not aimed at
+   * - a commanded search pass during a staircase
+     - The staircase runs on while the pass runs. A pass that loads a peak weight restarts TRAIN, which stops the staircase, and the next entry into TRACK starts it again. A pass that keeps TRACK leaves it running
+     - ``make test-core``, the case with a search command during a staircase
    * - ``recenter_enable`` cleared during a re-centering warm-up
      - New decisions stop from the next sample. The bit gates only the evaluation, so a switch already decided still happens at the end of its warm-up
      - untested
