@@ -31,8 +31,10 @@ bool Core::write_register(const std::string& name, uint32_t value)
     else if (name == "train_frames") regs_.train_frames = value & 0xFF;
     else if (name == "phase_kp") regs_.phase_kp = value & 0xF;
     else if (name == "phase_ki") regs_.phase_ki = value & 0x1F;
+    else if (name == "acquire") regs_.acquire = value & 0xFFFFFF;
     else if (name == "status" || name == "search_failures" || name == "recenter_count" ||
-             name == "refusal_count" || name == "sample_count" || name.rfind("entry_state", 0) == 0) {
+             name == "refusal_count" || name == "sample_count" || name == "acquire_status" ||
+             name.rfind("entry_state", 0) == 0) {
         // read-only, acknowledged and ignored
     }
     else return false;
@@ -46,6 +48,8 @@ void Core::reset()
         hist_q_[j].clear();
         error_[j].clear();
         phase_error_[j].clear();
+        reference_[j].clear();
+        stairs_[j] = Staircase();
         theta_[j] = 0;
         nu_[j] = 0;
     }
@@ -143,12 +147,14 @@ OutputSample Core::step(const InputSample& in)
         const Cplx e = sat(cordic(err_rot, theta), 12);
 
         error_[i].push_back(e);
+        reference_[i].push_back(reference ? 1 : 0);
         phase_error_[i].push_back(g);
         result.out[i] = sat(rnd(z, 3), 10);
         probe_[i] = {y, z, e};
     }
 
     lms_update(n, u);
+    staircase_step(n, u);
     phase_loop(n, u);
     recenter(n, u);
     search_step(n);
@@ -160,6 +166,20 @@ OutputSample Core::step(const InputSample& in)
     return result;
 }
 
+uint32_t Core::acquire_status() const
+{
+    uint32_t status = 0;
+    for (int i = 0; i < 4; i++) status |= (stairs_[i].stage | (stairs_[i].running ? 0x80 : 0)) << (8 * i);
+    return status;
+}
+
+int Core::step_size(int stream) const
+{
+    if (mode_ == TRAIN) return int(regs_.mu_train);
+    const Staircase& stair = stairs_[stream];
+    return int(stair.running && stair.stage < regs_.mu_track ? stair.stage : regs_.mu_track);
+}
+
 void Core::lms_update(int64_t n, int64_t u)
 {
     if (u == U_NONE) return;
@@ -167,7 +187,6 @@ void Core::lms_update(int64_t n, int64_t u)
     const int first_tap = (u & 1) ? 2 : 0;
     const int64_t m = (u & 1) ? n - L - 1 : n - L;
     const bool update = regs_.lms_enable() && (mode_ == TRAIN || mode_ == TRACK);
-    const int mu = int(mode_ == TRAIN ? regs_.mu_train : regs_.mu_track);
     const int beta = int(regs_.energy_beta);
 
     for (int i = 0; i < 4; i++) {
@@ -177,18 +196,84 @@ void Core::lms_update(int64_t n, int64_t u)
         if (ent.warming && n > ent.switch_at - 6) continue;
 
         const Cplx e = m >= 0 ? error_[i][m] : Cplx{};
+        const bool leak = regs_.leak_enable() && m >= 0 && reference_[i][m];
+        const int mu = step_size(i);
         for (int k = first_tap; k < first_tap + 2; k++) {
             if (update) {
                 const Cplx r = sample(j, m - ent.delay - k);
                 const Cplx c = {e.i * r.i + e.q * r.q, e.q * r.i - e.i * r.q};
-                ent.weight[k].i = sat(ent.weight[k].i + rnd(c.i, mu), 24);
-                ent.weight[k].q = sat(ent.weight[k].q + rnd(c.q, mu), 24);
+                const Cplx l = leak ? Cplx{asr(ent.weight[k].i, S_LEAK), asr(ent.weight[k].q, S_LEAK)} : Cplx{};
+                ent.weight[k].i = sat(ent.weight[k].i + rnd(c.i - l.i, mu), 24);
+                ent.weight[k].q = sat(ent.weight[k].q + rnd(c.q - l.q, mu), 24);
             }
             const int64_t en = tap_energy(asr(ent.weight[k].i, 7), asr(ent.weight[k].q, 7));
             if (ent.reload[k]) ent.energy[k] = 4096 * en;
             else ent.energy[k] += asr(4096 * en - ent.energy[k], beta);
             ent.reload[k] = false;
         }
+    }
+}
+
+void Core::stage_event(int64_t n, int stream, const char* change)
+{
+    if (events_) *events_ << n << " stage " << stream << ' ' << change << " step=" << stairs_[stream].stage << "\n";
+}
+
+void Core::latch_rule(Staircase& stair) const
+{
+    stair.block = regs_.acquire_block();
+    stair.ratio = regs_.acquire_ratio();
+    stair.min_blocks = regs_.acquire_min();
+    stair.max_blocks = regs_.acquire_max();
+}
+
+void Core::staircase_step(int64_t n, int64_t u)
+{
+    if (mode_ != TRACK || !regs_.lms_enable()) return;
+    const int64_t m = n - L;
+    for (int i = 0; i < 4; i++) {
+        Staircase& stair = stairs_[i];
+        if (!stair.running) continue;
+
+        // a write of mu_track at or below the stage
+        if (stair.stage >= regs_.mu_track) {
+            stair.running = false;
+            stage_event(n, i, "end");
+            continue;
+        }
+        if ((u & 1) || u == U_NONE || m < 0 || !reference_[i][m]) continue;
+
+        // block sums
+        stair.sum += std::abs(error_[i][m].i) + std::abs(error_[i][m].q);
+        if (++stair.symbols < (int64_t(1) << (6 + stair.block))) continue;
+        stair.blocks++;
+        const bool level = stair.blocks >= std::max(stair.min_blocks, 2u) &&
+                           stair.previous_sum - stair.sum < asr(stair.previous_sum, int(2 + stair.ratio));
+        stair.previous_sum = stair.sum;
+        stair.sum = 0;
+        stair.symbols = 0;
+        if (!level && stair.blocks < std::max(stair.max_blocks, 1u)) continue;
+
+        // next stage
+        stair.stage = std::min(regs_.mu_track, std::max(stair.stage + 1, regs_.mu_acquire()));
+        stair.blocks = 0;
+        latch_rule(stair);
+        stair.running = stair.stage < regs_.mu_track;
+        stage_event(n, i, stair.running ? "next" : "end");
+    }
+}
+
+void Core::start_staircases(int64_t n)
+{
+    for (int i = 0; i < 4; i++) {
+        Staircase& stair = stairs_[i];
+        const bool was_running = stair.running;
+        stair = Staircase();
+        stair.stage = std::min(regs_.mu_acquire(), regs_.mu_track);
+        stair.running = stair.stage < regs_.mu_track;
+        latch_rule(stair);
+        if (stair.running) stage_event(n, i, "start");
+        else if (was_running) stage_event(n, i, "end");
     }
 }
 
@@ -209,7 +294,7 @@ void Core::recenter(int64_t n, int64_t u)
     const int j = int(u >> 1) & 3;
     for (int i = 0; i < 4; i++) {
         Entry& ent = entry(i, j);
-        if (ent.warming || ent.blocked) continue;
+        if (ent.warming || ent.blocked || stairs_[i].running) continue;
 
         // The stream is held while the search works on any of its entries, because a search
         // switch decided then would overlap the warm-up of a re-centering.
@@ -389,8 +474,10 @@ void Core::update_mode(int64_t n, bool output_marker)
     force_train_ = force_track_ = false;
     pass_completed_ = false;
 
-    if (next == TRACK && mode_ != TRACK)
+    if (next == TRACK && mode_ != TRACK) {
         for (Entry& e : entries_) e.blocked = false;
+        start_staircases(n);
+    }
 
     if (next != mode_ && events_) *events_ << n << " mode " << mode_name[next] << "\n";
     mode_ = next;

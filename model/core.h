@@ -32,11 +32,19 @@ struct Registers {
     uint32_t train_frames = 8;
     uint32_t phase_kp = 2;
     uint32_t phase_ki = 11;
+    uint32_t acquire = 0x821325;
 
     bool auto_start() const { return control & 1; }
     bool lms_enable() const { return control & 2; }
     bool recenter_enable() const { return control & 4; }
     bool phase_enable() const { return control & 8; }
+
+    uint32_t mu_acquire() const { return acquire & 0x1F; }
+    bool leak_enable() const { return acquire & 0x20; }
+    uint32_t acquire_block() const { return (acquire >> 8) & 7; }
+    uint32_t acquire_ratio() const { return (acquire >> 12) & 3; }
+    uint32_t acquire_min() const { return (acquire >> 16) & 0xF; }
+    uint32_t acquire_max() const { return (acquire >> 20) & 0xF; }
 };
 
 struct Entry {
@@ -60,6 +68,22 @@ struct Entry {
     bool search_failed = false;
     bool shift_refused = false;
     int last_lag = 0;
+};
+
+// acquisition staircase of one stream
+struct Staircase {
+    uint32_t stage = 0;
+    bool running = false;
+    int64_t sum = 0;
+    int64_t previous_sum = 0;
+    int64_t symbols = 0;
+    uint32_t blocks = 0;
+
+    // stage rule latched at the start of the stage
+    uint32_t block = 0;
+    uint32_t ratio = 0;
+    uint32_t min_blocks = 0;
+    uint32_t max_blocks = 0;
 };
 
 // per-sample values for the probe
@@ -90,12 +114,18 @@ public:
     uint32_t search_failures() const { return search_failures_; }
     uint32_t recenter_count() const { return recenter_count_; }
     uint32_t refusal_count() const { return refusal_count_; }
+    uint32_t acquire_status() const;
 
 private:
     Cplx sample(int antenna, int64_t index) const;
     Entry& entry(int stream, int antenna) { return entries_[4 * stream + antenna]; }
     bool reference_applies(int64_t u) const;
+    int step_size(int stream) const;
     void lms_update(int64_t n, int64_t u);
+    void staircase_step(int64_t n, int64_t u);
+    void latch_rule(Staircase& stair) const;
+    void start_staircases(int64_t n);
+    void stage_event(int64_t n, int stream, const char* change);
     void phase_loop(int64_t n, int64_t u);
     void recenter(int64_t n, int64_t u);
     void search_step(int64_t n);
@@ -113,6 +143,7 @@ private:
     std::vector<uint8_t> marker_flags_;
     std::vector<Cplx> error_[4];
     std::vector<int64_t> phase_error_[4];
+    std::vector<uint8_t> reference_[4];
 
     int64_t n_ = 0;
     int mode_ = SEARCH;
@@ -125,6 +156,7 @@ private:
     Entry entries_[16];
     int64_t theta_[4] = {0, 0, 0, 0};
     int64_t nu_[4] = {0, 0, 0, 0};
+    Staircase stairs_[4];
     int pilot_i_[4][N_PILOT], pilot_q_[4][N_PILOT];
 
     bool search_pending_ = false;

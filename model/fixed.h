@@ -42,6 +42,7 @@ constexpr int64_t C_INIT = int64_t(11) << 42;
 constexpr int R_HOLD = D_MAX + L + 5;
 constexpr int N_FRAME = 2048;
 constexpr int U_NONE = 4095;
+constexpr int S_LEAK = 10;
 
 // primitives
 Cplx cordic(Cplx in, uint32_t angle);
