@@ -55,6 +55,13 @@ eqmodel-smoke-hash: eqmodel-smoke-outputs
 
 CI_TARGETS += test-eqmodel
 
+# with leak_enable cleared and mu_acquire at 31, every CI model case gives its release 1.0 outputs
+.PHONY: test-eqmodel-release
+test-eqmodel-release: $(EQMODEL)
+	$(PYTHON_SYS) scripts/model_release.py --eqmodel $(EQMODEL) --folder $(MODEL_BUILD)/release --jobs 2
+
+CI_TARGETS += test-eqmodel-release
+
 # the projection table must match its generator
 .PHONY: check-projection
 check-projection:
