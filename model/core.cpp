@@ -229,18 +229,18 @@ void Core::latch_rule(Staircase& stair) const
 
 void Core::staircase_step(int64_t n, int64_t u)
 {
-    if (mode_ != TRACK || !regs_.lms_enable()) return;
     const int64_t m = n - L;
     for (int i = 0; i < 4; i++) {
         Staircase& stair = stairs_[i];
         if (!stair.running) continue;
 
-        // a write of mu_track at or below the stage
+        // a write of mu_track at or below the stage ends it in any mode
         if (stair.stage >= regs_.mu_track) {
             stair.running = false;
             stage_event(n, i, "end");
             continue;
         }
+        if (mode_ != TRACK || !regs_.lms_enable()) continue;
         if ((u & 1) || u == U_NONE || m < 0 || !reference_[i][m]) continue;
 
         // block sums

@@ -301,12 +301,12 @@ The step in force for stream i is ``mu_train`` in TRAIN. In TRACK it is a_i whil
 
 When the mode changes to TRACK, at the end of a period, every staircase starts from the configuration in force in that period: a_i = min(``mu_acquire``, ``mu_track``), B_i = B'_i = 0, k_i = b_i = 0, the rule is latched and the staircase runs when a_i < ``mu_track``. A staircase therefore starts after TRAIN, after a forced TRACK from another mode and after a commanded search pass that restarted TRAIN. A forced TRACK in TRACK, a pass that keeps TRACK, a re-centering and a link-path restart leave it as it is. Core reset clears every field of every staircase, so a_i reads as 0 and none runs. Outside TRACK a staircase does not step and keeps its state until the next start.
 
-A running staircase steps in every period n of TRACK in which ``lms_enable`` is set, after the LMS updates of the period:
+A running staircase is handled in every period n after the LMS updates of the period. It ends in any mode when a write has lowered ``mu_track`` to a_i or below, and it steps only in TRACK with ``lms_enable`` set:
 
 ::
 
-    if a_i >= mu_track:                     the staircase ends (a write lowered mu_track)
-    else if u[n] even, below 4095, and ref_i[m] (m = n - L):
+    if a_i >= mu_track:                     the staircase ends, in every mode and with lms_enable cleared too
+    else if TRACK, lms_enable set, u[n] even, below 4095, and ref_i[m] (m = n - L):
         B_i = B_i + |e_I,i[m]| + |e_Q,i[m]|
         k_i = k_i + 1
         if k_i = 2^(6 + block):                                     end of a block
@@ -320,7 +320,7 @@ A running staircase steps in every period n of TRACK in which ``lms_enable`` is 
 
 block, ratio, min and max are the latched rule. A block that rises counts as levelled off. Every stage ends on the stream's own error, because no fixed dwell serves both a whole-sample path, which is within 1 dB only at ``mu_track``, and a half-sample path, whose slowest mode needs tens of thousands of samples at the fast step. The first comparison is between the first two blocks of a stage, so the transient of the step change never counts as a fall. The sum of 2^13 symbols is at most 2^25 and fits B_i.
 
-Writes during a staircase take effect as follows. A write of ``acquire`` changes the rule from the next stage on, and ``mu_acquire`` also acts at the next stage end, where the new stage is at least ``mu_acquire``, so that ``mu_acquire`` at or above ``mu_track`` ends the staircase there. A write of ``mu_track`` at or below the current stage ends the staircase at once, and the new ``mu_track`` is the step from the period in which the write applies. A larger ``mu_track`` lets the staircase go on up to it. ``mu_acquire`` at or above ``mu_track`` when the staircase starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
+Writes during a staircase take effect as follows. A write of ``acquire`` changes the rule from the next stage on, and ``mu_acquire`` also acts at the next stage end, where the new stage is at least ``mu_acquire``, so that ``mu_acquire`` at or above ``mu_track`` ends the staircase there. A write of ``mu_track`` at or below the current stage ends the staircase at once, and the new ``mu_track`` is the step from the period in which the write applies. It ends in the period of the write also outside TRACK and with ``lms_enable`` cleared, so the running flag and the hold on re-centering never outlast the step. A larger ``mu_track`` lets the staircase go on up to it. ``mu_acquire`` at or above ``mu_track`` when the staircase starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
 
 Re-centering
 ~~~~~~~~~~~~
