@@ -66,8 +66,16 @@ The probe has one line per sample. Its values are those of the period itself: th
      - the mode changes from sample n + 1 on
    * - ``n wait e shift=s``
      - entry e would shift by s but its stream holds it, listed once per wait (model only, the core reports no such event)
+   * - ``n stage i start step=a``
+     - the staircase of stream i starts at the end of period n with stage a, listed only when it runs (a below ``mu_track``)
+   * - ``n stage i next step=a``
+     - a stage of stream i ended in period n, and a is the step from sample n + 1 on
+   * - ``n stage i end step=a``
+     - the staircase of stream i stops running at the end of period n, and a is the stage a_i that ``acquire_status`` keeps. The step from sample n + 1 on is ``mu_track``. A start that does not run over a staircase that still runs also writes this line.
    * - ``# samples=.. search_failures=.. recenter_count=.. refusal_count=..``
      - the counters at the end of the run
+
+The stage lines give the stage and the running flag of every stream after each change, which is the model's view of ``acquire_status``. Without a running staircase no stage line is written, so with ``leak_enable`` cleared and ``mu_acquire`` at or above ``mu_track`` every file of a run is the one that release 1.0 writes. ``make test-eqmodel-release`` checks this on every model case of CI, with ``acquire`` written to 0x82131F at N = 0, against the hashes in ``tests/cases/model_release.sha256``. Those were written by ``scripts/model_release.py --write`` with the model built at the release commit fd8841e.
 
 Points left open by the algorithm chapter are implemented as follows, and the RTL must match them.
 
@@ -100,6 +108,8 @@ Points left open by the algorithm chapter are implemented as follows, and the RT
      - no entry of its stream is evaluated for re-centering from the period after its start to its decision, even when the mode has entered TRACK in between (for example in a pass commanded in TRAIN that reaches the TRAIN count), so a re-centering warm-up never meets a search switch of its stream
    * - spacing of switches
      - the model keeps the period of the last switch of each stream, search or re-centering, and evaluates an entry in period n only when n is at least N_gap + 1 after it
+   * - staircase and waits
+     - A running staircase holds the re-centering of its stream as a mode other than TRACK does. No wait starts or ends in that period, and no refusal is flagged or counted.
    * - waits
      - A wait starts at an evaluation in which the entry itself may be evaluated and asks for a shift, but its stream holds it because another entry warms up, the spacing runs or the search works on an entry of the stream. The range of the shift is not checked then. The wait ends at the next evaluation of the entry that its stream does not hold, whether or not the entry shifts there, and an evaluation in which the entry asks for no shift while the stream still holds it does not end it.
 
