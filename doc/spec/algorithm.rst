@@ -266,7 +266,7 @@ The regressor of tap k is therefore always x_j[m - D_ij - k] for the symbol inst
 
 D_ij here is the delay in force in period n, and mu is the step in force for stream i in period n (see `Acquisition step`_). e_i[m] is zero for m < 0 and at every sample that is not a symbol instant. The reference flag ref_i[m] is 1 when a reference applied at symbol instant m, that is when e'_i[m] was formed from a pilot or a decision, and 0 otherwise, also for m < 0. Leakage applies when ``leak_enable`` is set and ref_i[m] is 1. An error with a reference can be zero, and the leakage still applies to it.
 
-Leakage acts only with a reference because TRAIN makes four updates per tap and symbol period of the pilot block, of which only one has a pilot, and leakage in the other three would make the regularization of TRAIN four times that of TRACK. Tied to the reference, the leakage is a fixed fraction 2^-S_leak of the step in every mode and every stage, so every step has the same regularized optimum. With c = 0 the leakage step is zero for |w_ext| < 2^(S_leak + mu - 1), which is 2^16 (1/32) at a step of 7 and 2^14 at 5. This dead band cannot hold a limit cycle. A leakage step alone has the sign opposite to w_ext and a magnitude of at most |w_ext|, because asr rounds towards minus infinity and rnd adds less than one, so a weight without data never crosses zero and stops in the dead band. With data, c dithers the weight across the band. With ``leak_enable`` cleared, l is zero in every update and the update is that of release 1.0. When ``lms_enable`` is cleared, or the mode is IDLE or SEARCH, the weights are left unchanged. After the update, in every mode, the tap energy is smoothed from the new multiplier weight w:
+Leakage acts only with a reference because TRAIN makes four updates per tap and symbol period of the pilot block, of which only one has a pilot, and leakage in the other three would make the regularization of TRAIN four times that of TRACK. Tied to the reference, the leakage is a fixed fraction 2^-S_leak of the step in every mode and every stage, so every step has the same regularized optimum. With c = 0 the leakage step is zero for 2^S_leak · (1 - 2^(mu - 1)) <= w_ext < 2^S_leak · (1 + 2^(mu - 1)), about ±2^16 (1/32) at a step of 7 and ±2^14 at 5. The band is not symmetric, because asr rounds the leakage of a negative weight down, so a step of 7 leaves -64,512 and 66,559 untouched but moves -64,513 and 66,560 by one. This dead band cannot hold a limit cycle. A leakage step alone has the sign opposite to w_ext and a magnitude of at most |w_ext|, because asr rounds towards minus infinity and rnd adds less than one, so a weight without data never crosses zero and stops in the dead band. With data, c dithers the weight across the band. With ``leak_enable`` cleared, l is zero in every update and the update is that of release 1.0. When ``lms_enable`` is cleared, or the mode is IDLE or SEARCH, the weights are left unchanged. After the update, in every mode, the tap energy is smoothed from the new multiplier weight w:
 
 ::
 
