@@ -266,7 +266,7 @@ The regressor of tap k is therefore always x_j[m - D_ij - k] for the symbol inst
 
 D_ij here is the delay in force in period n, and mu is the step in force for stream i in period n (see `Acquisition step`_). e_i[m] is zero for m < 0 and at every sample that is not a symbol instant. The reference flag ref_i[m] is 1 when a reference applied at symbol instant m, that is when e'_i[m] was formed from a pilot or a decision, and 0 otherwise, also for m < 0. Leakage applies when ``leak_enable`` is set and ref_i[m] is 1. An error with a reference can be zero, and the leakage still applies to it.
 
-Leakage acts only with a reference because TRAIN makes four updates per tap and symbol period of the pilot block, of which only one has a pilot, and leakage in the other three would make the regularization of TRAIN four times that of TRACK. Tied to the reference, the leakage is a fixed fraction 2^-S_leak of the step in every mode and every stage, so every step has the same regularized optimum. With c = 0 the leakage step rnd(-l, mu) is zero for -2^(S_leak + mu - 1) + 2^S_leak <= w_ext < 2^(S_leak + mu - 1) + 2^S_leak when mu >= 1, about ±2^16 (1/32) at a step of 7 and ±2^14 at 5, and for 0 <= w_ext < 2^S_leak when mu = 0. This dead band cannot hold a limit cycle. A leakage step alone has the sign opposite to w_ext and a magnitude of at most |w_ext|, because asr rounds towards minus infinity and rnd adds less than one, so a weight without data never crosses zero and stops in the dead band. With data, c dithers the weight across the band. With ``leak_enable`` cleared, l is zero in every update and the update is that of release 1.0. When ``lms_enable`` is cleared, or the mode is IDLE or SEARCH, the weights are left unchanged. After the update, in every mode, the tap energy is smoothed from the new multiplier weight w:
+Leakage acts only with a reference because TRAIN makes four updates per tap and symbol period of the pilot block, of which only one has a pilot, and leakage in the other three would make the regularization of TRAIN four times that of TRACK. Tied to the reference, the leakage is a fixed fraction 2^-S_leak of the step in every mode and every stage, so every step has the same regularized optimum. With c = 0 the leakage step is zero for 2^S_leak · (1 - 2^(mu - 1)) <= w_ext < 2^S_leak · (1 + 2^(mu - 1)), about ±2^16 (1/32) at a step of 7 and ±2^14 at 5. The band is not symmetric, because asr rounds the leakage of a negative weight down, so a step of 7 leaves -64,512 and 66,559 untouched but moves -64,513 and 66,560 by one. This dead band cannot hold a limit cycle. A leakage step alone has the sign opposite to w_ext and a magnitude of at most |w_ext|, because asr rounds towards minus infinity and rnd adds less than one, so a weight without data never crosses zero and stops in the dead band. With data, c dithers the weight across the band. With ``leak_enable`` cleared, l is zero in every update and the update is that of release 1.0. When ``lms_enable`` is cleared, or the mode is IDLE or SEARCH, the weights are left unchanged. After the update, in every mode, the tap energy is smoothed from the new multiplier weight w:
 
 ::
 
@@ -301,12 +301,12 @@ The step in force for stream i is ``mu_train`` in TRAIN. In TRACK it is a_i whil
 
 When the mode changes to TRACK, at the end of a period, every staircase starts from the configuration in force in that period: a_i = min(``mu_acquire``, ``mu_track``), B_i = B'_i = 0, k_i = b_i = 0, the rule is latched and the staircase runs when a_i < ``mu_track``. A staircase therefore starts after TRAIN, after a forced TRACK from another mode and after a commanded search pass that restarted TRAIN. A forced TRACK in TRACK, a pass that keeps TRACK, a re-centering and a link-path restart leave it as it is. Core reset clears every field of every staircase, so a_i reads as 0 and none runs. Outside TRACK a staircase does not step and keeps its state until the next start.
 
-A running staircase steps in every period n of TRACK in which ``lms_enable`` is set, after the LMS updates of the period:
+A running staircase is handled in every period n after the LMS updates of the period. It ends in any mode when a write has lowered ``mu_track`` to a_i or below, and it steps only in TRACK with ``lms_enable`` set:
 
 ::
 
-    if a_i >= mu_track:                     the staircase ends (a write lowered mu_track)
-    else if u[n] even, below 4095, and ref_i[m] (m = n - L):
+    if a_i >= mu_track:                     the staircase ends, in every mode and with lms_enable cleared too
+    else if TRACK, lms_enable set, u[n] even, below 4095, and ref_i[m] (m = n - L):
         B_i = B_i + |e_I,i[m]| + |e_Q,i[m]|
         k_i = k_i + 1
         if k_i = 2^(6 + block):                                     end of a block
@@ -320,7 +320,7 @@ A running staircase steps in every period n of TRACK in which ``lms_enable`` is 
 
 block, ratio, min and max are the latched rule. A block that rises counts as levelled off. Every stage ends on the stream's own error, because no fixed dwell serves both a whole-sample path, which is within 1 dB only at ``mu_track``, and a half-sample path, whose slowest mode needs tens of thousands of samples at the fast step. The first comparison is between the first two blocks of a stage, so the transient of the step change never counts as a fall. The sum of 2^13 symbols is at most 2^25 and fits B_i.
 
-Writes during a staircase take effect as follows. A write of ``acquire`` changes the rule from the next stage on, and ``mu_acquire`` also acts at the next stage end, where the new stage is at least ``mu_acquire``, so that ``mu_acquire`` at or above ``mu_track`` ends the staircase there. A write of ``mu_track`` at or below the current stage ends the staircase at once, and the new ``mu_track`` is the step from the period in which the write applies. A larger ``mu_track`` lets the staircase go on up to it. ``mu_acquire`` at or above ``mu_track`` when the staircase starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
+Writes during a staircase take effect as follows. A write of ``acquire`` changes the rule from the next stage on, and ``mu_acquire`` also acts at the next stage end, where the new stage is at least ``mu_acquire``, so that ``mu_acquire`` at or above ``mu_track`` ends the staircase there. A write of ``mu_track`` at or below the current stage ends the staircase at once, and the new ``mu_track`` is the step from the period in which the write applies. It ends in the period of the write also outside TRACK and with ``lms_enable`` cleared, so the running flag and the hold on re-centering never outlast the step. A larger ``mu_track`` lets the staircase go on up to it. ``mu_acquire`` at or above ``mu_track`` when the staircase starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
 
 Re-centering
 ~~~~~~~~~~~~
