@@ -164,7 +164,8 @@ def reference_result(cin, cfg, cache=None):
         cout=ref.format_cout(outputs).splitlines(), probe=probes, weights=weights, events=core.events,
         summary={"samples": len(probes), "search_failures": core.search_failures,
                  "recenter_count": core.recenter_count, "refusal_count": core.refusal_count},
-        corners=sorted(core.corners))
+        corners=sorted(core.corners), stages=core.stages, block_sums=core.block_sums,
+        acquire_status=[stair.status() for stair in core.stairs])
     if cached:
         with gzip.open(cached + ".%d" % os.getpid(), "wb", compresslevel=1) as handle:
             pickle.dump(outcome, handle)

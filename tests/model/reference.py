@@ -19,6 +19,7 @@ R_HOLD = D_MAX + L + 5
 N_FRAME = 2048
 HISTORY = 4096
 SKIPPED = 6
+S_LEAK = 10
 
 IDLE, SEARCH, TRAIN, TRACK = 0, 1, 2, 3
 MODE_NAMES = ["IDLE", "SEARCH", "TRAIN", "TRACK"]
@@ -40,11 +41,18 @@ REGISTERS = {
     "train_frames": (0x020, "rw", 8, 8),
     "phase_kp": (0x024, "rw", 2, 4),
     "phase_ki": (0x028, "rw", 11, 5),
+    "acquire": (0x02C, "rw", 0x821325, 24),
     "search_failures": (0x030, "r", 0, 0),
     "recenter_count": (0x034, "r", 0, 0),
     "refusal_count": (0x038, "r", 0, 0),
     "sample_count": (0x03C, "r", 0, 0),
+    "acquire_status": (0x080, "r", 0, 0),
 }
+
+
+def acquire_fields(value):
+    return {"mu_acquire": value & 0x1F, "leak_enable": value >> 5 & 1, "block": value >> 8 & 7,
+            "ratio": value >> 12 & 3, "min": value >> 16 & 0xF, "max": value >> 20 & 0xF}
 
 
 # fixed-point operators
@@ -282,6 +290,27 @@ class Switch:
         self.weights = weights
 
 
+class Staircase:
+    def __init__(self):
+        self.stage = 0
+        self.running = False
+        self.total = 0
+        self.previous = 0
+        self.symbols = 0
+        self.blocks = 0
+        self.rule = acquire_fields(0)
+
+    def start(self, config):
+        fields = acquire_fields(config["acquire"])
+        self.stage = min(fields["mu_acquire"], config["mu_track"])
+        self.running = self.stage < config["mu_track"]
+        self.total = self.previous = self.symbols = self.blocks = 0
+        self.rule = fields
+
+    def status(self):
+        return self.stage | self.running << 7
+
+
 class Core:
     def __init__(self, config_records=()):
         self.config = {name: spec[2] for name, spec in REGISTERS.items() if spec[1] != "r"}
@@ -303,7 +332,11 @@ class Core:
         self.theta = [0] * 4
         self.nu = [0] * 4
         self.error_history = [[] for _ in range(4)]
+        self.reference_history = [[] for _ in range(4)]
         self.phase_error_history = [[] for _ in range(4)]
+        self.stairs = [Staircase() for _ in range(4)]
+        self.stages = []
+        self.block_sums = []
 
         self.hold = R_HOLD
         self.train_count = 0
@@ -439,6 +472,7 @@ class Core:
             if raw != e:
                 self.corners.add("lms_error_saturated")
             self.error_history[i].append(e)
+            self.reference_history[i].append(reference)
             self.phase_error_history[i].append(g)
             output = (sat(rnd(z[0], 3), 10), sat(rnd(z[1], 3), 10))
             if output != (rnd(z[0], 3), rnd(z[1], 3)):
@@ -448,21 +482,26 @@ class Core:
 
         # lms updates and energy steps
         j = (u >> 1) & 3
-        if mode == TRAIN:
-            mu = self.config["mu_train"]
-        elif mode == TRACK:
-            mu = self.config["mu_track"]
-        else:
-            mu = None
+        mu_track = self.config["mu_track"]
+        steps = [None] * 4
+        for i in range(4):
+            stair = self.stairs[i]
+            if mode == TRAIN:
+                steps[i] = self.config["mu_train"]
+            elif mode == TRACK:
+                steps[i] = stair.stage if stair.running and stair.stage < mu_track else mu_track
+        leak_enable = acquire_fields(self.config["acquire"])["leak_enable"]
         beta = self.config["energy_beta"]
         if scheduled:
             m = n - L if instant else n - L - 1
             taps = (0, 1) if instant else (2, 3)
             for i in range(4):
+                mu = steps[i]
                 switch = self.switches.get((i, j))
                 if switch and switch.due - (SKIPPED - 1) <= n <= switch.due:
                     continue
                 error = self.error_history[i][m] if m >= 0 else (0, 0)
+                referenced = m >= 0 and self.reference_history[i][m]
                 for k in taps:
                     if mu is not None and lms_enable:
                         r = self.history(j, m - self.delay[i][j] - k)
@@ -470,7 +509,14 @@ class Core:
                         if not all(-(1 << 23) <= part < 1 << 23 for part in c):
                             self.corners.add("product_full_scale")
                         old = self.weight[i][j][k]
-                        new = (old[0] + rnd(c[0], mu), old[1] + rnd(c[1], mu))
+                        leak = (asr(old[0], S_LEAK), asr(old[1], S_LEAK))
+                        if leak_enable and referenced:
+                            self.leak_corners(error, c, leak, mu)
+                        else:
+                            if leak_enable and any(rnd(c[p] - leak[p], mu) != rnd(c[p], mu) for p in range(2)):
+                                self.corners.add("leak_without_reference")
+                            leak = (0, 0)
+                        new = (old[0] + rnd(c[0] - leak[0], mu), old[1] + rnd(c[1] - leak[1], mu))
                         if new != (sat(new[0], 24), sat(new[1], 24)):
                             self.corners.add("weight_saturated")
                         self.set_weight(i, j, k, (sat(new[0], 24), sat(new[1], 24)))
@@ -483,6 +529,9 @@ class Core:
                     else:
                         energy = self.energy[i][j][k]
                         self.energy[i][j][k] = energy + asr(4096 * tap_energy(w) - energy, beta)
+
+        if mode == TRACK and lms_enable:
+            self.step_staircases(n, scheduled and instant)
 
         # phase loops
         if scheduled and not instant:
@@ -501,7 +550,7 @@ class Core:
         # re-centering
         if scheduled and not instant and recenter_enable and mode == TRACK and hold == 0:
             for i in range(4):
-                if self.warming(i, j) or self.blocked[i][j]:
+                if self.stairs[i].running or self.warming(i, j) or self.blocked[i][j]:
                     continue
                 entry = 4 * i + j
                 shift = recenter_shift(self.energy[i][j], self.config["recenter_tau"])
@@ -597,6 +646,10 @@ class Core:
                     if self.peak_held[i][jj]:
                         self.peak_held[i][jj] = False
                         self.blocked[i][jj] = False
+        if new_mode == TRACK and mode != TRACK:
+            for i, stair in enumerate(self.stairs):
+                stair.start(self.config)
+                self.stages.append((n, i, "start" if stair.running else "off", stair.stage))
         if new_mode != mode:
             self.events.append(("mode", n, MODE_NAMES[new_mode]))
         self.mode = new_mode
@@ -606,6 +659,52 @@ class Core:
 
         probe += [mode, hold] + delays_in_force
         return out_marker, outputs, probe, weights
+
+    def leak_corners(self, error, c, leak, mu):
+        for part in range(2):
+            step = rnd(-leak[part], mu)
+            if leak[part] and not step and not c[part]:
+                self.corners.add("leak_dead_band")
+            if step and rnd(c[part] - leak[part], mu) != rnd(c[part], mu):
+                self.corners.add("leak_acts")
+                if error == (0, 0):
+                    self.corners.add("leak_zero_error")
+
+    def step_staircases(self, n, instant):
+        """Step 5 after the updates, in a TRACK period with lms_enable set."""
+        m = n - L
+        for i, stair in enumerate(self.stairs):
+            if not stair.running:
+                continue
+            mu_track = self.config["mu_track"]
+            if stair.stage >= mu_track:
+                stair.running = False
+                self.stages.append((n, i, "lowered", stair.stage))
+                continue
+            if not (instant and m >= 0 and self.reference_history[i][m]):
+                continue
+            error = self.error_history[i][m]
+            stair.total += abs(error[0]) + abs(error[1])
+            stair.symbols += 1
+            if stair.symbols < 1 << (6 + stair.rule["block"]):
+                continue
+            stair.blocks += 1
+            rule = stair.rule
+            level = stair.blocks >= max(rule["min"], 2) and \
+                stair.previous - stair.total < asr(stair.previous, 2 + rule["ratio"])
+            self.block_sums.append((n, i, stair.blocks, stair.total, stair.previous, level))
+            if level and stair.total >= stair.previous:
+                self.corners.add("stage_block_rose")
+            stair.previous = stair.total
+            stair.total = 0
+            stair.symbols = 0
+            if level or stair.blocks >= max(rule["max"], 1):
+                mu_acquire = acquire_fields(self.config["acquire"])["mu_acquire"]
+                stair.stage = min(mu_track, max(stair.stage + 1, mu_acquire))
+                stair.blocks = 0
+                stair.rule = acquire_fields(self.config["acquire"])
+                stair.running = stair.stage < mu_track
+                self.stages.append((n, i, "ratio" if level else "max", stair.stage))
 
     def start_entry(self, n):
         entry = self.search_entry
