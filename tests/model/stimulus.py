@@ -746,6 +746,230 @@ def restart_warmup():
     return case
 
 
+# leakage and acquisition staircase
+#
+# Frames are pilot only, so every symbol instant of TRACK has a reference, and a block of
+# acquire_block 0 (64 symbols) lasts 128 samples. TRACK is forced from IDLE at sample 1
+# unless the case says otherwise, and its first reference comes at the end of the hold.
+
+def acquire(mu_acquire=5, leak=1, block=3, ratio=1, minimum=2, maximum=8):
+    return mu_acquire | leak << 5 | block << 8 | ratio << 12 | minimum << 16 | maximum << 20
+
+
+ACQUIRE_OFF = acquire(mu_acquire=31, leak=0)
+
+
+def staircase_case(length, seed, rule, mu_track=7, force=True, **options):
+    case = Builder(length)
+    case.write(0, "control", 0xA)
+    case.write(0, "mu_track", mu_track)
+    case.write(0, "acquire", rule)
+    if force:
+        case.write(1, "command", 4)
+    case.markers(0, PILOT_FRAME)
+    diagonal(case, seed, **options)
+    return case
+
+
+def restart_track(case, n):
+    """TRAIN for one sample, then TRACK, which starts a fresh staircase."""
+    case.write(n, "command", 2)
+    case.write(n + 1, "command", 4)
+
+
+def leak_train(rule=acquire(mu_acquire=31)):
+    case = Builder(5200)
+    case.comments.append("TRAIN over full frames, where three updates in four have no reference, then TRACK")
+    case.write(0, "control", 0xA)
+    case.write(0, "mu_train", 4)
+    case.write(0, "mu_track", 5)
+    case.write(0, "train_frames", 2)
+    case.write(0, "acquire", rule)
+    case.write(1, "command", 2)
+    case.markers(0, ref.N_FRAME)
+    diagonal(case, 51, cross=3)
+    return case
+
+
+# every antenna goes silent, so every product c is zero and only the leakage moves the weights
+DEAD_BAND_SILENCE = 1500
+DEAD_BAND_MU = 2
+
+
+def leak_dead_band():
+    case = staircase_case(9000, 52, acquire(mu_acquire=31), mu_track=4)
+    case.comments.append("every antenna silent from %d, mu_track %d from then on" % (DEAD_BAND_SILENCE, DEAD_BAND_MU))
+    case.write(DEAD_BAND_SILENCE, "mu_track", DEAD_BAND_MU)
+    for j in range(4):
+        for n in range(DEAD_BAND_SILENCE, case.length):
+            case.raw(j, n, (0, 0))
+    return case
+
+
+def stair_ratio():
+    case = staircase_case(2800, 50, acquire(mu_acquire=4, block=0, ratio=0, minimum=2, maximum=8), force=False)
+    case.comments.append("staircase from 4 to 7 after TRAIN, stages ending on the ratio")
+    case.write(1, "command", 2)
+    case.write(0, "train_frames", 1)
+    case.write(0, "mu_train", 4)
+    return case
+
+
+STAIR_FORCE_AGAIN = 700
+
+
+def stair_max():
+    case = staircase_case(2800, 53, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2))
+    case.comments.append("stages of two blocks each after a forced TRACK, TRACK forced again at %d" % STAIR_FORCE_AGAIN)
+    case.write(STAIR_FORCE_AGAIN, "command", 4)
+    return case
+
+
+# each segment restarts the staircase with its own rule
+LIMIT_SEGMENTS = [(1, acquire(mu_acquire=4, block=0, ratio=0, minimum=0, maximum=0)),
+                  (900, acquire(mu_acquire=4, block=0, ratio=0, minimum=1, maximum=1)),
+                  (1800, acquire(mu_acquire=4, block=0, ratio=0, minimum=0, maximum=8)),
+                  (3000, acquire(mu_acquire=4, block=0, ratio=0, minimum=1, maximum=8))]
+
+
+def stair_limits():
+    case = staircase_case(4200, 54, LIMIT_SEGMENTS[0][1], force=False)
+    case.comments.append("acquire_min and acquire_max at 0 and 1, one staircase each")
+    for n, rule in LIMIT_SEGMENTS:
+        case.write(n - 1 if n > 1 else 0, "acquire", rule)
+        restart_track(case, n)
+    return case
+
+
+RISE_START = 1100
+RISE_END = 1240
+
+
+def stair_rise():
+    case = staircase_case(2600, 55, acquire(mu_acquire=4, block=0, ratio=3, minimum=2, maximum=15))
+    case.comments.append("noise burst from %d to %d, so a block sum rises" % (RISE_START, RISE_END))
+    generator = Random(550)
+    for j in range(4):
+        for n in range(RISE_START, RISE_END):
+            case.signal[j][n][0] += generator.noise(300)
+            case.signal[j][n][1] += generator.noise(300)
+    return case
+
+
+def stair_off():
+    case = staircase_case(2400, 56, acquire(mu_acquire=7, block=0), force=False)
+    case.comments.append("mu_acquire equal to mu_track, then above it")
+    restart_track(case, 1)
+    case.write(1199, "acquire", acquire(mu_acquire=9, block=0))
+    restart_track(case, 1200)
+    return case
+
+
+STAIR_WRITE = 480
+
+
+def stair_mu_acquire():
+    case = staircase_case(2400, 57, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2), mu_track=9)
+    case.comments.append("mu_acquire written to 6 during the first stage")
+    case.write(STAIR_WRITE, "acquire", acquire(mu_acquire=6, block=0, ratio=0, minimum=15, maximum=2))
+    return case
+
+
+def stair_mu_track(value):
+    case = staircase_case(2400, 58, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2))
+    case.comments.append("mu_track written to %d during the stage at 5" % value)
+    case.write(STAIR_WRITE + 540, "mu_track", value)
+    return case
+
+
+def stair_rule():
+    case = staircase_case(2600, 59, acquire(mu_acquire=4, block=0, ratio=0, minimum=15, maximum=2))
+    case.comments.append("acquire_block written to 1 during the first stage")
+    case.write(STAIR_WRITE, "acquire", acquire(mu_acquire=4, block=1, ratio=0, minimum=15, maximum=2))
+    return case
+
+
+STAIR_HOLD_RESTART = 700
+
+
+def stair_hold():
+    case = staircase_case(2400, 60, acquire(mu_acquire=4, block=0, ratio=0, minimum=15, maximum=3))
+    case.comments.append("link-path restart at %d during the first stage" % STAIR_HOLD_RESTART)
+    case.marker = [0] * case.length
+    case.markers(0, PILOT_FRAME, STAIR_HOLD_RESTART)
+    case.link_restart(STAIR_HOLD_RESTART)
+    case.markers(STAIR_HOLD_RESTART, PILOT_FRAME)
+    return case
+
+
+def leak_zero_error():
+    case = Builder(3000)
+    case.comments.append("noise-free impulse paths, so some errors with a reference are exactly zero")
+    case.write(0, "control", 0xA)
+    case.write(0, "mu_track", 4)
+    case.write(0, "acquire", acquire(mu_acquire=31))
+    case.write(1, "command", 4)
+    case.markers(0, PILOT_FRAME)
+    data = case.data(61)
+    for j in range(4):
+        case.path(j, j, 30, 32, data, pulse="impulse")
+    return case
+
+
+# entry 0 asks for s = +2 from RECENTER_STEP, re-centering is enabled at RECENTER_ENABLE while
+# the first stage still runs
+RECENTER_STEP = 1500
+RECENTER_ENABLE = 2000
+
+
+def stair_recenter():
+    case = Builder(3600)
+    case.comments.append("entry 0 asks for s = +2 from %d, re-centering enabled at %d during the staircase" % (
+        RECENTER_STEP, RECENTER_ENABLE))
+    for name, value in WALK_REGISTERS:
+        case.write(0, name, value)
+    case.write(0, "mu_track", 4)
+    case.write(0, "acquire", acquire(mu_acquire=3, block=3, minimum=15, maximum=2))
+    case.write(0, "control", WALK_CONTROL & ~5)
+    case.write(1, "command", 4)
+    case.write(RECENTER_ENABLE, "control", WALK_CONTROL & ~1)
+    case.markers(0, PILOT_FRAME)
+
+    def lag(n):
+        return 32 if n < RECENTER_STEP else 30
+
+    data = case.data(62)
+    case.path(0, 0, 30, lag, data, pulse="impulse")
+    case.path(0, 1, 30, lambda n: lag(n) + 1, data, pulse="impulse", pilot=False)
+    return case
+
+
+# the path of entry 0 moves by three samples before a pass commanded in TRACK, so the pass
+# loads a peak weight and restarts TRAIN while the first stage still runs
+STAIR_SEARCH_MOVE = 1000
+STAIR_SEARCH_PASS = 1200
+
+
+def stair_search():
+    case = Builder(STAIR_SEARCH_PASS + PASS + 700)
+    case.comments.append("a pass commanded at %d during a staircase loads entry 0 and restarts TRAIN" % STAIR_SEARCH_PASS)
+    case.write(0, "control", 0xA)
+    case.write(0, "mu_track", 5)
+    case.write(0, "train_frames", 1)
+    case.write(0, "acquire", acquire(mu_acquire=4, block=3, minimum=15, maximum=15))
+    case.write(1, "command", 4)
+    case.write(STAIR_SEARCH_PASS, "command", 1)
+    case.markers(0, PILOT_FRAME)
+    data = case.data(63)
+    for j in range(4):
+        if j:
+            echo_path(case, j, j, 30, 32, data, -1, 10)
+        else:
+            echo_path(case, j, j, 30, lambda n: 35 if n >= STAIR_SEARCH_MOVE else 32, data, -1, 10)
+        case.noise(j, 4, 630 + j)
+    return case
+
+
 CASES = {
     "modes": modes,
     "restart_track": restart_track,
@@ -777,6 +1001,23 @@ CASES = {
     "start_search": lambda: start_mode([0xE, 0xF], 0xE),
     "start_idle": lambda: start_mode([0xF, 0xE], 0xF),
     "search_shift": search_shift,
+    "leak_train": leak_train,
+    "leak_off": lambda: leak_train(ACQUIRE_OFF),
+    "leak_zero_error": leak_zero_error,
+    "leak_dead_band": leak_dead_band,
+    "stair_ratio": stair_ratio,
+    "stair_max": stair_max,
+    "stair_limits": stair_limits,
+    "stair_rise": stair_rise,
+    "stair_off": stair_off,
+    "stair_mu_acquire": stair_mu_acquire,
+    "stair_mu_track_below": lambda: stair_mu_track(4),
+    "stair_mu_track_at": lambda: stair_mu_track(5),
+    "stair_mu_track_above": lambda: stair_mu_track(9),
+    "stair_rule": stair_rule,
+    "stair_hold": stair_hold,
+    "stair_recenter": stair_recenter,
+    "stair_search": stair_search,
 }
 
 
