@@ -771,7 +771,7 @@ def staircase_case(length, seed, rule, mu_track=7, force=True, **options):
     return case
 
 
-def restart_track(case, n):
+def track_again(case, n):
     """TRAIN for one sample, then TRACK, which starts a fresh staircase."""
     case.write(n, "command", 2)
     case.write(n + 1, "command", 4)
@@ -837,7 +837,7 @@ def stair_limits():
     case.comments.append("acquire_min and acquire_max at 0 and 1, one staircase each")
     for n, rule in LIMIT_SEGMENTS:
         case.write(n - 1 if n > 1 else 0, "acquire", rule)
-        restart_track(case, n)
+        track_again(case, n)
     return case
 
 
@@ -859,9 +859,9 @@ def stair_rise():
 def stair_off():
     case = staircase_case(2400, 56, acquire(mu_acquire=7, block=0), force=False)
     case.comments.append("mu_acquire equal to mu_track, then above it")
-    restart_track(case, 1)
+    track_again(case, 1)
     case.write(1199, "acquire", acquire(mu_acquire=9, block=0))
-    restart_track(case, 1200)
+    track_again(case, 1200)
     return case
 
 
