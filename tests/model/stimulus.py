@@ -702,6 +702,8 @@ def recenter_together():
     case.write(1, "command", 4)
     for name, value in WALK_REGISTERS:
         case.write(0, name, value)
+    # with leakage the new tap is too weak in the first round for all four to cross together
+    case.write(0, "acquire", ACQUIRE_OFF)
     case.write(TOGETHER_STEP, "control", WALK_CONTROL & ~5)
     case.write(TOGETHER_STEP + WALK_SETTLE, "control", WALK_CONTROL & ~1)
     case.markers(0, PILOT_FRAME)
