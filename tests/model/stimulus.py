@@ -879,8 +879,11 @@ def stair_mu_acquire():
 
 def stair_mu_track(value):
     case = staircase_case(2400, 58, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2))
-    case.comments.append("mu_track written to %d during the stage at 5" % value)
+    case.comments.append("mu_track written to %d during the stage at 5, re-centering on at tau 0" % value)
     case.write(STAIR_WRITE + 540, "mu_track", value)
+    # at tau 0 every entry asks for a shift, so the end of the staircase shows in the events
+    case.write(0, "control", 0xE)
+    case.write(0, "recenter_tau", 0)
     return case
 
 

@@ -172,6 +172,8 @@ def test_mu_track_at_or_below_ends_at_once(reference_run, name, value):
     assert [entry for entry in run.stages if entry[2] == "lowered"] == [(written, i, "lowered", 5) for i in range(4)]
     assert not [entry for entry in run.stages if entry[0] > written]
     assert run.acquire_status == [5] * 4
+    first = min(event[1] for event in run.events if event[0] == "recenter")
+    assert written < first < written + 8
 
 
 def test_mu_track_above_lets_the_staircase_go_on(reference_run):
@@ -179,6 +181,9 @@ def test_mu_track_above_lets_the_staircase_go_on(reference_run):
     for stream in range(4):
         assert [entry[3] for entry in stages(run, stream, STAGE_ENDS)] == [4, 5, 6, 7, 8, 9]
     assert run.acquire_status == [9] * 4
+    end = max(entry[0] for entry in run.stages)
+    first = min(event[1] for event in run.events if event[0] == "recenter")
+    assert end < first < end + 8
 
 
 def test_rule_latched_per_stage(reference_run):
