@@ -950,7 +950,7 @@ def stair_recenter():
 
 
 # the path of entry 0 moves by three samples before a pass commanded in TRACK, so the pass
-# loads a peak weight and restarts TRAIN while the first stage still runs
+# loads a peak weight and restarts TRAIN while the staircase is at 9, five stages up
 STAIR_SEARCH_MOVE = 1000
 STAIR_SEARCH_PASS = 1200
 
@@ -959,9 +959,9 @@ def stair_search():
     case = Builder(STAIR_SEARCH_PASS + PASS + 700)
     case.comments.append("a pass commanded at %d during a staircase loads entry 0 and restarts TRAIN" % STAIR_SEARCH_PASS)
     case.write(0, "control", 0xA)
-    case.write(0, "mu_track", 5)
+    case.write(0, "mu_track", 10)
     case.write(0, "train_frames", 1)
-    case.write(0, "acquire", acquire(mu_acquire=4, block=3, minimum=15, maximum=15))
+    case.write(0, "acquire", acquire(mu_acquire=4, block=0, minimum=15, maximum=15))
     case.write(1, "command", 4)
     case.write(STAIR_SEARCH_PASS, "command", 1)
     case.markers(0, PILOT_FRAME)

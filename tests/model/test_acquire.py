@@ -104,8 +104,11 @@ def test_start_after_search_restarts_train(reference_run):
     entered = mode_changes(run, "TRACK")
     assert len(completed) == 1 and mode_changes(run, "TRAIN") == completed
     assert any(event[0] == "switch" and event[5] == "peak" for event in run.events)
-    assert not stages(run, kinds=STAGE_ENDS)
-    assert [entry[0] for entry in run.stages if entry[2] == "start"] == [1] * 4 + [entered[-1]] * 4
+    for stream in range(4):
+        before = [entry for entry in stages(run, stream) if entry[0] < completed[0]]
+        assert before[-1][2:] == ("ratio", 9) or before[-1][2:] == ("max", 9), before
+    assert [entry for entry in run.stages if entry[2] == "start"] == \
+        [(1, i, "start", 4) for i in range(4)] + [(entered[-1], i, "start", 4) for i in range(4)]
 
 
 @pytest.mark.parametrize("name", ["stair_off"])
