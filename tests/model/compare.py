@@ -84,6 +84,8 @@ EVENT_PATTERNS = [
      lambda m: ("mode", int(m[1]), m[2])),
     (re.compile(r"^(\d+) wait (\d+) shift=(-?\d+)$"),
      lambda m: ("wait", int(m[1]), int(m[2]), int(m[3]))),
+    (re.compile(r"^(\d+) stage ([0-3]) (start|next|end) step=(\d+)$"),
+     lambda m: ("stage", int(m[1]), int(m[2]), m[3], int(m[4]))),
 ]
 
 SUMMARY = re.compile(r"^# samples=(\d+) search_failures=(\d+) recenter_count=(\d+) refusal_count=(\d+)$")

@@ -530,8 +530,7 @@ class Core:
                         energy = self.energy[i][j][k]
                         self.energy[i][j][k] = energy + asr(4096 * tap_energy(w) - energy, beta)
 
-        if mode == TRACK and lms_enable:
-            self.step_staircases(n, scheduled and instant)
+        self.step_staircases(n, scheduled and instant, mode == TRACK and lms_enable)
 
         # phase loops
         if scheduled and not instant:
@@ -648,8 +647,11 @@ class Core:
                         self.blocked[i][jj] = False
         if new_mode == TRACK and mode != TRACK:
             for i, stair in enumerate(self.stairs):
+                was_running = stair.running
                 stair.start(self.config)
                 self.stages.append((n, i, "start" if stair.running else "off", stair.stage))
+                if stair.running or was_running:
+                    self.events.append(("stage", n, i, "start" if stair.running else "end", stair.stage))
         if new_mode != mode:
             self.events.append(("mode", n, MODE_NAMES[new_mode]))
         self.mode = new_mode
@@ -670,8 +672,7 @@ class Core:
                 if error == (0, 0):
                     self.corners.add("leak_zero_error")
 
-    def step_staircases(self, n, instant):
-        """Step 5 after the updates, in a TRACK period with lms_enable set."""
+    def step_staircases(self, n, instant, stepping):
         m = n - L
         for i, stair in enumerate(self.stairs):
             if not stair.running:
@@ -680,8 +681,9 @@ class Core:
             if stair.stage >= mu_track:
                 stair.running = False
                 self.stages.append((n, i, "lowered", stair.stage))
+                self.events.append(("stage", n, i, "end", stair.stage))
                 continue
-            if not (instant and m >= 0 and self.reference_history[i][m]):
+            if not (stepping and instant and m >= 0 and self.reference_history[i][m]):
                 continue
             error = self.error_history[i][m]
             stair.total += abs(error[0]) + abs(error[1])
@@ -705,6 +707,9 @@ class Core:
                 stair.rule = acquire_fields(self.config["acquire"])
                 stair.running = stair.stage < mu_track
                 self.stages.append((n, i, "ratio" if level else "max", stair.stage))
+                self.events.append(("stage", n, i, "next", stair.stage))
+                if not stair.running:
+                    self.events.append(("stage", n, i, "end", stair.stage))
 
     def start_entry(self, n):
         entry = self.search_entry

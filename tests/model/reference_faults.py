@@ -49,6 +49,8 @@ FAULTS = [
      ["stair_rule"], "acquire_block acts within the stage"),
     ("lowered_late", r"if stair.stage >= mu_track:", "if stair.stage > mu_track:",
      ["stair_mu_track_at"], "mu_track written equal to the stage does not end the staircase"),
+    ("lowered_in_track", r"if stair.stage >= mu_track:", "if stepping and stair.stage >= mu_track:",
+     ["stair_mu_track_paused"], "a lower mu_track ends the staircase only in TRACK with lms_enable set"),
     ("stage_step_after_write",
      r"steps\[i\] = stair.stage if stair.running and stair.stage < mu_track else mu_track",
      "steps[i] = stair.stage if stair.running else mu_track",

@@ -887,6 +887,14 @@ def stair_mu_track(value):
     return case
 
 
+def stair_mu_track_paused():
+    case = stair_mu_track(4)
+    case.comments.append("lms_enable cleared from %d to %d around the write" % (STAIR_WRITE + 340, STAIR_WRITE + 800))
+    case.write(STAIR_WRITE + 340, "control", 0xC)
+    case.write(STAIR_WRITE + 800, "control", 0xE)
+    return case
+
+
 def stair_rule():
     case = staircase_case(2600, 59, acquire(mu_acquire=4, block=0, ratio=0, minimum=15, maximum=2))
     case.comments.append("acquire_block written to 1 during the first stage")
@@ -1019,6 +1027,7 @@ CASES = {
     "stair_mu_track_below": lambda: stair_mu_track(4),
     "stair_mu_track_at": lambda: stair_mu_track(5),
     "stair_mu_track_above": lambda: stair_mu_track(9),
+    "stair_mu_track_paused": stair_mu_track_paused,
     "stair_rule": stair_rule,
     "stair_hold": stair_hold,
     "stair_recenter": stair_recenter,

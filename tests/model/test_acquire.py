@@ -168,7 +168,8 @@ def test_mu_acquire_acts_at_the_next_stage(reference_run):
         assert ends[0][0] > stimulus.STAIR_WRITE and [entry[3] for entry in ends] == [6, 7, 8, 9]
 
 
-@pytest.mark.parametrize("name, value", [("stair_mu_track_below", 4), ("stair_mu_track_at", 5)])
+@pytest.mark.parametrize("name, value", [("stair_mu_track_below", 4), ("stair_mu_track_at", 5),
+                                         ("stair_mu_track_paused", 4)])
 def test_mu_track_at_or_below_ends_at_once(reference_run, name, value):
     run = reference_run(name)
     written = stimulus.STAIR_WRITE + 540

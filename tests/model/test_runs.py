@@ -38,7 +38,7 @@ def test_weights(name, model_run, reference_run):
     assert message is None, message
 
 
-EVENT_KINDS = {"pass", "search", "recenter", "refuse", "switch", "mode"}
+EVENT_KINDS = {"pass", "search", "recenter", "refuse", "switch", "mode", "stage"}
 
 
 @pytest.mark.parametrize("name", CASES)
