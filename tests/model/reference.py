@@ -707,9 +707,7 @@ class Core:
                 stair.rule = acquire_fields(self.config["acquire"])
                 stair.running = stair.stage < mu_track
                 self.stages.append((n, i, "ratio" if level else "max", stair.stage))
-                self.events.append(("stage", n, i, "next", stair.stage))
-                if not stair.running:
-                    self.events.append(("stage", n, i, "end", stair.stage))
+                self.events.append(("stage", n, i, "next" if stair.running else "end", stair.stage))
 
     def start_entry(self, n):
         entry = self.search_entry
