@@ -113,7 +113,7 @@ def checks(folder, python):
     # without a cache folder the session does not warm every case
     environment = {key: value for key, value in os.environ.items() if key != "MODELTEST_CACHE"}
     environment["PYTHONDONTWRITEBYTECODE"] = "1"
-    result = subprocess.run([python, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rf", "test_acquire.py"],
+    result = subprocess.run([python, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rf", "-k", "not model and not before_first_track", "test_acquire.py"],
                             cwd=os.path.join(folder, "tests", "model"), capture_output=True, text=True,
                             timeout=1800, env=environment)
     failed = re.findall(r"^FAILED test_acquire.py::(\S+)", result.stdout, re.M)

@@ -31,6 +31,19 @@ def stage_lengths(run, stream):
     return {entry[0]: lengths[entry[0]] for entry in stages(run, stream, STAGE_ENDS)}
 
 
+@pytest.fixture(params=["model", "reference"])
+def source(request):
+    return request.getfixturevalue(request.param + "_run")
+
+
+@pytest.mark.parametrize("name", sorted(stimulus.CASES))
+def test_no_staircase_before_first_track(name, source):
+    run = source(name)
+    entered = mode_changes(run, "TRACK")
+    lines = [event for event in run.events if event[0] == "stage"]
+    assert not entered and not lines or entered and all(event[1] >= entered[0] for event in lines)
+
+
 # leakage
 
 def test_leakage_needs_a_reference(reference_run):
