@@ -29,9 +29,16 @@ FAULTS = [
      "leak_enable = 1", ["leak_off"], "leak_enable cleared still leaks"),
     ("acquire_reset", r'"acquire": \(0x02C, "rw", 0x821325, 24\)', '"acquire": (0x02C, "rw", 0x821305, 24)',
      ["modes"], "leak_enable cleared at reset"),
+    ("off_at_equal", r'self.running = self.stage < config\["mu_track"\]', 'self.running = self.stage <= config["mu_track"]',
+     ["stair_off"], "mu_acquire equal to mu_track starts a staircase"),
+    ("stage_capped", r"stair.stage = min\(mu_track, max", "stair.stage = min(7, max",
+     ["stair_mu_track_above"], "stages capped at the mu_track of the start"),
     ("restart_in_track", r"if new_mode == TRACK and mode != TRACK:\n            for i, stair",
      "if new_mode == TRACK and (mode != TRACK or self.commands & 4):\n            for i, stair",
      ["stair_max"], "a forced TRACK in TRACK restarts the staircase"),
+    ("start_forced_only", r"if new_mode == TRACK and mode != TRACK:\n            for i, stair",
+     "if new_mode == TRACK and mode != TRACK and self.commands & 4:\n            for i, stair",
+     ["stair_ratio"], "no staircase after TRAIN"),
     ("start_once", r"if new_mode == TRACK and mode != TRACK:\n            for i, stair",
      "if new_mode == TRACK and mode != TRACK and not self.stages:\n            for i, stair",
      ["stair_search"], "the staircase starts only at the first TRACK"),
@@ -39,6 +46,8 @@ FAULTS = [
      ["stair_limits"], "acquire_min 0 and 1 let block 1 end a stage"),
     ("maximum_floor", r'max\(rule\["max"\], 1\)', 'max(rule["max"], 2)',
      ["stair_limits"], "acquire_max 0 and 1 act as 2"),
+    ("ratio_ignored", r'if level or stair.blocks >= max', "if stair.blocks >= max",
+     ["stair_ratio"], "stages end on the count alone"),
     ("ratio_shift", r'asr\(stair.previous, 2 \+ rule\["ratio"\]\)', 'asr(stair.previous, 1 + rule["ratio"])',
      ["stair_ratio"], "level threshold twice as wide"),
     ("rise_not_level", r'stair.previous - stair.total < asr',
@@ -57,8 +66,10 @@ FAULTS = [
      ["stair_mu_track_below"], "the old stage kept in the period of a lower mu_track"),
     ("recenter_not_held", r"if self.stairs\[i\].running or self.warming", "if self.warming",
      ["stair_recenter"], "re-centering during a staircase"),
-    ("hold_counted", r"if not \(instant and m >= 0 and self.reference_history\[i\]\[m\]\):",
-     "if not (instant and m >= 0):", ["stair_hold"], "symbols without a reference counted"),
+    ("hold_counted", r"if not \(stepping and instant and m >= 0 and self.reference_history\[i\]\[m\]\):",
+     "if not (stepping and instant and m >= 0):", ["stair_hold"], "symbols without a reference counted"),
+    ("running_at_reset", r"self.running = False\n        self.total = 0",
+     "self.running = True\n        self.total = 0", ["saturation"], "core reset leaves every staircase running"),
 ]
 
 
@@ -108,12 +119,14 @@ def differences(folder, cases, python):
     return found
 
 
-def checks(folder, python):
-    """Tests of test_acquire.py that fail with the mutated reference."""
+def checks(folder, cases, python):
+    """Tests of test_acquire.py that fail with the mutated reference, the check over every
+    case only on the fault's own cases."""
+    selection = "not model and (not before_first_track or %s)" % " or ".join(cases)
     # without a cache folder the session does not warm every case
     environment = {key: value for key, value in os.environ.items() if key != "MODELTEST_CACHE"}
     environment["PYTHONDONTWRITEBYTECODE"] = "1"
-    result = subprocess.run([python, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rf", "-k", "not model and not before_first_track", "test_acquire.py"],
+    result = subprocess.run([python, "-m", "pytest", "-q", "-p", "no:cacheprovider", "-rf", "-k", selection, "test_acquire.py"],
                             cwd=os.path.join(folder, "tests", "model"), capture_output=True, text=True,
                             timeout=1800, env=environment)
     failed = re.findall(r"^FAILED test_acquire.py::(\S+)", result.stdout, re.M)
@@ -125,7 +138,7 @@ def checks(folder, python):
 def run_fault(build, python, fault):
     name, pattern, replacement, cases, meaning = fault
     folder = plant(build, name, pattern, replacement)
-    return name, meaning, differences(folder, cases, python), checks(folder, python)
+    return name, meaning, differences(folder, cases, python), checks(folder, cases, python)
 
 
 def main():
