@@ -78,7 +78,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Silent or noise-only antenna | search fails and leaves the entry as it was | met, 8 of 8 entries fail and keep their state, real paths pass with 21 % margin (commit 3fafe88) | runs/model-startup-range.md |
 | Drift against both ends of the delay range | shifts refused and reported | met, refusals at D_min and D_max, 8 counted (commit 3fafe88) | runs/model-startup-range.md |
 | Search pass commanded in TRACK | no loss through the pass | met, the mode stays TRACK and no window is worse than without the pass (commit 3fafe88) | runs/model-search-track.md |
-| Model against its independent unit tests | bit for bit | 909 tests pass on 30 cases, with the model bit for bit equal to the independent reference on every case, wait events included. 17 of 18 planted model faults are caught. The off-by-one spacing fault is planted but not reached, because with N_gap = 2,051 only a search switch could show it and no case has one in that place (commit ecc4b87) | `make test-modeltest`, `make modeltest-faults` |
+| Model against its independent unit tests | bit for bit | 1,420 tests pass on 48 cases, with the model bit for bit equal to the independent reference on every case, wait and stage events included. 18 of the cases cover the leaky update and the acquisition staircase, and each of 24 faults planted one rule at a time in copies of the reference is seen by a case or a check. 17 of 18 planted model faults are caught. The off-by-one spacing fault is planted but not reached, because with N_gap = 2,051 only a search switch could show it and no case has one in that place (commit 83f8bc4) | `make test-modeltest`, `make modeltest-faults`, `make modeltest-reference-faults` |
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
 | Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them. The counter block passes its own bench at 32 bits and at a width that saturates (commit 7f34a56) | `make test-eth`, runs/ooc-eth.md |
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
