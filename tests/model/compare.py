@@ -84,6 +84,8 @@ EVENT_PATTERNS = [
      lambda m: ("mode", int(m[1]), m[2])),
     (re.compile(r"^(\d+) wait (\d+) shift=(-?\d+)$"),
      lambda m: ("wait", int(m[1]), int(m[2]), int(m[3]))),
+    (re.compile(r"^(\d+) stage ([0-3]) (start|next|end) step=(\d+)$"),
+     lambda m: ("stage", int(m[1]), int(m[2]), m[3], int(m[4]))),
 ]
 
 SUMMARY = re.compile(r"^# samples=(\d+) search_failures=(\d+) recenter_count=(\d+) refusal_count=(\d+)$")
@@ -164,7 +166,8 @@ def reference_result(cin, cfg, cache=None):
         cout=ref.format_cout(outputs).splitlines(), probe=probes, weights=weights, events=core.events,
         summary={"samples": len(probes), "search_failures": core.search_failures,
                  "recenter_count": core.recenter_count, "refusal_count": core.refusal_count},
-        corners=sorted(core.corners))
+        corners=sorted(core.corners), stages=core.stages, block_sums=core.block_sums,
+        acquire_status=[stair.status() for stair in core.stairs])
     if cached:
         with gzip.open(cached + ".%d" % os.getpid(), "wb", compresslevel=1) as handle:
             pickle.dump(outcome, handle)
