@@ -17,7 +17,7 @@ TOP_SEEDS := 1 2 3 4
 TOP_SEED := 3
 TOP_PNR_LIMIT := 240m
 
-.PHONY: lint synth pack pins floorplan pnr units top-sources edge-clock
+.PHONY: lint synth pack pins floorplan pnr units units-flat top-sources edge-clock
 
 CI_TARGETS += lint synth pack pins floorplan
 FULL_TARGETS += pnr edge-clock
@@ -184,3 +184,10 @@ $(TOP_BUILD)/units/units.md: $(TOP_BUILD)/units/stat.json scripts/report_units.p
 	$(PYTHON_SYS) scripts/report_units.py $< --netlist $(TOP_BUILD)/units/eq_core.json --output $@
 
 units: $(TOP_BUILD)/units/units.md
+
+# the LMS instances in the flattened synthesis of the whole design, each cell charged to an instance (outside CI)
+$(TOP_BUILD)/units/flat_lms.md: $(TOP_BUILD)/goanna_eq.json scripts/report_flat_units.py
+	@mkdir -p $(@D)
+	$(PYTHON_SYS) scripts/report_flat_units.py $< --module eq_lms --output $@
+
+units-flat: $(TOP_BUILD)/units/flat_lms.md

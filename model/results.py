@@ -23,6 +23,13 @@ WINDOW = 4096
 FROZEN_SAMPLES = 300000
 FROZEN_FROM = 200000
 
+# acquisition: 4,096-symbol windows stepped by one frame, within 1 dB of the same-span MMSE to the end of the run
+ACQUISITION_SEEDS = {"model_acq_whole": [11, 12, 13], "model_acq_half": [21, 22, 23]}
+ACQUISITION_WINDOW = 8192
+ACQUISITION_STEP = 2048
+ACQUISITION_MARGIN_DB = 1.0
+ACQUISITION_HOLD = 32768
+
 
 def run(command):
     result = subprocess.run(command, capture_output=True, text=True)
@@ -114,9 +121,9 @@ def path_delays(keys, n):
     return [delay[e] + (math.floor(moved[e]) if whole else moved[e]) for e in range(16)]
 
 
-def window_snr(eqmodel, scenario, base, size):
+def window_snr(eqmodel, scenario, base, size, start=0):
     text = run([eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout", "--sym", base + ".sym",
-                "--window", str(size)])
+                "--window", str(size), "--from", str(start)])
     windows = {}
     for line in text.splitlines():
         if line.startswith("window "):
@@ -125,6 +132,104 @@ def window_snr(eqmodel, scenario, base, size):
     if not windows:
         raise RuntimeError(base + ": no SNR windows")
     return windows
+
+
+def seeded_scenario(options, case, seed):
+    base = os.path.join(options.out, "%s_seed%d" % (case, seed))
+    with open(base + ".ini", "w") as handle:
+        for name, value in read_scenario(os.path.join(options.cases, case + ".ini")):
+            handle.write("%s = %s\n" % (name, seed if name == "seed" else value))
+    return base
+
+
+def simulate_seeded(options, case, seed):
+    base = seeded_scenario(options, case, seed)
+    config = os.path.join(options.cases, case + ".cfg")
+    simulate(options.eqmodel, base + ".ini", config if os.path.exists(config) else None, base, probe=False)
+    return case, seed
+
+
+# delays in force from each sample on, followed through the switch events from D_def
+def delay_steps(found):
+    delays = [D_DEF] * 16
+    steps = [(0, list(delays))]
+    for n, kind, args in found:
+        if kind == "switch":
+            delays[int(args[0])] = int(args[2].split("=")[1])
+            steps.append((n + 1, list(delays)))
+    return steps
+
+
+def delays_at(steps, n):
+    found = steps[0][1]
+    for start, delays in steps:
+        if start > n:
+            break
+        found = delays
+    return found
+
+
+def acquisition(options, scenario, base):
+    found = events(base + ".ev")
+    ends = [n for n, kind, args in found if kind == "pass" and args == ["end"]]
+    if not ends:
+        raise RuntimeError(base + ": the start-up pass did not end")
+    samples = counters(base + ".ev")["samples"]
+
+    windows = {}
+    for offset in range(0, ACQUISITION_WINDOW, ACQUISITION_STEP):
+        for start, values in window_snr(options.eqmodel, scenario, base, ACQUISITION_WINDOW, offset).items():
+            if start + ACQUISITION_WINDOW <= samples:
+                windows[start] = values
+    if not windows:
+        raise RuntimeError(base + ": no complete window")
+
+    steps = delay_steps(found)
+    mmse = {}
+    for start in windows:
+        delays = tuple(delays_at(steps, start + ACQUISITION_WINDOW - 1))
+        if delays not in mmse:
+            with open(base + ".delays", "w") as handle:
+                handle.write(" ".join(str(d) for d in delays) + "\n")
+            mmse[delays] = stream_snr(run([options.eqmodel, "mmse", "--scenario", scenario,
+                                           "--delays", base + ".delays"]))
+        windows[start] = (windows[start], mmse[delays])
+
+    # the first window from which every later window is within the margin, None when the run never acquires
+    times = []
+    for stream in range(4):
+        first = None
+        for start in sorted(windows, reverse=True):
+            lms, reference = windows[start]
+            if lms[stream] < reference[stream] - ACQUISITION_MARGIN_DB:
+                break
+            first = start
+        if first is not None and samples - (first + ACQUISITION_WINDOW) < ACQUISITION_HOLD:
+            first = None
+        times.append(None if first is None else first + ACQUISITION_WINDOW - ends[0])
+    final = windows[max(windows)]
+    return ends[0], times, final
+
+
+def acquisition_table(options, case):
+    rows = {}
+    for seed in ACQUISITION_SEEDS[case]:
+        base = os.path.join(options.out, "%s_seed%d" % (case, seed))
+        rows[seed] = acquisition(options, base + ".ini", base)
+    return rows
+
+
+def format_time(value):
+    return "never" if value is None else "%d" % value
+
+
+def check_acquisition(options, case):
+    rows = acquisition_table(options, case)
+    print("%s: seed, pass end, acquisition time of streams 0 to 3 (samples), last window LMS and MMSE (dB)" % case)
+    for seed, (end, times, (lms, mmse)) in sorted(rows.items()):
+        print("  %d %d %s  %s  %s" % (seed, end, " ".join(format_time(t) for t in times),
+                                    " ".join("%.2f" % v for v in lms), " ".join("%.2f" % v for v in mmse)))
+    return all(t is not None for end, times, final in rows.values() for t in times)
 
 
 def check_snr30(options):
@@ -455,21 +560,39 @@ def main():
     parser.add_argument("--cases", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--checks", nargs="+", help="run only these checks")
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
-    with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-        for case in pool.map(lambda c: simulate_case(options, c), CASES):
-            print("simulated " + case)
+    checks = [("snr30", check_snr30, ["model_snr30"])]
+    checks += [(case[6:], lambda o, c=case: check_drift(o, c), [case]) for case in DRIFT_CASES]
+    checks += [("drift_short", check_drift_short, ["model_drift_short"]),
+               ("drift_all", check_drift_all, ["model_drift_all"]),
+               ("whole_half", check_whole_half, ["model_whole_half"]),
+               ("nopilot", check_nopilot, ["model_nopilot"]),
+               ("silent", check_silent, ["model_silent"]),
+               ("search_margin", check_search_margin, ["model_whole_half", "model_silent"]),
+               ("range", check_range, ["model_range"]),
+               ("search_track", check_search_track, ["model_search_track"])]
+    checks += [(case[6:], lambda o, c=case: check_acquisition(o, c), []) for case in ACQUISITION_SEEDS]
+    if options.checks:
+        unknown = set(options.checks) - {name for name, check, cases in checks}
+        if unknown:
+            parser.error("unknown checks: " + " ".join(sorted(unknown)))
+        checks = [row for row in checks if row[0] in options.checks]
+    needed = {case for name, check, cases in checks for case in cases}
+    seeded = [(name, seed) for name, seed in
+              ((case, seed) for case in ACQUISITION_SEEDS for seed in ACQUISITION_SEEDS[case])
+              if name[6:] in {row[0] for row in checks}]
 
-    checks = [("snr30", check_snr30)]
-    checks += [(case[6:], lambda o, c=case: check_drift(o, c)) for case in DRIFT_CASES]
-    checks += [("drift_short", check_drift_short), ("drift_all", check_drift_all), ("whole_half", check_whole_half),
-               ("nopilot", check_nopilot), ("silent", check_silent), ("search_margin", check_search_margin),
-               ("range", check_range),
-               ("search_track", check_search_track)]
+    with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
+        for case in pool.map(lambda c: simulate_case(options, c), [c for c in CASES if c in needed]):
+            print("simulated " + case)
+        for case, seed in pool.map(lambda a: simulate_seeded(options, *a), seeded):
+            print("simulated %s seed %d" % (case, seed))
+
     missed = []
-    for name, check in checks:
+    for name, check, cases in checks:
         try:
             passed = check(options)
         except (RuntimeError, OSError, ValueError, KeyError) as error:

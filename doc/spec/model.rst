@@ -229,6 +229,8 @@ Result runs
 
 The steady state of a switch is the LMS SNR of its stream, measured from output sample 200,000 to 300,000, of a run of the same scenario in which every path delay keeps, from sample 0 on, its value at the switch. The no-drift SNR of the same stream, with the delays of sample 0, is printed beside it. The SNR before a decision is the mean of the 4,096-sample windows in the 16,384 samples that end 8,192 samples before it, and the SNR through it is the lowest 4,096-sample window between 4,096 samples before the decision and 16,384 samples after the switch. A window of 4,096 samples holds 2,048 symbols (1,536 of them data), as many as the 2,048-sample window of the symbol-spaced design, because the lowest of several shorter windows would mostly measure their scatter. The same-span MMSE at the switch is printed beside them as an upper bound.
 
+The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 2,048 samples, one frame, and only windows that end inside the run count. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced.
+
 .. list-table::
    :header-rows: 1
 
@@ -250,6 +252,8 @@ The steady state of a switch is the LMS SNR of its stream, measured from output 
      - every entry of the silent antenna and of the noise-only antenna failed its search and kept its delay, weights and energies, and every other entry passed
    * - ``model_range``
      - refusals at D_min and at D_max, every delay in [D_min, D_max] in every sample, no entry refused twice in one pass and ``refusal_count`` equal to the number of ``refuse`` lines
+   * - ``model_acq_whole``, ``model_acq_half``
+     - every stream acquires on seeds 11 to 13 and 21 to 23, on the channel of ``model_snr30`` with whole-sample paths and with every path half a sample later
    * - ``model_search_track``
      - all 16 entries of the pass commanded in TRACK passed, the mode stayed TRACK, and no 4,096-sample window from one before the pass to four after it more than 0.5 dB below the same window of the same input run without the pass
 
