@@ -33,9 +33,13 @@ int command_snr(const Options& options)
     const int64_t from = options.get_int("--from", 0);
     const int64_t window = options.get_int("--window", 0);
     const int64_t to = options.get_int("--to", INT64_MAX);
+    const int64_t step = options.get_int("--step", window);
     if (from < 0) throw InputError("--from must not be negative");
     if (to <= from) throw InputError("--to must be above --from");
     if (window < 0) throw InputError("--window must not be negative");
+    if (options.has("--step") && (window == 0 || step <= 0 || window % step != 0))
+        throw InputError("--step needs --window and must divide it");
+    const bool sliding = options.has("--step") && step != window;
 
     // transmitted levels
     std::vector<std::array<int, 8>> levels;
@@ -65,6 +69,27 @@ int command_snr(const Options& options)
         std::cout << '\n';
     };
 
+    // sliding windows: sums per step, a window printed once its last step is complete
+    std::vector<ErrorSums> steps;
+    auto close_step = [&](int64_t index) {
+        steps.push_back(part);
+        part = ErrorSums();
+        const size_t count = size_t(window / step);
+        if (steps.size() < count) return;
+        ErrorSums sum;
+        for (size_t k = steps.size() - count; k < steps.size(); k++) {
+            for (int i = 0; i < 4; i++) {
+                sum.signal[i] += steps[k].signal[i];
+                sum.error[i] += steps[k].error[i];
+            }
+            sum.count += steps[k].count;
+        }
+        if (sum.count == 0) return;
+        std::cout << "window " << from + (index + 1) * step - window;
+        for (int i = 0; i < 4; i++) std::cout << ' ' << decibels(sum.signal[i], sum.error[i]);
+        std::cout << '\n';
+    };
+
     while (reader.next(fields)) {
         if (fields.size() != 9) reader.fail("expected 9 fields 'M I0 Q0 I1 Q1 I2 Q2 I3 Q3'");
         if (fields[0] != "0" && fields[0] != "1") reader.fail("marker flag must be 0 or 1");
@@ -72,7 +97,9 @@ int command_snr(const Options& options)
         for (size_t k = 0; k < 8; k++) out[k] = parse_hex(reader, fields[k + 1], 10);
         if (fields[0] == "1") output_marker = n;
 
-        if (window > 0 && n >= from && n >= window_start + window) {
+        if (sliding && n > from && (n - from) % step == 0) {
+            close_step((n - from) / step - 1);
+        } else if (!sliding && window > 0 && n >= from && n >= window_start + window) {
             flush(window_start);
             part = ErrorSums();
             window_start += window * ((n - window_start) / window);
@@ -98,7 +125,8 @@ int command_snr(const Options& options)
         }
         n++;
     }
-    if (window > 0) flush(window_start);
+    if (sliding && n > from && (n - from) % step == 0) close_step((n - from) / step - 1);
+    if (window > 0 && !sliding) flush(window_start);
     if (total.count == 0) throw InputError("no data symbols to measure");
     for (int i = 0; i < 4; i++)
         std::cout << "stream " << i << " snr_db " << decibels(total.signal[i], total.error[i]) << " symbols "

@@ -23,10 +23,10 @@ WINDOW = 4096
 FROZEN_SAMPLES = 300000
 FROZEN_FROM = 200000
 
-# acquisition: 4,096-symbol windows stepped by one frame, within 1 dB of the same-span MMSE to the end of the run
+# acquisition: 4,096-symbol windows stepped by 128 symbols, within 1 dB of the same-span MMSE to the end of the run
 ACQUISITION_SEEDS = {"model_acq_whole": [11, 12, 13], "model_acq_half": [21, 22, 23]}
 ACQUISITION_WINDOW = 8192
-ACQUISITION_STEP = 2048
+ACQUISITION_STEP = 256
 ACQUISITION_MARGIN_DB = 1.0
 ACQUISITION_HOLD = 32768
 
@@ -121,9 +121,9 @@ def path_delays(keys, n):
     return [delay[e] + (math.floor(moved[e]) if whole else moved[e]) for e in range(16)]
 
 
-def window_snr(eqmodel, scenario, base, size, start=0):
+def window_snr(eqmodel, scenario, base, size, step=None):
     text = run([eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout", "--sym", base + ".sym",
-                "--window", str(size), "--from", str(start)])
+                "--window", str(size)] + (["--step", str(step)] if step else []))
     windows = {}
     for line in text.splitlines():
         if line.startswith("window "):
@@ -176,11 +176,9 @@ def acquisition(options, scenario, base):
         raise RuntimeError(base + ": the start-up pass did not end")
     samples = counters(base + ".ev")["samples"]
 
-    windows = {}
-    for offset in range(0, ACQUISITION_WINDOW, ACQUISITION_STEP):
-        for start, values in window_snr(options.eqmodel, scenario, base, ACQUISITION_WINDOW, offset).items():
-            if start + ACQUISITION_WINDOW <= samples:
-                windows[start] = values
+    windows = {start: values for start, values in
+               window_snr(options.measure, scenario, base, ACQUISITION_WINDOW, step=ACQUISITION_STEP).items()
+               if start + ACQUISITION_WINDOW <= samples}
     if not windows:
         raise RuntimeError(base + ": no complete window")
 
@@ -191,7 +189,7 @@ def acquisition(options, scenario, base):
         if delays not in mmse:
             with open(base + ".delays", "w") as handle:
                 handle.write(" ".join(str(d) for d in delays) + "\n")
-            mmse[delays] = stream_snr(run([options.eqmodel, "mmse", "--scenario", scenario,
+            mmse[delays] = stream_snr(run([options.measure, "mmse", "--scenario", scenario,
                                            "--delays", base + ".delays"]))
         windows[start] = (windows[start], mmse[delays])
 
@@ -561,7 +559,9 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--checks", nargs="+", help="run only these checks")
+    parser.add_argument("--measure", help="eqmodel for the SNR and MMSE of the new checks, when another one simulates")
     options = parser.parse_args()
+    options.measure = options.measure or options.eqmodel
     os.makedirs(options.out, exist_ok=True)
 
     checks = [("snr30", check_snr30, ["model_snr30"])]

@@ -15,7 +15,7 @@ Commands
      - runs the core from reset over every record of the core input
    * - ``eqmodel gen --scenario S.ini --cin F.cin --sym F.sym [--truth F.truth]``
      - writes the core input and the transmitted symbols of a scenario
-   * - ``eqmodel snr --scenario S.ini --cout F.cout --sym F.sym [--from N] [--to N] [--window K]``
+   * - ``eqmodel snr --scenario S.ini --cout F.cout --sym F.sym [--from N] [--to N] [--window K [--step S]]``
      - post-equalization SNR per stream
    * - ``eqmodel mmse --scenario S.ini [--delays F]``
      - SNR of the MMSE equalizer of the same span, per stream
@@ -212,7 +212,7 @@ The post-equalization SNR of stream i is measured on the 10-bit output at the sy
 
     SNR_i = sum |16 · s_i[m]|^2 / sum |out_i[n] - 16 · s_i[m]|^2
 
-Output sample n of the frame whose output marker is at M_o, with u = n - M_o even, is paired with frame symbol u / 2, which is symbol m = (M_o - F + u) / 2 of the ``.sym`` file. Only data symbols count (u / 2 >= 256 when the scenario has pilots), and samples with u odd are not measured. Samples before the first output marker are skipped. ``--from N`` skips output samples before N, and ``--to N`` those from N on. ``--window K`` also prints the SNR of every K consecutive output samples from N on that contain data, one line ``window START snr0 snr1 snr2 snr3``. The summary has one line per stream, ``stream i snr_db X symbols COUNT``.
+Output sample n of the frame whose output marker is at M_o, with u = n - M_o even, is paired with frame symbol u / 2, which is symbol m = (M_o - F + u) / 2 of the ``.sym`` file. Only data symbols count (u / 2 >= 256 when the scenario has pilots), and samples with u odd are not measured. Samples before the first output marker are skipped. ``--from N`` skips output samples before N, and ``--to N`` those from N on. ``--window K`` also prints the SNR of every K consecutive output samples from N on that contain data, one line ``window START snr0 snr1 snr2 snr3``. With ``--step S``, where S divides K, the windows of K samples start every S samples from N on, and only windows that end inside the file are printed. The summary has one line per stream, ``stream i snr_db X symbols COUNT``.
 
 The MMSE reference is the linear equalizer of the same span as the core, four taps per entry half a symbol apart at the bulk delays D_ij, with the channel, the pulse and the noise known. For stream i the 16 taps see x_j[n - D_ij - k] at a symbol instant n, and the target is the symbol at n - F. With R the covariance of the taps over every symbol of every stream and the noise (σ² times the autocorrelation of the receive filter within an antenna, plus the 12-bit quantization noise of 1/6 LSB² per complex sample), and r the correlation with the target,
 
@@ -229,7 +229,7 @@ Result runs
 
 The steady state of a switch is the LMS SNR of its stream, measured from output sample 200,000 to 300,000, of a run of the same scenario in which every path delay keeps, from sample 0 on, its value at the switch. The no-drift SNR of the same stream, with the delays of sample 0, is printed beside it. The SNR before a decision is the mean of the 4,096-sample windows in the 16,384 samples that end 8,192 samples before it, and the SNR through it is the lowest 4,096-sample window between 4,096 samples before the decision and 16,384 samples after the switch. A window of 4,096 samples holds 2,048 symbols (1,536 of them data), as many as the 2,048-sample window of the symbol-spaced design, because the lowest of several shorter windows would mostly measure their scatter. The same-span MMSE at the switch is printed beside them as an upper bound.
 
-The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 2,048 samples, one frame, and only windows that end inside the run count. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced.
+The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 256 samples (``snr --window 8192 --step 256``), and only windows that end inside the run count. A step of one frame would round every time up to the frame grid, which is a fifth of the half of a whole-sample time. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced.
 
 .. list-table::
    :header-rows: 1
