@@ -30,6 +30,16 @@ ACQUISITION_STEP = 256
 ACQUISITION_MARGIN_DB = 1.0
 ACQUISITION_HOLD = 32768
 
+# release 1.0 (fd8841e) acquisition times per seed, streams 0 to 3, in samples from the end of the pass
+ACQUISITION_RELEASE = {
+    ("model_acq_whole", 11): [28141, 20973, 21997, 21741],
+    ("model_acq_whole", 12): [24557, 21485, 19949, 22253],
+    ("model_acq_whole", 13): [26861, 20973, 20205, 22253],
+    ("model_acq_half", 21): [154861, 163309, 162029, 167149],
+    ("model_acq_half", 22): [156909, 182509, 172013, 174317],
+    ("model_acq_half", 23): [165869, 201197, 181741, 172269],
+}
+
 
 def run(command):
     result = subprocess.run(command, capture_output=True, text=True)
