@@ -151,7 +151,7 @@ static const char* usage =
     "usage: eqmodel run --cin F.cin [--cfg F.cfg] --cout F.cout [--probe F.probe] [--probe-weights F.w] [--events F.ev]\n"
     "       eqmodel gen --scenario S.ini --cin F.cin --sym F.sym [--truth F.truth]\n"
     "       eqmodel snr --scenario S.ini --cout F.cout --sym F.sym [--from N] [--to N] [--window K [--step S]]\n"
-    "       eqmodel mmse --scenario S.ini [--delays F]\n"
+    "       eqmodel mmse --scenario S.ini [--delays F] [--leak S]\n"
     "       eqmodel prim cordic A B ANGLE | slice Z | pilot I | lfsr SEED N | energy WI WQ\n"
     "       eqmodel prim recenter E0 E1 E2 E3 TAU | search --cin F.cin --stream I --antenna J --marker M\n";
 
@@ -169,7 +169,7 @@ int main(int argc, char** argv)
         if (command == "gen") return eq::command_gen(eq::Options(args, {"--scenario", "--cin", "--sym", "--truth"}));
         if (command == "snr")
             return eq::command_snr(eq::Options(args, {"--scenario", "--cout", "--sym", "--from", "--to", "--window", "--step"}));
-        if (command == "mmse") return eq::command_mmse(eq::Options(args, {"--scenario", "--delays"}));
+        if (command == "mmse") return eq::command_mmse(eq::Options(args, {"--scenario", "--delays", "--leak"}));
         if (command == "prim") return eq::command_prim(args);
         std::cerr << "eqmodel: unknown command '" << command << "'\n" << usage;
         return 2;

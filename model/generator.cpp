@@ -111,7 +111,7 @@ int command_gen(const Options& options)
                     Complex path = 0.0;
                     for (int64_t m = first; m <= last; m++)
                         path += pulse(time - 2.0 * double(m) - tau) * Complex(symbols.i(i, m), symbols.q(i, m));
-                    x += channel_gain(i, j) * rotation[i] * path;
+                    x += scenario.gain(i, j) * rotation[i] * path;
                 }
                 x *= scenario.antenna_signal[j];
             }

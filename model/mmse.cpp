@@ -36,7 +36,39 @@ static std::vector<Complex> solve(Matrix a, std::vector<Complex> b)
     return x;
 }
 
-double mmse_snr(const Scenario& scenario, const Pulse& pulse, int stream, const int delays[16], double n)
+// gain of the CORDIC, which enters the LMS loop twice
+static double cordic_gain()
+{
+    double gain = 1.0;
+    for (int i = 0; i < 12; i++) gain *= std::sqrt(1.0 + std::ldexp(1.0, -2 * i));
+    return gain;
+}
+
+// the regularization that leakage asr(w_ext, S) gives, gamma = 2^(19 - S) / G^2 raw LSB^2, in level units
+static double leak_gamma(const Scenario& scenario, int shift)
+{
+    const double gain = cordic_gain();
+    return std::ldexp(1.0, 19 - shift) / (gain * gain) / (scenario.scale() * scenario.scale());
+}
+
+struct MmseResult {
+    double mmse_db;
+    double leak_db;
+};
+
+static double snr_db(const Matrix& covariance, const std::vector<Complex>& target, const std::vector<Complex>& weights)
+{
+    const size_t taps = target.size();
+    Complex error = SYMBOL_POWER;
+    for (size_t r = 0; r < taps; r++) {
+        error -= 2.0 * std::real(std::conj(weights[r]) * target[r]);
+        for (size_t c = 0; c < taps; c++) error += std::conj(weights[r]) * covariance[r][c] * weights[c];
+    }
+    return 10.0 * std::log10(SYMBOL_POWER / error.real());
+}
+
+static MmseResult mmse_snr(const Scenario& scenario, const Pulse& pulse, int stream, const int delays[16], double n,
+                           double gamma)
 {
     const int taps = 16;
     const int span = pulse.span();
@@ -61,7 +93,7 @@ double mmse_snr(const Scenario& scenario, const Pulse& pulse, int stream, const 
             for (int j = 0; j < 4; j++) {
                 const double tau = scenario.path_delay(4 * q + j, n);
                 for (int k = 0; k < 4; k++)
-                    response[size_t(4 * j + k)] = scenario.antenna_signal[j] * channel_gain(q, j) *
+                    response[size_t(4 * j + k)] = scenario.antenna_signal[j] * scenario.gain(q, j) *
                                                   pulse(double(F - delays[4 * stream + j] - k) - 2.0 * double(u) - tau);
             }
             for (int r = 0; r < taps; r++)
@@ -86,7 +118,15 @@ double mmse_snr(const Scenario& scenario, const Pulse& pulse, int stream, const 
     Complex explained = 0.0;
     for (int r = 0; r < taps; r++) explained += std::conj(target[size_t(r)]) * weights[size_t(r)];
     const double error = SYMBOL_POWER - explained.real();
-    return 10.0 * std::log10(SYMBOL_POWER / error);
+    MmseResult result = {10.0 * std::log10(SYMBOL_POWER / error), 0.0};
+
+    // regularized optimum judged on the true covariance
+    if (gamma > 0.0) {
+        Matrix loaded = covariance;
+        for (int r = 0; r < taps; r++) loaded[size_t(r)][size_t(r)] += gamma;
+        result.leak_db = snr_db(covariance, target, solve(loaded, target));
+    }
+    return result;
 }
 
 static void read_delays(const std::string& path, int delays[16], int64_t& sample)
@@ -116,6 +156,9 @@ int command_mmse(const Options& options)
     Scenario scenario;
     scenario.load(options.get("--scenario"));
     const Pulse pulse(scenario.rolloff, scenario.pulse_span);
+    const bool leak = options.has("--leak");
+    const int64_t shift = options.get_int("--leak", 0);
+    if (leak && (shift < 0 || shift > 19)) throw InputError("--leak must be 0 to 19");
 
     // without a delay file, the delays a search would find at the scenario's mmse_sample
     int64_t sample = scenario.mmse_sample;
@@ -135,10 +178,23 @@ int command_mmse(const Options& options)
     std::cout << "sample " << sample << " delays";
     for (int e = 0; e < 16; e++) std::cout << ' ' << delays[e];
     std::cout << '\n';
+    const double gamma = leak ? leak_gamma(scenario, int(shift)) : 0.0;
+    if (leak) {
+        char text[96];
+        std::snprintf(text, sizeof text, "leak %d gamma %.6g gamma_over_p %.6g", int(shift), gamma,
+                      gamma / scenario.signal_power());
+        std::cout << text << '\n';
+    }
     for (int i = 0; i < 4; i++) {
-        char text[32];
-        std::snprintf(text, sizeof text, "%.2f", mmse_snr(scenario, pulse, i, delays, double(sample)));
-        std::cout << "stream " << i << " mmse_snr_db " << text << '\n';
+        const MmseResult result = mmse_snr(scenario, pulse, i, delays, double(sample), gamma);
+        char text[64];
+        std::snprintf(text, sizeof text, "%.2f", result.mmse_db);
+        std::cout << "stream " << i << " mmse_snr_db " << text;
+        if (leak) {
+            std::snprintf(text, sizeof text, "%.2f", result.leak_db);
+            std::cout << " leak_snr_db " << text;
+        }
+        std::cout << '\n';
     }
     return 0;
 }

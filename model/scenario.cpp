@@ -92,6 +92,8 @@ void Scenario::load(const std::string& path)
             parse_list(reader, words, antenna_signal, 4);
         } else if (key == "antenna_noise") {
             parse_list(reader, words, antenna_noise, 4);
+        } else if (key == "path_phase_deg") {
+            parse_list(reader, words, path_phase_deg, 16);
         } else if (key == "mmse_sample") {
             single();
             mmse_sample = parse_int(reader, value);
@@ -106,6 +108,14 @@ void Scenario::load(const std::string& path)
 double Scenario::carrier_phase(int stream, double n) const
 {
     return phase_deg[stream] * M_PI / 180.0 + 2.0 * M_PI * frequency_hz[stream] * n / SAMPLE_RATE;
+}
+
+// a path without an extra phase keeps the exact gain of the array, so existing scenarios are unchanged
+Complex Scenario::gain(int stream, int antenna) const
+{
+    const double phase = path_phase_deg[4 * stream + antenna];
+    const Complex array = channel_gain(stream, antenna);
+    return phase == 0.0 ? array : array * std::polar(1.0, phase * M_PI / 180.0);
 }
 
 // four streams of unit gain, level units

@@ -29,6 +29,7 @@ struct Scenario {
     double frequency_hz[4] = {};
     double antenna_signal[4] = {1, 1, 1, 1};
     double antenna_noise[4] = {1, 1, 1, 1};
+    double path_phase_deg[16] = {};
     int64_t mmse_sample = -1;
 
     void load(const std::string& path);
@@ -42,6 +43,7 @@ struct Scenario {
         return delay[entry] + (whole_sample_drift ? std::floor(drift) : drift);
     }
     double carrier_phase(int stream, double n) const;
+    Complex gain(int stream, int antenna) const;
     bool is_marker(int64_t n) const { return n >= first_marker && (n - first_marker) % 2048 == 0; }
     double signal_power() const;
     double noise_power() const;

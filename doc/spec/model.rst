@@ -17,8 +17,8 @@ Commands
      - writes the core input and the transmitted symbols of a scenario
    * - ``eqmodel snr --scenario S.ini --cout F.cout --sym F.sym [--from N] [--to N] [--window K [--step S]]``
      - post-equalization SNR per stream
-   * - ``eqmodel mmse --scenario S.ini [--delays F]``
-     - SNR of the MMSE equalizer of the same span, per stream
+   * - ``eqmodel mmse --scenario S.ini [--delays F] [--leak S]``
+     - SNR of the MMSE equalizer of the same span, per stream, and with ``--leak`` that of the optimum regularized by a leakage shift S
    * - ``eqmodel prim NAME ARGS``
      - one primitive of the algorithm (see `Primitives`_)
 
@@ -120,7 +120,7 @@ The generator builds the four antenna signals as the front end delivers them, at
    * - p(t)
      - raised-cosine pulse of two samples per symbol, p(t) = rc(t / 2), roll-off 0.25 unless the scenario sets another, truncated to |t| < ``pulse_span`` samples. It is the transmit root-raised-cosine filter followed by the matched receive filter.
    * - h_ji
-     - exp(-j·π·(i - j)^2 / 4), the line-of-sight channel of a uniform four-element array at the optimal spacing, whose columns are orthogonal
+     - exp(-j·π·(i - j)^2 / 4) · exp(j·``path_phase_deg``), the line-of-sight channel of a uniform four-element array at the optimal spacing, whose columns are orthogonal, with an extra phase per path that is 0 unless the scenario sets it
    * - g_j
      - ``antenna_signal`` of antenna j, 1 by default
    * - τ_ij(n)
@@ -197,6 +197,9 @@ A scenario is an INI file of ``key = value`` lines. Lines starting with ``#`` or
    * - ``antenna_noise``
      - 1
      - 0 removes the noise of an antenna, 4 values
+   * - ``path_phase_deg``
+     - 0
+     - extra phase of each path in degrees, 16 values. A path with 0 keeps the gain of the array exactly, so a scenario without the key gives the same files as before it existed.
    * - ``mmse_sample``
      - last sample
      - sample at which ``mmse`` takes the path delays
@@ -221,6 +224,8 @@ The MMSE reference is the linear equalizer of the same span as the core, four ta
     SNR_MMSE = E_s / (E_s - r^H · R^-1 · r),    E_s = 170
 
 which is the SNR of the biased MMSE output, the quantity the LMS equalizer converges towards and the measurement above sees. Carrier phase and frequency are common factors of a stream and drop out. Without ``--delays`` the delays are those a search would set on a noise-free path at ``mmse_sample``, D = F - 1 - round(τ) - h with h = 1 when τ > round(τ). For a whole-sample path h is taken as 0, although a search decides it on noise and side lobes. ``--delays`` takes a file whose last record is either 16 delays or a probe line, and in the second case the path delays are taken at that line's sample index. The output is ``sample n delays D0 .. D15`` followed by one line ``stream i mmse_snr_db X`` per stream.
+
+Leakage moves the optimum of LMS to the regularized one. At the fixed point of the leaky update E[e · conj(r)] = asr(w_ext, S), and with z = G · y and e = G · e', this is (R + γ·I) · w = r with γ = 2^(19 - S) / G² in raw sample units (LSB²), G = 1.647. ``--leak S`` solves for these weights, with γ converted to level units, and reports their SNR on the true covariance, E_s / (E_s - 2·Re(w^H · r) + w^H · R · w), as ``leak_snr_db`` after the MMSE figure. It also prints γ and γ / P.
 
 Result runs
 ~~~~~~~~~~~
