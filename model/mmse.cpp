@@ -54,7 +54,17 @@ static double leak_gamma(const Scenario& scenario, int shift)
 struct MmseResult {
     double mmse_db;
     double leak_db;
+    double weight;
+    double leak_weight;
 };
+
+// largest tap of level-unit weights as a multiplier weight, 1.0 = 2^14: w = 2^19 / (G · A) · w_level
+static double largest_tap(const Scenario& scenario, const std::vector<Complex>& weights)
+{
+    double largest = 0.0;
+    for (const Complex& w : weights) largest = std::max(largest, std::abs(w));
+    return largest * 32.0 / (cordic_gain() * scenario.scale());
+}
 
 static double snr_db(const Matrix& covariance, const std::vector<Complex>& target, const std::vector<Complex>& weights)
 {
@@ -118,13 +128,15 @@ static MmseResult mmse_snr(const Scenario& scenario, const Pulse& pulse, int str
     Complex explained = 0.0;
     for (int r = 0; r < taps; r++) explained += std::conj(target[size_t(r)]) * weights[size_t(r)];
     const double error = SYMBOL_POWER - explained.real();
-    MmseResult result = {10.0 * std::log10(SYMBOL_POWER / error), 0.0};
+    MmseResult result = {10.0 * std::log10(SYMBOL_POWER / error), 0.0, largest_tap(scenario, weights), 0.0};
 
     // regularized optimum judged on the true covariance
     if (gamma > 0.0) {
         Matrix loaded = covariance;
         for (int r = 0; r < taps; r++) loaded[size_t(r)][size_t(r)] += gamma;
-        result.leak_db = snr_db(covariance, target, solve(loaded, target));
+        const std::vector<Complex> regularized = solve(loaded, target);
+        result.leak_db = snr_db(covariance, target, regularized);
+        result.leak_weight = largest_tap(scenario, regularized);
     }
     return result;
 }
@@ -191,8 +203,9 @@ int command_mmse(const Options& options)
         std::snprintf(text, sizeof text, "%.2f", result.mmse_db);
         std::cout << "stream " << i << " mmse_snr_db " << text;
         if (leak) {
-            std::snprintf(text, sizeof text, "%.2f", result.leak_db);
-            std::cout << " leak_snr_db " << text;
+            std::snprintf(text, sizeof text, " leak_snr_db %.2f weight %.4f leak_weight %.4f", result.leak_db,
+                          result.weight, result.leak_weight);
+            std::cout << text;
         }
         std::cout << '\n';
     }

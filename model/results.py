@@ -30,6 +30,14 @@ ACQUISITION_STEP = 256
 ACQUISITION_MARGIN_DB = 1.0
 ACQUISITION_HOLD = 32768
 
+# leakage cases, each run with leak_enable set and cleared; antenna 3 of model_leak_noise carries noise only
+LEAK_CASES = ["model_leak_los", "model_leak_noise"]
+LEAK_ENABLE = 0x20
+WEIGHT_SPLIT = 300000
+NOISE_ANTENNA = 3
+S_LEAK = 10
+SYMBOL_POWER = 170.0
+
 # release 1.0 (fd8841e) acquisition times per seed, streams 0 to 3, in samples from the end of the pass
 ACQUISITION_RELEASE = {
     ("model_acq_whole", 11): [28141, 20973, 21997, 21741],
@@ -227,17 +235,129 @@ def acquisition_table(options, case):
     return rows
 
 
+def acquire_reset():
+    with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "core.h")) as handle:
+        match = re.search(r"uint32_t acquire = (0x[0-9A-Fa-f]+);", handle.read())
+    if not match:
+        raise RuntimeError("no reset value of acquire in model/core.h")
+    return int(match.group(1), 16)
+
+
+def generate(options, case):
+    base = os.path.join(options.out, case)
+    run([options.eqmodel, "gen", "--scenario", os.path.join(options.cases, case + ".ini"), "--cin", base + ".cin",
+         "--sym", base + ".sym"])
+    return case
+
+
+# largest weight magnitude of every tap in each half of the run, read from the weight probe through a pipe
+def weight_run(options, case, leak):
+    base = os.path.join(options.out, case)
+    name = "%s_leak_%s" % (base, "on" if leak else "off")
+    value = acquire_reset() | LEAK_ENABLE if leak else acquire_reset() & ~LEAK_ENABLE
+    with open(name + ".cfg", "w") as handle:
+        handle.write("0 acquire %d\n" % value)
+    pipe = name + ".wpipe"
+    if os.path.exists(pipe):
+        os.remove(pipe)
+    os.mkfifo(pipe)
+    process = subprocess.Popen([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg",
+                                "--cout", name + ".cout", "--events", name + ".ev", "--probe-weights", pipe],
+                               stderr=subprocess.PIPE, text=True)
+    halves = [[0] * 64, [0] * 64]
+    samples = 0
+    with open(pipe) as handle:
+        for line in handle:
+            values = list(map(int, line.split()))
+            if len(values) != 129:
+                raise RuntimeError(pipe + ": unparsed weight line")
+            square = [a * a + b * b for a, b in zip(values[1::2], values[2::2])]
+            half = halves[0 if values[0] < WEIGHT_SPLIT else 1]
+            half[:] = map(max, half, square)
+            samples += 1
+    error = process.communicate()[1]
+    os.remove(pipe)
+    if process.returncode != 0:
+        raise RuntimeError("eqmodel run of %s failed:\n%s" % (name, error))
+    if samples <= WEIGHT_SPLIT:
+        raise RuntimeError(name + ": the run is shorter than its first half")
+    return [[math.sqrt(v) / 2 ** 14 for v in half] for half in halves]
+
+
 def format_time(value):
     return "never" if value is None else "%d" % value
 
 
 def check_acquisition(options, case):
     rows = acquisition_table(options, case)
-    print("%s: seed, pass end, acquisition time of streams 0 to 3 (samples), last window LMS and MMSE (dB)" % case)
+    print("%s: seed, pass end, acquisition time of streams 0 to 3 (samples), against release 1.0, last window LMS "
+          "and MMSE (dB) (target at most half of release 1.0)" % case)
+    passed = True
     for seed, (end, times, (lms, mmse)) in sorted(rows.items()):
-        print("  %d %d %s  %s  %s" % (seed, end, " ".join(format_time(t) for t in times),
-                                    " ".join("%.2f" % v for v in lms), " ".join("%.2f" % v for v in mmse)))
-    return all(t is not None for end, times, final in rows.values() for t in times)
+        release = ACQUISITION_RELEASE[(case, seed)]
+        ratios = [None if t is None else t / r for t, r in zip(times, release)]
+        print("  %d %d %s  %s  %s  %s" % (seed, end, " ".join(format_time(t) for t in times),
+                                        " ".join("-" if r is None else "%.2f" % r for r in ratios),
+                                        " ".join("%.2f" % v for v in lms), " ".join("%.2f" % v for v in mmse)))
+        passed = passed and all(r is not None and r <= 0.5 for r in ratios)
+    return passed
+
+
+# weights along a poorly excited direction: regularized optimum plus five times the largest LMS spread
+def check_leak(options, case, runs):
+    base = os.path.join(options.out, case)
+    scenario = os.path.join(options.cases, case + ".ini")
+    delays = delays_at(delay_steps(events(base + "_leak_on.ev")), 1 << 62)
+    with open(base + ".delays", "w") as handle:
+        handle.write(" ".join(str(d) for d in delays) + "\n")
+    text = run([options.eqmodel, "mmse", "--scenario", scenario, "--delays", base + ".delays", "--leak", str(S_LEAK)])
+    optimum = [float(line.split()[-1]) for line in text.splitlines() if line.startswith("stream ")]
+    free = [float(line.split()[-3]) for line in text.splitlines() if line.startswith("stream ")]
+    if len(optimum) != 4:
+        raise RuntimeError("unparsed mmse output:\n" + text)
+
+    samples = counters(base + "_leak_on.ev")["samples"]
+    snr = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + "_leak_on.cout",
+                          "--sym", base + ".sym", "--from", str(samples // 2)]))
+    smallest_step = min(5, acquire_reset() & 0x1F)
+    spread = [math.sqrt(SYMBOL_POWER / 10 ** (v / 10)) * 2 ** ((18 - smallest_step) / 2 - 14) for v in snr]
+    taps = [4 * e + k for e in range(16) for k in range(4) if case != "model_leak_noise" or e & 3 == NOISE_ANTENNA]
+    bound = max((0.0 if case == "model_leak_noise" else optimum[tap // 16]) + 5 * spread[tap // 16] for tap in taps)
+
+    print("%s: taps %s, largest |w| over each half of the run (1.0 = 2^14), leakage on and off, bound with leakage on "
+          "%.4f (regularized optimum %s, unregularized %s, LMS SNR %s dB)" %
+          (case, "of antenna %d" % NOISE_ANTENNA if case == "model_leak_noise" else "all",
+           bound, " ".join("%.4f" % v for v in optimum), " ".join("%.4f" % v for v in free),
+           " ".join("%.2f" % v for v in snr)))
+    peaks = {}
+    for leak in (True, False):
+        halves = runs[(case, leak)]
+        peaks[leak] = [max(half[tap] for tap in taps) for half in halves]
+        print("  leakage %s: %.4f %.4f, change %+.4f%s" % ("on " if leak else "off", peaks[leak][0], peaks[leak][1],
+                                                         peaks[leak][1] - peaks[leak][0],
+                                                         "" if not leak or max(peaks[leak]) <= bound else " missed"))
+    return max(peaks[True]) <= bound
+
+
+def check_train_leak(options):
+    base = os.path.join(options.out, "model_snr30")
+    quiet = base + "_leak_off"
+    with open(quiet + ".cfg", "w") as handle:
+        handle.write("0 acquire %d\n" % (acquire_reset() & ~LEAK_ENABLE))
+    run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", quiet + ".cfg", "--cout", quiet + ".cout",
+         "--events", quiet + ".ev"])
+    scenario = os.path.join(options.cases, "model_snr30.ini")
+    figures = []
+    for name in (base, quiet):
+        track = [n for n, kind, args in events(name + ".ev") if kind == "mode" and args == ["TRACK"]]
+        if not track:
+            raise RuntimeError(name + ": TRACK never entered")
+        figures.append(stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", name + ".cout",
+                                       "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048),
+                                       "--to", str(track[0] + 1)])))
+    print("train_leak: SNR of the last TRAIN frame of model_snr30 (dB), leakage on %s, off %s" %
+          (" ".join("%.2f" % v for v in figures[0]), " ".join("%.2f" % v for v in figures[1])))
+    return True
 
 
 def check_snr30(options):
@@ -585,6 +705,9 @@ def main():
                ("range", check_range, ["model_range"]),
                ("search_track", check_search_track, ["model_search_track"])]
     checks += [(case[6:], lambda o, c=case: check_acquisition(o, c), []) for case in ACQUISITION_SEEDS]
+    checks += [("train_leak", check_train_leak, ["model_snr30"])]
+    weights = {}
+    checks += [(case[6:], lambda o, c=case: check_leak(o, c, weights), []) for case in LEAK_CASES]
     if options.checks:
         unknown = set(options.checks) - {name for name, check, cases in checks}
         if unknown:
@@ -600,6 +723,15 @@ def main():
             print("simulated " + case)
         for case, seed in pool.map(lambda a: simulate_seeded(options, *a), seeded):
             print("simulated %s seed %d" % (case, seed))
+        leaking = [case for case in LEAK_CASES if case[6:] in {row[0] for row in checks}]
+        list(pool.map(lambda c: generate(options, c), leaking))
+        jobs = {(case, leak): pool.submit(weight_run, options, case, leak) for case in leaking for leak in (True, False)}
+        for key, job in jobs.items():
+            try:
+                weights[key] = job.result()
+                print("simulated %s with leakage %s" % (key[0], "on" if key[1] else "off"))
+            except (RuntimeError, OSError, ValueError) as error:
+                print("%s with leakage %s: cannot run: %s" % (key[0], "on" if key[1] else "off", error))
 
     missed = []
     for name, check, cases in checks:
