@@ -244,7 +244,7 @@ Result runs
 
 The steady state of a switch is the LMS SNR of its stream, measured from output sample 200,000 to 300,000, of a run of the same scenario in which every path delay keeps, from sample 0 on, its value at the switch. The no-drift SNR of the same stream, with the delays of sample 0, is printed beside it. The SNR before a decision is the mean of the 4,096-sample windows in the 16,384 samples that end 8,192 samples before it, and the SNR through it is the lowest 4,096-sample window between 4,096 samples before the decision and 16,384 samples after the switch. A window of 4,096 samples holds 2,048 symbols (1,536 of them data), as many as the 2,048-sample window of the symbol-spaced design, because the lowest of several shorter windows would mostly measure their scatter. The same-span MMSE at the switch is printed beside them as an upper bound.
 
-The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 256 samples (``snr --window 8192 --step 256``), and only windows that end inside the run count. A step of one frame would round every time up to the frame grid, which is a fifth of the half of a whole-sample time. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced.
+The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 256 samples (``snr --window 8192 --step 256``), and only windows that end inside the run count. A step of one frame would round every time up to the frame grid, which is a fifth of the half of a whole-sample time. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced. The leakage cases run 600,000 samples with the reset ``acquire`` and with its ``leak_enable`` bit cleared, and the weight probe is read through a pipe, because its file would take 0.5 GB per run.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,11 @@ The acquisition time of a stream is counted from the ``pass end`` event of the s
    * - ``model_range``
      - refusals at D_min and at D_max, every delay in [D_min, D_max] in every sample, no entry refused twice in one pass and ``refusal_count`` equal to the number of ``refuse`` lines
    * - ``model_acq_whole``, ``model_acq_half``
-     - every stream acquires on seeds 11 to 13 and 21 to 23, on the channel of ``model_snr30`` with whole-sample paths and with every path half a sample later
+     - acquisition time of every stream at most half of that of release 1.0, on seeds 11 to 13 and 21 to 23, on the channel of ``model_snr30`` with whole-sample paths and with every path half a sample later. The release figures are kept in ``model/results.py`` (run record LMS leakage and acquisition step).
+   * - ``model_leak_los``, ``model_leak_noise``
+     - with leakage on, the largest weight magnitude over each half of the run within the bound of `Weights of a poorly excited direction`_, on every tap of the ill-conditioned channel and on the four taps of the noise-only antenna in every stream. The same runs with ``leak_enable`` cleared are reported beside them.
+   * - ``model_snr30`` with leakage off
+     - the SNR of the last TRAIN frame with ``leak_enable`` set and cleared is reported
    * - ``model_search_track``
      - all 16 entries of the pass commanded in TRACK passed, the mode stayed TRACK, and no 4,096-sample window from one before the pass to four after it more than 0.5 dB below the same window of the same input run without the pass
 
@@ -372,4 +376,65 @@ The tap energies are smoothed over 2^beta updates of their tap, which is 8 · 2^
 N_gap = 2,051 periods spaces the switches of a stream by about five time constants of the fastest mode at ``mu_track`` = 7, so the part of a switch transient that LMS can remove quickly is gone before the next switch of the stream.
 
 The phase loop keeps its reset values and now steps once per symbol. With the mean |d_I| + |d_Q| of 2,048 at the symbol instants, the phase detector gives g = 2,048 · φ, so K_p = 2 gives a proportional gain of 3.1 · 10^-3 rad per rad per symbol and K_i = 11 a natural frequency of 2.4 · 10^-3 rad per symbol with a damping of 0.63, a loop bandwidth of about 15 kHz.
+
+Leakage shift
+^^^^^^^^^^^^^
+
+The leaky update moves the optimum of every step to (R + γ·I)^-1 · r with γ = 2^(19 - S_leak) / G² raw LSB² (see `SNR definitions`_). Against the signal power P = 2.64 · 10^5 this is γ = 2^-S_leak / 1.37 · P, the same factor 1.37 that sets the time constants above, and ``mmse --leak`` prints 7.13 · 10^-4 · P for S_leak = 10. That is 4.8 % of the slowest eigenvalue of a whole-sample path and 10 % of that of a half-sample path. The cost in SNR is that of the regularized optimum against the same-span MMSE, at the delays that the search sets (``eqmodel mmse --leak S``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - S_leak
+     - γ / P
+     - Whole-sample paths, 30 dB (``model_acq_whole``)
+     - Half-sample paths, 30 dB (``model_acq_half``)
+     - Ill-conditioned channel, 35 dB (``model_leak_los``), streams 0 and 1
+   * - 8
+     - 2.9 · 10^-3
+     - 0.56 dB
+     - 0.02 dB
+     - 2.31, 2.44 dB
+   * - 9
+     - 1.4 · 10^-3
+     - 0.17 dB
+     - 0.01 dB
+     - 1.35, 1.48 dB
+   * - 10
+     - 7.1 · 10^-4
+     - 0.05 dB
+     - 0.00 dB
+     - 0.77, 0.87 dB
+   * - 11
+     - 3.6 · 10^-4
+     - 0.01 dB
+     - 0.00 dB
+     - 0.38, 0.44 dB
+   * - 12
+     - 1.8 · 10^-4
+     - 0.00 dB
+     - 0.00 dB
+     - 0.15, 0.18 dB
+   * - 13
+     - 8.9 · 10^-5
+     - 0.00 dB
+     - 0.00 dB
+     - 0.05, 0.06 dB
+
+S_leak = 10 costs at most 0.05 dB on the 30 dB cases, a twentieth of the 1 dB margin of the SNR target. The whole-sample path pays most because a third of its optimum lies in the slowest mode, and the half-sample path nothing because none of it does. On the ill-conditioned channel the MMSE inverts a weak direction of the array, and leakage gives up 0.8 to 0.9 dB of that gain in exchange for bounded weights. The shift is fixed, because a programmable shift in the eight update lanes would take most of the growth allowed for the change.
+
+With c = 0 the leakage step of a weight is zero below |w_ext| = 2^(S_leak + mu - 1), which is 1/32 at 7, 1/64 at 6 and 1/128 at 5 in units of 1.0. The algorithm chapter shows that no limit cycle forms there. A weight without signal therefore settles anywhere inside that band, and the band is part of its bound.
+
+Weights of a poorly excited direction
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Along an eigenvector v of R with eigenvalue λ (raw units), the leaky weights have the mean r_v / (λ + γ), the component of the regularized optimum. Because |r_v|² <= E_s · λ, that mean is at most sqrt(E_s · λ) / γ and goes to zero with λ. Without leakage the mean is r_v / λ, which grows without limit as λ goes to zero and is reached only with the time constant of the mode, so the weights keep wandering towards it for the length of any run. The spread about the mean has the variance
+
+::
+
+    2^-mu · σ_e² · λ / (2 · (G² · λ / 2^19 + 2^-S_leak))      (w_ext units²)
+
+where σ_e² is the power of the LMS error e. For every λ it is at most 2^(18 - mu) · σ_e² / G², its value without leakage, and as λ goes to zero it falls to 2^(S_leak - mu - 1) · σ_e² · λ. With σ_e = G · 128 · σ, where σ is the RMS error of the stream in level units, the largest spread of a multiplier weight is σ · 2^((18 - mu) / 2 - 14) in units of 1.0, which is 0.0028 · σ at 7 and 0.0055 · σ at 5.
+
+The bound that the result runs check is therefore the largest tap of the regularized optimum (``mmse --leak``, converted to multiplier weights by w = 2^19 / (G · A) · w_level) plus five times the largest spread at a step of 5, with σ taken from the stream's LMS SNR over the second half of the run. A tap of an antenna that carries no signal has a regularized optimum of zero, so its bound is the spread alone, and it is never below the dead band. The bound holds with leakage on in both leakage cases (run record LMS leakage and acquisition step). With leakage off, the ill-conditioned channel moves its largest tap towards the unregularized optimum through the whole run, and the noise-only antenna's taps grow from one half of the run to the next.
 
