@@ -759,7 +759,7 @@ The core block is in core_clk, which runs on the link PLL while the link is up a
    * - 0x020
      - ``train_frames``
      - RW
-     - 8
+     - 1
      - bits 7:0 output frames in TRAIN
    * - 0x024
      - ``phase_kp``
@@ -774,7 +774,7 @@ The core block is in core_clk, which runs on the link PLL while the link is up a
    * - 0x02C
      - ``acquire``
      - RW
-     - 0x821325
+     - 0x823326
      - bits 4:0 ``mu_acquire``, first step of the staircase, bit 5 ``leak_enable``, bits 10:8 ``acquire_block``, blocks of 2^(6 + v) symbols, bits 13:12 ``acquire_ratio``, level when the fall is below 2^-(2 + v), bits 19:16 ``acquire_min``, bits 23:20 ``acquire_max``, blocks per stage (see Acquisition step in the specification)
    * - 0x030
      - ``search_failures``

@@ -29,10 +29,10 @@ struct Registers {
     uint32_t energy_beta = 8;
     uint32_t recenter_tau = 10;
     uint32_t search_ratio = 14;
-    uint32_t train_frames = 8;
+    uint32_t train_frames = 1;
     uint32_t phase_kp = 2;
     uint32_t phase_ki = 11;
-    uint32_t acquire = 0x821325;
+    uint32_t acquire = 0x823326;
 
     bool auto_start() const { return control & 1; }
     bool lms_enable() const { return control & 2; }

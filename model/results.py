@@ -36,6 +36,7 @@ LEAK_ENABLE = 0x20
 WEIGHT_SPLIT = 300000
 NOISE_ANTENNA = 3
 S_LEAK = 10
+RELEASE_TRAIN_FRAMES = 8
 SYMBOL_POWER = 170.0
 
 # release 1.0 (fd8841e) acquisition times per seed, streams 0 to 3, in samples from the end of the pass
@@ -339,24 +340,29 @@ def check_leak(options, case, runs):
     return max(peaks[True]) <= bound
 
 
+# eight frames of TRAIN as in release 1.0, so that its last frame follows a whole training
 def check_train_leak(options):
     base = os.path.join(options.out, "model_snr30")
-    quiet = base + "_leak_off"
-    with open(quiet + ".cfg", "w") as handle:
-        handle.write("0 acquire %d\n" % (acquire_reset() & ~LEAK_ENABLE))
-    run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", quiet + ".cfg", "--cout", quiet + ".cout",
-         "--events", quiet + ".ev"])
+    names = []
+    for leak in (True, False):
+        name = "%s_train_leak_%s" % (base, "on" if leak else "off")
+        with open(name + ".cfg", "w") as handle:
+            handle.write("0 train_frames %d\n" % RELEASE_TRAIN_FRAMES)
+            handle.write("0 acquire %d\n" % (acquire_reset() | LEAK_ENABLE if leak else acquire_reset() & ~LEAK_ENABLE))
+        run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
+             "--events", name + ".ev"])
+        names.append(name)
     scenario = os.path.join(options.cases, "model_snr30.ini")
     figures = []
-    for name in (base, quiet):
+    for name in names:
         track = [n for n, kind, args in events(name + ".ev") if kind == "mode" and args == ["TRACK"]]
         if not track:
             raise RuntimeError(name + ": TRACK never entered")
         figures.append(stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", name + ".cout",
                                        "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048),
                                        "--to", str(track[0] + 1)])))
-    print("train_leak: SNR of the last TRAIN frame of model_snr30 (dB), leakage on %s, off %s" %
-          (" ".join("%.2f" % v for v in figures[0]), " ".join("%.2f" % v for v in figures[1])))
+    print("train_leak: SNR of the last of %d TRAIN frames of model_snr30 (dB), leakage on %s, off %s" %
+          (RELEASE_TRAIN_FRAMES, " ".join("%.2f" % v for v in figures[0]), " ".join("%.2f" % v for v in figures[1])))
     return True
 
 

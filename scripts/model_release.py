@@ -17,6 +17,9 @@ TIMEOUT = 600
 # mu_acquire 31, leak_enable 0, the stage rule at its reset value
 OFF_VALUES = 0x82131F
 
+# the reset value of train_frames changed with the staircase, so the release value is written with the off values
+RELEASE_TRAIN_FRAMES = 8
+
 OUTPUTS = (".cin", ".cout", ".probe", ".w", ".ev")
 
 # the smoke cases of test-eqmodel
@@ -82,6 +85,7 @@ def run_case(eqmodel, folder, acquire, case):
         with open(config, "w") as out:
             if acquire is not None:
                 out.write("0 acquire %d\n" % acquire)
+                out.write("0 train_frames %d\n" % RELEASE_TRAIN_FRAMES)
             if cfg:
                 with open(os.path.join(CASES, cfg)) as records:
                     out.write(records.read())

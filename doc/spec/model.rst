@@ -369,13 +369,24 @@ The drift loss is the excess error of the lag of each mode behind an optimum tha
 
 ``mu_train`` stays 5. TRAIN has a reference only in the pilot block, which gives every tap 64 updates per frame. No stable step trains the slowest mode within a few frames (at 4 it takes 1,670 updates, 26 frames, for a half-sample path). The 16 taps of a stream share one error, so the loop gain that bounds the step is about 1.37 · 16 / 2^mu summed over the taps, 0.69 at 5 and 1.37 at 4. A step of 4 is unstable in TRACK: in a 60,000-sample run at 30 dB every stream fell to about 10 dB within a frame of entering TRACK (run record Model drift with re-centering of every entry). TRAIN therefore has to set the fast modes and the gain, which a step of 5 does in 12 updates, and keep the misadjustment low for the first decisions of TRACK. Steps of 3, 4 and 5 end eight frames of TRAIN within 0.2 dB of each other for a half-sample path (22.7 to 22.9 dB on the one-path figures), and 5 gives 28.7 dB against 27.7 at 4 for a whole-sample path. The peak load puts a whole-sample path at its optimum from the start, so what TRAIN leaves is mainly the slowest mode of fractional paths, which TRACK removes with its own step.
 
-``train_frames`` stays 8: 512 updates per tap, 40 time constants of the fastest mode at a step of 5, and 2,048 energy steps, eight time constants at beta 8, so the centroid has forgotten the training transient when re-centering starts.
+``train_frames`` is 1, so TRAIN lasts until the first output marker after the start-up pass and TRACK, with a reference at every symbol instant, starts at most one frame after it (see `Acquisition step and training`_). Release 1.0 had 8, 512 updates per tap, and that TRAIN alone took 14,700 samples of its 20,000 to 28,000 samples of acquisition on whole-sample paths.
 
 The tap energies are smoothed over 2^beta updates of their tap, which is 8 · 2^beta samples, and the smoothed centroid lags the weights by that time. A path drifting at r samples per sample is r · 8 · 2^beta samples further off when the smoothed centroid crosses the threshold. ``energy_beta`` stays 8, a lag of 2,048 samples (0.002 samples at 1 ppm, 0.02 at 10 ppm), and the centroid noise at 30 dB is already averaged by LMS.
 
 N_gap = 2,051 periods spaces the switches of a stream by about five time constants of the fastest mode at ``mu_track`` = 7, so the part of a switch transient that LMS can remove quickly is gone before the next switch of the stream.
 
 The phase loop keeps its reset values and now steps once per symbol. With the mean |d_I| + |d_Q| of 2,048 at the symbol instants, the phase detector gives g = 2,048 · φ, so K_p = 2 gives a proportional gain of 3.1 · 10^-3 rad per rad per symbol and K_i = 11 a natural frequency of 2.4 · 10^-3 rad per symbol with a damping of 0.63, a loop bandwidth of about 15 kHz.
+
+Acquisition step and training
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reset value of ``acquire`` is 0x823326: ``mu_acquire`` 6, ``leak_enable`` set, blocks of 512 symbols (``acquire_block`` 3), a level at a fall below 1/32 (``acquire_ratio`` 3), ``acquire_min`` 2 and ``acquire_max`` 8. With ``train_frames`` 1 the whole-sample case acquires in 0.39 to 0.49 of the release 1.0 time on every stream and seed, and the half-sample case in 0.87 to 1.05 of it, which misses the target of one half (run record LMS leakage and acquisition step). The derivation follows.
+
+A whole-sample path is loaded at its optimum by the search, so its acquisition is set by how soon TRACK runs at ``mu_track``. In steady state a step of 5 sits about 2 dB and a step of 6 about 1.1 dB below the same-span MMSE, against 0.6 to 0.8 dB at 7, so a 4,096-symbol window is within 1 dB only if at most about a fifth of it is at 5 or two thirds of it at 6. Half of the release time is 10,000 to 14,000 samples after the pass, which leaves at most 2,000 to 6,000 samples before the window that counts. TRAIN gives a reference to one symbol in four and was 14,700 of them, so it is cut to the one frame that the count needs, and a first stage at 5 is ruled out: with a TRAIN of one frame, TRACK at 7 from the start gives 0.38 to 0.44, one stage at 6 of two to six 512-symbol blocks gives 0.39 to 0.49, and stages at 5 and 6 of about the same length give 0.53 to 0.97 on seed 12.
+
+A half-sample path is loaded on one tap, so half of its initial weight lies in the slowest mode, whose time constant is 107,000 samples at 7 and 26,700 at 5. Halving its time needs about 20,000 samples at each of 5 and 6. The block sums can tell the two paths apart only over long blocks. Blocks of 512 symbols scatter by 5 to 10 % from one to the next on a whole-sample path, and on a half-sample path, whose sum falls by about 2 % per block on average, they alternate with the pilot block of the frame, so every stage of both ends after the two blocks of ``acquire_min``. With blocks of 4,096 symbols and a level at 1/32, stages at 5 end after 2 to 3 blocks on whole-sample paths and after 3 to 8 on half-sample paths, and the half-sample case reaches 0.45 to 0.68. Two such blocks are 16,384 samples, however, three times what the whole-sample case can spend below ``mu_track``, which then takes 1.2 to 4.6 times as long as release 1.0. No stage rule of this form serves both cases, so the reset value keeps the whole-sample case within its target, with one stage at 6 that ends after two blocks. That stage also holds re-centering for the first 3,000 to 6,000 samples of TRACK, while the tap energies forget the peak loads (a time constant of 2,048 samples at beta 8). A stage rule for the half-sample case is set by writing ``acquire``, for example 0x823625 (``mu_acquire`` 5, blocks of 4,096 symbols).
+
+Every stage is stable in TRACK, because no stage is faster than ``mu_acquire`` and a step of 5 is the fastest stable one (see ``mu_train`` above). ``mu_train`` stays 5, because with a TRAIN of one frame it acts in one pilot block at most.
 
 Leakage shift
 ^^^^^^^^^^^^^
