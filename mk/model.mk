@@ -70,10 +70,12 @@ check-projection:
 CI_TARGETS += check-projection
 
 # full-length result runs, about nine minutes on three cores, most of it the 16.8 million samples of model_range
+MODEL_RESULTS_JOBS ?= 3
+
 .PHONY: eqmodel-results
 eqmodel-results: $(EQMODEL)
 	mkdir -p $(MODEL_BUILD)/results
-	$(PYTHON_SYS) model/results.py --eqmodel $(EQMODEL) --cases tests/cases --out $(MODEL_BUILD)/results --jobs 3 \
+	$(PYTHON_SYS) model/results.py --eqmodel $(EQMODEL) --cases tests/cases --out $(MODEL_BUILD)/results --jobs $(MODEL_RESULTS_JOBS) \
 	    > $(MODEL_BUILD)/results/summary.txt; status=$$?; cat $(MODEL_BUILD)/results/summary.txt; exit $$status
 
 FULL_TARGETS += eqmodel-results
