@@ -164,6 +164,8 @@ def seeded_scenario(options, case, seed):
 def simulate_seeded(options, case, seed):
     base = seeded_scenario(options, case, seed)
     config = os.path.join(options.cases, case + ".cfg")
+    if options.config:
+        config = options.config
     simulate(options.eqmodel, base + ".ini", config if os.path.exists(config) else None, base, probe=False)
     return case, seed
 
@@ -696,6 +698,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--checks", nargs="+", help="run only these checks")
     parser.add_argument("--measure", help="eqmodel for the SNR and MMSE of the new checks, when another one simulates")
+    parser.add_argument("--config", help="configuration records for the acquisition cases, to try other values")
     options = parser.parse_args()
     options.measure = options.measure or options.eqmodel
     os.makedirs(options.out, exist_ok=True)
