@@ -374,13 +374,20 @@ def check_snr30(options):
     lms = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout",
                           "--sym", base + ".sym", "--from", "60000"]))
     mmse = stream_snr(run([options.eqmodel, "mmse", "--scenario", scenario, "--delays", base + ".probe"]))
-    track = [n for n, kind, args in events(base + ".ev") if kind == "mode" and args == ["TRACK"]]
-    if not track:
-        raise RuntimeError("TRACK never entered")
-    train_end = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout",
-                                "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048), "--to", str(track[0] + 1)]))
-    print("snr30: TRACK from sample %d, SNR of the last TRAIN frame (dB) %s" %
-          (track[0] + 1, " ".join("%.2f" % v for v in train_end)))
+    found = events(base + ".ev")
+    track = [n for n, kind, args in found if kind == "mode" and args == ["TRACK"]]
+    train = [n for n, kind, args in found if kind == "mode" and args == ["TRAIN"]]
+    if not track or not train:
+        raise RuntimeError("TRAIN or TRACK never entered")
+    if track[0] - train[0] >= 2048:
+        train_end = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout",
+                                    "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048),
+                                    "--to", str(track[0] + 1)]))
+        print("snr30: TRACK from sample %d, SNR of the last TRAIN frame (dB) %s" %
+              (track[0] + 1, " ".join("%.2f" % v for v in train_end)))
+    else:
+        print("snr30: TRACK from sample %d after %d samples of TRAIN, shorter than a frame" %
+              (track[0] + 1, track[0] - train[0]))
     print("snr30: stream, LMS dB from 60000, MMSE dB, gap dB (target gap <= 1.0)")
     rows = [(i, lms[i], mmse[i], mmse[i] - lms[i]) for i in range(4)]
     for row in rows:
