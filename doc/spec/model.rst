@@ -434,7 +434,7 @@ The leaky update moves the optimum of every step to (R + γ·I)^-1 · r with γ 
 
 S_leak = 10 costs at most 0.05 dB on the 30 dB cases, a twentieth of the 1 dB margin of the SNR target. The whole-sample path pays most because a third of its optimum lies in the slowest mode, and the half-sample path nothing because none of it does. On the ill-conditioned channel the MMSE inverts a weak direction of the array, and leakage gives up 0.8 to 0.9 dB of that gain in exchange for bounded weights. The shift is fixed, because a programmable shift in the eight update lanes would take most of the growth allowed for the change.
 
-With c = 0 the leakage step of a weight is zero below |w_ext| = 2^(S_leak + mu - 1), which is 1/32 at 7, 1/64 at 6 and 1/128 at 5 in units of 1.0. The algorithm chapter shows that no limit cycle forms there. A weight without signal therefore settles anywhere inside that band, and the band is part of its bound.
+With c = 0 the leakage step of a weight is zero within about ±2^(S_leak + mu - 1) of zero, which is 1/32 at 7, 1/64 at 6 and 1/128 at 5 in units of 1.0 (the algorithm chapter gives the exact, slightly asymmetric band and shows that no limit cycle forms there). A weight without signal therefore settles anywhere inside that band, and the band is part of its bound.
 
 Weights of a poorly excited direction
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
