@@ -108,6 +108,10 @@ With blocks of 512 symbols the block sums scatter by 5 to 10 % from block to blo
 
 A fix changes the specification. The search already decides on which side of its peak a fractional path lies, and a peak load split between the two taps would start a half-sample path near its optimum and outside the slowest mode. A stage rule whose first comparison comes after one short block, with long blocks only for the stages after it, would also let the two cases part. Either needs the review that the change had.
 
+### Checks seen to fail
+
+The acquisition check reported `never` for a stream of the 100,000-sample baseline run and fails on the half-sample case above. The weight check was given a leakage-on peak of 0.95 against the bound of 0.791 of `model_leak_los` and reported it missed. `snr --step` with a step that does not divide the window, and `report_flat_units.py` with a module that has no instance, stop with status 1.
+
 ### Not run
 
 The RTL, the unit synthesis and the flattened synthesis of the change were not run here, so the LMS unit has no figure after the change in this record. The acquisition cases ran on three seeds each at 30 dB, and no other input SNR, back-off or channel. On whole-sample paths the 4,096-symbol windows of a stream scatter around a level only 0.2 to 0.4 dB above the bound, and a late window below the bound moves the time of its stream, as it did in the 100,000-sample baseline run. The bound on the noise-only antenna is loose (0.19 against 0.04 measured).
