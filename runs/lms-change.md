@@ -90,7 +90,7 @@ The last TRAIN frame of `model_snr30`, with eight frames of TRAIN as in release 
 
 ### Reset values
 
-The staircase has two jobs that pull apart. On whole-sample paths the search loads every entry at its optimum, and release 1.0 spent 14,700 of its 20,000 to 28,000 samples in TRAIN, where only one symbol in four has a reference. Steps 5 and 6 sit about 2 and 1.1 dB below the MMSE in steady state, so every sample below ``mu_track`` delays the first window that counts. On half-sample paths the peak weight sits on one tap, half of it along the slowest mode, which needs tens of thousands of samples at 5 or 6. The first run at the specification's tentative values left TRAIN at eight frames and gave 0.92 to 1.22 on whole-sample paths and 0.76 to 0.91 on half-sample paths. TRAIN was cut to one frame, and the stage rule was then tried over block sizes from 512 to 4,096 symbols.
+The staircase has two jobs that pull apart. On whole-sample paths the search loads every entry at its optimum, and release 1.0 spent 14,700 of its 20,000 to 28,000 samples in TRAIN, where only one symbol in four has a reference. Steps 5 and 6 sit about 2 and 1.1 dB below the MMSE in steady state, so every sample below ``mu_track`` delays the first window that counts. On half-sample paths the peak weight sits on one tap, away from the optimum, and what it leaves lies mainly in the slowest mode, which needs tens of thousands of samples at 5 or 6. The first run at the specification's tentative values left TRAIN at eight frames and gave 0.92 to 1.22 on whole-sample paths and 0.76 to 0.91 on half-sample paths. TRAIN was cut to one frame, and the stage rule was then tried over block sizes from 512 to 4,096 symbols.
 
 | Attempt | ``train_frames`` | ``acquire`` | Whole-sample ratio | Half-sample ratio |
 |---|---|---|---|---|
