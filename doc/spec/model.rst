@@ -382,7 +382,7 @@ Acquisition step and training
 
 The reset value of ``acquire`` is 0x823326: ``mu_acquire`` 6, ``leak_enable`` set, blocks of 512 symbols (``acquire_block`` 3), a level at a fall below 1/32 (``acquire_ratio`` 3), ``acquire_min`` 2 and ``acquire_max`` 8. With ``train_frames`` 1 the whole-sample case acquires in 0.39 to 0.49 of the release 1.0 time on every stream and seed, and the half-sample case in 0.87 to 1.05 of it, which misses the target of one half (run record LMS leakage and acquisition step). The derivation follows.
 
-A whole-sample path is loaded at its optimum by the search, so its acquisition is set by how soon TRACK runs at ``mu_track``. In steady state a step of 5 sits about 2 dB and a step of 6 about 1.1 dB below the same-span MMSE, against 0.6 to 0.8 dB at 7, so a 4,096-symbol window is within 1 dB only if at most about a fifth of it is at 5 or two thirds of it at 6. Half of the release time is 10,000 to 14,000 samples after the pass, which leaves at most 2,000 to 6,000 samples before the window that counts. TRAIN gives a reference to one symbol in four and was 14,700 of them, so it is cut to the one frame that the count needs, and a first stage at 5 is ruled out: with a TRAIN of one frame, TRACK at 7 from the start gives 0.38 to 0.44, one stage at 6 of two to six 512-symbol blocks gives 0.39 to 0.49, and stages at 5 and 6 of about the same length give 0.53 to 0.97 on seed 12.
+A whole-sample path is loaded at its optimum by the search, so its acquisition is set by how soon TRACK runs at ``mu_track``. In steady state a step of 5 sits about 2 dB and a step of 6 about 1.1 dB below the same-span MMSE, against 0.6 to 0.8 dB at 7, so a 4,096-symbol window is within 1 dB only if at most about a fifth of it is at 5 or two thirds of it at 6. Half of the release time is 10,000 to 14,000 samples after the pass, which leaves at most 2,000 to 6,000 samples before the window that counts. TRAIN gives a reference to one symbol in four and took 14,700 of those samples, so it is cut to the one frame that the count needs, and a first stage at 5 is ruled out: with a TRAIN of one frame, TRACK at 7 from the start gives 0.38 to 0.44, one stage at 6 of two to six 512-symbol blocks gives 0.39 to 0.49, and stages at 5 and 6 of about the same length give 0.53 to 0.97 on seed 12.
 
 A half-sample path is loaded on one tap, away from its optimum on taps 1 and 2, and what the peak load leaves lies mainly in the slowest mode (see ``mu_train`` above), whose time constant is 107,000 samples at 7 and 26,700 at 5. Halving its time needs about 20,000 samples at each of 5 and 6. The block sums can tell the two paths apart only over long blocks. Blocks of 512 symbols scatter by 5 to 10 % from one to the next on a whole-sample path, and on a half-sample path, whose sum falls by about 2 % per block on average, they alternate with the pilot block of the frame, so every stage of both ends after the two blocks of ``acquire_min``. With blocks of 4,096 symbols and a level at 1/32, stages at 5 end after 2 to 4 blocks on whole-sample paths and after 3 to 8 on half-sample paths, and the half-sample case reaches 0.45 to 0.68. Two such blocks are 16,384 samples, however, three times what the whole-sample case can spend below ``mu_track``, which then takes 1.2 to 4.6 times as long as release 1.0. No stage rule of this form serves both cases, so the reset value keeps the whole-sample case within its target, with one stage at 6 that ends after three to six blocks of 512 symbols. That stage also holds re-centering for the first 3,000 to 6,000 samples of TRACK, while the tap energies forget the peak loads (a time constant of 2,048 samples at beta 8). A stage rule for the half-sample case is set by writing ``acquire``, for example 0x823625 (``mu_acquire`` 5, blocks of 4,096 symbols).
 
