@@ -23,6 +23,32 @@ WINDOW = 4096
 FROZEN_SAMPLES = 300000
 FROZEN_FROM = 200000
 
+# acquisition: 4,096-symbol windows stepped by 128 symbols, within 1 dB of the same-span MMSE to the end of the run
+ACQUISITION_SEEDS = {"model_acq_whole": [11, 12, 13], "model_acq_half": [21, 22, 23]}
+ACQUISITION_WINDOW = 8192
+ACQUISITION_STEP = 256
+ACQUISITION_MARGIN_DB = 1.0
+ACQUISITION_HOLD = 32768
+
+# leakage cases, each run with leak_enable set and cleared; antenna 3 of model_leak_noise carries noise only
+LEAK_CASES = ["model_leak_los", "model_leak_noise"]
+LEAK_ENABLE = 0x20
+WEIGHT_SPLIT = 300000
+NOISE_ANTENNA = 3
+S_LEAK = 10
+RELEASE_TRAIN_FRAMES = 8
+SYMBOL_POWER = 170.0
+
+# release 1.0 (fd8841e) acquisition times per seed, streams 0 to 3, in samples from the end of the pass
+ACQUISITION_RELEASE = {
+    ("model_acq_whole", 11): [28141, 20973, 21997, 21741],
+    ("model_acq_whole", 12): [24557, 21485, 19949, 22253],
+    ("model_acq_whole", 13): [26861, 20973, 20205, 22253],
+    ("model_acq_half", 21): [154861, 163309, 162029, 167149],
+    ("model_acq_half", 22): [156909, 182509, 172013, 174317],
+    ("model_acq_half", 23): [165869, 201197, 181741, 172269],
+}
+
 
 def run(command):
     result = subprocess.run(command, capture_output=True, text=True)
@@ -114,9 +140,9 @@ def path_delays(keys, n):
     return [delay[e] + (math.floor(moved[e]) if whole else moved[e]) for e in range(16)]
 
 
-def window_snr(eqmodel, scenario, base, size):
+def window_snr(eqmodel, scenario, base, size, step=None):
     text = run([eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout", "--sym", base + ".sym",
-                "--window", str(size)])
+                "--window", str(size)] + (["--step", str(step)] if step else []))
     windows = {}
     for line in text.splitlines():
         if line.startswith("window "):
@@ -127,19 +153,241 @@ def window_snr(eqmodel, scenario, base, size):
     return windows
 
 
+def seeded_scenario(options, case, seed):
+    base = os.path.join(options.out, "%s_seed%d" % (case, seed))
+    with open(base + ".ini", "w") as handle:
+        for name, value in read_scenario(os.path.join(options.cases, case + ".ini")):
+            handle.write("%s = %s\n" % (name, seed if name == "seed" else value))
+    return base
+
+
+def simulate_seeded(options, case, seed):
+    base = seeded_scenario(options, case, seed)
+    config = os.path.join(options.cases, case + ".cfg")
+    if options.config:
+        config = options.config
+    simulate(options.eqmodel, base + ".ini", config if os.path.exists(config) else None, base, probe=False)
+    return case, seed
+
+
+# delays in force from each sample on, followed through the switch events from D_def
+def delay_steps(found):
+    delays = [D_DEF] * 16
+    steps = [(0, list(delays))]
+    for n, kind, args in found:
+        if kind == "switch":
+            delays[int(args[0])] = int(args[2].split("=")[1])
+            steps.append((n + 1, list(delays)))
+    return steps
+
+
+def delays_at(steps, n):
+    found = steps[0][1]
+    for start, delays in steps:
+        if start > n:
+            break
+        found = delays
+    return found
+
+
+def acquisition(options, scenario, base):
+    found = events(base + ".ev")
+    ends = [n for n, kind, args in found if kind == "pass" and args == ["end"]]
+    if not ends:
+        raise RuntimeError(base + ": the start-up pass did not end")
+    samples = counters(base + ".ev")["samples"]
+
+    windows = {start: values for start, values in
+               window_snr(options.measure, scenario, base, ACQUISITION_WINDOW, step=ACQUISITION_STEP).items()
+               if start + ACQUISITION_WINDOW <= samples}
+    if not windows:
+        raise RuntimeError(base + ": no complete window")
+
+    steps = delay_steps(found)
+    mmse = {}
+    for start in windows:
+        delays = tuple(delays_at(steps, start + ACQUISITION_WINDOW - 1))
+        if delays not in mmse:
+            with open(base + ".delays", "w") as handle:
+                handle.write(" ".join(str(d) for d in delays) + "\n")
+            mmse[delays] = stream_snr(run([options.measure, "mmse", "--scenario", scenario,
+                                           "--delays", base + ".delays"]))
+        windows[start] = (windows[start], mmse[delays])
+
+    # the first window from which every later window is within the margin, None when the run never acquires
+    times = []
+    for stream in range(4):
+        first = None
+        for start in sorted(windows, reverse=True):
+            lms, reference = windows[start]
+            if lms[stream] < reference[stream] - ACQUISITION_MARGIN_DB:
+                break
+            first = start
+        if first is not None and samples - (first + ACQUISITION_WINDOW) < ACQUISITION_HOLD:
+            first = None
+        times.append(None if first is None else first + ACQUISITION_WINDOW - ends[0])
+    final = windows[max(windows)]
+    return ends[0], times, final
+
+
+def acquisition_table(options, case):
+    rows = {}
+    for seed in ACQUISITION_SEEDS[case]:
+        base = os.path.join(options.out, "%s_seed%d" % (case, seed))
+        rows[seed] = acquisition(options, base + ".ini", base)
+    return rows
+
+
+def acquire_reset():
+    with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "core.h")) as handle:
+        match = re.search(r"uint32_t acquire = (0x[0-9A-Fa-f]+);", handle.read())
+    if not match:
+        raise RuntimeError("no reset value of acquire in model/core.h")
+    return int(match.group(1), 16)
+
+
+def generate(options, case):
+    base = os.path.join(options.out, case)
+    run([options.eqmodel, "gen", "--scenario", os.path.join(options.cases, case + ".ini"), "--cin", base + ".cin",
+         "--sym", base + ".sym"])
+    return case
+
+
+# largest weight magnitude of every tap in each half of the run, read from the weight probe through a pipe
+def weight_run(options, case, leak):
+    base = os.path.join(options.out, case)
+    name = "%s_leak_%s" % (base, "on" if leak else "off")
+    value = acquire_reset() | LEAK_ENABLE if leak else acquire_reset() & ~LEAK_ENABLE
+    with open(name + ".cfg", "w") as handle:
+        handle.write("0 acquire %d\n" % value)
+    pipe = name + ".wpipe"
+    if os.path.exists(pipe):
+        os.remove(pipe)
+    os.mkfifo(pipe)
+    process = subprocess.Popen([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg",
+                                "--cout", name + ".cout", "--events", name + ".ev", "--probe-weights", pipe],
+                               stderr=subprocess.PIPE, text=True)
+    halves = [[0] * 64, [0] * 64]
+    samples = 0
+    with open(pipe) as handle:
+        for line in handle:
+            values = list(map(int, line.split()))
+            if len(values) != 129:
+                raise RuntimeError(pipe + ": unparsed weight line")
+            square = [a * a + b * b for a, b in zip(values[1::2], values[2::2])]
+            half = halves[0 if values[0] < WEIGHT_SPLIT else 1]
+            half[:] = map(max, half, square)
+            samples += 1
+    error = process.communicate()[1]
+    os.remove(pipe)
+    if process.returncode != 0:
+        raise RuntimeError("eqmodel run of %s failed:\n%s" % (name, error))
+    if samples <= WEIGHT_SPLIT:
+        raise RuntimeError(name + ": the run is shorter than its first half")
+    return [[math.sqrt(v) / 2 ** 14 for v in half] for half in halves]
+
+
+def format_time(value):
+    return "never" if value is None else "%d" % value
+
+
+def check_acquisition(options, case):
+    rows = acquisition_table(options, case)
+    print("%s: seed, pass end, acquisition time of streams 0 to 3 (samples), against release 1.0, last window LMS "
+          "and MMSE (dB) (target at most half of release 1.0)" % case)
+    passed = True
+    for seed, (end, times, (lms, mmse)) in sorted(rows.items()):
+        release = ACQUISITION_RELEASE[(case, seed)]
+        ratios = [None if t is None else t / r for t, r in zip(times, release)]
+        print("  %d %d %s  %s  %s  %s" % (seed, end, " ".join(format_time(t) for t in times),
+                                        " ".join("-" if r is None else "%.2f" % r for r in ratios),
+                                        " ".join("%.2f" % v for v in lms), " ".join("%.2f" % v for v in mmse)))
+        passed = passed and all(r is not None and r <= 0.5 for r in ratios)
+    return passed
+
+
+# weights along a poorly excited direction: regularized optimum plus five times the largest LMS spread
+def check_leak(options, case, runs):
+    base = os.path.join(options.out, case)
+    scenario = os.path.join(options.cases, case + ".ini")
+    delays = delays_at(delay_steps(events(base + "_leak_on.ev")), 1 << 62)
+    with open(base + ".delays", "w") as handle:
+        handle.write(" ".join(str(d) for d in delays) + "\n")
+    text = run([options.eqmodel, "mmse", "--scenario", scenario, "--delays", base + ".delays", "--leak", str(S_LEAK)])
+    optimum = [float(line.split()[-1]) for line in text.splitlines() if line.startswith("stream ")]
+    free = [float(line.split()[-3]) for line in text.splitlines() if line.startswith("stream ")]
+    if len(optimum) != 4:
+        raise RuntimeError("unparsed mmse output:\n" + text)
+
+    samples = counters(base + "_leak_on.ev")["samples"]
+    snr = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + "_leak_on.cout",
+                          "--sym", base + ".sym", "--from", str(samples // 2)]))
+    smallest_step = min(5, acquire_reset() & 0x1F)
+    spread = [math.sqrt(SYMBOL_POWER / 10 ** (v / 10)) * 2 ** ((18 - smallest_step) / 2 - 14) for v in snr]
+    taps = [4 * e + k for e in range(16) for k in range(4) if case != "model_leak_noise" or e & 3 == NOISE_ANTENNA]
+    bound = max((0.0 if case == "model_leak_noise" else optimum[tap // 16]) + 5 * spread[tap // 16] for tap in taps)
+
+    print("%s: taps %s, largest |w| over each half of the run (1.0 = 2^14), leakage on and off, bound with leakage on "
+          "%.4f (regularized optimum %s, unregularized %s, LMS SNR %s dB)" %
+          (case, "of antenna %d" % NOISE_ANTENNA if case == "model_leak_noise" else "all",
+           bound, " ".join("%.4f" % v for v in optimum), " ".join("%.4f" % v for v in free),
+           " ".join("%.2f" % v for v in snr)))
+    peaks = {}
+    for leak in (True, False):
+        halves = runs[(case, leak)]
+        peaks[leak] = [max(half[tap] for tap in taps) for half in halves]
+        print("  leakage %s: %.4f %.4f, change %+.4f%s" % ("on " if leak else "off", peaks[leak][0], peaks[leak][1],
+                                                         peaks[leak][1] - peaks[leak][0],
+                                                         "" if not leak or max(peaks[leak]) <= bound else " missed"))
+    return max(peaks[True]) <= bound
+
+
+# eight frames of TRAIN as in release 1.0, so that its last frame follows a whole training
+def check_train_leak(options):
+    base = os.path.join(options.out, "model_snr30")
+    names = []
+    for leak in (True, False):
+        name = "%s_train_leak_%s" % (base, "on" if leak else "off")
+        with open(name + ".cfg", "w") as handle:
+            handle.write("0 train_frames %d\n" % RELEASE_TRAIN_FRAMES)
+            handle.write("0 acquire %d\n" % (acquire_reset() | LEAK_ENABLE if leak else acquire_reset() & ~LEAK_ENABLE))
+        run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
+             "--events", name + ".ev"])
+        names.append(name)
+    scenario = os.path.join(options.cases, "model_snr30.ini")
+    figures = []
+    for name in names:
+        track = [n for n, kind, args in events(name + ".ev") if kind == "mode" and args == ["TRACK"]]
+        if not track:
+            raise RuntimeError(name + ": TRACK never entered")
+        figures.append(stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", name + ".cout",
+                                       "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048),
+                                       "--to", str(track[0] + 1)])))
+    print("train_leak: SNR of the last of %d TRAIN frames of model_snr30 (dB), leakage on %s, off %s" %
+          (RELEASE_TRAIN_FRAMES, " ".join("%.2f" % v for v in figures[0]), " ".join("%.2f" % v for v in figures[1])))
+    return True
+
+
 def check_snr30(options):
     base = os.path.join(options.out, "model_snr30")
     scenario = os.path.join(options.cases, "model_snr30.ini")
     lms = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout",
                           "--sym", base + ".sym", "--from", "60000"]))
     mmse = stream_snr(run([options.eqmodel, "mmse", "--scenario", scenario, "--delays", base + ".probe"]))
-    track = [n for n, kind, args in events(base + ".ev") if kind == "mode" and args == ["TRACK"]]
-    if not track:
-        raise RuntimeError("TRACK never entered")
-    train_end = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout",
-                                "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048), "--to", str(track[0] + 1)]))
-    print("snr30: TRACK from sample %d, SNR of the last TRAIN frame (dB) %s" %
-          (track[0] + 1, " ".join("%.2f" % v for v in train_end)))
+    found = events(base + ".ev")
+    track = [n for n, kind, args in found if kind == "mode" and args == ["TRACK"]]
+    train = [n for n, kind, args in found if kind == "mode" and args == ["TRAIN"]]
+    if not track or not train:
+        raise RuntimeError("TRAIN or TRACK never entered")
+    if track[0] - train[0] >= 2048:
+        train_end = stream_snr(run([options.eqmodel, "snr", "--scenario", scenario, "--cout", base + ".cout",
+                                    "--sym", base + ".sym", "--from", str(track[0] + 1 - 2048),
+                                    "--to", str(track[0] + 1)]))
+        print("snr30: TRACK from sample %d, SNR of the last TRAIN frame (dB) %s" %
+              (track[0] + 1, " ".join("%.2f" % v for v in train_end)))
+    else:
+        print("snr30: TRACK from sample %d after %d samples of TRAIN, shorter than a frame" %
+              (track[0] + 1, track[0] - train[0]))
     print("snr30: stream, LMS dB from 60000, MMSE dB, gap dB (target gap <= 1.0)")
     rows = [(i, lms[i], mmse[i], mmse[i] - lms[i]) for i in range(4)]
     for row in rows:
@@ -455,21 +703,54 @@ def main():
     parser.add_argument("--cases", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--checks", nargs="+", help="run only these checks")
+    parser.add_argument("--measure", help="eqmodel for the SNR and MMSE of the new checks, when another one simulates")
+    parser.add_argument("--config", help="configuration records for the acquisition cases, to try other values")
     options = parser.parse_args()
+    options.measure = options.measure or options.eqmodel
     os.makedirs(options.out, exist_ok=True)
 
-    with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
-        for case in pool.map(lambda c: simulate_case(options, c), CASES):
-            print("simulated " + case)
+    checks = [("snr30", check_snr30, ["model_snr30"])]
+    checks += [(case[6:], lambda o, c=case: check_drift(o, c), [case]) for case in DRIFT_CASES]
+    checks += [("drift_short", check_drift_short, ["model_drift_short"]),
+               ("drift_all", check_drift_all, ["model_drift_all"]),
+               ("whole_half", check_whole_half, ["model_whole_half"]),
+               ("nopilot", check_nopilot, ["model_nopilot"]),
+               ("silent", check_silent, ["model_silent"]),
+               ("search_margin", check_search_margin, ["model_whole_half", "model_silent"]),
+               ("range", check_range, ["model_range"]),
+               ("search_track", check_search_track, ["model_search_track"])]
+    checks += [(case[6:], lambda o, c=case: check_acquisition(o, c), []) for case in ACQUISITION_SEEDS]
+    checks += [("train_leak", check_train_leak, ["model_snr30"])]
+    weights = {}
+    checks += [(case[6:], lambda o, c=case: check_leak(o, c, weights), []) for case in LEAK_CASES]
+    if options.checks:
+        unknown = set(options.checks) - {name for name, check, cases in checks}
+        if unknown:
+            parser.error("unknown checks: " + " ".join(sorted(unknown)))
+        checks = [row for row in checks if row[0] in options.checks]
+    needed = {case for name, check, cases in checks for case in cases}
+    seeded = [(name, seed) for name, seed in
+              ((case, seed) for case in ACQUISITION_SEEDS for seed in ACQUISITION_SEEDS[case])
+              if name[6:] in {row[0] for row in checks}]
 
-    checks = [("snr30", check_snr30)]
-    checks += [(case[6:], lambda o, c=case: check_drift(o, c)) for case in DRIFT_CASES]
-    checks += [("drift_short", check_drift_short), ("drift_all", check_drift_all), ("whole_half", check_whole_half),
-               ("nopilot", check_nopilot), ("silent", check_silent), ("search_margin", check_search_margin),
-               ("range", check_range),
-               ("search_track", check_search_track)]
+    with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
+        for case in pool.map(lambda c: simulate_case(options, c), [c for c in CASES if c in needed]):
+            print("simulated " + case)
+        for case, seed in pool.map(lambda a: simulate_seeded(options, *a), seeded):
+            print("simulated %s seed %d" % (case, seed))
+        leaking = [case for case in LEAK_CASES if case[6:] in {row[0] for row in checks}]
+        list(pool.map(lambda c: generate(options, c), leaking))
+        jobs = {(case, leak): pool.submit(weight_run, options, case, leak) for case in leaking for leak in (True, False)}
+        for key, job in jobs.items():
+            try:
+                weights[key] = job.result()
+                print("simulated %s with leakage %s" % (key[0], "on" if key[1] else "off"))
+            except (RuntimeError, OSError, ValueError) as error:
+                print("%s with leakage %s: cannot run: %s" % (key[0], "on" if key[1] else "off", error))
+
     missed = []
-    for name, check in checks:
+    for name, check, cases in checks:
         try:
             passed = check(options)
         except (RuntimeError, OSError, ValueError, KeyError) as error:

@@ -15,10 +15,10 @@ Commands
      - runs the core from reset over every record of the core input
    * - ``eqmodel gen --scenario S.ini --cin F.cin --sym F.sym [--truth F.truth]``
      - writes the core input and the transmitted symbols of a scenario
-   * - ``eqmodel snr --scenario S.ini --cout F.cout --sym F.sym [--from N] [--to N] [--window K]``
+   * - ``eqmodel snr --scenario S.ini --cout F.cout --sym F.sym [--from N] [--to N] [--window K [--step S]]``
      - post-equalization SNR per stream
-   * - ``eqmodel mmse --scenario S.ini [--delays F]``
-     - SNR of the MMSE equalizer of the same span, per stream
+   * - ``eqmodel mmse --scenario S.ini [--delays F] [--leak S]``
+     - SNR of the MMSE equalizer of the same span, per stream, and with ``--leak`` that of the optimum regularized by a leakage shift S
    * - ``eqmodel prim NAME ARGS``
      - one primitive of the algorithm (see `Primitives`_)
 
@@ -130,7 +130,7 @@ The generator builds the four antenna signals as the front end delivers them, at
    * - p(t)
      - raised-cosine pulse of two samples per symbol, p(t) = rc(t / 2), roll-off 0.25 unless the scenario sets another, truncated to |t| < ``pulse_span`` samples. It is the transmit root-raised-cosine filter followed by the matched receive filter.
    * - h_ji
-     - exp(-j·π·(i - j)^2 / 4), the line-of-sight channel of a uniform four-element array at the optimal spacing, whose columns are orthogonal
+     - exp(-j·π·(i - j)^2 / 4) · exp(j·``path_phase_deg``), the line-of-sight channel of a uniform four-element array at the optimal spacing, whose columns are orthogonal, with an extra phase per path that is 0 unless the scenario sets it
    * - g_j
      - ``antenna_signal`` of antenna j, 1 by default
    * - τ_ij(n)
@@ -207,6 +207,9 @@ A scenario is an INI file of ``key = value`` lines. Lines starting with ``#`` or
    * - ``antenna_noise``
      - 1
      - 0 removes the noise of an antenna, 4 values
+   * - ``path_phase_deg``
+     - 0
+     - extra phase of each path in degrees, 16 values. A path with 0 keeps the gain of the array exactly, so a scenario without the key gives the same files as before it existed.
    * - ``mmse_sample``
      - last sample
      - sample at which ``mmse`` takes the path delays
@@ -222,7 +225,7 @@ The post-equalization SNR of stream i is measured on the 10-bit output at the sy
 
     SNR_i = sum |16 · s_i[m]|^2 / sum |out_i[n] - 16 · s_i[m]|^2
 
-Output sample n of the frame whose output marker is at M_o, with u = n - M_o even, is paired with frame symbol u / 2, which is symbol m = (M_o - F + u) / 2 of the ``.sym`` file. Only data symbols count (u / 2 >= 256 when the scenario has pilots), and samples with u odd are not measured. Samples before the first output marker are skipped. ``--from N`` skips output samples before N, and ``--to N`` those from N on. ``--window K`` also prints the SNR of every K consecutive output samples from N on that contain data, one line ``window START snr0 snr1 snr2 snr3``. The summary has one line per stream, ``stream i snr_db X symbols COUNT``.
+Output sample n of the frame whose output marker is at M_o, with u = n - M_o even, is paired with frame symbol u / 2, which is symbol m = (M_o - F + u) / 2 of the ``.sym`` file. Only data symbols count (u / 2 >= 256 when the scenario has pilots), and samples with u odd are not measured. Samples before the first output marker are skipped. ``--from N`` skips output samples before N, and ``--to N`` those from N on. ``--window K`` also prints the SNR of every K consecutive output samples from N on that contain data, one line ``window START snr0 snr1 snr2 snr3``. With ``--step S``, where S divides K, the windows of K samples start every S samples from N on, and only windows that end inside the file are printed. The summary has one line per stream, ``stream i snr_db X symbols COUNT``.
 
 The MMSE reference is the linear equalizer of the same span as the core, four taps per entry half a symbol apart at the bulk delays D_ij, with the channel, the pulse and the noise known. For stream i the 16 taps see x_j[n - D_ij - k] at a symbol instant n, and the target is the symbol at n - F. With R the covariance of the taps over every symbol of every stream and the noise (σ² times the autocorrelation of the receive filter within an antenna, plus the 12-bit quantization noise of 1/6 LSB² per complex sample), and r the correlation with the target,
 
@@ -232,12 +235,16 @@ The MMSE reference is the linear equalizer of the same span as the core, four ta
 
 which is the SNR of the biased MMSE output, the quantity the LMS equalizer converges towards and the measurement above sees. Carrier phase and frequency are common factors of a stream and drop out. Without ``--delays`` the delays are those a search would set on a noise-free path at ``mmse_sample``, D = F - 1 - round(τ) - h with h = 1 when τ > round(τ). For a whole-sample path h is taken as 0, although a search decides it on noise and side lobes. ``--delays`` takes a file whose last record is either 16 delays or a probe line, and in the second case the path delays are taken at that line's sample index. The output is ``sample n delays D0 .. D15`` followed by one line ``stream i mmse_snr_db X`` per stream.
 
+Leakage moves the optimum of LMS to the regularized one. At the fixed point of the leaky update E[e · conj(r)] = asr(w_ext, S), and with z = G · y and e = G · e', this is (R + γ·I) · w = r with γ = 2^(19 - S) / G² in raw sample units (LSB²), G = 1.647. ``--leak S`` solves for these weights, with γ converted to level units, and reports their SNR on the true covariance, E_s / (E_s - 2·Re(w^H · r) + w^H · R · w), as ``leak_snr_db`` after the MMSE figure. It also prints γ and γ / P.
+
 Result runs
 ~~~~~~~~~~~
 
 ``make eqmodel-results`` runs the result cases of ``tests/cases`` with the reset configuration unless a case has its own ``.cfg``, checks each target below and exits with status 1 when any target is missed or any check cannot run. It is a full-size target, outside CI.
 
 The steady state of a switch is the LMS SNR of its stream, measured from output sample 200,000 to 300,000, of a run of the same scenario in which every path delay keeps, from sample 0 on, its value at the switch. The no-drift SNR of the same stream, with the delays of sample 0, is printed beside it. The SNR before a decision is the mean of the 4,096-sample windows in the 16,384 samples that end 8,192 samples before it, and the SNR through it is the lowest 4,096-sample window between 4,096 samples before the decision and 16,384 samples after the switch. A window of 4,096 samples holds 2,048 symbols (1,536 of them data), as many as the 2,048-sample window of the symbol-spaced design, because the lowest of several shorter windows would mostly measure their scatter. The same-span MMSE at the switch is printed beside them as an upper bound.
+
+The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 256 samples (``snr --window 8192 --step 256``), and only windows that end inside the run count. A step of one frame would round every time up to the frame grid, which is a fifth of the half of a whole-sample time. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced. The leakage cases run 600,000 samples with the reset ``acquire`` and with its ``leak_enable`` bit cleared, and the weight probe is read through a pipe, because its file would take 0.5 GB per run.
 
 .. list-table::
    :header-rows: 1
@@ -260,6 +267,12 @@ The steady state of a switch is the LMS SNR of its stream, measured from output 
      - every entry of the silent antenna and of the noise-only antenna failed its search and kept its delay, weights and energies, and every other entry passed
    * - ``model_range``
      - refusals at D_min and at D_max, every delay in [D_min, D_max] in every sample, no entry refused twice in one pass and ``refusal_count`` equal to the number of ``refuse`` lines
+   * - ``model_acq_whole``, ``model_acq_half``
+     - acquisition time of every stream at most half of that of release 1.0, on seeds 11 to 13 and 21 to 23, on the channel of ``model_snr30`` with whole-sample paths and with every path half a sample later. The release figures are kept in ``model/results.py`` (run record LMS leakage and acquisition step).
+   * - ``model_leak_los``, ``model_leak_noise``
+     - with leakage on, the largest weight magnitude over each half of the run within the bound of `Weights of a poorly excited direction`_, on every tap of the ill-conditioned channel and on the four taps of the noise-only antenna in every stream. The same runs with ``leak_enable`` cleared are reported beside them.
+   * - ``model_snr30`` with leakage off
+     - the SNR of the last TRAIN frame with ``leak_enable`` set and cleared is reported
    * - ``model_search_track``
      - all 16 entries of the pass commanded in TRACK passed, the mode stayed TRACK, and no 4,096-sample window from one before the pass to four after it more than 0.5 dB below the same window of the same input run without the pass
 
@@ -356,11 +369,83 @@ The drift loss is the excess error of the lag of each mode behind an optimum tha
 
 ``mu_train`` stays 5. TRAIN has a reference only in the pilot block, which gives every tap 64 updates per frame. No stable step trains the slowest mode within a few frames (at 4 it takes 1,670 updates, 26 frames, for a half-sample path). The 16 taps of a stream share one error, so the loop gain that bounds the step is about 1.37 · 16 / 2^mu summed over the taps, 0.69 at 5 and 1.37 at 4. A step of 4 is unstable in TRACK: in a 60,000-sample run at 30 dB every stream fell to about 10 dB within a frame of entering TRACK (run record Model drift with re-centering of every entry). TRAIN therefore has to set the fast modes and the gain, which a step of 5 does in 12 updates, and keep the misadjustment low for the first decisions of TRACK. Steps of 3, 4 and 5 end eight frames of TRAIN within 0.2 dB of each other for a half-sample path (22.7 to 22.9 dB on the one-path figures), and 5 gives 28.7 dB against 27.7 at 4 for a whole-sample path. The peak load puts a whole-sample path at its optimum from the start, so what TRAIN leaves is mainly the slowest mode of fractional paths, which TRACK removes with its own step.
 
-``train_frames`` stays 8: 512 updates per tap, 40 time constants of the fastest mode at a step of 5, and 2,048 energy steps, eight time constants at beta 8, so the centroid has forgotten the training transient when re-centering starts.
+``train_frames`` is 1, so TRAIN lasts until the first output marker after the start-up pass and TRACK, with a reference at every symbol instant, starts at most one frame after it (see `Acquisition step and training`_). Release 1.0 had 8, 512 updates per tap, and that TRAIN alone took 14,700 samples of its 20,000 to 28,000 samples of acquisition on whole-sample paths.
 
 The tap energies are smoothed over 2^beta updates of their tap, which is 8 · 2^beta samples, and the smoothed centroid lags the weights by that time. A path drifting at r samples per sample is r · 8 · 2^beta samples further off when the smoothed centroid crosses the threshold. ``energy_beta`` stays 8, a lag of 2,048 samples (0.002 samples at 1 ppm, 0.02 at 10 ppm), and the centroid noise at 30 dB is already averaged by LMS.
 
 N_gap = 2,051 periods spaces the switches of a stream by about five time constants of the fastest mode at ``mu_track`` = 7, so the part of a switch transient that LMS can remove quickly is gone before the next switch of the stream.
 
 The phase loop keeps its reset values and now steps once per symbol. With the mean |d_I| + |d_Q| of 2,048 at the symbol instants, the phase detector gives g = 2,048 · φ, so K_p = 2 gives a proportional gain of 3.1 · 10^-3 rad per rad per symbol and K_i = 11 a natural frequency of 2.4 · 10^-3 rad per symbol with a damping of 0.63, a loop bandwidth of about 15 kHz.
+
+Acquisition step and training
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reset value of ``acquire`` is 0x823326: ``mu_acquire`` 6, ``leak_enable`` set, blocks of 512 symbols (``acquire_block`` 3), a level at a fall below 1/32 (``acquire_ratio`` 3), ``acquire_min`` 2 and ``acquire_max`` 8. With ``train_frames`` 1 the whole-sample case acquires in 0.39 to 0.49 of the release 1.0 time on every stream and seed, and the half-sample case in 0.87 to 1.05 of it, which misses the target of one half (run record LMS leakage and acquisition step). The derivation follows.
+
+A whole-sample path is loaded at its optimum by the search, so its acquisition is set by how soon TRACK runs at ``mu_track``. In steady state a step of 5 sits about 2 dB and a step of 6 about 1.1 dB below the same-span MMSE, against 0.6 to 0.8 dB at 7, so a 4,096-symbol window is within 1 dB only if at most about a fifth of it is at 5 or two thirds of it at 6. Half of the release time is 10,000 to 14,000 samples after the pass, which leaves at most 2,000 to 6,000 samples before the window that counts. TRAIN gives a reference to one symbol in four and took 14,700 of those samples, so it is cut to the one frame that the count needs, and a first stage at 5 is ruled out: with a TRAIN of one frame, TRACK at 7 from the start gives 0.38 to 0.44, one stage at 6 of two to six 512-symbol blocks gives 0.39 to 0.49, and stages at 5 and 6 of about the same length give 0.53 to 0.97 on seed 12.
+
+A half-sample path is loaded on one tap, away from its optimum on taps 1 and 2, and what the peak load leaves lies mainly in the slowest mode (see ``mu_train`` above), whose time constant is 107,000 samples at 7 and 26,700 at 5. Halving its time needs about 20,000 samples at each of 5 and 6. The block sums can tell the two paths apart only over long blocks. Blocks of 512 symbols scatter by 5 to 10 % from one to the next on a whole-sample path, and on a half-sample path, whose sum falls by about 2 % per block on average, they alternate with the pilot block of the frame, so every stage of both ends after the two blocks of ``acquire_min``. With blocks of 4,096 symbols and a level at 1/32, stages at 5 end after 2 to 4 blocks on whole-sample paths and after 3 to 8 on half-sample paths, and the half-sample case reaches 0.45 to 0.68. Two such blocks are 16,384 samples, however, three times what the whole-sample case can spend below ``mu_track``, which then takes 1.2 to 4.6 times as long as release 1.0. No stage rule of this form serves both cases, so the reset value keeps the whole-sample case within its target, with one stage at 6 that ends after three to six blocks of 512 symbols. That stage also holds re-centering for the first 3,000 to 6,000 samples of TRACK, while the tap energies forget the peak loads (a time constant of 2,048 samples at beta 8). A stage rule for the half-sample case is set by writing ``acquire``, for example 0x823625 (``mu_acquire`` 5, blocks of 4,096 symbols).
+
+Every stage is stable in TRACK, because no stage is faster than ``mu_acquire`` and a step of 5 is the fastest stable one (see ``mu_train`` above). ``mu_train`` stays 5, because with a TRAIN of one frame it acts in one pilot block at most.
+
+Leakage shift
+^^^^^^^^^^^^^
+
+The leaky update moves the optimum of every step to (R + γ·I)^-1 · r with γ = 2^(19 - S_leak) / G² raw LSB² (see `SNR definitions`_). Against the signal power P = 2.64 · 10^5 this is γ = 2^-S_leak / 1.37 · P, the same factor 1.37 that sets the time constants above, and ``mmse --leak`` prints 7.13 · 10^-4 · P for S_leak = 10. That is 4.8 % of the slowest eigenvalue of a whole-sample path and 10 % of that of a half-sample path. The cost in SNR is that of the regularized optimum against the same-span MMSE, at the delays that the search sets (``eqmodel mmse --leak S``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - S_leak
+     - γ / P
+     - Whole-sample paths, 30 dB (``model_acq_whole``)
+     - Half-sample paths, 30 dB (``model_acq_half``)
+     - Ill-conditioned channel, 35 dB (``model_leak_los``), streams 0 and 1
+   * - 8
+     - 2.9 · 10^-3
+     - 0.56 dB
+     - 0.02 dB
+     - 2.31, 2.44 dB
+   * - 9
+     - 1.4 · 10^-3
+     - 0.17 dB
+     - 0.01 dB
+     - 1.35, 1.48 dB
+   * - 10
+     - 7.1 · 10^-4
+     - 0.05 dB
+     - 0.00 dB
+     - 0.77, 0.87 dB
+   * - 11
+     - 3.6 · 10^-4
+     - 0.01 dB
+     - 0.00 dB
+     - 0.38, 0.44 dB
+   * - 12
+     - 1.8 · 10^-4
+     - 0.00 dB
+     - 0.00 dB
+     - 0.15, 0.18 dB
+   * - 13
+     - 8.9 · 10^-5
+     - 0.00 dB
+     - 0.00 dB
+     - 0.05, 0.06 dB
+
+S_leak = 10 costs at most 0.05 dB on the 30 dB cases, a twentieth of the 1 dB margin of the SNR target. The whole-sample path pays most because a third of its optimum lies in the slowest mode, and the half-sample path nothing because none of it does. On the ill-conditioned channel the MMSE inverts a weak direction of the array, and leakage gives up 0.8 to 0.9 dB of that gain in exchange for bounded weights. The shift is fixed, because a programmable shift in the eight update lanes would take most of the growth allowed for the change.
+
+With c = 0 the leakage step of a weight is zero within about ±2^(S_leak + mu - 1) of zero, which is 1/32 at 7, 1/64 at 6 and 1/128 at 5 in units of 1.0 (the algorithm chapter gives the exact, slightly asymmetric band and shows that no limit cycle forms there). A weight without signal therefore settles anywhere inside that band, and the band is part of its bound.
+
+Weights of a poorly excited direction
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Along an eigenvector v of R with eigenvalue λ (raw units), the leaky weights have the mean r_v / (λ + γ), the component of the regularized optimum. Because |r_v|² <= E_s · λ, that mean is at most sqrt(E_s · λ) / γ and goes to zero with λ. Without leakage the mean is r_v / λ, which grows without limit as λ goes to zero and is reached only with the time constant of the mode, so the weights keep wandering towards it for the length of any run. The spread about the mean has the variance
+
+::
+
+    2^-mu · σ_e² · λ / (2 · (G² · λ / 2^19 + 2^-S_leak))      (w_ext units²)
+
+where σ_e² is the power of the LMS error e. For every λ it is at most 2^(18 - mu) · σ_e² / G², its value without leakage, and as λ goes to zero it falls to 2^(S_leak - mu - 1) · σ_e² · λ. With σ_e = G · 128 · σ, where σ is the RMS error of the stream in level units, the largest spread of a multiplier weight is σ · 2^((18 - mu) / 2 - 14) in units of 1.0, which is 0.0028 · σ at 7 and 0.0055 · σ at 5.
+
+The bound that the result runs check is therefore the largest tap of the regularized optimum (``mmse --leak``, converted to multiplier weights by w = 2^19 / (G · A) · w_level) plus five times the largest spread at a step of 5, with σ taken from the stream's LMS SNR over the second half of the run. A tap of an antenna that carries no signal has a regularized optimum of zero, so its bound is the spread alone, and it is never below the dead band. The bound holds with leakage on in both leakage cases (run record LMS leakage and acquisition step). With leakage off, the ill-conditioned channel moves its largest tap towards the unregularized optimum through the whole run, and the noise-only antenna's taps grow from one half of the run to the next.
 
