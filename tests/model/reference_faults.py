@@ -27,7 +27,7 @@ FAULTS = [
      ["leak_dead_band"], "product and leakage rounded apart for I"),
     ("leak_enable_ignored", r'leak_enable = acquire_fields\(self.config\["acquire"\]\)\["leak_enable"\]',
      "leak_enable = 1", ["leak_off"], "leak_enable cleared still leaks"),
-    ("acquire_reset", r'"acquire": \(0x02C, "rw", 0x821325, 24\)', '"acquire": (0x02C, "rw", 0x821305, 24)',
+    ("acquire_reset", r'"acquire": \(0x02C, "rw", 0x823326, 24\)', '"acquire": (0x02C, "rw", 0x821305, 24)',
      ["modes"], "leak_enable cleared at reset"),
     ("off_at_equal", r'self.running = self.stage < config\["mu_track"\]', 'self.running = self.stage <= config["mu_track"]',
      ["stair_off"], "mu_acquire equal to mu_track starts a staircase"),

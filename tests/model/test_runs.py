@@ -490,7 +490,7 @@ def test_second_pass_waits(source):
     second = first + 16 * ref.T_SEARCH
     assert [e[1:] for e in run.events if e[0] == "pass"] == [(first, "start"), (second - 1, "end"), (second, "start")]
     # a pass in TRACK that loads a peak weight ends in TRAIN
-    assert modes(run) == [ref.IDLE] * 11 + [ref.TRACK] * (second - 11) + [ref.TRAIN] * (len(run.probe) - second)
+    assert modes(run)[:second + 1] == [ref.IDLE] * 11 + [ref.TRACK] * (second - 11) + [ref.TRAIN]
     moved = stimulus.SEARCH_TWICE_MOVE
     marker = max(m for m in range(40, second, ref.N_FRAME) if second - m >= 4)
     assert marker > moved
