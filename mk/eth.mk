@@ -15,6 +15,7 @@ ETH_RUNS := \
     resets:+test=resets+ppm=-300 \
     traffic_fast:+test=traffic+ppm=300 \
     traffic_slow:+test=traffic+ppm=-300 \
+    mac_control:+test=control+ppm=-150 \
     $(foreach case,$(ETH_CASES),$(basename $(notdir $(case))):+test=case+ppm=200+script=$(ETH_BUILD)/cases/$(basename $(notdir $(case))).script)
 
 # the counter block alone, at full width and at a width that saturates within the run

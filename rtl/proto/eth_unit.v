@@ -1,7 +1,8 @@
 module eth_unit #(
     parameter [47:0] MAC_ADDRESS = 48'h02_00_00_47_45_51,
     parameter [31:0] IP_ADDRESS  = 32'hC0_A8_2A_0A,
-    parameter [15:0] UDP_PORT    = 16'd50000
+    parameter [15:0] UDP_PORT    = 16'd50000,
+    parameter integer HOLD_BITS  = 21
 ) (
     input  wire        sys_clk,
     input  wire        sys_rst,
@@ -315,7 +316,6 @@ module eth_unit #(
             reg_ack <= 1'b0;
             reg_error <= 1'b0;
             reg_rdata <= 32'd0;
-            control <= 32'd0;
         end else begin
             word_held <= word;
             read_held <= reg_read;
@@ -324,8 +324,23 @@ module eth_unit #(
             reg_ack <= access_held;
             reg_error <= access_held && !listed_held;
             reg_rdata <= (read_held && listed_held) ? read_word : 32'd0;
-            if (reg_write && in_block && word == 5'd0)
-                control <= {30'd0, reg_wdata[1:0]};
+        end
+
+    // Every request arrives through the receive side, so a control bit that cuts it off
+    // clears itself after 2^HOLD_BITS cycles (16.8 ms) and the host can reach the unit again.
+    reg [HOLD_BITS-1:0] control_timer;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            control <= 32'd0;
+            control_timer <= {HOLD_BITS{1'b0}};
+        end else if (reg_write && in_block && word == 5'd0) begin
+            control <= {30'd0, reg_wdata[1:0]};
+            control_timer <= {HOLD_BITS{1'b1}};
+        end else if (control[1:0] != 2'd0) begin
+            control_timer <= control_timer - 1'b1;
+            if (control_timer == 0)
+                control <= 32'd0;
         end
 
     // management interface unused, phy reset under its control bit

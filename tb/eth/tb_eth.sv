@@ -50,7 +50,10 @@ module tb_eth;
   wire         reg_ack, reg_error;
   wire  [31:0] reg_rdata;
 
-  eth_unit dut (
+  // a short hold of mac_control, so the bench sees it end
+  localparam int HOLD_BITS = 13;
+
+  eth_unit #(.HOLD_BITS(HOLD_BITS)) dut (
     .sys_clk(sys_clk), .sys_rst(sys_rst), .rgmii_tx_clk(rgmii_tx_clk), .boot_count(boot_count),
     .bus_req(bus_req), .bus_write(bus_write), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
     .bus_ack(bus_ack), .bus_err(bus_err), .bus_timeout(bus_timeout), .bus_rdata(bus_rdata),

@@ -477,6 +477,72 @@
     $fclose(fd);
   endtask
 
+  // cycles for which mac_control last held a bit set
+  int control_cycles = 0;
+  int control_run = 0;
+
+  always @(posedge sys_clk)
+    if (dut.control[1:0] != 2'd0)
+      control_cycles++;
+    else if (control_cycles != 0) begin
+      control_run = control_cycles;
+      control_cycles = 0;
+    end
+
+  // the host cuts itself off through mac_control and comes back after the hold
+  task automatic test_control();
+    eth_answer a;
+    bit [31:0] value;
+    bit error;
+    int hold;
+    real limit;
+    hold = 1 << HOLD_BITS;
+    limit = 8.0 * hold * 1.5;
+
+    open_session();
+    write_register(MAC_CONTROL, 32'h1, "receive reset written by the host");
+    mac_port(0, 10'h004, 0, value, error);
+    check(!error && value[0], "status shows the receive side in reset");
+    send_request(make(OP_STATUS, 0, 0));
+    expect_silence("status sent while the receive side is held", 10000.0);
+    wait (dut.control[0] == 1'b0);
+    repeat (2) @(posedge sys_clk);
+    check(control_run == hold, $sformatf("receive reset bit cleared itself after %0d cycles, expected %0d",
+                                         control_run, hold));
+    wait (!dut.receive_hold && !dut.rx_rst);
+    read_register(MAC_CONTROL, value, "read mac_control after the hold");
+    check(value == 0, $sformatf("mac_control reads %h after the hold", value));
+    write_register(SCRATCH, 32'h5a5a_0001, "write after the receive side returned");
+
+    // the PHY reset, ended by its time-out, by a write of 0, and restarted by a second write
+    write_register(MAC_CONTROL, 32'h2, "PHY reset written by the host");
+    check(!phy_reset_n, "phy_reset_n low after the write");
+    fork
+      begin
+        #(limit);
+      end
+      wait (phy_reset_n);
+    join_any
+    disable fork;
+    repeat (2) @(posedge sys_clk);
+    check(phy_reset_n && control_run == hold,
+          $sformatf("PHY reset bit cleared itself after %0d cycles, expected %0d", control_run, hold));
+
+    write_register(MAC_CONTROL, 32'h2, "PHY reset written again");
+    write_register(MAC_CONTROL, 32'h0, "PHY reset cleared by the host");
+    check(phy_reset_n && control_run < hold, $sformatf("a write of 0 ends the PHY reset at once (%0d cycles)", control_run));
+
+    write_register(MAC_CONTROL, 32'h2, "PHY reset written");
+    #(4.0 * hold);
+    write_register(MAC_CONTROL, 32'h2, "PHY reset written during its hold");
+    wait (phy_reset_n);
+    repeat (2) @(posedge sys_clk);
+    check(control_run > hold + hold / 2 && control_run < 2 * hold,
+          $sformatf("a second write restarts the hold (%0d cycles in all, one hold %0d)", control_run, hold));
+    read_register(MAC_CONTROL, value, "read mac_control after the PHY reset");
+    check(value == 0, $sformatf("mac_control reads %h after the PHY reset", value));
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "basic":    test_basic();
@@ -484,6 +550,7 @@
       "frames":   test_frames();
       "resets":   test_resets();
       "traffic":  test_traffic();
+      "control":  test_control();
       "case":     test_case();
       default:    check(0, $sformatf("known test '%s'", name));
     endcase
