@@ -61,9 +61,14 @@ module link_rx #(
 
     wire [1:0] next_phase = phase + 2'd1 + phase_jump;
 
+    always @(posedge clk or posedge rst)
+        if (rst)
+            phase <= 2'd0;
+        else
+            phase <= next_phase;
+
     // slot phase for the transmit grid, in Gray code
     always @(posedge clk) begin
-        phase      <= next_phase;
         slot_phase <= next_phase ^ {1'b0, next_phase[1]};
         extract_d  <= extract;
     end

@@ -16,6 +16,7 @@ module regbus_bridge #(
 
     input  wire        clk,
     input  wire        rst,
+    input  wire        config_rst,
     output reg         reg_write,
     output reg         reg_read,
     output reg  [9:0]  reg_addr,
@@ -55,8 +56,8 @@ module regbus_bridge #(
     reg         answered;
     wire [1:0]  ack_tag_sys;
     wire        rst_sys;
-    reg  [1:0]  ack_tag = 2'd0;
-    reg  [31:0] result = 32'd0;
+    reg  [1:0]  ack_tag;
+    reg  [31:0] result;
 
     clk_sync #(.WIDTH(3)) u_to_sys (
         .clk(sys_clk),
@@ -207,10 +208,18 @@ module regbus_bridge #(
             reg_addr <= hold_addr;
             reg_wdata <= hold_wdata;
         end
-        if (reg_ack) begin
+    end
+
+    // The tag is reset with the configuration, which follows sys_rst only, so that it
+    // starts equal to request_tag and is kept through the domain reset like the target's own
+    // registers.
+    always @(posedge clk or posedge config_rst)
+        if (config_rst) begin
+            ack_tag <= 2'd0;
+            result <= 32'd0;
+        end else if (reg_ack) begin
             ack_tag <= done_tag;
             result <= target_write ? 32'd0 : reg_rdata;
         end
-    end
 
 endmodule

@@ -53,24 +53,6 @@ module tb_fourstate;
 `include "tb_fourstate_signals.vh"
 `undef SIGNAL
 
-    // Registers that rely on the device's configuration state start at a random value
-    // here, because X never resolves in them. The receive slot phase is set once rx_rst
-    // has cleared the jump beside it, since X + 1 stays X.
-    integer seed = 1;
-
-    initial begin
-        if ($value$plusargs("seed=%d", seed)) ;
-        dut.u_rx_bridge.ack_tag = $random(seed);
-        dut.u_core_bridge.ack_tag = $random(seed);
-        dut.u_tx_bridge.ack_tag = $random(seed);
-        $display("power-up: bridge acknowledge tags rx %b core %b tx %b", dut.u_rx_bridge.ack_tag,
-                 dut.u_core_bridge.ack_tag, dut.u_tx_bridge.ack_tag);
-        wait (dut.rx_rst === 1'b1);
-        @(negedge dut.rx_clk);
-        dut.u_link.receive.phase = $random(seed);
-        $display("power-up: receive slot phase %0d", dut.u_link.receive.phase);
-    end
-
     // traffic seen after link-up
     integer  link_ups = 0;
     realtime link_up_time = -1.0;

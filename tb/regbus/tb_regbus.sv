@@ -55,7 +55,7 @@ module tb_regbus;
         .sys_clk(sys_clk), .sys_rst(sys_rst), .target_hold(target_hold),
         .bus_write(bus_write), .bus_read(bus_read), .bus_addr(bus_addr), .bus_wdata(bus_wdata),
         .bus_ack(bus_ack), .bus_error(bus_error), .bus_rdata(bus_rdata), .bus_timeout(bus_timeout),
-        .clk(clk), .rst(rst),
+        .clk(clk), .rst(rst), .config_rst(config_rst),
         .reg_write(reg_write), .reg_read(reg_read), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
         .reg_ack(reg_ack), .reg_rdata(reg_rdata)
     );
