@@ -400,6 +400,10 @@
       "shift":      case_shift();
       "replay":     case_replay();
       "rate_ethernet": case_rate_ethernet();
+`ifndef LOOPBACK
+      "register_rules": case_register_rules();
+      "trace_rules":   case_trace_rules();
+`endif
       default:      known = 0;
     endcase
     if (known) report_latency(linkups_needed);

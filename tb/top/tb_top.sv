@@ -882,6 +882,7 @@ module tb_top;
 
 `include "tb_replay.svh"
 `include "tb_rates.svh"
+`include "tb_rules.svh"
 `include "tb_cases.svh"
 
   // main
