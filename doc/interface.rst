@@ -114,7 +114,7 @@ Only the true side of each LVDS pair is a port. Every input is asynchronous to t
      - 1
      - LVCMOS25, slow
      - sys_clk
-     - low while bit 1 of ``mac_control`` is set, high otherwise, also during sys_rst
+     - low while bit 1 of ``mac_control`` is set (at most 16.8 ms from the write), high otherwise, also during sys_rst
    * - ``sdram_clk``
      - out
      - 1
@@ -527,7 +527,7 @@ The rx, core and tx blocks have no error of their own. An offset that they do no
 Latency
 ~~~~~~~
 
-The register bus request is a one-cycle pulse in sys_clk, and the answer is a one-cycle pulse a fixed or bounded number of cycles later. Cycle 0 is the cycle of the request. The figures are counted from the RTL.
+The register bus request is a one-cycle pulse in sys_clk, and the answer is a one-cycle pulse a fixed or bounded number of cycles later. Cycle 0 is the cycle of the request, and the answer is counted at the Ethernet unit's bus port. The figures are counted from the RTL. ``make test-top``, case ``register-rules``, checks every row once at that port, except the SDRAM word before initialization, and fails on an answer outside its row.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,8 @@ The register bus request is a one-cycle pulse in sys_clk, and the answer is a on
      - 9 to 10 sys_clk cycles plus 3 + A to 4 + A cycles of the target clock, rounded up to a sys_clk edge
 
 A is the target's own delay: 0 for a tx write, 1 for a tx read, 1 for an rx write, 2 for an rx read, 1 for a core read or write, and 2 for a core write that arrives in a phase 0 clock of the core and for a read of ``entry_state``. A tx write thus takes 13 to 15 cycles at 100 MHz and a core read 19 to 23 at 50 MHz. A write to the rx, core or tx block has taken effect by the time the target acknowledges it.
+
+In that case, with the links up and the trace idle, an rx read was answered in cycle 16 and an rx write in 15, a tx read in 15 and a tx write in 14, a core read and a core write in 20, an ``entry_state`` read in 23, and an SDRAM word that was not held in 59.
 
 Registers
 ---------
@@ -928,7 +930,7 @@ The MAC block is in sys_clk. Every register returns to its reset value on sys_rs
      - ``mac_control``
      - RW
      - 0
-     - bit 0 holds the receive side in reset while set, bit 1 holds the PHY in reset (``phy_reset_n`` low) while set
+     - bit 0 holds the receive side in reset while set, bit 1 holds the PHY in reset (``phy_reset_n`` low) while set. Both bits clear themselves 2^21 sys_clk cycles (16.8 ms) after the write that set them
    * - 0x004
      - ``mac_status``
      - R
@@ -1020,7 +1022,9 @@ The MAC block is in sys_clk. Every register returns to its reset value on sys_rs
      - 0
      - frames transmitted to their end
 
-The register requests arrive through the receive side, so a write that sets bit 0 or bit 1 of ``mac_control`` cuts the host off until sys_rst (the button or a power cycle). The answer to that write is still sent.
+Every register request arrives through the receive side and the PHY, so a write that sets bit 0 or bit 1 of ``mac_control`` cuts the host off. To avoid a prototype that only the button or a power cycle brings back, the bits are held for 2^21 sys_clk cycles (16.8 ms) from the write and then clear themselves. The time covers the PHY reset pulses of 10 ms that gigabit PHYs commonly need. A write during the hold starts it again with the new value, and a write of 0 ends it at once. A refusal of such writes was not chosen, because every write arrives from the receive side and the bits would then have no use.
+
+The answer to the write is sent. With bit 0 it reaches the host, and requests that arrive during the hold are lost without a count. With bit 1 the PHY is in reset and the answer is lost, so the host retries after the hold and gets the stored answer (acceptance rule 1). ``make test-eth``, run ``mac_control``, checks the hold, a write of 0 and a restarted hold with a hold of 2^13 cycles, which the bench sets through the unit's parameter ``HOLD_BITS``. The full hold of 16.8 ms is not simulated.
 
 Trace
 -----
@@ -1362,35 +1366,35 @@ The requests that can meet on one register, port or resource were found by readi
      - Each entry's decision uses the ratio in force in its decision period
      - untested
    * - a write of ``launch_offset`` while the output runs
-     - The next marked word misses its slot, the framer counts a fault and the link path restarts with the new K. The latency moves by the change of K
-     - untested while running. ``make test-top``, case ``clock-loss`` writes it while the links are held and checks that the value lands
+     - The next marked word misses its slot, the framer counts a fault and the link path restarts with the new K. The latency moves by 16 bit periods for each step of K
+     - ``make test-top``, case ``register-rules`` (K from 164 to 165 and back while the output runs, one fault and one launch each time, 2,690.5 and then 2,674.5 bit periods over the following markers), and case ``clock-loss``, which writes it while the links are held
    * - a write of ``input_delay`` while the link runs
      - The delay cell steps towards the setting one tap at a time and the link stays up unless the eye is lost
      - ``make test-link``, run ``skew`` (setting reached, link launches). ``make test-top``, case ``relink``, writes lane 7 and reads it back
    * - a counter clear by write in the same cycle as an increment (rx and tx blocks)
      - The counter reads 0. The event of that cycle is not counted
-     - untested
+     - ``make test-regs``, test ``clear`` (every counter of both blocks, with its event forced in the cycle of the write)
    * - a ``reset_pulse`` write during a pulse
      - The bits add, and the 16 cycles restart, also for a write of 0
-     - untested
+     - ``make test-regs``, test ``pulse`` (second writes 2 and 9 cycles into a pulse, with a new bit and with 0)
    * - an arming command while an earlier one is still pending (``trace_status`` bit 7)
      - The two merge into one arming
-     - untested
+     - untested. An arming is pending only until the SDRAM client and the record path are idle, which takes a few cycles or the rest of a write burst, and not until a sample arrives. Two requests through Ethernet are about 2 us apart, so the second command meets a pending one only behind a long write burst, which no bench arranges
    * - two writes of one core configuration register that apply from the same sample (a stall)
      - Both apply in the order received, so the second value holds. Both are reported as events with the same ``event_sample``, and the trace keeps them in order of arrival
      - untested
    * - trace settings written during capture
      - They act on the next arming
-     - untested
+     - ``make test-top``, case ``trace-rules`` (``trigger_select`` 1 and P = 200 written during a capture with the register trigger and P = 100. A marker passes without a trigger and the header keeps P = 100, and the next arming takes both)
    * - arming during capture or during readout
      - Capture restarts, the header changes at once and the SDRAM is overwritten, so the host reads the new trace from then on. The host must finish its readout before it arms again
-     - untested. ``make test-trace``, run ``markers`` arms again only after the previous capture stopped
+     - ``make test-top``, case ``trace-rules`` (an arming during capture and one between reads of a stopped trace. The header read right after the answer shows the new trace, and the first stored sample words differ from those read before)
    * - a trigger or stop command during readout
      - Ignored unless capture runs. A trigger is also ignored after a trigger or a stop
-     - untested
+     - ``make test-top``, case ``trace-rules`` (a trigger and a stop between reads of a stopped trace leave the status and header words 0 to 9 unchanged)
    * - a stop and a trigger in one write
      - The stop applies. The 0x84 record is still made, but it reaches the writer after the stop has been set three sys_clk cycles later, so the trace does not trigger
-     - untested
+     - ``make test-top``, case ``trace-rules`` (``trace_status`` and header word 2 show the trace stopped and not triggered). Whether the 0x84 record is stored is not checked
    * - a window read of a region that capture is writing
      - A chunk is read in one SDRAM burst and no write runs during it, so every word is the SDRAM content before or after a write burst. Only the words between the header's first and last stored sample are defined. A sample can be split over two write bursts
      - ``make test-trace``, run ``basic`` (reads of the header and of a sample word while capturing, without an error). The values read during capture are not compared
@@ -1409,6 +1413,12 @@ The requests that can meet on one register, port or resource were found by readi
    * - a request made while the master has one outstanding
      - dropped without a response. The Ethernet bridge never does this
      - untested
+   * - a ``command`` write while the core is stalled, then core_rst before the next sample
+     - The write is acknowledged and reported as an event, and its bits wait for the next sample. core_rst clears them, so the command has no effect. A trace records the event at the first sample after the reset (see Known limitations)
+     - ``make test-top``, case ``register-rules`` (force TRACK written with the forwarded clock stopped, then a core reset. The event is seen, and the core never enters TRACK after the restart)
+   * - a ``command`` write that the core stages in a phase 0 clock, and core_rst before it completes
+     - Cannot occur. The staged write completes in the next clock and is acknowledged after it, core_rst is requested only by a later bus write, which waits for that acknowledge, and sys_rst also resets the staging register
+     - none needed
    * - core_rst while the core's output is being taken
      - The link path returns to hold at once and ignores ``out_valid``, including an output in the first clock after the reset
      - ``make test-link``, run ``resets``
@@ -1451,13 +1461,15 @@ Access during and after a reset
 Known limitations
 -----------------
 
-- A write that sets bit 0 or bit 1 of ``mac_control`` cuts the host off until sys_rst.
+- A write that sets bit 0 or bit 1 of ``mac_control`` cuts the host off for 16.8 ms.
 - ``launch_fill`` is not reset by sys_rst, so it shows the fill of a launch from before the reset until the next launch.
 - A change of ``launch_offset`` while the output runs is taken as a framer fault and costs a link-path start.
-- A ``command`` write that the core stages in a phase 0 clock and finishes after core_rst has been asserted is acknowledged and reported as an event, but the reset clears its command bits. A trace records that event at the first sample after the reset, so a replay would apply a command that the core did not.
+- A ``command`` write taken while the core is stalled waits for the next sample. A core_rst before that sample clears its bits, but the write has been acknowledged and reported as an event, and a trace records the event at the first sample after the reset, so a replay would apply a command that the core did not.
 - The latency and lock figures above are from simulation with the generic views. The input delay taps, the link PLL phase steps and the receive divider slip have not been seen on a device.
 
 Sources and checks
 ------------------
 
-This document was written from the RTL, the constraints and the benches at commit 6647126. At that commit ``make test-regbus`` was run and passed (tx, rx and core targets). The trace bench was run with the arguments of its six CI runs (``basic``, ``markers``, ``full``, ``rolling``, ``resets``, ``model``) and the Ethernet bench with those of ``basic``, ``protocol``, ``frames``, ``resets`` and ``traffic_fast``, each as its own program, not through ``make test-trace`` and ``make test-eth``, and every run passed. The other tests named here were read, not run, for this document. The cycle counts of the register bus are counted from the RTL, and no bench checks them.
+This document was written from the RTL, the constraints and the benches at commit 6647126. At that commit ``make test-regbus`` was run and passed (tx, rx and core targets). The trace bench was run with the arguments of its six CI runs (``basic``, ``markers``, ``full``, ``rolling``, ``resets``, ``model``) and the Ethernet bench with those of ``basic``, ``protocol``, ``frames``, ``resets`` and ``traffic_fast``, each as its own program, not through ``make test-trace`` and ``make test-eth``, and every run passed. The other tests named here were read, not run, for this document. The cycle counts of the register bus are counted from the RTL.
+
+The rules that were marked untested at that commit and are now covered were checked at commit f85e37c with ``make test-regs``, ``make test-eth`` and the cases ``register-rules`` and ``trace-rules`` of ``make test-top``, and the latency figures above come from that run of ``register-rules``. Each new check was seen to fail once: the two tests of ``make test-regs`` on a sys block that does not restart the pulse count and on a framer whose fault count wins over its clear, the ``mac_control`` run on a unit without the time-out, and each check of the two top-level cases on a wrong expectation given by ``+plant``.

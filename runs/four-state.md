@@ -9,7 +9,7 @@ The whole design (`goanna_eq_top` with rtl/core, rtl/proto, rtl/common and the g
 | Part | Treatment |
 |---|---|
 | rtl/core | no change needed, the core has no initial block and no declaration value |
-| rtl/proto, rtl/common | every declaration value and initial block removed, 35 in all (bridge_rx, link_rx, link_rx_lane, link_tx, regbus_bridge, rst_ctrl, cdc_sync, cdc_reset_sync, gray_fifo) |
+| rtl/proto, rtl/common | every declaration value and initial block removed, 35 in all (bridge_rx, link_rx, link_rx_lane, link_tx, rst_ctrl, cdc_sync, cdc_reset_sync, gray_fifo). regbus_bridge has none left since commit 1603b72 |
 | lib_oddrx1, lib_oddrx2, lib_delay_out | three initial blocks removed (six registers) |
 | lib_osc, lib_pll, lib_clkdiv, lib_eclk | kept whole. These are behavioral clock sources and clock cells, which start low or running with their own random phase |
 | lib_delay_in | kept whole, so the tap count starts at 0 as configured |
@@ -19,12 +19,14 @@ The whole design (`goanna_eq_top` with rtl/core, rtl/proto, rtl/common and the g
 
 Two edits only make the copy readable by Icarus. Five declarations that the RTL uses before it declares them are moved above their first use (`recenter_target` in eq_entry, `square_tag`, `energy_new` and `energy_write` in eq_lms, `parity` in trace_capture), with a wire's value turned into an assign in place, and the seed expression of `$urandom(state + SALT)` in lib_clkdiv is added into `state` first. `--keep-start-values` makes the same copy with every start value kept, for a run that compares.
 
-Two registers of the copy have neither a reset nor a start value, and X never leaves them. The testbench gives them a random value from `+seed` and prints it.
+Before commit 1603b72 two registers of the copy had neither a reset nor a start value, and X never left them, so the testbench gave them a random value from `+seed`. Since commit 1603b72 both have a reset, and the testbench sets no register.
 
-| Register | When set | Why |
+| Register | Reset since commit 1603b72 | Why it was needed |
 |---|---|---|
-| `u_link.receive.phase` (slot phase of the receive path) | at the first falling edge of rx_clk after rx_rst is asserted | it has no reset and no declaration value in the RTL, and X + 1 stays X, so no word is ever extracted. It is set after rx_rst has cleared `phase_jump`, which is added to it |
-| `ack_tag` of the rx, core and tx register bridges | at time 0 | the tag is loaded only by an acknowledge, and with X the initiator's next tag (`tag_after`) is X too, so the first request times out and every later one gets `bus_error` |
+| `u_link.receive.phase` (slot phase of the receive path) | rx_rst, to 0 | X + 1 stays X, so no word was ever extracted |
+| `ack_tag` and `result` of the rx, core and tx register bridges | the target's configuration reset (rx_config_rst, core_config_rst, tx_config_rst), to 0 | with X the initiator's next tag (`tag_after`) is X too, so the first request timed out and every later one got `bus_error` |
+
+The tag is reset with the configuration and not with the domain reset, because the bridge relies on the target keeping its last tag through a domain reset to answer an access that the target performed just before it. The configuration reset follows sys_rst only, which also resets the initiator's tag to 0, so both sides start equal.
 
 ## Testbench
 
@@ -48,7 +50,19 @@ A signal that was never checked counts as a violation. The run passes only with 
 
 ## Result
 
-At commit f62e8fb, `make test-fourstate` passed in 2 min 39 s (155 s of simulation), with acknowledge tags 00, 00 and 10 and slot phase 0:
+At commit 1603b72, with no start value set by the testbench, `make test-fourstate` passed in 68 s of run time and `make test-fourstate-plant` failed on `out_valid` as it must. Every figure equals the earlier run below, where the testbench still set the two registers:
+
+| Run | Start values set by the testbench | Link-up | Verdict | `out_valid` violations |
+|---|---|---|---|---|
+| clean, commit f62e8fb | `phase` 0, tags 00, 00 and 10 | 409.906 us | PASS, 0 violations | 0 |
+| clean, commit 1603b72 | none | 409.906 us | PASS, 0 violations | 0 |
+| planted, commit f62e8fb | `phase` 0, tags 00, 00 and 10 | 409.906 us | FAIL | 18,805 |
+| planted, commit 1603b72 | none | 409.906 us | FAIL | 18,805 |
+
+    fourstate: end 581.246 us, link-up 409.906 us (1), input markers 3, output markers 3, output samples 4274, launches 1, requests 11, answered 11
+    fourstate: PASS
+
+The earlier run at commit f62e8fb, `make test-fourstate` passed in 2 min 39 s (155 s of simulation), with acknowledge tags 00, 00 and 10 and slot phase 0:
 
     409.906 us: link up
     498.197 us: output frame launched
@@ -134,12 +148,12 @@ In run 3 `por_active` was still kept at 1 as a declaration value. A declaration 
 
 | File and line | Finding |
 |---|---|
-| rtl/proto/link_rx.v:56 | `phase` has no reset and no start value. The device starts it at its configuration value and every start works, but in a four-state simulation the receive path never extracts a word, and the Verilator benches pass only because Verilator starts every variable at a known value. A reset on rx_rst, or a declaration value like its neighbours', would remove the dependence |
-| rtl/proto/regbus_bridge.v:58 | `ack_tag` relies on its configuration value. Any known start works (00, 01 and 10 were run), but with X the next tag (line 73) is X and the bridge never answers, and nothing in the design clears it. An ASIC port of the bridges needs a reset on it |
+| rtl/proto/link_rx.v | `phase` had no reset and no start value. The device started it at its configuration value and every start worked, but in a four-state simulation the receive path never extracted a word, and the Verilator benches passed only because Verilator starts every variable at a known value. Fixed at commit 1603b72 by a reset on rx_rst |
+| rtl/proto/regbus_bridge.v | `ack_tag` relied on its configuration value. Any known start worked (00, 01 and 10 were run), but with X the next tag was X and the bridge never answered. Fixed at commit 1603b72 by a reset on the target's configuration reset |
 | rtl/core/eq_entry.v:144, rtl/core/eq_lms.v:542, 596, 598, rtl/proto/trace_capture.v:153 | names used before their declaration. Icarus refuses this, and other tools for target-neutral ASIC RTL may too |
 | rtl/lib/generic/lib_clkdiv.v:18 | `$urandom` with an expression as seed, which Icarus refuses |
 
-The start values removed from rtl/proto and rtl/common did not show up at any checked signal once these two registers had values.
+The start values removed from rtl/proto and rtl/common did not show up at any checked signal once these two registers had values, and since commit 1603b72 no register of the copy starts from a value other than `por_count`.
 
 ## Not checked
 
