@@ -289,7 +289,7 @@ Resets
      - sys_rst sources
      - ``u_resets.u_*_config_sync``, three flops each
      - fabric
-     - the input delay settings and counters of the receive link, the launch offset and counters of the transmit link, the core configuration registers
+     - the input delay settings and counters of the receive link, the launch offset and counters of the transmit link, the core configuration registers, and the acknowledge tag and last answer of each register bridge's target side, which the bridge needs kept through the domain reset
    * - fwd_clk reset
      - fwd_clk
      - sys_rst
@@ -298,7 +298,7 @@ Resets
      - the detector's divide-by-8 counter
    * - Ethernet receive reset
      - rgmii_rx_clk
-     - sys_rst, ``mac_control`` bit 0, receive clock away
+     - sys_rst, ``mac_control`` bit 0 (at most 16.8 ms from its write), receive clock away
      - ``u_eth.u_rx_rst``, three flops
      - fabric
      - DDR input cells, framer and FIFO write side of the Ethernet unit

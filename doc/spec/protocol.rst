@@ -27,6 +27,8 @@ Unit resets
 
 The unit has two resets. sys_rst clears all of it. The receive side (the DDR input cells, the framer and the write side of the FIFO) has a reset of its own in rgmii_rx_clk, asserted at once and released by a three-flop synchronizer. Its source is a sys_clk register that is set by sys_rst, by bit 0 of ``mac_control`` and while the receive clock is away. The receive clock divided by 8 passes a two-flop synchronizer into sys_clk, and the clock counts as away after 8 sys_clk cycles without a change of that level.
 
+Every request reaches the unit through the PHY and the receive side, so a host that sets bit 0 or bit 1 of ``mac_control`` cuts itself off. Both bits therefore clear themselves 2^21 sys_clk cycles (16.8 ms) after the write that set them. A timer of ``HOLD_BITS`` = 21 bits is loaded by every write of ``mac_control`` and counts down while a bit is set. The hold covers a PHY reset pulse of 10 ms. Refusing such writes was not chosen, because every write arrives from the receive side and the bits would have no use.
+
 .. list-table::
    :header-rows: 1
 
