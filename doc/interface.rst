@@ -1409,7 +1409,7 @@ The requests that can meet on one register, port or resource were found by readi
      - ``make test-regbus`` (48 writes posted at distances before the reset, rx, tx and a core-like target), ``make test-top``, case ``clock-loss`` (writes to rx and tx across a clock loss)
    * - an access while a bridged block's previous access is timed out and still posted
      - error at once, until the old access is acknowledged or the target is reset
-     - untested
+     - ``make test-regbus`` (a write to a target with its clock stopped times out, three later accesses get an error within one cycle, and the write lands when the clock returns, or never when a target reset comes first)
    * - a request made while the master has one outstanding
      - dropped without a response. The Ethernet bridge never does this
      - untested

@@ -115,6 +115,10 @@ module tb_regbus;
     endtask
 
     // bus access, one sys_clk request pulse, answered within the master's limit
+    bit    last_timeout;
+    int    last_cycles;
+    string plant = "";
+
     task automatic access(bit write, logic [31:0] data, output logic [31:0] rdata, output bit error);
         @(negedge sys_clk);
         bus_write = write;
@@ -128,6 +132,8 @@ module tb_regbus;
             if (bus_ack) begin
                 rdata = bus_rdata;
                 error = bus_error;
+                last_timeout = bus_timeout;
+                last_cycles = cycles;
                 return;
             end
             @(negedge sys_clk);
@@ -240,6 +246,50 @@ module tb_regbus;
             fail($sformatf("first cycles %0d: first access served at %0d, expected within 3", trial, first_served));
     endtask
 
+    // A write that times out stays posted. Every access is refused at once until the
+    // target acknowledges it, when it has landed, or until a target reset withdraws it.
+    task automatic stale_write(bit withdraw);
+        logic [31:0] data;
+        bit error;
+        logic [10:0] value;
+        string what;
+        what = withdraw ? "withdrawn" : "completed";
+        value = current ^ 11'h155;
+        target_running = 0;
+        #30;
+        access(1, {21'd0, value}, data, error);
+        checks++;
+        if (!error || !last_timeout)
+            fail($sformatf("stale write %s: write to a stopped target %s", what, error ? "refused without a timeout" : "acknowledged"));
+        for (int k = 0; k < 3; k++) begin
+            access(0, 0, data, error);
+            checks++;
+            if (!error || last_timeout || last_cycles > 1)
+                fail($sformatf("stale write %s: access %0d behind the timed-out write %s after %0d cycles", what, k,
+                               error ? (last_timeout ? "timed out" : "refused") : "served", last_cycles));
+            wait_sys(100);
+        end
+        if (withdraw) begin
+            hold_request = 1;
+            wait_sys(20);
+        end
+        target_running = 1;
+        if (withdraw) begin
+            wait_sys(20);
+            hold_request = 0;
+            @(negedge rst);
+            wait_sys(6);
+        end else
+            wait_sys(40);
+        if (!withdraw)
+            current = value;
+        if (plant == "stale")
+            current = current ^ 11'h1;
+        expect_value(current, $sformatf("stale write %s: value after the write", what));
+        wait_sys(300);
+        expect_value(current, $sformatf("stale write %s: value later", what));
+    endtask
+
     initial begin
         int trials;
         logic [31:0] data;
@@ -288,6 +338,10 @@ module tb_regbus;
             #(trial * 0.61);
             first_cycles(trial);
         end
+
+        void'($value$plusargs("plant=%s", plant));
+        stale_write(0);
+        stale_write(1);
 
         // the sweep must cross the point where the reset overtakes the write
         $display("%t %s: %0d writes landed and %0d refused as the reset came closer", $realtime, target, landed, refused);
