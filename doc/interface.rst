@@ -1382,7 +1382,7 @@ The requests that can meet on one register, port or resource were found by readi
      - untested. An arming is pending only until the SDRAM client and the record path are idle, which takes a few cycles or the rest of a write burst, and not until a sample arrives. Two requests through Ethernet are about 2 us apart, so the second command meets a pending one only behind a long write burst, which no bench arranges
    * - two writes of one core configuration register that apply from the same sample (a stall)
      - Both apply in the order received, so the second value holds. Both are reported as events with the same ``event_sample``, and the trace keeps them in order of arrival
-     - untested
+     - ``make test-top``, case ``register-rules`` (two ``mu_track`` writes with the forwarded clock stopped: the second value is read back, and the two events leave in order with one ``event_sample``). The order in the trace is not checked
    * - trace settings written during capture
      - They act on the next arming
      - ``make test-top``, case ``trace-rules`` (``trigger_select`` 1 and P = 200 written during a capture with the register trigger and P = 100. A marker passes without a trigger and the header keeps P = 100, and the next arming takes both)
@@ -1412,7 +1412,7 @@ The requests that can meet on one register, port or resource were found by readi
      - ``make test-regbus`` (a write to a target with its clock stopped times out, three later accesses get an error within one cycle, and the write lands when the clock returns, or never when a target reset comes first)
    * - a request made while the master has one outstanding
      - dropped without a response. The Ethernet bridge never does this
-     - untested
+     - Not reachable from the pins, because the Ethernet bridge is the only requester and issues one request at a time. ``make test-eth`` checks that in every run (no request while one is outstanding). The drop in the master itself is untested
    * - a ``command`` write while the core is stalled, then core_rst before the next sample
      - The write is acknowledged and reported as an event, and its bits wait for the next sample. core_rst clears them, so the command has no effect. A trace records the event at the first sample after the reset (see Known limitations)
      - ``make test-top``, case ``register-rules`` (force TRACK written with the forwarded clock stopped, then a core reset. The event is seen, and the core never enters TRACK after the restart)

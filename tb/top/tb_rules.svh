@@ -140,11 +140,38 @@
     excuse_latency = 0;
   endtask
 
-  // core events of the command kind, counted from the testbench
-  int command_events = 0;
+  // core events of the command kind, counted from the testbench, and configuration events of mu_track
+  int          command_events = 0;
+  logic [23:0] track_values[$];
+  logic [31:0] track_samples[$];
 
   always @(posedge `TB_CORE.clk)
-    if (`TB_CORE.event_valid && `TB_CORE.event_code[39:32] == 8'h02) command_events++;
+    if (`TB_CORE.event_valid) begin
+      if (`TB_CORE.event_code[39:32] == 8'h02) command_events++;
+      if (`TB_CORE.event_code[39:24] == 16'h0104) begin
+        track_values.push_back(`TB_CORE.event_code[23:0]);
+        track_samples.push_back(`TB_CORE.event_sample);
+      end
+    end
+
+  // two writes of one configuration register during a stall apply from the same sample, in order
+  task automatic two_writes_in_stall();
+    logic [31:0] value, data;
+    bit ok;
+    reg_read(REG_CORE + core_offset("mu_track"), value, ok);
+    value = value & 32'h1f;
+    track_values.delete();
+    track_samples.delete();
+    reg_write(REG_CORE + core_offset("mu_track"), value - 1, ok);
+    reg_write(REG_CORE + core_offset("mu_track"), value, ok);
+    #2000;
+    reg_read(REG_CORE + core_offset("mu_track"), data, ok);
+    if (plant == "two_writes") value = value - 1;
+    check(ok && (data & 32'h1f) == value && track_values.size() == 2 && track_values[0] == value - 1 &&
+          track_values[1] == value && track_samples[0] == track_samples[1],
+          $sformatf("two mu_track writes in a stall: reads %0d, %0d events with values %p at samples %p", data & 32'h1f,
+                    track_values.size(), track_values, track_samples));
+  endtask
 
   // A command written while the core is stalled is in force for the next sample, and a core
   // reset before that sample clears it.
@@ -156,6 +183,7 @@
     disrupt("forwarded clock stopped, core stalled for a command and a core reset");
     stop_clock_at_word();
     #5000;
+    two_writes_in_stall();
     events = command_events;
     reg_write(REG_CORE + core_offset("command"), 32'h4, ok);
     check(ok, "force TRACK written while the core is stalled");
