@@ -1436,7 +1436,7 @@ Access during and after a reset
    * - sys_rst
      - No request can be made. The Ethernet unit, the bus and every sys_clk block are held. A frame on the wire is cut and an answer being sent fails its FCS
      - The sys, trace and MAC blocks answer normally. SDRAM words of the window and arming are refused until the SDRAM is initialized. The receive side takes frames once its clock has been seen, about 100 ns after the release
-     - ``make test-trace``, run ``resets`` and ``make test-eth``, run ``resets`` (trace and MAC blocks in the first cycle, a frame in the first receive cycle answered). The sys block in the first cycle untested
+     - ``make test-trace``, run ``resets`` and ``make test-eth``, run ``resets`` (trace and MAC blocks in the first cycle, a frame in the first receive cycle answered), ``make test-regs``, test ``first`` (the sys block answers a read of ``id``, a write of ``scratch`` and a write of ``reset_pulse`` made in the first cycle, two cycles later at its port)
    * - rx_rst, tx_rst, core_rst
      - error at once
      - An error or the register's value, depending on whether the end of the reset has passed the synchronizer (2 or 3 sys_clk cycles). A retry is always served, and no access returns a value from before the reset

@@ -116,6 +116,59 @@ module tb_regs;
         end
     endtask
 
+    // an access in the first cycle after sys_rst ends, as the synchronizer releases it on an edge
+    task automatic first_cycle(bit write, logic [9:0] address, logic [31:0] value, output logic [31:0] data,
+                               output bit error, output int cycles);
+        @(negedge sys_clk);
+        sys_rst = 1;
+        repeat (4) @(negedge sys_clk);
+        @(posedge sys_clk);
+        #0.1;
+        sys_rst = 0;
+        sys_write = write;
+        sys_read = !write;
+        sys_addr = address;
+        sys_wdata = value;
+        @(posedge sys_clk);
+        #0.1;
+        sys_write = 0;
+        sys_read = 0;
+        error = 1;
+        data = 'x;
+        for (cycles = 1; cycles < 20; cycles++) begin
+            @(posedge sys_clk);
+            #0.1;
+            if (sys_ack) begin
+                data = sys_rdata;
+                error = sys_error;
+                break;
+            end
+        end
+    endtask
+
+    task automatic test_first();
+        logic [31:0] data, expected;
+        bit error;
+        int cycles;
+        expected = plant == "first" ? 32'h0 : 32'h4745_5101;
+        first_cycle(0, 10'h000, 0, data, error, cycles);
+        expect_true(!error && data == expected && cycles == 2,
+                    $sformatf("id read in the first cycle after sys_rst: %s %h in cycle %0d, expected %h in cycle 2",
+                              error ? "error" : "data", data, cycles, expected));
+        first_cycle(1, 10'h008, 32'hc0ff_ee01, data, error, cycles);
+        expect_true(!error && cycles == 2 && sys_block.scratch == 32'hc0ff_ee01,
+                    $sformatf("scratch write in the first cycle after sys_rst: %s in cycle %0d, scratch %h",
+                              error ? "error" : "ok", cycles, sys_block.scratch));
+        seen.delete();
+        fork
+            first_cycle(1, 10'h010, 32'h8, data, error, cycles);
+            record(40);
+        join
+        expect_true(!error && high_cycles(2) == 16 - (plant == "first"),
+                    $sformatf("reset_pulse written in the first cycle after sys_rst: core request for %0d cycles",
+                              high_cycles(2)));
+    endtask
+
     // transmit framer and receive path register ports
     logic        port_write = 0, port_read = 0;
     logic [9:0]  port_addr = 0;
@@ -248,6 +301,7 @@ module tb_regs;
         case (test)
             "pulse": test_pulse();
             "clear": test_clear();
+            "first": test_first();
             default: expect_true(0, $sformatf("known test '%s'", test));
         endcase
         if (errors == 0 && checks > 0) $display("PASS %s (%0d checks)", test, checks);

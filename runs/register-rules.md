@@ -38,6 +38,7 @@ The SDRAM word before initialization was not measured, because the case starts a
 |---|---|---|
 | `reset_pulse` written during a pulse | bits add, 16 cycles restart, also for 0 | `make test-regs`, `pulse` |
 | counter clear in the cycle of an event, every rx and tx counter | reads 0, counts again after | `make test-regs`, `clear` |
+| sys block access in the first cycle after sys_rst | `id` read, `scratch` and `reset_pulse` written, answered in cycle 2 at the block's port | `make test-regs`, `first` |
 | access behind a timed-out bridged write | error within one cycle, write lands later or never after a reset | `make test-regbus` |
 | `launch_offset` 164 to 165 and back while the output runs | one fault and one launch each, 2,690.5 and 2,674.5 bit periods | `register-rules` |
 | two `mu_track` writes in a stall | second value holds, two events with one sample index | `register-rules` |
@@ -57,6 +58,7 @@ Each new check was seen to fail once. The top-level checks failed on a wrong exp
 |---|---|---|
 | `pulse` | copy of regbus_sys that does not restart the count | `rx 16 and tx 14 cycles, expected 18 and 16` |
 | `clear` | copy of link_tx with the fault count winning over its clear | `tx fault cleared in the cycle of an event reads 3, expected 0` |
+| `first` | `+plant=first` | `id read in the first cycle after sys_rst: data 47455101 in cycle 2, expected 00000000 in cycle 2` |
 | stale write | copy of regbus_bridge that does not refuse while the write is posted | `access 0 behind the timed-out write timed out after 4096 cycles` |
 | `mac_control` | copy of eth_unit without the time-out | watchdog |
 | bus latency | `+plant=bus_latency` | `sys block read 00000000: ok, answered in cycle 9, expected 10 to 9` |
@@ -68,4 +70,4 @@ Each new check was seen to fail once. The top-level checks failed on a wrong exp
 
 ## Not checked
 
-The full 16.8 ms hold of `mac_control`, the trace order of two configuration records with one sample index, whether the 0x84 record of a stop and trigger is stored, and the rules that the interface document still marks untested: two hosts in turn, two whole requests in one datagram, a full request queue, a core write in the period of a re-centering switch, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search, two arming commands within one pending arming, a window read that meets a refresh, and the sys block in the first cycle after sys_rst.
+The full 16.8 ms hold of `mac_control`, the trace order of two configuration records with one sample index, whether the 0x84 record of a stop and trigger is stored, and the rules that the interface document still marks untested: two hosts in turn, two whole requests in one datagram, a full request queue, a core write in the period of a re-centering switch, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search, two arming commands within one pending arming, and a window read that meets a refresh.
