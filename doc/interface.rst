@@ -1472,4 +1472,4 @@ Sources and checks
 
 This document was written from the RTL, the constraints and the benches at commit 6647126. At that commit ``make test-regbus`` was run and passed (tx, rx and core targets). The trace bench was run with the arguments of its six CI runs (``basic``, ``markers``, ``full``, ``rolling``, ``resets``, ``model``) and the Ethernet bench with those of ``basic``, ``protocol``, ``frames``, ``resets`` and ``traffic_fast``, each as its own program, not through ``make test-trace`` and ``make test-eth``, and every run passed. The other tests named here were read, not run, for this document. The cycle counts of the register bus are counted from the RTL.
 
-The rules that were marked untested at that commit and are now covered were checked at commit f85e37c with ``make test-regs``, ``make test-eth`` and the cases ``register-rules`` and ``trace-rules`` of ``make test-top``, and the latency figures above come from that run of ``register-rules``. The timed-out bridged access was checked with ``make test-regbus`` at commit b6534b6, and the two writes in a stall with ``register-rules`` at commit a9c901b. Each new check was seen to fail once: the two tests of ``make test-regs`` on a sys block that does not restart the pulse count and on a framer whose fault count wins over its clear, the stale write of ``make test-regbus`` on a bridge that does not refuse while it is posted, the ``mac_control`` run on a unit without the time-out, and each check of the two top-level cases on a wrong expectation given by ``+plant``.
+The rules that were marked untested at that commit and are now covered were checked at commit f85e37c with ``make test-regs``, ``make test-eth`` and the cases ``register-rules`` and ``trace-rules`` of ``make test-top``, and the latency figures above come from that run of ``register-rules``. The timed-out bridged access was checked with ``make test-regbus`` at commit b6534b6, the two writes in a stall with ``register-rules`` at commit a9c901b, and the sys block in the first cycle after sys_rst with ``make test-regs`` at commit 34e0cb1. Each new check was seen to fail once: the two tests of ``make test-regs`` on a sys block that does not restart the pulse count and on a framer whose fault count wins over its clear, the stale write of ``make test-regbus`` on a bridge that does not refuse while it is posted, the ``mac_control`` run on a unit without the time-out, and each check of the two top-level cases on a wrong expectation given by ``+plant``.
