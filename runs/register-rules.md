@@ -1,6 +1,6 @@
 # Register rules where requests meet
 
-The interface document listed the outcome wherever two requests meet on one register, and many of those rules had no test. Four benches now cover most of them: the new register rules bench (`make test-regs`), the register bridge bench (`make test-regbus`), the Ethernet bench (`make test-eth`, run `mac_control`) and two new top-level cases (`make test-top`, cases `register-rules` and `trace-rules`). All of them are in CI. The two top-level cases took 41 to 49 s and 15 to 21 s on the shared machine.
+The interface document listed the outcome wherever two requests meet on one register, and many of those rules had no test. Four benches now cover most of them: the new register rules bench (`make test-regs`), the register bridge bench (`make test-regbus`), the Ethernet bench (`make test-eth`, run `mac_control`) and two new top-level cases (`make test-top`, cases `register-rules` and `trace-rules`). All of them are in CI. The two top-level cases took 39 to 49 s and 15 to 21 s on the shared machine, and `make -j2 ci` passed at commit 09c4614 in 13 min 19 s beside other jobs (load average about 15).
 
 ## mac_control
 
