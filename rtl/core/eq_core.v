@@ -104,6 +104,13 @@ module eq_core (
     wire        search_half;
     wire        search_move, search_load;
     wire [41:0] control_word, control_next;
+    wire [22:0] acquire_next;
+    wire [23:0] acquire_status;
+    wire [23:0] slice_acquire;
+
+    // acquire_status, byte i for stream i: stage in bits 4:0, running in bit 7
+    assign acquire_status = {slice_acquire[23], 2'd0, slice_acquire[22:18], slice_acquire[17], 2'd0, slice_acquire[16:12],
+                             slice_acquire[11], 2'd0, slice_acquire[10:6], slice_acquire[5], 2'd0, slice_acquire[4:0]};
 
     // the whole entry state is for the testbench only
     wire [351:0] entry_state /*verilator public_flat_rd*/;
@@ -156,6 +163,8 @@ module eq_core (
         .unblock          (unblock),
         .control_word     (control_word),
         .control_next     (control_next),
+        .acquire_next     (acquire_next),
+        .acquire_status   (acquire_status),
         .entry_read       (entry_read),
         .searched_delays  (searched_delays),
         .switch_events    (switch_events),
@@ -249,6 +258,7 @@ module eq_core (
                 .control_next   (control_next & UPDATE_FIELDS),
                 .control_loop_before  (control_line[3] & LOOP_FIELDS),
                 .control_slice_before (control_line[6]),
+                .acquire_next   (acquire_next),
                 .search_block   (search_block[r*4 +: 4]),
                 .search_result  (search_result[r*4 +: 4]),
                 .search_pass    (search_pass),
@@ -269,6 +279,7 @@ module eq_core (
                 .searched_delay (searched_delays[r*8 +: 8]),
                 .switch_event   (switch_events[r*16 +: 16]),
                 .refusal_event  (refusal_events[r*6 +: 6]),
+                .acquire_state  (slice_acquire[r*6 +: 6]),
                 .probe_y        (probe_y[r*32 +: 32]),
                 .probe_z        (probe_z[r*32 +: 32]),
                 .probe_e        (probe_e[r*24 +: 24])

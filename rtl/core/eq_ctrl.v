@@ -53,6 +53,10 @@ module eq_ctrl (
     output reg  [41:0]  control_word,
     output wire [41:0]  control_next,
 
+    // acquisition and leakage fields of the period, for the slices' LMS
+    output wire [22:0]  acquire_next,
+    input  wire [23:0]  acquire_status,
+
     // datapath status, registered in the slices
     // per slice: the state of the entry read (lag, warming, refused, failed, delay),
     // the delay of the entry searched, the switch {valid, entry, search, peak,
@@ -69,6 +73,8 @@ module eq_ctrl (
 
     localparam [1:0] IDLE = 2'd0, SEARCH = 2'd1, TRAIN = 2'd2, TRACK = 2'd3;
     localparam [8:0] R_HOLD = 9'd276;
+    localparam [23:0] ACQUIRE_RESET = 24'h821325;
+    localparam [23:0] ACQUIRE_FIELDS = 24'hf3373f;
 
     wire c0 = ce & ~phase;
     wire c1 = ce & phase;
@@ -83,11 +89,19 @@ module eq_ctrl (
     reg [7:0] train_frames;
     reg [3:0] phase_kp;
     reg [4:0] phase_ki;
+    reg [23:0] acquire;
 
     wire auto_start      = control[0];
     wire lms_enable      = control[1];
     wire recenter_enable = control[2];
     wire phase_enable    = control[3];
+
+    wire [4:0] mu_acquire     = acquire[4:0];
+    wire       leak_enable    = acquire[5];
+    wire [2:0] acquire_block  = acquire[10:8];
+    wire [1:0] acquire_ratio  = acquire[13:12];
+    wire [3:0] acquire_min    = acquire[19:16];
+    wire [3:0] acquire_max    = acquire[23:20];
 
     assign search_ratio = ratio;
 
@@ -113,6 +127,7 @@ module eq_ctrl (
             train_frames <= 8'd8;
             phase_kp <= 4'd2;
             phase_ki <= 5'd11;
+            acquire <= ACQUIRE_RESET;
         end else if (commit) begin
             case (commit_addr[9:2])
                 8'h00: control <= commit_data[3:0];
@@ -124,6 +139,7 @@ module eq_ctrl (
                 8'h08: train_frames <= commit_data[7:0];
                 8'h09: phase_kp <= commit_data[3:0];
                 8'h0a: phase_ki <= commit_data[4:0];
+                8'h0b: acquire <= commit_data[23:0] & ACQUIRE_FIELDS;
                 default: ;
             endcase
         end
@@ -321,6 +337,8 @@ module eq_ctrl (
     wire symbol = ~position_now[0];
     wire scheduled = position_now != 12'hfff;
     wire symbol_end = position_now[0] & scheduled;
+    wire reference_now = symbol & (hold_now == 9'd0) &
+                         (mode_now == TRACK | (mode_now == TRAIN & position_now < 12'd512));
 
     assign control_next = {
         symbol_end,
@@ -335,8 +353,37 @@ module eq_ctrl (
         output_marker,
         position_now < 12'd512,
         pilot_symbols,
-        symbol & (hold_now == 9'd0) & (mode_now == TRACK | (mode_now == TRAIN & position_now < 12'd512)),
+        reference_now,
         1'b1
+    };
+
+    // reference flags of the last L + 1 periods, flag k of period n - 1 - k in phase 0 of n
+    // The first update pair of a period takes the error of n - L and the second that of n - L - 1.
+    reg  [16:0] reference_line;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            reference_line <= 17'd0;
+        else if (c0)
+            reference_line <= {reference_line[15:0], reference_now};
+
+    wire       tracking = mode_now == TRACK;
+    wire       stair_step = lms_enable & tracking;
+    wire       acquire_below = mu_acquire < mu_track;
+    wire [4:0] first_stage = acquire_below ? mu_acquire : mu_track;
+    wire [3:0] rule_min = acquire_min < 4'd2 ? 4'd2 : acquire_min;
+    wire [3:0] rule_max = acquire_max == 4'd0 ? 4'd1 : acquire_max;
+
+    // bits 22:10 rule {max, min, ratio, block}, 9 first stage runs, 8:4 first stage,
+    // 3 staircase count, 2 staircase step, 1 leakage, 0 TRACK
+    assign acquire_next = {
+        rule_max, rule_min, acquire_ratio, acquire_block,
+        acquire_below,
+        first_stage,
+        stair_step & symbol & scheduled & reference_line[15],
+        stair_step,
+        leak_enable & (position_now[0] ? reference_line[16] : reference_line[15]),
+        tracking
     };
 
     always @(posedge clk or posedge rst)
@@ -511,10 +558,12 @@ module eq_ctrl (
                     8'h08: reg_rdata <= {24'd0, train_frames};
                     8'h09: reg_rdata <= {28'd0, phase_kp};
                     8'h0a: reg_rdata <= {27'd0, phase_ki};
+                    8'h0b: reg_rdata <= {8'd0, acquire};
                     8'h0c: reg_rdata <= {16'd0, search_failures};
                     8'h0d: reg_rdata <= {16'd0, recenter_count | {16{recenter_full}}};
                     8'h0e: reg_rdata <= {16'd0, refusal_count | {16{refusal_full}}};
                     8'h0f: reg_rdata <= sample_n;
+                    8'h20: reg_rdata <= {8'd0, acquire_status};
                     default: reg_rdata <= 32'd0;
                 endcase
         end
@@ -526,21 +575,22 @@ module eq_ctrl (
     // a refusal reaches the controller this many periods after the model's period
     localparam [31:0] REFUSAL_LAG = 32'd6;
 
-    reg [7:0] stored_value;
+    reg [23:0] stored_value;
     always @* begin
         case (commit_addr[9:2])
-            8'h00: stored_value = {4'd0, commit_data[3:0]};
-            8'h01: stored_value = {5'd0, commit_data[2:0]};
-            8'h03, 8'h04, 8'h0a: stored_value = {3'd0, commit_data[4:0]};
-            8'h05, 8'h06, 8'h09: stored_value = {4'd0, commit_data[3:0]};
-            8'h07: stored_value = {1'd0, commit_data[6:0]};
-            8'h08: stored_value = commit_data[7:0];
-            default: stored_value = 8'd0;
+            8'h00: stored_value = {20'd0, commit_data[3:0]};
+            8'h01: stored_value = {21'd0, commit_data[2:0]};
+            8'h03, 8'h04, 8'h0a: stored_value = {19'd0, commit_data[4:0]};
+            8'h05, 8'h06, 8'h09: stored_value = {20'd0, commit_data[3:0]};
+            8'h07: stored_value = {17'd0, commit_data[6:0]};
+            8'h08: stored_value = {16'd0, commit_data[7:0]};
+            8'h0b: stored_value = commit_data[23:0] & ACQUIRE_FIELDS;
+            default: stored_value = 24'd0;
         endcase
     end
 
     wire commit_config = commit & (commit_addr[9:2] == 8'h00 |
-                                   (commit_addr[9:2] >= 8'h03 & commit_addr[9:2] <= 8'h0a));
+                                   (commit_addr[9:2] >= 8'h03 & commit_addr[9:2] <= 8'h0b));
 
     // a write applied in phase 1 takes effect from the next period
     wire        write_event = commit_config | commit_command;
@@ -685,7 +735,7 @@ module eq_ctrl (
     // queue, one write event and one pending event in, one out per clock
     // Register events and datapath events are kept in memories of their own with
     // one write port each, so both map to LUT RAM. A flag per slot marks the register events.
-    reg [47:0] write_queue [0:15];
+    reg [63:0] write_queue [0:15];
     reg [49:0] other_queue [0:15];
     reg [15:0] write_slot;
     reg [3:0]  queue_write;
@@ -720,11 +770,11 @@ module eq_ctrl (
         end
     end
 
-    wire [47:0] write_head = write_queue[queue_read];
+    wire [63:0] write_head = write_queue[queue_read];
     wire [49:0] other_head = other_queue[queue_read];
-    wire [7:0]  head_address = write_head[15:8];
+    wire [7:0]  head_address = write_head[31:24];
     wire [2:0]  head_kind = head_address == 8'h01 ? EVENT_COMMAND : EVENT_CONFIG;
-    wire [39:0] write_head_code = {5'd0, head_kind, head_address, 16'd0, write_head[7:0]};
+    wire [39:0] write_head_code = {5'd0, head_kind, head_address, write_head[23:0]};
     wire [39:0] other_head_code = {5'd0, other_head[17:15], 4'd0, other_head[14:11], 13'd0,
                                    other_head[10:0]};
 
@@ -809,7 +859,7 @@ module eq_ctrl (
         end else begin
             event_valid <= queue_out;
             if (queue_out) begin
-                event_sample <= write_slot[queue_read] ? write_head[47:16] : other_head[49:18];
+                event_sample <= write_slot[queue_read] ? write_head[63:32] : other_head[49:18];
                 event_code <= write_slot[queue_read] ? write_head_code : other_head_code;
             end
         end

@@ -17,6 +17,7 @@ module eq_slice #(
     input  wire [41:0]  control_next,
     input  wire [41:0]  control_loop_before,
     input  wire [41:0]  control_slice_before,
+    input  wire [22:0]  acquire_next,
 
     input  wire [3:0]   search_block,
     input  wire [3:0]   search_result,
@@ -41,6 +42,7 @@ module eq_slice #(
     output reg  [7:0]   searched_delay,
     output reg  [15:0]  switch_event,
     output reg  [5:0]   refusal_event,
+    output wire [5:0]   acquire_state,
 
     output wire [31:0]  probe_y,
     output wire [31:0]  probe_z,
@@ -84,6 +86,7 @@ module eq_slice #(
     reg [41:0] control_update;
     reg [41:0] control_loop;
     reg [41:0] control_slice;
+    reg [22:0] acquire_update;
     reg [3:0]  local_block;
     reg [3:0]  local_result;
     reg        local_pass;
@@ -102,6 +105,7 @@ module eq_slice #(
             control_update <= 42'd0;
             control_loop <= 42'd0;
             control_slice <= 42'd0;
+            acquire_update <= 23'd0;
             local_block <= 4'd0;
             local_result <= 4'd0;
             local_pass <= 1'b0;
@@ -118,6 +122,7 @@ module eq_slice #(
             control_update <= control_next;
             control_loop <= control_loop_before;
             control_slice <= control_slice_before;
+            acquire_update <= acquire_next;
             local_block <= search_block;
             local_result <= search_result;
             local_pass <= search_pass;
@@ -347,6 +352,11 @@ module eq_slice #(
     );
 
     // adaptation, re-centering and switches
+    wire [4:0] stage;
+    wire       running;
+
+    assign acquire_state = {running, stage};
+
     eq_lms lms (
         .clk            (clk),
         .rst            (rst),
@@ -358,6 +368,8 @@ module eq_slice #(
         .update_enable  (control_update[21]),
         .step_enable    (control_update[40]),
         .mu             (control_update[20:16]),
+        .track          (acquire_update[0]),
+        .leak           (acquire_update[1]),
         .beta           (control_update[15:12]),
         .evaluate       (control_update[36]),
         .tau            (control_update[35:32]),
@@ -372,6 +384,14 @@ module eq_slice #(
         .peak_valid     (|local_result & local_pass),
         .peak_weight    (local_weight),
         .peak_half      (local_half),
+        .start          (unblock),
+        .stair_step     (acquire_update[2]),
+        .stair_count    (acquire_update[3]),
+        .first_stage    (acquire_update[8:4]),
+        .first_runs     (acquire_update[9]),
+        .rule           (acquire_update[22:10]),
+        .stage          (stage),
+        .running        (running),
         .weights        (weights),
         .recenter_go    (recenter_go),
         .refuse         (refuse),

@@ -33,11 +33,11 @@ struct ProbeRecord {
 };
 
 const char* register_names[] = {"control", "command", "status", "mu_train", "mu_track", "energy_beta",
-                                "recenter_tau", "search_ratio", "train_frames", "phase_kp", "phase_ki"};
+                                "recenter_tau", "search_ratio", "train_frames", "phase_kp", "phase_ki", "acquire"};
 
 int register_offset(const std::string& name)
 {
-    for (int k = 0; k < 11; k++)
+    for (int k = 0; k < 12; k++)
         if (name == register_names[k]) return 4 * k;
     if (name == "search_failures") return 0x30;
     if (name == "recenter_count") return 0x34;
@@ -372,8 +372,8 @@ int main(int argc, char** argv)
 
     auto expect_write = [&](const ConfigRecord& r) {
         const int offset = register_offset(r.name);
-        static const uint32_t mask[11] = {0xF, 0x7, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F};
-        if (offset >= 44 || offset == 8 || events_path.empty()) return;
+        static const uint32_t mask[12] = {0xF, 0x7, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xF3373F};
+        if (offset >= 48 || offset == 8 || events_path.empty()) return;
         EventRecord e;
         e.index = r.sample;
         e.type = offset == 4 ? 0x02 : 0x01;
