@@ -41,8 +41,8 @@ module eq_lms (
     input  wire [4:0]   first_stage,
     input  wire         first_runs,
     input  wire [12:0]  rule,
-    output reg  [4:0]   stage,
-    output reg          running,
+    output wire [4:0]   stage,
+    output wire         running,
 
     output wire [543:0] weights,
     output reg  [3:0]   recenter_go,
@@ -112,7 +112,6 @@ module eq_lms (
     // keeps 25 bits
     reg signed [24:0] c_i, c_q;
     reg        [3:0]  c_tag;
-    reg signed [23:0] c_old_i, c_old_q;
 
     // the error operands are taken in phase 0 and serve both taps of the period
     always @(posedge clk)
@@ -137,8 +136,6 @@ module eq_lms (
             c_i <= product_1[24:0] + product_2[24:0];
             c_q <= product_1[24:0] + product_3[24:0];
             c_tag <= product_tag;
-            c_old_i <= early_i;
-            c_old_q <= early_q;
         end
 
     // step: rnd(c, mu) as asr(c, mu) plus the bit below the cut, which one
@@ -167,29 +164,58 @@ module eq_lms (
     wire [3:0] freeze_now = phase ? freeze : freeze_held;
     wire       valid_now = step_enable & ~freeze_now[c_tag[3:2]];
 
-    // leakage, taken off c before the step's shift and rounding
-    // |c| <= 2^23 and |l| < 2^13, so c - l keeps 25 bits.
-    localparam LEAK_SHIFT = 10;
-
-    wire signed [13:0] leak_i = c_old_i[23:LEAK_SHIFT];
-    wire signed [13:0] leak_q = c_old_q[23:LEAK_SHIFT];
-    wire signed [24:0] reduced_i = c_i - (leak ? {{11{leak_i[13]}}, leak_i} : 25'sd0);
-    wire signed [24:0] reduced_q = c_q - (leak ? {{11{leak_q[13]}}, leak_q} : 25'sd0);
-
-    // step in force: the stage while the staircase runs below mu_track
-    wire       stage_below = stage < mu;
-    wire [4:0] step_mu = track & running & stage_below ? stage : mu;
-
-    wire signed [25:0] shifted_i = $signed({reduced_i, 1'b0}) >>> step_mu;
-    wire signed [25:0] shifted_q = $signed({reduced_q, 1'b0}) >>> step_mu;
-
     // weights and energy marks left by a switch, taken in place of the RAM
     // until the tap's first step after the switch
     wire        [3:0]  pending;
     wire        [1:0]  pending_entry;
+    wire signed [23:0] switched_i;
+    wire signed [23:0] switched_q;
     reg         [15:0] load_mark;
 
     wire        pending_hit = pending[c_tag[1:0]] & (pending_entry == c_tag[3:2]);
+    wire signed [23:0] ram_i = zero_weight[c_tag] ? 24'sd0 : weight_i[c_tag];
+    wire signed [23:0] ram_q = zero_weight[c_tag] ? 24'sd0 : weight_q[c_tag];
+    wire signed [23:0] old_weight_i = pending_hit ? switched_i : ram_i;
+    wire signed [23:0] old_weight_q = pending_hit ? switched_q : ram_q;
+
+    // leakage, taken off c before the step's shift and rounding
+    // |c| <= 2^23 and |l| < 2^13, so c - l keeps 25 bits.
+    localparam LEAK_SHIFT = 10;
+
+    // The leakage flag and the zero flag gate the RAM word together, so that
+    // each bit of l takes one gate.
+    wire               leak_taken = pending_hit ? leak : leak & ~zero_weight[c_tag];
+    wire signed [13:0] leak_i = (pending_hit ? switched_i[23:LEAK_SHIFT] : weight_i[c_tag][23:LEAK_SHIFT]) &
+                                {14{leak_taken}};
+    wire signed [13:0] leak_q = (pending_hit ? switched_q[23:LEAK_SHIFT] : weight_q[c_tag][23:LEAK_SHIFT]) &
+                                {14{leak_taken}};
+    wire signed [24:0] reduced_i = c_i - {{11{leak_i[13]}}, leak_i};
+    wire signed [24:0] reduced_q = c_q - {{11{leak_q[13]}}, leak_q};
+
+    // step in force, from the stream's staircase
+    wire [4:0] step_mu;
+
+    eq_acquire staircase (
+        .clk         (clk),
+        .rst         (rst),
+        .ce          (ce),
+        .phase       (phase),
+        .error       (error[47:24]),
+        .mu          (mu),
+        .track       (track),
+        .start       (start),
+        .stair_step  (stair_step),
+        .stair_count (stair_count),
+        .first_stage (first_stage),
+        .first_runs  (first_runs),
+        .rule        (rule),
+        .step_mu     (step_mu),
+        .stage       (stage),
+        .running     (running)
+    );
+
+    wire signed [25:0] shifted_i = $signed({reduced_i, 1'b0}) >>> step_mu;
+    wire signed [25:0] shifted_q = $signed({reduced_q, 1'b0}) >>> step_mu;
 
     // a step without update is zero, so the sum passes the old weight
     always @(posedge clk)
@@ -199,8 +225,8 @@ module eq_lms (
             round_i <= update_enable & shifted_i[0];
             round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
-            step_old_i <= c_old_i;
-            step_old_q <= c_old_q;
+            step_old_i <= old_weight_i;
+            step_old_q <= old_weight_q;
             step_load <= load_mark[c_tag];
             step_beta <= beta;
             step_evaluate <= ~phase & c_tag[0] & evaluate & ~running & ~blocked[c_tag[3:2]] & ~|searching;
@@ -429,25 +455,15 @@ module eq_lms (
     wire switch_write = ce & job_active & (job_clock >= 4'd10);
     wire [1:0] update_tap = update_index[1:0];
 
+    wire [1:0] store_tap = row_pointer + c_tag[1:0];
+    assign switched_i = row_store_i[store_tap];
+    assign switched_q = row_store_q[store_tap];
+
     reg [3:0]  pending_taps;
     assign pending = pending_taps;
     assign pending_entry = job_entry;
 
     wire switch_mark = job_active & (job_clock == 4'd10);
-
-    // The old weight is read a stage before its step, for the leakage. A tap
-    // written in the clock of the read is taken from the write, which happens
-    // when a marker repeats the entry's first pair in the next period, and a
-    // switch that marks its taps in that clock gives its own weights.
-    wire [3:0]  early_index = product_tag;
-    wire        early_rewrite = step_valid & (update_index == early_index);
-    wire        early_pending = (pending[early_index[1:0]] & (pending_entry == early_index[3:2])) |
-                                (switch_mark & (job_entry == early_index[3:2]));
-    wire [1:0]  early_store = row_pointer + early_index[1:0];
-    wire signed [23:0] early_i = early_rewrite ? new_i : early_pending ? row_store_i[early_store] :
-                                 zero_weight[early_index] ? 24'sd0 : weight_i[early_index];
-    wire signed [23:0] early_q = early_rewrite ? new_q : early_pending ? row_store_q[early_store] :
-                                 zero_weight[early_index] ? 24'sd0 : weight_q[early_index];
 
     integer mark_index;
     always @(posedge clk or posedge rst)
@@ -783,122 +799,6 @@ module eq_lms (
                 refuse[e] <= decide & ~legal & (compare_entry == e[1:0]);
             end
             recenter_shift <= shift;
-        end
-
-    // acquisition staircase
-    // The error of the update period's symbol instant (m = n - L) stands in
-    // the older half of the error input in phase 0 of n. Its magnitude is
-    // summed there as ones' complements, and the two sign bits are added
-    // as carries, one there and one in the block sum.
-    wire [11:0] older_i = error[35:24];
-    wire [11:0] older_q = error[47:36];
-    wire [12:0] ones_i = {1'b0, older_i ^ {12{older_i[11]}}};
-    wire [12:0] ones_q = {1'b0, older_q ^ {12{older_q[11]}}};
-    wire [13:0] error_total = {ones_i, 1'b1} + {ones_q, older_i[11]};
-
-    reg  [12:0] error_size;
-    reg         error_carry;
-
-    always @(posedge clk)
-        if (c0) begin
-            error_size <= error_total[13:1];
-            error_carry <= older_q[11];
-        end
-
-    // rule latched at the start of the stage
-    reg  [2:0] rule_block;
-    reg  [1:0] rule_ratio;
-    reg  [3:0] rule_min;
-    reg  [3:0] rule_max;
-
-    reg  [25:0] block_sum;
-    reg  [12:0] symbols;
-    reg  [3:0]  blocks;
-    reg         block_end;
-
-    // A block of 2^(6 + block) symbols ends with the symbol that finds the
-    // count's low 6 + block bits set.
-    wire [12:0] block_mask = {rule_block == 3'd7, rule_block >= 3'd6, rule_block >= 3'd5, rule_block >= 3'd4,
-                              rule_block >= 3'd3, rule_block >= 3'd2, rule_block >= 3'd1, 6'h3f};
-    wire        block_last = &(symbols | ~block_mask);
-    wire        counting = stair_step & running & stage_below & stair_count;
-    wire [26:0] block_total = {block_sum, 1'b1} + {13'd0, error_size, error_carry};
-
-    // The threshold B' - asr(B', 2 + ratio) of the next block end is formed
-    // bit by bit from B' in the clocks after the block end, in place of B',
-    // because the comparison is needed only once per block.
-    reg  [25:0] threshold;
-    reg  [4:0]  serial_left;
-    reg         serial_borrow;
-
-    wire [2:0]  serial_shift = {1'b0, rule_ratio} + 3'd2;
-    wire        serial_tap = serial_left > {2'd0, serial_shift} & threshold[serial_shift];
-    wire        serial_bit = threshold[0] ^ serial_tap ^ serial_borrow;
-    wire        serial_carry = (~threshold[0] & (serial_tap | serial_borrow)) | (serial_tap & serial_borrow);
-
-    // stage end
-    wire [3:0]  blocks_next = blocks + 4'd1;
-    wire        level = blocks_next >= rule_min & block_sum > threshold;
-    wire        stage_end = level | blocks_next >= rule_max;
-    wire [4:0]  stage_raised = stage + 5'd1;
-    wire [4:0]  stage_next = stage_raised > first_stage ? stage_raised : first_stage;
-
-    always @(posedge clk or posedge rst)
-        if (rst) begin
-            stage <= 5'd0;
-            running <= 1'b0;
-            block_sum <= 26'd0;
-            symbols <= 13'd0;
-            blocks <= 4'd0;
-            block_end <= 1'b0;
-            rule_block <= 3'd0;
-            rule_ratio <= 2'd0;
-            rule_min <= 4'd0;
-            rule_max <= 4'd0;
-            threshold <= 26'd0;
-            serial_left <= 5'd0;
-            serial_borrow <= 1'b0;
-        end else if (ce) begin
-            if (serial_left != 5'd0) begin
-                threshold <= {serial_bit, threshold[25:1]};
-                serial_borrow <= serial_carry;
-                serial_left <= serial_left - 5'd1;
-            end
-
-            // count in phase 1, decide at the end of the next phase 0
-            if (phase) begin
-                if (stair_step & running & ~stage_below)
-                    running <= 1'b0;
-                block_end <= counting & block_last;
-                if (counting) begin
-                    block_sum <= block_total[26:1];
-                    symbols <= block_last ? 13'd0 : symbols + 13'd1;
-                end
-            end else begin
-                block_end <= 1'b0;
-                if (start) begin
-                    stage <= first_stage;
-                    running <= first_runs;
-                    block_sum <= 26'd0;
-                    symbols <= 13'd0;
-                    blocks <= 4'd0;
-                    {rule_max, rule_min, rule_ratio, rule_block} <= rule;
-                    threshold <= 26'd0;
-                    serial_left <= 5'd0;
-                end else if (block_end) begin
-                    threshold <= block_sum;
-                    serial_left <= 5'd26;
-                    serial_borrow <= 1'b0;
-                    block_sum <= 26'd0;
-                    blocks <= blocks_next;
-                    if (stage_end) begin
-                        stage <= stage_next;
-                        running <= stage_next < mu;
-                        blocks <= 4'd0;
-                        {rule_max, rule_min, rule_ratio, rule_block} <= rule;
-                    end
-                end
-            end
         end
 
 endmodule

@@ -1,0 +1,155 @@
+module eq_acquire (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         ce,
+    input  wire         phase,
+
+    // error of the symbol instant L periods back, valid in phase 0
+    input  wire [23:0]  error,
+
+    // fields of the update period, valid from phase 1 of that period
+    input  wire [4:0]   mu,
+    input  wire         track,
+    input  wire         stair_step,
+    input  wire         stair_count,
+    input  wire [4:0]   first_stage,
+    input  wire         first_runs,
+    input  wire [12:0]  rule,
+
+    // TRACK starts at the end of the period before
+    input  wire         start,
+
+    output wire [4:0]   step_mu,
+    output reg  [4:0]   stage,
+    output reg          running
+);
+
+    wire c0 = ce & ~phase;
+
+    // error magnitude of the symbol instant m = n - L, taken in phase 0 of n
+    // The magnitudes are summed as ones' complements, and the two sign bits
+    // are added as carries, one here and one in the block sum.
+    wire [11:0] older_i = error[11:0];
+    wire [11:0] older_q = error[23:12];
+    wire [12:0] ones_i = {1'b0, older_i ^ {12{older_i[11]}}};
+    wire [12:0] ones_q = {1'b0, older_q ^ {12{older_q[11]}}};
+    wire [13:0] error_total = {ones_i, 1'b1} + {ones_q, older_i[11]};
+
+    reg  [12:0] error_size;
+    reg         error_carry;
+
+    always @(posedge clk)
+        if (c0) begin
+            error_size <= error_total[13:1];
+            error_carry <= older_q[11];
+        end
+
+    // rule latched at the start of the stage
+    reg  [2:0] rule_block;
+    reg  [1:0] rule_ratio;
+    reg  [3:0] rule_min;
+    reg  [3:0] rule_max;
+
+    reg  [25:0] block_sum;
+    reg  [12:0] symbols;
+    reg  [3:0]  blocks;
+    reg         block_end;
+
+    // A block of 2^(6 + block) symbols ends with the symbol that finds the
+    // count's low 6 + block bits set.
+    wire [12:0] block_mask = {rule_block == 3'd7, rule_block >= 3'd6, rule_block >= 3'd5, rule_block >= 3'd4,
+                              rule_block >= 3'd3, rule_block >= 3'd2, rule_block >= 3'd1, 6'h3f};
+    wire        block_last = &(symbols | ~block_mask);
+    wire        stage_below = stage < mu;
+    wire        counting = stair_step & running & stage_below & stair_count;
+
+    assign step_mu = track & running & stage_below ? stage : mu;
+    wire [26:0] block_total = {block_sum, 1'b1} + {13'd0, error_size, error_carry};
+
+    // The threshold B' - asr(B', 2 + ratio) of the next block end is formed
+    // in place of B', one bit with each of the first 26 symbols of the block,
+    // because the comparison is needed only once per block. Bit j of the
+    // register holds bit j + k of B' after k symbols, and the upper bits take
+    // the result, so bit j + 2 + ratio of B' is read while j + 2 + ratio < 26.
+    reg  [25:0] threshold;
+    reg         serial_borrow;
+
+    wire        serial_step = symbols[12:5] == 8'd0 & symbols[4:0] < 5'd26;
+    wire        serial_inside = symbols[4:0] <= 5'd23 - {3'd0, rule_ratio};
+    reg         serial_pick;
+
+    always @*
+        case (rule_ratio)
+            2'd0: serial_pick = threshold[2];
+            2'd1: serial_pick = threshold[3];
+            2'd2: serial_pick = threshold[4];
+            default: serial_pick = threshold[5];
+        endcase
+
+    wire        serial_tap = serial_inside & serial_pick;
+    wire        serial_bit = threshold[0] ^ serial_tap ^ serial_borrow;
+    wire        serial_carry = (~threshold[0] & (serial_tap | serial_borrow)) | (serial_tap & serial_borrow);
+
+    // stage end
+    wire [3:0]  blocks_next = blocks + 4'd1;
+    wire        level = blocks_next >= rule_min & block_sum > threshold;
+    wire        stage_end = level | blocks_next >= rule_max;
+    wire [4:0]  stage_raised = stage + 5'd1;
+    wire [4:0]  stage_next = stage_raised > first_stage ? stage_raised : first_stage;
+
+    // Core reset clears the stage and the flags. The sums, counts and the rule
+    // are loaded at every start before they are read, so they take no reset.
+    always @(posedge clk or posedge rst)
+        if (rst) begin
+            stage <= 5'd0;
+            running <= 1'b0;
+            block_end <= 1'b0;
+        end else if (ce) begin
+            // count in phase 1, decide at the end of the next phase 0
+            if (phase) begin
+                if (stair_step & running & ~stage_below)
+                    running <= 1'b0;
+                block_end <= counting & block_last;
+            end else begin
+                block_end <= 1'b0;
+                if (start) begin
+                    stage <= first_stage;
+                    running <= first_runs;
+                end else if (block_end) begin
+                    if (stage_end) begin
+                        stage <= stage_next;
+                        running <= stage_next < mu;
+                    end
+                end
+            end
+        end
+
+    always @(posedge clk)
+        if (ce) begin
+            if (phase) begin
+                if (counting) begin
+                    block_sum <= block_total[26:1];
+                    symbols <= block_last ? 13'd0 : symbols + 13'd1;
+                    if (serial_step) begin
+                        threshold <= {serial_bit, threshold[25:1]};
+                        serial_borrow <= serial_carry;
+                    end
+                end
+            end else if (start) begin
+                block_sum <= 26'd0;
+                symbols <= 13'd0;
+                blocks <= 4'd0;
+                {rule_max, rule_min, rule_ratio, rule_block} <= rule;
+                threshold <= 26'd0;
+                serial_borrow <= 1'b0;
+            end else if (block_end) begin
+                threshold <= block_sum;
+                serial_borrow <= 1'b0;
+                block_sum <= 26'd0;
+                blocks <= stage_end ? 4'd0 : blocks_next;
+                if (stage_end)
+                    {rule_max, rule_min, rule_ratio, rule_block} <= rule;
+            end
+        end
+
+endmodule
