@@ -9,8 +9,8 @@ module eq_acquire (
 
     // fields of the update period, valid from phase 1 of that period
     input  wire [4:0]   mu,
+    input  wire [4:0]   mu_track,
     input  wire         track,
-    input  wire         stair_step,
     input  wire         stair_count,
     input  wire [4:0]   first_stage,
     input  wire         first_runs,
@@ -60,8 +60,8 @@ module eq_acquire (
     wire [12:0] block_mask = {rule_block == 3'd7, rule_block >= 3'd6, rule_block >= 3'd5, rule_block >= 3'd4,
                               rule_block >= 3'd3, rule_block >= 3'd2, rule_block >= 3'd1, 6'h3f};
     wire        block_last = &(symbols | ~block_mask);
-    wire        stage_below = stage < mu;
-    wire        counting = stair_step & running & stage_below & stair_count;
+    wire        stage_below = stage < mu_track;
+    wire        counting = running & stage_below & stair_count;
 
     assign step_mu = track & running & stage_below ? stage : mu;
     wire [26:0] block_total = {block_sum, 1'b1} + {13'd0, error_size, error_carry};
@@ -97,6 +97,9 @@ module eq_acquire (
     wire [4:0]  stage_raised = stage + 5'd1;
     wire [4:0]  stage_next = stage_raised > first_stage ? stage_raised : first_stage;
 
+    // A write of mu_track at or below the stage ends the staircase in any mode.
+    // The next stage is never above mu_track, so the staircase ends there when
+    // they are equal.
     // Core reset clears the stage and the flags. The sums, counts and the rule
     // are loaded at every start before they are read, so they take no reset.
     always @(posedge clk or posedge rst)
@@ -107,7 +110,7 @@ module eq_acquire (
         end else if (ce) begin
             // count in phase 1, decide at the end of the next phase 0
             if (phase) begin
-                if (stair_step & running & ~stage_below)
+                if (~stage_below)
                     running <= 1'b0;
                 block_end <= counting & block_last;
             end else begin
@@ -118,7 +121,7 @@ module eq_acquire (
                 end else if (block_end) begin
                     if (stage_end) begin
                         stage <= stage_next;
-                        running <= stage_next < mu;
+                        running <= stage_next != mu_track;
                     end
                 end
             end

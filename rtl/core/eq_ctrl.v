@@ -54,7 +54,7 @@ module eq_ctrl (
     output wire [41:0]  control_next,
 
     // acquisition and leakage fields of the period, for the slices' LMS
-    output wire [22:0]  acquire_next,
+    output wire [26:0]  acquire_next,
     input  wire [23:0]  acquire_status,
 
     // datapath status, registered in the slices
@@ -368,20 +368,19 @@ module eq_ctrl (
             reference_line <= {reference_line[15:0], reference_now};
 
     wire       tracking = mode_now == TRACK;
-    wire       stair_step = lms_enable & tracking;
     wire       acquire_below = mu_acquire < mu_track;
     wire [4:0] first_stage = acquire_below ? mu_acquire : mu_track;
     wire [3:0] rule_min = acquire_min < 4'd2 ? 4'd2 : acquire_min;
     wire [3:0] rule_max = acquire_max == 4'd0 ? 4'd1 : acquire_max;
 
-    // bits 22:10 rule {max, min, ratio, block}, 9 first stage runs, 8:4 first stage,
-    // 3 staircase count, 2 staircase step, 1 leakage, 0 TRACK
+    // bits 26:22 mu_track, 21:9 rule {max, min, ratio, block}, 8 first stage runs,
+    // 7:3 first stage, 2 staircase count, 1 leakage, 0 TRACK
     assign acquire_next = {
+        mu_track,
         rule_max, rule_min, acquire_ratio, acquire_block,
         acquire_below,
         first_stage,
-        stair_step & symbol & scheduled & reference_line[15],
-        stair_step,
+        lms_enable & tracking & symbol & scheduled & reference_line[15],
         leak_enable & (position_now[0] ? reference_line[16] : reference_line[15]),
         tracking
     };

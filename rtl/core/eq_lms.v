@@ -36,8 +36,8 @@ module eq_lms (
     // staircase of the acquisition step: the start at the end of the period
     // before, and the stepping of the update period
     input  wire         start,
-    input  wire         stair_step,
     input  wire         stair_count,
+    input  wire [4:0]   mu_track,
     input  wire [4:0]   first_stage,
     input  wire         first_runs,
     input  wire [12:0]  rule,
@@ -202,9 +202,9 @@ module eq_lms (
         .phase       (phase),
         .error       (error[47:24]),
         .mu          (mu),
+        .mu_track    (mu_track),
         .track       (track),
         .start       (start),
-        .stair_step  (stair_step),
         .stair_count (stair_count),
         .first_stage (first_stage),
         .first_runs  (first_runs),

@@ -88,6 +88,10 @@ def check(base, checks):
                 results = searches.get(entry, [])
                 if not results or any(result != wanted for result in results):
                     problems.append(f"entry {entry} searched {results or 'never'}, every result should be {wanted}")
+        elif key == "stages":
+            changes = [n for n, kind, words, _ in events if kind == "stage" and words[1] in ("next", "end")]
+            if len(changes) < int(value):
+                problems.append(f"{len(changes)} stage changes, fewer than {value}")
         elif key == "search_switch":
             for entry in entries(value):
                 if not any(kind == "switch" and int(words[0]) == entry and values.get("kind") == "search"
