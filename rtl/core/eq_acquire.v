@@ -4,8 +4,11 @@ module eq_acquire (
     input  wire         ce,
     input  wire         phase,
 
-    // error of the symbol instant L periods back, valid in phase 0
-    input  wire [23:0]  error,
+    // error of the symbol instant L periods back in phase 0: e_I + e_Q and
+    // e_Q - e_I of the update's error operands, and the signs of e_I and e_Q
+    input  wire [12:0]  error_sum,
+    input  wire [12:0]  error_difference,
+    input  wire [1:0]   error_signs,
 
     // fields of the update period, valid from phase 1 of that period
     input  wire [4:0]   mu,
@@ -14,7 +17,7 @@ module eq_acquire (
     input  wire         stair_count,
     input  wire [4:0]   first_stage,
     input  wire         first_runs,
-    input  wire [12:0]  rule,
+    input  wire [16:0]  rule,
 
     // TRACK starts at the end of the period before
     input  wire         start,
@@ -27,25 +30,24 @@ module eq_acquire (
     wire c0 = ce & ~phase;
 
     // error magnitude of the symbol instant m = n - L, taken in phase 0 of n
-    // The magnitudes are summed as ones' complements, and the two sign bits
-    // are added as carries, one here and one in the block sum.
-    wire [11:0] older_i = error[11:0];
-    wire [11:0] older_q = error[23:12];
-    wire [12:0] ones_i = {1'b0, older_i ^ {12{older_i[11]}}};
-    wire [12:0] ones_q = {1'b0, older_q ^ {12{older_q[11]}}};
-    wire [13:0] error_total = {ones_i, 1'b1} + {ones_q, older_i[11]};
+    // |e_I| + |e_Q| is |e_I + e_Q| when the signs agree and |e_Q - e_I| when
+    // they differ, and either has the sign of e_Q. Its ones' complement is
+    // kept, and the sign is added as the carry of the block sum.
+    wire        signs_differ = error_signs[0] ^ error_signs[1];
+    wire [12:0] error_pick = signs_differ ? error_difference : error_sum;
 
-    reg  [12:0] error_size;
+    reg  [11:0] error_size;
     reg         error_carry;
 
     always @(posedge clk)
         if (c0) begin
-            error_size <= error_total[13:1];
-            error_carry <= older_q[11];
+            error_size <= error_pick[11:0] ^ {12{error_signs[1]}};
+            error_carry <= error_signs[1];
         end
 
-    // rule latched at the start of the stage
-    reg  [2:0] rule_block;
+    // rule latched at the start of the stage: the block length as a mask of
+    // count bits 12:6, the ratio, and the least and most blocks less one
+    reg  [6:0] rule_block;
     reg  [1:0] rule_ratio;
     reg  [3:0] rule_min;
     reg  [3:0] rule_max;
@@ -53,18 +55,17 @@ module eq_acquire (
     reg  [25:0] block_sum;
     reg  [12:0] symbols;
     reg  [3:0]  blocks;
+    reg         blocks_enough;
     reg         block_end;
 
     // A block of 2^(6 + block) symbols ends with the symbol that finds the
     // count's low 6 + block bits set.
-    wire [12:0] block_mask = {rule_block == 3'd7, rule_block >= 3'd6, rule_block >= 3'd5, rule_block >= 3'd4,
-                              rule_block >= 3'd3, rule_block >= 3'd2, rule_block >= 3'd1, 6'h3f};
-    wire        block_last = &(symbols | ~block_mask);
+    wire        block_last = &(symbols | ~{rule_block, 6'h3f});
     wire        stage_below = stage < mu_track;
     wire        counting = running & stage_below & stair_count;
 
     assign step_mu = track & running & stage_below ? stage : mu;
-    wire [26:0] block_total = {block_sum, 1'b1} + {13'd0, error_size, error_carry};
+    wire [26:0] block_total = {block_sum, 1'b1} + {14'd0, error_size, error_carry};
 
     // The threshold B' - asr(B', 2 + ratio) of the next block end is formed
     // in place of B', one bit with each of the first 26 symbols of the block,
@@ -91,9 +92,12 @@ module eq_acquire (
     wire        serial_carry = (~threshold[0] & (serial_tap | serial_borrow)) | (serial_tap & serial_borrow);
 
     // stage end
-    wire [3:0]  blocks_next = blocks + 4'd1;
-    wire        level = blocks_next >= rule_min & block_sum > threshold;
-    wire        stage_end = level | blocks_next >= rule_max;
+    // blocks counts the blocks of the stage before this one, from 0 to the
+    // most less one at most, so both limits are found by equality and the
+    // least one is kept once reached.
+    wire        min_reached = blocks_enough | blocks == rule_min;
+    wire        level = min_reached & block_sum > threshold;
+    wire        stage_end = level | blocks == rule_max;
     wire [4:0]  stage_raised = stage + 5'd1;
     wire [4:0]  stage_next = stage_raised > first_stage ? stage_raised : first_stage;
 
@@ -142,6 +146,7 @@ module eq_acquire (
                 block_sum <= 26'd0;
                 symbols <= 13'd0;
                 blocks <= 4'd0;
+                blocks_enough <= 1'b0;
                 {rule_max, rule_min, rule_ratio, rule_block} <= rule;
                 threshold <= 26'd0;
                 serial_borrow <= 1'b0;
@@ -149,7 +154,8 @@ module eq_acquire (
                 threshold <= block_sum;
                 serial_borrow <= 1'b0;
                 block_sum <= 26'd0;
-                blocks <= stage_end ? 4'd0 : blocks_next;
+                blocks <= stage_end ? 4'd0 : blocks + 4'd1;
+                blocks_enough <= ~stage_end & min_reached;
                 if (stage_end)
                     {rule_max, rule_min, rule_ratio, rule_block} <= rule;
             end

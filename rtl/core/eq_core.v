@@ -104,7 +104,7 @@ module eq_core (
     wire        search_half;
     wire        search_move, search_load;
     wire [41:0] control_word, control_next;
-    wire [26:0] acquire_next;
+    wire [30:0] acquire_next;
     wire [23:0] acquire_status;
     wire [23:0] slice_acquire;
 

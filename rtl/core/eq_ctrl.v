@@ -54,7 +54,7 @@ module eq_ctrl (
     output wire [41:0]  control_next,
 
     // acquisition and leakage fields of the period, for the slices' LMS
-    output wire [26:0]  acquire_next,
+    output wire [30:0]  acquire_next,
     input  wire [23:0]  acquire_status,
 
     // datapath status, registered in the slices
@@ -370,14 +370,18 @@ module eq_ctrl (
     wire       tracking = mode_now == TRACK;
     wire       acquire_below = mu_acquire < mu_track;
     wire [4:0] first_stage = acquire_below ? mu_acquire : mu_track;
-    wire [3:0] rule_min = acquire_min < 4'd2 ? 4'd2 : acquire_min;
-    wire [3:0] rule_max = acquire_max == 4'd0 ? 4'd1 : acquire_max;
 
-    // bits 26:22 mu_track, 21:9 rule {max, min, ratio, block}, 8 first stage runs,
+    // the stage rule as the slices latch it: max(max, 1) - 1, max(min, 2) - 1,
+    // the ratio, and the block length as a mask of symbol count bits 12:6
+    wire [3:0] rule_max = acquire_max == 4'd0 ? 4'd0 : acquire_max - 4'd1;
+    wire [3:0] rule_min = acquire_min < 4'd2 ? 4'd1 : acquire_min - 4'd1;
+    wire [6:0] rule_block = ~(7'h7f << acquire_block);
+
+    // bits 30:26 mu_track, 25:9 rule {max, min, ratio, block}, 8 first stage runs,
     // 7:3 first stage, 2 staircase count, 1 leakage, 0 TRACK
     assign acquire_next = {
         mu_track,
-        rule_max, rule_min, acquire_ratio, acquire_block,
+        rule_max, rule_min, acquire_ratio, rule_block,
         acquire_below,
         first_stage,
         lms_enable & tracking & symbol & scheduled & reference_line[15],

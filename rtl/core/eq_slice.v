@@ -17,7 +17,7 @@ module eq_slice #(
     input  wire [41:0]  control_next,
     input  wire [41:0]  control_loop_before,
     input  wire [41:0]  control_slice_before,
-    input  wire [26:0]  acquire_next,
+    input  wire [30:0]  acquire_next,
 
     input  wire [3:0]   search_block,
     input  wire [3:0]   search_result,
@@ -86,7 +86,7 @@ module eq_slice #(
     reg [41:0] control_update;
     reg [41:0] control_loop;
     reg [41:0] control_slice;
-    reg [26:0] acquire_update;
+    reg [30:0] acquire_update;
     reg [3:0]  local_block;
     reg [3:0]  local_result;
     reg        local_pass;
@@ -105,7 +105,7 @@ module eq_slice #(
             control_update <= 42'd0;
             control_loop <= 42'd0;
             control_slice <= 42'd0;
-            acquire_update <= 27'd0;
+            acquire_update <= 31'd0;
             local_block <= 4'd0;
             local_result <= 4'd0;
             local_pass <= 1'b0;
@@ -386,10 +386,10 @@ module eq_slice #(
         .peak_half      (local_half),
         .start          (unblock),
         .stair_count    (acquire_update[2]),
-        .mu_track       (acquire_update[26:22]),
+        .mu_track       (acquire_update[30:26]),
         .first_stage    (acquire_update[7:3]),
         .first_runs     (acquire_update[8]),
-        .rule           (acquire_update[21:9]),
+        .rule           (acquire_update[25:9]),
         .stage          (stage),
         .running        (running),
         .weights        (weights),
