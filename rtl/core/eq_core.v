@@ -105,7 +105,7 @@ module eq_core (
     wire        search_move, search_load;
     wire [41:0] control_word, control_next;
     wire [30:0] acquire_next;
-    wire [23:0] acquire_status;
+    wire [31:0] acquire_status /*verilator public_flat_rd*/;
     wire [23:0] slice_acquire;
 
     // acquire_status, byte i for stream i: stage in bits 4:0, running in bit 7

@@ -55,7 +55,7 @@ module eq_ctrl (
 
     // acquisition and leakage fields of the period, for the slices' LMS
     output wire [30:0]  acquire_next,
-    input  wire [23:0]  acquire_status,
+    input  wire [31:0]  acquire_status,
 
     // datapath status, registered in the slices
     // per slice: the state of the entry read (lag, warming, refused, failed, delay),
@@ -566,7 +566,7 @@ module eq_ctrl (
                     8'h0d: reg_rdata <= {16'd0, recenter_count | {16{recenter_full}}};
                     8'h0e: reg_rdata <= {16'd0, refusal_count | {16{refusal_full}}};
                     8'h0f: reg_rdata <= sample_n;
-                    8'h20: reg_rdata <= {8'd0, acquire_status};
+                    8'h20: reg_rdata <= acquire_status;
                     default: reg_rdata <= 32'd0;
                 endcase
         end

@@ -224,6 +224,36 @@ std::vector<EventRecord> read_model_events(const std::string& path)
     return events;
 }
 
+// staircase changes of the model's event lines: period, stream, stage and whether it runs after it
+struct StageRecord {
+    int64_t n = 0;
+    int stream = 0;
+    int stage = 0;
+    bool running = false;
+};
+
+std::vector<StageRecord> read_model_stages(const std::string& path)
+{
+    std::vector<StageRecord> stages;
+    if (path.empty()) return stages;
+    std::ifstream in(path);
+    if (!in) fail("cannot open " + path);
+    std::string line;
+    while (content_line(in, line)) {
+        std::istringstream fields(line);
+        std::vector<std::string> words;
+        for (std::string word; fields >> word;) words.push_back(word);
+        if (words.size() < 5 || words[1] != "stage") continue;
+        StageRecord s;
+        s.n = std::stoll(words[0]);
+        s.stream = std::stoi(words[2]);
+        s.running = words[3] != "end";
+        s.stage = field_value(words[4], "step");
+        stages.push_back(s);
+    }
+    return stages;
+}
+
 int64_t signed_field(uint32_t value, int bits)
 {
     const int64_t v = value & ((1u << bits) - 1);
@@ -279,6 +309,7 @@ int main(int argc, char** argv)
     const std::vector<std::string> expected = read_outputs(cout_path);
     const std::vector<ProbeRecord> probe = read_probe(probe_path);
     std::vector<EventRecord> expected_events = read_model_events(events_path);
+    const std::vector<StageRecord> stages = read_model_stages(events_path);
     std::vector<EventRecord> events;
     if (expected.size() != inputs.size()) fail("input and output record counts differ");
     if (!probe.empty() && probe.size() != inputs.size()) fail("input and probe record counts differ");
@@ -297,6 +328,36 @@ int main(int argc, char** argv)
     auto report = [&](const std::string& message) {
         if (errors < max_errors) std::fprintf(stderr, "tb_core: %s\n", message.c_str());
         errors++;
+    };
+
+    // acquire_status against the model's stage lines: in the last clock of period A, the staircases
+    // stand as the model leaves them after period A - 1. The stage is compared while a staircase runs,
+    // because a start that leaves it stopped sets the stage without a line.
+    int want_stage[4] = {}, stage_checks = 0;
+    bool want_running[4] = {};
+    size_t next_stage = 0;
+    uint32_t last_status = 0;
+    uint32_t last_sample = 0;
+    auto check_stages = [&]() {
+        const uint32_t sample = core->rootp->eq_core__DOT__sample_n;
+        if (!events_path.empty() && sample != last_sample) {
+            for (; next_stage < stages.size() && stages[next_stage].n < int64_t(last_sample); next_stage++) {
+                want_stage[stages[next_stage].stream] = stages[next_stage].stage;
+                want_running[stages[next_stage].stream] = stages[next_stage].running;
+            }
+            for (int i = 0; i < 4; i++) {
+                const uint32_t byte = (last_status >> (8 * i)) & 0xFF;
+                const bool running = byte & 0x80;
+                if (running != want_running[i] || (running && int(byte & 0x1F) != want_stage[i]))
+                    report("period " + std::to_string(last_sample) + ": acquire_status stream " + std::to_string(i) +
+                           " stage " + std::to_string(byte & 0x1F) + (running ? " running" : " stopped") +
+                           ", model stage " + std::to_string(want_stage[i]) +
+                           (want_running[i] ? " running" : " stopped"));
+            }
+            stage_checks++;
+        }
+        last_sample = sample;
+        last_status = core->rootp->eq_core__DOT__acquire_status;
     };
 
     // in the phase 1 clock of output k the core is in period k + 8, where the stream
@@ -344,6 +405,7 @@ int main(int argc, char** argv)
         core->clk = 1;
         core->eval();
         clocks++;
+        check_stages();
         core->reg_write = 0;
         core->reg_read = 0;
         if (core->event_valid) {
@@ -455,15 +517,15 @@ int main(int argc, char** argv)
         }
         return core->reg_rdata;
     };
-    static const uint32_t reset_value[11] = {0xF, 0, 0, 5, 7, 8, 10, 14, 8, 2, 11};
-    static const uint32_t field_mask[11] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F};
-    uint32_t written[11];
-    for (int k = 0; k < 11; k++) written[k] = reset_value[k];
+    static const uint32_t reset_value[12] = {0xF, 0, 0, 5, 7, 8, 10, 14, 8, 2, 11, 0x821325};
+    static const uint32_t field_mask[12] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xF3373F};
+    uint32_t written[12];
+    for (int k = 0; k < 12; k++) written[k] = reset_value[k];
     for (const ConfigRecord& r : config) {
         const int offset = register_offset(r.name);
-        if (offset < 44 && field_mask[offset / 4]) written[offset / 4] = r.value & field_mask[offset / 4];
+        if (offset < 48 && field_mask[offset / 4]) written[offset / 4] = r.value & field_mask[offset / 4];
     }
-    for (int k = 0; k < 11; k++) {
+    for (int k = 0; k < 12; k++) {
         if (!field_mask[k]) continue;
         const uint32_t got = read_register(4 * k);
         if (got != written[k])
@@ -517,7 +579,8 @@ int main(int argc, char** argv)
         if (missing || extra || late || dropped)
             report(std::to_string(missing) + " events missing, " + std::to_string(extra) + " unexpected, " +
                    std::to_string(late) + " late, " + std::to_string(dropped) + " dropped");
-        std::printf("tb_core: %zu events checked\n", expected_events.size());
+        std::printf("tb_core: %zu events checked, acquire_status checked in %d periods\n", expected_events.size(),
+                    stage_checks);
     }
     core->final();
     std::printf("tb_core: %zu samples, %lld clocks, %d output mismatches, %lld probe mismatches\n", expected.size(),
