@@ -42,7 +42,7 @@ Outside CI:
 
 `tests/faults/table.tsv` lists faults that `scripts/plant_faults.py` drew from a fixed list of operators, each on one line of the design or the constraints, with the check that owns that area. The table was committed before its first run and only gains rows (`make fault-draw FAULT_SEED=N FAULT_AREAS=...`). A row follows its line by content, so a moved or renamed line keeps its fault, and a line that is rewritten needs its anchor updated by hand. The CI stage `faults` copies the tree once per active row, applies the fault, lints the copy and runs the owning check, which must fail. A copy that does not lint is reported as not building. Its row is then marked `no-build` with the reason in its note, stays in the table and is no longer run, and a new draw in the same area replaces it.
 
-The first draw (seed 20261221) put one fault each in the core, the link path and the pin constraints. The second (seed 20261222) put one each in the trace unit (F004), the SDRAM controller (F005), the Ethernet bridge (F006) and the RGMII receive clock constraint (F007). F005 widens `read_capture` to 33 bits, which fails lint, so F008 (seed 20261223) replaces it and ties the controller's column address to zero. F004 makes the trace unit's marker count run down. The trace bench missed it at first, because its only marker trigger was on the third marker, which a count running down also reaches under the unit's `>=` compare. The bench's markers case now triggers on the fifth and on the second marker and catches it (runs/trace.md).
+The first draw (seed 20261221) put one fault each in the core, the link path and the pin constraints. The second (seed 20261222) put one each in the trace unit (F004), the SDRAM controller (F005), the Ethernet bridge (F006) and the RGMII receive clock constraint (F007). F005 widens `read_capture` to 33 bits, which fails lint, so F008 (seed 20261223) replaces it and ties the controller's column address to zero. F004 makes the trace unit's marker count run down. The trace bench missed it at first, because its only marker trigger was on the third marker, which a count running down also reaches under the unit's `>=` compare. The bench's markers case now triggers on the fifth and on the second marker and catches it (runs/trace.md). The draws of seeds 20261225 to 20261229 in the LMS staircase (`rtl/core/eq_acquire.v`) gave F009, which is equivalent because it writes 0 where the line already writes 1'b0, F010 to F012, which do not lint, and F013, which reads the threshold's tap only in the first of its serial steps and fails `test-core` in smoke_search and drift_short.
 
 ## Layout
 

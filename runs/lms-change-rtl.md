@@ -1,0 +1,81 @@
+# LMS leakage and acquisition staircase in the core RTL
+
+The leaky update and the per-stream staircase of the specification (LMS, Acquisition step) are built into the core. Each stream's `eq_lms` subtracts the leakage from c in front of the step's shift, with the old weight read as before in the step stage, and holds one `eq_acquire` with the stream's block sum, the threshold of the next block end, the symbol and block counts, the latched rule, the stage and the running flag. The controller holds `acquire`, delays the reference flag with the error, forms the start, the first stage and the stage limits once for all streams, and reads `acquire_status` from the slices.
+
+The comparison at a block end needs B > B' - asr(B', 2 + ratio). The threshold is formed bit by bit in place of B' with the first 26 symbols of the next block, so each stream has one 26-bit comparator and no shifter. The error magnitude is taken from the update's error operands (e_I + e_Q or e_Q - e_I, whichever has the larger magnitude), so it needs no adder of its own.
+
+## Size
+
+Command: `make units` at commit f674503 (RTL of commit 801db28), against the same target at the release commit fd8841e. Both are the hierarchical synthesis of flow/synth_units.tcl with yosys 0.69, counted by scripts/report_units.py. LUTs are LUT4 + 2 x CCU2C.
+
+| LMS unit, four `eq_lms` | fd8841e | f674503 | Ratio | Limit |
+|---|---|---|---|---|
+| LUT4 | 6,348 | 7,016 | | |
+| CCU2C | 1,524 | 1,800 | | |
+| LUTs | 9,396 | 10,616 | 1.130 | 1.10 |
+| flip-flops | 8,616 | 9,048 | 1.050 | 1.10 |
+| multipliers | 28 | 28 | 1.000 | 1.10 |
+| block RAMs | 0 | 0 | | none added |
+| LUT RAM (DPR16X4) | 272 | 272 | | |
+
+The unit misses its limit in LUTs by 280 (3 %). Per stream the staircase is 221 LUTs (135 LUT4, 43 CCU2C) and 108 flip-flops, and the leakage adds 84 LUTs (32 LUT4, 26 CCU2C) to the rest of `eq_lms`. The plan priced the leakage at 52 LUTs per stream and the four staircases at about 160 LUTs together. The leakage's subtracters (13 CCU2C per lane) are as priced, and the 14-bit gate of l by the leakage flag takes the rest. The staircase's own arithmetic already exceeds the plan's figure: the block sum's adder (14 CCU2C), the comparison with the threshold (13 CCU2C), the symbol count (7 CCU2C) and the threshold's load and serial step (about 45 LUT4).
+
+The staircase was reduced in steps, each measured by synthesizing `eq_lms` alone with the hierarchy kept (one stream):
+
+| Staircase | LUTs | Flip-flops |
+|---|---|---|
+| first build, threshold from a 5-bit serial counter | 283 | 108 |
+| serial steps driven by the symbol count | 245 | 103 |
+| error magnitude from the update's error operands, block length latched as a mask, stage limits found by equality | 221 | 108 |
+
+Reading the old weight a stage earlier, so that c - l could be formed in the c stage, was tried first and dropped. It needs a bypass of 48 LUT4 for a tap written in the clock of the read (a marker that repeats an entry's first pair), and 48 more flip-flops, and it saved no LUTs. The controller grows from 1,621 to 1,737 LUTs and from 1,407 to 1,464 flip-flops, and each slice keeps a 31-bit copy of the controller's acquisition word. These are outside the LMS unit.
+
+## Timing
+
+Command: `make ooc-core` at commit 801db28 (seed 1, nextpnr's default), and the same nextpnr command with `--seed 2` on the same netlist, side by side on one thread each. Router1 as committed.
+
+| Figure | Seed 1 | Seed 2 |
+|---|---|---|
+| LUT4, CCU2C, flip-flops | 20,928, 8,201, 36,038 | same |
+| TRELLIS_COMB after packing | 43,578 (52 %) | same |
+| LUT RAM, DP16KD, MULT18X18D | 493, 96, 126 | same |
+| Fmax after placement | 57.50 MHz | 56.58 MHz |
+| router1 time | 6.4 min | 7.1 min |
+| Fmax after routing | 70.64 MHz | 70.50 MHz |
+| place and route | 17 min | 18 min |
+
+    seed 1: Info: Max frequency for clock 'clk': 70.64 MHz (PASS at 67.00 MHz)
+      slices[1].slice.entries[2].entry.next_active ... -> slices[1].slice.lms.regressor ..., 2.96 ns logic, 11.20 ns routing
+    seed 2: Info: Max frequency for clock 'clk': 70.50 MHz (PASS at 67.00 MHz)
+      slices[0].slice.history.copies[1].ram ... DOA2 -> search.operand ..., 6.10 ns logic, 8.08 ns routing
+
+Both seeds meet the 67 MHz guide. Neither worst path touches the leakage or the staircase: seed 1 ends in the regressor select of stream 1's LMS after an entry's warm-up state, seed 2 runs from a history block into the search. The leakage sits in front of the step's shift in the same stage as before, between the weight read and the step register. The last router1 figure of the core before the change is 69.03 MHz at commit 58fe7ee (sixth run of runs/ooc-core.md). The release commit was not placed out of context with router1, so there is no figure of the same RTL without the change.
+
+## Tests
+
+`make test-core` at commit f674503 passes 43 cases, the 36 of release 1.0 and seven new ones, bit for bit against the model merged from its branch at bf157e4, with acquire at its reset value 0x821325 (both terms on) unless a case writes it. The bench now also reads back `acquire` and compares `acquire_status` in the last clock of every period with the staircase state that the model's stage lines give, the running flag always and the stage while a staircase runs. An event file with one stage line changed (step 4 to 5) and one with an end moved by two periods both fail it.
+
+| Case | Input | What it covers |
+|---|---|---|
+| acquire_ratio | core_acquire.ini, 14,000 samples | blocks of 64 symbols, at least 2 and at most 15 per stage, so every stage ends on the ratio, and the four streams end them at different periods |
+| acquire_max | same | least count 15 above the most of 2, so every stage ends on the maximum count |
+| acquire_writes | core_acquire_long.ini, 17,000 | each field of `acquire` written in turn while the staircases run, then TRAIN and a start with the last rule |
+| acquire_search | core_acquire_search.ini, 24,000 | a pass commanded during the first staircase, which steps through the pass |
+| acquire_above | core_acquire.ini | `mu_acquire` 9 above `mu_track` 7, a lower `mu_acquire` written in TRACK, and a start from a forced TRACK |
+| acquire_track | core_acquire_long.ini | `mu_track` written at the stage in TRAIN and in TRACK, and a larger one that the next staircase climbs to |
+| acquire_off | model_drift_short.ini, 60,000 | leakage off and `mu_acquire` 31, the release 1.0 behaviour, with re-centering both ways |
+
+The search_overlap case now turns its staircases off (`mu_acquire` 31, leakage kept on), because their hold on re-centering moved the first switches of stream 2, and its projected search switch of entry 8 was lost. Before the model was merged, a copy of the RTL of commit fefca0b with the off values in its reset constant (0x82131F) matched the release model in all 36 cases of release 1.0.
+
+The seven cases add about 6 s to the case run of `make test-core` (25 s in all) and nothing to its build. `make test-core` took 58 s with the bench build.
+
+`make test-core-long` at commit f674503: drift_all, 700,000 samples with stalls, both terms on, passes bit for bit in 22 s, with 28 re-centering switches that move all 16 entries both ways and `acquire_status` checked in 700,016 periods. It also passed at commit 7f06f3a.
+
+The new fault row F013 (`make fault-draw FAULT_SEED=20261229 FAULT_AREAS=rtl/core/eq_acquire.v`) reads the threshold's tap only in the first serial step. A copy with it lints, and `test-core` fails on it in smoke_search and drift_short, first on `acquire_status` and then on the outputs. The draws before it gave an equivalent fault (F009) and three that do not lint (F010 to F012). The check was run by hand in a copy with the CI commands, with a two-job bench build, not through `make faults`.
+
+## Not run or not met
+
+- The LMS unit is 1.130 times its release size in LUTs against the limit of 1.10 (280 LUTs over). Flip-flops (1.050) and multipliers (1.000) are inside.
+- The complete design was not synthesized, placed or routed with the change, so the design is not closed again on the device by this record.
+- `make faults` was not run as a whole. Only F013 was run, by hand.
+- The release RTL was not placed out of context, and only two seeds of the changed core were.
