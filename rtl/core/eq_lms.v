@@ -196,24 +196,24 @@ module eq_lms (
     wire [4:0] step_mu;
 
     eq_acquire staircase (
-        .clk         (clk),
-        .rst         (rst),
-        .ce          (ce),
-        .phase       (phase),
+        .clk              (clk),
+        .rst              (rst),
+        .ce               (ce),
+        .phase            (phase),
         .error_sum        (op_2b),
         .error_difference (op_3b),
         .error_signs      ({error[47], error[35]}),
-        .mu          (mu),
-        .mu_track    (mu_track),
-        .track       (track),
-        .start       (start),
-        .stair_count (stair_count),
-        .first_stage (first_stage),
-        .first_runs  (first_runs),
-        .rule        (rule),
-        .step_mu     (step_mu),
-        .stage       (stage),
-        .running     (running)
+        .mu               (mu),
+        .mu_track         (mu_track),
+        .track            (track),
+        .start            (start),
+        .stair_count      (stair_count),
+        .first_stage      (first_stage),
+        .first_runs       (first_runs),
+        .rule             (rule),
+        .step_mu          (step_mu),
+        .stage            (stage),
+        .running          (running)
     );
 
     wire signed [25:0] shifted_i = $signed({reduced_i, 1'b0}) >>> step_mu;
@@ -450,16 +450,16 @@ module eq_lms (
             row_pointer <= row_pointer + 2'd1;
         end
 
+    wire [1:0] store_tap = row_pointer + c_tag[1:0];
+    assign switched_i = row_store_i[store_tap];
+    assign switched_q = row_store_q[store_tap];
+
     // The new weights are written in the two clocks of the period after the
     // switch, where the entry still multiplies its last old sample at the start
     // and the first new one at the end. An update writes one tap per clock,
     // so each tap of the switch is written in the clock that leaves it free.
     wire switch_write = ce & job_active & (job_clock >= 4'd10);
     wire [1:0] update_tap = update_index[1:0];
-
-    wire [1:0] store_tap = row_pointer + c_tag[1:0];
-    assign switched_i = row_store_i[store_tap];
-    assign switched_q = row_store_q[store_tap];
 
     reg [3:0]  pending_taps;
     assign pending = pending_taps;
