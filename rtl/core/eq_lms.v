@@ -450,16 +450,16 @@ module eq_lms (
             row_pointer <= row_pointer + 2'd1;
         end
 
-    wire [1:0] store_tap = row_pointer + c_tag[1:0];
-    assign switched_i = row_store_i[store_tap];
-    assign switched_q = row_store_q[store_tap];
-
     // The new weights are written in the two clocks of the period after the
     // switch, where the entry still multiplies its last old sample at the start
     // and the first new one at the end. An update writes one tap per clock,
     // so each tap of the switch is written in the clock that leaves it free.
     wire switch_write = ce & job_active & (job_clock >= 4'd10);
     wire [1:0] update_tap = update_index[1:0];
+
+    wire [1:0] store_tap = row_pointer + c_tag[1:0];
+    assign switched_i = row_store_i[store_tap];
+    assign switched_q = row_store_q[store_tap];
 
     reg [3:0]  pending_taps;
     assign pending = pending_taps;
