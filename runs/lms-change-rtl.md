@@ -6,7 +6,7 @@ The comparison at a block end needs B > B' - asr(B', 2 + ratio). The threshold i
 
 ## Size
 
-Command: `make units` at commit f674503 (RTL of commit 801db28), against the same target at the release commit fd8841e. Both are the hierarchical synthesis of flow/synth_units.tcl with yosys 0.69, counted by scripts/report_units.py. LUTs are LUT4 + 2 x CCU2C.
+Command: `make units` at commit f674503 (RTL of commit 801db28), and again at commit 3eb96ad with the same figures, against the same target at the release commit fd8841e. Both are the hierarchical synthesis of flow/synth_units.tcl with yosys 0.69, counted by scripts/report_units.py. LUTs are LUT4 + 2 x CCU2C.
 
 | LMS unit, four `eq_lms` | fd8841e | f674503 | Ratio | Limit |
 |---|---|---|---|---|
@@ -28,7 +28,7 @@ The staircase was reduced in steps, each measured by synthesizing `eq_lms` alone
 | serial steps driven by the symbol count | 245 | 103 |
 | error magnitude from the update's error operands, block length latched as a mask, stage limits found by equality | 221 | 108 |
 
-Reading the old weight a stage earlier, so that c - l could be formed in the c stage, was tried first and dropped. It needs a bypass of 48 LUT4 for a tap written in the clock of the read (a marker that repeats an entry's first pair), and 48 more flip-flops, and it saved no LUTs. The controller grows from 1,621 to 1,737 LUTs and from 1,407 to 1,464 flip-flops, and each slice keeps a 31-bit copy of the controller's acquisition word. These are outside the LMS unit.
+Reading the old weight a stage earlier, so that c - l could be formed in the c stage, was tried first and dropped. It needs a bypass of 48 LUT4 for a tap written in the clock of the read (a marker that repeats an entry's first pair), and 48 more flip-flops, and it saved no LUTs. The count moves with the order of the source as well as with the logic: moving three continuous assignments of `eq_lms` to another place in the module, with nothing else changed, gave 10,756 LUTs (commit cf3b36e), and moving them back gave 10,616 again (commit 3eb96ad). The controller grows from 1,621 to 1,737 LUTs and from 1,407 to 1,464 flip-flops, and each slice keeps a 31-bit copy of the controller's acquisition word. These are outside the LMS unit.
 
 ## Timing
 
@@ -71,6 +71,13 @@ The seven cases add about 6 s to the case run of `make test-core` (25 s in all) 
 
 `make test-core-long` at commit f674503: drift_all, 700,000 samples with stalls, both terms on, passes bit for bit in 22 s, with 28 re-centering switches that move all 16 entries both ways and `acquire_status` checked in 700,016 periods. It also passed at commit 7f06f3a.
 
+`make test-top` at commit f674503 (two build and run jobs) passes 33 of its 34 cases, the replay case among them. drift-short fails only its two scenario checks, because in its 28,672 samples the staircases still hold re-centering when the case ends, so the model moves no entry:
+
+    drift-short                  MISS  31 passed, 2 failed  31 s
+        1633881000 FAIL: model re-centers at least 4 entries (0 of 16)
+
+The bench found no mismatch between the RTL and the model in that case. The case belongs to the top-level bench and was left as it is.
+
 The new fault row F013 (`make fault-draw FAULT_SEED=20261229 FAULT_AREAS=rtl/core/eq_acquire.v`) reads the threshold's tap only in the first serial step. A copy with it lints, and `test-core` fails on it in smoke_search and drift_short, first on `acquire_status` and then on the outputs. The draws before it gave an equivalent fault (F009) and three that do not lint (F010 to F012). The check was run by hand in a copy with the CI commands, with a two-job bench build, not through `make faults`.
 
 ## Not run or not met
@@ -78,4 +85,6 @@ The new fault row F013 (`make fault-draw FAULT_SEED=20261229 FAULT_AREAS=rtl/cor
 - The LMS unit is 1.130 times its release size in LUTs against the limit of 1.10 (280 LUTs over). Flip-flops (1.050) and multipliers (1.000) are inside.
 - The complete design was not synthesized, placed or routed with the change, so the design is not closed again on the device by this record.
 - `make faults` was not run as a whole. Only F013 was run, by hand.
+- The top-level case drift-short misses its re-centering checks with the staircase on.
+- The four-state run, the gate-level smoke case and coverage were not run with the change.
 - The release RTL was not placed out of context, and only two seeds of the changed core were.
