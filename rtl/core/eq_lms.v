@@ -13,6 +13,8 @@ module eq_lms (
     input  wire         update_enable,
     input  wire         step_enable,
     input  wire [4:0]   mu,
+    input  wire         track,
+    input  wire         leak,
     input  wire [3:0]   beta,
     input  wire         evaluate,
     input  wire [3:0]   tau,
@@ -30,6 +32,17 @@ module eq_lms (
     input  wire         peak_valid,
     input  wire [47:0]  peak_weight,
     input  wire         peak_half,
+
+    // staircase of the acquisition step: the start at the end of the period
+    // before, and the stepping of the update period
+    input  wire         start,
+    input  wire         stair_count,
+    input  wire [4:0]   mu_track,
+    input  wire [4:0]   first_stage,
+    input  wire         first_runs,
+    input  wire [16:0]  rule,
+    output wire [4:0]   stage,
+    output wire         running,
 
     output wire [543:0] weights,
     output reg  [3:0]   recenter_go,
@@ -151,9 +164,6 @@ module eq_lms (
     wire [3:0] freeze_now = phase ? freeze : freeze_held;
     wire       valid_now = step_enable & ~freeze_now[c_tag[3:2]];
 
-    wire signed [25:0] shifted_i = $signed({c_i, 1'b0}) >>> mu;
-    wire signed [25:0] shifted_q = $signed({c_q, 1'b0}) >>> mu;
-
     // weights and energy marks left by a switch, taken in place of the RAM
     // until the tap's first step after the switch
     wire        [3:0]  pending;
@@ -165,6 +175,49 @@ module eq_lms (
     wire        pending_hit = pending[c_tag[1:0]] & (pending_entry == c_tag[3:2]);
     wire signed [23:0] ram_i = zero_weight[c_tag] ? 24'sd0 : weight_i[c_tag];
     wire signed [23:0] ram_q = zero_weight[c_tag] ? 24'sd0 : weight_q[c_tag];
+    wire signed [23:0] old_weight_i = pending_hit ? switched_i : ram_i;
+    wire signed [23:0] old_weight_q = pending_hit ? switched_q : ram_q;
+
+    // leakage, taken off c before the step's shift and rounding
+    // |c| <= 2^23 and |l| < 2^13, so c - l keeps 25 bits.
+    localparam LEAK_SHIFT = 10;
+
+    // The leakage flag and the zero flag gate the RAM word together, so that
+    // each bit of l takes one gate.
+    wire               leak_taken = pending_hit ? leak : leak & ~zero_weight[c_tag];
+    wire signed [13:0] leak_i = (pending_hit ? switched_i[23:LEAK_SHIFT] : weight_i[c_tag][23:LEAK_SHIFT]) &
+                                {14{leak_taken}};
+    wire signed [13:0] leak_q = (pending_hit ? switched_q[23:LEAK_SHIFT] : weight_q[c_tag][23:LEAK_SHIFT]) &
+                                {14{leak_taken}};
+    wire signed [24:0] reduced_i = c_i - {{11{leak_i[13]}}, leak_i};
+    wire signed [24:0] reduced_q = c_q - {{11{leak_q[13]}}, leak_q};
+
+    // step in force, from the stream's staircase
+    wire [4:0] step_mu;
+
+    eq_acquire staircase (
+        .clk              (clk),
+        .rst              (rst),
+        .ce               (ce),
+        .phase            (phase),
+        .error_sum        (op_2b),
+        .error_difference (op_3b),
+        .error_signs      ({error[47], error[35]}),
+        .mu               (mu),
+        .mu_track         (mu_track),
+        .track            (track),
+        .start            (start),
+        .stair_count      (stair_count),
+        .first_stage      (first_stage),
+        .first_runs       (first_runs),
+        .rule             (rule),
+        .step_mu          (step_mu),
+        .stage            (stage),
+        .running          (running)
+    );
+
+    wire signed [25:0] shifted_i = $signed({reduced_i, 1'b0}) >>> step_mu;
+    wire signed [25:0] shifted_q = $signed({reduced_q, 1'b0}) >>> step_mu;
 
     // a step without update is zero, so the sum passes the old weight
     always @(posedge clk)
@@ -174,11 +227,11 @@ module eq_lms (
             round_i <= update_enable & shifted_i[0];
             round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
-            step_old_i <= pending_hit ? switched_i : ram_i;
-            step_old_q <= pending_hit ? switched_q : ram_q;
+            step_old_i <= old_weight_i;
+            step_old_q <= old_weight_q;
             step_load <= load_mark[c_tag];
             step_beta <= beta;
-            step_evaluate <= ~phase & c_tag[0] & evaluate & ~blocked[c_tag[3:2]] & ~|searching;
+            step_evaluate <= ~phase & c_tag[0] & evaluate & ~running & ~blocked[c_tag[3:2]] & ~|searching;
             step_tau <= tau;
         end
 
@@ -379,27 +432,23 @@ module eq_lms (
     wire signed [23:0] row_sum_weight_i = row_weight(row_sum_i);
     wire signed [23:0] row_sum_weight_q = row_weight(row_sum_q);
 
-    integer stage;
+    integer line;
     always @(posedge clk)
         if (ce & product_valid) begin
             row_i[0] <= row_sum_i;
             row_q[0] <= row_sum_q;
             row_word_i[0] <= row_sum_weight_i[23:7];
             row_word_q[0] <= row_sum_weight_q[23:7];
-            for (stage = 1; stage < 4; stage = stage + 1) begin
-                row_i[stage] <= row_i[stage - 1];
-                row_q[stage] <= row_q[stage - 1];
-                row_word_i[stage] <= row_word_i[stage - 1];
-                row_word_q[stage] <= row_word_q[stage - 1];
+            for (line = 1; line < 4; line = line + 1) begin
+                row_i[line] <= row_i[line - 1];
+                row_q[line] <= row_q[line - 1];
+                row_word_i[line] <= row_word_i[line - 1];
+                row_word_q[line] <= row_word_q[line - 1];
             end
             row_store_i[row_pointer] <= row_sum_weight_i;
             row_store_q[row_pointer] <= row_sum_weight_q;
             row_pointer <= row_pointer + 2'd1;
         end
-
-    wire [1:0] store_tap = row_pointer + c_tag[1:0];
-    assign switched_i = row_store_i[store_tap];
-    assign switched_q = row_store_q[store_tap];
 
     // The new weights are written in the two clocks of the period after the
     // switch, where the entry still multiplies its last old sample at the start
@@ -407,6 +456,10 @@ module eq_lms (
     // so each tap of the switch is written in the clock that leaves it free.
     wire switch_write = ce & job_active & (job_clock >= 4'd10);
     wire [1:0] update_tap = update_index[1:0];
+
+    wire [1:0] store_tap = row_pointer + c_tag[1:0];
+    assign switched_i = row_store_i[store_tap];
+    assign switched_q = row_store_q[store_tap];
 
     reg [3:0]  pending_taps;
     assign pending = pending_taps;
