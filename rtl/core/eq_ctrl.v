@@ -73,7 +73,7 @@ module eq_ctrl (
 
     localparam [1:0] IDLE = 2'd0, SEARCH = 2'd1, TRAIN = 2'd2, TRACK = 2'd3;
     localparam [8:0] R_HOLD = 9'd276;
-    localparam [23:0] ACQUIRE_RESET = 24'h821325;
+    localparam [23:0] ACQUIRE_RESET = 24'h823326;
     localparam [23:0] ACQUIRE_FIELDS = 24'hf3373f;
 
     wire c0 = ce & ~phase;
@@ -124,7 +124,7 @@ module eq_ctrl (
             energy_beta <= 4'd8;
             recenter_tau <= 4'd10;
             ratio <= 7'd14;
-            train_frames <= 8'd8;
+            train_frames <= 8'd1;
             phase_kp <= 4'd2;
             phase_ki <= 5'd11;
             acquire <= ACQUIRE_RESET;

@@ -517,7 +517,7 @@ int main(int argc, char** argv)
         }
         return core->reg_rdata;
     };
-    static const uint32_t reset_value[12] = {0xF, 0, 0, 5, 7, 8, 10, 14, 8, 2, 11, 0x821325};
+    static const uint32_t reset_value[12] = {0xF, 0, 0, 5, 7, 8, 10, 14, 1, 2, 11, 0x823326};
     static const uint32_t field_mask[12] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xF3373F};
     uint32_t written[12];
     for (int k = 0; k < 12; k++) written[k] = reset_value[k];
