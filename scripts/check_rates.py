@@ -61,7 +61,7 @@ class Run:
 
 def stream(run, targets, rows):
     run.summary()
-    clocks = run.find(r"rate: clocks front end " + NUMBER + r" ppm(?: on its exact period)?\s*, reference " + NUMBER +
+    clocks = run.find(r"rate: clocks front end " + NUMBER + r" ppm, reference " + NUMBER +
                       r" ppm, PHY " + NUMBER + " ppm", "clock offsets")
     launched = run.find(r"rate: front end launched (\d+) samples over " + NUMBER + r" us, " + NUMBER + " Msps",
                         "front end rate")

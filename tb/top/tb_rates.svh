@@ -13,7 +13,6 @@
   initial begin
     rate_report = $test$plusargs("rates");
     rate_trace = $test$plusargs("rate_trace");
-    frontend.exact_period = $test$plusargs("exact_clocks");
   end
 
   function automatic real per_second(real count, realtime span);
@@ -52,8 +51,8 @@
     int inputs, launched, words, breaks, runs;
     realtime span;
 
-    $display("rate: clocks front end %0.1f ppm%s, reference %0.1f ppm, PHY %0.1f ppm", frontend.offset_ppm,
-             frontend.exact_period ? " on its exact period" : "", ref_ppm, phy_ppm);
+    $display("rate: clocks front end %0.1f ppm, reference %0.1f ppm, PHY %0.1f ppm", frontend.offset_ppm,
+             ref_ppm, phy_ppm);
 
     launched = frontend.sent.size();
     if (launched > 1) begin

@@ -29,7 +29,6 @@ module tb_rx_frontend (
   real step_ppm = 0.0;
   real step_rate = 0.0;
   real step_now = 0.0;
-  bit  exact_period = 0;
   realtime grid = -1.0;
 
   // lane skew, whole bits plus a fraction of a bit in ns
@@ -91,6 +90,15 @@ module tb_rx_frontend (
     return real'(low) + (when - start) / span;
   endfunction
 
+  // Waits are rounded to whole picoseconds, and one that rounds to zero is skipped. After a
+  // computed delay that rounds to zero, Verilator 5.046 propagates the pins written by this
+  // model only at its next event, which can be the clock edge half a bit later.
+  task automatic wait_until(realtime target);
+    longint picoseconds;
+    picoseconds = longint'((target - $realtime) * 1000.0);
+    if (picoseconds > 0) #(picoseconds / 1000.0);
+  endtask
+
   function automatic logic [15:0] make_word(logic [11:0] component, bit marker,
                                             logic [1:0] header, bit bad_parity);
     logic parity;
@@ -143,7 +151,7 @@ module tb_rx_frontend (
   endtask
 
   initial begin
-    realtime start, target;
+    realtime start;
     real period, half;
     logic [7:0] value;
     int order[8];
@@ -175,9 +183,9 @@ module tb_rx_frontend (
       end
       start = $realtime;
 
-      // Every delay is rounded to 1 ps, which is 400 ppm of a bit, so an exact period keeps
-      // the edges on their ideal times and lets an offset of a few hundred ppm take effect.
-      if (exact_period && grid > start - 0.001 && grid < start + 0.001) start = grid;
+      // Every delay is rounded to 1 ps, which is 400 ppm of a bit, so the bits are timed from
+      // their ideal start and not from the rounded one, or any offset below 200 ppm would be lost.
+      if (grid > start - 0.001 && grid < start + 0.001) start = grid;
 
       // frequency glide
       period = bit_period(start);
@@ -227,17 +235,14 @@ module tb_rx_frontend (
         int l;
         l = order[k];
         if (value[l] != data_p[l]) begin
-          target = start + skew_fraction[l];
-          if (target > $realtime) #(target - $realtime);
+          wait_until(start + skew_fraction[l]);
           data_p[l] = value[l];
         end
       end
-      target = start + half;
-      if (target > $realtime) #(target - $realtime);
+      wait_until(start + half);
       clk_p = ~clk_p;
-      target = start + period;
-      grid = target;
-      #(target - $realtime);
+      grid = start + period;
+      wait_until(grid);
     end
   end
 
