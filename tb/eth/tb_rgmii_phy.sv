@@ -42,13 +42,17 @@ module tb_rgmii_phy (
     return ~crc;
   endfunction
 
-  // receive clock of the PHY
+  // receive clock of the PHY, each edge at its ideal time, because a half period rounded to
+  // 1 ps would drop any offset below 125 ppm
   initial begin
+    realtime next_edge;
     rxc = 0;
     rx_ctl = 0;
     rxd = 0;
+    next_edge = 0.0;
     forever begin
-      #(4.0 / (1.0 + ppm * 1.0e-6));
+      next_edge += 4.0 / (1.0 + ppm * 1.0e-6);
+      #(next_edge - $realtime);
       if (running) rxc = ~rxc;
     end
   end

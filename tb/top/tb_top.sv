@@ -95,8 +95,17 @@ module tb_top;
   end
 `endif
 
-  // board oscillators, each off nominal by its own offset
-  initial forever #(20.0 / (1.0 + ref_ppm * 1.0e-6)) clk_ref = ~clk_ref;
+  // board oscillator off nominal by its own offset, each edge at its ideal time, because a
+  // half period rounded to 1 ps moves in steps of 50 ppm
+  initial begin
+    realtime next_edge;
+    next_edge = 0.0;
+    forever begin
+      next_edge += 20.0 / (1.0 + ref_ppm * 1.0e-6);
+      #(next_edge - $realtime);
+      clk_ref = ~clk_ref;
+    end
+  end
 
   // check counting
   int passed = 0;
