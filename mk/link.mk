@@ -19,7 +19,9 @@ LINK_RUNS := \
     skew:+test=skew+seed=4 \
     shift:+test=shift+seed=7 \
     resets:+test=resets+seed=8 \
-    margin:+test=margin+seed=9
+    margin:+test=margin+seed=9 \
+    clock_fast:+test=relink+relinks=4+fe_ppm=150+seed=11 \
+    clock_slow:+test=relink+relinks=4+fe_ppm=-200+seed=12
 
 .PHONY: test-link link-sources lint-link test-regbus
 

@@ -51,6 +51,12 @@ PLANTS = [
        "launch_match <= slot == launch_before;",
        "launch_match <= slot == launch_slots;")],
      "the registered launch compare disagrees"),
+    # lane 3 delayed by 44 taps (1.1 ns), its edges 0.15 ns before the sampling edges
+    ("sampling-margin", "+test=relink +relinks=1 +fe_ppm=150 +seed=11",
+     [("rtl/proto/link_rx.v",
+       "delay_target[clear] <= 7'd0;",
+       "delay_target[clear] <= (clear == 3) ? 7'd44 : 7'd0;")],
+     "sampling margin"),
 ]
 
 

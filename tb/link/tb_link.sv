@@ -3,7 +3,6 @@
 module tb_link;
 
     localparam int FRAME = 2048;
-    localparam real BIT = 2.5;
 
     // front end and pads
     logic       rx_clk_pad;
@@ -46,13 +45,19 @@ module tb_link;
         .clk_out0(), .clk_out1(tx_eclk_src), .clk_out2(), .clk_out3(), .locked()
     );
 
-    // core clock, locked to the front end at a random phase
+    // core clock, locked to the front end at a random phase, each edge at its ideal time
     logic core_clk = 0;
     real  core_phase = 0.0;
 
     initial begin
+        realtime next_edge;
         #(core_phase);
-        forever #10 core_clk = ~core_clk;
+        next_edge = $realtime;
+        forever begin
+            next_edge += 4.0 * frontend.bit_period;
+            #(next_edge - $realtime);
+            core_clk = ~core_clk;
+        end
     end
 
     // resets, asserted at once and released on their own clocks
@@ -367,6 +372,48 @@ module tb_link;
                 transfer_violation($sformatf("slot reference changed %.3f ns before tx_clk", $realtime - reference_change));
         end
     end
+
+    // Every change at an IDDRX2F data input must keep the pin setup and hold window of the
+    // receive budget (0.32 ns) from each rx_eclk edge, so a sampling point that drifts towards
+    // the data edges fails here before it costs a word.
+    localparam real SAMPLING_WINDOW = 0.32;
+
+    wire [7:0] sampled_data;
+    realtime   eclk_edge = -1.0;
+    realtime   data_change [8] = '{default: -1.0};
+    logic [7:0] data_seen = '0;
+    real       setup_least = 1.0e9;
+    real       hold_least = 1.0e9;
+
+    for (genvar l = 0; l < 8; l++) begin : sampled
+        assign sampled_data[l] = dut.rx_lane[l].delayed;
+    end
+
+    always @(dut.rx_eclk) begin
+        eclk_edge = $realtime;
+        for (int l = 0; l < 8; l++)
+            if (data_change[l] >= 0.0) begin
+                if ($realtime - data_change[l] < setup_least)
+                    setup_least = $realtime - data_change[l];
+                if ($realtime - data_change[l] < SAMPLING_WINDOW)
+                    $fatal(1, "sampling margin: lane %0d changed %.3f ns before an rx_eclk edge, inside the %.2f ns window",
+                           l, $realtime - data_change[l], SAMPLING_WINDOW);
+            end
+    end
+
+    always @(sampled_data)
+        for (int l = 0; l < 8; l++)
+            if (sampled_data[l] !== data_seen[l]) begin
+                data_seen[l] = sampled_data[l];
+                data_change[l] = $realtime;
+                if (eclk_edge >= 0.0) begin
+                    if ($realtime - eclk_edge < hold_least)
+                        hold_least = $realtime - eclk_edge;
+                    if ($realtime - eclk_edge < SAMPLING_WINDOW)
+                        $fatal(1, "sampling margin: lane %0d changed %.3f ns after an rx_eclk edge, inside the %.2f ns window",
+                               l, $realtime - eclk_edge, SAMPLING_WINDOW);
+                end
+            end
 
     // state trace with +trace
     bit trace = 0;

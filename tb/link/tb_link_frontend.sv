@@ -9,6 +9,7 @@ module tb_link_frontend #(
     int     offset_bits = 0;
     int     skew_bits [8] = '{default: 0};
     bit     running = 0;
+    real    offset_ppm = 0.0;
     bit     constant_samples = 0;
     logic [11:0] constant_value = 12'h5a3;
 
@@ -68,9 +69,18 @@ module tb_link_frontend #(
         data_pad = 0;
     end
 
+    // bits are timed from their ideal start, because a delay rounded to 1 ps is 400 ppm of a bit
+    realtime bit_start = -1.0;
+    real     bit_period = 2.5;
+
     always begin
-        if (!running)
+        if (!running) begin
             @(posedge running);
+            bit_start = $realtime;
+        end
+        if (bit_start < 0.0)
+            bit_start = $realtime;
+        bit_period = 2.5 / (1.0 + offset_ppm * 1.0e-6);
         for (int l = 0; l < 8; l++) begin
             longint      position;
             longint      index;
@@ -94,15 +104,18 @@ module tb_link_frontend #(
                 end
                 data_pad[l] = value;
                 if (l == 0 && bit_in_word == 0 && w[1]) begin
-                    marker_time.push_back($realtime + 1.25);
+                    marker_time.push_back(bit_start + bit_period / 2.0);
                     marker_index.push_back(index);
                 end
             end
         end
         if (error_words > 0 && (bit_count - offset_bits - skew_bits[error_lane]) % 16 == 15)
             error_words--;
-        #1.25 clk_pad = (bit_count % 2 == 0);
-        #1.25 bit_count++;
+        #(bit_start + bit_period / 2.0 - $realtime);
+        clk_pad = (bit_count % 2 == 0);
+        bit_start += bit_period;
+        #(bit_start - $realtime);
+        bit_count++;
     end
 
 endmodule

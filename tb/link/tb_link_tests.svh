@@ -50,7 +50,7 @@
     task automatic check_latency(string where, realtime measured);
         real    bits;
         longint whole;
-        bits  = (measured - 2.5 - BIT / 2) / BIT;
+        bits  = (measured - 1.5 * frontend.bit_period) / frontend.bit_period;
         whole = longint'(bits);
         if (bits - whole > 0.1 || whole - bits > 0.1)
             fail($sformatf("%s: latency %.3f ns is not on the bit grid", where, measured));
@@ -365,6 +365,7 @@
             test_name = "relink";
         void'($value$plusargs("pipe=%d", pipe));
         void'($value$plusargs("relinks=%d", relinks));
+        void'($value$plusargs("fe_ppm=%f", frontend.offset_ppm));
         core.pipe = pipe;
         frontend.offset_bits = 7;
         frontend.running = 1;
@@ -389,6 +390,8 @@
             fail("no samples were checked");
         $display("%t %s: %0d receive and %0d transmit samples checked, %0d latency checks, %0d first launches",
                  $realtime, test_name, rx_checked, tx_checked, latency.size(), first_launches);
+        $display("%t front end %.1f ppm, least sampling margin %.3f ns setup, %.3f ns hold", $realtime,
+                 frontend.offset_ppm, setup_least, hold_least);
         if (errors == 0)
             $display("PASS %s", test_name);
         else
