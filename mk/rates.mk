@@ -4,7 +4,7 @@ RATES_TOP_SIM := $(BUILD)/toptb/top/Vtb_top
 RATES_TRACE_SIM := $(BUILD)/trace/obj/tb_trace
 RATES_TOP_LIST := tests/cases/top_rate.list
 RATES_TOP_CASES := rate-stream-fast rate-stream-slow rate-stream-grid rate-ethernet
-RATES_TRACE_ARGS := +test=fill +seed=8 +exact_clocks +core_ppm=150 +sys_ppm=-150 +watchdog_ms=3000
+RATES_TRACE_ARGS := +test=fill +seed=8 +exact_clocks +core_ppm=100 +sys_ppm=-100 +watchdog_ms=3000
 
 .PHONY: test-rates $(addprefix rates-,$(RATES_TOP_CASES)) rates-trace-fill
 

@@ -8,6 +8,37 @@ Clocks
 
 Every clock, with its source, network and consumers, is listed in the Clock and reset plan (section Clocks). The sdram_pin_clk phase places the SDRAM read data around a sys_clk edge and the commands inside the part's setup and hold window, as the SDRAM chapter derives.
 
+Clock limits
+~~~~~~~~~~~~
+
+Three clocks come from outside the prototype, and every figure of this specification holds while each stays within its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Limit
+     - Held by
+   * - forwarded receive clock
+     - ``rx_clk_p``
+     - 200 MHz ±100 ppm
+     - the front end
+   * - board reference
+     - ``clk_ref``
+     - 25 MHz ±100 ppm
+     - the board's oscillator
+   * - PHY receive clock
+     - ``rgmii_rxc``
+     - 125 MHz ±100 ppm
+     - the PHY
+
+The reference is multiplied by five into sys_clk, which leaves as the RGMII transmit clock, so it must keep the ±100 ppm of every gigabit Ethernet clock, the same limit as the PHY's. A crystal oscillator with the usual total stability of ±50 ppm (initial tolerance, temperature, supply and ageing together) meets it with half of the limit to spare.
+
+The requirements give no figure for the forwarded clock. The front end derives it from its converter clock, which a radio front end usually synthesizes from a frequency reference far tighter than a plain crystal. The limit is set to the same ±100 ppm as the board's clocks, so that a front end running from an ordinary ±50 ppm crystal oscillator, as on a bench, is covered as well.
+
+The design needs neither limit for its own timing. The receive path is source-synchronous, and the core and the transmit link follow the forwarded clock through the link PLL, whose lock window is 0.5 %. The two sources meet only in the trace capture, which stores the input at the forwarded clock's rate into an SDRAM clocked from the reference, and which is loaded most with the forwarded clock at +100 ppm and the reference at -100 ppm. The top-level testbench places every edge of the three clocks on its ideal time, and its rate runs take the forwarded clock to each end of its limit with the reference at the other end. A step of the forwarded clock beyond the PLL's lock window is handled as a lost clock (Clock-loss and unlock fallback).
+
 PLL settings
 ~~~~~~~~~~~~
 

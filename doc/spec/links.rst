@@ -1,7 +1,7 @@
 Links
 -----
 
-Both links are source-synchronous LVDS at 2.5 V with a center-aligned forwarded clock of 200 MHz and 400 Mb/s per data pair. Every lane sends one 16-bit word per sample period, most significant bit first. Bits 15:14 of every word are the sync header, which alternates between 01 and 10 from one sample to the next and is 01 on the marked sample.
+Both links are source-synchronous LVDS at 2.5 V with a center-aligned forwarded clock of 200 MHz and 400 Mb/s per data pair. The receive clock must stay within the limit given in Clocks and resets (Clock limits), and the transmit clock follows it through the link PLL. Every lane sends one 16-bit word per sample period, most significant bit first. Bits 15:14 of every word are the sync header, which alternates between 01 and 10 from one sample to the next and is 01 on the marked sample.
 
 Words
 ~~~~~
