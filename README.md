@@ -19,7 +19,7 @@ Outside CI:
 | `make test-core-long`, `make test-top-long` | full-length bit-exact RTL runs against the model |
 | `make test-replay-long` | a trace of about 205,000 samples after a core reset, read back and replayed through the model against the launched outputs |
 | `make test-trace-long` | a trace that wraps the whole sample region before its trigger |
-| `make -j2 test-rates` | the rate runs: a million samples at each end of the clock offsets and at +400 ppm with the trace armed, a capture that fills the whole sample region, and register access and trace readout through the RGMII pins, each figure checked against its target by `scripts/check_rates.py` (about an hour on two cores) |
+| `make -j4 test-rates` | the rate runs: a million samples with the front end at each end of its clock limit and at +400 ppm with the trace armed, a capture that fills the whole sample region, and register access and trace readout through the RGMII pins, each figure checked against its target by `scripts/check_rates.py` (about 30 minutes on four cores, an hour on two) |
 | `make test-trace-settings` | the trace unit built with each of seven wrong SDRAM controller settings, each of which must trip its check in the SDRAM model |
 | `make test-gate`, `make test-gate-plant` | the top-level smoke case on the synthesized netlist (ECP5 cells, the wrapper layer in its behavioral view), and the same case on a copy with one LUT inverted, which must fail, about 50 minutes for both with two jobs (runs/gate-level.md) |
 | `make -j4 pnr` | place and route of the full design on seeds 1 to 4 with the slice floorplan, the regions and router2's alternate weights, up to 240 minutes per seed, the timing, hold, crossing and I/O budget reports of every seed, and the bitstream and placement picture of the committed seed (`TOP_SEED`, seed 3) |
@@ -105,12 +105,12 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Line coverage of the top-level testbench | 90 % of the lines of rtl/core, rtl/proto, rtl/common and rtl/lib/generic on the CI cases | met: 92.80 % (release run, commit fd8841e), 92.81 % at commit ff1400b, and 92.62 % at commit d40ab1b with the module table; the long cases add no line | `make coverage`, runs/coverage.md |
 | Gate-level smoke test | the smoke case on the synthesized netlist, bit for bit with the model, latency checked | met: 46 of 46 checks, as at RTL, in 598 s; the copy with one LUT inverted fails 5 checks (release run, commit fd8841e) | `make test-gate test-gate-plant`, runs/gate-level.md |
 | Four-state run of the whole design | no unknown or floating output pin or core boundary control after its reset | met in Icarus from power-on through link-up and three output frames; the copy with the core's `out_valid` out of its reset fails on it (release run, commit fd8841e). Two registers rely on their start values (known issue 21) | `make test-fourstate test-fourstate-plant`, runs/four-state.md |
-| Stated rates | 25 Msps in and out at the clock limits with no lost or repeated sample, trace capture at 2.4 Gb/s with refresh over the whole region, readout and register rates | met at -150 and +400 ppm (24.996250 and 25.010004 Msps, a million samples each, bit for bit), missed at +150 ppm, where the rate is met but 2,990 inputs differ from the launched words (known issue 24); capture 2.40036 Gb/s over the whole sample region with 31,569 refreshes and no sample lost; readout 29.65 MB/s; 555,556 single register accesses per second and 8.37 M reads per second in bursts (release run, commit fd8841e) | `make test-rates`, runs/rates.md |
+| Stated rates | 25 Msps in and out at the clock limits with no lost or repeated sample, trace capture at 2.4 Gb/s with refresh over the whole region, readout and register rates | met at the limits of ±100 ppm and at +400 ppm (25.002500, 24.997500 and 25.010000 Msps, a million samples each, bit for bit), capture 2.40024 Gb/s over the whole sample region with 31,572 refreshes and no sample lost, readout 29.65 MB/s, 555,556 single register accesses per second and 8.37 M reads per second in bursts (testbench of commit 253bbcc, release RTL). The earlier miss at +150 ppm was the testbench's, and the same run now passes bit for bit (known issue 24) | `make test-rates`, runs/rates.md |
 | Interface document | every port, register field, frame format, protocol and trace format, with the outcome wherever requests meet | written; each rule names its test or is marked untested (known issue 22) | doc/interface.rst |
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
-| CI | about twenty minutes | every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6) | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
 
 
 ## Known issues
@@ -140,6 +140,6 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 21. **Four-state findings.** The Icarus run of the whole design (runs/four-state.md) needs two registers that rely on their start values: the receive slot phase `phase` in rtl/proto/link_rx.v has no reset, and the register bridge's `ack_tag` in rtl/proto/regbus_bridge.v has no reset either. On the device both start at their configuration values and every start works, and the four-state bench gives them values. An ASIC port needs a reset on each. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression. The power-on count `por_count` is kept at its start value in that run, because it is the device's configuration state and nothing else can reset it.
 22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it. Among the rules marked untested are a write of `launch_offset` while the output runs (it costs a relink), a counter clear in the same cycle as an increment, a `reset_pulse` write during a pulse, arming during capture or readout, trace settings written during capture, and a stop and a trigger in one write. A write that sets bit 0 or bit 1 of `mac_control` cuts the host off until sys_rst (the button or a power cycle), because every request arrives through the receive side. The command write to the core is staged in the phase 0 clock and can complete after a core_rst that was requested behind it. `launch_fill` is not cleared by sys_rst. No bench checks the register bus latencies that the interface document gives per block.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
-24. **Rate runs.** The stream at the clock limits meets its rate with the front end at -150 and +400 ppm, but the run at +150 ppm misses: at commit 6647126 0.59 % of lane 0's words were wrong with one realignment, and on the release commit the run stays in one piece at exactly the target rate but 2,990 core inputs still differ from the launched words. The same error appears in short runs at +150, +200 and -200 ppm on exact periods, always on lane 0, the lane without skew, so a race of the generic input models at the picosecond is the likely cause, but it is not proved (runs/rates.md). The other benches wait bit periods rounded to whole picoseconds, so their front-end offsets below 200 ppm have never reached the link. The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 740 to 900 samples per second of wall time, so the rate runs take about an hour on two cores.
+24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound met by placement only.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns on seeds 1 and 3 against the one-period bound of 8 ns, because the chain and its source logic were placed 50 to 60 rows apart. On every seed of the release run it is inside its bound, but nothing in the floorplan keeps the two together (runs/top/crossings.md).
