@@ -36,7 +36,7 @@ rate: clocks front end 150.0 ppm, reference 35.0 ppm, PHY -60.0 ppm
 rate: front end launched 16384 samples over 655.320 us, 25.000000 Msps
 ```
 
-The PHY model and the reference rounded their half periods in the same way, which dropped any PHY offset below 125 ppm and moved the reference's in steps of 50 ppm, so the earlier runs gave the PHY ±250 ppm. Since commits e6aad8c and 2800f21 the front end, the reference and the PHY model time every edge from its ideal time in every case, so each offset holds on average with ±0.5 ps of jitter, and `+exact_clocks` is gone from the top-level testbench. The top-level CI cases now run the front end up to each end of its limit: `linkup` at +60 ppm and `clock-loss` at -60 ppm, each with the default 40 ppm of wander, and the reference at the other end of its limit. The trace unit bench keeps its own `+exact_clocks` option.
+The PHY model and the reference rounded their half periods in the same way, which dropped any PHY offset below 125 ppm and moved the reference's in steps of 50 ppm, so the earlier runs gave the PHY ±250 ppm. Since commits e6aad8c and 2800f21 the front end, the reference and the PHY model time every edge from its ideal time in every case, so each offset holds on average with ±0.5 ps of jitter, and `+exact_clocks` is gone from the top-level testbench. The top-level CI cases now run the front end up to each end of its limit: `linkup` at +60 ppm and `clock-loss` at -60 ppm, each with the default 40 ppm of wander, and the reference at the other end of its limit. The full-length list's `clock-loss-2` and its two planted cases moved to the same offsets, and at commit 253bbcc the case passes and both plants are caught (`tb/top/run_cases.py` on those three lines). The rest of the full-length list was not run again. The trace unit bench keeps its own `+exact_clocks` option.
 
 ## Lane 0 errors at +150 ppm
 
