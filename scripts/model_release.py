@@ -86,9 +86,13 @@ def run_case(eqmodel, folder, acquire, case):
             if acquire is not None:
                 out.write("0 acquire %d\n" % acquire)
                 out.write("0 train_frames %d\n" % RELEASE_TRAIN_FRAMES)
+            # a case's own acquire records came with the change, and release 1.0 ran the case without them
             if cfg:
                 with open(os.path.join(CASES, cfg)) as records:
-                    out.write(records.read())
+                    for line in records:
+                        fields = line.split()
+                        if acquire is None or len(fields) < 2 or fields[1] != "acquire":
+                            out.write(line)
     command = [eqmodel, "run", "--cin", base + ".cin", "--cout", base + ".cout", "--probe", base + ".probe",
                "--probe-weights", base + ".w", "--events", base + ".ev"]
     if config:
