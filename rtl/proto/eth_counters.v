@@ -15,8 +15,8 @@ module eth_counters #(
     output reg  [WIDTH-1:0] sent,
     output reg  [WIDTH-1:0] dropped,
     output reg  [WIDTH-1:0] refused,
-    input  wire [2:0]       read_outcome,
-    output wire [WIDTH-1:0] outcome_count
+    input  wire [2:0]       read_word,
+    output reg  [WIDTH-1:0] outcome_count
 );
 
     // The carry out of each increment is the saturation test, so no all-ones compare is
@@ -51,6 +51,7 @@ module eth_counters #(
     (* ram_style = "distributed" *) reg [WIDTH-1:0] outcome_counts [0:7];
     (* ram_style = "distributed" *) reg [WIDTH-1:0] outcome_copy [0:7];
     reg [7:0] outcome_stored;
+    reg [7:0] copy_stored;
 
     // An outcome is read in one cycle and incremented and written in the next. When the
     // outcome before it has the same slot, it takes that sum instead of the memory, and a
@@ -70,11 +71,14 @@ module eth_counters #(
             read_valid <= 1'b0;
             add_valid <= 1'b0;
             outcome_stored <= 8'd0;
+            copy_stored <= 8'd0;
         end else begin
             read_valid <= outcome_valid;
             add_valid <= read_valid;
-            if (add_valid)
+            if (add_valid) begin
                 outcome_stored[add_slot] <= 1'b1;
+                copy_stored[add_slot + 3'd2] <= 1'b1;
+            end
         end
 
     always @(posedge sys_clk) begin
@@ -85,10 +89,17 @@ module eth_counters #(
         add_value <= read_forward ? add_result : read_fresh ? {WIDTH{1'b0}} : outcome_counts[read_slot];
         if (add_valid) begin
             outcome_counts[add_slot] <= add_result;
-            outcome_copy[add_slot] <= add_result;
+            outcome_copy[add_slot + 3'd2] <= add_result;
         end
     end
 
-    assign outcome_count = outcome_stored[read_outcome] ? outcome_copy[read_outcome] : {WIDTH{1'b0}};
+    // The read copy is kept at the register word's low bits (slot + 2), so the request's
+    // address reads it without an adder, and its output is registered to start the answer
+    // mux from a flip-flop.
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst)
+            outcome_count <= {WIDTH{1'b0}};
+        else
+            outcome_count <= copy_stored[read_word] ? outcome_copy[read_word] : {WIDTH{1'b0}};
 
 endmodule

@@ -264,12 +264,12 @@ module eth_unit #(
     reg  [31:0] read_word;
 
     // A read is answered one cycle after the request is held, so the counter memory and the
-    // word select do not follow the decode in one sys_clk cycle.
+    // word select do not follow the decode in one sys_clk cycle. The outcome counters are
+    // read from the request's word into a register that is ready with word_held.
     reg  [4:0]  word_held;
     reg         read_held;
     reg         access_held;
     reg         listed_held;
-    wire [2:0]  outcome_slot = word_held[2:0] - 3'd2;
 
     eth_counters u_counters (
         .sys_clk(sys_clk),
@@ -284,7 +284,7 @@ module eth_unit #(
         .sent(sent_count),
         .dropped(dropped_count),
         .refused(refused_count),
-        .read_outcome(outcome_slot),
+        .read_word(word[2:0]),
         .outcome_count(outcome_count)
     );
 

@@ -9,7 +9,7 @@ module tb_eth_counters;
   logic       count_frame = 0, count_sent = 0, count_dropped = 0, count_refused = 0;
   logic       outcome_valid = 0;
   logic [2:0] outcome = 0;
-  logic [2:0] read_outcome = 0;
+  logic [2:0] read_word = 0;
 
   wire [31:0] frames, sent, dropped, refused, outcome_count;
   wire [NARROW-1:0] narrow_frames, narrow_sent, narrow_dropped, narrow_refused, narrow_count;
@@ -21,7 +21,7 @@ module tb_eth_counters;
     .count_frame(count_frame), .count_sent(count_sent), .count_dropped(count_dropped), .count_refused(count_refused),
     .outcome_valid(outcome_valid), .outcome(outcome),
     .frames(frames), .sent(sent), .dropped(dropped), .refused(refused),
-    .read_outcome(read_outcome), .outcome_count(outcome_count)
+    .read_word(read_word), .outcome_count(outcome_count)
   );
 
   // the narrow copy saturates within the run
@@ -30,7 +30,7 @@ module tb_eth_counters;
     .count_frame(count_frame), .count_sent(count_sent), .count_dropped(count_dropped), .count_refused(count_refused),
     .outcome_valid(outcome_valid), .outcome(outcome),
     .frames(narrow_frames), .sent(narrow_sent), .dropped(narrow_dropped), .refused(narrow_refused),
-    .read_outcome(read_outcome), .outcome_count(narrow_count)
+    .read_word(read_word), .outcome_count(narrow_count)
   );
 
   // reference counts, unsaturated; slots 0 to 7 are the outcomes, 8 to 11 the others
@@ -66,7 +66,9 @@ module tb_eth_counters;
     longint value;
     repeat (4) @(negedge clk);
     for (int slot = 0; slot < 8; slot++) begin
-      read_outcome = slot[2:0];
+      // the read copy sits at the register word's low bits and answers after a clock
+      read_word = slot[2:0] + 3'd2;
+      @(posedge clk);
       #1;
       check(outcome_count == saturate(expected[slot], 32),
             $sformatf("%s: outcome %0d reads %0d, expected %0d", what, slot, outcome_count, expected[slot]));
@@ -98,8 +100,10 @@ module tb_eth_counters;
         @(negedge clk);
         rst = 0;
         #1;
+        check(outcome_count == 0 && narrow_count == 0, "the outcome read reads zero in the first cycle after sys_rst");
         for (int slot = 0; slot < 8; slot++) begin
-          read_outcome = slot[2:0];
+          read_word = slot[2:0] + 3'd2;
+          @(posedge clk);
           #0.1;
           check(outcome_count == 0 && narrow_count == 0, $sformatf("outcome %0d reads zero after sys_rst", slot));
         end
