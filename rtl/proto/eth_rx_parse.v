@@ -69,9 +69,12 @@ module eth_rx_parse #(
     reg [10:0]  index;
     reg [47:0]  destination;
     reg [447:0] held;
+    reg         held_shift;
+    reg [7:0]   held_byte;
+    reg [7:0]   last_byte;
     reg [19:0]  ip_sum;
     reg [20:0]  udp_sum;
-    wire [15:0] word = {held[7:0], data};
+    wire [15:0] word = {last_byte, data};
 
     // Byte classes of the next position are registered with the byte before it, so that a
     // data byte only gates them. They are decoded by equality, which maps to LUTs rather
@@ -91,6 +94,17 @@ module eth_rx_parse #(
                                      k + 1 == 39};
         end
     endfunction
+
+    // The held bytes are shifted a cycle after their byte, from a register, because the
+    // shift enable reaches all 448 flip-flops. The sums take the byte before from last_byte.
+    always @(posedge sys_clk) begin
+        held_shift <= next_byte && in_held;
+        held_byte <= data;
+        if (byte_in)
+            last_byte <= data;
+        if (held_shift)
+            held <= {held[439:0], held_byte};
+    end
 
     // the udp length enters the udp sum twice, once for the pseudo header
     wire [16:0] udp_term = length_word ? {word, 1'b0} : {1'b0, word};
@@ -118,8 +132,6 @@ module eth_rx_parse #(
         end else if (next_byte) begin
             if (in_destination)
                 destination <= {destination[39:0], data};
-            if (in_held)
-                held <= {held[439:0], data};
             if (ip_word)
                 ip_sum <= ip_sum + {4'd0, word};
             if (udp_word)
@@ -169,9 +181,9 @@ module eth_rx_parse #(
     wire [15:0] udp_length = tail[31:16];
     wire [15:0] udp_checksum = tail[15:0];
 
-    // Field sums are registered every cycle. The held bytes only change at byte 6 of the
-    // next frame, at least seven cycles after the end mark, so they are settled for the
-    // whole judgement.
+    // Field sums are registered every cycle. The held bytes settle in the cycle after the end
+    // mark and only change at byte 6 of the next frame, at least eight cycles after the end
+    // mark, so they are settled for the whole judgement.
     reg [16:0] ip_needed;
     reg [16:0] ip_room;
 
