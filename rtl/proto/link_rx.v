@@ -565,9 +565,26 @@ module link_rx #(
         saturate_add = (count > 16'hffff - {12'd0, amount}) ? 16'hffff : count + {12'd0, amount};
     endfunction
 
-    // a write is performed exactly when it is acknowledged, so the register bridge can
-    // tell a performed write from one cut off by the reset
-    wire clear_write = reg_write && !rst;
+    // A write is taken into a register and performed and acknowledged in the next cycle, so
+    // rx_rst reaches the counters through one flip-flop instead of their data inputs. A write
+    // is performed exactly when it is acknowledged, so the register bridge can tell a performed
+    // write from one cut off by the reset.
+    reg        write_taken;
+    reg [9:0]  write_addr;
+    reg [6:0]  write_data;
+    wire       clear_write = write_taken;
+
+    always @(posedge clk or posedge rst)
+        if (rst)
+            write_taken <= 1'b0;
+        else
+            write_taken <= reg_write;
+
+    always @(posedge clk)
+        if (reg_write) begin
+            write_addr <= reg_addr;
+            write_data <= reg_wdata[6:0];
+        end
 
     always @(posedge clk or posedge config_rst) begin
         if (config_rst) begin
@@ -579,38 +596,38 @@ module link_rx #(
             for (clear = 0; clear < 8; clear = clear + 1)
                 delay_target[clear] <= 7'd0;
         end else begin
-            if (clear_write && reg_addr == 10'h008)
+            if (clear_write && write_addr == 10'h008)
                 realign_count <= 16'd0;
             else if (loss || force_realign)
                 realign_count <= saturate_add(realign_count, 4'd1);
 
-            if (clear_write && reg_addr == 10'h00c)
+            if (clear_write && write_addr == 10'h00c)
                 header_count <= 16'd0;
             else
                 header_count <= saturate_add(header_count, header_event);
 
-            if (clear_write && reg_addr == 10'h010)
+            if (clear_write && write_addr == 10'h010)
                 parity_count <= 16'd0;
             else
                 parity_count <= saturate_add(parity_count, parity_event);
 
-            if (clear_write && reg_addr == 10'h014)
+            if (clear_write && write_addr == 10'h014)
                 marker_count <= 16'd0;
             else if (marker_fault)
                 marker_count <= saturate_add(marker_count, 4'd1);
 
-            if (clear_write && reg_addr == 10'h018)
+            if (clear_write && write_addr == 10'h018)
                 slip_count <= 16'd0;
             else if (slipped)
                 slip_count <= saturate_add(slip_count, 4'd1);
 
-            if (clear_write && reg_addr[9:5] == 5'b00010)
-                delay_target[reg_addr[4:2]] <= reg_wdata[6:0];
+            if (clear_write && write_addr[9:5] == 5'b00010)
+                delay_target[write_addr[4:2]] <= write_data;
         end
     end
 
-    // register port, silent while rx_rst is asserted; a write is acknowledged in its own
-    // cycle, a read in the next
+    // register port, silent while rx_rst is asserted; a read or a write is acknowledged in
+    // the next cycle
     reg read_ack;
 
     assign reg_ack = clear_write || read_ack;
@@ -622,7 +639,7 @@ module link_rx #(
             force_realign <= 1'b0;
         end else begin
             read_ack      <= reg_read;
-            force_realign <= reg_write && reg_addr == 10'h004 && reg_wdata[0];
+            force_realign <= write_taken && write_addr == 10'h004 && write_data[0];
             reg_rdata     <= 32'd0;
             if (reg_read) begin
                 casez (reg_addr)

@@ -54,7 +54,6 @@ module link_rx_lane (
     // of lane 0, whose restart clears last_valid for the word that follows at once, and
     // the other lanes are not hunting then.
     reg  [1:0]  last_header = 2'b00;
-    reg  [15:0] alternates_at = 16'h0000;
     wire [15:0] alternates_next;
 
     generate
@@ -66,16 +65,26 @@ module link_rx_lane (
     always @(posedge clk) begin
         parity_at     <= parity_next;
         form_at       <= form_next;
-        alternates_at <= alternates_next;
     end
 
-    // word checks
-    wire parity_ok = parity_at[position];
-    wire form_ok   = form_at[position];
+    // Word checks at the pick position, selected a cycle ahead into registers so that the
+    // 16-way select is off the path into the good flags. The selection matches the one at
+    // the pick because position holds for at least one cycle before every extraction whose
+    // checks are used: the lock search moves it two cycles after an extraction, and a grid
+    // shift or slip of lane 0 is followed by a skipped word or by a locked lane.
+    reg parity_ok = 1'b0;
+    reg form_ok = 1'b0;
+    reg alternates_picked = 1'b0;
+
+    always @(posedge clk) begin
+        parity_ok <= parity_next[position];
+        form_ok <= form_next[position];
+        alternates_picked <= alternates_next[position];
+    end
 
     reg        last_valid  = 1'b0;
 
-    wire alternates = !last_valid || alternates_at[position];
+    wire alternates = !last_valid || alternates_picked;
     wire header_ok  = form_ok && alternates;
 
     // word delay for lane alignment
