@@ -72,6 +72,40 @@ for (kind, y, slice_index), members in sorted(groups.items()):
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
         placed += 1
 
+# The sys reset chain and the register that resets it share one tile beside the top clock buffers, where
+# the sys_rst DCCA is, so the release from osc_clk and the route into the buffer are a few tiles long on
+# every seed. They are found from the buffer: its input comes from the last chain flip-flop, whose reset
+# comes from the request register, which resets the whole chain.
+reset_buffer = "u_resets.u_sys_reset_buffer.buffer"
+if core:
+    if reset_buffer not in ctx.cells:
+        raise RuntimeError(f"floorplan: {reset_buffer} not found")
+    chain_end = ctx.cells[reset_buffer].ports["CLKI"].net.driver.cell
+    request = chain_end.ports["LSR"].net.driver.cell
+    if chain_end.type != "TRELLIS_FF" or request is None or request.type != "TRELLIS_FF":
+        raise RuntimeError("floorplan: the sys reset chain is not a flip-flop reset by a flip-flop")
+    request_net = request.ports["Q"].net.name
+    chain = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and cell.ports["LSR"].net is not None and cell.ports["LSR"].net.name == request_net:
+            chain.append(name)
+    chain.sort()
+    if len(chain) != 3 or chain_end.name not in chain:
+        raise RuntimeError(f"floorplan: {len(chain)} flip-flops reset by {request.name}, 3 expected")
+
+    tiles = {}
+    for bel in ctx.getBels():
+        if ctx.getBelType(bel) == "TRELLIS_FF":
+            location = ctx.getBelLocation(bel)
+            tiles.setdefault((location.x, location.y), {})[bel.split("/")[-1]] = bel
+    slots = ["SLICEA.FF0", "SLICEA.FF1", "SLICEB.FF0", "SLICEC.FF0"]
+    reset_tile = min((tile for tile, bels in tiles.items() if tile[1] >= 2
+                      and all(slot in bels and ctx.checkBelAvail(bels[slot]) for slot in slots)),
+                     key=lambda tile: (tile[0] - 69) ** 2 + (tile[1] - 3) ** 2)
+    for name, slot in zip(chain + [request.name], slots):
+        ctx.bindBel(tiles[reset_tile][slot], ctx.cells[name], STRENGTH_USER)
+    print(f"floorplan: sys reset chain and request in tile {reset_tile}")
+
 # sys_clk units beside the rgmii pins and below the sdram command pins, and the rx_clk logic beside
 # the receive pins, which the placer otherwise pulls towards the register bus
 # the sdram controller's read and write data registers stay free, because they serve data pins

@@ -67,6 +67,14 @@ module rst_ctrl #(
     // sys_rst and the power-on reset of the boot count
     wire sys_reset_source = por_active || button_active || !ref_locked;
 
+    // The sys chain is reset from its own register, which the floorplan places beside the chain
+    // and its global buffer, so the release from osc_clk is short by construction. The source
+    // logic is spread over the die, and the one period of sys_clk does not cover a route across it.
+    (* keep *) reg sys_reset_request = 1'b1;
+
+    always @(posedge osc_clk)
+        sys_reset_request <= sys_reset_source;
+
     rst_sync u_por_sync (
         .clk(sys_clk),
         .async_reset(por_active),
@@ -77,7 +85,7 @@ module rst_ctrl #(
 
     rst_sync u_sys_sync (
         .clk(sys_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(sys_reset_local)
     );
 
