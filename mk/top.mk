@@ -14,6 +14,8 @@ TOP_NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf $(TOP_LPF)
 TOP_PNR := $(TOP_NEXTPNR) --placer static --pre-place flow/floorplan.py --router router2 --router2-alt-weights \
     --threads 1 --detailed-timing-report
 TOP_SEEDS := 1 2 3 4
+# no insertion delay of a primary network is known, so the network rows of the crossing check stay unchecked
+TOP_NETWORK_DELAY :=
 TOP_SEED := 3
 TOP_PNR_LIMIT := 240m
 
@@ -47,7 +49,7 @@ $(TOP_BUILD)/pnr.sha256: top-sources
 
 $(TOP_BUILD)/pnr-report.sha256: top-sources
 	@mkdir -p $(@D)
-	@{ echo '$(TOP_SEEDS) $(TOP_SEED)'; sha256sum scripts/report_timing.py scripts/report_paths.py scripts/sdf_timing.py \
+	@{ echo '$(TOP_SEEDS) $(TOP_SEED) $(TOP_NETWORK_DELAY)'; sha256sum scripts/report_timing.py scripts/report_paths.py scripts/sdf_timing.py \
 	  scripts/report_crossings.py flow/crossings.txt scripts/draw_placement.py; } > $@.new
 	@sha256sum scripts/report_io.py >> $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
@@ -151,6 +153,7 @@ $(TOP_BUILD)/pnr/reports.ok: $(addsuffix /report.json,$(TOP_SEED_DIRS)) $(TOP_BU
 	    --output $(TOP_BUILD)/pnr/seed$$seed/io.md || status=1; \
 	  $(PYTHON_SYS) scripts/report_crossings.py --report $(TOP_BUILD)/pnr/seed$$seed/report.json \
 	    --sdf $(TOP_BUILD)/pnr/seed$$seed/goanna_eq.sdf --table flow/crossings.txt \
+	    $(if $(TOP_NETWORK_DELAY),--network-delay $(TOP_NETWORK_DELAY)) \
 	    --output $(TOP_BUILD)/pnr/seed$$seed/crossings.md || status=1; \
 	done; \
 	$(PYTHON_SYS) scripts/report_timing.py --committed $(TOP_SEED) --output $(TOP_BUILD)/pnr/summary.md \

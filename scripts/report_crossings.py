@@ -108,7 +108,12 @@ def main():
     parser.add_argument("--sdf", required=True, help="SDF of the same routed design")
     parser.add_argument("--table", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--network-delay", type=float,
+                        help="insertion delay of a primary network in ns; without it the network rows stay unchecked")
     args = parser.parse_args()
+    if args.network_delay is not None and args.network_delay < 0:
+        print(f"report_crossings: network delay {args.network_delay} ns is negative")
+        return 1
 
     for path in (args.report, args.sdf, args.table):
         if not os.path.exists(path):
@@ -246,8 +251,9 @@ def main():
               "Signals that reach their loads through a DCCA and a primary clock network. Path is the routed "
               "arrival at the buffer input from the launching clock edge, Beyond the longest logic and setup "
               "after the network up to a register, Loads the register pins it reaches, and Left the bound less "
-              "both, which the network's insertion delay must not exceed. nextpnr gives the network no delay "
-              "and no insertion figure is known, so Left is not checked against one.",
+              "both, which the network's insertion delay must not exceed. nextpnr gives the network no delay. "
+              + ("No insertion figure was given, so Left is not checked against one." if args.network_delay is None
+                 else f"Left is checked against an insertion delay of {args.network_delay:.2f} ns."),
               "", "| Buffer | Clock | Loads | Path (ns) | Beyond (ns) | Bound (ns) | Left (ns) | Method | Result |",
               "|---|---|---|---|---|---|---|---|---|"]
     unchecked = []
@@ -277,7 +283,14 @@ def main():
                 result = "FAIL no delay"
             else:
                 left = bound - path - beyond
-                result = "FAIL over bound" if left < 0 else "UNCHECKED network delay"
+                if left < 0:
+                    result = "FAIL over bound"
+                elif args.network_delay is None:
+                    result = "UNCHECKED network delay"
+                elif left < args.network_delay:
+                    result = f"FAIL network {args.network_delay:.2f} ns"
+                else:
+                    result = "ok"
         # loads on other clocks are the assertion inputs of their reset synchronizers, checked as crossings
         crossing_ends = {(cell_name, port) for source, _, cell_name, port in crossings if source == clock}
         others = [end for end, name in load_clocks.items() if name != clock and end not in crossing_ends]
