@@ -566,7 +566,7 @@ The register bus request is a one-cycle pulse in sys_clk, and the answer is a on
      - the bridge posts it at the end of cycle 3, after a register stage in front of the bridge
      - 9 to 10 sys_clk cycles plus 3 + A to 4 + A cycles of the target clock, rounded up to a sys_clk edge
 
-A is the target's own delay: 0 for a tx write, 1 for a tx read, 1 for an rx write, 2 for an rx read, 1 for a core read or write, and 2 for a core write that arrives in a phase 0 clock of the core and for a read of ``entry_state``. A tx write thus takes 13 to 15 cycles at 100 MHz and a core read 19 to 23 at 50 MHz. A write to the rx, core or tx block has taken effect by the time the target acknowledges it.
+A is the target's own delay: 0 for a tx write, 1 for a tx read, 2 for an rx read or write, 1 for a core read or write, and 2 for a core write that arrives in a phase 0 clock of the core and for a read of ``entry_state``. A tx write thus takes 13 to 15 cycles at 100 MHz and a core read 19 to 23 at 50 MHz. A write to the rx, core or tx block has taken effect by the time the target acknowledges it.
 
 Registers
 ---------
