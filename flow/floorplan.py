@@ -72,39 +72,27 @@ for (kind, y, slice_index), members in sorted(groups.items()):
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
         placed += 1
 
-# The sys reset chain and the register that resets it share one tile beside the top clock buffers, where
-# the sys_rst DCCA is, so the release from osc_clk and the route into the buffer are a few tiles long on
-# every seed. They are found from the buffer: its input comes from the last chain flip-flop, whose reset
-# comes from the request register, which resets the whole chain.
-reset_buffer = "u_resets.u_sys_reset_buffer.buffer"
+# The sys reset chain and the register that resets it share a region of 4 by 4 tiles in the middle of
+# the sys_clk units, so the release from osc_clk is a few tiles long on every seed, and the chain's
+# branches reach their units within the period. The chain is found as the three flip-flops reset by
+# the request. A flip-flop bound to a bel here crashes the placer's refinement (nextpnr 0.11), so the
+# cells get a region instead.
+reset_cells = []
 if core:
-    if reset_buffer not in ctx.cells:
-        raise RuntimeError(f"floorplan: {reset_buffer} not found")
-    chain_end = ctx.cells[reset_buffer].ports["CLKI"].net.driver.cell
-    request = chain_end.ports["LSR"].net.driver.cell
-    if chain_end.type != "TRELLIS_FF" or request is None or request.type != "TRELLIS_FF":
-        raise RuntimeError("floorplan: the sys reset chain is not a flip-flop reset by a flip-flop")
-    request_net = request.ports["Q"].net.name
-    chain = []
     for name, cell in ctx.cells:
-        if cell.type == "TRELLIS_FF" and cell.ports["LSR"].net is not None and cell.ports["LSR"].net.name == request_net:
-            chain.append(name)
-    chain.sort()
-    if len(chain) != 3 or chain_end.name not in chain:
-        raise RuntimeError(f"floorplan: {len(chain)} flip-flops reset by {request.name}, 3 expected")
-
-    tiles = {}
-    for bel in ctx.getBels():
-        if ctx.getBelType(bel) == "TRELLIS_FF":
-            location = ctx.getBelLocation(bel)
-            tiles.setdefault((location.x, location.y), {})[bel.split("/")[-1]] = bel
-    slots = ["SLICEA.FF0", "SLICEA.FF1", "SLICEB.FF0", "SLICEC.FF0"]
-    reset_tile = min((tile for tile, bels in tiles.items() if tile[1] >= 2
-                      and all(slot in bels and ctx.checkBelAvail(bels[slot]) for slot in slots)),
-                     key=lambda tile: (tile[0] - 69) ** 2 + (tile[1] - 3) ** 2)
-    for name, slot in zip(chain + [request.name], slots):
-        ctx.bindBel(tiles[reset_tile][slot], ctx.cells[name], STRENGTH_USER)
-    print(f"floorplan: sys reset chain and request in tile {reset_tile}")
+        if cell.type != "TRELLIS_FF":
+            continue
+        for port in ("Q", "LSR"):
+            net = cell.ports[port].net
+            if net is not None and net.name == "u_resets.sys_reset_request":
+                reset_cells.append((port, name))
+    if sorted(port for port, _ in reset_cells) != ["LSR", "LSR", "LSR", "Q"]:
+        raise RuntimeError(f"floorplan: the sys reset request drives {len(reset_cells) - 1} chain flip-flops, "
+                           "3 expected, or is missing")
+    ctx.createRectangularRegion("sys_reset", 86, 28, 89, 31)
+    for _, name in reset_cells:
+        ctx.constrainCellToRegion(name, "sys_reset")
+    print(f"floorplan: sys reset request and chain, {len(reset_cells)} cells in sys_reset")
 
 # sys_clk units beside the rgmii pins and below the sdram command pins, and the rx_clk logic beside
 # the receive pins, which the placer otherwise pulls towards the register bus

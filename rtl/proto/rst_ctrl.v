@@ -1,6 +1,7 @@
 module rst_ctrl #(
     parameter integer POR_CYCLES    = 64,
-    parameter integer BUTTON_CYCLES = 16
+    parameter integer BUTTON_CYCLES = 16,
+    parameter integer SYS_BRANCHES  = 6
 ) (
     input  wire osc_clk,
     input  wire reset_n,
@@ -15,7 +16,7 @@ module rst_ctrl #(
     input  wire core_request,
     output wire ref_pll_reset,
     output wire por_rst,
-    output wire sys_rst,
+    output wire [SYS_BRANCHES-1:0] sys_rst,
     output reg  rx_hold,
     output reg  tx_hold,
     output reg  core_hold,
@@ -67,10 +68,12 @@ module rst_ctrl #(
     // sys_rst and the power-on reset of the boot count
     wire sys_reset_source = por_active || button_active || !ref_locked;
 
-    // The sys chain is reset from its own register, which the floorplan places beside the chain
-    // and its global buffer, so the release from osc_clk is short by construction. The source
-    // logic is spread over the die, and the one period of sys_clk does not cover a route across it.
-    (* keep *) reg sys_reset_request = 1'b1;
+    // The sys chain is reset from its own register, which the floorplan places beside the chain,
+    // so the release from osc_clk is short by construction. The source logic is spread over the
+    // die, and the one period of sys_clk does not cover a route across it.
+    // It starts low and rises at the first osc_clk edge, because a simulator sees no edge on a
+    // register that starts high, and the chain's reset would then wait for sys_clk.
+    (* keep *) reg sys_reset_request = 1'b0;
 
     always @(posedge osc_clk)
         sys_reset_request <= sys_reset_source;
@@ -89,15 +92,25 @@ module rst_ctrl #(
         .reset(sys_reset_local)
     );
 
-    lib_global_buffer u_sys_reset_buffer (
-        .signal_in(sys_reset_local),
-        .signal_out(sys_rst)
-    );
+    // A primary network would carry sys_rst with an insertion delay that nextpnr does not
+    // report, so the release leaves the chain through one register per unit, and every
+    // branch is a sys_clk path that nextpnr times. Every branch has the same depth, so the
+    // units leave reset in the same cycle.
+    genvar branch;
+    generate
+        for (branch = 0; branch < SYS_BRANCHES; branch = branch + 1) begin : sys_branches
+            rst_branch unit (
+                .clk(sys_clk),
+                .reset_in(sys_reset_local),
+                .reset(sys_rst[branch])
+            );
+        end
+    endgenerate
 
     // domain reset requests, registered in sys_clk so the register bridges see a
     // request in the same cycle as the domain
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_rst[0])
+        if (sys_rst[0]) begin
             rx_hold <= 1'b1;
             tx_hold <= 1'b1;
             core_hold <= 1'b1;

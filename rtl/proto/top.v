@@ -48,7 +48,11 @@ module goanna_eq_top (
     // resets
     wire ref_pll_reset;
     wire por_rst;
+    // sys_rst branches: 0 the register bus, monitor and stages, 1 trace, 2 Ethernet, 3 to 5 the
+    // receive, core and transmit bridges
     wire sys_rst;
+    wire [5:0] sys_rst_branch;
+    assign sys_rst = sys_rst_branch[0];
     wire rx_rst;
     wire tx_rst;
     wire core_rst;
@@ -99,7 +103,7 @@ module goanna_eq_top (
         .core_request(core_request),
         .ref_pll_reset(ref_pll_reset),
         .por_rst(por_rst),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_branch),
         .rx_hold(rx_hold),
         .tx_hold(tx_hold),
         .core_hold(core_hold),
@@ -301,7 +305,7 @@ module goanna_eq_top (
 
     regbus_bridge u_rx_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_branch[3]),
         .target_hold(rx_hold),
         .bus_write(rx_bus_write),
         .bus_read(rx_bus_read),
@@ -323,7 +327,7 @@ module goanna_eq_top (
 
     regbus_bridge u_core_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_branch[4]),
         .target_hold(core_hold),
         .bus_write(core_bus_write),
         .bus_read(core_bus_read),
@@ -345,7 +349,7 @@ module goanna_eq_top (
 
     regbus_bridge u_tx_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_branch[5]),
         .target_hold(tx_hold),
         .bus_write(tx_bus_write),
         .bus_read(tx_bus_read),
@@ -445,7 +449,7 @@ module goanna_eq_top (
 
     trace_unit u_trace (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_branch[1]),
         .sdram_pin_clk(sdram_pin_clk),
         .core_clk(core_clk),
         .core_rst(core_rst),
@@ -502,7 +506,7 @@ module goanna_eq_top (
 
     eth_unit u_eth (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sys_rst_branch[2]),
         .rgmii_tx_clk(rgmii_tx_clk),
         .boot_count(boot_count),
         .bus_req(bus_req),
