@@ -74,23 +74,29 @@ for (kind, y, slice_index), members in sorted(groups.items()):
 
 # The sys reset chain and the register that resets it share a region of 4 by 4 tiles in the middle of
 # the sys_clk units, so the release from osc_clk is a few tiles long on every seed, and the chain's
-# branches reach their units within the period. The chain is found as the three flip-flops reset by
-# the request. A flip-flop bound to a bel here crashes the placer's refinement (nextpnr 0.11), so the
-# cells get a region instead.
+# branches reach their units within the period. The chain is found as the three flip-flops of the sys
+# synchronizer reset by the request. A flip-flop bound to a bel here crashes the placer's refinement
+# (nextpnr 0.11), so the cells get a region instead.
+sys_chain = re.compile(r"u_resets\.(u_sys_sync\.chain|sys_reset_local)")
 reset_cells = []
 if core:
+    request = None
     for name, cell in ctx.cells:
-        if cell.type != "TRELLIS_FF":
-            continue
-        for port in ("Q", "LSR"):
-            net = cell.ports[port].net
-            if net is not None and net.name == "u_resets.sys_reset_request":
-                reset_cells.append((port, name))
-    if sorted(port for port, _ in reset_cells) != ["LSR", "LSR", "LSR", "Q"]:
-        raise RuntimeError(f"floorplan: the sys reset request drives {len(reset_cells) - 1} chain flip-flops, "
-                           "3 expected, or is missing")
+        if cell.type == "TRELLIS_FF" and name.startswith("u_resets.sys_reset_request"):
+            request = cell
+    if request is None or request.ports["Q"].net is None:
+        raise RuntimeError("floorplan: the sys reset request u_resets.sys_reset_request not found")
+    request_net = request.ports["Q"].net.name
+    reset_cells.append(request.name)
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and sys_chain.match(name) and cell.ports["LSR"].net is not None \
+                and cell.ports["LSR"].net.name == request_net:
+            reset_cells.append(name)
+    if len(reset_cells) != 4:
+        raise RuntimeError(f"floorplan: the sys reset request resets {len(reset_cells) - 1} sys chain flip-flops, "
+                           "3 expected")
     ctx.createRectangularRegion("sys_reset", 86, 28, 89, 31)
-    for _, name in reset_cells:
+    for name in reset_cells:
         ctx.constrainCellToRegion(name, "sys_reset")
     print(f"floorplan: sys reset request and chain, {len(reset_cells)} cells in sys_reset")
 

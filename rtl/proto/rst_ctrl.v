@@ -68,11 +68,12 @@ module rst_ctrl #(
     // sys_rst and the power-on reset of the boot count
     wire sys_reset_source = por_active || button_active || !ref_locked;
 
-    // The sys chain is reset from its own register, which the floorplan places beside the chain,
-    // so the release from osc_clk is short by construction. The source logic is spread over the
-    // die, and the one period of sys_clk does not cover a route across it.
-    // It starts low and rises at the first osc_clk edge, because a simulator sees no edge on a
-    // register that starts high, and the chain's reset would then wait for sys_clk.
+    // Every chain is reset from one register, which the floorplan places beside the sys chain,
+    // so the release from osc_clk into the sys chain is short by construction. The source logic
+    // is spread over the die, and one sys_clk period does not cover a route across it.
+    // The register starts low and rises at the first osc_clk edge. The lock term holds the
+    // source high from the start, and a chain whose clock only starts later (tx_clk) would see
+    // no rising edge of its reset in simulation and stay unknown.
     (* keep *) reg sys_reset_request = 1'b0;
 
     always @(posedge osc_clk)
@@ -122,32 +123,32 @@ module rst_ctrl #(
 
     rst_sync u_rx_sync (
         .clk(rx_clk),
-        .async_reset(sys_reset_source || rx_hold),
+        .async_reset(sys_reset_request || rx_hold),
         .reset(rx_rst)
     );
 
     rst_sync u_tx_sync (
         .clk(tx_clk),
-        .async_reset(sys_reset_source || tx_hold),
+        .async_reset(sys_reset_request || tx_hold),
         .reset(tx_rst)
     );
 
     // configuration registers of every domain follow sys_rst only
     rst_sync u_rx_config_sync (
         .clk(rx_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(rx_config_rst)
     );
 
     rst_sync u_tx_config_sync (
         .clk(tx_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(tx_config_rst)
     );
 
     rst_sync u_core_config_sync (
         .clk(core_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(core_config_rst)
     );
 
@@ -156,7 +157,7 @@ module rst_ctrl #(
 
     rst_sync u_core_sync (
         .clk(core_clk),
-        .async_reset(sys_reset_source || core_hold),
+        .async_reset(sys_reset_request || core_hold),
         .reset(core_reset_local)
     );
 
