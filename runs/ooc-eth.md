@@ -67,3 +67,14 @@ At commit 7f34a56 `make test-eth` passes its eleven runs and the counter bench, 
 ## Not checked
 
 The complete design was not placed and routed with these changes, so the in-context timing of the unit and its crossing rows in `flow/crossings.txt` are not checked against routed delays. The runs time register-to-register paths only, and the unit's ports, the DDR cells and hold are not timed out of context.
+
+## Run at commit fb826e3
+
+The outcome counters are read from the request's word into a register and the receive parser shifts its held bytes from a registered enable, both for the complete design's sys_clk paths (runs/top/pnr.md, twenty-sixth run). `make -j2 ooc-eth` on that commit synthesizes the unit to 2,047 LUT4, 84 TRELLIS_DPR16X4 and 2,269 flip-flops.
+
+| Clock | Seed 1 | Seed 2 |
+|---|---|---|
+| sys_clk | 177.30 MHz (5.64 ns) | 162.31 MHz (6.16 ns), FAIL |
+| rgmii_rxc | 221.83 MHz (4.51 ns) | 205.72 MHz (4.86 ns) |
+
+Seed 2 misses the 167 MHz guide. Its worst path is the bridge's state through 5 levels into its answer write data (1.50 ns of logic, 4.66 ns of routing), which neither change touched, and seed 1 ends in the same write data. The guide is not met on both seeds at this commit, and the bridge's answer write is the path to take next.

@@ -463,6 +463,49 @@ The crossing check matches all 319 crossing paths on every seed, every one insid
 
 sys_clk is still missed, now by 0.09 ns (123.55 against 125 MHz) on the committed seed. The attempts were: registers on the Ethernet answer and the bus answers (fourteenth run), request registers and stages in front of the far blocks (fifteenth and sixteenth), a second answer stage with the stages kept apart (eighteenth), regions for the sys_clk units with stages at their edges (nineteenth to twenty-second), and every SDRAM register in its pin's I/O cell (twenty-fourth). The last two paths are inside the Ethernet unit, and a register in its read or count logic is the next step.
 
+## Twenty-fifth run, aborted in placement
+
+Commit bf60e83 bound the sys reset request register and its three chain flip-flops to fixed slice bels beside the top clock buffers. `make -j4 pnr` aborted all four seeds at the start of the placer's refinement, about six minutes in, with `Assertion failure: slot == nullptr (/.in/nextpnr/ecp5/arch.h:585)`, because the refinement tried to place a cell on a slice bel that the binding had already taken. The next commit gives these four cells a region of 4 by 4 tiles instead, which the placer legalises.
+
+## Twenty-sixth run, Ethernet read, receive paths and sys reset
+
+Commit fb826e3 follows the release run's paths, and its crossing table was corrected in the commit after it (d343175):
+
+- The Ethernet unit's outcome counters are read from the request's word into a register, and their read copy sits at the word's low bits, so the 8.09 ns answer path (word_held through the slot subtraction and the LUT RAM into reg_rdata) starts and ends at flip-flops. The receive parser's 448 held bytes are shifted from a registered enable, which took the shift enable (7.93 ns, 2 levels) off the LUTs.
+- The receive block takes a register write into a register before it performs it, so rx_rst no longer reaches the counters' data inputs (10.69 ns on seed 1 of the release run). Each lane selects its word checks at the pick position a cycle ahead, which takes the 16-way select off the path into `aligned_good`.
+- The sys chain is reset from its own osc_clk request register, and the register and the chain share a floorplan region in the middle of the sys_clk units.
+- sys_rst leaves the chain through six branch registers, one per unit, instead of a DCCA. No insertion delay of a primary network was found (doc/clock_reset_plan.rst, section Resets on primary networks), so the release is now a set of ordinary sys_clk paths that nextpnr times.
+
+It synthesizes to 30,053 LUT4, 9,659 CCU2C, 45,037 flip-flops, 112 DP16KD and 126 MULT18X18D. `make -j4 pnr` routed all four seeds with hold met in 40.5 to 53.1 minutes, on a machine shared with other runs.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 | Release, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| sys_clk | 125 | 104.73 FAIL | 113.15 FAIL | 118.95 FAIL | 117.34 FAIL | 121.4, 114.0, 123.55, 123.37 |
+| rx_clk | 100 | 104.22 | 103.17 | 112.82 | 103.78 | 93.5, 102.5, 101.21, 100.84 |
+| tx_clk | 100 | 106.09 | 114.17 | 113.33 | 100.98 | 119.2, 124.3, 115.78, 110.42 |
+| core_clk | 50 | 57.12 | 60.16 | 61.93 | 61.98 | 58.6, 55.2, 55.44, 58.18 |
+| rgmii_rxc | 125 | 177.49 | 189.25 | 189.32 | 202.88 | 186.6, 164.4, 203.29, 183.92 |
+| fwd_clk | 200 | 581.40 | 538.50 | 583.77 | 531.07 | 634.5, 565.3, 616.1, 618.0 |
+| osc_clk | 2.42 | 242.31 | 263.09 | 215.80 | 258.26 | 240.0, 243.7, 236.4, 258.5 |
+
+rx_clk now meets on every seed, and every clock but sys_clk meets on every seed. The Ethernet answer path and the parser's shift enable are gone from the sys_clk list. sys_clk is worse than on the release run, and the routed paths (`scripts/report_paths.py` on the sys_clk of each seed) show why:
+
+| Seed | Delay (ns) | Levels | Path |
+|---|---|---|---|
+| 1 | 9.55 | 1 | trace branch of sys_rst through the crossings' clear into the reset pins of the trace crossings |
+| 2 | 8.84 | 0 | trace branch of sys_rst straight into registers of the trace unit's sample intake (`in_start`) |
+| 3 | 8.41 | 7 | the receive parser's queue push through the queue-full test and the verdict into the outcome |
+| 3 | 8.37 | 4 | the trace window stage into the header shadow memory's enable |
+| 4 | 8.52 | 8 | the trace stage into the trace unit's sample intake, 7.68 ns on the release run |
+
+Before this run, sys_rst reached these loads over a primary network that nextpnr gives no delay, so the same release paths were reported at the delay into the DCCA only. The trace unit's branch alone drives its whole sys_clk side, including logic that uses the reset as data, across the trace region, and on seed 1 it is the worst sys_clk path. The Ethernet unit's own worst path is 8.41 ns on seed 3 and 7.86 ns on seed 4. The next step is more branches for the trace unit, one per region of its loads, and a register on the parser's queue-full test.
+
+The worst rx_clk paths are rx_rst into the reset pins of the receive checks (9.60 ns, seed 1), the register stage into the receive block's read data (9.69 ns, seed 2) and lane 0's word and good flag into its pick (8.86 and 9.64 ns, seeds 3 and 4), all inside the 10 ns period.
+
+The crossing check (`scripts/report_crossings.py`) matches all 319 crossing paths on every seed, each inside its bound. The sys reset release from the request register into its chain takes 1.00 to 1.29 ns against 8 ns on every seed, against 8.51 and 8.10 ns on two seeds of the twenty-second run. The first pass of the check failed on seeds 1 and 2 because a new row for the reference PLL's lock into the request matched no routed path, since the report lists no path from the lock. The row was dropped (next commit) and the check then passed. The two remaining primary-network rows stay unchecked: core_rst leaves 10.33 to 10.77 ns for its network and the window clear 6.20 to 7.21 ns. The I/O budgets close on every interface of every seed with the release run's margins.
+
+`make -j2 lint test-eth test-link` and `make test-top` pass on this commit. `make test-fourstate` fails: the transmit data pins go unknown at 391.29 us and the transmit framer never launches, so the run times out at 2,000 us with four link-ups and no frame. The same run passes on the release RTL and on this commit with the reset controller and top level of the release, and fails with only the request register added. The reference PLL's lock term holds the combined reset source high from the start, so the tx_clk configuration chain, fed from the source and clocked only after sys_rst, never saw its reset rise (no qualified edge of tx_config_rst) and left the transmit configuration unknown. The next commit resets every chain from the request register, after which `make test-fourstate` passes (link-up at 409.901 us, a frame launched at 498.192 us) and `make test-top` and `make floorplan` pass. That commit was not placed and routed, so its routes from the register into the rx, tx and core chains are not measured (known issue 26). `make ooc-eth` was run after the seeds and misses the guide on seed 2 (runs/ooc-eth.md).
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
