@@ -256,9 +256,9 @@ Resets
      - the boot count
    * - sys_rst
      - sys_clk
-     - power-on, reference PLL unlock, button
-     - ``u_resets.u_sys_sync``, three flops
-     - DCCA, primary network (about 3,500 reset and logic pins)
+     - power-on, reference PLL unlock, button, through the request register ``u_resets.sys_reset_request`` in osc_clk
+     - ``u_resets.u_sys_sync``, three flops, and a branch register per unit
+     - fabric, six branches (``u_resets.sys_branches[0..5]``)
      - register bus, bridges' initiators, detector, sys block, Ethernet unit, trace unit and SDRAM controller, link PLL, clock select
    * - capture reset
      - core_clk
@@ -294,7 +294,7 @@ Resets
      - fwd_clk
      - sys_rst
      - sys_rst itself, released asynchronously to fwd_clk
-     - sys_rst primary network
+     - sys_rst branch 0
      - the detector's divide-by-8 counter
    * - Ethernet receive reset
      - rgmii_rx_clk
@@ -315,7 +315,9 @@ Resets
      - fabric
      - nothing; the link-path sequencer returns to hold while either is seen
 
-The sys_rst sources are the power-on count, the button filter and the reference PLL's lock, combined before the synchronizers. The three-flop synchronizers are ``rst_sync`` (``rtl/proto/rst_sync.v``). The link path's view of rx_rst and tx_rst uses the two-flop ``cdc_reset_sync`` (``rtl/common/cdc_reset_sync.v``), because it only has to follow a reset that is already synchronized in its own domain. What each reset alone does is specified in Clocks and resets, section Each reset alone.
+The sys_rst sources are the power-on count, the button filter and the reference PLL's lock, combined before the synchronizers. Every chain takes them through one more osc_clk register, ``sys_reset_request``, and the floorplan (``flow/floorplan.py``) keeps that register and the three chain flops in a region of 4 by 4 tiles (x 86 to 89, y 28 to 31) in the middle of the sys_clk units. Without it the source logic was placed 50 to 60 rows away from the chain on some seeds, which took the release 8.51 ns against one sys_clk period at commit ff1400b. With it the release into the chain stays inside the region on every seed. The register delays the assertion and release of every reset by up to one osc_clk period (413 ns). It starts low and rises at the first osc_clk edge. The reference PLL's lock term holds the combined source high from the start, so a chain fed from the source itself sees no rising edge in simulation, and the tx_clk chains, whose clock starts only after sys_rst, stayed unknown in the four-state run until every chain took the register.
+
+The chain's last flop drives six branch registers (``rst_branch``), one for each of the register bus with the detector, the sys block and the bus stages, the trace unit, the Ethernet unit and the receive, core and transmit register bridges. Each branch is set at once by the chain and released one sys_clk edge after it, so every unit leaves reset in the same cycle, and each branch and its loads form an ordinary sys_clk path that nextpnr times. The three-flop synchronizers are ``rst_sync`` (``rtl/proto/rst_sync.v``). The link path's view of rx_rst and tx_rst uses the two-flop ``cdc_reset_sync`` (``rtl/common/cdc_reset_sync.v``), because it only has to follow a reset that is already synchronized in its own domain. What each reset alone does is specified in Clocks and resets, section Each reset alone.
 
 The detector's divider is the only register whose reset is released asynchronously to its clock. A release inside the recovery window can leave its three bits in any state, which only shifts the phase of the divided clock, and the detector follows the divided clock at any phase. A release synchronizer in fwd_clk would add three clock loads to the pad's net and bring back the promotion described under Clocks.
 
@@ -325,7 +327,7 @@ Sequencing
 After configuration the resets are released in this order:
 
 1. The power-on count runs for 64 osc_clk cycles (about 26 us) and then releases the reference PLL reset.
-2. The reference PLL locks, and sys_rst and por_rst end three sys_clk edges after the later of the lock and the button filter. The link PLL and the clock select leave reset with sys_rst, and the core runs on the fallback clock.
+2. The reference PLL locks. por_rst ends three sys_clk edges after the lock, and sys_rst four sys_clk edges after the next osc_clk edge that follows the later of the lock and the button filter. The link PLL and the clock select leave reset with sys_rst, and the core runs on the fallback clock.
 3. core_rst, core_config_rst and the capture reset end three core_clk edges after their sources, and the configuration resets of the links three edges after rx_clk and tx_clk start.
 4. The SDRAM controller starts its initialization, which ends about 201 us after sys_rst.
 5. The detector holds rx_rst and tx_rst through link_hold until it has seen 1,024 and then 32 healthy sys_clk cycles (8.45 us), switches the core to the link clock and releases both links.
@@ -336,34 +338,24 @@ A loss of the forwarded clock or of the link PLL's lock repeats steps 5 and 6 on
 Resets on primary networks
 --------------------------
 
-sys_rst and core_rst leave their synchronizers through ``lib_global_buffer``, which is a DCCA in the ECP5 view, so nextpnr carries them on primary clock networks. The search's window clear uses the same buffer in core_clk. nextpnr gives a primary network no delay, so the release of these resets and the clear are reported short by the network's insertion delay. No insertion delay of an ECP5 primary network was found in the family data sheet or the technical notes that could be searched, and the Trellis timing database has no figure for the global routing either. The crossing check therefore reports, for each buffer, how much of the clock period the routed path into the buffer and the longest logic and setup behind the network leave for the network itself. These bounds are stated, not checked.
+core_rst leaves its synchronizer through ``lib_global_buffer``, which is a DCCA in the ECP5 view, so nextpnr carries it on a primary clock network. The search's window clear uses the same buffer in core_clk. nextpnr gives a primary network no delay, so the release of core_rst and the clear are reported short by the network's insertion delay. No insertion delay of an ECP5 primary network was found. The family data sheet and the technical notes that could be searched give none, the Trellis timing database for speed grade 7 holds only fabric wire and cell figures, and nextpnr writes every arc out of a DCCA into the SDF as zero, for a routed clock as for a reset (28,216 such arcs on seed 3 of the release run), so a clock routed on the same network gives no figure either.
+
+The crossing check therefore reports, for each buffer, how much of the clock period the routed path into the buffer and the longest logic and setup behind the network leave for the network itself. With ``make pnr TOP_NETWORK_DELAY=<ns>`` it fails every row that leaves less than the given figure. On seed 3 of the release run a figure of 3.5 ns failed the sys_rst row, which left 3.10 ns, and 3.0 ns passed all three rows. Without a figure the rows are stated, not checked.
 
 .. list-table::
    :header-rows: 1
 
    * - Buffer
      - Clock
-     - Register pins
-     - Path into the buffer (ns)
-     - Logic and setup behind it (ns)
-     - Left for the network, seeds 1, 2, 4 (ns)
-   * - ``u_resets.u_sys_reset_buffer``
-     - sys_clk (8 ns)
-     - 3,543
-     - 1.43 to 1.68
-     - 2.56 to 2.91
-     - 3.70, 4.01, 3.51
+     - Path into the buffer and logic behind it (ns)
+     - Left for the network, seeds 1 to 4 (ns)
    * - ``u_resets.u_core_reset_buffer``
      - core_clk (20 ns)
-     - 12,727
-     - 1.72 to 2.13
-     - 3.83 to 6.20
-     - 14.16, 12.14, 12.08
+     - 9.23 to 9.67
+     - 10.77, 10.33, 10.67, 10.77
    * - ``u_core.search.clear_buffer``
      - core_clk (20 ns)
-     - 3,666
-     - 8.15 to 9.61
-     - 3.71 to 4.42
-     - 7.43, 6.50, 7.78
+     - 12.79 to 13.80
+     - 7.21, 6.20, 6.62, 7.11
 
-The figures are from the same runs and command as the crossing counts above. sys_rst leaves the least, 3.51 ns. Until a network figure is available, the resets can be taken off the primary networks and distributed through register trees in the fabric. The synchronizer's last flip-flop would drive one copy per region (per stream slice strip and per unit), each copy kept from merging by a keep attribute and driving a few hundred to 2,000 loads. Every branch is then an ordinary same-clock path that nextpnr times against the period, and the release stays simultaneous because every branch has the same register depth. The cost is one more cycle of reset release and more load on the general routing, which is already the design's routing limit. The window clear cannot take a register stage without a change of the search's cycle timing, so it would need a matching change in the RTL and the model, or a fabric route without a stage.
+The figures are from the twenty-sixth place-and-route run (commit fb826e3, ``make -j4 pnr``). sys_rst, which left the least (3.10 to 3.89 ns on the release run), no longer uses a primary network and is released through the register tree described under Resets. Its branches are sys_clk paths that nextpnr times, and on that run the trace unit's branch set the worst sys_clk path of seed 1 (9.55 ns into the trace crossings' reset pins), so the tree costs sys_clk margin that the network hid. core_rst could take the same tree, at one copy per stream slice strip, and the window clear cannot take a register stage without a change of the search's cycle timing, so it would need a matching change in the RTL and the model, or a fabric route without a stage.

@@ -98,8 +98,8 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
-| Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed on sys_clk only, by 0.09 ns on the committed seed. In the release run (twenty-fourth run, commit fd8841e) all four seeds route in 25.6 to 37.9 minutes with hold met. Seeds 3 and 4 meet every clock but sys_clk (rx_clk 101.21 and 100.84, tx_clk 115.78 and 110.42, core_clk 55.44 and 58.18, rgmii_rxc 203.29 and 183.92 MHz), and seed 1 also misses rx_clk (93.5 MHz). sys_clk (125 MHz) reaches 121.4, 114.0, 123.55 and 123.37 MHz on seeds 1 to 4. Seed 3 is the committed seed. sys_clk stays missed after five different attempts (known issue 6) | runs/top/pnr.md, runs/top/placement.png |
-| Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met: all 319 paths matched and inside their bounds on every seed of the release run. The link PLL's phase step (3.13 to 3.85 ns against 10 ns) is taken from the SDF. The three resets and clears on primary networks are reported as bounds, not checked (known issue 20) | runs/top/crossings.md |
+| Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed on sys_clk only. On the twenty-sixth run (commit fb826e3, `make -j4 pnr`) all four seeds route in 40.5 to 53.1 minutes with hold met and meet every clock but sys_clk, rx_clk included (104.22, 103.17, 112.82 and 103.78 MHz on seeds 1 to 4), while sys_clk (125 MHz) reaches 104.73, 113.15, 118.95 and 117.34 MHz. The release run (twenty-fourth run, commit fd8841e) had reached 121.4, 114.0, 123.55 and 123.37 MHz with sys_rst on a primary network that nextpnr gives no delay, and missed rx_clk on seed 1 (93.5 MHz). Seed 3 is the committed seed. sys_clk stays missed after six different attempts (known issue 6) | runs/top/pnr.md, runs/top/placement.png |
+| Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met: all 319 paths matched and inside their bounds on every seed of the twenty-sixth run (commit fb826e3), the sys reset release from its request register in 1.00 to 1.29 ns against 8 ns. The link PLL's phase step is taken from the SDF. core_rst and the window clear on primary networks are reported as bounds, not checked (known issue 20) | runs/top/crossings.md |
 | I/O timing budgets | every interface with a positive margin | met on every seed of the release run: LVDS receive 0.63 and 0.63 ns (setup, hold), LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, SDRAM command 0.55 and 3.75, SDRAM write data 0.55 and 3.70. Board, skew and clock-pin terms are assumed (known issues 13 and 17) | runs/top/io-budgets.md, runs/top/sdram-clock.md |
 | Receive edge clock from its pin | the dedicated path from the forwarded clock pin | met: fwd_clk is not promoted and the bitstream of every seed feeds the receive edge clock from its pin (`G_JPCLKT61`), checked by `make pack` and `make edge-clock` (commits ff1400b and fd8841e) | runs/top/edge-clock.md |
 | Line coverage of the top-level testbench | 90 % of the lines of rtl/core, rtl/proto, rtl/common and rtl/lib/generic on the CI cases | met: 92.80 % (release run, commit fd8841e), 92.81 % at commit ff1400b, and 92.62 % at commit d40ab1b with the module table; the long cases add no line | `make coverage`, runs/coverage.md |
@@ -122,7 +122,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 3. **Logic over the estimate.** The design synthesizes to 30,015 LUT4 and 9,666 CCU2C (49,347 LUTs) and packs to 58,088 logic cells (69.5 %), 45,011 flip-flops, 767 LUT RAM cells and 126 multipliers (release commit fd8841e; 49,060 LUTs at commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the phase step input is checked on every routed seed from the SDF, because nextpnr's detailed report lists no path into it (3.13 to 3.85 ns against one tx_clk period of 10 ns on the four seeds of the release run). The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
-6. **sys_clk misses 125 MHz in the complete design.** No routed seed has met sys_clk, although the trace and Ethernet units each meet 167 MHz out of context. The release commit reaches 123.55 MHz on the committed seed 3 and 123.37 MHz on seed 4, 0.09 and 0.11 ns short of the 8 ns period (fd8841e, twenty-fourth run). Five attempts of different kinds, each taken from the routed paths, led there: registers on the Ethernet answer memory's read address and on every register bus answer (fourteenth run, best 100.31 MHz); a register for each request with its address decoded and a register stage in front of the sys, trace and Ethernet blocks (fifteenth and sixteenth runs, up to 102.24 MHz); a second answer stage with the stages kept apart (eighteenth run, up to 108.50 MHz); floorplan regions for the sys_clk units beside their pins, with register stages towards the far bridges, the Ethernet register read pipelined and a second SDRAM read register (twentieth to twenty-second runs, up to 119.88 MHz on two seeds of the twentieth and 110.77 MHz on the twenty-second); and every SDRAM register in its pin's I/O cell on sys_clk (twenty-fourth run). On seed 3 only two paths are over 8 ns, both inside the Ethernet unit (8.09 ns, 5 logic levels). Smaller regions for the bus master, the sys block, the monitor and the reset block kept the static placer in its legalisation for 22 minutes on every seed, and that run was stopped (twenty-third run). A register in the Ethernet unit's read and count logic is the next step. Seed 1 of the release run also misses rx_clk (93.5 MHz), and seed 2 sys_clk by more (114.0 MHz).
+6. **sys_clk misses 125 MHz in the complete design.** No routed seed has met sys_clk, although the trace and Ethernet units each meet 167 MHz out of context on at least one seed. The best figures are 123.55 MHz on the committed seed 3 and 123.37 MHz on seed 4 of the release run (fd8841e, twenty-fourth run), 0.09 and 0.11 ns short of the 8 ns period. Six attempts of different kinds, each taken from the routed paths, led there: registers on the Ethernet answer memory's read address and on every register bus answer (fourteenth run, best 100.31 MHz); a register for each request with its address decoded and a register stage in front of the sys, trace and Ethernet blocks (fifteenth and sixteenth runs, up to 102.24 MHz); a second answer stage with the stages kept apart (eighteenth run, up to 108.50 MHz); floorplan regions for the sys_clk units beside their pins, with register stages towards the far bridges, the Ethernet register read pipelined and a second SDRAM read register (twentieth to twenty-second runs, up to 119.88 MHz); every SDRAM register in its pin's I/O cell (twenty-fourth run); and the Ethernet outcome counters read into a register and the parser's shift enable registered (twenty-sixth run, commit fb826e3). The last took the Ethernet unit's 8.09 and 7.93 ns paths off the list, but the same run also moved sys_rst from its primary network to a register tree (known issue 20), which nextpnr times, and sys_clk fell to 104.73, 113.15, 118.95 and 117.34 MHz on seeds 1 to 4. Its worst paths are the trace unit's sys_rst branch into the trace crossings' reset pins (9.55 ns, seed 1), the trace stage into the trace intake (8.52 ns, seed 4) and the parser's queue push into its outcome (8.41 ns, seed 3). More branches for the trace unit and a register on the parser's queue-full test are the next steps. The release run's figures hid the reset paths behind a network with no delay.
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The transmit framer's launch-slot compare is registered a cycle ahead (commit cf3f330), and a simulation assertion checks the registered compare against the direct one in every link and top-level case. `make test-link-plants` breaks it in a copy and requires the assertion's message (7 of 7 caught).
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2).
@@ -136,10 +136,10 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 17. **RGMII timing rests on assumed insertion delays.** The I/O budget script takes the pad-to-cell and output routes from the routed SDF, which nextpnr gives fixed delays (0.05 ns into an input cell, 0.25 ns from a clock pad to its buffer), and adds the device and board terms of the clocks chapter. The receive margins (0.65 ns setup, 0.75 ns hold) and transmit margins (0.30 and 0.30 ns) therefore depend on an assumed network insertion of 1.25 to 2.25 ns and on assumed board skew, and not on the placement (runs/top/io-budgets.md). The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
 18. **Ethernet unit in the complete design.** The unit has been routed in the complete design since the thirteenth run: rgmii_rxc meets 125 MHz at 164 to 209 MHz on every routed seed (164.4 to 203.29 MHz on the release run), hold is met, and its crossings match their rows and are inside their bounds (runs/top/pnr.md). Its sys_clk paths are among those that miss in the complete design (item 6), although both of its clocks meet 167 MHz out of context (commit 7f34a56, runs/ooc-eth.md). The RGMII pin timing is still a budget (item 17).
 19. **The trace unit takes a core event that meets core_rst.** The clocks chapter has the unit ignore its event port while core_rst is asserted, but `trace_capture` takes the event and keys it with the core sample count that core_rst has just cleared, so the record is stored as many samples past its index as the core had counted before the reset, out of order, with bit 12 set. The core's event port is reset by its configuration reset, so events still in its queue leave during a core reset. The resets case of the trace bench fails this way on 10 of seeds 1 to 1000 (97, 234, 634, 798, 811, 860, 916, 929, 932 and 936, commit a6e68cd), and the seed in CI is not among them. Ignoring the event as specified would lose a configuration write that the core has applied, so the rule is still to be decided. The bench's reference now applies configuration records in order of index, as the unit does, which cleared the 28 configuration failures of those seeds (runs/trace-findings.md).
-20. **Paths through the primary-network buffers are reported short.** core_rst, sys_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the reset release into every register and the clear path are reported shorter than they are by the network's insertion delay, which no run has measured and for which no device figure was found. The crossing check reports, for each buffer, how much of the period the routed path into it and the logic behind it leave for the network (sys_rst 3.10 to 3.89 ns, core_rst 10.25 to 11.29 ns, the window clear 6.34 to 7.94 ns on the release run) and marks the row UNCHECKED. These bounds are stated, not checked against a network figure. Register trees in the fabric, which nextpnr would time, are described in the clock and reset plan (section Resets on primary networks) and not built. The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
+20. **Paths through the primary-network buffers are reported short.** core_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the release into every register and the clear path are reported shorter than they are by the network's insertion delay. No figure was found: the Trellis timing data for speed grade 7 has only fabric wires and cells, and nextpnr writes every arc out of a DCCA as zero, for clocks too. The crossing check reports what the period leaves for each network (core_rst 10.33 to 10.77 ns, the window clear 6.20 to 7.21 ns on the twenty-sixth run) and marks the row UNCHECKED. `make pnr TOP_NETWORK_DELAY=<ns>` checks the rows against a figure and fails a row that leaves less (shown with 3.5 ns on the release run's sys_rst row). sys_rst, which left only 3.10 to 3.89 ns, now leaves its synchronizer through six branch registers that nextpnr times (commit fb826e3), at a cost to sys_clk (known issue 6). The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
 21. **Four-state findings.** The Icarus run of the whole design (runs/four-state.md) needs two registers that rely on their start values: the receive slot phase `phase` in rtl/proto/link_rx.v has no reset, and the register bridge's `ack_tag` in rtl/proto/regbus_bridge.v has no reset either. On the device both start at their configuration values and every start works, and the four-state bench gives them values. An ASIC port needs a reset on each. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression. The power-on count `por_count` is kept at its start value in that run, because it is the device's configuration state and nothing else can reset it.
 22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it. Among the rules marked untested are a write of `launch_offset` while the output runs (it costs a relink), a counter clear in the same cycle as an increment, a `reset_pulse` write during a pulse, arming during capture or readout, trace settings written during capture, and a stop and a trigger in one write. A write that sets bit 0 or bit 1 of `mac_control` cuts the host off until sys_rst (the button or a power cycle), because every request arrives through the receive side. The command write to the core is staged in the phase 0 clock and can complete after a core_rst that was requested behind it. `launch_fill` is not cleared by sys_rst. No bench checks the register bus latencies that the interface document gives per block.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
 24. **Rate runs.** The stream at the clock limits meets its rate with the front end at -150 and +400 ppm, but the run at +150 ppm misses: at commit 6647126 0.59 % of lane 0's words were wrong with one realignment, and on the release commit the run stays in one piece at exactly the target rate but 2,990 core inputs still differ from the launched words. The same error appears in short runs at +150, +200 and -200 ppm on exact periods, always on lane 0, the lane without skew, so a race of the generic input models at the picosecond is the likely cause, but it is not proved (runs/rates.md). The other benches wait bit periods rounded to whole picoseconds, so their front-end offsets below 200 ppm have never reached the link. The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 740 to 900 samples per second of wall time, so the rate runs take about an hour on two cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
-26. **Reset release bound met by placement only.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns on seeds 1 and 3 against the one-period bound of 8 ns, because the chain and its source logic were placed 50 to 60 rows apart. On every seed of the release run it is inside its bound, but nothing in the floorplan keeps the two together (runs/top/crossings.md).
+26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
