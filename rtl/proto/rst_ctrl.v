@@ -1,6 +1,7 @@
 module rst_ctrl #(
     parameter integer POR_CYCLES    = 64,
-    parameter integer BUTTON_CYCLES = 16
+    parameter integer BUTTON_CYCLES = 16,
+    parameter integer SYS_BRANCHES  = 6
 ) (
     input  wire osc_clk,
     input  wire reset_n,
@@ -15,7 +16,7 @@ module rst_ctrl #(
     input  wire core_request,
     output wire ref_pll_reset,
     output wire por_rst,
-    output wire sys_rst,
+    output wire [SYS_BRANCHES-1:0] sys_rst,
     output reg  rx_hold,
     output reg  tx_hold,
     output reg  core_hold,
@@ -67,6 +68,17 @@ module rst_ctrl #(
     // sys_rst and the power-on reset of the boot count
     wire sys_reset_source = por_active || button_active || !ref_locked;
 
+    // Every chain is reset from one register, which the floorplan places beside the sys chain,
+    // so the release from osc_clk into the sys chain is short by construction. The source logic
+    // is spread over the die, and one sys_clk period does not cover a route across it.
+    // The register starts low and rises at the first osc_clk edge. The lock term holds the
+    // source high from the start, and a chain whose clock only starts later (tx_clk) would see
+    // no rising edge of its reset in simulation and stay unknown.
+    (* keep *) reg sys_reset_request = 1'b0;
+
+    always @(posedge osc_clk)
+        sys_reset_request <= sys_reset_source;
+
     rst_sync u_por_sync (
         .clk(sys_clk),
         .async_reset(por_active),
@@ -77,19 +89,29 @@ module rst_ctrl #(
 
     rst_sync u_sys_sync (
         .clk(sys_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(sys_reset_local)
     );
 
-    lib_global_buffer u_sys_reset_buffer (
-        .signal_in(sys_reset_local),
-        .signal_out(sys_rst)
-    );
+    // A primary network would carry sys_rst with an insertion delay that nextpnr does not
+    // report, so the release leaves the chain through one register per unit, and every
+    // branch is a sys_clk path that nextpnr times. Every branch has the same depth, so the
+    // units leave reset in the same cycle.
+    genvar branch;
+    generate
+        for (branch = 0; branch < SYS_BRANCHES; branch = branch + 1) begin : sys_branches
+            rst_branch unit (
+                .clk(sys_clk),
+                .reset_in(sys_reset_local),
+                .reset(sys_rst[branch])
+            );
+        end
+    endgenerate
 
     // domain reset requests, registered in sys_clk so the register bridges see a
     // request in the same cycle as the domain
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge sys_rst[0])
+        if (sys_rst[0]) begin
             rx_hold <= 1'b1;
             tx_hold <= 1'b1;
             core_hold <= 1'b1;
@@ -101,32 +123,32 @@ module rst_ctrl #(
 
     rst_sync u_rx_sync (
         .clk(rx_clk),
-        .async_reset(sys_reset_source || rx_hold),
+        .async_reset(sys_reset_request || rx_hold),
         .reset(rx_rst)
     );
 
     rst_sync u_tx_sync (
         .clk(tx_clk),
-        .async_reset(sys_reset_source || tx_hold),
+        .async_reset(sys_reset_request || tx_hold),
         .reset(tx_rst)
     );
 
     // configuration registers of every domain follow sys_rst only
     rst_sync u_rx_config_sync (
         .clk(rx_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(rx_config_rst)
     );
 
     rst_sync u_tx_config_sync (
         .clk(tx_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(tx_config_rst)
     );
 
     rst_sync u_core_config_sync (
         .clk(core_clk),
-        .async_reset(sys_reset_source),
+        .async_reset(sys_reset_request),
         .reset(core_config_rst)
     );
 
@@ -135,7 +157,7 @@ module rst_ctrl #(
 
     rst_sync u_core_sync (
         .clk(core_clk),
-        .async_reset(sys_reset_source || core_hold),
+        .async_reset(sys_reset_request || core_hold),
         .reset(core_reset_local)
     );
 
