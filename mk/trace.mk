@@ -17,7 +17,8 @@ TRACE_RUNS := \
     resets:+test=resets+seed=4 \
     model:+test=model+seed=5 \
     burst:+test=burst+seed=8+trace=$(TRACE_BUILD)/burst.trace \
-    burst_in_order:+test=burst_in_order+seed=9+trace=$(TRACE_BUILD)/burst_in_order.trace
+    burst_in_order:+test=burst_in_order+seed=9+trace=$(TRACE_BUILD)/burst_in_order.trace \
+    stop_idle:+test=stop_idle+seed=10
 
 .PHONY: test-trace test-trace-long test-trace-settings trace-sources
 

@@ -104,13 +104,36 @@ module trace_capture #(
 
     wire [31:0] offset = s_next - n_next;
 
+    // The core's event queue is not cleared by core_rst, so until the first sample after a core reset
+    // an event can carry an index of the count before it. The count and offset are held from the last
+    // clock before the reset to place such events.
+    reg        after_core_reset;
+    wire       reset_window = core_rst || after_core_reset;
+    reg [31:0] count_before;
+    reg [31:0] offset_before;
+
+    always @(posedge core_clk or posedge capture_rst)
+        if (capture_rst) begin
+            count_before <= 32'd0;
+            offset_before <= 32'd0;
+        end else if (!reset_window) begin
+            count_before <= n_next + {31'd0, accept};
+            offset_before <= offset;
+        end
+
     // Entries cross with the trace index t = s - s_start, where s_start is the index of the
     // first sample after arming, so sys_clk never subtracts a base from an entry it reads.
     reg  [31:0] s_start;
     wire [31:0] t_next = s_next - s_start;
 
-    // core events are taken in their own cycle and keyed by their sample
-    wire [31:0] core_key = event_sample + offset;
+    // Core events are taken in their own cycle and keyed by their sample. In the reset window an index
+    // from 1 to below the count before the reset applied before it, and any other (0 for a write that the
+    // core finished in its reset) applies from the first sample after it, stored with n = 0.
+    wire        applied_before = event_sample != 32'd0 && event_sample < count_before;
+    wire        after_reset    = reset_window && !applied_before;
+    wire [31:0] core_key = !reset_window ? event_sample + offset :
+                           applied_before ? event_sample + offset_before : s_next;
+    wire [31:0] core_n   = after_reset ? 32'd0 : event_sample;
 
     // events of the trace itself wait here for a cycle without a core event
     reg        wait_arm, wait_marker, wait_restart, wait_core;
@@ -146,7 +169,7 @@ module trace_capture #(
     end
 
     wire        insert     = event_valid || own_valid;
-    wire [103:0] insert_entry = event_valid ? {core_key, event_sample, event_code} : own_entry;
+    wire [103:0] insert_entry = event_valid ? {core_key, core_n, event_code} : own_entry;
 
     // capture state
     reg        arm_waiting;
@@ -156,7 +179,6 @@ module trace_capture #(
     reg [23:0] lost_count;
     reg [31:0] lost_s, lost_n;
     reg        link_was_up;
-    reg        after_core_reset;
     reg [6:0]  idle_clocks;
     reg        stalled_horizon;
     reg [8:0]  since_horizon;

@@ -74,6 +74,7 @@ module trace_unit #(
     localparam [7:0] TYPE_CORE     = 8'h83;
     localparam [7:0] TYPE_TRIGGER  = 8'h84;
     localparam [7:0] TYPE_OVERRUN  = 8'h85;
+    localparam [7:0] TARGET_HORIZON = 8'h02;
 
     localparam [2:0] SOURCE_REGISTER = 3'd0;
     localparam [2:0] SOURCE_MARKER   = 3'd1;
@@ -281,6 +282,9 @@ module trace_unit #(
     reg        empty_stop;
     reg        samples_beyond;
     reg        records_beyond;
+    reg        horizon_valid;
+    reg [31:0] horizon_t;
+    reg        horizon_passed;
     reg        region_full;
     reg        overrun;
     reg        disorder;
@@ -367,6 +371,7 @@ module trace_unit #(
     // records: four words each in the record buffer, written from the held crossing head
     reg          rec_beyond;
     reg          rec_internal;
+    reg          rec_horizon;
     reg          ring_full;
     reg          rec_over;
     reg          rec_disorder;
@@ -940,6 +945,7 @@ module trace_unit #(
             record_room <= 1'b0;
             rec_beyond <= 1'b0;
             rec_internal <= 1'b0;
+            rec_horizon <= 1'b0;
             rec_over <= 1'b0;
             rec_disorder <= 1'b0;
             rec_full_moves <= 1'b0;
@@ -974,6 +980,8 @@ module trace_unit #(
 
             rec_beyond <= stop_valid && (empty_stop || earlier(stop_at, rec_t));
             rec_internal <= rec_type == TYPE_INTERNAL;
+            rec_horizon <= rec_live && rec_type == TYPE_INTERNAL && rec_target == TARGET_HORIZON &&
+                           (!horizon_valid || earlier(horizon_t, rec_t));
             record_room <= !record_words[6] && record_words[5:3] != 3'b111;
             record_base <= records_waiting != 5'd0 && !pushing && !copying && !presetting &&
                            record_room && !record_pop && base_clear;
@@ -1016,7 +1024,7 @@ module trace_unit #(
             record_busy <= pushing || owner[OWNER_RECORDS];
             done_now <= capturing && stop_valid && !arm_request && stop_quiet == 3'd7 &&
                         (samples_beyond || empty_stop || written_reached) &&
-                        (records_beyond || (!samples_started && !events_started)) &&
+                        (records_beyond || horizon_passed || (!samples_started && !events_started)) &&
                         drained && !owner[OWNER_SAMPLES] && !owner[OWNER_RECORDS] && !sample_pop &&
                         !record_take && !done_now && !arm_now && !stop_apply && !fold_drop && !dropped;
         end
@@ -1048,6 +1056,9 @@ module trace_unit #(
             empty_stop <= 1'b0;
             samples_beyond <= 1'b0;
             records_beyond <= 1'b0;
+            horizon_valid <= 1'b0;
+            horizon_t <= 32'd0;
+            horizon_passed <= 1'b0;
             region_full <= 1'b0;
             overrun <= 1'b0;
             disorder <= 1'b0;
@@ -1205,6 +1216,8 @@ module trace_unit #(
                 stop_quiet <= 3'd0;
                 samples_beyond <= 1'b0;
                 records_beyond <= 1'b0;
+                horizon_valid <= 1'b0;
+                horizon_passed <= 1'b0;
                 region_full <= 1'b0;
                 overrun <= 1'b0;
                 disorder <= 1'b0;
@@ -1270,6 +1283,15 @@ module trace_unit #(
                     fifo_read_ptr <= fifo_read_next;
                     fifo_read_next <= fifo_read_next + 12'd1;
                     write_ptr <= write_ptr == 24'hFF_FFFF ? SAMPLE_BASE : write_ptr + 24'd1;
+                end
+
+                // A horizon at or past the stop also shows that every record up to the stop has
+                // passed, which is the only sign when the link is down and no record follows.
+                // A stall horizon can come ahead of a periodic one, so the index only moves forward.
+                horizon_passed <= horizon_valid && stop_valid && !earlier(horizon_t, stop_at);
+                if (record_acts && rec_horizon) begin
+                    horizon_valid <= 1'b1;
+                    horizon_t <= rec_t;
                 end
 
                 // records, in order of their sample

@@ -264,6 +264,40 @@ module tb_trace #(
         if (presented_config) configs.push_back(entry);
     endtask
 
+    // samples as the unit takes them, one clock after they are presented, and their count before a core reset
+    logic taken_valid = 0;
+    bit   taken_reset = 0;
+    int   taken_count = 0;
+    int   count_at_reset = 0;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            if (!taken_reset) count_at_reset <= taken_count;
+            taken_reset <= 1;
+            taken_valid <= 0;
+            taken_count <= 0;
+        end else begin
+            taken_reset <= 0;
+            taken_valid <= sample_valid;
+            if (taken_valid) taken_count <= taken_count + 1;
+        end
+
+    // events that the core sends during its reset: the code, and 1 for an index before the reset,
+    // 2 for the count at the reset, 0 for a write finished in the reset
+    logic [39:0] reset_code[$];
+    int          reset_stamp[$];
+    bit          in_core_reset = 0;
+    int          reset_offset = 0;
+
+    // where the unit stores an event sent in the reset window
+    function automatic event_t reset_keyed(event_t entry);
+        if (entry.n == 0 || entry.n >= count_at_reset) begin
+            entry.s = s_next;
+            entry.n = 0;
+        end
+        return entry;
+    endfunction
+
     always @(posedge core_clk) begin
         event_t entry;
         sample_valid <= 0;
@@ -277,7 +311,6 @@ module tb_trace #(
                 events.delete();
                 configs.delete();
             end
-            n_next = 0;
             phase = 0;
             core_fresh = 1;
             was_link_up = 0;
@@ -286,12 +319,29 @@ module tb_trace #(
             directed_n.delete();
             directed_code.delete();
 
-            // the unit ignores the event port during core_rst, so an event sent just before it asserts is not kept
-            if (event_valid && !sys_reset_source) begin
-                events.pop_back();
-                if (presented_config) configs.pop_back();
+            // an event sent just before the reset is taken in it
+            if (event_valid && !sys_reset_source && !in_core_reset) begin
+                entry = events.pop_back();
+                if (presented_config) void'(configs.pop_back());
+                entry = reset_keyed(entry);
+                events.push_back(entry);
+                if (presented_config) configs.push_back(entry);
+            end
+            if (!in_core_reset) reset_offset = s_next - n_next;
+            n_next = 0;
+            in_core_reset = 1;
+
+            presented_config = 0;
+            if (reset_code.size() > 0 && !sys_reset_source) begin
+                int stamp;
+                stamp = reset_stamp.pop_front();
+                entry.code = reset_code.pop_front();
+                entry.n = stamp == 1 ? count_at_reset - 3 : stamp == 2 ? count_at_reset : 0;
+                entry.s = reset_offset + entry.n;
+                send_event(reset_keyed(entry));
             end
         end else begin
+            in_core_reset = 0;
             // link down is an event at the next sample
             if (was_link_up && !link_up) begin
                 entry.s = s_next;
@@ -476,6 +526,7 @@ module tb_trace #(
         record_t expected[$];
         record_t found[$];
         int kept[string];
+        int optional[string];
         logic [23:0] config_value[32];
 
         file_header.delete();
@@ -580,15 +631,21 @@ module tb_trace #(
         else
             check(descents == 0, $sformatf("%s: records in order of their sample (%0d out of order)", what, descents));
 
+        // Records taken before a stop are kept, so those at the index after the last sample may be stored.
         foreach (events[i]) begin
             record_t entry;
             longint t;
+            string key;
             t = longint'(events[i].s) - s_arm;
-            if (t < first || t > last) continue;
+            if (t < first || t > last + 1) continue;
             entry.t = t;
             entry.n = events[i].n;
             entry.code = events[i].code;
-            expected.push_back(entry);
+            if (t <= last) expected.push_back(entry);
+            else begin
+                key = $sformatf("%0d %0d %h", entry.t, entry.n, entry.code);
+                optional[key] = optional.exists(key) ? optional[key] + 1 : 1;
+            end
         end
         foreach (expected[i]) begin
             string key;
@@ -610,6 +667,7 @@ module tb_trace #(
                     continue;
                 end
                 if (kept.exists(key) && kept[key] > 0) kept[key]--;
+                else if (optional.exists(key) && optional[key] > 0) optional[key]--;
                 else if (unexpected++ < 5) $display("%s: unexpected record %s", what, key);
             end
             missing = 0;

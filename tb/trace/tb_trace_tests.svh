@@ -105,6 +105,31 @@
         streaming = 0;
     endtask
 
+    // A stop with the link down, when no sample and no record follows it. The first capture is
+    // stopped after its trigger, the second before any trigger.
+    task automatic test_stop_idle();
+        start_up();
+        arm(300, 0, 1);
+        wait_samples(800);
+        trigger_now();
+        wait_samples(400);
+        link_stop();
+        #5000;
+        stop_capture();
+        wait_finished(100);
+        verify("stop idle", 8'h84);
+
+        link_start();
+        arm(300, 0, 1);
+        wait_samples(700);
+        link_stop();
+        #5000;
+        stop_capture();
+        wait_finished(100);
+        streaming = 0;
+        verify("stop idle untriggered", -1);
+    endtask
+
     // a pre-trigger depth close to the region, so the capture stops by itself when full
     task automatic test_full();
         logic [31:0] t, last;
@@ -219,9 +244,14 @@
         arm(0, 4, 1);
         wait_samples(1200);
         reset_at = s_next;
+
+        // three writes leave the core's queue during the reset: one that applied before it, one that
+        // was to apply from the next sample, and one that the core finished in its reset
+        reset_code = '{{8'h01, 8'h04, 24'd6}, {8'h01, 8'h09, 24'd3}, {8'h01, 8'h0A, 24'd12}};
+        reset_stamp = '{1, 2, 0};
         fork
             begin
-                @(posedge core_clk);
+                @(negedge core_clk);
                 core_reset_source = 1;
                 link_up <= 0;
                 #300;
@@ -281,7 +311,7 @@
 
     // the link path drops link_up only once it sees core_rst, so the unit records no link down
     task automatic reset_core();
-        @(posedge core_clk);
+        @(negedge core_clk);
         core_reset_source = 1;
         @(posedge core_clk);
         link_up <= 0;
@@ -465,6 +495,7 @@
             "full":     test_full();
             "rolling":  test_rolling();
             "resets":   test_resets();
+            "stop_idle": test_stop_idle();
             "burst":    test_burst(1);
             "burst_in_order": test_burst(0);
             "wrap":     test_wrap();
