@@ -60,10 +60,12 @@ test-trace: $(TRACE_SIM)
 
 CI_TARGETS += test-trace
 
-# 5.5 M samples before the trigger wrap the sample ring, about five minutes
+# 5.5 M samples before the trigger wrap the sample ring, about five minutes each
 test-trace-long: $(TRACE_SIM)
-	timeout 3600 $(TRACE_SIM) +test=wrap +seed=6 > $(TRACE_BUILD)/wrap.log 2>&1; \
-	    grep -qx "PASS wrap" $(TRACE_BUILD)/wrap.log && ! grep -q "FAIL" $(TRACE_BUILD)/wrap.log
+	for test in wrap:6 deep:11; do name=$${test%%:*}; \
+	    timeout 3600 $(TRACE_SIM) +test=$$name +seed=$${test#*:} > $(TRACE_BUILD)/$$name.log 2>&1; \
+	    grep -qx "PASS $$name" $(TRACE_BUILD)/$$name.log && ! grep -q "FAIL" $(TRACE_BUILD)/$$name.log || \
+	    { echo "test-trace-long: $$name failed"; exit 1; }; done
 
 FULL_TARGETS += test-trace-long
 

@@ -332,6 +332,10 @@ module trace_unit #(
     reg  [11:0]  fifo_read_ptr;
     reg  [11:0]  fifo_read_next;
     reg  [11:0]  buffer_level;
+    reg          stop_ahead;
+    reg  [31:0]  stop_gap;
+    reg  [11:0]  held_words;
+    reg  [11:0]  write_level;
     reg          sample_room;
     reg          fifo_wrote;
     reg  [1:0]   serial_count;
@@ -1018,7 +1022,7 @@ module trace_unit #(
             // The header words from the stop settle within five cycles of its last move, so the
             // capture ends only once the stop has been still for seven. Every kept sample and
             // record must have been written, which is checked a cycle ahead.
-            drained <= buffer_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
+            drained <= write_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
                        record_words == 7'd0 && !record_busy && !pushing && !record_take &&
                        !owner[OWNER_SAMPLES] && !owner[OWNER_RECORDS] && (!ring_any || (cache_valid && !cache_old));
             record_busy <= pushing || owner[OWNER_RECORDS];
@@ -1095,6 +1099,10 @@ module trace_unit #(
             fifo_read_ptr <= 12'd0;
             fifo_read_next <= 12'd1;
             buffer_level <= 12'd0;
+            stop_ahead <= 1'b0;
+            stop_gap <= 32'd0;
+            held_words <= 12'd0;
+            write_level <= 12'd0;
             fifo_wrote <= 1'b0;
             serial_count <= 2'd0;
             serial_data <= 64'd0;
@@ -1154,11 +1162,22 @@ module trace_unit #(
 
             // levels and compares for the next cycle
             buffer_level <= fifo_write_ptr - fifo_read_ptr;
+
+            // Words the writer must leave in the buffer: samples past the stop, which would overwrite
+            // kept ones, and before the trigger at a depth above N_trace - 257 the newest 256 samples,
+            // so that a trigger record that arrives late still finds T - P in the ring.
+            stop_gap <= t_written - stop_at;
+            stop_ahead <= stop_valid && earlier(stop_at, t_written);
+            held_words <= !stop_valid ? (keep_clamped && !triggered ? 12'd768 : 12'd0) :
+                          !stop_ahead ? 12'd0 :
+                          stop_gap[31:10] != 22'd0 ? 12'hFFF : {1'b0, stop_gap[9:0], 1'b0} + {2'd0, stop_gap[9:0]};
+            write_level <= buffer_level > held_words ? buffer_level - held_words : 12'd0;
+
             page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
-            sample_burst <= buffer_level >= {2'd0, page_room} ? page_room : buffer_level[9:0];
-            samples_wanted <= buffer_level[11:6] != 6'd0 || (buffer_level != 12'd0 && (!capturing || finished ||
+            sample_burst <= write_level >= {2'd0, page_room} ? page_room : write_level[9:0];
+            samples_wanted <= write_level[11:6] != 6'd0 || (write_level != 12'd0 && (!capturing || finished ||
                               samples_beyond || intake_quiet || written_reached));
-            urgent_samples <= buffer_level[11:10] != 2'd0;
+            urgent_samples <= write_level[11:10] != 2'd0;
             intake_quiet <= intake_idle == 10'h3FF;
             record_words <= record_write_ptr - record_read_ptr;
             records_ready <= record_write_ptr - record_read_ptr >= 7'd4;
@@ -1166,9 +1185,9 @@ module trace_unit #(
             cache_old <= earlier(cache_t, first_sample);
             keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
             keep_lagged <= depth_latched + TRIGGER_LAG;
-            keep_before <= keep_clamped ? TRACE_LAST : keep_lagged;
+            keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
             trigger_span <= TRACE_LAST - depth_latched;
-            sample_candidate <= t_written - (triggered ? TRACE_LAST : keep_before);
+            sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
             sample_candidate_valid <= have_sample;
             candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
             candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
@@ -1238,6 +1257,8 @@ module trace_unit #(
                 fifo_read_ptr <= 12'd0;
                 fifo_read_next <= 12'd1;
                 buffer_level <= 12'd0;
+                held_words <= 12'd0;
+                write_level <= 12'd0;
                 sample_burst <= 10'd0;
                 samples_wanted <= 1'b0;
                 urgent_samples <= 1'b0;

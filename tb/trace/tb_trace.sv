@@ -319,6 +319,16 @@ module tb_trace #(
             directed_n.delete();
             directed_code.delete();
 
+            // A sample presented in the last clocks before the reset is not taken, so it and the events
+            // that it carried are withdrawn, and the next sample takes its index.
+            if (!sys_reset_source && !in_core_reset && n_next > count_at_reset) begin
+                s_next -= n_next - count_at_reset;
+                n_next = count_at_reset;
+                for (int i = events.size() - 1; i >= 0; i--)
+                    if (longint'(events[i].s) >= s_next && events[i].code[39:32] inside {8'h80, 8'h81, 8'h83})
+                        events.delete(i);
+            end
+
             // an event sent just before the reset is taken in it
             if (event_valid && !sys_reset_source && !in_core_reset) begin
                 entry = events.pop_back();
@@ -389,14 +399,15 @@ module tb_trace #(
                 end
             end
 
-            // directed events one per clock with their own core index, random ones a few clocks late
+            // Directed events go one per clock with their own core index, random ones a few clocks late.
+            // The core stamps nothing past its first sample after a reset before it has taken that sample.
             presented_config = 0;
             if (directed_code.size() > 0) begin
                 entry.code = directed_code.pop_front();
                 entry.n = directed_n.pop_front();
                 entry.s = s_next - (n_next - entry.n);
                 send_event(entry);
-            end else if (pending_lag.size() > 0 && $urandom_range(0, 3) == 0) begin
+            end else if (pending_lag.size() > 0 && taken_count > 0 && $urandom_range(0, 3) == 0) begin
                 int lag;
                 lag = pending_lag.pop_front();
                 entry.code = pending_code.pop_front();
@@ -511,6 +522,7 @@ module tb_trace #(
     int     last_first;
     int     last_first_config_changes;
     bit     whole_header = 0;
+    int     verify_span = 0;
     logic [31:0] file_header[$];
     logic [31:0] file_records[$];
     logic [31:0] file_samples[$];
@@ -584,6 +596,7 @@ module tb_trace #(
             int r;
             logic [31:0] w0, w1, w2;
             logic [63:0] hash;
+            if (verify_span > 0 && t == first + verify_span && last - verify_span > t) t = last - verify_span;
             r = ring_last - (last - t);
             if (r < 0) r += N_TRACE;
             read_word(26'(32'h100000 + 12 * r), w0);

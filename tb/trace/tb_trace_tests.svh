@@ -182,6 +182,25 @@
         check(last - r_last == N_TRACE, $sformatf("wrap: the ring wrapped once (last %0d at ring address %0d)", last, r_last));
     endtask
 
+    // The deepest pre-trigger depth, where the capture ends at the trigger sample and must keep the whole
+    // region before it. Only the ends of the region are read back, and markers are the only records, so the
+    // event region never fills.
+    task automatic test_deep();
+        logic [31:0] t;
+        start_up();
+        marker_gap = 2048;
+        event_percent = 0;
+        stall_percent = 0;
+        verify_span = 2000;
+        arm(N_TRACE - 1, 0, 1);
+        wait_samples(N_TRACE + 20000);
+        trigger_now();
+        wait_finished(400);
+        streaming = 0;
+        read_word(26'h10, t);
+        verify("deep", 8'h84, int'(t) - N_TRACE + 1, int'(t));
+    endtask
+
     // the whole sample region filled at the full input rate, then read back and compared
     task automatic test_fill();
         logic [31:0] first, last, lost;
@@ -237,13 +256,11 @@
         logic [31:0] data;
         bit error;
         longint restart_s;
-        longint reset_at;
         start_up();
 
         // core reset: the capture goes on, triggered by the core's restart with no pre-trigger depth
         arm(0, 4, 1);
         wait_samples(1200);
-        reset_at = s_next;
 
         // three writes leave the core's queue during the reset: one that applied before it, one that
         // was to apply from the next sample, and one that the core finished in its reset
@@ -270,7 +287,7 @@
         wait_finished(400);
         restart_s = -1;
         foreach (events[i])
-            if (events[i].code[39:32] == 8'h83 && restart_s < 0 && longint'(events[i].s) >= reset_at) restart_s = events[i].s;
+            if (events[i].code[39:32] == 8'h83 && longint'(events[i].s) > restart_s) restart_s = events[i].s;
         verify("core reset", 8'h83);
         check(last_s_arm + last_first == restart_s,
               $sformatf("core reset: trace starts at the first sample after the core reset (%0d, %0d)",
@@ -499,6 +516,7 @@
             "burst":    test_burst(1);
             "burst_in_order": test_burst(0);
             "wrap":     test_wrap();
+            "deep":     test_deep();
             "fill":     test_fill();
             "model":    test_model();
             "settings": test_settings();
