@@ -1193,7 +1193,7 @@ Arming latches P, the trigger selection, ``trigger_markers`` and the boot count,
 Capture stores every accepted sample as a ring until the trigger and then runs on to sample T + N_trace - P - 1. The trace holds the samples from F = max(0, T - P, last - N_trace + 1) to the last one, and F moves further forward only when the event region fills before the trigger. Capture ends in three ways, and each sets the stopped flag once every kept sample and record has been written:
 
 - after sample T + N_trace - P - 1,
-- on the stop command, after the last sample that had reached sys_clk when the command was taken,
+- on the stop command, after the last sample that had reached sys_clk when the command was taken, also while no samples flow, in which case records taken before the stop can lie at the index after the last sample,
 - when the event region fills after the trigger, before the sample of the first record that does not fit, with the event-region-full flag.
 
 Records are stored in order of t, equal indices in order of arrival. More than 15 core events within 48 samples can leave a record out of order or lost, which sets bit 12 of header word 2. A sample that finds the crossing into sys_clk full is lost, takes no ring address, sets the overrun flag and is reported by a 0x85 record.
@@ -1444,7 +1444,7 @@ Access during and after a reset
      - The trace block answers normally
      - ``make test-trace``, run ``resets``
    * - core_rst alone, for the trace
-     - The trace keeps capturing. It takes no samples during the reset, still takes the core's events (a configuration write then applies from the first sample after the reset and is recorded there), counts n from 0 again and records 0x83 at the first sample after the reset
+     - The trace keeps capturing. It takes no samples during the reset and still takes the core's events. One that applied before the reset is recorded at its own sample, any other (a configuration write finished in the reset, or one that was to apply from the next sample) at the first sample after the reset with n = 0 (see Trace format in the specification, Events). It counts n from 0 again and records 0x83 at the first sample after the reset
      - The trace block answers normally
      - ``make test-trace``, run ``resets``
 

@@ -108,7 +108,7 @@ Each reset alone
 
 The link path holds both bridges while any of rx_rst, tx_rst and core_rst is asserted (see Links). A register access in the first sys_clk cycle after a domain reset has ended follows the rule in Registers (Access after a domain reset).
 
-The trace unit's capture side is reset by sys_rst only, through its own three-flop synchronizer in core_clk, so core_rst alone never clears a trace. The unit ignores the sample port while core_rst or its capture reset is asserted, since neither the core nor the capture side then takes a sample. It still takes the events that the core sends during core_rst (a configuration write that the core finishes in its reset), keyed to the first sample after the reset, from which they apply. The readers of its two crossings stay cleared until the capture reset has ended and has been seen in sys_clk. The trace block and the window are in sys_clk and answer normally in the first cycle after sys_rst or core_rst ends, with the window's SDRAM words refused until the SDRAM is initialized.
+The trace unit's capture side is reset by sys_rst only, through its own three-flop synchronizer in core_clk, so core_rst alone never clears a trace. The unit ignores the sample port while core_rst or its capture reset is asserted, since neither the core nor the capture side then takes a sample. It still takes the events that the core sends during core_rst, because the core's event queue is cleared only by its configuration reset. An event that applied before the reset is stored at its own sample, and any other, such as a configuration write that the core finishes in its reset, at the first sample after the reset, as the Trace format chapter gives (Events). The readers of its two crossings stay cleared until the capture reset has ended and has been seen in sys_clk. The trace block and the window are in sys_clk and answer normally in the first cycle after sys_rst or core_rst ends, with the window's SDRAM words refused until the SDRAM is initialized.
 
 The configuration resets hold a register in reset from the sys_rst sources until three edges of its own clock after they end. rx_clk stops with the forwarded clock, so rx_config_rst can end only when the forwarded clock is present, and never later than rx_rst, whose sources include those of rx_config_rst.
 

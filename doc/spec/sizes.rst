@@ -115,7 +115,7 @@ Trace buffers
      - the core's lateness of about 35 clocks, held for 48 samples
      - 16 entries
    * - sample buffer
-     - 75 M words/s in, written in bursts of up to 512 words, 2,048 words last 27 us without a write
+     - 75 M words/s in, written in bursts of up to 512 words, 2,048 words last 27 us without a write, 17 us with 256 samples held before a late trigger
      - 4 blocks
    * - record buffer, read-ahead buffer
      - 16 records of 4 words, two chunks of 32 words
@@ -127,4 +127,10 @@ Trace buffers
      - against the estimate of 24
      - 12 blocks
 
-A sample write burst of 512 words takes 521 cycles with its activate, burst stop and precharge. Against that the trace needs 0.6 words per cycle, so the SDRAM is about 61 % busy with samples in long bursts, and records, read-ahead fetches and refreshes share the rest.
+The trace needs 0.6 words per sys_clk cycle. The writer starts a burst as soon as 64 words wait and takes every waiting word up to the end of the page, so at the full input rate a sample burst is about 64 words long. Each burst costs about 7 cycles more for its activate, write recovery and precharge, and refresh takes 8 of every 875 cycles, so samples keep the SDRAM
+
+  0.6 · (64 + 7) / 64 + 8 / 875 = 67.5 %
+
+busy. Records add a burst of 4 words for every event, which brings the mean burst to 50 words and the measured figure to 70.2 % (the Rate runs record, run trace-fill at commit fd8841e: 16,809,148 words in 334,582 activates).
+
+The busy figure is not the margin. When the SDRAM is busier, for a readout fetch or a run of records, more words wait and the next burst is longer, and a burst of a whole page of 512 words takes 521 cycles. The controller can therefore take 512 / 521 · (1 - 8 / 875) = 0.97 words per cycle, 3.9 Gb/s, against the 2.4 Gb/s of the trace, and the 2.8 Gb/s that the requirements give as usable stays a conservative bound. Bursts of whole pages would lower the busy figure at the full rate, but the buffer would hold up to 512 words more and no rate would gain, so the writer is left as it is.
