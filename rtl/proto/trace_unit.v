@@ -63,6 +63,7 @@ module trace_unit #(
     localparam [23:0] SAMPLE_BASE  = 24'h040000;
     localparam [31:0] MAGIC        = 32'h5452_4331;
     localparam [31:0] TRIGGER_LAG  = 32'd256;
+    localparam [23:0] ACQUIRE_RESET = 24'h821325;
 
     localparam [7:0] TYPE_INTERNAL = 8'h00;
     localparam [7:0] TYPE_CONFIG   = 8'h01;
@@ -503,6 +504,7 @@ module trace_unit #(
             5'd8:    reset_value = 24'd8;
             5'd9:    reset_value = 24'd2;
             5'd10:   reset_value = 24'd11;
+            5'd11:   reset_value = ACQUIRE_RESET;
             default: reset_value = 24'd0;
         endcase
 
@@ -1188,7 +1190,8 @@ module trace_unit #(
             keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
             trigger_span <= TRACE_LAST - depth_latched;
             sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
-            sample_candidate_valid <= have_sample;
+            // the last stored index settles two cycles after the stop moves
+            sample_candidate_valid <= have_sample && (!stop_valid || stop_quiet[2:1] != 2'b00);
             candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
             candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
             // a candidate later than first_sample, and not earlier than one still being written
