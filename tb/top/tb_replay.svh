@@ -13,14 +13,16 @@
   localparam int SAMPLE_REGION = 'h100000;
   localparam int RECORD_SLOTS = 65472;
   localparam int TRACE_SAMPLES = 5505024;
-  localparam int CONFIG_OFFSETS[9] = '{'h00, 'h0c, 'h10, 'h14, 'h18, 'h1c, 'h20, 'h24, 'h28};
+  localparam int CONFIG_OFFSETS[10] = '{'h00, 'h0c, 'h10, 'h14, 'h18, 'h1c, 'h20, 'h24, 'h28, 'h2c};
+  localparam logic [31:0] CORE_ACQUIRE = 'h02c;
+  localparam logic [31:0] CORE_ACQUIRE_STATUS = 'h080;
 
   bit          replay_case = 0;
   int          replay_segment = -1;
   int          replay_samples = 36000;
   int          replay_change_at = 31000;
   string       replay_check = "python3 tb/top/replay_check.py";
-  logic [31:0] replay_config[9];
+  logic [31:0] replay_config[10];
   core_event_t core_events[$];
 
 `ifndef LOOPBACK
@@ -221,6 +223,36 @@
     reg_read(REG_TRACE + 'h010, status, ok);
   endtask
 
+  // With +acquire_before, every field of acquire is written away from its reset value before the
+  // trigger, +acquire_write is written at +acquire_at inside the trace, and acquire_status is polled
+  // until a staircase has started and ended inside the trace.
+  logic [31:0] acquire_before, acquire_write;
+  int          acquire_at = -1;
+  bit          acquire_case = 0;
+  int          staircase_start = -1, staircase_end = -1;
+
+  task automatic watch_staircase(int end_sample);
+    logic [31:0] state;
+    bit ok;
+    while (segment_index < end_sample) begin
+      reg_read(REG_CORE + CORE_ACQUIRE_STATUS, state, ok);
+      if (ok && (state & 32'h8080_8080) != 0 && staircase_start < 0) begin
+        staircase_start = segment_index;
+        $display("staircase running at sample %0d, acquire_status %h", segment_index, state);
+      end
+      if (ok && (state & 32'h8080_8080) == 0 && staircase_start >= 0 && staircase_end < 0) begin
+        staircase_end = segment_index;
+        $display("staircase ended by sample %0d, acquire_status %h", segment_index, state);
+      end
+      if (acquire_at >= 0 && segment_index >= acquire_at) begin
+        reg_write(REG_CORE + CORE_ACQUIRE, acquire_write, ok);
+        check(ok, $sformatf("write acquire = %h at sample %0d inside the trace", acquire_write, segment_index));
+        acquire_at = -1;
+      end
+      #20000;
+    end
+  endtask
+
   // the core restart triggers the trace, so the model starts from reset state
   task automatic case_replay();
     logic [31:0] step, status;
@@ -229,6 +261,9 @@
 
     void'($value$plusargs("trace_samples=%d", replay_samples));
     void'($value$plusargs("change_at=%d", replay_change_at));
+    acquire_case = $value$plusargs("acquire_before=%h", acquire_before);
+    if (!$value$plusargs("acquire_write=%h", acquire_write) || !$value$plusargs("acquire_at=%d", acquire_at))
+      acquire_at = -1;
     replay_case = 1;
     power_up();
     run_words(2048);
@@ -243,7 +278,13 @@
     check(ok, "select the core restart as trigger");
     reg_write(REG_TRACE + 'h00c, 0, ok);
     check(ok, "no pre-trigger depth");
+    if (acquire_case) begin
+      reg_write(REG_CORE + CORE_ACQUIRE, acquire_before, ok);
+      check(ok, $sformatf("write acquire = %h before the trigger", acquire_before));
+    end
     read_replay_config();
+    if (acquire_case)
+      check(replay_config[9] == acquire_before, $sformatf("acquire reads %h before the trigger", replay_config[9]));
     reg_write(REG_TRACE + 'h000, 1, ok);
     check(ok, "arm the trace");
 
@@ -256,11 +297,19 @@
     trace_status(status, ok);
     check(ok && status[2:1] == 2'b11, $sformatf("trace triggered by the core restart (status %h)", status));
 
+    if (acquire_case) watch_staircase(replay_change_at);
     wait (segment_index >= replay_change_at);
     reg_read(REG_CORE + core_offset("mu_track"), step, ok);
     step = (step & 32'h1f) - 1;
     reg_write(REG_CORE + core_offset("mu_track"), step, ok);
     check(ok, $sformatf("write mu_track = %0d inside the trace", step));
+
+    if (acquire_case) begin
+      watch_staircase(replay_samples);
+      check(acquire_at < 0, "acquire written inside the trace");
+      check(staircase_start >= 0 && staircase_end >= 0,
+            $sformatf("a staircase started and ended inside the trace (samples %0d to %0d)", staircase_start, staircase_end));
+    end
 
     // samples still in the crossing when the stop is taken are not stored, hence the margin
     wait (segment_index >= replay_samples + 64);

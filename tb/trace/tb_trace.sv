@@ -245,9 +245,9 @@ module tb_trace #(
         if (kind < 4) begin
             case ($urandom_range(0, 9))
                 0: target = 8'h00;
-                default: target = 8'h02 + 8'($urandom_range(1, 8));
+                default: target = 8'h02 + 8'($urandom_range(1, 9));
             endcase
-            return {8'h01, target, 24'($urandom_range(0, 31))};
+            return {8'h01, target, target == 8'h0B ? 24'($urandom) : 24'($urandom_range(0, 31))};
         end
         if (kind < 6) return {8'h02, 8'h01, 24'($urandom_range(0, 7))};
         if (kind < 8) return {8'h03, 8'($urandom_range(0, 15)), 13'd0, 3'($urandom_range(0, 7)), 8'($urandom_range(4, 255))};
@@ -513,6 +513,7 @@ module tb_trace #(
             8: return 24'd8;
             9: return 24'd2;
             10: return 24'd11;
+            11: return 24'h821325;
             default: return 24'd0;
         endcase
     endfunction

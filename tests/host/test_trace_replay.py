@@ -11,7 +11,7 @@ sys.path.insert(0, HOST)
 import trace_replay  # noqa: E402
 
 CONVERTER = os.path.join(HOST, "trace_replay.py")
-RESET_CONFIG = {0x00: 15, 0x03: 5, 0x04: 9, 0x05: 8, 0x06: 6, 0x07: 8, 0x08: 8, 0x09: 2, 0x0A: 11}
+RESET_CONFIG = {0x00: 15, 0x03: 5, 0x04: 9, 0x05: 8, 0x06: 6, 0x07: 8, 0x08: 8, 0x09: 2, 0x0A: 11, 0x0B: 0x821325}
 TRIGGERED_STOPPED = (1 << 8) | (1 << 9)
 
 
@@ -102,7 +102,15 @@ class Conversion(unittest.TestCase):
         cin, cfg, _ = Builder().convert()
         self.assertEqual(cfg, ["0 control 15", "0 mu_train 5", "0 mu_track 9", "0 energy_beta 8",
                                "0 recenter_tau 6", "0 search_ratio 8", "0 train_frames 8", "0 phase_kp 2",
-                               "0 phase_ki 11"])
+                               "0 phase_ki 11", "0 acquire 8524581"])
+
+    def test_acquire_all_fields(self):
+        trace = Builder(samples=30, pretrigger=6)
+        trace.event(-3, 0x01, 0x0B, 0x632204)
+        trace.event(9, 0x01, 0x0B, 0xFFFFFF)
+        _, cfg, _ = trace.convert()
+        self.assertIn("0 acquire %d" % 0x632204, cfg)
+        self.assertEqual(cfg[-1], "9 acquire %d" % 0xFFFFFF)
 
     def test_events_fold_and_follow(self):
         trace = Builder(samples=30, pretrigger=6)
@@ -118,7 +126,7 @@ class Conversion(unittest.TestCase):
         _, cfg, summary = trace.convert()
         self.assertIn("0 mu_track 10", cfg)
         self.assertIn("0 recenter_tau 6", cfg)
-        self.assertEqual(cfg[9:], ["0 recenter_tau 5", "0 command 4", "7 mu_track 8", "7 mu_train 6",
+        self.assertEqual(cfg[10:], ["0 recenter_tau 5", "0 command 4", "7 mu_track 8", "7 mu_train 6",
                                    "11 command 2"])
         self.assertEqual(summary["recenters"], 1)
         self.assertEqual(summary["changes"], 5)
@@ -172,7 +180,7 @@ class Refusal(unittest.TestCase):
 
     def test_unknown_register(self):
         trace = Builder()
-        trace.event(3, 0x01, 0x0B, 1)
+        trace.event(3, 0x01, 0x0C, 1)
         self.refused(trace.data(), "no configuration register")
 
     def test_read_only_register(self):
