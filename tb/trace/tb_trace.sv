@@ -392,7 +392,7 @@ module tb_trace #(
                 n_next++;
                 phase = 1;
 
-                // core events, stamped up to six samples back or one ahead, and sent a few clocks late
+                // core events, stamped up to seven samples back, and sent a few clocks late
                 if ($urandom_range(0, 99) < event_percent) begin
                     pending_lag.push_back($urandom_range(0, 7));
                     pending_code.push_back(random_core_event());
@@ -414,6 +414,14 @@ module tb_trace #(
                 if (n_next - lag < 0) lag = n_next;
                 entry.n = n_next - lag;
                 entry.s = s_next - lag;
+
+                // The core stamps an event at most with the next sample that the unit takes, because it
+                // reports it after the unit has taken the sample of its period. A later stamp would leave
+                // the sorting buffer early when a stall flushes it.
+                if (entry.n > taken_count) begin
+                    entry.s -= entry.n - taken_count;
+                    entry.n = taken_count;
+                end
                 send_event(entry);
             end
         end
