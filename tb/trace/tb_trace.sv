@@ -542,7 +542,7 @@ module tb_trace #(
         logic [31:0] word;
         int first, last, trigger_t, count, ring_last, oldest, depth;
         longint s_arm;
-        int sample_errors, record_errors, descents, unused;
+        int sample_errors, record_errors, descents, unused, samples_read;
         realtime read_start;
         record_t expected[$];
         record_t found[$];
@@ -599,6 +599,7 @@ module tb_trace #(
 
         // samples, walked back from the last one
         sample_errors = 0;
+        samples_read = 0;
         s_arm = -1;
         read_start = $realtime;
         for (int t = first; t <= last; t++) begin
@@ -606,6 +607,7 @@ module tb_trace #(
             logic [31:0] w0, w1, w2;
             logic [63:0] hash;
             if (verify_span > 0 && t == first + verify_span && last - verify_span > t) t = last - verify_span;
+            samples_read++;
             r = ring_last - (last - t);
             if (r < 0) r += N_TRACE;
             read_word(26'(32'h100000 + 12 * r), w0);
@@ -623,9 +625,9 @@ module tb_trace #(
         end
         $display("%s: first sample has index %0d since sys_rst", what, s_arm + first);
         check(sample_errors == 0, $sformatf("%s: %0d samples read back equal to those sent (%0d errors)", what,
-                                             last - first + 1, sample_errors));
-        $display("%s: %0d sequential window reads in %0.1f sys_clk cycles each", what, 3 * (last - first + 1),
-                 ($realtime - read_start) / 8.0 / (3 * (last - first + 1)));
+                                             samples_read, sample_errors));
+        $display("%s: %0d sequential window reads in %0.1f sys_clk cycles each", what, 3 * samples_read,
+                 ($realtime - read_start) / 8.0 / (3 * samples_read));
 
         // records, in order of t, against the events the bench made
         record_errors = 0;
