@@ -1077,7 +1077,7 @@ Sample t of a trace is stored at 0x0100000 + 12r as three words, ``in_sample[31:
    * - 64 to 255
      - 0
 
-The header is always current, also while capture runs. The configuration words start from the core's reset values at sys_rst and follow every configuration and command event from then on.
+The header is always current, also while capture runs. The configuration words start from the core's reset values at sys_rst and follow every configuration and command event from then on. ``acquire`` (offset 0x02C) is held in word 43 and its writes are type 0x01 records with target 0x0B.
 
 .. list-table:: Event record, 16 bytes
    :header-rows: 1

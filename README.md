@@ -18,7 +18,7 @@ Outside CI:
 | `make eqmodel-results` | the full-length model result runs, failing on any missed target |
 | `make test-core-long`, `make test-top-long` | full-length bit-exact RTL runs against the model |
 | `make test-replay-long` | a trace of about 205,000 samples after a core reset, read back and replayed through the model against the launched outputs |
-| `make test-trace-long` | a trace that wraps the whole sample region before its trigger |
+| `make test-trace-long` | a trace that wraps the whole sample region before its trigger, and one at the deepest pre-trigger depth, which must keep the whole region before its trigger |
 | `make -j2 test-rates` | the rate runs: a million samples at each end of the clock offsets and at +400 ppm with the trace armed, a capture that fills the whole sample region, and register access and trace readout through the RGMII pins, each figure checked against its target by `scripts/check_rates.py` (about an hour on two cores) |
 | `make test-trace-settings` | the trace unit built with each of seven wrong SDRAM controller settings, each of which must trip its check in the SDRAM model |
 | `make test-gate`, `make test-gate-plant` | the top-level smoke case on the synthesized netlist (ECP5 cells, the wrapper layer in its behavioral view), and the same case on a copy with one LUT inverted, which must fail, about 50 minutes for both with two jobs (runs/gate-level.md) |
@@ -84,7 +84,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
 | Core RTL against the model | bit for bit, every entry re-centering | 36 short cases under random stalls in CI, among them search_overlap, whose search switch falls on a re-centering of its stream and which stopped the RTL on its one-switch assertion before the stream was held during the search (commit ecc4b87); the 700,000-sample case in which all 16 entries re-center in both directions passes, 28 switches (commit 583b5f7) | `make test-core`, `make test-core-long` |
 | Top level, pins to pins, against the model | bit for bit, markers included | every CI case passes, and every case checks that the front end sends whole frames (commit 211cee8); the short drift case needs at least four entries re-centered with shifts both ways and re-centers six. Of the full-length cases, relink-long (60 relinks), clock-loss-2, linkup-2 and shift-2 pass (commit b3f941b), and drift-long, on the 700,000-sample channel of the core's long case, passes with link-up 499 us after the front end starts, the core input from record 0 in one run, all 341 output frames equal to the model and all 16 entries re-centered (commit 211cee8). Its earlier slow start came from a lead-in that wrapped the file through its short last frame, which the receive path rightly took as lost alignment (runs/top-long.md) | `make test-top`, `make test-top-long` |
-| Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run | runs/top-replay.md, `make test-top`, `make test-replay-long` |
+| Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run. With acquire written in every field before the trigger and again inside the trace, and a staircase in all four streams inside it, 48,103 outputs are equal (replay-acquire, commit 713ffaf) | runs/top-replay.md, runs/trace-findings.md, `make test-top`, `make test-replay-long` |
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone; 2674.44 after every start with a link PLL reference delayed by 2.55 ns, and the same bit in the link bench at reference delays over a whole 5 ns period (commit 196f6c4) | `make test-top`, `make test-link`, doc/spec/links.rst |
 | Clock loss, frequency step, stale register write | fallback, bus up, relink without reprogramming | passes, fallback 0.052 us after a frequency step | `make test-top` |
 | Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency, no sample from a failed lane word reaches the core | passes in CI (top-level seed 5, and the link bench, which checks every sample written into the receive bridge) and in the full-length shift-2 (seed 15, commit 9026c4f) | `make test-link`, `make test-top`, `make test-top-long` |
@@ -95,7 +95,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 174.34 and 172.44 MHz, core_clk 93.80 and 88.57 MHz (commit 0b655e5), against sys_clk 60.52 and 58.68 MHz before (commit 8c483cd). Seeds 3 and 5 miss sys_clk (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | met: 69.03 MHz routed with the slice floorplan after the restructuring for routing (commit 58fe7ee), against 58.86 MHz before it (commit 848ace3) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
-| Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 6 cases pass in CI (commit 6f374bf), and a trace that wraps the sample region outside CI (commit 5784e17) | `make test-trace`, `make test-trace-long`, runs/trace.md |
+| Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
 | Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed on sys_clk only, by 0.09 ns on the committed seed. In the release run (twenty-fourth run, commit fd8841e) all four seeds route in 25.6 to 37.9 minutes with hold met. Seeds 3 and 4 meet every clock but sys_clk (rx_clk 101.21 and 100.84, tx_clk 115.78 and 110.42, core_clk 55.44 and 58.18, rgmii_rxc 203.29 and 183.92 MHz), and seed 1 also misses rx_clk (93.5 MHz). sys_clk (125 MHz) reaches 121.4, 114.0, 123.55 and 123.37 MHz on seeds 1 to 4. Seed 3 is the committed seed. sys_clk stays missed after five different attempts (known issue 6) | runs/top/pnr.md, runs/top/placement.png |
@@ -125,21 +125,21 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 6. **sys_clk misses 125 MHz in the complete design.** No routed seed has met sys_clk, although the trace and Ethernet units each meet 167 MHz out of context. The release commit reaches 123.55 MHz on the committed seed 3 and 123.37 MHz on seed 4, 0.09 and 0.11 ns short of the 8 ns period (fd8841e, twenty-fourth run). Five attempts of different kinds, each taken from the routed paths, led there: registers on the Ethernet answer memory's read address and on every register bus answer (fourteenth run, best 100.31 MHz); a register for each request with its address decoded and a register stage in front of the sys, trace and Ethernet blocks (fifteenth and sixteenth runs, up to 102.24 MHz); a second answer stage with the stages kept apart (eighteenth run, up to 108.50 MHz); floorplan regions for the sys_clk units beside their pins, with register stages towards the far bridges, the Ethernet register read pipelined and a second SDRAM read register (twentieth to twenty-second runs, up to 119.88 MHz on two seeds of the twentieth and 110.77 MHz on the twenty-second); and every SDRAM register in its pin's I/O cell on sys_clk (twenty-fourth run). On seed 3 only two paths are over 8 ns, both inside the Ethernet unit (8.09 ns, 5 logic levels). Smaller regions for the bus master, the sys block, the monitor and the reset block kept the static placer in its legalisation for 22 minutes on every seed, and that run was stopped (twenty-third run). A register in the Ethernet unit's read and count logic is the next step. Seed 1 of the release run also misses rx_clk (93.5 MHz), and seed 2 sys_clk by more (114.0 MHz).
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The transmit framer's launch-slot compare is registered a cycle ahead (commit cf3f330), and a simulation assertion checks the registered compare against the direct one in every link and top-level case. `make test-link-plants` breaks it in a copy and requires the assertion's message (7 of 7 caught).
-9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2).
+9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2). The copy includes `acquire` in header word 43, kept as one constant in the trace unit.
 10. **LMS leakage and a faster acquisition step not built.** The requirements ask for them later, with the LMS growing by no more than a tenth and the design closed again. They are not part of release 1.0.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
 13. **SDRAM pin timing rests on assumed terms.** `sdram_clk` leaves from its output DDR cell on sdram_pin_clk, a reference PLL output 2.75 ns after sys_clk, and every SDRAM register sits in its pin's I/O cell on sys_clk: command, address and mask, and on each data pin the write word, its output enable and the read capture (commit fd8841e). The budgets close on every seed: command 0.55 ns setup and 3.75 ns hold at the part, write data 0.55 and 3.70 ns, read capture 0.60 and 1.80 ns (runs/top/io-budgets.md). The margins rest on 0.7 ns of assumed skew, mismatch and board terms and on an assumed 1.5 to 3.0 ns clock-to-pin delay of the DDR cell, because the data sheet figures for it were not found (runs/top/sdram-clock.md), and they are the same on every seed because nextpnr gives the I/O cell routes fixed delays. The trace bench has no setup or hold figures, so it passes any phase from 0.5 to 4.5 ns and fails from 5 ns on. tRC, tRFC, tRRD and tMRD are taken from a comparable part's data sheet, because the fitted part's table was not available (see the SDRAM chapter). The ASIC has no such pins, so this concerns the prototype only.
 14. **Trace checks that no controller setting can trip.** tRAS, tRC, tRRD, tMRD and the bus check of the SDRAM model fire only on the model's own bad sequences, because the controller opens one row at a time and its shortest burst is four words. The event sorting buffer holds 16 events. In the burst case sixteen re-centering switches at one index and a write stamped three samples earlier leave a record out of order, the header sets bit 12 and the converter refuses the trace, and without the late write the records stay in order, bit 12 stays clear and the trace converts (runs/trace-findings.md). A record lost at a full crossing into sys_clk is still not provoked. The protocol chapter now states that bit 12 is set only for a record stored out of order or lost, as the unit and the header table do.
-15. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace, reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
+15. **Trace replay only in simulation.** The top-level replay case arms the trace over Ethernet with the core's restart as trigger, resets the core, writes mu_track in mid-trace (and in the long case replay-acquire also acquire, with a staircase inside the trace), reads the trace back in read bursts through the RGMII pins, converts it and replays it through the model, and the model's outputs equal the launched ones bit for bit and marker for marker. No trace has been taken on a board. The converter refuses a trace triggered by anything but the core's restart, because the model can only start from reset state.
 16. **Access after a domain reset, through Ethernet.** The top-level testbench sends the read that follows each reset alone right behind the reset request, and it reaches the register bus 58 to 63 sys_clk cycles after the reset ends (commit 975fc63; 62 to 66 before the register bus stages), not in the first cycle. A request cannot overtake the answer of the one before it, so no frame timing puts it earlier. The first-cycle access stays covered at the register bus by `make test-regbus` (an access in every sys_clk cycle after 16 resets) and, for the Ethernet unit's own resets, by `make test-eth`.
 17. **RGMII timing rests on assumed insertion delays.** The I/O budget script takes the pad-to-cell and output routes from the routed SDF, which nextpnr gives fixed delays (0.05 ns into an input cell, 0.25 ns from a clock pad to its buffer), and adds the device and board terms of the clocks chapter. The receive margins (0.65 ns setup, 0.75 ns hold) and transmit margins (0.30 and 0.30 ns) therefore depend on an assumed network insertion of 1.25 to 2.25 ns and on assumed board skew, and not on the placement (runs/top/io-budgets.md). The PHY must be strapped to 1000BASE-T with both internal delays off, because the unit has no MDIO access.
 18. **Ethernet unit in the complete design.** The unit has been routed in the complete design since the thirteenth run: rgmii_rxc meets 125 MHz at 164 to 209 MHz on every routed seed (164.4 to 203.29 MHz on the release run), hold is met, and its crossings match their rows and are inside their bounds (runs/top/pnr.md). Its sys_clk paths are among those that miss in the complete design (item 6), although both of its clocks meet 167 MHz out of context (commit 7f34a56, runs/ooc-eth.md). The RGMII pin timing is still a budget (item 17).
-19. **The trace unit takes a core event that meets core_rst.** The clocks chapter has the unit ignore its event port while core_rst is asserted, but `trace_capture` takes the event and keys it with the core sample count that core_rst has just cleared, so the record is stored as many samples past its index as the core had counted before the reset, out of order, with bit 12 set. The core's event port is reset by its configuration reset, so events still in its queue leave during a core reset. The resets case of the trace bench fails this way on 10 of seeds 1 to 1000 (97, 234, 634, 798, 811, 860, 916, 929, 932 and 936, commit a6e68cd), and the seed in CI is not among them. Ignoring the event as specified would lose a configuration write that the core has applied, so the rule is still to be decided. The bench's reference now applies configuration records in order of index, as the unit does, which cleared the 28 configuration failures of those seeds (runs/trace-findings.md).
+19. **A core event just before a core reset.** The core's event queue is cleared only by its configuration reset, so events still leave it during core_rst. From core_rst to the first sample after it, the trace unit stores an event with an index below the count before the reset at its own sample and any other at the first sample after the reset with n = 0, as the Trace format chapter gives (Events), and the resets case passes seeds 1 to 1000 with three such writes in every seed (runs/trace-findings.md). An event that the unit takes in the last clock before the reset with the index of the sample that the reset took away keeps that index, so its record at the first sample after the reset carries the old n and the converter refuses the trace. No top-level case sends a core event at a core reset.
 20. **Paths through the primary-network buffers are reported short.** core_rst, sys_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the reset release into every register and the clear path are reported shorter than they are by the network's insertion delay, which no run has measured and for which no device figure was found. The crossing check reports, for each buffer, how much of the period the routed path into it and the logic behind it leave for the network (sys_rst 3.10 to 3.89 ns, core_rst 10.25 to 11.29 ns, the window clear 6.34 to 7.94 ns on the release run) and marks the row UNCHECKED. These bounds are stated, not checked against a network figure. Register trees in the fabric, which nextpnr would time, are described in the clock and reset plan (section Resets on primary networks) and not built. The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
 21. **Four-state findings.** The Icarus run of the whole design (runs/four-state.md) needs two registers that rely on their start values: the receive slot phase `phase` in rtl/proto/link_rx.v has no reset, and the register bridge's `ack_tag` in rtl/proto/regbus_bridge.v has no reset either. On the device both start at their configuration values and every start works, and the four-state bench gives them values. An ASIC port needs a reset on each. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression. The power-on count `por_count` is kept at its start value in that run, because it is the device's configuration state and nothing else can reset it.
 22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it. Among the rules marked untested are a write of `launch_offset` while the output runs (it costs a relink), a counter clear in the same cycle as an increment, a `reset_pulse` write during a pulse, arming during capture or readout, trace settings written during capture, and a stop and a trigger in one write. A write that sets bit 0 or bit 1 of `mac_control` cuts the host off until sys_rst (the button or a power cycle), because every request arrives through the receive side. The command write to the core is staged in the phase 0 clock and can complete after a core_rst that was requested behind it. `launch_fill` is not cleared by sys_rst. No bench checks the register bus latencies that the interface document gives per block.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
-24. **Rate runs.** The stream at the clock limits meets its rate with the front end at -150 and +400 ppm, but the run at +150 ppm misses: at commit 6647126 0.59 % of lane 0's words were wrong with one realignment, and on the release commit the run stays in one piece at exactly the target rate but 2,990 core inputs still differ from the launched words. The same error appears in short runs at +150, +200 and -200 ppm on exact periods, always on lane 0, the lane without skew, so a race of the generic input models at the picosecond is the likely cause, but it is not proved (runs/rates.md). The other benches wait bit periods rounded to whole picoseconds, so their front-end offsets below 200 ppm have never reached the link. The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 740 to 900 samples per second of wall time, so the rate runs take about an hour on two cores.
+24. **Rate runs.** The stream at the clock limits meets its rate with the front end at -150 and +400 ppm, but the run at +150 ppm misses: at commit 6647126 0.59 % of lane 0's words were wrong with one realignment, and on the release commit the run stays in one piece at exactly the target rate but 2,990 core inputs still differ from the launched words. The same error appears in short runs at +150, +200 and -200 ppm on exact periods, always on lane 0, the lane without skew, so a race of the generic input models at the picosecond is the likely cause, but it is not proved (runs/rates.md). The other benches wait bit periods rounded to whole picoseconds, so their front-end offsets below 200 ppm have never reached the link. The SDRAM is 70.2 % busy during a full-rate capture, which the Sizes and margins chapter now derives from bursts of about 64 words, with the margin taken from the page-burst rate of 3.9 Gb/s. The stop with no samples flowing and the first sample at a pre-trigger depth of N_trace - 1, both found in these runs, are fixed in the unit (runs/trace-findings.md), and no rate run was made again. The top level simulates about 740 to 900 samples per second of wall time, so the rate runs take about an hour on two cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound met by placement only.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns on seeds 1 and 3 against the one-period bound of 8 ns, because the chain and its source logic were placed 50 to 60 rows apart. On every seed of the release run it is inside its bound, but nothing in the floorplan keeps the two together (runs/top/crossings.md).

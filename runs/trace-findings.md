@@ -64,3 +64,70 @@ The planted rows of the trace unit and the SDRAM controller, F004 and F008, were
 ## Not checked
 
 A record lost at a full crossing into sys_clk is not provoked, so the loss half of bit 12 is untested. The top-level testbench runs no burst case. A link down that is seen after the last sample before a core reset is stored at the trigger sample with the core sample index from before the reset, and the converter refuses such a trace, because a record at or after T must carry n = t - T. The first version of `burst_in_order` hit this until the bench dropped `link_up` one clock after core_rst, as the link path does. No case covers it.
+
+# Trace rules the unit did not follow
+
+The unit was compared with the Trace format chapter and the clocks chapter at commit 8df3e66 (the release RTL of the trace unit). The commands were `make test-trace TRACE_JOBS=2`, `make test-trace-long`, `make test-trace-settings TRACE_JOBS=1`, `make test-replay-host`, `make lint`, `scripts/plant_faults.py run --jobs 1 F004 F008` and the two replay cases through `tb/top/run_cases.py --only`, all with Verilator 5.046. "Before" is the bench of this record built against the trace RTL of an earlier commit, named in each table.
+
+## Stop while no samples flow
+
+A stop ended only once a record beyond the stop had passed (`records_beyond`), and with the link down no record follows. The capture side already sends a horizon record 64 clocks after the last accepted sample, so the unit now also ends a stop on a horizon at or past it. A stall horizon can arrive ahead of the periodic horizon that was due, so the horizon index only moves forward. The chapter now says that a stop ends also with no samples flowing, and that records taken before the stop (the 0x82 at the sample after the last) are kept. The new case `stop_idle` stops one triggered and one untriggered capture 5 us after a link down.
+
+    357192000 FAIL: capture finished within 100 us
+    360128000 FAIL: stop idle: stopped flag                 (trace RTL of 8df3e66, before)
+    261128000 stop idle: flags 00000384, depth 300, trigger 801, samples 501 to 1200, 27 records
+    PASS stop_idle                                          (after)
+
+## First sample at a depth of N_trace - 1
+
+Before the trigger record reached the writer, 48 samples past T had been written and had overwritten the oldest ones, and the first-sample candidate after the trigger was taken from the last sample written. At a depth above N_trace - 257 the writer now leaves the newest 256 samples in the sample buffer until the trigger or a stop, never writes a sample past the end of the capture, and takes the candidate only after the last stored index has settled on the new stop. The new case `deep` in `make test-trace-long` arms with P = N_trace - 1, triggers after 5,525,025 samples and reads back the first and last 2,000 samples.
+
+| deep, seed 11 | F in the header | formula | result |
+|---|---|---|---|
+| trace RTL of fbd20a5 | 20,050 | 20,002 | fail |
+| commit d541a50 | 20,002 | 20,002 | pass, 133 s |
+
+## Core events during a core reset
+
+The core's event queue is cleared only by its configuration reset. The unit took an event during core_rst and keyed it with the core count that core_rst had cleared, so the record landed about 1,200 samples late with bit 12 set. The rule is now in the Trace format chapter (Events): from core_rst to the first sample after it, an index 0 < i < c (c the count before the reset) is stored at its own sample with n = i, and any other index at the first sample after the reset with n = 0. The resets case now sends three writes during the core reset (index c - 3, index c, and 0 for a write finished in the reset), which fails on the old unit in every seed:
+
+    core reset: record 3 at t = 1198 follows one at t = 2399
+    core reset: unexpected record 2399 1201 0104000006      (seed 4, trace RTL of 8df3e66)
+
+Two faults of the bench came out on the way. A sample presented in the last clocks before the reset is not taken, so the bench now withdraws it, and the bench sent random events stamped one sample ahead of the unit's count, which the core never does and which a stall flush before the reset released ahead of the 0x83 record (seeds 503 and 592).
+
+| Resets case, seeds 1 to 1000 | Before (8df3e66, bench of a6e68cd) | After (49e122f) |
+|---|---|---|
+| pass | 989 | 1000 |
+| event taken during core_rst, bit 12 set | 11 (146, 175, 223, 543, 601, 649, 719, 814, 827, 898, 954) | 0 |
+| seeds 97, 234, 634, 798, 811, 860, 916, 929, 932, 936 | pass | pass |
+
+The ten seeds listed at a6e68cd no longer met the case at 8df3e66, because the read latency of 6 in the release moved every stimulus, and 11 others did. The sweep ran `tb_trace +test=resets +seed=N` for N from 1 to 1000, two at a time.
+
+## SDRAM busy figure
+
+The Sizes and margins chapter was derived again from the measured figure. The writer starts a burst at 64 waiting words, so at the full rate a sample burst is about 64 words with about 7 cycles of activate, recovery and precharge, and samples keep the SDRAM 67.5 % busy. Records bring the mean burst to 50 words and the figure to 70.2 %. The margin comes from the page-burst rate, 0.97 words per cycle or 3.9 Gb/s against 2.4 Gb/s, because the bursts lengthen when more words wait. Whole-page bursts would lower the busy figure only, and were not built. No rate run was made again.
+
+## acquire in the trace
+
+The trace unit presets word 43 with 0x821325 (one constant, `ACQUIRE_RESET`), the converter takes target 0x0B as `acquire` of 24 bits, and the trace bench writes it among its random configuration writes. After the merge of the core and the model (801db28), the CI replay case passes with acquire at its reset value, and the new `replay-acquire` case of `make test-replay-long` writes 0x632204 before the trigger (every field away from its reset value) and 0x632223 at sample 20,512 in TRAIN.
+
+    staircase running at sample 24912, acquire_status 83838383
+    staircase ended by sample 33712, acquire_status 07070707
+    replay: 50279 model samples, first launched output marker at 2176, 48103 launched samples compared, 747 beyond the trace
+    pass: replay of the trace with the first configuration change dropped differs from the launched outputs (28500 differ, first difference at sample 20640 ...)
+
+| Run | Commit | Result |
+|---|---|---|
+| `make test-trace` | 8ba8fe1 | 9 cases pass |
+| `make test-trace-long` | 8ba8fe1 | wrap and deep pass |
+| `make test-trace-settings TRACE_JOBS=1` | 8ba8fe1 | 7 of 7 settings trip their check |
+| `make test-replay-host` | 8ba8fe1 | 43 tests pass |
+| replay, `run_cases.py --only replay` on `tests/cases/top_ci.list` | 9a00b32 | 34 checks pass, 155 s |
+| replay-acquire, `run_cases.py --only replay-acquire` on `tests/cases/top_replay_long.list` | 713ffaf | 39 checks pass, 216 s |
+| `scripts/plant_faults.py run --jobs 1 F004 F008` | 8ba8fe1 | 2 caught of 2 |
+| `make lint` | 8ba8fe1 | passes |
+
+## Not checked
+
+The whole `make test-top` and `make test-replay-long` lists were not run, only the two replay cases. An event that the unit takes in the last clock before a core reset with the index of the sample that the reset took away keeps that index and is stored at the first sample after the reset, which the converter refuses. No top-level case sends a core event at a core reset. The hold before a late trigger lowers the time that the sample buffer covers without a write from 27 to 17 us at the deepest depths, and no rate run was made at such a depth.
