@@ -1455,6 +1455,7 @@ Known limitations
 - ``launch_fill`` is not reset by sys_rst, so it shows the fill of a launch from before the reset until the next launch.
 - A change of ``launch_offset`` while the output runs is taken as a framer fault and costs a link-path start.
 - A ``command`` write that the core stages in a phase 0 clock and finishes after core_rst has been asserted is acknowledged and reported as an event, but the reset clears its command bits. A trace records that event at the first sample after the reset, so a replay would apply a command that the core did not.
+- A core event that the trace takes in the last clock before a core reset, with the index of the sample that the reset took away, keeps that index in its record at the first sample after the reset, so the converter refuses the trace.
 - The latency and lock figures above are from simulation with the generic views. The input delay taps, the link PLL phase steps and the receive divider slip have not been seen on a device.
 
 Sources and checks
