@@ -197,7 +197,7 @@ A trigger is taken only while capture runs and before a stop. A sample that find
 Header
 ~~~~~~
 
-The trace unit keeps the configuration words of the header (words 32 to 63) in a shadow of the core's configuration registers, loaded at arming from a second shadow that follows every configuration event from sys_rst on, and rolled forward as configuration records leave the event ring. The second shadow starts from the core's reset values after sys_rst, ``acquire`` (0x821325, word 43) included. Replay starts from it and applies every kept configuration event in order of its index.
+The trace unit keeps the configuration words of the header (words 32 to 63) in a shadow of the core's configuration registers, loaded at arming from a second shadow that follows every configuration event from sys_rst on, and rolled forward as configuration records leave the event ring. The second shadow starts from the core's reset values after sys_rst, ``acquire`` (word 43) included. Replay starts from it and applies every kept configuration event in order of its index.
 
 Events
 ~~~~~~
