@@ -331,10 +331,12 @@ module trace_capture #(
                 idle_clocks <= idle_clocks + 7'd1;
 
             if (sorter_empty && !own_waiting && !event_valid && !insert) begin
+                // the periodic horizon starts again after a stall, so horizons never move back
                 if (stalled && !stalled_horizon) begin
                     wait_horizon <= 1'b1;
                     horizon_s <= s_next - 32'd1;
                     stalled_horizon <= 1'b1;
+                    since_horizon <= 9'd0;
                 end else if (since_horizon == GAP_LAST) begin
                     wait_horizon <= 1'b1;
                     horizon_s <= s_next - HOLD_BACK;

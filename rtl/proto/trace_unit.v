@@ -986,8 +986,7 @@ module trace_unit #(
 
             rec_beyond <= stop_valid && (empty_stop || earlier(stop_at, rec_t));
             rec_internal <= rec_type == TYPE_INTERNAL;
-            rec_horizon <= rec_live && rec_type == TYPE_INTERNAL && rec_target == TARGET_HORIZON &&
-                           (!horizon_valid || earlier(horizon_t, rec_t));
+            rec_horizon <= rec_live && rec_type == TYPE_INTERNAL && rec_target == TARGET_HORIZON;
             record_room <= !record_words[6] && record_words[5:3] != 3'b111;
             record_base <= records_waiting != 5'd0 && !pushing && !copying && !presetting &&
                            record_room && !record_pop && base_clear;
@@ -1311,7 +1310,6 @@ module trace_unit #(
 
                 // A horizon at or past the stop also shows that every record up to the stop has
                 // passed, which is the only sign when the link is down and no record follows.
-                // A stall horizon can come ahead of a periodic one, so the index only moves forward.
                 horizon_passed <= horizon_valid && stop_valid && !earlier(horizon_t, stop_at);
                 if (record_acts && rec_horizon) begin
                     horizon_valid <= 1'b1;
