@@ -92,7 +92,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
-| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 174.34 and 172.44 MHz, core_clk 93.80 and 88.57 MHz (commit 0b655e5), against sys_clk 60.52 and 58.68 MHz before (commit 8c483cd). Seeds 3 and 5 miss sys_clk (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md |
+| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | missed on one seed: sys_clk 157.63 and 178.60 MHz, core_clk 80.42 and 81.51 MHz (commit 27e39ee, known issue 27), against 174.34 and 172.44 MHz at commit 0b655e5 and 60.52 and 58.68 MHz at commit 8c483cd. Seeds 3 and 5 missed sys_clk at 0b655e5 (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md, runs/trace-findings.md |
 | Core alone | 67 MHz out of context | met: 69.03 MHz routed with the slice floorplan after the restructuring for routing (commit 58fe7ee), against 58.86 MHz before it (commit 848ace3) | runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
@@ -143,3 +143,4 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 24. **Rate runs.** The stream at the clock limits meets its rate with the front end at -150 and +400 ppm, but the run at +150 ppm misses: at commit 6647126 0.59 % of lane 0's words were wrong with one realignment, and on the release commit the run stays in one piece at exactly the target rate but 2,990 core inputs still differ from the launched words. The same error appears in short runs at +150, +200 and -200 ppm on exact periods, always on lane 0, the lane without skew, so a race of the generic input models at the picosecond is the likely cause, but it is not proved (runs/rates.md). The other benches wait bit periods rounded to whole picoseconds, so their front-end offsets below 200 ppm have never reached the link. The SDRAM is 70.2 % busy during a full-rate capture, which the Sizes and margins chapter now derives from bursts of about 64 words, with the margin taken from the page-burst rate of 3.9 Gb/s. The stop with no samples flowing and the first sample at a pre-trigger depth of N_trace - 1, both found in these runs, are fixed in the unit (runs/trace-findings.md), and no rate run was made again. The top level simulates about 740 to 900 samples per second of wall time, so the rate runs take about an hour on two cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound met by placement only.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns on seeds 1 and 3 against the one-period bound of 8 ns, because the chain and its source logic were placed 50 to 60 rows apart. On every seed of the release run it is inside its bound, but nothing in the floorplan keeps the two together (runs/top/crossings.md).
+27. **Trace unit alone misses 167 MHz on one seed.** The stop on a horizon, the samples held before a late trigger and the reset window of the core events added about 210 LUTs to the unit. Out of context sys_clk reaches 157.63 and 178.60 MHz on seeds 1 and 2 (commit 27e39ee), and 172.15 and 161.63 MHz one change earlier, so each time one seed misses 167 MHz. The failing path at 27e39ee has three logic levels and 83 % routing, so placement decides it, and no floorplan or register change was tried (runs/trace-findings.md).

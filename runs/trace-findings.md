@@ -128,6 +128,21 @@ The trace unit presets word 43 with 0x821325 (one constant, `ACQUIRE_RESET`), th
 | `scripts/plant_faults.py run --jobs 1 F004 F008` | 8ba8fe1 | 2 caught of 2 |
 | `make lint` | 8ba8fe1 | passes |
 
+## Size and timing of the unit alone
+
+`make ooc-trace` was run on the unit at d541a50 and again at 27e39ee, after the unit stopped comparing each horizon with the last one and the capture side started its periodic horizon again after a stall instead. It was not run at 8df3e66, and the figures of the release record (174.34 and 172.44 MHz) are from commit 0b655e5.
+
+| Trace unit alone | LUT4 | CCU2C | FF | sys_clk seed 1 | sys_clk seed 2 | core_clk seeds 1, 2 |
+|---|---|---|---|---|---|---|
+| 8df3e66, synthesis only | 3,510 | 802 | 3,322 | not run | not run | not run |
+| d541a50 | 3,507 | 910 | 3,479 | 172.15 MHz | 161.63 MHz, missed | 79.14, 82.18 MHz |
+| 27e39ee | 3,667 | 894 | 3,479 | 157.63 MHz, missed | 178.60 MHz | 80.42, 81.51 MHz |
+
+    sys_clk: 157.63 MHz (6.34 ns) against 167 MHz MISSED
+      worst path 6.34 ns (1.08 logic, 5.26 routing, 3 logic steps): trigger_toggle ... -> u_header_shadow.a_addr ...
+
+The unit grew by about 210 LUTs (LUT4 and two per CCU2C), mostly the held-word levels of the writer and the 32-bit compares of the reset window, and stays inside its estimate of 6,000. sys_clk now misses 167 MHz on one of the two seeds each time, and the worst path of the failing seed at 27e39ee is 83 % routing over three logic levels, so placement decides it. The target of `make ooc-trace` is missed and stays open. The whole design at 8ba8fe1 with the merged core synthesizes and packs (`make synth pack`, 4 min 36 s) to 60,091 LUTs and 45,795 flip-flops, which includes the LMS change and was not broken down.
+
 ## Not checked
 
-The whole `make test-top` and `make test-replay-long` lists were not run, only the two replay cases. An event that the unit takes in the last clock before a core reset with the index of the sample that the reset took away keeps that index and is stored at the first sample after the reset, which the converter refuses. No top-level case sends a core event at a core reset. The hold before a late trigger lowers the time that the sample buffer covers without a write from 27 to 17 us at the deepest depths, and no rate run was made at such a depth.
+`make test-replay-long` was run only for replay-acquire, not for replay-long. The top-level CI list ran at 8ba8fe1 with one job, and every case passed but drift-short, which fails its own model check after the merge of the LMS change (`FAIL: model re-centers at least 4 entries (0 of 16)`). That check reads only the model's output on the stimulus, so the trace unit plays no part in it, and it was not pursued here. An event that the unit takes in the last clock before a core reset with the index of the sample that the reset took away keeps that index and is stored at the first sample after the reset, which the converter refuses. No top-level case sends a core event at a core reset. The hold before a late trigger lowers the time that the sample buffer covers without a write from 27 to 17 us at the deepest depths, and no rate run was made at such a depth.
