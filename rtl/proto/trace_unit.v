@@ -63,6 +63,7 @@ module trace_unit #(
     localparam [23:0] SAMPLE_BASE  = 24'h040000;
     localparam [31:0] MAGIC        = 32'h5452_4331;
     localparam [31:0] TRIGGER_LAG  = 32'd256;
+    localparam [23:0] ACQUIRE_RESET = 24'h821325;
 
     localparam [7:0] TYPE_INTERNAL = 8'h00;
     localparam [7:0] TYPE_CONFIG   = 8'h01;
@@ -74,6 +75,7 @@ module trace_unit #(
     localparam [7:0] TYPE_CORE     = 8'h83;
     localparam [7:0] TYPE_TRIGGER  = 8'h84;
     localparam [7:0] TYPE_OVERRUN  = 8'h85;
+    localparam [7:0] TARGET_HORIZON = 8'h02;
 
     localparam [2:0] SOURCE_REGISTER = 3'd0;
     localparam [2:0] SOURCE_MARKER   = 3'd1;
@@ -281,6 +283,9 @@ module trace_unit #(
     reg        empty_stop;
     reg        samples_beyond;
     reg        records_beyond;
+    reg        horizon_valid;
+    reg [31:0] horizon_t;
+    reg        horizon_passed;
     reg        region_full;
     reg        overrun;
     reg        disorder;
@@ -328,6 +333,10 @@ module trace_unit #(
     reg  [11:0]  fifo_read_ptr;
     reg  [11:0]  fifo_read_next;
     reg  [11:0]  buffer_level;
+    reg          stop_ahead;
+    reg  [31:0]  stop_gap;
+    reg  [11:0]  held_words;
+    reg  [11:0]  write_level;
     reg          sample_room;
     reg          fifo_wrote;
     reg  [1:0]   serial_count;
@@ -367,6 +376,7 @@ module trace_unit #(
     // records: four words each in the record buffer, written from the held crossing head
     reg          rec_beyond;
     reg          rec_internal;
+    reg          rec_horizon;
     reg          ring_full;
     reg          rec_over;
     reg          rec_disorder;
@@ -494,6 +504,7 @@ module trace_unit #(
             5'd8:    reset_value = 24'd8;
             5'd9:    reset_value = 24'd2;
             5'd10:   reset_value = 24'd11;
+            5'd11:   reset_value = ACQUIRE_RESET;
             default: reset_value = 24'd0;
         endcase
 
@@ -940,6 +951,7 @@ module trace_unit #(
             record_room <= 1'b0;
             rec_beyond <= 1'b0;
             rec_internal <= 1'b0;
+            rec_horizon <= 1'b0;
             rec_over <= 1'b0;
             rec_disorder <= 1'b0;
             rec_full_moves <= 1'b0;
@@ -974,6 +986,7 @@ module trace_unit #(
 
             rec_beyond <= stop_valid && (empty_stop || earlier(stop_at, rec_t));
             rec_internal <= rec_type == TYPE_INTERNAL;
+            rec_horizon <= rec_live && rec_type == TYPE_INTERNAL && rec_target == TARGET_HORIZON;
             record_room <= !record_words[6] && record_words[5:3] != 3'b111;
             record_base <= records_waiting != 5'd0 && !pushing && !copying && !presetting &&
                            record_room && !record_pop && base_clear;
@@ -1010,13 +1023,13 @@ module trace_unit #(
             // The header words from the stop settle within five cycles of its last move, so the
             // capture ends only once the stop has been still for seven. Every kept sample and
             // record must have been written, which is checked a cycle ahead.
-            drained <= buffer_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
+            drained <= write_level == 12'd0 && !fifo_wrote && serial_count == 2'd0 && !sample_pop &&
                        record_words == 7'd0 && !record_busy && !pushing && !record_take &&
                        !owner[OWNER_SAMPLES] && !owner[OWNER_RECORDS] && (!ring_any || (cache_valid && !cache_old));
             record_busy <= pushing || owner[OWNER_RECORDS];
             done_now <= capturing && stop_valid && !arm_request && stop_quiet == 3'd7 &&
                         (samples_beyond || empty_stop || written_reached) &&
-                        (records_beyond || (!samples_started && !events_started)) &&
+                        (records_beyond || horizon_passed || (!samples_started && !events_started)) &&
                         drained && !owner[OWNER_SAMPLES] && !owner[OWNER_RECORDS] && !sample_pop &&
                         !record_take && !done_now && !arm_now && !stop_apply && !fold_drop && !dropped;
         end
@@ -1048,6 +1061,9 @@ module trace_unit #(
             empty_stop <= 1'b0;
             samples_beyond <= 1'b0;
             records_beyond <= 1'b0;
+            horizon_valid <= 1'b0;
+            horizon_t <= 32'd0;
+            horizon_passed <= 1'b0;
             region_full <= 1'b0;
             overrun <= 1'b0;
             disorder <= 1'b0;
@@ -1084,6 +1100,10 @@ module trace_unit #(
             fifo_read_ptr <= 12'd0;
             fifo_read_next <= 12'd1;
             buffer_level <= 12'd0;
+            stop_ahead <= 1'b0;
+            stop_gap <= 32'd0;
+            held_words <= 12'd0;
+            write_level <= 12'd0;
             fifo_wrote <= 1'b0;
             serial_count <= 2'd0;
             serial_data <= 64'd0;
@@ -1143,11 +1163,22 @@ module trace_unit #(
 
             // levels and compares for the next cycle
             buffer_level <= fifo_write_ptr - fifo_read_ptr;
+
+            // Words the writer must leave in the buffer: samples past the stop, which would overwrite
+            // kept ones, and before the trigger at a depth above N_trace - 257 the newest 256 samples,
+            // so that a trigger record that arrives late still finds T - P in the ring.
+            stop_gap <= t_written - stop_at;
+            stop_ahead <= stop_valid && earlier(stop_at, t_written);
+            held_words <= !stop_valid ? (keep_clamped && !triggered ? 12'd768 : 12'd0) :
+                          !stop_ahead ? 12'd0 :
+                          stop_gap[31:10] != 22'd0 ? 12'hFFF : {1'b0, stop_gap[9:0], 1'b0} + {2'd0, stop_gap[9:0]};
+            write_level <= buffer_level > held_words ? buffer_level - held_words : 12'd0;
+
             page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
-            sample_burst <= buffer_level >= {2'd0, page_room} ? page_room : buffer_level[9:0];
-            samples_wanted <= buffer_level[11:6] != 6'd0 || (buffer_level != 12'd0 && (!capturing || finished ||
+            sample_burst <= write_level >= {2'd0, page_room} ? page_room : write_level[9:0];
+            samples_wanted <= write_level[11:6] != 6'd0 || (write_level != 12'd0 && (!capturing || finished ||
                               samples_beyond || intake_quiet || written_reached));
-            urgent_samples <= buffer_level[11:10] != 2'd0;
+            urgent_samples <= write_level[11:10] != 2'd0;
             intake_quiet <= intake_idle == 10'h3FF;
             record_words <= record_write_ptr - record_read_ptr;
             records_ready <= record_write_ptr - record_read_ptr >= 7'd4;
@@ -1155,10 +1186,11 @@ module trace_unit #(
             cache_old <= earlier(cache_t, first_sample);
             keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
             keep_lagged <= depth_latched + TRIGGER_LAG;
-            keep_before <= keep_clamped ? TRACE_LAST : keep_lagged;
+            keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
             trigger_span <= TRACE_LAST - depth_latched;
-            sample_candidate <= t_written - (triggered ? TRACE_LAST : keep_before);
-            sample_candidate_valid <= have_sample;
+            sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
+            // the last stored index settles two cycles after the stop moves
+            sample_candidate_valid <= have_sample && (!stop_valid || stop_quiet[2:1] != 2'b00);
             candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
             candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
             // a candidate later than first_sample, and not earlier than one still being written
@@ -1205,6 +1237,8 @@ module trace_unit #(
                 stop_quiet <= 3'd0;
                 samples_beyond <= 1'b0;
                 records_beyond <= 1'b0;
+                horizon_valid <= 1'b0;
+                horizon_passed <= 1'b0;
                 region_full <= 1'b0;
                 overrun <= 1'b0;
                 disorder <= 1'b0;
@@ -1225,6 +1259,8 @@ module trace_unit #(
                 fifo_read_ptr <= 12'd0;
                 fifo_read_next <= 12'd1;
                 buffer_level <= 12'd0;
+                held_words <= 12'd0;
+                write_level <= 12'd0;
                 sample_burst <= 10'd0;
                 samples_wanted <= 1'b0;
                 urgent_samples <= 1'b0;
@@ -1270,6 +1306,14 @@ module trace_unit #(
                     fifo_read_ptr <= fifo_read_next;
                     fifo_read_next <= fifo_read_next + 12'd1;
                     write_ptr <= write_ptr == 24'hFF_FFFF ? SAMPLE_BASE : write_ptr + 24'd1;
+                end
+
+                // A horizon at or past the stop also shows that every record up to the stop has
+                // passed, which is the only sign when the link is down and no record follows.
+                horizon_passed <= horizon_valid && stop_valid && !earlier(horizon_t, stop_at);
+                if (record_acts && rec_horizon) begin
+                    horizon_valid <= 1'b1;
+                    horizon_t <= rec_t;
                 end
 
                 // records, in order of their sample

@@ -245,9 +245,9 @@ module tb_trace #(
         if (kind < 4) begin
             case ($urandom_range(0, 9))
                 0: target = 8'h00;
-                default: target = 8'h02 + 8'($urandom_range(1, 8));
+                default: target = 8'h02 + 8'($urandom_range(1, 9));
             endcase
-            return {8'h01, target, 24'($urandom_range(0, 31))};
+            return {8'h01, target, target == 8'h0B ? 24'($urandom) : 24'($urandom_range(0, 31))};
         end
         if (kind < 6) return {8'h02, 8'h01, 24'($urandom_range(0, 7))};
         if (kind < 8) return {8'h03, 8'($urandom_range(0, 15)), 13'd0, 3'($urandom_range(0, 7)), 8'($urandom_range(4, 255))};
@@ -264,6 +264,40 @@ module tb_trace #(
         if (presented_config) configs.push_back(entry);
     endtask
 
+    // samples as the unit takes them, one clock after they are presented, and their count before a core reset
+    logic taken_valid = 0;
+    bit   taken_reset = 0;
+    int   taken_count = 0;
+    int   count_at_reset = 0;
+
+    always @(posedge core_clk or posedge core_rst)
+        if (core_rst) begin
+            if (!taken_reset) count_at_reset <= taken_count;
+            taken_reset <= 1;
+            taken_valid <= 0;
+            taken_count <= 0;
+        end else begin
+            taken_reset <= 0;
+            taken_valid <= sample_valid;
+            if (taken_valid) taken_count <= taken_count + 1;
+        end
+
+    // events that the core sends during its reset: the code, and 1 for an index before the reset,
+    // 2 for the count at the reset, 0 for a write finished in the reset
+    logic [39:0] reset_code[$];
+    int          reset_stamp[$];
+    bit          in_core_reset = 0;
+    int          reset_offset = 0;
+
+    // where the unit stores an event sent in the reset window
+    function automatic event_t reset_keyed(event_t entry);
+        if (entry.n == 0 || entry.n >= count_at_reset) begin
+            entry.s = s_next;
+            entry.n = 0;
+        end
+        return entry;
+    endfunction
+
     always @(posedge core_clk) begin
         event_t entry;
         sample_valid <= 0;
@@ -277,7 +311,6 @@ module tb_trace #(
                 events.delete();
                 configs.delete();
             end
-            n_next = 0;
             phase = 0;
             core_fresh = 1;
             was_link_up = 0;
@@ -286,12 +319,39 @@ module tb_trace #(
             directed_n.delete();
             directed_code.delete();
 
-            // the unit ignores the event port during core_rst, so an event sent just before it asserts is not kept
-            if (event_valid && !sys_reset_source) begin
-                events.pop_back();
-                if (presented_config) configs.pop_back();
+            // A sample presented in the last clocks before the reset is not taken, so it and the events
+            // that it carried are withdrawn, and the next sample takes its index.
+            if (!sys_reset_source && !in_core_reset && n_next > count_at_reset) begin
+                s_next -= n_next - count_at_reset;
+                n_next = count_at_reset;
+                for (int i = events.size() - 1; i >= 0; i--)
+                    if (longint'(events[i].s) >= s_next && events[i].code[39:32] inside {8'h80, 8'h81, 8'h83})
+                        events.delete(i);
+            end
+
+            // an event sent just before the reset is taken in it
+            if (event_valid && !sys_reset_source && !in_core_reset) begin
+                entry = events.pop_back();
+                if (presented_config) void'(configs.pop_back());
+                entry = reset_keyed(entry);
+                events.push_back(entry);
+                if (presented_config) configs.push_back(entry);
+            end
+            if (!in_core_reset) reset_offset = s_next - n_next;
+            n_next = 0;
+            in_core_reset = 1;
+
+            presented_config = 0;
+            if (reset_code.size() > 0 && !sys_reset_source) begin
+                int stamp;
+                stamp = reset_stamp.pop_front();
+                entry.code = reset_code.pop_front();
+                entry.n = stamp == 1 ? count_at_reset - 3 : stamp == 2 ? count_at_reset : 0;
+                entry.s = reset_offset + entry.n;
+                send_event(reset_keyed(entry));
             end
         end else begin
+            in_core_reset = 0;
             // link down is an event at the next sample
             if (was_link_up && !link_up) begin
                 entry.s = s_next;
@@ -332,27 +392,36 @@ module tb_trace #(
                 n_next++;
                 phase = 1;
 
-                // core events, stamped up to six samples back or one ahead, and sent a few clocks late
+                // core events, stamped up to seven samples back, and sent a few clocks late
                 if ($urandom_range(0, 99) < event_percent) begin
                     pending_lag.push_back($urandom_range(0, 7));
                     pending_code.push_back(random_core_event());
                 end
             end
 
-            // directed events one per clock with their own core index, random ones a few clocks late
+            // Directed events go one per clock with their own core index, random ones a few clocks late.
+            // The core stamps nothing past its first sample after a reset before it has taken that sample.
             presented_config = 0;
             if (directed_code.size() > 0) begin
                 entry.code = directed_code.pop_front();
                 entry.n = directed_n.pop_front();
                 entry.s = s_next - (n_next - entry.n);
                 send_event(entry);
-            end else if (pending_lag.size() > 0 && $urandom_range(0, 3) == 0) begin
+            end else if (pending_lag.size() > 0 && taken_count > 0 && $urandom_range(0, 3) == 0) begin
                 int lag;
                 lag = pending_lag.pop_front();
                 entry.code = pending_code.pop_front();
                 if (n_next - lag < 0) lag = n_next;
                 entry.n = n_next - lag;
                 entry.s = s_next - lag;
+
+                // The core stamps an event at most with the next sample that the unit takes, because it
+                // reports it after the unit has taken the sample of its period. A later stamp would leave
+                // the sorting buffer early when a stall flushes it.
+                if (entry.n > taken_count) begin
+                    entry.s -= entry.n - taken_count;
+                    entry.n = taken_count;
+                end
                 send_event(entry);
             end
         end
@@ -452,6 +521,7 @@ module tb_trace #(
             8: return 24'd8;
             9: return 24'd2;
             10: return 24'd11;
+            11: return 24'h821325;
             default: return 24'd0;
         endcase
     endfunction
@@ -461,6 +531,7 @@ module tb_trace #(
     int     last_first;
     int     last_first_config_changes;
     bit     whole_header = 0;
+    int     verify_span = 0;
     logic [31:0] file_header[$];
     logic [31:0] file_records[$];
     logic [31:0] file_samples[$];
@@ -471,11 +542,12 @@ module tb_trace #(
         logic [31:0] word;
         int first, last, trigger_t, count, ring_last, oldest, depth;
         longint s_arm;
-        int sample_errors, record_errors, descents, unused;
+        int sample_errors, record_errors, descents, unused, samples_read;
         realtime read_start;
         record_t expected[$];
         record_t found[$];
         int kept[string];
+        int optional[string];
         logic [23:0] config_value[32];
 
         file_header.delete();
@@ -527,12 +599,15 @@ module tb_trace #(
 
         // samples, walked back from the last one
         sample_errors = 0;
+        samples_read = 0;
         s_arm = -1;
         read_start = $realtime;
         for (int t = first; t <= last; t++) begin
             int r;
             logic [31:0] w0, w1, w2;
             logic [63:0] hash;
+            if (verify_span > 0 && t == first + verify_span && last - verify_span > t) t = last - verify_span;
+            samples_read++;
             r = ring_last - (last - t);
             if (r < 0) r += N_TRACE;
             read_word(26'(32'h100000 + 12 * r), w0);
@@ -550,9 +625,9 @@ module tb_trace #(
         end
         $display("%s: first sample has index %0d since sys_rst", what, s_arm + first);
         check(sample_errors == 0, $sformatf("%s: %0d samples read back equal to those sent (%0d errors)", what,
-                                             last - first + 1, sample_errors));
-        $display("%s: %0d sequential window reads in %0.1f sys_clk cycles each", what, 3 * (last - first + 1),
-                 ($realtime - read_start) / 8.0 / (3 * (last - first + 1)));
+                                             samples_read, sample_errors));
+        $display("%s: %0d sequential window reads in %0.1f sys_clk cycles each", what, 3 * samples_read,
+                 ($realtime - read_start) / 8.0 / (3 * samples_read));
 
         // records, in order of t, against the events the bench made
         record_errors = 0;
@@ -580,15 +655,21 @@ module tb_trace #(
         else
             check(descents == 0, $sformatf("%s: records in order of their sample (%0d out of order)", what, descents));
 
+        // Records taken before a stop are kept, so those at the index after the last sample may be stored.
         foreach (events[i]) begin
             record_t entry;
             longint t;
+            string key;
             t = longint'(events[i].s) - s_arm;
-            if (t < first || t > last) continue;
+            if (t < first || t > last + 1) continue;
             entry.t = t;
             entry.n = events[i].n;
             entry.code = events[i].code;
-            expected.push_back(entry);
+            if (t <= last) expected.push_back(entry);
+            else begin
+                key = $sformatf("%0d %0d %h", entry.t, entry.n, entry.code);
+                optional[key] = optional.exists(key) ? optional[key] + 1 : 1;
+            end
         end
         foreach (expected[i]) begin
             string key;
@@ -610,6 +691,7 @@ module tb_trace #(
                     continue;
                 end
                 if (kept.exists(key) && kept[key] > 0) kept[key]--;
+                else if (optional.exists(key) && optional[key] > 0) optional[key]--;
                 else if (unexpected++ < 5) $display("%s: unexpected record %s", what, key);
             end
             missing = 0;

@@ -105,6 +105,31 @@
         streaming = 0;
     endtask
 
+    // A stop with the link down, when no sample and no record follows it. The first capture is
+    // stopped after its trigger, the second before any trigger.
+    task automatic test_stop_idle();
+        start_up();
+        arm(300, 0, 1);
+        wait_samples(800);
+        trigger_now();
+        wait_samples(400);
+        link_stop();
+        #5000;
+        stop_capture();
+        wait_finished(100);
+        verify("stop idle", 8'h84);
+
+        link_start();
+        arm(300, 0, 1);
+        wait_samples(700);
+        link_stop();
+        #5000;
+        stop_capture();
+        wait_finished(100);
+        streaming = 0;
+        verify("stop idle untriggered", -1);
+    endtask
+
     // a pre-trigger depth close to the region, so the capture stops by itself when full
     task automatic test_full();
         logic [31:0] t, last;
@@ -155,6 +180,25 @@
         read_word(26'h20, r_last);
         verify("wrap", 8'h84, int'(t) - 1000);
         check(last - r_last == N_TRACE, $sformatf("wrap: the ring wrapped once (last %0d at ring address %0d)", last, r_last));
+    endtask
+
+    // The deepest pre-trigger depth, where the capture ends at the trigger sample and must keep the whole
+    // region before it. Only the ends of the region are read back, and markers are the only records, so the
+    // event region never fills.
+    task automatic test_deep();
+        logic [31:0] t;
+        start_up();
+        marker_gap = 2048;
+        event_percent = 0;
+        stall_percent = 0;
+        verify_span = 2000;
+        arm(N_TRACE - 1, 0, 1);
+        wait_samples(N_TRACE + 20000);
+        trigger_now();
+        wait_finished(400);
+        streaming = 0;
+        read_word(26'h10, t);
+        verify("deep", 8'h84, int'(t) - N_TRACE + 1, int'(t));
     endtask
 
     // the whole sample region filled at the full input rate, then read back and compared
@@ -212,16 +256,19 @@
         logic [31:0] data;
         bit error;
         longint restart_s;
-        longint reset_at;
         start_up();
 
         // core reset: the capture goes on, triggered by the core's restart with no pre-trigger depth
         arm(0, 4, 1);
         wait_samples(1200);
-        reset_at = s_next;
+
+        // three writes leave the core's queue during the reset: one that applied before it, one that
+        // was to apply from the next sample, and one that the core finished in its reset
+        reset_code = '{{8'h01, 8'h04, 24'd6}, {8'h01, 8'h09, 24'd3}, {8'h01, 8'h0A, 24'd12}};
+        reset_stamp = '{1, 2, 0};
         fork
             begin
-                @(posedge core_clk);
+                @(negedge core_clk);
                 core_reset_source = 1;
                 link_up <= 0;
                 #300;
@@ -240,7 +287,7 @@
         wait_finished(400);
         restart_s = -1;
         foreach (events[i])
-            if (events[i].code[39:32] == 8'h83 && restart_s < 0 && longint'(events[i].s) >= reset_at) restart_s = events[i].s;
+            if (events[i].code[39:32] == 8'h83 && longint'(events[i].s) > restart_s) restart_s = events[i].s;
         verify("core reset", 8'h83);
         check(last_s_arm + last_first == restart_s,
               $sformatf("core reset: trace starts at the first sample after the core reset (%0d, %0d)",
@@ -281,7 +328,7 @@
 
     // the link path drops link_up only once it sees core_rst, so the unit records no link down
     task automatic reset_core();
-        @(posedge core_clk);
+        @(negedge core_clk);
         core_reset_source = 1;
         @(posedge core_clk);
         link_up <= 0;
@@ -465,9 +512,11 @@
             "full":     test_full();
             "rolling":  test_rolling();
             "resets":   test_resets();
+            "stop_idle": test_stop_idle();
             "burst":    test_burst(1);
             "burst_in_order": test_burst(0);
             "wrap":     test_wrap();
+            "deep":     test_deep();
             "fill":     test_fill();
             "model":    test_model();
             "settings": test_settings();
