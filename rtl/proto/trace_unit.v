@@ -63,7 +63,7 @@ module trace_unit #(
     localparam [23:0] SAMPLE_BASE  = 24'h040000;
     localparam [31:0] MAGIC        = 32'h5452_4331;
     localparam [31:0] TRIGGER_LAG  = 32'd256;
-    localparam [23:0] ACQUIRE_RESET = 24'h821325;
+    localparam [23:0] ACQUIRE_RESET = 24'h823326;
 
     localparam [7:0] TYPE_INTERNAL = 8'h00;
     localparam [7:0] TYPE_CONFIG   = 8'h01;
@@ -501,7 +501,7 @@ module trace_unit #(
             5'd5:    reset_value = 24'd8;
             5'd6:    reset_value = 24'd10;
             5'd7:    reset_value = 24'd14;
-            5'd8:    reset_value = 24'd8;
+            5'd8:    reset_value = 24'd1;
             5'd9:    reset_value = 24'd2;
             5'd10:   reset_value = 24'd11;
             5'd11:   reset_value = ACQUIRE_RESET;

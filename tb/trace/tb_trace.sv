@@ -521,7 +521,7 @@ module tb_trace #(
             8: return 24'd8;
             9: return 24'd2;
             10: return 24'd11;
-            11: return 24'h821325;
+            11: return 24'h823326;
             default: return 24'd0;
         endcase
     endfunction
