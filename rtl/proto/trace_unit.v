@@ -111,7 +111,20 @@ module trace_unit #(
         .out(capture_rst_sys)
     );
 
-    wire crossing_clear = sys_rst || capture_rst_sys;
+    // Each crossing's reader clear comes from a register of its own, which is placed beside
+    // its crossing, because one net to both crossings and the trace logic took more than a
+    // sys_clk period. The release follows capture_rst_sys a cycle later, which is long after sys_rst.
+    (* keep *) reg sample_crossing_clear;
+    (* keep *) reg record_crossing_clear;
+
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
+            sample_crossing_clear <= 1'b1;
+            record_crossing_clear <= 1'b1;
+        end else begin
+            sample_crossing_clear <= capture_rst_sys;
+            record_crossing_clear <= capture_rst_sys;
+        end
 
     reg          arm_toggle;
     reg          trigger_toggle;
@@ -161,7 +174,7 @@ module trace_unit #(
         .wr_data(sample_entry),
         .wr_level(sample_level),
         .rd_clk(sys_clk),
-        .rd_clear(crossing_clear),
+        .rd_clear(sample_crossing_clear),
         .rd_en(sample_pop),
         .rd_data(sample_out),
         .rd_level(sample_waiting)
@@ -174,7 +187,7 @@ module trace_unit #(
         .wr_data(record_entry),
         .wr_level(record_level),
         .rd_clk(sys_clk),
-        .rd_clear(crossing_clear),
+        .rd_clear(record_crossing_clear),
         .rd_en(record_pop),
         .rd_data(record_out),
         .rd_level(records_waiting)
