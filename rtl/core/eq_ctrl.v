@@ -74,7 +74,7 @@ module eq_ctrl (
     localparam [1:0] IDLE = 2'd0, SEARCH = 2'd1, TRAIN = 2'd2, TRACK = 2'd3;
     localparam [8:0] R_HOLD = 9'd276;
     localparam [23:0] ACQUIRE_RESET = 24'h823326;
-    localparam [23:0] ACQUIRE_FIELDS = 24'hf3373f;
+    localparam [23:0] ACQUIRE_FIELDS = 24'hff373f;
 
     wire c0 = ce & ~phase;
     wire c1 = ce & phase;

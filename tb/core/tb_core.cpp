@@ -434,7 +434,7 @@ int main(int argc, char** argv)
 
     auto expect_write = [&](const ConfigRecord& r) {
         const int offset = register_offset(r.name);
-        static const uint32_t mask[12] = {0xF, 0x7, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xF3373F};
+        static const uint32_t mask[12] = {0xF, 0x7, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xFF373F};
         if (offset >= 48 || offset == 8 || events_path.empty()) return;
         EventRecord e;
         e.index = r.sample;
@@ -518,7 +518,7 @@ int main(int argc, char** argv)
         return core->reg_rdata;
     };
     static const uint32_t reset_value[12] = {0xF, 0, 0, 5, 7, 8, 10, 14, 1, 2, 11, 0x823326};
-    static const uint32_t field_mask[12] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xF3373F};
+    static const uint32_t field_mask[12] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xFF373F};
     uint32_t written[12];
     for (int k = 0; k < 12; k++) written[k] = reset_value[k];
     for (const ConfigRecord& r : config) {
