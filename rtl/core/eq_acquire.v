@@ -106,6 +106,8 @@ module eq_acquire (
     // they are equal.
     // Core reset clears the stage and the flags. The sums, counts and the rule
     // are loaded at every start before they are read, so they take no reset.
+    // The threshold is not cleared at a start, because the first block end of
+    // a stage never reaches the least count and loads it before any compare.
     always @(posedge clk or posedge rst)
         if (rst) begin
             stage <= 5'd0;
@@ -148,8 +150,6 @@ module eq_acquire (
                 blocks <= 4'd0;
                 blocks_enough <= 1'b0;
                 {rule_max, rule_min, rule_ratio, rule_block} <= rule;
-                threshold <= 26'd0;
-                serial_borrow <= 1'b0;
             end else if (block_end) begin
                 threshold <= block_sum;
                 serial_borrow <= 1'b0;

@@ -220,12 +220,25 @@ module eq_lms (
     wire signed [25:0] shifted_q = $signed({reduced_q, 1'b0}) >>> step_mu;
 
     // a step without update is zero, so the sum passes the old weight
+    // The clear is written ahead of the clock enable, so that it maps to the
+    // flip-flops' own synchronous reset and not to a gate in front of each bit.
+    wire step_clear = ce & ~update_enable;
+
+    always @(posedge clk)
+        if (step_clear) begin
+            step_i <= 26'sd0;
+            step_q <= 26'sd0;
+            round_i <= 1'b0;
+            round_q <= 1'b0;
+        end else if (ce) begin
+            step_i <= {shifted_i[25], shifted_i[25:1]};
+            step_q <= {shifted_q[25], shifted_q[25:1]};
+            round_i <= shifted_i[0];
+            round_q <= shifted_q[0];
+        end
+
     always @(posedge clk)
         if (ce) begin
-            step_i <= update_enable ? {shifted_i[25], shifted_i[25:1]} : 26'sd0;
-            step_q <= update_enable ? {shifted_q[25], shifted_q[25:1]} : 26'sd0;
-            round_i <= update_enable & shifted_i[0];
-            round_q <= update_enable & shifted_q[0];
             step_tag <= c_tag;
             step_old_i <= old_weight_i;
             step_old_q <= old_weight_q;
