@@ -44,6 +44,7 @@ CONFIG_REGISTERS = {
     0x08: ("train_frames", 8),
     0x09: ("phase_kp", 4),
     0x0A: ("phase_ki", 5),
+    0x0B: ("acquire", 24),
 }
 COMMAND_OFFSET = 0x01
 COMMAND_WIDTH = 3

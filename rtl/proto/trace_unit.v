@@ -491,9 +491,10 @@ module trace_unit #(
             5'd5:    reset_value = 24'd8;
             5'd6:    reset_value = 24'd10;
             5'd7:    reset_value = 24'd14;
-            5'd8:    reset_value = 24'd8;
+            5'd8:    reset_value = 24'd1;
             5'd9:    reset_value = 24'd2;
             5'd10:   reset_value = 24'd11;
+            5'd11:   reset_value = 24'h823326;
             default: reset_value = 24'd0;
         endcase
 

@@ -13,14 +13,14 @@
   localparam int SAMPLE_REGION = 'h100000;
   localparam int RECORD_SLOTS = 65472;
   localparam int TRACE_SAMPLES = 5505024;
-  localparam int CONFIG_OFFSETS[9] = '{'h00, 'h0c, 'h10, 'h14, 'h18, 'h1c, 'h20, 'h24, 'h28};
+  localparam int CONFIG_OFFSETS[10] = '{'h00, 'h0c, 'h10, 'h14, 'h18, 'h1c, 'h20, 'h24, 'h28, 'h2c};
 
   bit          replay_case = 0;
   int          replay_segment = -1;
   int          replay_samples = 36000;
   int          replay_change_at = 31000;
   string       replay_check = "python3 tb/top/replay_check.py";
-  logic [31:0] replay_config[9];
+  logic [31:0] replay_config[10];
   core_event_t core_events[$];
 
 `ifndef LOOPBACK

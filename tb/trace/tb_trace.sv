@@ -449,9 +449,10 @@ module tb_trace #(
             5: return 24'd8;
             6: return 24'd10;
             7: return 24'd14;
-            8: return 24'd8;
+            8: return 24'd1;
             9: return 24'd2;
             10: return 24'd11;
+            11: return 24'h823326;
             default: return 24'd0;
         endcase
     endfunction
