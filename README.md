@@ -143,4 +143,4 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 24. **Rate runs.** The stream at the clock limits meets its rate with the front end at -150 and +400 ppm, but the run at +150 ppm misses: at commit 6647126 0.59 % of lane 0's words were wrong with one realignment, and on the release commit the run stays in one piece at exactly the target rate but 2,990 core inputs still differ from the launched words. The same error appears in short runs at +150, +200 and -200 ppm on exact periods, always on lane 0, the lane without skew, so a race of the generic input models at the picosecond is the likely cause, but it is not proved (runs/rates.md). The other benches wait bit periods rounded to whole picoseconds, so their front-end offsets below 200 ppm have never reached the link. The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 740 to 900 samples per second of wall time, so the rate runs take about an hour on two cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound met by placement only.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns on seeds 1 and 3 against the one-period bound of 8 ns, because the chain and its source logic were placed 50 to 60 rows apart. On every seed of the release run it is inside its bound, but nothing in the floorplan keeps the two together (runs/top/crossings.md).
-27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,616 LUTs against 9,396 at release 1.0, 1.130 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 221 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small (runs/lms-change-rtl.md).
+27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,596 LUTs against 9,396 at release 1.0, 1.128 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 219 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small. A symbol count shared by the four streams would save about 110 LUTs and needs a change of the specification, so it would not close the gap on its own (runs/lms-change-rtl.md).
