@@ -143,5 +143,5 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
-27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,616 LUTs against 9,396 at release 1.0, 1.130 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 221 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small (runs/lms-change-rtl.md).
+27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,596 LUTs against 9,396 at release 1.0, 1.128 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 219 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small. A symbol count shared by the four streams would save about 110 LUTs and needs a change of the specification, so it would not close the gap on its own (runs/lms-change-rtl.md).
 28. **Trace unit alone misses 167 MHz on one seed.** The stop on a horizon, the samples held before a late trigger and the reset window of the core events added about 210 LUTs to the unit. Out of context sys_clk reaches 157.63 and 178.60 MHz on seeds 1 and 2 (commit 27e39ee), and 172.15 and 161.63 MHz one change earlier, so each time one seed misses 167 MHz. The failing path at 27e39ee has three logic levels and 83 % routing, so placement decides it, and no floorplan or register change was tried (runs/trace-findings.md).
