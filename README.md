@@ -71,8 +71,12 @@ Each figure names the run record that holds it and the commit it was made at. Th
 
 | Item | Target | Result | Record |
 |---|---|---|---|
-| Post-equalization SNR, 256-QAM, 30 dB input | within 1 dB of the MMSE equalizer of the same span | met: 29.29 to 29.41 dB against 30.00 dB, 27.0 to 28.2 dB in the last TRAIN frame (commit 3fafe88) | runs/model-snr30.md |
-| SNR through each re-centering | within 0.5 dB of steady state | met on the fourth attempt: largest drop 0.37 dB over 20 switches in both directions, four of them with all entries of one stream at the threshold together, at 0.5 to 0.65 ppm (commit 3fafe88) | runs/model-drift.md |
+| Post-equalization SNR, 256-QAM, 30 dB input | within 1 dB of the MMSE equalizer of the same span | met with the leakage and the acquisition staircase at their reset values: 29.29 to 29.36 dB against 30.00 dB from sample 60,000 (commit dd6ceb9), as in release 1.0 (29.29 to 29.41 dB, commit 3fafe88). With eight TRAIN frames as in release 1.0 the last TRAIN frame is 27.07 to 28.19 dB with leakage on and 27.04 to 28.18 dB with it off | runs/lms-change.md, runs/model-snr30.md |
+| SNR through each re-centering | within 0.5 dB of steady state | met: largest drop 0.32 dB over 20 switches in both directions with the new terms at their reset values (commit dd6ceb9), against 0.37 dB in release 1.0 (commit 3fafe88), four of them with all entries of one stream at the threshold together, at 0.5 to 0.65 ppm | runs/lms-change.md, runs/model-drift.md |
+| Acquisition time with the LMS change | at most half of release 1.0 on the whole-sample and the half-sample 30 dB case, every stream, three seeds each | met on whole-sample paths, 0.39 to 0.49 (8,685 to 12,013 samples after the start-up pass against 19,949 to 28,141); missed on half-sample paths, 0.87 to 1.05 (known issue 10). Release 1.0 measured first at fd8841e, the change at commit dd6ceb9 | runs/lms-change.md, `make eqmodel-results` |
+| Leakage bound | the largest weight inside the bound that the specification derives, with leakage on, on an ill-conditioned channel and with a noise-only antenna | met: 0.639 against 0.791 on the line-of-sight channel of condition number 7.3, where the weights grow towards 0.93 without leakage (0.694 after 600,000 samples), and 0.042 against 0.189 on the noise-only antenna, where leakage on and off differ little (commit dd6ceb9) | runs/lms-change.md |
+| Model with the new terms off | release 1.0 bit for bit | met: 36 CI model cases give the 180 output files of the model built at fd8841e with leakage off and the staircase off, checked in CI | `make test-eqmodel-release` |
+| LMS unit size | at most 1.1 times release 1.0 in LUTs, flip-flops and multipliers, no block RAM added | missed in LUTs: 10,596 against 9,396 (1.128), flip-flops 9,048 against 8,616 (1.050), multipliers 28 and block RAMs 0 as before, by the per-unit synthesis (commit 63a37d7, known issue 27). The same four instances in the whole design's flat synthesis take 11,126 LUTs and 9,032 flip-flops against 9,826 and 8,600 (commit be0cade against fd8841e) | runs/lms-change-rtl.md, `make units` |
 | Whole- and half-sample paths | no re-centering in steady state | met, no shift in 300,000 samples (commit 3fafe88) | runs/model-whole-half.md |
 | Start-up without pilot | search fails, every delay legal | met, 16 of 16 fail (commit 3fafe88) | runs/model-startup-range.md |
 | Silent or noise-only antenna | search fails and leaves the entry as it was | met, 8 of 8 entries fail and keep their state, real paths pass with 21 % margin (commit 3fafe88) | runs/model-startup-range.md |
@@ -82,7 +86,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
 | Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them. The counter block passes its own bench at 32 bits and at a width that saturates (commit 7f34a56) | `make test-eth`, runs/ooc-eth.md |
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
-| Core RTL against the model | bit for bit, every entry re-centering | 36 short cases under random stalls in CI, among them search_overlap, whose search switch falls on a re-centering of its stream and which stopped the RTL on its one-switch assertion before the stream was held during the search (commit ecc4b87); the 700,000-sample case in which all 16 entries re-center in both directions passes, 28 switches (commit 583b5f7) | `make test-core`, `make test-core-long` |
+| Core RTL against the model | bit for bit, every entry re-centering | 61 short cases under random stalls in CI with the leakage and the staircase at their reset values, among them 7 staircase cases (stage ends on the ratio and on the largest count, each field of `acquire` written in mid-TRACK, a search pass commanded during a staircase, `mu_acquire` above `mu_track`, `mu_track` written during a staircase, the off values), the 18 new model unit cases, and search_overlap, whose search switch falls on a re-centering of its stream; `acquire_status` is compared with the model's stage lines in every period. The 700,000-sample case in which all 16 entries re-center in both directions passes with both terms on, 28 switches (commit 63a37d7) | `make test-core`, `make test-core-long`, runs/lms-change-rtl.md |
 | Top level, pins to pins, against the model | bit for bit, markers included | every CI case passes, and every case checks that the front end sends whole frames (commit 211cee8); the short drift case needs at least four entries re-centered with shifts both ways and re-centers six. Of the full-length cases, relink-long (60 relinks), clock-loss-2, linkup-2 and shift-2 pass (commit b3f941b), and drift-long, on the 700,000-sample channel of the core's long case, passes with link-up 499 us after the front end starts, the core input from record 0 in one run, all 341 output frames equal to the model and all 16 entries re-centered (commit 211cee8). Its earlier slow start came from a lead-in that wrapped the file through its short last frame, which the receive path rightly took as lost alignment (runs/top-long.md) | `make test-top`, `make test-top-long` |
 | Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run. With acquire written in every field before the trigger and again inside the trace, and a staircase in all four streams inside it, 48,103 outputs are equal (replay-acquire, commit 713ffaf) | runs/top-replay.md, runs/trace-findings.md, `make test-top`, `make test-replay-long` |
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone; 2674.44 after every start with a link PLL reference delayed by 2.55 ns, and the same bit in the link bench at reference delays over a whole 5 ns period (commit 196f6c4) | `make test-top`, `make test-link`, doc/spec/links.rst |
@@ -93,7 +97,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | missed on one seed: sys_clk 157.63 and 178.60 MHz, core_clk 80.42 and 81.51 MHz (commit 27e39ee, known issue 27), against 174.34 and 172.44 MHz at commit 0b655e5 and 60.52 and 58.68 MHz at commit 8c483cd. Seeds 3 and 5 missed sys_clk at 0b655e5 (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md, runs/trace-findings.md |
-| Core alone | 67 MHz out of context | met: 69.03 MHz routed with the slice floorplan after the restructuring for routing (commit 58fe7ee), against 58.86 MHz before it (commit 848ace3) | runs/ooc-core.md |
+| Core alone | 67 MHz out of context | met with the LMS change: 70.64 and 70.50 MHz routed on seeds 1 and 2 (commit 801db28), against 69.03 MHz before it (commit 58fe7ee) | runs/lms-change-rtl.md, runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
@@ -126,7 +130,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The transmit framer's launch-slot compare is registered a cycle ahead (commit cf3f330), and a simulation assertion checks the registered compare against the direct one in every link and top-level case. `make test-link-plants` breaks it in a copy and requires the assertion's message (7 of 7 caught).
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2). The copy includes `acquire` in header word 43, kept as one constant in the trace unit.
-10. **LMS leakage and a faster acquisition step not built.** The requirements ask for them later, with the LMS growing by no more than a tenth and the design closed again. They are not part of release 1.0.
+10. **Acquisition on half-sample paths is not halved.** With the leakage and the acquisition staircase at their reset values the whole-sample 30 dB case acquires in 0.39 to 0.49 of release 1.0's time on every stream and seed, but the half-sample case takes 0.87 to 1.05 of it, against at most 0.5 (commit dd6ceb9, runs/lms-change.md). A half-sample path starts from a peak load on one tap, so what remains of its error lies in the slowest mode of the window, which needs about 20,000 samples at each of the steps 5 and 6. Blocks short enough to let a whole-sample path reach ``mu_track`` 7 within half its release time scatter by 5 to 10 % from block to block, so every stage ends at its least block count on both kinds of path. Blocks of 4,096 symbols separate the two (half-sample 0.45 to 0.68 of release 1.0, the best figure) but make the whole-sample case 1.16 to 4.57 times slower. Seven settings of the stage rule were run, of three kinds (the first stage at 5 with short blocks, at 5 with long blocks, at 6 with short and with long blocks), and none halves both cases. A fix needs a change of the specification and its review, for example a peak load split over the two taps on either side of a fractional path, which the search already tells apart. Blocks of 512 symbols also take the pilot block in every other block, so the block sums of a half-sample path alternate with the frame.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
 13. **SDRAM pin timing rests on assumed terms.** `sdram_clk` leaves from its output DDR cell on sdram_pin_clk, a reference PLL output 2.75 ns after sys_clk, and every SDRAM register sits in its pin's I/O cell on sys_clk: command, address and mask, and on each data pin the write word, its output enable and the read capture (commit fd8841e). The budgets close on every seed: command 0.55 ns setup and 3.75 ns hold at the part, write data 0.55 and 3.70 ns, read capture 0.60 and 1.80 ns (runs/top/io-budgets.md). The margins rest on 0.7 ns of assumed skew, mismatch and board terms and on an assumed 1.5 to 3.0 ns clock-to-pin delay of the DDR cell, because the data sheet figures for it were not found (runs/top/sdram-clock.md), and they are the same on every seed because nextpnr gives the I/O cell routes fixed delays. The trace bench has no setup or hold figures, so it passes any phase from 0.5 to 4.5 ns and fails from 5 ns on. tRC, tRFC, tRRD and tMRD are taken from a comparable part's data sheet, because the fitted part's table was not available (see the SDRAM chapter). The ASIC has no such pins, so this concerns the prototype only.
