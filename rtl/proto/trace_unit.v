@@ -1029,8 +1029,10 @@ module trace_unit #(
             forced_needed <= records_waiting != 5'd0 && rec_keep && ring_full && !triggered && !pushing &&
                               !copying && !record_take && !record_popped && !moved && !state_event;
 
-            // arming waits for the sdram client and the record path to be idle
-            arm_now <= arm_request && owner_idle && !req_valid && !pushing && !copying &&
+            // Arming waits for the sdram client and the record path to be idle. A request started in
+            // the cycle the arming command is registered sets its owner only a cycle later, so started
+            // also holds the arming, or a sample burst of the old trace would drain the cleared buffer.
+            arm_now <= arm_request && owner_idle && !started && !req_valid && !pushing && !copying &&
                        !record_take && !arm_now;
 
             // The header words from the stop settle within five cycles of its last move, so the
