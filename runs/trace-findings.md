@@ -128,6 +128,23 @@ The trace unit presets word 43 with 0x821325 (one constant, `ACQUIRE_RESET`), th
 | `scripts/plant_faults.py run --jobs 1 F004 F008` | 8ba8fe1 | 2 caught of 2 |
 | `make lint` | 8ba8fe1 | passes |
 
+## Arming while a sample burst starts
+
+After the trace rules were merged, the `trace-rules` case of `make test-top` failed at commit be0cade:
+
+    893400000 FAIL: the header shows the new trace at once (flags 00000000, last sample 97, before 0)
+
+The Trace format chapter gives a stopped trace without a trigger the samples from F = max(0, last - N_trace + 1) to the last sample that had reached sys_clk at the stop, so after 256 samples at P = 200 header word 6 must be near 256 and the case's expectation holds. The unit had stored no sample of that trace. The SDRAM client can start a request in the cycle in which the arming command is registered and sets its owner a cycle later, so `arm_now` saw an idle client, cleared the sample buffer and let a sample burst of the old trace read its length from the empty buffer. Arming now also waits while `started` is set (commit b66a57d).
+
+In the failing run the buffer level wrapped to 3,995 words and fell by one word per cycle as the writer copied unwritten buffer words into the new trace's sample region. Intake had no room for 14 us, so the crossing filled, the first sample of the new trace reached the head 16 ns after the stop was applied, and the stop ended an empty trace. These figures come from a copy of the case that printed the unit's state each microsecond, which was not committed.
+
+| trace-rules, seed 8 | Stopped trace, header words 5, 6 and 8 | Result |
+|---|---|---|
+| commit be0cade | 0, 0, 0 (flags 0x200) | 39 passed, 1 failed |
+| commit b66a57d | 0, 346, 346 (flags 0x200) | 40 passed |
+
+The window existed before the rule changes. Which of them moved a burst start into it for this seed was not examined, and no trace bench case arms in the cycle of a burst start.
+
 ## Size and timing of the unit alone
 
 `make ooc-trace` was run on the unit at d541a50 and again at 27e39ee, after the unit stopped comparing each horizon with the last one and the capture side started its periodic horizon again after a stall instead. It was not run at 8df3e66, and the figures of the release record (174.34 and 172.44 MHz) are from commit 0b655e5.
