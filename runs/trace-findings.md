@@ -136,14 +136,23 @@ After the trace rules were merged, the `trace-rules` case of `make test-top` fai
 
 The Trace format chapter gives a stopped trace without a trigger the samples from F = max(0, last - N_trace + 1) to the last sample that had reached sys_clk at the stop, so after 256 samples at P = 200 header word 6 must be near 256 and the case's expectation holds. The unit had stored no sample of that trace. The SDRAM client can start a request in the cycle in which the arming command is registered and sets its owner a cycle later, so `arm_now` saw an idle client, cleared the sample buffer and let a sample burst of the old trace read its length from the empty buffer. Arming now also waits while `started` is set (commit b66a57d).
 
-In the failing run the buffer level wrapped to 3,995 words and fell by one word per cycle as the writer copied unwritten buffer words into the new trace's sample region. Intake had no room for 14 us, so the crossing filled, the first sample of the new trace reached the head 16 ns after the stop was applied, and the stop ended an empty trace. These figures come from a copy of the case that printed the unit's state each microsecond, which was not committed.
+In the failing run the buffer level wrapped to 3,995 words and fell by one word per cycle as the writer copied unwritten buffer words into the new trace's sample region. Intake had no room for 14 us, so the crossing filled, the first sample of the new trace reached the head 16 ns after the stop was applied, and the stop ended an empty trace. These figures and the header words in the table below come from a copy of the case that printed the unit's state, which was not committed.
 
 | trace-rules, seed 8 | Stopped trace, header words 5, 6 and 8 | Result |
 |---|---|---|
 | commit be0cade | 0, 0, 0 (flags 0x200) | 39 passed, 1 failed |
 | commit b66a57d | 0, 346, 346 (flags 0x200) | 40 passed |
 
-The window existed before the rule changes. Which of them moved a burst start into it for this seed was not examined, and no trace bench case arms in the cycle of a burst start.
+The window existed before the rule changes. With `trace_unit.v` and `trace_capture.v` of commit 9cddf10, before those changes, and the rest of commit b66a57d, the case passes (40 passed, built by hand into its own folder and run with `run_cases.py --only '^trace-rules$'`), so the rule changes moved a burst start into the window for this seed. Which change did so was not isolated, and no trace bench case arms in the cycle of a burst start.
+
+| Run at commit b66a57d | Result |
+|---|---|
+| `make -j3 test-trace` | 9 cases pass, the converter takes `burst_in_order` and refuses `burst` |
+| `make test-top` | 36 of 36 pass, among them all 9 top-level cases and every planted fault of the loopback suite caught, 6 min 23 s |
+| `make test-trace-long` | wrap and deep pass, deep with F = 20,002 as the formula gives, 4 min 16 s |
+| `make lint` | passes |
+
+`make ooc-trace`, the whole-design synthesis and the planted faults were not run again for this change, which adds one term to the arming condition.
 
 ## Size and timing of the unit alone
 
