@@ -506,6 +506,35 @@ The crossing check (`scripts/report_crossings.py`) matches all 319 crossing path
 
 `make -j2 lint test-eth test-link` and `make test-top` pass on this commit. `make test-fourstate` fails: the transmit data pins go unknown at 391.29 us and the transmit framer never launches, so the run times out at 2,000 us with four link-ups and no frame. The same run passes on the release RTL and on this commit with the reset controller and top level of the release, and fails with only the request register added. The reference PLL's lock term holds the combined reset source high from the start, so the tx_clk configuration chain, fed from the source and clocked only after sys_rst, never saw its reset rise (no qualified edge of tx_config_rst) and left the transmit configuration unknown. The next commit resets every chain from the request register, after which `make test-fourstate` passes (link-up at 409.901 us, a frame launched at 498.192 us) and `make test-top` and `make floorplan` pass. That commit was not placed and routed, so its routes from the register into the rx, tx and core chains are not measured (known issue 26). `make ooc-eth` was run after the seeds and misses the guide on seed 2 (runs/ooc-eth.md).
 
+## Twenty-seventh run, the LMS change in the complete design
+
+Commit be0cade holds everything of the twenty-sixth run and the LMS leakage and acquisition staircase, the trace rules, the register rules and the clock limits of the benches. Each trace crossing's reader is now cleared from a register of its own beside it, which removed the 9.55 ns clear path of seed 1 of the twenty-sixth run from the list. It synthesizes to 31,133 LUT4, 10,048 CCU2C (51,229 LUTs), 45,860 flip-flops, 112 DP16KD and 126 MULT18X18D, against 30,053, 9,659 and 45,037 at the twenty-sixth run, and packs to 60,174 logic cells (71 %). The four LMS instances take 11,126 LUTs and 9,032 flip-flops in this flat synthesis (`scripts/report_flat_units.py`), against 9,826 and 8,600 at the release commit.
+
+`make -j4 pnr` routed seeds 1 to 3 with hold met in 31.1, 43.0 and 32.3 minutes. Seed 4 stayed in the static placer's strict legalisation for more than 20 minutes, as every seed of the twenty-third run did, and was stopped by hand, so it has no figure. The crossing and I/O reports were run by hand on seeds 1 to 3 from the same command lines as the stage.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 |
+|---|---|---|---|---|---|
+| sys_clk | 125 | 113.91 FAIL | 103.37 FAIL | 118.13 FAIL | stopped in placement |
+| rx_clk | 100 | 103.00 | 98.73 FAIL | 101.30 | |
+| tx_clk | 100 | 114.43 | 110.34 | 107.75 | |
+| core_clk | 50 | 55.86 | 54.96 | 53.89 | |
+| rgmii_rxc | 125 | 187.86 | 185.63 | 195.16 | |
+| fwd_clk | 200 | 597.01 | 623.83 | 639.80 | |
+| osc_clk | 2.42 | 221.24 | 230.10 | 207.08 | |
+
+Seeds 1 and 3 meet every clock but sys_clk. core_clk keeps 8 to 12 % with the LMS change in. The worst sys_clk paths are still the reset branches and a few unrelated logic paths:
+
+| Seed | Delay (ns) | Levels | Path |
+|---|---|---|---|
+| 1 | 8.78 | 0 | Ethernet branch of sys_rst into the reset pins of the Ethernet bridge (35 of the paths over 8 ns) |
+| 1 | about 8.1 | 1 to 3 | the heartbeat counter into the LED register's enable, the trace arming into the header shadow's enable, the core bridge's timeout |
+| 3 | 8.46 | 8 | the Ethernet transmitter's count into its position |
+| 3 | 8.43 | 0 | trace branch of sys_rst into the records-lost synchronizer of the trace unit (35 paths) |
+
+One register per unit cannot reach a unit that spreads over its region within the period, so the branches need a second level beside each group of loads. The worst rx_clk path of seed 2 is the receive register stage into the receive block's write data (10.13 ns, 7 levels).
+
+The I/O budgets close on every interface of seeds 1 to 3. The crossing check matches 331 of 332 paths on each seed, and those are inside their bounds, with core_rst leaving 3.51 to 4.19 ns and the window clear 6.68 to 7.44 ns for their networks (UNCHECKED). The one path that no row fits runs from the core bridge's held request into its read strobe, which flattening named after the controller net that it drives (`u_core.controller.state_read_LUT4_D_C_TRELLIS_FF_Q`), so the request-field rows, which match the bridge's own names, missed it. With a row for that name, added after this run, the check passes on seeds 1 to 3 with all 332 paths inside their bounds.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
