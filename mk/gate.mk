@@ -11,7 +11,7 @@ GATE_JOBS ?= 2
 GATE_CXX_OPT := -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 # cells_sim.v and common_sim.vh both include the flip-flop and I/O wrappers, which the netlist does not use
 GATE_VERILATOR = verilator --binary --timing -O2 -j $(GATE_JOBS) --output-groups 8 $(GATE_CXX_OPT) --threads 1 --timescale 1ns/1ps \
-	-Wno-fatal -Wno-lint -Wno-style -Itb/top -Itb/eth -I$(GATE_CELLS) +define+NO_INCLUDES --top-module tb_top
+	-Wno-fatal -Wno-lint -Wno-style -Itb/top -Itb/eth -I$(GATE_CELLS) +define+NO_INCLUDES +define+GATE_LEVEL --top-module tb_top
 # model.mk comes later in the include order, so the model path is spelled out here
 GATE_EQMODEL := $(BUILD)/model/eqmodel
 GATE_RUN := python3 tb/top/run_cases.py --jobs 1 --timeout 10800 --eqmodel $(GATE_EQMODEL) --cases tests/cases

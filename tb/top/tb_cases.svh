@@ -401,8 +401,10 @@
       "replay":     case_replay();
       "rate_ethernet": case_rate_ethernet();
 `ifndef LOOPBACK
+`ifndef GATE_LEVEL
       "register_rules": case_register_rules();
       "trace_rules":   case_trace_rules();
+`endif
 `endif
       default:      known = 0;
     endcase

@@ -1,4 +1,5 @@
 `ifndef LOOPBACK
+`ifndef GATE_LEVEL
   // requests that meet on one register, and the bus latency of every block
 
   localparam logic [31:0] REG_TRACE_BLOCK = 32'h0004_0000;
@@ -342,4 +343,5 @@
     finish_traffic();
     linkups_needed = 1;
   endtask
+`endif
 `endif
