@@ -141,8 +141,8 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 18. **Ethernet unit in the complete design.** The unit has been routed in the complete design since the thirteenth run: rgmii_rxc meets 125 MHz at 164 to 209 MHz on every routed seed (164.4 to 203.29 MHz on the release run), hold is met, and its crossings match their rows and are inside their bounds (runs/top/pnr.md). Its sys_clk paths are among those that miss in the complete design (item 6), although both of its clocks meet 167 MHz out of context (commit 7f34a56, runs/ooc-eth.md). The RGMII pin timing is still a budget (item 17).
 19. **A core event just before a core reset.** The core's event queue is cleared only by its configuration reset, so events still leave it during core_rst. From core_rst to the first sample after it, the trace unit stores an event with an index below the count before the reset at its own sample and any other at the first sample after the reset with n = 0, as the Trace format chapter gives (Events), and the resets case passes seeds 1 to 1000 with three such writes in every seed (runs/trace-findings.md). An event that the unit takes in the last clock before the reset with the index of the sample that the reset took away keeps that index, so its record at the first sample after the reset carries the old n and the converter refuses the trace. No top-level case sends a core event at a core reset.
 20. **Paths through the primary-network buffers are reported short.** core_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the release into every register and the clear path are reported shorter than they are by the network's insertion delay. No figure was found: the Trellis timing data for speed grade 7 has only fabric wires and cells, and nextpnr writes every arc out of a DCCA as zero, for clocks too. The crossing check reports what the period leaves for each network (core_rst 10.33 to 10.77 ns, the window clear 6.20 to 7.21 ns on the twenty-sixth run) and marks the row UNCHECKED. `make pnr TOP_NETWORK_DELAY=<ns>` checks the rows against a figure and fails a row that leaves less (shown with 3.5 ns on the release run's sys_rst row). sys_rst, which left only 3.10 to 3.89 ns, now leaves its synchronizer through six branch registers that nextpnr times (commit fb826e3), at a cost to sys_clk (known issue 6). The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
-21. **Four-state findings.** The Icarus run of the whole design (runs/four-state.md) needs two registers that rely on their start values: the receive slot phase `phase` in rtl/proto/link_rx.v has no reset, and the register bridge's `ack_tag` in rtl/proto/regbus_bridge.v has no reset either. On the device both start at their configuration values and every start works, and the four-state bench gives them values. An ASIC port needs a reset on each. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression. The power-on count `por_count` is kept at its start value in that run, because it is the device's configuration state and nothing else can reset it.
-22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it. Among the rules marked untested are a write of `launch_offset` while the output runs (it costs a relink), a counter clear in the same cycle as an increment, a `reset_pulse` write during a pulse, arming during capture or readout, trace settings written during capture, and a stop and a trigger in one write. A write that sets bit 0 or bit 1 of `mac_control` cuts the host off until sys_rst (the button or a power cycle), because every request arrives through the receive side. The command write to the core is staged in the phase 0 clock and can complete after a core_rst that was requested behind it. `launch_fill` is not cleared by sys_rst. No bench checks the register bus latencies that the interface document gives per block.
+21. **Four-state findings.** The receive slot phase `phase` in rtl/proto/link_rx.v and the register bridge's `ack_tag` and `result` in rtl/proto/regbus_bridge.v have resets since commit 1603b72, and the Icarus run of the whole design (runs/four-state.md) now starts every register from an unknown value except the power-on count `por_count`, which is the device's configuration state and which nothing else can reset. `ack_tag` is reset by the target's configuration reset, not by its domain reset, because the bridge relies on the tag surviving a domain reset. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression.
+22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it or the reason why no test can reach it (runs/register-rules.md). Still untested are two arming commands within one pending arming (the arming completes within a few cycles, so a second command comes too late), two hosts in turn, two requests in one datagram, a full request queue, a core write in the re-centering switch period, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search and a window read that meets a refresh. A write of `launch_offset` costs a link-path start. A command that the core stalls and core_rst then clears is still recorded in the trace, so a replay would apply it. `launch_fill` is not cleared by sys_rst. A write that sets bit 0 or bit 1 of `mac_control` now cuts the host off for 16.8 ms, after which the bits clear themselves, instead of until sys_rst. The bench checks the self-clearing with a hold of 2^13 cycles, and the full 2^21-cycle hold is not simulated.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
