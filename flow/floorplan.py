@@ -72,9 +72,10 @@ for (kind, y, slice_index), members in sorted(groups.items()):
         ctx.bindBel(bel, ctx.cells[name], STRENGTH_USER)
         placed += 1
 
-# The sys reset chain and the register that resets it share a region of 4 by 4 tiles in the middle of
+# The sys reset chain and the register that resets it share a region of 8 by 8 tiles in the middle of
 # the sys_clk units, so the release from osc_clk is a few tiles long on every seed, and the chain's
-# branches reach their units within the period. The chain is found as the three flip-flops of the sys
+# branches reach their units within the period. With 4 by 4 tiles, which other logic fills as well,
+# the static placer's strict legalisation ran for over 20 minutes on three seeds of four and was stopped. The chain is found as the three flip-flops of the sys
 # synchronizer reset by the request. A flip-flop bound to a bel here crashes the placer's refinement
 # (nextpnr 0.11), so the cells get a region instead.
 sys_chain = re.compile(r"u_resets\.(u_sys_sync\.chain|sys_reset_local)")
@@ -95,7 +96,7 @@ if core:
     if len(reset_cells) != 4:
         raise RuntimeError(f"floorplan: the sys reset request resets {len(reset_cells) - 1} sys chain flip-flops, "
                            "3 expected")
-    ctx.createRectangularRegion("sys_reset", 86, 28, 89, 31)
+    ctx.createRectangularRegion("sys_reset", 84, 26, 91, 33)
     for name in reset_cells:
         ctx.constrainCellToRegion(name, "sys_reset")
     print(f"floorplan: sys reset request and chain, {len(reset_cells)} cells in sys_reset")
