@@ -96,7 +96,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
-| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | missed on one seed: sys_clk 157.63 and 178.60 MHz, core_clk 80.42 and 81.51 MHz (commit 27e39ee, known issue 27), against 174.34 and 172.44 MHz at commit 0b655e5 and 60.52 and 58.68 MHz at commit 8c483cd. Seeds 3 and 5 missed sys_clk at 0b655e5 (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md, runs/trace-findings.md |
+| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | missed on one seed: sys_clk 157.63 and 178.60 MHz, core_clk 80.42 and 81.51 MHz (commit 27e39ee, known issue 28), against 174.34 and 172.44 MHz at commit 0b655e5 and 60.52 and 58.68 MHz at commit 8c483cd. Seeds 3 and 5 missed sys_clk at 0b655e5 (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md, runs/trace-findings.md |
 | Core alone | 67 MHz out of context | met with the LMS change: 70.64 and 70.50 MHz routed on seeds 1 and 2 (commit 801db28), against 69.03 MHz before it (commit 58fe7ee) | runs/lms-change-rtl.md, runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
@@ -113,7 +113,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Interface document | every port, register field, frame format, protocol and trace format, with the outcome wherever requests meet | written; each rule names its test or is marked untested (known issue 22) | doc/interface.rst |
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
-| Planted faults in CI | each caught | 7 of 7 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint) in 11 min with `make faults` (commit 6f374bf), and again in 7 min 19 s after the Ethernet pipelining (commit f3d3067). F005 does not build and is replaced by F008 | tests/faults/table.tsv, runs/trace.md |
+| Planted faults in CI | each caught | 8 of 8 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint, LMS staircase) with `make faults` in CI (commit be0cade), 7 of 7 before the LMS change (commit f3d3067). F005 does not build and is replaced by F008. Of the LMS draw, F009 is equivalent and F010 to F012 do not build, so F013 is its active row | tests/faults/table.tsv, runs/trace.md, runs/lms-change-rtl.md |
 | CI | about twenty minutes | every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
 
 
