@@ -315,7 +315,7 @@ Resets
      - fabric
      - nothing; the link-path sequencer returns to hold while either is seen
 
-The sys_rst sources are the power-on count, the button filter and the reference PLL's lock, combined before the synchronizers. Every chain takes them through one more osc_clk register, ``sys_reset_request``, and the floorplan (``flow/floorplan.py``) keeps that register and the three chain flops in a region of 4 by 4 tiles (x 86 to 89, y 28 to 31) in the middle of the sys_clk units. Without it the source logic was placed 50 to 60 rows away from the chain on some seeds, which took the release 8.51 ns against one sys_clk period at commit ff1400b. With it the release into the chain stays inside the region on every seed. The register delays the assertion and release of every reset by up to one osc_clk period (413 ns). It starts low and rises at the first osc_clk edge. The reference PLL's lock term holds the combined source high from the start, so a chain fed from the source itself sees no rising edge in simulation, and the tx_clk chains, whose clock starts only after sys_rst, stayed unknown in the four-state run until every chain took the register.
+The sys_rst sources are the power-on count, the button filter and the reference PLL's lock, combined before the synchronizers. Every chain takes them through one more osc_clk register, ``sys_reset_request``, and the floorplan (``flow/floorplan.py``) keeps that register and the three chain flops in a region of 8 by 8 tiles (x 84 to 91, y 26 to 33) in the middle of the sys_clk units. A region of 4 by 4 tiles, which other logic fills as well, stalled the static placer's strict legalisation on three seeds of four. Without it the source logic was placed 50 to 60 rows away from the chain on some seeds, which took the release 8.51 ns against one sys_clk period at commit ff1400b. With it the release into the chain stays inside the region on every seed. The register delays the assertion and release of every reset by up to one osc_clk period (413 ns). It starts low and rises at the first osc_clk edge. The reference PLL's lock term holds the combined source high from the start, so a chain fed from the source itself sees no rising edge in simulation, and the tx_clk chains, whose clock starts only after sys_rst, stayed unknown in the four-state run until every chain took the register.
 
 The chain's last flop drives six branch registers (``rst_branch``), one for each of the register bus with the detector, the sys block and the bus stages, the trace unit, the Ethernet unit and the receive, core and transmit register bridges. Each branch is set at once by the chain and released one sys_clk edge after it, so every unit leaves reset in the same cycle, and each branch and its loads form an ordinary sys_clk path that nextpnr times. The three-flop synchronizers are ``rst_sync`` (``rtl/proto/rst_sync.v``). The link path's view of rx_rst and tx_rst uses the two-flop ``cdc_reset_sync`` (``rtl/common/cdc_reset_sync.v``), because it only has to follow a reset that is already synchronized in its own domain. What each reset alone does is specified in Clocks and resets, section Each reset alone.
 

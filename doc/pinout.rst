@@ -154,6 +154,9 @@ The sys_clk units have regions of their own, because in the complete design with
    * - receive
      - x 1 to 50, y 44 to 94
      - the link receive path after the input cells (word alignment, slot decisions, the four lane stages and the receive bridge) and the register stage between the receive bridge and the receive registers, beside the LVDS receive pins at rows 47 to 86
+   * - sys reset
+     - x 84 to 91, y 26 to 33
+     - the osc_clk request register that resets the sys_clk reset chain, and the chain's three flip-flops, so the release from osc_clk is a few tiles long
 
 The receive region was added after the routed run at commit cf3f330, whose worst rx_clk paths (9.3 to 10.8 ns) ran from the register stage in front of the receive registers, which the placer had pulled towards the register bus, back into the receive path. The three far register bridges (receive, core and transmit) are reached through one register stage each at the edge of the register bus region.
 
