@@ -535,6 +535,43 @@ One register per unit cannot reach a unit that spreads over its region within th
 
 The I/O budgets close on every interface of seeds 1 to 3. The crossing check matches 331 of 332 paths on each seed, and those are inside their bounds, with core_rst leaving 3.51 to 4.19 ns and the window clear 6.68 to 7.44 ns for their networks (UNCHECKED). The one path that no row fits runs from the core bridge's held request into its read strobe, which flattening named after the controller net that it drives (`u_core.controller.state_read_LUT4_D_C_TRELLIS_FF_Q`), so the request-field rows, which match the bridge's own names, missed it. With a row for that name, added after this run, the check passes on seeds 1 to 3 with all 332 paths inside their bounds.
 
+## Twenty-eighth run, release 1.1
+
+Commit b2b67b8 is the release 1.1 candidate: the twenty-seventh run's design, the crossing row for the core bridge's read strobe, an arming held while an SDRAM request starts in the trace unit, and the sys reset region enlarged from 4 by 4 to 8 by 8 tiles. Two earlier release runs were stopped. The one at commit 7243ba8 found the missing crossing row, a coverage exclusion left on old line numbers and a gate-level build that failed on the new register rule cases, which watch nets the netlist does not have. The one at commit 3fa696c ran out of disk space in the gate-level build, and three of its four seeds stayed in the static placer's strict legalisation for over ten minutes. The small sys reset region is the likely cause, because other logic fills it as well (171 to 181 cells in its 16 tiles on the twenty-seventh run), so it was enlarged, and all four seeds then legalised at once.
+
+`make -k -j10 pnr full` on a clean clone of b2b67b8 with an empty HOME took 59.8 minutes. Synthesis gives 31,155 LUT4, 10,048 CCU2C (51,251 LUTs), 45,860 flip-flops, 112 DP16KD and 126 MULT18X18D, and the design packs to 60,196 logic cells (71 %) and 771 LUT RAM cells. All four seeds routed with hold met, in 27.5, 49.8, 38.1 and 43.2 minutes.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| sys_clk | 125 | 109.93 FAIL | 125.34 | 111.12 FAIL | 119.05 FAIL |
+| core_clk | 50 | 48.04 FAIL | 53.84 | 49.26 FAIL | 55.88 |
+| rx_clk | 100 | 106.36 | 102.16 | 101.71 | 110.71 |
+| tx_clk | 100 | 113.40 | 112.87 | 104.80 | 119.80 |
+| rgmii_rxc | 125 | 195.12 | 183.35 | 187.70 | 192.27 |
+| fwd_clk | 200 | 616.14 | 566.89 | 441.30 | 701.75 |
+| osc_clk | 2.42 | 237.02 | 261.51 | 237.10 | 252.02 |
+
+Seed 2 meets every clock, sys_clk included, with hold met, the first routed seed of the complete design to do so. Seed 4 misses only sys_clk. Seeds 1 and 3 miss sys_clk and core_clk. The committed seed was 3 when the run started, and it was set to 2 afterwards (commit 3d34d09), after which `make -k pnr` in the same clone wrote the summary, the bitstream and the placement picture again from the same routed seeds. No other seed meets every clock, so the rule of the committed seed and one of three others is not met.
+
+The core_clk misses of seeds 1 and 3 are one path family, the trace unit's event sorter on core_clk, from an entry register through the insertion compare of its 16 slots into the leaving record (20.82 ns and 28 levels on seed 1, 20.30 ns and 26 levels on seed 3, a single path over 20 ns there). The sorter is unchanged since release 1.0, whose seeds had it at about 16 to 17 ns. It is placed freely beside the core, which the LMS change made denser. The worst sys_clk paths of seed 4 are the Ethernet transmitter's state into its position (8.40 ns, 8 levels) and the receive bridge's branch of sys_rst into its reset synchronizer (8.38 ns, 0 levels), 17 paths over 8 ns in all.
+
+The crossing check matches all 332 paths on every seed, each inside its bound, with the two primary-network rows UNCHECKED (runs/top/crossings.md). The I/O budgets close on every interface of every seed with the margins of the release 1.0 run (LVDS receive 0.63 and 0.63 ns, LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, command 0.55 and 3.75, write data 0.55 and 3.70).
+
+Utilization by unit in the flat synthesis of the run, charged by `scripts/report_flat_units.py`, against the requirements' estimates (LUTs are LUT4 plus two per CCU2C):
+
+| Unit | Estimate (LUTs) | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| LMS adaptation and re-centering, four `eq_lms` | 8,000 | 11,071 LUTs, 9,016 FF, 28 multipliers | 9,826 LUTs, 8,600 FF, 28 multipliers |
+| Delay-search correlator | 6,000 | 6,400 | not charged |
+| Per-stream phase tracking with its rotator, four `eq_phase` | 4,400 | 5,630 | not charged |
+| Sample-history wrappers | 4,000 | 68 and 96 DP16KD | not charged |
+| Trace unit with its SDRAM controller | 6,000 | 5,258 and 12 DP16KD | not charged |
+| Ethernet unit | 4,000 | 2,911 and 4 DP16KD | not charged |
+| Link path, receive and transmit | 3,700 | 4,600 | not charged |
+| Core control | none | 1,766 | not charged |
+
+The LMS unit grew by 1,245 LUTs (1.127 times) in the flat synthesis and by 1,200 (1.128 times) in the per-unit synthesis (runs/lms-change-rtl.md). The entries found no instance scope in the flat netlist, so they have no row here.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
