@@ -61,6 +61,10 @@ The first draw (seed 20261221) put one fault each in the core, the link path and
 | tests/ | model unit tests, case files, the fault table |
 | runs/ | run records of every run that decided something |
 
+## Release 1.1
+
+Release 1.1 is commit b2b67b8. It adds the LMS leakage term and the acquisition staircase, the trace and register rules, the clock limits of the benches and the reset and timing changes of the twenty-sixth to twenty-eighth place-and-route runs. `make -k -j10 pnr full` ran on a clean clone of that commit with an empty HOME in 59.8 minutes and passed every stage but two, which stand as listed misses: `eqmodel-results` fails on the half-sample acquisition case (known issue 10), and `pnr` fails because only seed 2 meets every clock, so the committed seed and one of three others do not both meet them (known issues 6 and 29). Everything else in that run passed: every CI stage, the long core, top-level, replay and trace runs, the trace settings, every other model result, the four-state run and its plant, the gate-level smoke case (46 of 46) and its plant (5 failed checks), line coverage (93.90 %), the edge-clock check, all five rate runs, every I/O budget and the crossing check on every seed. The committed seed was then set to seed 2 (commit 3d34d09), and `make -k pnr` in the same clone wrote the summary, the bitstream and the placement picture again from the same routed seeds. Later commits change only documents and run records. Two earlier release runs, at 7243ba8 and 3fa696c, were stopped, and what they found is in runs/top/pnr.md (twenty-eighth run).
+
 ## Release 1.0
 
 Release 1.0 is commit fd8841e. `make -k -j10 pnr full` ran on a clean clone of that commit with an empty HOME in 48 minutes and passed every stage but two, which stand as listed misses: `test-rates` fails on the stream run at +150 ppm (known issue 24), and `pnr` fails because no seed meets sys_clk, the best being 123.55 MHz against 125 (known issue 6). Everything else in that run passed: every CI stage, the long core, top-level, replay and trace runs, the trace settings, the model results, the four-state run and its plant, the gate-level smoke case and its plant, line coverage, the edge-clock check, the other rate runs, every I/O budget and the crossing check on every seed. The committed seed was then set to seed 3 (commit bc0e755) and the bitstream rule made to follow it (commit daf5c3c), and `make -k pnr` at daf5c3c wrote the reports, the bitstream and the placement picture again from the same routed seeds. Later commits change only the README and run records. An earlier candidate, commit ff1400b, is recorded in runs/top/pnr.md (twenty-second run).
@@ -102,14 +106,14 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
-| Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed on sys_clk only. On the twenty-sixth run (commit fb826e3, `make -j4 pnr`) all four seeds route in 40.5 to 53.1 minutes with hold met and meet every clock but sys_clk, rx_clk included (104.22, 103.17, 112.82 and 103.78 MHz on seeds 1 to 4), while sys_clk (125 MHz) reaches 104.73, 113.15, 118.95 and 117.34 MHz. The release run (twenty-fourth run, commit fd8841e) had reached 121.4, 114.0, 123.55 and 123.37 MHz with sys_rst on a primary network that nextpnr gives no delay, and missed rx_clk on seed 1 (93.5 MHz). Seed 3 is the committed seed. sys_clk stays missed after six different attempts (known issue 6) | runs/top/pnr.md, runs/top/placement.png |
-| Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met: all 319 paths matched and inside their bounds on every seed of the twenty-sixth run (commit fb826e3), the sys reset release from its request register in 1.00 to 1.29 ns against 8 ns. The link PLL's phase step is taken from the SDF. core_rst and the window clear on primary networks are reported as bounds, not checked (known issue 20) | runs/top/crossings.md |
-| I/O timing budgets | every interface with a positive margin | met on every seed of the release run: LVDS receive 0.63 and 0.63 ns (setup, hold), LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, SDRAM command 0.55 and 3.75, SDRAM write data 0.55 and 3.70. Board, skew and clock-pin terms are assumed (known issues 13 and 17) | runs/top/io-budgets.md, runs/top/sdram-clock.md |
+| Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed: only seed 2 meets every clock, sys_clk at 125.34 MHz included, with hold met, the first routed seed of the complete design to do so. In the release 1.1 run (twenty-eighth run, commit b2b67b8) all four seeds route in 27.5 to 49.8 minutes with hold met. Seed 4 misses only sys_clk (119.05 MHz), seeds 1 and 3 miss sys_clk (109.93, 111.12 MHz) and core_clk (48.04, 49.26 MHz, known issue 29). On seed 2 rx_clk 102.16, tx_clk 112.87, core_clk 53.84 and rgmii_rxc 183.35 MHz. Seed 2 is the committed seed | runs/top/pnr.md, runs/top/placement.png |
+| Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met: all 332 paths matched and inside their bounds on every seed of the release 1.1 run. core_rst and the window clear on primary networks are reported as bounds, not checked (known issue 20), and sys_rst now leaves through registers that nextpnr times | runs/top/crossings.md |
+| I/O timing budgets | every interface with a positive margin | met on every seed of the release 1.1 run (commit b2b67b8), as in release 1.0: LVDS receive 0.63 and 0.63 ns (setup, hold), LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, SDRAM command 0.55 and 3.75, SDRAM write data 0.55 and 3.70. Board, skew and clock-pin terms are assumed (known issues 13 and 17) | runs/top/io-budgets.md, runs/top/sdram-clock.md |
 | Receive edge clock from its pin | the dedicated path from the forwarded clock pin | met: fwd_clk is not promoted and the bitstream of every seed feeds the receive edge clock from its pin (`G_JPCLKT61`), checked by `make pack` and `make edge-clock` (commits ff1400b and fd8841e) | runs/top/edge-clock.md |
-| Line coverage of the top-level testbench | 90 % of the lines of rtl/core, rtl/proto, rtl/common and rtl/lib/generic on the CI cases | met: 92.80 % (release run, commit fd8841e), 92.81 % at commit ff1400b, and 92.62 % at commit d40ab1b with the module table; the long cases add no line | `make coverage`, runs/coverage.md |
-| Gate-level smoke test | the smoke case on the synthesized netlist, bit for bit with the model, latency checked | met: 46 of 46 checks, as at RTL, in 598 s; the copy with one LUT inverted fails 5 checks (release run, commit fd8841e) | `make test-gate test-gate-plant`, runs/gate-level.md |
-| Four-state run of the whole design | no unknown or floating output pin or core boundary control after its reset | met in Icarus from power-on through link-up and three output frames; the copy with the core's `out_valid` out of its reset fails on it (release run, commit fd8841e). Two registers rely on their start values (known issue 21) | `make test-fourstate test-fourstate-plant`, runs/four-state.md |
-| Stated rates | 25 Msps in and out at the clock limits with no lost or repeated sample, trace capture at 2.4 Gb/s with refresh over the whole region, readout and register rates | met at the limits of ±100 ppm and at +400 ppm (25.002500, 24.997500 and 25.010000 Msps, a million samples each, bit for bit), capture 2.40024 Gb/s over the whole sample region with 31,572 refreshes and no sample lost, readout 29.65 MB/s, 555,556 single register accesses per second and 8.37 M reads per second in bursts (testbench of commit 253bbcc, release RTL). The earlier miss at +150 ppm was the testbench's, and the same run now passes bit for bit (known issue 24) | `make test-rates`, runs/rates.md |
+| Line coverage of the top-level testbench | 90 % of the lines of rtl/core, rtl/proto, rtl/common and rtl/lib/generic on the CI cases | met: 93.90 % (release 1.1 run, commit b2b67b8), 92.80 % at release 1.0 | `make coverage`, runs/coverage.md |
+| Gate-level smoke test | the smoke case on the synthesized netlist, bit for bit with the model, latency checked | met: 46 of 46 checks in 568 s; the copy with one LUT inverted fails 5 checks (release 1.1 run, commit b2b67b8) | `make test-gate test-gate-plant`, runs/gate-level.md |
+| Four-state run of the whole design | no unknown or floating output pin or core boundary control after its reset | met in Icarus from power-on through link-up and three output frames with every register but the power-on count starting unknown; the copy with the core's `out_valid` out of its reset fails on it (release 1.1 run, commit b2b67b8) | `make test-fourstate test-fourstate-plant`, runs/four-state.md |
+| Stated rates | 25 Msps in and out at the clock limits with no lost or repeated sample, trace capture at 2.4 Gb/s with refresh over the whole region, readout and register rates | met: 5 of 5 runs in the release 1.1 run (commit b2b67b8), 25.002500, 24.997500 and 25.010000 Msps with the front end at +100, -100 and +400 ppm, a million samples each, 0 inputs differing from the launched words and 989,015 outputs bit for bit; capture 2.40024 Gb/s over the whole sample region with none lost; readout 29.65 MB/s; 555,556 single register accesses per second and 8.37 M reads per second in bursts. The earlier +150 ppm errors came from the testbench (known issue 24) | `make test-rates`, runs/rates.md |
 | Interface document | every port, register field, frame format, protocol and trace format, with the outcome wherever requests meet | written; each rule names its test or is marked untested (known issue 22) | doc/interface.rst |
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
@@ -126,7 +130,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 3. **Logic over the estimate.** The design synthesizes to 30,015 LUT4 and 9,666 CCU2C (49,347 LUTs) and packs to 58,088 logic cells (69.5 %), 45,011 flip-flops, 767 LUT RAM cells and 126 multipliers (release commit fd8841e; 49,060 LUTs at commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the phase step input is checked on every routed seed from the SDF, because nextpnr's detailed report lists no path into it (3.13 to 3.85 ns against one tx_clk period of 10 ns on the four seeds of the release run). The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
-6. **sys_clk misses 125 MHz in the complete design.** No routed seed has met sys_clk, although the trace and Ethernet units each meet 167 MHz out of context on at least one seed. The best figures are 123.55 MHz on the committed seed 3 and 123.37 MHz on seed 4 of the release run (fd8841e, twenty-fourth run), 0.09 and 0.11 ns short of the 8 ns period. Six attempts of different kinds, each taken from the routed paths, led there: registers on the Ethernet answer memory's read address and on every register bus answer (fourteenth run, best 100.31 MHz); a register for each request with its address decoded and a register stage in front of the sys, trace and Ethernet blocks (fifteenth and sixteenth runs, up to 102.24 MHz); a second answer stage with the stages kept apart (eighteenth run, up to 108.50 MHz); floorplan regions for the sys_clk units beside their pins, with register stages towards the far bridges, the Ethernet register read pipelined and a second SDRAM read register (twentieth to twenty-second runs, up to 119.88 MHz); every SDRAM register in its pin's I/O cell (twenty-fourth run); and the Ethernet outcome counters read into a register and the parser's shift enable registered (twenty-sixth run, commit fb826e3). The last took the Ethernet unit's 8.09 and 7.93 ns paths off the list, but the same run also moved sys_rst from its primary network to a register tree (known issue 20), which nextpnr times, and sys_clk fell to 104.73, 113.15, 118.95 and 117.34 MHz on seeds 1 to 4. Its worst paths are the trace unit's sys_rst branch into the trace crossings' reset pins (9.55 ns, seed 1), the trace stage into the trace intake (8.52 ns, seed 4) and the parser's queue push into its outcome (8.41 ns, seed 3). More branches for the trace unit and a register on the parser's queue-full test are the next steps. The release run's figures hid the reset paths behind a network with no delay.
+6. **sys_clk is met on one seed only.** Seed 2 of the release 1.1 run meets sys_clk at 125.34 MHz, but seeds 1, 3 and 4 reach 109.93, 111.12 and 119.05 MHz (commit b2b67b8, twenty-eighth run). Before it, six attempts of different kinds, each taken from the routed paths, reached at best 123.55 MHz on release 1.0 (registers on the Ethernet answer path and the bus answers, request registers and block stages, a second answer stage, the sys_clk regions, every SDRAM register in its pin's I/O cell, the Ethernet outcome counters and the parser's shift enable). Since the twenty-sixth run sys_rst leaves through one register per unit instead of a primary network, and these branches, which cannot reach a unit spread over its region within a period, are among the worst paths on the seeds that miss (8.38 to 8.78 ns, no logic level), beside the Ethernet transmitter's state into its position (8.40 to 8.46 ns). A second level of branches beside each group of loads is the next step.
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The transmit framer's launch-slot compare is registered a cycle ahead (commit cf3f330), and a simulation assertion checks the registered compare against the direct one in every link and top-level case. `make test-link-plants` breaks it in a copy and requires the assertion's message (7 of 7 caught).
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2). The copy includes `acquire` in header word 43, kept as one constant in the trace unit.
@@ -149,3 +153,4 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
 27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,596 LUTs against 9,396 at release 1.0, 1.128 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 219 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small. A symbol count shared by the four streams would save about 110 LUTs and needs a change of the specification, so it would not close the gap on its own (runs/lms-change-rtl.md).
 28. **Trace unit alone misses 167 MHz on one seed.** The stop on a horizon, the samples held before a late trigger and the reset window of the core events added about 210 LUTs to the unit. Out of context sys_clk reaches 157.63 and 178.60 MHz on seeds 1 and 2 (commit 27e39ee), and 172.15 and 161.63 MHz one change earlier, so each time one seed misses 167 MHz. The failing path at 27e39ee has three logic levels and 83 % routing, so placement decides it, and no floorplan or register change was tried (runs/trace-findings.md).
+29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path runs in the trace unit's event sorter on core_clk, from an entry register through the insertion compare of its 16 slots into the leaving record (20.82 ns and 28 levels, 20.30 ns and 26 levels). The sorter is unchanged since release 1.0, where it was about 16 to 17 ns, and it is placed freely beside the core, which the LMS change made denser. Pipelining the insertion compare, or a region for the sorter, was not tried.
