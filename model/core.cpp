@@ -31,7 +31,7 @@ bool Core::write_register(const std::string& name, uint32_t value)
     else if (name == "train_frames") regs_.train_frames = value & 0xFF;
     else if (name == "phase_kp") regs_.phase_kp = value & 0xF;
     else if (name == "phase_ki") regs_.phase_ki = value & 0x1F;
-    else if (name == "acquire") regs_.acquire = value & 0xFFFFFF;
+    else if (name == "acquire") regs_.acquire = value & 0x0FFF7F;
     else if (name == "status" || name == "search_failures" || name == "recenter_count" ||
              name == "refusal_count" || name == "sample_count" || name == "acquire_status" ||
              name.rfind("entry_state", 0) == 0) {
@@ -49,7 +49,7 @@ void Core::reset()
         error_[j].clear();
         phase_error_[j].clear();
         reference_[j].clear();
-        stairs_[j] = Staircase();
+        stages_[j] = Stage();
         theta_[j] = 0;
         nu_[j] = 0;
     }
@@ -154,7 +154,7 @@ OutputSample Core::step(const InputSample& in)
     }
 
     lms_update(n, u);
-    staircase_step(n, u);
+    stage_step(n, u);
     phase_loop(n, u);
     recenter(n, u);
     search_step(n);
@@ -169,15 +169,15 @@ OutputSample Core::step(const InputSample& in)
 uint32_t Core::acquire_status() const
 {
     uint32_t status = 0;
-    for (int i = 0; i < 4; i++) status |= (stairs_[i].stage | (stairs_[i].running ? 0x80 : 0)) << (8 * i);
+    for (int i = 0; i < 4; i++) status |= (stages_[i].step | (stages_[i].running ? 0x80 : 0)) << (8 * i);
     return status;
 }
 
 int Core::step_size(int stream) const
 {
     if (mode_ == TRAIN) return int(regs_.mu_train);
-    const Staircase& stair = stairs_[stream];
-    return int(stair.running && stair.stage < regs_.mu_track ? stair.stage : regs_.mu_track);
+    const Stage& stage = stages_[stream];
+    return int(stage.running && stage.step < regs_.mu_track ? stage.step : regs_.mu_track);
 }
 
 void Core::lms_update(int64_t n, int64_t u)
@@ -216,63 +216,42 @@ void Core::lms_update(int64_t n, int64_t u)
 
 void Core::stage_event(int64_t n, int stream, const char* change)
 {
-    if (events_) *events_ << n << " stage " << stream << ' ' << change << " step=" << stairs_[stream].stage << "\n";
+    if (events_) *events_ << n << " stage " << stream << ' ' << change << " step=" << stages_[stream].step << "\n";
 }
 
-void Core::latch_rule(Staircase& stair) const
-{
-    stair.block = regs_.acquire_block();
-    stair.ratio = regs_.acquire_ratio();
-    stair.min_blocks = regs_.acquire_min();
-    stair.max_blocks = regs_.acquire_max();
-}
-
-void Core::staircase_step(int64_t n, int64_t u)
+void Core::stage_step(int64_t n, int64_t u)
 {
     const int64_t m = n - L;
     for (int i = 0; i < 4; i++) {
-        Staircase& stair = stairs_[i];
-        if (!stair.running) continue;
+        Stage& stage = stages_[i];
+        if (!stage.running) continue;
 
-        // a write of mu_track at or below the stage ends it in any mode
-        if (stair.stage >= regs_.mu_track) {
-            stair.running = false;
+        // a write of mu_track at or below the step ends the stage in any mode
+        if (stage.step >= regs_.mu_track) {
+            stage.running = false;
             stage_event(n, i, "end");
             continue;
         }
         if (mode_ != TRACK || !regs_.lms_enable()) continue;
         if ((u & 1) || u == U_NONE || m < 0 || !reference_[i][m]) continue;
 
-        // block sums
-        stair.sum += std::abs(error_[i][m].i) + std::abs(error_[i][m].q);
-        if (++stair.symbols < (int64_t(1) << (6 + stair.block))) continue;
-        stair.blocks++;
-        const bool level = stair.blocks >= std::max(stair.min_blocks, 2u) &&
-                           stair.previous_sum - stair.sum < asr(stair.previous_sum, int(2 + stair.ratio));
-        stair.previous_sum = stair.sum;
-        stair.sum = 0;
-        stair.symbols = 0;
-        if (!level && stair.blocks < std::max(stair.max_blocks, 1u)) continue;
-
-        // next stage
-        stair.stage = std::min(regs_.mu_track, std::max(stair.stage + 1, regs_.mu_acquire()));
-        stair.blocks = 0;
-        latch_rule(stair);
-        stair.running = stair.stage < regs_.mu_track;
-        stage_event(n, i, stair.running ? "next" : "end");
+        // the length is read live, so a write during the stage moves its end
+        if (++stage.symbols < int64_t(regs_.stage_length()) * STAGE_BLOCK) continue;
+        stage.step = regs_.mu_track;
+        stage.running = false;
+        stage_event(n, i, "end");
     }
 }
 
-void Core::start_staircases(int64_t n)
+void Core::start_stages(int64_t n)
 {
     for (int i = 0; i < 4; i++) {
-        Staircase& stair = stairs_[i];
-        const bool was_running = stair.running;
-        stair = Staircase();
-        stair.stage = std::min(regs_.mu_acquire(), regs_.mu_track);
-        stair.running = stair.stage < regs_.mu_track;
-        latch_rule(stair);
-        if (stair.running) stage_event(n, i, "start");
+        Stage& stage = stages_[i];
+        const bool was_running = stage.running;
+        stage = Stage();
+        stage.step = std::min(regs_.mu_acquire(), regs_.mu_track);
+        stage.running = stage.step < regs_.mu_track && regs_.stage_length() != 0;
+        if (stage.running) stage_event(n, i, "start");
         else if (was_running) stage_event(n, i, "end");
     }
 }
@@ -294,7 +273,7 @@ void Core::recenter(int64_t n, int64_t u)
     const int j = int(u >> 1) & 3;
     for (int i = 0; i < 4; i++) {
         Entry& ent = entry(i, j);
-        if (ent.warming || ent.blocked || stairs_[i].running) continue;
+        if (ent.warming || ent.blocked || stages_[i].running) continue;
 
         // The stream is held while the search works on any of its entries, because a search
         // switch decided then would overlap the warm-up of a re-centering.
@@ -368,6 +347,9 @@ void Core::decide_entry(int64_t n)
         if (events_)
             *events_ << n << " search " << e << " marker=" << entry_marker_ << " lag=" << found.lag
                      << " result=pass delay=" << target << "\n";
+        if (events_ && regs_.load_enable())
+            *events_ << n << " classify " << e << " neighbour=" << found.neighbour << " peak=" << found.power[found.lag]
+                     << " bin=" << found.bin << "\n";
         // without adaptation the weights hold nothing worth projecting
         const bool untrained = mode_ == SEARCH || mode_ == IDLE;
         ent.blocked = false;
@@ -377,6 +359,7 @@ void Core::decide_entry(int64_t n)
             ent.shift = target - ent.delay;
             ent.peak_load = untrained || std::abs(ent.shift) > 2;
             ent.peak_tap = 1 + found.half;
+            ent.peak_bin = regs_.load_enable() ? found.bin : 0;
             ent.peak_weight = found.weight;
             ent.new_delay = target;
             ent.switch_at = n + W;
@@ -435,7 +418,7 @@ void Core::apply_switches(int64_t n)
 
         Cplx weight[4];
         if (ent.peak_load) {
-            for (int k = 0; k < 4; k++) weight[k] = k == ent.peak_tap ? ent.peak_weight : Cplx{};
+            load(ent.peak_bin, ent.peak_tap, ent.peak_weight, weight);
         } else {
             project(ent.shift, ent.weight, weight);
         }
@@ -445,12 +428,12 @@ void Core::apply_switches(int64_t n)
         }
         last_switch_[e >> 2] = n;
 
-        const char* load = ent.peak_load ? "peak" : "project";
+        const char* kind = !ent.peak_load ? "project" : ent.peak_bin ? "fraction" : "peak";
         if (ent.search_switch) {
-            if (events_) *events_ << n << " switch " << e << " kind=search delay=" << ent.delay << " load=" << load << "\n";
+            if (events_) *events_ << n << " switch " << e << " kind=search delay=" << ent.delay << " load=" << kind << "\n";
         } else {
             recenter_count_ = saturating_increment(recenter_count_);
-            if (events_) *events_ << n << " switch " << e << " kind=recenter delay=" << ent.delay << " load=" << load << "\n";
+            if (events_) *events_ << n << " switch " << e << " kind=recenter delay=" << ent.delay << " load=" << kind << "\n";
         }
     }
 }
@@ -476,7 +459,7 @@ void Core::update_mode(int64_t n, bool output_marker)
 
     if (next == TRACK && mode_ != TRACK) {
         for (Entry& e : entries_) e.blocked = false;
-        start_staircases(n);
+        start_stages(n);
     }
 
     if (next != mode_ && events_) *events_ << n << " mode " << mode_name[next] << "\n";

@@ -32,7 +32,7 @@ struct Registers {
     uint32_t train_frames = 1;
     uint32_t phase_kp = 2;
     uint32_t phase_ki = 11;
-    uint32_t acquire = 0x823326;
+    uint32_t acquire = 0x000066;
 
     bool auto_start() const { return control & 1; }
     bool lms_enable() const { return control & 2; }
@@ -41,10 +41,8 @@ struct Registers {
 
     uint32_t mu_acquire() const { return acquire & 0x1F; }
     bool leak_enable() const { return acquire & 0x20; }
-    uint32_t acquire_block() const { return (acquire >> 8) & 7; }
-    uint32_t acquire_ratio() const { return (acquire >> 12) & 3; }
-    uint32_t acquire_min() const { return (acquire >> 16) & 0xF; }
-    uint32_t acquire_max() const { return (acquire >> 20) & 0xF; }
+    bool load_enable() const { return acquire & 0x40; }
+    uint32_t stage_length() const { return (acquire >> 8) & 0xFFF; }
 };
 
 struct Entry {
@@ -61,6 +59,7 @@ struct Entry {
     int new_delay = 0;
     int64_t switch_at = 0;
     int peak_tap = 0;
+    int peak_bin = 0;
     Cplx peak_weight;
 
     bool waiting = false;
@@ -70,20 +69,11 @@ struct Entry {
     int last_lag = 0;
 };
 
-// acquisition staircase of one stream
-struct Staircase {
-    uint32_t stage = 0;
+// first acquisition stage of one stream
+struct Stage {
+    uint32_t step = 0;
     bool running = false;
-    int64_t sum = 0;
-    int64_t previous_sum = 0;
     int64_t symbols = 0;
-    uint32_t blocks = 0;
-
-    // stage rule latched at the start of the stage
-    uint32_t block = 0;
-    uint32_t ratio = 0;
-    uint32_t min_blocks = 0;
-    uint32_t max_blocks = 0;
 };
 
 // per-sample values for the probe
@@ -122,9 +112,8 @@ private:
     bool reference_applies(int64_t u) const;
     int step_size(int stream) const;
     void lms_update(int64_t n, int64_t u);
-    void staircase_step(int64_t n, int64_t u);
-    void latch_rule(Staircase& stair) const;
-    void start_staircases(int64_t n);
+    void stage_step(int64_t n, int64_t u);
+    void start_stages(int64_t n);
     void stage_event(int64_t n, int stream, const char* change);
     void phase_loop(int64_t n, int64_t u);
     void recenter(int64_t n, int64_t u);
@@ -156,7 +145,7 @@ private:
     Entry entries_[16];
     int64_t theta_[4] = {0, 0, 0, 0};
     int64_t nu_[4] = {0, 0, 0, 0};
-    Staircase stairs_[4];
+    Stage stages_[4];
     int pilot_i_[4][N_PILOT], pilot_q_[4][N_PILOT];
 
     bool search_pending_ = false;

@@ -43,6 +43,10 @@ constexpr int R_HOLD = D_MAX + L + 5;
 constexpr int N_FRAME = 2048;
 constexpr int U_NONE = 4095;
 constexpr int S_LEAK = 10;
+constexpr int STAGE_BLOCK = 64;
+
+// a peak whose larger neighbour has at least LOAD_THRESHOLD / 32 of its power is fractional
+constexpr int64_t LOAD_THRESHOLD = 23;
 
 // primitives
 Cplx cordic(Cplx in, uint32_t angle);
@@ -56,6 +60,8 @@ struct SearchResult {
     int64_t power[N_LAG];
     int lag = 0;
     int half = 0;
+    int bin = 0;
+    int64_t neighbour = 0;
     bool pass = false;
     Cplx weight;
 };
@@ -65,5 +71,8 @@ SearchResult correlate(const int32_t* x_i, const int32_t* x_q, int stream, int r
 
 // weights after a switch by shift s in -2..2, s != 0
 void project(int shift, const Cplx in[4], Cplx out[4]);
+
+// the four weights of a peak load from the peak weight, its bin and its tap
+void load(int bin, int tap, Cplx weight, Cplx out[4]);
 
 }

@@ -1,6 +1,7 @@
 #include <algorithm>
 
 #include "fixed.h"
+#include "load_table.h"
 #include "projection.h"
 
 namespace eq {
@@ -110,6 +111,11 @@ SearchResult correlate(const int32_t* x_i, const int32_t* x_q, int stream, int r
     const int64_t before = result.lag > 0 ? result.power[result.lag - 1] : 0;
     const int64_t after = result.lag < N_LAG - 1 ? result.power[result.lag + 1] : 0;
     result.half = after > before ? 1 : 0;
+    result.neighbour = std::max(before, after);
+
+    // lags 0 and 63 have one neighbour only and keep the single-tap load
+    const bool inner = result.lag > 0 && result.lag < N_LAG - 1;
+    result.bin = inner && 32 * result.neighbour >= LOAD_THRESHOLD * best ? 1 : 0;
 
     // strict, so that an all-zero antenna fails
     result.pass = 64 * best > int64_t(ratio) * total;
@@ -130,6 +136,14 @@ void project(int shift, const Cplx in[4], Cplx out[4])
             sum_q += PROJECTION[table][k][m] * in[m].q;
         }
         out[k] = {sat(rnd(sum_i, PROJECTION_FRACTION), 24), sat(rnd(sum_q, PROJECTION_FRACTION), 24)};
+    }
+}
+
+void load(int bin, int tap, Cplx weight, Cplx out[4])
+{
+    for (int k = 0; k < 4; k++) {
+        const int64_t factor = LOAD[bin][tap - 1][k];
+        out[k] = {sat(rnd(factor * weight.i, LOAD_FRACTION), 24), sat(rnd(factor * weight.q, LOAD_FRACTION), 24)};
     }
 }
 
