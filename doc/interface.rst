@@ -776,8 +776,8 @@ The core block is in core_clk, which runs on the link PLL while the link is up a
    * - 0x02C
      - ``acquire``
      - RW
-     - 0x823326
-     - bits 4:0 ``mu_acquire``, first step of the staircase, bit 5 ``leak_enable``, bits 10:8 ``acquire_block``, blocks of 2^(6 + v) symbols, bits 13:12 ``acquire_ratio``, level when the fall is below 2^-(2 + v), bits 19:16 ``acquire_min``, bits 23:20 ``acquire_max``, blocks per stage (see Acquisition step in the specification)
+     - 0x000066
+     - bits 4:0 ``mu_acquire``, step of the first stage, bit 5 ``leak_enable``, bit 6 ``load_enable``, interpolating peak load, bits 19:8 ``stage_length``, first stage in blocks of 64 symbols, 0 off (see Acquisition step and Delay search in the specification)
    * - 0x030
      - ``search_failures``
      - R
@@ -807,7 +807,7 @@ The core block is in core_clk, which runs on the link PLL while the link is up a
      - ``acquire_status``
      - R
      - 0
-     - byte i for stream i: bits 4:0 stage a_i, bit 7 staircase running
+     - byte i for stream i: bits 4:0 step a_i of the first stage, bit 7 first stage running
 
 Bits beyond a field's width are dropped on a write and read as zero. ``recenter_tau`` values 12 to 15 are stored as written and are outside the specified range.
 
@@ -1350,18 +1350,21 @@ The requests that can meet on one register, port or resource were found by readi
    * - a register write to the core in the sample period of a re-centering decision or switch
      - The write applies from the next sample. The decision and switch of that period use the configuration in force before the write
      - ``make test-core``, case ``config_change`` (a ``recenter_tau`` write that applies from the period before a re-centering decision of entry 8, bit for bit against the model). A write in the switch period itself untested
-   * - a write of ``acquire`` during a staircase
-     - The rule fields apply from the next stage, because each stage latches the rule when it starts. A new ``mu_acquire`` acts at the next stage end, where the next stage is at least ``mu_acquire`` and at most ``mu_track``. ``leak_enable`` applies to the updates of the next sample period
+   * - a write of ``acquire`` during a first stage
+     - A new ``stage_length`` is compared with the count from the sample at which it applies, so a length at or below the count ends the stage at the next symbol instant with a reference. A new ``mu_acquire`` acts at the next start of the stage only. ``leak_enable`` applies to the updates of the next sample period
      - ``make test-core``, the cases that write ``acquire`` in mid-TRACK, bit for bit against the model
-   * - a write of ``mu_track`` during a staircase
-     - A value at or below the current stage ends the staircase, and the new value is the step from the sample at which the write applies. A larger value lets the staircase go on up to it
-     - ``make test-core``, the case that writes ``mu_track`` during a staircase
-   * - a write of ``acquire`` or ``mu_track`` in the period of a block end or stage end
-     - The block end and the stage end of that period use the configuration in force in the period, which includes the write, since writes apply before the sample is processed
-     - ``make test-core``, the staircase cases, bit for bit against the model. A write that applies exactly in the period of a stage end is not aimed at
-   * - a commanded search pass during a staircase
-     - The staircase runs on while the pass runs. A pass that loads a peak weight restarts TRAIN, which stops the staircase, and the next entry into TRACK starts it again. A pass that keeps TRACK leaves it running
-     - ``make test-core``, the case with a search command during a staircase
+   * - a write of ``load_enable`` between a search decision and its switch
+     - The bin of a peak load is fixed in the period of the decision from ``load_enable`` in force then, so a write during the warm-up acts from the next decision
+     - ``make test-core``, the case that writes ``load_enable`` in mid-TRACK, bit for bit against the model
+   * - a write of ``mu_track`` during a first stage
+     - A value at or below the stage's step ends the stage, and the new value is the step from the sample at which the write applies. A larger value lets the stage run on to its length
+     - ``make test-core``, the case that writes ``mu_track`` during a first stage
+   * - a write of ``acquire`` or ``mu_track`` in the period in which a stage ends
+     - The stage end of that period uses the configuration in force in the period, which includes the write, since writes apply before the sample is processed
+     - ``make test-core``, the first-stage cases, bit for bit against the model. A write that applies exactly in the period of a stage end is not aimed at
+   * - a commanded search pass during a first stage
+     - The stage runs on while the pass runs. A pass that loads a peak weight restarts TRAIN, which stops the count, and the next entry into TRACK starts the stage again. A pass that keeps TRACK leaves it running
+     - ``make test-core``, the case with a search command during a first stage
    * - ``recenter_enable`` cleared during a re-centering warm-up
      - New decisions stop from the next sample. The bit gates only the evaluation, so a switch already decided still happens at the end of its warm-up
      - untested

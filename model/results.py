@@ -24,7 +24,22 @@ FROZEN_SAMPLES = 300000
 FROZEN_FROM = 200000
 
 # acquisition: 4,096-symbol windows stepped by 128 symbols, within 1 dB of the same-span MMSE to the end of the run
-ACQUISITION_SEEDS = {"model_acq_whole": [11, 12, 13], "model_acq_half": [21, 22, 23]}
+ACQUISITION_SEEDS = {"model_acq_whole": [11, 12, 13], "model_acq_half": [21, 22, 23], "model_acq_quarter": [31, 32, 33]}
+# cases held to half of release 1.0, the quarter-sample case is reported beside them
+ACQUISITION_TARGET = ["model_acq_whole", "model_acq_half"]
+# cases whose every entry must stay in the whole-sample bin
+WHOLE_SAMPLE_CASES = ["model_acq_whole", "model_acq_whole25"]
+
+# below the lowest input SNR of the 1 dB definition a stream is judged against its own steady state, the mean
+# SNR of its last 100,000 samples
+STEADY_SEEDS = {"model_acq_whole25": [14, 15, 16], "model_acq_half25": [24, 25, 26]}
+STEADY_MARGIN_DB = 0.5
+STEADY_SPAN = 100000
+
+# each mechanism switched alone against the reset configuration, on every acquisition case
+LOAD_ENABLE = 0x40
+STAGE_ON = (6, 16)
+CONTRIBUTION_CASE = "model_leak_los"
 ACQUISITION_WINDOW = 8192
 ACQUISITION_STEP = 256
 ACQUISITION_MARGIN_DB = 1.0
@@ -39,7 +54,8 @@ S_LEAK = 10
 RELEASE_TRAIN_FRAMES = 8
 SYMBOL_POWER = 170.0
 
-# release 1.0 (fd8841e) acquisition times per seed, streams 0 to 3, in samples from the end of the pass
+# release 1.0 (fd8841e) acquisition times per seed, streams 0 to 3, in samples from the end of the pass, by the
+# definition of each case, the 25 dB cases against their own steady state
 ACQUISITION_RELEASE = {
     ("model_acq_whole", 11): [28141, 20973, 21997, 21741],
     ("model_acq_whole", 12): [24557, 21485, 19949, 22253],
@@ -47,6 +63,15 @@ ACQUISITION_RELEASE = {
     ("model_acq_half", 21): [154861, 163309, 162029, 167149],
     ("model_acq_half", 22): [156909, 182509, 172013, 174317],
     ("model_acq_half", 23): [165869, 201197, 181741, 172269],
+    ("model_acq_quarter", 31): [115693, 78061, 66541, 90349],
+    ("model_acq_quarter", 32): [161261, 77037, 103661, 307181],
+    ("model_acq_quarter", 33): [133357, 318701, 284909, 69357],
+    ("model_acq_whole25", 14): [21485, 20205, 18669, 20717],
+    ("model_acq_whole25", 15): [82925, 21485, 24045, 20205],
+    ("model_acq_whole25", 16): [277997, 195565, 19949, 18413],
+    ("model_acq_half25", 24): [139501, 214765, 249837, 189677],
+    ("model_acq_half25", 25): [196589, 219373, 198381, 245741],
+    ("model_acq_half25", 26): [174061, 245741, 205037, 254189],
 }
 
 
@@ -190,7 +215,7 @@ def delays_at(steps, n):
     return found
 
 
-def acquisition(options, scenario, base):
+def acquisition(options, scenario, base, steady=False):
     found = events(base + ".ev")
     ends = [n for n, kind, args in found if kind == "pass" and args == ["end"]]
     if not ends:
@@ -205,7 +230,15 @@ def acquisition(options, scenario, base):
 
     steps = delay_steps(found)
     mmse = {}
+    own = None
+    if steady:
+        own = stream_snr(run([options.measure, "snr", "--scenario", scenario, "--cout", base + ".cout",
+                              "--sym", base + ".sym", "--from", str(samples - STEADY_SPAN)]))
+    margin = STEADY_MARGIN_DB if steady else ACQUISITION_MARGIN_DB
     for start in windows:
+        if steady:
+            windows[start] = (windows[start], own)
+            continue
         delays = tuple(delays_at(steps, start + ACQUISITION_WINDOW - 1))
         if delays not in mmse:
             with open(base + ".delays", "w") as handle:
@@ -220,7 +253,7 @@ def acquisition(options, scenario, base):
         first = None
         for start in sorted(windows, reverse=True):
             lms, reference = windows[start]
-            if lms[stream] < reference[stream] - ACQUISITION_MARGIN_DB:
+            if lms[stream] < reference[stream] - margin:
                 break
             first = start
         if first is not None and samples - (first + ACQUISITION_WINDOW) < ACQUISITION_HOLD:
@@ -230,11 +263,26 @@ def acquisition(options, scenario, base):
     return ends[0], times, final
 
 
-def acquisition_table(options, case):
+def acquisition_table(options, case, suffix=""):
     rows = {}
-    for seed in ACQUISITION_SEEDS[case]:
-        base = os.path.join(options.out, "%s_seed%d" % (case, seed))
-        rows[seed] = acquisition(options, base + ".ini", base)
+    steady = case in STEADY_SEEDS
+    for seed in acquisition_seeds(case):
+        base = os.path.join(options.out, "%s_seed%d%s" % (case, seed, suffix))
+        rows[seed] = acquisition(options, os.path.join(options.out, "%s_seed%d.ini" % (case, seed)), base, steady)
+    return rows
+
+
+def acquisition_seeds(case):
+    return ACQUISITION_SEEDS.get(case) or STEADY_SEEDS[case]
+
+
+# ratio and bin of every entry of the start-up pass
+def classified(path):
+    rows = {}
+    for n, kind, args in events(path):
+        if kind == "classify" and int(args[0]) not in rows:
+            fields = dict(arg.split("=") for arg in args[1:])
+            rows[int(args[0])] = (int(fields["neighbour"]) / max(1, int(fields["peak"])), int(fields["bin"]))
     return rows
 
 
@@ -293,17 +341,110 @@ def format_time(value):
 
 def check_acquisition(options, case):
     rows = acquisition_table(options, case)
-    print("%s: seed, pass end, acquisition time of streams 0 to 3 (samples), against release 1.0, last window LMS "
-          "and MMSE (dB) (target at most half of release 1.0)" % case)
+    steady = case in STEADY_SEEDS
+    if steady:
+        target = "acquired within %.1f dB of the mean of the last %d samples, every stream" % (STEADY_MARGIN_DB,
+                                                                                            STEADY_SPAN)
+    elif case in ACQUISITION_TARGET:
+        target = "at most half of release 1.0"
+    else:
+        target = "reported only"
+    print("%s: seed, pass end, acquisition time of streams 0 to 3 (samples), release 1.0, ratio, last window LMS "
+          "and %s (dB) (target %s)" % (case, "steady state" if steady else "MMSE", target))
     passed = True
-    for seed, (end, times, (lms, mmse)) in sorted(rows.items()):
+    for seed, (end, times, (lms, reference)) in sorted(rows.items()):
         release = ACQUISITION_RELEASE[(case, seed)]
-        ratios = [None if t is None else t / r for t, r in zip(times, release)]
-        print("  %d %d %s  %s  %s  %s" % (seed, end, " ".join(format_time(t) for t in times),
-                                        " ".join("-" if r is None else "%.2f" % r for r in ratios),
-                                        " ".join("%.2f" % v for v in lms), " ".join("%.2f" % v for v in mmse)))
-        passed = passed and all(r is not None and r <= 0.5 for r in ratios)
+        ratios = [None if t is None or r is None else t / r for t, r in zip(times, release)]
+        print("  %d %d %s  %s  %s  %s  %s" % (seed, end, " ".join(format_time(t) for t in times),
+                                            " ".join(format_time(r) for r in release),
+                                            " ".join("-" if r is None else "%.2f" % r for r in ratios),
+                                            " ".join("%.2f" % v for v in lms), " ".join("%.2f" % v for v in reference)))
+        if steady:
+            passed = passed and all(t is not None for t in times)
+        elif case in ACQUISITION_TARGET:
+            passed = passed and all(r is not None and r <= 0.5 for r in ratios)
+
+        # classification of the start-up pass
+        entries = classified(os.path.join(options.out, "%s_seed%d.ev" % (case, seed)))
+        if len(entries) != 16:
+            raise RuntimeError("%s seed %d: %d of 16 entries classified" % (case, seed, len(entries)))
+        print("    neighbour/peak (bin) of entries 0 to 15: " +
+              " ".join("%.2f(%d)" % entries[e] for e in range(16)))
+        if case in WHOLE_SAMPLE_CASES and any(entries[e][1] for e in range(16)):
+            print("    missed: a whole-sample entry in the fractional bin")
+            passed = False
     return passed
+
+
+def contribution_variants():
+    reset = acquire_reset()
+    stage = (reset & ~0xFFF1F) | STAGE_ON[0] | STAGE_ON[1] << 8
+    return [("train_frames %d" % RELEASE_TRAIN_FRAMES, "0 train_frames %d\n" % RELEASE_TRAIN_FRAMES),
+            ("interpolating load off", "0 acquire %d\n" % (reset & ~LOAD_ENABLE)),
+            ("first stage on (mu_acquire %d, %d blocks)" % STAGE_ON, "0 acquire %d\n" % stage),
+            ("leakage off", "0 acquire %d\n" % (reset & ~LEAK_ENABLE))]
+
+
+def variant_name(number):
+    return "_variant%d" % number
+
+
+def simulate_variant(options, case, seed, number, records):
+    base = os.path.join(options.out, "%s_seed%d" % (case, seed))
+    name = base + variant_name(number)
+    with open(name + ".cfg", "w") as handle:
+        handle.write(records)
+    run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
+         "--events", name + ".ev"])
+    if not os.path.exists(name + ".sym"):
+        os.symlink(base + ".sym", name + ".sym")
+    return case, seed, number
+
+
+# every mechanism switched alone, as the range of the ratio to release 1.0 over every stream and seed
+def check_contribution(options):
+    print("contribution: acquisition time against release 1.0, lowest to highest over streams and seeds, each "
+          "mechanism switched alone from the reset configuration")
+    print("  %-44s %s" % ("configuration", "  ".join("%-14s" % case[10:] for case in ACQUISITION_SEEDS)))
+    rows = [("reset", "")] + [(label, variant_name(number)) for number, (label, records) in
+                              enumerate(contribution_variants())]
+    for label, suffix in rows:
+        cells = []
+        for case in ACQUISITION_SEEDS:
+            ratios = []
+            for seed, (end, times, last) in acquisition_table(options, case, suffix).items():
+                release = ACQUISITION_RELEASE[(case, seed)]
+                ratios += [None if t is None else t / r for t, r in zip(times, release)]
+            found = [r for r in ratios if r is not None]
+            missing = len(ratios) - len(found)
+            cell = "%.2f-%.2f" % (min(found), max(found)) if found else "never"
+            cells.append(cell + (" (%d never)" % missing if missing and found else ""))
+        print("  %-44s %s" % (label, "  ".join("%-14s" % c for c in cells)))
+
+    # first stage on the ill-conditioned channel, by its own steady state
+    base = os.path.join(options.out, CONTRIBUTION_CASE)
+    scenario = os.path.join(options.cases, CONTRIBUTION_CASE + ".ini")
+    print("contribution: %s, acquisition time (samples) within %.1f dB of the mean of the last %d samples, and that "
+          "mean (dB), streams 0 to 3" % (CONTRIBUTION_CASE, STEADY_MARGIN_DB, STEADY_SPAN))
+    for label, suffix in (("first stage off (reset)", "_stage_off"), ("first stage on", "_stage_on")):
+        end, times, (lms, own) = acquisition(options, scenario, base + suffix, steady=True)
+        print("  %-24s %s  %s" % (label, " ".join(format_time(t) for t in times), " ".join("%.2f" % v for v in own)))
+    return True
+
+
+def simulate_stage_run(options, on):
+    base = os.path.join(options.out, CONTRIBUTION_CASE)
+    name = base + ("_stage_on" if on else "_stage_off")
+    reset = acquire_reset()
+    value = (reset & ~0xFFF1F) | STAGE_ON[0] | STAGE_ON[1] << 8 if on else reset
+    with open(name + ".cfg", "w") as handle:
+        handle.write("0 acquire %d\n" % value)
+    run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
+         "--events", name + ".ev"])
+    for ending in (".sym",):
+        if not os.path.exists(name + ending):
+            os.symlink(base + ending, name + ending)
+    return on
 
 
 # weights along a poorly excited direction: regularized optimum plus five times the largest LMS spread
@@ -721,6 +862,8 @@ def main():
                ("range", check_range, ["model_range"]),
                ("search_track", check_search_track, ["model_search_track"])]
     checks += [(case[6:], lambda o, c=case: check_acquisition(o, c), []) for case in ACQUISITION_SEEDS]
+    checks += [(case[6:], lambda o, c=case: check_acquisition(o, c), []) for case in STEADY_SEEDS]
+    checks += [("contribution", check_contribution, [])]
     checks += [("train_leak", check_train_leak, ["model_snr30"])]
     weights = {}
     checks += [(case[6:], lambda o, c=case: check_leak(o, c, weights), []) for case in LEAK_CASES]
@@ -730,15 +873,24 @@ def main():
             parser.error("unknown checks: " + " ".join(sorted(unknown)))
         checks = [row for row in checks if row[0] in options.checks]
     needed = {case for name, check, cases in checks for case in cases}
-    seeded = [(name, seed) for name, seed in
-              ((case, seed) for case in ACQUISITION_SEEDS for seed in ACQUISITION_SEEDS[case])
-              if name[6:] in {row[0] for row in checks}]
+    names = {row[0] for row in checks}
+    contribution = "contribution" in names
+    seeded = [(case, seed) for case in list(ACQUISITION_SEEDS) + list(STEADY_SEEDS) for seed in acquisition_seeds(case)
+              if case[6:] in names or (contribution and case in ACQUISITION_SEEDS)]
 
     with concurrent.futures.ThreadPoolExecutor(options.jobs) as pool:
         for case in pool.map(lambda c: simulate_case(options, c), [c for c in CASES if c in needed]):
             print("simulated " + case)
         for case, seed in pool.map(lambda a: simulate_seeded(options, *a), seeded):
             print("simulated %s seed %d" % (case, seed))
+        if contribution:
+            variants = [(case, seed, number, records) for case in ACQUISITION_SEEDS for seed in ACQUISITION_SEEDS[case]
+                        for number, (label, records) in enumerate(contribution_variants())]
+            for case, seed, number in pool.map(lambda a: simulate_variant(options, *a), variants):
+                print("simulated %s seed %d variant %d" % (case, seed, number))
+            generate(options, CONTRIBUTION_CASE)
+            list(pool.map(lambda on: simulate_stage_run(options, on), (False, True)))
+            print("simulated %s with the first stage off and on" % CONTRIBUTION_CASE)
         leaking = [case for case in LEAK_CASES if case[6:] in {row[0] for row in checks}]
         list(pool.map(lambda c: generate(options, c), leaking))
         jobs = {(case, leak): pool.submit(weight_run, options, case, leak) for case in leaking for leak in (True, False)}

@@ -225,7 +225,7 @@ Modes
      - ``mu_train``
    * - TRACK
      - pilot in the pilot block, slicer decision elsewhere, at symbol instants
-     - the stage of the stream's staircase while it runs, else ``mu_track``
+     - ``mu_acquire`` while the stream's first stage runs, else ``mu_track``
 
 No reference applies while the hold counter is non-zero. Without a reference e' is zero, so the weights, the phase loop and the energies see no error on that sample.
 
@@ -279,7 +279,7 @@ The energy step after a switch loads the energy instead of smoothing it, so the 
 Acquisition step
 ~~~~~~~~~~~~~~~~
 
-Each stream has a staircase that raises its step in TRACK from a fast start to ``mu_track``. Its state is the stage a_i (5 bits), a running flag, the block sum B_i and the previous block sum B'_i (26 bits each), a symbol count k_i, a block count b_i and the stage rule latched at the start of the stage. The rule fields are in ``acquire``:
+Each stream can start TRACK with a first stage at a faster step. Its state is the step a_i (5 bits), a running flag and a count k_i of symbol instants with a reference (18 bits). The stage is set by two fields of ``acquire``:
 
 .. list-table::
    :header-rows: 1
@@ -288,39 +288,25 @@ Each stream has a staircase that raises its step in TRACK from a fast start to `
      - Meaning
    * - ``mu_acquire``
      - step of the first stage, used as min(``mu_acquire``, ``mu_track``)
-   * - ``acquire_block``
-     - a block is 2^(6 + ``acquire_block``) symbol instants with a reference
-   * - ``acquire_ratio``
-     - a block's sum has levelled off when it fell by less than 2^-(2 + ``acquire_ratio``) of the previous sum
-   * - ``acquire_min``
-     - least number of blocks in a stage before it can end on the ratio, at least 2
-   * - ``acquire_max``
-     - number of blocks after which a stage ends in any case, at least 1
+   * - ``stage_length``
+     - length of the first stage in blocks of 64 symbol instants with a reference, 0 turns the stage off
 
-The step in force for stream i is ``mu_train`` in TRAIN. In TRACK it is a_i while the staircase runs and a_i < ``mu_track``, and ``mu_track`` otherwise.
+The step in force for stream i is ``mu_train`` in TRAIN. In TRACK it is a_i while the stage runs and a_i < ``mu_track``, and ``mu_track`` otherwise.
 
-When the mode changes to TRACK, at the end of a period, every staircase starts from the configuration in force in that period: a_i = min(``mu_acquire``, ``mu_track``), B_i = B'_i = 0, k_i = b_i = 0, the rule is latched and the staircase runs when a_i < ``mu_track``. A staircase therefore starts after TRAIN, after a forced TRACK from another mode and after a commanded search pass that restarted TRAIN. A forced TRACK in TRACK, a pass that keeps TRACK, a re-centering and a link-path restart leave it as it is. Core reset clears every field of every staircase, so a_i reads as 0 and none runs. Outside TRACK a staircase does not step and keeps its state until the next start.
+When the mode changes to TRACK, at the end of a period, every stage starts from the configuration in force in that period: a_i = min(``mu_acquire``, ``mu_track``), k_i = 0, and the stage runs when a_i < ``mu_track`` and ``stage_length`` is not zero. A stage therefore starts after TRAIN, after a forced TRACK from another mode and after a commanded search pass that restarted TRAIN. A forced TRACK in TRACK, a pass that keeps TRACK, a re-centering and a link-path restart leave it as it is. Core reset clears every stage, so a_i reads as 0 and none runs. Outside TRACK a stage does not count and keeps its state until the next start.
 
-A running staircase is handled in every period n after the LMS updates of the period. It ends in any mode when a write has lowered ``mu_track`` to a_i or below, and it steps only in TRACK with ``lms_enable`` set:
+A running stage is handled in every period n after the LMS updates of the period:
 
 ::
 
-    if a_i >= mu_track:                     the staircase ends, in every mode and with lms_enable cleared too
+    if a_i >= mu_track:                     the stage ends, in every mode and with lms_enable cleared too
     else if TRACK, lms_enable set, u[n] even, below 4095, and ref_i[m] (m = n - L):
-        B_i = B_i + |e_I,i[m]| + |e_Q,i[m]|
         k_i = k_i + 1
-        if k_i = 2^(6 + block):                                     end of a block
-            b_i = b_i + 1
-            level = b_i >= max(min, 2) and B'_i - B_i < asr(B'_i, 2 + ratio)
-            B'_i = B_i,  B_i = 0,  k_i = 0
-            if level or b_i >= max(max, 1):                         end of a stage
-                a_i = min(mu_track, max(a_i + 1, mu_acquire))
-                b_i = 0, the rule is latched again
-                the staircase ends when a_i = mu_track
+        if k_i >= 64 · stage_length:        a_i = mu_track and the stage ends
 
-block, ratio, min and max are the latched rule. A block that rises counts as levelled off. Every stage ends on the stream's own error, because no fixed dwell serves both a whole-sample path, which is within 1 dB only at ``mu_track``, and a half-sample path, whose slowest mode needs tens of thousands of samples at the fast step. The first comparison is between the first two blocks of a stage, so the transient of the step change never counts as a fall. The sum of 2^13 symbols is at most 2^25 and fits B_i.
+``stage_length`` is read in the period of the compare, so a write during the stage moves its end. A shorter length at or below the count ends the stage at the next symbol instant with a reference, a longer one lets it run on. A write of ``mu_acquire`` acts at the next start only. A write of ``mu_track`` at or below a_i ends the stage at once, and the new ``mu_track`` is the step from the period in which the write applies. It ends in the period of the write also outside TRACK and with ``lms_enable`` cleared, so the running flag and the hold on re-centering never outlast the step. ``mu_acquire`` at or above ``mu_track``, or a ``stage_length`` of zero, when the stage starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
 
-Writes during a staircase take effect as follows. A write of ``acquire`` changes the rule from the next stage on, and ``mu_acquire`` also acts at the next stage end, where the new stage is at least ``mu_acquire``, so that ``mu_acquire`` at or above ``mu_track`` ends the staircase there. A write of ``mu_track`` at or below the current stage ends the staircase at once, and the new ``mu_track`` is the step from the period in which the write applies. It ends in the period of the write also outside TRACK and with ``lms_enable`` cleared, so the running flag and the hold on re-centering never outlast the step. A larger ``mu_track`` lets the staircase go on up to it. ``mu_acquire`` at or above ``mu_track`` when the staircase starts turns it off, so TRACK runs at ``mu_track`` from its first period as in release 1.0.
+The stage has a fixed length because, with the interpolating load of `Delay search`_, a peak load leaves little in the slow modes of the window for the stream's own error to show. The reset value turns the stage off (see the model chapter, Acquisition step and training).
 
 Re-centering
 ~~~~~~~~~~~~
@@ -328,7 +314,7 @@ Re-centering
 In a period with u odd and below 4095, the entries j = (u >> 1) & 3 of all four streams are evaluated after their updates. Entry (i, j) is evaluated when all of the following hold:
 
 - re-centering is enabled, the mode is TRACK and the hold counter is zero,
-- the staircase of stream i does not run,
+- the first stage of stream i does not run,
 - the entry is neither warming up nor blocked by the search,
 - no other entry of stream i is warming up,
 - the search is not working on an entry of stream i, that is, it has not started one in an earlier period without deciding it yet,
@@ -347,7 +333,7 @@ N_gap is set so that W + N_gap + 1 = 2,074 is 2 mod 8. After a re-centering of e
 
 tau is the threshold in eighths of a tap (``recenter_tau``, 10 by default, which is 1.25 tap, a tap being one sample). The threshold must stay above half a tap, because a fresh search result puts a path on taps 1 to 2 (centroid about 1.2 to 1.8) and a just-shifted window can land up to half a tap from the center. The half-symbol window holds one path well up to its edge taps. Its same-span MMSE at 30 dB is 29.7 to 30.0 dB for a path anywhere between taps 1.0 and 3.0 and falls below 29.2 dB only beyond tap 3.15, while a path at the center (tap 1.5) gets 29.1 dB. A shift is therefore made where the old window and the new one serve the path equally, at tap 2.85 (or 0.15), where the centroid of the MMSE weights is 2.75 (or 0.25). There the projection also costs least, because little of the response sits in the tap that leaves the window. A threshold of 0.75 tap shifts at tap 2.6 and puts the path at tap 1.6, near the center, and the drift runs with it missed the switch target (run record Model drift with re-centering of every entry). With S = 0 neither condition holds. 4096 · en fits 31 bits, so for beta up to 12 E never loses a tap with en >= 1 to the rounding of asr. ``energy_beta`` values above 12 are legal but lose that guarantee.
 
-Re-centering waits for TRACK because the weights of a fresh window are mostly gradient noise early in training. It also waits for the stream's staircase to end, for the same reason, because a fast step leaves more gradient noise in the energies. A shift whose new delay D_ij + s is outside [D_min, D_max] is refused, and the entry is evaluated again at its next turn. A refusal sets the entry's refusal flag, and the refusal counter counts only refusals that find the flag clear, so an entry held at a range end is counted and reported once per search pass.
+Re-centering waits for TRACK because the weights of a fresh window are mostly gradient noise early in training. It also waits for the stream's first stage to end, for the same reason, because a fast step leaves more gradient noise in the energies. A shift whose new delay D_ij + s is outside [D_min, D_max] is refused, and the entry is evaluated again at its next turn. A refusal sets the entry's refusal flag, and the refusal counter counts only refusals that find the flag clear, so an entry held at a range end is counted and reported once per search pass.
 
 Switches
 ~~~~~~~~
@@ -359,7 +345,7 @@ An update of the entry in one of the six periods n_d + W - 5 .. n_d + W is not a
 At the switch:
 
 - D_ij becomes the new delay and the shadow line becomes the delay line,
-- the weights become the projection P_s · w_ext for the shift s = D_new - D_ij, or the peak weight of the search for a peak load (see `Delay search`_),
+- the weights become the projection P_s · w_ext for the shift s = D_new - D_ij, or the window of a peak load (see `Delay search`_),
 - the energy of every tap is marked to load at its next step,
 - the switch period n_s,i of stream i is recorded for the spacing rule.
 
@@ -423,7 +409,7 @@ The pass test is strict, so an antenna of all-zero samples fails. ``search_ratio
 
 In the last period of the entry, t + T_search - 1, the result is decided:
 
-- With a frame and a pass, D_new = clamp(F - 1 - ℓ - h, D_min, D_max). An equal delay leaves the entry untouched, weights, energies and all. When |D_new - D_ij| <= 2, the entry switches W periods later with the projection for s = D_new - D_ij, as at a re-centering. A larger change switches W periods later to one weight on the peak tap 1 + h, and the other three weights are zero. This is a peak load. In SEARCH and IDLE, where the weights are not adapted, every entry that passes gets a peak load whatever its delay, because after reset an entry whose path lies within two samples of D_def would otherwise start from zero weights.
+- With a frame and a pass, D_new = clamp(F - 1 - ℓ - h, D_min, D_max). An equal delay leaves the entry untouched, weights, energies and all. When |D_new - D_ij| <= 2, the entry switches W periods later with the projection for s = D_new - D_ij, as at a re-centering. A larger change switches W periods later to the window of the peak weight given below. This is a peak load. In SEARCH and IDLE, where the weights are not adapted, every entry that passes gets a peak load whatever its delay, because after reset an entry whose path lies within two samples of D_def would otherwise start from zero weights.
 - Otherwise the entry is untouched, and the failure counter and the entry's failure flag are updated.
 
 The peak weight is scaled from the correlation so that a unit-gain path on all four antennas gets the weight that puts its symbols on the decision grid:
@@ -433,7 +419,36 @@ The peak weight is scaled from the correlation so that a unit-gain path on all f
     q = min(floor(C_init / P[ℓ]), 2^24 - 1)                 (P[ℓ] > 0 after a pass)
     w_ext[1 + h] = sat_24(rnd(conj(a[ℓ]) · q, 16))          per component
 
-q can be formed by a serial division during the pipeline periods of the entry. The remaining error of a peak load lies mainly in the slowest mode of the window (see `Default step sizes`_), which is why TRAIN follows it.
+q can be formed by a serial division during the pipeline periods of the entry.
+
+The peak load puts the peak weight into a window chosen by the path's fraction. The search classifies the path from the power of the larger neighbour of the peak, N = max(P[ℓ - 1], P[ℓ + 1]), the same two powers that give h:
+
+::
+
+    b = 1 when 1 <= ℓ <= 62, 32 · N >= 23 · P[ℓ] and load_enable is set, else 0
+    w_ext[k] = sat_24(rnd(G_b,h[k] · q_w, 13))    per component, k = 0 .. 3, q_w the peak weight above
+
+``load_enable`` is read in the period of the decision, and b is kept with the peak weight until the switch. Lags 0 and 63 have one neighbour only and keep b = 0. G_b,h is a constant real window with 16-bit signed factors and 1.0 = 2^13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bin b
+     - Fraction
+     - Peak on tap 1 (h = 0), taps 0 to 3
+     - Peak on tap 2 (h = 1)
+   * - 0
+     - whole sample
+     - 0, 8192, 0, 0
+     - 0, 0, 8192, 0
+   * - 1
+     - half sample
+     - -706, 4324, 4324, -706
+     - -706, 4324, 4324, -706
+
+The window of a bin is the four-tap window of best SNR for one path whose centre lies the bin's fraction of a sample from the peak tap towards its neighbour, at 30 dB input SNR, with the raised-cosine pulse at the core (roll-off 0.25) and the noise shaped by the receive filter. It is scaled so that the path is passed with unit gain, and then expressed in units of the peak weight, which inverts the pulse at the peak tap, p(fraction). At a whole sample the window is the single tap, so bin 0 is the peak load of release 1.1 exactly. The factors are generated by ``scripts/load_table.py`` into ``model/load_table.mem`` (one 16-bit word per line, bin, then h, then tap k) and ``model/load_table.h``. The threshold sits between the spread of the ratio N/P[ℓ] on whole-sample paths and on half-sample paths, which the pulse alone puts at 0.394 and 1.0 but the pilots' side lobes and the other three streams widen (see the model chapter, Acquisition step and training). A quarter-sample path has a ratio near 0.64 and is loaded as a whole-sample one. With ``load_enable`` cleared every peak load is the single tap, as in release 1.0.
+
+Without the interpolating load, the remaining error of a half-sample peak load lies mainly in the slowest mode of the window (see `Default step sizes`_), which is why TRAIN follows a peak load.
 
 Re-centering of an entry is blocked from the start of its search. An entry that was given a peak load stays blocked until the mode next enters TRACK from another mode, so the fresh window is trained before it is evaluated. Every other entry is released at its decision, and an entry that switches is held by its warm-up until the switch. A search switch of stream i counts for the spacing rule of that stream, but a search decision does not wait for it. Instead no entry of stream i is evaluated while the search works on an entry of that stream, even when TRACK is entered meanwhile. A re-centering decided before the entry's search starts has switched long before the result, and one decided after the result waits for the warm-up of the search switch, so the warm-ups of one stream never overlap. A link-path restart stops the current entry until it starts again.
 
@@ -453,14 +468,14 @@ For each accepted sample n, with configuration writes already applied:
 2. Write x_j[n] to the history. Record a marker.
 3. Compute om[n] and u.
 4. Compute y_i, z_i, d_i, e'_i, g_i and e_i for every stream, and the output sample.
-5. Apply the LMS updates and energy steps of the schedule for u, then step the staircases.
+5. Apply the LMS updates and energy steps of the schedule for u, then step the first stages.
 6. Step the phase loops when u is odd and below 4095.
 7. Evaluate re-centering when u is odd and below 4095.
 8. Step the search (start, decide).
 9. Apply every switch due at the end of period n.
-10. Update the mode, start the staircases when the mode changes to TRACK, decrement the hold counter, and advance n.
+10. Update the mode, start the first stages when the mode changes to TRACK, decrement the hold counter, and advance n.
 
 Reset values
 ~~~~~~~~~~~~
 
-Core reset loads D_ij = D_def, clears every weight, energy, load mark, θ_acc, ν_acc, delay line, reference flag, staircase, counter and switch record, and sets the mode as above. Configuration registers keep their values.
+Core reset loads D_ij = D_def, clears every weight, energy, load mark, θ_acc, ν_acc, delay line, reference flag, first stage, counter and switch record, and sets the mode as above. Configuration registers keep their values.
