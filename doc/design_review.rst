@@ -278,3 +278,38 @@ The leakage term and the acquisition step were reviewed from the requirements an
      - moderate
      - The staircase starts at min(``mu_acquire``, ``mu_track``), ends when the stage reaches ``mu_track`` and holds there, and a stage never exceeds ``mu_track``.
      - Core cases with ``mu_acquire`` above ``mu_track`` and with ``mu_track`` written during a staircase, bit for bit against the model, and the model unit tests of both.
+
+Review of the interpolating load
+--------------------------------
+
+Release 1.1 missed the half-sample acquisition target, and its whole-sample figure came from the shorter TRAIN. The plan for an interpolating peak load and a fixed first stage was reviewed from the requirements and the plan, with the specification and the release 1.1 run record for background, and with a copy of the model that had the load added. Three serious faults and one minor one were shown, and the plan was fixed for each before the specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The pulse alone gives a neighbour-to-peak ratio of 0.394 on a whole-sample path and 1.0 on a half-sample one, but on the frames that the search reads in ``model_acq_whole`` the whole-sample entries read 0.37 to 0.66, set by the pilots' side lobes and the other three streams. With three bins (0, 1/4, 1/2) every entry of stream 2 got a quarter-sample window, and stream 2 took 2.3 to 3.6 times release 1.0 or never acquired.
+     - serious
+     - Two bins, whole and half sample, with the threshold at 23/32 between the measured spreads of the ratio (whole-sample 0.37 to 0.66, half-sample 0.76 to 1.00 on the acquisition cases), so no whole-sample path leaves the whole-sample bin.
+     - Every entry's ratio and bin printed in the acquisition runs of ``make eqmodel-results``, which fails on a whole-sample entry in the fractional bin, and the quarter-sample case ``model_acq_quarter`` (runs/lms-load.md).
+   * - A2
+     - At 25 dB input SNR and step 7 the steady state sits 0.4 to 1.1 dB below the same-span MMSE, so most streams of the 25 dB cases never acquire by the 1 dB definition, whatever the load or the stage does.
+     - serious
+     - The specification states the lowest input SNR at which the 1 dB definition holds at the reset step. Below it a stream is judged against its own steady state, within 0.5 dB of its mean SNR over its last 100,000 samples.
+     - ``model_acq_whole25`` and ``model_acq_half25`` on three seeds each in ``make eqmodel-results``, with release 1.0 beside them (runs/lms-load.md).
+   * - A3
+     - One stream's staircase synthesizes to 245 LUTs and 108 flip-flops, 980 LUTs for four against a tenth of 940. The four streams' blocks end in the same period, so one shared accumulator cannot serve them, and with a correct load the staircase is slower than no staircase on stream 0 of the whole-sample case.
+     - serious
+     - The error-driven stage rule is replaced by a fixed first stage at ``mu_acquire`` for ``stage_length`` blocks of 64 symbols, one counter per stream, turned off by its reset value because it buys nothing at 30 dB.
+     - The LMS unit's per-unit synthesis against release 1.0, and the contribution table of ``make eqmodel-results`` with the first stage on and off on every acquisition case and on ``model_leak_los``.
+   * - A4
+     - Holding four search-formed weights per stream until the switch takes 144 bits per stream, 576 flip-flops for four, two thirds of the flip-flop tenth.
+     - minor
+     - The search passes a bin with the single peak weight, and the switch forms the four weights through its projection multiplier with factors from a table per bin.
+     - The LMS unit's per-unit synthesis, and core cases with a peak load in each bin, bit for bit against the model.

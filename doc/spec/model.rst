@@ -60,22 +60,22 @@ The probe has one line per sample. Its values are those of the period itself: th
      - a shift s is decided on delay D and will switch at the end of period m = n + W
    * - ``n refuse e shift=s delay=D``
      - the shift would leave [D_min, D_max] and is refused, listed only for a refusal that the refusal counter counts
-   * - ``n switch e kind=search|recenter delay=D load=project|peak``
-     - the switch is applied at the end of period n, D is the new delay. A search switch of up to two taps projects the weights like a re-centering and is still of kind search. ``load=peak`` is a peak load.
+   * - ``n classify e neighbour=N peak=P bin=b``
+     - written after the ``search`` line of a passing entry while ``load_enable`` is set, with the larger neighbour's power N, the peak's power P and the bin b of the peak load
+   * - ``n switch e kind=search|recenter delay=D load=project|peak|fraction``
+     - the switch is applied at the end of period n, D is the new delay. A search switch of up to two taps projects the weights like a re-centering and is still of kind search. ``load=peak`` is a peak load in the whole-sample bin and ``load=fraction`` one in the half-sample bin.
    * - ``n mode NAME``
      - the mode changes from sample n + 1 on
    * - ``n wait e shift=s``
      - entry e would shift by s but its stream holds it, listed once per wait (model only, the core reports no such event)
    * - ``n stage i start step=a``
-     - the staircase of stream i starts at the end of period n with stage a, listed only when it runs (a below ``mu_track``)
-   * - ``n stage i next step=a``
-     - a stage of stream i ended in period n, and a is the step from sample n + 1 on
+     - the first stage of stream i starts at the end of period n with step a, listed only when it runs
    * - ``n stage i end step=a``
-     - the staircase of stream i stops running at the end of period n, and a is the stage a_i that ``acquire_status`` keeps. The step from sample n + 1 on is ``mu_track``. A start that does not run over a staircase that still runs also writes this line.
+     - the first stage of stream i stops running in period n, and a is the step a_i that ``acquire_status`` keeps. The step from sample n + 1 on is ``mu_track``. A start that does not run over a stage that still runs also writes this line.
    * - ``# samples=.. search_failures=.. recenter_count=.. refusal_count=..``
      - the counters at the end of the run
 
-The stage lines give the stage and the running flag of every stream after each change, which is the model's view of ``acquire_status``. Without a running staircase no stage line is written, so with ``leak_enable`` cleared and ``mu_acquire`` at or above ``mu_track`` every file of a run is the one that release 1.0 writes. ``make test-eqmodel-release`` checks this on every model case of CI, with ``acquire`` written to 0x82131F at N = 0, against the hashes in ``tests/cases/model_release.sha256``. Those were written by ``scripts/model_release.py --write`` with the model built at the release commit fd8841e.
+The stage lines give the step and the running flag of every stream after each change, which is the model's view of ``acquire_status``. Without a running stage no stage line is written, and without ``load_enable`` no classify line, so with ``leak_enable`` and ``load_enable`` cleared and ``mu_acquire`` at or above ``mu_track`` every file of a run is the one that release 1.0 writes. ``make test-eqmodel-release`` checks this on every model case of CI, with ``acquire`` written to 0x82131F at N = 0 (bits 19:8 are a ``stage_length`` there, which ``mu_acquire`` 31 leaves unused), against the hashes in ``tests/cases/model_release.sha256``. Those were written by ``scripts/model_release.py --write`` with the model built at the release commit fd8841e.
 
 Points left open by the algorithm chapter are implemented as follows, and the RTL must match them.
 
@@ -108,8 +108,8 @@ Points left open by the algorithm chapter are implemented as follows, and the RT
      - no entry of its stream is evaluated for re-centering from the period after its start to its decision, even when the mode has entered TRACK in between (for example in a pass commanded in TRAIN that reaches the TRAIN count), so a re-centering warm-up never meets a search switch of its stream
    * - spacing of switches
      - the model keeps the period of the last switch of each stream, search or re-centering, and evaluates an entry in period n only when n is at least N_gap + 1 after it
-   * - staircase and waits
-     - A running staircase holds the re-centering of its stream as a mode other than TRACK does. No wait starts or ends in that period, and no refusal is flagged or counted.
+   * - first stage and waits
+     - A running first stage holds the re-centering of its stream as a mode other than TRACK does. No wait starts or ends in that period, and no refusal is flagged or counted.
    * - waits
      - A wait starts at an evaluation in which the entry itself may be evaluated and asks for a shift, but its stream holds it because another entry warms up, the spacing runs or the search works on an entry of the stream. The range of the shift is not checked then. The wait ends at the next evaluation of the entry that its stream does not hold, whether or not the entry shifts there, and an evaluation in which the entry asks for no shift while the stream still holds it does not end it.
 
@@ -244,7 +244,7 @@ Result runs
 
 The steady state of a switch is the LMS SNR of its stream, measured from output sample 200,000 to 300,000, of a run of the same scenario in which every path delay keeps, from sample 0 on, its value at the switch. The no-drift SNR of the same stream, with the delays of sample 0, is printed beside it. The SNR before a decision is the mean of the 4,096-sample windows in the 16,384 samples that end 8,192 samples before it, and the SNR through it is the lowest 4,096-sample window between 4,096 samples before the decision and 16,384 samples after the switch. A window of 4,096 samples holds 2,048 symbols (1,536 of them data), as many as the 2,048-sample window of the symbol-spaced design, because the lowest of several shorter windows would mostly measure their scatter. The same-span MMSE at the switch is printed beside them as an upper bound.
 
-The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 256 samples (``snr --window 8192 --step 256``), and only windows that end inside the run count. A step of one frame would round every time up to the frame grid, which is a fifth of the half of a whole-sample time. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced. The leakage cases run 600,000 samples with the reset ``acquire`` and with its ``leak_enable`` bit cleared, and the weight probe is read through a pipe, because its file would take 0.5 GB per run.
+The acquisition time of a stream is counted from the ``pass end`` event of the start-up search. Below 29 dB input SNR the 1 dB definition does not hold on whole-sample paths at the reset step (see `Acquisition step and training`_), and a stream is judged against its own steady state instead. The steady state is the stream's SNR over the last 100,000 samples of the run, and the acquisition time is the end of the first 8,192-sample window from which every later window is within 0.5 dB of it, with the same window grid and the same 32,768-sample rule as below. Windows of 8,192 output samples (4,096 symbols, 3,072 of them data) start at every multiple of 256 samples (``snr --window 8192 --step 256``), and only windows that end inside the run count. A step of one frame would round every time up to the frame grid, which is a fifth of the half of a whole-sample time. A window is within 1 dB when its LMS SNR is at least the same-span MMSE at the delays in force at its last sample, less 1 dB. The acquisition time is the end of the first window from which every later window is within 1 dB, less the sample of the pass end. A stream whose last window misses, or whose first such window ends less than 32,768 samples before the end of the run, has not acquired, and the time is reported as ``never``. The 4,096-symbol windows of a whole-sample path scatter by about 0.1 dB around a steady state 0.6 to 0.8 dB below the MMSE, so a late window can fall below the bound by chance and move the time of that stream, and a longer run makes this more likely. The acquisition cases run on the seeds listed in ``model/results.py``, each from a copy of its scenario with the seed replaced. The leakage cases run 600,000 samples with the reset ``acquire`` and with its ``leak_enable`` bit cleared, and the weight probe is read through a pipe, because its file would take 0.5 GB per run.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +268,13 @@ The acquisition time of a stream is counted from the ``pass end`` event of the s
    * - ``model_range``
      - refusals at D_min and at D_max, every delay in [D_min, D_max] in every sample, no entry refused twice in one pass and ``refusal_count`` equal to the number of ``refuse`` lines
    * - ``model_acq_whole``, ``model_acq_half``
-     - acquisition time of every stream at most half of that of release 1.0, on seeds 11 to 13 and 21 to 23, on the channel of ``model_snr30`` with whole-sample paths and with every path half a sample later. The release figures are kept in ``model/results.py`` (run record LMS leakage and acquisition step).
+     - acquisition time of every stream at most half of that of release 1.0, on seeds 11 to 13 and 21 to 23, on the channel of ``model_snr30`` with whole-sample paths and with every path half a sample later. The release figures are kept in ``model/results.py`` (run record LMS leakage and acquisition step). Every entry's neighbour-to-peak ratio and bin are printed, and an entry of ``model_acq_whole`` in the half-sample bin is a miss.
+   * - ``model_acq_quarter``
+     - the same channel with every path a quarter sample late, seeds 31 to 33, reported against release 1.0 on the same seeds without a target
+   * - ``model_acq_whole25``, ``model_acq_half25``
+     - every stream acquires by the steady-state definition below, seeds 14 to 16 and 24 to 26, with the release 1.0 times beside them. An entry of ``model_acq_whole25`` in the half-sample bin is a miss.
+   * - contribution
+     - the acquisition time of the three 30 dB acquisition cases against release 1.0 with each of ``train_frames`` 8, ``load_enable`` cleared, the first stage on (``mu_acquire`` 6, 16 blocks) and ``leak_enable`` cleared, one at a time, and ``model_leak_los`` with the first stage off and on, reported without a target
    * - ``model_leak_los``, ``model_leak_noise``
      - with leakage on, the largest weight magnitude over each half of the run within the bound of `Weights of a poorly excited direction`_, on every tap of the ill-conditioned channel and on the four taps of the noise-only antenna in every stream. The same runs with ``leak_enable`` cleared are reported beside them.
    * - ``model_snr30`` with leakage off
@@ -380,13 +386,17 @@ The phase loop keeps its reset values and now steps once per symbol. With the me
 Acquisition step and training
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The reset value of ``acquire`` is 0x823326: ``mu_acquire`` 6, ``leak_enable`` set, blocks of 512 symbols (``acquire_block`` 3), a level at a fall below 1/32 (``acquire_ratio`` 3), ``acquire_min`` 2 and ``acquire_max`` 8. With ``train_frames`` 1 the whole-sample case acquires in 0.39 to 0.49 of the release 1.0 time on every stream and seed, and the half-sample case in 0.87 to 1.05 of it, which misses the target of one half (run record LMS leakage and acquisition step). The derivation follows.
+The reset value of ``acquire`` is 0x000066: ``mu_acquire`` 6, ``leak_enable`` and ``load_enable`` set, and ``stage_length`` 0, so the first stage is off. ``train_frames`` is 1. With these values the whole-sample case acquires in 0.38 to 0.44 of the release 1.0 time and the half-sample case in 0.04 to 0.07, on every stream and seed (run record Interpolating load and first stage). The derivation follows.
 
-A whole-sample path is loaded at its optimum by the search, so its acquisition is set by how soon TRACK runs at ``mu_track``. In steady state a step of 5 sits about 2 dB and a step of 6 about 1.1 dB below the same-span MMSE, against 0.6 to 0.8 dB at 7, so a 4,096-symbol window is within 1 dB only if at most about a fifth of it is at 5 or two thirds of it at 6. Half of the release time is 10,000 to 14,000 samples after the pass, which leaves at most 2,000 to 6,000 samples before the window that counts. TRAIN gives a reference to one symbol in four and took 14,700 of those samples, so it is cut to the one frame that the count needs, and a first stage at 5 is ruled out: with a TRAIN of one frame, TRACK at 7 from the start gives 0.38 to 0.44, one stage at 6 of two to six 512-symbol blocks gives 0.39 to 0.49, and stages at 5 and 6 of about the same length give 0.53 to 0.97 on seed 12.
+A whole-sample path is loaded at its optimum by the search, so its acquisition is set by how soon TRACK runs at ``mu_track``. TRAIN gives a reference to one symbol in four, and with release 1.0's eight frames it took 14,700 of the 20,000 to 28,000 samples of acquisition. ``train_frames`` 1 ends TRAIN at the first output marker after the pass, and 0, which ends it after one sample, gives the same times within one window step. Two frames slow stream 0 to 1.06 to 1.64 of release 1.0 on the three seeds, for a reason that was not traced, and the other streams to 0.44 to 0.54.
 
-A half-sample path is loaded on one tap, away from its optimum on taps 1 and 2, and what the peak load leaves lies mainly in the slowest mode (see ``mu_train`` above), whose time constant is 107,000 samples at 7 and 26,700 at 5. Halving its time needs about 20,000 samples at each of 5 and 6. The block sums can tell the two paths apart only over long blocks. Blocks of 512 symbols scatter by 5 to 10 % from one to the next on a whole-sample path, and on a half-sample path, whose sum falls by about 2 % per block on average, they alternate with the pilot block of the frame, so every stage of both ends after the two blocks of ``acquire_min``. With blocks of 4,096 symbols and a level at 1/32, stages at 5 end after 2 to 4 blocks on whole-sample paths and after 3 to 8 on half-sample paths, and the half-sample case reaches 0.45 to 0.68. Two such blocks are 16,384 samples, however, three times what the whole-sample case can spend below ``mu_track``, which then takes 1.2 to 4.6 times as long as release 1.0. No stage rule of this form serves both cases, so the reset value keeps the whole-sample case within its target, with one stage at 6 that ends after three to six blocks of 512 symbols. That stage also holds re-centering for the first 3,000 to 6,000 samples of TRACK, while the tap energies forget the peak loads (a time constant of 2,048 samples at beta 8). A stage rule for the half-sample case is set by writing ``acquire``, for example 0x823625 (``mu_acquire`` 5, blocks of 4,096 symbols).
+A half-sample path loaded on one tap leaves its error in the slowest mode of the window, whose time constant is 107,000 samples at 7. The interpolating load puts the path at its one-path optimum on taps 0 to 3 instead, and the half-sample case then acquires as fast as the whole-sample one. Its neighbour-to-peak ratio reads 0.76 to 1.00 on the acquisition cases and that of whole-sample paths 0.37 to 0.66, well away from the threshold of 23/32 (0.72) on both sides. A quarter-sample path reads 0.48 to 0.91, so most are loaded as whole-sample paths and a few as half-sample ones. Either window leaves a quarter-sample path about as far from its optimum as the single tap did before, and that case stays at 0.47 to 1.23 of release 1.0.
 
-Every stage is stable in TRACK, because no stage is faster than ``mu_acquire`` and a step of 5 is the fastest stable one (see ``mu_train`` above). ``mu_train`` stays 5, because with a TRAIN of one frame it acts in one pilot block at most.
+With the interpolating load the first stage has nothing left to shorten. On the 30 dB cases a stage at 6 of 16 blocks gives 0.39 to 0.57 on whole-sample paths against 0.38 to 0.44 without it, and stages at 5 and 4 are slower still, so the reset value turns it off. On the ill-conditioned channel of ``model_leak_los`` the stage moves the time to its own steady state by a few percent either way and leaves one more stream without a settled steady state within the run (the contribution table of the run record). A stage is still available by writing ``stage_length``. Every step that it can take is stable in TRACK, because no step is faster than ``mu_acquire`` and a step of 5 is the fastest stable one (see ``mu_train`` above).
+
+The 1 dB definition holds at the reset step only where the steady state at ``mu_track`` 7 sits well within 1 dB of the same-span MMSE. On whole-sample paths it sits 0.6 to 0.9 dB below, and every stream of three seeds acquired by it at 29 and 30 dB, while at 28 dB one stream of seed 12 took 98,000 samples and at 26 dB most never held it. On half-sample paths it sits 0.4 to 0.6 dB below and held down to 26 dB. The lowest input SNR of the 1 dB definition is therefore 29 dB, and below it acquisition is judged against the stream's own steady state (see `Result runs`_).
+
+``mu_train`` stays 5, because with a TRAIN of one frame it acts in one pilot block at most.
 
 Leakage shift
 ^^^^^^^^^^^^^
