@@ -2,7 +2,7 @@
 
 Release 1.1 halved the whole-sample acquisition case only through the shorter TRAIN and left the half-sample case at 0.87 to 1.05 of release 1.0, because a half-sample path loaded on one tap keeps its error in the slowest mode of the window. The peak load now puts the peak weight into a window chosen from the neighbour-to-peak ratio of the search (two bins, whole and half sample, threshold 23/32), and the error-driven staircase is replaced by a fixed first stage of `stage_length` blocks of 64 symbols, off at reset. `acquire` resets to 0x000066 and `train_frames` to 1.
 
-All figures below are from `python3 model/results.py --eqmodel build/model/eqmodel --cases tests/cases --out <folder> --jobs 6` (the body of `make eqmodel-results`) at commit 6f6be0e, whose model is that of 1ea57b2. It took 12.5 minutes. Every check passed except `acq_whole25`. Release 1.0 times of the new cases come from the model built at fd8841e on the same inputs, measured by the same script, and are kept in `model/results.py`.
+All figures below are from `python3 model/results.py --eqmodel build/model/eqmodel --cases tests/cases --out <folder> --jobs 6` (the body of `make eqmodel-results`) at commit 6f6be0e, whose model is that of 1ea57b2. It took about 13 minutes with six jobs. Every check passed except `acq_whole25`. Release 1.0 times of the new cases come from the model built at fd8841e on the same inputs, measured by the same script, and are kept in `model/results.py`.
 
 ## Classification
 
