@@ -69,6 +69,13 @@ check-projection:
 
 CI_TARGETS += check-projection
 
+# so must the window table of the peak load
+.PHONY: check-load-table
+check-load-table:
+	$(PYTHON_SYS) scripts/load_table.py --check
+
+CI_TARGETS += check-load-table
+
 # full-length result runs, about nine minutes on three cores, most of it the 16.8 million samples of model_range
 MODEL_RESULTS_JOBS ?= 3
 
