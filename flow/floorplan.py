@@ -75,8 +75,9 @@ for (kind, y, slice_index), members in sorted(groups.items()):
 # The sys reset chain and the register that resets it share a region of 8 by 8 tiles in the middle of
 # the sys_clk units, so the release from osc_clk is a few tiles long on every seed, and the chain's
 # branches reach their units within the period. With 4 by 4 tiles, which other logic fills as well,
-# the static placer's strict legalisation ran for over 20 minutes on three seeds of four and was stopped. The chain is found as the three flip-flops of the sys
-# synchronizer reset by the request. A flip-flop bound to a bel here crashes the placer's refinement
+# the static placer's strict legalisation stalled, for over 20 minutes on one seed of the twenty-seventh
+# run and for over ten minutes on three seeds of a release run that was stopped. The chain is found as
+# the three flip-flops of the sys synchronizer reset by the request. A flip-flop bound to a bel here crashes the placer's refinement
 # (nextpnr 0.11), so the cells get a region instead.
 sys_chain = re.compile(r"u_resets\.(u_sys_sync\.chain|sys_reset_local)")
 reset_cells = []
