@@ -74,7 +74,7 @@ EVENT_PATTERNS = [
      lambda m: ("search", int(m[1]), int(m[2]), int(m[3]), int(m[4]), "fail", None)),
     (re.compile(r"^(\d+) search (\d+) marker=-1 result=noframe$"),
      lambda m: ("search", int(m[1]), int(m[2]), -1, None, "noframe", None)),
-    (re.compile(r"^(\d+) switch (\d+) kind=(search|recenter) delay=(\d+) load=(project|peak)$"),
+    (re.compile(r"^(\d+) switch (\d+) kind=(search|recenter) delay=(\d+) load=(project|peak|fraction)$"),
      lambda m: ("switch", int(m[1]), int(m[2]), m[3], int(m[4]), m[5])),
     (re.compile(r"^(\d+) recenter (\d+) shift=(-?\d+) delay=(\d+) switch=(\d+)$"),
      lambda m: ("recenter", int(m[1]), int(m[2]), int(m[3]), int(m[4]), int(m[5]))),
@@ -84,8 +84,10 @@ EVENT_PATTERNS = [
      lambda m: ("mode", int(m[1]), m[2])),
     (re.compile(r"^(\d+) wait (\d+) shift=(-?\d+)$"),
      lambda m: ("wait", int(m[1]), int(m[2]), int(m[3]))),
-    (re.compile(r"^(\d+) stage ([0-3]) (start|next|end) step=(\d+)$"),
+    (re.compile(r"^(\d+) stage ([0-3]) (start|end) step=(\d+)$"),
      lambda m: ("stage", int(m[1]), int(m[2]), m[3], int(m[4]))),
+    (re.compile(r"^(\d+) classify (\d+) neighbour=(\d+) peak=(\d+) bin=([01])$"),
+     lambda m: ("classify", int(m[1]), int(m[2]), int(m[3]), int(m[4]), int(m[5]))),
 ]
 
 SUMMARY = re.compile(r"^# samples=(\d+) search_failures=(\d+) recenter_count=(\d+) refusal_count=(\d+)$")
@@ -166,8 +168,8 @@ def reference_result(cin, cfg, cache=None):
         cout=ref.format_cout(outputs).splitlines(), probe=probes, weights=weights, events=core.events,
         summary={"samples": len(probes), "search_failures": core.search_failures,
                  "recenter_count": core.recenter_count, "refusal_count": core.refusal_count},
-        corners=sorted(core.corners), stages=core.stages, block_sums=core.block_sums,
-        acquire_status=[stair.status() for stair in core.stairs])
+        corners=sorted(core.corners), stages=core.stages,
+        acquire_status=[stage.status() for stage in core.first_stages])
     if cached:
         with gzip.open(cached + ".%d" % os.getpid(), "wb", compresslevel=1) as handle:
             pickle.dump(outcome, handle)

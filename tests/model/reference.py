@@ -41,7 +41,7 @@ REGISTERS = {
     "train_frames": (0x020, "rw", 1, 8),
     "phase_kp": (0x024, "rw", 2, 4),
     "phase_ki": (0x028, "rw", 11, 5),
-    "acquire": (0x02C, "rw", 0x823326, 24),
+    "acquire": (0x02C, "rw", 0x000066, 24),
     "search_failures": (0x030, "r", 0, 0),
     "recenter_count": (0x034, "r", 0, 0),
     "refusal_count": (0x038, "r", 0, 0),
@@ -51,8 +51,8 @@ REGISTERS = {
 
 
 def acquire_fields(value):
-    return {"mu_acquire": value & 0x1F, "leak_enable": value >> 5 & 1, "block": value >> 8 & 7,
-            "ratio": value >> 12 & 3, "min": value >> 16 & 0xF, "max": value >> 20 & 0xF}
+    return {"mu_acquire": value & 0x1F, "leak_enable": value >> 5 & 1, "load_enable": value >> 6 & 1,
+            "stage_length": value >> 8 & 0xFFF}
 
 
 # fixed-point operators
@@ -164,6 +164,13 @@ def read_projection(path=None):
 
 PROJECTION = read_projection()
 
+# load windows G[b][h][k] as the Delay search section tabulates them, 1.0 = 2^13
+LOAD_FRACTION = 13
+LOAD_WINDOWS = [[[0, 8192, 0, 0], [0, 0, 8192, 0]],
+                [[-706, 4324, 4324, -706], [-706, 4324, 4324, -706]]]
+BIN_NEIGHBOUR, BIN_PEAK = 32, 23
+STAGE_BLOCK = 64
+
 
 def project(shift, weights):
     """Extended weights after a switch by shift, I and Q alike."""
@@ -196,6 +203,25 @@ def search_correlations(samples, marker, stream):
 
 def search_powers(samples, marker, stream):
     return [asr(a[0], 3) ** 2 + asr(a[1], 3) ** 2 for a in search_correlations(samples, marker, stream)]
+
+
+def neighbour_power(powers, lag):
+    before = powers[lag - 1] if lag > 0 else 0
+    after = powers[lag + 1] if lag < N_LAG - 1 else 0
+    return max(before, after)
+
+
+def load_bin(powers, lag, load_enable):
+    """1 for a fractional peak, 0 for a whole-sample one, at the lag ends and with the load off."""
+    if not load_enable or not 1 <= lag <= N_LAG - 2:
+        return 0
+    return int(BIN_NEIGHBOUR * neighbour_power(powers, lag) >= BIN_PEAK * powers[lag])
+
+
+def load_window(weight, bin_, half):
+    """Extended weights of a peak load, I and Q alike."""
+    factors = LOAD_WINDOWS[bin_][half]
+    return [tuple(sat(rnd(factor * part, LOAD_FRACTION), 24) for part in weight) for factor in factors]
 
 
 def search_decision(powers, ratio):
@@ -283,32 +309,28 @@ def read_cfg(path):
 # equalizer core
 
 class Switch:
-    def __init__(self, due, kind, delay, weights=None):
+    def __init__(self, due, kind, delay, weights=None, bin_=0):
         self.due = due
         self.kind = kind
         self.delay = delay
         self.weights = weights
+        self.bin = bin_
 
 
-class Staircase:
+class FirstStage:
     def __init__(self):
-        self.stage = 0
+        self.step = 0
         self.running = False
-        self.total = 0
-        self.previous = 0
-        self.symbols = 0
-        self.blocks = 0
-        self.rule = acquire_fields(0)
+        self.count = 0
 
     def start(self, config):
         fields = acquire_fields(config["acquire"])
-        self.stage = min(fields["mu_acquire"], config["mu_track"])
-        self.running = self.stage < config["mu_track"]
-        self.total = self.previous = self.symbols = self.blocks = 0
-        self.rule = fields
+        self.step = min(fields["mu_acquire"], config["mu_track"])
+        self.count = 0
+        self.running = self.step < config["mu_track"] and fields["stage_length"] != 0
 
     def status(self):
-        return self.stage | self.running << 7
+        return self.step | self.running << 7
 
 
 class Core:
@@ -334,9 +356,8 @@ class Core:
         self.error_history = [[] for _ in range(4)]
         self.reference_history = [[] for _ in range(4)]
         self.phase_error_history = [[] for _ in range(4)]
-        self.stairs = [Staircase() for _ in range(4)]
+        self.first_stages = [FirstStage() for _ in range(4)]
         self.stages = []
-        self.block_sums = []
 
         self.hold = R_HOLD
         self.train_count = 0
@@ -485,11 +506,11 @@ class Core:
         mu_track = self.config["mu_track"]
         steps = [None] * 4
         for i in range(4):
-            stair = self.stairs[i]
+            stage = self.first_stages[i]
             if mode == TRAIN:
                 steps[i] = self.config["mu_train"]
             elif mode == TRACK:
-                steps[i] = stair.stage if stair.running and stair.stage < mu_track else mu_track
+                steps[i] = stage.step if stage.running and stage.step < mu_track else mu_track
         leak_enable = acquire_fields(self.config["acquire"])["leak_enable"]
         beta = self.config["energy_beta"]
         if scheduled:
@@ -530,7 +551,7 @@ class Core:
                         energy = self.energy[i][j][k]
                         self.energy[i][j][k] = energy + asr(4096 * tap_energy(w) - energy, beta)
 
-        self.step_staircases(n, scheduled and instant, mode == TRACK and lms_enable)
+        self.step_first_stages(n, scheduled and instant, mode == TRACK and lms_enable)
 
         # phase loops
         if scheduled and not instant:
@@ -549,7 +570,7 @@ class Core:
         # re-centering
         if scheduled and not instant and recenter_enable and mode == TRACK and hold == 0:
             for i in range(4):
-                if self.stairs[i].running or self.warming(i, j) or self.blocked[i][j]:
+                if self.first_stages[i].running or self.warming(i, j) or self.blocked[i][j]:
                     continue
                 entry = 4 * i + j
                 shift = recenter_shift(self.energy[i][j], self.config["recenter_tau"])
@@ -616,7 +637,7 @@ class Core:
             else:
                 for k, value in enumerate(switch.weights):
                     self.set_weight(i, j, k, value)
-                load = "peak"
+                load = "fraction" if switch.bin else "peak"
             self.delay[i][j] = switch.delay
             self.load_energy[i][j] = [True] * 4
             self.last_switch[i] = n
@@ -646,12 +667,15 @@ class Core:
                         self.peak_held[i][jj] = False
                         self.blocked[i][jj] = False
         if new_mode == TRACK and mode != TRACK:
-            for i, stair in enumerate(self.stairs):
-                was_running = stair.running
-                stair.start(self.config)
-                self.stages.append((n, i, "start" if stair.running else "off", stair.stage))
-                if stair.running or was_running:
-                    self.events.append(("stage", n, i, "start" if stair.running else "end", stair.stage))
+            for i, stage in enumerate(self.first_stages):
+                was_running = stage.running
+                stage.start(self.config)
+                self.stages.append((n, i, "start" if stage.running else "off", stage.step))
+                if stage.running:
+                    self.events.append(("stage", n, i, "start", stage.step))
+                elif was_running:
+                    self.corners.add("stage_stopped_by_start")
+                    self.events.append(("stage", n, i, "end", stage.step))
         if new_mode != mode:
             self.events.append(("mode", n, MODE_NAMES[new_mode]))
         self.mode = new_mode
@@ -672,42 +696,28 @@ class Core:
                 if error == (0, 0):
                     self.corners.add("leak_zero_error")
 
-    def step_staircases(self, n, instant, stepping):
+    def step_first_stages(self, n, instant, stepping):
         m = n - L
-        for i, stair in enumerate(self.stairs):
-            if not stair.running:
+        mu_track = self.config["mu_track"]
+        length = acquire_fields(self.config["acquire"])["stage_length"]
+        for i, stage in enumerate(self.first_stages):
+            if not stage.running:
                 continue
-            mu_track = self.config["mu_track"]
-            if stair.stage >= mu_track:
-                stair.running = False
-                self.stages.append((n, i, "lowered", stair.stage))
-                self.events.append(("stage", n, i, "end", stair.stage))
+            if stage.step >= mu_track:
+                stage.running = False
+                self.stages.append((n, i, "lowered", stage.step))
+                self.events.append(("stage", n, i, "end", stage.step))
                 continue
             if not (stepping and instant and m >= 0 and self.reference_history[i][m]):
                 continue
-            error = self.error_history[i][m]
-            stair.total += abs(error[0]) + abs(error[1])
-            stair.symbols += 1
-            if stair.symbols < 1 << (6 + stair.rule["block"]):
-                continue
-            stair.blocks += 1
-            rule = stair.rule
-            level = stair.blocks >= max(rule["min"], 2) and \
-                stair.previous - stair.total < asr(stair.previous, 2 + rule["ratio"])
-            self.block_sums.append((n, i, stair.blocks, stair.total, stair.previous, level))
-            if level and stair.total >= stair.previous:
-                self.corners.add("stage_block_rose")
-            stair.previous = stair.total
-            stair.total = 0
-            stair.symbols = 0
-            if level or stair.blocks >= max(rule["max"], 1):
-                mu_acquire = acquire_fields(self.config["acquire"])["mu_acquire"]
-                stair.stage = min(mu_track, max(stair.stage + 1, mu_acquire))
-                stair.blocks = 0
-                stair.rule = acquire_fields(self.config["acquire"])
-                stair.running = stair.stage < mu_track
-                self.stages.append((n, i, "ratio" if level else "max", stair.stage))
-                self.events.append(("stage", n, i, "next" if stair.running else "end", stair.stage))
+            stage.count += 1
+            if stage.count >= STAGE_BLOCK * length:
+                if stage.count > STAGE_BLOCK * length:
+                    self.corners.add("stage_length_passed")
+                stage.step = mu_track
+                stage.running = False
+                self.stages.append((n, i, "count", stage.step))
+                self.events.append(("stage", n, i, "end", stage.step))
 
     def start_entry(self, n):
         entry = self.search_entry
@@ -724,21 +734,25 @@ class Core:
         marker = self.search_marker
         peak = False
         if marker is not None:
-            _, lag, half, passed, target, weight = search_result(self.x[j], marker, i, self.config["search_ratio"])
+            powers, lag, half, passed, target, weight = search_result(self.x[j], marker, i, self.config["search_ratio"])
             self.peak_lag[entry] = lag
         else:
             passed = False
         if passed:
             self.events.append(("search", n, entry, marker, lag, "pass", target))
+            load_enable = acquire_fields(self.config["acquire"])["load_enable"]
+            bin_ = load_bin(powers, lag, load_enable)
+            if load_enable:
+                self.events.append(("classify", n, entry, neighbour_power(powers, lag), powers[lag], bin_))
             change = target - self.delay[i][j]
             if change or self.mode in (IDLE, SEARCH):
                 assert not self.warming(i, j)
                 if 0 < abs(change) <= 2 and self.mode in (TRAIN, TRACK):
                     self.switches[(i, j)] = Switch(n + W, "search", target)
                 else:
-                    weights = [(0, 0)] * 4
-                    weights[1 + half] = weight
-                    self.switches[(i, j)] = Switch(n + W, "search", target, weights)
+                    weights = load_window(weight, bin_, half)
+                    self.switches[(i, j)] = Switch(n + W, "search", target, weights, bin_)
+                    self.corners.add("load_bin%d_tap%d" % (bin_, 1 + half))
                     peak = True
                     self.pass_peak = True
         else:

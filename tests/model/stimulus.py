@@ -748,20 +748,21 @@ def restart_warmup():
     return case
 
 
-# leakage and acquisition staircase
+# leakage and first stage
 #
 # Frames are pilot only, so every symbol instant of TRACK has a reference, and a block of
-# acquire_block 0 (64 symbols) lasts 128 samples. TRACK is forced from IDLE at sample 1
-# unless the case says otherwise, and its first reference comes at the end of the hold.
+# 64 symbol instants lasts 128 samples. TRACK is forced from IDLE at sample 1 unless the
+# case says otherwise, and its first reference comes at the end of the hold, so a stage
+# that starts there counts from period 292 on and a stage of one block ends at 546.
 
-def acquire(mu_acquire=5, leak=1, block=3, ratio=1, minimum=2, maximum=8):
-    return mu_acquire | leak << 5 | block << 8 | ratio << 12 | minimum << 16 | maximum << 20
-
-
-ACQUIRE_OFF = acquire(mu_acquire=31, leak=0)
+def acquire(mu_acquire=5, leak=1, load=1, length=0):
+    return mu_acquire | leak << 5 | load << 6 | length << 8
 
 
-def staircase_case(length, seed, rule, mu_track=7, force=True, **options):
+ACQUIRE_OFF = acquire(mu_acquire=31, leak=0, load=0)
+
+
+def stage_case(length, seed, rule, mu_track=7, force=True, **options):
     case = Builder(length)
     case.write(0, "control", 0xA)
     case.write(0, "mu_track", mu_track)
@@ -774,7 +775,7 @@ def staircase_case(length, seed, rule, mu_track=7, force=True, **options):
 
 
 def track_again(case, n):
-    """TRAIN for one sample, then TRACK, which starts a fresh staircase."""
+    """TRAIN for one sample, then TRACK, which starts a fresh stage."""
     case.write(n, "command", 2)
     case.write(n + 1, "command", 4)
 
@@ -799,119 +800,12 @@ DEAD_BAND_MU = 2
 
 
 def leak_dead_band():
-    case = staircase_case(9000, 52, acquire(mu_acquire=31), mu_track=4)
+    case = stage_case(9000, 52, acquire(mu_acquire=31), mu_track=4)
     case.comments.append("every antenna silent from %d, mu_track %d from then on" % (DEAD_BAND_SILENCE, DEAD_BAND_MU))
     case.write(DEAD_BAND_SILENCE, "mu_track", DEAD_BAND_MU)
     for j in range(4):
         for n in range(DEAD_BAND_SILENCE, case.length):
             case.raw(j, n, (0, 0))
-    return case
-
-
-def stair_ratio():
-    case = staircase_case(2800, 50, acquire(mu_acquire=4, block=0, ratio=0, minimum=2, maximum=8), force=False)
-    case.comments.append("staircase from 4 to 7 after TRAIN, stages ending on the ratio")
-    case.write(1, "command", 2)
-    case.write(0, "train_frames", 1)
-    case.write(0, "mu_train", 4)
-    return case
-
-
-STAIR_FORCE_AGAIN = 700
-
-
-def stair_max():
-    case = staircase_case(2800, 53, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2))
-    case.comments.append("stages of two blocks each after a forced TRACK, TRACK forced again at %d" % STAIR_FORCE_AGAIN)
-    case.write(STAIR_FORCE_AGAIN, "command", 4)
-    return case
-
-
-# each segment restarts the staircase with its own rule
-LIMIT_SEGMENTS = [(1, acquire(mu_acquire=4, block=0, ratio=0, minimum=0, maximum=0)),
-                  (900, acquire(mu_acquire=4, block=0, ratio=0, minimum=1, maximum=1)),
-                  (1800, acquire(mu_acquire=4, block=0, ratio=0, minimum=0, maximum=8)),
-                  (3000, acquire(mu_acquire=4, block=0, ratio=0, minimum=1, maximum=8))]
-
-
-def stair_limits():
-    case = staircase_case(4200, 54, LIMIT_SEGMENTS[0][1], force=False)
-    case.comments.append("acquire_min and acquire_max at 0 and 1, one staircase each")
-    for n, rule in LIMIT_SEGMENTS:
-        case.write(n - 1 if n > 1 else 0, "acquire", rule)
-        track_again(case, n)
-    return case
-
-
-RISE_START = 1100
-RISE_END = 1240
-
-
-def stair_rise():
-    case = staircase_case(2600, 55, acquire(mu_acquire=4, block=0, ratio=3, minimum=2, maximum=15))
-    case.comments.append("noise burst from %d to %d, so a block sum rises" % (RISE_START, RISE_END))
-    generator = Random(550)
-    for j in range(4):
-        for n in range(RISE_START, RISE_END):
-            case.signal[j][n][0] += generator.noise(300)
-            case.signal[j][n][1] += generator.noise(300)
-    return case
-
-
-def stair_off():
-    case = staircase_case(2400, 56, acquire(mu_acquire=7, block=0), force=False)
-    case.comments.append("mu_acquire equal to mu_track, then above it")
-    track_again(case, 1)
-    case.write(1199, "acquire", acquire(mu_acquire=9, block=0))
-    track_again(case, 1200)
-    return case
-
-
-STAIR_WRITE = 480
-
-
-def stair_mu_acquire():
-    case = staircase_case(2400, 57, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2), mu_track=9)
-    case.comments.append("mu_acquire written to 6 during the first stage")
-    case.write(STAIR_WRITE, "acquire", acquire(mu_acquire=6, block=0, ratio=0, minimum=15, maximum=2))
-    return case
-
-
-def stair_mu_track(value):
-    case = staircase_case(2400, 58, acquire(mu_acquire=3, block=0, ratio=0, minimum=15, maximum=2))
-    case.comments.append("mu_track written to %d during the stage at 5, re-centering on at tau 0" % value)
-    case.write(STAIR_WRITE + 540, "mu_track", value)
-    # at tau 0 every entry asks for a shift, so the end of the staircase shows in the events
-    case.write(0, "control", 0xE)
-    case.write(0, "recenter_tau", 0)
-    return case
-
-
-def stair_mu_track_paused():
-    case = stair_mu_track(4)
-    case.comments.append("lms_enable cleared from %d to %d around the write" % (STAIR_WRITE + 340, STAIR_WRITE + 800))
-    case.write(STAIR_WRITE + 340, "control", 0xC)
-    case.write(STAIR_WRITE + 800, "control", 0xE)
-    return case
-
-
-def stair_rule():
-    case = staircase_case(2600, 59, acquire(mu_acquire=4, block=0, ratio=0, minimum=15, maximum=2))
-    case.comments.append("acquire_block written to 1 during the first stage")
-    case.write(STAIR_WRITE, "acquire", acquire(mu_acquire=4, block=1, ratio=0, minimum=15, maximum=2))
-    return case
-
-
-STAIR_HOLD_RESTART = 700
-
-
-def stair_hold():
-    case = staircase_case(2400, 60, acquire(mu_acquire=4, block=0, ratio=0, minimum=15, maximum=3))
-    case.comments.append("link-path restart at %d during the first stage" % STAIR_HOLD_RESTART)
-    case.marker = [0] * case.length
-    case.markers(0, PILOT_FRAME, STAIR_HOLD_RESTART)
-    case.link_restart(STAIR_HOLD_RESTART)
-    case.markers(STAIR_HOLD_RESTART, PILOT_FRAME)
     return case
 
 
@@ -929,20 +823,176 @@ def leak_zero_error():
     return case
 
 
+# first stage starts and ends
+
+def stage_train():
+    case = stage_case(1400, 70, acquire(length=3), force=False)
+    case.comments.append("a stage of three blocks that starts when the TRAIN count ends")
+    case.write(0, "mu_train", 4)
+    case.write(0, "train_frames", 1)
+    case.write(1, "command", 2)
+    return case
+
+
+# TRACK forced in TRACK during the first stage, then TRAIN and TRACK forced after it
+# ended, and again while the second one runs
+STAGE_FORCED = [(500, 4), (1400, 2), (1500, 4), (1700, 4), (2000, 2), (2100, 4)]
+
+
+def stage_forced():
+    case = stage_case(3200, 71, acquire(length=6))
+    case.comments.append("command writes %s during and between stages of six blocks" % STAGE_FORCED)
+    for n, value in STAGE_FORCED:
+        case.write(n, "command", value)
+    return case
+
+
+# each segment enters TRACK again with its own acquire value, written in the period of
+# TRAIN; the last one enters it over a running stage with stage_length 0
+OFF_SEGMENTS = [(1, acquire(mu_acquire=5, length=0)), (400, acquire(mu_acquire=7, length=4)),
+                (800, acquire(mu_acquire=9, length=4)), (1200, acquire(mu_acquire=5, length=8)),
+                (1600, acquire(mu_acquire=5, length=0))]
+
+
+def stage_off():
+    case = stage_case(2200, 72, OFF_SEGMENTS[0][1], force=False)
+    case.comments.append("stage_length 0, mu_acquire equal to and above mu_track, then a stage turned off over a running one")
+    for n, rule in OFF_SEGMENTS:
+        case.write(n + 1, "acquire", rule)
+        track_again(case, n)
+    return case
+
+
+# stage_length written at or below the count (to 2 and to 0) and above it but shorter
+LENGTH_SHORTER = [(701, 2), (1701, 5), (2601, 0)]
+LENGTH_RESTARTS = [1400, 2400]
+
+
+def stage_length_shorter():
+    case = stage_case(2800, 73, acquire(length=8))
+    case.comments.append("stage_length 8 written to %s during three stages" % [value for _, value in LENGTH_SHORTER])
+    for n in LENGTH_RESTARTS:
+        case.write(n, "acquire", acquire(length=8))
+        track_again(case, n)
+    for n, value in LENGTH_SHORTER:
+        case.write(n, "acquire", acquire(length=value))
+    return case
+
+
+LENGTH_LONGER = 451
+
+
+def stage_length_longer():
+    case = stage_case(1400, 74, acquire(length=2))
+    case.comments.append("stage_length 2 written to 5 at %d" % LENGTH_LONGER)
+    case.write(LENGTH_LONGER, "acquire", acquire(length=5))
+    return case
+
+
+# mu_track written during a stage of twelve blocks at 5, which ends at 1,826 unless the write
+# ends it
+STAGE_WRITE = 1020
+
+
+def stage_mu_track(value, paused=False):
+    case = stage_case(2600, 75, acquire(length=12))
+    case.comments.append("mu_track written to %d at %d during the stage at 5, re-centering on at tau 0" % (
+        value, STAGE_WRITE))
+    case.write(STAGE_WRITE, "mu_track", value)
+    # at tau 0 every entry asks for a shift, so the end of the stage shows in the events
+    case.write(0, "control", 0xE)
+    case.write(0, "recenter_tau", 0)
+    if paused:
+        case.comments.append("lms_enable cleared from %d to %d around the write" % (STAGE_WRITE - 200, STAGE_WRITE + 260))
+        case.write(STAGE_WRITE - 200, "control", 0xC)
+        case.write(STAGE_WRITE + 260, "control", 0xE)
+    return case
+
+
+STAGE_TRAIN_FORCE = 800
+
+
+def stage_mu_track_train():
+    case = stage_case(2600, 76, acquire(length=6))
+    case.comments.append("TRAIN forced at %d during the stage, mu_track written to 4 in TRAIN at %d and to 7 at %d, "
+                         "TRACK forced at %d" % (STAGE_TRAIN_FORCE, STAGE_WRITE, STAGE_WRITE + 80, STAGE_WRITE + 100))
+    case.write(STAGE_TRAIN_FORCE, "command", 2)
+    case.write(STAGE_WRITE, "mu_track", 4)
+    case.write(STAGE_WRITE + 80, "mu_track", 7)
+    case.write(STAGE_WRITE + 100, "command", 4)
+    return case
+
+
+def stage_mu_acquire():
+    case = stage_case(1800, 77, acquire(mu_acquire=5, length=4))
+    case.comments.append("mu_acquire written to 6 at 600 during the stage, TRACK entered again at 1000")
+    case.write(600, "acquire", acquire(mu_acquire=6, length=4))
+    track_again(case, 1000)
+    return case
+
+
+# a pass commanded during a long stage: in stage_search entry 0's path moves by three
+# samples to a half-sample position before it, so the pass loads a fractional window,
+# restarts TRAIN and the next TRACK restarts the stage, which stage_length 2 then ends
+# after two blocks; in stage_search_keep every delay is confirmed, the mode stays TRACK
+# and the stage of 90 blocks ends on its count after the pass
+STAGE_SEARCH_MOVE = 1000
+STAGE_SEARCH_PASS = 1200
+STAGE_SEARCH_SHORTEN = STAGE_SEARCH_PASS + PASS + 700
+
+
+def stage_search(move=True):
+    case = Builder(STAGE_SEARCH_SHORTEN + 700 if move else 12100)
+    case.write(0, "control", 0xA)
+    case.write(0, "train_frames", 1)
+    case.write(0, "acquire", acquire(length=100 if move else 90))
+    case.write(1, "command", 4)
+    case.write(STAGE_SEARCH_PASS, "command", 1)
+    if move:
+        case.comments.append("a pass commanded at %d during a stage loads entry 0 and restarts TRAIN" % STAGE_SEARCH_PASS)
+        case.write(STAGE_SEARCH_SHORTEN, "acquire", acquire(length=2))
+    else:
+        case.comments.append("a pass commanded at %d during a stage confirms every delay" % STAGE_SEARCH_PASS)
+    case.markers(0, PILOT_FRAME)
+    data = case.data(78)
+    for j in range(4):
+        if j or not move:
+            echo_path(case, j, j, 30, 32, data, -1, 10)
+        else:
+            echo_path(case, j, j, 30, 32, data, -1, 10, end=STAGE_SEARCH_MOVE)
+            case.path(j, j, 30, 35, data, start=STAGE_SEARCH_MOVE, pulse="impulse")
+            case.path(j, j, 28, 36, data, start=STAGE_SEARCH_MOVE, pulse="impulse")
+        case.noise(j, 4, 780 + j)
+    return case
+
+
+STAGE_HOLD_RESTART = 700
+
+
+def stage_hold():
+    case = stage_case(2000, 79, acquire(length=6))
+    case.comments.append("link-path restart at %d during a stage of six blocks" % STAGE_HOLD_RESTART)
+    case.marker = [0] * case.length
+    case.markers(0, PILOT_FRAME, STAGE_HOLD_RESTART)
+    case.link_restart(STAGE_HOLD_RESTART)
+    case.markers(STAGE_HOLD_RESTART, PILOT_FRAME)
+    return case
+
+
 # entry 0 asks for s = +2 from RECENTER_STEP, re-centering is enabled at RECENTER_ENABLE while
 # the first stage still runs
 RECENTER_STEP = 1500
 RECENTER_ENABLE = 2000
 
 
-def stair_recenter():
+def stage_recenter():
     case = Builder(3600)
-    case.comments.append("entry 0 asks for s = +2 from %d, re-centering enabled at %d during the staircase" % (
+    case.comments.append("entry 0 asks for s = +2 from %d, re-centering enabled at %d during the first stage" % (
         RECENTER_STEP, RECENTER_ENABLE))
     for name, value in WALK_REGISTERS:
         case.write(0, name, value)
     case.write(0, "mu_track", 4)
-    case.write(0, "acquire", acquire(mu_acquire=3, block=3, minimum=15, maximum=2))
+    case.write(0, "acquire", acquire(mu_acquire=3, length=16))
     case.write(0, "control", WALK_CONTROL & ~5)
     case.write(1, "command", 4)
     case.write(RECENTER_ENABLE, "control", WALK_CONTROL & ~1)
@@ -957,29 +1007,117 @@ def stair_recenter():
     return case
 
 
-# the path of entry 0 moves by three samples before a pass commanded in TRACK, so the pass
-# loads a peak weight and restarts TRAIN while the staircase is at 9, five stages up
-STAIR_SEARCH_MOVE = 1000
-STAIR_SEARCH_PASS = 1200
+# interpolating peak load
+#
+# The start-up pass gives every entry that passes a peak load. Entry e reads only the frame
+# that starts at LOAD_MARKERS[e], and that frame carries the pilot of stream i alone on
+# antenna j, once at every lag of LOAD_PLACES[e] with a complex amplitude, the peak first.
+# A pilot burst of amplitude v gives a = 512 v at its lag and nothing at the lags of the
+# other parity. The neighbours of the threshold entries lie within 0.3 % of it, at a phase
+# whose slope is far from a small fraction, so that the lattice points near the circle
+# 32 N = 23 P are spread and trim_edge finds one close to it on either side.
+
+LOAD_FIRST_MARKER = 40
+LOAD_MARKERS = [max(m for m in range(LOAD_FIRST_MARKER, decision(e) - ref.T_SEARCH + 1 - 3, PILOT_FRAME))
+                for e in range(16)]
+LOAD_PLACES = [
+    [(20, (270, 0)), (21, (243, 0))],                  # fractional, peak on tap 2
+    [(20, (270, 0)), (19, (243, 0))],                  # fractional, peak on tap 1
+    [(20, (270, 0)), (21, (108, 0))],                  # whole sample, peak on tap 2
+    [(20, (270, 0)), (19, (108, 0))],                  # whole sample, peak on tap 1
+    [(0, (270, 0)), (1, (252, 0))],                    # lag 0
+    [(63, (270, 0)), (62, (252, 0))],                  # lag 63
+    [(1, (270, 0)), (0, (252, 0))],                    # lag 1, its neighbour at lag 0
+    [(62, (270, 0)), (63, (252, 0))],                  # lag 62, its neighbour at lag 63
+    [(30, (297, 0)), (31, (235, 92))],                 # threshold, just above
+    [(30, (297, 0)), (31, (235, 92))],                 # threshold, just below
+    [(30, (-150, 256)), (29, (91, -234))],             # threshold, just above, peak on tap 1
+    [(30, (-150, 256)), (29, (91, -234))],             # threshold, just below, peak on tap 1
+    [(44, (270, 0)), (45, (216, 0))],                  # quarter sample, ratio 0.64
+    [(40, (270, 0)), (39, (180, 0)), (41, (180, 0))],  # two neighbours below the threshold, their sum above
+    [],                                                # no path, fails
+    [(32, (270, 0)), (31, (252, 0))],                  # fractional at D_def, a load at an equal delay
+]
+LOAD_EDGES = {8: 1, 9: -1, 10: 1, 11: -1}
+LOAD_TRIM_SYMBOL = 100
 
 
-def stair_search():
-    case = Builder(STAIR_SEARCH_PASS + PASS + 700)
-    case.comments.append("a pass commanded at %d during a staircase loads entry 0 and restarts TRAIN" % STAIR_SEARCH_PASS)
-    case.write(0, "control", 0xA)
-    case.write(0, "mu_track", 10)
-    case.write(0, "train_frames", 1)
-    case.write(0, "acquire", acquire(mu_acquire=4, block=0, minimum=15, maximum=15))
-    case.write(1, "command", 4)
-    case.write(STAIR_SEARCH_PASS, "command", 1)
-    case.markers(0, PILOT_FRAME)
-    data = case.data(63)
-    for j in range(4):
-        if j:
-            echo_path(case, j, j, 30, 32, data, -1, 10)
-        else:
-            echo_path(case, j, j, 30, lambda n: 35 if n >= STAIR_SEARCH_MOVE else 32, data, -1, 10)
-        case.noise(j, 4, 630 + j)
+def pilot_burst(case, antenna, stream, marker, lag, amplitude):
+    for k, (p_i, p_q) in enumerate(ref.PILOTS[stream]):
+        n = marker + lag + 2 * k
+        case.signal[antenna][n][0] += amplitude[0] * p_i - amplitude[1] * p_q
+        case.signal[antenna][n][1] += amplitude[0] * p_q + amplitude[1] * p_i
+
+
+def trim_edge(case, entry, side):
+    """Move one sample read only by the lags of the neighbour's parity so that 32 N - 23 P
+    is the value nearest zero above it (side 1) or below it (side -1) within 100 steps of
+    asr(a, 3) on each component. N and P are sums of two squares and 23 is a prime of the
+    form 4k + 3, so 32 N = 23 P cannot hold exactly."""
+    stream, antenna = entry >> 2, entry & 3
+    marker = LOAD_MARKERS[entry]
+    lag, neighbour = LOAD_PLACES[entry][0][0], LOAD_PLACES[entry][1][0]
+    samples = [(clamp12(value[0]), clamp12(value[1])) for value in case.signal[antenna]]
+    correlations = ref.search_correlations(samples, marker, stream)
+    peak = ref.asr(correlations[lag][0], 3) ** 2 + ref.asr(correlations[lag][1], 3) ** 2
+    current = [ref.asr(part, 3) for part in correlations[neighbour]]
+    best = None
+    for first in range(current[0] - 100, current[0] + 101):
+        for second in range(current[1] - 100, current[1] + 101):
+            margin = 32 * (first * first + second * second) - 23 * peak
+            if margin * side > 0 and (best is None or abs(margin) < abs(best[0])):
+                best = (margin, first, second)
+    _, first, second = best
+    # 8 A + 4 is inside the floor step of asr(a, 3) = A, and the parities of the two
+    # components must agree for one sample to reach them
+    target = [8 * first + 4, 8 * second + 4]
+    if (target[0] - correlations[neighbour][0] + target[1] - correlations[neighbour][1]) % 2:
+        target[1] += 1
+    change = (target[0] - correlations[neighbour][0], target[1] - correlations[neighbour][1])
+    symbol_i, symbol_q = ref.PILOTS[stream][LOAD_TRIM_SYMBOL]
+    # a[l] moves by d conj(p) for a sample change d, so d = change p / 2
+    delta = ((change[0] * symbol_i - change[1] * symbol_q) // 2, (change[0] * symbol_q + change[1] * symbol_i) // 2)
+    n = marker + neighbour + 2 * LOAD_TRIM_SYMBOL
+    case.signal[antenna][n][0] += delta[0]
+    case.signal[antenna][n][1] += delta[1]
+
+
+def load_case(rule, writes=()):
+    case = Builder(decision(15) + ref.W + 40)
+    case.write(0, "acquire", rule)
+    for n, name, value in writes:
+        case.write(n, name, value)
+    case.markers(LOAD_FIRST_MARKER, PILOT_FRAME)
+    for entry, places in enumerate(LOAD_PLACES):
+        for lag, amplitude in places:
+            pilot_burst(case, entry & 3, entry >> 2, LOAD_MARKERS[entry], lag, amplitude)
+    for entry, side in sorted(LOAD_EDGES.items()):
+        trim_edge(case, entry, side)
+    return case
+
+
+def load_bins():
+    case = load_case(acquire(mu_acquire=6))
+    case.comments.append("start-up pass with a peak load in each bin, on tap 1 and tap 2, at the lag ends and at the threshold")
+    return case
+
+
+def load_off():
+    case = load_case(acquire(mu_acquire=6, load=0))
+    case.comments.append("the input of load_bins with load_enable cleared")
+    return case
+
+
+# load_enable cleared after the decision of entry 0 and set after that of entry 1, cleared
+# for the decision period of entry 6 alone and for the switch period of entry 7 alone
+LOAD_WRITES = [(decision(0) + 1, 0), (decision(1) + 1, 1), (decision(6), 0), (decision(6) + 1, 1),
+               (decision(7) + ref.W, 0), (decision(7) + ref.W + 1, 1)]
+
+
+def load_write():
+    case = load_case(acquire(mu_acquire=6), [(n, "acquire", acquire(mu_acquire=6, load=value))
+                                             for n, value in LOAD_WRITES])
+    case.comments.append("the input of load_bins with load_enable written at %s" % LOAD_WRITES)
     return case
 
 
@@ -1018,20 +1156,24 @@ CASES = {
     "leak_off": lambda: leak_train(ACQUIRE_OFF),
     "leak_zero_error": leak_zero_error,
     "leak_dead_band": leak_dead_band,
-    "stair_ratio": stair_ratio,
-    "stair_max": stair_max,
-    "stair_limits": stair_limits,
-    "stair_rise": stair_rise,
-    "stair_off": stair_off,
-    "stair_mu_acquire": stair_mu_acquire,
-    "stair_mu_track_below": lambda: stair_mu_track(4),
-    "stair_mu_track_at": lambda: stair_mu_track(5),
-    "stair_mu_track_above": lambda: stair_mu_track(9),
-    "stair_mu_track_paused": stair_mu_track_paused,
-    "stair_rule": stair_rule,
-    "stair_hold": stair_hold,
-    "stair_recenter": stair_recenter,
-    "stair_search": stair_search,
+    "stage_train": stage_train,
+    "stage_forced": stage_forced,
+    "stage_off": stage_off,
+    "stage_length_shorter": stage_length_shorter,
+    "stage_length_longer": stage_length_longer,
+    "stage_mu_track_below": lambda: stage_mu_track(4),
+    "stage_mu_track_at": lambda: stage_mu_track(5),
+    "stage_mu_track_above": lambda: stage_mu_track(9),
+    "stage_mu_track_paused": lambda: stage_mu_track(4, paused=True),
+    "stage_mu_track_train": stage_mu_track_train,
+    "stage_mu_acquire": stage_mu_acquire,
+    "stage_search": stage_search,
+    "stage_search_keep": lambda: stage_search(move=False),
+    "stage_hold": stage_hold,
+    "stage_recenter": stage_recenter,
+    "load_bins": load_bins,
+    "load_off": load_off,
+    "load_write": load_write,
 }
 
 
