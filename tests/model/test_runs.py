@@ -38,7 +38,7 @@ def test_weights(name, model_run, reference_run):
     assert message is None, message
 
 
-EVENT_KINDS = {"pass", "search", "recenter", "refuse", "switch", "mode", "stage"}
+EVENT_KINDS = {"pass", "search", "classify", "recenter", "refuse", "switch", "mode", "stage"}
 
 
 @pytest.mark.parametrize("name", CASES)
@@ -48,7 +48,8 @@ def test_events(name, model_run, reference_run):
     assert model_run(name).summary == reference_run(name).summary
 
 
-WAIT_CASES = sorted(name for name in CASES if name.startswith("recenter") or name in ("marker_gap", "config_extremes"))
+WAIT_CASES = sorted(name for name in CASES if name.startswith("recenter") or
+                    name in ("marker_gap", "config_extremes", "stage_recenter"))
 
 
 @pytest.mark.parametrize("name", WAIT_CASES)
@@ -243,9 +244,9 @@ def test_switch_follows_its_decision(name, source):
         change = event[4] - run.probe[end][DELAY + entry]
         assert run.probe[start][DELAY + entry] == run.probe[end][DELAY + entry], event
         if event[3] == "recenter" or run.probe[start][MODE] in (ref.TRAIN, ref.TRACK):
-            assert change != 0 and event[5] == ("project" if abs(change) <= 2 else "peak"), event
+            assert change != 0 and (event[5] == "project") == (abs(change) <= 2), event
         else:
-            assert event[5] == "peak", event
+            assert event[5] in ("peak", "fraction"), event
         if end + 1 < len(run.probe):
             assert run.probe[end + 1][DELAY + entry] == event[4], event
     assert decided == len(applied)
@@ -294,18 +295,21 @@ def projection_bounds(shift, before):
 def test_switch_loads_projection_or_peak(name, source):
     run = source(name)
     searches = {(e[1], e[2]): e for e in run.events if e[0] == "search"}
+    acquire = register_values(name, "acquire", len(run.probe))
     checked = 0
     for event in switches(run):
         n, entry = event[1], event[2]
         if n + 1 >= len(run.weights):
             continue
         after = entry_weights(run, n + 1, entry)
-        if event[5] == "peak":
+        if event[5] in ("peak", "fraction"):
             found = searches[(n - ref.W, entry)]
-            _, lag, half, _, delay, weight = search_of(name, entry, found[3], 0)
+            powers, lag, half, _, delay, weight = search_of(name, entry, found[3], 0)
             assert (lag, delay) == (found[4], event[4])
-            expected = [(0, 0)] * 4
-            expected[1 + half] = (ref.asr(weight[0], 7), ref.asr(weight[1], 7))
+            # the bin is fixed by load_enable in the decision period
+            bin_ = ref.load_bin(powers, lag, ref.acquire_fields(acquire[n - ref.W])["load_enable"])
+            assert event[5] == ("fraction" if bin_ else "peak"), event
+            expected = [(ref.asr(w[0], 7), ref.asr(w[1], 7)) for w in ref.load_window(weight, bin_, half)]
             assert after == expected, event
         else:
             # the six periods before the switch update nothing, so the weights used for
