@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 # exactly once in reference.py
 FAULTS = [
     ("leak_everywhere", r"if leak_enable and referenced:", "if leak_enable:",
-     ["leak_train", "stair_hold"], "leakage in updates without a reference"),
+     ["leak_train", "stage_hold"], "leakage in updates without a reference"),
     ("leak_needs_error", r"if leak_enable and referenced:", "if leak_enable and referenced and error != (0, 0):",
      ["leak_zero_error"], "no leakage on a zero error"),
     ("leak_shift", r"S_LEAK = 10", "S_LEAK = 9",
@@ -27,49 +27,89 @@ FAULTS = [
      ["leak_dead_band"], "product and leakage rounded apart for I"),
     ("leak_enable_ignored", r'leak_enable = acquire_fields\(self.config\["acquire"\]\)\["leak_enable"\]',
      "leak_enable = 1", ["leak_off"], "leak_enable cleared still leaks"),
-    ("acquire_reset", r'"acquire": \(0x02C, "rw", 0x823326, 24\)', '"acquire": (0x02C, "rw", 0x821305, 24)',
+    ("acquire_reset", r'"acquire": \(0x02C, "rw", 0x000066, 24\)', '"acquire": (0x02C, "rw", 0x000046, 24)',
      ["modes"], "leak_enable cleared at reset"),
-    ("off_at_equal", r'self.running = self.stage < config\["mu_track"\]', 'self.running = self.stage <= config["mu_track"]',
-     ["stair_off"], "mu_acquire equal to mu_track starts a staircase"),
-    ("stage_capped", r"stair.stage = min\(mu_track, max", "stair.stage = min(7, max",
-     ["stair_mu_track_above"], "stages capped at the mu_track of the start"),
-    ("restart_in_track", r"if new_mode == TRACK and mode != TRACK:\n            for i, stair",
-     "if new_mode == TRACK and (mode != TRACK or self.commands & 4):\n            for i, stair",
-     ["stair_max"], "a forced TRACK in TRACK restarts the staircase"),
-    ("start_forced_only", r"if new_mode == TRACK and mode != TRACK:\n            for i, stair",
-     "if new_mode == TRACK and mode != TRACK and self.commands & 4:\n            for i, stair",
-     ["stair_ratio"], "no staircase after TRAIN"),
-    ("start_once", r"if new_mode == TRACK and mode != TRACK:\n            for i, stair",
-     "if new_mode == TRACK and mode != TRACK and not self.stages:\n            for i, stair",
-     ["stair_search"], "the staircase starts only at the first TRACK"),
-    ("minimum_literal", r'max\(rule\["min"\], 2\)', 'rule["min"]',
-     ["stair_limits"], "acquire_min 0 and 1 let block 1 end a stage"),
-    ("maximum_floor", r'max\(rule\["max"\], 1\)', 'max(rule["max"], 2)',
-     ["stair_limits"], "acquire_max 0 and 1 act as 2"),
-    ("ratio_ignored", r'if level or stair.blocks >= max', "if stair.blocks >= max",
-     ["stair_ratio"], "stages end on the count alone"),
-    ("ratio_shift", r'asr\(stair.previous, 2 \+ rule\["ratio"\]\)', 'asr(stair.previous, 1 + rule["ratio"])',
-     ["stair_ratio"], "level threshold twice as wide"),
-    ("rise_not_level", r'stair.previous - stair.total < asr',
-     "0 <= stair.previous - stair.total < asr", ["stair_rise"], "a rising block does not level off"),
-    ("mu_acquire_latched", r'mu_acquire = acquire_fields\(self.config\["acquire"\]\)\["mu_acquire"\]',
-     'mu_acquire = rule["mu_acquire"]', ["stair_mu_acquire"], "mu_acquire taken from the latched rule"),
-    ("rule_live", r'1 << \(6 \+ stair.rule\["block"\]\)', '1 << (6 + acquire_fields(self.config["acquire"])["block"])',
-     ["stair_rule"], "acquire_block acts within the stage"),
-    ("lowered_late", r"if stair.stage >= mu_track:", "if stair.stage > mu_track:",
-     ["stair_mu_track_at"], "mu_track written equal to the stage does not end the staircase"),
-    ("lowered_in_track", r"if stair.stage >= mu_track:", "if stepping and stair.stage >= mu_track:",
-     ["stair_mu_track_paused"], "a lower mu_track ends the staircase only in TRACK with lms_enable set"),
-    ("stage_step_after_write",
-     r"steps\[i\] = stair.stage if stair.running and stair.stage < mu_track else mu_track",
-     "steps[i] = stair.stage if stair.running else mu_track",
-     ["stair_mu_track_below"], "the old stage kept in the period of a lower mu_track"),
-    ("recenter_not_held", r"if self.stairs\[i\].running or self.warming", "if self.warming",
-     ["stair_recenter"], "re-centering during a staircase"),
-    ("hold_counted", r"if not \(stepping and instant and m >= 0 and self.reference_history\[i\]\[m\]\):",
-     "if not (stepping and instant and m >= 0):", ["stair_hold"], "symbols without a reference counted"),
-    ("running_at_reset", r"self.running = False\n        self.total = 0",
-     "self.running = True\n        self.total = 0", ["saturation"], "core reset leaves every staircase running"),
+
+    # classification and window load
+    ("load_reset", r'"acquire": \(0x02C, "rw", 0x000066, 24\)', '"acquire": (0x02C, "rw", 0x000026, 24)',
+     ["search_lag"], "load_enable cleared at reset"),
+    ("bin_threshold", r"BIN_NEIGHBOUR, BIN_PEAK = 32, 23", "BIN_NEIGHBOUR, BIN_PEAK = 36, 26",
+     ["load_bins"], "threshold 0.722 in place of 23/32"),
+    ("bin_strict", r">= BIN_PEAK \* powers\[lag\]", "> BIN_PEAK * powers[lag]",
+     ["load_bins"], "a ratio of exactly 23/32 stays whole-sample"),
+    ("bin_lag_ends", r"not 1 <= lag <= N_LAG - 2", "not 0 <= lag <= N_LAG - 1",
+     ["load_bins"], "lags 0 and 63 classified like the others"),
+    ("bin_later_neighbour", r"return max\(before, after\)", "return after",
+     ["load_bins"], "only the later neighbour classifies"),
+    ("bin_neighbour_sum", r"return max\(before, after\)", "return before + after",
+     ["load_bins"], "both neighbours summed"),
+    ("load_enable_ignored", r"bin_ = load_bin\(powers, lag, load_enable\)", "bin_ = load_bin(powers, lag, 1)",
+     ["load_off"], "load_enable cleared still loads a window"),
+    ("load_enable_at_switch", r'load_enable = acquire_fields\(self.config\["acquire"\]\)\["load_enable"\]',
+     'load_enable = acquire_fields(([value for when, _, name, value in self.pending_config '
+     'if name == "acquire" and when <= n + W] or [self.config["acquire"]])[-1])["load_enable"]',
+     ["load_write"], "load_enable read in the switch period"),
+    ("load_enable_late", r'load_enable = acquire_fields\(self.config\["acquire"\]\)\["load_enable"\]',
+     'load_enable = acquire_fields(([value for when, _, name, value in self.pending_config '
+     'if name == "acquire" and when <= n + 1] or [self.config["acquire"]])[-1])["load_enable"]',
+     ["load_write"], "load_enable read one period after the decision"),
+    ("window_rounding", r"rnd\(factor \* part, LOAD_FRACTION\)", "asr(factor * part, LOAD_FRACTION)",
+     ["load_bins"], "window factors truncated"),
+    ("window_half_ignored", r"factors = LOAD_WINDOWS\[bin_\]\[half\]", "factors = LOAD_WINDOWS[bin_][0]",
+     ["load_bins"], "peak always on tap 1"),
+    ("window_table", r"\[-706, 4324, 4324, -706\], \[-706, 4324, 4324, -706\]",
+     "[-706, 4324, 4324, -706], [0, -706, 4324, 4324]", ["load_bins"], "half-sample window on taps 1 to 3 for a peak on tap 2"),
+    ("fraction_not_reported", r'load = "fraction" if switch.bin else "peak"', 'load = "peak"',
+     ["load_bins"], "a bin 1 load reported as peak"),
+    ("classify_always", r"if load_enable:\n                self.events.append\(\(\"classify\"",
+     'if True:\n                self.events.append(("classify"', ["load_off"], "classify lines with load_enable cleared"),
+
+    # first stage
+    ("stage_zero_length", r' and fields\["stage_length"\] != 0', "",
+     ["stage_off"], "stage_length 0 does not turn the stage off"),
+    ("stage_off_at_equal", r'self.running = self.step < config\["mu_track"\]', 'self.running = self.step <= config["mu_track"]',
+     ["stage_off"], "mu_acquire equal to mu_track starts a stage"),
+    ("stage_step_not_min", r'self.step = min\(fields\["mu_acquire"\], config\["mu_track"\]\)',
+     'self.step = fields["mu_acquire"]', ["stage_off"], "a_i not limited to mu_track"),
+    ("restart_in_track", r"if new_mode == TRACK and mode != TRACK:\n            for i, stage",
+     "if new_mode == TRACK and (mode != TRACK or self.commands & 4):\n            for i, stage",
+     ["stage_forced"], "a forced TRACK in TRACK restarts the stage"),
+    ("start_forced_only", r"if new_mode == TRACK and mode != TRACK:\n            for i, stage",
+     "if new_mode == TRACK and mode != TRACK and self.commands & 4:\n            for i, stage",
+     ["stage_train"], "no stage after TRAIN"),
+    ("start_once", r"if new_mode == TRACK and mode != TRACK:\n            for i, stage",
+     "if new_mode == TRACK and mode != TRACK and not self.stages:\n            for i, stage",
+     ["stage_search"], "the stage starts only at the first TRACK"),
+    ("stop_not_reported", r"elif was_running:", "elif False:",
+     ["stage_off"], "a start that does not run writes no end line over a running stage"),
+    ("length_strict", r"if stage.count >= STAGE_BLOCK \* length:", "if stage.count > STAGE_BLOCK * length:",
+     ["stage_train"], "the stage ends one symbol late"),
+    ("length_latched", r'length = acquire_fields\(self.config\["acquire"\]\)\["stage_length"\]',
+     'length = self.__dict__.setdefault("first_length", acquire_fields(self.config["acquire"])["stage_length"])',
+     ["stage_length_longer"], "stage_length read once"),
+    ("mu_acquire_live", r"steps\[i\] = stage.step if stage.running and stage.step < mu_track else mu_track",
+     'steps[i] = min(acquire_fields(self.config["acquire"])["mu_acquire"], mu_track) '
+     "if stage.running and stage.step < mu_track else mu_track",
+     ["stage_mu_acquire"], "a write of mu_acquire acts within the stage"),
+    ("stage_step_after_write", r"steps\[i\] = stage.step if stage.running and stage.step < mu_track else mu_track",
+     "steps[i] = stage.step if stage.running else mu_track",
+     ["stage_mu_track_below"], "the stage step kept in the period of a lower mu_track"),
+    ("lowered_late", r"if stage.step >= mu_track:", "if stage.step > mu_track:",
+     ["stage_mu_track_at"], "mu_track written equal to the step does not end the stage"),
+    ("lowered_in_track", r"if stage.step >= mu_track:", "if stepping and stage.step >= mu_track:",
+     ["stage_mu_track_paused", "stage_mu_track_train"], "a lower mu_track ends the stage only in TRACK with lms_enable set"),
+    ("count_end_keeps_step", r"                stage.step = mu_track\n", "",
+     ["stage_mu_track_above"], "a_i kept at the stage's step after its count"),
+    ("count_outside_track", r"mode == TRACK and lms_enable\)", "lms_enable)",
+     ["stage_forced"], "the stage counts in TRAIN"),
+    ("count_without_lms", r"mode == TRACK and lms_enable\)", "mode == TRACK)",
+     ["stage_lms_paused"], "the stage counts with lms_enable cleared"),
+    ("count_without_reference", r"if not \(stepping and instant and m >= 0 and self.reference_history\[i\]\[m\]\):",
+     "if not (stepping and instant and m >= 0):", ["stage_hold"], "symbols without a reference counted"),
+    ("recenter_not_held", r"if self.first_stages\[i\].running or self.warming", "if self.warming",
+     ["stage_recenter"], "re-centering during a stage"),
+    ("running_at_reset", r"self.running = False\n        self.count = 0",
+     "self.running = True\n        self.count = 0", ["saturation"], "core reset leaves every stage running"),
 ]
 
 
@@ -78,7 +118,8 @@ def plant(build, name, pattern, replacement):
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(os.path.join(folder, "model"))
     os.makedirs(os.path.join(folder, "tests"))
-    shutil.copy(os.path.join(ROOT, "model", "projection.mem"), os.path.join(folder, "model"))
+    for table in ("projection.mem", "load_table.mem"):
+        shutil.copy(os.path.join(ROOT, "model", table), os.path.join(folder, "model"))
     os.symlink(os.path.join(ROOT, "tests", "cases"), os.path.join(folder, "tests", "cases"))
     shutil.copytree(HERE, os.path.join(folder, "tests", "model"),
                     ignore=shutil.ignore_patterns("__pycache__", "reference_faults.py"))
@@ -120,9 +161,9 @@ def differences(folder, cases, python):
 
 
 def checks(folder, cases, python):
-    """Tests of test_acquire.py that fail with the mutated reference, the check over every
+    """Tests of test_acquire.py that fail with the mutated reference, the checks over every
     case only on the fault's own cases."""
-    selection = "not model and (not before_first_track or %s)" % " or ".join(cases)
+    selection = "not model and (not (before_first_track or follow_the_rule) or %s)" % " or ".join(cases)
     # without a cache folder the session does not warm every case
     environment = {key: value for key, value in os.environ.items() if key != "MODELTEST_CACHE"}
     environment["PYTHONDONTWRITEBYTECODE"] = "1"

@@ -835,12 +835,15 @@ def stage_train():
 
 
 # TRACK forced in TRACK during the first stage, then TRAIN and TRACK forced after it
-# ended, and again while the second one runs
-STAGE_FORCED = [(500, 4), (1400, 2), (1500, 4), (1700, 4), (2000, 2), (2100, 4)]
+# ended, and again while the second one runs; that TRAIN lasts long enough for the
+# second stage to reach its length if it counted there
+STAGE_FORCED = [(500, 4), (1400, 2), (1500, 4), (1700, 4), (2000, 2), (2300, 4)]
 
 
 def stage_forced():
-    case = stage_case(3200, 71, acquire(length=6))
+    case = stage_case(3400, 71, acquire(length=6))
+    # no output marker count ends these TRAINs
+    case.write(0, "train_frames", 8)
     case.comments.append("command writes %s during and between stages of six blocks" % STAGE_FORCED)
     for n, value in STAGE_FORCED:
         case.write(n, "command", value)
@@ -963,6 +966,17 @@ def stage_search(move=True):
             case.path(j, j, 30, 35, data, start=STAGE_SEARCH_MOVE, pulse="impulse")
             case.path(j, j, 28, 36, data, start=STAGE_SEARCH_MOVE, pulse="impulse")
         case.noise(j, 4, 780 + j)
+    return case
+
+
+STAGE_PAUSE = (500, 800)
+
+
+def stage_lms_paused():
+    case = stage_case(1600, 81, acquire(length=4))
+    case.comments.append("lms_enable cleared from %d to %d during a stage of four blocks" % STAGE_PAUSE)
+    case.write(STAGE_PAUSE[0], "control", 0x8)
+    case.write(STAGE_PAUSE[1], "control", 0xA)
     return case
 
 
@@ -1169,6 +1183,7 @@ CASES = {
     "stage_mu_acquire": stage_mu_acquire,
     "stage_search": stage_search,
     "stage_search_keep": lambda: stage_search(move=False),
+    "stage_lms_paused": stage_lms_paused,
     "stage_hold": stage_hold,
     "stage_recenter": stage_recenter,
     "load_bins": load_bins,

@@ -197,11 +197,14 @@ def test_start_after_train(source):
 def test_start_after_forced_track_and_not_in_track(source):
     run = source("stage_forced")
     starts = [n for n, kind, _ in stage_summary(run) if kind == "start"]
-    assert starts == [1, 1500, 2100]
+    assert starts == [1, 1500, 2300]
     assert 500 not in mode_changes(run, "TRACK") and 1700 not in mode_changes(run, "TRACK")
     ends = [n for n, kind, _ in stage_summary(run) if kind == "end"]
-    # the stage of 1,500 still runs at 2,000, and the TRACK of 2,100 starts it again
-    assert ends == [nth_count("stage_forced", run, 1, 6 * 64), nth_count("stage_forced", run, 2100, 6 * 64)]
+    # the stage of 1,500 still runs at 2,000, keeps its count through TRAIN, and the TRACK
+    # of 2,300 starts it again
+    assert ends == [nth_count("stage_forced", run, 1, 6 * 64), nth_count("stage_forced", run, 2300, 6 * 64)]
+    counted = len([n for n in range(1501, 2001) if counting_periods("stage_forced", run)[n]])
+    assert counted < 6 * 64 <= counted + 150
     for stream in range(4):
         assert stage_summary(run, stream) == stage_summary(run)
 
@@ -290,6 +293,17 @@ def test_search_that_keeps_track_keeps_the_stage(source):
     assert completed and mode_changes(run, "TRACK") == [1] and not mode_changes(run, "TRAIN")
     end = nth_count("stage_search_keep", run, 1, 90 * 64)
     assert end > completed[0]
+    for stream in range(4):
+        assert stage_summary(run, stream) == [(1, "start", 5), (end, "end", 7)]
+
+
+def test_lms_enable_pauses_the_count(source):
+    run = source("stage_lms_paused")
+    first, last = stimulus.STAGE_PAUSE
+    counting = counting_periods("stage_lms_paused", run)
+    assert not any(counting[first:last]) and any(counting[first - 10:first])
+    end = nth_count("stage_lms_paused", run, 1, 4 * 64)
+    assert end > last
     for stream in range(4):
         assert stage_summary(run, stream) == [(1, "start", 5), (end, "end", 7)]
 
