@@ -851,15 +851,17 @@ def stage_forced():
 
 
 # each segment enters TRACK again with its own acquire value, written in the period of
-# TRAIN; the last one enters it over a running stage with stage_length 0
+# TRAIN; the segments of 1,600 and 2,000 enter it over a running stage, with stage_length 0
+# and with mu_acquire above mu_track
 OFF_SEGMENTS = [(1, acquire(mu_acquire=5, length=0)), (400, acquire(mu_acquire=7, length=4)),
                 (800, acquire(mu_acquire=9, length=4)), (1200, acquire(mu_acquire=5, length=8)),
-                (1600, acquire(mu_acquire=5, length=0))]
+                (1600, acquire(mu_acquire=5, length=0)), (1700, acquire(mu_acquire=5, length=8)),
+                (2000, acquire(mu_acquire=9, length=8))]
 
 
 def stage_off():
-    case = stage_case(2200, 72, OFF_SEGMENTS[0][1], force=False)
-    case.comments.append("stage_length 0, mu_acquire equal to and above mu_track, then a stage turned off over a running one")
+    case = stage_case(2400, 72, OFF_SEGMENTS[0][1], force=False)
+    case.comments.append("stage_length 0, mu_acquire equal to and above mu_track, then stages turned off over running ones")
     for n, rule in OFF_SEGMENTS:
         case.write(n + 1, "acquire", rule)
         track_again(case, n)
@@ -1035,7 +1037,7 @@ LOAD_FIRST_MARKER = 40
 LOAD_MARKERS = [max(m for m in range(LOAD_FIRST_MARKER, decision(e) - ref.T_SEARCH + 1 - 3, PILOT_FRAME))
                 for e in range(16)]
 LOAD_PLACES = [
-    [(20, (270, 0)), (21, (243, 0))],                  # fractional, peak on tap 2
+    [(20, (273, 6)), (21, (243, 0))],                  # fractional, peak on tap 2, see LOAD_ROUNDING
     [(20, (270, 0)), (19, (243, 0))],                  # fractional, peak on tap 1
     [(20, (270, 0)), (21, (108, 0))],                  # whole sample, peak on tap 2
     [(20, (270, 0)), (19, (108, 0))],                  # whole sample, peak on tap 1
@@ -1053,6 +1055,9 @@ LOAD_PLACES = [
     [(32, (270, 0)), (31, (252, 0))],                  # fractional at D_def, a load at an equal delay
 ]
 LOAD_EDGES = {8: 1, 9: -1, 10: 1, 11: -1}
+# the peak amplitude of this entry makes the rounding of its window, against truncation,
+# change a multiplier weight, which the weights in the probe would not show otherwise
+LOAD_ROUNDING = 0
 LOAD_TRIM_SYMBOL = 100
 
 

@@ -213,8 +213,9 @@ def test_stage_off(source):
     run = source("stage_off")
     entered = mode_changes(run, "TRACK")
     assert entered == [n + 1 for n, _ in stimulus.OFF_SEGMENTS]
-    # stage_length 0, mu_acquire 7 and 9 leave no line, and the last start stops a running stage
-    assert stage_summary(run) == [(1201, "start", 5), (1601, "end", 5)]
+    # stage_length 0, mu_acquire 7 and 9 leave no line, and a start that does not run stops
+    # a running stage with a_i = min(mu_acquire, mu_track)
+    assert stage_summary(run) == [(1201, "start", 5), (1601, "end", 5), (1701, "start", 5), (2001, "end", 7)]
 
 
 def test_shorter_length_ends_the_stage(source):
@@ -363,6 +364,18 @@ def test_half_sample_window_rounds_and_saturates():
     assert ref.load_window((8192, -8192), 1, 0) == [(-706, 706), (4324, -4324), (4324, -4324), (-706, 706)]
     assert ref.load_window((3, 0), 1, 1) == [(0, 0), (2, 0), (2, 0), (0, 0)]
     assert ref.load_window((-8388608, 8388607), 1, 0)[1] == (-4427776, 4427775)
+
+
+def test_window_rounding_shows_in_load_bins():
+    entry = stimulus.LOAD_ROUNDING
+    samples = [record[2][entry & 3] for record in ref.read_cin(case_paths("load_bins")[0])]
+    powers, lag, half, _, _, weight = ref.search_result(samples, stimulus.LOAD_MARKERS[entry], entry >> 2, 14)
+    assert ref.load_bin(powers, lag, 1) == 1
+    truncated = [tuple(ref.asr(factor * part, ref.LOAD_FRACTION) for part in weight)
+                 for factor in LOAD_TABLE[1][half]]
+    rounded = ref.load_window(weight, 1, half)
+    assert [[ref.asr(part, 7) for part in tap] for tap in truncated] != \
+        [[ref.asr(part, 7) for part in tap] for tap in rounded]
 
 
 def powers_with(lag, before, peak, after):
