@@ -185,6 +185,14 @@ def nth_count(name, run, start, number):
     return periods[number - 1]
 
 
+def test_stage_and_load_corners(reference_run):
+    corners = set()
+    for name in ("load_bins", "stage_off", "stage_length_shorter"):
+        corners |= set(reference_run(name).corners)
+    assert {"load_bin0_tap1", "load_bin0_tap2", "load_bin1_tap1", "load_bin1_tap2", "stage_stopped_by_start",
+            "stage_length_passed"} <= corners
+
+
 def test_start_after_train(source):
     run = source("stage_train")
     entered = mode_changes(run, "TRACK")
