@@ -48,7 +48,8 @@ static int prim_search(const std::vector<std::string>& args)
     std::cout << "lag " << result.lag << "\n" << "result " << (result.pass ? "pass" : "fail") << "\n";
     std::cout << "half " << result.half << "\n"
               << "delay " << std::clamp(F - 1 - result.lag - result.half, D_MIN, D_MAX) << "\n"
-              << "weight " << result.weight.i << " " << result.weight.q << "\n";
+              << "weight " << result.weight.i << " " << result.weight.q << "\n"
+              << "bin " << result.bin << "\n";
     return 0;
 }
 

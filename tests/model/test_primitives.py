@@ -199,9 +199,11 @@ def test_search_primitive(prim, name, stream, antenna, marker):
     samples = [record[2][antenna] for record in ref.read_cin(cin)]
     powers, lag, half, passed, delay, weight = ref.search_result(samples, marker, stream, ref.REGISTERS["search_ratio"][2])
     lines = prim("search", "--cin", cin, "--stream", stream, "--antenna", antenna, "--marker", marker)
+    neighbour = max(powers[lag - 1] if lag > 0 else 0, powers[lag + 1] if lag < 63 else 0)
+    load_bin = int(0 < lag < 63 and 32 * neighbour >= 23 * powers[lag])
     assert lines == [str(power) for power in powers] + [
         "lag %d" % lag, "result %s" % ("pass" if passed else "fail"), "half %d" % half, "delay %d" % delay,
-        "weight %d %d" % weight]
+        "weight %d %d" % weight, "bin %d" % load_bin]
 
 
 def test_search_reads_every_second_sample():
