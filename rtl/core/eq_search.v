@@ -31,6 +31,7 @@ module eq_search (
     output reg [5:0]  result_lag,
     output reg [47:0] result_weight,
     output reg        result_half,
+    output reg        result_bin,
     output reg        pass_done
 );
 
@@ -440,6 +441,23 @@ always @(posedge clk)
 // a tie keeps the peak on tap 1
 wire later_half = after_power > before_power;
 
+// load bin: fractional when the larger neighbour has at least 23/32 of the
+// peak's power, never at lag 0 or 63
+// The powers are final long before the decision, so the compare is taken
+// from registers of its own.
+reg  [40:0] neighbour_scaled;
+reg  [40:0] peak_scaled;
+reg         peak_inner;
+reg         fraction_bin;
+
+always @(posedge clk)
+    if (ce) begin
+        neighbour_scaled <= {later_half ? after_power : before_power, 5'd0};
+        peak_scaled <= {peak, 4'd0} + {1'b0, peak, 3'd0} - {5'd0, peak};
+        peak_inner <= (peak_lag != 6'd0) & (peak_lag != 6'd63);
+        fraction_bin <= peak_inner & (neighbour_scaled >= peak_scaled);
+    end
+
 // ratio threshold
 // the largest passing ratio floor(64 peak / total) is found by restoring division
 // after the last lag, so the decision only compares it with the ratio in force
@@ -567,6 +585,7 @@ always @(posedge clk or posedge rst)
         result_delay <= 8'd0;
         result_weight <= 48'd0;
         result_half <= 1'b0;
+        result_bin <= 1'b0;
     end else if (clock_0 & decide) begin
         result_entry <= current_entry;
         result_frame <= frame;
@@ -575,6 +594,7 @@ always @(posedge clk or posedge rst)
         result_delay <= LAST_DELAY - {2'b00, peak_lag} - {7'd0, later_half};
         result_weight <= {scale_round(weight_q[46:15]), scale_round(weight_i[46:15])};
         result_half <= later_half;
+        result_bin <= fraction_bin;
     end
 
 endmodule

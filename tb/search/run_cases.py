@@ -55,7 +55,7 @@ def read_bench(path):
             segment = segments[-1]
             if kind == "start" and len(fields) == 4:
                 segment["starts"].append({"n": n, "entry": int(fields[2]), "address": int(fields[3])})
-            elif kind == "search" and len(fields) == 7:
+            elif kind == "search" and len(fields) == 8:
                 values = dict(field.split("=", 1) for field in fields[3:])
                 segment["results"].append({"n": n, "entry": int(fields[2]),
                                            **{key: int(value) for key, value in values.items()}})
@@ -71,16 +71,16 @@ def read_bench(path):
     return segments
 
 
-def model_powers(eqmodel, cin, entry, marker):
+def model_search(eqmodel, cin, entry, marker):
     output = subprocess.run([eqmodel, "prim", "search", "--cin", cin, "--stream", str(entry >> 2),
                              "--antenna", str(entry & 3), "--marker", str(marker)],
                             check=True, capture_output=True, text=True).stdout.split("\n")
-    if len(output) < 66 or not output[64].startswith("lag "):
+    if len(output) < 70 or not output[64].startswith("lag ") or not output[69].startswith("bin "):
         raise Mismatch(f"prim search gave an unexpected listing for entry {entry}")
-    return [int(line) for line in output[:64]]
+    return [int(line) for line in output[:64]], int(output[69].split()[1])
 
 
-def compare_segment(label, model, segment, eqmodel, cin):
+def compare_segment(label, model, segment, eqmodel, cin, bins):
     searches, pass_starts, pass_ends = model
     if not searches:
         raise Mismatch(f"{label}: the model reports no search result, so nothing is checked")
@@ -112,12 +112,15 @@ def compare_segment(label, model, segment, eqmodel, cin):
             raise Mismatch(f"{where}: first read at {started[-1]['address']}, model marker {search['marker']}")
         lags = [p for p in segment["powers"]
                 if started[-1]["n"] <= p["n"] <= result["n"] and p["entry"] == result["entry"]]
-        expected = model_powers(eqmodel, cin, search["entry"], search["marker"])
+        expected, load_bin = model_search(eqmodel, cin, search["entry"], search["marker"])
         if [p["lag"] for p in lags] != list(range(64)):
             raise Mismatch(f"{where}: lag powers came out for lags {[p['lag'] for p in lags]}")
         for power, value in zip(lags, expected):
             if power["value"] != value:
                 raise Mismatch(f"{where}: power of lag {power['lag']} is {power['value']}, model {value}")
+        if result["bin"] != load_bin:
+            raise Mismatch(f"{where}: load bin {result['bin']}, model {load_bin}")
+        bins[load_bin] += 1
         powers_checked += 1
 
     bench_starts = {(s["n"], s["entry"]) for s in segment["starts"]}
@@ -169,7 +172,7 @@ def run_case(args, case):
     try:
         bench = subprocess.run(command, capture_output=True, text=True, timeout=300)
         if bench.returncode != 0:
-            return False, f"FAIL {name}: the bench stopped\n{bench.stderr.strip()}"
+            return False, f"FAIL {name}: the bench stopped\n{bench.stderr.strip()}", [0, 0]
         segments = read_bench(base + ".log")
         reset_at = case["reset_at"]
         if reset_at is None:
@@ -183,17 +186,19 @@ def run_case(args, case):
                     (name + " after reset", read_model(base + "_tail.ev"), segments[1], base + "_tail.cin")]
 
         checked = 0
+        bins = [0, 0]
         for label, model, segment, cin in plan:
-            checked += compare_segment(label, model, segment, args.eqmodel, cin)
+            checked += compare_segment(label, model, segment, args.eqmodel, cin, bins)
         check_expectations(plan[-1][0], case["expect"], plan[-1][1][0])
     except Mismatch as problem:
-        return False, f"FAIL {problem}"
+        return False, f"FAIL {problem}", [0, 0]
     except (OSError, ValueError, KeyError, IndexError, subprocess.SubprocessError) as problem:
-        return False, f"FAIL {name}: the comparison could not run: {problem!r}"
+        return False, f"FAIL {name}: the comparison could not run: {problem!r}", [0, 0]
 
     outcome = [s["result"] for _, model, _, _ in plan for s in model[0]]
     return True, (f"PASS {name}: {len(outcome)} results ({outcome.count('pass')} pass, {outcome.count('fail')} fail, "
-                  f"{outcome.count('noframe')} no frame), {checked} power sets")
+                  f"{outcome.count('noframe')} no frame), {checked} power sets, load bins {bins[0]} whole and "
+                  f"{bins[1]} fractional"), bins
 
 
 def main():
@@ -212,9 +217,15 @@ def main():
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         outcomes = list(pool.map(lambda case: run_case(args, case), cases))
-    for _, message in outcomes:
+    for _, message, _ in outcomes:
         print(message)
-    failed = sum(1 for ok, _ in outcomes if not ok)
+    failed = sum(1 for ok, _, _ in outcomes if not ok)
+
+    # the bin compare is seen to act only if both bins occur
+    for number, kind in enumerate(("whole-sample", "fractional")):
+        if not any(bins[number] for _, _, bins in outcomes):
+            print(f"FAIL no case gives a {kind} load bin")
+            failed += 1
     print(f"test-search: {len(cases) - failed} of {len(cases)} cases pass")
     return 1 if failed else 0
 

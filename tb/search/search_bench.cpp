@@ -279,9 +279,9 @@ int main(int argc, char** argv)
             if (top->result_entry != top->current_entry) error(n, "result entry differs from the current entry");
             if (!top->busy) error(n, "result while not busy");
             active_entry = -1;
-            std::fprintf(log, "%ld search %d frame=%d pass=%d lag=%d delay=%d\n", n, int(top->result_entry),
+            std::fprintf(log, "%ld search %d frame=%d pass=%d lag=%d delay=%d bin=%d\n", n, int(top->result_entry),
                          int(top->result_frame), int(top->result_pass), int(top->result_lag),
-                         int(top->result_delay));
+                         int(top->result_delay), int(top->result_bin));
             results++;
         }
         if (top->pass_done) {

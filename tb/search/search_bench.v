@@ -23,6 +23,7 @@ module search_bench (
     output [5:0]  result_lag,
     output [47:0] result_weight,
     output        result_half,
+    output        result_bin,
     output        pass_done,
 
     // internal probes
@@ -57,6 +58,7 @@ eq_search dut (
     .result_lag     (result_lag),
     .result_weight  (result_weight),
     .result_half    (result_half),
+    .result_bin     (result_bin),
     .pass_done      (pass_done)
 );
 
