@@ -17,7 +17,7 @@ CORE_CASES := --list tests/cases/core_ci.list $(CORE_UNIT_CASES)
 
 CORE_LONG_CASES := --list tests/cases/core_long.list
 
-.PHONY: test-core test-core-long core-sources check-projection-table projection-table
+.PHONY: test-core test-core-long core-sources check-projection-table projection-table check-load-table load-table
 
 CI_TARGETS += test-core
 FULL_TARGETS += test-core-long
@@ -31,6 +31,14 @@ check-projection-table:
 	$(PYTHON_SYS) scripts/gen_projection_table.py --output $(CORE_BUILD)/eq_projection_table.v \
 	    --compare rtl/core/eq_projection_table.v
 
+# and so is the factor table of the interpolating peak load
+load-table:
+	$(PYTHON_SYS) scripts/gen_load_table.py --output rtl/core/eq_load_table.v
+
+check-load-table:
+	@mkdir -p $(CORE_BUILD)
+	$(PYTHON_SYS) scripts/gen_load_table.py --output $(CORE_BUILD)/eq_load_table.v --compare rtl/core/eq_load_table.v
+
 # content stamp, rewritten only when the sources or flags change
 $(CORE_BUILD)/bench.sha256: core-sources
 	@mkdir -p $(@D)
@@ -42,7 +50,7 @@ $(CORE_BENCH): $(CORE_BUILD)/bench.sha256
 	$(CORE_VERILATOR) -Mdir $(CORE_BUILD)/obj -o tb_core $(abspath $(CORE_RTL) $(CORE_BENCH_SOURCES)) \
 	    > $(CORE_BUILD)/verilator.log
 
-test-core: check-projection-table $(CORE_BENCH) $(CORE_EQMODEL)
+test-core: check-projection-table check-load-table $(CORE_BENCH) $(CORE_EQMODEL)
 	rm -rf $(CORE_BUILD)/cases
 	$(CORE_RUN) --folder $(CORE_BUILD)/cases $(CORE_CASES)
 

@@ -91,7 +91,7 @@ module eq_core (
     wire [7:0]  result_delay;
     wire [5:0]  result_lag;
     wire [47:0] result_weight;
-    wire        result_half;
+    wire        result_half, result_bin;
     wire [11:0] search_addr;
     wire [3:0]  search_read_entry;
     wire [23:0] search_data;
@@ -101,14 +101,14 @@ module eq_core (
     wire [7:0]  search_delay;
     wire [5:0]  search_lag;
     wire [47:0] search_weight;
-    wire        search_half;
+    wire        search_half, search_bin;
     wire        search_move, search_load;
     wire [41:0] control_word, control_next;
-    wire [30:0] acquire_next;
+    wire [25:0] acquire_next;
     wire [31:0] acquire_status /*verilator public_flat_rd*/;
     wire [23:0] slice_acquire;
 
-    // acquire_status, byte i for stream i: stage in bits 4:0, running in bit 7
+    // acquire_status, byte i for stream i: step in bits 4:0, running in bit 7
     assign acquire_status = {slice_acquire[23], 2'd0, slice_acquire[22:18], slice_acquire[17], 2'd0, slice_acquire[16:12],
                              slice_acquire[11], 2'd0, slice_acquire[10:6], slice_acquire[5], 2'd0, slice_acquire[4:0]};
 
@@ -148,6 +148,7 @@ module eq_core (
         .result_lag       (result_lag),
         .result_weight    (result_weight),
         .result_half      (result_half),
+        .result_bin       (result_bin),
         .pass_done        (pass_done),
         .search_block     (search_block),
         .search_result    (search_result),
@@ -157,6 +158,7 @@ module eq_core (
         .search_lag       (search_lag),
         .search_weight    (search_weight),
         .search_half      (search_half),
+        .search_bin       (search_bin),
         .search_move      (search_move),
         .search_load      (search_load),
         .flags_clear      (flags_clear),
@@ -199,6 +201,7 @@ module eq_core (
         .result_lag     (result_lag),
         .result_weight  (result_weight),
         .result_half    (result_half),
+        .result_bin     (result_bin),
         .pass_done      (pass_done)
     );
 
@@ -267,6 +270,7 @@ module eq_core (
                 .search_lag     (search_lag),
                 .search_weight  (search_weight),
                 .search_half    (search_half),
+                .search_bin     (search_bin),
                 .search_move    (search_move),
                 .search_load    (search_load),
                 .flags_clear    (flags_clear),

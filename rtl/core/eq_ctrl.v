@@ -32,6 +32,7 @@ module eq_ctrl (
     input  wire [5:0]   result_lag,
     input  wire [47:0]  result_weight,
     input  wire         result_half,
+    input  wire         result_bin,
     input  wire         pass_done,
 
     // search events for the datapath, one period later
@@ -43,6 +44,7 @@ module eq_ctrl (
     output reg  [5:0]   search_lag,
     output reg  [47:0]  search_weight,
     output reg          search_half,
+    output reg          search_bin,
     output reg          search_move,
     output reg          search_load,
     output wire         flags_clear,
@@ -54,7 +56,7 @@ module eq_ctrl (
     output wire [41:0]  control_next,
 
     // acquisition and leakage fields of the period, for the slices' LMS
-    output wire [30:0]  acquire_next,
+    output wire [25:0]  acquire_next,
     input  wire [31:0]  acquire_status,
 
     // datapath status, registered in the slices
@@ -73,8 +75,8 @@ module eq_ctrl (
 
     localparam [1:0] IDLE = 2'd0, SEARCH = 2'd1, TRAIN = 2'd2, TRACK = 2'd3;
     localparam [8:0] R_HOLD = 9'd276;
-    localparam [23:0] ACQUIRE_RESET = 24'h823326;
-    localparam [23:0] ACQUIRE_FIELDS = 24'hff373f;
+    localparam [23:0] ACQUIRE_RESET = 24'h000066;
+    localparam [23:0] ACQUIRE_FIELDS = 24'h0fff7f;
 
     wire c0 = ce & ~phase;
     wire c1 = ce & phase;
@@ -96,12 +98,10 @@ module eq_ctrl (
     wire recenter_enable = control[2];
     wire phase_enable    = control[3];
 
-    wire [4:0] mu_acquire     = acquire[4:0];
-    wire       leak_enable    = acquire[5];
-    wire [2:0] acquire_block  = acquire[10:8];
-    wire [1:0] acquire_ratio  = acquire[13:12];
-    wire [3:0] acquire_min    = acquire[19:16];
-    wire [3:0] acquire_max    = acquire[23:20];
+    wire [4:0]  mu_acquire   = acquire[4:0];
+    wire        leak_enable  = acquire[5];
+    wire        load_enable  = acquire[6];
+    wire [11:0] stage_length = acquire[19:8];
 
     assign search_ratio = ratio;
 
@@ -369,21 +369,15 @@ module eq_ctrl (
 
     wire       tracking = mode_now == TRACK;
     wire       acquire_below = mu_acquire < mu_track;
-    wire [4:0] first_stage = acquire_below ? mu_acquire : mu_track;
+    wire [4:0] first_step = acquire_below ? mu_acquire : mu_track;
 
-    // the stage rule as the slices latch it: max(max, 1) - 1, max(min, 2) - 1,
-    // the ratio, and the block length as a mask of symbol count bits 12:6
-    wire [3:0] rule_max = acquire_max == 4'd0 ? 4'd0 : acquire_max - 4'd1;
-    wire [3:0] rule_min = acquire_min < 4'd2 ? 4'd1 : acquire_min - 4'd1;
-    wire [6:0] rule_block = ~(7'h7f << acquire_block);
-
-    // bits 30:26 mu_track, 25:9 rule {max, min, ratio, block}, 8 first stage runs,
-    // 7:3 first stage, 2 staircase count, 1 leakage, 0 TRACK
+    // bits 25:21 mu_track, 20:9 stage length, 8 first stage runs, 7:3 first step,
+    // 2 stage count, 1 leakage, 0 TRACK
     assign acquire_next = {
         mu_track,
-        rule_max, rule_min, acquire_ratio, rule_block,
-        acquire_below,
-        first_stage,
+        stage_length,
+        acquire_below & (stage_length != 12'd0),
+        first_step,
         lms_enable & tracking & symbol & scheduled & reference_line[15],
         leak_enable & (position_now[0] ? reference_line[16] : reference_line[15]),
         tracking
@@ -415,6 +409,7 @@ module eq_ctrl (
             search_lag <= 6'd0;
             search_weight <= 48'd0;
             search_half <= 1'b0;
+            search_bin <= 1'b0;
             search_move <= 1'b0;
             search_load <= 1'b0;
             clear_line <= 5'd0;
@@ -429,6 +424,7 @@ module eq_ctrl (
             search_lag <= result_lag;
             search_weight <= result_weight;
             search_half <= result_half;
+            search_bin <= result_bin & load_enable;
             search_move <= result_move;
             search_load <= result_peak;
             clear_line <= {clear_line[3:0], entry_start & ~busy_before};

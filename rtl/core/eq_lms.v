@@ -32,16 +32,17 @@ module eq_lms (
     input  wire         peak_valid,
     input  wire [47:0]  peak_weight,
     input  wire         peak_half,
+    input  wire         peak_bin,
 
-    // staircase of the acquisition step: the start at the end of the period
-    // before, and the stepping of the update period
+    // first acquisition stage: the start at the end of the period before,
+    // and the count of the update period
     input  wire         start,
-    input  wire         stair_count,
+    input  wire         stage_count,
     input  wire [4:0]   mu_track,
-    input  wire [4:0]   first_stage,
+    input  wire [4:0]   first_step,
     input  wire         first_runs,
-    input  wire [16:0]  rule,
-    output wire [4:0]   stage,
+    input  wire [11:0]  stage_length,
+    output wire [4:0]   stage_step,
     output wire         running,
 
     output wire [543:0] weights,
@@ -192,28 +193,25 @@ module eq_lms (
     wire signed [24:0] reduced_i = c_i - {{11{leak_i[13]}}, leak_i};
     wire signed [24:0] reduced_q = c_q - {{11{leak_q[13]}}, leak_q};
 
-    // step in force, from the stream's staircase
+    // step in force, from the stream's first stage
     wire [4:0] step_mu;
 
-    eq_acquire staircase (
-        .clk              (clk),
-        .rst              (rst),
-        .ce               (ce),
-        .phase            (phase),
-        .error_sum        (op_2b),
-        .error_difference (op_3b),
-        .error_signs      ({error[47], error[35]}),
-        .mu               (mu),
-        .mu_track         (mu_track),
-        .track            (track),
-        .start            (start),
-        .stair_count      (stair_count),
-        .first_stage      (first_stage),
-        .first_runs       (first_runs),
-        .rule             (rule),
-        .step_mu          (step_mu),
-        .stage            (stage),
-        .running          (running)
+    eq_acquire first_stage (
+        .clk          (clk),
+        .rst          (rst),
+        .ce           (ce),
+        .phase        (phase),
+        .mu           (mu),
+        .mu_track     (mu_track),
+        .track        (track),
+        .stage_count  (stage_count),
+        .first_step   (first_step),
+        .first_runs   (first_runs),
+        .stage_length (stage_length),
+        .start        (start),
+        .step_mu      (step_mu),
+        .step         (stage_step),
+        .running      (running)
     );
 
     wire signed [25:0] shifted_i = $signed({reduced_i, 1'b0}) >>> step_mu;
@@ -299,6 +297,7 @@ module eq_lms (
     reg  [2:0] job_shift;
     reg        job_peak;
     reg        job_tap;
+    reg        job_bin;
 
     // shift index of the table, and the first tap that leaves the window
     function [1:0] shift_index;
@@ -360,11 +359,12 @@ module eq_lms (
             peak_i <= peak_weight[23:0];
             peak_q <= peak_weight[47:24];
             job_tap <= peak_half;
+            job_bin <= peak_bin;
         end
 
     // products, the first leaving tap in clocks 0 to 3 and the second in 4 to 7
-    // A peak load passes its weight through the same path, times 1.0 on its
-    // tap and 0 on the others, and carries no tap over.
+    // A peak load passes its weight through the same path, times the factor
+    // of its bin and peak tap for each tap, and carries no tap over.
     wire       two_leave = ~job_peak & job_shift[1] & ~job_shift[0];
     wire       product_due = job_active & (job_clock <= (two_leave ? 4'd7 : 4'd3));
     wire [1:0] product_tap = leaving_tap(job_shift) + {1'b0, job_clock[2]};
@@ -373,6 +373,13 @@ module eq_lms (
     eq_projection_table projection (
         .index ({shift_index(job_shift), job_clock[1:0], product_tap}),
         .value (table_value)
+    );
+
+    wire [15:0] load_value;
+
+    eq_load_table load (
+        .index ({job_bin, job_tap, job_clock[1:0]}),
+        .value (load_value)
     );
 
     reg signed [15:0] factor;
@@ -386,7 +393,7 @@ module eq_lms (
 
     always @(posedge clk)
         if (ce) begin
-            factor <= ~job_peak ? table_value : job_clock[1:0] == {1'b0, job_tap} + 2'd1 ? 16'h2000 : 16'h0000;
+            factor <= job_peak ? load_value : table_value;
             factor_i <= job_peak ? peak_i : old_i[product_tap];
             factor_q <= job_peak ? peak_q : old_q[product_tap];
             factor_row <= job_clock[1:0];

@@ -17,7 +17,7 @@ module eq_slice #(
     input  wire [41:0]  control_next,
     input  wire [41:0]  control_loop_before,
     input  wire [41:0]  control_slice_before,
-    input  wire [30:0]  acquire_next,
+    input  wire [25:0]  acquire_next,
 
     input  wire [3:0]   search_block,
     input  wire [3:0]   search_result,
@@ -27,6 +27,7 @@ module eq_slice #(
     input  wire [5:0]   search_lag,
     input  wire [47:0]  search_weight,
     input  wire         search_half,
+    input  wire         search_bin,
     input  wire         search_move,
     input  wire         search_load,
     input  wire         flags_clear,
@@ -86,7 +87,7 @@ module eq_slice #(
     reg [41:0] control_update;
     reg [41:0] control_loop;
     reg [41:0] control_slice;
-    reg [30:0] acquire_update;
+    reg [25:0] acquire_update;
     reg [3:0]  local_block;
     reg [3:0]  local_result;
     reg        local_pass;
@@ -95,6 +96,7 @@ module eq_slice #(
     reg [5:0]  local_lag;
     reg [47:0] local_weight;
     reg        local_half;
+    reg        local_bin;
     reg        local_move;
     reg        local_load;
     reg        local_clear;
@@ -105,7 +107,7 @@ module eq_slice #(
             control_update <= 42'd0;
             control_loop <= 42'd0;
             control_slice <= 42'd0;
-            acquire_update <= 31'd0;
+            acquire_update <= 26'd0;
             local_block <= 4'd0;
             local_result <= 4'd0;
             local_pass <= 1'b0;
@@ -114,6 +116,7 @@ module eq_slice #(
             local_lag <= 6'd0;
             local_weight <= 48'd0;
             local_half <= 1'b0;
+            local_bin <= 1'b0;
             local_move <= 1'b0;
             local_load <= 1'b0;
             local_clear <= 1'b0;
@@ -131,6 +134,7 @@ module eq_slice #(
             local_lag <= search_lag;
             local_weight <= search_weight;
             local_half <= search_half;
+            local_bin <= search_bin;
             local_move <= search_move;
             local_load <= search_load;
             local_clear <= flags_clear;
@@ -352,10 +356,10 @@ module eq_slice #(
     );
 
     // adaptation, re-centering and switches
-    wire [4:0] stage;
+    wire [4:0] stage_step;
     wire       running;
 
-    assign acquire_state = {running, stage};
+    assign acquire_state = {running, stage_step};
 
     eq_lms lms (
         .clk            (clk),
@@ -384,13 +388,14 @@ module eq_slice #(
         .peak_valid     (|local_result & local_pass),
         .peak_weight    (local_weight),
         .peak_half      (local_half),
+        .peak_bin       (local_bin),
         .start          (unblock),
-        .stair_count    (acquire_update[2]),
-        .mu_track       (acquire_update[30:26]),
-        .first_stage    (acquire_update[7:3]),
+        .stage_count    (acquire_update[2]),
+        .mu_track       (acquire_update[25:21]),
+        .first_step     (acquire_update[7:3]),
         .first_runs     (acquire_update[8]),
-        .rule           (acquire_update[25:9]),
-        .stage          (stage),
+        .stage_length   (acquire_update[20:9]),
+        .stage_step     (stage_step),
         .running        (running),
         .weights        (weights),
         .recenter_go    (recenter_go),

@@ -63,7 +63,7 @@ module trace_unit #(
     localparam [23:0] SAMPLE_BASE  = 24'h040000;
     localparam [31:0] MAGIC        = 32'h5452_4331;
     localparam [31:0] TRIGGER_LAG  = 32'd256;
-    localparam [23:0] ACQUIRE_RESET = 24'h823326;
+    localparam [23:0] ACQUIRE_RESET = 24'h000066;
 
     localparam [7:0] TYPE_INTERNAL = 8'h00;
     localparam [7:0] TYPE_CONFIG   = 8'h01;

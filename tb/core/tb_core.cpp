@@ -196,7 +196,8 @@ std::vector<EventRecord> read_model_events(const std::string& path)
             if (words[3] == "kind=search") {
                 e.type = 0x04;
                 e.value = uint32_t(delay);
-                if (words.size() > 5 && words[5] == "load=peak") e.value |= 0x100;
+                // the event marks a peak load of either bin
+                if (words.size() > 5 && (words[5] == "load=peak" || words[5] == "load=fraction")) e.value |= 0x100;
             } else {
                 e.type = 0x03;
                 e.value = uint32_t(delay) | (uint32_t(recenter_shift[entry] & 7) << 8);
@@ -224,7 +225,7 @@ std::vector<EventRecord> read_model_events(const std::string& path)
     return events;
 }
 
-// staircase changes of the model's event lines: period, stream, stage and whether it runs after it
+// first stage changes of the model's event lines: period, stream, step and whether it runs after it
 struct StageRecord {
     int64_t n = 0;
     int stream = 0;
@@ -330,9 +331,9 @@ int main(int argc, char** argv)
         errors++;
     };
 
-    // acquire_status against the model's stage lines: in the last clock of period A, the staircases
-    // stand as the model leaves them after period A - 1. The stage is compared while a staircase runs,
-    // because a start that leaves it stopped sets the stage without a line.
+    // acquire_status against the model's stage lines: in the last clock of period A, the stages
+    // stand as the model leaves them after period A - 1. The step is compared while a stage runs,
+    // because a start that leaves it stopped sets the step without a line.
     int want_stage[4] = {}, stage_checks = 0;
     bool want_running[4] = {};
     size_t next_stage = 0;
@@ -434,7 +435,7 @@ int main(int argc, char** argv)
 
     auto expect_write = [&](const ConfigRecord& r) {
         const int offset = register_offset(r.name);
-        static const uint32_t mask[12] = {0xF, 0x7, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xFF373F};
+        static const uint32_t mask[12] = {0xF, 0x7, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0x0FFF7F};
         if (offset >= 48 || offset == 8 || events_path.empty()) return;
         EventRecord e;
         e.index = r.sample;
@@ -517,8 +518,8 @@ int main(int argc, char** argv)
         }
         return core->reg_rdata;
     };
-    static const uint32_t reset_value[12] = {0xF, 0, 0, 5, 7, 8, 10, 14, 1, 2, 11, 0x823326};
-    static const uint32_t field_mask[12] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0xFF373F};
+    static const uint32_t reset_value[12] = {0xF, 0, 0, 5, 7, 8, 10, 14, 1, 2, 11, 0x000066};
+    static const uint32_t field_mask[12] = {0xF, 0, 0, 0x1F, 0x1F, 0xF, 0xF, 0x7F, 0xFF, 0xF, 0x1F, 0x0FFF7F};
     uint32_t written[12];
     for (int k = 0; k < 12; k++) written[k] = reset_value[k];
     for (const ConfigRecord& r : config) {

@@ -521,7 +521,7 @@ module tb_trace #(
             8: return 24'd1;
             9: return 24'd2;
             10: return 24'd11;
-            11: return 24'h823326;
+            11: return 24'h000066;
             default: return 24'd0;
         endcase
     endfunction
