@@ -77,10 +77,16 @@ $(CORE_OOC)/eq_core.json: $(CORE_BUILD)/synth.sha256
 	yosys -q -l $(CORE_OOC)/yosys.log -p "read_verilog $(CORE_ECP5); $(CORE_SYNTH) -json $@; tee -q -o $(CORE_OOC)/stat.txt stat"
 
 # nextpnr exits with an error when timing fails; the summary judges the log
-$(CORE_OOC)/report.json: $(CORE_OOC)/eq_core.json
-	rm -f $@ $(CORE_OOC)/nextpnr.log
-	-FLOORPLAN_CORE= $(CORE_PNR) --json $< --report $@ --log $(CORE_OOC)/nextpnr.log > /dev/null 2>&1
-	test -s $(CORE_OOC)/nextpnr.log && touch $@
+# Each seed has a folder of its own, so that two seeds can be placed side by side on one netlist
+# (make ooc-core CORE_SEED=2 beside the default seed 1, after the netlist is made).
+CORE_SEED ?= 1
+CORE_OOC_SEED := $(CORE_OOC)/seed$(CORE_SEED)
 
-ooc-core: $(CORE_OOC)/report.json
-	$(PYTHON_SYS) tb/core/ooc_summary.py --json $(CORE_OOC)/eq_core.json --log $(CORE_OOC)/nextpnr.log
+$(CORE_OOC_SEED)/report.json: $(CORE_OOC)/eq_core.json
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/nextpnr.log
+	-FLOORPLAN_CORE= $(CORE_PNR) --seed $(CORE_SEED) --json $< --report $@ --log $(@D)/nextpnr.log > /dev/null 2>&1
+	test -s $(@D)/nextpnr.log && touch $@
+
+ooc-core: $(CORE_OOC_SEED)/report.json
+	$(PYTHON_SYS) tb/core/ooc_summary.py --json $(CORE_OOC)/eq_core.json --log $(CORE_OOC_SEED)/nextpnr.log

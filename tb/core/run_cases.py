@@ -88,10 +88,61 @@ def check(base, checks):
                 results = searches.get(entry, [])
                 if not results or any(result != wanted for result in results):
                     problems.append(f"entry {entry} searched {results or 'never'}, every result should be {wanted}")
-        elif key == "stages":
-            changes = [n for n, kind, words, _ in events if kind == "stage" and words[1] in ("next", "end")]
-            if len(changes) < int(value):
-                problems.append(f"{len(changes)} stage changes, fewer than {value}")
+        elif key in ("stage_start", "stage_end"):
+            change = key[6:]
+            changes = [n for n, kind, words, _ in events if kind == "stage" and words[1] == change]
+            if len(changes) != int(value):
+                problems.append(f"{len(changes)} stage lines '{change}', not {value}")
+        elif key == "stage_end_step":
+            if not any(kind == "stage" and words[1] == "end" and values.get("step") == value
+                       for _, kind, words, values in events):
+                problems.append(f"no stage ends with step {value}")
+        elif key == "pass_in_stage":
+            running = set()
+            inside = False
+            for n, kind, words, _ in events:
+                if kind == "stage":
+                    (running.add if words[1] == "start" else running.discard)(int(words[0]))
+                elif kind == "pass" and words[0] == "start" and running:
+                    inside = True
+            if not inside:
+                problems.append("no search pass starts while a stage runs")
+        elif key in ("whole_bin", "fraction_bin"):
+            wanted = "0" if key == "whole_bin" else "1"
+            found = [n for n, kind, _, values in events if kind == "classify" and values.get("bin") == wanted]
+            if len(found) < int(value):
+                problems.append(f"{len(found)} entries classified into bin {wanted}, fewer than {value}")
+        elif key in ("load_peak", "load_fraction", "load_project"):
+            wanted = key[5:]
+            found = [n for n, kind, _, values in events if kind == "switch" and values.get("load") == wanted]
+            if len(found) < int(value):
+                problems.append(f"{len(found)} switches with load={wanted}, fewer than {value}")
+        elif key == "fraction_from":
+            found = [n for n, kind, _, values in events if kind == "switch" and values.get("load") == "fraction"]
+            if not found or min(found) < int(value):
+                problems.append(f"fractional loads at {found[:8]}, all of them should be at sample {value} or later")
+        elif key == "track_fraction":
+            tracks = [n for n, kind, words, _ in events if kind == "mode" and words[0] == "TRACK"]
+            if not tracks or not any(kind == "switch" and n > tracks[0] and values.get("kind") == "search"
+                                     and values.get("load") == "fraction" for n, kind, _, values in events):
+                problems.append("no search switch in TRACK loads a fractional window")
+        elif key == "edge_whole":
+            # the search line, its classification and its switch, by entry in order
+            for lag in entries(value):
+                found = False
+                for index, (n, kind, words, values) in enumerate(events):
+                    if kind != "search" or values.get("lag") != str(lag) or values.get("result") != "pass":
+                        continue
+                    entry = words[0]
+                    later = [(k, w, v) for _, k, w, v in events[index + 1:] if w and w[0] == entry]
+                    classify = next((v for k, w, v in later if k == "classify"), None)
+                    switch = next((v for k, w, v in later if k == "switch"), None)
+                    if (classify and classify["bin"] == "0" and
+                            32 * int(classify["neighbour"]) >= 23 * int(classify["peak"]) and
+                            switch and switch.get("load") == "peak"):
+                        found = True
+                if not found:
+                    problems.append(f"no search at lag {lag} with a neighbour above the threshold keeps the single-tap load")
         elif key == "search_switch":
             for entry in entries(value):
                 if not any(kind == "switch" and int(words[0]) == entry and values.get("kind") == "search"
