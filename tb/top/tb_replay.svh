@@ -225,24 +225,24 @@
 
   // With +acquire_before, every field of acquire is written away from its reset value before the
   // trigger, +acquire_write is written at +acquire_at inside the trace, and acquire_status is polled
-  // until a staircase has started and ended inside the trace.
+  // until a first stage has started and ended inside the trace.
   logic [31:0] acquire_before, acquire_write;
   int          acquire_at = -1;
   bit          acquire_case = 0;
-  int          staircase_start = -1, staircase_end = -1;
+  int          stage_start = -1, stage_end = -1;
 
-  task automatic watch_staircase(int end_sample);
+  task automatic watch_stage(int end_sample);
     logic [31:0] state;
     bit ok;
     while (segment_index < end_sample) begin
       reg_read(REG_CORE + CORE_ACQUIRE_STATUS, state, ok);
-      if (ok && (state & 32'h8080_8080) != 0 && staircase_start < 0) begin
-        staircase_start = segment_index;
-        $display("staircase running at sample %0d, acquire_status %h", segment_index, state);
+      if (ok && (state & 32'h8080_8080) != 0 && stage_start < 0) begin
+        stage_start = segment_index;
+        $display("first stage running at sample %0d, acquire_status %h", segment_index, state);
       end
-      if (ok && (state & 32'h8080_8080) == 0 && staircase_start >= 0 && staircase_end < 0) begin
-        staircase_end = segment_index;
-        $display("staircase ended by sample %0d, acquire_status %h", segment_index, state);
+      if (ok && (state & 32'h8080_8080) == 0 && stage_start >= 0 && stage_end < 0) begin
+        stage_end = segment_index;
+        $display("first stage ended by sample %0d, acquire_status %h", segment_index, state);
       end
       if (acquire_at >= 0 && segment_index >= acquire_at) begin
         reg_write(REG_CORE + CORE_ACQUIRE, acquire_write, ok);
@@ -297,7 +297,7 @@
     trace_status(status, ok);
     check(ok && status[2:1] == 2'b11, $sformatf("trace triggered by the core restart (status %h)", status));
 
-    if (acquire_case) watch_staircase(replay_change_at);
+    if (acquire_case) watch_stage(replay_change_at);
     wait (segment_index >= replay_change_at);
     reg_read(REG_CORE + core_offset("mu_track"), step, ok);
     step = (step & 32'h1f) - 1;
@@ -305,10 +305,10 @@
     check(ok, $sformatf("write mu_track = %0d inside the trace", step));
 
     if (acquire_case) begin
-      watch_staircase(replay_samples);
+      watch_stage(replay_samples);
       check(acquire_at < 0, "acquire written inside the trace");
-      check(staircase_start >= 0 && staircase_end >= 0,
-            $sformatf("a staircase started and ended inside the trace (samples %0d to %0d)", staircase_start, staircase_end));
+      check(stage_start >= 0 && stage_end >= 0,
+            $sformatf("a first stage started and ended inside the trace (samples %0d to %0d)", stage_start, stage_end));
     end
 
     // samples still in the crossing when the stop is taken are not stored, hence the margin
