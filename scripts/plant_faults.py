@@ -13,6 +13,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "faults", "table.tsv")
 FIELDS = ["id", "path", "occurrence", "anchor", "operator", "check", "status", "note"]
 
+# Only active rows are run. A row leaves the run, never the table, when its copy does not build, when
+# it is shown equivalent, or when its line was deleted with the logic around it, its note giving why.
+STATUSES = ["active", "no-build", "equivalent", "deleted"]
+
 # operators: name -> (pattern, replacement), applied to the first match on the line
 OPERATORS = {
     "eq_to_ne": (r"==", "!="),
@@ -70,6 +74,10 @@ def read_table():
         missing = [field for field in FIELDS if row.get(field) is None]
         if missing:
             raise SystemExit(f"plant_faults: row {row.get('id')} lacks {missing}")
+        if row["status"] not in STATUSES:
+            raise SystemExit(f"plant_faults: row {row['id']} has the unknown status '{row['status']}'")
+        if row["status"] != "active" and not row["note"]:
+            raise SystemExit(f"plant_faults: row {row['id']} is {row['status']} without a note")
     return rows
 
 
@@ -185,6 +193,12 @@ def apply(row, tree):
 
 
 def run(ids, jobs, timeout, build):
+    # a deleted row whose line is still there has lost its fault by mistake
+    for row in read_table():
+        if row["status"] == "deleted" and os.path.exists(os.path.join(ROOT, row["path"])):
+            lines = open(os.path.join(ROOT, row["path"])).read().split("\n")
+            if locate(lines, row["anchor"], int(row["occurrence"])) is not None:
+                raise SystemExit(f"plant_faults: row {row['id']} is deleted, but its line is still in {row['path']}")
     rows = [row for row in read_table() if row["status"] == "active" and (not ids or row["id"] in ids)]
     if not rows:
         raise SystemExit("plant_faults: no active rows to run")
