@@ -42,7 +42,7 @@ Outside CI:
 
 `tests/faults/table.tsv` lists faults that `scripts/plant_faults.py` drew from a fixed list of operators, each on one line of the design or the constraints, with the check that owns that area. The table was committed before its first run and only gains rows (`make fault-draw FAULT_SEED=N FAULT_AREAS=...`). A row follows its line by content, so a moved or renamed line keeps its fault, and a line that is rewritten needs its anchor updated by hand. The CI stage `faults` copies the tree once per active row, applies the fault, lints the copy and runs the owning check, which must fail. A copy that does not lint is reported as not building. Its row is then marked `no-build` with the reason in its note, stays in the table and is no longer run, and a new draw in the same area replaces it.
 
-The first draw (seed 20261221) put one fault each in the core, the link path and the pin constraints. The second (seed 20261222) put one each in the trace unit (F004), the SDRAM controller (F005), the Ethernet bridge (F006) and the RGMII receive clock constraint (F007). F005 widens `read_capture` to 33 bits, which fails lint, so F008 (seed 20261223) replaces it and ties the controller's column address to zero. F004 makes the trace unit's marker count run down. The trace bench missed it at first, because its only marker trigger was on the third marker, which a count running down also reaches under the unit's `>=` compare. The bench's markers case now triggers on the fifth and on the second marker and catches it (runs/trace.md). The draws of seeds 20261225 to 20261229 in the LMS staircase (`rtl/core/eq_acquire.v`) gave F009, which is equivalent because it writes 0 where the line already writes 1'b0, F010 to F012, which do not lint, and F013, which reads the threshold's tap only in the first of its serial steps and fails `test-core` in smoke_search and drift_short.
+The first draw (seed 20261221) put one fault each in the core, the link path and the pin constraints. The second (seed 20261222) put one each in the trace unit (F004), the SDRAM controller (F005), the Ethernet bridge (F006) and the RGMII receive clock constraint (F007). F005 widens `read_capture` to 33 bits, which fails lint, so F008 (seed 20261223) replaces it and ties the controller's column address to zero. F004 makes the trace unit's marker count run down. The trace bench missed it at first, because its only marker trigger was on the third marker, which a count running down also reaches under the unit's `>=` compare. The bench's markers case now triggers on the fifth and on the second marker and catches it (runs/trace.md). The draws of seeds 20261225 to 20261229 in the LMS staircase (`rtl/core/eq_acquire.v`) gave F009, which is equivalent because it writes 0 where the line already writes 1'b0, F010 to F012, which do not lint, and F013, which reads the threshold's tap only in the first of its serial steps and fails `test-core` in smoke_search and drift_short. These five rows are `deleted` since the staircase gave way to the fixed first stage, their findings kept in their notes, and F014 (seed 20261230) holds the first stage's symbol count at zero and fails `test-core` in the five stage cases (runs/lms-load-rtl.md).
 
 ## Layout
 
@@ -80,7 +80,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Acquisition time with the LMS change | at most half of release 1.0 on the whole-sample and the half-sample 30 dB case, every stream, three seeds each | met on whole-sample paths, 0.39 to 0.49 (8,685 to 12,013 samples after the start-up pass against 19,949 to 28,141); missed on half-sample paths, 0.87 to 1.05 (known issue 10). Release 1.0 measured first at fd8841e, the change at commit dd6ceb9 | runs/lms-change.md, `make eqmodel-results` |
 | Leakage bound | the largest weight inside the bound that the specification derives, with leakage on, on an ill-conditioned channel and with a noise-only antenna | met: 0.639 against 0.791 on the line-of-sight channel of condition number 7.3, where the weights grow towards 0.93 without leakage (0.694 after 600,000 samples), and 0.042 against 0.189 on the noise-only antenna, where leakage on and off differ little (commit dd6ceb9) | runs/lms-change.md |
 | Model with the new terms off | release 1.0 bit for bit | met: 36 CI model cases give the 180 output files of the model built at fd8841e with leakage off and the staircase off, checked in CI | `make test-eqmodel-release` |
-| LMS unit size | at most 1.1 times release 1.0 in LUTs, flip-flops and multipliers, no block RAM added | missed in LUTs: 10,596 against 9,396 (1.128), flip-flops 9,048 against 8,616 (1.050), multipliers 28 and block RAMs 0 as before, by the per-unit synthesis (commit 63a37d7, known issue 27). The same four instances in the whole design's flat synthesis take 11,126 LUTs and 9,032 flip-flops against 9,826 and 8,600 (commit be0cade against fd8841e) | runs/lms-change-rtl.md, `make units` |
+| LMS unit size | at most 1.1 times release 1.0 in LUTs, flip-flops and multipliers, no block RAM added | met with the interpolating load and the first stage: 10,200 LUTs against 9,396 (1.086), flip-flops 8,720 against 8,616 (1.012), multipliers 28 and block RAMs 0 as before, by the per-unit synthesis (commit 1ae5e01, against 10,596 LUTs with the staircase). The same four instances in the whole design's flat synthesis take 10,656 LUTs and 8,701 flip-flops against 9,826 and 8,600 | runs/lms-load-rtl.md, `make units` |
 | Whole- and half-sample paths | no re-centering in steady state | met, no shift in 300,000 samples (commit 3fafe88) | runs/model-whole-half.md |
 | Start-up without pilot | search fails, every delay legal | met, 16 of 16 fail (commit 3fafe88) | runs/model-startup-range.md |
 | Silent or noise-only antenna | search fails and leaves the entry as it was | met, 8 of 8 entries fail and keep their state, real paths pass with 21 % margin (commit 3fafe88) | runs/model-startup-range.md |
@@ -90,7 +90,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
 | Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them. The counter block passes its own bench at 32 bits and at a width that saturates (commit 7f34a56) | `make test-eth`, runs/ooc-eth.md |
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
-| Core RTL against the model | bit for bit, every entry re-centering | 61 short cases under random stalls in CI with the leakage and the staircase at their reset values, among them 7 staircase cases (stage ends on the ratio and on the largest count, each field of `acquire` written in mid-TRACK, a search pass commanded during a staircase, `mu_acquire` above `mu_track`, `mu_track` written during a staircase, the off values), the 18 new model unit cases, and search_overlap, whose search switch falls on a re-centering of its stream; `acquire_status` is compared with the model's stage lines in every period. The 700,000-sample case in which all 16 entries re-center in both directions passes with both terms on, 28 switches (commit 63a37d7) | `make test-core`, `make test-core-long`, runs/lms-change-rtl.md |
+| Core RTL against the model | bit for bit, every entry re-centering | 64 short cases under random stalls in CI with the leakage, the interpolating load and the first stage at their reset values, among them 5 first-stage cases (ended by its count, `mu_acquire` above `mu_track`, `mu_track` and `stage_length` written during a stage, a search pass commanded during a stage), 4 load cases (both bins, peaks at lags 0 and 63, a fractional load from a pass in TRACK, the load bit written in mid-TRACK), the off values, the model unit cases, and search_overlap, whose search switch falls on a re-centering of its stream; `acquire_status` is compared with the model's stage lines in every period. The 700,000-sample case in which all 16 entries re-center in both directions passes at the reset values, 28 switches (commit e97ba99) | `make test-core`, `make test-core-long`, runs/lms-load-rtl.md |
 | Top level, pins to pins, against the model | bit for bit, markers included | every CI case passes, and every case checks that the front end sends whole frames (commit 211cee8); the short drift case needs at least four entries re-centered with shifts both ways and re-centers six. Of the full-length cases, relink-long (60 relinks), clock-loss-2, linkup-2 and shift-2 pass (commit b3f941b), and drift-long, on the 700,000-sample channel of the core's long case, passes with link-up 499 us after the front end starts, the core input from record 0 in one run, all 341 output frames equal to the model and all 16 entries re-centered (commit 211cee8). Its earlier slow start came from a lead-in that wrapped the file through its short last frame, which the receive path rightly took as lost alignment (runs/top-long.md) | `make test-top`, `make test-top-long` |
 | Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run. With acquire written in every field before the trigger and again inside the trace, and a staircase in all four streams inside it, 48,103 outputs are equal (replay-acquire, commit 713ffaf) | runs/top-replay.md, runs/trace-findings.md, `make test-top`, `make test-replay-long` |
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone; 2674.44 after every start with a link PLL reference delayed by 2.55 ns, and the same bit in the link bench at reference delays over a whole 5 ns period (commit 196f6c4) | `make test-top`, `make test-link`, doc/spec/links.rst |
@@ -101,7 +101,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | missed on one seed: sys_clk 157.63 and 178.60 MHz, core_clk 80.42 and 81.51 MHz (commit 27e39ee, known issue 28), against 174.34 and 172.44 MHz at commit 0b655e5 and 60.52 and 58.68 MHz at commit 8c483cd. Seeds 3 and 5 missed sys_clk at 0b655e5 (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md, runs/trace-findings.md |
-| Core alone | 67 MHz out of context | met with the LMS change: 70.64 and 70.50 MHz routed on seeds 1 and 2 (commit 801db28), against 69.03 MHz before it (commit 58fe7ee) | runs/lms-change-rtl.md, runs/ooc-core.md |
+| Core alone | 67 MHz out of context | met with the interpolating load and the first stage: 70.00 and 70.47 MHz routed on seeds 1 and 2 (commit e97ba99), against 70.64 and 70.50 MHz with the staircase (commit 801db28) | runs/lms-load-rtl.md, runs/lms-change-rtl.md, runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
@@ -117,7 +117,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Interface document | every port, register field, frame format, protocol and trace format, with the outcome wherever requests meet | written; each rule names its test or is marked untested (known issue 22) | doc/interface.rst |
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
-| Planted faults in CI | each caught | 8 of 8 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint, LMS staircase) with `make faults` in CI (commit be0cade), 7 of 7 before the LMS change (commit f3d3067). F005 does not build and is replaced by F008. Of the LMS draw, F009 is equivalent and F010 to F012 do not build, so F013 is its active row | tests/faults/table.tsv, runs/trace.md, runs/lms-change-rtl.md |
+| Planted faults in CI | each caught | 8 of 8 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint, LMS staircase) with `make faults` in CI (commit be0cade), 7 of 7 before the LMS change (commit f3d3067). F005 does not build and is replaced by F008. Of the LMS draw, F009 is equivalent and F010 to F012 do not build, so F013 was its active row. All five are deleted with the staircase, and F014 in the first stage is caught by `test-core` in a run of its own (commit 459ad23), not yet by `make faults` as a whole | tests/faults/table.tsv, runs/trace.md, runs/lms-change-rtl.md |
 | CI | about twenty minutes | every stage passes in 9 min 30 s on a clean clone with an empty HOME under `.ci/run` (commit a5f1c03, the release 1.1 RTL). every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
 
 
@@ -151,6 +151,6 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
-27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,596 LUTs against 9,396 at release 1.0, 1.128 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 219 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small. A symbol count shared by the four streams would save about 110 LUTs and needs a change of the specification, so it would not close the gap on its own (runs/lms-change-rtl.md).
+27. **LMS unit inside its tenth by a small margin.** With the interpolating load and the first stage the four `eq_lms` take 10,200 LUTs, 1.086 times release 1.0 against the limit of 1.10, where the staircase took 10,596 (1.128). The margin of 135 LUTs is about the 140 LUTs that the per-unit count moves with the order of equal source, so a later change of `eq_lms` can put the unit over its limit without adding logic (runs/lms-load-rtl.md, runs/lms-change-rtl.md).
 28. **Trace unit alone misses 167 MHz on one seed.** The stop on a horizon, the samples held before a late trigger and the reset window of the core events added about 210 LUTs to the unit. Out of context sys_clk reaches 157.63 and 178.60 MHz on seeds 1 and 2 (commit 27e39ee), and 172.15 and 161.63 MHz one change earlier, so each time one seed misses 167 MHz. The failing path at 27e39ee has three logic levels and 83 % routing, so placement decides it, and no floorplan or register change was tried (runs/trace-findings.md).
 29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path runs in the trace unit's event sorter on core_clk, from an entry register through the insertion compare of its 16 slots into the leaving record (20.82 ns and 28 levels, 20.30 ns and 26 levels). The sorter is unchanged since release 1.0, where it was about 16 to 17 ns, and it is placed freely beside the core, which the LMS change made denser. Pipelining the insertion compare, or a region for the sorter, was not tried.
