@@ -1,6 +1,6 @@
 # Interpolating peak load and first acquisition stage in the core RTL
 
-The RTL follows the model of commit 1ea57b2 (specification, LMS, Interpolating load and Acquisition stages). The search classifies each result into a load bin from the larger neighbour's power against 23/32 of the peak's, with lags 0 and 63 always in the whole-sample bin. The controller passes the bin with the peak weight and the half flag, gated by `load_enable` as it stands in the period of the decision. Each stream's `eq_lms` keeps the bin beside the peak tap until its switch, and the switch takes the four factors from `eq_load_table` in place of the fixed 1.0 on the peak tap, through the same product, rounding and saturation as before. No multiplier and no weight store are added. `eq_load_table` is generated from `model/load_table.mem` by `scripts/gen_load_table.py`, and `make test-core` first checks the committed table against the generator (`check-load-table`), which also refuses a bin 0 that is not the single-tap load.
+The RTL follows the model of commit 1ea57b2, which is its bit-exact reference. The search classifies each result into a load bin from the larger neighbour's power against 23/32 of the peak's, with lags 0 and 63 always in the whole-sample bin. The controller passes the bin with the peak weight and the half flag, gated by `load_enable` as it stands in the period of the decision. Each stream's `eq_lms` keeps the bin beside the peak tap until its switch, and the switch takes the four factors from `eq_load_table` in place of the fixed 1.0 on the peak tap, through the same product, rounding and saturation as before. No multiplier and no weight store are added. `eq_load_table` is generated from `model/load_table.mem` by `scripts/gen_load_table.py`, and `make test-core` first checks the committed table against the generator (`check-load-table`), which also refuses a bin 0 that is not the single-tap load.
 
 `eq_acquire` now holds one stage per stream: the step, the running flag and an 18-bit count of the symbols with a reference in TRACK. The stage ends when the count reaches `stage_length` times 64, with `stage_length` read in every period, or when `mu_track` is written at or below the step. The start, the end decision in phase 1 and its effect at the end of the next phase 0 keep the timing of the staircase, so no latency changes. The block sums, the serial threshold and the latched rule are gone. `acquire` has the new fields and write mask 0x0FFF7F, and its reset value 0x000066 is set in `eq_ctrl`, in the trace unit's copy (`ACQUIRE_RESET`), in the core bench and in the trace bench.
 
@@ -86,4 +86,4 @@ F009 to F013 sat on lines of the staircase that no longer exist. They are now `d
 - The complete design was not placed or routed, so the design is not closed again on the device by this record.
 - The four-state run, the gate-level smoke case and coverage were not run.
 - The model unit tests (`make test-modeltest`) fail in 311 of 1,420 tests, because the independent reference in tests/model still holds the staircase. The model's unit cases named stair_* run in `test-core` bit for bit, but their `acquire` values now read as the new fields.
-- The interface document's table of requests that meet still names the staircase cases of `test-core`.
+- The specification (Algorithm, Acquisition step) and the interface document (`acquire`, `acquire_status` and the table of requests that meet) still describe the staircase and name its cases of `test-core`.
