@@ -73,6 +73,14 @@ The new checks of tb/core/run_cases.py were each run on outputs that must fail t
 
 `make test-top` at commit 71782a4 passes 36 of 36 (the nine top-level cases with replay and drift-short, 6 loopback cases and 21 planted bench faults, each caught) in 7 min 9 s. `make test-trace`, `make test-replay-host` and `make test-eqmodel-release` pass at commit 459ad23, and `make lint` at commit e97ba99, all with the RTL of 1ae5e01.
 
+### Replay with acquire written
+
+The replay-acquire case of `make test-replay-long` writes `acquire` 0x001005 before the trigger (`mu_acquire` 5, leakage and load off, a stage of 16 blocks) and a second value at sample 20,000 inside the trace. Its first run at commit 71782a4 wrote 0x002045 there (load on, 32 blocks) and failed one check:
+
+    FAIL: replay of the trace with the first configuration change dropped differs from the launched outputs (0 differ)
+
+The replay itself was exact, but neither field changes an output after the stage has ended and before a search, so the planted copy without that record could not differ. The case now writes 0x002065, which also turns leakage on, and passes all 39 checks at commit 408d9f7 (`run_cases.py --only replay-acquire` on tests/cases/top_replay_long.list, 213 s): the stages of all four streams were seen running at step 5 at sample 10,561 and ended by sample 12,761, 48,102 launched outputs equal the replay, and the replay without the record differs from sample 20,515 on.
+
 ## Fault rows
 
 F009 to F013 sat on lines of the staircase that no longer exist. They are now `deleted`, a status added to scripts/plant_faults.py for a row whose line went with its logic, with their earlier findings kept in the notes. A run now stops when a deleted row's line is still in its file, and refuses a status it does not know. `make fault-draw FAULT_SEED=20261230 FAULT_AREAS=rtl/core/eq_acquire.v` drew F014, which holds the symbol count at zero. `scripts/plant_faults.py run --jobs 1 --build build F014` caught it (1 min 15 s): the copy lints, and `test-core` fails in the five stage cases, first on `acquire_status`:
@@ -82,7 +90,6 @@ F009 to F013 sat on lines of the staircase that no longer exist. They are now `d
 ## Not run or not met
 
 - `make faults` was not run as a whole, only F014.
-- `test-replay-long` is recorded in the commit that follows this one.
 - The complete design was not placed or routed, so the design is not closed again on the device by this record.
 - The four-state run, the gate-level smoke case and coverage were not run.
 - The model unit tests (`make test-modeltest`) fail in 311 of 1,420 tests, because the independent reference in tests/model still holds the staircase. The model's unit cases named stair_* run in `test-core` bit for bit, but their `acquire` values now read as the new fields.
