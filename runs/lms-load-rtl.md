@@ -87,9 +87,10 @@ F009 to F013 sat on lines of the staircase that no longer exist. They are now `d
 
     tb_core: period 11407: acquire_status stream 0 stage 5 running, model stage 7 stopped
 
+`make faults` at commit 408d9f7 then caught all 8 active rows (F001 to F004, F006 to F008 and F014) in 4 min 5 s on three jobs.
+
 ## Not run or not met
 
-- `make faults` was not run as a whole, only F014.
 - The complete design was not placed or routed, so the design is not closed again on the device by this record.
 - The four-state run, the gate-level smoke case and coverage were not run.
 - The model unit tests (`make test-modeltest`) fail in 311 of 1,420 tests, because the independent reference in tests/model still holds the staircase. The model's unit cases named stair_* run in `test-core` bit for bit, but their `acquire` values now read as the new fields.
