@@ -92,7 +92,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
 | Core RTL against the model | bit for bit, every entry re-centering | 64 short cases under random stalls in CI with the leakage, the interpolating load and the first stage at their reset values, among them 5 first-stage cases (ended by its count, `mu_acquire` above `mu_track`, `mu_track` and `stage_length` written during a stage, a search pass commanded during a stage), 4 load cases (both bins, peaks at lags 0 and 63, a fractional load from a pass in TRACK, the load bit written in mid-TRACK), the off values, the model unit cases, and search_overlap, whose search switch falls on a re-centering of its stream; `acquire_status` is compared with the model's stage lines in every period. The 700,000-sample case in which all 16 entries re-center in both directions passes at the reset values, 28 switches (commit e97ba99) | `make test-core`, `make test-core-long`, runs/lms-load-rtl.md |
 | Top level, pins to pins, against the model | bit for bit, markers included | every CI case passes, and every case checks that the front end sends whole frames (commit 211cee8); the short drift case needs at least four entries re-centered with shifts both ways and re-centers six. Of the full-length cases, relink-long (60 relinks), clock-loss-2, linkup-2 and shift-2 pass (commit b3f941b), and drift-long, on the 700,000-sample channel of the core's long case, passes with link-up 499 us after the front end starts, the core input from record 0 in one run, all 341 output frames equal to the model and all 16 entries re-centered (commit 211cee8). Its earlier slow start came from a lead-in that wrapped the file through its short last frame, which the receive path rightly took as lost alignment (runs/top-long.md) | `make test-top`, `make test-top-long` |
-| Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run. With acquire written in every field before the trigger and again inside the trace, and a staircase in all four streams inside it, 48,103 outputs are equal (replay-acquire, commit 713ffaf) | runs/top-replay.md, runs/trace-findings.md, `make test-top`, `make test-replay-long` |
+| Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run. With acquire written away from its reset value before the trigger (load and leakage off, a first stage of 16 blocks) and again inside the trace, and a first stage in all four streams inside it, 48,102 outputs are equal (replay-acquire, commit c0fca07) | runs/top-replay.md, runs/trace-findings.md, `make test-top`, `make test-replay-long` |
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone; 2674.44 after every start with a link PLL reference delayed by 2.55 ns, and the same bit in the link bench at reference delays over a whole 5 ns period (commit 196f6c4) | `make test-top`, `make test-link`, doc/spec/links.rst |
 | Clock loss, frequency step, stale register write | fallback, bus up, relink without reprogramming | passes, fallback 0.052 us after a frequency step | `make test-top` |
 | Link-up on constant samples from every bit offset, error bursts, framing shift | lock at the right offset, same latency, no sample from a failed lane word reaches the core | passes in CI (top-level seed 5, and the link bench, which checks every sample written into the receive bridge) and in the full-length shift-2 (seed 15, commit 9026c4f) | `make test-link`, `make test-top`, `make test-top-long` |

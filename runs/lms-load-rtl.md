@@ -81,6 +81,8 @@ The replay-acquire case of `make test-replay-long` writes `acquire` 0x001005 bef
 
 The replay itself was exact, but neither field changes an output after the stage has ended and before a search, so the planted copy without that record could not differ. The case now writes 0x002065, which also turns leakage on, and passes all 39 checks at commit 408d9f7 (`run_cases.py --only replay-acquire` on tests/cases/top_replay_long.list, 213 s): the stages of all four streams were seen running at step 5 at sample 10,561 and ended by sample 12,761, 48,102 launched outputs equal the replay, and the replay without the record differs from sample 20,515 on.
 
+`make test-replay-long` at commit c0fca07 then passed both cases in 13 min 21 s on two jobs: replay-long (34 checks, 202,705 launched outputs equal the replay, 800 s) and replay-acquire (39 checks, 206 s).
+
 ## Fault rows
 
 F009 to F013 sat on lines of the staircase that no longer exist. They are now `deleted`, a status added to scripts/plant_faults.py for a row whose line went with its logic, with their earlier findings kept in the notes. A run now stops when a deleted row's line is still in its file, and refuses a status it does not know. `make fault-draw FAULT_SEED=20261230 FAULT_AREAS=rtl/core/eq_acquire.v` drew F014, which holds the symbol count at zero. `scripts/plant_faults.py run --jobs 1 --build build F014` caught it (1 min 15 s): the copy lints, and `test-core` fails in the five stage cases, first on `acquire_status`:
