@@ -83,6 +83,10 @@ The replay itself was exact, but neither field changes an output after the stage
 
 `make test-replay-long` at commit c0fca07 then passed both cases in 13 min 21 s on two jobs: replay-long (34 checks, 202,705 launched outputs equal the replay, 800 s) and replay-acquire (39 checks, 206 s).
 
+### Line coverage
+
+`make coverage-top` at commit 3293340 (the top-level CI cases built with line coverage) gives 93.88 % against the minimum of 90 %. The load table and the classification are covered. Three lines of `eq_acquire` are not, the count and the end of a stage by its count, because every top-level CI case runs with the first stage off at its reset value. The core cases reach them, but the unit benches' coverage (`make coverage-units`) was not run.
+
 ## Fault rows
 
 F009 to F013 sat on lines of the staircase that no longer exist. They are now `deleted`, a status added to scripts/plant_faults.py for a row whose line went with its logic, with their earlier findings kept in the notes. A run now stops when a deleted row's line is still in its file, and refuses a status it does not know. `make fault-draw FAULT_SEED=20261230 FAULT_AREAS=rtl/core/eq_acquire.v` drew F014, which holds the symbol count at zero. `scripts/plant_faults.py run --jobs 1 --build build F014` caught it (1 min 15 s): the copy lints, and `test-core` fails in the five stage cases, first on `acquire_status`:
@@ -94,6 +98,6 @@ F009 to F013 sat on lines of the staircase that no longer exist. They are now `d
 ## Not run or not met
 
 - The complete design was not placed or routed, so the design is not closed again on the device by this record.
-- The four-state run, the gate-level smoke case and coverage were not run.
+- The four-state run, the gate-level smoke case and the unit benches' coverage were not run.
 - The model unit tests (`make test-modeltest`) fail in 311 of 1,420 tests, because the independent reference in tests/model still holds the staircase. The model's unit cases named stair_* run in `test-core` bit for bit, but their `acquire` values now read as the new fields.
 - The specification (Algorithm, Acquisition step) and the interface document (`acquire`, `acquire_status` and the table of requests that meet) still describe the staircase and name its cases of `test-core`.
