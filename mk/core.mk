@@ -17,7 +17,7 @@ CORE_CASES := --list tests/cases/core_ci.list $(CORE_UNIT_CASES)
 
 CORE_LONG_CASES := --list tests/cases/core_long.list
 
-.PHONY: test-core test-core-long core-sources check-projection-table projection-table
+.PHONY: test-core test-core-long core-sources check-projection-table projection-table check-load-table load-table
 
 CI_TARGETS += test-core
 FULL_TARGETS += test-core-long
@@ -31,6 +31,14 @@ check-projection-table:
 	$(PYTHON_SYS) scripts/gen_projection_table.py --output $(CORE_BUILD)/eq_projection_table.v \
 	    --compare rtl/core/eq_projection_table.v
 
+# and so is the factor table of the interpolating peak load
+load-table:
+	$(PYTHON_SYS) scripts/gen_load_table.py --output rtl/core/eq_load_table.v
+
+check-load-table:
+	@mkdir -p $(CORE_BUILD)
+	$(PYTHON_SYS) scripts/gen_load_table.py --output $(CORE_BUILD)/eq_load_table.v --compare rtl/core/eq_load_table.v
+
 # content stamp, rewritten only when the sources or flags change
 $(CORE_BUILD)/bench.sha256: core-sources
 	@mkdir -p $(@D)
@@ -42,7 +50,7 @@ $(CORE_BENCH): $(CORE_BUILD)/bench.sha256
 	$(CORE_VERILATOR) -Mdir $(CORE_BUILD)/obj -o tb_core $(abspath $(CORE_RTL) $(CORE_BENCH_SOURCES)) \
 	    > $(CORE_BUILD)/verilator.log
 
-test-core: check-projection-table $(CORE_BENCH) $(CORE_EQMODEL)
+test-core: check-projection-table check-load-table $(CORE_BENCH) $(CORE_EQMODEL)
 	rm -rf $(CORE_BUILD)/cases
 	$(CORE_RUN) --folder $(CORE_BUILD)/cases $(CORE_CASES)
 
@@ -69,10 +77,16 @@ $(CORE_OOC)/eq_core.json: $(CORE_BUILD)/synth.sha256
 	yosys -q -l $(CORE_OOC)/yosys.log -p "read_verilog $(CORE_ECP5); $(CORE_SYNTH) -json $@; tee -q -o $(CORE_OOC)/stat.txt stat"
 
 # nextpnr exits with an error when timing fails; the summary judges the log
-$(CORE_OOC)/report.json: $(CORE_OOC)/eq_core.json
-	rm -f $@ $(CORE_OOC)/nextpnr.log
-	-FLOORPLAN_CORE= $(CORE_PNR) --json $< --report $@ --log $(CORE_OOC)/nextpnr.log > /dev/null 2>&1
-	test -s $(CORE_OOC)/nextpnr.log && touch $@
+# Each seed has a folder of its own, so that two seeds can be placed side by side on one netlist
+# (make ooc-core CORE_SEED=2 beside the default seed 1, after the netlist is made).
+CORE_SEED ?= 1
+CORE_OOC_SEED := $(CORE_OOC)/seed$(CORE_SEED)
 
-ooc-core: $(CORE_OOC)/report.json
-	$(PYTHON_SYS) tb/core/ooc_summary.py --json $(CORE_OOC)/eq_core.json --log $(CORE_OOC)/nextpnr.log
+$(CORE_OOC_SEED)/report.json: $(CORE_OOC)/eq_core.json
+	@mkdir -p $(@D)
+	rm -f $@ $(@D)/nextpnr.log
+	-FLOORPLAN_CORE= $(CORE_PNR) --seed $(CORE_SEED) --json $< --report $@ --log $(@D)/nextpnr.log > /dev/null 2>&1
+	test -s $(@D)/nextpnr.log && touch $@
+
+ooc-core: $(CORE_OOC_SEED)/report.json
+	$(PYTHON_SYS) tb/core/ooc_summary.py --json $(CORE_OOC)/eq_core.json --log $(CORE_OOC_SEED)/nextpnr.log
