@@ -70,11 +70,11 @@ check-projection:
 CI_TARGETS += check-projection
 
 # so must the window table of the peak load
-.PHONY: check-load-table
-check-load-table:
+.PHONY: check-load-generator
+check-load-generator:
 	$(PYTHON_SYS) scripts/load_table.py --check
 
-CI_TARGETS += check-load-table
+CI_TARGETS += check-load-generator
 
 # full-length result runs, about nine minutes on three cores, most of it the 16.8 million samples of model_range
 MODEL_RESULTS_JOBS ?= 3
