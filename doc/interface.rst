@@ -1124,7 +1124,7 @@ The header is always current, also while capture runs. The configuration words s
      - core
      - search switch
      - entry e
-     - bits 7:0 new D, bit 8 peak load
+     - bits 7:0 new D, bit 8 peak load in either bin (the bin is not recorded, because the replay forms it again from the stored samples)
    * - 0x05
      - core
      - search failure
