@@ -75,18 +75,18 @@ Each figure names the run record that holds it and the commit it was made at. Th
 
 | Item | Target | Result | Record |
 |---|---|---|---|
-| Post-equalization SNR, 256-QAM, 30 dB input | within 1 dB of the MMSE equalizer of the same span | met with the leakage and the acquisition staircase at their reset values: 29.29 to 29.36 dB against 30.00 dB from sample 60,000 (commit dd6ceb9), as in release 1.0 (29.29 to 29.41 dB, commit 3fafe88). With eight TRAIN frames as in release 1.0 the last TRAIN frame is 27.07 to 28.19 dB with leakage on and 27.04 to 28.18 dB with it off | runs/lms-change.md, runs/model-snr30.md |
-| SNR through each re-centering | within 0.5 dB of steady state | met: largest drop 0.32 dB over 20 switches in both directions with the new terms at their reset values (commit dd6ceb9), against 0.37 dB in release 1.0 (commit 3fafe88), four of them with all entries of one stream at the threshold together, at 0.5 to 0.65 ppm | runs/lms-change.md, runs/model-drift.md |
-| Acquisition time with the LMS change | at most half of release 1.0 on the whole-sample and the half-sample 30 dB case, every stream, three seeds each | met on whole-sample paths, 0.39 to 0.49 (8,685 to 12,013 samples after the start-up pass against 19,949 to 28,141); missed on half-sample paths, 0.87 to 1.05 (known issue 10). Release 1.0 measured first at fd8841e, the change at commit dd6ceb9 | runs/lms-change.md, `make eqmodel-results` |
-| Leakage bound | the largest weight inside the bound that the specification derives, with leakage on, on an ill-conditioned channel and with a noise-only antenna | met: 0.639 against 0.791 on the line-of-sight channel of condition number 7.3, where the weights grow towards 0.93 without leakage (0.694 after 600,000 samples), and 0.042 against 0.189 on the noise-only antenna, where leakage on and off differ little (commit dd6ceb9) | runs/lms-change.md |
-| Model with the new terms off | release 1.0 bit for bit | met: 36 CI model cases give the 180 output files of the model built at fd8841e with leakage off and the staircase off, checked in CI | `make test-eqmodel-release` |
+| Post-equalization SNR, 256-QAM, 30 dB input | within 1 dB of the MMSE equalizer of the same span | met with the leakage, the interpolating load and the first stage at their reset values: 29.29 to 29.36 dB against 30.00 dB from sample 60,000 (commit 6f6be0e), as in release 1.0 (29.29 to 29.41 dB, commit 3fafe88). With eight TRAIN frames as in release 1.0 the last TRAIN frame is 27.07 to 28.19 dB with leakage on and 27.04 to 28.18 dB with it off | runs/lms-load.md, runs/model-snr30.md |
+| SNR through each re-centering | within 0.5 dB of steady state | met: largest drop 0.45 dB over 20 switches in both directions at the reset values (commit 6f6be0e), against 0.37 dB in release 1.0 (commit 3fafe88), four of them with all entries of one stream at the threshold together, at 0.5 to 0.65 ppm | runs/lms-load.md, runs/model-drift.md |
+| Acquisition time with the LMS change | at most half of release 1.0 on the whole-sample and the half-sample 30 dB case, every stream, three seeds each, and the 25 dB cases acquiring by the steady-state definition | met at 30 dB: whole-sample 0.38 to 0.44 (8,429 to 10,733 samples after the start-up pass against 19,949 to 28,141), half-sample 0.04 to 0.07 (8,685 to 10,733 against 154,861 to 201,197). The shorter TRAIN (`train_frames` 1) gives the whole-sample gain (1.00 to 1.06 with eight frames) and the interpolating load the half-sample gain (0.99 to 1.11 without it), while the first stage (off at reset) and the leakage add nothing. The quarter-sample case, reported only, is 0.47 to 1.23. At 25 dB the half-sample case acquires on every stream and the whole-sample case misses on 4 of 12 streams (known issue 10). Release 1.0 measured at fd8841e, the change at commit 6f6be0e | runs/lms-load.md, `make eqmodel-results` |
+| Leakage bound | the largest weight inside the bound that the specification derives, with leakage on, on an ill-conditioned channel and with a noise-only antenna | met: 0.633 against 0.793 on the line-of-sight channel of condition number 7.3, where the weights grow without leakage (0.677 after 600,000 samples), and 0.038 against 0.188 on the noise-only antenna (commit 6f6be0e) | runs/lms-load.md, runs/lms-change.md |
+| Model with the new terms off | release 1.0 bit for bit | met: 36 CI model cases give the 180 output files of the model built at fd8841e with leakage, the interpolating load and the first stage off, checked in CI | `make test-eqmodel-release` |
 | LMS unit size | at most 1.1 times release 1.0 in LUTs, flip-flops and multipliers, no block RAM added | met with the interpolating load and the first stage: 10,200 LUTs against 9,396 (1.086), flip-flops 8,720 against 8,616 (1.012), multipliers 28 and block RAMs 0 as before, by the per-unit synthesis (commit 1ae5e01, against 10,596 LUTs with the staircase). The same four instances in the whole design's flat synthesis take 10,656 LUTs and 8,701 flip-flops against 9,826 and 8,600 | runs/lms-load-rtl.md, `make units` |
 | Whole- and half-sample paths | no re-centering in steady state | met, no shift in 300,000 samples (commit 3fafe88) | runs/model-whole-half.md |
 | Start-up without pilot | search fails, every delay legal | met, 16 of 16 fail (commit 3fafe88) | runs/model-startup-range.md |
 | Silent or noise-only antenna | search fails and leaves the entry as it was | met, 8 of 8 entries fail and keep their state, real paths pass with 21 % margin (commit 3fafe88) | runs/model-startup-range.md |
 | Drift against both ends of the delay range | shifts refused and reported | met, refusals at D_min and D_max, 8 counted (commit 3fafe88) | runs/model-startup-range.md |
 | Search pass commanded in TRACK | no loss through the pass | met, the mode stays TRACK and no window is worse than without the pass (commit 3fafe88) | runs/model-search-track.md |
-| Model against its independent unit tests | bit for bit | 1,420 tests pass on 48 cases, with the model bit for bit equal to the independent reference on every case, wait and stage events included. 18 of the cases cover the leaky update and the acquisition staircase, and each of 24 faults planted one rule at a time in copies of the reference is seen by a case or a check. 17 of 18 planted model faults are caught. The off-by-one spacing fault is planted but not reached, because with N_gap = 2,051 only a search switch could show it and no case has one in that place (commit 83f8bc4) | `make test-modeltest`, `make modeltest-faults`, `make modeltest-reference-faults` |
+| Model against its independent unit tests | bit for bit | 1,722 tests pass on 53 cases, with the model bit for bit equal to the independent reference on every case, wait, stage and classify events included. 19 of the cases cover the first stage and the interpolating load, and each of 39 faults planted one rule at a time in copies of the reference is seen by a case or a check. 17 of 18 planted model faults are caught. The off-by-one spacing fault is planted but not reached, because with N_gap = 2,051 only a search switch could show it and no case has one in that place (commit 6002a25) | `make test-modeltest`, `make modeltest-faults`, `make modeltest-reference-faults` |
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
 | Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them. The counter block passes its own bench at 32 bits and at a width that saturates (commit 7f34a56) | `make test-eth`, runs/ooc-eth.md |
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
@@ -134,7 +134,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The transmit framer's launch-slot compare is registered a cycle ahead (commit cf3f330), and a simulation assertion checks the registered compare against the direct one in every link and top-level case. `make test-link-plants` breaks it in a copy and requires the assertion's message (7 of 7 caught).
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2). The copy includes `acquire` in header word 43, kept as one constant in the trace unit.
-10. **Acquisition on half-sample paths is not halved.** With the leakage and the acquisition staircase at their reset values the whole-sample 30 dB case acquires in 0.39 to 0.49 of release 1.0's time on every stream and seed, but the half-sample case takes 0.87 to 1.05 of it, against at most 0.5 (commit dd6ceb9, runs/lms-change.md). A half-sample path starts from a peak load on one tap, so what remains of its error lies in the slowest mode of the window, which needs about 20,000 samples at each of the steps 5 and 6. Blocks short enough to let a whole-sample path reach ``mu_track`` 7 within half its release time scatter by 5 to 10 % from block to block, so every stage ends at its least block count on both kinds of path. Blocks of 4,096 symbols separate the two (half-sample 0.45 to 0.68 of release 1.0, the best figure) but make the whole-sample case 1.16 to 4.57 times slower. Seven settings of the stage rule were run, of three kinds (the first stage at 5 with short blocks, at 5 with long blocks, at 6 with short and with long blocks), and none halves both cases. A fix needs a change of the specification and its review, for example a peak load split over the two taps on either side of a fractional path, which the search already tells apart. Blocks of 512 symbols also take the pilot block in every other block, so the block sums of a half-sample path alternate with the frame.
+10. **The 25 dB whole-sample acquisition case misses.** By the steady-state definition (within 0.5 dB of the mean of the stream's last 100,000 samples) the half-sample 25 dB case acquires on every stream, but the whole-sample one does not: stream 1 of seed 16 never stays within the band to the end of the run, and three other streams take 80,877 to 301,037 samples (commit 6f6be0e, runs/lms-load.md). The 8,192-sample windows of that case scatter by 0.13 to 0.24 dB around the steady state and their lowest values lie 0.3 to 0.7 dB below it, so in a run of 400,000 samples a late window crosses the band by chance. Release 1.0 acquires on the same seeds only after up to 278,000 samples for the same reason, and with leakage off the same seeds happen to stay inside. No change of the design was tried against it. The 1 dB definition holds at the reset step down to 29 dB on whole-sample paths and 26 dB on half-sample paths. The quarter-sample case, which the two bins load as whole-sample paths in most entries, acquires in 0.47 to 1.23 of release 1.0.
 11. **Evidence from one seed.** The LMS steps and the energy smoothing were derived by analysis and checked on one or two seeds of the 30 dB channel only.
 12. **Murphi outside CI.** `make model` needs the Debian package rumur, which `.ci/run` does not install because the models run outside CI.
 13. **SDRAM pin timing rests on assumed terms.** `sdram_clk` leaves from its output DDR cell on sdram_pin_clk, a reference PLL output 2.75 ns after sys_clk, and every SDRAM register sits in its pin's I/O cell on sys_clk: command, address and mask, and on each data pin the write word, its output enable and the read capture (commit fd8841e). The budgets close on every seed: command 0.55 ns setup and 3.75 ns hold at the part, write data 0.55 and 3.70 ns, read capture 0.60 and 1.80 ns (runs/top/io-budgets.md). The margins rest on 0.7 ns of assumed skew, mismatch and board terms and on an assumed 1.5 to 3.0 ns clock-to-pin delay of the DDR cell, because the data sheet figures for it were not found (runs/top/sdram-clock.md), and they are the same on every seed because nextpnr gives the I/O cell routes fixed delays. The trace bench has no setup or hold figures, so it passes any phase from 0.5 to 4.5 ns and fails from 5 ns on. tRC, tRFC, tRRD and tMRD are taken from a comparable part's data sheet, because the fitted part's table was not available (see the SDRAM chapter). The ASIC has no such pins, so this concerns the prototype only.
