@@ -102,6 +102,16 @@ module trace_capture #(
         else if (accept)
             n_next <= n_next + 32'd1;
 
+    // low bits of s_next - HOLD - 1, the newest index that has waited its hold
+    localparam [KEY_BITS-1:0] HELD_RESET = (1 << KEY_BITS) - HOLD_END;
+    reg [KEY_BITS-1:0] held_key;
+
+    always @(posedge core_clk or posedge capture_rst)
+        if (capture_rst)
+            held_key <= HELD_RESET;
+        else if (accept)
+            held_key <= held_key + 1'b1;
+
     wire [31:0] offset = s_next - n_next;
 
     // The core's event queue is not cleared by core_rst, so until the first sample after a core reset
@@ -354,8 +364,7 @@ module trace_capture #(
 
     trace_sorter #(
         .WIDTH(104),
-        .KEY_BITS(KEY_BITS),
-        .HOLD(HOLD)
+        .KEY_BITS(KEY_BITS)
     ) u_sorter (
         .clk(core_clk),
         .rst(capture_rst),
@@ -363,6 +372,7 @@ module trace_capture #(
         .in_key(insert_entry[72 +: KEY_BITS]),
         .in_data(insert_entry),
         .now(s_next[KEY_BITS-1:0]),
+        .held_key(held_key),
         .flush(stalled),
         .out_ready(record_level < 5'd14),
         .out_valid(record_push),
