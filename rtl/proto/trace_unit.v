@@ -588,7 +588,7 @@ module trace_unit #(
     // a drop waits until a first-sample candidate from the trigger or a forced drop has reached cache_old
     reg  cache_shadow;
     reg  drop_armed;
-    wire fold_drop = drop_armed && (cache_old || forced_needed);
+    reg  fold_drop;
 
     // read-ahead buffer: two halves of 32 words, each holding one aligned chunk
     reg  [1:0]  chunk_valid;
@@ -953,6 +953,15 @@ module trace_unit #(
     wire record_next = record_base && !(rec_keep && ring_full && !triggered) && !record_take && !arm_now &&
                        !done_now;
 
+    // The drop enables the ring counts, the fold write and the take decisions, so it is a register
+    // formed from the next states of its three terms. A gate after the registered terms missed
+    // sys_clk out of context on its fanout.
+    wire forced_needed_next = records_waiting != 5'd0 && rec_keep && ring_full && !triggered && !pushing &&
+                              !copying && !record_take && !record_popped && !moved && !state_event;
+    wire drop_armed_next    = cache_valid && !fold_drop && candidate_hold == 3'd0 && !trigger_candidate &&
+                              !forced_candidate && !(take_push && rec_trigger) && !arm_now;
+    wire cache_old_next     = earlier(cache_t, first_sample);
+
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             in_beyond <= 1'b0;
@@ -1026,8 +1035,7 @@ module trace_unit #(
             take_push <= record_next && rec_keep && !ring_full;
             take_stop <= record_next && rec_keep && ring_full && !fold_drop;
             take_drop <= record_next && !rec_keep;
-            forced_needed <= records_waiting != 5'd0 && rec_keep && ring_full && !triggered && !pushing &&
-                              !copying && !record_take && !record_popped && !moved && !state_event;
+            forced_needed <= forced_needed_next;
 
             // Arming waits for the sdram client and the record path to be idle. A request started in
             // the cycle the arming command is registered sets its owner only a cycle later, so started
@@ -1103,6 +1111,7 @@ module trace_unit #(
             first_value <= 32'd0;
             first_update <= 1'b0;
             drop_armed <= 1'b0;
+            fold_drop <= 1'b0;
             moved <= 1'b0;
             dropped <= 1'b0;
             record_written <= 1'b0;
@@ -1167,8 +1176,8 @@ module trace_unit #(
             if (!trigger_candidate)
                 forced_candidate <= 1'b0;
             candidate_hold <= {candidate_hold[1:0], trigger_candidate || forced_candidate};
-            drop_armed <= cache_valid && !fold_drop && candidate_hold == 3'd0 && !trigger_candidate &&
-                          !forced_candidate && !(take_push && rec_trigger) && !arm_now;
+            drop_armed <= drop_armed_next;
+            fold_drop <= drop_armed_next && (cache_old_next || forced_needed_next);
             moved <= state_event || record_take;
             dropped <= fold_drop;
             record_written <= req_done && owner[OWNER_RECORDS];
@@ -1198,7 +1207,7 @@ module trace_unit #(
             record_words <= record_write_ptr - record_read_ptr;
             records_ready <= record_write_ptr - record_read_ptr >= 7'd4;
             written_reached <= stop_valid && have_sample && !earlier(t_written, stop_at);
-            cache_old <= earlier(cache_t, first_sample);
+            cache_old <= cache_old_next;
             keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
             keep_lagged <= depth_latched + TRIGGER_LAG;
             keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
