@@ -103,7 +103,8 @@ module trace_capture #(
             n_next <= n_next + 32'd1;
 
     // low bits of s_next - HOLD - 1, the newest index that has waited its hold
-    localparam [KEY_BITS-1:0] HELD_RESET = (1 << KEY_BITS) - HOLD_END;
+    localparam integer        HELD_START = (1 << KEY_BITS) - HOLD_END;
+    localparam [KEY_BITS-1:0] HELD_RESET = HELD_START[KEY_BITS-1:0];
     reg [KEY_BITS-1:0] held_key;
 
     always @(posedge core_clk or posedge capture_rst)
