@@ -113,7 +113,7 @@ Trace buffers
      - 16 records of 104 bits, LUT RAM
    * - sorting buffer
      - the core's lateness of about 35 clocks, held for 48 samples
-     - 16 entries
+     - 16 entries behind a one-entry input register
    * - sample buffer
      - 75 M words/s in, written in bursts of up to 512 words, 2,048 words last 27 us without a write, 17 us with 256 samples held before a late trigger
      - 4 blocks
