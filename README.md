@@ -100,12 +100,12 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
-| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | missed on one seed: sys_clk 157.63 and 178.60 MHz, core_clk 80.42 and 81.51 MHz (commit 27e39ee, known issue 28), against 174.34 and 172.44 MHz at commit 0b655e5 and 60.52 and 58.68 MHz at commit 8c483cd. Seeds 3 and 5 missed sys_clk at 0b655e5 (158.78 and 165.34 MHz) | `make ooc-trace`, runs/ooc-trace.md, runs/trace-findings.md |
+| Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 173.40 and 179.66 MHz, core_clk 111.36 and 104.25 MHz (commit e9f1767), and on seeds 3 and 4 169.64 and 172.74 MHz, 109.65 and 109.27 MHz (commit 9ebbd21), against 173.70 and 165.23 MHz, 81.13 and 80.57 MHz at commit 62a5448. The sorter's deepest path is 8 logic levels | `make ooc-trace`, runs/trace-sorter.md, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | met with the LMS change: 70.64 and 70.50 MHz routed on seeds 1 and 2 (commit 801db28), against 69.03 MHz before it (commit 58fe7ee) | runs/lms-change-rtl.md, runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
-| Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,041 LUTs, 85 LUT RAM cells, 3,268 FF, 12 DP16KD in its own synthesis (commit 0b655e5), against 5,234 LUTs and 2,606 FF before the timing work (commit 8c483cd) | runs/ooc-trace.md, runs/trace.md |
+| Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,317 LUTs, 85 LUT RAM cells, 3,608 FF, 12 DP16KD in its own synthesis (commit e9f1767), against 5,450 LUTs and 3,480 FF before the sorter change (commit 62a5448), 5,041 LUTs and 3,268 FF at commit 0b655e5 | runs/trace-sorter.md, runs/ooc-trace.md, runs/trace.md |
 | Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed: only seed 2 meets every clock, sys_clk at 125.34 MHz included, with hold met, the first routed seed of the complete design to do so. In the release 1.1 run (twenty-eighth run, commit b2b67b8) all four seeds route in 27.5 to 49.8 minutes with hold met. Seed 4 misses only sys_clk (119.05 MHz), seeds 1 and 3 miss sys_clk (109.93, 111.12 MHz) and core_clk (48.04, 49.26 MHz, known issue 29). On seed 2 rx_clk 102.16, tx_clk 112.87, core_clk 53.84 and rgmii_rxc 183.35 MHz. Seed 2 is the committed seed | runs/top/pnr.md, runs/top/placement.png |
 | Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met: all 332 paths matched and inside their bounds on every seed of the release 1.1 run. core_rst and the window clear on primary networks are reported as bounds, not checked (known issue 20), and sys_rst now leaves through registers that nextpnr times | runs/top/crossings.md |
 | I/O timing budgets | every interface with a positive margin | met on every seed of the release 1.1 run (commit b2b67b8), as in release 1.0: LVDS receive 0.63 and 0.63 ns (setup, hold), LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, SDRAM command 0.55 and 3.75, SDRAM write data 0.55 and 3.70. Board, skew and clock-pin terms are assumed (known issues 13 and 17) | runs/top/io-budgets.md, runs/top/sdram-clock.md |
@@ -152,5 +152,5 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
 27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,596 LUTs against 9,396 at release 1.0, 1.128 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 219 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small. A symbol count shared by the four streams would save about 110 LUTs and needs a change of the specification, so it would not close the gap on its own (runs/lms-change-rtl.md).
-28. **Trace unit alone misses 167 MHz on one seed.** The stop on a horizon, the samples held before a late trigger and the reset window of the core events added about 210 LUTs to the unit. Out of context sys_clk reaches 157.63 and 178.60 MHz on seeds 1 and 2 (commit 27e39ee), and 172.15 and 161.63 MHz one change earlier, so each time one seed misses 167 MHz. The failing path at 27e39ee has three logic levels and 83 % routing, so placement decides it, and no floorplan or register change was tried (runs/trace-findings.md).
-29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path runs in the trace unit's event sorter on core_clk, from an entry register through the insertion compare of its 16 slots into the leaving record (20.82 ns and 28 levels, 20.30 ns and 26 levels). The sorter is unchanged since release 1.0, where it was about 16 to 17 ns, and it is placed freely beside the core, which the LMS change made denser. Pipelining the insertion compare, or a region for the sorter, was not tried.
+28. **Trace unit alone met again, not yet in the complete design.** Since the sorter change and the registered ring drop (commits 25dc608 and 9ebbd21), `make ooc-trace` meets both guides on seeds 1 and 2 (commit e9f1767), and seeds 3 and 4 meet them too. The worst sys_clk paths out of context have six or seven logic levels and about two thirds routing, so placement still decides them, and the margin over 167 MHz is 1.6 to 7.6 % on seeds 1 to 4 (runs/trace-sorter.md).
+29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path ran from a count register of the capture side through the key adder of a core event and the insertion compare of the sorter's 16 slots into its list registers (20.82 ns and 28 levels, 20.30 ns and 26 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains, so its deepest path is 8 logic levels and out of context core_clk reaches 104 to 111 MHz. The complete design has not been placed and routed with it, so the release figures stand until the next run (runs/trace-sorter.md).
