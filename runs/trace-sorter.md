@@ -52,15 +52,17 @@ The sorter synthesized alone (`synth_ecp5 -nowidelut -top trace_sorter`) has 1,2
 | Run | Commit | Result |
 |---|---|---|
 | `make test-trace TRACE_JOBS=2` | 9ebbd21 | 9 cases pass, the converter takes `burst_in_order` (16 re-centering switches) and refuses `burst` |
-| resets case, `tb_trace +test=resets +seed=N` for N from 1 to 1000, two at a time | 9ebbd21 | 1000 pass |
+| resets case, `tb_trace +test=resets +seed=N` for N from 1 to 1000, two at a time | 62a5448 | 1000 pass |
+| the same | 9ebbd21 | 1000 pass |
 | `make lint` | e9f1767 | passes, after failing at 9ebbd21 on the reset value of `held_key` |
+| `make test-top` with two jobs (`TOPTB_RUN` and `TOPTB_VERILATOR` set to `--jobs 2` and `-j 2`) | e9f1767 | 36 passed, 0 failed (replay 34 checks, trace-rules 40, register-rules 63) |
 
 In the burst case the header flags are 0x1383 with bit 12 set, 22 records and one out of order, as before the change:
 
     burst: record 5 at t = 993 follows one at t = 996
     build/trace/burst.trace: event records were lost or stored out of order
 
-Two checks were run from files that are not committed. A bench fed the sorter of commit 62a5448 with its inputs delayed by one clock and the new sorter with the same inputs undelayed, with samples at most every other clock, stalls that flush, bursts of 10 to 30 events, late, old and future keys and a record crossing that is sometimes full, and compared `out_valid`, `out_data`, `lost` and `empty` in every clock. Seeds 1 to 4 ran 2 to 3 million clocks each, about 1.9 million records and 58,000 lost ones in all, with no difference. A copy with the early release at 16 entries and one with a strict key compare each failed it with over 100,000 differences in a million clocks. A copy of `trace_unit.v` that stops when `fold_drop` differs from its three terms ran the nine cases of `make test-trace` without stopping, with the drop taken in up to 2,452 cycles of a case (rolling).
+Two checks were run from files that are not committed. A bench fed the sorter of commit 62a5448 with its inputs delayed by one clock and the new sorter with the same inputs undelayed, with samples at most every other clock, stalls that flush, bursts of 10 to 30 events, late, old and future keys and a record crossing that is sometimes full, and compared `out_valid`, `out_data`, `lost` and `empty` in every clock. Seeds 1 to 4 ran 2 to 3 million clocks each, about 1.9 million records and 58,000 lost ones in all, with no difference. A copy with the early release at 16 entries and one with a strict key compare each failed it with over 100,000 differences in a million clocks. A copy of `trace_unit.v` that stops when `fold_drop` differs from its three terms ran the nine cases of `make test-trace` without stopping, with the drop taken in up to 2,452 cycles of a case (rolling). With the drop formed from `drop_armed` alone it stopped in the basic case at 236 us.
 
 ## Not checked
 
