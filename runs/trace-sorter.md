@@ -55,6 +55,7 @@ The sorter synthesized alone (`synth_ecp5 -nowidelut -top trace_sorter`) has 1,2
 | resets case, `tb_trace +test=resets +seed=N` for N from 1 to 1000, two at a time | 62a5448 | 1000 pass |
 | the same | 9ebbd21 | 1000 pass |
 | `make lint` | e9f1767 | passes, after failing at 9ebbd21 on the reset value of `held_key` |
+| `make -j2 lint test-trace TRACE_JOBS=2` | caceb77 | passes, 9 cases |
 | `make test-top` with two jobs (`TOPTB_RUN` and `TOPTB_VERILATOR` set to `--jobs 2` and `-j 2`) | e9f1767 | 36 passed, 0 failed (replay 34 checks, trace-rules 40, register-rules 63) |
 
 In the burst case the header flags are 0x1383 with bit 12 set, 22 records and one out of order, as before the change:
