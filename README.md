@@ -153,4 +153,4 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
 27. **LMS unit over its tenth.** With the leakage and the acquisition staircase the four `eq_lms` take 10,596 LUTs against 9,396 at release 1.0, 1.128 times against the limit of 1.10, while flip-flops (1.050) and multipliers (the same 28) are inside. Each stream's staircase is 219 LUTs, because its 26-bit block sum, the comparison with the threshold and the symbol count are carry chains of their own, and the leakage is 84 LUTs per stream. The threshold is formed serially and the stage limits by equality to keep it this small. A symbol count shared by the four streams would save about 110 LUTs and needs a change of the specification, so it would not close the gap on its own (runs/lms-change-rtl.md).
 28. **Trace unit's sys_clk margin.** Since the sorter change and the registered ring drop (commits 25dc608 and 9ebbd21), `make ooc-trace` meets both guides on seeds 1 and 2 (commit e9f1767), and seeds 3 and 4 meet them too. The worst sys_clk paths out of context have six or seven logic levels and about two thirds routing, so placement still decides them, and the margin over 167 MHz is only 1.6 to 7.6 % on seeds 1 to 4. In the complete design at e9f1767 the unit's worst sys_clk paths are the branch of sys_rst (item 6), and its logic paths still reach 8.03 to 8.64 ns against 8 ns on seeds 3 and 4 (runs/trace-sorter.md).
-29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path ran from a count register of the capture side through the key adder of a core event and the insertion compare of the sorter's 16 slots into its list registers (20.82 ns and 28 levels, 20.30 ns and 26 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains. Out of context its deepest path is 8 logic levels and core_clk reaches 104 to 111 MHz. In the complete design at commit e9f1767 seeds 1, 3 and 4 meet core_clk at 58.62, 56.72 and 58.18 MHz with hold met, the sorter's worst paths take 15.9 to 16.0 ns, and the worst core_clk paths are in the LMS. Those seeds still miss sys_clk (item 6), and seed 1 misses rx_clk at 97.44 MHz in the receive bridge. This is not a release run: seed 2 had not finished routing, and the crossing and I/O reports were not run (runs/trace-sorter.md).
+29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path ran from a count register of the capture side through the key adder of a core event and the insertion compare of the sorter's 16 slots into its list registers (20.82 ns and 28 levels, 20.30 ns and 26 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains. Out of context its deepest path is 8 logic levels and core_clk reaches 104 to 111 MHz. In the complete design at commit e9f1767 all four seeds meet core_clk (56.72 to 60.44 MHz) with hold met, the sorter's worst paths take 15.4 to 16.0 ns, and the worst core_clk paths are in the LMS. No seed meets sys_clk, seed 2 included (106.59 MHz, the branch of sys_rst into the trace unit, item 6), and seed 1 misses rx_clk at 97.44 MHz in the receive bridge. This is not a release run: the crossing and I/O reports were not run (runs/trace-sorter.md).

@@ -67,19 +67,19 @@ Two checks were run from files that are not committed. A bench fed the sorter of
 
 ## Complete design
 
-The complete design with the RTL of commit e9f1767 was synthesized and placed and routed with the seed part of `make -j4 pnr` (`make -j4 build/top/pnr/seed{1,2,3,4}/report.json`), the flow and settings of the twenty-eighth run, and then summarized with `scripts/report_timing.py` and `scripts/report_paths.py`. It synthesizes to 31,355 LUT4, 9,931 CCU2C (51,217 LUTs), 45,984 flip-flops, 112 DP16KD and 126 MULT18X18D, against 51,251 LUTs and 45,860 flip-flops at b2b67b8. Seeds 1, 3 and 4 routed in 62.7, 51.6 and 48.8 minutes with hold met. Seed 2 was still in router2 after 72 minutes, with 24 wires overused at iteration 1,895, when this record was written, and has no figure here.
+The complete design with the RTL of commit e9f1767 was synthesized and placed and routed with the seed part of `make -j4 pnr` (`make -j4 build/top/pnr/seed{1,2,3,4}/report.json`), the flow and settings of the twenty-eighth run, and then summarized with `scripts/report_timing.py` and `scripts/report_paths.py`. It synthesizes to 31,355 LUT4, 9,931 CCU2C (51,217 LUTs), 45,984 flip-flops, 112 DP16KD and 126 MULT18X18D, against 51,251 LUTs and 45,860 flip-flops at b2b67b8. Seeds 1 to 4 routed in 62.7, 74.7, 51.6 and 48.8 minutes with hold met.
 
-| Clock, constraint | b2b67b8 seed 1 | seed 3 | seed 4 | e9f1767 seed 1 | seed 3 | seed 4 |
-|---|---|---|---|---|---|---|
-| core_clk, 50 MHz | 48.04 | 49.26 | 55.88 | 58.62 | 56.72 | 58.18 |
-| sys_clk, 125 MHz | 109.93 | 111.12 | 119.05 | 117.80 | 98.49 | 110.58 |
-| rx_clk, 100 MHz | 106.36 | 101.67 | 110.71 | 97.44 | 112.12 | 108.94 |
-| tx_clk, 100 MHz | 113.40 | 104.80 | 119.80 | 108.64 | 117.74 | 105.88 |
-| rgmii_rxc, 125 MHz | 195.12 | 187.65 | 192.27 | 174.25 | 164.55 | 179.66 |
+| Clock, constraint (MHz) | b2b67b8 seed 1 | 2 | 3 | 4 | e9f1767 seed 1 | 2 | 3 | 4 |
+|---|---|---|---|---|---|---|---|---|
+| core_clk, 50 | 48.04 | 53.84 | 49.26 | 55.88 | 58.62 | 60.44 | 56.72 | 58.18 |
+| sys_clk, 125 | 109.93 | 125.34 | 111.12 | 119.05 | 117.80 | 106.59 | 98.49 | 110.58 |
+| rx_clk, 100 | 106.36 | 102.16 | 101.67 | 110.71 | 97.44 | 101.29 | 112.12 | 108.94 |
+| tx_clk, 100 | 113.40 | 112.87 | 104.80 | 119.80 | 108.64 | 103.68 | 117.74 | 105.88 |
+| rgmii_rxc, 125 | 195.12 | 183.35 | 187.65 | 192.27 | 174.25 | 177.87 | 164.55 | 179.66 |
 
-core_clk is met on every routed seed, and its worst paths are now in the core's LMS (17.06 ns on seed 1, 17.63 and 17.19 ns on seeds 3 and 4). The worst paths that end in the sorter take 16.04, 16.03 and 15.88 ns, with 9 to 12 cells on the way as `report_paths.py` counts them, against 20.82 and 20.30 ns at b2b67b8. The sorter is mapped deeper here than out of context (8 LUT levels there), because synthesis of the complete design trades depth for area up to the depth of the design's deepest logic. The key adder of the capture side now ends at the entry register (11.3 ns on seed 1, 33 cells with its carry cells).
+core_clk is met on every seed, and its worst paths are now in the core's LMS (17.06, 16.55, 17.63 and 17.19 ns on seeds 1 to 4). The worst paths that end in the sorter's list and leaving registers take 16.04, 15.42, 16.03 and 15.88 ns, with 9 to 12 cells on the way as `report_paths.py` counts them, against 20.82 and 20.30 ns at b2b67b8. The sorter is mapped deeper here than out of context (8 LUT levels there), because synthesis of the complete design trades depth for area up to the depth of the design's deepest logic. The key adder of the capture side now ends at the entry register (11.3 ns on seed 1, 33 cells with its carry cells).
 
-The misses are of other families. sys_clk on seed 3 is the Ethernet parser's read pointer into its outcome (10.15 ns), and the trace unit's worst sys_clk paths are the branch of sys_rst into its registers (9.04 to 9.72 ns, no logic level, known issue 6). Its other paths over 8 ns are the SDRAM controller's pop into the sample buffer (8.64 ns on seed 3) and the trace block's request stage into the trigger and record decisions and the window's read data (8.03 to 8.52 ns on seed 4). rx_clk on seed 1 is the receive register stage into the receive bridge (10.26 ns, 6 levels), the path that the twenty-seventh run also showed. The crossing and I/O reports (`make pnr`'s remaining steps) were not run for these seeds, and no bitstream or placement picture was made.
+No seed meets every clock, so the release's committed seed 2, which met sys_clk at b2b67b8, now misses it. Its worst sys_clk paths are the branch of sys_rst into the trace unit's registers (9.38 ns, no logic level), 236 of the 248 paths over 8 ns, and the trace unit's worst logic path is its sample crossing's read pointer into the held head (8.48 ns, 2 levels). sys_clk on seed 3 is the Ethernet parser's read pointer into its outcome (10.15 ns), and the trace unit's worst sys_clk paths are the branch of sys_rst into its registers (9.04 to 9.72 ns, no logic level, known issue 6). Its other paths over 8 ns are the SDRAM controller's pop into the sample buffer (8.64 ns on seed 3) and the trace block's request stage into the trigger and record decisions and the window's read data (8.03 to 8.52 ns on seed 4). rx_clk on seed 1 is the receive register stage into the receive bridge (10.26 ns, 6 levels), the path that the twenty-seventh run also showed. The crossing and I/O reports (`make pnr`'s remaining steps) were not run for these seeds, and no bitstream or placement picture was made.
 
 ## Not checked
 
