@@ -77,10 +77,10 @@ The complete design with the RTL of commit e9f1767 was synthesized and placed an
 | tx_clk, 100 | 113.40 | 112.87 | 104.80 | 119.80 | 108.64 | 103.68 | 117.74 | 105.88 |
 | rgmii_rxc, 125 | 195.12 | 183.35 | 187.65 | 192.27 | 174.25 | 177.87 | 164.55 | 179.66 |
 
-core_clk is met on every seed, and its worst paths are now in the core's LMS (17.06, 16.55, 17.63 and 17.19 ns on seeds 1 to 4). The worst paths that end in the sorter's list and leaving registers take 16.04, 15.42, 16.03 and 15.88 ns, with 9 to 12 cells on the way as `report_paths.py` counts them, against 20.82 and 20.30 ns at b2b67b8. The sorter is mapped deeper here than out of context (8 LUT levels there), because synthesis of the complete design trades depth for area up to the depth of the design's deepest logic. The key adder of the capture side now ends at the entry register (11.3 ns on seed 1, 33 cells with its carry cells).
+core_clk is met on every seed, and its worst paths are now in the core's LMS (17.06, 16.55, 17.63 and 17.19 ns on seeds 1 to 4). The worst paths that end in the sorter's list and leaving registers take 16.04, 15.42, 16.03 and 15.88 ns, with 9 to 12 cells on the way as `report_paths.py` counts them, against 20.82 and 20.30 ns at b2b67b8. The sorter is mapped deeper here than out of context (8 LUT levels there), probably because synthesis of the complete design trades depth for area up to the depth of the design's deepest logic, which was not checked further. The key adder of the capture side now ends at the entry register (11.3 ns on seed 1, 33 cells with its carry cells).
 
 No seed meets every clock, so the release's committed seed 2, which met sys_clk at b2b67b8, now misses it. Its worst sys_clk paths are the branch of sys_rst into the trace unit's registers (9.38 ns, no logic level), 236 of the 248 paths over 8 ns, and the trace unit's worst logic path is its sample crossing's read pointer into the held head (8.48 ns, 2 levels). sys_clk on seed 3 is the Ethernet parser's read pointer into its outcome (10.15 ns), and the trace unit's worst sys_clk paths are the branch of sys_rst into its registers (9.04 to 9.72 ns, no logic level, known issue 6). Its other paths over 8 ns are the SDRAM controller's pop into the sample buffer (8.64 ns on seed 3) and the trace block's request stage into the trigger and record decisions and the window's read data (8.03 to 8.52 ns on seed 4). rx_clk on seed 1 is the receive register stage into the receive bridge (10.26 ns, 6 levels), the path that the twenty-seventh run also showed. The crossing and I/O reports (`make pnr`'s remaining steps) were not run for these seeds, and no bitstream or placement picture was made.
 
 ## Not checked
 
-Out of context the unit's ports are not timed, so the key adder's path from the core's event port into the new entry register is not measured. The specification's sizes table and Events section give the input register, and no figure of the interface document changed.
+Out of context the unit's ports are not timed, so the key adder's path into the new entry register is measured only in the complete design above. The complete-design seeds were not run through the crossing check, so the new entry register and `held_key` are not shown against the crossing table, although neither crosses a clock. The specification's sizes table and Events section give the input register, and no figure of the interface document changed.
