@@ -28,7 +28,7 @@ module eth_tx (
     reg [10:0] count;
     reg [10:0] frame_length;
     reg [10:0] padded_length;
-    reg [10:0] data_last;
+    reg [10:0] data_before_last;
 
     // Byte k of the frame sits at byte k + 2 of its region, big-endian in each word. The
     // position is a register of its own that moves with count and always equals count + 2, so
@@ -36,71 +36,71 @@ module eth_tx (
     reg  [10:0] position;
     assign ram_addr = {sending, position[10:2]};
 
+    // The end of each state is known a cycle ahead, so count, position and state are loaded
+    // from one flip-flop instead of through the count compares.
+    reg last;
+
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             state <= IDLE;
-            count <= 11'd0;
-            position <= 11'd2;
             busy <= 1'b0;
-            sending <= 2'd0;
-            frame_length <= 11'd0;
-            padded_length <= 11'd0;
-            data_last <= 11'd0;
-        end else
+            last <= 1'b0;
+        end else begin
+            last <= 1'b0;
             case (state)
                 IDLE:
                     if (start) begin
                         busy <= 1'b1;
-                        sending <= region;
-                        frame_length <= length;
-                        padded_length <= length < 11'd60 ? 11'd60 : length;
-                        count <= 11'd0;
-                        position <= 11'd2;
                         state <= PREAMBLE;
                     end
-                PREAMBLE: begin
-                    data_last <= padded_length - 11'd1;
-                    if (count == 11'd7) begin
-                        count <= 11'd0;
-                        position <= 11'd2;
+                PREAMBLE:
+                    if (last)
                         state <= DATA;
-                    end else begin
-                        count <= count + 11'd1;
-                        position <= position + 11'd1;
-                    end
-                end
+                    else
+                        last <= count == 11'd6;
                 DATA:
-                    if (count == data_last) begin
-                        count <= 11'd0;
-                        position <= 11'd2;
+                    if (last)
                         state <= FCS;
-                    end else begin
-                        count <= count + 11'd1;
-                        position <= position + 11'd1;
-                    end
+                    else
+                        last <= count == data_before_last;
                 FCS:
-                    if (count == 11'd3) begin
-                        count <= 11'd0;
-                        position <= 11'd2;
+                    if (last)
                         state <= GAP;
-                    end else begin
-                        count <= count + 11'd1;
-                        position <= position + 11'd1;
-                    end
+                    else
+                        last <= count == 11'd2;
                 default:
-                    if (count == 11'd11) begin
+                    if (last) begin
                         busy <= 1'b0;
                         state <= IDLE;
-                    end else begin
-                        count <= count + 11'd1;
-                        position <= position + 11'd1;
-                    end
+                    end else
+                        last <= count == 11'd10;
             endcase
+        end
+
+    // count and position rest at the start of a state, also through the idle cycles
+    always @(posedge sys_clk)
+        if (!busy || last) begin
+            count <= 11'd0;
+            position <= 11'd2;
+        end else begin
+            count <= count + 11'd1;
+            position <= position + 11'd1;
+        end
+
+    // frame fields, read only while busy
+    always @(posedge sys_clk) begin
+        if (state == IDLE && start) begin
+            sending <= region;
+            frame_length <= length;
+            padded_length <= length < 11'd60 ? 11'd60 : length;
+        end
+        data_before_last <= padded_length - 11'd2;
+    end
 
 `ifndef SYNTHESIS
-    // the read position is count + 2 in every cycle
+    // the read position is count + 2 in every cycle of a frame
     always @(posedge sys_clk)
-        if (!sys_rst && position != count + 11'd2)
+        if (!sys_rst && busy && position != count + 11'd2)
             $fatal(1, "%m: read position %0d against frame count %0d", position, count);
 `endif
 
@@ -124,49 +124,52 @@ module eth_tx (
 
     eth_crc u_crc (.crc(crc), .data(data_byte), .next(crc_next));
 
+    // state of the byte in flight
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             late_state <= IDLE;
-            late_count <= 11'd0;
-            late_lane <= 2'd0;
-            late_pad <= 1'b0;
             pick_state <= IDLE;
-            pick_count <= 11'd0;
-            pick_lane <= 2'd0;
-            pick_pad <= 1'b0;
             byte_state <= IDLE;
-            byte_count <= 11'd0;
-            data_byte <= 8'd0;
+        end else begin
+            late_state <= state;
+            pick_state <= late_state;
+            byte_state <= pick_state;
+        end
+
+    always @(posedge sys_clk) begin
+        late_count <= count;
+        late_lane <= position[1:0];
+        late_pad <= count >= frame_length;
+
+        pick_count <= late_count;
+        pick_lane <= late_lane;
+        pick_pad <= late_pad;
+
+        byte_count <= pick_count;
+        data_byte <= pick_pad ? 8'd0 : ram_rdata[{~pick_lane, 3'b000} +: 8];
+
+        if (byte_state == PREAMBLE)
             crc <= 32'hFFFF_FFFF;
+        else if (byte_state == DATA)
+            crc <= crc_next;
+    end
+
+    // output byte and enable feed the pins, so they keep their reset
+    always @(posedge sys_clk or posedge sys_rst)
+        if (sys_rst) begin
             out_byte <= 8'd0;
             out_enable <= 1'b0;
             count_sent <= 1'b0;
         end else begin
-            late_state <= state;
-            late_count <= count;
-            late_lane <= position[1:0];
-            late_pad <= count >= frame_length;
-
-            pick_state <= late_state;
-            pick_count <= late_count;
-            pick_lane <= late_lane;
-            pick_pad <= late_pad;
-
-            byte_state <= pick_state;
-            byte_count <= pick_count;
-            data_byte <= pick_pad ? 8'd0 : ram_rdata[{~pick_lane, 3'b000} +: 8];
-
             count_sent <= 1'b0;
             case (byte_state)
                 PREAMBLE: begin
                     out_byte <= byte_count == 11'd7 ? 8'hD5 : 8'h55;
                     out_enable <= 1'b1;
-                    crc <= 32'hFFFF_FFFF;
                 end
                 DATA: begin
                     out_byte <= data_byte;
                     out_enable <= 1'b1;
-                    crc <= crc_next;
                 end
                 FCS: begin
                     out_byte <= ~crc[8 * byte_count[1:0] +: 8];
