@@ -1,5 +1,5 @@
 ETH_BUILD := $(BUILD)/eth
-ETH_RTL := $(sort $(wildcard rtl/proto/eth_*.v)) rtl/proto/rst_sync.v rtl/proto/clk_sync.v \
+ETH_RTL := $(sort $(wildcard rtl/proto/eth_*.v)) rtl/proto/rst_sync.v rtl/proto/rst_branch.v rtl/proto/clk_sync.v \
     rtl/common/gray_fifo.v rtl/common/gray_to_binary.v \
     rtl/lib/generic/lib_iddrx1.v rtl/lib/generic/lib_oddrx1.v rtl/lib/generic/lib_ram_dp.v
 ETH_TB := tb/eth/tb_eth.sv tb/eth/tb_rgmii_phy.sv tb/eth/tb_eth_host.svh tb/eth/tb_eth_tests.svh

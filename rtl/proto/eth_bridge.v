@@ -347,72 +347,29 @@ module eth_bridge #(
         header_last <= pick_last;
     end
 
-    task put(input [9:0] at, input [31:0] value, input to_ip, input to_udp);
-        begin
-            ram_write <= !at[9];
-            ram_addr <= {region, at[8:0]};
-            ram_wdata <= value;
-            add_ip <= to_ip;
-            add_udp <= to_udp;
-        end
-    endtask
+    // Only the state, the strobes and the session registers are reset. Every other register
+    // is loaded in the state before the one that reads it.
+    wire [9:0] word_at = 10'd17 + {1'b0, word};
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             request_pop <= 1'b0;
             bus_req <= 1'b0;
-            bus_write <= 1'b0;
-            bus_addr <= 32'd0;
-            bus_wdata <= 32'd0;
             ram_write <= 1'b0;
-            ram_addr <= 11'd0;
-            ram_wdata <= 32'd0;
             add_ip <= 1'b0;
             add_udp <= 1'b0;
             sums_clear <= 1'b0;
             tx_start <= 1'b0;
-            tx_region <= 2'd0;
-            tx_length <= 11'd0;
             session_open <= 1'b0;
             session_index <= 16'd0;
             count_dropped <= 1'b0;
             count_refused <= 1'b0;
-            key_session <= 32'd0;
-            key_number <= 32'd0;
-            key_next <= 32'd1;
             current <= 2'd0;
-            stored_length <= 11'd0;
             state <= IDLE;
-            arp <= 1'b0;
-            length_ok <= 1'b0;
-            peer_mac <= 48'd0;
-            peer_ip <= 32'd0;
-            peer_port <= 16'd0;
-            magic <= 16'd0;
-            version <= 8'd0;
-            opcode <= 8'd0;
-            session <= 32'd0;
-            number <= 32'd0;
-            address <= 32'd0;
-            argument <= 32'd0;
-            region <= 2'd0;
-            execute <= 1'b0;
-            store <= 1'b0;
-            resend <= 1'b0;
-            code <= 8'd0;
-            data <= 32'd0;
-            words <= 9'd0;
-            word <= 9'd0;
-            left <= 9'd0;
-            last_word <= 1'b0;
-            phase <= 36'd0;
-            header_ready <= 2'd0;
         end else begin
             request_pop <= 1'b0;
             bus_req <= 1'b0;
             ram_write <= 1'b0;
-            ram_addr <= {region, header_word[8:0]};
-            ram_wdata <= header_value;
             add_ip <= 1'b0;
             add_udp <= 1'b0;
             sums_clear <= 1'b0;
@@ -421,15 +378,11 @@ module eth_bridge #(
             count_refused <= 1'b0;
 
             case (state)
-                // the head of the queue is loaded on every idle cycle
-                IDLE: begin
-                    {arp, length_ok, peer_mac, peer_ip, peer_port} <= request[257:160];
-                    {magic, version, opcode, session, number, address, argument} <= request[159:0];
+                IDLE:
                     if (request_valid && !request_pop) begin
                         request_pop <= 1'b1;
                         state <= DECODE;
                     end
-                end
 
                 DECODE:
                     state <= CHECK;
@@ -441,19 +394,6 @@ module eth_bridge #(
                     state <= CLASSIFY;
 
                 CLASSIFY: begin
-                    bus_addr <= address;
-                    execute <= rule_execute && !op_resync;
-                    store <= rule_execute;
-                    resend <= rule_resend;
-                    code <= rule_bad_request ? CODE_BAD_REQUEST : rule_bad_session ? CODE_BAD_SESSION : CODE_OK;
-                    if (rule_bad_request || ((rule_bad_session || rule_execute) && op_read))
-                        data <= 32'd0;
-                    else if (rule_status)
-                        data <= session_open ? key_number : 32'd0;
-                    else
-                        data <= argument;
-                    words <= rule_status ? 9'd4 : rule_execute && op_burst ? argument[8:0] : 9'd0;
-                    region <= !rule_execute ? SPARE : current == 2'd0 ? 2'd1 : 2'd0;
                     count_dropped <= rule_malformed || rule_drop;
                     count_refused <= rule_bad_session;
                     state <= CLAIM;
@@ -466,36 +406,20 @@ module eth_bridge #(
                 // a region is never written while the transmitter sends from it
                 CLAIM:
                     if (!(tx_busy && tx_sending == region)) begin
-                        word <= 9'd0;
-                        left <= words - 9'd1;
-                        last_word <= words == 9'd1;
-                        phase <= arp ? 36'd1 << 25 : 36'd1;
-                        header_ready <= 2'd0;
                         sums_clear <= 1'b1;
                         state <= execute ? ISSUE : rule_status ? STATUS_WORDS : HEADER;
                     end
 
                 ISSUE: begin
                     bus_req <= 1'b1;
-                    bus_write <= op_write;
-                    bus_wdata <= argument;
                     state <= WAIT;
                 end
 
                 WAIT:
                     if (bus_ack) begin
-                        if (op_read)
-                            data <= bus_rdata;
-                        if (op_burst)
-                            put(10'd17 + {1'b0, word}, bus_rdata, 1'b0, 1'b1);
-                        bus_addr <= bus_addr + 32'd4;
-                        word <= word + 9'd1;
-                        left <= left - 9'd1;
-                        last_word <= left == 9'd1;
-                        if (bus_err) begin
-                            code <= bus_timeout ? CODE_BUS_TIMEOUT : CODE_BUS_ERROR;
-                            if (op_burst)
-                                data <= {23'd0, word};
+                        if (op_burst) begin
+                            ram_write <= !word_at[9];
+                            add_udp <= 1'b1;
                         end
                         if (!op_burst || last_word)
                             state <= HEADER;
@@ -506,43 +430,30 @@ module eth_bridge #(
                     end
 
                 FILL: begin
-                    put(10'd17 + {1'b0, word}, 32'd0, 1'b0, 1'b0);
-                    word <= word + 9'd1;
-                    left <= left - 9'd1;
-                    last_word <= left == 9'd1;
+                    ram_write <= !word_at[9];
                     if (last_word)
                         state <= HEADER;
                 end
 
                 STATUS_WORDS: begin
-                    case (word[1:0])
-                        2'd0: put(10'd17, {boot_count, session_index}, 1'b0, 1'b1);
-                        2'd1: put(10'd18, data, 1'b0, 1'b1);
-                        2'd2: put(10'd19, dropped_count, 1'b0, 1'b1);
-                        default: put(10'd20, refused_count, 1'b0, 1'b1);
-                    endcase
-                    word <= word + 9'd1;
+                    ram_write <= 1'b1;
+                    add_udp <= 1'b1;
                     if (word[1:0] == 2'd3)
                         state <= HEADER;
                 end
 
-                HEADER: begin
-                    header_ready <= {header_ready[0], 1'b1};
-                    phase <= {phase[34:0], 1'b0};
+                HEADER:
                     if (header_ready[1]) begin
-                        put(header_word, header_value, header_ip, header_udp);
+                        ram_write <= !header_word[9];
+                        add_ip <= header_ip;
+                        add_udp <= header_udp;
                         if (header_last)
                             state <= store ? COMMIT : SEND;
                     end
-                end
 
                 COMMIT: begin
                     session_open <= 1'b1;
-                    key_session <= session;
-                    key_number <= number;
-                    key_next <= number + 32'd1;
                     current <= region;
-                    stored_length <= frame_length;
                     session_index <= answer_index;
                     state <= SEND;
                 end
@@ -550,16 +461,105 @@ module eth_bridge #(
                 default:
                     if (!tx_busy && !tx_start) begin
                         tx_start <= 1'b1;
-                        if (resend) begin
-                            tx_region <= current;
-                            tx_length <= stored_length;
-                        end else begin
-                            tx_region <= region;
-                            tx_length <= frame_length;
-                        end
                         state <= IDLE;
                     end
             endcase
         end
+
+    // The answer words of a burst and of the status reply are written at word_at, and the
+    // header words at their own place. Both forms are ready before the write strobe.
+    wire data_words = state == WAIT || state == FILL || state == STATUS_WORDS;
+
+    always @(posedge sys_clk) begin
+        ram_addr <= {region, data_words ? word_at[8:0] : header_word[8:0]};
+        ram_wdata <= header_value;
+
+        case (state)
+            // the head of the queue is loaded on every idle cycle
+            IDLE: begin
+                {arp, length_ok, peer_mac, peer_ip, peer_port} <= request[257:160];
+                {magic, version, opcode, session, number, address, argument} <= request[159:0];
+            end
+
+            CLASSIFY: begin
+                bus_addr <= address;
+                execute <= rule_execute && !op_resync;
+                store <= rule_execute;
+                resend <= rule_resend;
+                code <= rule_bad_request ? CODE_BAD_REQUEST : rule_bad_session ? CODE_BAD_SESSION : CODE_OK;
+                if (rule_bad_request || ((rule_bad_session || rule_execute) && op_read))
+                    data <= 32'd0;
+                else if (rule_status)
+                    data <= session_open ? key_number : 32'd0;
+                else
+                    data <= argument;
+                words <= rule_status ? 9'd4 : rule_execute && op_burst ? argument[8:0] : 9'd0;
+                region <= !rule_execute ? SPARE : current == 2'd0 ? 2'd1 : 2'd0;
+            end
+
+            CLAIM: begin
+                word <= 9'd0;
+                left <= words - 9'd1;
+                last_word <= words == 9'd1;
+                phase <= arp ? 36'd1 << 25 : 36'd1;
+                header_ready <= 2'd0;
+            end
+
+            ISSUE: begin
+                bus_write <= op_write;
+                bus_wdata <= argument;
+            end
+
+            WAIT:
+                if (bus_ack) begin
+                    if (op_read)
+                        data <= bus_rdata;
+                    ram_wdata <= bus_rdata;
+                    bus_addr <= bus_addr + 32'd4;
+                    word <= word + 9'd1;
+                    left <= left - 9'd1;
+                    last_word <= left == 9'd1;
+                    if (bus_err) begin
+                        code <= bus_timeout ? CODE_BUS_TIMEOUT : CODE_BUS_ERROR;
+                        if (op_burst)
+                            data <= {23'd0, word};
+                    end
+                end
+
+            FILL: begin
+                ram_wdata <= 32'd0;
+                word <= word + 9'd1;
+                left <= left - 9'd1;
+                last_word <= left == 9'd1;
+            end
+
+            STATUS_WORDS: begin
+                case (word[1:0])
+                    2'd0: ram_wdata <= {boot_count, session_index};
+                    2'd1: ram_wdata <= data;
+                    2'd2: ram_wdata <= dropped_count;
+                    default: ram_wdata <= refused_count;
+                endcase
+                word <= word + 9'd1;
+            end
+
+            HEADER: begin
+                header_ready <= {header_ready[0], 1'b1};
+                phase <= {phase[34:0], 1'b0};
+            end
+
+            COMMIT: begin
+                key_session <= session;
+                key_number <= number;
+                key_next <= number + 32'd1;
+                stored_length <= frame_length;
+            end
+
+            default: begin
+                tx_region <= resend ? current : region;
+                tx_length <= resend ? stored_length : frame_length;
+            end
+        endcase
+    end
 
 endmodule

@@ -96,10 +96,7 @@ module eth_counters #(
     // The read copy is kept at the register word's low bits (slot + 2), so the request's
     // address reads it without an adder, and its output is registered to start the answer
     // mux from a flip-flop.
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
-            outcome_count <= {WIDTH{1'b0}};
-        else
-            outcome_count <= copy_stored[read_word] ? outcome_copy[read_word] : {WIDTH{1'b0}};
+    always @(posedge sys_clk)
+        outcome_count <= copy_stored[read_word] ? outcome_copy[read_word] : {WIDTH{1'b0}};
 
 endmodule

@@ -41,6 +41,19 @@ module eth_unit #(
 
     localparam [3:0] SILENT_LIMIT = 4'd8;
 
+    // One register of the reset tree beside each group of loads, because one register could
+    // not reach the whole unit within a sys_clk period. Every group is one level below sys_rst,
+    // so the groups leave reset in the same cycle.
+    wire unit_rst;
+    wire bridge_rst;
+    wire transmit_rst;
+    wire counters_rst;
+
+    rst_branch u_unit_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(unit_rst));
+    rst_branch u_bridge_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(bridge_rst));
+    rst_branch u_transmit_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(transmit_rst));
+    rst_branch u_counters_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(counters_rst));
+
     // the receive clock divided by 8 changes every 32 ns, so a level that has not changed for
     // 8 sys_clk cycles means that the clock has stopped
     wire       divider_rst;
@@ -74,8 +87,8 @@ module eth_unit #(
         .out({rx_rst_sys, divided_sys})
     );
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             divided_last <= 1'b0;
             silent <= 4'hF;
             receive_hold <= 1'b1;
@@ -100,8 +113,8 @@ module eth_unit #(
     // by one flip-flop.
     reg receive_clear;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst)
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst)
             receive_clear <= 1'b1;
         else
             receive_clear <= receive_hold || rx_rst_sys;
@@ -191,7 +204,7 @@ module eth_unit #(
         .UDP_PORT(UDP_PORT)
     ) u_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(bridge_rst),
         .boot_count(boot_count),
         .request_valid(request_valid),
         .request(request),
@@ -240,7 +253,7 @@ module eth_unit #(
 
     eth_tx u_tx (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(transmit_rst),
         .rgmii_tx_clk(rgmii_tx_clk),
         .start(tx_start),
         .region(tx_region),
@@ -274,7 +287,7 @@ module eth_unit #(
 
     eth_counters u_counters (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(counters_rst),
         .count_frame(count_frame),
         .count_sent(count_sent),
         .count_dropped(count_dropped),
@@ -307,41 +320,46 @@ module eth_unit #(
             default: read_word = 32'd0;
         endcase
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
-            word_held <= 5'd0;
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             read_held <= 1'b0;
             access_held <= 1'b0;
             listed_held <= 1'b0;
             reg_ack <= 1'b0;
             reg_error <= 1'b0;
-            reg_rdata <= 32'd0;
         end else begin
-            word_held <= word;
             read_held <= reg_read;
             access_held <= reg_write || reg_read;
             listed_held <= listed;
             reg_ack <= access_held;
             reg_error <= access_held && !listed_held;
-            reg_rdata <= (read_held && listed_held) ? read_word : 32'd0;
         end
+
+    // the read data is zero outside an answer, and in reset too, since read_held is reset
+    always @(posedge sys_clk) begin
+        word_held <= word;
+        reg_rdata <= (read_held && listed_held) ? read_word : 32'd0;
+    end
 
     // Every request arrives through the receive side, so a control bit that cuts it off
     // clears itself after 2^HOLD_BITS cycles (16.8 ms) and the host can reach the unit again.
+    // The timer is reloaded by every write of the bits and only read while one is set.
     reg [HOLD_BITS-1:0] control_timer;
+    wire control_load = reg_write && in_block && word == 5'd0;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst)
             control <= 32'd0;
-            control_timer <= {HOLD_BITS{1'b0}};
-        end else if (reg_write && in_block && word == 5'd0) begin
+        else if (control_load)
             control <= {30'd0, reg_wdata[1:0]};
+        else if (control[1:0] != 2'd0 && control_timer == 0)
+            control <= 32'd0;
+
+    always @(posedge sys_clk)
+        if (control_load)
             control_timer <= {HOLD_BITS{1'b1}};
-        end else if (control[1:0] != 2'd0) begin
+        else
             control_timer <= control_timer - 1'b1;
-            if (control_timer == 0)
-                control <= 32'd0;
-        end
 
     // management interface unused, phy reset under its control bit
     assign mdc = 1'b0;
