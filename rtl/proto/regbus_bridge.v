@@ -74,94 +74,114 @@ module regbus_bridge #(
     wire [1:0] tag_after = gray_next(request_tag) == ack_tag_sys ? gray_previous(request_tag)
                                                                   : gray_next(request_tag);
 
+    // The timer runs from the request on, and its end is registered a cycle ahead, so the
+    // compare is off the path into the state and the answer.
+    reg timer_last;
+
+    always @(posedge sys_clk) begin
+        if (state == IDLE)
+            timer <= 0;
+        else
+            timer <= timer + 1'b1;
+        timer_last <= state == WAIT && timer == TIMER_LAST - 1;
+    end
+
+    // the state, the tag and the answer strobes are reset, the request fields and the settle
+    // count are loaded before they are read
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             request_tag <= 2'd0;
-            hold_write <= 1'b0;
-            hold_addr <= 10'd0;
-            hold_wdata <= 32'd0;
             state <= IDLE;
-            timer <= 0;
-            settle <= 4'd0;
-            settling <= 1'b0;
-            answered <= 1'b0;
             bus_ack <= 1'b0;
             bus_error <= 1'b0;
-            bus_rdata <= 32'd0;
             bus_timeout <= 1'b0;
         end else begin
             bus_ack <= 1'b0;
             bus_error <= 1'b0;
             bus_timeout <= 1'b0;
-            bus_rdata <= 32'd0;
             if ((bus_write || bus_read) && state != IDLE) begin
                 bus_ack <= 1'b1;
                 bus_error <= 1'b1;
             end
             case (state)
-                // The request fields are taken in reset too, which keeps the synchronized
-                // reset off their enables. The target reads them only after a tag change.
                 IDLE:
                     if (bus_write || bus_read) begin
-                        hold_write <= bus_write;
-                        hold_addr <= bus_addr;
-                        hold_wdata <= bus_wdata;
                         if (in_reset) begin
                             bus_ack <= 1'b1;
                             bus_error <= 1'b1;
                         end else begin
                             request_tag <= tag_after;
-                            timer <= 0;
                             state <= WAIT;
                         end
                     end
                 WAIT:
                     if (acknowledged) begin
                         bus_ack <= 1'b1;
-                        bus_rdata <= result;
                         state <= IDLE;
-                    end else if (in_reset) begin
-                        answered <= 1'b0;
-                        settling <= 1'b0;
-                        settle <= 4'd0;
+                    end else if (in_reset)
                         state <= SETTLE;
-                    end else if (timer == TIMER_LAST) begin
+                    else if (timer_last) begin
                         bus_ack <= 1'b1;
                         bus_error <= 1'b1;
                         bus_timeout <= 1'b1;
                         state <= STALE;
-                    end else
-                        timer <= timer + 1'b1;
+                    end
                 STALE:
                     // the timed-out request stays posted until it is answered or the
                     // target is reset, so its data never changes under the target
                     if (acknowledged)
                         state <= IDLE;
-                    else if (in_reset) begin
-                        answered <= 1'b1;
-                        settling <= 1'b0;
-                        settle <= 4'd0;
+                    else if (in_reset)
                         state <= SETTLE;
-                    end
-                default: begin
+                default:
                     // A request that the target performed before its reset is acknowledged
                     // within SETTLE_CYCLES of the reset reaching sys_clk, so it is answered
                     // normally. Only a request that can no longer run gets the error.
-                    if (rst_sys)
-                        settling <= 1'b1;
-                    if (settling)
-                        settle <= settle + 4'd1;
                     if (acknowledged || settle == SETTLE_LAST) begin
                         if (!answered) begin
                             bus_ack <= 1'b1;
                             bus_error <= !acknowledged;
-                            bus_rdata <= acknowledged ? result : 32'd0;
                         end
                         state <= IDLE;
                     end
-                end
             endcase
         end
+
+    // The request fields are taken in reset too, which keeps the synchronized reset off their
+    // enables. The target reads them only after a tag change.
+    always @(posedge sys_clk) begin
+        bus_rdata <= 32'd0;
+        case (state)
+            IDLE:
+                if (bus_write || bus_read) begin
+                    hold_write <= bus_write;
+                    hold_addr <= bus_addr;
+                    hold_wdata <= bus_wdata;
+                end
+            WAIT:
+                if (acknowledged)
+                    bus_rdata <= result;
+                else if (in_reset) begin
+                    answered <= 1'b0;
+                    settling <= 1'b0;
+                    settle <= 4'd0;
+                end
+            STALE:
+                if (!acknowledged && in_reset) begin
+                    answered <= 1'b1;
+                    settling <= 1'b0;
+                    settle <= 4'd0;
+                end
+            default: begin
+                if (rst_sys)
+                    settling <= 1'b1;
+                if (settling)
+                    settle <= settle + 4'd1;
+                if (acknowledged && !answered)
+                    bus_rdata <= result;
+            end
+        endcase
+    end
 
     // target, clk
     wire [1:0] request_tag_target;

@@ -124,23 +124,17 @@ module regbus_master #(
     always @(posedge sys_clk)
         answer_rdata <= picked_error ? 32'd0 : windowed ? held_window_rdata : held_rdata[32*current +: 32];
 
+    // the strobes and the busy flag are reset, the request and answer fields are loaded with them
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
             busy <= 1'b0;
-            windowed <= 1'b0;
-            current <= 0;
-            timer <= 0;
             ack <= 1'b0;
             err <= 1'b0;
             timeout <= 1'b0;
-            rdata <= 32'd0;
             block_write <= {BLOCKS{1'b0}};
             block_read <= {BLOCKS{1'b0}};
-            block_addr <= 10'd0;
-            block_wdata <= 32'd0;
             window_write <= 1'b0;
             window_read <= 1'b0;
-            window_addr <= 26'd0;
         end else begin
             ack <= 1'b0;
             err <= 1'b0;
@@ -152,40 +146,49 @@ module regbus_master #(
             if (!busy) begin
                 if (req_held && in_window) begin
                     busy <= 1'b1;
-                    windowed <= 1'b1;
-                    timer <= 0;
                     window_write <= write_held;
                     window_read <= !write_held;
-                    window_addr <= addr_held[25:0];
-                    block_wdata <= wdata_held;
                 end else if (req_held && !mapped) begin
                     ack <= 1'b1;
                     err <= 1'b1;
-                    rdata <= 32'd0;
                 end else if (req_held) begin
                     busy <= 1'b1;
-                    windowed <= 1'b0;
-                    current <= index;
-                    timer <= 0;
                     block_write[index] <= write_held;
                     block_read[index] <= !write_held;
-                    block_addr <= addr_held[9:0];
-                    block_wdata <= wdata_held;
                 end
             end else if (answered) begin
                 busy <= 1'b0;
                 ack <= 1'b1;
                 err <= refused;
                 timeout <= answer_timeout;
-                rdata <= answer_rdata;
             end else if (timer == TIMER_LAST) begin
                 busy <= 1'b0;
                 ack <= 1'b1;
                 err <= 1'b1;
                 timeout <= 1'b1;
-                rdata <= 32'd0;
-            end else
-                timer <= timer + 1'b1;
+            end
         end
+
+    always @(posedge sys_clk)
+        if (!busy) begin
+            timer <= 0;
+            if (req_held && in_window) begin
+                windowed <= 1'b1;
+                window_addr <= addr_held[25:0];
+                block_wdata <= wdata_held;
+            end else if (req_held && !mapped)
+                rdata <= 32'd0;
+            else if (req_held) begin
+                windowed <= 1'b0;
+                current <= index;
+                block_addr <= addr_held[9:0];
+                block_wdata <= wdata_held;
+            end
+        end else if (answered)
+            rdata <= answer_rdata;
+        else if (timer == TIMER_LAST)
+            rdata <= 32'd0;
+        else
+            timer <= timer + 1'b1;
 
 endmodule
