@@ -104,6 +104,21 @@ module trace_unit #(
         .reset(capture_rst)
     );
 
+    // One register of the reset tree beside each group of loads, because one register could
+    // not reach the whole unit within a sys_clk period. Every group is one level below sys_rst,
+    // so the groups leave reset in the same cycle.
+    wire unit_rst;
+    wire host_rst;
+    wire intake_rst;
+    wire state_rst;
+    wire sdram_rst;
+
+    rst_branch u_unit_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(unit_rst));
+    rst_branch u_host_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(host_rst));
+    rst_branch u_intake_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(intake_rst));
+    rst_branch u_state_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(state_rst));
+    rst_branch u_sdram_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(sdram_rst));
+
     // the readers of both crossings stay cleared until the writers' reset is seen over
     cdc_sync #(.WIDTH(1)) u_capture_rst_sync (
         .clk(sys_clk),
@@ -117,8 +132,8 @@ module trace_unit #(
     (* keep *) reg sample_crossing_clear;
     (* keep *) reg record_crossing_clear;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             sample_crossing_clear <= 1'b1;
             record_crossing_clear <= 1'b1;
         end else begin
@@ -224,7 +239,7 @@ module trace_unit #(
         .T_RFC(T_RFC)
     ) u_sdram (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sdram_rst),
         .sdram_pin_clk(sdram_pin_clk),
         .ready(ready),
         .req_valid(req_valid),
@@ -440,8 +455,8 @@ module trace_unit #(
     reg        trigger_marker;
     reg        trigger_link;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             trigger_want <= TYPE_TRIGGER;
             trigger_any <= 1'b1;
             trigger_marker <= 1'b0;
@@ -522,8 +537,8 @@ module trace_unit #(
         endcase
 
     // each reset value is written a cycle after it is looked up
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             reset_index <= 6'd0;
             preset_write <= 1'b0;
             preset_index <= 5'd0;
@@ -652,8 +667,8 @@ module trace_unit #(
     wire idle_next = (owner_idle || req_done) && !started;
     wire slot_next = idle_next && ready && !arm_request;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             start_samples <= 1'b0;
             start_records <= 1'b0;
             start_fold <= 1'b0;
@@ -662,9 +677,6 @@ module trace_unit #(
             owner_idle <= 1'b1;
             owner <= 4'd0;
             req_valid <= 1'b0;
-            req_write <= 1'b0;
-            req_addr <= 24'd0;
-            req_length <= 10'd0;
         end else begin
             start_samples <= slot_next && pick_samples;
             start_records <= slot_next && pick_records;
@@ -681,32 +693,44 @@ module trace_unit #(
             if (start_samples) begin
                 owner[OWNER_SAMPLES] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b1;
-                req_addr <= write_ptr;
-                req_length <= sample_burst;
             end
             if (start_records) begin
                 owner[OWNER_RECORDS] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b1;
-                req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
-                req_length <= 10'd4;
             end
             if (start_fold) begin
                 owner[OWNER_FOLD] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b0;
-                req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
-                req_length <= 10'd4;
             end
             if (start_fill) begin
                 owner[OWNER_FILL] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b0;
-                req_addr <= {fill_chunk, 5'd0};
-                req_length <= 10'd32;
             end
         end
+
+    // the request fields are read by the controller only with req_valid
+    always @(posedge sys_clk) begin
+        if (start_samples) begin
+            req_write <= 1'b1;
+            req_addr <= write_ptr;
+            req_length <= sample_burst;
+        end
+        if (start_records) begin
+            req_write <= 1'b1;
+            req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
+            req_length <= 10'd4;
+        end
+        if (start_fold) begin
+            req_write <= 1'b0;
+            req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
+            req_length <= 10'd4;
+        end
+        if (start_fill) begin
+            req_write <= 1'b0;
+            req_addr <= {fill_chunk, 5'd0};
+            req_length <= 10'd32;
+        end
+    end
 
     wire write_taken = req_taken && req_write;
 
@@ -749,20 +773,14 @@ module trace_unit #(
     reg  [23:0] ring_back;
     reg  [22:0] last_ring;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
-            stop_passed <= 1'b0;
-            last_stored <= 32'd0;
-            stop_back <= 23'd0;
-            ring_back <= 24'd0;
-            last_ring <= 23'd0;
-        end else begin
-            stop_passed <= stop_valid && !empty_stop && earlier(stop_at, t_written);
-            last_stored <= stop_passed ? stop_at : t_written;
-            stop_back <= t_written[22:0] - last_stored[22:0];
-            ring_back <= {1'b0, ring_last} - {1'b0, stop_back};
-            last_ring <= ring_back[23] ? ring_back[22:0] + N_TRACE[22:0] : ring_back[22:0];
-        end
+    // recomputed in every cycle, so they settle while sys_rst is held
+    always @(posedge sys_clk) begin
+        stop_passed <= stop_valid && !empty_stop && earlier(stop_at, t_written);
+        last_stored <= stop_passed ? stop_at : t_written;
+        stop_back <= t_written[22:0] - last_stored[22:0];
+        ring_back <= {1'b0, ring_last} - {1'b0, stop_back};
+        last_ring <= ring_back[23] ? ring_back[22:0] + N_TRACE[22:0] : ring_back[22:0];
+    end
 
     wire [31:0] flags = {19'd0, records_lost || disorder, region_full, overrun, finished, triggered, trigger_type};
     assign buffer_addr = {host_half, host_word[4:0]};
@@ -789,8 +807,8 @@ module trace_unit #(
         ({32{header_select[8]}} & {9'd0, last_ring}) |
         ({32{header_select[9]}} & {16'd0, ring_oldest});
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             host_state <= 9'd1 << H_IDLE;
             header_select <= 10'd0;
             host_idle <= 1'b0;
@@ -847,8 +865,8 @@ module trace_unit #(
         end
 
     // fills of the read-ahead buffer; a write to the sdram during a fill makes it stale
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             chunk_valid <= 2'b00;
             chunk_tag[0] <= 18'd0;
             chunk_tag[1] <= 18'd0;
@@ -910,8 +928,8 @@ module trace_unit #(
     wire stop_command    = reg_write && reg_addr == COMMAND && reg_wdata[1] && !reg_wdata[0];
     wire trigger_command = reg_write && reg_addr == COMMAND && reg_wdata[2] && !reg_wdata[0];
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             reg_ack <= 1'b0;
             reg_error <= 1'b0;
             reg_rdata <= 32'd0;
@@ -953,8 +971,8 @@ module trace_unit #(
     wire record_next = record_base && !(rec_keep && ring_full && !triggered) && !record_take && !arm_now &&
                        !done_now;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge intake_rst)
+        if (intake_rst) begin
             in_beyond <= 1'b0;
             sample_take <= 1'b0;
             sample_over <= 1'b0;
@@ -968,9 +986,6 @@ module trace_unit #(
             rec_over <= 1'b0;
             rec_disorder <= 1'b0;
             rec_full_moves <= 1'b0;
-            rec_before <= 32'd0;
-            rec_trigger_stop <= 32'd0;
-            rec_first <= 32'd0;
             rec_trigger <= 1'b0;
             rec_marker <= 1'b0;
             rec_overrun <= 1'b0;
@@ -1011,9 +1026,6 @@ module trace_unit #(
             rec_over <= rec_live && rec_beyond;
             rec_disorder <= have_record && earlier(rec_t, last_record_t);
             rec_full_moves <= !stop_valid || rec_past[31];
-            rec_before <= rec_t - 32'd1;
-            rec_trigger_stop <= rec_t + trigger_span;
-            rec_first <= rec_t - depth_latched;
             rec_trigger <= !triggered && !stop_valid && head_match;
             rec_marker <= rec_type == TYPE_MARKER;
             rec_overrun <= rec_type == TYPE_OVERRUN;
@@ -1051,8 +1063,8 @@ module trace_unit #(
 
     // capture
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge state_rst)
+        if (state_rst) begin
             arm_toggle <= 1'b0;
             trigger_toggle <= 1'b0;
             arm_request <= 1'b0;
@@ -1064,9 +1076,6 @@ module trace_unit #(
             markers_latched <= 16'd1;
             depth_latched <= 32'd0;
             keep_clamped <= 1'b0;
-            keep_lagged <= 32'd0;
-            keep_before <= 32'd0;
-            trigger_span <= 32'd0;
             boot_latched <= 16'd0;
             triggered <= 1'b0;
             trigger_type <= 8'd0;
@@ -1077,14 +1086,12 @@ module trace_unit #(
             samples_beyond <= 1'b0;
             records_beyond <= 1'b0;
             horizon_valid <= 1'b0;
-            horizon_t <= 32'd0;
             horizon_passed <= 1'b0;
             region_full <= 1'b0;
             overrun <= 1'b0;
             disorder <= 1'b0;
             lost_samples <= 32'd0;
             markers_seen <= 16'd0;
-            last_record_t <= 32'd0;
             have_record <= 1'b0;
             have_sample <= 1'b0;
             t_written <= 32'd0;
@@ -1092,15 +1099,10 @@ module trace_unit #(
             ring_last <= 23'd0;
             first_sample <= 32'd0;
             trigger_candidate <= 1'b0;
-            trigger_first <= 32'd0;
             forced_candidate <= 1'b0;
-            forced_next <= 32'd0;
-            sample_candidate <= 32'd0;
             sample_candidate_valid <= 1'b0;
-            candidate <= 32'd0;
             candidate_valid <= 1'b0;
             candidate_hold <= 3'd0;
-            first_value <= 32'd0;
             first_update <= 1'b0;
             drop_armed <= 1'b0;
             moved <= 1'b0;
@@ -1116,15 +1118,12 @@ module trace_unit #(
             fifo_read_next <= 12'd1;
             buffer_level <= 12'd0;
             stop_ahead <= 1'b0;
-            stop_gap <= 32'd0;
             held_words <= 12'd0;
             write_level <= 12'd0;
             fifo_wrote <= 1'b0;
             serial_count <= 2'd0;
-            serial_data <= 64'd0;
             intake_idle <= 10'd0;
             write_ptr <= SAMPLE_BASE;
-            page_room <= 10'd0;
             sample_burst <= 10'd0;
             samples_wanted <= 1'b0;
             urgent_samples <= 1'b0;
@@ -1146,22 +1145,15 @@ module trace_unit #(
             copying <= 1'b0;
             copy_index <= 6'd0;
             copy_read <= 1'b0;
-            copy_source <= 5'd0;
             copy_write <= 1'b0;
-            copy_target <= 5'd0;
             fold_write <= 1'b0;
-            fold_index <= 5'd0;
-            fold_value <= 24'd0;
             cache_valid <= 1'b0;
-            cache_t <= 32'd0;
-            cache_code <= 32'd0;
             cache_shadow <= 1'b0;
             cache_old <= 1'b0;
             fold_word <= 2'd0;
         end else begin
             copy_read <= 1'b0;
             copy_write <= copy_read;
-            copy_target <= copy_source;
             fold_write <= 1'b0;
             trigger_candidate <= 1'b0;
             if (!trigger_candidate)
@@ -1182,14 +1174,12 @@ module trace_unit #(
             // Words the writer must leave in the buffer: samples past the stop, which would overwrite
             // kept ones, and before the trigger at a depth above N_trace - 257 the newest 256 samples,
             // so that a trigger record that arrives late still finds T - P in the ring.
-            stop_gap <= t_written - stop_at;
             stop_ahead <= stop_valid && earlier(stop_at, t_written);
             held_words <= !stop_valid ? (keep_clamped && !triggered ? 12'd768 : 12'd0) :
                           !stop_ahead ? 12'd0 :
                           stop_gap[31:10] != 22'd0 ? 12'hFFF : {1'b0, stop_gap[9:0], 1'b0} + {2'd0, stop_gap[9:0]};
             write_level <= buffer_level > held_words ? buffer_level - held_words : 12'd0;
 
-            page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
             sample_burst <= write_level >= {2'd0, page_room} ? page_room : write_level[9:0];
             samples_wanted <= write_level[11:6] != 6'd0 || (write_level != 12'd0 && (!capturing || finished ||
                               samples_beyond || intake_quiet || written_reached));
@@ -1200,16 +1190,10 @@ module trace_unit #(
             written_reached <= stop_valid && have_sample && !earlier(t_written, stop_at);
             cache_old <= earlier(cache_t, first_sample);
             keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
-            keep_lagged <= depth_latched + TRIGGER_LAG;
-            keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
-            trigger_span <= TRACE_LAST - depth_latched;
-            sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
             // the last stored index settles two cycles after the stop moves
             sample_candidate_valid <= have_sample && (!stop_valid || stop_quiet[2:1] != 2'b00);
-            candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
             candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
             // a candidate later than first_sample, and not earlier than one still being written
-            first_value <= candidate;
             first_update <= candidate_valid && earlier(first_sample, candidate) &&
                             !(first_update && earlier(candidate, first_value));
 
@@ -1297,14 +1281,12 @@ module trace_unit #(
                 // sample intake
                 if (sample_take) begin
                     samples_started <= 1'b1;
-                    serial_data <= sample_out[95:32];
                     serial_count <= 2'd2;
                     have_sample <= 1'b1;
                     t_written <= in_t;
                     ring_last <= ring_next;
                     ring_next <= ring_next == TRACE_LAST[22:0] ? 23'd0 : ring_next + 23'd1;
                 end else if (serial_count != 2'd0) begin
-                    serial_data <= {32'd0, serial_data[63:32]};
                     serial_count <= serial_count - 2'd1;
                 end
                 if (sample_over)
@@ -1328,7 +1310,6 @@ module trace_unit #(
                 horizon_passed <= horizon_valid && stop_valid && !earlier(horizon_t, stop_at);
                 if (record_acts && rec_horizon) begin
                     horizon_valid <= 1'b1;
-                    horizon_t <= rec_t;
                 end
 
                 // records, in order of their sample
@@ -1356,7 +1337,6 @@ module trace_unit #(
                     if (rec_disorder)
                         disorder <= 1'b1;
                     have_record <= 1'b1;
-                    last_record_t <= rec_t;
 
                     if (rec_marker)
                         markers_seen <= markers_seen + 16'd1;
@@ -1369,7 +1349,6 @@ module trace_unit #(
                         trigger_type <= rec_type;
                         trigger_t <= rec_t;
                         trigger_candidate <= 1'b1;
-                        trigger_first <= rec_first;
                         stop_valid <= 1'b1;
                         stop_at <= rec_trigger_stop;
                         stop_quiet <= 3'd0;
@@ -1398,7 +1377,6 @@ module trace_unit #(
                 if (copying) begin
                     copy_index <= copy_index + 6'd1;
                     copy_read <= 1'b1;
-                    copy_source <= copy_index[4:0];
                     if (copy_index == 6'd31)
                         copying <= 1'b0;
                 end
@@ -1411,8 +1389,6 @@ module trace_unit #(
                 if (rd_valid && owner[OWNER_FOLD]) begin
                     fold_word <= fold_word + 2'd1;
                     case (fold_word)
-                        2'd0: cache_t <= rd_data;
-                        2'd2: cache_code <= rd_data;
                         2'd3: begin
                             cache_shadow <= (rd_data[7:0] == TYPE_CONFIG || rd_data[7:0] == TYPE_COMMAND) &&
                                             cache_code[31:29] == 3'd0;
@@ -1425,12 +1401,9 @@ module trace_unit #(
                     cache_valid <= 1'b0;
                     if (cache_shadow) begin
                         fold_write <= 1'b1;
-                        fold_index <= cache_code[28:24];
-                        fold_value <= cache_code[23:0];
                     end
                     if (!cache_old) begin
                         forced_candidate <= 1'b1;
-                        forced_next <= cache_t + 32'd1;
                     end
                     ring_oldest <= ring_oldest == RING_LAST ? 16'd0 : ring_oldest + 16'd1;
                     ring_written <= ring_written - 17'd1 + {16'd0, record_written};
@@ -1453,5 +1426,52 @@ module trace_unit #(
                 end
             end
         end
+
+    // Datapath of the capture, without a reset. Each register is read only behind a flag of
+    // the block above that says it was loaded, or is recomputed in every cycle.
+    always @(posedge sys_clk) begin
+        copy_target <= copy_source;
+        stop_gap <= t_written - stop_at;
+        page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
+        keep_lagged <= depth_latched + TRIGGER_LAG;
+        keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
+        trigger_span <= TRACE_LAST - depth_latched;
+        sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
+        candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
+        first_value <= candidate;
+        rec_before <= rec_t - 32'd1;
+        rec_trigger_stop <= rec_t + trigger_span;
+        rec_first <= rec_t - depth_latched;
+
+        if (!arm_now) begin
+            if (sample_take)
+                serial_data <= sample_out[95:32];
+            else if (serial_count != 2'd0)
+                serial_data <= {32'd0, serial_data[63:32]};
+            if (record_acts && rec_horizon)
+                horizon_t <= rec_t;
+            if (take_push) begin
+                last_record_t <= rec_t;
+                if (rec_trigger)
+                    trigger_first <= rec_first;
+            end
+            if (copying)
+                copy_source <= copy_index[4:0];
+            if (rd_valid && owner[OWNER_FOLD])
+                case (fold_word)
+                    2'd0: cache_t <= rd_data;
+                    2'd2: cache_code <= rd_data;
+                    default: ;
+                endcase
+            if (fold_drop) begin
+                if (cache_shadow) begin
+                    fold_index <= cache_code[28:24];
+                    fold_value <= cache_code[23:0];
+                end
+                if (!cache_old)
+                    forced_next <= cache_t + 32'd1;
+            end
+        end
+    end
 
 endmodule
