@@ -49,10 +49,14 @@ module goanna_eq_top (
     wire ref_pll_reset;
     wire por_rst;
     // sys_rst branches: 0 the register bus, monitor and stages, 1 trace, 2 Ethernet, 3 to 5 the
-    // receive, core and transmit bridges
+    // receive, core and transmit bridges. The trace and Ethernet units take their branch into
+    // second-level registers of their own, so the others get one more register here to leave
+    // reset in the same cycle.
     wire sys_rst;
     wire [5:0] sys_rst_branch;
-    assign sys_rst = sys_rst_branch[0];
+    wire rx_bridge_rst;
+    wire core_bridge_rst;
+    wire tx_bridge_rst;
     wire rx_rst;
     wire tx_rst;
     wire core_rst;
@@ -114,6 +118,11 @@ module goanna_eq_top (
         .tx_config_rst(tx_config_rst),
         .core_config_rst(core_config_rst)
     );
+
+    rst_branch u_sys_reset (.clk(sys_clk), .reset_in(sys_rst_branch[0]), .reset(sys_rst));
+    rst_branch u_rx_bridge_reset (.clk(sys_clk), .reset_in(sys_rst_branch[3]), .reset(rx_bridge_rst));
+    rst_branch u_core_bridge_reset (.clk(sys_clk), .reset_in(sys_rst_branch[4]), .reset(core_bridge_rst));
+    rst_branch u_tx_bridge_reset (.clk(sys_clk), .reset_in(sys_rst_branch[5]), .reset(tx_bridge_rst));
 
     // forwarded clock and link pll watch
     wire        fwd_present;
@@ -305,7 +314,7 @@ module goanna_eq_top (
 
     regbus_bridge u_rx_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst_branch[3]),
+        .sys_rst(rx_bridge_rst),
         .target_hold(rx_hold),
         .bus_write(rx_bus_write),
         .bus_read(rx_bus_read),
@@ -328,7 +337,7 @@ module goanna_eq_top (
 
     regbus_bridge u_core_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst_branch[4]),
+        .sys_rst(core_bridge_rst),
         .target_hold(core_hold),
         .bus_write(core_bus_write),
         .bus_read(core_bus_read),
@@ -351,7 +360,7 @@ module goanna_eq_top (
 
     regbus_bridge u_tx_bridge (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst_branch[5]),
+        .sys_rst(tx_bridge_rst),
         .target_hold(tx_hold),
         .bus_write(tx_bus_write),
         .bus_read(tx_bus_read),
