@@ -1,5 +1,5 @@
 TRACE_BUILD := $(BUILD)/trace
-TRACE_RTL := $(sort $(wildcard rtl/common/*.v)) rtl/proto/rst_sync.v rtl/proto/regbus_master.v \
+TRACE_RTL := $(sort $(wildcard rtl/common/*.v)) rtl/proto/rst_sync.v rtl/proto/rst_branch.v rtl/proto/regbus_master.v \
     $(sort $(wildcard rtl/proto/sdram_*.v rtl/proto/trace_*.v)) rtl/lib/generic/lib_ram_dp.v \
     rtl/lib/generic/lib_input_register.v rtl/lib/generic/lib_output_register.v rtl/lib/generic/lib_oddrx1.v
 TRACE_TB := tb/trace/tb_trace.sv tb/trace/sdram_model.sv tb/trace/tb_trace_tests.svh

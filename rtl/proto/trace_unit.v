@@ -386,13 +386,32 @@ module trace_unit #(
     wire        sample_read = wr_pop && owner[OWNER_SAMPLES];
     wire [31:0] sample_word;
 
+    // The write is registered once more, because the sample buffer's block RAMs lie along a RAM
+    // row away from the intake, and the word select into them took 9.00 ns on seed 3 of release
+    // 1.1. The level counts a word a cycle before it is written, which is safe because a burst to
+    // the SDRAM reads its first word at least four cycles after the level rises.
+    reg        intake_write;
+    reg [10:0] intake_write_addr;
+    reg [31:0] intake_word;
+
+    always @(posedge sys_clk or posedge state_rst)
+        if (state_rst)
+            intake_write <= 1'b0;
+        else
+            intake_write <= fifo_write;
+
+    always @(posedge sys_clk) begin
+        intake_write_addr <= fifo_write_ptr[10:0];
+        intake_word <= fifo_word;
+    end
+
     // the read port follows the pointer of the next cycle, so the word is ready one cycle after its pop
     lib_ram_dp #(.ADDR_WIDTH(11), .DATA_WIDTH(32), .OUTPUT_REGISTER(1)) u_sample_buffer (
         .clk(sys_clk),
-        .a_enable(fifo_write),
+        .a_enable(intake_write),
         .a_write(1'b1),
-        .a_addr(fifo_write_ptr[10:0]),
-        .a_wdata(fifo_word),
+        .a_addr(intake_write_addr),
+        .a_wdata(intake_word),
         .a_rdata(),
         .b_enable(1'b1),
         .b_write(1'b0),
