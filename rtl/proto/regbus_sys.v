@@ -92,15 +92,16 @@ module regbus_sys #(
         if (sys_rst) begin
             request_write <= 1'b0;
             request_read <= 1'b0;
-            request_addr <= 10'd0;
-            request_wdata <= 32'd0;
         end else begin
             request_write <= reg_write;
             request_read <= reg_read;
-            if (reg_write || reg_read) begin
-                request_addr <= reg_addr;
-                request_wdata <= reg_wdata;
-            end
+        end
+
+    // the fields are read only behind the strobes
+    always @(posedge sys_clk)
+        if (reg_write || reg_read) begin
+            request_addr <= reg_addr;
+            request_wdata <= reg_wdata;
         end
 
     // read mux on the word offset alone, so the decode of the upper offset bits only gates it
@@ -144,17 +145,17 @@ module regbus_sys #(
             answer <= 1'b0;
             answer_error <= 1'b0;
             answer_read <= 1'b0;
-            answer_upper <= 1'b0;
-            answer_lower <= 32'd0;
-            answer_upper_word <= 32'd0;
         end else begin
             answer <= request_write || request_read;
             answer_error <= (request_write || request_read) && !listed;
             answer_read <= request_read && in_block;
-            answer_upper <= word[3];
-            answer_lower <= read_lower;
-            answer_upper_word <= read_upper;
         end
+
+    always @(posedge sys_clk) begin
+        answer_upper <= word[3];
+        answer_lower <= read_lower;
+        answer_upper_word <= read_upper;
+    end
 
     always @(posedge sys_clk or posedge sys_rst)
         if (sys_rst) begin
