@@ -257,8 +257,8 @@ Resets
    * - sys_rst
      - sys_clk
      - power-on, reference PLL unlock, button, through the request register ``u_resets.sys_reset_request`` in osc_clk
-     - ``u_resets.u_sys_sync``, three flops, and a branch register per unit
-     - fabric, six branches (``u_resets.sys_branches[0..5]``)
+     - ``u_resets.u_sys_sync``, three flops, a branch register per unit and a second level below it
+     - fabric, six branches (``u_resets.sys_branches[0..5]``) and fourteen second-level registers
      - register bus, bridges' initiators, detector, sys block, Ethernet unit, trace unit and SDRAM controller, link PLL, clock select
    * - capture reset
      - core_clk
@@ -317,9 +317,58 @@ Resets
 
 The sys_rst sources are the power-on count, the button filter and the reference PLL's lock, combined before the synchronizers. Every chain takes them through one more osc_clk register, ``sys_reset_request``, and the floorplan (``flow/floorplan.py``) keeps that register and the three chain flops in a region of 8 by 8 tiles (x 84 to 91, y 26 to 33) in the middle of the sys_clk units. A region of 4 by 4 tiles, which other logic fills as well, stalled the static placer's strict legalisation on three seeds of four. Without it the source logic was placed 50 to 60 rows away from the chain on some seeds, which took the release 8.51 ns against one sys_clk period at commit ff1400b. With it the release into the chain stays inside the region on every seed. The register delays the assertion and release of every reset by up to one osc_clk period (413 ns). It starts low and rises at the first osc_clk edge. The reference PLL's lock term holds the combined source high from the start, so a chain fed from the source itself sees no rising edge in simulation, and the tx_clk chains, whose clock starts only after sys_rst, stayed unknown in the four-state run until every chain took the register.
 
-The chain's last flop drives six branch registers (``rst_branch``), one for each of the register bus with the detector, the sys block and the bus stages, the trace unit, the Ethernet unit and the receive, core and transmit register bridges. Each branch is set at once by the chain and released one sys_clk edge after it, so every unit leaves reset in the same cycle, and each branch and its loads form an ordinary sys_clk path that nextpnr times. The three-flop synchronizers are ``rst_sync`` (``rtl/proto/rst_sync.v``). The link path's view of rx_rst and tx_rst uses the two-flop ``cdc_reset_sync`` (``rtl/common/cdc_reset_sync.v``), because it only has to follow a reset that is already synchronized in its own domain. What each reset alone does is specified in Clocks and resets, section Each reset alone.
+The chain's last flop drives six branch registers (``rst_branch``), one for each of the register bus with the detector, the sys block and the bus stages, the trace unit, the Ethernet unit and the receive, core and transmit register bridges. Each branch drives a second level of ``rst_branch`` registers, and only these drive the units' flip-flops. The Ethernet unit has four of them (``u_eth.u_unit_reset``, ``u_bridge_reset``, ``u_transmit_reset``, ``u_counters_reset``), the trace unit five (``u_trace.u_unit_reset``, ``u_host_reset``, ``u_intake_reset``, ``u_state_reset``, ``u_sdram_reset``), and the register bus and each register bridge one in the top level (``u_sys_reset``, ``u_rx_bridge_reset``, ``u_core_bridge_reset``, ``u_tx_bridge_reset``). Every register of the tree is set at once by the chain and released one sys_clk edge after its input, so every unit leaves reset in the same cycle, two edges after the chain, and each register and its loads form an ordinary sys_clk path that nextpnr times. The second level was added because one branch register per unit could not reach a unit spread over its floorplan region within the period. On release 1.1 (twenty-eighth place-and-route run) the Ethernet branch reached the bridge's and counters' reset pins in up to 9.10 ns with no logic on the path, and the trace branch its capture registers in up to 8.08 ns. The asynchronous resets of other clocks (the trace capture reset and the Ethernet clock-watch and detector dividers) still take the first-level branch, because their release is synchronized in their own clock.
+
+The three-flop synchronizers are ``rst_sync`` (``rtl/proto/rst_sync.v``). The link path's view of rx_rst and tx_rst uses the two-flop ``cdc_reset_sync`` (``rtl/common/cdc_reset_sync.v``), because it only has to follow a reset that is already synchronized in its own domain. What each reset alone does is specified in Clocks and resets, section Each reset alone.
 
 The detector's divider is the only register whose reset is released asynchronously to its clock. A release inside the recovery window can leave its three bits in any state, which only shifts the phase of the divided clock, and the detector follows the divided clock at any phase. A release synchronizer in fwd_clk would add three clock loads to the pad's net and bring back the promotion described under Clocks.
+
+Reset registers of the sys_clk units
+------------------------------------
+
+A sys_clk register is reset only when its value is read before a reset flag or state says that it has been loaded, or when it drives a pin. Datapath and storage registers are loaded in the cycle or state before the one that reads them, or are recomputed in every cycle, so they settle while sys_rst is held. This keeps every tree register's fanout to the control flip-flops of its group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Reset
+     - Not reset, and why none is needed
+   * - Ethernet bridge (``eth_bridge``)
+     - state, queue pop, bus request, answer memory write, checksum add and clear strobes, transmit start, outcome count strobes, session open and index, current answer region
+     - request fields (loaded on every idle cycle), decoded checks and rule flags (registered from them in every cycle), bus address and data, answer memory address and data, header pipeline and one-hot step, word counts, answer code and data, key and stored length of the session (read only while the session is open), transmit region and length (read only with the start strobe)
+   * - Ethernet transmitter (``eth_tx``)
+     - state, busy, end-of-state flag, the state of the byte in flight (three stages), output byte and enable (pins), sent strobe
+     - count and read position (held at the start values while idle), frame lengths and region (loaded with the start), count, lane, pad flag and data byte of the byte in flight, CRC (preset in the preamble)
+   * - Ethernet counters (``eth_counters``)
+     - the four frame counters and the written flags of the outcome slots, which the registers read
+     - outcome slot and forwarding flags, the value being incremented, the registered read copy (zero unless its slot's flag is set)
+   * - Ethernet unit registers (``eth_unit``)
+     - receive clock watch, receive hold and clear, register strobes and acknowledge, ``mac_control`` (drives ``phy_reset_n``)
+     - held word offset, read data (zero while the read flag is low), control hold timer (reloaded by every write of the bits and read only while one is set)
+   * - Register bus master (``regbus_master``)
+     - held request flag, answer flags, busy, acknowledge, error and timeout strobes, block and window strobes
+     - held request fields and decodes, held block answers, answer data, block address and data, window address, timer and current block (loaded when the request is taken)
+   * - Register stages (``regbus_stage``)
+     - write and read strobes
+     - payload
+   * - Register bridges, initiator side (``regbus_bridge``)
+     - state, request tag, acknowledge, error and timeout strobes
+     - request fields (sampled by the target only after a tag change), read data (zero outside an answer), timer (held at zero while idle) and its end flag, settle count and flags (loaded when the settle state is entered)
+   * - Sys block (``regbus_sys``)
+     - request strobes, answer flags, acknowledge, read data, scratch, reset level and pulse, error and timeout counts
+     - request address and data, the two registered halves of the read mux
+   * - Clock detector (``clk_monitor``)
+     - every register, because each is a counter or state whose value is read (silence count, rate window and count, settle count, loss and relink counts)
+     - none
+   * - Trace unit (``trace_unit``)
+     - states, flags, pointers, levels, counts and indices of the capture, intake, host and request logic, the settings, and the register and window answers
+     - capture datapath (candidates, first-sample update value, keep and span sums, stop gap, page room, record fields of the next decision, serial sample words), fold cache and shadow write fields, copy indices, request address, length and direction (read only with the request valid), header words derived from the stop (recomputed in every cycle), sample buffer write stage
+   * - SDRAM controller (``sdram_ctrl``)
+     - every register but the read data, unchanged, because its command, address and write data registers drive the pins' I/O registers
+     - read data (qualified by the read valid line)
+
+The four-state run (``make test-fourstate``) checks that no output pin and no control signal at the core's boundary is unknown after reset with these registers left without a start value.
 
 Sequencing
 ----------
@@ -327,7 +376,7 @@ Sequencing
 After configuration the resets are released in this order:
 
 1. The power-on count runs for 64 osc_clk cycles (about 26 us) and then releases the reference PLL reset.
-2. The reference PLL locks. por_rst ends three sys_clk edges after the lock, and sys_rst four sys_clk edges after the next osc_clk edge that follows the later of the lock and the button filter. The link PLL and the clock select leave reset with sys_rst, and the core runs on the fallback clock.
+2. The reference PLL locks. por_rst ends three sys_clk edges after the lock, and sys_rst five sys_clk edges after the next osc_clk edge that follows the later of the lock and the button filter. The link PLL and the clock select leave reset with sys_rst, and the core runs on the fallback clock.
 3. core_rst, core_config_rst and the capture reset end three core_clk edges after their sources, and the configuration resets of the links three edges after rx_clk and tx_clk start.
 4. The SDRAM controller starts its initialization, which ends about 201 us after sys_rst.
 5. The detector holds rx_rst and tx_rst through link_hold until it has seen 1,024 and then 32 healthy sys_clk cycles (8.45 us), switches the core to the link clock and releases both links.
