@@ -78,3 +78,31 @@ The outcome counters are read from the request's word into a register and the re
 | rgmii_rxc | 221.83 MHz (4.51 ns) | 205.72 MHz (4.86 ns) |
 
 Seed 2 misses the 167 MHz guide. Its worst path is the bridge's state through 5 levels into its answer write data (1.50 ns of logic, 4.66 ns of routing), which neither change touched, and seed 1 ends in the same write data. The guide is not met on both seeds at this commit, and the bridge's answer write is the path to take next.
+
+## Run at commit a36c63c
+
+The Ethernet files are the same from commit a36c63c to the end of this work. The bridge now resets only its state, strobes and session registers, and loads the answer memory's address from a word position kept beside the word count instead of through the step's source select. The transmitter loads its count and read position from a flag that marks the last cycle of each state a cycle ahead (runs/top/pnr.md, twenty-ninth run). `make -j2 ooc-eth` was run on the release 1.1 RTL (commit 62a5448) and on commit a36c63c.
+
+| Clock | 62a5448 seed 1 | 62a5448 seed 2 | a36c63c seed 1 | a36c63c seed 2 |
+|---|---|---|---|---|
+| sys_clk | 183.69 MHz (5.44 ns) | 169.69 MHz (5.89 ns) | 171.35 MHz (5.84 ns) | 179.60 MHz (5.57 ns) |
+| rgmii_rxc | 200.76 MHz (4.98 ns) | 207.73 MHz (4.81 ns) | 204.92 MHz (4.88 ns) | 210.53 MHz (4.75 ns) |
+
+| Cells (yosys) | 62a5448 | a36c63c |
+|---|---|---|
+| LUT4 | 2,068 | 1,912 |
+| CCU2C | 422 | 422 |
+| TRELLIS_FF | 2,290 | 2,292 |
+| TRELLIS_DPR16X4 | 84 | 84 |
+| DP16KD | 4 | 4 |
+
+Both clocks meet the guide on both seeds. The 162.31 MHz of seed 2 at commit fb826e3 had already risen to 169.69 MHz on the release 1.1 RTL, with the same path (the bridge's state through six levels into the answer memory's address, 2.04 ns of logic and 3.85 ns of routing), 0.10 ns inside the guide. At commit a36c63c that path is gone from the top of both seeds. The worst sys_clk path of both is now the unit's register read, from the held word offset through the 19-way word select into `reg_rdata` (5 levels, 1.50 ns of logic and 4.34 ns of routing on seed 1), which leaves 0.15 ns on seed 1. rgmii_rxc still ends in the write level of the receive FIFO.
+
+    seed 1
+    sys_clk: 171.35 MHz (5.84 ns) against 167 MHz met
+      worst path 5.84 ns (1.50 logic, 4.34 routing, 5 logic steps): word_held_TRELLIS_FF_Q_3 -> reg_rdata_TRELLIS_FF_Q_5.DI
+    seed 2
+    sys_clk: 179.60 MHz (5.57 ns) against 167 MHz met
+      worst path 5.57 ns (1.50 logic, 4.07 routing, 5 logic steps): word_held_TRELLIS_FF_Q_4 -> reg_rdata_TRELLIS_FF_Q_8.DI
+
+The runs time register-to-register paths only, as above. Hold, the ports and the DDR cells are not timed out of context.
