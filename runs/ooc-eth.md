@@ -81,7 +81,7 @@ Seed 2 misses the 167 MHz guide. Its worst path is the bridge's state through 5 
 
 ## Run at commit a36c63c
 
-The Ethernet files are the same from commit a36c63c to the end of this work. The bridge now resets only its state, strobes and session registers, and loads the answer memory's address from a word position kept beside the word count instead of through the step's source select. The transmitter loads its count and read position from a flag that marks the last cycle of each state a cycle ahead (runs/top/pnr.md, twenty-ninth run). `make -j2 ooc-eth` was run on the release 1.1 RTL (commit 62a5448) and on commit a36c63c.
+The Ethernet files are the same from commit a36c63c to the end of this work. The bridge now resets only its state, strobes and session registers, and picks the answer memory's address by state alone (the answer word's place in the burst and status states, the header word's place otherwise) instead of through each state's write. The transmitter loads its count and read position from a flag that marks the last cycle of each state a cycle ahead (runs/top/pnr.md, twenty-ninth run). `make -j2 ooc-eth` was run on the release 1.1 RTL (commit 62a5448) and on commit a36c63c.
 
 | Clock | 62a5448 seed 1 | 62a5448 seed 2 | a36c63c seed 1 | a36c63c seed 2 |
 |---|---|---|---|---|
