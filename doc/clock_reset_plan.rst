@@ -365,8 +365,8 @@ A sys_clk register is reset only when its value is read before a reset flag or s
      - states, flags, pointers, levels, counts and indices of the capture, intake, host and request logic, the settings, and the register and window answers
      - capture datapath (candidates, first-sample update value, keep and span sums, stop gap, page room, record fields of the next decision, serial sample words), fold cache and shadow write fields, copy indices, request address, length and direction (read only with the request valid), header words derived from the stop (recomputed in every cycle), sample buffer write stage
    * - SDRAM controller (``sdram_ctrl``)
-     - every register but the read data, unchanged, because its command, address and write data registers drive the pins' I/O registers
-     - read data (qualified by the read valid line)
+     - states, waits and their flags, power-up and refresh counts, pops, request strobes, read valid line, and the command, address, mask, write data and enable registers, which drive the pins' I/O registers
+     - column, direction, burst length flag, pop and read counts (loaded when the row opens), read data (qualified by the read valid line)
 
 The four-state run (``make test-fourstate``) checks that no output pin and no control signal at the core's boundary is unknown after reset with these registers left without a start value.
 

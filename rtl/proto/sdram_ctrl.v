@@ -234,14 +234,8 @@ module sdram_ctrl #(
             req_taken <= 1'b0;
             req_done <= 1'b0;
             wr_pop <= 1'b0;
-            writing <= 1'b0;
-            column <= 9'd0;
-            pop_left <= 10'd0;
-            popped_any <= 1'b0;
-            long_burst <= 1'b0;
             popping <= 1'b0;
             pop_delayed <= 1'b0;
-            remaining <= 10'd0;
             remaining_over <= 1'b1;
             reading <= 1'b0;
         end else begin
@@ -311,10 +305,6 @@ module sdram_ctrl #(
 
             // every bank is closed in idle; the row opens with the request
             if (go_open) begin
-                column <= req_addr[8:0];
-                writing <= req_write;
-                long_burst <= req_length[9:5] != 5'd0 || (req_length[4] && req_length[3:0] != 4'd0);
-                remaining <= req_length - 10'd1;
                 remaining_over <= req_length == 10'd1;
                 ras_count <= RAS_LAST;
                 ras_over <= RAS_LAST == 4'd0;
@@ -323,27 +313,17 @@ module sdram_ctrl #(
             // write word pops, the first while tRCD runs
             wr_pop <= 1'b0;
             if (popping) begin
-                if (more_words) begin
+                if (more_words)
                     wr_pop <= 1'b1;
-                    pop_left <= pop_left - 10'd1;
-                    popped_any <= 1'b1;
-                end else
+                else
                     popping <= 1'b0;
             end
-            if (go_open) begin
-                pop_left <= req_length;
-                popped_any <= 1'b0;
-                if (req_write && T_RCD == 2) begin
-                    wr_pop <= 1'b1;
-                    pop_left <= req_length - 10'd1;
-                    popped_any <= 1'b1;
-                    popping <= 1'b1;
-                end
+            if (go_open && req_write && T_RCD == 2) begin
+                wr_pop <= 1'b1;
+                popping <= 1'b1;
             end
             if (state[S_ACTIVE] && !wait_over && writing && wait_count == 4'd2) begin
                 wr_pop <= 1'b1;
-                pop_left <= pop_left - 10'd1;
-                popped_any <= 1'b1;
                 popping <= 1'b1;
             end
 
@@ -359,13 +339,38 @@ module sdram_ctrl #(
                 reading <= 1'b1;
             else if (state[S_READ]) begin
                 reading <= !remaining_over;
-                if (!remaining_over) begin
-                    remaining <= remaining - 10'd1;
+                if (!remaining_over)
                     remaining_over <= remaining == 10'd1;
-                end
             end else if (issue_write)
                 reading <= 1'b0;
         end
+
+    // The request's fields and the burst counts are loaded when the row opens and read only in
+    // the states after it, so they need no reset. The loads keep the order of the state block.
+    always @(posedge sys_clk) begin
+        if (popping && more_words) begin
+            pop_left <= pop_left - 10'd1;
+            popped_any <= 1'b1;
+        end
+        if (go_open) begin
+            column <= req_addr[8:0];
+            writing <= req_write;
+            long_burst <= req_length[9:5] != 5'd0 || (req_length[4] && req_length[3:0] != 4'd0);
+            remaining <= req_length - 10'd1;
+            pop_left <= req_length;
+            popped_any <= 1'b0;
+            if (req_write && T_RCD == 2) begin
+                pop_left <= req_length - 10'd1;
+                popped_any <= 1'b1;
+            end
+        end
+        if (state[S_ACTIVE] && !wait_over && writing && wait_count == 4'd2) begin
+            pop_left <= pop_left - 10'd1;
+            popped_any <= 1'b1;
+        end
+        if (state[S_READ] && !remaining_over)
+            remaining <= remaining - 10'd1;
+    end
 
     // Read data is taken on sys_clk by the data pins' input registers, two cycles after the sys_clk
     // edge before the sdram_clk edge that sends it. The word then has a whole cycle to reach rd_data.
