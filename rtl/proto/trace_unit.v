@@ -143,6 +143,7 @@ module trace_unit #(
 
     reg          arm_toggle;
     reg          trigger_toggle;
+    reg          trigger_request;
     wire         sample_push;
     wire [129:0] sample_entry;
     wire [4:0]   sample_level;
@@ -765,7 +766,6 @@ module trace_unit #(
     localparam integer H_REGISTER = 8;
 
     reg  [8:0]  host_state;
-    reg  [9:0]  header_select;
     reg         host_idle;
     reg  [23:0] host_word;
     reg  [18:0] next_chunk;
@@ -813,23 +813,29 @@ module trace_unit #(
     wire host_refused  = (host_state[H_IDLE] && mem_write) || (sdram_read && !ready);
     wire register_read = host_read && mem_addr[25:10] == 16'd0 && !header_read;
 
-    // header words 0 to 9, selected by a one-hot register
-    wire [31:0] header_register =
-        ({32{header_select[0]}} & MAGIC) |
-        ({32{header_select[1]}} & {16'd0, boot_latched}) |
-        ({32{header_select[2]}} & flags) |
-        ({32{header_select[3]}} & depth_latched) |
-        ({32{header_select[4]}} & trigger_t) |
-        ({32{header_select[5]}} & first_sample) |
-        ({32{header_select[6]}} & last_stored) |
-        ({32{header_select[7]}} & {15'd0, ring_written}) |
-        ({32{header_select[8]}} & {9'd0, last_ring}) |
-        ({32{header_select[9]}} & {16'd0, ring_oldest});
+    // Header words 0 to 9 are picked from the address in the cycle of the read and answered
+    // from that register a cycle later, because the pick and the answer select in one cycle took
+    // 9.61 ns on the committed seed. The words are sampled a cycle before the answer.
+    reg [31:0] header_register;
+
+    always @(posedge sys_clk)
+        case (mem_addr[9:2])
+            8'd0:    header_register <= MAGIC;
+            8'd1:    header_register <= {16'd0, boot_latched};
+            8'd2:    header_register <= flags;
+            8'd3:    header_register <= depth_latched;
+            8'd4:    header_register <= trigger_t;
+            8'd5:    header_register <= first_sample;
+            8'd6:    header_register <= last_stored;
+            8'd7:    header_register <= {15'd0, ring_written};
+            8'd8:    header_register <= {9'd0, last_ring};
+            8'd9:    header_register <= {16'd0, ring_oldest};
+            default: header_register <= 32'd0;
+        endcase
 
     always @(posedge sys_clk or posedge host_rst)
         if (host_rst) begin
             host_state <= 9'd1 << H_IDLE;
-            header_select <= 10'd0;
             host_idle <= 1'b0;
             host_word <= 24'd0;
             mem_ack <= 1'b0;
@@ -873,10 +879,8 @@ module trace_unit #(
             mem_rdata <= ({32{host_state[H_REGISTER]}} & header_register) |
                          ({32{host_state[H_SHADOW]}} & {8'd0, header_word}) |
                          ({32{host_state[H_READ]}} & buffer_word);
-            if (host_read) begin
+            if (host_read)
                 host_word <= mem_addr[25:2];
-                header_select <= mem_addr[9:6] == 4'd0 ? 10'd1 << mem_addr[5:2] : 10'd0;
-            end
             if (host_state[H_READ]) begin
                 next_chunk <= host_chunk + 19'd1;
                 last_valid <= 1'b1;
@@ -1086,6 +1090,7 @@ module trace_unit #(
         if (state_rst) begin
             arm_toggle <= 1'b0;
             trigger_toggle <= 1'b0;
+            trigger_request <= 1'b0;
             arm_request <= 1'b0;
             capturing <= 1'b0;
             finished <= 1'b0;
@@ -1229,7 +1234,9 @@ module trace_unit #(
                 empty_stop <= !have_sample;
                 stop_quiet <= 3'd0;
             end
-            if (trigger_command && capturing && !triggered && !stop_valid)
+            // the trigger command is decided in one cycle and toggles the crossing in the next
+            trigger_request <= trigger_command && capturing && !triggered && !stop_valid;
+            if (trigger_request)
                 trigger_toggle <= !trigger_toggle;
 
             if (arm_now) begin
@@ -1462,34 +1469,32 @@ module trace_unit #(
         rec_trigger_stop <= rec_t + trigger_span;
         rec_first <= rec_t - depth_latched;
 
-        if (!arm_now) begin
-            if (sample_take)
-                serial_data <= sample_out[95:32];
-            else if (serial_count != 2'd0)
-                serial_data <= {32'd0, serial_data[63:32]};
-            if (record_acts && rec_horizon)
-                horizon_t <= rec_t;
-            if (take_push) begin
-                last_record_t <= rec_t;
-                if (rec_trigger)
-                    trigger_first <= rec_first;
+        // The serial words shift in every cycle, because they are read only while serial_count
+        // is not zero, which keeps a select off the enables of all 64 flip-flops. The loads below
+        // need no arming term, since an arming clears the flag that qualifies each of them.
+        serial_data <= sample_take ? sample_out[95:32] : {32'd0, serial_data[63:32]};
+        if (record_acts && rec_horizon)
+            horizon_t <= rec_t;
+        if (take_push) begin
+            last_record_t <= rec_t;
+            if (rec_trigger)
+                trigger_first <= rec_first;
+        end
+        if (copying)
+            copy_source <= copy_index[4:0];
+        if (rd_valid && owner[OWNER_FOLD])
+            case (fold_word)
+                2'd0: cache_t <= rd_data;
+                2'd2: cache_code <= rd_data;
+                default: ;
+            endcase
+        if (fold_drop) begin
+            if (cache_shadow) begin
+                fold_index <= cache_code[28:24];
+                fold_value <= cache_code[23:0];
             end
-            if (copying)
-                copy_source <= copy_index[4:0];
-            if (rd_valid && owner[OWNER_FOLD])
-                case (fold_word)
-                    2'd0: cache_t <= rd_data;
-                    2'd2: cache_code <= rd_data;
-                    default: ;
-                endcase
-            if (fold_drop) begin
-                if (cache_shadow) begin
-                    fold_index <= cache_code[28:24];
-                    fold_value <= cache_code[23:0];
-                end
-                if (!cache_old)
-                    forced_next <= cache_t + 32'd1;
-            end
+            if (!cache_old)
+                forced_next <= cache_t + 32'd1;
         end
     end
 
