@@ -112,12 +112,14 @@ module trace_unit #(
     wire intake_rst;
     wire state_rst;
     wire sdram_rst;
+    wire latch_rst;
 
     rst_branch u_unit_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(unit_rst));
     rst_branch u_host_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(host_rst));
     rst_branch u_intake_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(intake_rst));
     rst_branch u_state_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(state_rst));
     rst_branch u_sdram_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(sdram_rst));
+    rst_branch u_latch_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(latch_rst));
 
     // the readers of both crossings stay cleared until the writers' reset is seen over
     cdc_sync #(.WIDTH(1)) u_capture_rst_sync (
@@ -1096,16 +1098,9 @@ module trace_unit #(
             finished <= 1'b0;
             samples_started <= 1'b0;
             events_started <= 1'b0;
-            select_latched <= 3'd0;
-            markers_latched <= 16'd1;
-            depth_latched <= 32'd0;
             keep_clamped <= 1'b0;
-            boot_latched <= 16'd0;
             triggered <= 1'b0;
-            trigger_type <= 8'd0;
-            trigger_t <= 32'd0;
             stop_valid <= 1'b0;
-            stop_at <= 32'd0;
             empty_stop <= 1'b0;
             samples_beyond <= 1'b0;
             records_beyond <= 1'b0;
@@ -1114,14 +1109,8 @@ module trace_unit #(
             region_full <= 1'b0;
             overrun <= 1'b0;
             disorder <= 1'b0;
-            lost_samples <= 32'd0;
-            markers_seen <= 16'd0;
             have_record <= 1'b0;
             have_sample <= 1'b0;
-            t_written <= 32'd0;
-            ring_next <= 23'd0;
-            ring_last <= 23'd0;
-            first_sample <= 32'd0;
             trigger_candidate <= 1'b0;
             forced_candidate <= 1'b0;
             sample_candidate_valid <= 1'b0;
@@ -1230,7 +1219,6 @@ module trace_unit #(
             stop_earlier <= !stop_valid || earlier(t_written, stop_at);
             if (stop_apply && capturing && stop_earlier) begin
                 stop_valid <= 1'b1;
-                stop_at <= t_written;
                 empty_stop <= !have_sample;
                 stop_quiet <= 3'd0;
             end
@@ -1246,15 +1234,8 @@ module trace_unit #(
                 finished <= 1'b0;
                 samples_started <= 1'b0;
                 events_started <= 1'b0;
-                select_latched <= trigger_select;
-                markers_latched <= trigger_markers;
-                depth_latched <= {9'd0, pretrigger};
-                boot_latched <= boot_count;
                 triggered <= 1'b0;
-                trigger_type <= 8'd0;
-                trigger_t <= 32'd0;
                 stop_valid <= 1'b0;
-                stop_at <= 32'd0;
                 empty_stop <= 1'b0;
                 stop_seen <= 1'b0;
                 stop_pending <= 1'b0;
@@ -1267,14 +1248,8 @@ module trace_unit #(
                 region_full <= 1'b0;
                 overrun <= 1'b0;
                 disorder <= 1'b0;
-                lost_samples <= 32'd0;
-                markers_seen <= 16'd0;
                 have_record <= 1'b0;
                 have_sample <= 1'b0;
-                t_written <= 32'd0;
-                ring_next <= 23'd0;
-                ring_last <= 23'd0;
-                first_sample <= 32'd0;
                 trigger_candidate <= 1'b0;
                 forced_candidate <= 1'b0;
                 sample_candidate_valid <= 1'b0;
@@ -1309,9 +1284,6 @@ module trace_unit #(
                     samples_started <= 1'b1;
                     serial_count <= 2'd2;
                     have_sample <= 1'b1;
-                    t_written <= in_t;
-                    ring_last <= ring_next;
-                    ring_next <= ring_next == TRACE_LAST[22:0] ? 23'd0 : ring_next + 23'd1;
                 end else if (serial_count != 2'd0) begin
                     serial_count <= serial_count - 2'd1;
                 end
@@ -1353,7 +1325,6 @@ module trace_unit #(
                     records_beyond <= 1'b1;
                     if (rec_full_moves) begin
                         stop_valid <= 1'b1;
-                        stop_at <= rec_before;
                         empty_stop <= 1'b0;
                         stop_quiet <= 3'd0;
                     end
@@ -1364,19 +1335,12 @@ module trace_unit #(
                         disorder <= 1'b1;
                     have_record <= 1'b1;
 
-                    if (rec_marker)
-                        markers_seen <= markers_seen + 16'd1;
-                    if (rec_overrun) begin
+                    if (rec_overrun)
                         overrun <= 1'b1;
-                        lost_samples <= lost_samples + {8'd0, rec_value};
-                    end
                     if (rec_trigger) begin
                         triggered <= 1'b1;
-                        trigger_type <= rec_type;
-                        trigger_t <= rec_t;
                         trigger_candidate <= 1'b1;
                         stop_valid <= 1'b1;
-                        stop_at <= rec_trigger_stop;
                         stop_quiet <= 3'd0;
                     end
                 end
@@ -1406,10 +1370,6 @@ module trace_unit #(
                     if (copy_index == 6'd31)
                         copying <= 1'b0;
                 end
-
-                // first kept sample, only ever moved forward
-                if (first_update)
-                    first_sample <= first_value;
 
                 // the oldest record leaves once its sample is no longer kept, or to make room
                 if (rd_valid && owner[OWNER_FOLD]) begin
@@ -1450,6 +1410,69 @@ module trace_unit #(
                     finished <= 1'b1;
                     capturing <= 1'b0;
                 end
+            end
+        end
+
+    // The settings taken at arming and the indices and counts of the capture, which the header
+    // and the registers read, have a reset register of their own, because the capture block's
+    // one register reached its loads in up to 8.09 ns with no logic on seed 4 of the
+    // twenty-ninth run. Each load follows the order of the capture block above.
+    always @(posedge sys_clk or posedge latch_rst)
+        if (latch_rst) begin
+            select_latched <= 3'd0;
+            markers_latched <= 16'd1;
+            depth_latched <= 32'd0;
+            boot_latched <= 16'd0;
+            trigger_type <= 8'd0;
+            trigger_t <= 32'd0;
+            stop_at <= 32'd0;
+            lost_samples <= 32'd0;
+            markers_seen <= 16'd0;
+            t_written <= 32'd0;
+            ring_next <= 23'd0;
+            ring_last <= 23'd0;
+            first_sample <= 32'd0;
+        end else begin
+            if (stop_apply && capturing && stop_earlier)
+                stop_at <= t_written;
+
+            if (arm_now) begin
+                select_latched <= trigger_select;
+                markers_latched <= trigger_markers;
+                depth_latched <= {9'd0, pretrigger};
+                boot_latched <= boot_count;
+                trigger_type <= 8'd0;
+                trigger_t <= 32'd0;
+                stop_at <= 32'd0;
+                lost_samples <= 32'd0;
+                markers_seen <= 16'd0;
+                t_written <= 32'd0;
+                ring_next <= 23'd0;
+                ring_last <= 23'd0;
+                first_sample <= 32'd0;
+            end else begin
+                if (sample_take) begin
+                    t_written <= in_t;
+                    ring_last <= ring_next;
+                    ring_next <= ring_next == TRACE_LAST[22:0] ? 23'd0 : ring_next + 23'd1;
+                end
+                if (take_stop && rec_full_moves)
+                    stop_at <= rec_before;
+                if (take_push) begin
+                    if (rec_marker)
+                        markers_seen <= markers_seen + 16'd1;
+                    if (rec_overrun)
+                        lost_samples <= lost_samples + {8'd0, rec_value};
+                    if (rec_trigger) begin
+                        trigger_type <= rec_type;
+                        trigger_t <= rec_t;
+                        stop_at <= rec_trigger_stop;
+                    end
+                end
+
+                // first kept sample, only ever moved forward
+                if (first_update)
+                    first_sample <= first_value;
             end
         end
 
