@@ -317,7 +317,7 @@ Resets
 
 The sys_rst sources are the power-on count, the button filter and the reference PLL's lock, combined before the synchronizers. Every chain takes them through one more osc_clk register, ``sys_reset_request``, and the floorplan (``flow/floorplan.py``) keeps that register and the three chain flops in a region of 8 by 8 tiles (x 84 to 91, y 26 to 33) in the middle of the sys_clk units. A region of 4 by 4 tiles, which other logic fills as well, stalled the static placer's strict legalisation on three seeds of four. Without it the source logic was placed 50 to 60 rows away from the chain on some seeds, which took the release 8.51 ns against one sys_clk period at commit ff1400b. With it the release into the chain stays inside the region on every seed. The register delays the assertion and release of every reset by up to one osc_clk period (413 ns). It starts low and rises at the first osc_clk edge. The reference PLL's lock term holds the combined source high from the start, so a chain fed from the source itself sees no rising edge in simulation, and the tx_clk chains, whose clock starts only after sys_rst, stayed unknown in the four-state run until every chain took the register.
 
-The chain's last flop drives six branch registers (``rst_branch``), one for each of the register bus with the detector, the sys block and the bus stages, the trace unit, the Ethernet unit and the receive, core and transmit register bridges. Each branch drives a second level of ``rst_branch`` registers, and only these drive the units' flip-flops. The Ethernet unit has four of them (``u_eth.u_unit_reset``, ``u_bridge_reset``, ``u_transmit_reset``, ``u_counters_reset``), the trace unit five (``u_trace.u_unit_reset``, ``u_host_reset``, ``u_intake_reset``, ``u_state_reset``, ``u_sdram_reset``), and the register bus and each register bridge one in the top level (``u_sys_reset``, ``u_rx_bridge_reset``, ``u_core_bridge_reset``, ``u_tx_bridge_reset``). Every register of the tree is set at once by the chain and released one sys_clk edge after its input, so every unit leaves reset in the same cycle, two edges after the chain, and each register and its loads form an ordinary sys_clk path that nextpnr times. The second level was added because one branch register per unit could not reach a unit spread over its floorplan region within the period. On release 1.1 (twenty-eighth place-and-route run) the Ethernet branch reached the bridge's and counters' reset pins in up to 9.10 ns with no logic on the path, and the trace branch its capture registers in up to 8.08 ns. The asynchronous resets of other clocks (the trace capture reset and the Ethernet clock-watch and detector dividers) still take the first-level branch, because their release is synchronized in their own clock.
+The chain's last flop drives six branch registers (``rst_branch``), one for each of the register bus with the detector, the sys block and the bus stages, the trace unit, the Ethernet unit and the receive, core and transmit register bridges. Each branch drives a second level of ``rst_branch`` registers, and only these drive the units' flip-flops. The Ethernet unit has four of them (``u_eth.u_unit_reset``, ``u_bridge_reset``, ``u_transmit_reset``, ``u_counters_reset``), the trace unit six (``u_trace.u_unit_reset``, ``u_host_reset``, ``u_intake_reset``, ``u_state_reset``, ``u_latch_reset``, ``u_sdram_reset``), and the register bus and each register bridge one in the top level (``u_sys_reset``, ``u_rx_bridge_reset``, ``u_core_bridge_reset``, ``u_tx_bridge_reset``). Every register of the tree is set at once by the chain and released one sys_clk edge after its input, so every unit leaves reset in the same cycle, two edges after the chain, and each register and its loads form an ordinary sys_clk path that nextpnr times. The second level was added because one branch register per unit could not reach a unit spread over its floorplan region within the period. On release 1.1 (twenty-eighth place-and-route run) the Ethernet branch reached the bridge's and counters' reset pins in up to 9.10 ns with no logic on the path, and the trace branch its capture registers in up to 8.08 ns. The asynchronous resets of other clocks (the trace capture reset and the Ethernet clock-watch and detector dividers) still take the first-level branch, because their release is synchronized in their own clock.
 
 The three-flop synchronizers are ``rst_sync`` (``rtl/proto/rst_sync.v``). The link path's view of rx_rst and tx_rst uses the two-flop ``cdc_reset_sync`` (``rtl/common/cdc_reset_sync.v``), because it only has to follow a reset that is already synchronized in its own domain. What each reset alone does is specified in Clocks and resets, section Each reset alone.
 
@@ -362,8 +362,8 @@ A sys_clk register is reset only when its value is read before a reset flag or s
      - every register, because each is a counter or state whose value is read (silence count, rate window and count, settle count, loss and relink counts)
      - none
    * - Trace unit (``trace_unit``)
-     - states, flags, pointers, levels, counts and indices of the capture, intake, host and request logic, the settings, and the register and window answers
-     - capture datapath (candidates, first-sample update value, keep and span sums, stop gap, page room, record fields of the next decision, serial sample words), fold cache and shadow write fields, copy indices, request address, length and direction (read only with the request valid), header words derived from the stop (recomputed in every cycle), sample buffer write stage
+     - states, flags, pointers, levels, counts and indices of the capture, intake, host and request logic, the settings and the values latched at arming, and the register and window answers
+     - capture datapath (candidates, first-sample update value, keep and span sums, stop gap, page room, record fields of the next decision, serial sample words), fold cache and shadow write fields, copy indices, request address, length and direction (read only with the request valid), header words derived from the stop and the header word picked for a window read (recomputed in every cycle), sample buffer write stage
    * - SDRAM controller (``sdram_ctrl``)
      - states, waits and their flags, power-up and refresh counts, pops, request strobes, read valid line, and the command, address, mask, write data and enable registers, which drive the pins' I/O registers
      - column, direction, burst length flag, pop and read counts (loaded when the row opens), read data (qualified by the read valid line)
