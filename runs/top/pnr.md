@@ -572,6 +572,104 @@ Utilization by unit in the flat synthesis of the run, charged by `scripts/report
 
 The LMS unit grew by 1,245 LUTs (1.127 times) in the flat synthesis and by 1,200 (1.128 times) in the per-unit synthesis (runs/lms-change-rtl.md). The entries found no instance scope in the flat netlist, so they have no row here.
 
+## Twenty-ninth run, resets off the datapath and a second level of the sys reset tree
+
+The worst sys_clk paths of the release 1.1 run were read on every seed (`scripts/report_paths.py --sdf seedN/goanna_eq.sdf --report seedN/report.json --clock '$glbnet$sys_clk' --count 200`, commit b2b67b8) and grouped by cause:
+
+| Seed (sys_clk) | Delay (ns) | Levels | Path |
+|---|---|---|---|
+| 1 (109.93 MHz) | 9.10 | 0 | Ethernet branch of sys_rst into the reset pins of the bridge and the counters, 78 endpoints over 7.7 ns |
+| 1 | 8.35 | 3 | the trace unit's arming state into the header shadow's write enables |
+| 1 | 8.26 | 4 | the core bridge's timeout timer through its 12-bit compare into the timer's enables |
+| 1 | 8.22 | 8 | the Ethernet transmitter's count through the state's count compares into count and position |
+| 2 (125.34 MHz) | 7.98 | 4 | the core bridge's timer, as on seed 1, inside the period |
+| 3 (111.12 MHz) | 9.00 | 1 | the trace intake's word select into the data inputs of the sample buffer's block RAMs |
+| 3 | 8.91 | 4 | the core bridge's timer, as on seed 1 |
+| 3 | 8.65 | 8 | the Ethernet transmitter's count into its position |
+| 3 | 8.56 | 4 | the trace unit's register read into the window answer |
+| 4 (119.05 MHz) | 8.40 | 8 | the Ethernet transmitter's state into its position |
+| 4 | 8.38 | 0 | receive bridge branch of sys_rst into the bridge's strobes and synchronizer |
+| 4 | 8.08 | 0 | trace branch of sys_rst into the intake pointers |
+
+The reset branches fail because one register drives a whole unit. The Ethernet branch reached about 600 flip-flops, most of them request fields, header words and answer data that are loaded before they are read. The commits 3348416 to 04315c6 change the following:
+
+- Datapath and storage registers of the Ethernet unit, the register bus master, bridges and sys block, the trace unit and the SDRAM controller lose their reset where a reset flag or state says that they are loaded before they are read. The registers that drive pins keep theirs. The table of what is reset, per unit, is in doc/clock_reset_plan.rst (Reset registers of the sys_clk units).
+- Every first-level branch drives second-level `rst_branch` registers only: four in the Ethernet unit, five (six from commit de62bb7) in the trace unit, one for the register bus and one for each register bridge in the top level. Every unit still leaves reset in the same cycle, one cycle later than before.
+- The Ethernet transmitter loads count, position and state from a flag that marks the last cycle of each state a cycle ahead.
+- The register bridges register the end of their timeout a cycle ahead.
+- The sample buffer's write port is registered once more next to its block RAMs.
+
+The floorplan was not changed, because each second-level register is named inside its unit and takes the unit's region.
+
+Commit 04315c6 synthesizes to 30,894 LUT4, 10,040 CCU2C, 45,874 flip-flops, 771 LUT RAM cells, 112 DP16KD and 126 MULT18X18D. `make -j4 pnr` routed all four seeds with hold met, in 70.9, 48.9, 39.8 and 56.3 minutes. Synthesis of the next netlist ran beside the last seed.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 | Release 1.1, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| sys_clk | 125 | 111.48 FAIL | 104.07 FAIL | 121.46 FAIL | 123.55 FAIL | 109.93, 125.34, 111.12, 119.05 |
+| tx_clk | 100 | 98.43 FAIL | 93.66 FAIL | 96.77 FAIL | 109.05 | 113.40, 112.87, 104.80, 119.80 |
+| rx_clk | 100 | 113.28 | 110.13 | 110.33 | 104.61 | 106.36, 102.16, 101.71, 110.71 |
+| core_clk | 50 | 55.19 | 56.74 | 54.74 | 52.14 | 48.04, 53.84, 49.26, 55.88 |
+| rgmii_rxc | 125 | 203.62 | 201.65 | 167.67 | 193.54 | 195.12, 183.35, 187.70, 192.27 |
+| fwd_clk | 200 | 545.85 | 616.14 | 695.41 | 616.14 | 616.14, 566.89, 441.30, 701.75 |
+| osc_clk | 2.42 | 274.12 | 251.95 | 231.16 | 258.80 | 237.02, 261.51, 237.10, 252.02 |
+
+The worst sys_clk path of each group, before and after (ns and logic levels, 200 paths per seed):
+
+| Group | Release 1.1, seeds 1 to 4 | Twenty-ninth run, seeds 1 to 4 |
+|---|---|---|
+| sys_rst tree into its loads | 9.10/0, under 7.8, 7.93/0, 8.38/0 | 7.82/0, under 6.9, 7.17/0, 8.09/0 |
+| Ethernet transmitter | 8.22/8, 7.91/8, 8.65/8, 8.40/8 | under 6.9, 6.97/4, under 6.9, under 6.9 |
+| rest of the Ethernet unit | 7.71/6, 7.97/5, 8.66/8, 7.75/6 | 7.48/8, 7.40/7, 7.44/5, 6.92/3 |
+| register bridges | 8.26/4, 7.98/4, 8.91/4, 7.76/4 | 7.56/2, under 6.9, 6.79/2, 7.66/3 |
+| trace unit | 8.35/3, 7.84/1, 9.00/1, 7.80/4 | 8.97/2, 9.61/5, 8.23/7, 7.88/2 |
+
+The Ethernet unit, the register bridges and every branch but one are now inside the period on every seed. sys_clk still misses on every seed, now in the trace unit alone:
+
+| Seed | Delay (ns) | Levels | Path and cause |
+|---|---|---|---|
+| 1 | 8.97 | 2 | the arming term of the serial sample words' load, added by this change, on the enables of 64 flip-flops |
+| 1, 3 | 8.71, 8.11 | 2 | the sample pop through the next read address of the sample crossing's LUT RAM into its held head (130 bits) |
+| 2 | 9.61 | 5 | the window read's header word, a one-hot select of ten words and the answer select in one cycle |
+| 2 | 8.03 | 1 | the SDRAM controller's write pop into the read address of the sample buffer's block RAMs |
+| 3 | 8.23 | 7 | a register write's command decode into the trigger toggle |
+| 4 | 8.09 | 0 | the trace capture block's own second-level register into its 43 farthest reset pins |
+
+tx_clk fails on seeds 1 to 3 in the link transmitter's gearing (the cycle count through the nibble select into the gear register, 10.33 and 10.68 ns and 6 levels on seeds 3 and 2). That logic is unchanged since release 1.1, where it met on every seed, and it was already short after placement here (80.4 to 99.8 MHz against 99.0 to 122.3 MHz before), so the placement of the changed netlist moved it. No change was made for it.
+
+The crossing check failed on the committed seed: the row for the core bridge's read strobe under the controller's name, added at release 1.1, matched no path, because this netlist names the strobe after the bridge's held write flag, which the row of the held fields matches. Commit 04f4e50 joins both names in one row, and the check then passes on seed 2 of this run and of release 1.1 (332 paths, 0 failing, the two network rows UNCHECKED). Seed 1 also has one path over its bound, the forwarded clock divider's top bit into the detector's synchronizer, reported at 8.24 ns against 8 ns (6.35 to 7.15 ns on release 1.1), which the detector's placement decides. The I/O budgets close on every seed (20 checks each).
+
+## Thirtieth run, trace unit paths of the twenty-ninth
+
+Commit de62bb7 (RTL unchanged up to 04f4e50) follows the trace paths of the twenty-ninth run. The serial sample words shift in every cycle without an enable, and the loads of the capture datapath lose the arming term that the twenty-ninth run's netlist had put on their enables (commit f6763e9). The window read picks its header word from the address into a register a cycle before the answer, and a trigger command is decided a cycle before it toggles the crossing (same commit). The capture's settings, indices and counts get a block and a sixth second-level register of their own (commit de62bb7). It synthesizes to 30,944 LUT4, 10,048 CCU2C, 45,941 flip-flops, 771 LUT RAM cells, 112 DP16KD and 126 MULT18X18D. Seeds 2 to 4 were run by hand with the stage's command (`make BUILD=build/r30 -j3 build/r30/top/pnr/seedN/report.json`), seed 1 after the twenty-ninth run's seed 1 ended, so that no more than four nextpnr processes ran, and `make BUILD=build/r30 -k pnr` then wrote the reports.
+
+Seed 1 stayed in the static placer's strict legalisation from 19:20 to 19:35 without a further log line and was stopped, so it has no figure. Seeds 2 to 4 routed with hold met in 40.1, 34.9 and 46.6 minutes.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 (committed) | Seed 3 | Seed 4 | Twenty-ninth run, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| sys_clk | 125 | stopped | 110.62 FAIL | 102.32 FAIL | 111.77 FAIL | 111.48, 104.07, 121.46, 123.55 |
+| tx_clk | 100 | | 104.60 | 97.02 FAIL | 97.83 FAIL | 98.43, 93.66, 96.77, 109.05 |
+| rx_clk | 100 | | 115.66 | 95.71 FAIL | 108.20 | 113.28, 110.13, 110.33, 104.61 |
+| core_clk | 50 | | 54.70 | 54.32 | 55.65 | 55.19, 56.74, 54.74, 52.14 |
+| rgmii_rxc | 125 | | 215.29 | 173.64 | 196.43 | 203.62, 201.65, 167.67, 193.54 |
+| fwd_clk | 200 | | 654.88 | 452.49 | 456.00 | 545.85, 616.14, 695.41, 616.14 |
+| osc_clk | 2.42 | | 250.75 | 205.63 | 231.32 | 274.12, 251.95, 231.16, 258.80 |
+
+The fixes removed their paths: the serial words and the capture loads are gone from the lists, and the trace unit's reset tree reaches its loads in at most 6.74 ns on seed 4 (8.09 ns before). The Ethernet unit stays at or below 8.03 ns and the register bridges at or below 8.10 ns. But the header word register brought a worse path of its own, and sys_clk is lower on seeds 3 and 4:
+
+| Seed | Delay (ns) | Levels | Path and cause |
+|---|---|---|---|
+| 2 | 9.04 | 8 | a register write's address and data from the trace stage through the command decodes into the intake's write flag. Synthesis builds the 10-bit address compare as a chain of LUTs shared by every command and setting decode |
+| 2, 3, 4 | 8.37, 9.77, 8.95 | 9 | the window address from the window stage through the same kind of shared compare chain (the header read decode) into the new header word register. The one-hot select that it replaced took 4 to 5 levels |
+| 2 | 8.10 | 1 | the receive bus stage's write strobe into the enables of the receive bridge's held fields, routing |
+| 2 | 8.05 | 1 | the SDRAM controller's write pop into the read address of the sample buffer's block RAMs, routing |
+| 4 | 8.69 | 2 | the sample pop through the sample crossing's next read address and LUT RAM into its held head, as on seeds 1 and 3 of the twenty-ninth run |
+
+The remaining sys_clk paths are all in the trace unit, but for the receive bridge's enables (8.10 ns) and the Ethernet unit's register read (8.01 ns, 6 levels) on seed 2. The next step is a registered decode of the trace unit's register and window addresses, taken from the stages before the compare chains, with the header word answered a cycle later, and a held head of the sample crossing that does not read the LUT RAM behind the pop. Neither was built or routed in this work. tx_clk and rx_clk now also miss on seeds 3 and 4, in logic that this work did not change (the transmitter's gearing at 10.31 ns and 6 levels, and rx_rst into a receive lane's reset pins at 10.45 ns with no logic), and were already short after placement (88.4 to 99.2 MHz and 95.8 to 100.4 MHz), so the placement of the changed netlist moved them.
+
+The crossing check matches all 332 paths on seeds 2 to 4 with the table of commit 04f4e50. On seed 2 every path is inside its bound. On seeds 3 and 4 the forwarded clock divider's top bit into the detector's synchronizer is reported at 8.55 and 8.82 ns against 8 ns (1.29 and 1.09 ns of path), as on seed 1 of the twenty-ninth run. The I/O budgets close on seeds 2 to 4 with the margins of release 1.1.
+
+The RTL of this run is the RTL of the branch. `make lint`, `make test-trace`, `make test-top` (36 of 36, two jobs) and `make test-fourstate` (link-up at 409.901 us, 11 of 11 requests answered, no unknown control output) pass at commit de62bb7. `make test-eth`, `make test-regs` and `make test-regbus` pass on the same Ethernet, sys block and bridge RTL (commits a36c63c, 29140f4 and be33ac9), which did not change after them. `make -j2 ooc-eth` meets 167 MHz on both seeds (runs/ooc-eth.md). The rule of the committed seed and one of three others is not met, and sys_clk now misses by more on seeds 3 and 4 than on the twenty-ninth run.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
