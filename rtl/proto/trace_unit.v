@@ -104,6 +104,23 @@ module trace_unit #(
         .reset(capture_rst)
     );
 
+    // One register of the reset tree beside each group of loads, because one register could
+    // not reach the whole unit within a sys_clk period. Every group is one level below sys_rst,
+    // so the groups leave reset in the same cycle.
+    wire unit_rst;
+    wire host_rst;
+    wire intake_rst;
+    wire state_rst;
+    wire sdram_rst;
+    wire latch_rst;
+
+    rst_branch u_unit_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(unit_rst));
+    rst_branch u_host_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(host_rst));
+    rst_branch u_intake_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(intake_rst));
+    rst_branch u_state_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(state_rst));
+    rst_branch u_sdram_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(sdram_rst));
+    rst_branch u_latch_reset (.clk(sys_clk), .reset_in(sys_rst), .reset(latch_rst));
+
     // the readers of both crossings stay cleared until the writers' reset is seen over
     cdc_sync #(.WIDTH(1)) u_capture_rst_sync (
         .clk(sys_clk),
@@ -117,8 +134,8 @@ module trace_unit #(
     (* keep *) reg sample_crossing_clear;
     (* keep *) reg record_crossing_clear;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             sample_crossing_clear <= 1'b1;
             record_crossing_clear <= 1'b1;
         end else begin
@@ -128,6 +145,7 @@ module trace_unit #(
 
     reg          arm_toggle;
     reg          trigger_toggle;
+    reg          trigger_request;
     wire         sample_push;
     wire [129:0] sample_entry;
     wire [4:0]   sample_level;
@@ -224,7 +242,7 @@ module trace_unit #(
         .T_RFC(T_RFC)
     ) u_sdram (
         .sys_clk(sys_clk),
-        .sys_rst(sys_rst),
+        .sys_rst(sdram_rst),
         .sdram_pin_clk(sdram_pin_clk),
         .ready(ready),
         .req_valid(req_valid),
@@ -371,13 +389,32 @@ module trace_unit #(
     wire        sample_read = wr_pop && owner[OWNER_SAMPLES];
     wire [31:0] sample_word;
 
+    // The write is registered once more, because the sample buffer's block RAMs lie along a RAM
+    // row away from the intake, and the word select into them took 9.00 ns on seed 3 of release
+    // 1.1. The level counts a word a cycle before it is written, which is safe because a burst to
+    // the SDRAM reads its first word at least four cycles after the level rises.
+    reg        intake_write;
+    reg [10:0] intake_write_addr;
+    reg [31:0] intake_word;
+
+    always @(posedge sys_clk or posedge state_rst)
+        if (state_rst)
+            intake_write <= 1'b0;
+        else
+            intake_write <= fifo_write;
+
+    always @(posedge sys_clk) begin
+        intake_write_addr <= fifo_write_ptr[10:0];
+        intake_word <= fifo_word;
+    end
+
     // the read port follows the pointer of the next cycle, so the word is ready one cycle after its pop
     lib_ram_dp #(.ADDR_WIDTH(11), .DATA_WIDTH(32), .OUTPUT_REGISTER(1)) u_sample_buffer (
         .clk(sys_clk),
-        .a_enable(fifo_write),
+        .a_enable(intake_write),
         .a_write(1'b1),
-        .a_addr(fifo_write_ptr[10:0]),
-        .a_wdata(fifo_word),
+        .a_addr(intake_write_addr),
+        .a_wdata(intake_word),
         .a_rdata(),
         .b_enable(1'b1),
         .b_write(1'b0),
@@ -440,8 +477,8 @@ module trace_unit #(
     reg        trigger_marker;
     reg        trigger_link;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             trigger_want <= TYPE_TRIGGER;
             trigger_any <= 1'b1;
             trigger_marker <= 1'b0;
@@ -522,8 +559,8 @@ module trace_unit #(
         endcase
 
     // each reset value is written a cycle after it is looked up
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge unit_rst)
+        if (unit_rst) begin
             reset_index <= 6'd0;
             preset_write <= 1'b0;
             preset_index <= 5'd0;
@@ -652,8 +689,8 @@ module trace_unit #(
     wire idle_next = (owner_idle || req_done) && !started;
     wire slot_next = idle_next && ready && !arm_request;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             start_samples <= 1'b0;
             start_records <= 1'b0;
             start_fold <= 1'b0;
@@ -662,9 +699,6 @@ module trace_unit #(
             owner_idle <= 1'b1;
             owner <= 4'd0;
             req_valid <= 1'b0;
-            req_write <= 1'b0;
-            req_addr <= 24'd0;
-            req_length <= 10'd0;
         end else begin
             start_samples <= slot_next && pick_samples;
             start_records <= slot_next && pick_records;
@@ -681,32 +715,44 @@ module trace_unit #(
             if (start_samples) begin
                 owner[OWNER_SAMPLES] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b1;
-                req_addr <= write_ptr;
-                req_length <= sample_burst;
             end
             if (start_records) begin
                 owner[OWNER_RECORDS] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b1;
-                req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
-                req_length <= 10'd4;
             end
             if (start_fold) begin
                 owner[OWNER_FOLD] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b0;
-                req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
-                req_length <= 10'd4;
             end
             if (start_fill) begin
                 owner[OWNER_FILL] <= 1'b1;
                 req_valid <= 1'b1;
-                req_write <= 1'b0;
-                req_addr <= {fill_chunk, 5'd0};
-                req_length <= 10'd32;
             end
         end
+
+    // the request fields are read by the controller only with req_valid
+    always @(posedge sys_clk) begin
+        if (start_samples) begin
+            req_write <= 1'b1;
+            req_addr <= write_ptr;
+            req_length <= sample_burst;
+        end
+        if (start_records) begin
+            req_write <= 1'b1;
+            req_addr <= RECORD_BASE + {6'd0, ring_write, 2'b00};
+            req_length <= 10'd4;
+        end
+        if (start_fold) begin
+            req_write <= 1'b0;
+            req_addr <= RECORD_BASE + {6'd0, ring_oldest, 2'b00};
+            req_length <= 10'd4;
+        end
+        if (start_fill) begin
+            req_write <= 1'b0;
+            req_addr <= {fill_chunk, 5'd0};
+            req_length <= 10'd32;
+        end
+    end
 
     wire write_taken = req_taken && req_write;
 
@@ -722,7 +768,6 @@ module trace_unit #(
     localparam integer H_REGISTER = 8;
 
     reg  [8:0]  host_state;
-    reg  [9:0]  header_select;
     reg         host_idle;
     reg  [23:0] host_word;
     reg  [18:0] next_chunk;
@@ -749,20 +794,14 @@ module trace_unit #(
     reg  [23:0] ring_back;
     reg  [22:0] last_ring;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
-            stop_passed <= 1'b0;
-            last_stored <= 32'd0;
-            stop_back <= 23'd0;
-            ring_back <= 24'd0;
-            last_ring <= 23'd0;
-        end else begin
-            stop_passed <= stop_valid && !empty_stop && earlier(stop_at, t_written);
-            last_stored <= stop_passed ? stop_at : t_written;
-            stop_back <= t_written[22:0] - last_stored[22:0];
-            ring_back <= {1'b0, ring_last} - {1'b0, stop_back};
-            last_ring <= ring_back[23] ? ring_back[22:0] + N_TRACE[22:0] : ring_back[22:0];
-        end
+    // recomputed in every cycle, so they settle while sys_rst is held
+    always @(posedge sys_clk) begin
+        stop_passed <= stop_valid && !empty_stop && earlier(stop_at, t_written);
+        last_stored <= stop_passed ? stop_at : t_written;
+        stop_back <= t_written[22:0] - last_stored[22:0];
+        ring_back <= {1'b0, ring_last} - {1'b0, stop_back};
+        last_ring <= ring_back[23] ? ring_back[22:0] + N_TRACE[22:0] : ring_back[22:0];
+    end
 
     wire [31:0] flags = {19'd0, records_lost || disorder, region_full, overrun, finished, triggered, trigger_type};
     assign buffer_addr = {host_half, host_word[4:0]};
@@ -776,23 +815,37 @@ module trace_unit #(
     wire host_refused  = (host_state[H_IDLE] && mem_write) || (sdram_read && !ready);
     wire register_read = host_read && mem_addr[25:10] == 16'd0 && !header_read;
 
-    // header words 0 to 9, selected by a one-hot register
-    wire [31:0] header_register =
-        ({32{header_select[0]}} & MAGIC) |
-        ({32{header_select[1]}} & {16'd0, boot_latched}) |
-        ({32{header_select[2]}} & flags) |
-        ({32{header_select[3]}} & depth_latched) |
-        ({32{header_select[4]}} & trigger_t) |
-        ({32{header_select[5]}} & first_sample) |
-        ({32{header_select[6]}} & last_stored) |
-        ({32{header_select[7]}} & {15'd0, ring_written}) |
-        ({32{header_select[8]}} & {9'd0, last_ring}) |
-        ({32{header_select[9]}} & {16'd0, ring_oldest});
+    // Header words 0 to 9 are picked from the address in the cycle of the read and answered
+    // from that register a cycle later, because the pick and the answer select in one cycle took
+    // 9.61 ns on the committed seed. The words are sampled a cycle before the answer.
+    reg [31:0] header_register;
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    // The word is picked by address bits 5:2 alone and cleared for the rest of the window, because
+    // a case on bits 9:2 was built as a chain of nine LUTs (8.37 to 9.77 ns in the thirtieth run).
+    reg [31:0] header_pick;
+
+    always @* begin
+        case (mem_addr[5:2])
+            4'd0:    header_pick = MAGIC;
+            4'd1:    header_pick = {16'd0, boot_latched};
+            4'd2:    header_pick = flags;
+            4'd3:    header_pick = depth_latched;
+            4'd4:    header_pick = trigger_t;
+            4'd5:    header_pick = first_sample;
+            4'd6:    header_pick = last_stored;
+            4'd7:    header_pick = {15'd0, ring_written};
+            4'd8:    header_pick = {9'd0, last_ring};
+            4'd9:    header_pick = {16'd0, ring_oldest};
+            default: header_pick = 32'd0;
+        endcase
+    end
+
+    always @(posedge sys_clk)
+        header_register <= mem_addr[9:6] == 4'd0 ? header_pick : 32'd0;
+
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             host_state <= 9'd1 << H_IDLE;
-            header_select <= 10'd0;
             host_idle <= 1'b0;
             host_word <= 24'd0;
             mem_ack <= 1'b0;
@@ -836,10 +889,8 @@ module trace_unit #(
             mem_rdata <= ({32{host_state[H_REGISTER]}} & header_register) |
                          ({32{host_state[H_SHADOW]}} & {8'd0, header_word}) |
                          ({32{host_state[H_READ]}} & buffer_word);
-            if (host_read) begin
+            if (host_read)
                 host_word <= mem_addr[25:2];
-                header_select <= mem_addr[9:6] == 4'd0 ? 10'd1 << mem_addr[5:2] : 10'd0;
-            end
             if (host_state[H_READ]) begin
                 next_chunk <= host_chunk + 19'd1;
                 last_valid <= 1'b1;
@@ -847,8 +898,8 @@ module trace_unit #(
         end
 
     // fills of the read-ahead buffer; a write to the sdram during a fill makes it stale
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             chunk_valid <= 2'b00;
             chunk_tag[0] <= 18'd0;
             chunk_tag[1] <= 18'd0;
@@ -910,8 +961,8 @@ module trace_unit #(
     wire stop_command    = reg_write && reg_addr == COMMAND && reg_wdata[1] && !reg_wdata[0];
     wire trigger_command = reg_write && reg_addr == COMMAND && reg_wdata[2] && !reg_wdata[0];
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge host_rst)
+        if (host_rst) begin
             reg_ack <= 1'b0;
             reg_error <= 1'b0;
             reg_rdata <= 32'd0;
@@ -962,8 +1013,8 @@ module trace_unit #(
                               !forced_candidate && !(take_push && rec_trigger) && !arm_now;
     wire cache_old_next     = earlier(cache_t, first_sample);
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge intake_rst)
+        if (intake_rst) begin
             in_beyond <= 1'b0;
             sample_take <= 1'b0;
             sample_over <= 1'b0;
@@ -977,9 +1028,6 @@ module trace_unit #(
             rec_over <= 1'b0;
             rec_disorder <= 1'b0;
             rec_full_moves <= 1'b0;
-            rec_before <= 32'd0;
-            rec_trigger_stop <= 32'd0;
-            rec_first <= 32'd0;
             rec_trigger <= 1'b0;
             rec_marker <= 1'b0;
             rec_overrun <= 1'b0;
@@ -1020,9 +1068,6 @@ module trace_unit #(
             rec_over <= rec_live && rec_beyond;
             rec_disorder <= have_record && earlier(rec_t, last_record_t);
             rec_full_moves <= !stop_valid || rec_past[31];
-            rec_before <= rec_t - 32'd1;
-            rec_trigger_stop <= rec_t + trigger_span;
-            rec_first <= rec_t - depth_latched;
             rec_trigger <= !triggered && !stop_valid && head_match;
             rec_marker <= rec_type == TYPE_MARKER;
             rec_overrun <= rec_type == TYPE_OVERRUN;
@@ -1059,56 +1104,34 @@ module trace_unit #(
 
     // capture
 
-    always @(posedge sys_clk or posedge sys_rst)
-        if (sys_rst) begin
+    always @(posedge sys_clk or posedge state_rst)
+        if (state_rst) begin
             arm_toggle <= 1'b0;
             trigger_toggle <= 1'b0;
+            trigger_request <= 1'b0;
             arm_request <= 1'b0;
             capturing <= 1'b0;
             finished <= 1'b0;
             samples_started <= 1'b0;
             events_started <= 1'b0;
-            select_latched <= 3'd0;
-            markers_latched <= 16'd1;
-            depth_latched <= 32'd0;
             keep_clamped <= 1'b0;
-            keep_lagged <= 32'd0;
-            keep_before <= 32'd0;
-            trigger_span <= 32'd0;
-            boot_latched <= 16'd0;
             triggered <= 1'b0;
-            trigger_type <= 8'd0;
-            trigger_t <= 32'd0;
             stop_valid <= 1'b0;
-            stop_at <= 32'd0;
             empty_stop <= 1'b0;
             samples_beyond <= 1'b0;
             records_beyond <= 1'b0;
             horizon_valid <= 1'b0;
-            horizon_t <= 32'd0;
             horizon_passed <= 1'b0;
             region_full <= 1'b0;
             overrun <= 1'b0;
             disorder <= 1'b0;
-            lost_samples <= 32'd0;
-            markers_seen <= 16'd0;
-            last_record_t <= 32'd0;
             have_record <= 1'b0;
             have_sample <= 1'b0;
-            t_written <= 32'd0;
-            ring_next <= 23'd0;
-            ring_last <= 23'd0;
-            first_sample <= 32'd0;
             trigger_candidate <= 1'b0;
-            trigger_first <= 32'd0;
             forced_candidate <= 1'b0;
-            forced_next <= 32'd0;
-            sample_candidate <= 32'd0;
             sample_candidate_valid <= 1'b0;
-            candidate <= 32'd0;
             candidate_valid <= 1'b0;
             candidate_hold <= 3'd0;
-            first_value <= 32'd0;
             first_update <= 1'b0;
             drop_armed <= 1'b0;
             fold_drop <= 1'b0;
@@ -1125,15 +1148,12 @@ module trace_unit #(
             fifo_read_next <= 12'd1;
             buffer_level <= 12'd0;
             stop_ahead <= 1'b0;
-            stop_gap <= 32'd0;
             held_words <= 12'd0;
             write_level <= 12'd0;
             fifo_wrote <= 1'b0;
             serial_count <= 2'd0;
-            serial_data <= 64'd0;
             intake_idle <= 10'd0;
             write_ptr <= SAMPLE_BASE;
-            page_room <= 10'd0;
             sample_burst <= 10'd0;
             samples_wanted <= 1'b0;
             urgent_samples <= 1'b0;
@@ -1155,22 +1175,15 @@ module trace_unit #(
             copying <= 1'b0;
             copy_index <= 6'd0;
             copy_read <= 1'b0;
-            copy_source <= 5'd0;
             copy_write <= 1'b0;
-            copy_target <= 5'd0;
             fold_write <= 1'b0;
-            fold_index <= 5'd0;
-            fold_value <= 24'd0;
             cache_valid <= 1'b0;
-            cache_t <= 32'd0;
-            cache_code <= 32'd0;
             cache_shadow <= 1'b0;
             cache_old <= 1'b0;
             fold_word <= 2'd0;
         end else begin
             copy_read <= 1'b0;
             copy_write <= copy_read;
-            copy_target <= copy_source;
             fold_write <= 1'b0;
             trigger_candidate <= 1'b0;
             if (!trigger_candidate)
@@ -1191,14 +1204,12 @@ module trace_unit #(
             // Words the writer must leave in the buffer: samples past the stop, which would overwrite
             // kept ones, and before the trigger at a depth above N_trace - 257 the newest 256 samples,
             // so that a trigger record that arrives late still finds T - P in the ring.
-            stop_gap <= t_written - stop_at;
             stop_ahead <= stop_valid && earlier(stop_at, t_written);
             held_words <= !stop_valid ? (keep_clamped && !triggered ? 12'd768 : 12'd0) :
                           !stop_ahead ? 12'd0 :
                           stop_gap[31:10] != 22'd0 ? 12'hFFF : {1'b0, stop_gap[9:0], 1'b0} + {2'd0, stop_gap[9:0]};
             write_level <= buffer_level > held_words ? buffer_level - held_words : 12'd0;
 
-            page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
             sample_burst <= write_level >= {2'd0, page_room} ? page_room : write_level[9:0];
             samples_wanted <= write_level[11:6] != 6'd0 || (write_level != 12'd0 && (!capturing || finished ||
                               samples_beyond || intake_quiet || written_reached));
@@ -1209,16 +1220,10 @@ module trace_unit #(
             written_reached <= stop_valid && have_sample && !earlier(t_written, stop_at);
             cache_old <= cache_old_next;
             keep_clamped <= depth_latched > TRACE_LAST - TRIGGER_LAG;
-            keep_lagged <= depth_latched + TRIGGER_LAG;
-            keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
-            trigger_span <= TRACE_LAST - depth_latched;
-            sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
             // the last stored index settles two cycles after the stop moves
             sample_candidate_valid <= have_sample && (!stop_valid || stop_quiet[2:1] != 2'b00);
-            candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
             candidate_valid <= trigger_candidate || forced_candidate || sample_candidate_valid;
             // a candidate later than first_sample, and not earlier than one still being written
-            first_value <= candidate;
             first_update <= candidate_valid && earlier(first_sample, candidate) &&
                             !(first_update && earlier(candidate, first_value));
 
@@ -1231,11 +1236,12 @@ module trace_unit #(
             stop_earlier <= !stop_valid || earlier(t_written, stop_at);
             if (stop_apply && capturing && stop_earlier) begin
                 stop_valid <= 1'b1;
-                stop_at <= t_written;
                 empty_stop <= !have_sample;
                 stop_quiet <= 3'd0;
             end
-            if (trigger_command && capturing && !triggered && !stop_valid)
+            // the trigger command is decided in one cycle and toggles the crossing in the next
+            trigger_request <= trigger_command && capturing && !triggered && !stop_valid;
+            if (trigger_request)
                 trigger_toggle <= !trigger_toggle;
 
             if (arm_now) begin
@@ -1245,15 +1251,8 @@ module trace_unit #(
                 finished <= 1'b0;
                 samples_started <= 1'b0;
                 events_started <= 1'b0;
-                select_latched <= trigger_select;
-                markers_latched <= trigger_markers;
-                depth_latched <= {9'd0, pretrigger};
-                boot_latched <= boot_count;
                 triggered <= 1'b0;
-                trigger_type <= 8'd0;
-                trigger_t <= 32'd0;
                 stop_valid <= 1'b0;
-                stop_at <= 32'd0;
                 empty_stop <= 1'b0;
                 stop_seen <= 1'b0;
                 stop_pending <= 1'b0;
@@ -1266,14 +1265,8 @@ module trace_unit #(
                 region_full <= 1'b0;
                 overrun <= 1'b0;
                 disorder <= 1'b0;
-                lost_samples <= 32'd0;
-                markers_seen <= 16'd0;
                 have_record <= 1'b0;
                 have_sample <= 1'b0;
-                t_written <= 32'd0;
-                ring_next <= 23'd0;
-                ring_last <= 23'd0;
-                first_sample <= 32'd0;
                 trigger_candidate <= 1'b0;
                 forced_candidate <= 1'b0;
                 sample_candidate_valid <= 1'b0;
@@ -1306,14 +1299,9 @@ module trace_unit #(
                 // sample intake
                 if (sample_take) begin
                     samples_started <= 1'b1;
-                    serial_data <= sample_out[95:32];
                     serial_count <= 2'd2;
                     have_sample <= 1'b1;
-                    t_written <= in_t;
-                    ring_last <= ring_next;
-                    ring_next <= ring_next == TRACE_LAST[22:0] ? 23'd0 : ring_next + 23'd1;
                 end else if (serial_count != 2'd0) begin
-                    serial_data <= {32'd0, serial_data[63:32]};
                     serial_count <= serial_count - 2'd1;
                 end
                 if (sample_over)
@@ -1337,7 +1325,6 @@ module trace_unit #(
                 horizon_passed <= horizon_valid && stop_valid && !earlier(horizon_t, stop_at);
                 if (record_acts && rec_horizon) begin
                     horizon_valid <= 1'b1;
-                    horizon_t <= rec_t;
                 end
 
                 // records, in order of their sample
@@ -1355,7 +1342,6 @@ module trace_unit #(
                     records_beyond <= 1'b1;
                     if (rec_full_moves) begin
                         stop_valid <= 1'b1;
-                        stop_at <= rec_before;
                         empty_stop <= 1'b0;
                         stop_quiet <= 3'd0;
                     end
@@ -1365,22 +1351,13 @@ module trace_unit #(
                     if (rec_disorder)
                         disorder <= 1'b1;
                     have_record <= 1'b1;
-                    last_record_t <= rec_t;
 
-                    if (rec_marker)
-                        markers_seen <= markers_seen + 16'd1;
-                    if (rec_overrun) begin
+                    if (rec_overrun)
                         overrun <= 1'b1;
-                        lost_samples <= lost_samples + {8'd0, rec_value};
-                    end
                     if (rec_trigger) begin
                         triggered <= 1'b1;
-                        trigger_type <= rec_type;
-                        trigger_t <= rec_t;
                         trigger_candidate <= 1'b1;
-                        trigger_first <= rec_first;
                         stop_valid <= 1'b1;
-                        stop_at <= rec_trigger_stop;
                         stop_quiet <= 3'd0;
                     end
                 end
@@ -1407,21 +1384,14 @@ module trace_unit #(
                 if (copying) begin
                     copy_index <= copy_index + 6'd1;
                     copy_read <= 1'b1;
-                    copy_source <= copy_index[4:0];
                     if (copy_index == 6'd31)
                         copying <= 1'b0;
                 end
-
-                // first kept sample, only ever moved forward
-                if (first_update)
-                    first_sample <= first_value;
 
                 // the oldest record leaves once its sample is no longer kept, or to make room
                 if (rd_valid && owner[OWNER_FOLD]) begin
                     fold_word <= fold_word + 2'd1;
                     case (fold_word)
-                        2'd0: cache_t <= rd_data;
-                        2'd2: cache_code <= rd_data;
                         2'd3: begin
                             cache_shadow <= (rd_data[7:0] == TYPE_CONFIG || rd_data[7:0] == TYPE_COMMAND) &&
                                             cache_code[31:29] == 3'd0;
@@ -1434,12 +1404,9 @@ module trace_unit #(
                     cache_valid <= 1'b0;
                     if (cache_shadow) begin
                         fold_write <= 1'b1;
-                        fold_index <= cache_code[28:24];
-                        fold_value <= cache_code[23:0];
                     end
                     if (!cache_old) begin
                         forced_candidate <= 1'b1;
-                        forced_next <= cache_t + 32'd1;
                     end
                     ring_oldest <= ring_oldest == RING_LAST ? 16'd0 : ring_oldest + 16'd1;
                     ring_written <= ring_written - 17'd1 + {16'd0, record_written};
@@ -1462,5 +1429,113 @@ module trace_unit #(
                 end
             end
         end
+
+    // The settings taken at arming and the indices and counts of the capture, which the header
+    // and the registers read, have a reset register of their own, because the capture block's
+    // one register reached its loads in up to 8.09 ns with no logic on seed 4 of the
+    // twenty-ninth run. Each load follows the order of the capture block above.
+    always @(posedge sys_clk or posedge latch_rst)
+        if (latch_rst) begin
+            select_latched <= 3'd0;
+            markers_latched <= 16'd1;
+            depth_latched <= 32'd0;
+            boot_latched <= 16'd0;
+            trigger_type <= 8'd0;
+            trigger_t <= 32'd0;
+            stop_at <= 32'd0;
+            lost_samples <= 32'd0;
+            markers_seen <= 16'd0;
+            t_written <= 32'd0;
+            ring_next <= 23'd0;
+            ring_last <= 23'd0;
+            first_sample <= 32'd0;
+        end else begin
+            if (stop_apply && capturing && stop_earlier)
+                stop_at <= t_written;
+
+            if (arm_now) begin
+                select_latched <= trigger_select;
+                markers_latched <= trigger_markers;
+                depth_latched <= {9'd0, pretrigger};
+                boot_latched <= boot_count;
+                trigger_type <= 8'd0;
+                trigger_t <= 32'd0;
+                stop_at <= 32'd0;
+                lost_samples <= 32'd0;
+                markers_seen <= 16'd0;
+                t_written <= 32'd0;
+                ring_next <= 23'd0;
+                ring_last <= 23'd0;
+                first_sample <= 32'd0;
+            end else begin
+                if (sample_take) begin
+                    t_written <= in_t;
+                    ring_last <= ring_next;
+                    ring_next <= ring_next == TRACE_LAST[22:0] ? 23'd0 : ring_next + 23'd1;
+                end
+                if (take_stop && rec_full_moves)
+                    stop_at <= rec_before;
+                if (take_push) begin
+                    if (rec_marker)
+                        markers_seen <= markers_seen + 16'd1;
+                    if (rec_overrun)
+                        lost_samples <= lost_samples + {8'd0, rec_value};
+                    if (rec_trigger) begin
+                        trigger_type <= rec_type;
+                        trigger_t <= rec_t;
+                        stop_at <= rec_trigger_stop;
+                    end
+                end
+
+                // first kept sample, only ever moved forward
+                if (first_update)
+                    first_sample <= first_value;
+            end
+        end
+
+    // Datapath of the capture, without a reset. Each register is read only behind a flag of
+    // the block above that says it was loaded, or is recomputed in every cycle.
+    always @(posedge sys_clk) begin
+        copy_target <= copy_source;
+        stop_gap <= t_written - stop_at;
+        page_room <= 10'd512 - {1'b0, write_ptr[8:0]};
+        keep_lagged <= depth_latched + TRIGGER_LAG;
+        keep_before <= keep_clamped ? TRACE_LAST + TRIGGER_LAG : keep_lagged;
+        trigger_span <= TRACE_LAST - depth_latched;
+        sample_candidate <= triggered ? last_stored - TRACE_LAST : t_written - keep_before;
+        candidate <= trigger_candidate ? trigger_first : forced_candidate ? forced_next : sample_candidate;
+        first_value <= candidate;
+        rec_before <= rec_t - 32'd1;
+        rec_trigger_stop <= rec_t + trigger_span;
+        rec_first <= rec_t - depth_latched;
+
+        // The serial words shift in every cycle, because they are read only while serial_count
+        // is not zero, which keeps a select off the enables of all 64 flip-flops. The loads below
+        // need no arming term, since an arming clears the flag that qualifies each of them.
+        serial_data <= sample_take ? sample_out[95:32] : {32'd0, serial_data[63:32]};
+        if (record_acts && rec_horizon)
+            horizon_t <= rec_t;
+        if (take_push) begin
+            last_record_t <= rec_t;
+            if (rec_trigger)
+                trigger_first <= rec_first;
+        end
+        if (copying)
+            copy_source <= copy_index[4:0];
+        if (rd_valid && owner[OWNER_FOLD])
+            case (fold_word)
+                2'd0: cache_t <= rd_data;
+                2'd2: cache_code <= rd_data;
+                default: ;
+            endcase
+        if (fold_drop) begin
+            if (cache_shadow) begin
+                fold_index <= cache_code[28:24];
+                fold_value <= cache_code[23:0];
+            end
+            if (!cache_old)
+                forced_next <= cache_t + 32'd1;
+        end
+    end
 
 endmodule
