@@ -99,7 +99,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Timing facts of the link path | an assertion for each, each seen to fire | 6 assertions hold in every link and top-level CI case, and each stops a copy with its fact broken, 6 of 6 (commit 998e8b5) | `make test-link-plants`, runs/link-assertions.md |
 | Delay search alone | 67 MHz out of context, 6,000 LUTs | 124.8 MHz, 5,262 LUTs, 2 multipliers (commit af664cf) | runs/ooc-search.md |
 | Link path alone, without its I/O cells | 133 MHz out of context | met: tx_clk 138.83, rx_clk 139.16, core_clk 168.27 MHz (commit 442449e) | runs/ooc-link.md |
-| Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 173.04 and 171.82 MHz, rgmii_rxc 214.92 and 212.45 MHz, 2,006 LUT4 and 410 CCU2C (commit 7f34a56), against 69.47 MHz, 2,370 LUT4 and 761 CCU2C before | runs/ooc-eth.md |
+| Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 171.35 and 179.60 MHz, rgmii_rxc 204.92 and 210.53 MHz with the second-level resets and the transmitter's position loaded a cycle ahead (commit a36c63c), where the release 1.1 RTL gave 183.69 and 169.69 MHz with 0.10 ns left on seed 2. The worst path, the unit's register read select, leaves 0.15 ns on seed 1 | runs/ooc-eth.md |
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 173.40 and 179.66 MHz, core_clk 111.36 and 104.25 MHz (commit e9f1767), and on seeds 3 and 4 169.64 and 172.74 MHz, 109.65 and 109.27 MHz (commit 9ebbd21), against 173.70 and 165.23 MHz, 81.13 and 80.57 MHz at commit 62a5448. The sorter's deepest path is 8 logic levels | `make ooc-trace`, runs/trace-sorter.md, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | met with the interpolating load and the first stage: 70.00 and 70.47 MHz routed on seeds 1 and 2 (commit e97ba99), against 70.64 and 70.50 MHz with the staircase (commit 801db28) | runs/lms-load-rtl.md, runs/lms-change-rtl.md, runs/ooc-core.md |
 | Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
@@ -150,7 +150,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
-26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured. `make ooc-eth` meets 167 MHz on seed 1 (177.30 MHz) and misses on seed 2 (162.31 MHz, the bridge's state into its answer write data) at the same commit.
+26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured.
 27. **LMS unit inside its tenth by a small margin.** With the interpolating load and the first stage the four `eq_lms` take 10,200 LUTs, 1.086 times release 1.0 against the limit of 1.10, where the staircase took 10,596 (1.128). The margin of 135 LUTs is about the 140 LUTs that the per-unit count moves with the order of equal source, so a later change of `eq_lms` can put the unit over its limit without adding logic (runs/lms-load-rtl.md, runs/lms-change-rtl.md).
 28. **Trace unit's sys_clk margin.** Since the sorter change and the registered ring drop (commits 25dc608 and 9ebbd21), `make ooc-trace` meets both guides on seeds 1 and 2 (commit e9f1767), and seeds 3 and 4 meet them too. The worst sys_clk paths out of context have six or seven logic levels and about two thirds routing, so placement still decides them, and the margin over 167 MHz is only 1.6 to 7.6 % on seeds 1 to 4. In the complete design at e9f1767 the unit's worst sys_clk paths are the branch of sys_rst (item 6), and its logic paths still reach 8.03 to 8.64 ns against 8 ns on seeds 3 and 4 (runs/trace-sorter.md).
 29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path ran from a count register of the capture side through the key adder of a core event and the insertion compare of the sorter's 16 slots into its list registers (20.82 ns and 28 levels, 20.30 ns and 26 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains. Out of context its deepest path is 8 logic levels and core_clk reaches 104 to 111 MHz. In the complete design at commit e9f1767 all four seeds meet core_clk (56.72 to 60.44 MHz) with hold met, the sorter's worst paths take 15.4 to 16.0 ns, and the worst core_clk paths are in the LMS. No seed meets sys_clk, seed 2 included (106.59 MHz, the branch of sys_rst into the trace unit, item 6), and seed 1 misses rx_clk at 97.44 MHz in the receive bridge. This is not a release run: the crossing and I/O reports were not run (runs/trace-sorter.md).
