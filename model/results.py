@@ -397,7 +397,7 @@ def simulate_variant(options, case, seed, number, records):
     run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
          "--events", name + ".ev"])
     if not os.path.exists(name + ".sym"):
-        os.symlink(base + ".sym", name + ".sym")
+        os.symlink(os.path.basename(base) + ".sym", name + ".sym")
     return case, seed, number
 
 
@@ -443,7 +443,7 @@ def simulate_stage_run(options, on):
          "--events", name + ".ev"])
     for ending in (".sym",):
         if not os.path.exists(name + ending):
-            os.symlink(base + ending, name + ending)
+            os.symlink(os.path.basename(base) + ending, name + ending)
     return on
 
 
