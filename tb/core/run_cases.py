@@ -199,6 +199,14 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # cases share one folder, so a name given twice would overwrite the other's files
+    names = [name for name, source, checks in cases]
+    repeated = sorted({name for name in names if names.count(name) > 1})
+    if repeated:
+        print("run_cases: case names given twice: " + " ".join(repeated))
+        print("0 passed, 1 failed")
+        return 1
+
     for tool in (args.bench, args.eqmodel):
         if not os.access(tool, os.X_OK):
             print(f"run_cases: {tool} is missing")

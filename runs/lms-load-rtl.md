@@ -57,12 +57,12 @@ Both seeds meet the 67 MHz guide, against 70.64 and 70.50 MHz for the staircase 
 | stage_count | core_acquire.ini | a stage at 5 for 8 blocks, ended by its count | 4 starts, 4 ends at step 7 |
 | stage_above | core_acquire.ini | `mu_acquire` 9 starts no stage, a lower one written in TRACK starts at the forced TRACK | 4 starts, 4 ends |
 | stage_track | core_acquire_long.ini | `mu_track` written at the step in TRACK and in TRAIN, and 9 written during a stage | 12 starts, 12 ends, the last at step 9 |
-| stage_search | core_acquire_search.ini | a pass commanded while the stages run | 4 starts, 4 ends after the pass start |
+| stage_pass | core_acquire_search.ini | a pass commanded while the stages run | 4 starts, 4 ends after the pass start |
 | stage_length | core_acquire_long.ini | `stage_length` lowered below the count, raised, and set to 0 during stages | 12 starts, 12 ends |
-| load_bins | core_acquire.ini | reset values | 11 whole, 5 fractional |
+| load_startup | core_acquire.ini | reset values | 11 whole, 5 fractional |
 | load_edge | core_load_edge.ini | peaks at lags 0 and 63 with neighbours of 0.87, 0.76 and 0.76 of the peak | single-tap loads at both edges |
 | load_search | core_load_search.ini | half-sample paths stepped three samples by a whole-sample drift, a pass in TRACK with re-centering off | 18 fractional loads, 2 from the pass in TRACK |
-| load_write | core_load_search.ini | the load off at start-up and turned on in mid-TRACK before the pass | 16 single-tap loads, then 2 fractional |
+| load_midtrack | core_load_search.ini | the load off at start-up and turned on in mid-TRACK before the pass | 16 single-tap loads, then 2 fractional |
 | acquire_off | model_drift_short.ini | leakage, load and stage off, 8 TRAIN frames | re-centering both ways, no stage |
 
 The new checks of tb/core/run_cases.py were each run on outputs that must fail them (for example `stage_start=5` on stage_count, `edge_whole=0,63` on load_bins, `fraction_from=15000` on load_search), and each reported its failure. Four copies of the RTL with a fault each failed `test-core` bit for bit: the bin not gated by `load_enable` (load_write), the stage end at `>` in place of `>=` (the five stage cases), the bin ignored by the load table (the four load cases) and the lag edge rule removed (load_edge only). The last shows that load_edge is the only case that reaches the edge rule.
