@@ -396,8 +396,9 @@ def simulate_variant(options, case, seed, number, records):
         handle.write(records)
     run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
          "--events", name + ".ev"])
-    if not os.path.exists(name + ".sym"):
-        os.symlink(os.path.basename(base) + ".sym", name + ".sym")
+    if os.path.lexists(name + ".sym"):
+        os.remove(name + ".sym")
+    os.symlink(os.path.basename(base) + ".sym", name + ".sym")
     return case, seed, number
 
 
@@ -442,8 +443,9 @@ def simulate_stage_run(options, on):
     run([options.eqmodel, "run", "--cin", base + ".cin", "--cfg", name + ".cfg", "--cout", name + ".cout",
          "--events", name + ".ev"])
     for ending in (".sym",):
-        if not os.path.exists(name + ending):
-            os.symlink(os.path.basename(base) + ending, name + ending)
+        if os.path.lexists(name + ending):
+            os.remove(name + ending)
+        os.symlink(os.path.basename(base) + ending, name + ending)
     return on
 
 
