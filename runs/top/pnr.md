@@ -668,7 +668,39 @@ The remaining sys_clk paths are all in the trace unit, but for the receive bridg
 
 The crossing check matches all 332 paths on seeds 2 to 4 with the table of commit 04f4e50. On seed 2 every path is inside its bound. On seeds 3 and 4 the forwarded clock divider's top bit into the detector's synchronizer is reported at 8.55 and 8.82 ns against 8 ns (1.29 and 1.09 ns of path), as on seed 1 of the twenty-ninth run. The I/O budgets close on seeds 2 to 4 with the margins of release 1.1.
 
-The RTL of this run is the RTL of the branch. `make lint`, `make test-trace`, `make test-top` (36 of 36, two jobs) and `make test-fourstate` (link-up at 409.901 us, 11 of 11 requests answered, no unknown control output) pass at commit de62bb7. `make test-eth`, `make test-regs` and `make test-regbus` pass on the same Ethernet, sys block and bridge RTL (commits a36c63c, 29140f4 and be33ac9), which did not change after them. `make -j2 ooc-eth` meets 167 MHz on both seeds (runs/ooc-eth.md). The rule of the committed seed and one of three others is not met, and sys_clk now misses by more on seeds 3 and 4 than on the twenty-ninth run.
+The RTL of this run is that of commit de62bb7. `make lint`, `make test-trace`, `make test-top` (36 of 36, two jobs) and `make test-fourstate` (link-up at 409.901 us, 11 of 11 requests answered, no unknown control output) pass at commit de62bb7. `make test-eth`, `make test-regs` and `make test-regbus` pass on the same Ethernet, sys block and bridge RTL (commits a36c63c, 29140f4 and be33ac9), which did not change after them. `make -j2 ooc-eth` meets 167 MHz on both seeds (runs/ooc-eth.md). The rule of the committed seed and one of three others is not met, and sys_clk now misses by more on seeds 3 and 4 than on the twenty-ninth run.
+
+## Thirty-first run, release 1.2
+
+`make -k -j10 pnr full` on a clean clone at commit 7413cdb with an empty HOME, 57.7 minutes. This is the first run with the interpolating load and the first stage in the core, the pipelined event sorter and the registered ring drop in the trace unit, and the sys_clk work of the twenty-ninth and thirtieth runs, with the trace unit's header word now picked by address bits 5:2 (the nine-LUT chain of the thirtieth run). Seeds 1 and 2 stayed in the static placer's strict legalisation from 20:51 and 20:52 without a further log line, and were stopped after 35 minutes. Seeds 3 and 4 routed with hold met in 42.1 and 40.4 minutes. The committed seed was 2 when the run started. It was set to 3 afterwards (commit 399f688), and `make -k pnr` in the same clone wrote the summary, the bitstream and the placement picture from the same routed seeds.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 | Seed 3 (committed) | Seed 4 | Release 1.1, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| sys_clk | 125 | stopped | stopped | 113.61 FAIL | 100.49 FAIL | 109.93, 125.34, 111.12, 119.05 |
+| core_clk | 50 | | | 55.99 | 57.43 | 48.04, 53.84, 49.26, 55.88 |
+| rx_clk | 100 | | | 88.94 FAIL | 99.25 FAIL | 106.36, 102.16, 101.71, 110.71 |
+| tx_clk | 100 | | | 108.97 | 99.73 FAIL | 113.40, 112.87, 104.80, 119.80 |
+| rgmii_rxc | 125 | | | 195.54 | 186.64 | 195.12, 183.35, 187.70, 192.27 |
+| fwd_clk | 200 | | | 589.97 | 459.14 | met |
+| osc_clk | 2.42 | | | 247.46 | 237.02 | met |
+
+core_clk now meets on both routed seeds with 12 to 15 % to spare, and its worst paths are in the LMS (17.41 to 17.86 ns), no longer in the event sorter. No seed meets every clock, so the rule of the committed seed and one of three others is not met. The worst paths and their causes:
+
+| Clock | Seed | Delay (ns) | Levels | Path and cause |
+|---|---|---|---|---|
+| sys_clk | 3, 4 | 8.80, 9.95 | 6 | the clock monitor's settle and switch count (rtl/proto/clk_monitor.v) through its 16-bit compare with the last count into the enables of the count, the state and the 32-bit loss and relink counters. It was not among the worst paths before, and the monitor has lost no register of its own, so its placement in this netlist set it |
+| sys_clk | 3, 4 | 8.29, 8.70 | 3 | the register bus master's current request into its answer data |
+| sys_clk | 4 | 8.42 | 5 | the sys block's request address into the core bridge's request |
+| rx_clk | 3 | 11.24 | 8 | lane 1's `last_valid` into its aligned marker, the lane alignment path that missed on seed 1 of release 1.0 |
+| rx_clk | 3 | 9.47 | 0 | rx_rst into the receive bridge's target write registers and the receive run flags |
+| rx_clk | 4 | 10.08 | 7 | lane 7's word into its `last_valid` |
+| tx_clk | 4 | 10.03 | 4 | the transmit bridge's read pointer through the LUT RAM into the held head of its FIFO |
+
+Of the 300 worst sys_clk paths, 24 on seed 3 and 38 on seed 4 are over 8 ns. The reset branches, the Ethernet transmitter and the trace unit's header read, which held the earlier runs, are not among them. The crossing check matches 331 paths on both seeds, every one inside its bound, once the row of the link start's reset synchronizers took the name that flattening gave their last flip-flops here (runs/top/crossings.md). The I/O budgets close on both seeds with the figures of release 1.1 (`report_io: 20 checks, 0 failures`). The sys reset request releases the chains of core_clk in 1.04 to 2.00 ns, rx_clk in 2.39 to 3.10 ns and tx_clk in 2.63 to 2.92 ns (bounds 20, 10 and 10 ns) and sys_clk in 1.25 to 2.32 ns (bound 8 ns).
+
+Utilization: 30,829 LUT4, 9,868 CCU2C, 45,799 flip-flops, 771 LUT RAM cells, 112 DP16KD and 126 MULT18X18D after synthesis, 59,354 logic cells (71 %) and 45,679 flip-flops after packing, against 31,155 LUT4, 10,048 CCU2C and 60,196 cells at release 1.1.
+
+The legalisation stalls of seeds 1 and 2 were not traced. The sys reset region of 8 by 8 tiles is the one the twenty-eighth run introduced, and seed 1 of the thirtieth run stalled in the same way. The next steps from these paths are a compare a cycle ahead in the clock monitor, the lane alignment register of the link receive path and a held head of the transmit FIFO outside its LUT RAM. None of them was tried.
 
 ## Earlier attempts without a floorplan
 
