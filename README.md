@@ -61,6 +61,10 @@ The first draw (seed 20261221) put one fault each in the core, the link path and
 | tests/ | model unit tests, case files, the fault table |
 | runs/ | run records of every run that decided something |
 
+## Release 1.2
+
+Release 1.2 is commit a64d4a8. It adds the interpolating peak load and the fixed first acquisition stage, the pipelined trace event sorter and the sys_clk work (resets off the datapath registers, a second level of sys_rst branches, the Ethernet transmitter and trace unit paths). `make -k -j10 pnr full` ran on a clean clone of commit 7413cdb with an empty HOME in 57.7 minutes. Its RTL, constraints and flow settings are those of the release commit. Three stages failed on faults of the project's own scripts, which were fixed and run again in the same clone: the crossing check found no row for the link start's reset synchronizers under a name that flattening gave them (commit c342d50, run again on the routed seeds), the contribution table of `eqmodel-results` could not run because of broken symbol links (commits 0deea12 and a64d4a8, run again at a64d4a8), and `coverage-units` found fewer core logs than counts because three core cases shared names with model unit cases (commit ddc2bb6, `make coverage test-core` run again at 399f688). Two misses remain listed: `eqmodel-results` misses the 25 dB whole-sample acquisition case (known issue 10), and `pnr` fails because no seed meets every clock and seeds 1 and 2 stopped in the placer (known issues 6 and 29). The committed seed was then set to 3 (commit 399f688), and `make -k pnr` wrote the summary, the bitstream and the placement picture from the same routed seeds. Everything else in that run passed: every CI stage, the long core, top-level, replay and trace runs, the trace settings, every other model result, the four-state run and its plant, the gate-level smoke case and its plant, line coverage, the edge-clock check, all five rate runs, and the I/O budgets and the crossing check on both routed seeds. Later commits change only documents and run records.
+
 ## Release 1.1
 
 Release 1.1 is commit b2b67b8. It adds the LMS leakage term and the acquisition staircase, the trace and register rules, the clock limits of the benches and the reset and timing changes of the twenty-sixth to twenty-eighth place-and-route runs. `make -k -j10 pnr full` ran on a clean clone of that commit with an empty HOME in 59.8 minutes and passed every stage but two, which stand as listed misses: `eqmodel-results` fails on the half-sample acquisition case (known issue 10), and `pnr` fails because only seed 2 meets every clock, so the committed seed and one of three others do not both meet them (known issues 6 and 29). Everything else in that run passed: every CI stage, the long core, top-level, replay and trace runs, the trace settings, every other model result, the four-state run and its plant, the gate-level smoke case (46 of 46) and its plant (5 failed checks), line coverage (93.90 %), the edge-clock check, all five rate runs, every I/O budget and the crossing check on every seed. The committed seed was then set to seed 2 (commit 3d34d09), and `make -k pnr` in the same clone wrote the summary, the bitstream and the placement picture again from the same routed seeds. Later commits change only documents and run records. Two earlier release runs, at 7243ba8 and 3fa696c, were stopped, and what they found is in runs/top/pnr.md (twenty-eighth run).
@@ -71,7 +75,7 @@ Release 1.0 is commit fd8841e. `make -k -j10 pnr full` ran on a clean clone of t
 
 ## Status
 
-Each figure names the run record that holds it and the commit it was made at. The release run is `make -k -j10 pnr full` on a clean clone at commit fd8841e.
+Each figure names the run record that holds it and the commit it was made at. The release run is `make -k -j10 pnr full` on a clean clone at commit 7413cdb (see Release 1.2).
 
 | Item | Target | Result | Record |
 |---|---|---|---|
@@ -102,18 +106,18 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Ethernet unit alone, flip-flops for its DDR cells | 167 MHz out of context on seeds 1 and 2 | met: sys_clk 171.35 and 179.60 MHz, rgmii_rxc 204.92 and 210.53 MHz with the second-level resets and the transmitter's position loaded a cycle ahead (commit a36c63c), where the release 1.1 RTL gave 183.69 and 169.69 MHz with 0.10 ns left on seed 2. The worst path, the unit's register read select, leaves 0.15 ns on seed 1 | runs/ooc-eth.md |
 | Trace unit alone, with its SDRAM controller | sys_clk 167 MHz and core_clk 67 MHz out of context, seeds 1 and 2 | met: sys_clk 173.40 and 179.66 MHz, core_clk 111.36 and 104.25 MHz (commit e9f1767), and on seeds 3 and 4 169.64 and 172.74 MHz, 109.65 and 109.27 MHz (commit 9ebbd21), against 173.70 and 165.23 MHz, 81.13 and 80.57 MHz at commit 62a5448. The sorter's deepest path is 8 logic levels | `make ooc-trace`, runs/trace-sorter.md, runs/ooc-trace.md |
 | Core alone | 67 MHz out of context | met with the interpolating load and the first stage: 70.00 and 70.47 MHz routed on seeds 1 and 2 (commit e97ba99), against 70.64 and 70.50 MHz with the staircase (commit 801db28) | runs/lms-load-rtl.md, runs/lms-change-rtl.md, runs/ooc-core.md |
-| Whole design, synthesis and packing | fits the device | 58,088 logic cells after packing (69.5 %), 45,011 FF, 767 LUT RAM cells, 112 DP16KD, 126 MULT18X18D (commit fd8841e, release run), against 62,611 cells (75 %) and 52,795 FF before the core's restructuring (commit 4678f8e) | `make synth pack`, runs/top/pnr.md |
+| Whole design, synthesis and packing | fits the device | 30,829 LUT4, 9,868 CCU2C, 45,799 FF, 771 LUT RAM cells, 112 DP16KD and 126 MULT18X18D after synthesis, 59,354 logic cells (71 %) and 45,679 FF after packing (release 1.2 run, commit 7413cdb), against 60,196 cells at release 1.1 (commit b2b67b8) and 58,088 at release 1.0 (commit fd8841e) | `make synth pack`, runs/top/pnr.md |
 | Trace unit against its bench | every stored sample and record read back equal to what was sent, header and configuration exact | 9 cases pass in CI, among them a stop with the link down and three core events sent during a core reset, the resets case passes seeds 1 to 1000, and outside CI a trace that wraps the sample region and one at a pre-trigger depth of N_trace - 1 pass (commit 8ba8fe1) | `make test-trace`, `make test-trace-long`, runs/trace.md, runs/trace-findings.md |
 | SDRAM model checks | each check fails on a bad input | 13 of 13 fire on their bad command sequences (CI), and 7 wrong controller settings each trip theirs (commit 5784e17) | `make test-trace`, `make test-trace-settings` |
 | Trace unit size | 6,000 LUTs, 24 block RAMs (estimate) | 5,317 LUTs, 85 LUT RAM cells, 3,608 FF, 12 DP16KD in its own synthesis (commit e9f1767), against 5,450 LUTs and 3,480 FF before the sorter change (commit 62a5448), 5,041 LUTs and 3,268 FF at commit 0b655e5 | runs/trace-sorter.md, runs/ooc-trace.md, runs/trace.md |
-| Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed: only seed 2 meets every clock, sys_clk at 125.34 MHz included, with hold met, the first routed seed of the complete design to do so. In the release 1.1 run (twenty-eighth run, commit b2b67b8) all four seeds route in 27.5 to 49.8 minutes with hold met. Seed 4 misses only sys_clk (119.05 MHz), seeds 1 and 3 miss sys_clk (109.93, 111.12 MHz) and core_clk (48.04, 49.26 MHz, known issue 29). On seed 2 rx_clk 102.16, tx_clk 112.87, core_clk 53.84 and rgmii_rxc 183.35 MHz. Seed 2 is the committed seed | runs/top/pnr.md, runs/top/placement.png |
-| Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met: all 332 paths matched and inside their bounds on every seed of the release 1.1 run. core_rst and the window clear on primary networks are reported as bounds, not checked (known issue 20), and sys_rst now leaves through registers that nextpnr times | runs/top/crossings.md |
-| I/O timing budgets | every interface with a positive margin | met on every seed of the release 1.1 run (commit b2b67b8), as in release 1.0: LVDS receive 0.63 and 0.63 ns (setup, hold), LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, SDRAM command 0.55 and 3.75, SDRAM write data 0.55 and 3.70. Board, skew and clock-pin terms are assumed (known issues 13 and 17) | runs/top/io-budgets.md, runs/top/sdram-clock.md |
+| Whole design, place and route | every clock met, hold too, on the committed seed and one of three others | missed: no seed meets every clock. In the release 1.2 run (thirty-first run, commit 7413cdb) seeds 3 and 4 route in 42.1 and 40.4 minutes with hold met and meet core_clk (55.99 and 57.43 MHz), rgmii_rxc, fwd_clk and osc_clk, but miss sys_clk (113.61 and 100.49 MHz) and rx_clk (88.94 and 99.25 MHz), and seed 4 misses tx_clk (99.73 MHz). Seeds 1 and 2 stayed in the static placer's strict legalisation and were stopped after 35 minutes. Seed 3 is the committed seed (known issues 6 and 29) | runs/top/pnr.md, runs/top/placement.png |
+| Crossings against routed delays | every crossing path matched to a row and inside its bound, on every seed | met on both routed seeds of the release 1.2 run: all 331 paths matched and inside their bounds, with the row of the link start's reset synchronizers taking the name that flattening gave them (commit c342d50). core_rst and the window clear on primary networks are reported as bounds, not checked (known issue 20) | runs/top/crossings.md |
+| I/O timing budgets | every interface with a positive margin | met on both routed seeds of the release 1.2 run (commit 7413cdb), as in release 1.0 and 1.1: LVDS receive 0.63 and 0.63 ns (setup, hold), LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 0.60 and 1.80, SDRAM command 0.55 and 3.75, SDRAM write data 0.55 and 3.70. Board, skew and clock-pin terms are assumed (known issues 13 and 17) | runs/top/io-budgets.md, runs/top/sdram-clock.md |
 | Receive edge clock from its pin | the dedicated path from the forwarded clock pin | met: fwd_clk is not promoted and the bitstream of every seed feeds the receive edge clock from its pin (`G_JPCLKT61`), checked by `make pack` and `make edge-clock` (commits ff1400b and fd8841e) | runs/top/edge-clock.md |
-| Line coverage of the top-level testbench | 90 % of the lines of rtl/core, rtl/proto, rtl/common and rtl/lib/generic on the CI cases | met: 93.90 % (release 1.1 run, commit b2b67b8), 92.80 % at release 1.0 | `make coverage`, runs/coverage.md |
-| Gate-level smoke test | the smoke case on the synthesized netlist, bit for bit with the model, latency checked | met: 46 of 46 checks in 568 s; the copy with one LUT inverted fails 5 checks (release 1.1 run, commit b2b67b8) | `make test-gate test-gate-plant`, runs/gate-level.md |
-| Four-state run of the whole design | no unknown or floating output pin or core boundary control after its reset | met in Icarus from power-on through link-up and three output frames with every register but the power-on count starting unknown; the copy with the core's `out_valid` out of its reset fails on it (release 1.1 run, commit b2b67b8) | `make test-fourstate test-fourstate-plant`, runs/four-state.md |
-| Stated rates | 25 Msps in and out at the clock limits with no lost or repeated sample, trace capture at 2.4 Gb/s with refresh over the whole region, readout and register rates | met: 5 of 5 runs in the release 1.1 run (commit b2b67b8), 25.002500, 24.997500 and 25.010000 Msps with the front end at +100, -100 and +400 ppm, a million samples each, 0 inputs differing from the launched words and 989,015 outputs bit for bit; capture 2.40024 Gb/s over the whole sample region with none lost; readout 29.65 MB/s; 555,556 single register accesses per second and 8.37 M reads per second in bursts. The earlier +150 ppm errors came from the testbench (known issue 24) | `make test-rates`, runs/rates.md |
+| Line coverage of the top-level testbench | 90 % of the lines of rtl/core, rtl/proto, rtl/common and rtl/lib/generic on the CI cases | met: 93.82 % (release 1.2 run, commit 7413cdb), 93.90 % at release 1.1; the unit benches together 96.2 % (commit 399f688) | `make coverage`, runs/coverage.md |
+| Gate-level smoke test | the smoke case on the synthesized netlist, bit for bit with the model, latency checked | met: 46 of 46 checks in 736 s; the copy with one LUT inverted fails 5 checks (release 1.2 run, commit 7413cdb) | `make test-gate test-gate-plant`, runs/gate-level.md |
+| Four-state run of the whole design | no unknown or floating output pin or core boundary control after its reset | met in Icarus from power-on through link-up and three output frames with every register but the power-on count starting unknown, with the resets taken off the datapath registers of the sys_clk units; the copy with the core's `out_valid` out of its reset fails on it (release 1.2 run, commit 7413cdb) | `make test-fourstate test-fourstate-plant`, runs/four-state.md |
+| Stated rates | 25 Msps in and out at the clock limits with no lost or repeated sample, trace capture at 2.4 Gb/s with refresh over the whole region, readout and register rates | met: 5 of 5 runs in the release 1.2 run (commit 7413cdb), 25.002500, 24.997500 and 25.010000 Msps with the front end at +100, -100 and +400 ppm, 991,218 to 991,219 samples each, 0 inputs differing from the launched words and 989,015 outputs bit for bit; capture 2.40024 Gb/s with none lost; readout 29.65 MB/s; 555,556 single register accesses per second and 8.37 M reads per second in bursts | `make test-rates`, runs/rates.md |
 | Interface document | every port, register field, frame format, protocol and trace format, with the outcome wherever requests meet | written; each rule names its test or is marked untested (known issue 22) | doc/interface.rst |
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
@@ -127,10 +131,10 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 
 1. **Drift that the windows follow.** The equalizer works at two samples per symbol, and the records of the symbol-spaced design are kept in runs/symbol-spaced/. At the reset steps a window follows path drift of up to about 0.6 ppm within the 0.5 dB target, because the slowest LMS mode of the half-symbol window lags a moving optimum. The drift cases run at 0.5 to 0.65 ppm, which is still far faster than a physical path moves. With ``mu_track`` 5 a window follows 8 ppm at about 21 dB, and ``mu_track`` 4 is unstable in TRACK (runs/model-drift.md).
 2. **Routing needs the alternate weights.** Since the twenty-first run every seed routes in 25 to 38 minutes with router2's alternate weights (319 to 1,174 iterations, runs/top/pnr.md, Runtime), after the core slices began to register their own state for the controller and the receive path got a region. The run does not separate the two effects. The default weights were not tried on these netlists, and on the earlier ones they routed one to three seeds of four and let the rest rise again without end, so `make pnr` keeps the alternate weights and a limit of 240 minutes per seed.
-3. **Logic over the estimate.** The design synthesizes to 30,015 LUT4 and 9,666 CCU2C (49,347 LUTs) and packs to 58,088 logic cells (69.5 %), 45,011 flip-flops, 767 LUT RAM cells and 126 multipliers (release commit fd8841e; 49,060 LUTs at commit 09790d9), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
+3. **Logic over the estimate.** The design synthesizes to 30,829 LUT4 and 9,868 CCU2C (50,565 LUTs) and packs to 59,354 logic cells (71 %), 45,679 flip-flops, 771 LUT RAM cells and 126 multipliers (release 1.2 run, commit 7413cdb; 49,347 LUTs and 58,088 cells at release 1.0, commit fd8841e), against the requirements' estimate of 48,100 LUTs and 112 multipliers. The LUT RAM cells take further logic cells of their slices. The core is 36,187 LUTs against its rows' 34,400 (runs/top/utilization-by-unit.md). The entries are inside their row at 11,792 against 12,000, the LMS takes 9,464 LUTs and 28 multipliers against 8,000 and 12, because each stream's switch projects the weights with four multipliers of its own, and phase tracking takes 5,636 against 4,400, most of it in the rotator's 20 carry chains. These figures follow a bit-exact restructuring of the entries, the LMS, the tracker and the controller that took the core from 43,424 LUTs and 44,928 flip-flops to 36,187 and 35,111 (commit 2adcef7 to 09790d9). The trace unit (5,041 LUTs, 12 DP16KD, commit 0b655e5) and the Ethernet unit (about 3,200 LUTs, 4 DP16KD) are inside their rows in their own synthesis. The link path is 5,305 logic cells against 3,700. Nothing was padded or cut to meet the estimate.
 4. **Transmit phase on the device.** At every link-path start the link PLL's CLKOS is stepped until the transmit detector's edge sits 2.29 to 2.5 ns after an rx_clk toggle change, so the unreported route of the PLL reference no longer sets that phase. The step behaviour of the EHXPLLL ports is taken from the vendor's description and has not been seen on hardware, the remaining terms of the detector budget are assumed, and the phase step input is checked on every routed seed from the SDF, because nextpnr's detailed report lists no path into it (3.13 to 3.85 ns against one tx_clk period of 10 ns on the four seeds of the release run). The receive input delays are static settings with no eye training, and the receive divider slip is taken from the vendor's description, not verified on hardware.
 5. **A commanded search pass that loads a peak weight ends in TRAIN.** A pass that confirms or shifts the delays keeps TRACK, but one that moves an entry by more than two samples restarts TRAIN for the whole core.
-6. **sys_clk is met on one seed only.** Seed 2 of the release 1.1 run meets sys_clk at 125.34 MHz, but seeds 1, 3 and 4 reach 109.93, 111.12 and 119.05 MHz (commit b2b67b8, twenty-eighth run). Before it, six attempts of different kinds, each taken from the routed paths, reached at best 123.55 MHz on release 1.0 (registers on the Ethernet answer path and the bus answers, request registers and block stages, a second answer stage, the sys_clk regions, every SDRAM register in its pin's I/O cell, the Ethernet outcome counters and the parser's shift enable). Since the twenty-sixth run sys_rst leaves through one register per unit instead of a primary network, and these branches, which cannot reach a unit spread over its region within a period, are among the worst paths on the seeds that miss (8.38 to 8.78 ns, no logic level), beside the Ethernet transmitter's state into its position (8.40 to 8.46 ns). A second level of branches beside each group of loads is the next step.
+6. **sys_clk, rx_clk and tx_clk missed in the release 1.2 run.** No routed seed meets sys_clk: 113.61 and 100.49 MHz on seeds 3 and 4 (commit 7413cdb, thirty-first run), against 109.93 to 125.34 MHz at release 1.1, where seed 2 met every clock. The seventh attempt took the reset off the datapath registers of every sys_clk unit and gave sys_rst a second level of branch registers beside each group, loaded the Ethernet transmitter's count, position and state a cycle ahead, and registered the trace unit's paths of the twenty-ninth and thirtieth runs. Those paths left the lists: the worst sys_clk paths are now the clock monitor's count compare into the enables of its counters (8.80 and 9.95 ns, 6 levels), which no change touched, and the register bus master's answer (8.29 and 8.70 ns). rx_clk misses on both seeds (lane alignment, 11.24 and 10.08 ns, and rx_rst into the receive bridge, 9.47 ns) and tx_clk on seed 4 (the transmit FIFO's held head through its LUT RAM, 10.03 ns), in logic that did not change, so the new netlist's placement moved them. Seeds 1 and 2 stayed in the static placer's strict legalisation and were stopped, as seed 1 of the thirtieth run did, and the cause was not traced. The next steps, none tried, are a compare a cycle ahead in the clock monitor, a register in the lane alignment and a held FIFO head outside the LUT RAM (runs/top/pnr.md).
 7. **The one-switch rule of a stream rests on one case.** No entry of a stream is evaluated for re-centering while the search works on that stream, so a search switch cannot overlap a re-centering warm-up of the same stream, which the one projection unit per stream needs. The search_overlap core case reaches the overlap and stopped the RTL before the rule, and an assertion in the LMS guards it, but the rule is not proved in general. The off-by-one spacing fault of the model is planted but cannot be reached with N_gap = 2,051.
 8. **Timing facts of the link path checked in simulation only.** Six assertions check the facts that the link path's registered shortcuts rely on: the spacing of extractions for the header check formed a cycle ahead, the word delay held from an extraction to its checks, a failed slot lost before the next slot, the transmit bridge head loaded at least two rd_clk periods after the write of its entry, framer reads at least two cycles apart, and the spacing of link PLL phase steps. They run in every link and top-level case, and `make test-link-plants` breaks each fact in a copy and requires its message (runs/link-assertions.md). They are not proofs. Simulation has no metastability, and the routed delay from the bridge memory into the held head is not compared with the two periods. When rx_clk stops, the transmit framer reads the bridge in every tx_clk cycle until tx_rst, because its word start stays high at a frozen slot phase. This is harmless, since the link-path start clears the bridge, and the read check leaves that case out. The receive bridge's reliance on rx_rst clearing `aligned` and `sample_valid` at once is not asserted. The transmit framer's launch-slot compare is registered a cycle ahead (commit cf3f330), and a simulation assertion checks the registered compare against the direct one in every link and top-level case. `make test-link-plants` breaks it in a copy and requires the assertion's message (7 of 7 caught).
 9. **The trace repeats the core's configuration reset values.** The trace unit presets its configuration shadow with the core's reset values, a second copy of that table. The replay case compares the trace's configuration with the one taken at the core's ports, so a change of one copy alone fails CI, as it did once when the core's reset values moved (fixed in commit d32bff2). The copy includes `acquire` in header word 43, kept as one constant in the trace unit.
@@ -150,7 +154,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
-26. **Reset release bound, and the four-state run, after the reset change.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 the chain is reset from a request register that shares a floorplan region of 4 by 4 tiles with it, and the release takes 1.00 to 1.29 ns on every seed of the twenty-sixth run. At that commit only the sys chain took the register, and `make test-fourstate` failed, because the tx_clk configuration chain never saw its reset rise. The commit after it resets every chain from the register, which passes the four-state run, `make test-top` and `make floorplan`, but was not placed and routed, so the routes from the register to the rx, tx and core chains (bounds 10, 10 and 20 ns) are not yet measured.
+26. **Reset release bound.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 every chain is reset from a request register that shares a floorplan region with the sys chain, now of 8 by 8 tiles. On the routed seeds 3 and 4 of the release 1.2 run the release takes 1.25 to 2.32 ns into the sys chain (bound 8 ns), 1.04 to 2.00 ns into the core chain (20 ns), 2.39 to 3.10 ns into the rx chain and 2.63 to 2.92 ns into the tx chain (10 ns each) (runs/top/crossings.md). The bound holds by placement inside the region, not by a proof.
 27. **LMS unit inside its tenth by a small margin.** With the interpolating load and the first stage the four `eq_lms` take 10,200 LUTs, 1.086 times release 1.0 against the limit of 1.10, where the staircase took 10,596 (1.128). The margin of 135 LUTs is about the 140 LUTs that the per-unit count moves with the order of equal source, so a later change of `eq_lms` can put the unit over its limit without adding logic (runs/lms-load-rtl.md, runs/lms-change-rtl.md).
 28. **Trace unit's sys_clk margin.** Since the sorter change and the registered ring drop (commits 25dc608 and 9ebbd21), `make ooc-trace` meets both guides on seeds 1 and 2 (commit e9f1767), and seeds 3 and 4 meet them too. The worst sys_clk paths out of context have six or seven logic levels and about two thirds routing, so placement still decides them, and the margin over 167 MHz is only 1.6 to 7.6 % on seeds 1 to 4. In the complete design at e9f1767 the unit's worst sys_clk paths are the branch of sys_rst (item 6), and its logic paths still reach 8.03 to 8.64 ns against 8 ns on seeds 3 and 4 (runs/trace-sorter.md).
-29. **core_clk missed on two seeds by the trace event sorter.** Seeds 1 and 3 of the release 1.1 run miss core_clk at 48.04 and 49.26 MHz (commit b2b67b8). The failing path ran from a count register of the capture side through the key adder of a core event and the insertion compare of the sorter's 16 slots into its list registers (20.82 ns and 28 levels, 20.30 ns and 26 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains. Out of context its deepest path is 8 logic levels and core_clk reaches 104 to 111 MHz. In the complete design at commit e9f1767 all four seeds meet core_clk (56.72 to 60.44 MHz) with hold met, the sorter's worst paths take 15.4 to 16.0 ns, and the worst core_clk paths are in the LMS. No seed meets sys_clk, seed 2 included (106.59 MHz, the branch of sys_rst into the trace unit, item 6), and seed 1 misses rx_clk at 97.44 MHz in the receive bridge. This is not a release run: the crossing and I/O reports were not run (runs/trace-sorter.md).
+29. **core_clk no longer misses in the event sorter.** Seeds 1 and 3 of the release 1.1 run missed core_clk at 48.04 and 49.26 MHz in the trace unit's event sorter (20.82 ns, 28 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains, and out of context its deepest path is 8 logic levels. Both routed seeds of the release 1.2 run meet core_clk (55.99 and 57.43 MHz), and its worst paths are in the LMS (17.41 to 17.86 ns) (runs/trace-sorter.md, runs/top/pnr.md).
