@@ -94,7 +94,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Register protocol model | no double execution, order, no deadlock | passes; the number-only and index-only rules fail as expected | runs/protocol-model.md |
 | Ethernet unit against the protocol rules | every case file, retries, copies, resets, bad frames counted | 11 runs pass with the PHY clock 100 to 300 ppm off, including the five case files; three planted RTL faults (no stored resend, FCS byte order, UDP checksum ignored) each fail them. The counter block passes its own bench at 32 bits and at a width that saturates (commit 7f34a56) | `make test-eth`, runs/ooc-eth.md |
 | Host program | one execution per request through lost and repeated answers, trace readout to a trace file | passes against the stand-in; the stand-in with a replayed write or an ignored session fails it | `make test-host` |
-| Core RTL against the model | bit for bit, every entry re-centering | 64 short cases under random stalls in CI with the leakage, the interpolating load and the first stage at their reset values, among them 5 first-stage cases (ended by its count, `mu_acquire` above `mu_track`, `mu_track` and `stage_length` written during a stage, a search pass commanded during a stage), 4 load cases (both bins, peaks at lags 0 and 63, a fractional load from a pass in TRACK, the load bit written in mid-TRACK), the off values, the model unit cases, and search_overlap, whose search switch falls on a re-centering of its stream; `acquire_status` is compared with the model's stage lines in every period. The 700,000-sample case in which all 16 entries re-center in both directions passes at the reset values, 28 switches (commit e97ba99) | `make test-core`, `make test-core-long`, runs/lms-load-rtl.md |
+| Core RTL against the model | bit for bit, every entry re-centering | 69 short cases under random stalls in CI (commit ddc2bb6, also in the release run) with the leakage, the interpolating load and the first stage at their reset values, among them 5 first-stage cases (ended by its count, `mu_acquire` above `mu_track`, `mu_track` and `stage_length` written during a stage, a search pass commanded during a stage), 4 load cases (both bins, peaks at lags 0 and 63, a fractional load from a pass in TRACK, the load bit written in mid-TRACK), the off values, the model unit cases, and search_overlap, whose search switch falls on a re-centering of its stream; `acquire_status` is compared with the model's stage lines in every period. The 700,000-sample case in which all 16 entries re-center in both directions passes at the reset values, 28 switches (commit e97ba99) | `make test-core`, `make test-core-long`, runs/lms-load-rtl.md |
 | Top level, pins to pins, against the model | bit for bit, markers included | every CI case passes, and every case checks that the front end sends whole frames (commit 211cee8); the short drift case needs at least four entries re-centered with shifts both ways and re-centers six. Of the full-length cases, relink-long (60 relinks), clock-loss-2, linkup-2 and shift-2 pass (commit b3f941b), and drift-long, on the 700,000-sample channel of the core's long case, passes with link-up 499 us after the front end starts, the core input from record 0 in one run, all 341 output frames equal to the model and all 16 entries re-centered (commit 211cee8). Its earlier slow start came from a lead-in that wrapped the file through its short last frame, which the receive path rightly took as lost alignment (runs/top-long.md) | `make test-top`, `make test-top-long` |
 | Trace replay through the model | reproduces the RTL's launched outputs exactly | met in simulation, trace read over Ethernet: 36,080 samples with 16 re-centering switches and a mid-trace mu_track write in CI, 33,904 outputs equal (commit 2798831); 204,880 samples with 48 switches in the full-length case, 202,704 outputs equal (commit 05a2eb4, symbol-spaced core), and again on the two-samples-per-symbol core: 204,880 samples with 3 re-centering switches, 202,704 outputs equal (commit 583b5f7). A flipped stored sample bit and a dropped configuration record are caught in every run. With acquire written away from its reset value before the trigger (load and leakage off, a first stage of 16 blocks) and again inside the trace, and a first stage in all four streams inside it, 48,102 outputs are equal (replay-acquire, commit c0fca07) | runs/top-replay.md, runs/trace-findings.md, `make test-top`, `make test-replay-long` |
 | Marker-to-marker latency | identical after every relink and reset | 2674.5 bit periods after every one of 20 relinks (CI) and 60 (long), and after each reset alone; 2674.44 after every start with a link PLL reference delayed by 2.55 ns, and the same bit in the link bench at reference delays over a whole 5 ns period (commit 196f6c4) | `make test-top`, `make test-link`, doc/spec/links.rst |
@@ -122,7 +122,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 8 of 8 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint, LMS first stage) with `make faults` (commit 408d9f7), as with the LMS staircase in CI (commit be0cade), 7 of 7 before the LMS change (commit f3d3067). F005 does not build and is replaced by F008. Of the LMS draw, F009 is equivalent and F010 to F012 do not build, so F013 was its active row. All five are deleted with the staircase, and F014 in the first stage is caught by `test-core` | tests/faults/table.tsv, runs/trace.md, runs/lms-change-rtl.md, runs/lms-load-rtl.md |
-| CI | about twenty minutes | every stage passes in 9 min 30 s on a clean clone with an empty HOME under `.ci/run` (commit a5f1c03, the release 1.1 RTL). every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 12 min 39 s on a clean clone with an empty HOME under `.ci/run` (commit c342d50, the release 1.2 RTL, beside other runs), and in 9 min 30 s at release 1.1 (commit a5f1c03). every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
 
 
 ## Known issues
