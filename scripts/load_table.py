@@ -10,6 +10,8 @@ import math
 import sys
 from pathlib import Path
 
+from projection import write_or_check
+
 ROLLOFF = 0.25
 SNR_DB = 30.0
 FRACTION = 13
@@ -108,18 +110,7 @@ def main():
         for number, bin_rows in enumerate(table):
             print("bin %d: %s" % (number, " ".join("%6d" % v for v in bin_rows[0])))
 
-    if args.check:
-        stale = [str(path) for path, text in outputs.items() if not path.exists() or path.read_text() != text]
-        for path in stale:
-            print("load table: %s differs from its generator" % path, file=sys.stderr)
-        if stale:
-            return 1
-        print("load table: tables match")
-        return 0
-
-    for path, text in outputs.items():
-        path.write_text(text)
-    return 0
+    return write_or_check(outputs, args.check, "load table")
 
 
 if __name__ == "__main__":

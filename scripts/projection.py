@@ -82,6 +82,22 @@ def render(table):
     return "\n".join(mem) + "\n", "\n".join(header) + "\n"
 
 
+def write_or_check(outputs, check, label):
+    """Write each generated file, or with check only compare them and return 1 on a difference."""
+    if check:
+        stale = [str(path) for path, text in outputs.items() if not path.exists() or path.read_text() != text]
+        for path in stale:
+            print("%s: %s differs from its generator" % (label, path), file=sys.stderr)
+        if stale:
+            return 1
+        print("%s: tables match" % label)
+        return 0
+
+    for path, text in outputs.items():
+        path.write_text(text)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--root", default=str(Path(__file__).resolve().parent.parent))
@@ -99,18 +115,7 @@ def main():
             for row in table[s]:
                 print("   " + " ".join("%7d" % v for v in row))
 
-    if args.check:
-        stale = [str(path) for path, text in outputs.items() if not path.exists() or path.read_text() != text]
-        for path in stale:
-            print("projection: %s differs from its generator" % path, file=sys.stderr)
-        if stale:
-            return 1
-        print("projection: tables match")
-        return 0
-
-    for path, text in outputs.items():
-        path.write_text(text)
-    return 0
+    return write_or_check(outputs, args.check, "projection")
 
 
 if __name__ == "__main__":
