@@ -122,7 +122,7 @@ Each figure names the run record that holds it and the commit it was made at. Th
 | Clock and reset plan | every clock and reset with source, settings, consumers, synchronization and sequencing | written, with the crossing summary | doc/clock_reset_plan.rst, doc/pinout.rst |
 | Pins | every port has its pin and I/O standard | 94 of 94, checked against the Trellis database | runs/top/checks.md |
 | Planted faults in CI | each caught | 8 of 8 active rows (core, link path, pin constraints, trace unit, SDRAM controller, Ethernet bridge, RGMII clock constraint, LMS first stage) with `make faults` (commit 408d9f7), as with the LMS staircase in CI (commit be0cade), 7 of 7 before the LMS change (commit f3d3067). F005 does not build and is replaced by F008. Of the LMS draw, F009 is equivalent and F010 to F012 do not build, so F013 was its active row. All five are deleted with the staircase, and F014 in the first stage is caught by `test-core` | tests/faults/table.tsv, runs/trace.md, runs/lms-change-rtl.md, runs/lms-load-rtl.md |
-| CI | about twenty minutes | every stage passes in 14 min 31 s on a clean clone with an empty HOME under `.ci/run` (commit 0ac2e5d, the release 1.2 RTL with its records, beside other runs) and in 12 min 39 s at commit c342d50, and in 9 min 30 s at release 1.1 (commit a5f1c03). every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
+| CI | about twenty minutes | every stage passes in 15 min 32 s on a clean clone with an empty HOME under `.ci/run` (commit 4d54061, the release 1.2 RTL with its records and the shared table check, beside other runs), in 14 min 31 s at commit 0ac2e5d and in 12 min 39 s at commit c342d50, and in 9 min 30 s at release 1.1 (commit a5f1c03). every stage passes in 9 min 56 s on a clean clone with an empty HOME under `.ci/run` on an otherwise idle machine (commit 067b76d, the release's RTL), and in 20 min 34 s beside a place-and-route seed (commit 920dcd6). With the front end, reference and PHY clocks on exact edges and the link bench's offset runs, `make -j4 ci` on a clean clone took 11 min 36 s (commit 253bbcc) against 11 min 42 s before them (commit 8df3e66), both on a machine shared with other simulations | `.ci/run` |
 
 
 ## Known issues
