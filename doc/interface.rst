@@ -867,7 +867,7 @@ The tx block is in tx_clk, which keeps running through tx_rst. Its port is silen
      - 0
      - link PLL phase steps
 
-The marked output sample reaches the head of the transmit bridge about 146 slots after its input marker (138 slots and the core pipeline of 8 sample periods), and the framer takes a fill of 63 of its 64 entries as a fault. ``launch_fill`` reads K - 146 to K - 144, so 18 to 20 at K = 164, and K therefore works from about 146 to about 207. Outside that range every launch is a fault. These bounds are derived, and only K = 164 is tested.
+The marked output sample reaches the head of the transmit bridge about 146 slots after its input marker (138 slots and the core pipeline of 8 sample periods), and the framer takes a fill of 63 of its 64 entries as a fault. ``launch_fill`` reads K - 146 to K - 143, so 18 to 21 at K = 164, and K therefore works from about 146 to about 205. Outside that range every launch is a fault. These bounds are derived, and only K = 164 is tested.
 
 Trace block
 ~~~~~~~~~~~

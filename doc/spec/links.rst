@@ -129,7 +129,7 @@ The latency from the center of the first bit of the marked input word on lane 0 
 
 where θ is the delay of the tx_clk rising edge behind the rx_clk edge that changes the detector toggle, modulo 10 ns. The transmit divider alignment sets θ to 2.5 ns less up to one phase step (see Transmit divider alignment), so the latency is 2674.42 to 2674.5 bit periods, the same bit period after every reset and relink. In the generic views without an added reference delay θ is exactly 2.5 ns and the latency is 2674.5 bit periods (6686.25 ns). The top-level testbench checks 2674.5 ± 0.5 bit periods in every case, and the link bench checks the whole bit count at reference delays over a full forwarded-clock period. Of the total, K = 164 slots are 2624 bit periods, and the rest is the fixed gearing, extraction, reference transfer and output pipeline. On the device the fixed delays of the input and output buffers and of the clock routes add to it, and they do not change between starts.
 
-The launch offset needs the core's output marker in the transmit bridge before slot K, with margin. The marker reaches the head of the FIFO about 138 + P slots after the input marker, where P is the core pipeline in sample periods, so the FIFO holds K - 138 - P to K - 136 - P samples at the launch (18 to 20 at K = 164 and P = 8, as ``launch_fill`` reads). With K = 164 the core pipeline must therefore lie between 0 and 24 sample periods, which keeps at least 2 samples of margin at the launch and at least 36 below the depth. The launch offset can be changed in the tx registers.
+The launch offset needs the core's output marker in the transmit bridge before slot K, with margin. The marker reaches the head of the FIFO about 138 + P slots after the input marker, where P is the core pipeline in sample periods, so the FIFO holds K - 138 - P to K - 135 - P samples at the launch, as ``launch_fill`` reads. With K = 164 the core pipeline must therefore lie between 0 and 24 sample periods, which keeps at least 2 samples of margin at the launch and at least 35 below the depth. The launch offset can be changed in the tx registers.
 
 Transmit divider alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
