@@ -835,7 +835,7 @@ The tx block is in tx_clk, which keeps running through tx_rst. Its port is silen
      - ``launch_offset``
      - RW
      - 164
-     - bits 10:0 K, the launch slot after the input marker's slot. A change while the output runs moves the launch slot of the marked word, which the framer takes as a fault, and the link path restarts with the new K
+     - bits 10:0 K, the launch slot after the input marker's slot. A change while the output runs moves the launch slot of the marked word, and a change by an odd step before the launch moves it off the header parity, which follows K only while the lanes are low. The framer takes either as a fault, and the link path restarts with the new K
    * - 0x008
      - ``measured_phase``
      - R

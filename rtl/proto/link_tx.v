@@ -304,11 +304,15 @@ module link_tx #(
     reg         outgoing_valid;
     wire [83:0] payload;
 
+    reg  header_parity;
+    wire parity_kept = header_parity == launch_slots[0];
+
     // The word is loaded at word starts only, and the framer's state, faults and tx_rst never
     // reach a word under way. A head that faults leaves as an idle word.
     wire head_fault = !head_ready || fifo_level >= FULL_MARK || fifo_head[80] != launch_slot;
     wire send_head  = run && aligned &&
-                      ((framer_state == F_READY && launch_slot) || (framer_state == F_RUN && !head_fault));
+                      ((framer_state == F_READY && launch_slot && parity_kept) ||
+                       (framer_state == F_RUN && !head_fault));
     wire frame_reset = framer_state == F_WAIT && frame_event;
 
     always @(posedge clk)
@@ -339,8 +343,16 @@ module link_tx #(
             if (!aligned)
                 header <= 2'b00;
             else
-                header <= ((slot[0] && !frame_reset) ^ launch_slots[0]) ? 2'b10 : 2'b01;
+                header <= ((slot[0] && !frame_reset) ^ header_parity) ? 2'b10 : 2'b01;
         end
+
+    // The header parity follows launch_slots only while the lanes are low, so a write of an
+    // odd step never repeats a header. The launch slot it moves to is then taken as a fault.
+    always @(posedge clk or posedge config_rst)
+        if (config_rst)
+            header_parity <= LAUNCH_SLOTS[0];
+        else if (!aligned)
+            header_parity <= launch_slots[0];
 
     integer w;
 
@@ -408,10 +420,16 @@ module link_tx #(
                 end
 
                 F_READY: if (word_start && launch_slot) begin
-                    fifo_read    <= 1'b1;
-                    launch_fill  <= fifo_level;
-                    launch_event <= 1'b1;
-                    framer_state <= F_RUN;
+                    if (parity_kept) begin
+                        fifo_read    <= 1'b1;
+                        launch_fill  <= fifo_level;
+                        launch_event <= 1'b1;
+                        framer_state <= F_RUN;
+                    end else begin
+                        fault        <= 1'b1;
+                        fault_event  <= 1'b1;
+                        framer_state <= F_IDLE;
+                    end
                 end
 
                 F_RUN: begin
