@@ -525,18 +525,77 @@
 
 `ifndef LOOPBACK
 `ifndef GATE_LEVEL
+  // first edges at power-up
+  realtime first_rx_edge = -1.0;
+  realtime first_core_edge = -1.0;
+  realtime first_osc_edge = -1.0;
+  realtime reset_request_rise = -1.0;
+
+  task automatic watch_first_edges();
+    fork
+      begin
+        @(posedge dut.rx_clk);
+        first_rx_edge = $realtime;
+        $display("%0t first rx_clk edge", $time);
+      end
+      begin
+        @(posedge `TB_CORE.clk);
+        first_core_edge = $realtime;
+        $display("%0t first core_clk edge", $time);
+      end
+      begin
+        @(posedge dut.osc_clk);
+        first_osc_edge = $realtime;
+        $display("%0t first osc_clk edge", $time);
+      end
+      begin
+        @(posedge dut.u_resets.sys_reset_request);
+        reset_request_rise = $realtime;
+        $display("%0t sys_reset_request rises", $time);
+      end
+    join_none
+  endtask
+
   // Power-up from the start state that +verilator+rand+reset+2 gives every register and
   // memory. The ring of one entry, which has no reset, shows that the state is not all zero.
+  // The front end runs from time 0, so rx_clk and core_clk can run before any reset has been
+  // asserted. What the core takes in before its first reset is start state, not input, and
+  // is dropped from the log.
   task automatic case_power_up();
     int nonzero;
     nonzero = 0;
     foreach (`TB_CORE.slices[0].slice.entries[0].entry.ring_a[k])
       if (`TB_CORE.slices[0].slice.entries[0].entry.ring_a[k] != 24'd0) nonzero++;
     check(nonzero > 0, $sformatf("core starts from a random state (%0d of 16 ring words not zero)", nonzero));
+
+    watch_first_edges();
+    frontend.running = 1;
+    fork
+      begin
+        @(posedge dut.u_resets.sys_reset_request);
+        core_inputs.delete();
+        segment = -1;
+        core_held = 1;
+        core_period = 0;
+        restart_sent = -1;
+      end
+    join_none
+
     power_up();
+
+    // Whether rx_clk runs before the reset depends on the start state of its divider. A seed
+    // that starts it late tests nothing early and fails here.
+    check(first_rx_edge >= 0.0 && first_rx_edge < first_osc_edge && first_rx_edge < reset_request_rise,
+          $sformatf("rx_clk edge at %0.1f ns, before the first osc_clk edge (%0.1f ns) and sys_reset_request (%0.1f ns)",
+                    first_rx_edge, first_osc_edge, reset_request_rise));
+    if (first_core_edge >= 0.0 && first_core_edge < reset_request_rise)
+      $display("core_clk edge at %0.1f ns, before sys_reset_request", first_core_edge);
+    else
+      $display("no core_clk edge before sys_reset_request, the first at %0.1f ns", first_core_edge);
     run_words(2048);
     finish_traffic();
     linkups_needed = 1;
   endtask
 `endif
 `endif
+
