@@ -514,6 +514,11 @@
       "power_up":   case_power_up();
 `endif
 `endif
+`ifndef LOOPBACK
+`ifndef GATE_LEVEL
+      "launch_header": case_launch_header();
+`endif
+`endif
 
       // trace armed after a core command with the link down
       "replay_command_first": case_replay_command_first();
@@ -599,3 +604,50 @@
 `endif
 `endif
 
+`ifndef LOOPBACK
+`ifndef GATE_LEVEL
+  // A write of launch_offset while the output runs. The checker stays armed from before the
+  // write until the lanes are held low at a word boundary, so every word up to the stop
+  // must alternate its header from the word before and carry 01 when marked.
+  real launch_stop_limit = 400000.0;
+
+  task automatic launch_header_change(int offset);
+    int errors, parity, stops;
+    realtime start;
+    bit ok;
+    check(tx_check.armed && tx_check.locked, $sformatf("output checked before the write of launch_offset %0d", offset));
+    errors = tx_check.armed_header_errors;
+    parity = tx_check.armed_parity_errors;
+    stops = tx_check.low_stops;
+
+    disrupt($sformatf("launch_offset written to %0d while the output runs, checker kept armed", offset));
+    tx_check.armed = 1;
+    excuse_latency = offset != 164;
+    reg_write(REG_LAUNCH_SLOTS, offset, ok);
+    check(ok, $sformatf("write launch_offset %0d while the output runs", offset));
+
+    start = $realtime;
+    while (tx_check.low_stops == stops && $realtime - start < launch_stop_limit) #1000;
+    check(tx_check.low_stops > stops,
+          $sformatf("lanes held low at a word boundary after the write of launch_offset %0d (%0.1f us)", offset,
+                    ($realtime - start) / 1000.0));
+    check(tx_check.armed_header_errors == errors && tx_check.armed_parity_errors == parity,
+          $sformatf("headers alternate and parity holds from the write of launch_offset %0d to the stop (%0d header, %0d parity errors)",
+                    offset, tx_check.armed_header_errors - errors, tx_check.armed_parity_errors - parity));
+
+    wait_link_up($sformatf("launch_offset %0d", offset));
+    run_words(256);
+  endtask
+
+  task automatic case_launch_header();
+    power_up();
+    tx_check.low_ends_run = 1;
+    run_words(256);
+    launch_header_change(165);
+    launch_header_change(164);
+    launch_header_change(200);
+    finish_traffic();
+    linkups_needed = 4;
+  endtask
+`endif
+`endif

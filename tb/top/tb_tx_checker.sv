@@ -22,6 +22,11 @@ module tb_tx_checker (
   real margin = 0.5;
   real stop_gap = 20.0;
 
+  // When set, an armed run may end with the lanes low at a word boundary. The checker is then
+  // disarmed, so the stages of the next start are left to the link-up that arms it again.
+  bit  low_ends_run = 0;
+  int  low_stops = 0;
+
   // Every word on the lock grid, armed or not, must be a core output with its parity bits,
   // an idle word or the lanes low. The core outputs are taken at the core's port, which the
   // loopback stand-in and the gate-level shell do not have.
@@ -181,7 +186,12 @@ module tb_tx_checker (
 `ifdef TB_CHECK_OUTPUTS
         classify(lanes);
 `endif
-        if (!good) begin
+        if (armed && low_ends_run && lanes == '0) begin
+          low_stops++;
+          armed = 0;
+          if (verbose) $display("%0t tx checker: lanes held low at a word boundary", $time);
+          lose_lock("lanes low");
+        end else if (!good) begin
           header_errors++;
           if (armed) armed_header_errors++;
           if (armed && armed_header_errors <= 5)
