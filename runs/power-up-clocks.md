@@ -31,6 +31,8 @@ So 9 of 20 fail, 5 of them in an RTL check. The committed cases use start seeds 
     power-up-2                   MISS  0 passed, 0 failed  0 s
         no closing summary line (status 1)
 
+The coverage build of the testbench (`make coverage-top`) stops the two cases at the same lines and times.
+
 To see that the testbench passes once these checks wait for their reset, a local copy of link_rx.v was run in which both checks also require a simulation register that rx_rst sets. It was not committed. Seeds 2, 13, 14, 16 and 20 then pass, and 16 of the 20 seeds pass. The four seeds with a late rx divider fail the rx_clk check as before.
 
     498600000 pass: rx_clk edge at 1.2 ns, before the first osc_clk edge (345.6 ns) and sys_reset_request (345.6 ns)
