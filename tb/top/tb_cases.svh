@@ -514,6 +514,11 @@
       "power_up":   case_power_up();
 `endif
 `endif
+`ifndef LOOPBACK
+`ifndef GATE_LEVEL
+      "launch_header": case_launch_header();
+`endif
+`endif
 
       // trace armed after a core command with the link down
       "replay_command_first": case_replay_command_first();
@@ -525,18 +530,124 @@
 
 `ifndef LOOPBACK
 `ifndef GATE_LEVEL
+  // first edges at power-up
+  realtime first_rx_edge = -1.0;
+  realtime first_core_edge = -1.0;
+  realtime first_osc_edge = -1.0;
+  realtime reset_request_rise = -1.0;
+
+  task automatic watch_first_edges();
+    fork
+      begin
+        @(posedge dut.rx_clk);
+        first_rx_edge = $realtime;
+        $display("%0t first rx_clk edge", $time);
+      end
+      begin
+        @(posedge `TB_CORE.clk);
+        first_core_edge = $realtime;
+        $display("%0t first core_clk edge", $time);
+      end
+      begin
+        @(posedge dut.osc_clk);
+        first_osc_edge = $realtime;
+        $display("%0t first osc_clk edge", $time);
+      end
+      begin
+        @(posedge dut.u_resets.sys_reset_request);
+        reset_request_rise = $realtime;
+        $display("%0t sys_reset_request rises", $time);
+      end
+    join_none
+  endtask
+
   // Power-up from the start state that +verilator+rand+reset+2 gives every register and
   // memory. The ring of one entry, which has no reset, shows that the state is not all zero.
+  // The front end runs from time 0, so rx_clk and core_clk can run before any reset has been
+  // asserted. What the core takes in before its first reset is start state, not input, and
+  // is dropped from the log.
   task automatic case_power_up();
     int nonzero;
     nonzero = 0;
     foreach (`TB_CORE.slices[0].slice.entries[0].entry.ring_a[k])
       if (`TB_CORE.slices[0].slice.entries[0].entry.ring_a[k] != 24'd0) nonzero++;
     check(nonzero > 0, $sformatf("core starts from a random state (%0d of 16 ring words not zero)", nonzero));
+
+    watch_first_edges();
+    frontend.running = 1;
+    fork
+      begin
+        @(posedge dut.u_resets.sys_reset_request);
+        core_inputs.delete();
+        segment = -1;
+        core_held = 1;
+        core_period = 0;
+        restart_sent = -1;
+      end
+    join_none
+
     power_up();
+
+    // Whether rx_clk runs before the reset depends on the start state of its divider. A seed
+    // that starts it late tests nothing early and fails here.
+    check(first_rx_edge >= 0.0 && first_rx_edge < first_osc_edge && first_rx_edge < reset_request_rise,
+          $sformatf("rx_clk edge at %0.1f ns, before the first osc_clk edge (%0.1f ns) and sys_reset_request (%0.1f ns)",
+                    first_rx_edge, first_osc_edge, reset_request_rise));
+    if (first_core_edge >= 0.0 && first_core_edge < reset_request_rise)
+      $display("core_clk edge at %0.1f ns, before sys_reset_request", first_core_edge);
+    else
+      $display("no core_clk edge before sys_reset_request, the first at %0.1f ns", first_core_edge);
     run_words(2048);
     finish_traffic();
     linkups_needed = 1;
+  endtask
+`endif
+`endif
+
+`ifndef LOOPBACK
+`ifndef GATE_LEVEL
+  // A write of launch_offset while the output runs. The checker stays armed from before the
+  // write until the lanes are held low at a word boundary, so every word up to the stop
+  // must alternate its header from the word before and carry 01 when marked.
+  real launch_stop_limit = 400000.0;
+
+  task automatic launch_header_change(int offset);
+    int errors, parity, stops;
+    realtime start;
+    bit ok;
+    check(tx_check.armed && tx_check.locked, $sformatf("output checked before the write of launch_offset %0d", offset));
+    errors = tx_check.armed_header_errors;
+    parity = tx_check.armed_parity_errors;
+    stops = tx_check.low_stops;
+
+    disrupt($sformatf("launch_offset written to %0d while the output runs, checker kept armed", offset));
+    tx_check.armed = 1;
+    excuse_latency = offset != 164;
+    reg_write(REG_LAUNCH_SLOTS, offset, ok);
+    check(ok, $sformatf("write launch_offset %0d while the output runs", offset));
+
+    start = $realtime;
+    while (tx_check.low_stops == stops && $realtime - start < launch_stop_limit) #1000;
+    check(tx_check.low_stops > stops,
+          $sformatf("lanes held low at a word boundary after the write of launch_offset %0d (%0.1f us)", offset,
+                    ($realtime - start) / 1000.0));
+    check(tx_check.armed_header_errors == errors && tx_check.armed_parity_errors == parity,
+          $sformatf("headers alternate and parity holds from the write of launch_offset %0d to the stop (%0d header, %0d parity errors)",
+                    offset, tx_check.armed_header_errors - errors, tx_check.armed_parity_errors - parity));
+
+    wait_link_up($sformatf("launch_offset %0d", offset));
+    run_words(256);
+  endtask
+
+  task automatic case_launch_header();
+    power_up();
+    tx_check.low_ends_run = 1;
+    run_words(256);
+    launch_header_change(165);
+    launch_header_change(164);
+    launch_header_change(200);
+    finish_traffic();
+    linkups_needed = 4;
   endtask
 `endif
 `endif
