@@ -518,6 +518,14 @@
       // trace armed after a core command with the link down
       "replay_command_first": case_replay_command_first();
 
+`ifndef LOOPBACK
+`ifndef GATE_LEVEL
+      // trace records taken while no samples flow
+      "trace_stall_link_down": case_trace_stall_link_down();
+      "trace_stall_trigger":   case_trace_stall_trigger();
+`endif
+`endif
+
       default:      known = 0;
     endcase
     if (known) report_latency(linkups_needed);

@@ -345,3 +345,200 @@
   endtask
 `endif
 `endif
+
+`ifndef LOOPBACK
+`ifndef GATE_LEVEL
+  // trace records taken while no samples flow
+
+  localparam logic [31:0] STALL_RESET_CONTROL = REG_SYS + 'h00c;
+
+  // Samples that the core takes at or after the first core_clk edge that finds link_up low.
+  // The trace takes each sample one clock after the core, so with one such sample the 0x82
+  // lies at the last sample of the run, and with none at the index after it.
+  bit      stall_link_was_up = 0;
+  bit      stall_sample_period = 0;
+  bit      stall_link_down = 0;
+  realtime stall_link_down_at = 0.0;
+  int      stall_samples_after_down = 0;
+  event    stall_sample_taken;
+
+  always @(posedge `TB_CORE.clk) begin
+    bit taken;
+    taken = !`TB_CORE.rst && !stall_sample_period && `TB_CORE.in_valid;
+    stall_sample_period = taken;
+    if (taken) -> stall_sample_taken;
+    if (stall_link_was_up && !dut.link_up && !stall_link_down) begin
+      stall_link_down = 1;
+      stall_link_down_at = $realtime;
+    end
+    if (stall_link_down && taken && !dut.link_up) stall_samples_after_down++;
+    stall_link_was_up = dut.link_up;
+  end
+
+  task automatic stall_records(ref logic [31:0] header[$], ref logic [31:0] times[$], ref logic [7:0] types[$],
+                               output bit ok);
+    logic [31:0] words[$];
+    times.delete();
+    types.delete();
+    ok = header[7] <= RECORD_SLOTS;
+    if (ok && header[7] > 0) read_ring(RECORD_REGION, RECORD_SLOTS, 4, header[9], header[7], words, ok);
+    for (int k = 0; k + 3 < words.size(); k += 4) begin
+      times.push_back(words[k]);
+      types.push_back(words[k + 3][7:0]);
+    end
+  endtask
+
+  task automatic stall_wait_link_down(string what);
+    realtime start;
+    start = $realtime;
+    while (!stall_link_down && $realtime - start < 20000.0) #100;
+    check(stall_link_down, $sformatf("link down after %s", what));
+  endtask
+
+  // rx held in reset a set time after a sample, in a trace with the link trigger and P = 100
+  task automatic link_down_in_capture(int delay, inout int after_last, inout int at_last);
+    logic [31:0] status, header[$], times[$];
+    logic [7:0]  types[$];
+    int first, expected, found, found_at;
+    bit ok;
+
+    reg_write(TRIGGER_SELECT, 3, ok);
+    check(ok, "trigger_select 3 written");
+    reg_write(PRETRIGGER, 100, ok);
+    check(ok, "pretrigger 100 written");
+    trace_arm("arm with the link trigger and P = 100");
+    first = core_inputs.size();
+    while (core_inputs.size() < first + 500) #200;
+
+    disrupt($sformatf("rx held in reset by reset_control, written %0d ns after a sample", delay));
+    stall_link_down = 0;
+    stall_samples_after_down = 0;
+    @(stall_sample_taken);
+    #(delay);
+    reg_write(STALL_RESET_CONTROL, RESET_RX, ok);
+    check(ok, "hold rx in reset");
+    stall_wait_link_down("the rx reset");
+
+    // the 0x82 must reach the trace once the stall has lasted 64 clocks
+    do trace_state(status); while (!status[2] && $realtime - stall_link_down_at < 10000.0);
+    check(status == 32'h7, $sformatf("link down %0d ns after a sample, %0d samples taken after it: triggered %0.1f us after the link down (status %h)",
+                                     delay, stall_samples_after_down, ($realtime - stall_link_down_at) / 1000.0, status));
+
+    reg_write(TRACE_COMMAND, 2, ok);
+    check(ok, "stop the trace with the link down");
+    trace_wait(3, 1, 200.0, status);
+    check(status == 32'hd, $sformatf("trace stopped and triggered (status %h)", status));
+
+    // the 0x82 holds the first sample not yet taken when the trace saw the link go down
+    trace_header(header);
+    stall_records(header, times, types, ok);
+    expected = header[6] + 1 - stall_samples_after_down;
+    found = 0;
+    found_at = -1;
+    foreach (types[k])
+      if (types[k] == 8'h82) begin
+        found++;
+        found_at = times[k];
+      end
+    $display("%0t trace header: flags %h, T %0d, samples %0d to %0d, %0d records", $time, header[2], header[4],
+             header[5], header[6], header[7]);
+    check(ok && header[2] == 32'h382 && found == 1 && found_at == expected && header[4] == expected &&
+          header[5] == expected - 100,
+          $sformatf("link down with %0d samples after it: header flags %h, T %0d, F %0d, last %0d, %0d records of 0x82 at t %0d, expected one at %0d",
+                    stall_samples_after_down, header[2], header[4], header[5], header[6], found, found_at, expected));
+    if (stall_samples_after_down == 0) after_last++;
+    else at_last++;
+
+    reg_write(STALL_RESET_CONTROL, 0, ok);
+    check(ok, "release rx from reset");
+    wait_link_up($sformatf("rx reset %0d ns after a sample", delay));
+    run_words(512);
+  endtask
+
+  // link down at several times within a sample period (40 ns)
+  task automatic case_trace_stall_link_down();
+    logic [31:0] status;
+    int steps, after_last, at_last;
+
+    steps = 4;
+    void'($value$plusargs("link_down_steps=%d", steps));
+    power_up();
+    run_words(1024);
+    trace_wait(0, 1, 1000.0, status);
+    check(status[0], "SDRAM initialized");
+    after_last = 0;
+    at_last = 0;
+    for (int k = 0; k < steps; k++) link_down_in_capture(k * 40 / steps, after_last, at_last);
+    check(after_last > 0 && at_last > 0,
+          $sformatf("link down met with no sample after it %0d times and with the last sample after it %0d times",
+                    after_last, at_last));
+    finish_traffic();
+    linkups_needed = steps + 1;
+  endtask
+
+  // A trigger command given with the link down acts on the trace that runs then, and a trace
+  // armed after it must not take it.
+  task automatic case_trace_stall_trigger();
+    logic [31:0] status, header[$], times[$];
+    logic [7:0]  types[$];
+    realtime given;
+    int first, found;
+    bit ok;
+
+    power_up();
+    run_words(1024);
+    trace_wait(0, 1, 1000.0, status);
+    check(status[0], "SDRAM initialized");
+
+    disrupt("rx held in reset by reset_control");
+    stall_link_down = 0;
+    reg_write(STALL_RESET_CONTROL, RESET_RX, ok);
+    check(ok, "hold rx in reset");
+    stall_wait_link_down("the rx reset");
+    #3000;
+
+    reg_write(TRIGGER_SELECT, 0, ok);
+    check(ok, "trigger_select 0 written with the link down");
+    reg_write(PRETRIGGER, 0, ok);
+    check(ok, "pretrigger 0 written with the link down");
+    reg_write(TRACE_COMMAND, 1, ok);
+    check(ok, "arm with the link down");
+    #5000;
+    reg_write(TRACE_COMMAND, 4, ok);
+    check(ok, "trigger by register with the link down");
+    given = $realtime;
+    do trace_state(status); while (!status[2] && $realtime < given + 3000.0);
+    check(status == 32'h7, $sformatf("the running trace triggered by the command %0.1f us after it (status %h)",
+                                     ($realtime - given) / 1000.0, status));
+    if ($realtime < given + 5000.0) #(given + 5000.0 - $realtime);
+    reg_write(TRACE_COMMAND, 1, ok);
+    check(ok, "arm again with the link down");
+    #5000;
+
+    reg_write(STALL_RESET_CONTROL, 0, ok);
+    check(ok, "release rx from reset");
+    wait_link_up("rx reset with a trigger command and two armings");
+    first = core_inputs.size();
+    while (core_inputs.size() < first + 300) #200;
+    trace_state(status);
+    check(status == 32'h3, $sformatf("the trace armed after the command runs untriggered 300 samples after the link-up (status %h)",
+                                     status));
+
+    reg_write(TRACE_COMMAND, 2, ok);
+    check(ok, "stop the trace");
+    trace_wait(3, 1, 200.0, status);
+    trace_header(header);
+    stall_records(header, times, types, ok);
+    found = 0;
+    foreach (types[k]) if (types[k] == 8'h84) found++;
+    $display("%0t trace header: flags %h, T %0d, samples %0d to %0d, %0d records", $time, header[2], header[4],
+             header[5], header[6], header[7]);
+    check(ok && header[2][12:8] == 5'b00010 && found == 0,
+          $sformatf("the trace armed after the command is stopped untriggered and holds no 0x84 (flags %h, %0d records of 0x84)",
+                    header[2], found));
+
+    finish_traffic();
+    linkups_needed = 2;
+  endtask
+`endif
+`endif
