@@ -131,12 +131,25 @@ module gray_fifo #(
             time head_written = 0;
             time head_limit = 0;
 
+            // The check waits until each side has been cleared once, because a pointer may
+            // start anywhere and the write times are undefined until then.
+            reg wr_cleared = 1'b0;
+            reg rd_cleared = 1'b0;
+
+            always @(posedge wr_clk)
+                if (wr_clear)
+                    wr_cleared <= 1'b1;
+
+            always @(posedge rd_clk)
+                if (rd_clear)
+                    rd_cleared <= 1'b1;
+
             always @(posedge wr_clk)
                 if (wr_en && !wr_clear)
                     written[wr_binary[ADDR_BITS-1:0]] <= $time;
 
             always @(posedge rd_clk) begin
-                if (!rd_clear && rd_level_held != 0 && head_written > head_limit)
+                if (wr_cleared && rd_cleared && !rd_clear && rd_level_held != 0 && head_written > head_limit)
                     $fatal(1, "%m: the head is used although its entry was written at %0t, later than the rd_clk edge at %0t two edges before the load",
                            head_written, head_limit);
                 head_written <= written[rd_en ? rd_after : rd_binary[ADDR_BITS-1:0]];

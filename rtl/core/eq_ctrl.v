@@ -709,8 +709,16 @@ module eq_ctrl (
         end
 
 `ifndef SYNTHESIS
+    // The check waits for a clock edge inside the first core_rst, because n and its
+    // neighbours are arbitrary until then and core_clk can run long before it.
+    reg reset_seen = 1'b0;
+
     always @(posedge clk)
-        if (!rst && (sample_high_less != sample_n[31:8] - 24'd1 || sample_high_more != sample_n[31:8] + 24'd1 ||
+        if (rst)
+            reset_seen <= 1'b1;
+
+    always @(posedge clk)
+        if (reset_seen && !rst && (sample_high_less != sample_n[31:8] - 24'd1 || sample_high_more != sample_n[31:8] + 24'd1 ||
                      other_sample != sample_n - {{24{sample_back[7]}}, sample_back}))
             $fatal(1, "%m: event sample index %0d against n %0d less %0d", other_sample, sample_n,
                    {{24{sample_back[7]}}, sample_back});

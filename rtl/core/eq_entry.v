@@ -329,6 +329,14 @@ module eq_entry #(
     assign regressor = fetched;
 
 `ifndef SYNTHESIS
+    // The checks wait for a clock edge inside this entry's first reset, because its
+    // state is arbitrary until then and core_clk can run long before core_rst.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // Positions of each line loaded since its warm-up began. An update of this
     // entry must never fetch a regressor from a position that the warm-up has
     // not loaded.
@@ -357,7 +365,7 @@ module eq_entry #(
     wire        fetch_1 = early_upper | late_upper | (regress_upper ? loaded_used[17] : loaded_used[14]);
 
     always @(posedge clk)
-        if (~rst & c1 & (regress_schedule[2:1] == ENTRY) & ~(fetch_0 & fetch_1))
+        if (reset_seen & ~rst & c1 & (regress_schedule[2:1] == ENTRY) & ~(fetch_0 & fetch_1))
             $fatal(1, "%m: the regressors of the update two periods ahead come from unloaded line positions");
 
     // The oldest samples are also taken from tap 3 of the old line as they
@@ -383,9 +391,9 @@ module eq_entry #(
                 oldest_fetch <= early_upper | late_upper;
                 oldest_second <= early_upper ? oldest_1 : oldest_0;
             end
-            if (c1 & early_upper & (fetch_valid ? (fetch_line ? fetch_b : fetch_a) : 24'd0) != oldest_0)
+            if (reset_seen & c1 & early_upper & (fetch_valid ? (fetch_line ? fetch_b : fetch_a) : 24'd0) != oldest_0)
                 $fatal(1, "%m: the ring no longer holds the oldest sample of the old window");
-            if (c0 & oldest_fetch & (fetch_valid ? (fetch_line ? fetch_b : fetch_a) : 24'd0) != oldest_second)
+            if (reset_seen & c0 & oldest_fetch & (fetch_valid ? (fetch_line ? fetch_b : fetch_a) : 24'd0) != oldest_second)
                 $fatal(1, "%m: the ring no longer holds the second oldest sample of the old window");
         end
 `endif

@@ -506,9 +506,17 @@ module eq_lms (
         end
 
 `ifndef SYNTHESIS
+    // The check waits for a clock edge inside the first reset, because the switch
+    // state is arbitrary until then and core_clk can run long before core_rst.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // one switch per stream at a time
     always @(posedge clk)
-        if (~rst & job_start & (job_active | (|pending_taps & (pending_entry != due_entry))))
+        if (reset_seen & ~rst & job_start & (job_active | (|pending_taps & (pending_entry != due_entry))))
             $fatal(1, "%m: the switch of entry %0d starts while the switch of entry %0d is in progress",
                    due_entry, job_entry);
 `endif

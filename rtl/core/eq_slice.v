@@ -301,6 +301,14 @@ module eq_slice #(
             refusal_event <= {phase & |refusal_now, refusal_entry, recenter_shift};
 
 `ifndef SYNTHESIS
+    // The checks wait for a clock edge inside this slice's first reset, because its
+    // state is arbitrary until then and core_clk can run long before core_rst.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // The controller counts a re-centering switch from switch_next, one period
     // ahead of the entry, so the entry must then switch.
     reg [3:0] switch_due;
@@ -309,11 +317,11 @@ module eq_slice #(
         if (rst)
             switch_due <= 4'd0;
         else if (c1) begin
-            if (|(switch_due & ~switch_now))
+            if (reset_seen & |(switch_due & ~switch_now))
                 $fatal(1, "%m: an entry announced a switch and did not switch");
-            if (|(switch_next & (switch_next - 4'd1)))
+            if (reset_seen & |(switch_next & (switch_next - 4'd1)))
                 $fatal(1, "%m: two entries of the stream switch in the same period");
-            if (|(refuse & (refuse - 4'd1)))
+            if (reset_seen & |(refuse & (refuse - 4'd1)))
                 $fatal(1, "%m: two entries of the stream refused in the same period");
             switch_due <= switch_next;
         end

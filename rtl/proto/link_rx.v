@@ -453,6 +453,14 @@ module link_rx #(
     end
 
 `ifndef SYNTHESIS
+    // The checks wait for a clock edge inside the first rx_rst, because the state they read
+    // is arbitrary until then and the receive clock can run long before the first reset.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // The lanes form the header alternation a cycle ahead against the last header, so
     // extractions in consecutive cycles are allowed only at the grid shift of lane 0,
     // whose check restarts, while lanes 1 to 7 are not hunting.
@@ -460,7 +468,7 @@ module link_rx #(
 
     always @(posedge clk) begin
         restarted <= restart_check[0];
-        if (!rst && extract && extract_d && ((hunt[0] && !restarted) || |hunt[7:1]))
+        if (reset_seen && !rst && extract && extract_d && ((hunt[0] && !restarted) || |hunt[7:1]))
             $fatal(1, "%m: extractions in consecutive cycles while a hunting lane checks the header alternation formed a cycle ahead");
     end
 
@@ -470,7 +478,7 @@ module link_rx #(
     integer lane_number;
 
     always @(posedge clk) begin
-        if (!rst && checked && (state == S_ALIGNED || (state == S_VERIFY && !window_open)))
+        if (reset_seen && !rst && checked && (state == S_ALIGNED || (state == S_VERIFY && !window_open)))
             for (lane_number = 0; lane_number < 8; lane_number = lane_number + 1)
                 if (word_delay[lane_number] != delay_taken[lane_number])
                     $fatal(1, "%m: the word delay of lane %0d changed between its extraction and the checks that use it", lane_number);
@@ -487,7 +495,7 @@ module link_rx #(
         if (rst || state != S_ALIGNED) begin
             slot_lost <= 1'b0;
         end else begin
-            if (checked && slot_lost)
+            if (reset_seen && checked && slot_lost)
                 $fatal(1, "%m: a slot is checked while aligned after the checks of the slot before it failed");
             if (slot_failed || marker_wrong)
                 slot_lost <= 1'b1;

@@ -247,11 +247,19 @@ module link_tx #(
     end
 
 `ifndef SYNTHESIS
+    // The checks wait for a clock edge inside the first tx_rst, because the state they read
+    // is arbitrary until then and the link PLL runs tx_clk before the first reset.
+    reg reset_seen = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            reset_seen <= 1'b1;
+
     // phase step pulse and spacing
     reg [5:0] step_gap = 6'd63;
 
     always @(posedge clk) begin
-        if (!rst && phase_step && step_gap < 6'd33)
+        if (reset_seen && !rst && phase_step && step_gap < 6'd33)
             $fatal(1, "%m: a link PLL phase step %0d tx_clk periods after the one before, against one period high and 33 apart", step_gap);
         if (phase_step)
             step_gap <= 6'd1;
@@ -453,7 +461,7 @@ module link_tx #(
         launch_seen[2] <= launch_seen[1];
         launch_seen[3] <= launch_seen[2];
         match_valid <= rst ? 3'd0 : (match_valid == 3'd7 ? 3'd7 : match_valid + 3'd1);
-        if (word_start && !rst && match_valid == 3'd7 && launch_seen[3] == launch_slots &&
+        if (word_start && reset_seen && !rst && match_valid == 3'd7 && launch_seen[3] == launch_slots &&
             launch_seen[2] == launch_slots && launch_seen[1] == launch_slots &&
             launch_seen[0] == launch_slots && launch_match != (slot == launch_slots))
             $fatal(1, "%m: the registered launch compare disagrees with slot %0d against launch slot %0d",
@@ -466,7 +474,7 @@ module link_tx #(
 
     always @(posedge clk) begin
         read_before <= fifo_read;
-        if (!rst && fifo_read && read_before)
+        if (reset_seen && !rst && fifo_read && read_before)
             $fatal(1, "%m: the transmit bridge is read in consecutive cycles, before the level and head show the first read");
     end
 `endif
