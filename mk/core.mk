@@ -2,7 +2,7 @@ CORE_BUILD := $(BUILD)/core
 comma := ,
 CORE_RTL := $(sort $(wildcard rtl/core/*.v)) rtl/lib/generic/lib_ram_dp.v rtl/lib/generic/lib_global_buffer.v
 CORE_BENCH_SOURCES := tb/core/tb_core.cpp
-CORE_VERILATOR := verilator --cc --exe --build -j 3 -O2 --x-assign fast --x-initial fast \
+CORE_VERILATOR := verilator --cc --exe --build -j 3 -O2 --x-assign fast --x-initial unique \
 	-Wno-fatal -Wno-lint -Wno-style --top-module eq_core -CFLAGS "-O2 -std=c++17"
 CORE_BENCH := $(CORE_BUILD)/obj/tb_core
 # the model fragment is read after this one, so its program is named by path

@@ -23,12 +23,15 @@ def read_list(path):
             if not fields:
                 continue
             if len(fields) < 3:
-                raise SystemExit(f"run_cases: {path}:{number}: expected 'NAME SOURCE CONFIG [CHECK ...]'")
+                raise SystemExit(f"run_cases: {path}:{number}: expected 'NAME SOURCE CONFIG [CHECK or +ARGUMENT ...]'")
             name, source, config = fields[:3]
             source = os.path.join(folder, source)
             if config != "-":
                 source += "," + os.path.join(folder, config)
-            cases.append((name, source, fields[3:]))
+            # a field that starts with + goes to the bench
+            checks = [field for field in fields[3:] if not field.startswith("+")]
+            plusargs = [field for field in fields[3:] if field.startswith("+")]
+            cases.append((name, source, checks, plusargs))
     return cases
 
 
@@ -183,7 +186,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--no-probe", action="store_true")
     parser.add_argument("--list", action="append", default=[],
-                        help="file of cases, one 'NAME SOURCE CONFIG [CHECK ...]' per line")
+                        help="file of cases, one 'NAME SOURCE CONFIG [CHECK or +ARGUMENT ...]' per line")
     parser.add_argument("case", nargs="*",
                         help="NAME=SCENARIO.ini[,CONFIG.cfg] or NAME=INPUT.cin[,CONFIG.cfg]")
     args = parser.parse_args()
@@ -193,14 +196,14 @@ def main():
         cases += read_list(path)
     for spec in args.case:
         name, _, source = spec.partition("=")
-        cases.append((name, source, []))
+        cases.append((name, source, [], []))
     if not cases:
         print("run_cases: no case given")
         print("0 passed, 1 failed")
         return 1
 
     # cases share one folder, so a name given twice would overwrite the other's files
-    names = [name for name, source, checks in cases]
+    names = [case[0] for case in cases]
     repeated = sorted({name for name in names if names.count(name) > 1})
     if repeated:
         print("run_cases: case names given twice: " + " ".join(repeated))
@@ -215,7 +218,7 @@ def main():
 
     os.makedirs(args.folder, exist_ok=True)
     passed = failed = 0
-    for index, (name, source, checks) in enumerate(cases):
+    for index, (name, source, checks, plusargs) in enumerate(cases):
         base = os.path.join(args.folder, name)
         start = time.time()
         source, _, config = source.partition(",")
@@ -238,7 +241,7 @@ def main():
         model = [args.eqmodel, "run", "--cin", stimulus, "--cout", base + ".cout",
                  "--events", base + ".ev"]
         bench = [args.bench, "--cin", stimulus, "--cout", base + ".cout", "--events", base + ".ev",
-                 "--stall-rate", args.stall_rate, "--seed", str(args.seed + index)]
+                 "--stall-rate", args.stall_rate, "--seed", str(args.seed + index)] + plusargs
         if not args.no_probe:
             model += ["--probe", base + ".probe"]
             bench += ["--probe", base + ".probe"]

@@ -285,6 +285,7 @@ int main(int argc, char** argv)
     int stall_max = 5;
     uint32_t seed = 1;
     int max_errors = 10;
+    int clocks_before_reset = 0;
     for (int k = 1; k < argc; k++) {
         const std::string arg = argv[k];
         auto value = [&]() -> std::string {
@@ -300,6 +301,7 @@ int main(int argc, char** argv)
         else if (arg == "--stall-max") stall_max = std::stoi(value());
         else if (arg == "--seed") seed = uint32_t(std::stoul(value()));
         else if (arg == "--max-errors") max_errors = std::stoi(value());
+        else if (arg.rfind("+clocks_before_reset=", 0) == 0) clocks_before_reset = std::stoi(arg.substr(21));
         else if (arg.rfind("+verilator", 0) == 0) continue;
         else fail("unknown option " + arg);
     }
@@ -456,6 +458,19 @@ int main(int argc, char** argv)
             tick();
         }
     };
+
+    // power-up: core_clk runs from the start state before either reset is first asserted,
+    // with a sample every second clock, and nothing is compared
+    core->rst = 0;
+    core->rst_config = 0;
+    for (int k = 0; k < clocks_before_reset; k++) {
+        core->in_valid = (k & 1) == 0;
+        for (int w = 0; w < 3; w++) core->in_sample[w] = uint32_t(random());
+        core->clk = 0;
+        core->eval();
+        core->clk = 1;
+        core->eval();
+    }
 
     // resets, then the configuration before the first sample
     core->rst = 1;
