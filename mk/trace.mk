@@ -20,7 +20,9 @@ TRACE_RUNS := \
     burst_in_order:+test=burst_in_order+seed=9+trace=$(TRACE_BUILD)/burst_in_order.trace \
     stop_idle:+test=stop_idle+seed=10 \
     arm_events:+test=arm_events+seed=11 \
-    arm_link_down:+test=arm_link_down+seed=12
+    arm_link_down:+test=arm_link_down+seed=12 \
+    link_down_trigger:+test=link_down_trigger+seed=13 \
+    trigger_before_arming:+test=trigger_before_arming+seed=14
 
 .PHONY: test-trace test-trace-long test-trace-settings trace-sources
 

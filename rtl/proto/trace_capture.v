@@ -158,13 +158,22 @@ module trace_capture #(
     wire [1:0] bundle_count = {1'd0, wait_marker} + {1'd0, wait_restart} + {1'd0, wait_core};
     wire own_waiting    = wait_arm || bundle_waiting || wait_trigger || wait_linkdown || wait_overrun || wait_horizon;
 
+    // A 0x84 or 0x82 taken before an arming reached core_clk can share its index, so it leaves first.
+    reg  trigger_ahead, linkdown_ahead;
+    wire trigger_first  = wait_arm && wait_trigger && trigger_ahead;
+    wire linkdown_first = wait_arm && wait_linkdown && linkdown_ahead;
+
     reg         own_valid;
     reg [103:0] own_entry;
 
     always @(*) begin
         own_valid = !event_valid && own_waiting;
         own_entry = {horizon_s, 32'd0, TYPE_INTERNAL, TARGET_HORIZON, 24'd0};
-        if (wait_arm)
+        if (trigger_first)
+            own_entry = {trigger_s, trigger_n, TYPE_TRIGGER, 32'd0};
+        else if (linkdown_first)
+            own_entry = {linkdown_s, linkdown_n, TYPE_LINKDOWN, 32'd0};
+        else if (wait_arm)
             own_entry = {s_after, 32'd0, TYPE_INTERNAL, TARGET_ARM, 23'd0, parity};
         else if (wait_core)
             own_entry = {bundle_s, bundle_n, TYPE_CORE, 32'd0};
@@ -180,7 +189,11 @@ module trace_capture #(
             own_entry = {overrun_s, overrun_n, TYPE_OVERRUN, 8'd0, overrun_count};
     end
 
-    wire        insert     = event_valid || own_valid;
+    // Core events and horizons sort after the trace's own events of their sample, so an arming
+    // goes after the own events taken before it and ahead of every core event that applies from t = 0.
+    wire        own_horizon  = !wait_arm && !bundle_waiting && !wait_trigger && !wait_linkdown && !wait_overrun;
+    wire        insert       = event_valid || own_valid;
+    wire        insert_late  = event_valid || own_horizon;
     wire [103:0] insert_entry = event_valid ? {core_key, core_n, event_code} : own_entry;
 
     // capture state
@@ -204,10 +217,9 @@ module trace_capture #(
     wire start       = accept && arm_waiting;
     wire pushing     = accept && (armed || arm_waiting) && sample_room;
 
-    // The arming record is keyed by the first sample after it and placed ahead of the events held
-    // for that sample, so every event still held or still to come that applies from t = 0 on is
-    // recorded. A stall keeps the events of that sample held, so this holds at any arming time.
-    wire arm_taken   = own_valid && wait_arm;
+    // The arming record is keyed by the first sample after it. A stall keeps the core events of
+    // that sample held, so every core event that applies from t = 0 on is recorded at any arming time.
+    wire arm_taken   = own_valid && wait_arm && !trigger_first && !linkdown_first;
 
     always @(posedge core_clk or posedge core_rst)
         if (core_rst) begin
@@ -233,6 +245,8 @@ module trace_capture #(
             s_start <= 32'd0;
             parity <= 1'b0;
             wait_arm <= 1'b0;
+            trigger_ahead <= 1'b0;
+            linkdown_ahead <= 1'b0;
             wait_marker <= 1'b0;
             wait_restart <= 1'b0;
             wait_core <= 1'b0;
@@ -259,7 +273,11 @@ module trace_capture #(
 
             // one waiting event leaves per cycle without a core event
             if (own_valid) begin
-                if (wait_arm)
+                if (trigger_first)
+                    wait_trigger <= 1'b0;
+                else if (linkdown_first)
+                    wait_linkdown <= 1'b0;
+                else if (wait_arm)
                     wait_arm <= 1'b0;
                 else if (wait_core)
                     wait_core <= 1'b0;
@@ -281,6 +299,16 @@ module trace_capture #(
             if (arm_taken) begin
                 arm_waiting <= 1'b1;
                 s_start <= s_after;
+            end
+
+            if (arm_seen) begin
+                trigger_ahead <= wait_trigger || trigger_seen;
+                linkdown_ahead <= wait_linkdown || (link_was_up && !link_up);
+            end else begin
+                if (trigger_seen)
+                    trigger_ahead <= 1'b0;
+                if (link_was_up && !link_up)
+                    linkdown_ahead <= 1'b0;
             end
 
             if (arm_seen) begin
@@ -343,8 +371,8 @@ module trace_capture #(
             end
 
             // Horizons tell sys_clk that every record up to their index has left.
-            // A stall of the sample stream releases everything below the next sample,
-            // because the core's queue empties within 35 clocks.
+            // A stall of the sample stream releases everything but the core events of
+            // the next sample, because the core's queue empties within 35 clocks.
             if (accept) begin
                 idle_clocks <= 7'd0;
                 stalled_horizon <= 1'b0;
@@ -382,7 +410,7 @@ module trace_capture #(
         .clk(core_clk),
         .rst(capture_rst),
         .in_valid(insert),
-        .in_first(arm_taken),
+        .in_late(insert_late),
         .in_key(insert_entry[72 +: KEY_BITS]),
         .in_data(insert_entry),
         .now(s_next[KEY_BITS-1:0]),

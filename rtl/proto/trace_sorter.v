@@ -6,12 +6,12 @@ module trace_sorter #(
     input  wire                rst,
 
     input  wire                in_valid,
-    input  wire                in_first,
+    input  wire                in_late,
     input  wire [KEY_BITS-1:0] in_key,
     input  wire [WIDTH-1:0]    in_data,
 
     // low bits of the index of the next sample and of the newest index that has waited its hold,
-    // and a flush of every entry below the next sample
+    // and a flush of every entry but the late ones of the next sample
     input  wire [KEY_BITS-1:0] now,
     input  wire [KEY_BITS-1:0] held_key,
     input  wire                flush,
@@ -25,18 +25,21 @@ module trace_sorter #(
 );
 
     localparam integer DEPTH = 16;
+    localparam integer SORT_BITS = KEY_BITS + 1;
 
-    // Keys compare modulo 2^KEY_BITS, so every entry must lie within half that range of the
-    // others, which the hold and the stall flush ensure. The compare is written as a borrow tree
-    // to keep it off a carry chain, which would take twelve cells in series.
-    function at_or_after(input [KEY_BITS-1:0] a, input [KEY_BITS-1:0] b);
+    // An entry sorts by its index and then by its late bit, so the late entries of an index follow
+    // the others whatever their arrival. Sort keys compare modulo 2^SORT_BITS, so every entry must
+    // lie within half that range of the others, which the hold and the stall flush ensure. The
+    // compare is written as a borrow tree to keep it off a carry chain, which would take thirteen
+    // cells in series.
+    function at_or_after(input [SORT_BITS-1:0] a, input [SORT_BITS-1:0] b);
         reg [15:0] borrow;
         reg [15:0] equal;
         integer bit_index, span;
         begin
             borrow = 16'd0;
             equal = 16'hFFFF;
-            for (bit_index = 0; bit_index < KEY_BITS - 1; bit_index = bit_index + 1) begin
+            for (bit_index = 0; bit_index < SORT_BITS - 1; bit_index = bit_index + 1) begin
                 borrow[bit_index] = !a[bit_index] && b[bit_index];
                 equal[bit_index] = a[bit_index] == b[bit_index];
             end
@@ -45,17 +48,15 @@ module trace_sorter #(
                     borrow[bit_index] = borrow[bit_index + span] || (equal[bit_index + span] && borrow[bit_index]);
                     equal[bit_index] = equal[bit_index + span] && equal[bit_index];
                 end
-            at_or_after = !(a[KEY_BITS-1] ^ b[KEY_BITS-1] ^ borrow[0]);
+            at_or_after = !(a[SORT_BITS-1] ^ b[SORT_BITS-1] ^ borrow[0]);
         end
     endfunction
 
     // The entry waits here for one clock, so the insertion compare starts at a register. It is
-    // counted as held, so empty covers it. An entry marked first goes ahead of the entries with
-    // its own key, so it is compared as the key before its own.
-    reg                entry_valid;
-    reg [KEY_BITS-1:0] entry_key;
-    reg [KEY_BITS-1:0] entry_compare;
-    reg [WIDTH-1:0]    entry_data;
+    // counted as held, so empty covers it.
+    reg                 entry_valid;
+    reg [SORT_BITS-1:0] entry_key;
+    reg [WIDTH-1:0]     entry_data;
 
     always @(posedge clk or posedge rst)
         if (rst)
@@ -64,18 +65,17 @@ module trace_sorter #(
             entry_valid <= in_valid;
 
     always @(posedge clk) begin
-        entry_key <= in_key;
-        entry_compare <= in_key - {{(KEY_BITS - 1){1'b0}}, in_first};
+        entry_key <= {in_key, in_late};
         entry_data <= in_data;
     end
 
     // Entries are kept in key order, each naming the slot that holds its record. filled[k] is
     // set while entry k is held.
-    reg [KEY_BITS-1:0] key  [0:DEPTH-1];
-    reg [3:0]          slot [0:DEPTH-1];
-    reg [DEPTH-1:0]    filled;
-    reg [DEPTH-1:0]    used;
-    reg [WIDTH-1:0]    payload [0:DEPTH-1];
+    reg [SORT_BITS-1:0] key  [0:DEPTH-1];
+    reg [3:0]           slot [0:DEPTH-1];
+    reg [DEPTH-1:0]     filled;
+    reg [DEPTH-1:0]     used;
+    reg [WIDTH-1:0]     payload [0:DEPTH-1];
 
     assign empty = !filled[0] && !entry_valid;
 
@@ -96,17 +96,20 @@ module trace_sorter #(
     always @(*) begin
         at_or_below[DEPTH] = 1'b0;
         for (k = 0; k < DEPTH; k = k + 1)
-            at_or_below[k] = filled[k] && at_or_after(entry_compare, key[k]);
+            at_or_below[k] = filled[k] && at_or_after(entry_key, key[k]);
     end
 
-    // Head release. A flush keeps the entries of the next sample, because an arming that comes
-    // before that sample must still go ahead of them.
-    wire old_enough = at_or_after(now, key[0]) && at_or_after(held_key, key[0]);
-    wire head_now   = key[0] == now;
-    wire crowded    = filled[14];
-    wire leaving    = filled[0] && (old_enough || (flush && !head_now) || crowded) && (out_ready || crowded);
+    // Head release. A flush keeps the late entries of the next sample, so an arming that comes
+    // before that sample still goes ahead of them.
+    wire [SORT_BITS-1:0] now_last  = {now, 1'b1};
+    wire [SORT_BITS-1:0] held_last = {held_key, 1'b1};
 
-    assign flushed = !entry_valid && (!filled[0] || head_now);
+    wire old_enough = at_or_after(now_last, key[0]) && at_or_after(held_last, key[0]);
+    wire head_kept  = key[0] == now_last;
+    wire crowded    = filled[14];
+    wire leaving    = filled[0] && (old_enough || (flush && !head_kept) || crowded) && (out_ready || crowded);
+
+    assign flushed = !entry_valid && (!filled[0] || head_kept);
 
     integer i;
 
@@ -117,7 +120,7 @@ module trace_sorter #(
             out_valid <= 1'b0;
             lost <= 1'b0;
             for (i = 0; i < DEPTH; i = i + 1) begin
-                key[i] <= {KEY_BITS{1'b0}};
+                key[i] <= {SORT_BITS{1'b0}};
                 slot[i] <= 4'd0;
             end
         end else begin

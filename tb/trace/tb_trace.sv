@@ -32,6 +32,7 @@ module tb_trace #(
         logic [31:0] s;
         logic [31:0] n;
         logic [39:0] code;
+        int          armings;
     } event_t;
 
     // clocks: sys_clk, its copy for the sdram_clk pin cell, core_clk off nominal
@@ -289,6 +290,15 @@ module tb_trace #(
     bit          in_core_reset = 0;
     int          reset_offset = 0;
 
+    // armings whose record has entered the sorting buffer, noted in each event as it is made
+    int armings_taken = 0;
+    bit arm_was_waiting = 0;
+
+    always @(negedge core_clk) begin
+        if (arm_was_waiting && !dut.u_capture.wait_arm) armings_taken++;
+        arm_was_waiting = dut.u_capture.wait_arm;
+    end
+
     // where the unit stores an event sent in the reset window
     function automatic event_t reset_keyed(event_t entry);
         if (entry.n == 0 || entry.n >= count_at_reset) begin
@@ -300,6 +310,7 @@ module tb_trace #(
 
     always @(posedge core_clk) begin
         event_t entry;
+        entry.armings = armings_taken;
         sample_valid <= 0;
         sample_marker <= 0;
         sample_restart <= 0;
@@ -352,10 +363,11 @@ module tb_trace #(
             end
         end else begin
             in_core_reset = 0;
-            // link down is an event at the next sample
+            // A link down is an event at the first sample that the unit has not taken. A sample presented
+            // in the clock before is taken only in this one, so the event holds its index.
             if (was_link_up && !link_up) begin
-                entry.s = s_next;
-                entry.n = n_next;
+                entry.s = s_next - int'(sample_valid);
+                entry.n = n_next - int'(sample_valid);
                 entry.code = {8'h82, 32'd0};
                 events.push_back(entry);
             end
@@ -656,12 +668,14 @@ module tb_trace #(
             check(descents == 0, $sformatf("%s: records in order of their sample (%0d out of order)", what, descents));
 
         // Records taken before a stop are kept, so those at the index after the last sample may be stored.
+        // A link down taken before the arming belongs to the trace before, also when it holds t = 0.
         foreach (events[i]) begin
             record_t entry;
             longint t;
             string key;
             t = longint'(events[i].s) - s_arm;
             if (t < first || t > last + 1) continue;
+            if (events[i].code[39:32] == 8'h82 && events[i].armings < armings_taken) continue;
             entry.t = t;
             entry.n = events[i].n;
             entry.code = events[i].code;

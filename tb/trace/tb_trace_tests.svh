@@ -321,9 +321,9 @@
         check_first_events("arm events with no samples");
     endtask
 
-    // A link down taken before an arming, with the link still down when the arming reaches core_clk,
-    // is held for the first sample of the trace and fires a link trigger at t = 0. The arming comes
-    // once before the 64 clocks after which the capture empties its sorting buffer and once after.
+    // A link down taken before an arming belongs to the trace before it, whether the arming reaches
+    // core_clk before or after the 64 clocks after which a stall releases the 0x82. The new trace holds
+    // no 0x82 and fires the link trigger at the 0x81 of its first sample.
     task automatic arm_after_link_down(string what, int delay_ns);
         realtime down, seen;
         write_register(PRETRIGGER, 0);
@@ -345,7 +345,7 @@
         wait_samples(500);
         stop_capture();
         wait_finished(400);
-        verify(what, 8'h82, 0, -1, 0);
+        verify(what, 8'h81, 0, -1, 0);
     endtask
 
     task automatic test_arm_link_down();
@@ -353,6 +353,103 @@
         arm_after_link_down("arm soon after a link down", 0);
         arm_after_link_down("arm long after a link down", 3000);
         streaming = 0;
+    endtask
+
+    // A link down with samples flowing fires the link trigger of the running trace within a few
+    // microseconds although the link stays down, and the stop keeps its 0x82. The link goes down
+    // once just after a sample is presented, so the 0x82 holds the last sample, and once a clock
+    // later, so it holds the sample after the last, which the stall must release too. link_up falls
+    // at a falling edge here, so the bench and the unit see it in the same clock.
+    task automatic test_link_down_trigger();
+        stall_percent = 0;
+        start_up();
+        for (int after_last = 0; after_last < 2; after_last++) begin
+            string what;
+            logic [31:0] data, trigger_t, last;
+            bit error;
+            what = after_last ? "link down after the last sample" : "link down at the last sample";
+            if (after_last) begin
+                link_start();
+                wait_samples(100);
+            end
+            arm(100, 3, 1);
+            wait_samples(500);
+            @(negedge core_clk iff sample_valid == !after_last);
+            link_up = 0;
+            #5000;
+            access(0, STATUS, 0, data, error);
+            check(!error && data == 32'h7, $sformatf("%s: status %h 5 us after the link down", what, data));
+            #5000;
+            stop_capture();
+            wait_finished(100);
+            verify(what, 8'h82);
+            read_word(26'h10, trigger_t);
+            read_word(26'h18, last);
+            check(trigger_t == last + 32'(after_last),
+                  $sformatf("%s: trigger at t = %0d, last sample %0d", what, trigger_t, last));
+        end
+        streaming = 0;
+    endtask
+
+    // A register trigger acts on the trace that runs when it is given and never on one armed after it.
+    // With the link down the first trace is armed, triggered and armed again 5 us apart, and the second
+    // trace must not hold the 0x84 at t = 0. With samples flowing they pause for less than 64 clocks
+    // while the trigger and an arming are given, so the 0x84 and the arming record can share an index.
+    task automatic test_trigger_before_arming();
+        int shared;
+        logic [31:0] data;
+        bit error;
+        start_up();
+        wait_samples(400);
+        link_stop();
+        #2000;
+        arm(0, 0, 1);
+        #5000;
+        trigger_now();
+        #5000;
+        access(0, STATUS, 0, data, error);
+        check(!error && data == 32'h7, $sformatf("trigger with the link down: status %h of the trace it was given to", data));
+        write_register(COMMAND, 32'h1);
+        #5000;
+        link_start();
+        wait_samples(300);
+        access(0, STATUS, 0, data, error);
+        check(!error && data == 32'h3, $sformatf("trigger with the link down: status %h of the trace armed after it", data));
+        wait_samples(200);
+        trigger_now();
+        wait_samples(300);
+        stop_capture();
+        wait_finished(400);
+        verify("trigger with the link down", 8'h84);
+
+        write_register(COMMAND, 32'h1);
+        shared = 0;
+        for (int attempt = 0; attempt < 6; attempt++) begin
+            realtime paused;
+            wait_samples(300);
+            streaming = 0;
+            paused = $realtime;
+            trigger_now();
+            write_register(COMMAND, 32'h1);
+            wait (dut.u_capture.arm_waiting);
+            @(negedge core_clk);
+            streaming = 1;
+            check(!dut.u_capture.stalled, $sformatf("trigger with samples flowing: pause of %0.0f ns below 64 clocks",
+                                                    $realtime - paused));
+            if (dut.u_capture.trigger_s == dut.u_capture.s_start) shared++;
+            $display("trigger with samples flowing: 0x84 at %0d, arming at %0d, after a pause of %0.0f ns",
+                     dut.u_capture.trigger_s, dut.u_capture.s_start, $realtime - paused);
+            wait_samples(300);
+            access(0, STATUS, 0, data, error);
+            check(!error && data == 32'h3, $sformatf("trigger with samples flowing: status %h of the trace armed after it", data));
+        end
+        check(shared > 0, $sformatf("trigger with samples flowing: %0d of 6 armings share the index of the 0x84", shared));
+        trigger_now();
+        wait_samples(300);
+        stop_capture();
+        wait_finished(400);
+        streaming = 0;
+        verify("trigger with samples flowing", 8'h84);
     endtask
 
     // each reset alone in mid-traffic, with an access in the first cycle after it ends
@@ -619,6 +716,8 @@
             "stop_idle": test_stop_idle();
             "arm_events": test_arm_events();
             "arm_link_down": test_arm_link_down();
+            "link_down_trigger": test_link_down_trigger();
+            "trigger_before_arming": test_trigger_before_arming();
             "burst":    test_burst(1);
             "burst_in_order": test_burst(0);
             "wrap":     test_wrap();
