@@ -1176,7 +1176,7 @@ The header is always current, also while capture runs. Each word is read at its 
 Capture
 ~~~~~~~
 
-Arming latches P, the trigger selection, ``trigger_markers`` and the boot count, clears the trace and takes effect at the first sample accepted after it has reached core_clk, which becomes t = 0. Every core event that applies from t = 0 on is recorded, also one made between the arming and the first sample while no samples flow. The trigger fires at the first kept record that matches the selection, and T is that record's t.
+Arming latches P, the trigger selection, ``trigger_markers`` and the boot count, clears the trace and takes effect at the first sample accepted after it has reached core_clk, which becomes t = 0. Every core event that applies from t = 0 on is recorded, also one made between the arming and the first sample while no samples flow. A record of the trace itself (0x80 to 0x85) belongs to the trace that runs when the unit takes its event, so a trace armed with the link down holds no 0x82 of that link down. The trigger fires at the first kept record that matches the selection, and T is that record's t.
 
 .. list-table:: Triggers
    :header-rows: 1
@@ -1202,7 +1202,7 @@ Capture stores every accepted sample as a ring until the trigger and then runs o
 - on the stop command, after the last sample that had reached sys_clk when the command was taken, also while no samples flow, in which case records taken before the stop can lie at the index after the last sample,
 - when the event region fills after the trigger, before the sample of the first record that does not fit, with the event-region-full flag.
 
-Records are stored in order of t, equal indices in order of arrival. More than 15 core events within 48 samples can leave a record out of order or lost, which sets bit 12 of header word 2. A sample that finds the crossing into sys_clk full is lost, takes no ring address, sets the overrun flag and is reported by a 0x85 record.
+Records are stored in order of t. Among records of one t, the trace's own come first and the core's follow, each in order of arrival. More than 15 core events within 48 samples can leave a record out of order or lost, which sets bit 12 of header word 2. A sample that finds the crossing into sys_clk full is lost, takes no ring address, sets the overrun flag and is reported by a 0x85 record.
 
 Readout
 ~~~~~~~
@@ -1407,8 +1407,14 @@ The requests that can meet on one register, port or resource were found by readi
      - Recorded at t = 0 with n of that sample, so a replay applies them from N = 0, whether they come before or after the arming
      - ``make test-top``, cases ``replay-link-down`` (trace armed with the core restart as trigger, ``control`` 0xE and force TRACK written, then the first link-up. The trace holds both records and its replay equals the launched outputs) and ``replay-command-first`` (core reset, ``control`` 0xE and force TRACK written 2 us before the arming, with the same checks)
    * - a link down, then an arming with the link still down
-     - The 0x82 is recorded at t = 0, and ``trigger_select`` 3 fires there, whatever the time between the two
+     - The 0x82 belongs to the trace that ran at the link down. The new trace holds no 0x82, and ``trigger_select`` 3 fires at the 0x81 of its first sample (t = 0), whatever the time between the two
      - ``make test-trace``, run ``arm_link_down`` (the arming reaches core_clk within 0.96 us of the link down in one trace and over 3 us after it in the other)
+   * - a link down during capture, with the link left down
+     - The 0x82 reaches the writer about 1.3 us after the link down, so ``trigger_select`` 3 fires then. A stop keeps it, also at the index after the last sample
+     - ``make test-trace``, run ``link_down_trigger`` (P = 100, the link goes down once with the 0x82 at the last sample and once at the index after it. ``trace_status`` reads 0x7 5 us later, and the stopped trace has T at that index)
+   * - a trigger command, then an arming
+     - The command acts on the trace that runs when it is given and never on the trace armed after it, also when the 0x84 and the arming hold the same index
+     - ``make test-trace``, run ``trigger_before_arming`` (with the link down, arming, trigger and arming 5 us apart: the first trace reads 0x7 and the second 0x3 until its own trigger. With samples flowing, trigger and arming six times within a pause of less than 64 clocks, at least once with one index for both: each new trace reads 0x3)
    * - trace settings written during capture
      - They act on the next arming
      - ``make test-top``, case ``trace-rules`` (``trigger_select`` 1 and P = 200 written during a capture with the register trigger and P = 100. A marker passes without a trigger and the header keeps P = 100, and the next arming takes both)
@@ -1491,7 +1497,6 @@ Known limitations
 - ``launch_fill`` is not reset by sys_rst, so it shows the fill of a launch from before the reset until the next launch.
 - A change of ``launch_offset`` while the output runs is taken as a framer fault and costs a link-path start.
 - A ``command`` write taken while the core is stalled waits for the next sample. A core_rst before that sample clears its bits, but the write has been acknowledged and reported as an event, and a trace records the event at the first sample after the reset, so a replay would apply a command that the core did not.
-- A trigger by register with the link down fires only 48 samples after samples flow again, although its 0x84 holds the first sample after the command.
 - A core event that the trace takes in the last clock before a core reset, with the index of the sample that the reset took away, keeps that index in its record at the first sample after the reset, so the converter refuses the trace.
 - The latency and lock figures above are from simulation with the generic views. The input delay taps, the link PLL phase steps and the receive divider slip have not been seen on a device.
 

@@ -192,7 +192,7 @@ Capture ends in three ways, and each sets the stopped flag (header word 2, bit 9
 - the stop command: after the last sample that has reached sys_clk when the command is taken, a few clocks after the core accepted it, also when no samples flow (link down),
 - a full event region after the trigger: before the sample of the first record that does not fit, with bit 11 set.
 
-The unit knows that every record up to the stop has arrived once a record beyond the stop has passed, or a horizon at or past it. A stop before the first sample keeps the records taken before it and ends at once. The capture side sends a horizon every 256 samples and one when no sample has been accepted for 64 clocks, so a stop ends within about 2 us when the link is down. Records taken before the stop are kept, but the records of the sample after the last one stay in the sorting buffer while no samples flow (see Events), so a trace stopped then does not hold its 0x82.
+The unit knows that every record up to the stop has arrived once a record beyond the stop has passed, or a horizon at or past it. A stop before the first sample keeps the records taken before it and ends at once. The capture side sends a horizon every 256 samples and one when no sample has been accepted for 64 clocks, so a stop ends within about 2 us when the link is down. Records taken before the stop are kept, so a trace stopped while no samples flow can hold records at the index after its last sample, such as its 0x82.
 
 A trigger is taken only while capture runs and before a stop. A sample that finds the crossing into sys_clk full is lost. A lost sample takes no ring address, the overrun flag (bit 10) is set, and a 0x85 record at the index of the first lost sample gives their number. Header word 8 holds the ring address of the last stored sample, so sample t of a trace without overruns is at r = (r_last - (last - t)) mod N_trace. The sample rate of 75 M words/s keeps the SDRAM about 70 % busy (see Sizes and margins), and the sample buffer of 2,048 words covers 27 us without a write, or 17 us with the 256 samples held at the deepest depths, so an overrun means a fault.
 
@@ -210,12 +210,12 @@ Events of type 0x01 and 0x02 are what replay needs. The others are for triggers 
 
 Before the trigger the event region is a ring, like the sample region. A record whose sample has left the pre-trigger depth is dropped from the ring, and a configuration record leaving it is first folded into the configuration shadow of the header, so the header always holds the configuration in force at the oldest kept sample. After the trigger, records are appended in order of t. When the region fills after the trigger, capture stops and the header flags it. Frame markers alone take one record per 2,048 samples, so an armed trace never stops before its trigger however long it waits. If the region fills before the trigger with records that are all still inside the depth, the oldest is dropped anyway, folded like the others, and F moves past its sample, so the header configuration still holds at F.
 
-Records are written in order of t. The core's events arrive up to about 35 clocks late and out of order, so the unit holds every event in a sorting buffer of 16 entries, in core_clk, until 48 samples have been accepted after its own, and releases them in order of their index, equal indices in order of arrival. An event waits one clock in a register in front of the buffer and is then inserted, so the insertion compare starts at a register, and the buffer counts as empty only when that register is empty too. When no sample has been accepted for 64 clocks, every entry below the first sample not yet accepted leaves at once, because the core's queue is then empty too, and the entries of that sample stay until it has waited its 48 samples. An arming enters the buffer as soon as it reaches core_clk, keyed by the first sample after it and placed ahead of the events held for that sample, so every event that applies from t = 0 on is recorded, whatever the time between the event and the arming. This includes a 0x82 or 0x84 taken before an arming while no samples flow, which is stored at t = 0 and fires a link or register trigger there. A 0x84 taken while no samples flow reaches sys_clk only 48 samples after they flow again, so a trigger by register with the link down fires only then. When the buffer is full, its oldest entry leaves early, even ahead of a later arming. A record can only leave out of order, or be lost, when more than 15 events fall within 48 samples or the crossing into sys_clk is full. Bit 12 of header word 2 is set when a record is stored out of order or lost, and a burst that the buffer still releases in order sets no flag, so a trace with every entry re-centered at once stays replayable. The record of a link down (0x82) and of a trigger by register (0x84) holds the first sample not yet accepted when the unit sees it. A sample that the receive bridge presents in that clock is accepted one clock later, so a 0x82 can hold the index of the last sample of the run.
+Records are written in order of t. The core's events arrive up to about 35 clocks late and out of order, so the unit holds every event in a sorting buffer of 16 entries, in core_clk, until 48 samples have been accepted after its own, and releases them in order of their index. Within one index the trace's own events, the arming included, leave in order of arrival and ahead of the core's events, which also leave in order of arrival. An event waits one clock in a register in front of the buffer and is then inserted, so the insertion compare starts at a register, and the buffer counts as empty only when that register is empty too. When no sample has been accepted for 64 clocks, every entry leaves at once except the core's events of the first sample not yet accepted, because the core's queue is then empty too, and those stay until that sample has waited its 48 samples. An arming enters the buffer as soon as it reaches core_clk, keyed by the first sample after it, so every core event that applies from t = 0 on is recorded, whatever the time between the event and the arming. An event of the trace itself taken before the arming leaves ahead of it and stays with the trace before, also when it holds the same index (a 0x82 or 0x84), and one that still waits for a clock without a core event when the arming reaches core_clk enters the buffer first. When the buffer is full, its oldest entry leaves early, even ahead of a later arming. A record can only leave out of order, or be lost, when more than 15 events fall within 48 samples or the crossing into sys_clk is full. Bit 12 of header word 2 is set when a record is stored out of order or lost, and a burst that the buffer still releases in order sets no flag, so a trace with every entry re-centered at once stays replayable. The record of a link down (0x82) and of a trigger by register (0x84) holds the first sample not yet accepted when the unit sees it. A sample that the receive bridge presents in that clock is accepted one clock later, so a 0x82 can hold the index of the last sample of the run.
 
 core_rst clears the unit's count n but not the core's event queue, which only the configuration reset clears, so events still leave the core during core_rst and can carry an index counted before the reset. From the assertion of core_rst to the first sample accepted after it, the unit places an event of index i against the count c of samples that it accepted before the reset:
 
 - 0 < i < c: the event applied before the reset and is stored at that sample with n = i,
-- i = 0 or i >= c: the event applies from the first sample after the reset and is stored there with n = 0, ahead of the 0x83 record of that sample.
+- i = 0 or i >= c: the event applies from the first sample after the reset and is stored there with n = 0, after the 0x83 record of that sample.
 
 The second case holds a write that was to apply from a sample that the reset took away (i = c) and a configuration write that the core finishes during its reset, which the core reports with index 0, so a replay applies it from the first sample. The core stamps nothing past that sample before it has taken it, and the link path restarts microseconds after core_rst ends, by which time the queue is empty. An event with index 0 from the first sample after an earlier reset is also stored after the new one, which needs two core resets within the 35 clocks that an event waits at most. An event that the unit takes in the last clock before the reset with i = c is keyed with the count before the reset, so it is stored at the first sample after the reset with n = c, and the converter refuses such a trace.
 
