@@ -234,6 +234,9 @@ module tb_trace #(
     bit      was_link_up = 0;
     bit      phase = 0;
     int      pending_lag[$];
+    longint  core_clocks = 0;
+    longint  presented_clock = 0;
+    int      resume_s = 0;
     logic [39:0] pending_code[$];
     int      directed_n[$];
     logic [39:0] directed_code[$];
@@ -374,6 +377,7 @@ module tb_trace #(
             was_link_up = link_up;
 
             // one sample every second clock at most, with stalls
+            core_clocks++;
             if (phase)
                 phase = 0;
             else if (streaming && link_up && $urandom_range(0, 99) >= stall_percent) begin
@@ -397,6 +401,8 @@ module tb_trace #(
                     entry.s = s_next; entry.n = n_next; entry.code = {8'h83, 32'd0};
                     events.push_back(entry);
                 end
+                if (core_clocks - presented_clock > 48) resume_s = s_next;
+                presented_clock = core_clocks;
                 restart_pending = 0;
                 core_fresh = 0;
                 frame_position = frame_position == marker_gap - 1 ? 0 : frame_position + 1;
@@ -426,6 +432,12 @@ module tb_trace #(
                 if (n_next - lag < 0) lag = n_next;
                 entry.n = n_next - lag;
                 entry.s = s_next - lag;
+
+                // The core's queue is empty after a stall, so no event reaches back past it.
+                if (int'(entry.s) < resume_s) begin
+                    entry.n += resume_s - int'(entry.s);
+                    entry.s = resume_s;
+                end
 
                 // The core stamps an event at most with the next sample that the unit takes, because it
                 // reports it after the unit has taken the sample of its period. A later stamp would leave
