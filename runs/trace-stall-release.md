@@ -30,6 +30,8 @@ New RTL:
     trigger with samples flowing: 0x84 at 4056, arming at 4056, after a pause of 310 ns
     test-trace: passed
 
+Seeds 1 to 20 of basic, markers, rolling, resets, stop_idle, arm_events, arm_link_down, link_down_trigger and trigger_before_arming all pass at 43aa520. At 9729ec0 basic failed on seeds 15 and 19 with one record out of order, because a random core event was sent after a 3 us link down with an index from before it, which a core cannot do once its queue is empty. While the stall held the 0x82 this went unseen, and the bench now keeps such an event at the first sample after the stall (commit 43aa520).
+
 The bench keyed a link down at its own count, one above the unit's when a sample was presented in the clock before, which the new run exposed. It now subtracts that sample. A continuous assignment of `link_was_up && !link_up` in the capture never went high in this bench under Verilator 5.046, where `link_up` is driven from a task, so the term stays written out where it is used. `make lint` passes.
 
 At 9729ec0 all 19 cases of tests/cases/top_ci.list pass with `tb/top/run_cases.py --jobs 3`, on a testbench built with `verilator -j 1` instead of `-j 3`, among them replay, replay-link-down, replay-command-first and trace-rules:
@@ -44,13 +46,16 @@ The waiting-register order (a 0x84 or 0x82 taken just before the arming while co
 
 ## Out of context
 
-`make ooc-trace`, seeds 1 and 2, against guides of 167 MHz (sys_clk) and 67 MHz (core_clk).
+`make ooc-trace` against guides of 167 MHz (sys_clk) and 67 MHz (core_clk).
 
 | Clock, seed | 0fffa19 | 9729ec0 |
 |---|---|---|
 | sys_clk, seed 1 | 162.95 MHz, missed | 168.01 MHz |
 | sys_clk, seed 2 | 169.26 MHz | 158.40 MHz, missed |
+| sys_clk, seed 3 | 176.30 MHz | 175.25 MHz |
+| sys_clk, seed 4 | 174.73 MHz | 158.00 MHz, missed |
 | core_clk, seed 1 | 112.08 MHz | 112.37 MHz |
 | core_clk, seed 2 | 106.87 MHz | 103.53 MHz |
+| core_clk, seeds 3 and 4 | within 106.87 to 112.08 MHz | 114.05 and 113.64 MHz |
 
-The target is missed on one seed before and after. The miss before ends in `fold_drop` from `copying` (6 logic levels), and the one after in the clock enable of a readout chunk register behind `write_taken` (4 logic levels, 5.02 of 6.31 ns routing). Neither path is in the changed logic, since `trace_unit` is unchanged. The deepest core_clk path is 9 logic levels on seed 1 and 8 on seed 2 (9.66 ns against 14.93 ns), from the insert select or the sorter's entry register through the insertion compare into the slot registers. Before, the worst of seed 2 ran through the capture's carry chains into the subtraction in front of the sorter, which is gone. The netlist grows from 3,799 to 3,960 LUT4 and from 3,692 to 3,699 flip-flops, and CCU2C falls from 781 to 775, because every entry keeps one more key bit. Seeds 3 and 4 were not run.
+Seeds 3 and 4 ran with `TRACE_OOC_SEEDS="3 4"` after the change only, and their figures before are those of the same RTL at 09f23b8 (Trace events held through a stall). On the committed seeds 1 and 2 the target is missed once before and once after, and over four seeds once before and twice after. The miss before ends in `fold_drop` from `copying` (6 logic levels). Those after end in the clock enable of a readout chunk register behind `write_taken` on seed 2 and of an SDRAM control pin register behind `writing` on seed 4 (4 logic levels each, about 80 % routing). None of these paths is in the changed logic, since `trace_unit` and `sdram_ctrl` are unchanged, so placement decides them. The deepest core_clk path is 9 logic levels on seed 1 and 8 on seed 2 (9.66 ns against 14.93 ns), from the insert select or the sorter's entry register through the insertion compare into the slot registers. Before, the worst of seed 2 ran through the capture's carry chains into the subtraction in front of the sorter, which is gone. The netlist grows from 3,799 to 3,960 LUT4 and from 3,692 to 3,699 flip-flops, and CCU2C falls from 781 to 775, because every entry keeps one more key bit. 
