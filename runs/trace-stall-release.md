@@ -6,7 +6,7 @@ The buffer now sorts by index and then by a late bit. The trace's own events, th
 
 ## Tests
 
-Verilator 5.046. The previous RTL is that of 0fffa19, run with the benches of 9729ec0.
+Verilator 5.046. The previous RTL is that of 0fffa19, run with the benches of 9729ec0 and again with those of 43aa520, with the same outcome.
 
 | Run of `make test-trace` | 0fffa19 RTL | 9729ec0 |
 |---|---|---|
