@@ -32,6 +32,7 @@ module tb_trace #(
         logic [31:0] s;
         logic [31:0] n;
         logic [39:0] code;
+        int          armings;
     } event_t;
 
     // clocks: sys_clk, its copy for the sdram_clk pin cell, core_clk off nominal
@@ -233,6 +234,9 @@ module tb_trace #(
     bit      was_link_up = 0;
     bit      phase = 0;
     int      pending_lag[$];
+    longint  core_clocks = 0;
+    longint  presented_clock = 0;
+    int      resume_s = 0;
     logic [39:0] pending_code[$];
     int      directed_n[$];
     logic [39:0] directed_code[$];
@@ -289,6 +293,15 @@ module tb_trace #(
     bit          in_core_reset = 0;
     int          reset_offset = 0;
 
+    // armings whose record has entered the sorting buffer, noted in each event as it is made
+    int armings_taken = 0;
+    bit arm_was_waiting = 0;
+
+    always @(negedge core_clk) begin
+        if (arm_was_waiting && !dut.u_capture.wait_arm) armings_taken++;
+        arm_was_waiting = dut.u_capture.wait_arm;
+    end
+
     // where the unit stores an event sent in the reset window
     function automatic event_t reset_keyed(event_t entry);
         if (entry.n == 0 || entry.n >= count_at_reset) begin
@@ -300,6 +313,7 @@ module tb_trace #(
 
     always @(posedge core_clk) begin
         event_t entry;
+        entry.armings = armings_taken;
         sample_valid <= 0;
         sample_marker <= 0;
         sample_restart <= 0;
@@ -352,16 +366,18 @@ module tb_trace #(
             end
         end else begin
             in_core_reset = 0;
-            // link down is an event at the next sample
+            // A link down is an event at the first sample that the unit has not taken. A sample presented
+            // in the clock before is taken only in this one, so the event holds its index.
             if (was_link_up && !link_up) begin
-                entry.s = s_next;
-                entry.n = n_next;
+                entry.s = s_next - int'(sample_valid);
+                entry.n = n_next - int'(sample_valid);
                 entry.code = {8'h82, 32'd0};
                 events.push_back(entry);
             end
             was_link_up = link_up;
 
             // one sample every second clock at most, with stalls
+            core_clocks++;
             if (phase)
                 phase = 0;
             else if (streaming && link_up && $urandom_range(0, 99) >= stall_percent) begin
@@ -385,6 +401,8 @@ module tb_trace #(
                     entry.s = s_next; entry.n = n_next; entry.code = {8'h83, 32'd0};
                     events.push_back(entry);
                 end
+                if (core_clocks - presented_clock > 48) resume_s = s_next;
+                presented_clock = core_clocks;
                 restart_pending = 0;
                 core_fresh = 0;
                 frame_position = frame_position == marker_gap - 1 ? 0 : frame_position + 1;
@@ -414,6 +432,12 @@ module tb_trace #(
                 if (n_next - lag < 0) lag = n_next;
                 entry.n = n_next - lag;
                 entry.s = s_next - lag;
+
+                // The core's queue is empty after a stall, so no event reaches back past it.
+                if (int'(entry.s) < resume_s) begin
+                    entry.n += resume_s - int'(entry.s);
+                    entry.s = resume_s;
+                end
 
                 // The core stamps an event at most with the next sample that the unit takes, because it
                 // reports it after the unit has taken the sample of its period. A later stamp would leave
@@ -656,12 +680,14 @@ module tb_trace #(
             check(descents == 0, $sformatf("%s: records in order of their sample (%0d out of order)", what, descents));
 
         // Records taken before a stop are kept, so those at the index after the last sample may be stored.
+        // A link down taken before the arming belongs to the trace before, also when it holds t = 0.
         foreach (events[i]) begin
             record_t entry;
             longint t;
             string key;
             t = longint'(events[i].s) - s_arm;
             if (t < first || t > last + 1) continue;
+            if (events[i].code[39:32] == 8'h82 && events[i].armings < armings_taken) continue;
             entry.t = t;
             entry.n = events[i].n;
             entry.code = events[i].code;
