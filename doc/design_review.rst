@@ -351,10 +351,10 @@ Domain resets requested by register became set at an edge of the domain clock, t
    * - C5
      - With the link down the host resets the core, forces TRACK and arms the trace 2 us later with the restart trigger. The sorting buffer has already released the command at the stall, so the trace holds no 0x02 record and the replay stays in IDLE.
      - serious
-     - A stall releases only the entries keyed below the next sample, so events of the next sample wait for it and an arming goes ahead of them.
-     - Top-level case replay-command-first (runs/trace-stall-hold.md).
+     - A stall releases every entry but the core events keyed to the next sample, and within one index the trace's own events, the arming included, go ahead of the core's. An arming therefore goes ahead of every core event that applies from its t = 0, and after the trace's own events taken before it.
+     - Top-level case replay-command-first (runs/trace-stall-hold.md), and top-level cases trace-stall-down and trace-stall-trigger with trace bench runs ``link_down_trigger`` and ``trigger_before_arming`` for the records of the trace itself (runs/trace-stall-release.md).
    * - C6
      - A link down is recorded in a trace armed within 64 clocks after it, and not in one armed later, so the trigger on link events depends on a time the host cannot see.
      - minor
-     - The same fix: a link down or register trigger taken with no samples flowing before an arming is stored at t = 0 whatever the arming time.
+     - A link down or register trigger taken before an arming belongs to the trace that ran when it was taken, whatever the arming time, so the new trace never holds it. A trace armed with the link down and ``trigger_select`` 3 fires at the 0x81 of its first sample.
      - Trace bench run ``arm_link_down`` (``make test-trace``).

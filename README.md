@@ -8,7 +8,7 @@ Pre-silicon prototype of the receive equalizer of a line-of-sight MIMO backhaul 
 make -j4 ci
 ```
 
-`.ci/run` installs the packages it needs and runs exactly this command. It lints the design, runs the model's smoke and unit tests, the Murphi case files, the unit benches of the search, the core, the link path and its copies with each timing fact broken, the register bridge, the trace unit and the Ethernet unit (which replays the Murphi case files against the RTL), the host program against a stand-in of the bridge, the trace converter on synthetic traces, the register block with a reset pulse written while the edge clocks are stopped, the self-checking top-level testbench against the model, which reaches every register through UDP frames on the RGMII pins, stops the transmit output by every kind of restart and checks every word sent, replays traces armed before and after core writes with the link down, and powers the design up from a random start state of every register and memory, the four-state run up to the first status answer, the I/O budget and crossing scripts on the release figures and on crafted routes, synthesizes the whole design and packs it for the device, checks in the netlist that every reset which clears part of a clock domain is set at an edge of that clock (`make check-resets`), applies the floorplan to the netlist, checks every pin, and plants faults in copies of the design and the constraints, each of which must be caught.
+`.ci/run` installs the packages it needs and runs exactly this command. It lints the design, runs the model's smoke and unit tests, the Murphi case files, the unit benches of the search, the core (two cases clock it before its first reset), the link path and its copies with each timing fact broken, the register bridge, the trace unit and the Ethernet unit (which replays the Murphi case files against the RTL), the host program against a stand-in of the bridge, the trace converter on synthetic traces, the register block with a reset pulse written while the edge clocks are stopped, the self-checking top-level testbench against the model, which reaches every register through UDP frames on the RGMII pins, stops the transmit output by every kind of restart and by `launch_offset` writes and checks every word sent, replays traces armed before and after core writes with the link down, triggers traces by a link down and by a command while no samples flow, and powers the design up from a random start state of every register and memory with the front end running from time 0, the four-state run up to the first status answer, the I/O budget and crossing scripts on the release figures and on crafted routes, synthesizes the whole design and packs it for the device, checks in the netlist that every reset which clears part of a clock domain is set at an edge of that clock (`make check-resets`), applies the floorplan to the netlist, checks every pin, and plants faults in copies of the design and the constraints, each of which must be caught.
 
 Outside CI:
 
@@ -154,7 +154,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 19. **A core event just before a core reset.** The core's event queue is cleared only by its configuration reset, so events still leave it during core_rst. From core_rst to the first sample after it, the trace unit stores an event with an index below the count before the reset at its own sample and any other at the first sample after the reset with n = 0, as the Trace format chapter gives (Events), and the resets case passes seeds 1 to 1000 with three such writes in every seed (runs/trace-findings.md). An event that the unit takes in the last clock before the reset with the index of the sample that the reset took away keeps that index, so its record at the first sample after the reset carries the old n and the converter refuses the trace. No top-level case sends a core event at a core reset.
 20. **Paths through the primary-network buffers are reported short.** core_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the release into every register and the clear path are reported shorter than they are by the network's insertion delay. No figure was found: the Trellis timing data for speed grade 7 has only fabric wires and cells, and nextpnr writes every arc out of a DCCA as zero, for clocks too. The crossing check reports what the period leaves for each network (core_rst 10.33 to 10.77 ns, the window clear 6.20 to 7.21 ns on the twenty-sixth run) and marks the row UNCHECKED. `make pnr TOP_NETWORK_DELAY=<ns>` checks the rows against a figure and fails a row that leaves less (shown with 3.5 ns on the release run's sys_rst row). sys_rst, which left only 3.10 to 3.89 ns, now leaves its synchronizer through six branch registers that nextpnr times (commit fb826e3), at a cost to sys_clk (known issue 6). The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
 21. **Four-state findings.** The receive slot phase `phase` in rtl/proto/link_rx.v and the register bridge's `ack_tag` and `result` in rtl/proto/regbus_bridge.v have resets since commit 1603b72, and the Icarus run of the whole design (runs/four-state.md) now starts every register from an unknown value except the power-on count `por_count`, which is the device's configuration state and which nothing else can reset, and the power-on flag `por_active`, which the copy keeps at its start value of 1 as the device does. The power-on reset reaches its synchronizer through a register that starts low, so a simulator sees a rising edge, and the run sends a `status` request first and fails on an unknown answer byte or a boot count other than 1. `ack_tag` is reset by the target's configuration reset, not by its domain reset, because the bridge relies on the tag surviving a domain reset. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression.
-22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it or the reason why no test can reach it (runs/register-rules.md). Still untested are two arming commands within one pending arming (the arming completes within a few cycles, so a second command comes too late), two hosts in turn, two requests in one datagram, a full request queue, a core write in the re-centering switch period, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search and a window read that meets a refresh. A write of `launch_offset` costs a link-path start. A command that the core stalls and core_rst then clears is still recorded in the trace, so a replay would apply it. A trigger by register with the link down fires only 48 samples after samples flow again, because its record waits in the sorting buffer with the events of the next sample, and a 0x84 given to the old trace while the link is down fires a trace armed before samples flow at t = 0. A trace armed and stopped inside one stall is untested and probably keeps the previous trace's configuration in its header, because the header is loaded when the arming record passes. `launch_fill` is not cleared by sys_rst. A write that sets bit 0 or bit 1 of `mac_control` now cuts the host off for 16.8 ms, after which the bits clear themselves, instead of until sys_rst. The bench checks the self-clearing with a hold of 2^13 cycles, and the full 2^21-cycle hold is not simulated.
+22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it or the reason why no test can reach it (runs/register-rules.md). Still untested are two arming commands within one pending arming (the arming completes within a few cycles, so a second command comes too late), two hosts in turn, two requests in one datagram, a full request queue, a core write in the re-centering switch period, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search and a window read that meets a refresh. A write of `launch_offset` costs a link-path start. A command that the core stalls and core_rst then clears is still recorded in the trace, so a replay would apply it. A trace armed and stopped inside one stall is untested. A 0x84 or 0x82 that still waits to enter the sorting buffer when an arming reaches core_clk is placed ahead of the arming, which no run reaches, because it needs more core events at one index than the buffer holds. `launch_fill` is not cleared by sys_rst. A write that sets bit 0 or bit 1 of `mac_control` now cuts the host off for 16.8 ms, after which the bits clear themselves, instead of until sys_rst. The bench checks the self-clearing with a hold of 2^13 cycles, and the full 2^21-cycle hold is not simulated.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
@@ -163,8 +163,8 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 28. **Trace unit's sys_clk margin.** Since the sorter change and the registered ring drop (commits 25dc608 and 9ebbd21), `make ooc-trace` meets both guides on seeds 1 and 2 (commit e9f1767), and seeds 3 and 4 meet them too. The worst sys_clk paths out of context have six or seven logic levels and about two thirds routing, so placement still decides them, and the margin over 167 MHz is only 1.6 to 7.6 % on seeds 1 to 4. In the complete design at e9f1767 the unit's worst sys_clk paths are the branch of sys_rst (item 6), and its logic paths still reach 8.03 to 8.64 ns against 8 ns on seeds 3 and 4 (runs/trace-sorter.md).
 29. **core_clk no longer misses in the event sorter.** Seeds 1 and 3 of the release 1.1 run missed core_clk at 48.04 and 49.26 MHz in the trace unit's event sorter (20.82 ns, 28 levels). Since commit 25dc608 the sorter inserts from a register of its own and compares keys without carry chains, and out of context its deepest path is 8 logic levels. Both routed seeds of the release 1.2 run meet core_clk (55.99 and 57.43 MHz), and its worst paths are in the LMS (17.41 to 17.86 ns) (runs/trace-sorter.md, runs/top/pnr.md).
 
-30. **Transmit word check in the RTL testbench only.** The checker that requires every transmit word to be a core output with its parity bits, an idle word or the lanes low runs in the top-level testbench, not in the loopback stand-in or the gate-level shell, which have no core output port, and it sees only words on its own lock grid. The stop cases need a reset inside a sample word, which their fixed seeds give in 3 of 4 and 2 of 3 stops (runs/link-word-boundary.md, runs/tx-reset-stop.md).
+30. **Transmit word check in the RTL testbench only.** The checker that requires every transmit word to be a core output with its parity bits, an idle word or the lanes low runs in the top-level testbench, not in the loopback stand-in or the gate-level shell, which have no core output port, and it sees only words on its own lock grid. The stop cases need a reset inside a sample word, which their fixed seeds give in 3 of 4 and 2 of 3 stops (runs/link-word-boundary.md, runs/tx-reset-stop.md). The case launch-header keeps the checker armed across `launch_offset` writes of 165, 164 and 200, but after a header error the checker needs eight good words to lock again, so it counts only the first broken word of a run, and a word cut before its header bits would pass as the lanes held low (runs/tx-header-offset.md).
 31. **rx after a forwarded-clock return.** rx_rst is set only at rx_clk edges, at the third edge after the forwarded clock returns, so the rx domain runs two edges from the state it stopped in and broken words can add to the header and parity counts. An rx access posted when the clock stops times out after 32.8 us and may still be performed when the clock returns, as any timed-out write may. No top-level case sweeps short dropouts, and the assertion at an edge is checked only on the netlist (runs/reset-assertion.md).
 32. **Limits of the reset assertion check.** `make check-resets` ignores registers without a reset, LUT RAM, block RAM and DDR cells as kept state, and one allowance names the boot count by the name that flattening gave it. tx_rst is set only at tx_clk edges because the link PLL keeps running without its reference, which has not been seen on hardware. Simulation cannot show a reset set between clock edges (runs/reset-assertion.md).
-33. **Power-up case in a two-state simulator.** The power-up case starts every register and memory from a random value. A flip-flop whose asynchronous reset is high from time 0 keeps its start value until its first clock edge, so the testbench holds the SDRAM model's CKE low up to the second sys_clk edge, which would also hide a random command if sdram_clk ever started before sys_clk. No core case reaches the early upper fetch of a re-centering (`warm_left` 3), so the first oldest-sample check of eq_entry has not been seen to fire (runs/power-up.md).
+33. **Power-up case in a two-state simulator.** The power-up case starts every register and memory from a random value. A flip-flop whose asynchronous reset is high from time 0 keeps its start value until its first clock edge, so the testbench holds the SDRAM model's CKE low up to the second sys_clk edge, which would also hide a random command if sdram_clk ever started before sys_clk. No core case reaches the early upper fetch of a re-centering (`warm_left` 3), so the first oldest-sample check of eq_entry has not been seen to fire (runs/power-up.md). In the power-up case the front end and the forwarded clock run from time 0, so rx_clk has edges before the first reset, but core_clk starts only when the link PLL model locks, about 29 us in, and the oscillator model's start phase ignores the start seed. Every simulation check waits for a clock edge inside its own reset, and the core checks are run on a random start state before their reset only in the core bench's power_up_smoke and power_up_drift, which clock the core 64 times before it. The link bench has no power-up run (runs/power-up-clocks.md, runs/power-up-checks.md).
 34. **Detector slot routes over their bound.** The crossing check holds each slot capture of the transmit detector within 0.3 ns of the toggle route. Nothing in the floorplan keeps them together, and seeds 2 to 4 of the release 1.3 run miss it by 0.38 to 0.98 ns (seed 1 meets it), while seed 4 also misses the clock monitor's synchronizer bound (8.12 ns against 8 ns). A floorplan region for the three captures is the next step, not tried (runs/top/crossings.md), and the difference is taken from the slow figures of both routes only (runs/top/crossing-bounds.md).
