@@ -49,3 +49,10 @@ A start seed gives another start state when registers are added to the design, s
 The other CI cases were run with the same testbench and passed (Transmit headers through a launch_offset write, Other cases).
 
 The stopped output (no frame launched after a check fires) was not seen, because a `$fatal` ends a Verilator 5.046 run, and `+verilator+error+limit` does not hold it off (tried on seeds 2, 13, 14, 16 and 20).
+
+## After the mend
+
+With every simulation check held off until a clock edge inside its own reset (runs/power-up-checks.md), both committed seeds pass at 7763736 and at b47b027 in `make test-top`, and the rx_clk of both still has its first edge before the first osc_clk edge:
+
+    power-up-1                   ok    20 passed, 0 failed  11 s
+    power-up-2                   ok    20 passed, 0 failed  12 s

@@ -49,3 +49,11 @@ With the full stall flush the same cases give:
 The repaired RTL was not available here, so neither case has been seen to pass on it. The loopback testbench builds with the new cases left out, and its suite was not run. The cases read `link_up` inside the design and are left out of the gate-level build, which was not built. The other cases of `make test-top` were not run.
 
 Which timing a write delay gives depends on the register path and the clocks of the run. At 0fffa19 the 0 and 10 ns writes leave no sample after the link down and the 20 and 30 ns writes leave one. A change that moves this split so that one timing is no longer met makes trace-stall-down fail on its coverage check.
+
+## After the mend
+
+At b47b027, where the stall releases every entry but the core events of the next sample (runs/trace-stall-release.md), both cases pass in `make test-top`, beside every other case of the list:
+
+    trace-stall-down             ok    75 passed, 0 failed  52 s
+    trace-stall-trigger          ok    33 passed, 0 failed  25 s
+    replay-command-first         ok    37 passed, 0 failed  54 s

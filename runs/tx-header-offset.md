@@ -16,6 +16,7 @@ The other stop cases disarm the transmit checker when they disturb the link, so 
 |---|---|---|---|---|
 | 0fffa19 | 1 header error | 1 header error | none | MISS, 33 passed, 3 failed, 46 s |
 | local copy, header parity taken from `launch_slots` only while the lanes are low (`!sending`) | none | none | none | ok, 36 passed, 44 s |
+| da8060f, header parity taken from `launch_slots` only while the lanes are low (`!aligned`), and a launch off the parity taken as a fault | none | none | none | ok, 36 passed, 39 s |
 | local copy, header parity taken whenever no sample word leaves (`!outgoing_valid`) | 1 header error, stop not seen | 1 header error, stop not seen | none | MISS, 31 passed, 5 failed, 40 s |
 
 On 0fffa19 the first word after each odd write repeats its header (lane 5 reads 0x8800 after 0x8000):
@@ -28,7 +29,7 @@ On 0fffa19 the first word after each odd write repeats its header (lane 5 reads 
     1781000000 pass: headers alternate and parity holds from the write of launch_offset 200 to the stop (0 header, 0 parity errors)
     2303000000 FAIL: transmit headers alternate (2 errors)
 
-With the parity held while the lanes carry words, every write reaches the stop with no error, the links come up at 2,690.5 bit periods for K = 165 and 3,250.5 for K = 200, and the frames at K = 164 match the model. The second copy keeps the parity through the sample words but takes it up again in the idle words that follow the framer fault, so the idle word before the stop repeats its header (0x4000 on every lane twice). The checker then loses its lock, and the lanes go low before it locks again, so the stop is also reported missing. Neither copy was committed.
+With the parity held while the lanes carry words, every write reaches the stop with no error, the links come up at 2,690.5 bit periods for K = 165 and 3,250.5 for K = 200, and the frames at K = 164 match the model. The second copy keeps the parity through the sample words but takes it up again in the idle words that follow the framer fault, so the idle word before the stop repeats its header (0x4000 on every lane twice). The checker then loses its lock, and the lanes go low before it locks again, so the stop is also reported missing. Neither copy was committed. The committed mend (da8060f) takes the parity while the lanes are low, as the first copy does, and passes the case with stop-launch beside it, and again at b47b027 with every other case of the list (36 passed, 53 s).
 
 ## Not checked
 
