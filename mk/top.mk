@@ -16,7 +16,7 @@ TOP_PNR := $(TOP_NEXTPNR) --placer static --pre-place flow/floorplan.py --router
 TOP_SEEDS := 1 2 3 4
 # no insertion delay of a primary network is known, so the network rows of the crossing check stay unchecked
 TOP_NETWORK_DELAY :=
-TOP_SEED := 1
+TOP_SEED := 4
 TOP_PNR_LIMIT := 240m
 
 .PHONY: lint synth pack pins floorplan pnr units units-flat top-sources edge-clock
