@@ -2,6 +2,10 @@
 
 `scripts/report_io.py` measures every pin from the pad to its first register, or from its last register to the pad, in the SDF of a routed seed, and adds the device and board terms of each interface's setup and hold sums. `make pnr` runs it on every seed and writes build/top/pnr/seedN/io.md. Every board figure is marked as assumed in those tables, and every device figure names its source.
 
+## Thirty-fourth run, release 1.4
+
+`make -k -j10 pnr full` on a clean clone at commit b36c068 (scripts of the same commit), seeds 1 to 4. The interfaces and their terms are those of release 1.3, and every seed gives its figures again: LVDS receive 0.63 and 0.63 ns, LVDS transmit 0.44 and 0.44, RGMII receive 0.65 and 0.75, RGMII transmit 0.30 and 0.30, SDRAM read 1.05 and 0.95, SDRAM command 2.80 and 1.50, SDRAM write data 2.80 and 1.45 (setup, hold), with `report_io: 20 checks, 0 failures` on each seed.
+
 ## Thirty-third run, release 1.3
 
 `make -k -j10 pnr full` on a clean clone at commit cffbb57 (scripts of the same commit), seeds 1 to 4. `sdram_clk` now leaves 5.0 ns after sys_clk, and each board flight is an assumed range of 0.2 to 0.4 ns, setup at its long end and hold at its short end (runs/top/sdram-board-flight.md). Every seed gives the same figures, because nextpnr gives the I/O cell routes fixed delays.

@@ -736,6 +736,34 @@ Utilization: 30,962 LUT4, 9,866 CCU2C, 45,823 flip-flops, 771 LUT RAM cells, 112
 
 The rest of the run passed except `eqmodel-results`, which misses the 25 dB whole-sample case as before: every CI stage, the long core, top-level, replay and trace runs, the trace settings, the four-state run (12 of 12 answers with no unknown byte) and its plant, the gate-level smoke case (46 of 46) and its plant (5 failed checks), line coverage (94.45 %), the edge-clock check and all five rate runs. The next steps for the misses, none tried, are the clock monitor's compare a cycle ahead, the trace unit's start flag and sample crossing from registers, and a floorplan region that holds the detector's toggle and slot captures together.
 
+## Thirty-fourth run, release 1.4
+
+`make -k -j10 pnr full` on a clean clone at commit b36c068 with an empty HOME, 77.1 minutes. The RTL has the header parity of the transmit link held while the lanes carry words, the stall release of every trace entry but the core events of the next sample, and the simulation checks held off until their reset, which synthesis does not see. All four seeds routed with hold met, in 62.2, 46.1, 38.3 and 41.8 minutes. Seed 4 meets every clock, the first seed to do so since release 1.1. The committed seed was then set to 4 (commit c320214), and `make -k pnr` in the same clone wrote the summary, the bitstream and the placement picture from the same routed seeds.
+
+| Clock (MHz), routed | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 (committed) | Release 1.3, seeds 1 to 4 |
+|---|---|---|---|---|---|---|
+| sys_clk | 125 | 116.73 FAIL | 128.82 | 112.82 FAIL | 128.22 | 120.55, 110.60, 117.58, 102.16 |
+| core_clk | 50 | 57.49 | 55.83 | 54.39 | 56.81 | 59.57, 60.61, 56.75, 55.87 |
+| rx_clk | 100 | 101.42 | 96.56 FAIL | 107.72 | 103.24 | 104.92, 92.60, 106.61, 105.22 |
+| tx_clk | 100 | 115.47 | 109.39 | 120.24 | 112.45 | 119.03, 122.84, 114.64, 117.11 |
+| rgmii_rxc | 125 | 187.55 | 200.08 | 202.35 | 210.00 | 197.67, 194.82, 187.34, 200.00 |
+| fwd_clk | 200 | 541.42 | 541.71 | 713.27 | 610.87 | met |
+| osc_clk | 2.42 | 259.88 | 232.34 | 274.27 | 253.68 | met |
+
+Seed 4 meets every clock, and seed 2 meets every clock but rx_clk, so the rule of the committed seed and one of three others is not met. The worst paths of the misses:
+
+| Clock | Seed | Delay (ns) | Levels | Path |
+|---|---|---|---|---|
+| sys_clk | 1 | 8.57 | 3 | the register bus's current target into its answer read data |
+| sys_clk | 3 | 8.86 | 4 | the clock monitor's health flag into the enable of its core-on-link flag |
+| rx_clk | 2 | 10.36 | 0 | rx_rst into the receive path's expected marker, a route across the device |
+
+Of the 300 worst sys_clk paths, 14 and 2 are over 8 ns on seeds 1 and 3. The I/O budgets close on every seed with the figures of release 1.3 (`report_io: 20 checks, 0 failures`, runs/top/io-budgets.md). The crossing check matches 332 paths on every seed and passes on seeds 1 and 3 (runs/top/crossings.md). On seed 4 the transmit detector's frame capture sits 0.42 ns behind the toggle capture against 0.30 ns, and on seed 2 three slot captures sit 0.46 to 0.99 ns behind it and the clock monitor's fwd_clk synchronizer takes 8.30 ns against 8 ns. The sys reset request releases the core_clk chains in 1.03 to 2.51 ns, rx_clk in 1.79 to 2.72 ns, tx_clk in 1.41 to 2.50 ns and sys_clk in 1.23 to 1.85 ns.
+
+Utilization: 30,835 LUT4, 9,861 CCU2C, 45,831 flip-flops, 771 LUT RAM cells, 112 DP16KD and 126 MULT18X18D after synthesis, 59,631 logic cells (71 %) and 45,711 flip-flops after packing, against 59,479 cells at release 1.3. The sorting buffer's extra key bit accounts for most of the growth.
+
+The rest of the run passed except `eqmodel-results`, which misses the 25 dB whole-sample case as before: every CI stage, the long core, top-level, replay and trace runs, the trace settings, the four-state run (12 of 12 answers with no unknown byte) and its plant, the gate-level smoke case (46 of 46) and its plant (5 failed checks), line coverage (94.34 %), the edge-clock check and all five rate runs. The RTL changes of this release touch none of the missing paths, so the seeds differ by placement alone. The next steps, none tried, are those of the thirty-third run: the clock monitor's compare a cycle ahead, the register bus's answer select from registers, rx_rst through a branch register beside the receive path, and a floorplan region that holds the detector's toggle and slot captures together.
+
 ## Earlier attempts without a floorplan
 
 The whole ECP5 view was synthesized with `make synth` and placed and routed with the seed part of `make -j4 pnr` (`make -j4 -o build/top/goanna_eq.json build/top/pnr/seed{1,2,3,4}/report.json`, which holds the netlist while the core's working copy kept changing), seeds 1 to 4 side by side on one core each, `--placer static`, the default router (router1) and a limit of 75 minutes per seed. Seed 1 is the committed seed. No seed finished routing within the limit, so no seed has a routed Fmax, a hold result, a crossing report or a bitstream from this run.
