@@ -392,7 +392,6 @@
 
 `ifndef LOOPBACK
   // the output stopped by each kind of link-path restart while it carries samples
-  localparam logic [31:0] REG_RESET_CONTROL = REG_SYS + 32'h00c;
   localparam logic [31:0] REG_LAUNCH_SLOTS  = REG_TX + 32'h004;
 
 `ifndef GATE_LEVEL

@@ -20,6 +20,7 @@
   // transmit launch slot count sets the latency, so only the first is changed by the tests
   localparam logic [31:0] REG_SYS_PROBE = REG_SYS + 32'h000;
   localparam logic [31:0] REG_RESET     = REG_SYS + 32'h010;
+  localparam logic [31:0] REG_RESET_CONTROL = REG_SYS + 32'h00c;
   localparam logic [31:0] RESET_RELINK  = 32'h1;
   localparam logic [31:0] RESET_RX      = 32'h2;
   localparam logic [31:0] RESET_TX      = 32'h4;

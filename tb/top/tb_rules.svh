@@ -350,8 +350,6 @@
 `ifndef GATE_LEVEL
   // trace records taken while no samples flow
 
-  localparam logic [31:0] STALL_RESET_CONTROL = REG_SYS + 'h00c;
-
   // Samples that the core takes at or after the first core_clk edge that finds link_up low.
   // The trace takes each sample one clock after the core, so with one such sample the 0x82
   // lies at the last sample of the run, and with none at the index after it.
@@ -415,7 +413,7 @@
     stall_samples_after_down = 0;
     @(stall_sample_taken);
     #(delay);
-    reg_write(STALL_RESET_CONTROL, RESET_RX, ok);
+    reg_write(REG_RESET_CONTROL, RESET_RX, ok);
     check(ok, "hold rx in reset");
     stall_wait_link_down("the rx reset");
 
@@ -449,7 +447,7 @@
     if (stall_samples_after_down == 0) after_last++;
     else at_last++;
 
-    reg_write(STALL_RESET_CONTROL, 0, ok);
+    reg_write(REG_RESET_CONTROL, 0, ok);
     check(ok, "release rx from reset");
     wait_link_up($sformatf("rx reset %0d ns after a sample", delay));
     run_words(512);
@@ -492,7 +490,7 @@
 
     disrupt("rx held in reset by reset_control");
     stall_link_down = 0;
-    reg_write(STALL_RESET_CONTROL, RESET_RX, ok);
+    reg_write(REG_RESET_CONTROL, RESET_RX, ok);
     check(ok, "hold rx in reset");
     stall_wait_link_down("the rx reset");
     #3000;
@@ -515,7 +513,7 @@
     check(ok, "arm again with the link down");
     #5000;
 
-    reg_write(STALL_RESET_CONTROL, 0, ok);
+    reg_write(REG_RESET_CONTROL, 0, ok);
     check(ok, "release rx from reset");
     wait_link_up("rx reset with a trigger command and two armings");
     first = core_inputs.size();
