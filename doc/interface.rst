@@ -1176,7 +1176,7 @@ The header is always current, also while capture runs. Each word is read at its 
 Capture
 ~~~~~~~
 
-Arming latches P, the trigger selection, ``trigger_markers`` and the boot count, clears the trace and takes effect at the first sample accepted after it has reached core_clk, which becomes t = 0. Every core event that applies from t = 0 on is recorded, also one made between the arming and the first sample while no samples flow. A record of the trace itself (0x80 to 0x85) belongs to the trace that runs when the unit takes its event, so a trace armed with the link down holds no 0x82 of that link down. The trigger fires at the first kept record that matches the selection, and T is that record's t.
+Arming latches P, the trigger selection, ``trigger_markers`` and the boot count, clears the trace and takes effect at the first sample accepted after it has reached core_clk, which becomes t = 0. Every core event that applies from t = 0 on is recorded, also one made between the arming and the first sample while no samples flow. A record of the trace itself (0x80 to 0x85) belongs to the trace that runs when the unit takes its event, so a trace armed with the link down holds no 0x82 of that link down. A core event is kept only by a trace that holds its sample. The trigger fires at the first kept record that matches the selection, and T is that record's t.
 
 .. list-table:: Triggers
    :header-rows: 1
@@ -1199,7 +1199,7 @@ Arming latches P, the trigger selection, ``trigger_markers`` and the boot count,
 Capture stores every accepted sample as a ring until the trigger and then runs on to sample T + N_trace - P - 1. The trace holds the samples from F = max(0, T - P, last - N_trace + 1) to the last one, and F moves further forward only when the event region fills before the trigger. Capture ends in three ways, and each sets the stopped flag once every kept sample and record has been written:
 
 - after sample T + N_trace - P - 1,
-- on the stop command, after the last sample that had reached sys_clk when the command was taken, also while no samples flow, in which case records taken before the stop can lie at the index after the last sample,
+- on the stop command, after the last sample that had reached sys_clk when the command was taken, also while no samples flow, in which case the trace's own records taken before the stop can lie at the index after the last sample,
 - when the event region fills after the trigger, before the sample of the first record that does not fit, with the event-region-full flag.
 
 Records are stored in order of t. Among records of one t, the trace's own come first and the core's follow, each in order of arrival. More than 15 core events within 48 samples can leave a record out of order or lost, which sets bit 12 of header word 2. A sample that finds the crossing into sys_clk full is lost, takes no ring address, sets the overrun flag and is reported by a 0x85 record.

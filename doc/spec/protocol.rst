@@ -192,7 +192,7 @@ Capture ends in three ways, and each sets the stopped flag (header word 2, bit 9
 - the stop command: after the last sample that has reached sys_clk when the command is taken, a few clocks after the core accepted it, also when no samples flow (link down),
 - a full event region after the trigger: before the sample of the first record that does not fit, with bit 11 set.
 
-The unit knows that every record up to the stop has arrived once a record beyond the stop has passed, or a horizon at or past it. A stop before the first sample keeps the records taken before it and ends at once. The capture side sends a horizon every 256 samples and one when no sample has been accepted for 64 clocks, so a stop ends within about 2 us when the link is down. Records taken before the stop are kept, so a trace stopped while no samples flow can hold records at the index after its last sample, such as its 0x82.
+The unit knows that every record up to the stop has arrived once a record beyond the stop has passed, or a horizon at or past it. A stop before the first sample ends at once. The capture side sends a horizon every 256 samples and one when no sample has been accepted for 64 clocks, so a stop ends within about 2 us when the link is down. The stop keeps the trace's own records taken before it, also those at the index after the last sample (such as its 0x82). A core event taken while no samples flow belongs to the next sample, and a trace that stops before that sample does not hold it.
 
 A trigger is taken only while capture runs and before a stop. A sample that finds the crossing into sys_clk full is lost. A lost sample takes no ring address, the overrun flag (bit 10) is set, and a 0x85 record at the index of the first lost sample gives their number. Header word 8 holds the ring address of the last stored sample, so sample t of a trace without overruns is at r = (r_last - (last - t)) mod N_trace. The sample rate of 75 M words/s keeps the SDRAM about 70 % busy (see Sizes and margins), and the sample buffer of 2,048 words covers 27 us without a write, or 17 us with the 256 samples held at the deepest depths, so an overrun means a fault.
 
