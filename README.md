@@ -164,7 +164,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 21. **Four-state findings.** The receive slot phase `phase` in rtl/proto/link_rx.v and the register bridge's `ack_tag` and `result` in rtl/proto/regbus_bridge.v have resets since commit 1603b72, and the Icarus run of the whole design (runs/four-state.md) now starts every register from an unknown value except the power-on count `por_count`, which is the device's configuration state and which nothing else can reset, and the power-on flag `por_active`, which the copy keeps at its start value of 1 as the device does. The power-on reset reaches its synchronizer through a register that starts low, so a simulator sees a rising edge, and the run sends a `status` request first and fails on an unknown answer byte or a boot count other than 1. `ack_tag` is reset by the target's configuration reset, not by its domain reset, because the bridge relies on the tag surviving a domain reset. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression.
 22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it or the reason why no test can reach it (runs/register-rules.md). Still untested are two arming commands within one pending arming (the arming completes within a few cycles, so a second command comes too late), two hosts in turn, two requests in one datagram, a full request queue, a core write in the re-centering switch period, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search and a window read that meets a refresh. A write of `launch_offset` costs a link-path start. A command that the core stalls and core_rst then clears is still recorded in the trace, so a replay would apply it. A trace armed and stopped inside one stall is untested. A 0x84 or 0x82 that still waits to enter the sorting buffer when an arming reaches core_clk is placed ahead of the arming, which no run reaches, because it needs more core events at one index than the buffer holds. `launch_fill` is not cleared by sys_rst. A write that sets bit 0 or bit 1 of `mac_control` now cuts the host off for 16.8 ms, after which the bits clear themselves, instead of until sys_rst. The bench checks the self-clearing with a hold of 2^13 cycles, and the full 2^21-cycle hold is not simulated.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
-24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, against about 61 % in the Sizes and margins chapter, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and every burst costs its activate, recovery and precharge. A stop command given while no samples flow (link down) had not ended the capture 100 us later, because the unit ends a stop only after a record beyond it has passed, while the Trace format chapter ends it after the last sample that reached sys_clk. At a pre-trigger depth of N_trace - 1 the first stored sample came 48 samples later than the header formula gives, because the trigger record reached the writer 48 samples after its sample. Neither was pursued further. The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
+24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and the Sizes and margins chapter now derives that figure. Two trace findings of the same runs are mended: a stop given while no samples flow now ends on a horizon (commit fbd20a5, run stop_idle of `make test-trace`), and at a pre-trigger depth of N_trace - 1 the first stored sample agrees with the header formula (commit d541a50, the deep case of `make test-trace-long`). The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
 26. **Reset release bound.** At commit ff1400b the sys reset release from osc_clk into its synchronizer chain took 8.51 and 8.10 ns against the 8 ns bound, because the chain and its source logic were placed 50 to 60 rows apart. Since commit fb826e3 every chain is reset from a request register that shares a floorplan region with the sys chain, now of 8 by 8 tiles. On the four routed seeds of the release 1.4 run the release takes 1.23 to 1.85 ns into the sys chain (bound 8 ns), 1.03 to 2.51 ns into the core chain (20 ns), 1.79 to 2.72 ns into the rx chain and 1.41 to 2.50 ns into the tx chain (10 ns each) (runs/top/crossings.md). The bound holds by placement inside the region, not by a proof.
 27. **LMS unit inside its tenth by a small margin.** With the interpolating load and the first stage the four `eq_lms` take 10,200 LUTs, 1.086 times release 1.0 against the limit of 1.10, where the staircase took 10,596 (1.128). The margin of 135 LUTs is about the 140 LUTs that the per-unit count moves with the order of equal source, so a later change of `eq_lms` can put the unit over its limit without adding logic (runs/lms-load-rtl.md, runs/lms-change-rtl.md).
