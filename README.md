@@ -162,7 +162,7 @@ Targets missed, parts not built and weaknesses found, each with its reason.
 19. **A core event just before a core reset.** The core's event queue is cleared only by its configuration reset, so events still leave it during core_rst. From core_rst to the first sample after it, the trace unit stores an event with an index below the count before the reset at its own sample and any other at the first sample after the reset with n = 0, as the Trace format chapter gives (Events), and the resets case passes seeds 1 to 1000 with three such writes in every seed (runs/trace-findings.md). An event that the unit takes in the last clock before the reset with the index of the sample that the reset took away keeps that index, so its record at the first sample after the reset carries the old n and the converter refuses the trace. No top-level case sends a core event at a core reset.
 20. **Paths through the primary-network buffers are reported short.** core_rst and the search's window clear reach their loads through a DCCA and a primary clock network, because each has 3,000 to 21,600 loads that would otherwise load the general routing. nextpnr gives a primary network no delay, so the release into every register and the clear path are reported shorter than they are by the network's insertion delay. No figure was found: the Trellis timing data for speed grade 7 has only fabric wires and cells, and nextpnr writes every arc out of a DCCA as zero, for clocks too. The crossing check reports what the period leaves for each network (core_rst 10.33 to 10.77 ns, the window clear 6.20 to 7.21 ns on the twenty-sixth run) and marks the row UNCHECKED. `make pnr TOP_NETWORK_DELAY=<ns>` checks the rows against a figure and fails a row that leaves less (shown with 3.5 ns on the release run's sys_rst row). sys_rst, which left only 3.10 to 3.89 ns, now leaves its synchronizer through six branch registers that nextpnr times (commit fb826e3), at a cost to sys_clk (known issue 6). The core's clock enable was taken off its network for this reason after it set the core clock's worst path (runs/top/pnr.md).
 21. **Four-state findings.** The receive slot phase `phase` in rtl/proto/link_rx.v and the register bridge's `ack_tag` and `result` in rtl/proto/regbus_bridge.v have resets since commit 1603b72, and the Icarus run of the whole design (runs/four-state.md) now starts every register from an unknown value except the power-on count `por_count`, which is the device's configuration state and which nothing else can reset, and the power-on flag `por_active`, which the copy keeps at its start value of 1 as the device does. The power-on reset reaches its synchronizer through a register that starts low, so a simulator sees a rising edge, and the run sends a `status` request first and fails on an unknown answer byte or a boot count other than 1. `ack_tag` is reset by the target's configuration reset, not by its domain reset, because the bridge relies on the tag surviving a domain reset. Five names are used before their declaration (eq_entry, eq_lms, trace_capture), which Icarus refuses and the copy moves, and lib_clkdiv's generic view seeds `$urandom` with an expression.
-22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it or the reason why no test can reach it (runs/register-rules.md). Still untested are two arming commands within one pending arming (the arming completes within a few cycles, so a second command comes too late), two hosts in turn, two requests in one datagram, a full request queue, a core write in the re-centering switch period, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search and a window read that meets a refresh. A write of `launch_offset` costs a link-path start. A command that the core stalls and core_rst then clears is still recorded in the trace, so a replay would apply it. A trace armed and stopped inside one stall is untested. A 0x84 or 0x82 that still waits to enter the sorting buffer when an arming reaches core_clk is placed ahead of the arming, which no run reaches, because it needs more core events at one index than the buffer holds. `launch_fill` is not cleared by sys_rst. A write that sets bit 0 or bit 1 of `mac_control` now cuts the host off for 16.8 ms, after which the bits clear themselves, instead of until sys_rst. The bench checks the self-clearing with a hold of 2^13 cycles, and the full 2^21-cycle hold is not simulated.
+22. **Register rules that no test checks.** The interface document lists the outcome of every pair of requests that can meet, with the test that covers it or the reason why no test can reach it (runs/register-rules.md). Still untested are two arming commands within one pending arming (the arming completes within a few cycles, so a second command comes too late), two hosts in turn, two requests in one datagram, a full request queue, a core write in the re-centering switch period, `recenter_enable` cleared during a warm-up, `search_ratio` written during a search and a window read that meets a refresh. A write of `launch_offset` costs a link-path start. A command that the core stalls and core_rst then clears is still recorded in the trace, so a replay would apply it. A trace armed and stopped inside one stall has no test, and was run once with a core write between, by a probe case that is not kept (runs/trace-stop-stall.md). A 0x84 or 0x82 that still waits to enter the sorting buffer when an arming reaches core_clk is placed ahead of the arming, which no run reaches, because it needs more core events at one index than the buffer holds. `launch_fill` is not cleared by sys_rst. A write that sets bit 0 or bit 1 of `mac_control` now cuts the host off for 16.8 ms, after which the bits clear themselves, instead of until sys_rst. The bench checks the self-clearing with a hold of 2^13 cycles, and the full 2^21-cycle hold is not simulated.
 23. **Line coverage counts modules, not instances.** Verilator's line coverage merges the instances of one module, so a line reached in one of the sixteen entries counts for all sixteen (runs/coverage.md).
 24. **Rate runs.** Every rate run meets its target with the clocks at the limits of the specification (Clocks and resets, Clock limits) and with the front end at +400 ppm. The lane 0 errors of the earlier run at +150 ppm came from the testbench, not the receive path. The front end wrote lane 0's bit after a computed wait below 1 ps, which Verilator 5.046 passed on to the design only at the next pin event, at worst on the forwarded clock's sampling edge. With the front end fixed the same run passes a million samples bit for bit, and no RTL was changed (runs/rates.md). The SDRAM is 70.2 % busy during a full-rate capture, because the writer empties the sample buffer in bursts of 50 words on average instead of whole pages, and the Sizes and margins chapter now derives that figure. Two trace findings of the same runs are mended: a stop given while no samples flow now ends on a horizon (commit fbd20a5, run stop_idle of `make test-trace`), and at a pre-trigger depth of N_trace - 1 the first stored sample agrees with the header formula (commit d541a50, the deep case of `make test-trace-long`). The top level simulates about 1,100 to 1,300 samples per second of wall time, so the rate runs take about half an hour on four cores.
 25. **Gate-level run covers one case without timing.** The smoke case runs on the synthesized netlist in Verilator, two-state and without delays, with the wrapper layer in its behavioral view, and before packing and place and route (runs/gate-level.md). Its planted LUT sits in front of an output register, so it shows that gates are compared, not that every gate is exercised.
